@@ -1,0 +1,504 @@
+Mebsuta-CRA interface
+=====================
+
+Mebsuta-CRA takes corrected 512-byte chunks from eight decoder ports, keeps them
+in a 32 KB chunk buffer, and sends each command's data to the host in chunk
+order as aligned payloads, followed by one completion entry. This page gives
+what a neighbour sees at every port and register, in enough detail to verify
+the block from outside. Clocks and timing budgets are in the specification.
+
+Conventions
+-----------
+
+Every port is synchronous to one clock, and every transfer on a valid/ready
+port happens at a rising edge of that clock where both valid and ready are 1.
+A valid, once asserted, is held with its data until the transfer. A ready may
+rise and fall freely. Bit 0 of a data bus is byte 0, bits 7 to 0, and multi-bit
+fields are little-endian.
+
+A *tag* is a 6-bit command identifier (0 to 63). A chunk's *index* is its
+position in its command, 0 for the first 512 bytes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.0 GHz core clock, and the scan clock in shift mode
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - 100 MHz ring clock, asynchronous to ``clk_core``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - datapath reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``dec_valid[p]``, ``dec_ready[p]``
+     - in, out
+     - 8, 8
+     - clk_div4
+     - decoder port p handshake
+   * - ``dec_first[p]``
+     - in
+     - 8
+     - clk_div4
+     - word is the first of a chunk
+   * - ``dec_data[128p+127:128p]``
+     - in
+     - 1024
+     - clk_div4
+     - 16 bytes of chunk data
+   * - ``dec_tag[6p+5:6p]``, ``dec_index[6p+5:6p]``
+     - in
+     - 48, 48
+     - clk_div4
+     - chunk header, read with ``dec_first``
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - in, out, in
+     - 1, 1, 64
+     - clk_core
+     - command port
+   * - ``div_sync``
+     - in
+     - 1
+     - clk_core
+     - divider restart pulse
+   * - ``div_phase``
+     - out
+     - 2
+     - clk_core
+     - divider phase
+   * - ``host_valid``, ``host_ready``
+     - out, in
+     - 1, 1
+     - clk_div2
+     - host data handshake
+   * - ``host_data``, ``host_keep``
+     - out
+     - 512, 64
+     - clk_div2
+     - one aligned 64-byte host line and its byte enables
+   * - ``host_tag``, ``host_addr``, ``host_sop``, ``host_eop``
+     - out
+     - 6, 15, 1, 1
+     - clk_div2
+     - payload sideband
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk_div2
+     - completion port
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 1
+     - clk_ring
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 1
+     - clk_ring
+     - register ring output
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - this node's ring address, tied at the top level
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, clk_scan
+     - test mode and shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - clk_scan
+     - scan chains
+
+``clk_div2`` and ``clk_div4`` are made inside the block from ``clk_core``. A
+neighbour finds their edges from ``div_phase`` or from its own divider, which
+is restarted by the same ``div_sync``.
+
+Divider
+-------
+
+``div_phase`` counts core cycles modulo 4. In the core cycle where
+``div_phase`` is 0, both divided clocks have just risen. ``clk_div2`` is high
+while ``div_phase`` is 0 or 2, and ``clk_div4`` while it is 0 or 1.
+
+A ``div_sync`` pulse sampled high at core edge k makes ``div_phase`` 0 in the
+cycle that starts at edge k+1, and from that cycle on both divided clocks follow
+the aligned waveform. When the pulse arrives in phase nothing changes. Out of
+phase, a divided clock that is high at edge k+1 stays high, which stretches its
+cycle, and the one short cycle that can occur is a ``clk_div4`` period of 3 ns
+with a 1 ns low phase.
+
+``rst_n`` does not touch the divider. Only ``div_sync`` sets its phase, so a
+datapath reset alone leaves both divided clocks in phase with the neighbours.
+Until the first ``div_sync`` the phase is unknown, so the chip must send one
+pulse while ``rst_n`` is asserted at power-up. A restart is meant for start-up
+with the ports idle, because a neighbour whose old phase differed from ours
+sees different edges for that one cycle.
+
+Decoder ports
+-------------
+
+Each decoder port carries one chunk as 32 words of 16 bytes, word w holding
+chunk bytes 16w to 16w+15. ``dec_first`` marks word 0, and ``dec_tag`` and
+``dec_index`` are read only with it. Words of one chunk may have gaps between
+them, and chunks may follow each other back to back. Chunks of different
+commands, and of one command, may arrive on any port and in any order, within
+the window rule below.
+
+The port checks each header while it takes the chunk's first words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - outcome
+   * - tag open, index below the chunk count, not received before, within the window
+     - stored in a slot, later sent to the host
+   * - tag open, index beyond the window
+     - held: ``dec_ready`` falls after at most ``2 * STAGE_DEPTH + 2`` words
+       and stays low until the window moves
+   * - tag not open
+     - all 32 words taken and dropped, ``unknown_tag_chunks`` counts one
+   * - index at or beyond the command's chunk count
+     - taken and dropped, ``index_range_chunks`` counts one
+   * - chunk already received for this command
+     - taken and dropped, ``repeat_chunks`` counts one
+   * - tag closing after a timeout
+     - taken and dropped, ``late_chunks`` counts one
+
+A word 0 without ``dec_first``, which can only follow a reset or a framing
+error of the pool, is dropped with every word after it until the next
+``dec_first``, and ``framing_words`` counts each dropped word. A ``dec_first``
+on words 1 to 31 of a chunk is taken as data and counted in ``framing_words``.
+
+Window rule
+~~~~~~~~~~~
+
+A command's window is the four chunks starting at its oldest chunk that has
+not yet been sent to the host in full.
+A chunk inside the window always finds a slot, because admission reserved four
+credits for it. The decoder pool must obey this obligation:
+
+    Chunk i of a command may start on a port only after every chunk of that
+    command up to i-3 has been delivered in full.
+
+The rule is i-3 and not i-4 because a payload can span two chunks. With host
+offset 64 and 512-byte payloads, chunk 0's slot is freed only once the payload
+that also needs 448 bytes of chunk 1 has left. A chunk 4 started after chunk 0
+alone would then be held while chunk 1, queued on the same port behind it, can
+never arrive. Under the i-3 rule a held chunk's command always has its oldest
+chunk complete together with the chunk that completes its payload, so its
+window moves. A pool that breaks the rule can stall a port, and the progress
+timeout then ends the stalled command.
+
+Command port
+------------
+
+A command is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - ``tag``
+     - command tag, 0 to 63
+   * - 11:6
+     - ``last_index``
+     - chunk count less one, 1 to 64 chunks
+   * - 20:12
+     - ``host_offset``
+     - byte offset of the host buffer's start modulo 512
+   * - 21
+     - ``payload_size``
+     - 0 for 256-byte payloads, 1 for 512-byte payloads
+   * - 63:22
+     - reserved
+     - must be zero
+
+``cmd_ready`` is low in reset and while the command at the port cannot be
+admitted yet. A valid command is admitted when the free credits cover its
+window, min(4, chunk count), and admission takes them. Commands are admitted in
+order, so a command waiting for credits holds the port.
+
+A command whose tag is open or closing, or whose reserved bits are not zero,
+is taken, dropped and counted (``tag_busy_commands`` or
+``reserved_commands``). It gets no completion.
+
+After a datapath reset, the tags that were open are free again, and the block
+no longer knows which chunks they were still owed. The command source must not
+reuse such a tag until the decoder pool has delivered or discarded every chunk
+of the old command. Late chunks of an old command whose tag has not been
+reused are dropped as ``unknown_tag_chunks``.
+
+Host port
+---------
+
+Each beat is one host line: 64 bytes whose host addresses agree above bit 5.
+Byte lane b (``host_data[8b+7:8b]``) holds the byte whose host address modulo
+64 is b, and ``host_keep[b]`` says whether it is part of the payload.
+
+A command's data byte j goes to host address ``host_offset + j``, counted from
+a host buffer whose start is 512-byte aligned. Payloads are cut where that
+address is a multiple of the payload size, so only a command's first and last
+payload can be short. A payload leaves as consecutive beats of one command,
+the first with ``host_sop`` and the last with ``host_eop``, and ``host_tag``
+names the command on every beat. ``host_addr`` is j of the payload's first
+byte and is meaningful with ``host_sop``. The beats of one payload may have
+gaps between them.
+
+Each command's payloads leave in data order. Payloads of different commands
+interleave at payload ends, and the order between commands is free.
+
+A command of 4 KB whose host offset is a multiple of 64 sends 64 beats, which
+at line rate take 128 core cycles. At any other offset it takes one beat more,
+because its first and last beats are partial.
+
+Completion port
+---------------
+
+One entry is offered for each admitted command, after the command's last host
+beat has been accepted, or when the progress timeout ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - ``tag``
+     - command tag
+   * - 7:6
+     - ``status``
+     - 0 done, 1 timed out
+   * - 14:8
+     - ``chunks``
+     - chunks sent to the host, 0 to 64
+   * - 31:16
+     - ``bytes``
+     - bytes sent to the host, 0 to 32768
+   * - 127:32
+     - reserved
+     - zero
+
+The tag is free for a new command from the cycle after the entry is offered,
+unless it is closing.
+
+Progress timeout
+----------------
+
+The ``timeout`` register sets a limit in core cycles, and 0 disables it. A
+command ages only while it waits for a missing chunk, that is while it is open,
+not on the packer, and the payload it needs next is not complete in the
+buffer. Accepting a chunk for the command sets its age to 0. A command whose
+age reaches the limit ends: its completion carries status 1, its complete
+chunks are freed, its credits return, and its tag enters the closing state.
+
+A command that has payloads ready, or whose payload the packer holds, never
+ages, so a host that stalls for a long time never ends a command, and a slot is
+never freed while the packer reads it.
+
+A chunk of a closing tag that is already being written when the command ends
+finishes, is freed at once and returns its credit. Later chunks of the tag are
+dropped and counted as ``late_chunks``. The tag stays closing until every
+chunk that the command was owed has arrived (taken or dropped), or until a
+ring write to ``tag_clear`` names it, and a command for a closing tag is
+dropped.
+
+Resets
+------
+
+``rst_n`` resets the core domain and both divided domains, and ``rst_ring_n``
+the ring domain alone. Each reset is synchronized for its assertion as well as
+its release, so every output changes only at an edge of its own clock.
+
+The datapath reset acts on all three of its domains at the same ``clk_div4``
+edge. The port handshakes ``dec_ready``, ``cmd_ready``, ``host_valid`` and
+``cpl_valid`` fall together at a ``clk_div4`` edge no more than seven core
+cycles after ``rst_n`` falls, and the logic behind them is reset at
+the next ``clk_div4`` edge, so no port accepts or offers a transfer while the
+logic behind it is in reset. At release, the logic leaves reset at a
+``clk_div4`` edge no more than seven core cycles after ``rst_n`` rises, and the
+handshakes resume one ``clk_div4`` cycle later. The ring does the same on
+``clk_ring`` for ``ring_out_valid``, within three ring cycles. A reset pulse must last at least 16 core
+cycles, or 3 ring cycles for ``rst_ring_n``.
+
+A datapath reset drops all commands, chunks and queued payloads, clears the
+error counters and leaves the ring's configuration as it was. After it, each
+decoder port drops and counts words until the next ``dec_first``, since the
+decoder pool may resume in the middle of a chunk.
+
+A ring reset restores the configuration defaults, which the core domain takes
+within 20 ring cycles, and cancels a counter read in flight on both sides: no
+response packet is sent for it.
+
+Register ring
+-------------
+
+The ring is a one-bit serial chain of nodes, one packet at a time. A packet is
+48 bits sent least significant bit first, with ``ring_in_valid`` high for
+exactly its 48 cycles and low for at least one cycle between packets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``node``
+     - the node addressed
+   * - 5:4
+     - ``op``
+     - 0 read, 1 write, 2 clear, 3 reserved
+   * - 6
+     - ``response``
+     - 0 in a request, 1 in a response
+   * - 7
+     - ``error``
+     - set in a response to an unknown address or op
+   * - 15:8
+     - ``address``
+     - register address
+   * - 47:16
+     - ``data``
+     - write data, or read data in a response
+
+Each node receives a whole packet before it sends anything. A packet for
+another node, or any response, is sent on unchanged. A request for this node
+(``node`` equal to ``ring_node_id``) is carried out and replaced by a response
+with the same node, op and address, ``response`` set and ``data`` holding the
+register's value after a write or before a clear. The ring master sends a
+request only after the response to the previous one has come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``id``
+     - read
+     - 0x4D435241
+     - block identifier
+   * - 0x01
+     - ``timeout``
+     - read, write
+     - 0x00100000
+     - progress timeout in core cycles, 0 disables it
+   * - 0x02
+     - ``tag_clear``
+     - write
+     - 0
+     - write a tag in bits 5:0 to end its closing state; reads 0
+   * - 0x03
+     - ``status``
+     - read
+     -
+     - bits 6:0 free slots, 14:8 free credits, 22:16 open commands
+   * - 0x10
+     - ``framing_words``
+     - read, clear
+     - 0
+     - words dropped by the decoder ports for framing
+   * - 0x11
+     - ``unknown_tag_chunks``
+     - read, clear
+     - 0
+     - chunks whose tag was not open
+   * - 0x12
+     - ``index_range_chunks``
+     - read, clear
+     - 0
+     - chunks whose index was at or beyond the chunk count
+   * - 0x13
+     - ``repeat_chunks``
+     - read, clear
+     - 0
+     - chunks received twice
+   * - 0x14
+     - ``late_chunks``
+     - read, clear
+     - 0
+     - chunks of a closing tag
+   * - 0x15
+     - ``tag_busy_commands``
+     - read, clear
+     - 0
+     - commands whose tag was open or closing
+   * - 0x16
+     - ``reserved_commands``
+     - read, clear
+     - 0
+     - commands with reserved bits set
+   * - 0x17
+     - ``timeouts``
+     - read, clear
+     - 0
+     - commands ended by the progress timeout
+
+Counters are 32 bits and stop at their maximum. They live in the core domain,
+so a datapath reset clears them and a read or clear takes a request and
+acknowledge handshake across the clocks. A clear returns the value before it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a write and a read to one chunk-buffer bank in one cycle
+     - cannot happen: the read goes ahead and the write arbiter picks a beat
+       for another bank, or waits
+   * - a chunk completing as its tag times out
+     - the chunk finishes, its slot is freed and its credit returned in the
+       cycle it completes, and it is not sent
+   * - a command load against a closing tag
+     - the command is dropped and counted in ``tag_busy_commands``
+   * - a command load in the cycle its tag's completion is offered
+     - the tag is still open in that cycle, so the command is dropped
+   * - a counter increment and a clear in one core cycle
+     - the clear wins and the increment of that cycle is counted, so the
+       counter reads 1
+   * - a counter clear during a read
+     - cannot happen: the ring carries one request at a time, and requests
+       are carried out in arrival order
+   * - a ``tag_clear`` write and a late chunk of that tag in one cycle
+     - the chunk is dropped and counted, and the tag is free from the next
+       cycle
+   * - a context save and restore of one command
+     - when the tracker picks the command the packer is leaving, the packer
+       goes on with it and neither saves nor restores
+   * - two decoder ports with headers in one cycle
+     - served one a cycle, round robin; the outcome does not depend on the order
+   * - two chunks with one tag and index on two ports
+     - the first header served is stored and the other is dropped as a repeat

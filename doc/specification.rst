@@ -1,0 +1,296 @@
+Mebsuta-CRA specification
+=========================
+
+Mebsuta-CRA is the flash channel response aggregator of the flash-array
+controller. Eight LDPC decoder ports deliver corrected 512-byte chunks in
+whatever order decoding finishes. The block stores them in a 32 KB chunk
+buffer, puts each command's chunks back in order, rotates the data to the host
+buffer's byte alignment and sends it to the host DMA as 256- or 512-byte
+payloads on a 512-bit port, followed by a 128-bit completion entry for each
+command. Configuration and error counters sit on a serial register ring. The
+controller holds two copies, one for each sixteen-channel flash complex, and
+the block is hardened once as one flat level, ``mebsuta_cra``.
+
+The data path carries one 32-byte beat per core cycle in both directions,
+which is what sixteen flash channels at 2,000 MT/s deliver. A 4 KB read leaves
+the host port in 128 core cycles. What a neighbour sees at the ports and
+registers is given in the interface document (Mebsuta-CRA interface), and this
+page gives the structure, clocking, floorplan and the sizes behind them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.0 ns
+     - write arbiter, chunk buffer, slot manager, command table, reorder
+       tracker, packer, output queue storage, event counters, divider, the
+       nine macros
+   * - ``clk_div2``
+     - divider, divide by 2
+     - 2.0 ns
+     - host and completion port registers and queue read pointers
+   * - ``clk_div4``
+     - divider, divide by 4
+     - 4.0 ns
+     - decoder port registers, gearboxes, staging buffers
+   * - ``clk_ring``
+     - port ``clk_ring``
+     - 10 ns
+     - ring node and configuration registers
+   * - ``clk_scan``
+     - port ``clk_core``, shift mode only
+     - 10 ns
+     - every flop
+
+The divider is a pair of flops on ``clk_core`` whose outputs are the divided
+clock waveforms themselves, so both divided clocks leave one flop stage after
+the core tree and their rising edges fall on the same core edge. Each passes a
+scan-bypass clock mux, and the constraints declare ``clk_div2`` and
+``clk_div4`` as generated clocks at those mux outputs against ``clk_core``.
+The ring clock passes a mux of the same kind.
+
+All ports are timed synchronously, because the decoder pool and the host DMA
+divide from the same chip clock and the same ``div_sync``. Every path between
+``clk_core`` and a divided clock is a one-core-cycle path in both directions,
+with no multicycle exception. This is what lets the staging buffers, output
+queues and the header handshake cross between the clocks without
+synchronizers. ``clk_ring`` is asynchronous to all others, and each ring
+crossing uses a two-flop synchronizer or a request and acknowledge handshake
+with held data, bounded to 1.0 ns datapath-only.
+
+A ``div_sync`` restart can produce one 3 ns ``clk_div4`` cycle, so paths from
+``clk_div4`` to ``clk_div4`` carry 1.0 ns of extra setup uncertainty and close
+in 3 ns.
+
+Modes
+~~~~~
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, the
+divided and ring clock roots are switched to the ``clk_core`` port, which then
+carries ``clk_scan`` at 100 MHz, and the reset synchronizers are bypassed by
+their reset ports.
+
+Resets
+------
+
+``rst_n`` passes a two-flop synchronizer on ``clk_core``. Its output sets two
+core-domain registers that change only in the core cycle just before a
+``clk_div4`` edge (``div_phase`` equal to 3): first ``block``, which drops the
+port handshakes, and one ``clk_div4`` cycle later ``reset``, which resets the
+logic. Because both change only at ``clk_div4`` edges, the core, ``clk_div2``
+and ``clk_div4`` flops all enter and leave reset at the same edge, and no
+staging buffer or queue is half reset. The ring has its own two-flop
+synchronizer with ``block`` and ``reset`` one ring cycle apart. All logic
+resets are synchronous, since ASAP7 has no scan flop with an asynchronous
+reset. The divider itself has no reset, and only ``div_sync`` sets its phase.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``cra_ingress_port`` (x8)
+     - clk_div4, clk_core
+     - port registers, header capture, 128-to-256-bit gearbox, staging buffer
+       of ``STAGE_DEPTH`` beats with its read side on ``clk_core``
+   * - ``cra_write_arbiter``
+     - clk_core
+     - bank-aware 8:1 arbiter, write data AND-OR tree, write registers at
+       each bank
+   * - ``cra_chunk_buffer``
+     - clk_core
+     - four banks of two 256x128 macros, read registers at each bank, 4:1
+       read mux
+   * - ``cra_slot_manager``
+     - clk_core
+     - header checks, free slot pool, credit pool and window credits, slot
+       assignment to ports
+   * - ``cra_command_table``
+     - clk_core
+     - command port, admission, context macro, per-command state flops,
+       progress timeout
+   * - ``cra_reorder_tracker``
+     - clk_core
+     - slot tag, index and state flops, match, select and advance,
+       payload-boundary scheduling
+   * - ``cra_packer``
+     - clk_core
+     - byte rotation, 256-to-512-bit assembly, payload cutting, context save
+       and restore at payload ends
+   * - ``cra_host_queue``, ``cra_completion_queue``
+     - clk_core, clk_div2
+     - output queues stored on ``clk_core``, read into ``clk_div2`` port
+       registers
+   * - ``cra_ring_node``
+     - clk_ring
+     - ring protocol, configuration registers, request handshake to the core
+   * - ``cra_event_counters``
+     - clk_core
+     - error counters, core copy of the configuration, handshake responses
+   * - ``cra_clock_divider``
+     - clk_core
+     - divider, ``div_sync`` and ``div_phase``, divided clock muxes
+   * - ``cra_reset_control``
+     - all
+     - reset synchronizers and the ``block`` and ``reset`` registers
+   * - wrappers
+     -
+     - ``cra_sram_256x128``, ``cra_sram_64x28``, ``cra_clock_gate``,
+       ``cra_clock_mux``, ``cra_sync``
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+These are the signals between units. Signals named for a clock are flops of
+that clock. A level handshake between ``clk_div4`` and ``clk_core`` works
+without synchronizers because the clocks are related, so every such path is
+timed as a one-core-cycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - behaviour
+   * - ingress port p, slot manager
+     - ``hdr_req``, ``hdr_tag[5:0]``, ``hdr_index[5:0]`` (clk_div4)
+     - the port raises ``hdr_req`` with the header of a chunk it has started
+       and holds all three until it sees ``hdr_ack``, then lowers
+       ``hdr_req``
+   * - slot manager, ingress port p
+     - ``hdr_ack``, ``hdr_accept``, ``hdr_slot[5:0]`` (clk_core)
+     - raised once for each request with the outcome (accept with a slot,
+       or drop) and held until ``hdr_req`` falls; a held chunk simply gets no
+       ``hdr_ack`` yet
+   * - ingress port p, write arbiter
+     - ``stage_valid``, ``stage_slot[5:0]``, ``stage_beat[3:0]``,
+       ``stage_data[255:0]``
+     - the oldest staged beat whose slot is known; the read pointer is a
+       ``clk_core`` flop inside the port
+   * - write arbiter, ingress port p
+     - ``stage_pop`` (clk_core)
+     - takes the beat shown in this cycle
+   * - ingress port p, event counters
+     - ``framing_toggle`` (clk_div4)
+     - toggles once for each word dropped for framing
+   * - packer, chunk buffer and write arbiter
+     - ``read_valid``, ``read_slot[5:0]``, ``read_beat[3:0]`` (clk_core)
+     - a read request; the arbiter keeps bank ``read_beat[1:0]`` free of
+       writes in the next cycle
+   * - write arbiter, chunk buffer
+     - per bank b: ``write_valid[b]``, ``write_row[b][7:0]``,
+       ``write_data[b][255:0]`` (clk_core)
+     - the bank write registers, applied to the macros in the cycle they hold
+       them
+   * - chunk buffer, packer
+     - ``read_data_valid``, ``read_data[255:0]`` (clk_core)
+     - the data of a request, exactly ``READ_LATENCY`` (4) cycles after it
+   * - write arbiter, slot manager and tracker
+     - ``chunk_done``, ``chunk_done_slot[5:0]`` (clk_core)
+     - one cycle after the macro write of a slot's sixteenth beat
+   * - packer, host queue
+     - ``host_push``, ``host_line[511:0]``, ``host_line_keep[63:0]``,
+       ``host_line_tag[5:0]``, ``host_line_addr[14:0]``,
+       ``host_line_sop``, ``host_line_eop`` (clk_core)
+     - one host beat into the queue; the packer pushes only with a credit
+   * - host queue, packer
+     - ``host_credit`` (clk_core)
+     - one entry freed; the packer starts with ``HOST_QUEUE_DEPTH`` credits
+   * - command table, completion queue
+     - ``completion_push``, ``completion_entry[127:0]`` (clk_core)
+     - one entry; pushed only with a credit
+   * - completion queue, command table
+     - ``completion_credit`` (clk_core)
+     - one entry freed; ``COMPLETION_QUEUE_DEPTH`` credits at reset
+   * - event counters, command table
+     - ``timeout_limit[31:0]``, ``tag_clear_valid``, ``tag_clear_tag[5:0]``
+       (clk_core)
+     - configuration copied from the ring, and a one-cycle request to end a
+       tag's closing state
+   * - slot manager and command table, event counters
+     - one-cycle pulses ``count_unknown_tag``, ``count_index_range``,
+       ``count_repeat``, ``count_late``, ``count_tag_busy``,
+       ``count_reserved``, ``count_timeout``; ``free_slots[6:0]``,
+       ``free_credits[6:0]``, ``open_commands[6:0]``
+     - events for the counters and levels for the ``status`` register
+   * - ring node, event counters
+     - ``ring_request`` (clk_ring), ``ring_request_op[1:0]``,
+       ``ring_request_address[7:0]``, ``ring_request_data[31:0]``
+     - four-phase request with data held until the acknowledge falls
+   * - event counters, ring node
+     - ``ring_acknowledge`` (clk_core), ``ring_response_data[31:0]``,
+       ``ring_response_error``
+     - raised with held data once the request is carried out, lowered after
+       the request falls
+   * - reset control, every unit
+     - ``block_core``, ``reset_core`` and their ``clk_div2``, ``clk_div4``
+       and ``clk_ring`` counterparts, active high
+     - handshake gating and synchronous reset
+
+The core-domain units among the slot manager, command table, tracker and
+packer connect to each other as their own section below describes.
+
+Chunk buffer
+------------
+
+A chunk is 32 words at its port, 16 beats of 32 bytes in the buffer and 8
+host beats. Slot s, beat b is stored in bank b[1:0] at row {s, b[3:2]}, and the
+two macros of a bank hold the low and high 128 bits of the beat. Each cycle the
+buffer takes at most one read and one write, in different banks.
+
+The read has priority. The packer's read request is a flop, so the write
+arbiter sees in cycle t the bank that the reader will use in cycle t+1, and
+picks among the ports' staged beats, round robin, one whose bank differs. The
+choice is written into that bank's write registers at the end of cycle t, the
+macros take the read and the write at the end of cycle t+1, the bank read
+registers take the macro output at the end of t+2, and the 4:1 mux register at
+the end of t+3, so the data reaches the packer in cycle t+4.
+
+Measured figures
+----------------
+
+The testbench prints these figures. They hold for commands whose host offset
+is a multiple of 64.
+
+``sustained_permille``
+    Host bytes sent, in thousandths of 32 bytes a core cycle, over a window
+    of 16,384 core cycles that starts on a ``clk_div2`` edge after the
+    sixteenth completion of the sixteen-channel workload. The run also prints
+    the idle host cycles in the window.
+
+``drain_4k_cycles``
+    The core cycles that the host beats of a 64-byte-aligned 4 KB command
+    occupy, from its first beat's ``clk_div2`` edge to the ``clk_div2`` edge
+    after its last, for a command whose chunks are all present when its first
+    beat leaves and with no other command ready.
+
+``release_latency_cycles``
+    The core cycles from the write that completes a command's next chunk in
+    the chunk buffer to the ``clk_div2`` edge where the command's first host
+    beat from it is offered, without contention. The testbench sees the
+    decoder ports and not the buffer, so it takes the write as
+    ``INGRESS_LATENCY`` core cycles after the ``clk_div4`` edge that accepts
+    the chunk's last word, which is the uncontended ingress latency stated
+    below and checked by the ingress unit's own test.
+
+Ingress latency
+~~~~~~~~~~~~~~~
+
+A port accepts word w of a chunk into its port register at a ``clk_div4``
+edge. At the next ``clk_div4`` edge the gearbox writes the beat of words w-1
+and w into the staging buffer, the arbiter picks it in the following core
+cycle, and the macros take it one core cycle later. Without contention the
+write of a chunk's sixteenth beat therefore comes exactly ``INGRESS_LATENCY``
+= 6 core cycles after the ``clk_div4`` edge that accepts the chunk's last word.
