@@ -294,3 +294,16 @@ and w into the staging buffer, the arbiter picks it in the following core
 cycle, and the macros take it one core cycle later. Without contention the
 write of a chunk's sixteenth beat therefore comes exactly ``INGRESS_LATENCY``
 = 6 core cycles after the ``clk_div4`` edge that accepts the chunk's last word.
+
+Instance names
+~~~~~~~~~~~~~~
+
+The constraints and the flow scripts find the clock structure by these
+instance names, which the RTL keeps: ``u_divider`` (``cra_clock_divider``)
+with its clock muxes ``u_divider/u_div2_mux`` and ``u_divider/u_div4_mux``,
+the ring clock mux ``u_ring_mux``, and ``u_reset`` (``cra_reset_control``).
+Each ``cra_clock_mux`` holds one kit cell ``u_cell`` whose output is the clock
+root, and each ``cra_clock_gate`` one ICG cell ``u_cell``. The ports are
+``u_port_0`` to ``u_port_7``, the chunk buffer ``u_buffer`` with macros
+``u_bank_<b>_low`` and ``u_bank_<b>_high`` (each a ``cra_sram_256x128``
+holding ``u_macro``), and the context macro ``u_commands/u_context/u_macro``.
