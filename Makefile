@@ -1,0 +1,30 @@
+# Mebsuta-CRA build and check targets
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/mebsuta_cra.toml
+PYTHON ?= python3
+
+help:
+	@echo "make ci        checks run on every landing (the README's test command)"
+	@echo "make test      model tests and unit testbenches"
+	@echo "make bench     sign-off's design and bench checks on the RTL"
+	@echo "make model     Murphi model check of the protocol (outside CI)"
+	@echo "make place     flow through detailed placement"
+	@echo "make signoff   every level from RTL to GDS, then every check"
+
+build:
+	mkdir -p build
+
+# model and unit tests
+test: build
+	$(PYTHON) -m pytest -q tests
+
+# sign-off groups on the RTL
+bench: build
+	signoff run $(CONFIG) --only lock,design,bench
+
+-include model/murphi/model.mk
+-include flow/flow.mk
+
+.PHONY: help test bench ci

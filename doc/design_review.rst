@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and worked only from the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of the
+plan later added cases S1 to S5. Every fault below changed the plan or the
+specification as stated, and the last column names the test or run that
+covers it. Where that test has not run yet, the status column says so.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sixteen channels each bring a chunk every 256 core cycles, so sixteen
+       commands must stream at once. With whole-command credits only eight
+       4 KB commands fit in 64 slots, and draining one command at a time
+       leaves the host idle 240 of every 256 cycles.
+     - high
+     - Each command holds a window of four chunk credits, commands take turns
+       at payload ends with the packer's position saved in the context macro,
+       and the decoder pool obeys a window rule.
+     - bench run ``workload`` (``sustained_permille``), message model
+   * - R2
+     - Ports start up to 28 core cycles apart, so a window that opens at the
+       first completion catches the start-up lag and reads 998 or 999 on a
+       correct design.
+     - high
+     - The window opens after the sixteenth completion, and the run prints
+       the idle host cycles in it.
+     - bench run ``workload``
+   * - R3
+     - A 4 KB command at host offset 16 needs 65 host beats, so back-to-back
+       such commands reach about 985 permille.
+     - medium
+     - The figures hold for offsets that are multiples of 64, and the
+       interface states the extra beat at other offsets.
+     - bench run ``alignment`` at offsets 0, 16, 32 and 63
+   * - R4
+     - A 64-chunk command takes every credit and loses chunk 0. No command
+       drains, so a drain timer never starts and the block is wedged.
+     - high
+     - A progress timeout covers every open command, visited by a scanner
+       one command a cycle.
+     - bench run ``timeout``
+   * - R5
+     - Tag 9 times out while its chunk 5 is written into slot 22. Freeing the
+       slot lets a new chunk overwrite it, keeping it leaks it, and a reused
+       tag 9 would take the old chunk 5.
+     - high
+     - A timed-out tag enters a closing state. Chunks in flight finish and
+       are freed, later ones are dropped and counted, and the tag is refused
+       until its owed chunks have arrived or the ring clears it.
+     - bench run ``timeout``, message model
+   * - R6
+     - With a rule that never shortens a phase, a restart can hold
+       ``clk_div4`` low for three core cycles while a neighbour following the
+       new phase retires a word that the port never captures.
+     - high
+     - From k+1 each divided clock follows the aligned waveform. The one short
+       cycle is a 3 ns ``clk_div4`` period, so ``clk_div4`` paths carry 1.0 ns
+       of extra setup uncertainty. A restart is meant for idle ports.
+     - bench run ``divider``, func-mode timing with the added uncertainty
+   * - R7
+     - A reset just after a ``clk_div4`` edge leaves a registered
+       ``dec_ready`` high for 3.7 ns, and after release the port takes the
+       pool's word 13 as a header, so every later chunk is misframed.
+     - high
+     - ``dec_first`` marks each chunk's first word, and ports drop words until
+       it after a reset. Handshake outputs drop before the logic is reset
+       (changed again by S4).
+     - bench run ``reset_core``
+   * - R8
+     - At 1,000 flops a chain within one domain, the block needs 17 to 21
+       chains against 16 scan ports.
+     - medium
+     - 24 chains, split per domain after the first synthesis.
+     - scan shift simulation, floorplan and scan check in CI (not run yet)
+   * - R9
+     - With the divider branch leaving the root early, a core launch at 330 ps
+       and a ``clk_div2`` capture at 400 ps give -55 ps of hold at SS on a
+       flop-to-flop crossing, for about 730 bits.
+     - medium
+     - The output queues are stored on ``clk_core`` and read through their
+       mux into the ``clk_div2`` port registers, core sinks aim high and
+       divided sinks low in their windows, and one delay cell per crossing
+       bit is budgeted.
+     - sign-off hold at SS and FF, clock table crossing skew (not run yet)
+   * - R10
+     - The controller's grid already drops 1.3 to 2.7%, so a block that uses
+       most of 2% at its own pins pushes the sum over the limit.
+     - medium
+     - The block's grid is designed for 1% at its M9 pins, the limit stays 2%,
+       and the integration notes give the controller's share.
+     - sign-off ``ir`` figure against the 1% design target (not run yet)
+   * - R11
+     - OpenSTA rejects ``set_max_delay -datapath_only``.
+     - low
+     - Ring crossings use ``set_max_delay 1.0 -ignore_clock_latency`` with
+       ``set_false_path -hold``.
+     - ``signoff run --early`` in CI
+   * - S1
+     - Host offset 64 with 512-byte payloads: chunk 0's slot is held until
+       the payload that also needs chunk 1 leaves. The i-4 rule lets the pool
+       start chunk 4 after chunk 0 alone, chunk 4 is held beyond the window,
+       and chunk 1 queued behind it on the same port never arrives.
+     - high
+     - The pool rule is i-3, and a command is ready only when its whole next
+       payload is in the buffer, so the packer never waits in mid-payload.
+     - bench run ``window``, message model with spanning payloads
+   * - S2
+     - A host stall of 12,000 cycles with a 10,000-cycle timeout ends a
+       command whose payload is half sent, frees its slot, and the rest of
+       the payload carries another command's data.
+     - high
+     - A command ages only while it waits for a missing chunk and is not on
+       the packer, so a stalled host ends no command and no slot is freed
+       under the packer.
+     - bench run ``timeout`` with a long host stall
+   * - S3
+     - After ``rst_n`` alone, tag 5 is reused at once and the pool's late
+       chunk 2 of the old command is stored as the new command's chunk 2.
+     - high
+     - The block cannot know a dropped command's owed chunks, so the interface
+       makes it an obligation of the command source not to reuse such a tag
+       until the pool has delivered or discarded the old chunks. Late chunks
+       of an unused tag are dropped and counted.
+     - bench run ``reset_core`` with late chunks
+   * - S4
+     - ``host_valid`` gated by the asynchronous reset can fall 10 ps before
+       the DMA's ``clk_div2`` edge, and the DMA, which takes the port as
+       synchronous, captures a mix.
+     - high
+     - Reset assertion is synchronized too. The handshakes fall at a
+       ``clk_div4`` edge, the same for all three datapath domains, and the
+       logic is reset one ``clk_div4`` cycle later.
+     - bench run ``reset_core`` and ``reset_ring``, sign-off timing of the
+       handshake outputs
+   * - S5
+     - Clearing the divider's phase with ``rst_n`` restarts the divided clocks
+       out of phase with the neighbours in three cases of four, with no
+       ``div_sync`` due.
+     - high
+     - ``rst_n`` does not touch the divider. Only ``div_sync`` sets the phase,
+       and a pulse is required during the power-up reset.
+     - bench run ``reset_core`` checks ``div_phase`` against the bench's own
+       divider across the reset
+
+One point was not taken. Sizing ``STAGE_DEPTH`` by the final instance count,
+which layout raises with port, hold, clock and tap cells, was suggested. The
+requirements set the depth once trial synthesis gives the area, so the first
+synthesis's cell count decides, and the README reports the final instance
+count beside it.
