@@ -307,3 +307,67 @@ root, and each ``cra_clock_gate`` one ICG cell ``u_cell``. The ports are
 ``u_port_0`` to ``u_port_7``, the chunk buffer ``u_buffer`` with macros
 ``u_bank_<b>_low`` and ``u_bank_<b>_high`` (each a ``cra_sram_256x128``
 holding ``u_macro``), and the context macro ``u_commands/u_context/u_macro``.
+
+Ordering, slots and credits
+---------------------------
+
+Sixteen flash channels at 2 GB/s make the 32 GB/s of the data path. A 4 KB
+read comes from one channel, so its eight chunks arrive about 256 core cycles
+apart, and about sixteen commands stream at once. Each command therefore holds
+a window of W = 4 chunk credits, and sixteen such windows fill the 64 slots.
+Admission takes min(4, chunk count) credits from the pool. When a slot is
+freed, its credit stays with the command while the command has chunks beyond
+its window, and otherwise returns to the pool. The window rule of the
+interface (i-3) keeps every held chunk's window moving, as the protocol model
+shows.
+
+A command is ready when every chunk that its next payload touches is complete
+in the buffer. A payload of 512 bytes touches at most two chunks. The tracker
+picks a ready command round robin, compares every slot's tag and index with
+that command's next chunk, selects the match and advances, in two core cycles,
+and looks one chunk ahead so that a command's consecutive chunks leave without
+a gap. Commands take turns at payload ends. When the packer leaves a command
+at a payload end it writes the command's position to the context macro, and
+reads it back when the command's turn comes again. A cut that falls inside a
+buffer beat makes the packer read that beat again, which costs a cycle only
+for commands whose host offset is not a multiple of 32 bytes.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, whose core holds the standard
+cells and macros at 53% utilization at the start. The data flows from south to
+north:
+
+- The eight chunk-buffer macros form one row across the middle, from about
+  45 um off the west edge to the east edge. Each bank is a facing pair, the
+  west macro mirrored (MY) and the east one unmirrored (R0), so that both pin
+  edges face a shared 12 um channel. Banks 0 to 3 run from west to east.
+- The ingress ports sit in the south band under their pins, port 0 at the west
+  end, with the arbiter's AND-OR tree along the south side of the macro row.
+- The packer and the host and completion queues sit in the north band under
+  their pins, with the read mux along the north side of the row.
+- The west column holds the command table, the context macro, the tracker,
+  the ring node and the divider, next to their pins.
+
+Signals route on M2 to M7. Power uses M1 and M2 rails with straps on M8 and
+M9 only, joined by via stacks, and the supply pins are on M9. Each macro's M4
+supply pins reach M8 through via stacks over the macro. The grid is designed
+for 1% static drop at its M9 pins, with 5 mW for each chunk-buffer macro and
+1 mW for the context macro, so that the controller's grid keeps the other 1%
+of the 2% limit.
+
+Clock tree
+----------
+
+The targets at SS from the ``clk_core`` pin are at most 350 ps to core sinks,
+with the mean at the core port registers at least 310 ps, and at most 420 ps
+to divided sinks, with the mean at the divided port registers at least 370 ps.
+Skew is at most 80 ps within each domain and between launch and capture on
+every crossing between ``clk_core`` and a divided clock, at SS and FF. The
+divided trees inherit the core latency up to the divider, so the divider takes
+its clock from a short branch next to the root. The core tree is built first,
+then the divided trees are balanced to theirs, and the SRAM clock pins hang on
+the core register tree. Core sinks aim near the top of their window and divided
+sinks near the bottom, about 30 ps apart, because the wide crossings all pass
+through logic and only narrow control crosses flop to flop.
