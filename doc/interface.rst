@@ -245,8 +245,10 @@ window, min(4, chunk count), and admission takes them. Commands are admitted in
 order, so a command waiting for credits holds the port.
 
 A command whose tag is open or closing, or whose reserved bits are not zero,
-is taken, dropped and counted (``tag_busy_commands`` or
-``reserved_commands``). It gets no completion.
+is taken at once, whatever the free credits, dropped and counted. A command
+with reserved bits set counts in ``reserved_commands`` only, whatever its tag,
+and otherwise a busy tag counts in ``tag_busy_commands``. A dropped command
+gets no completion.
 
 After a datapath reset, the tags that were open are free again, and the block
 no longer knows which chunks they were still owed. The command source must not
@@ -280,8 +282,10 @@ because its first and last beats are partial.
 Completion port
 ---------------
 
-One entry is offered for each admitted command, after the command's last host
-beat has been accepted, or when the progress timeout ends it.
+One entry is offered for each admitted command, once the command has ended,
+either by sending its last payload or by the progress timeout, and every host
+beat that the command had sent before has been accepted at the host port.
+Completions leave in the order in which their commands ended.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +301,7 @@ beat has been accepted, or when the progress timeout ends it.
      - 0 done, 1 timed out
    * - 14:8
      - ``chunks``
-     - chunks sent to the host, 0 to 64
+     - chunks sent to the host in full, 0 to 64
    * - 31:16
      - ``bytes``
      - bytes sent to the host, 0 to 32768
@@ -314,7 +318,8 @@ Progress timeout
 The ``timeout`` register sets a limit in core cycles, and 0 disables it. A
 command ages only while it waits for a missing chunk, that is while it is open,
 not on the packer, and the payload it needs next is not complete in the
-buffer. Accepting a chunk for the command sets its age to 0. A command whose
+buffer. Accepting a chunk for the command, that is giving its header a slot,
+sets its age to 0. A command whose
 age reaches the limit ends: its completion carries status 1, its complete
 chunks are freed, its credits return, and its tag enters the closing state.
 
@@ -324,8 +329,10 @@ never freed while the packer reads it.
 
 A chunk of a closing tag that is already being written when the command ends
 finishes, is freed at once and returns its credit. Later chunks of the tag are
-dropped and counted as ``late_chunks``. The tag stays closing until every
-chunk that the command was owed has arrived (taken or dropped), or until a
+dropped and counted as ``late_chunks``. The tag stays closing until the chunk
+in flight has finished and every chunk index that the command was still owed
+has arrived once (a late chunk with an index that was not owed is counted but
+settles nothing), or until a
 ring write to ``tag_clear`` names it, and a command for a closing tag is
 dropped.
 
@@ -464,7 +471,9 @@ request only after the response to the previous one has come back.
      - 0
      - commands ended by the progress timeout
 
-Counters are 32 bits and stop at their maximum. They live in the core domain,
+An access that the table does not list for a register, or any access to an
+unlisted address, changes nothing and is answered with ``error`` set and data
+0. Counters are 32 bits and stop at their maximum. They live in the core domain,
 so a datapath reset clears them and a read or clear takes a request and
 acknowledge handshake across the clocks. A clear returns the value before it.
 

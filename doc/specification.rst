@@ -207,13 +207,17 @@ timed as a one-core-cycle path.
      - one host beat into the queue; the packer pushes only with a credit
    * - host queue, packer
      - ``host_credit`` (clk_core)
-     - one entry freed; the packer starts with ``HOST_QUEUE_DEPTH`` credits
+     - one line accepted at the host port (valid and ready at a ``clk_div2``
+       edge), which frees its entry; the packer starts with
+       ``HOST_QUEUE_DEPTH`` credits, and the command table counts the same
+       pulses to hold each completion until its command's lines are accepted
    * - command table, completion queue
      - ``completion_push``, ``completion_entry[127:0]`` (clk_core)
      - one entry; pushed only with a credit
    * - completion queue, command table
      - ``completion_credit`` (clk_core)
-     - one entry freed; ``COMPLETION_QUEUE_DEPTH`` credits at reset
+     - one entry accepted at the completion port; ``COMPLETION_QUEUE_DEPTH``
+       credits at reset
    * - event counters, command table
      - ``timeout_limit[31:0]``, ``tag_clear_valid``, ``tag_clear_tag[5:0]``
        (clk_core)
