@@ -1,0 +1,56 @@
+// Clock divider for clk_div2 and clk_div4, restarted by div_sync.
+// Two clk_core flops hold the divided waveforms themselves, so both divided
+// clocks leave one flop stage after the core tree and rise on the same core
+// edge. The pair also encodes the phase, (div2, div4) being (1,1) in phase 0,
+// (0,1) in 1, (1,0) in 2 and (0,0) in 3. The flops take div_sync directly as
+// its port registers, and a pulse loads phase 0 for the cycle after the edge
+// that takes it. Each divided clock leaves through a scan-bypass mux.
+module cra_clock_divider (
+    input  logic       clk_core,
+    input  logic       scan_mode,
+    input  logic       div_sync,
+    output logic       clk_div2,
+    output logic       clk_div4,
+    output logic [1:0] div_phase,
+    output logic [1:0] core_phase
+);
+
+    logic div2_wave;
+    logic div4_wave;
+    logic div2_next;
+    logic div4_next;
+    logic [1:0] phase_next;
+
+    // next phase, or phase 0 after a sync pulse
+    assign div2_next = div_sync | ~div2_wave;
+    assign div4_next = div_sync | ~(div2_wave ^ div4_wave);
+    assign phase_next = {~div4_next, ~div2_next};
+
+    // No reset: only div_sync sets the phase, so rst_n never moves the edges.
+    always_ff @(posedge clk_core) begin
+        div2_wave <= div2_next;
+        div4_wave <= div4_next;
+    end
+
+    // phase for the pins and for the reset control
+    always_ff @(posedge clk_core) begin
+        div_phase <= phase_next;
+        core_phase <= phase_next;
+    end
+
+    // scan bypass
+    cra_clock_mux u_div2_mux (
+        .clk_0   (div2_wave),
+        .clk_1   (clk_core),
+        .select  (scan_mode),
+        .clk_out (clk_div2)
+    );
+
+    cra_clock_mux u_div4_mux (
+        .clk_0   (div4_wave),
+        .clk_1   (clk_core),
+        .select  (scan_mode),
+        .clk_out (clk_div4)
+    );
+
+endmodule

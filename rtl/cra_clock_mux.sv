@@ -1,0 +1,25 @@
+// Clock mux: clk_1 when select is 1, else clk_0
+module cra_clock_mux (
+    input  logic clk_0,
+    input  logic clk_1,
+    input  logic select,
+    output logic clk_out
+);
+
+    logic select_n;
+
+    // The kit has no MUX2, so an AO22 forms the mux from the select and its inverse.
+    INVx2_ASAP7_75t_L u_select_inverter (
+        .A (select),
+        .Y (select_n)
+    );
+
+    AO22x2_ASAP7_75t_L u_cell (
+        .A1 (clk_0),
+        .A2 (select_n),
+        .B1 (clk_1),
+        .B2 (select),
+        .Y  (clk_out)
+    );
+
+endmodule

@@ -1,0 +1,99 @@
+"""Unit testbenches of the clocking, reset, output queue and ring units."""
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "periphery"
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+
+# Kit cells that the RTL instantiates, with the kit file that models each.
+# The kit ships Verilog for its RVT cells only. The LVT cells have the same
+# function, so the models are copied into the build folder under LVT names.
+KIT_CELLS = {
+    "AO22x2": "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "INVx2": "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "ICGx1": "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+}
+KIT_PRIMITIVES = {"altos_latch": "asap7sc7p5t_SEQ_RVT_TT_220101.v"}
+
+WRAPPERS = ["cra_sync", "cra_clock_gate", "cra_clock_mux"]
+
+BENCHES = {
+    "tb_clock_divider": ["cra_clock_divider"],
+    "tb_reset_control": ["cra_clock_divider", "cra_reset_control"],
+    "tb_output_queues": ["cra_clock_divider", "cra_reset_control", "cra_host_queue", "cra_completion_queue"],
+    "tb_ring": ["cra_clock_divider", "cra_reset_control", "cra_ring_node", "cra_event_counters"],
+}
+
+
+def _extract(text, keyword, name):
+    match = re.search(rf"^{keyword} {name}\b.*?^end{keyword}\b", text, re.S | re.M)
+    if match is None:
+        raise RuntimeError(f"{keyword} {name} not found in the kit's Verilog")
+    return match.group(0)
+
+
+def kit_models():
+    """Write the kit's models of the cells in use to the build folder."""
+    BUILD.mkdir(parents=True, exist_ok=True)
+    parts = ["`timescale 1ns/10ps"]
+    for cell, file_name in KIT_CELLS.items():
+        text = (KIT / file_name).read_text()
+        body = _extract(text, "module", f"{cell}_ASAP7_75t_R")
+        parts.append(body.replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
+    for primitive, file_name in KIT_PRIMITIVES.items():
+        parts.append(_extract((KIT / file_name).read_text(), "primitive", primitive))
+    path = BUILD / "kit_cells.v"
+    path.write_text("\n\n".join(parts) + "\n")
+    return path
+
+
+def build(bench):
+    models = kit_models()
+    sources = [ROOT / "rtl" / "cra_pkg.sv"]
+    sources += [ROOT / "rtl" / f"{name}.sv" for name in WRAPPERS + BENCHES[bench]]
+    sources += [models, HERE / f"{bench}.sv"]
+    out = BUILD / bench
+    command = [
+        "verilator", "--binary", "--timing", "-j", "2",
+        "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
+        "--top-module", bench, "--Mdir", str(out), "-o", bench,
+    ] + [str(path) for path in sources]
+    subprocess.run(command, check=True, cwd=ROOT, capture_output=True, text=True)
+    return out / bench
+
+
+def run(bench):
+    binary = build(bench)
+    result = subprocess.run([str(binary)], cwd=ROOT, capture_output=True, text=True, timeout=300)
+    lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    return result.returncode, lines
+
+
+@pytest.mark.parametrize("bench", sorted(BENCHES))
+def test_bench(bench):
+    returncode, lines = run(bench)
+    failures = [line for line in lines if "FAIL" in line or "%Error" in line]
+    assert returncode == 0, "\n".join(lines[-20:])
+    assert not failures, "\n".join(failures[:20])
+    assert lines and lines[-1] == "PASS", "\n".join(lines[-20:])
+
+
+if __name__ == "__main__":
+    names = sys.argv[1:] or sorted(BENCHES)
+    verdict = 0
+    for name in names:
+        code, output = run(name)
+        print("\n".join(output))
+        passed = code == 0 and output and output[-1] == "PASS" and not any("FAIL" in line for line in output)
+        print(f"{name}: {'passed' if passed else 'FAILED'}")
+        verdict |= not passed
+    sys.exit(verdict)
