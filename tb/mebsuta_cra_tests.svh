@@ -1,0 +1,969 @@
+// Mebsuta-CRA testbench runs, one task per +test= name
+
+  // ---------------------------------------------------------------- shared pieces
+
+  // bytes the command can send once chunks below the given index are in
+  function automatic int sendable_bytes(Command command, int chunks_in);
+    int position;
+    int stop;
+    position = 0;
+    while (position < command.total) begin
+      stop = command.payload_end(position);
+      if (stop > chunks_in * CHUNK_BYTES) break;
+      position = stop;
+    end
+    return position;
+  endfunction
+
+  function automatic ChunkJob stray_chunk(int tag, int index);
+    ChunkJob job;
+    job = new(null, index);
+    job.tag = 6'(tag);
+    job.data_serial = 100000 + tag * 64 + index;
+    job.gated = 0;
+    job.wait_admitted = 0;
+    return job;
+  endfunction
+
+  function automatic ChunkJob unframed_words(int count);
+    ChunkJob job;
+    job = new(null, 0);
+    job.burst = 1;
+    job.words = count;
+    job.gated = 0;
+    job.wait_admitted = 0;
+    return job;
+  endfunction
+
+  function automatic ChunkJob late_chunk(Command command, int index);
+    ChunkJob job;
+    job = chunk(command, index);
+    job.gated = 0;
+    job.wait_admitted = 0;
+    job.expected_outcome = OUTCOME_LATE;
+    return job;
+  endfunction
+
+  function automatic Command random_command(int tag, int max_chunks);
+    Command command;
+    command = new_command(tag, 1 + random_below(max_chunks), random_below(512), chance(500) ? 512 : 256);
+    return command;
+  endfunction
+
+  function automatic bit host_idle();
+    return !host_valid && !host_pending;
+  endfunction
+
+  // ---------------------------------------------------------------- workload
+  // Sixteen flash channels, each a stream of back-to-back 4 KB commands at one
+  // chunk per 256 core cycles. Each channel starts two chunks ahead, so decode
+  // jitter never leaves a port without a chunk while the design keeps up.
+
+  task automatic test_workload();
+    localparam int CHANNELS = 16;
+    localparam int LEAD = 2;
+    localparam int ISSUE_AHEAD = 600;
+    localparam int JITTER = 192;
+    longint start;
+    longint stop_issue;
+    longint next_issue[CHANNELS];
+    int issued[CHANNELS];
+    Command last_of_tag[64];
+    ChunkJob scheduled[$];
+    ChunkJob job;
+    Command command;
+    int tag;
+    int slot;
+    longint nominal;
+    longint due;
+    longint words_at_start[8];
+    longint stalls_at_start[8];
+    longint idle_at_start[8];
+    longint permille;
+    string line;
+
+    watchdog_cycles = 70000;
+    window_enabled = 1;
+    host_ready_permille = 1000;
+    cpl_ready_permille = 1000;
+    start = cycle + 64;
+    stop_issue = start + 40000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      issued[c] = 0;
+      next_issue[c] = start + c * 16 + 256 * (0 - LEAD) - ISSUE_AHEAD;
+    end
+    for (int t = 0; t < 64; t++) last_of_tag[t] = null;
+
+    while (1) begin
+      @(tick_done);
+
+      // commands, each issued ahead of its first chunk once its tag is free
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (next_issue[c] <= cycle && next_issue[c] <= stop_issue) begin
+          tag = c + 16 * (issued[c] % 4);
+          if (last_of_tag[tag] == null || last_of_tag[tag].completion_accepted) begin
+            command = new_command(tag, 8, 64 * random_below(8), 512);
+            last_of_tag[tag] = command;
+            submit(command);
+            for (int i = 0; i < 8; i++) begin
+              job = chunk(command, i);
+              nominal = start + c * 16 + 256 * (8 * issued[c] + i - LEAD);
+              due = nominal + random_below(JITTER);
+              job.not_before = due < cycle ? cycle : due;
+              slot = scheduled.size();
+              while (slot > 0 && scheduled[slot - 1].not_before > job.not_before) slot--;
+              scheduled.insert(slot, job);
+            end
+            issued[c]++;
+            next_issue[c] = start + c * 16 + 256 * (8 * issued[c] - LEAD) - ISSUE_AHEAD;
+          end
+        end
+      end
+
+      // decoded chunks join the pool in the order decoding finished
+      while (scheduled.size() > 0 && scheduled[0].not_before <= cycle) pool.push_back(scheduled.pop_front());
+
+      if (window_start >= 0 && cycle == window_start) begin
+        for (int port = 0; port < 8; port++) begin
+          words_at_start[port] = port_words[port];
+          stalls_at_start[port] = port_stalls[port];
+          idle_at_start[port] = port_idle[port];
+        end
+      end
+      if (window_start >= 0 && !window_reported && cycle >= window_start + 16384 + 2) begin
+        window_reported = 1;
+        permille = window_bytes * 1000 / (32 * 16384);
+        $display("FIGURE sustained_permille %0d", permille);
+        $display("FIGURE idle_host_cycles %0d", 8192 - window_beats);
+        $display("FIGURE sustained_window_start_ns %0d", longint'(window_start * period_ns));
+        $display("FIGURE sustained_window_end_ns %0d", longint'((window_start + 16384) * period_ns));
+        note($sformatf("sustained window: core edges %0d to %0d, %0d host bytes in %0d beats, %0d idle clk_div2 cycles",
+                       window_start, window_start + 16384, window_bytes, window_beats, 8192 - window_beats));
+        line = "decoder words taken per port in the window:";
+        for (int port = 0; port < 8; port++)
+          line = {line, $sformatf(" %0d", port_words[port] - words_at_start[port])};
+        note($sformatf("%s of 4096; not ready with a word:%s; no word to offer:%s", line,
+                       port_list(port_stalls, stalls_at_start), port_list(port_idle, idle_at_start)));
+      end
+
+      if (cycle > stop_issue && scheduled.size() == 0 && pool.size() == 0) break;
+    end
+
+    wait_all_ended(6000);
+    wait_ports_idle(1000);
+    if (!window_reported) fail("the sustained window never closed");
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  function automatic string port_list(longint now[8], longint earlier[8]);
+    string line;
+    line = "";
+    for (int port = 0; port < 8; port++) line = {line, $sformatf(" %0d", now[port] - earlier[port])};
+    return line;
+  endfunction
+
+  // ---------------------------------------------------------------- alignment
+
+  task automatic measure_release(int tag, int chunks, int offset, int payload);
+    Command command;
+    ChunkJob job;
+    int sendable;
+    longint deadline;
+    command = new_command(tag, chunks, offset, payload);
+    submit(command);
+    wait_accepted(command, 200);
+    ticks(ADMIT_MARGIN + 4);
+    for (int i = 0; i < chunks; i++) begin
+      sendable = sendable_bytes(command, i);
+      deadline = cycle + 2000;
+      while ((command.sent != sendable || !host_idle()) && cycle < deadline) @(tick_done);
+      ticks(16);
+      job = chunk(command, i);
+      probe_edge = -1;
+      probe_job = job;
+      send(i % 8, job);
+      deadline = cycle + 1000;
+      while (probe_job != null && cycle < deadline) @(tick_done);
+      if (probe_job != null) begin
+        fail($sformatf("%s: no host line within 1000 cycles of chunk %0d", command.name(), i));
+        probe_job = null;
+      end
+    end
+    wait_ended(command, 2000);
+  endtask
+
+  task automatic test_alignment();
+    int offsets[4];
+    int sizes[2];
+    int tag;
+    int expected_beats;
+    longint worst;
+    Command big;
+    Command short_command;
+    Command single;
+    Command full;
+    Command drain;
+
+    watchdog_cycles = 60000;
+    offsets = '{0, 16, 32, 63};
+    sizes = '{256, 512};
+    tag = 0;
+
+    // data, keeps and beat counts at each offset and payload size
+    foreach (offsets[o]) begin
+      foreach (sizes[s]) begin
+        big = new_command(tag, 8, offsets[o], sizes[s]);
+        short_command = new_command(tag + 1, 3, offsets[o], sizes[s]);
+        single = new_command(tag + 2, 1, offsets[o], sizes[s]);
+        submit(big);
+        submit(short_command);
+        submit(single);
+        deliver(big);
+        deliver(short_command);
+        deliver(single);
+        wait_ended(big, 4000);
+        wait_ended(short_command, 2000);
+        wait_ended(single, 2000);
+        expected_beats = offsets[o] % 64 == 0 ? 64 : 65;
+        if (big.beats != expected_beats)
+          fail($sformatf("%s took %0d host beats, the interface gives %0d", big.name(), big.beats, expected_beats));
+        note($sformatf("ALIGN offset %0d, %0d-byte payloads: 4 KB in %0d beats (expected %0d), 3 chunks in %0d beats, 1 chunk in %0d beats",
+                       offsets[o], sizes[s], big.beats, expected_beats, short_command.beats, single.beats));
+        tag += 3;
+      end
+    end
+
+    // one 64-chunk command, every index and the top of host_addr
+    full = new_command(tag, 64, 63, 256);
+    submit(full);
+    deliver(full);
+    wait_ended(full, 8000);
+    note($sformatf("ALIGN offset 63, 256-byte payloads: 32 KB in %0d beats", full.beats));
+    tag++;
+
+    // release latency, one chunk at a time with the host idle
+    measure_release(tag, 3, 0, 512);
+    measure_release(tag + 1, 3, 64, 256);
+    measure_release(tag + 2, 2, 448, 512);
+    measure_release(tag + 3, 2, 0, 256);
+    tag += 4;
+    worst = -1;
+    foreach (latencies[n]) if (latencies[n] > worst) worst = latencies[n];
+    if (worst < 0) fail("no release latency was measured");
+    else $display("FIGURE release_latency_cycles %0d", worst);
+
+    // drain of a 4 KB command: chunks 0 to 3 in the buffer, the rest waiting at the ports
+    drain = new_command(tag, 4, 0, 512);
+    submit(drain);
+    wait_accepted(drain, 200);
+    host_stall = 1;
+    deliver(drain);
+    wait_ports_idle(2000);
+    ticks(40);
+    host_stall = 0;
+    wait_ended(drain, 2000);
+    note($sformatf("drain of a 2 KB command with every chunk in the buffer: %0d core cycles",
+                   drain.last_beat_cycle + 2 - drain.first_beat_cycle));
+    tag++;
+
+    drain = new_command(tag, 8, 0, 512);
+    submit(drain);
+    wait_accepted(drain, 200);
+    host_stall = 1;
+    deliver(drain);
+    for (int i = 0; i < 4; i++) wait_delivered(drain, i, 2000);
+    ticks(300);
+    host_stall = 0;
+    wait_ended(drain, 4000);
+    $display("FIGURE drain_4k_cycles %0d", drain.last_beat_cycle + 2 - drain.first_beat_cycle);
+    note("the window of four chunks keeps chunks 4 to 7 at the ports deadline chunks 0 to 3 leave");
+
+    wait_ports_idle(500);
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- errors
+
+  task automatic test_errors();
+    Command first;
+    Command second;
+    Command busy;
+    Command reserved;
+    Command timed;
+    Command reused;
+    ChunkJob job;
+    ChunkJob copy;
+
+    watchdog_cycles = 60000;
+    first = new_command(5, 4, 0, 512);
+    submit(first);
+    wait_accepted(first, 200);
+    ticks(ADMIT_MARGIN);
+
+    // a tag that is not open, and indexes at and beyond the chunk count
+    job = stray_chunk(40, 0);
+    job.expected_outcome = OUTCOME_UNKNOWN_TAG;
+    send(0, job);
+    job = chunk(first, 4);
+    job.gated = 0;
+    job.expected_outcome = OUTCOME_INDEX_RANGE;
+    send(1, job);
+    job = chunk(first, 63);
+    job.gated = 0;
+    job.expected_outcome = OUTCOME_INDEX_RANGE;
+    send(2, job);
+
+    // a repeat with other data while the first copy waits in the buffer
+    host_stall = 1;
+    send(3, chunk(first, 0));
+    wait_delivered(first, 0, 1000);
+    job = chunk(first, 0);
+    job.data_serial = first.serial + 7777;
+    job.expected_outcome = OUTCOME_REPEAT;
+    send(4, job);
+    wait_ports_idle(1000);
+
+    // one chunk on two ports in the same clk_div4 cycle: one is stored, one counted
+    job = chunk(first, 1);
+    copy = chunk(first, 1);
+    send(5, job);
+    send(6, copy);
+    wait_ports_idle(1000);
+    host_stall = 0;
+    while (first.sent < 2 * CHUNK_BYTES) @(tick_done);
+
+    // a repeat of a chunk that has already left
+    job = chunk(first, 0);
+    job.data_serial = first.serial + 8888;
+    job.expected_outcome = OUTCOME_REPEAT;
+    send(7, job);
+    wait_ports_idle(1000);
+
+    // framing: five words without dec_first, then a chunk with dec_first again on word 7
+    send(0, unframed_words(5));
+    send(0, chunk(first, 2));
+    job = chunk(first, 3);
+    job.first_again = 7;
+    send(1, job);
+    wait_ended(first, 2000);
+
+    // commands with a busy tag or reserved bits are taken at once and dropped
+    second = new_command(6, 2, 64, 256);
+    submit(second);
+    wait_accepted(second, 200);
+    busy = new_command(6, 1, 0, 512);
+    submit(busy);
+    wait_accepted(busy, 200);
+    if (!busy.dropped) fail("a command for an open tag was not dropped");
+    reserved = new_command(7, 1, 0, 512);
+    reserved.reserved = 42'h1 << 20;
+    submit(reserved);
+    reserved = new_command(6, 1, 0, 512);
+    reserved.reserved = 42'h200_0000_0000;
+    submit(reserved);
+    wait_accepted(reserved, 200);
+    deliver(second);
+    wait_ended(second, 2000);
+
+    // a timeout, a command for the closing tag, and late chunks
+    set_timeout(1500);
+    timed = new_command(8, 3, 0, 512);
+    timed.may_time_out = 1;
+    submit(timed);
+    wait_accepted(timed, 200);
+    ticks(ADMIT_MARGIN);
+    send(2, chunk(timed, 1));
+    wait_ended(timed, 5000);
+    if (timed.end_status != 1) fail($sformatf("%s: expected a timeout", timed.name()));
+    busy = new_command(8, 1, 0, 512);
+    submit(busy);
+    wait_accepted(busy, 200);
+    if (!busy.dropped) fail("a command for a closing tag was not dropped");
+    send(3, late_chunk(timed, 0));
+    send(4, late_chunk(timed, 2));
+    wait_ports_idle(1000);
+    ticks(20);
+    if (closing[8]) fail("bench: tag 8 still closing after its owed chunks");
+    reused = new_command(8, 2, 128, 256);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+    set_timeout(TIMEOUT_DEFAULT);
+
+    // the counters, their clears, and the status
+    check_counters(1);
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- timeout
+
+  task automatic test_timeout();
+    Command missing[16];
+    Command waiting;
+    Command busy;
+    Command reused;
+    Command paused;
+    Command stalled;
+    Command aging;
+    Command disabled;
+    ChunkJob job;
+    longint first_end;
+
+    watchdog_cycles = 80000;
+    set_timeout(2000);
+
+    // sixteen commands without chunk 0 take every credit
+    for (int n = 0; n < 16; n++) begin
+      missing[n] = new_command(20 + n, 4, 0, 512);
+      missing[n].may_time_out = 1;
+      submit(missing[n]);
+    end
+    for (int n = 0; n < 16; n++) wait_accepted(missing[n], 400);
+    for (int n = 0; n < 16; n++) begin
+      pool.push_back(chunk(missing[n], 1));
+      pool.push_back(chunk(missing[n], 2));
+    end
+    waiting = new_command(40, 2, 0, 512);
+    submit(waiting);
+    wait_ports_idle(2000);
+    check_status(32, 0, 16);
+    if (waiting.accepted) fail("a command was admitted with no free credits");
+
+    first_end = -1;
+    for (int n = 0; n < 16; n++) begin
+      wait_ended(missing[n], 6000);
+      if (missing[n].end_status != 1) fail($sformatf("%s: expected a timeout", missing[n].name()));
+      if (first_end < 0 || missing[n].end_cycle < first_end) first_end = missing[n].end_cycle;
+    end
+    wait_accepted(waiting, 500);
+    if (waiting.accept_cycle < first_end - 32)
+      fail($sformatf("%s admitted at %0d, before the credits came back near %0d", waiting.name(),
+                     waiting.accept_cycle, first_end));
+    deliver(waiting);
+    wait_ended(waiting, 2000);
+
+    // a closing tag is refused, and a late chunk that was not owed settles nothing
+    busy = new_command(20, 1, 0, 512);
+    submit(busy);
+    wait_accepted(busy, 200);
+    if (!busy.dropped) fail("a command for a closing tag was not dropped");
+    send(0, late_chunk(missing[9], 1));
+    wait_ports_idle(500);
+    busy = new_command(29, 1, 0, 512);
+    submit(busy);
+    wait_accepted(busy, 200);
+    if (!busy.dropped) fail("a late chunk that was not owed ended the closing state");
+
+    // the owed chunks arrive late, except for tag 28, which the ring clears
+    for (int n = 0; n < 16; n++) begin
+      if (n != 8) begin
+        pool.push_back(late_chunk(missing[n], 0));
+        pool.push_back(late_chunk(missing[n], 3));
+      end
+    end
+    wait_ports_idle(2000);
+    ticks(20);
+    reused = new_command(20, 4, 0, 512);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+    ring_write(ADDRESS_TAG_CLEAR, 32'd28, 32'd0);
+    closing[28] = 0;
+    owed[28] = '0;
+    ticks(20);
+    reused = new_command(28, 2, 64, 256);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+
+    // a chunk in flight when its command times out finishes, is freed and is not sent
+    paused = new_command(12, 4, 0, 512);
+    paused.may_time_out = 1;
+    submit(paused);
+    wait_accepted(paused, 200);
+    ticks(ADMIT_MARGIN);
+    job = chunk(paused, 0);
+    job.pause_at_word = 10;
+    job.pause_cycles = 3000;
+    send(0, job);
+    wait_ended(paused, 4000);
+    if (paused.end_status != 1 || paused.end_bytes != 0)
+      fail($sformatf("%s: expected a timeout with no bytes", paused.name()));
+    if (job.word >= 32) fail("bench: the paused chunk finished before the timeout");
+    wait_ports_idle(2000);
+    send(1, late_chunk(paused, 1));
+    send(2, late_chunk(paused, 2));
+    send(3, late_chunk(paused, 3));
+    wait_ports_idle(1000);
+    ticks(20);
+    check_status(64, 64, 0);
+    reused = new_command(12, 1, 0, 512);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+
+    // a long host stall ends no command, and the timeout starts once the ready payloads have left
+    stalled = new_command(13, 3, 0, 512);
+    aging = new_command(14, 2, 0, 512);
+    aging.may_time_out = 1;
+    host_stall = 1;
+    submit(stalled);
+    submit(aging);
+    deliver(stalled);
+    pool.push_back(chunk(aging, 0));
+    ticks(6000);
+    if (stalled.ended || aging.ended) fail("a command ended while the host stalled with its payloads ready");
+    host_stall = 0;
+    wait_ended(stalled, 2000);
+    wait_ended(aging, 5000);
+    if (stalled.end_status != 0) fail($sformatf("%s: expected status 0", stalled.name()));
+    if (aging.end_status != 1 || aging.end_bytes != 512)
+      fail($sformatf("%s: expected a timeout after 512 bytes", aging.name()));
+    send(4, late_chunk(aging, 1));
+    wait_ports_idle(500);
+
+    // a timeout of 0 disables the timeout
+    set_timeout(0);
+    disabled = new_command(15, 2, 0, 512);
+    submit(disabled);
+    pool.push_back(chunk(disabled, 1));
+    ticks(3000);
+    if (disabled.ended) fail("a command timed out with the timeout disabled");
+    pool.push_back(chunk(disabled, 0));
+    wait_ended(disabled, 2000);
+    set_timeout(TIMEOUT_DEFAULT);
+
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- window
+
+  task automatic test_window();
+    Command held;
+    Command spanning;
+    Command breach;
+    Command reused;
+    ChunkJob job;
+    bit any_held;
+
+    watchdog_cycles = 60000;
+
+    // with the host stalled the window stops, a chunk beyond it is held, and it moves again
+    held = new_command(1, 12, 0, 512);
+    submit(held);
+    host_stall = 1;
+    deliver(held);
+    ticks(1500);
+    any_held = 0;
+    for (int port = 0; port < 8; port++) begin
+      if (port_jobs[port].size() > 0 && port_jobs[port][0].hold_reported && port_jobs[port][0].held) any_held = 1;
+    end
+    if (!any_held) fail("no chunk was held with the host stalled and the pool ahead of the window");
+    host_stall = 0;
+    wait_ended(held, 4000);
+
+    // host offset 64 with 512-byte payloads: chunk 4 started after chunks 0 and 1,
+    // queued on port 0 ahead of chunk 2, must not deadlock
+    pool_on = 0;
+    spanning = new_command(2, 8, 64, 512);
+    submit(spanning);
+    wait_accepted(spanning, 200);
+    send(0, chunk(spanning, 0));
+    send(1, chunk(spanning, 1));
+    send(0, chunk(spanning, 4));
+    send(0, chunk(spanning, 2));
+    send(1, chunk(spanning, 3));
+    send(2, chunk(spanning, 5));
+    send(3, chunk(spanning, 6));
+    send(4, chunk(spanning, 7));
+    wait_ended(spanning, 4000);
+    note($sformatf("spanning payloads with the i-3 rule: %s completed", spanning.name()));
+
+    // the same case with the rule broken (chunk 4 after chunk 0 alone): the
+    // port stalls deadline the progress timeout ends the command
+    set_timeout(1500);
+    breach = new_command(3, 8, 64, 512);
+    breach.may_time_out = 1;
+    submit(breach);
+    wait_accepted(breach, 200);
+    ticks(ADMIT_MARGIN);
+    send(0, chunk(breach, 0));
+    job = chunk(breach, 4);
+    job.gated = 0;
+    send(0, job);
+    send(0, late_chunk(breach, 1));
+    wait_ended(breach, 5000);
+    if (breach.end_status != 1 || breach.end_bytes != 448)
+      fail($sformatf("%s: expected a timeout after the first 448 bytes, seen status %0d with %0d bytes",
+                     breach.name(), breach.end_status, breach.end_bytes));
+    wait_ports_idle(1000);
+    for (int i = 2; i < 8; i++) begin
+      if (i != 4) send(i, late_chunk(breach, i));
+    end
+    wait_ports_idle(1000);
+    ticks(20);
+    set_timeout(TIMEOUT_DEFAULT);
+    reused = new_command(3, 4, 64, 512);
+    submit(reused);
+    pool_on = 1;
+    deliver(reused);
+    wait_ended(reused, 2000);
+
+    run_murphi_cases();
+
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // Cases from the protocol model check, one directed check each
+  task automatic run_murphi_cases();
+  endtask
+
+  // ---------------------------------------------------------------- backpressure
+
+  task automatic test_backpressure();
+    Command commands[$];
+    Command command;
+
+    watchdog_cycles = 80000;
+    host_ready_permille = 450;
+    cpl_ready_permille = 300;
+    gap_permille = 150;
+    for (int n = 0; n < 28; n++) begin
+      command = random_command(n, 10);
+      commands.push_back(command);
+      submit(command);
+      deliver(command);
+    end
+    wait_all_ended(40000);
+
+    // completions held back while the host runs freely
+    host_ready_permille = 1000;
+    cpl_stall = 1;
+    for (int n = 0; n < 12; n++) begin
+      command = random_command(32 + n, 6);
+      submit(command);
+      deliver(command);
+    end
+    ticks(1500);
+    cpl_stall = 0;
+    cpl_ready_permille = 500;
+    wait_all_ended(10000);
+    gap_permille = 0;
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- core reset
+
+  task automatic reset_with_pending(int length, Command next);
+    ChunkJob job;
+    int stray;
+    core_reset_begin();
+    while (core_state != RESET_BLOCKED) @(tick_done);
+
+    // every port and the command port have a transfer waiting when the handshakes resume
+    stray = 0;
+    for (int port = 0; port < 8; port++) begin
+      first_word_edge[port] = -1;
+      if (port_jobs[port].size() == 0) begin
+        if (pool.size() > 0) begin
+          job = pool.pop_front();
+          job.gated = 0;
+          job.wait_admitted = 0;
+          job.not_before = 0;
+          send(port, job);
+        end else begin
+          send(port, stray_chunk(50 + stray, 0));
+          stray++;
+        end
+      end
+    end
+    pool.delete();
+    submit(next);
+    ticks(length);
+    cmd_resume_edge = -1;
+    core_reset_end();
+    while (core_state != RESET_NONE) begin
+      @(tick_done);
+      if (cmd_ready && cmd_resume_edge < 0) cmd_resume_edge = cycle;
+    end
+    ticks(8);
+    for (int port = 0; port < 8; port++) begin
+      if (first_word_edge[port] != dec_resume_edge[port] + 4)
+        fail($sformatf("decoder port %0d: first word after the reset taken at edge %0d, handshake resumed at %0d",
+                       port, first_word_edge[port], dec_resume_edge[port]));
+    end
+    if (!next.accepted || next.accept_cycle != cmd_resume_edge + 1)
+      fail($sformatf("command port: waiting command taken at edge %0d, cmd_ready resumed in cycle %0d",
+                     next.accept_cycle, cmd_resume_edge));
+    note("div_phase kept the bench divider's phase through the datapath reset");
+  endtask
+
+  task automatic test_reset_core();
+    Command commands[$];
+    Command command;
+    Command fresh;
+    bit found;
+
+    watchdog_cycles = 60000;
+    host_ready_permille = 700;
+    for (int n = 0; n < 6; n++) begin
+      command = new_command(n, 8, 16 * random_below(32), chance(500) ? 512 : 256);
+      commands.push_back(command);
+      submit(command);
+      deliver(command);
+    end
+
+    // rst_n in the middle of a chunk and of a payload
+    found = 0;
+    while (!found) begin
+      @(tick_done);
+      if (payload_owner >= 0) begin
+        for (int port = 0; port < 8; port++) begin
+          if (port_jobs[port].size() > 0 && port_jobs[port][0].word >= 4 && port_jobs[port][0].word <= 27
+              && port_jobs[port][0].outcome == OUTCOME_STORED)
+            found = 1;
+        end
+      end
+      if (cycle > 20000) break;
+    end
+    if (!found) fail("never saw a chunk and a payload in flight together");
+    host_ready_permille = 1000;
+    fresh = new_command(48, 3, 0, 512);
+    reset_with_pending(30, fresh);
+    deliver(fresh);
+    wait_ended(fresh, 2000);
+    wait_ports_idle(2000);
+
+    // the old tags are free once their chunks have come and gone
+    command = new_command(2, 4, 64, 512);
+    submit(command);
+    deliver(command);
+    wait_ended(command, 2000);
+    check_counters(0);
+
+    // rst_n with a beat and a completion offered and not accepted
+    for (int n = 0; n < 4; n++) begin
+      command = new_command(8 + n, 4, 64 * n, 512);
+      submit(command);
+      deliver(command);
+    end
+    host_ready_permille = 300;
+    cpl_stall = 1;
+    while (!(host_valid && host_pending && cpl_valid && cpl_pending) && cycle < 40000) @(tick_done);
+    if (!(host_valid && cpl_valid)) fail("never saw a beat and a completion waiting together");
+    fresh = new_command(49, 2, 32, 256);
+    reset_with_pending(20, fresh);
+    cpl_stall = 0;
+    host_ready_permille = 1000;
+    deliver(fresh);
+    wait_ended(fresh, 2000);
+    wait_ports_idle(2000);
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- ring reset
+
+  task automatic ring_reset(int length);
+    rst_ring_n = 1'b0;
+    ring_state = RESET_BLOCK_WAIT;
+    ring_fall_cycle = ring_cycle;
+    note("rst_ring_n asserted");
+    repeat (length) @(ring_tick_done);
+    rst_ring_n = 1'b1;
+    ring_state = RESET_RELEASE;
+    ring_rise_cycle = ring_cycle;
+    note("rst_ring_n released");
+  endtask
+
+  task automatic test_reset_ring();
+    Command command;
+    Command waiting;
+    logic [31:0] value;
+
+    watchdog_cycles = 60000;
+    host_ready_permille = 800;
+    for (int n = 0; n < 16; n++) begin
+      command = random_command(n, 16);
+      submit(command);
+      deliver(command);
+    end
+    ring_write(ADDRESS_TIMEOUT, 32'h3000, 32'h3000);
+    timeout_limit = 32'h3000;
+
+    // a counter read cancelled by the ring reset in mid-traffic
+    ring_send_queue.push_back(ring_make(NODE_ID, OP_READ, 1'b0, 1'b0, ADDRESS_COUNTERS + 8'(COUNT_UNKNOWN_TAG), 32'd0));
+    while (ring_sending) @(ring_tick_done);
+    @(ring_tick_done);
+    ring_reset(4);
+    timeout_limit = TIMEOUT_DEFAULT;
+
+    // the first access right after: its first bit is taken at the fourth ring edge after release
+    repeat (2) @(ring_tick_done);
+    ring_read(ADDRESS_TIMEOUT, value);
+    if (value != TIMEOUT_DEFAULT) fail($sformatf("timeout reads %h after the ring reset, expected %h", value, TIMEOUT_DEFAULT));
+    ring_read(ADDRESS_ID, value);
+    if (value != ID_VALUE) fail($sformatf("id reads %h", value));
+    repeat (100) @(ring_tick_done);
+    if (ring_received.size() > 0) fail("a response came for the read that the ring reset cancelled");
+    wait_all_ended(20000);
+
+    // the core takes the default again: a limit written before a ring reset no longer ends commands
+    ring_write(ADDRESS_TIMEOUT, 32'd500, 32'd500);
+    repeat (24) @(ring_tick_done);
+    ring_reset(3);
+    repeat (30) @(ring_tick_done);
+    waiting = new_command(40, 2, 0, 512);
+    submit(waiting);
+    pool.push_back(chunk(waiting, 1));
+    ticks(2000);
+    if (waiting.ended) fail("a command timed out on the limit written before the ring reset");
+    pool.push_back(chunk(waiting, 0));
+    wait_ended(waiting, 2000);
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- divider
+
+  task automatic test_divider();
+    Command command;
+    int phases[4];
+    pulse_record_t record;
+    string values;
+    bit aligned;
+
+    watchdog_cycles = 40000;
+    host_ready_permille = 800;
+    gap_permille = 100;
+    phases = '{3, 0, 1, 2};
+    for (int n = 0; n < 24; n++) begin
+      command = random_command(n, 8);
+      submit(command);
+      deliver(command);
+    end
+    ticks(300);
+    for (int round = 0; round < 2; round++) begin
+      foreach (phases[n]) begin
+        ticks(150 + random_below(50));
+        sync_pulse(phases[n]);
+        ticks(12);
+        record = pulse_records[pulse_records.size() - 1];
+        values = "";
+        aligned = 1;
+        for (int i = 0; i < 10; i++) values = {values, $sformatf(" %0d", record.dut_phase[i])};
+        for (int i = 2; i < 10; i++) if (record.dut_phase[i] != (i - 2) % 4) aligned = 0;
+        $display("DIVIDER pulse sampled at core edge %0d: phase before %0d, div_phase from k-1 to k+8:%s, clk_div2 rises at%s, clk_div4 rises at%s, host outputs changed at %0d clk_div2 edges, dec_ready at %0d clk_div4 edges, none elsewhere: %s",
+                 record.edge_k, record.phase_before, values, record.div2_edges, record.div4_edges,
+                 record.div2_changes, record.div4_changes, aligned ? "aligned" : "NOT ALIGNED");
+        if (!aligned) fail($sformatf("div_phase does not follow the aligned sequence after the pulse at edge %0d", record.edge_k));
+      end
+    end
+    wait_all_ended(20000);
+    gap_permille = 0;
+    wait_ports_idle(1000);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- ring
+
+  task automatic ring_pass(logic [47:0] packet);
+    logic [47:0] seen;
+    int waited;
+    ring_send_queue.push_back(packet);
+    ring_wait_sent();
+    waited = 0;
+    while (ring_received.size() == 0 && waited < RING_RESPONSE_LIMIT) begin
+      @(ring_tick_done);
+      waited++;
+    end
+    if (ring_received.size() == 0) fail($sformatf("ring: packet %h was not passed on", packet));
+    else begin
+      seen = ring_received.pop_front();
+      if (seen != packet) fail($sformatf("ring: packet %h passed on as %h", packet, seen));
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    Command command;
+
+    watchdog_cycles = 60000;
+    for (int n = 0; n < 4; n++) begin
+      command = random_command(n, 4);
+      submit(command);
+      deliver(command);
+    end
+
+    ring_read(ADDRESS_ID, value);
+    if (value != ID_VALUE) fail($sformatf("id reads %h, expected %h", value, ID_VALUE));
+    ring_read(ADDRESS_TIMEOUT, value);
+    if (value != TIMEOUT_DEFAULT) fail($sformatf("timeout reads %h after reset, expected %h", value, TIMEOUT_DEFAULT));
+    ring_write(ADDRESS_TIMEOUT, 32'h0001_2345, 32'h0001_2345);
+    ring_read(ADDRESS_TIMEOUT, value);
+    if (value != 32'h0001_2345) fail($sformatf("timeout reads %h after a write of 12345", value));
+    ring_write(ADDRESS_TAG_CLEAR, 32'd5, 32'd0);
+    wait_all_ended(5000);
+    check_status(64, 64, 0);
+
+    // accesses the table does not list change nothing and answer with the error bit and data 0
+    ring_request(OP_READ, 8'h20, 32'd0, 1'b1, value);
+    if (value != 0) fail("an unknown address answered with data");
+    ring_request(OP_WRITE, 8'h05, 32'hffff_ffff, 1'b1, value);
+    if (value != 0) fail("a write to an unknown address answered with data");
+    ring_request(OP_RESERVED, ADDRESS_ID, 32'd0, 1'b1, value);
+    if (value != 0) fail("a reserved op answered with data");
+    ring_request(OP_READ, ADDRESS_TAG_CLEAR, 32'd0, 1'b1, value);
+    ring_request(OP_WRITE, ADDRESS_ID, 32'h1234_5678, 1'b1, value);
+    ring_request(OP_CLEAR, ADDRESS_TIMEOUT, 32'd0, 1'b1, value);
+    ring_request(OP_WRITE, ADDRESS_COUNTERS, 32'd77, 1'b1, value);
+    ring_read(ADDRESS_ID, value);
+    if (value != ID_VALUE) fail($sformatf("id reads %h after a refused write", value));
+    ring_read(ADDRESS_TIMEOUT, value);
+    if (value != 32'h0001_2345) fail($sformatf("timeout reads %h after a refused clear", value));
+
+    // counts to clear
+    wait_all_ended(5000);
+    send(0, stray_chunk(33, 0));
+    send(1, stray_chunk(34, 1));
+    send(2, stray_chunk(35, 2));
+    send(3, unframed_words(4));
+    wait_ports_idle(1000);
+    ticks(20);
+    check_counters(1);
+    check_counters(0);
+
+    // packets for other nodes and responses pass unchanged
+    ring_pass(ring_make(4'd3, OP_READ, 1'b0, 1'b0, ADDRESS_ID, 32'h0));
+    ring_pass(ring_make(4'd3, OP_WRITE, 1'b0, 1'b0, ADDRESS_TIMEOUT, 32'h55));
+    ring_pass(ring_make(NODE_ID, OP_READ, 1'b1, 1'b0, ADDRESS_TIMEOUT, 32'hdead_beef));
+    ring_pass(ring_make(4'd15, OP_CLEAR, 1'b1, 1'b1, 8'h13, 32'h1234_5678));
+    ring_read(ADDRESS_TIMEOUT, value);
+    if (value != 32'h0001_2345) fail($sformatf("timeout reads %h after packets for other nodes", value));
+    ring_write(ADDRESS_TIMEOUT, TIMEOUT_DEFAULT, TIMEOUT_DEFAULT);
+    check_status(64, 64, 0);
+  endtask
+
+  // ---------------------------------------------------------------- dispatch
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "alignment": test_alignment();
+      "errors": test_errors();
+      "timeout": test_timeout();
+      "window": test_window();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "divider": test_divider();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
