@@ -13,11 +13,22 @@
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mebsuta_cra_tb",
-    "files": ["tb/mebsuta_cra_tb.sv"],
-    "inc": [],
+    "files": ["tb/cra_tb_pkg.sv", "tb/mebsuta_cra_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=alignment",
+      "+test=errors",
+      "+test=timeout",
+      "+test=window",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=divider",
+      "+test=ring +ring_period_ns=10.05"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cra_model.py",
