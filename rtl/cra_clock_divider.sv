@@ -2,9 +2,9 @@
 // Two clk_core flops hold the divided waveforms themselves, so both divided
 // clocks leave one flop stage after the core tree and rise on the same core
 // edge. The pair also encodes the phase, (div2, div4) being (1,1) in phase 0,
-// (0,1) in 1, (1,0) in 2 and (0,0) in 3. The flops take div_sync directly as
-// its port registers, and a pulse loads phase 0 for the cycle after the edge
-// that takes it. Each divided clock leaves through a scan-bypass mux.
+// (0,1) in 1, (1,0) in 2 and (0,0) in 3. A div_sync pulse taken by its port
+// register at core edge k loads phase 0 at edge k+1. Each divided clock leaves
+// through a scan-bypass mux.
 module cra_clock_divider (
     input  logic       clk_core,
     input  logic       scan_mode,
@@ -15,15 +15,21 @@ module cra_clock_divider (
     output logic [1:0] core_phase
 );
 
+    logic sync_taken;
     logic div2_wave;
     logic div4_wave;
     logic div2_next;
     logic div4_next;
     logic [1:0] phase_next;
 
+    // div_sync port register
+    always_ff @(posedge clk_core) begin
+        sync_taken <= div_sync;
+    end
+
     // next phase, or phase 0 after a sync pulse
-    assign div2_next = div_sync | ~div2_wave;
-    assign div4_next = div_sync | ~(div2_wave ^ div4_wave);
+    assign div2_next = sync_taken | ~div2_wave;
+    assign div4_next = sync_taken | ~(div2_wave ^ div4_wave);
     assign phase_next = {~div4_next, ~div2_next};
 
     // No reset: only div_sync sets the phase, so rst_n never moves the edges.

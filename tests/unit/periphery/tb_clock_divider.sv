@@ -44,16 +44,19 @@ module tb_clock_divider;
         $display("FAIL at core edge %0d: %s", edge_count, message);
     endtask
 
-    // The divider flops take div_sync at this edge, so the phase restarts here.
+    // A pulse sampled at core edge k gives phase 0 from edge k+1.
+    logic sync_sampled = 1'b0;
+
     always @(posedge clk_core) begin
         edge_count++;
-        if (div_sync) begin
+        if (sync_sampled) begin
             expected_phase = 0;
             last_sync_edge = edge_count;
             restarts++;
         end else if (expected_phase >= 0) begin
             expected_phase = (expected_phase + 1) % 4;
         end
+        sync_sampled = div_sync;
     end
 
     // Sampled in the middle of each core cycle, while clk_core is low.
@@ -109,11 +112,11 @@ module tb_clock_divider;
         div_sync = 1'b0;
     endtask
 
-    // Pulse taken at an edge that would have started the given phase
+    // Pulse that restarts at an edge that would have started the given phase
     task automatic sync_in_phase(int natural_phase);
         do begin
             @(negedge clk_core);
-        end while (expected_phase != (natural_phase + 3) % 4);
+        end while (expected_phase != (natural_phase + 2) % 4);
         div_sync = 1'b1;
         @(negedge clk_core);
         div_sync = 1'b0;
