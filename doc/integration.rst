@@ -55,8 +55,10 @@ Obligations of the neighbours
 
 - The decoder pool starts chunk i of a command only after every chunk of that
   command up to i-3 has been delivered in full.
-- The command source does not reuse a tag that was open at a datapath reset
-  until the pool has delivered or discarded every chunk of the old command.
+- The command source sends no command for an open or closing tag, and reuses
+  a tag that timed out, or that was open at a datapath reset, only once the
+  pool has delivered or discarded every chunk of the old command (after a
+  timeout with discarded chunks, also only after a ``tag_clear`` write).
 - The ring master sends one request at a time.
 
 Power

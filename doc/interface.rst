@@ -250,11 +250,20 @@ with reserved bits set counts in ``reserved_commands`` only, whatever its tag,
 and otherwise a busy tag counts in ``tag_busy_commands``. A dropped command
 gets no completion.
 
-After a datapath reset, the tags that were open are free again, and the block
-no longer knows which chunks they were still owed. The command source must not
-reuse such a tag until the decoder pool has delivered or discarded every chunk
-of the old command. Late chunks of an old command whose tag has not been
-reused are dropped as ``unknown_tag_chunks``.
+The block knows a chunk only by its tag and index, so the command source must
+keep a tag's chunks apart in time:
+
+- It sends no command whose tag is open or closing. Such a command is dropped,
+  but chunks that the pool decodes for it would be taken as chunks of the
+  open or closing command with the same tag.
+- After a timeout, it reuses the tag only once the decoder pool has delivered
+  or discarded every chunk of the old command, and, if any were discarded,
+  after the ring has written the tag to ``tag_clear``.
+- After a datapath reset, the tags that were open are free again, and the
+  block no longer knows which chunks they were still owed. It reuses such a
+  tag only once the pool has delivered or discarded every chunk of the old
+  command. Late chunks of an old command whose tag has not been reused are
+  dropped as ``unknown_tag_chunks``.
 
 Host port
 ---------
