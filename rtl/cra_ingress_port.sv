@@ -1,0 +1,318 @@
+// Decoder port: port registers, header capture, gearbox and staging buffer.
+// Words are classified at the pins: a dec_first at word position 0 starts a
+// chunk and raises the header request, and words before it are dropped for
+// framing. An even word waits in the gearbox, and the odd word after it
+// completes a beat into the next free staging entry on clk_div4. The core side
+// shows the oldest entry once its chunk's slot is known, and discards the
+// entries of a chunk whose header was dropped.
+module cra_ingress_port #(
+    parameter int STAGE_DEPTH = 2
+) (
+    input  logic         clk_div4,
+    input  logic         clk_core,
+    input  logic         block_div4,
+    input  logic         reset_div4,
+    input  logic         reset_core,
+    input  logic         test_enable,
+
+    // decoder pins
+    input  logic         dec_valid,
+    output logic         dec_ready,
+    input  logic         dec_first,
+    input  logic [127:0] dec_data,
+    input  logic [5:0]   dec_tag,
+    input  logic [5:0]   dec_index,
+
+    // header handshake
+    output logic         hdr_req,
+    output logic [5:0]   hdr_tag,
+    output logic [5:0]   hdr_index,
+    input  logic         hdr_ack,
+    input  logic         hdr_accept,
+    input  logic [5:0]   hdr_slot,
+
+    // staged beats
+    output logic         stage_valid,
+    output logic [5:0]   stage_slot,
+    output logic [3:0]   stage_beat,
+    output logic [255:0] stage_data,
+    input  logic         stage_pop,
+
+    output logic         framing_toggle
+);
+
+    localparam int CAPACITY = 2 * STAGE_DEPTH + 2;
+
+    // Word positions and counts stay below 16, so four bits cover them.
+    function automatic logic [3:0] ones(input logic [STAGE_DEPTH-1:0] bits);
+        logic [3:0] count;
+        count = 4'd0;
+        for (int e = 0; e < STAGE_DEPTH; e++) begin
+            count = count + {3'd0, bits[e]};
+        end
+        return count;
+    endfunction
+
+    function automatic logic [STAGE_DEPTH-1:0] rotate(input logic [STAGE_DEPTH-1:0] bits);
+        logic [STAGE_DEPTH-1:0] result;
+        for (int e = 0; e < STAGE_DEPTH; e++) begin
+            result[(e + 1) % STAGE_DEPTH] = bits[e];
+        end
+        return result;
+    endfunction
+
+    logic                   ready;
+    logic [4:0]             position;
+    logic                   chunk_phase;
+    logic                   word_valid;
+    logic [127:0]           word_data;
+    logic [127:0]           low_word;
+    logic [STAGE_DEPTH-1:0] write_pointer;
+    logic [STAGE_DEPTH-1:0] write_toggle;
+    logic [STAGE_DEPTH-1:0] read_pointer;
+    logic [STAGE_DEPTH-1:0] read_toggle;
+    logic [255:0]           entry_data [STAGE_DEPTH];
+    logic [3:0]             entry_beat [STAGE_DEPTH];
+    logic [STAGE_DEPTH-1:0] entry_phase;
+    logic [1:0]             slot_known;
+    logic [1:0]             slot_accept;
+    logic [5:0]             slot_number [2];
+
+    // pin classification
+    logic accept;
+    logic expect_first;
+    logic start;
+    logic keep;
+    logic framing;
+
+    assign dec_ready = ready & ~block_div4;
+    assign accept = dec_valid & dec_ready;
+    assign expect_first = (position == 5'd0);
+    assign start = accept & dec_first & expect_first;
+    assign keep = accept & (dec_first | ~expect_first);
+    assign framing = accept & (dec_first ^ expect_first);
+
+    // gearbox moves
+    logic [STAGE_DEPTH-1:0] full;
+    logic [STAGE_DEPTH-1:0] full_seen;
+    logic                   word_odd;
+    logic                   chunk_dropped;
+    logic                   entry_free;
+    logic                   move_low;
+    logic                   move_beat;
+    logic                   stall;
+    logic [3:0]             word_beat;
+
+    // An entry counts as free in the cycle the arbiter pops it, because the
+    // macros take the popped data at the same edge as a new write.
+    assign full = write_toggle ^ read_toggle;
+    assign full_seen = full & ~(read_pointer & {STAGE_DEPTH{stage_pop}});
+    assign entry_free = ~|(full_seen & write_pointer);
+
+    assign word_odd = ~position[0];
+    assign word_beat = position[4:1] - 4'd1;
+    assign chunk_dropped = slot_known[chunk_phase] & ~slot_accept[chunk_phase];
+    assign move_low = word_valid & ~word_odd & ~chunk_dropped;
+    assign move_beat = word_valid & word_odd & ~chunk_dropped & entry_free;
+    assign stall = word_valid & word_odd & ~chunk_dropped & ~entry_free;
+
+    // ready one clk_div4 cycle ahead
+    logic [3:0] unstaged;
+    logic [3:0] staged;
+    logic [3:0] occupancy;
+
+    // We assume a word arrives at every edge where ready is high, so ready
+    // falls while one word of room is left.
+    assign unstaged = position[0] ? 4'd1 : (word_valid ? 4'd2 : 4'd0);
+    assign staged = ones(full_seen);
+    assign occupancy = unstaged + staged + staged + {3'd0, ready};
+
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= (occupancy < 4'(CAPACITY));
+        end
+    end
+
+    // framing and position
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            position <= 5'd0;
+            framing_toggle <= 1'b0;
+        end else begin
+            if (keep) begin
+                position <= position + 5'd1;
+            end
+            framing_toggle <= framing_toggle ^ framing;
+        end
+    end
+
+    // port register
+    logic word_clock;
+
+    cra_clock_gate u_word_gate (
+        .clk         (clk_div4),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+        word_data <= dec_data;
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= keep | stall;
+        end
+    end
+
+    // gearbox
+    logic low_clock;
+
+    cra_clock_gate u_low_gate (
+        .clk         (clk_div4),
+        .enable      (move_low),
+        .test_enable (test_enable),
+        .gated_clock (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+        low_word <= word_data;
+    end
+
+    // staging entries
+    for (genvar e = 0; e < STAGE_DEPTH; e++) begin : entry
+        logic entry_clock;
+
+        cra_clock_gate u_gate (
+            .clk         (clk_div4),
+            .enable      (move_beat & write_pointer[e]),
+            .test_enable (test_enable),
+            .gated_clock (entry_clock)
+        );
+
+        logic [255:0] data;
+        logic [3:0]   beat;
+        logic         phase;
+
+        always_ff @(posedge entry_clock) begin
+            data <= {word_data, low_word};
+            beat <= word_beat;
+            phase <= chunk_phase;
+        end
+
+        assign entry_data[e] = data;
+        assign entry_beat[e] = beat;
+        assign entry_phase[e] = phase;
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            write_pointer <= STAGE_DEPTH'(1);
+            write_toggle <= '0;
+        end else if (move_beat) begin
+            write_pointer <= rotate(write_pointer);
+            write_toggle <= write_toggle ^ write_pointer;
+        end
+    end
+
+    // header capture
+    logic header_taken;
+
+    assign header_taken = hdr_req & hdr_ack;
+
+    logic header_clock;
+
+    cra_clock_gate u_header_gate (
+        .clk         (clk_div4),
+        .enable      (start),
+        .test_enable (test_enable),
+        .gated_clock (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+        hdr_tag <= dec_tag;
+        hdr_index <= dec_index;
+    end
+
+    // Headers are at least 32 words apart, so hdr_ack from the last request
+    // has long fallen when the next chunk starts.
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            hdr_req <= 1'b0;
+            chunk_phase <= 1'b0;
+            slot_known <= 2'b00;
+        end else begin
+            if (start) begin
+                hdr_req <= 1'b1;
+                chunk_phase <= ~chunk_phase;
+                slot_known[~chunk_phase] <= 1'b0;
+            end else if (header_taken) begin
+                hdr_req <= 1'b0;
+                slot_known[chunk_phase] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (header_taken) begin
+            slot_accept[chunk_phase] <= hdr_accept;
+            slot_number[chunk_phase] <= hdr_slot;
+        end
+    end
+
+    // read side on clk_core
+    logic [STAGE_DEPTH-1:0] shown;
+    logic                   shown_full;
+    logic                   shown_phase;
+    logic                   shown_known;
+    logic                   shown_accept;
+    logic [3:0]             shown_beat;
+    logic                   discard;
+
+    // While the arbiter pops the entry at the read pointer, stage_data still
+    // carries that entry for the write tree, and the other outputs already
+    // show the entry behind it, so the arbiter can pick the port again.
+    assign shown = stage_pop ? rotate(read_pointer) : read_pointer;
+
+    always_comb begin
+        shown_full = 1'b0;
+        shown_phase = 1'b0;
+        shown_beat = 4'd0;
+        stage_data = '0;
+        for (int e = 0; e < STAGE_DEPTH; e++) begin
+            if (shown[e]) begin
+                shown_full = shown_full | full_seen[e];
+                shown_phase = shown_phase | entry_phase[e];
+                shown_beat = shown_beat | entry_beat[e];
+            end
+            if (read_pointer[e]) begin
+                stage_data = stage_data | entry_data[e];
+            end
+        end
+    end
+
+    // An entry whose slot register is not yet set belongs to the chunk being
+    // requested, so hdr_ack and its outcome stand in until the register is set.
+    assign shown_known = slot_known[shown_phase] | hdr_ack;
+    assign shown_accept = slot_known[shown_phase] ? slot_accept[shown_phase] : hdr_accept;
+    assign stage_slot = slot_known[shown_phase] ? slot_number[shown_phase] : hdr_slot;
+    assign stage_beat = shown_beat;
+    assign stage_valid = shown_full & shown_known & shown_accept;
+    assign discard = ~stage_pop & shown_full & shown_known & ~shown_accept;
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            read_pointer <= STAGE_DEPTH'(1);
+            read_toggle <= '0;
+        end else if (stage_pop | discard) begin
+            read_pointer <= rotate(read_pointer);
+            read_toggle <= read_toggle ^ read_pointer;
+        end
+    end
+
+endmodule
