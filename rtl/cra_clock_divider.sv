@@ -12,7 +12,7 @@ module cra_clock_divider (
     output logic       clk_div2,
     output logic       clk_div4,
     output logic [1:0] div_phase,
-    output logic [1:0] core_phase
+    output logic       reset_step
 );
 
     logic sync_taken;
@@ -38,10 +38,10 @@ module cra_clock_divider (
         div4_wave <= div4_next;
     end
 
-    // phase for the pins and for the reset control
+    // phase for the pins, and phase 2 for the reset control
     always_ff @(posedge clk_core) begin
         div_phase <= phase_next;
-        core_phase <= phase_next;
+        reset_step <= phase_next == 2'd2;
     end
 
     // scan bypass

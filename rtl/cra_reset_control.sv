@@ -1,17 +1,18 @@
 // Reset synchronizers and the block and reset registers of each domain.
 // rst_n is synchronized on clk_core, and the block and reset registers follow
-// it only at the core edge that starts phase 3, so every core, clk_div2 and
-// clk_div4 flop sees them change at the same clk_div4 edge. On assertion block
-// rises first and reset one clk_div4 cycle later, and on release reset falls
-// first and block one clk_div4 cycle later. The ring does the same one ring
-// cycle apart. In scan mode the reset ports drive every output directly.
+// it only at the core edge that starts phase 3 (reset_step is high in phase 2),
+// so every core, clk_div2 and clk_div4 flop sees them change at the same
+// clk_div4 edge. On assertion block rises first and reset one clk_div4 cycle
+// later, and on release reset falls first and block one clk_div4 cycle later.
+// The ring does the same one ring cycle apart. In scan mode the reset ports
+// drive every output directly.
 module cra_reset_control (
     input  logic       clk_core,
     input  logic       clk_ring,
     input  logic       scan_mode,
     input  logic       rst_n,
     input  logic       rst_ring_n,
-    input  logic [1:0] core_phase,
+    input  logic       reset_step,
     output logic       block_core,
     output logic       reset_core,
     output logic       block_div2,
@@ -38,7 +39,7 @@ module cra_reset_control (
     );
 
     always_ff @(posedge clk_core) begin
-        if (core_phase == 2'd2) begin
+        if (reset_step) begin
             if (!rst_n_sync) begin
                 datapath_block <= 1'b1;
                 datapath_reset <= datapath_block;

@@ -10,7 +10,7 @@ module tb_clock_divider;
     logic       clk_div2;
     logic       clk_div4;
     logic [1:0] div_phase;
-    logic [1:0] core_phase;
+    logic       reset_step;
 
     cra_clock_divider dut (
         .clk_core   (clk_core),
@@ -19,7 +19,7 @@ module tb_clock_divider;
         .clk_div2   (clk_div2),
         .clk_div4   (clk_div4),
         .div_phase  (div_phase),
-        .core_phase (core_phase)
+        .reset_step (reset_step)
     );
 
     always #0.5 clk_core = ~clk_core;
@@ -66,8 +66,8 @@ module tb_clock_divider;
             if (div_phase != 2'(expected_phase)) begin
                 fail($sformatf("div_phase %0d, expected %0d", div_phase, expected_phase));
             end
-            if (core_phase != 2'(expected_phase)) begin
-                fail($sformatf("core_phase %0d, expected %0d", core_phase, expected_phase));
+            if (reset_step != (expected_phase == 2)) begin
+                fail($sformatf("reset_step %0b in phase %0d", reset_step, expected_phase));
             end
             if (clk_div2 != (expected_phase == 0 || expected_phase == 2)) begin
                 fail($sformatf("clk_div2 %0b in phase %0d", clk_div2, expected_phase));

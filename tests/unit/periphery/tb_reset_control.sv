@@ -15,7 +15,7 @@ module tb_reset_control;
     logic       clk_div2;
     logic       clk_div4;
     logic [1:0] div_phase;
-    logic [1:0] core_phase;
+    logic       reset_step;
     logic       block_core;
     logic       reset_core;
     logic       block_div2;
@@ -32,7 +32,7 @@ module tb_reset_control;
         .clk_div2   (clk_div2),
         .clk_div4   (clk_div4),
         .div_phase  (div_phase),
-        .core_phase (core_phase)
+        .reset_step (reset_step)
     );
 
     cra_reset_control dut (
@@ -41,7 +41,7 @@ module tb_reset_control;
         .scan_mode  (scan_mode),
         .rst_n      (rst_n),
         .rst_ring_n (rst_ring_n),
-        .core_phase (core_phase),
+        .reset_step (reset_step),
         .block_core (block_core),
         .reset_core (reset_core),
         .block_div2 (block_div2),
@@ -109,8 +109,8 @@ module tb_reset_control;
         #0.1;
         if (!scan_mode) begin
             if (block_core !== block_before || reset_core !== reset_before) begin
-                if (core_phase != 2'd3) begin
-                    fail($sformatf("block or reset changed into phase %0d", core_phase));
+                if (div_phase != 2'd3) begin
+                    fail($sformatf("block or reset changed into phase %0d", div_phase));
                 end
                 if (block_core !== block_before) begin
                     if (block_core) block_rise = $realtime - 0.1;

@@ -18,7 +18,7 @@ module tb_ring;
     logic        clk_div2;
     logic        clk_div4;
     logic [1:0]  div_phase;
-    logic [1:0]  core_phase;
+    logic        reset_step;
     logic        block_core;
     logic        reset_core;
     logic        block_div2;
@@ -56,7 +56,7 @@ module tb_ring;
         .clk_div2   (clk_div2),
         .clk_div4   (clk_div4),
         .div_phase  (div_phase),
-        .core_phase (core_phase)
+        .reset_step (reset_step)
     );
 
     cra_reset_control u_reset (
@@ -65,7 +65,7 @@ module tb_ring;
         .scan_mode  (1'b0),
         .rst_n      (rst_n),
         .rst_ring_n (rst_ring_n),
-        .core_phase (core_phase),
+        .reset_step (reset_step),
         .block_core (block_core),
         .reset_core (reset_core),
         .block_div2 (block_div2),
