@@ -927,8 +927,9 @@ module mebsuta_cra_tb;
   always @(negedge clk_ring) begin
     ring_cycle++;
 
-    // monitor
-    if (ring_out_valid) begin
+    // monitor, from the point where the power-up ring reset has acted
+    if (ring_cycle <= 4) ring_capture_bits = 0;
+    else if (ring_out_valid) begin
       if (ring_capture_bits < 48) ring_capture[ring_capture_bits] = ring_out_data;
       ring_capture_bits++;
     end else if (ring_capture_bits > 0) begin
@@ -1177,7 +1178,8 @@ module mebsuta_cra_tb;
   task automatic startup();
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
-    ring_state = RESET_BLOCKED;
+    ring_state = RESET_BLOCK_WAIT;
+    ring_fall_cycle = 1;
     ticks(4);
     sync_force = 1;
     ticks(12);
@@ -1196,6 +1198,7 @@ module mebsuta_cra_tb;
     core_state = RESET_RELEASE;
     core_rise_cycle = cycle;
     wait_resumed();
+    while (ring_state != RESET_NONE) @(ring_tick_done);
     ticks(8);
   endtask
 

@@ -58,6 +58,11 @@
   // Sixteen flash channels, each a stream of back-to-back 4 KB commands at one
   // chunk per 256 core cycles. Each channel starts two chunks ahead, so decode
   // jitter never leaves a port without a chunk while the design keeps up.
+  // Each channel keeps one host offset, a multiple of 64 (channel c uses 64 * (c % 8)).
+  // A fresh random offset per command would make the host's ready work swing by
+  // several lines, because a command's first payload is short and its last long,
+  // and at exactly line rate those swings show as idle host cycles even for an
+  // ideal packer.
 
   task automatic test_workload();
     localparam int CHANNELS = 16;
@@ -102,7 +107,7 @@
         if (next_issue[c] <= cycle && next_issue[c] <= stop_issue) begin
           tag = c + 16 * (issued[c] % 4);
           if (last_of_tag[tag] == null || last_of_tag[tag].completion_accepted) begin
-            command = new_command(tag, 8, 64 * random_below(8), 512);
+            command = new_command(tag, 8, 64 * (c % 8), 512);
             last_of_tag[tag] = command;
             submit(command);
             for (int i = 0; i < 8; i++) begin
