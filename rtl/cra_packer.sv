@@ -1,0 +1,450 @@
+// Packer: reads each scheduled payload from the chunk buffer and builds host lines
+// A payload record and its context word become an entry that gives the beats to read
+// and the lane flags of each beat. One beat is issued a cycle while host queue credits
+// cover the lines it completes. Four cycles later its data is rotated to the host lanes
+// and merged into the line register, which is the host queue's input, with a carry
+// register for the lanes that spill into the next line.
+module cra_packer
+    import cra_pkg::*;
+(
+    input  logic         clk_core,
+    input  logic         reset_core,
+
+    // payload record from the tracker and its context word
+    input  logic         record_valid,
+    input  logic [5:0]   record_tag,
+    input  logic [5:0]   record_slot0,
+    input  logic [5:0]   record_slot1,
+    input  logic [5:0]   record_chunk,
+    input  logic [1:0]   record_kind,
+    input  logic         record_size,
+    input  logic         record_aligned,
+    input  logic         record_last,
+    input  logic         record_returns,
+    input  logic [23:0]  context_data,
+    output logic [2:0]   entries,
+
+    // chunk buffer
+    output logic         read_valid,
+    output logic [5:0]   read_slot,
+    output logic [3:0]   read_beat,
+    input  logic         read_data_valid,
+    input  logic [255:0] read_data,
+
+    // host queue
+    output logic         host_push,
+    output logic [511:0] host_line,
+    output logic [63:0]  host_line_keep,
+    output logic [5:0]   host_line_tag,
+    output logic [14:0]  host_line_addr,
+    output logic         host_line_sop,
+    output logic         host_line_eop,
+    input  logic         host_credit,
+
+    // chunk sent in full
+    output logic         sent_valid,
+    output logic [5:0]   sent_tag,
+    output logic [5:0]   sent_slot,
+    output logic [1:0]   sent_position,
+    output logic         sent_return,
+
+    // command end, once its last line has left
+    output logic         end_valid,
+    output logic [5:0]   end_tag,
+
+    // timeout scanner query
+    input  logic [5:0]   scan_tag,
+    output logic         scan_busy
+);
+
+    localparam logic [1:0] KIND_FIRST = 2'd0;
+    localparam logic [1:0] KIND_LOW = 2'd1;
+    localparam logic [1:0] KIND_HIGH = 2'd2;
+    localparam int QUEUE_DEPTH = 3;
+    localparam int END_DEPTH = HOST_QUEUE_DEPTH;
+
+    typedef struct packed {
+        logic [5:0]  tag;
+        logic [5:0]  slot0;
+        logic [5:0]  slot1;
+        logic [4:0]  last_beat;
+        logic        start_whole;
+        logic [5:0]  rotation;
+        logic        rotation_partial;
+        logic [4:0]  rotation_less_one;
+        logic        end_wrap;
+        logic [4:0]  end_lane;
+        logic [14:0] address;
+        logic        frees;
+        logic        returns;
+        logic [1:0]  position;
+        logic        command_last;
+    } entry_t;
+
+    typedef struct packed {
+        logic [5:0]  lane_first;
+        logic [5:0]  lane_last;
+        logic        crossing;
+        logic        completes;
+        logic        first;
+        logic        last;
+        logic        command_last;
+        logic [4:0]  rotation;
+        logic [5:0]  tag;
+        logic [14:0] address;
+    } token_t;
+
+    // payload geometry
+    logic [5:0]  context_rotation;
+    logic [8:0]  context_cut;
+    logic [8:0]  context_cut_last;
+    logic [8:0]  start_offset;
+    logic [9:0]  last_offset;
+    logic [5:0]  end_sum;
+    entry_t      incoming;
+    logic [3:0]  incoming_first_beat;
+
+    assign context_rotation = context_data[5:0];
+    assign context_cut = context_data[14:6];
+    assign context_cut_last = context_data[23:15];
+
+    always_comb begin
+        case (record_kind)
+            KIND_FIRST: begin
+                start_offset = '0;
+                last_offset = {1'b0, context_cut_last};
+            end
+            KIND_LOW: begin
+                start_offset = record_aligned ? 9'd0 : context_cut;
+                if (record_size) begin
+                    last_offset = 10'd511;
+                end else if (record_aligned) begin
+                    last_offset = 10'd255;
+                end else begin
+                    last_offset = {2'b01, context_cut_last[7:0]};
+                end
+            end
+            KIND_HIGH: begin
+                start_offset = 9'd256;
+                last_offset = 10'd511;
+            end
+            default: begin
+                start_offset = record_size ? context_cut : {1'b1, context_cut[7:0]};
+                last_offset = record_last ? 10'd511 : {1'b1, context_cut_last};
+            end
+        endcase
+        end_sum = {1'b0, context_rotation[4:0]} + {1'b0, last_offset[4:0]};
+        incoming.tag = record_tag;
+        incoming.slot0 = record_slot0;
+        incoming.slot1 = record_slot1;
+        incoming_first_beat = start_offset[8:5];
+        incoming.last_beat = last_offset[9:5];
+        incoming.start_whole = (start_offset[4:0] == 5'd0);
+        incoming.rotation = context_rotation;
+        incoming.rotation_partial = (context_rotation[4:0] != 5'd0);
+        incoming.rotation_less_one = context_rotation[4:0] - 5'd1;
+        incoming.end_wrap = end_sum[5];
+        incoming.end_lane = end_sum[4:0];
+        incoming.address = {record_chunk, start_offset};
+        incoming.frees = last_offset[9] || (last_offset[8:0] == 9'd511);
+        incoming.returns = record_returns;
+        incoming.position = record_chunk[1:0];
+        incoming.command_last = record_last;
+    end
+
+    // entry queue behind the current payload
+    entry_t                        queue [QUEUE_DEPTH];
+    logic [3:0]                    queue_first_beat [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0]        queue_valid;
+    logic [1:0]                    queue_head;
+    logic [1:0]                    queue_tail;
+    logic [1:0]                    queue_count;
+    entry_t                        current;
+    logic                          current_valid;
+    logic [4:0]                    beat;
+    logic                          at_first;
+    logic                          bubble;
+    logic [3:0]                    credits;
+
+    // beat flags
+    logic       half;
+    logic       is_last;
+    logic [5:0] lane_first;
+    logic [5:0] lane_last;
+    logic       crossing;
+    logic       lane_end;
+    logic       completes;
+    logic [1:0] lines;
+    logic       enough;
+    logic       fire;
+
+    always_comb begin
+        half = current.rotation[5] ^ beat[0];
+        is_last = (beat == current.last_beat);
+        if (at_first && !current.start_whole) begin
+            lane_first = '0;
+        end else begin
+            lane_first = {half, current.rotation[4:0]};
+        end
+        if (is_last) begin
+            lane_last = {half ^ current.end_wrap, current.end_lane};
+            crossing = (!at_first || current.start_whole) && half && current.end_wrap;
+        end else begin
+            lane_last = {half ^ current.rotation_partial, current.rotation_less_one};
+            crossing = (!at_first || current.start_whole) && half && current.rotation_partial;
+        end
+        lane_end = (lane_last == 6'd63);
+        completes = crossing || lane_end || is_last;
+        lines[1] = crossing && is_last;
+        lines[0] = completes && !(crossing && is_last);
+        enough = (credits >= {2'b0, lines});
+        fire = current_valid && !bubble && enough;
+    end
+
+    // payload hand-over
+    logic   take_next;
+    logic   from_queue;
+    logic   queue_push;
+    entry_t next_entry;
+    logic [3:0] next_first_beat;
+
+    assign take_next = !current_valid || (fire && is_last);
+    assign from_queue = (queue_count != 2'd0);
+    assign next_entry = from_queue ? queue[queue_head] : incoming;
+    assign next_first_beat = from_queue ? queue_first_beat[queue_head] : incoming_first_beat;
+    assign queue_push = record_valid && !(take_next && !from_queue);
+    assign entries = {1'b0, queue_count} + {2'b0, current_valid};
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            queue_head <= '0;
+            queue_tail <= '0;
+            queue_count <= '0;
+            queue_valid <= '0;
+            current_valid <= 1'b0;
+            beat <= '0;
+            at_first <= 1'b0;
+            bubble <= 1'b0;
+            credits <= 4'(HOST_QUEUE_DEPTH);
+        end else begin
+            if (queue_push) begin
+                queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
+            end
+            if (take_next && from_queue) begin
+                queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
+            end
+            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, take_next && from_queue};
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (queue_push && (queue_tail == 2'(i))) begin
+                    queue_valid[i] <= 1'b1;
+                end else if (take_next && from_queue && (queue_head == 2'(i))) begin
+                    queue_valid[i] <= 1'b0;
+                end
+            end
+            if (take_next) begin
+                current_valid <= from_queue || record_valid;
+                beat <= {1'b0, next_first_beat};
+                at_first <= 1'b1;
+            end else if (fire) begin
+                beat <= beat + 5'd1;
+                at_first <= 1'b0;
+            end
+            bubble <= fire && lines[1];
+            credits <= credits - (fire ? {2'b0, lines} : 4'd0) + {3'b0, host_credit};
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (queue_push) begin
+            queue[queue_tail] <= incoming;
+            queue_first_beat[queue_tail] <= incoming_first_beat;
+        end
+        if (take_next) begin
+            current <= next_entry;
+        end
+    end
+
+    // read request and beat tokens
+    token_t tokens [READ_LATENCY + 1];
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            read_valid <= 1'b0;
+            sent_valid <= 1'b0;
+        end else begin
+            read_valid <= fire;
+            sent_valid <= fire && current.frees && (beat == 5'd15);
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        read_slot <= beat[4] ? current.slot1 : current.slot0;
+        read_beat <= beat[3:0];
+        sent_tag <= current.tag;
+        sent_slot <= current.slot0;
+        sent_position <= current.position;
+        sent_return <= current.returns;
+        tokens[0].lane_first <= lane_first;
+        tokens[0].lane_last <= lane_last;
+        tokens[0].crossing <= crossing;
+        tokens[0].completes <= completes;
+        tokens[0].first <= at_first;
+        tokens[0].last <= is_last;
+        tokens[0].command_last <= is_last && current.command_last;
+        tokens[0].rotation <= current.rotation[4:0];
+        tokens[0].tag <= current.tag;
+        tokens[0].address <= current.address;
+        for (int stage = 1; stage <= READ_LATENCY; stage++) begin
+            tokens[stage] <= tokens[stage - 1];
+        end
+    end
+
+    // rotation to the host lanes
+    token_t         arrival;
+    logic [255:0]   rotated;
+    logic [63:0]    lower_mask;
+    logic [31:0]    upper_mask;
+
+    assign arrival = tokens[READ_LATENCY];
+
+    always_comb begin
+        rotated = read_data;
+        for (int step = 0; step < 5; step++) begin
+            if (arrival.rotation[step]) begin
+                rotated = (rotated << (8 << step)) | (rotated >> (256 - (8 << step)));
+            end
+        end
+        for (int lane = 0; lane < 64; lane++) begin
+            logic from_first;
+            logic upto_last;
+            from_first = (6'(lane) >= arrival.lane_first);
+            upto_last = (6'(lane) <= arrival.lane_last);
+            lower_mask[lane] = read_data_valid && from_first && (arrival.crossing || upto_last);
+            if (lane < 32) begin
+                upper_mask[lane] = read_data_valid && arrival.crossing && upto_last;
+            end
+        end
+    end
+
+    // line assembly
+    logic [255:0] carry_data;
+    logic [31:0]  carry_keep;
+    logic         carry_full;
+    logic         carry_eop;
+    logic         carry_end;
+    logic         line_end;
+    logic [511:0] base_data;
+    logic [63:0]  base_keep;
+    logic         arrival_completes;
+
+    assign base_data = host_push ? {host_line[511:256], carry_data} : host_line;
+    assign base_keep = host_push ? {32'b0, carry_keep} : host_line_keep;
+    assign arrival_completes = read_data_valid && arrival.completes;
+
+    always_ff @(posedge clk_core) begin
+        for (int lane = 0; lane < 64; lane++) begin
+            host_line[lane * 8 +: 8] <= lower_mask[lane] ? rotated[(lane % 32) * 8 +: 8]
+                                                         : base_data[lane * 8 +: 8];
+        end
+        if (read_data_valid) begin
+            host_line_tag <= arrival.tag;
+        end
+        if (read_data_valid && arrival.first) begin
+            host_line_addr <= arrival.address;
+        end
+        if (arrival_completes) begin
+            carry_data <= rotated;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            host_push <= 1'b0;
+            host_line_keep <= '0;
+            host_line_sop <= 1'b0;
+            host_line_eop <= 1'b0;
+            line_end <= 1'b0;
+            carry_keep <= '0;
+            carry_full <= 1'b0;
+            carry_eop <= 1'b0;
+            carry_end <= 1'b0;
+        end else begin
+            host_push <= arrival_completes || (host_push && carry_full);
+            host_line_keep <= lower_mask | base_keep;
+            host_line_sop <= (read_data_valid && arrival.first) || (!host_push && host_line_sop);
+            if (read_data_valid) begin
+                host_line_eop <= arrival.last && !arrival.crossing;
+                line_end <= arrival.command_last && !arrival.crossing;
+            end else if (host_push) begin
+                host_line_eop <= carry_eop;
+                line_end <= carry_end;
+            end
+            if (arrival_completes) begin
+                carry_keep <= upper_mask;
+                carry_full <= arrival.last && arrival.crossing;
+                carry_eop <= arrival.last && arrival.crossing;
+                carry_end <= arrival.command_last && arrival.crossing;
+            end else if (host_push) begin
+                carry_keep <= '0;
+                carry_full <= 1'b0;
+            end
+        end
+    end
+
+    // command ends wait for the credit of their last line
+    logic [5:0] end_tags [END_DEPTH];
+    logic [3:0] end_numbers [END_DEPTH];
+    logic [2:0] end_head;
+    logic [2:0] end_tail;
+    logic [3:0] end_count;
+    logic [3:0] push_number;
+    logic [3:0] credit_number;
+    logic       end_push;
+    logic       end_pop;
+
+    assign end_push = host_push && line_end;
+    assign end_pop = host_credit && (end_count != 4'd0) && (end_numbers[end_head] == credit_number);
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            end_head <= '0;
+            end_tail <= '0;
+            end_count <= '0;
+            push_number <= '0;
+            credit_number <= '0;
+            end_valid <= 1'b0;
+        end else begin
+            if (host_push) begin
+                push_number <= push_number + 4'd1;
+            end
+            if (host_credit) begin
+                credit_number <= credit_number + 4'd1;
+            end
+            if (end_push) begin
+                end_tail <= end_tail + 3'd1;
+            end
+            if (end_pop) begin
+                end_head <= end_head + 3'd1;
+            end
+            end_count <= end_count + {3'b0, end_push} - {3'b0, end_pop};
+            end_valid <= end_pop;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (end_push) begin
+            end_tags[end_tail] <= host_line_tag;
+            end_numbers[end_tail] <= push_number;
+        end
+        end_tag <= end_tags[end_head];
+    end
+
+    // timeout scanner query
+    always_comb begin
+        scan_busy = current_valid && (current.tag == scan_tag);
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            scan_busy = scan_busy || (queue_valid[i] && (queue[i].tag == scan_tag));
+        end
+    end
+
+endmodule

@@ -1,0 +1,432 @@
+// Reorder tracker: slot flops, command readiness, selection, slot match and advance
+// Each slot keeps the tag and window position of its chunk, and each command keeps the
+// next payload it will send and which chunks of its window are complete, so readiness
+// is a few gates on flops. A ready command is picked round robin in one cycle, unless
+// the command table brings an operation of its own. In the next cycle the operation is
+// carried out on the command's state and the context macro: a payload has its slots
+// matched and its position advanced, an admission sets the state up, a timeout frees
+// the command's slots, and a completion reads the macro.
+module cra_reorder_tracker
+    import cra_pkg::*;
+(
+    input  logic                 clk_core,
+    input  logic                 reset_core,
+
+    // slot assignment by the slot manager
+    input  logic                 assign_valid,
+    input  logic [SLOTS-1:0]     assign_slot,
+    input  logic [5:0]           assign_tag,
+    input  logic [1:0]           assign_position,
+
+    // chunk completion from the write arbiter
+    input  logic                 chunk_done,
+    input  logic [5:0]           chunk_done_slot,
+    output logic                 orphan_done,
+
+    // chunk sent in full by the packer
+    input  logic                 sent_valid,
+    input  logic [5:0]           sent_tag,
+    input  logic [5:0]           sent_slot,
+    input  logic [1:0]           sent_position,
+
+    // operations from the command table
+    input  logic                 operation_valid,
+    input  logic [1:0]           operation_kind,
+    input  logic [5:0]           operation_tag,
+    input  logic                 admit_size,
+    input  logic                 admit_aligned,
+    input  logic                 admit_single,
+    output logic                 expire_valid,
+    output logic [3:0]           expire_complete,
+
+    // command state
+    input  logic [TAGS-1:0]      command_live,
+    input  logic [TAGS-1:0][5:0] last_index,
+
+    // payload throttle
+    input  logic [2:0]           packer_entries,
+
+    // payload record to the packer
+    output logic                 record_valid,
+    output logic [5:0]           record_tag,
+    output logic [5:0]           record_slot0,
+    output logic [5:0]           record_slot1,
+    output logic [5:0]           record_chunk,
+    output logic [1:0]           record_kind,
+    output logic                 record_size,
+    output logic                 record_aligned,
+    output logic                 record_last,
+    output logic                 record_returns,
+    output logic [5:0]           record_last_index,
+
+    // context macro port
+    output logic                 context_select,
+    output logic                 context_write,
+    output logic [5:0]           context_tag,
+
+    // command status
+    output logic [TAGS-1:0]      command_ready,
+    output logic [TAGS-1:0]      command_ended,
+
+    // slots freed this cycle
+    output logic [SLOTS-1:0]     release_mask,
+    output logic [2:0]           release_count,
+
+    // timeout scanner query
+    input  logic [5:0]           scan_tag,
+    output logic                 scan_busy
+);
+
+    localparam logic [1:0] KIND_FIRST = 2'd0;
+    localparam logic [1:0] KIND_LOW = 2'd1;
+    localparam logic [1:0] KIND_HIGH = 2'd2;
+    localparam logic [1:0] KIND_SPAN = 2'd3;
+
+    localparam logic [1:0] OPERATION_PAYLOAD = 2'd0;
+    localparam logic [1:0] OPERATION_ADMIT = 2'd1;
+    localparam logic [1:0] OPERATION_EXPIRE = 2'd2;
+    localparam logic [1:0] OPERATION_COMPLETE = 2'd3;
+
+    // bit i is the OR of value[i:0]
+    function automatic logic [63:0] or_upto(input logic [63:0] value);
+        logic [63:0] result;
+        result = value;
+        for (int step = 1; step < 64; step = step * 2) begin
+            result = result | (result << step);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [63:0] lowest_one(input logic [63:0] value);
+        return value & ~(or_upto(value) << 1);
+    endfunction
+
+    function automatic logic [5:0] encode(input logic [63:0] onehot);
+        logic [5:0] index;
+        index = '0;
+        for (int i = 0; i < 64; i++) begin
+            if (onehot[i]) begin
+                index = index | 6'(i);
+            end
+        end
+        return index;
+    endfunction
+
+    function automatic logic [2:0] count_ones(input logic [3:0] value);
+        return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
+    endfunction
+
+    // per-command state
+    logic [TAGS-1:0][5:0] chunk;
+    logic [TAGS-1:0][1:0] kind;
+    logic [TAGS-1:0]      size;
+    logic [TAGS-1:0]      aligned;
+    logic [TAGS-1:0][2:0] ahead;
+    logic [TAGS-1:0]      at_last;
+    logic [TAGS-1:0]      ended;
+    logic [TAGS-1:0][3:0] complete;
+
+    // per-slot state
+    logic [SLOTS-1:0]      slot_busy;
+    logic [SLOTS-1:0]      slot_complete;
+    logic [SLOTS-1:0]      slot_orphan;
+    logic [SLOTS-1:0][5:0] slot_tag;
+    logic [SLOTS-1:0][1:0] slot_position;
+
+    // selection stage
+    logic            select_valid;
+    logic [1:0]      select_operation;
+    logic [TAGS-1:0] select_grant;
+    logic [TAGS-1:0] priority_mask;
+    logic            select_payload;
+
+    assign command_ended = ended;
+    assign select_payload = select_valid && (select_operation == OPERATION_PAYLOAD);
+
+    // readiness
+    always_comb begin
+        for (int t = 0; t < TAGS; t++) begin
+            logic       spans;
+            logic [1:0] second;
+            logic       window_ok;
+            spans = (kind[t] == KIND_SPAN) && !at_last[t];
+            second = chunk[t][1:0] + 2'd1;
+            window_ok = spans ? (ahead[t] <= 3'd2) : (ahead[t] <= 3'd3);
+            command_ready[t] = command_live[t]
+                             && !ended[t]
+                             && complete[t][chunk[t][1:0]]
+                             && (!spans || complete[t][second])
+                             && window_ok;
+        end
+    end
+
+    // round-robin selection
+    logic [TAGS-1:0] eligible;
+    logic [TAGS-1:0] eligible_upper;
+    logic [TAGS-1:0] grant;
+    logic [TAGS-1:0] operation_grant;
+    logic [3:0]      pipeline_entries;
+    logic            select_now;
+
+    always_comb begin
+        operation_grant = '0;
+        operation_grant[operation_tag] = 1'b1;
+    end
+
+    assign eligible = command_ready & ~(select_valid ? select_grant : '0);
+    assign eligible_upper = eligible & priority_mask;
+    assign grant = (|eligible_upper) ? lowest_one(eligible_upper) : lowest_one(eligible);
+    assign pipeline_entries = {1'b0, packer_entries} + {3'b0, select_payload} + {3'b0, record_valid};
+    assign select_now = (|eligible) && (pipeline_entries < 4'd4);
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            select_valid <= 1'b0;
+            select_operation <= OPERATION_PAYLOAD;
+            select_grant <= '0;
+            priority_mask <= '0;
+        end else begin
+            select_valid <= operation_valid || select_now;
+            select_operation <= operation_valid ? operation_kind : OPERATION_PAYLOAD;
+            select_grant <= operation_valid ? operation_grant : grant;
+            if (select_payload) begin
+                priority_mask <= or_upto(select_grant) << 1;
+            end
+        end
+    end
+
+    // selected command
+    logic [5:0] select_tag;
+    logic [5:0] select_chunk;
+    logic [1:0] select_kind;
+    logic       select_size;
+    logic       select_aligned;
+    logic       select_at_last;
+    logic [5:0] select_last_index;
+    logic [3:0] select_complete;
+
+    always_comb begin
+        select_chunk = '0;
+        select_kind = '0;
+        select_size = 1'b0;
+        select_aligned = 1'b0;
+        select_at_last = 1'b0;
+        select_last_index = '0;
+        select_complete = '0;
+        for (int t = 0; t < TAGS; t++) begin
+            select_complete = select_complete | (complete[t] & {4{select_grant[t]}});
+            select_chunk = select_chunk | (chunk[t] & {6{select_grant[t]}});
+            select_kind = select_kind | (kind[t] & {2{select_grant[t]}});
+            select_size = select_size | (size[t] & select_grant[t]);
+            select_aligned = select_aligned | (aligned[t] & select_grant[t]);
+            select_at_last = select_at_last | (at_last[t] & select_grant[t]);
+            select_last_index = select_last_index | (last_index[t] & {6{select_grant[t]}});
+        end
+    end
+
+    assign select_tag = encode(select_grant);
+    assign context_select = select_valid && (select_operation != OPERATION_EXPIRE);
+    assign context_write = select_valid && (select_operation == OPERATION_ADMIT);
+    assign context_tag = select_tag;
+
+    // slot match
+    logic [SLOTS-1:0] owned;
+    logic [SLOTS-1:0] match_first;
+    logic [SLOTS-1:0] match_second;
+    logic [1:0]       key_first;
+    logic [1:0]       key_second;
+
+    assign key_first = select_chunk[1:0];
+    assign key_second = select_chunk[1:0] + 2'd1;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            owned[s] = slot_busy[s] && !slot_orphan[s] && (slot_tag[s] == select_tag);
+            match_first[s] = owned[s] && (slot_position[s] == key_first);
+            match_second[s] = owned[s] && (slot_position[s] == key_second);
+        end
+    end
+
+    // advance
+    logic [1:0] next_kind;
+    logic       next_step;
+    logic       next_at_last;
+    logic       select_last;
+    logic [5:0] select_remaining;
+
+    always_comb begin
+        case (select_kind)
+            KIND_FIRST: begin
+                next_kind = select_size ? KIND_SPAN : KIND_LOW;
+                next_step = 1'b0;
+            end
+            KIND_LOW: begin
+                if (select_size) begin
+                    next_kind = KIND_LOW;
+                    next_step = 1'b1;
+                end else begin
+                    next_kind = select_aligned ? KIND_HIGH : KIND_SPAN;
+                    next_step = 1'b0;
+                end
+            end
+            KIND_HIGH: begin
+                next_kind = KIND_LOW;
+                next_step = 1'b1;
+            end
+            default: begin
+                next_kind = select_size ? KIND_SPAN : KIND_LOW;
+                next_step = 1'b1;
+            end
+        endcase
+        next_at_last = next_step ? (select_chunk + 6'd1 == select_last_index) : select_at_last;
+        select_remaining = select_last_index - select_chunk;
+        select_last = select_at_last
+                    && ((select_kind == KIND_HIGH)
+                     || (select_kind == KIND_SPAN)
+                     || (select_size && select_aligned));
+    end
+
+    // payload record
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            record_valid <= 1'b0;
+        end else begin
+            record_valid <= select_payload;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        record_tag <= select_tag;
+        record_slot0 <= encode(match_first);
+        record_slot1 <= encode(match_second);
+        record_chunk <= select_chunk;
+        record_kind <= select_kind;
+        record_size <= select_size;
+        record_aligned <= select_aligned;
+        record_last <= select_last;
+        record_returns <= (select_remaining < 6'd4);
+        record_last_index <= select_last_index;
+    end
+
+    // chunk completion lookup
+    logic [5:0] done_tag;
+    logic [1:0] done_position;
+    logic       done_orphan;
+
+    assign done_tag = slot_tag[chunk_done_slot];
+    assign done_position = slot_position[chunk_done_slot];
+    assign done_orphan = slot_orphan[chunk_done_slot];
+    assign orphan_done = chunk_done && done_orphan;
+    assign expire_valid = select_valid
+                        && (select_operation == OPERATION_EXPIRE)
+                        && !(chunk_done && (done_tag == select_tag));
+    assign expire_complete = select_complete;
+
+    // command state update
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            chunk <= '0;
+            kind <= '0;
+            size <= '0;
+            aligned <= '0;
+            ahead <= '0;
+            at_last <= '0;
+            ended <= '0;
+            complete <= '0;
+        end else begin
+            for (int t = 0; t < TAGS; t++) begin
+                logic       advance;
+                logic       sent;
+                logic       done;
+                logic [3:0] complete_next;
+                advance = select_payload && select_grant[t];
+                sent = sent_valid && (sent_tag == 6'(t));
+                done = chunk_done && !done_orphan && (done_tag == 6'(t));
+                complete_next = complete[t];
+                if (sent) begin
+                    complete_next[sent_position] = 1'b0;
+                end
+                if (done) begin
+                    complete_next[done_position] = 1'b1;
+                end
+                if (expire_valid && select_grant[t]) begin
+                    complete_next = '0;
+                end
+                if (select_valid && (select_operation == OPERATION_ADMIT) && select_grant[t]) begin
+                    chunk[t] <= '0;
+                    kind[t] <= admit_aligned ? KIND_LOW : KIND_FIRST;
+                    size[t] <= admit_size;
+                    aligned[t] <= admit_aligned;
+                    ahead[t] <= '0;
+                    at_last[t] <= admit_single;
+                    ended[t] <= 1'b0;
+                    complete[t] <= '0;
+                end else begin
+                    if (advance) begin
+                        kind[t] <= next_kind;
+                        chunk[t] <= select_chunk + {5'b0, next_step};
+                        at_last[t] <= next_at_last;
+                        ended[t] <= select_last;
+                    end
+                    ahead[t] <= ahead[t] + {2'b0, advance && next_step} - {2'b0, sent};
+                    complete[t] <= complete_next;
+                end
+            end
+        end
+    end
+
+    // slot state update
+    logic [SLOTS-1:0] expire_hit;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            expire_hit[s] = expire_valid && owned[s];
+            release_mask[s] = (orphan_done && (chunk_done_slot == 6'(s)))
+                            || (sent_valid && (sent_slot == 6'(s)))
+                            || (expire_hit[s] && slot_complete[s]);
+        end
+        release_count = {2'b0, orphan_done}
+                      + {2'b0, sent_valid}
+                      + (expire_valid ? count_ones(expire_complete) : 3'd0);
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            slot_busy <= '0;
+            slot_complete <= '0;
+            slot_orphan <= '0;
+        end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (assign_valid && assign_slot[s]) begin
+                    slot_busy[s] <= 1'b1;
+                    slot_complete[s] <= 1'b0;
+                    slot_orphan[s] <= 1'b0;
+                end else if (chunk_done && (chunk_done_slot == 6'(s))) begin
+                    slot_busy[s] <= !slot_orphan[s];
+                    slot_complete[s] <= !slot_orphan[s];
+                    slot_orphan[s] <= 1'b0;
+                end else if (sent_valid && (sent_slot == 6'(s))) begin
+                    slot_busy[s] <= 1'b0;
+                    slot_complete[s] <= 1'b0;
+                end else if (expire_hit[s]) begin
+                    slot_busy[s] <= !slot_complete[s];
+                    slot_complete[s] <= 1'b0;
+                    slot_orphan[s] <= !slot_complete[s];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (assign_valid && assign_slot[s]) begin
+                slot_tag[s] <= assign_tag;
+                slot_position[s] <= assign_position;
+            end
+        end
+    end
+
+    assign scan_busy = (select_valid && (select_tag == scan_tag))
+                     || (record_valid && (record_tag == scan_tag));
+
+endmodule

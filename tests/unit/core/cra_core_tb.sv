@@ -1,0 +1,1010 @@
+`timescale 1ns/1ps
+// Unit testbench of the core control, with models of its neighbours
+module cra_core_tb;
+    import cra_pkg::*;
+
+    localparam int MAX_COMMANDS = 4096;
+    localparam int MEASURE_WINDOW = 16384;
+
+    // clock and edge count
+    logic clk_core = 1'b0;
+    int   now = 0;
+
+    always #0.5 clk_core = ~clk_core;
+
+    // device under test
+    logic                 reset_core;
+    logic                 block_core;
+    logic                 cmd_valid;
+    logic                 cmd_ready;
+    logic [63:0]          cmd_data;
+    logic [7:0]           hdr_req;
+    logic [7:0][5:0]      hdr_tag;
+    logic [7:0][5:0]      hdr_index;
+    logic [7:0]           hdr_ack;
+    logic [7:0]           hdr_accept;
+    logic [7:0][5:0]      hdr_slot;
+    logic                 chunk_done;
+    logic [5:0]           chunk_done_slot;
+    logic                 read_valid;
+    logic [5:0]           read_slot;
+    logic [3:0]           read_beat;
+    logic                 read_data_valid;
+    logic [255:0]         read_data;
+    logic                 host_push;
+    logic [511:0]         host_line;
+    logic [63:0]          host_line_keep;
+    logic [5:0]           host_line_tag;
+    logic [14:0]          host_line_addr;
+    logic                 host_line_sop;
+    logic                 host_line_eop;
+    logic                 host_credit;
+    logic                 completion_push;
+    logic [127:0]         completion_entry;
+    logic                 completion_credit;
+    logic [31:0]          timeout_limit;
+    logic                 tag_clear_valid;
+    logic [5:0]           tag_clear_tag;
+    logic                 count_unknown_tag;
+    logic                 count_index_range;
+    logic                 count_repeat;
+    logic                 count_late;
+    logic                 count_tag_busy;
+    logic                 count_reserved;
+    logic                 count_timeout;
+    logic [6:0]           free_slots;
+    logic [6:0]           free_credits;
+    logic [6:0]           open_commands;
+
+    cra_core dut (.*);
+
+    // run settings
+    string test;
+    int    seed;
+    int    errors = 0;
+    int    host_ready_percent = 100;
+    int    completion_ready_percent = 100;
+    int    write_delay_min = 16;
+    int    write_delay_max = 48;
+    bit    auto_source = 1'b0;
+    bit    host_stalls = 1'b0;
+    int    host_stall_end = 0;
+
+    function automatic void fail(input string message);
+        errors++;
+        $display("BENCH ERROR at edge %0d: %s", now, message);
+        if (errors > 20) begin
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    function automatic logic [7:0] pattern(input int serial, input int position);
+        logic [31:0] mix;
+        mix = (32'(serial) * 32'h9E37_79B1) ^ (32'(position) * 32'h85EB_CA77);
+        mix = mix ^ (mix >> 13);
+        mix = mix * 32'hC2B2_AE35;
+        return mix[7:0] ^ mix[23:16];
+    endfunction
+
+    // commands
+    int command_count = 0;
+    int command_tag [MAX_COMMANDS];
+    int command_last [MAX_COMMANDS];
+    int command_offset [MAX_COMMANDS];
+    int command_size [MAX_COMMANDS];
+    int command_sent [MAX_COMMANDS];
+    int command_state [MAX_COMMANDS];
+    int command_delivered [MAX_COMMANDS];
+    int command_last_accept [MAX_COMMANDS];
+    bit command_auto [MAX_COMMANDS];
+    bit command_timeout [MAX_COMMANDS];
+    bit chunk_started [MAX_COMMANDS][64];
+    bit chunk_accepted [MAX_COMMANDS][64];
+    int chunk_written [MAX_COMMANDS][64];
+    int chunk_offered [MAX_COMMANDS][64];
+    int payload_offered [MAX_COMMANDS][64];
+    int tag_command [64];
+    int completions = 0;
+    int issue_queue [$];
+    logic [63:0] raw_command [$];
+
+    localparam int STATE_QUEUED = 0;
+    localparam int STATE_ISSUED = 1;
+    localparam int STATE_OPEN = 2;
+    localparam int STATE_COMPLETED = 3;
+
+    function automatic int new_command(input int tag, input int last, input int offset,
+                                       input int size, input bit automatic_chunks);
+        int serial;
+        serial = command_count;
+        command_count++;
+        command_tag[serial] = tag;
+        command_last[serial] = last;
+        command_offset[serial] = offset;
+        command_size[serial] = size;
+        command_sent[serial] = 0;
+        command_state[serial] = STATE_QUEUED;
+        command_delivered[serial] = 0;
+        command_last_accept[serial] = -1;
+        command_auto[serial] = automatic_chunks;
+        command_timeout[serial] = 1'b0;
+        for (int i = 0; i < 64; i++) begin
+            chunk_started[serial][i] = 1'b0;
+            chunk_accepted[serial][i] = 1'b0;
+            chunk_written[serial][i] = -1;
+            chunk_offered[serial][i] = -1;
+            payload_offered[serial][i] = -1;
+        end
+        issue_queue.push_back(serial);
+        raw_command.push_back(64'(tag) | (64'(last) << 6) | (64'(offset) << 12)
+                              | (64'(size == 512) << 21));
+        return serial;
+    endfunction
+
+    // command port
+    always @(posedge clk_core) begin
+        if (cmd_valid && cmd_ready) begin
+            int serial;
+            serial = issue_queue.pop_front();
+            void'(raw_command.pop_front());
+            if (serial >= 0) begin
+                command_state[serial] = STATE_ISSUED;
+            end
+        end
+        cmd_valid <= (raw_command.size() != 0) && !reset_core;
+        cmd_data <= (raw_command.size() != 0) ? raw_command[0] : 64'd0;
+    end
+
+    // admission is seen on the command table's open flags
+    always @(posedge clk_core) begin
+        for (int s = 0; s < command_count; s++) begin
+            if ((command_state[s] == STATE_ISSUED) && dut.u_commands.command_open[command_tag[s]]) begin
+                command_state[s] = STATE_OPEN;
+                tag_command[command_tag[s]] = s;
+            end
+        end
+    end
+
+    // decoder ports, four-phase header handshake on clk_div4 edges
+    typedef struct {
+        int serial;
+        int tag;
+        int index;
+        int delay;
+    } header_t;
+
+    header_t header_queue [$];
+    int      port_state [8];
+    header_t port_header [8];
+    int      accepted_headers = 0;
+    int      dropped_headers = 0;
+
+    function automatic void send_header(input int serial, input int tag, input int index, input int delay);
+        header_t header;
+        header.serial = serial;
+        header.tag = tag;
+        header.index = index;
+        header.delay = delay;
+        header_queue.push_back(header);
+        if (serial >= 0) begin
+            chunk_started[serial][index] = 1'b1;
+        end
+    endfunction
+
+    // writes into the chunk buffer, one chunk_done a cycle
+    typedef struct {
+        int serial;
+        int index;
+        int slot;
+        int due;
+    } write_t;
+
+    write_t write_list [$];
+    int     slot_serial [64];
+    int     slot_index [64];
+    bit     slot_written [64];
+
+    function automatic void pick_automatic_header();
+        int candidates [$];
+        int pick;
+        for (int s = 0; s < command_count; s++) begin
+            if (command_auto[s] && (command_state[s] == STATE_OPEN)) begin
+                for (int i = 0; i <= command_last[s]; i++) begin
+                    if (!chunk_started[s][i] && (i <= command_delivered[s] + 2)) begin
+                        candidates.push_back(s * 64 + i);
+                    end
+                end
+            end
+        end
+        if (candidates.size() != 0) begin
+            pick = candidates[$urandom_range(candidates.size() - 1)];
+            send_header(pick / 64, command_tag[pick / 64], pick % 64,
+                        $urandom_range(write_delay_max, write_delay_min));
+        end
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (now % 4 == 0) begin
+            int idle;
+            idle = 0;
+            for (int p = 0; p < 8; p++) begin
+                idle += (port_state[p] == 0) ? 1 : 0;
+            end
+            if (auto_source) begin
+                for (int k = header_queue.size(); k < idle; k++) begin
+                    pick_automatic_header();
+                end
+            end
+            for (int p = 0; p < 8; p++) begin
+                case (port_state[p])
+                    0: begin
+                        if (header_queue.size() != 0) begin
+                            port_header[p] = header_queue.pop_front();
+                            hdr_req[p] <= 1'b1;
+                            hdr_tag[p] <= 6'(port_header[p].tag);
+                            hdr_index[p] <= 6'(port_header[p].index);
+                            port_state[p] = 1;
+                        end
+                    end
+                    1: begin
+                        if (hdr_ack[p]) begin
+                            int serial;
+                            int index;
+                            serial = port_header[p].serial;
+                            index = port_header[p].index;
+                            hdr_req[p] <= 1'b0;
+                            port_state[p] = 2;
+                            if (hdr_accept[p]) begin
+                                write_t write;
+                                accepted_headers++;
+                                if (serial < 0) begin
+                                    fail($sformatf("port %0d: header for no command accepted", p));
+                                end else begin
+                                    chunk_accepted[serial][index] = 1'b1;
+                                    while ((command_delivered[serial] <= command_last[serial])
+                                           && chunk_accepted[serial][command_delivered[serial]]) begin
+                                        command_delivered[serial]++;
+                                    end
+                                    write.serial = serial;
+                                    write.index = index;
+                                    write.slot = hdr_slot[p];
+                                    write.due = now + port_header[p].delay;
+                                    write_list.push_back(write);
+                                end
+                            end else begin
+                                dropped_headers++;
+                                if ((serial >= 0) && command_auto[serial] && !command_timeout[serial]) begin
+                                    fail($sformatf("port %0d: chunk %0d of command %0d dropped", p, index, serial));
+                                end
+                            end
+                        end
+                    end
+                    default: begin
+                        if (!hdr_ack[p]) begin
+                            port_state[p] = 0;
+                        end
+                    end
+                endcase
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        int best;
+        best = -1;
+        for (int i = 0; i < write_list.size(); i++) begin
+            if ((write_list[i].due <= now) && ((best < 0) || (write_list[i].due < write_list[best].due))) begin
+                best = i;
+            end
+        end
+        if (best >= 0) begin
+            write_t write;
+            write = write_list[best];
+            write_list.delete(best);
+            slot_serial[write.slot] = write.serial;
+            slot_index[write.slot] = write.index;
+            slot_written[write.slot] = 1'b1;
+            chunk_written[write.serial][write.index] = now;
+            chunk_done <= 1'b1;
+            chunk_done_slot <= 6'(write.slot);
+        end else begin
+            chunk_done <= 1'b0;
+        end
+    end
+
+    // chunk buffer reads, data four cycles after the request
+    logic [255:0] read_pipe_data [8];
+    bit           read_pipe_valid [8];
+
+    always @(posedge clk_core) begin
+        int arrive;
+        arrive = (now + 3) % 8;
+        read_pipe_valid[arrive] = 1'b0;
+        if (read_valid) begin
+            logic [255:0] data;
+            if (!slot_written[read_slot]) begin
+                fail($sformatf("read of slot %0d that holds no chunk", read_slot));
+            end
+            for (int i = 0; i < 32; i++) begin
+                data[i * 8 +: 8] = pattern(slot_serial[read_slot], slot_index[read_slot] * 512 + read_beat * 32 + i);
+            end
+            read_pipe_data[arrive] = data;
+            read_pipe_valid[arrive] = 1'b1;
+        end
+        read_data_valid <= read_pipe_valid[now % 8];
+        read_data <= read_pipe_valid[now % 8] ? read_pipe_data[now % 8] : 256'd0;
+        read_pipe_valid[now % 8] = 1'b0;
+    end
+
+    // host line check at the push
+    typedef struct {
+        int serial;
+        int first;
+        int count;
+        bit sop;
+        bit last;
+    } line_t;
+
+    line_t host_store [$];
+    line_t host_port;
+    bit    host_port_valid = 1'b0;
+    bit    host_ready_now = 1'b1;
+    int    open_payload = -1;
+    int    host_lines = 0;
+
+    function automatic void check_line();
+        int   serial;
+        int   offset;
+        int   size;
+        int   total;
+        int   first;
+        int   address;
+        int   lane;
+        int   cut;
+        int   payload_end;
+        int   count;
+        bit   start;
+        bit   finish;
+        logic [63:0] keep;
+        line_t line;
+        serial = tag_command[host_line_tag];
+        if ((serial < 0) || (command_state[serial] != STATE_OPEN)) begin
+            fail($sformatf("host line for tag %0d with no open command", host_line_tag));
+            return;
+        end
+        offset = command_offset[serial];
+        size = command_size[serial];
+        total = (command_last[serial] + 1) * 512;
+        first = command_sent[serial];
+        address = offset + first;
+        lane = address % 64;
+        cut = (address / size + 1) * size - offset;
+        payload_end = (cut < total) ? cut : total;
+        count = (64 - lane < payload_end - first) ? 64 - lane : payload_end - first;
+        start = (first == 0) || (address % size == 0);
+        finish = (first + count == payload_end);
+        keep = '0;
+        for (int b = 0; b < count; b++) begin
+            keep[lane + b] = 1'b1;
+        end
+        if (host_line_keep !== keep) begin
+            fail($sformatf("command %0d byte %0d: keep %h, expected %h", serial, first, host_line_keep, keep));
+        end
+        if (host_line_sop !== start) begin
+            fail($sformatf("command %0d byte %0d: sop %b", serial, first, host_line_sop));
+        end
+        if (host_line_eop !== finish) begin
+            fail($sformatf("command %0d byte %0d: eop %b", serial, first, host_line_eop));
+        end
+        if (start && (host_line_addr !== 15'(first))) begin
+            fail($sformatf("command %0d: addr %0d, expected %0d", serial, host_line_addr, first));
+        end
+        for (int b = 0; b < count; b++) begin
+            if (host_line[(lane + b) * 8 +: 8] !== pattern(serial, first + b)) begin
+                fail($sformatf("command %0d byte %0d: data %h, expected %h", serial, first + b,
+                               host_line[(lane + b) * 8 +: 8], pattern(serial, first + b)));
+                break;
+            end
+        end
+        if ((open_payload >= 0) && (open_payload != serial)) begin
+            fail($sformatf("line of command %0d inside a payload of command %0d", serial, open_payload));
+        end
+        open_payload = finish ? -1 : serial;
+        command_sent[serial] = first + count;
+        line.serial = serial;
+        line.first = first;
+        line.count = count;
+        line.sop = start;
+        line.last = (first + count == total);
+        host_store.push_back(line);
+        host_lines++;
+    endfunction
+
+    // host queue: core-side store, clk_div2 port register, credit on acceptance
+    int  credit_due = -1;
+    int  window_start = -1;
+    int  window_bytes = 0;
+    int  window_idle = 0;
+    int  first_offer = -1;
+    int  last_offer = -1;
+    int  measure_serial = -1;
+
+    always @(posedge clk_core) begin
+        if (!reset_core && host_push) begin
+            check_line();
+            if (host_store.size() + (host_port_valid ? 1 : 0) > HOST_QUEUE_DEPTH) begin
+                fail("host queue overflow: push without a credit");
+            end
+        end
+        host_credit <= (credit_due == now);
+        if (now % 2 == 0) begin
+            bit accepted;
+            accepted = host_port_valid && host_ready_now;
+            if ((window_start >= 0) && (now >= window_start) && (now < window_start + MEASURE_WINDOW)) begin
+                if (accepted) begin
+                    window_bytes += host_port.count;
+                end else begin
+                    window_idle += 2;
+                end
+            end
+            if (accepted) begin
+                credit_due = now + 1;
+                if (host_port.last) begin
+                    command_last_accept[host_port.serial] = now;
+                end
+            end
+            if (!host_port_valid || accepted) begin
+                host_port_valid = (host_store.size() != 0);
+                if (host_port_valid) begin
+                    int chunk;
+                    host_port = host_store.pop_front();
+                    chunk = host_port.first / 512;
+                    if (chunk_offered[host_port.serial][chunk] < 0) begin
+                        chunk_offered[host_port.serial][chunk] = now;
+                    end
+                    chunk = (host_port.first + host_port.count - 1) / 512;
+                    if (chunk_offered[host_port.serial][chunk] < 0) begin
+                        chunk_offered[host_port.serial][chunk] = now;
+                    end
+                    if (host_port.sop) begin
+                        chunk = (host_port.first + command_offset[host_port.serial]) / command_size[host_port.serial];
+                        payload_offered[host_port.serial][chunk % 64] = now;
+                    end
+                    if (host_port.serial == measure_serial) begin
+                        if (first_offer < 0) begin
+                            first_offer = now;
+                        end
+                        last_offer = now;
+                    end
+                end
+            end
+            if (host_stalls && (now >= host_stall_end) && ($urandom_range(39) == 0)) begin
+                host_stall_end = now + $urandom_range(150, 10);
+            end
+            host_ready_now = ($urandom_range(99) < host_ready_percent) && (now >= host_stall_end);
+        end
+    end
+
+    // completion queue: core-side store, clk_div2 port register, credit when offered
+    logic [127:0] completion_store [$];
+    logic [127:0] completion_port;
+    bit           completion_port_valid = 1'b0;
+    bit           completion_ready_now = 1'b1;
+    int           completion_credit_due = -1;
+
+    function automatic void check_completion(input logic [127:0] entry);
+        int serial;
+        int tag;
+        int status;
+        int chunks;
+        int bytes;
+        tag = entry[5:0];
+        status = entry[7:6];
+        chunks = entry[14:8];
+        bytes = entry[31:16];
+        serial = tag_command[tag];
+        if ((serial < 0) || (command_state[serial] != STATE_OPEN)) begin
+            fail($sformatf("completion for tag %0d with no open command", tag));
+            return;
+        end
+        if ((entry[127:32] != '0) || entry[15]) begin
+            fail($sformatf("completion of command %0d: reserved bits set", serial));
+        end
+        if (status == 0) begin
+            if (command_timeout[serial]) begin
+                fail($sformatf("completion of command %0d: done, expected a timeout", serial));
+            end
+            if ((chunks != command_last[serial] + 1) || (bytes != (command_last[serial] + 1) * 512)
+                || (command_sent[serial] != bytes)) begin
+                fail($sformatf("completion of command %0d: %0d chunks, %0d bytes, %0d sent", serial, chunks,
+                               bytes, command_sent[serial]));
+            end
+            if ((command_last_accept[serial] < 0) || (command_last_accept[serial] >= now)) begin
+                fail($sformatf("completion of command %0d offered before its last line was accepted", serial));
+            end
+        end else if (status == 1) begin
+            if (!command_timeout[serial]) begin
+                fail($sformatf("completion of command %0d: unexpected timeout", serial));
+            end
+            if ((bytes != command_sent[serial]) || (chunks != bytes / 512)) begin
+                fail($sformatf("timeout of command %0d: %0d chunks, %0d bytes, %0d sent", serial, chunks,
+                               bytes, command_sent[serial]));
+            end
+        end else begin
+            fail($sformatf("completion of command %0d: status %0d", serial, status));
+        end
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (!reset_core && completion_push) begin
+            int serial;
+            serial = tag_command[completion_entry[5:0]];
+            if ((completion_entry[7:6] == 2'd0) && (serial >= 0) && (command_last_accept[serial] < 0)) begin
+                fail($sformatf("completion of command %0d pushed before its last line was accepted", serial));
+            end
+            completion_store.push_back(completion_entry);
+            if (completion_store.size() > COMPLETION_QUEUE_DEPTH) begin
+                fail("completion queue overflow");
+            end
+        end
+        completion_credit <= (completion_credit_due == now);
+        if (now % 2 == 0) begin
+            bit accepted;
+            accepted = completion_port_valid && completion_ready_now;
+            if (accepted) begin
+                int serial;
+                serial = tag_command[completion_port[5:0]];
+                command_state[serial] = STATE_COMPLETED;
+                completions++;
+            end
+            if (!completion_port_valid || accepted) begin
+                completion_port_valid = (completion_store.size() != 0);
+                if (completion_port_valid) begin
+                    completion_port = completion_store.pop_front();
+                    completion_credit_due = now + 1;
+                    check_completion(completion_port);
+                end
+            end
+            completion_ready_now = ($urandom_range(99) < completion_ready_percent);
+        end
+    end
+
+    // event counters
+    int count [7];
+
+    always @(posedge clk_core) begin
+        if (!reset_core) begin
+            count[0] += count_unknown_tag;
+            count[1] += count_index_range;
+            count[2] += count_repeat;
+            count[3] += count_late;
+            count[4] += count_tag_busy;
+            count[5] += count_reserved;
+            count[6] += count_timeout;
+        end
+        now <= now + 1;
+    end
+
+    task automatic expect_counts(input int unknown, input int range, input int repeated, input int late,
+                                 input int busy, input int reserved, input int timeouts);
+        int wanted [7];
+        $display("errors: counters at edge %0d: %0d %0d %0d %0d %0d %0d %0d, %0d free slots, %0d free credits",
+                 now, count[0], count[1], count[2], count[3], count[4], count[5], count[6], free_slots, free_credits);
+        wanted = '{unknown, range, repeated, late, busy, reserved, timeouts};
+        for (int i = 0; i < 7; i++) begin
+            if (count[i] != wanted[i]) begin
+                fail($sformatf("event counter %0d is %0d, expected %0d", i, count[i], wanted[i]));
+            end
+        end
+    endtask
+
+    // Scripts act a little after an edge, so that the models and the DUT see their changes
+    // at the next edge.
+    task automatic cycles(input int number);
+        repeat (number) @(posedge clk_core);
+        #0.1;
+    endtask
+
+    task automatic wait_state(input int serial, input int state, input int limit);
+        int start;
+        start = now;
+        while (command_state[serial] < state) begin
+            @(posedge clk_core);
+            if (now - start > limit) begin
+                fail($sformatf("command %0d did not reach state %0d", serial, state));
+                return;
+            end
+        end
+        #0.1;
+    endtask
+
+    task automatic wait_sent(input int serial, input int bytes, input int limit);
+        int start;
+        start = now;
+        while (command_sent[serial] < bytes) begin
+            @(posedge clk_core);
+            if (now - start > limit) begin
+                fail($sformatf("command %0d did not send %0d bytes", serial, bytes));
+                return;
+            end
+        end
+        #0.1;
+    endtask
+
+    task automatic wait_idle(input int limit);
+        int start;
+        start = now;
+        while ((free_slots != 7'd64) || (free_credits != 7'd64) || (open_commands != 7'd0)) begin
+            @(posedge clk_core);
+            if (now - start > limit) begin
+                fail($sformatf("not idle: %0d free slots, %0d free credits, %0d open", free_slots,
+                               free_credits, open_commands));
+                return;
+            end
+        end
+        #0.1;
+    endtask
+
+    // free tag for a new command
+    function automatic int free_tag();
+        int tags [$];
+        bit used [64];
+        for (int t = 0; t < 64; t++) begin
+            used[t] = 1'b0;
+        end
+        for (int s = 0; s < command_count; s++) begin
+            if (command_state[s] != STATE_COMPLETED) begin
+                used[command_tag[s]] = 1'b1;
+            end
+        end
+        for (int t = 0; t < 64; t++) begin
+            if (!used[t]) begin
+                tags.push_back(t);
+            end
+        end
+        return (tags.size() == 0) ? -1 : tags[$urandom_range(tags.size() - 1)];
+    endfunction
+
+    function automatic int active_commands();
+        int active;
+        active = 0;
+        for (int s = 0; s < command_count; s++) begin
+            active += (command_state[s] != STATE_COMPLETED) ? 1 : 0;
+        end
+        return active;
+    endfunction
+
+    // tests
+    task automatic run_random(input int commands);
+        int made;
+        int concurrency;
+        int phases [4];
+        phases = '{20, 1, 3, 8};
+        made = 0;
+        auto_source = 1'b1;
+        host_stalls = 1'b1;
+        host_ready_percent = 80;
+        completion_ready_percent = 60;
+        write_delay_min = 2;
+        write_delay_max = 200;
+        while (completions < commands) begin
+            concurrency = phases[(made / 40) % 4];
+            if ((made < commands) && (active_commands() < concurrency)) begin
+                int tag;
+                int last;
+                tag = free_tag();
+                if (tag >= 0) begin
+                    last = ($urandom_range(3) == 0) ? $urandom_range(63) : $urandom_range(7);
+                    void'(new_command(tag, last, $urandom_range(511), ($urandom_range(1) == 1) ? 512 : 256, 1'b1));
+                    made++;
+                end
+            end
+            @(posedge clk_core);
+            if (now > 400000) begin
+                fail($sformatf("random run stalled at %0d completions", completions));
+                return;
+            end
+        end
+        wait_idle(2000);
+        $display("random: %0d commands, %0d host lines, %0d chunks", commands, host_lines, accepted_headers);
+    endtask
+
+    task automatic run_stream();
+        int made;
+        int windows_done;
+        made = 0;
+        auto_source = 1'b1;
+        write_delay_min = 16;
+        write_delay_max = 48;
+        windows_done = 0;
+        while (1) begin
+            if (active_commands() < 20) begin
+                int tag;
+                tag = free_tag();
+                if (tag >= 0) begin
+                    void'(new_command(tag, 7, 64 * $urandom_range(7), ($urandom_range(1) == 1) ? 512 : 256, 1'b1));
+                    made++;
+                end
+            end
+            if ((window_start < 0) && (completions >= 16) && (now % 2 == 1)) begin
+                window_start = now + 1;
+            end
+            if ((window_start >= 0) && (now > window_start + MEASURE_WINDOW)) begin
+                break;
+            end
+            @(posedge clk_core);
+        end
+        $display("stream: %0d commands started, window of %0d cycles from edge %0d", made, MEASURE_WINDOW,
+                 window_start);
+        $display("FIGURE sustained_permille %0d", (window_bytes * 1000) / (32 * MEASURE_WINDOW));
+        $display("FIGURE idle_host_cycles %0d", window_idle);
+        if (window_idle != 0) begin
+            fail($sformatf("%0d idle host cycles in the window", window_idle));
+        end
+    endtask
+
+    task automatic run_drain(input int offset);
+        int serial;
+        int tag;
+        tag = free_tag();
+        serial = new_command(tag, 7, offset, 512, 1'b0);
+        wait_state(serial, STATE_OPEN, 200);
+        for (int i = 1; i < 4; i++) begin
+            send_header(serial, tag, i, 8);
+        end
+        while ((chunk_written[serial][1] < 0) || (chunk_written[serial][2] < 0) || (chunk_written[serial][3] < 0)) begin
+            @(posedge clk_core);
+        end
+        first_offer = -1;
+        measure_serial = serial;
+        send_header(serial, tag, 0, 8);
+        for (int i = 4; i < 8; i++) begin
+            send_header(serial, tag, i, 20);
+        end
+        wait_state(serial, STATE_COMPLETED, 2000);
+        $display("drain at offset %0d: first line offered at edge %0d, last at %0d", offset, first_offer, last_offer);
+        $display("FIGURE drain_4k_cycles %0d", last_offer + 2 - first_offer);
+        if ((offset % 64 == 0) && (last_offer + 2 - first_offer != 128)) begin
+            fail($sformatf("4 KB drain took %0d cycles", last_offer + 2 - first_offer));
+        end
+        measure_serial = -1;
+    endtask
+
+    task automatic run_latency(input int offset, input int size, output int worst_chunk, output int worst_payload);
+        int serial;
+        int tag;
+        worst_chunk = 0;
+        worst_payload = 0;
+        tag = free_tag();
+        serial = new_command(tag, 7, offset, size, 1'b0);
+        wait_state(serial, STATE_OPEN, 200);
+        for (int i = 0; i < 8; i++) begin
+            int latency;
+            int payload;
+            if (i > 0) begin
+                wait_sent(serial, (512 * i - offset % size > 0) ? 512 * i - offset % size : 0, 1000);
+                cycles(40 + $urandom_range(7));
+            end
+            send_header(serial, tag, i, 6 + $urandom_range(3));
+            while (chunk_offered[serial][i] < 0) begin
+                @(posedge clk_core);
+            end
+            latency = chunk_offered[serial][i] - chunk_written[serial][i];
+            worst_chunk = (latency > worst_chunk) ? latency : worst_chunk;
+            payload = (512 * i + offset) / size;
+            if (i > 0 && payload_offered[serial][payload % 64] >= chunk_written[serial][i]) begin
+                latency = payload_offered[serial][payload % 64] - chunk_written[serial][i];
+                worst_payload = (latency > worst_payload) ? latency : worst_payload;
+            end
+        end
+        wait_state(serial, STATE_COMPLETED, 2000);
+    endtask
+
+    task automatic run_errors();
+        int a;
+        int b;
+        int c;
+        int d;
+        int e;
+        int tag_a;
+        $display("errors: start at edge %0d", now);
+        // wrong headers and commands
+        a = new_command(5, 3, 0, 512, 1'b0);
+        wait_state(a, STATE_OPEN, 200);
+        send_header(-1, 9, 0, 4);
+        send_header(-1, 5, 7, 4);
+        send_header(a, 5, 0, 4);
+        cycles(40);
+        send_header(-1, 5, 0, 4);
+        raw_command.push_back(64'(5) | (64'(2) << 6));
+        issue_queue.push_back(-1);
+        raw_command.push_back(64'(6) | (64'(1) << 40));
+        issue_queue.push_back(-1);
+        cycles(60);
+        expect_counts(1, 1, 1, 0, 1, 1, 0);
+        for (int i = 1; i < 4; i++) begin
+            send_header(a, 5, i, 10);
+        end
+        wait_state(a, STATE_COMPLETED, 1000);
+        send_header(-1, 5, 1, 4);
+        cycles(40);
+        expect_counts(2, 1, 1, 0, 1, 1, 0);
+        wait_idle(200);
+
+        // command block while the port is blocked
+        block_core = 1'b1;
+        b = new_command(12, 0, 0, 512, 1'b0);
+        cycles(30);
+        if (command_state[b] != STATE_QUEUED) begin
+            fail("command taken while block_core is high");
+        end
+        block_core = 1'b0;
+        wait_state(b, STATE_OPEN, 100);
+        send_header(b, 12, 0, 5);
+        wait_state(b, STATE_COMPLETED, 1000);
+
+        // timeout of a command whose chunk 0 never comes
+        timeout_limit = 32'd1000;
+        c = new_command(7, 3, 0, 512, 1'b0);
+        command_timeout[c] = 1'b1;
+        wait_state(c, STATE_OPEN, 200);
+        send_header(c, 7, 1, 5);
+        cycles(900);
+        if (command_state[c] == STATE_COMPLETED) begin
+            fail("timeout before the limit");
+        end
+        wait_state(c, STATE_COMPLETED, 400);
+        $display("errors: first timeout done at edge %0d", now);
+        expect_counts(2, 1, 1, 0, 1, 1, 1);
+        if ((free_slots != 7'd64) || (free_credits != 7'd64)) begin
+            fail($sformatf("after a timeout: %0d free slots, %0d free credits", free_slots, free_credits));
+        end
+        // the tag is closing with three chunks owed
+        raw_command.push_back(64'(7));
+        issue_queue.push_back(-1);
+        cycles(20);
+        send_header(-1, 7, 0, 4);
+        send_header(-1, 7, 2, 4);
+        cycles(60);
+        raw_command.push_back(64'(7));
+        issue_queue.push_back(-1);
+        cycles(20);
+        expect_counts(2, 1, 1, 2, 3, 1, 1);
+        send_header(-1, 7, 3, 4);
+        cycles(40);
+        tag_a = 7;
+        d = new_command(tag_a, 1, 100, 256, 1'b0);
+        wait_state(d, STATE_OPEN, 200);
+        send_header(d, tag_a, 1, 5);
+        send_header(d, tag_a, 0, 5);
+        wait_state(d, STATE_COMPLETED, 1000);
+        expect_counts(2, 1, 1, 3, 3, 1, 1);
+
+        // timeout with a chunk still being written, then a tag clear and reuse
+        e = new_command(8, 2, 64, 512, 1'b0);
+        command_timeout[e] = 1'b1;
+        wait_state(e, STATE_OPEN, 200);
+        send_header(e, 8, 1, 2500);
+        wait_state(e, STATE_COMPLETED, 2000);
+        if ((free_slots != 7'd63) || (free_credits != 7'd63)) begin
+            fail($sformatf("orphan chunk: %0d free slots, %0d free credits", free_slots, free_credits));
+        end
+        tag_clear_tag = 6'd8;
+        tag_clear_valid = 1'b1;
+        cycles(1);
+        tag_clear_valid = 1'b0;
+        c = new_command(8, 2, 32, 512, 1'b0);
+        wait_state(c, STATE_OPEN, 200);
+        send_header(c, 8, 1, 5);
+        send_header(c, 8, 0, 5);
+        send_header(c, 8, 2, 5);
+        wait_state(c, STATE_COMPLETED, 3000);
+        wait_idle(3000);
+        expect_counts(2, 1, 1, 3, 3, 1, 2);
+
+        // timeout after part of a command was sent
+        e = new_command(10, 5, 64, 256, 1'b0);
+        command_timeout[e] = 1'b1;
+        wait_state(e, STATE_OPEN, 200);
+        send_header(e, 10, 0, 5);
+        send_header(e, 10, 1, 5);
+        wait_state(e, STATE_COMPLETED, 3000);
+        if (command_sent[e] != 960) begin
+            fail($sformatf("partial timeout sent %0d bytes", command_sent[e]));
+        end
+        timeout_limit = 32'd0;
+        tag_clear_tag = 6'd10;
+        tag_clear_valid = 1'b1;
+        cycles(1);
+        tag_clear_valid = 1'b0;
+        wait_idle(3000);
+        expect_counts(2, 1, 1, 3, 3, 1, 3);
+    endtask
+
+    // reset and run
+    initial begin
+        int worst_chunk;
+        int worst_payload;
+        int result_chunk;
+        int result_payload;
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "random";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        for (int t = 0; t < 64; t++) begin
+            tag_command[t] = -1;
+            slot_written[t] = 1'b0;
+        end
+        for (int p = 0; p < 8; p++) begin
+            port_state[p] = 0;
+        end
+        for (int i = 0; i < 7; i++) begin
+            count[i] = 0;
+        end
+        reset_core = 1'b1;
+        block_core = 1'b1;
+        hdr_req = '0;
+        hdr_tag = '0;
+        hdr_index = '0;
+        chunk_done = 1'b0;
+        chunk_done_slot = '0;
+        read_data_valid = 1'b0;
+        read_data = '0;
+        host_credit = 1'b0;
+        completion_credit = 1'b0;
+        timeout_limit = 32'd0;
+        tag_clear_valid = 1'b0;
+        tag_clear_tag = '0;
+        cmd_valid = 1'b0;
+        cmd_data = '0;
+        cycles(12);
+        reset_core = 1'b0;
+        block_core = 1'b0;
+        cycles(4);
+        case (test)
+            "random": run_random(400);
+            "stream": run_stream();
+            "drain": begin
+                run_drain(0);
+                run_drain(192);
+            end
+            "latency": begin
+                result_chunk = 0;
+                result_payload = 0;
+                for (int round = 0; round < 4; round++) begin
+                    run_latency(0, 512, worst_chunk, worst_payload);
+                    result_chunk = (worst_chunk > result_chunk) ? worst_chunk : result_chunk;
+                    run_latency(0, 256, worst_chunk, worst_payload);
+                    result_chunk = (worst_chunk > result_chunk) ? worst_chunk : result_chunk;
+                    run_latency(64 * (round + 1), 512, worst_chunk, worst_payload);
+                    result_payload = (worst_payload > result_payload) ? worst_payload : result_payload;
+                end
+                $display("FIGURE release_latency_cycles %0d", result_chunk);
+                $display("FIGURE release_latency_payload_cycles %0d", result_payload);
+                if ((result_chunk > 14) || (result_payload > 14)) begin
+                    fail("release latency above 14 cycles");
+                end
+            end
+            "errors": run_errors();
+            default: fail($sformatf("unknown test %s", test));
+        endcase
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+    // watchdog
+    initial begin
+        #2000000;
+        $display("BENCH FAIL: watchdog");
+        $finish;
+    end
+
+endmodule
