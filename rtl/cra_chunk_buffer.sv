@@ -19,7 +19,7 @@ module cra_chunk_buffer
 
     // bank writes from the arbiter
     input  logic [BANKS-1:0]      write_valid,
-    input  logic [BANKS-1:0][7:0] write_row,
+    input  logic [7:0]            write_row,
     input  logic [BEAT_BITS-1:0]  write_data,
 
     output logic                  read_data_valid,
@@ -56,7 +56,7 @@ module cra_chunk_buffer
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             macro_enable[b] = write_valid[b] | bank_read[b];
-            macro_address[b] = write_valid[b] ? write_row[b] : bank_row[b];
+            macro_address[b] = write_valid[b] ? write_row : bank_row[b];
         end
     end
 

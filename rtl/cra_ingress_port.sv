@@ -43,7 +43,7 @@ module cra_ingress_port #(
 
     localparam int CAPACITY = 2 * STAGE_DEPTH + 2;
 
-    // Word positions and counts stay below 16, so four bits cover them.
+    // entry count
     function automatic logic [3:0] ones(input logic [STAGE_DEPTH-1:0] bits);
         logic [3:0] count;
         count = 4'd0;
@@ -266,44 +266,63 @@ module cra_ingress_port #(
     end
 
     // read side on clk_core
-    logic [STAGE_DEPTH-1:0] shown;
-    logic                   shown_full;
-    logic                   shown_phase;
-    logic                   shown_known;
-    logic                   shown_accept;
-    logic [3:0]             shown_beat;
-    logic                   discard;
+    logic [1:0]             phase_pass;
+    logic [1:0]             phase_drop;
+    logic [5:0]             phase_slot [2];
 
-    // While the arbiter pops the entry at the read pointer, stage_data still
-    // carries that entry for the write tree, and the other outputs already
-    // show the entry behind it, so the arbiter can pick the port again.
-    assign shown = stage_pop ? rotate(read_pointer) : read_pointer;
+    // A chunk whose slot register is not yet set is the one being requested,
+    // so hdr_ack and its outcome stand in until the register is set.
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            phase_pass[h] = slot_known[h] ? slot_accept[h] : (hdr_ack & hdr_accept);
+            phase_drop[h] = slot_known[h] ? ~slot_accept[h] : (hdr_ack & ~hdr_accept);
+            phase_slot[h] = slot_known[h] ? slot_number[h] : hdr_slot;
+        end
+    end
+
+    // head entry and the one behind it
+    logic [STAGE_DEPTH-1:0] next_pointer;
+    logic                   head_full;
+    logic                   head_phase;
+    logic [3:0]             head_beat;
+    logic                   next_full;
+    logic                   next_phase;
+    logic [3:0]             next_beat;
+
+    assign next_pointer = rotate(read_pointer) & ~read_pointer;
 
     always_comb begin
-        shown_full = 1'b0;
-        shown_phase = 1'b0;
-        shown_beat = 4'd0;
+        head_full = 1'b0;
+        head_phase = 1'b0;
+        head_beat = 4'd0;
+        next_full = 1'b0;
+        next_phase = 1'b0;
+        next_beat = 4'd0;
         stage_data = '0;
         for (int e = 0; e < STAGE_DEPTH; e++) begin
-            if (shown[e]) begin
-                shown_full = shown_full | full_seen[e];
-                shown_phase = shown_phase | entry_phase[e];
-                shown_beat = shown_beat | entry_beat[e];
-            end
             if (read_pointer[e]) begin
+                head_full = head_full | full[e];
+                head_phase = head_phase | entry_phase[e];
+                head_beat = head_beat | entry_beat[e];
                 stage_data = stage_data | entry_data[e];
+            end
+            if (next_pointer[e]) begin
+                next_full = next_full | full[e];
+                next_phase = next_phase | entry_phase[e];
+                next_beat = next_beat | entry_beat[e];
             end
         end
     end
 
-    // An entry whose slot register is not yet set belongs to the chunk being
-    // requested, so hdr_ack and its outcome stand in until the register is set.
-    assign shown_known = slot_known[shown_phase] | hdr_ack;
-    assign shown_accept = slot_known[shown_phase] ? slot_accept[shown_phase] : hdr_accept;
-    assign stage_slot = slot_known[shown_phase] ? slot_number[shown_phase] : hdr_slot;
-    assign stage_beat = shown_beat;
-    assign stage_valid = shown_full & shown_known & shown_accept;
-    assign discard = ~stage_pop & shown_full & shown_known & ~shown_accept;
+    // While the arbiter pops the head, stage_data still carries the head for
+    // the write tree, and the other outputs already show the entry behind it,
+    // so the arbiter can pick the port again in the same cycle.
+    logic discard;
+
+    assign stage_valid = stage_pop ? (next_full & phase_pass[next_phase]) : (head_full & phase_pass[head_phase]);
+    assign stage_slot = stage_pop ? phase_slot[next_phase] : phase_slot[head_phase];
+    assign stage_beat = stage_pop ? next_beat : head_beat;
+    assign discard = ~stage_pop & head_full & phase_drop[head_phase];
 
     always_ff @(posedge clk_core) begin
         if (reset_core) begin

@@ -1,10 +1,10 @@
 // Write arbiter: one staged beat a cycle into the chunk buffer.
 // In cycle t we pick, round robin over the ports, a staged beat whose bank is
 // not the one the packer's read request of cycle t will use, and register the
-// pick: the one-hot port select, which is stage_pop in cycle t+1, and the
-// bank's write valid and row. In cycle t+1 the registered select drives the
-// AND-OR tree, whose output goes straight to the macro data pins, so the
-// macros take the write at the end of t+1 next to the read of cycle t.
+// one-hot port select, which is stage_pop in cycle t+1, with the bank's write
+// valid and every port's row. In cycle t+1 the registered select drives the
+// AND-OR trees of row and data, whose outputs go straight to the macro pins,
+// so the macros take the write at the end of t+1 beside the read of cycle t.
 module cra_write_arbiter
     import cra_pkg::*;
 (
@@ -12,23 +12,23 @@ module cra_write_arbiter
     input  logic                          reset_core,
 
     // staged beats
-    input  logic [PORTS-1:0]              stage_valid,
-    input  logic [PORTS-1:0][5:0]         stage_slot,
-    input  logic [PORTS-1:0][3:0]         stage_beat,
+    input  logic [PORTS-1:0]                stage_valid,
+    input  logic [PORTS-1:0][5:0]           stage_slot,
+    input  logic [PORTS-1:0][3:0]           stage_beat,
     input  logic [PORTS-1:0][BEAT_BITS-1:0] stage_data,
-    output logic [PORTS-1:0]              stage_pop,
+    output logic [PORTS-1:0]                stage_pop,
 
     // bank bits of the packer's read request
-    input  logic                          read_valid,
-    input  logic [1:0]                    read_beat,
+    input  logic                            read_valid,
+    input  logic [1:0]                      read_beat,
 
     // bank writes
-    output logic [BANKS-1:0]              write_valid,
-    output logic [BANKS-1:0][7:0]         write_row,
-    output logic [BEAT_BITS-1:0]          write_data,
+    output logic [BANKS-1:0]                write_valid,
+    output logic [7:0]                      write_row,
+    output logic [BEAT_BITS-1:0]            write_data,
 
-    output logic                          chunk_done,
-    output logic [5:0]                    chunk_done_slot
+    output logic                            chunk_done,
+    output logic [5:0]                      chunk_done_slot
 );
 
     // eligible ports
@@ -44,7 +44,6 @@ module cra_write_arbiter
     logic [PORTS-1:0] priority_from;
     logic [PORTS-1:0] grant;
     logic [PORTS-1:0] turn;
-    logic [PORTS-1:0] grant_above;
     logic [PORTS-1:0] turn_from;
 
     function automatic logic [PORTS-1:0] first_from(input logic [PORTS-1:0] request,
@@ -64,67 +63,67 @@ module cra_write_arbiter
     endfunction
 
     assign grant = first_from(eligible, priority_from);
-
-    // A port passed over only because its bank is being read keeps its turn,
-    // since the read bank moves on with each cycle just as the turn does.
     assign turn = first_from(stage_valid, priority_from);
 
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
-            grant_above[p] = 1'b0;
             turn_from[p] = 1'b0;
-            for (int q = 0; q < p; q++) begin
-                grant_above[p] = grant_above[p] | grant[q];
-            end
             for (int q = 0; q <= p; q++) begin
                 turn_from[p] = turn_from[p] | turn[q];
             end
         end
     end
 
+    // The turn moves past a port once it is picked. A port passed over only
+    // because its bank is being read keeps the turn, because the read bank
+    // moves on with each cycle just as the turn does, and would otherwise
+    // meet the same port again and again.
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             priority_from <= '0;
-        end else if (|grant && grant == turn) begin
-            priority_from <= grant_above;
-        end else if (|turn) begin
-            priority_from <= turn_from;
-        end
-    end
-
-    // picked beat
-    logic [5:0] pick_slot;
-    logic [3:0] pick_beat;
-
-    always_comb begin
-        pick_slot = 6'd0;
-        pick_beat = 4'd0;
-        for (int p = 0; p < PORTS; p++) begin
-            if (grant[p]) begin
-                pick_slot = pick_slot | stage_slot[p];
-                pick_beat = pick_beat | stage_beat[p];
-            end
+        end else if (|stage_valid) begin
+            priority_from <= turn_from & ~(turn & eligible);
         end
     end
 
     // pick registers
-    always_ff @(posedge clk_core) begin
-        if (reset_core) begin
-            stage_pop <= '0;
-            write_valid <= '0;
-        end else begin
-            stage_pop <= grant;
-            for (int b = 0; b < BANKS; b++) begin
-                write_valid[b] <= (|grant) & (pick_beat[1:0] == 2'(b));
+    logic [PORTS-1:0]      select;
+    logic [PORTS-1:0][7:0] shown_row;
+    logic [BANKS-1:0]      bank_pick;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            bank_pick[b] = 1'b0;
+            for (int p = 0; p < PORTS; p++) begin
+                bank_pick[b] = bank_pick[b] | (grant[p] & (stage_beat[p][1:0] == 2'(b)));
             end
         end
     end
 
     always_ff @(posedge clk_core) begin
-        for (int b = 0; b < BANKS; b++) begin
-            if ((|grant) & (pick_beat[1:0] == 2'(b))) begin
-                write_row[b] <= {pick_slot, pick_beat[3:2]};
-            end
+        if (reset_core) begin
+            select <= '0;
+            write_valid <= '0;
+        end else begin
+            select <= grant;
+            write_valid <= bank_pick;
+        end
+    end
+
+    // Every port's row is registered, so that the picked one is selected in
+    // the write cycle and not behind the round robin.
+    always_ff @(posedge clk_core) begin
+        for (int p = 0; p < PORTS; p++) begin
+            shown_row[p] <= {stage_slot[p], stage_beat[p][3:2]};
+        end
+    end
+
+    assign stage_pop = select;
+
+    always_comb begin
+        write_row = 8'd0;
+        for (int p = 0; p < PORTS; p++) begin
+            write_row = write_row | (shown_row[p] & {8{select[p]}});
         end
     end
 
@@ -132,7 +131,7 @@ module cra_write_arbiter
     always_comb begin
         write_data = '0;
         for (int p = 0; p < PORTS; p++) begin
-            write_data = write_data | (stage_data[p] & {BEAT_BITS{stage_pop[p]}});
+            write_data = write_data | (stage_data[p] & {BEAT_BITS{select[p]}});
         end
     end
 
@@ -141,12 +140,12 @@ module cra_write_arbiter
         if (reset_core) begin
             chunk_done <= 1'b0;
         end else begin
-            chunk_done <= write_valid[3] & (write_row[3][1:0] == 2'd3);
+            chunk_done <= write_valid[3] & (write_row[1:0] == 2'd3);
         end
     end
 
     always_ff @(posedge clk_core) begin
-        chunk_done_slot <= write_row[3][7:2];
+        chunk_done_slot <= write_row[7:2];
     end
 
 endmodule

@@ -43,7 +43,7 @@ module ingress_slice
     logic [PORTS-1:0][BEAT_BITS-1:0]  stage_data;
     logic [PORTS-1:0]                 stage_pop;
     logic [BANKS-1:0]                 write_valid;
-    logic [BANKS-1:0][7:0]            write_row;
+    logic [7:0]                       write_row;
     logic [BEAT_BITS-1:0]             write_data;
 
     for (genvar p = 0; p < PORTS; p++) begin : port
