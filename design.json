@@ -2,6 +2,25 @@
   "top": "mebsuta_cra",
   "files": [
     "rtl/cra_pkg.sv",
+    "rtl/cra_sync.sv",
+    "rtl/cra_clock_gate.sv",
+    "rtl/cra_clock_mux.sv",
+    "rtl/cra_sram_256x128.sv",
+    "rtl/cra_sram_64x28.sv",
+    "rtl/cra_clock_divider.sv",
+    "rtl/cra_reset_control.sv",
+    "rtl/cra_ingress_port.sv",
+    "rtl/cra_write_arbiter.sv",
+    "rtl/cra_chunk_buffer.sv",
+    "rtl/cra_slot_manager.sv",
+    "rtl/cra_command_table.sv",
+    "rtl/cra_reorder_tracker.sv",
+    "rtl/cra_packer.sv",
+    "rtl/cra_core.sv",
+    "rtl/cra_host_queue.sv",
+    "rtl/cra_completion_queue.sv",
+    "rtl/cra_ring_node.sv",
+    "rtl/cra_event_counters.sv",
     "rtl/mebsuta_cra.sv"
   ],
   "inc": [],

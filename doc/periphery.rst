@@ -225,7 +225,7 @@ request falls.
      - ``timeout_limit`` takes the data (the refresh)
      - error
    * - 0x02
-     - 0
+     - error
      - one-cycle ``tag_clear_valid`` with ``tag_clear_tag`` from data bits
        5:0, response 0
      - error

@@ -57,7 +57,6 @@ module cra_event_counters
     logic        counter_clear;
     logic        timeout_write;
     logic        tag_clear_write;
-    logic        tag_clear_read;
     logic        status_read;
     logic [31:0] status_value;
     logic [31:0] response_value;
@@ -104,7 +103,6 @@ module cra_event_counters
     assign counter_clear = counter_address && ring_request_op == RING_CLEAR;
     assign timeout_write = ring_request_address == ADDRESS_TIMEOUT && ring_request_op == RING_WRITE;
     assign tag_clear_write = ring_request_address == ADDRESS_TAG_CLEAR && ring_request_op == RING_WRITE;
-    assign tag_clear_read = ring_request_address == ADDRESS_TAG_CLEAR && ring_request_op == RING_READ;
     assign status_read = ring_request_address == ADDRESS_STATUS && ring_request_op == RING_READ;
     assign status_value = {9'd0, open_commands, 1'b0, free_credits, 1'b0, free_slots};
 
@@ -118,7 +116,7 @@ module cra_event_counters
             response_value = ring_request_data;
         end else begin
             response_value = '0;
-            response_error = !(tag_clear_write || tag_clear_read);
+            response_error = !tag_clear_write;
         end
     end
 

@@ -345,7 +345,7 @@ module tb_ring;
         expect_equal("tag_clear write error", error, 0);
         expect_equal("tag_clear pulses", tag_clear_pulses, 1);
         expect_equal("tag_clear tag", tag_clear_last, 6'h2B);
-        read_expect(8'h02, 32'h0);
+        expect_error(RING_READ, 8'h02);
         expect_equal("tag_clear pulses after a read", tag_clear_pulses, 1);
 
         // each counter counts its own events
