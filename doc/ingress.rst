@@ -1,0 +1,314 @@
+Ingress side
+============
+
+The ingress side takes 128-bit words from the eight decoder ports on
+``clk_div4`` and writes 256-bit beats into the chunk buffer on ``clk_core``.
+Each decoder port (``cra_ingress_port``, ``u_port_0`` to ``u_port_7``) holds
+its port registers, the header capture, a 128-to-256-bit gearbox and a
+staging buffer of ``STAGE_DEPTH`` beats. The write arbiter
+(``cra_write_arbiter``) picks one staged beat a cycle and writes it into the
+chunk buffer (``cra_chunk_buffer``), which also serves the packer's reads.
+At line rate every port takes a word in every ``clk_div4`` cycle, and the
+arbiter writes a beat in almost every core cycle.
+
+Decoder port
+------------
+
+Port registers and framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_data`` goes straight into the 128-bit port register, whose clock gate
+opens on a transfer. A 5-bit ``position`` counts the words kept of the
+current chunk, and the word at the pins is classified with it in the same
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - ``dec_first``
+     - word
+     - ``framing_toggle``
+   * - 0
+     - 1
+     - word 0 of a new chunk, header captured
+     -
+   * - 0
+     - 0
+     - dropped
+     - toggles
+   * - 1 to 31
+     - 0
+     - data
+     -
+   * - 1 to 31
+     - 1
+     - data
+     - toggles
+
+A reset clears ``position``, so after it the port drops words until a
+``dec_first``. No separate framing state is needed, because a port that
+waits for word 0 and a port that drops words for framing behave the same.
+
+Header capture
+~~~~~~~~~~~~~~
+
+The edge that takes word 0 also loads ``hdr_tag`` and ``hdr_index`` from the
+pins and raises ``hdr_req``, so the handshake starts a ``clk_div4`` cycle
+earlier than it would from the port register. The request is held until the
+port sees ``hdr_ack`` at a ``clk_div4`` edge, where it lowers ``hdr_req`` and
+stores ``hdr_accept`` and ``hdr_slot``. Headers are at least 32 words apart,
+so ``hdr_ack`` of one request has always fallen when the next is raised.
+
+A chunk may still have beats staged when the next chunk starts, so the port
+keeps the outcome of two chunks. Chunks alternate in a ``chunk_phase`` bit,
+each staging entry carries the phase of its chunk, and a known flag, an
+accept flag and a slot are kept for each phase. The known flag of a phase is
+cleared when a chunk of that phase starts. Until it is set, the core side
+takes ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` directly, so a beat whose
+slot has just been given can leave in the same core cycle.
+
+Gearbox and staging
+~~~~~~~~~~~~~~~~~~~
+
+A kept word stays one ``clk_div4`` cycle in the port register. An even word
+then moves to the low-word register. An odd word moves with the low word
+into the staging entry at the write pointer, together with its beat number
+and chunk phase, and each entry has its own clock gate. If that entry is
+still full, the odd word stays in the port register. Words of a chunk whose
+header was dropped are not staged.
+
+The write pointer and one toggle bit per entry are ``clk_div4`` flops, and
+the read pointer and the read toggles are ``clk_core`` flops. An entry is full
+while its two toggles differ. The write side counts an entry as free already
+in the cycle the arbiter pops it, because the macros take the popped data at
+the same edge as a new write into the entry.
+
+Flow control
+~~~~~~~~~~~~
+
+``dec_ready`` is a ``clk_div4`` flop, ANDed with ``block_div4`` at the pin, so
+it is decided one ``clk_div4`` cycle ahead. The path from ``block_div4`` to
+the pin fits only if ``block_div4`` is a ``clk_div4`` flop, because from a
+``clk_core`` flop it is timed as a one-cycle path into the pin's 1.8 ns
+output delay.
+
+The port holds at most ``2 * STAGE_DEPTH + 2`` words: the staging entries,
+the low word and the port register. At each edge the occupancy is the
+unstaged words (1 if the last kept word was even, else 2 if the port
+register holds a word, else 0), two for each full entry, and one more if
+``dec_ready`` is high, since a word may arrive at that edge. ``dec_ready``
+stays high for the next cycle while the occupancy is below
+``2 * STAGE_DEPTH + 2``. A chunk without a slot therefore stops the port
+after at most ``2 * STAGE_DEPTH + 2`` words, and exactly that many once the
+previous chunk has left.
+
+Read side
+~~~~~~~~~
+
+The core side shows the entry at the read pointer on ``stage_valid``,
+``stage_slot`` and ``stage_beat`` once its chunk was accepted. An entry whose
+chunk was dropped is discarded at one entry a cycle. In a cycle with
+``stage_pop``, ``stage_data`` still carries the popped entry for the write
+tree, while the other three outputs already show the entry behind it, so the
+arbiter can pick the same port again at once.
+
+Write arbiter
+-------------
+
+In cycle t the arbiter takes the ports whose shown beat is valid and whose
+bank (``stage_beat[1:0]``) differs from the bank of the packer's read request
+flop in cycle t, and grants the first of them at or after the round-robin
+turn. It registers the one-hot grant as ``select``, the bank's
+``write_valid[b]``, and the row ``{stage_slot, stage_beat[3:2]}`` of every
+port. In cycle t+1 ``select`` is ``stage_pop`` and drives two AND-OR trees,
+one over the registered rows to ``write_row`` and one over ``stage_data`` to
+``write_data``, and both go straight to the macro pins. The macros write at
+the end of t+1, next to the read of cycle t in another bank.
+
+So only ``write_valid[b]`` is a register at each bank, and ``write_row`` and
+``write_data`` are single buses shared by the four banks. Registering the
+select rather than the data puts the round robin and the 256-bit tree in
+separate cycles, without adding a cycle to the ingress latency and without
+moving the bank check, which must use the read request of the pick cycle.
+The row tree likewise keeps the 8:1 selection of slot and beat out of the
+round-robin path, the longest path of the ingress side.
+
+The turn moves past a port once it is picked. A port passed over only
+because its bank is being read keeps the turn, so it is served in the next
+cycle. Without this rule the turn and the packer's sequential reads advance
+together, and at line rate one port met its read bank at every turn and
+stalled.
+
+The sixteenth beat of a slot is beat 15, which always lands in bank 3, so
+``chunk_done`` and ``chunk_done_slot`` are registered from ``write_valid[3]``
+and ``write_row`` in the write cycle and appear in the cycle after the
+macro write.
+
+Chunk buffer
+------------
+
+Each bank is a pair of ``cra_sram_256x128`` wrappers, ``u_bank_<b>_low`` and
+``u_bank_<b>_high``, around ``fakeram_256x128`` macros named ``u_macro``. A
+read request flop of cycle t loads its bank's read valid and row at the end
+of t. In t+1 a bank's chip enable is its write valid or its read valid, so an
+idle bank holds ``ce_in`` low, and its address is the write row or the read
+row. The macro output of a read is taken into the bank's 256-bit read
+register at the end of t+2 through a clock gate, and the one-hot 4:1 mux
+register takes it at the end of t+3, so ``read_data_valid`` and
+``read_data`` arrive in cycle t+4. ``read_data`` holds its last value between
+reads.
+
+The macro model in ``macros/`` keeps the kit macro's pins and timing: the
+read is registered at the clock edge and returns the word before a write to
+the same address in that cycle. A write replaces the word, where the kit's
+own model ORs it in, and the output keeps its value while ``ce_in`` is low.
+
+Write timing
+------------
+
+Without contention a chunk's last beat is written exactly
+``INGRESS_LATENCY`` = 6 core cycles after the ``clk_div4`` edge E that takes
+its last word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge
+     - event
+   * - E
+     - word 31 into the port register, word 30 in the low word
+   * - E+4
+     - beat 15 into a staging entry, shown to the arbiter
+   * - E+5
+     - pick registered: ``select``, ``write_valid[3]``, rows
+   * - E+6
+     - macros write beat 15 from the row and data trees
+   * - E+7
+     - ``chunk_done`` seen by the slot manager and the tracker
+
+Staging depth
+-------------
+
+Because ``dec_ready`` is decided a ``clk_div4`` cycle ahead, a port at line
+rate stays ready only if every beat is picked within 8 * ``STAGE_DEPTH`` - 6
+core cycles of being staged: 2 cycles at depth 1, 10 at depth 2 and 18 at
+depth 3. The eight ports write their beats at the same ``clk_div4`` edges, so
+in the worst case eight beats wait for one write port, and beat 0 of a chunk
+also waits for its header. The first beat is staged 8 core cycles after
+``hdr_req`` rises, so the slot manager's answer, including its round-robin
+queue, must come within 8 * ``STAGE_DEPTH`` + 2 core cycles of the request.
+
+Depth 1 cannot take words at line rate. Depth 2 does so with every port at
+line rate and the packer reading in every cycle, as long as the ports are
+not all in the same phase. Ports that start in the same cycle share one
+bank at each step and lose two writes in eight to the reads, so at depth 2
+and 3 they stall a few times in the first 2 us, until the stalls have spread
+their phases. Depth 4 stalls less often, but keeps the ports in step, so its
+few stalls recur later in the run.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/ingress``) drives all eight ports with a
+model of the slot manager and the packer, and generates the divided clocks
+from ``clk_core`` as the divider does. It checks every macro write against
+the data the port took (bank, row, beat order and data), every read's data
+four cycles after its request, that the bank of each read is free of writes
+and idle banks are disabled, ``chunk_done`` and its slot, the framing count,
+the words taken by a chunk without a slot, ``dec_ready`` while blocked, and
+the ingress latency, exactly 6 in the uncontended test and at least 6
+otherwise. ``run.sh`` builds it for depths 1 to 4 and runs each test with two
+seeds of 20,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - traffic
+   * - ``latency``
+     - one port at a time, no reads, latency must be exactly 6
+   * - ``stream``
+     - all ports at line rate in random phases, headers answered after 4 to
+       8 cycles, no drops, packer reading in every cycle; at depth 2 and
+       above no port may stall
+   * - ``aligned``
+     - all ports at line rate starting together, 5% of headers dropped
+   * - ``gaps``
+     - random gaps, drops, late and held headers, packer idle 30%
+   * - ``holds``
+     - 30% of headers held for 200 cycles, 20% dropped; a held chunk must
+       take exactly ``2 * STAGE_DEPTH + 2`` words
+   * - ``framing``
+     - chunks without word 0's ``dec_first``, with extra ones, and starting
+       mid-chunk
+   * - ``reset``
+     - six datapath resets in mid-traffic, each followed by a word in the
+       first ``clk_div4`` cycle after ``block_div4`` falls
+
+Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_DEPTH``
+     - ``stream``
+     - ``aligned``
+   * - 1
+     - 35,146
+     - 29,866
+   * - 2
+     - 0
+     - 159
+   * - 3
+     - 0
+     - 68
+   * - 4
+     - 0
+     - 35
+
+With the slot manager model answering no earlier than a fixed number of
+core cycles after the request, one port a cycle, and no drops, depth 2 stays
+free of stalls up to 9 cycles, stalls up to 86 times in three runs at 11 to
+15 cycles and fails from 17 cycles on. Depth 3 stalls at most 18 times and
+depth 4 once up to 21 cycles. The slot manager's header check answers 3
+cycles after the request when no other port is waiting.
+
+Size
+----
+
+Trial synthesis with Yosys on ASAP7 LVT cells (``tests/unit/ingress/synth.sh``)
+finds no latch. Clock gates count as one cell each and the eight macros of
+the buffer as one cell each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``cra_ingress_port``, depth 1
+     - 708
+     - 557
+   * - ``cra_ingress_port``, depth 2
+     - 1,278
+     - 824
+   * - ``cra_ingress_port``, depth 3
+     - 1,568
+     - 1,089
+   * - ``cra_ingress_port``, depth 4
+     - 2,119
+     - 1,354
+   * - ``cra_write_arbiter``
+     - 1,404
+     - 91
+   * - ``cra_chunk_buffer``
+     - 2,010
+     - 1,325
+
+At the slow corner with ideal clocks and no wires, the longest path of the
+ingress side at depth 2 is the round robin, from ``stage_pop`` through the
+ports' shown entry to ``write_valid``, at 0.89 ns including 0.34 ns for an
+unbuffered net of fanout 234, and the data tree from ``select`` to the macro
+data pins is 0.72 ns before the macro's 50 ps setup.
