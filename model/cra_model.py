@@ -348,6 +348,13 @@ class _Command:
         self.lines_queued = 0
         self.lines = []
         self.completion = None
+        self.offered = False
+
+        # what the decoder pool has done with this command's chunks
+        self.headers = set()
+        self.delivered = set()
+        self.discarded = set()
+        self.clear_after_discard = True
 
     def payload_chunks(self, payload):
         start, end = self.payloads[payload]
@@ -359,7 +366,7 @@ class _Command:
 
 
 class _Chunk:
-    def __init__(self, port, tag, index):
+    def __init__(self, port, tag, index, source):
         self.port = port
         self.tag = tag
         self.index = index
@@ -367,6 +374,7 @@ class _Chunk:
         self.words = 0
         self.outcome = None
         self.command = None
+        self.source = source
 
 
 class _Port:
@@ -382,6 +390,10 @@ class Block:
     port, host acceptance, time, resets and ring requests. Outputs are the
     host beats accepted by the host (host_output), the completions offered
     (completions), the counters and the registers.
+
+    Stimulus that breaks an obligation of a neighbour is carried out as the
+    interface specifies and also recorded in obligation_breaches, as a tuple
+    whose first item names the rule.
     """
 
     PORTS = 8
@@ -396,7 +408,10 @@ class Block:
         self.completions = []
         self.history = []
         self.log = []
+        self.obligation_breaches = []
         self._serial = 0
+        self._previous = {}
+        self._ring_responses = deque()
         self._reset_datapath()
 
     # Datapath state
@@ -408,6 +423,7 @@ class Block:
         self.free_credits = SLOTS
         self.ports = [_Port() for _ in range(self.PORTS)]
         self.host_queue = deque()
+        self.ended = deque()
         self.packer = None
         self.counters = {name: Counter() for name in COUNTERS}
         self._tag_pointer = 0
@@ -416,12 +432,21 @@ class Block:
     def reset(self):
         """Datapath reset (rst_n). Commands still offered at the command port stay offered."""
         self.log.append(("reset",))
+
+        # A chunk cut off by the reset ends as framing words, so only chunks
+        # whose header has not come yet can still reach a command that reuses the tag.
+        for command in self.owner.values():
+            if command.state != "done":
+                command.state = "reset"
+                self._previous[command.tag] = command
         self._reset_datapath()
         self._settle()
 
     def ring_reset(self):
+        """Ring reset (rst_ring_n). A request in flight gets no response."""
         self.log.append(("ring_reset",))
         self.timeout = TIMEOUT_DEFAULT
+        self._ring_responses.clear()
 
     def _count(self, name):
         self.counters[name].step(increment=True)
@@ -429,9 +454,13 @@ class Block:
     def counter(self, name):
         return self.counters[name].value
 
+    def _breach(self, rule, *details):
+        self.obligation_breaches.append((rule,) + details)
+        self.log.append(("obligation_breach", rule) + details)
+
     @property
     def open_commands(self):
-        return sum(1 for command in self.live if command.state == "open")
+        return sum(1 for command in self.owner.values() if not command.offered)
 
     def status_value(self):
         return self.free_slots | self.free_credits << 8 | self.open_commands << 16
@@ -457,6 +486,8 @@ class Block:
         while self.pending_commands:
             value = self.pending_commands[0]
             word = CommandWord.decode(value)
+            if word.tag in self.owner:
+                self._breach("command_for_busy_tag", word.tag, self.owner[word.tag].state)
             if word.reserved:
                 self._count("reserved_commands")
                 self.log.append(("command_dropped", "reserved_commands", value))
@@ -472,6 +503,7 @@ class Block:
         return changed
 
     def _admit(self, word):
+        self._check_reuse(word.tag)
         self._serial += 1
         command = _Command(self._serial, word)
         self.free_credits -= command.credits
@@ -494,7 +526,7 @@ class Block:
                 if not word.first:
                     self._count("framing_words")
                     continue
-                state.chunks.append(_Chunk(port, word.tag, word.index))
+                state.chunks.append(self._start_chunk(port, word.tag, word.index))
             elif word.first:
                 self._count("framing_words")
             chunk = state.chunks[-1]
@@ -508,6 +540,41 @@ class Block:
 
     def chunk(self, port, tag, index, data=None):
         self.words(port, decoder_words(tag, index, data))
+
+    def _start_chunk(self, port, tag, index):
+        source = self.owner.get(tag, self._previous.get(tag))
+        if source is not None:
+            source.headers.add(index)
+            if source.state == "open" and source is self.owner.get(tag):
+                missing = [earlier for earlier in range(min(index - 2, source.chunks))
+                           if earlier not in source.delivered]
+                if missing:
+                    self._breach("window_rule", port, tag, index, missing[0])
+        return _Chunk(port, tag, index, source)
+
+    def discard(self, tag, indices):
+        """The decoder pool gives up chunks of the latest command with this tag."""
+        source = self.owner.get(tag, self._previous.get(tag))
+        if source is None:
+            raise ValueError(f"no command with tag {tag} to discard chunks of")
+        source.discarded.update(indices)
+        source.clear_after_discard = False
+
+    def _check_reuse(self, tag):
+        old = self._previous.pop(tag, None)
+        if old is None:
+            return
+        if old.state == "reset":
+            settled = old.headers | old.discarded
+            rule = "reuse_after_reset"
+        else:
+            settled = old.delivered | old.discarded
+            rule = "reuse_after_timeout"
+        missing = sorted(set(range(old.chunks)) - settled)
+        if missing:
+            self._breach(rule, tag, "chunk not delivered or discarded", missing[0])
+        elif rule == "reuse_after_timeout" and old.discarded and not old.clear_after_discard:
+            self._breach(rule, tag, "no tag_clear after the discard")
 
     def _serve_ports(self):
         changed = False
@@ -524,6 +591,8 @@ class Block:
                         self._port_pointer = (number + 1) % self.PORTS
                 if chunk.outcome == "held" or chunk.words < CHUNK_WORDS:
                     break
+                if chunk.source is not None:
+                    chunk.source.delivered.add(chunk.index)
                 if chunk.outcome == "stored":
                     self._chunk_written(chunk)
                 state.chunks.popleft()
@@ -626,6 +695,11 @@ class Block:
                 changed = True
             command.next_payload += 1
             self.packer = None
+            if command.emitted:
+                command.state = "done"
+                command.completion = Completion(command.tag, STATUS_DONE, command.chunks, command.sent)
+                self._end(command)
+                self._retire(command)
 
     def _push_line(self, command, line):
         self.host_queue.append((command, line))
@@ -665,8 +739,6 @@ class Block:
         command, line = self.host_queue.popleft()
         command.lines_queued -= 1
         self.host_output.append(line)
-        if command.state == "open" and command.emitted and command.lines_queued == 0:
-            self._complete(command)
         return line
 
     def _drain_host(self):
@@ -681,15 +753,26 @@ class Block:
 
     # Completions
 
-    def _complete(self, command):
-        command.state = "done"
-        command.completion = Completion(command.tag, STATUS_DONE, command.chunks, command.sent)
-        self.completions.append(command.completion)
-        self.log.append(("completion", command.completion))
-        del self.owner[command.tag]
-        self.free_credits += command.credits
-        command.credits = 0
-        self._retire(command)
+    def _end(self, command):
+        self.ended.append(command)
+        self.log.append(("command_ended", command.tag, command.state))
+
+    def _offer_completions(self):
+        """Completions leave in end order, each once its command's beats are accepted."""
+        changed = False
+        while self.ended and self.ended[0].lines_queued == 0:
+            command = self.ended.popleft()
+            command.offered = True
+            self.completions.append(command.completion)
+            self.log.append(("completion", command.completion))
+            self._free_tag(command)
+            changed = True
+        return changed
+
+    def _free_tag(self, command):
+        if command.offered and command.state in ("done", "ended") and self.owner.get(command.tag) is command:
+            del self.owner[command.tag]
+            self.log.append(("tag_free", command.tag))
 
     def _retire(self, command):
         if command.state in ("done", "ended") and not command.in_flight and command in self.live:
@@ -721,8 +804,8 @@ class Block:
         self._count("timeouts")
         command.completion = Completion(command.tag, STATUS_TIMEOUT,
                                         command.sent // CHUNK_BYTES, command.sent)
-        self.completions.append(command.completion)
-        self.log.append(("completion", command.completion))
+        self._end(command)
+        self._previous[command.tag] = command
 
         self.free_slots += len(command.complete)
         command.complete.clear()
@@ -740,15 +823,17 @@ class Block:
 
     def _end_closing(self, command):
         command.state = "ended"
-        if self.owner.get(command.tag) is command:
-            del self.owner[command.tag]
-        self.log.append(("tag_free", command.tag))
+        self.log.append(("closing_ended", command.tag))
+        self._free_tag(command)
         self._retire(command)
 
     def tag_clear(self, tag):
         command = self.owner.get(tag)
         if command is not None and command.state == "closing":
             self._end_closing(command)
+        old = self._previous.get(tag)
+        if old is not None:
+            old.clear_after_discard = True
         self._settle()
 
     # Event loop
@@ -760,6 +845,7 @@ class Block:
             changed |= self._serve_ports()
             changed |= self._pack()
             changed |= self._drain_host()
+            changed |= self._offer_completions()
 
     # Register ring
 
@@ -769,6 +855,20 @@ class Block:
         coincident names counters that also count an event in the core cycle
         where the request is carried out.
         """
+        self.ring_send(packet, coincident)
+        return self.ring_receive()
+
+    def ring_send(self, packet, coincident=()):
+        """The master sends a packet. Its answer waits for ring_receive."""
+        if not packet.response and self._ring_responses:
+            self._breach("ring_request_outstanding", packet.node, packet.address)
+        self._ring_responses.append(self._ring_node(packet, coincident))
+
+    def ring_receive(self):
+        """The packet this node sends on for the oldest packet sent."""
+        return self._ring_responses.popleft()
+
+    def _ring_node(self, packet, coincident):
         if packet.response or packet.node != self.node_id:
             return packet
         name = REGISTER_NAMES.get(packet.address)

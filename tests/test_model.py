@@ -384,6 +384,43 @@ def test_reserved_and_busy_commands():
     assert block.completions == [Completion(3, STATUS_DONE, 2, 1024)]
 
 
+def test_reserved_bits_outrank_a_closing_tag():
+    block = Block()
+    block.write("timeout", 10)
+    admit(block, 6, 2)
+    block.advance(10)
+    assert block.tag_state(6) == "closing"
+    block.command(CommandWord(6, 1).encode() | 1 << 50)
+    assert block.counter("reserved_commands") == 1
+    assert block.counter("tag_busy_commands") == 0
+    block.command(CommandWord(6, 1))
+    assert block.counter("tag_busy_commands") == 1
+
+
+def test_dropped_commands_taken_at_once_without_credits():
+    block = Block()
+    for tag in range(16):
+        admit(block, tag, 8)
+    assert free_credits(block) == 0
+
+    # a reserved word and a busy tag leave the port while no credit is free
+    block.command(CommandWord(40, 1).encode() | 1 << 22)
+    block.command(CommandWord(3, 1))
+    assert not block.pending_commands
+    assert block.counter("reserved_commands") == 1
+    assert block.counter("tag_busy_commands") == 1
+
+    # behind a command that waits for credits they wait in order
+    admit(block, 41, 1)
+    block.command(CommandWord(5, 1))
+    assert len(block.pending_commands) == 2
+    assert block.counter("tag_busy_commands") == 1
+    deliver(block, 0, [0, 1, 2, 3, 4, 5, 6, 7])
+    assert not block.pending_commands
+    assert block.tag_state(41) == "open"
+    assert block.counter("tag_busy_commands") == 2
+
+
 def test_framing_word_zero_without_first():
     block = Block()
     admit(block, 1, 1)
@@ -576,6 +613,105 @@ def test_chunk_in_flight_at_expiry_and_tag_reuse():
     block.check_invariants()
 
 
+def test_timeout_completion_waits_for_host_beats():
+    block = Block(host_ready=False)
+    block.write("timeout", 100)
+    admit(block, 3, 2)
+    deliver(block, 3, [0])
+    assert len(block.host_queue) == 8
+
+    block.advance(100)
+    assert block.counter("timeouts") == 1
+    assert block.tag_state(3) == "closing"
+    assert block.completions == []
+    assert open_commands(block) == 1
+    block.accept_host(7)
+    assert block.completions == []
+    block.accept_host(1)
+    assert block.completions == [Completion(3, STATUS_TIMEOUT, 1, 512)]
+    assert open_commands(block) == 0
+
+
+def test_completions_leave_in_end_order():
+    # a command that sent its last payload first completes first
+    block = Block(host_ready=False)
+    block.write("timeout", 100)
+    admit(block, 1, 1)
+    admit(block, 2, 2)
+    deliver(block, 1, [0])
+    block.advance(100)
+    assert block.counter("timeouts") == 1
+    assert block.completions == []
+    block.set_host_ready(True)
+    assert block.completions == [Completion(1, STATUS_DONE, 1, 512), Completion(2, STATUS_TIMEOUT, 0, 0)]
+
+    # a timeout that ends first completes first
+    block = Block(host_ready=False)
+    block.write("timeout", 100)
+    admit(block, 1, 2)
+    deliver(block, 1, [0])
+    block.advance(100)
+    admit(block, 2, 1)
+    deliver(block, 2, [0])
+    assert len(block.host_queue) == 16
+    block.accept_host(8)
+    assert block.completions == [Completion(1, STATUS_TIMEOUT, 1, 512)]
+    block.accept_host()
+    assert block.completions[1:] == [Completion(2, STATUS_DONE, 1, 512)]
+
+
+def test_done_tag_busy_until_completion_offered():
+    block = Block(host_ready=False)
+    admit(block, 4, 1)
+    deliver(block, 4, [0])
+    assert block.tag_state(4) == "done"
+    block.command(CommandWord(4, 1))
+    assert block.counter("tag_busy_commands") == 1
+    block.accept_host()
+    assert block.tag_state(4) == "free"
+    admit(block, 4, 1)
+    assert block.tag_state(4) == "open"
+
+
+def test_closing_waits_for_chunk_in_flight_and_each_owed_index():
+    block = Block()
+    block.write("timeout", 300)
+    admit(block, 9, 3)
+    deliver(block, 9, [0])
+    words = decoder_words(9, 1)
+    block.words(2, words[:5])
+    block.advance(300)
+    assert block.completions == [Completion(9, STATUS_TIMEOUT, 1, 512)]
+
+    # index 0 was not owed and settles nothing
+    deliver(block, 9, [0], port=3)
+    assert block.counter("late_chunks") == 1
+    assert block.tag_state(9) == "closing"
+
+    # the owed index arrives, twice, while chunk 1 is still being written
+    deliver(block, 9, [2, 2], port=3)
+    assert block.counter("late_chunks") == 3
+    assert block.tag_state(9) == "closing"
+    assert free_credits(block) == 63
+
+    block.words(2, words[5:])
+    assert block.tag_state(9) == "free"
+    assert block.read("status") == 64 | 64 << 8
+    assert block.counter("late_chunks") == 3
+    assert block.obligation_breaches == []
+
+    # without a chunk in flight, only owed indices count
+    block = Block()
+    block.write("timeout", 300)
+    admit(block, 9, 3)
+    deliver(block, 9, [0])
+    block.advance(300)
+    deliver(block, 9, [0, 0, 1], port=3)
+    assert block.tag_state(9) == "closing"
+    deliver(block, 9, [2], port=3)
+    assert block.tag_state(9) == "free"
+
+
 def test_tag_clear_ends_closing_state():
     block = Block()
     block.write("timeout", 10)
@@ -718,14 +854,17 @@ def test_ring_request_and_response():
 
 @pytest.mark.parametrize("op, address", [
     (OP_READ, 0x04), (OP_READ, 0x18), (OP_RESERVED, 0x00), (OP_WRITE, 0x00),
-    (OP_CLEAR, 0x01), (OP_WRITE, 0x03), (OP_WRITE, 0x10), (OP_CLEAR, 0x02)])
+    (OP_CLEAR, 0x01), (OP_WRITE, 0x03), (OP_WRITE, 0x10), (OP_CLEAR, 0x02),
+    (OP_WRITE, 0x11), (OP_RESERVED, 0x11)])
 def test_ring_errors(op, address):
     block = Block()
-    before = block.timeout
+    block.write("timeout", 0x4321)
+    deliver(block, 7, [0])
     response = block.ring(RingPacket(0, op, address, 55))
-    assert (response.response, response.error) == (1, 1)
+    assert (response.response, response.error, response.data) == (1, 1, 0)
     assert (response.node, response.op, response.address) == (0, op, address)
-    assert block.timeout == before
+    assert block.timeout == 0x4321
+    assert block.counter("unknown_tag_chunks") == 1
 
 
 def test_status_register_fields():
@@ -785,6 +924,176 @@ def test_register_addresses():
         assert block.ring(RingPacket(0, OP_READ, address)).data == address * 3
 
 
+# Obligations of the neighbours
+
+def breaches(block, rule):
+    return [entry for entry in block.obligation_breaches if entry[0] == rule]
+
+
+def test_window_rule_breach_is_flagged():
+    block = Block()
+    admit(block, 5, 8, offset=64)
+    deliver(block, 5, [0, 1], port=0)
+    deliver(block, 5, [5], port=1)
+    assert block.obligation_breaches == [("window_rule", 1, 5, 5, 2)]
+    deliver(block, 5, [2, 3], port=2)
+    deliver(block, 5, [7], port=3)
+    assert block.obligation_breaches[1] == ("window_rule", 3, 5, 7, 4)
+
+    # the block goes on as specified: chunk 7 waits until chunk 4 moves the window
+    assert chunk_outcomes(block, 5)[-1] == "held"
+    deliver(block, 5, [4, 6], port=0)
+    assert len(block.obligation_breaches) == 2
+    assert block.completions == [Completion(5, STATUS_DONE, 8, 4096)]
+
+    # a chunk still waiting at a port has not been delivered
+    stalled = Block()
+    admit(stalled, 6, 8, offset=64)
+    deliver(stalled, 6, [0, 4, 1], port=0)
+    assert stalled.obligation_breaches == [("window_rule", 0, 6, 4, 1)]
+    deliver(stalled, 6, [2], port=1)
+    deliver(stalled, 6, [5], port=2)
+    assert stalled.obligation_breaches[1] == ("window_rule", 2, 6, 5, 1)
+
+
+def test_command_for_busy_tag_is_flagged():
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 2, 2)
+    block.command(CommandWord(2, 1))
+    assert block.obligation_breaches == [("command_for_busy_tag", 2, "open")]
+    block.advance(50)
+    block.command(CommandWord(2, 1).encode() | 1 << 30)
+    assert block.obligation_breaches[1] == ("command_for_busy_tag", 2, "closing")
+    assert block.counter("tag_busy_commands") == 1
+    assert block.counter("reserved_commands") == 1
+
+
+def test_reuse_after_timeout_rules():
+    # closing ends by itself: every chunk arrived, so reuse is allowed
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 8, 2)
+    block.advance(50)
+    deliver(block, 8, [0, 1], port=1)
+    admit(block, 8, 1)
+    assert block.obligation_breaches == []
+
+    # tag_clear while chunk 1 may still come
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 8, 2)
+    block.advance(50)
+    deliver(block, 8, [0], port=1)
+    block.write("tag_clear", 8)
+    admit(block, 8, 1)
+    assert block.obligation_breaches == [("reuse_after_timeout", 8, "chunk not delivered or discarded", 1)]
+
+    # discarded, then tag_clear, then reuse
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 8, 2)
+    block.advance(50)
+    block.discard(8, [0, 1])
+    block.write("tag_clear", 8)
+    admit(block, 8, 1)
+    assert block.obligation_breaches == []
+
+    # tag_clear before the pool discarded the chunk
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 8, 2)
+    block.advance(50)
+    deliver(block, 8, [0], port=1)
+    block.write("tag_clear", 8)
+    block.discard(8, [1])
+    admit(block, 8, 1)
+    assert block.obligation_breaches == [("reuse_after_timeout", 8, "no tag_clear after the discard")]
+
+    # the chunk in flight at the timeout must finish before the tag returns
+    block = Block()
+    block.write("timeout", 50)
+    admit(block, 8, 1)
+    block.words(4, decoder_words(8, 0)[:3])
+    block.advance(50)
+    block.write("tag_clear", 8)
+    admit(block, 8, 1)
+    assert block.obligation_breaches == [("reuse_after_timeout", 8, "chunk not delivered or discarded", 0)]
+    assert block.tag_state(8) == "open"
+
+
+def test_reuse_after_reset_rule():
+    block = Block()
+    admit(block, 3, 3)
+    deliver(block, 3, [0])
+    block.words(1, decoder_words(3, 1)[:9])
+    block.reset()
+    admit(block, 3, 1)
+    assert block.obligation_breaches == [("reuse_after_reset", 3, "chunk not delivered or discarded", 2)]
+
+    # the old chunk 2 comes and is dropped before the tag is reused
+    block = Block()
+    admit(block, 3, 3)
+    deliver(block, 3, [0])
+    block.words(1, decoder_words(3, 1)[:9])
+    block.reset()
+    deliver(block, 3, [2], port=5)
+    assert block.counter("unknown_tag_chunks") == 1
+    admit(block, 3, 1)
+    assert block.obligation_breaches == []
+
+
+def test_early_reuse_recipe_is_flagged():
+    # tests/cases/murphi_early_reuse.txt
+    block = Block()
+    block.write("timeout", 0x100)
+    admit(block, 9, 1)
+    block.advance(0x100)
+    assert block.completions == [Completion(9, STATUS_TIMEOUT, 0, 0)]
+    block.command(CommandWord(9, 1))
+    assert block.counter("tag_busy_commands") == 1
+    assert block.obligation_breaches == [("command_for_busy_tag", 9, "closing")]
+    deliver(block, 9, [0], port=0)
+    assert block.counter("late_chunks") == 1
+    assert block.tag_state(9) == "free"
+    word = admit(block, 9, 1)
+    deliver(block, 9, [0], port=1, salt=1)
+    assert block.completions[-1] == Completion(9, STATUS_DONE, 1, 512)
+    assert block.host_output == command_lines(word, [chunk_pattern(9, 0, 1)])
+    assert block.read("status") == 64 | 64 << 8
+    assert len(block.obligation_breaches) == 1
+
+
+def test_ring_request_outstanding_is_flagged():
+    block = Block(node_id=2)
+    block.ring_send(RingPacket(2, OP_WRITE, 0x01, 77))
+    block.ring_send(RingPacket(2, OP_READ, 0x01))
+    assert block.obligation_breaches == [("ring_request_outstanding", 2, 0x01)]
+
+    # carried out in arrival order all the same
+    assert block.ring_receive().data == 77
+    assert block.ring_receive().data == 77
+
+    block.ring_send(RingPacket(5, OP_READ, 0x00))
+    block.ring_send(RingPacket(2, OP_READ, 0x00, response=1))
+    assert len(block.obligation_breaches) == 1
+    block.ring_receive()
+    block.ring_receive()
+    assert block.read("timeout") == 77
+    assert len(block.obligation_breaches) == 1
+
+
+def test_ring_reset_cancels_request_in_flight():
+    block = Block()
+    block.ring_send(RingPacket(0, OP_READ, 0x00))
+    block.ring_reset()
+    block.ring_send(RingPacket(0, OP_READ, 0x00))
+    assert block.obligation_breaches == []
+    assert block.ring_receive().data == ID_VALUE
+    with pytest.raises(IndexError):
+        block.ring_receive()
+
+
 # Sixteen-channel traffic
 
 def run_traffic(seed, commands=16, lag=3, offsets=(0, 64, 128, 448), sizes=(512,)):
@@ -827,6 +1136,7 @@ def test_sixteen_channel_traffic():
         assert all(got.same_as(want) for got, want in zip(block.lines_for(command.tag), command_lines(command.word)))
     assert block.read("status") == 64 | 64 << 8
     assert all(block.counter(name) == 0 for name in COUNTERS)
+    assert block.obligation_breaches == []
 
 
 def test_traffic_with_unaligned_offsets_never_holds():
@@ -835,12 +1145,15 @@ def test_traffic_with_unaligned_offsets_never_holds():
     for command in block.history:
         assert len(command.lines) == 65
         assert all(got.same_as(want) for got, want in zip(block.lines_for(command.tag), command_lines(command.word)))
+    assert block.obligation_breaches == []
 
 
 def test_traffic_breaking_the_rule_stalls_until_timeout():
     block = run_traffic(seed=2, commands=4, lag=6)
     assert "held" in [entry[4] for entry in block.log if entry[0] == "chunk"]
     assert block.completions == []
+    assert breaches(block, "window_rule")
+    assert {entry[0] for entry in block.obligation_breaches} == {"window_rule"}
 
     block.advance(TIMEOUT_DEFAULT)
     assert len(block.completions) == 4
