@@ -187,7 +187,7 @@ module ingress_tb;
     logic [127:0]     chunk_data [int];
     longint           chunk_time [int];
     int               wait_histogram [64];
-    int               loss [4];
+    int               arbiter_cycles [3];
 
     // slot manager model
     int               manager_state [PORTS];
@@ -224,6 +224,10 @@ module ingress_tb;
     int               framing_total = 0;
     int               reset_done = 0;
     longint           reset_at [$];
+
+    function automatic int wait_bin(input int wait_cycles);
+        return wait_cycles > 63 ? 63 : wait_cycles;
+    endfunction
 
     function automatic int chance(input int percent);
         return (percent > 0) && (($urandom % 100) < percent);
@@ -438,7 +442,7 @@ module ingress_tb;
                 end else if (macro_data[b] != beat_value(n, beat)) begin
                     fail($sformatf("slot %0d beat %0d written with wrong data", slot, beat));
                 end else begin
-                    wait_histogram[int'(($time - chunk_time[n * 32 + 2 * beat + 1]) / PERIOD) - 6]++;
+                    wait_histogram[wait_bin(int'(($time - chunk_time[n * 32 + 2 * beat + 1]) / PERIOD) - INGRESS_LATENCY)]++;
                     chunk_beats[n]++;
                     if (beat == 15) begin
                         done_expected = 1'b1;
@@ -620,9 +624,9 @@ module ingress_tb;
             fail("arbiter picked a port without a staged beat");
         end
         if (!reset) begin
-            if (dut.u_arbiter.grant != '0) loss[0]++;
-            else if (stage_valid != '0) loss[2]++;
-            else loss[3]++;
+            if (dut.u_arbiter.grant != '0) arbiter_cycles[0]++;
+            else if (stage_valid != '0) arbiter_cycles[1]++;
+            else arbiter_cycles[2]++;
         end
         if (block && dec_ready != '0) begin
             fail("dec_ready high while blocked");
@@ -814,8 +818,9 @@ module ingress_tb;
         $display("writes %0d, reads %0d, cycles with both %0d, ingress latency %0d to %0d, held chunks %0d taking at most %0d words, stalls %0d",
                  writes, reads, shared_cycles, latency_min, latency_max, held_chunks, held_words_max, total_stalls);
         if (verbose != 0) begin
-            $display("cycles: picked %0d, conflict %0d, nothing valid %0d", loss[0], loss[2], loss[3]);
-            for (int d = 0; d < 40; d++) begin
+            $display("cycles: picked %0d, blocked by the read %0d, nothing staged %0d",
+                     arbiter_cycles[0], arbiter_cycles[1], arbiter_cycles[2]);
+            for (int d = 0; d < 64; d++) begin
                 if (wait_histogram[d] != 0) $display("pick wait %0d: %0d beats", d, wait_histogram[d]);
             end
         end

@@ -34,7 +34,7 @@ for depth in $depths; do
             fi
             log=$dir/$test.$seed.log
             timeout 300 "$dir/ingress_tb" +test=$test +verilator+seed+$seed $options > "$log" 2>&1
-            if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] || grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+            if grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL" "$log"; then
                 echo "pass depth $depth $test seed $seed: $(grep '^writes' "$log")"
                 passed=$((passed + 1))
             else
