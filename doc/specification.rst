@@ -190,10 +190,11 @@ timed as a one-core-cycle path.
      - a read request; the arbiter keeps bank ``read_beat[1:0]`` free of
        writes in the next cycle
    * - write arbiter, chunk buffer
-     - per bank b: ``write_valid[b]``, ``write_row[b][7:0]``,
-       ``write_data[b][255:0]`` (clk_core)
-     - the bank write registers, applied to the macros in the cycle they hold
-       them
+     - ``write_valid[3:0]`` (clk_core), ``write_row[7:0]``,
+       ``write_data[255:0]``
+     - a registered bank enable and one shared row and data bus, driven in
+       the cycle after the pick by the registered one-hot select through the
+       AND-OR tree straight to the macro pins
    * - chunk buffer, packer
      - ``read_data_valid``, ``read_data[255:0]`` (clk_core)
      - the data of a request, exactly ``READ_LATENCY`` (4) cycles after it
@@ -257,8 +258,10 @@ buffer takes at most one read and one write, in different banks.
 The read has priority. The packer's read request is a flop, so the write
 arbiter sees in cycle t the bank that the reader will use in cycle t+1, and
 picks among the ports' staged beats, round robin, one whose bank differs. The
-choice is written into that bank's write registers at the end of cycle t, the
-macros take the read and the write at the end of cycle t+1, the bank read
+one-hot choice and the bank enable are registered at the end of cycle t, and
+in cycle t+1 the select drives the AND-OR tree whose row and data go straight
+to the macro pins. The macros take the read and the write at the end of cycle
+t+1, the bank read
 registers take the macro output at the end of t+2, and the 4:1 mux register at
 the end of t+3, so the data reaches the packer in cycle t+4.
 
