@@ -59,14 +59,7 @@ module cra_host_queue
     logic                  load;
 
     // storage, one gated clock per entry
-    assign push_entry = '{
-        data: host_line,
-        keep: host_line_keep,
-        tag:  host_line_tag,
-        addr: host_line_addr,
-        sop:  host_line_sop,
-        eop:  host_line_eop
-    };
+    assign push_entry = {host_line, host_line_keep, host_line_tag, host_line_addr, host_line_sop, host_line_eop};
 
     for (genvar entry = 0; entry < HOST_QUEUE_DEPTH; entry++) begin : gen_entry
         logic entry_clock;
