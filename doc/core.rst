@@ -9,7 +9,8 @@ manager (``u_slots``) checks the decoder ports' headers, assigns slots and
 keeps the credit pool. The reorder tracker (``u_tracker``) keeps the slot
 flops, knows which command has a whole payload in the buffer, picks one and
 finds its slots. The packer (``u_packer``) reads the payload's beats, rotates
-them to the host alignment, builds host lines and frees the slots it has sent.
+them to the host alignment, builds host lines and frees the chunks it has
+sent.
 
 A chunk passes through them in this order. Its header is accepted and given a
 slot by the slot manager, the tracker marks the slot complete at
@@ -21,7 +22,8 @@ Command state
 -------------
 
 A command is known by its tag, so every per-command register is an array of
-64 entries indexed by tag. What is looked at every cycle is in flops:
+64 entries indexed by tag. Everything that is looked at in every cycle is in
+flops:
 
 .. list-table::
    :header-rows: 1
@@ -30,29 +32,29 @@ A command is known by its tag, so every per-command register is an array of
      - per command
      - meaning
    * - command table
-     - ``open``, ``dead``, ``last_index[5:0]``, ``age[7:0]``, completion
-       pending and its status
+     - ``command_open``, ``command_dead``, ``last_index[5:0]``, ``age[7:0]``,
+       ``pending``, ``pending_timeout``
      - admitted and not yet released, ended by the timeout, chunk count less
-       one, progress age
+       one, progress age, completion to send and its status
    * - slot manager
-     - ``sent_base[5:0]``, ``received[3:0]``, ``closing``, ``owed[5:0]``
+     - ``sent_base[5:0]``, ``received[3:0]``, ``command_closing``
      - oldest chunk not yet sent in full, chunks received in the window, tag
-       closing after a timeout and its owed chunks less one
+       closing after a timeout
    * - tracker
      - ``chunk[5:0]``, ``kind[1:0]``, ``size``, ``aligned``, ``ahead[2:0]``,
        ``at_last``, ``ended``, ``complete[3:0]``
-     - the next payload to schedule, how far it runs ahead of
-       ``sent_base``, whether the scheduled chunk is the last, all payloads
-       scheduled, chunks complete in the window
+     - the next payload to schedule, how far its chunk runs ahead of
+       ``sent_base``, whether that chunk is the last, all payloads scheduled,
+       chunks complete in the window
 
-The window masks ``received`` and ``complete`` are indexed by the chunk index
-modulo 4. The four chunks of a window differ in those two bits, so the masks
-never need shifting when the window moves, and a freed chunk clears its own
-bit.
+``received`` and ``complete`` are indexed by the chunk index modulo 4. The
+four chunks of a window differ in those two bits, so the masks never shift
+when the window moves, and a freed chunk clears its own bit. While a tag is
+closing, its ``sent_base`` counts the owed chunks up to 64, since the window
+is no longer needed.
 
 The context macro (``u_commands/u_context/u_macro``, a 64x28 single-port
-macro) holds the payload geometry of each command, written once at
-admission:
+macro) holds each command's payload geometry, written once at admission:
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +67,8 @@ admission:
      - host offset modulo 64, the byte lane of command byte 0
    * - 14:6
      - ``cut``
-     - offset in a chunk of the first payload cut, (-host_offset) modulo
-       the payload size
+     - offset in a chunk of a payload cut, (-host_offset) modulo the payload
+       size
    * - 23:15
      - ``cut_last``
      - ``cut`` less one, modulo 512
@@ -74,19 +76,17 @@ admission:
      -
      - zero
 
-The macro is read when the tracker schedules a payload (its packer
-restore), and when a completion entry is built. The packer position itself
-is kept in the tracker's flops, because readiness depends on it in every
-cycle. With the position in flops nothing has to be saved at a turn, so the
-macro sees one read for each scheduled payload and can serve a payload every
-cycle.
+The packer position is kept in the tracker's flops rather than in the macro,
+because readiness depends on it in every cycle. Nothing then has to be saved
+when the packer turns to another command, and the macro sees one read for
+each scheduled payload, so a payload can be scheduled in every cycle.
 
 Payload kinds
 ~~~~~~~~~~~~~
 
-The tracker describes the next payload of a command by its chunk ``chunk``
-and a ``kind``. Together with the mode (payload size, and whether the host
-offset is a multiple of the payload size) this fixes the payload's bytes:
+The tracker describes a command's next payload by its chunk ``chunk`` and a
+``kind``. With the mode (payload size, and whether the host offset is a
+multiple of the payload size) this fixes the payload's bytes:
 
 .. list-table::
    :header-rows: 1
@@ -101,29 +101,31 @@ offset is a multiple of the payload size) this fixes the payload's bytes:
      - ``SPAN`` (512-byte payloads) or ``LOW`` (256), same chunk
    * - ``LOW``
      - 0, or ``cut`` when unaligned
-     - 256 or 512 past its start
-     - ``HIGH`` or ``SPAN``, same chunk; ``LOW`` of the next chunk for
-       aligned 512-byte payloads
+     - 256 or 512 bytes past its start
+     - ``HIGH`` or ``SPAN`` in the same chunk, or ``LOW`` of the next chunk
+       for aligned 512-byte payloads
    * - ``HIGH``
      - byte 256 (aligned 256-byte payloads)
      - the end of the chunk
      - ``LOW`` of the next chunk
    * - ``SPAN``
      - ``cut``, or ``cut`` + 256 for 256-byte payloads
-     - ``cut`` in the next chunk, or the chunk end for the last chunk
+     - ``cut`` in the next chunk, or the chunk end in the last chunk
      - ``SPAN`` or ``LOW`` of the next chunk
 
-A ``SPAN`` payload that is not in the last chunk needs two chunks. A command
-is ready when the chunks of its next payload are complete and both lie in
-its window. Unaligned commands start with ``FIRST``, aligned ones with
-``LOW``. The payload is the command's last when its chunk is the last and
-its kind is ``SPAN``, ``HIGH``, or ``LOW`` of an aligned 512-byte command.
+Unaligned commands start with ``FIRST`` and aligned ones with ``LOW``. A
+``SPAN`` payload that is not in the last chunk needs two chunks. A command is
+ready when the chunks of its next payload are complete and both lie in its
+window (``ahead`` at most 3, or 2 for a payload that spans). The payload is
+the command's last when its chunk is the last and its kind is ``SPAN``,
+``HIGH``, or ``LOW`` of an aligned 512-byte command. After its last payload
+``chunk`` holds the chunk count modulo 64.
 
 Header check
 ------------
 
-The slot manager registers the eight ports' header signals, then picks one
-requesting port a cycle, round robin, and checks it in the next cycle
+The slot manager registers the eight ports' header signals, picks one
+requesting port a cycle, round robin, and checks its header in the next cycle
 against the tag's state. The outcome is decided in this order: closing or
 ended by the timeout (late), not open (unknown tag), index beyond the chunk
 count (index range), index below ``sent_base`` or already received (repeat),
@@ -137,40 +139,54 @@ its turn comes round.
 The credit pool starts at 64. Admission takes min(4, chunk count). When the
 packer frees a chunk, its credit returns to the pool unless the command has
 chunks beyond the window, in which case it stays for the chunk that enters
-the window. The number of free slots is then always the pool plus the unused
-credits of every window, so an accepted chunk always finds a slot.
+the window. The tracker decides this when it schedules the payload that
+frees the chunk, and the packer passes the decision on. The number of free
+slots is then always the pool plus the unused credits of every window, so an
+accepted chunk always finds a slot.
 
-Scheduling
+Operations
 ----------
 
-The tracker's selection runs in two cycles.
+The tracker's two-cycle pipeline is the only path to the context macro, and
+every change of a command's state that needs the macro or a look at its slots
+goes through it.
 
-#. Select. Every command's readiness is formed from flops, the command that
-   the next stage is advancing and the command being ended by the timeout
-   are masked out, and a round-robin arbiter over 64 requests picks one. The
-   one-hot grant is registered.
-#. Match and advance. The grant is encoded, every slot's tag and index bits
-   are compared with the payload's one or two chunks, and the matches are
-   encoded into ``slot0`` and ``slot1``. The command's next payload is
-   computed and written back, and the context macro is addressed with the
-   tag. The payload record is registered.
+#. Select. The tracker forms every command's readiness from flops, masks out
+   the command in the next stage, and picks one with a round-robin arbiter
+   over 64 requests. An operation of the command table takes the cycle
+   instead: an admission, a timeout or a completion. The one-hot grant and
+   the operation are registered.
+#. Operate. The grant is encoded and muxes out the command's state. For a
+   payload, every slot's tag and index bits are compared with the payload's
+   one or two chunks and the matches are encoded into ``slot0`` and
+   ``slot1``, the command's next payload is written back, and the macro is
+   read. An admission writes the macro and sets up the state in all four
+   units. A timeout frees the command's complete slots. A completion reads
+   the macro. The record is registered.
 
-The packer turns the record and the macro word into a payload entry in the
-following cycle (the geometry stage) and holds up to four entries: the one
-being sent and three behind it. The tracker selects only while the entries
-and the records in flight number fewer than four, and not in a cycle before
-the command table uses the macro.
+The packer turns a payload record and the macro word into a payload entry in
+the next cycle (the geometry stage) and holds up to four entries: the one
+being sent and three behind it. The tracker selects a payload only while
+entries and payload records in flight number fewer than four.
+
+The command table issues at most one operation a cycle. An admission comes
+from the command port and has priority. Timeouts and completions come from
+the scanner, and one that loses to an admission is tried again at the tag's
+next visit.
 
 Packer
 ------
 
 Each cycle the packer issues one beat of its current payload as a read
 request to the chunk buffer. It knows for every beat how many host lines
-that beat completes (0, 1 or 2), and it issues only when it holds that many
-host queue credits. The read data returns four cycles later, and a token
-pipeline of the same length brings the beat's lanes and flags along with it.
+that beat completes (0, 1 or 2) from flags precomputed per payload, and it
+issues only while it holds that many host queue credits. When the packer is
+idle, the first beat of a new payload is issued straight from the geometry
+stage, provided two credits are left, which saves a cycle of release
+latency. The read data returns four cycles later, and a token pipeline of
+the same length brings the beat's lanes and flags along with it.
 
-A beat's 32 bytes go to the host lanes ``(rotation + 32 * (beat mod 2) + i)
+A beat's 32 bytes go to host lanes ``(rotation + 32 * (beat mod 2) + i)
 modulo 64``. The beat is rotated by ``rotation`` modulo 32 and doubled to 64
 lanes, and masks made from the first and last valid lane pick the lanes that
 belong to the open line and those that spill into the next one. The line
@@ -182,56 +198,60 @@ cycle empty so that the carry line has its own push.
 
 A payload that starts or ends inside a beat reads that beat again for the
 next payload, which costs a cycle only when the host offset is not a
-multiple of 32. When the packer issues beat 15 of a chunk in the payload
-that holds the chunk's last byte, it reports the chunk as sent, and the slot
-is freed at the next edge.
+multiple of 32. When the packer issues beat 15 of a chunk in the payload that
+holds the chunk's last byte, it reports the chunk as sent, and the slot is
+freed at the next edge.
 
 Completion order
 ~~~~~~~~~~~~~~~~
 
 The packer numbers the lines it pushes. The last line of a command records
 its number in a small queue, and when ``host_credit`` has returned for that
-line the packer hands the tag to the command table. The command table sets
-the command's completion pending, picks pending commands round robin while
-it holds a completion credit, reads the macro, builds the entry and pushes
-it. A completion sent for a timeout reports ``sent_base`` as the chunks sent
-and the byte offset of the next payload as the bytes sent. The tag stays open
-until ``completion_credit`` returns for its entry.
+line the packer hands the tag to the command table, which marks the
+completion pending. Because the host queue returns a credit when the host
+accepts a line, the completion is never offered before the command's last
+line has left. When the scanner visits a pending tag and a completion credit
+is free, it issues a completion operation, and the entry is built from the
+tracker's record and the macro word and pushed two cycles later. A
+completion for a timeout reports the chunks sent in full and the byte offset
+of the next payload as the bytes sent. The tag is released when
+``completion_credit`` returns for its entry.
 
 Progress timeout
 ----------------
 
-A scanner visits one tag a cycle. A command waits when it is open, not
-ended, not ready, and none of its payloads is in the tracker or packer
-pipeline. Ages count units of ``64 * 2^s`` core cycles, where ``s`` is the
-position of the limit's highest set bit less 12 (0 for limits below 8192),
-so an 8-bit age covers any 32-bit limit. A waiting command's age grows by
-one at its visit in every ``2^s``-th round, and it is ended at a visit where
-its age has reached ``ceil(limit / (64 * 2^s))``. A command that waits
+The scanner visits one tag a cycle. A command waits when it is open, not
+ended, not ready, and none of its payloads is in the tracker or the packer.
+Ages count units of ``64 * 2^s`` core cycles, where ``s`` is the position of
+the limit's highest set bit less 12 (0 for limits below 8192), so an 8-bit
+age covers any 32-bit limit. A waiting command's age grows by one at its
+visit in every ``2^s``-th round, and the scanner ends the command at a visit
+where its age has reached ``ceil(limit / (64 * 2^s))``. A command that waits
 without a break is therefore ended after between ``limit`` and
 ``limit + 2 * 64 * 2^s`` cycles, which is within 3.2% of the limit above
 8192 cycles and within 128 cycles below. An accepted chunk sets the age to 0.
 
-The scanner registers its decision, and the command is ended in the next
-cycle unless a chunk of the command completes in that cycle, in which case
-it waits for its next visit. In that cycle the slot manager holds a header of
-the tag. Ending frees the command's complete slots and returns their
-credits with the window's unused ones, marks the slots still being written
-as orphans, whose ``chunk_done`` frees them and returns their credit, sets
-the tag closing with the chunks it was still owed, and makes the completion
-pending with status 1.
+The timeout operation is carried out in the tracker's operate stage, unless
+a chunk of the command completes in that very cycle, in which case the
+scanner tries again at its next visit. In that cycle the slot manager's
+header check stands aside and lends its tag lookups, and the header it held
+is checked again later. The operation frees the command's complete slots,
+returns their credits and the window's unused ones, marks the slots still
+being written as orphans, whose ``chunk_done`` frees them and returns their
+credit, sets the tag closing with the chunks it was still owed, and makes
+the completion pending with status 1.
 
 Timing
 ------
 
-Every unit is built for one cycle at 1.0 GHz with at most about 20 levels of
-logic between flops. The deepest cycles are the selection (readiness,
-masking, two 64-bit prefix OR trees and the grant), the match (encode, 64
-tag compares, two 64-to-6 encoders), the header check (tag lookups,
-subtract, outcome and the first free slot), and the packer's merge (a 5-level
-rotator and a lane mask into the line register). The issue loop, which
-updates the beat counter and the credits, has its lane flags precomputed per
-payload, so that a beat's line count is a few gates deep.
+Every unit is built for one cycle at 1.0 GHz with about 20 levels of logic at
+most between flops. The deepest cycles are the selection (readiness,
+masking, two 64-bit prefix OR trees and the grant), the operate stage
+(encode, 64 tag compares, two 64-to-6 encoders, next position), the header
+check (tag lookups, subtract, outcome and the first free slot), the packer's
+issue loop, and its merge (a 5-level rotator and a lane mask into the line
+register). The geometry stage starts from the macro's read data and is kept
+to multiplexers and one 5-bit add.
 
 Uncontended, the chain from a chunk's last write to its first host line is:
 
@@ -243,21 +263,62 @@ Uncontended, the chain from a chunk's last write to its first host line is:
    * - 0
      - ``chunk_done``, slot and window mask marked complete
    * - 1
-     - command ready, selected
+     - command ready and selected
    * - 2
      - slots matched, position advanced, macro read
    * - 3
-     - payload entry built into the packer
-   * - 4, 5
-     - first two beats issued (``read_valid`` in cycles 5 and 6)
-   * - 9, 10
+     - payload geometry, first beat issued from it
+   * - 4
+     - second beat issued (``read_valid`` in cycles 4 and 5)
+   * - 8, 9
      - read data merged into the line register
-   * - 11
+   * - 10
      - ``host_push`` of the first line
 
-The host queue offers the line at the first ``clk_div2`` edge after the
-push, so the release latency is 12 or 13 cycles against the limit of 14.
+The host queue writes the line at the next edge and offers it at the
+following ``clk_div2`` edge, so the release latency is 12 or 13 cycles
+against the limit of 14.
 
-At 1 line every 2 cycles, a credit is away for about 12 cycles from the issue
-of the beat that completes a line until ``host_credit`` returns, which keeps
-six of the eight credits in use.
+At one line every two cycles a credit is away for about 13 cycles, from the
+issue of the beat that completes a line until ``host_credit`` returns after
+the host has accepted it, so about seven of the eight credits are in use.
+
+Unit testbench
+--------------
+
+The unit testbench (``tests/unit/core``) drives ``cra_core`` with models of
+the eight ports' header handshake, the chunk buffer with its four-cycle
+read, the host queue with its clk_div2 port register and credit on
+acceptance, and the completion queue. It checks every host line against the
+command's bytes, keeps, cuts, ``host_addr``, ``sop`` and ``eop``, every
+completion entry, the order of completions after the last accepted line, and
+the event counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - result
+   * - ``errors``
+     - unknown tag, index range, repeat, tag busy, reserved bits, a command
+       blocked by ``block_core``, timeouts with a missing chunk 0, with a
+       chunk still being written and after part of a command, late chunks,
+       a tag clear and tag reuse
+     - counters and free slots and credits as expected
+   * - ``drain``
+     - one 4 KB command at host offsets 0 and 192, window complete before
+       its first beat
+     - 128 cycles
+   * - ``latency``
+     - one chunk at a time, offsets 0, 64 to 256 and both payload sizes
+     - 13 cycles at most
+   * - ``stream``
+     - 4 KB commands, 64-byte-aligned offsets, both payload sizes, sixteen
+       and more at once, host always ready, 16,384-cycle window
+     - 1000 permille, no idle host cycle
+   * - ``random``
+     - 400 commands of 1 to 64 chunks at any offset, chunks in any order
+       within the window rule, host and completion backpressure with long
+       stalls
+     - all lines and completions correct

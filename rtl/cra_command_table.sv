@@ -86,6 +86,10 @@ module cra_command_table
     localparam logic [1:0] OPERATION_EXPIRE = 2'd2;
     localparam logic [1:0] OPERATION_COMPLETE = 2'd3;
 
+    function automatic logic [63:0] decode(input logic [5:0] index, input logic enable);
+        return 64'(enable) << index;
+    endfunction
+
     // per-command state
     logic [TAGS-1:0]      pending;
     logic [TAGS-1:0]      pending_timeout;
@@ -361,13 +365,21 @@ module cra_command_table
         age_next = visit_age + 8'd1;
     end
 
+    logic [TAGS-1:0] applied;
+    logic [TAGS-1:0] visited;
+    logic [TAGS-1:0] ended_now;
+    logic [TAGS-1:0] accepted;
+
+    assign applied = decode(applied_tag, 1'b1);
+    assign visited = decode(scan_tag, 1'b1);
+    assign ended_now = decode(end_tag, end_valid);
+    assign accepted = decode(accept_tag, accept_valid);
+
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             command_open <= '0;
             command_dead <= '0;
             pending <= '0;
-            pending_timeout <= '0;
-            age <= '0;
             scan_tag <= '0;
             round <= '0;
             open_commands <= '0;
@@ -376,35 +388,23 @@ module cra_command_table
             count_tag_busy <= 1'b0;
         end else begin
             for (int t = 0; t < TAGS; t++) begin
-                logic applied;
-                logic visited;
-                applied = (applied_tag == 6'(t));
-                visited = (scan_tag == 6'(t));
-                if (admit_valid && applied) begin
+                if (admit_valid && applied[t]) begin
                     command_open[t] <= 1'b1;
                     command_dead[t] <= 1'b0;
                     pending[t] <= 1'b0;
-                    pending_timeout[t] <= 1'b0;
                 end else begin
                     if (releasing[t]) begin
                         command_open[t] <= 1'b0;
                         command_dead[t] <= 1'b0;
                     end
-                    if (expire_valid && applied) begin
+                    if (expire_valid && applied[t]) begin
                         command_dead[t] <= 1'b1;
                         pending[t] <= 1'b1;
-                        pending_timeout[t] <= 1'b1;
-                    end else if (end_valid && (end_tag == 6'(t))) begin
+                    end else if (ended_now[t]) begin
                         pending[t] <= 1'b1;
-                        pending_timeout[t] <= 1'b0;
-                    end else if (complete_issue && visited) begin
+                    end else if (complete_issue && visited[t]) begin
                         pending[t] <= 1'b0;
                     end
-                end
-                if ((accept_valid && (accept_tag == 6'(t))) || (admit_valid && applied)) begin
-                    age[t] <= '0;
-                end else if (visited && age_step) begin
-                    age[t] <= age_next;
                 end
             end
             scan_tag <= scan_tag + 6'd1;
@@ -420,7 +420,22 @@ module cra_command_table
 
     always_ff @(posedge clk_core) begin
         for (int t = 0; t < TAGS; t++) begin
-            if (admit_valid && (applied_tag == 6'(t))) begin
+            if (expire_valid && applied[t]) begin
+                pending_timeout[t] <= 1'b1;
+            end else if (ended_now[t]) begin
+                pending_timeout[t] <= 1'b0;
+            end
+            if (accepted[t] || (admit_valid && applied[t])) begin
+                age[t] <= '0;
+            end else if (visited[t] && age_step) begin
+                age[t] <= age_next;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int t = 0; t < TAGS; t++) begin
+            if (admit_valid && applied[t]) begin
                 last_index[t] <= word_last;
             end
         end

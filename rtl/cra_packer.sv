@@ -166,6 +166,18 @@ module cra_packer
     logic                          bubble;
     logic [3:0]                    credits;
 
+    // The beat to issue comes from the current payload, or, when the packer is idle, it is
+    // the first beat of the payload arriving from the geometry stage, which saves a cycle
+    // of release latency. That first beat waits for two credits so that its issue does not
+    // hang on the context word.
+    entry_t     issuing;
+    logic [4:0] issue_beat;
+    logic       issue_first;
+
+    assign issuing = current_valid ? current : incoming;
+    assign issue_beat = current_valid ? beat : {1'b0, incoming_first_beat};
+    assign issue_first = current_valid ? at_first : 1'b1;
+
     // beat flags
     logic       half;
     logic       is_last;
@@ -179,40 +191,40 @@ module cra_packer
     logic       fire;
 
     always_comb begin
-        half = current.rotation[5] ^ beat[0];
-        is_last = (beat == current.last_beat);
-        if (at_first && !current.start_whole) begin
+        half = issuing.rotation[5] ^ issue_beat[0];
+        is_last = (issue_beat == issuing.last_beat);
+        if (issue_first && !issuing.start_whole) begin
             lane_first = '0;
         end else begin
-            lane_first = {half, current.rotation[4:0]};
+            lane_first = {half, issuing.rotation[4:0]};
         end
         if (is_last) begin
-            lane_last = {half ^ current.end_wrap, current.end_lane};
-            crossing = (!at_first || current.start_whole) && half && current.end_wrap;
+            lane_last = {half ^ issuing.end_wrap, issuing.end_lane};
+            crossing = (!issue_first || issuing.start_whole) && half && issuing.end_wrap;
         end else begin
-            lane_last = {half ^ current.rotation_partial, current.rotation_less_one};
-            crossing = (!at_first || current.start_whole) && half && current.rotation_partial;
+            lane_last = {half ^ issuing.rotation_partial, issuing.rotation_less_one};
+            crossing = (!issue_first || issuing.start_whole) && half && issuing.rotation_partial;
         end
         lane_end = (lane_last == 6'd63);
         completes = crossing || lane_end || is_last;
         lines[1] = crossing && is_last;
         lines[0] = completes && !(crossing && is_last);
         enough = (credits >= {2'b0, lines});
-        fire = current_valid && !bubble && enough;
+        if (current_valid) begin
+            fire = !bubble && enough;
+        end else begin
+            fire = record_valid && !bubble && (credits >= 4'd2);
+        end
     end
 
     // payload hand-over
-    logic   take_next;
-    logic   from_queue;
-    logic   queue_push;
-    entry_t next_entry;
-    logic [3:0] next_first_beat;
+    logic from_queue;
+    logic queue_push;
+    logic queue_pop;
 
-    assign take_next = !current_valid || (fire && is_last);
     assign from_queue = (queue_count != 2'd0);
-    assign next_entry = from_queue ? queue[queue_head] : incoming;
-    assign next_first_beat = from_queue ? queue_first_beat[queue_head] : incoming_first_beat;
-    assign queue_push = record_valid && !(take_next && !from_queue);
+    assign queue_pop = current_valid && fire && is_last && from_queue;
+    assign queue_push = record_valid && current_valid && !(fire && is_last && !from_queue);
     assign entries = {1'b0, queue_count} + {2'b0, current_valid};
 
     always_ff @(posedge clk_core) begin
@@ -230,24 +242,30 @@ module cra_packer
             if (queue_push) begin
                 queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
             end
-            if (take_next && from_queue) begin
+            if (queue_pop) begin
                 queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
             end
-            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, take_next && from_queue};
+            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 if (queue_push && (queue_tail == 2'(i))) begin
                     queue_valid[i] <= 1'b1;
-                end else if (take_next && from_queue && (queue_head == 2'(i))) begin
+                end else if (queue_pop && (queue_head == 2'(i))) begin
                     queue_valid[i] <= 1'b0;
                 end
             end
-            if (take_next) begin
-                current_valid <= from_queue || record_valid;
-                beat <= {1'b0, next_first_beat};
-                at_first <= 1'b1;
-            end else if (fire) begin
-                beat <= beat + 5'd1;
-                at_first <= 1'b0;
+            if (current_valid) begin
+                if (fire && is_last) begin
+                    current_valid <= from_queue || record_valid;
+                    beat <= {1'b0, from_queue ? queue_first_beat[queue_head] : incoming_first_beat};
+                    at_first <= 1'b1;
+                end else if (fire) begin
+                    beat <= beat + 5'd1;
+                    at_first <= 1'b0;
+                end
+            end else if (record_valid) begin
+                current_valid <= !(fire && is_last);
+                beat <= issue_beat + {4'b0, fire};
+                at_first <= !fire;
             end
             bubble <= fire && lines[1];
             credits <= credits - (fire ? {2'b0, lines} : 4'd0) + {3'b0, host_credit};
@@ -259,8 +277,10 @@ module cra_packer
             queue[queue_tail] <= incoming;
             queue_first_beat[queue_tail] <= incoming_first_beat;
         end
-        if (take_next) begin
-            current <= next_entry;
+        if (current_valid && fire && is_last && from_queue) begin
+            current <= queue[queue_head];
+        end else if (!current_valid || (fire && is_last)) begin
+            current <= incoming;
         end
     end
 
@@ -273,27 +293,27 @@ module cra_packer
             sent_valid <= 1'b0;
         end else begin
             read_valid <= fire;
-            sent_valid <= fire && current.frees && (beat == 5'd15);
+            sent_valid <= fire && issuing.frees && (issue_beat == 5'd15);
         end
     end
 
     always_ff @(posedge clk_core) begin
-        read_slot <= beat[4] ? current.slot1 : current.slot0;
-        read_beat <= beat[3:0];
-        sent_tag <= current.tag;
-        sent_slot <= current.slot0;
-        sent_position <= current.position;
-        sent_return <= current.returns;
+        read_slot <= issue_beat[4] ? issuing.slot1 : issuing.slot0;
+        read_beat <= issue_beat[3:0];
+        sent_tag <= issuing.tag;
+        sent_slot <= issuing.slot0;
+        sent_position <= issuing.position;
+        sent_return <= issuing.returns;
         tokens[0].lane_first <= lane_first;
         tokens[0].lane_last <= lane_last;
         tokens[0].crossing <= crossing;
         tokens[0].completes <= completes;
-        tokens[0].first <= at_first;
+        tokens[0].first <= issue_first;
         tokens[0].last <= is_last;
-        tokens[0].command_last <= is_last && current.command_last;
-        tokens[0].rotation <= current.rotation[4:0];
-        tokens[0].tag <= current.tag;
-        tokens[0].address <= current.address;
+        tokens[0].command_last <= is_last && issuing.command_last;
+        tokens[0].rotation <= issuing.rotation[4:0];
+        tokens[0].tag <= issuing.tag;
+        tokens[0].address <= issuing.address;
         for (int stage = 1; stage <= READ_LATENCY; stage++) begin
             tokens[stage] <= tokens[stage - 1];
         end

@@ -112,6 +112,10 @@ module cra_reorder_tracker
         return index;
     endfunction
 
+    function automatic logic [63:0] decode(input logic [5:0] index, input logic enable);
+        return 64'(enable) << index;
+    endfunction
+
     function automatic logic [2:0] count_ones(input logic [3:0] value);
         return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
     endfunction
@@ -316,73 +320,84 @@ module cra_reorder_tracker
     assign done_tag = slot_tag[chunk_done_slot];
     assign done_position = slot_position[chunk_done_slot];
     assign done_orphan = slot_orphan[chunk_done_slot];
-    assign orphan_done = chunk_done && done_orphan;
-    assign expire_valid = select_valid
-                        && (select_operation == OPERATION_EXPIRE)
-                        && !(chunk_done && (done_tag == select_tag));
+    assign expire_valid = select_valid && (select_operation == OPERATION_EXPIRE);
     assign expire_complete = select_complete;
 
     // command state update
+    logic [TAGS-1:0] sent_command;
+    logic [TAGS-1:0] done_command;
+
+    assign sent_command = decode(sent_tag, sent_valid);
+    assign done_command = decode(done_tag, chunk_done && !done_orphan);
+
     always_ff @(posedge clk_core) begin
-        if (reset_core) begin
-            chunk <= '0;
-            kind <= '0;
-            size <= '0;
-            aligned <= '0;
-            ahead <= '0;
-            at_last <= '0;
-            ended <= '0;
-            complete <= '0;
-        end else begin
-            for (int t = 0; t < TAGS; t++) begin
-                logic       advance;
-                logic       sent;
-                logic       done;
-                logic [3:0] complete_next;
-                advance = select_payload && select_grant[t];
-                sent = sent_valid && (sent_tag == 6'(t));
-                done = chunk_done && !done_orphan && (done_tag == 6'(t));
-                complete_next = complete[t];
-                if (sent) begin
-                    complete_next[sent_position] = 1'b0;
+        for (int t = 0; t < TAGS; t++) begin
+            logic       advance;
+            logic [3:0] complete_next;
+            advance = select_payload && select_grant[t];
+            complete_next = complete[t];
+            if (sent_command[t]) begin
+                complete_next[sent_position] = 1'b0;
+            end
+            if (done_command[t]) begin
+                complete_next[done_position] = 1'b1;
+            end
+            if (expire_valid && select_grant[t]) begin
+                complete_next = '0;
+            end
+            if (select_valid && (select_operation == OPERATION_ADMIT) && select_grant[t]) begin
+                chunk[t] <= '0;
+                kind[t] <= admit_aligned ? KIND_LOW : KIND_FIRST;
+                size[t] <= admit_size;
+                aligned[t] <= admit_aligned;
+                ahead[t] <= '0;
+                at_last[t] <= admit_single;
+                ended[t] <= 1'b0;
+                complete[t] <= '0;
+            end else begin
+                if (advance) begin
+                    kind[t] <= next_kind;
+                    chunk[t] <= select_chunk + {5'b0, next_step};
+                    at_last[t] <= next_at_last;
+                    ended[t] <= select_last;
                 end
-                if (done) begin
-                    complete_next[done_position] = 1'b1;
-                end
-                if (expire_valid && select_grant[t]) begin
-                    complete_next = '0;
-                end
-                if (select_valid && (select_operation == OPERATION_ADMIT) && select_grant[t]) begin
-                    chunk[t] <= '0;
-                    kind[t] <= admit_aligned ? KIND_LOW : KIND_FIRST;
-                    size[t] <= admit_size;
-                    aligned[t] <= admit_aligned;
-                    ahead[t] <= '0;
-                    at_last[t] <= admit_single;
-                    ended[t] <= 1'b0;
-                    complete[t] <= '0;
-                end else begin
-                    if (advance) begin
-                        kind[t] <= next_kind;
-                        chunk[t] <= select_chunk + {5'b0, next_step};
-                        at_last[t] <= next_at_last;
-                        ended[t] <= select_last;
-                    end
-                    ahead[t] <= ahead[t] + {2'b0, advance && next_step} - {2'b0, sent};
-                    complete[t] <= complete_next;
-                end
+                ahead[t] <= ahead[t] + {2'b0, advance && next_step} - {2'b0, sent_command[t]};
+                complete[t] <= complete_next;
             end
         end
     end
 
     // slot state update
     logic [SLOTS-1:0] expire_hit;
+    logic [SLOTS-1:0] done_slot;
+    logic [SLOTS-1:0] sent_slot_onehot;
+    logic [SLOTS-1:0] orphan_slot;
+    logic [5:0]       orphan_index;
+
+    assign done_slot = decode(chunk_done_slot, chunk_done);
+    assign sent_slot_onehot = decode(sent_slot, sent_valid);
+    assign orphan_slot = decode(orphan_index, orphan_done);
+
+    // An orphan's slot and credit are released in the cycle after its chunk_done. A chunk
+    // that completes just as its command ends becomes such an orphan too, which keeps
+    // chunk_done off the long paths of the timeout.
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            orphan_done <= 1'b0;
+        end else begin
+            orphan_done <= chunk_done && (done_orphan || (expire_valid && owned[chunk_done_slot]));
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        orphan_index <= chunk_done_slot;
+    end
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             expire_hit[s] = expire_valid && owned[s];
-            release_mask[s] = (orphan_done && (chunk_done_slot == 6'(s)))
-                            || (sent_valid && (sent_slot == 6'(s)))
+            release_mask[s] = orphan_slot[s]
+                            || sent_slot_onehot[s]
                             || (expire_hit[s] && slot_complete[s]);
         end
         release_count = {2'b0, orphan_done}
@@ -393,26 +408,31 @@ module cra_reorder_tracker
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             slot_busy <= '0;
-            slot_complete <= '0;
-            slot_orphan <= '0;
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
                 if (assign_valid && assign_slot[s]) begin
                     slot_busy[s] <= 1'b1;
-                    slot_complete[s] <= 1'b0;
-                    slot_orphan[s] <= 1'b0;
-                end else if (chunk_done && (chunk_done_slot == 6'(s))) begin
-                    slot_busy[s] <= !slot_orphan[s];
-                    slot_complete[s] <= !slot_orphan[s];
-                    slot_orphan[s] <= 1'b0;
-                end else if (sent_valid && (sent_slot == 6'(s))) begin
+                end else if (orphan_slot[s] || sent_slot_onehot[s]) begin
                     slot_busy[s] <= 1'b0;
-                    slot_complete[s] <= 1'b0;
-                end else if (expire_hit[s]) begin
+                end else if (expire_hit[s] && !done_slot[s]) begin
                     slot_busy[s] <= !slot_complete[s];
-                    slot_complete[s] <= 1'b0;
-                    slot_orphan[s] <= !slot_complete[s];
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (assign_valid && assign_slot[s]) begin
+                slot_complete[s] <= 1'b0;
+                slot_orphan[s] <= 1'b0;
+            end else if (expire_hit[s]) begin
+                slot_complete[s] <= 1'b0;
+                slot_orphan[s] <= !slot_complete[s];
+            end else if (done_slot[s]) begin
+                slot_complete[s] <= !slot_orphan[s];
+            end else if (sent_slot_onehot[s]) begin
+                slot_complete[s] <= 1'b0;
             end
         end
     end

@@ -79,6 +79,10 @@ module cra_slot_manager
         return index;
     endfunction
 
+    function automatic logic [63:0] decode(input logic [5:0] index, input logic enable);
+        return 64'(enable) << index;
+    endfunction
+
     function automatic logic [2:0] count_ones(input logic [3:0] value);
         return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
     endfunction
@@ -215,17 +219,23 @@ module cra_slot_manager
         if (reset_core) begin
             hdr_ack <= '0;
             hdr_accept <= '0;
-            hdr_slot <= '0;
         end else begin
             for (int p = 0; p < PORTS; p++) begin
                 if (check_valid && check_port[p] && !held) begin
                     hdr_ack[p] <= 1'b1;
                     hdr_accept[p] <= accept;
-                    hdr_slot[p] <= encode(free_slot);
                 end else if (!request[p]) begin
                     hdr_ack[p] <= 1'b0;
                     hdr_accept[p] <= 1'b0;
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int p = 0; p < PORTS; p++) begin
+            if (check_valid && check_port[p] && !held) begin
+                hdr_slot[p] <= encode(free_slot);
             end
         end
     end
@@ -278,43 +288,52 @@ module cra_slot_manager
     end
 
     // window state update
+    logic [TAGS-1:0] checked;
+    logic [TAGS-1:0] applied;
+    logic [TAGS-1:0] sent_command;
+    logic [TAGS-1:0] cleared;
+
+    assign checked = decode(check_tag, check_valid);
+    assign applied = decode(applied_tag, 1'b1);
+    assign sent_command = decode(sent_tag, sent_valid);
+    assign cleared = decode(tag_clear_tag, tag_clear_valid);
+
+    always_ff @(posedge clk_core) begin
+        for (int t = 0; t < TAGS; t++) begin
+            logic [3:0] seen_next;
+            logic       late_closing;
+            late_closing = checked[t] && late && closing;
+            seen_next = received[t];
+            if (assign_valid && checked[t]) begin
+                seen_next[check_index[1:0]] = 1'b1;
+            end
+            if (sent_command[t]) begin
+                seen_next[sent_position] = 1'b0;
+            end
+            if (admit_valid && applied[t]) begin
+                sent_base[t] <= '0;
+                received[t] <= '0;
+            end else if (expire_valid && applied[t]) begin
+                sent_base[t] <= 6'(7'd64 - expire_owed);
+                received[t] <= '0;
+            end else begin
+                received[t] <= seen_next;
+                if (sent_command[t] || late_closing) begin
+                    sent_base[t] <= sent_base[t] + 6'd1;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
-            sent_base <= '0;
-            received <= '0;
             command_closing <= '0;
         end else begin
             for (int t = 0; t < TAGS; t++) begin
-                logic [3:0] seen_next;
-                logic       hit;
-                logic       operated;
-                hit = check_valid && (check_tag == 6'(t));
-                operated = (applied_tag == 6'(t));
-                seen_next = received[t];
-                if (assign_valid && hit) begin
-                    seen_next[check_index[1:0]] = 1'b1;
-                end
-                if (sent_valid && (sent_tag == 6'(t))) begin
-                    seen_next[sent_position] = 1'b0;
-                end
-                if (admit_valid && operated) begin
-                    sent_base[t] <= '0;
-                    received[t] <= '0;
-                end else if (expire_valid && operated) begin
-                    sent_base[t] <= 6'(7'd64 - expire_owed);
-                    received[t] <= '0;
+                if (expire_valid && applied[t]) begin
                     command_closing[t] <= (expire_owed != 7'd0);
-                end else begin
-                    received[t] <= seen_next;
-                    if ((sent_valid && (sent_tag == 6'(t))) || (hit && late && closing)) begin
-                        sent_base[t] <= sent_base[t] + 6'd1;
-                    end
-                    if (hit && late && closing && (sent_base[t] == 6'd63)) begin
-                        command_closing[t] <= 1'b0;
-                    end
-                    if (tag_clear_valid && (tag_clear_tag == 6'(t))) begin
-                        command_closing[t] <= 1'b0;
-                    end
+                end else if ((checked[t] && late && closing && (sent_base[t] == 6'd63)) || cleared[t]) begin
+                    command_closing[t] <= 1'b0;
                 end
             end
         end

@@ -73,6 +73,8 @@ module cra_core_tb;
     function automatic void fail(input string message);
         errors++;
         $display("BENCH ERROR at edge %0d: %s", now, message);
+        $display("  event counters %0d %0d %0d %0d %0d %0d %0d, %0d free slots, %0d free credits", count[0], count[1],
+                 count[2], count[3], count[4], count[5], count[6], free_slots, free_credits);
         if (errors > 20) begin
             $display("BENCH FAIL");
             $finish;
@@ -99,6 +101,10 @@ module cra_core_tb;
     int command_last_accept [MAX_COMMANDS];
     bit command_auto [MAX_COMMANDS];
     bit command_timeout [MAX_COMMANDS];
+    bit command_may_time_out [MAX_COMMANDS];
+    bit command_timed_out [MAX_COMMANDS];
+    int command_withheld [MAX_COMMANDS];
+    int command_withheld_until [MAX_COMMANDS];
     bit chunk_started [MAX_COMMANDS][64];
     bit chunk_accepted [MAX_COMMANDS][64];
     int chunk_written [MAX_COMMANDS][64];
@@ -129,6 +135,10 @@ module cra_core_tb;
         command_last_accept[serial] = -1;
         command_auto[serial] = automatic_chunks;
         command_timeout[serial] = 1'b0;
+        command_may_time_out[serial] = 1'b0;
+        command_timed_out[serial] = 1'b0;
+        command_withheld[serial] = -1;
+        command_withheld_until[serial] = 0;
         for (int i = 0; i < 64; i++) begin
             chunk_started[serial][i] = 1'b0;
             chunk_accepted[serial][i] = 1'b0;
@@ -201,6 +211,7 @@ module cra_core_tb;
     } write_t;
 
     write_t write_list [$];
+    int     race_serial = -1;
     int     slot_serial [64];
     int     slot_index [64];
     bit     slot_written [64];
@@ -211,7 +222,8 @@ module cra_core_tb;
         for (int s = 0; s < command_count; s++) begin
             if (command_auto[s] && (command_state[s] == STATE_OPEN)) begin
                 for (int i = 0; i <= command_last[s]; i++) begin
-                    if (!chunk_started[s][i] && (i <= command_delivered[s] + 2)) begin
+                    if (!chunk_started[s][i] && (i <= command_delivered[s] + 2)
+                        && ((i != command_withheld[s]) || (now >= command_withheld_until[s]))) begin
                         candidates.push_back(s * 64 + i);
                     end
                 end
@@ -274,7 +286,7 @@ module cra_core_tb;
                                 end
                             end else begin
                                 dropped_headers++;
-                                if ((serial >= 0) && command_auto[serial] && !command_timeout[serial]) begin
+                                if ((serial >= 0) && command_auto[serial] && !command_may_time_out[serial]) begin
                                     fail($sformatf("port %0d: chunk %0d of command %0d dropped", p, index, serial));
                                 end
                             end
@@ -297,6 +309,16 @@ module cra_core_tb;
             if ((write_list[i].due <= now) && ((best < 0) || (write_list[i].due < write_list[best].due))) begin
                 best = i;
             end
+        end
+        // Complete a chunk of race_serial in the cycle its timeout is carried out.
+        if ((race_serial >= 0) && dut.u_commands.operation_valid && (dut.u_commands.operation_kind == 2'd2)
+            && (dut.u_commands.operation_tag == 6'(command_tag[race_serial]))) begin
+            for (int i = 0; i < write_list.size(); i++) begin
+                if (write_list[i].serial == race_serial) begin
+                    best = i;
+                end
+            end
+            race_serial = -1;
         end
         if (best >= 0) begin
             write_t write;
@@ -344,6 +366,7 @@ module cra_core_tb;
         int count;
         bit sop;
         bit last;
+        int loadable;
     } line_t;
 
     line_t host_store [$];
@@ -417,6 +440,7 @@ module cra_core_tb;
         line.count = count;
         line.sop = start;
         line.last = (first + count == total);
+        line.loadable = now + 1;
         host_store.push_back(line);
         host_lines++;
     endfunction
@@ -454,8 +478,10 @@ module cra_core_tb;
                     command_last_accept[host_port.serial] = now;
                 end
             end
+            // The host queue writes a pushed line at the next edge, and its port register
+            // takes it at a later clk_div2 edge.
             if (!host_port_valid || accepted) begin
-                host_port_valid = (host_store.size() != 0);
+                host_port_valid = (host_store.size() != 0) && (host_store[0].loadable <= now);
                 if (host_port_valid) begin
                     int chunk;
                     host_port = host_store.pop_front();
@@ -488,6 +514,7 @@ module cra_core_tb;
 
     // completion queue: core-side store, clk_div2 port register, credit when offered
     logic [127:0] completion_store [$];
+    int           completion_loadable [$];
     logic [127:0] completion_port;
     bit           completion_port_valid = 1'b0;
     bit           completion_ready_now = 1'b1;
@@ -511,8 +538,9 @@ module cra_core_tb;
         if ((entry[127:32] != '0) || entry[15]) begin
             fail($sformatf("completion of command %0d: reserved bits set", serial));
         end
+        command_timed_out[serial] = (status == 1);
         if (status == 0) begin
-            if (command_timeout[serial]) begin
+            if (command_timeout[serial] && !command_may_time_out[serial]) begin
                 fail($sformatf("completion of command %0d: done, expected a timeout", serial));
             end
             if ((chunks != command_last[serial] + 1) || (bytes != (command_last[serial] + 1) * 512)
@@ -524,7 +552,7 @@ module cra_core_tb;
                 fail($sformatf("completion of command %0d offered before its last line was accepted", serial));
             end
         end else if (status == 1) begin
-            if (!command_timeout[serial]) begin
+            if (!command_timeout[serial] && !command_may_time_out[serial]) begin
                 fail($sformatf("completion of command %0d: unexpected timeout", serial));
             end
             if ((bytes != command_sent[serial]) || (chunks != bytes / 512)) begin
@@ -544,7 +572,8 @@ module cra_core_tb;
                 fail($sformatf("completion of command %0d pushed before its last line was accepted", serial));
             end
             completion_store.push_back(completion_entry);
-            if (completion_store.size() > COMPLETION_QUEUE_DEPTH) begin
+            completion_loadable.push_back(now + 1);
+            if (completion_store.size() + (completion_port_valid ? 1 : 0) > COMPLETION_QUEUE_DEPTH) begin
                 fail("completion queue overflow");
             end
         end
@@ -557,12 +586,13 @@ module cra_core_tb;
                 serial = tag_command[completion_port[5:0]];
                 command_state[serial] = STATE_COMPLETED;
                 completions++;
+                completion_credit_due = now + 1;
             end
             if (!completion_port_valid || accepted) begin
-                completion_port_valid = (completion_store.size() != 0);
+                completion_port_valid = (completion_store.size() != 0) && (completion_loadable[0] <= now);
                 if (completion_port_valid) begin
                     completion_port = completion_store.pop_front();
-                    completion_credit_due = now + 1;
+                    void'(completion_loadable.pop_front());
                     check_completion(completion_port);
                 end
             end
@@ -572,6 +602,13 @@ module cra_core_tb;
 
     // event counters
     int count [7];
+    int expire_races = 0;
+
+    always @(posedge clk_core) begin
+        if (dut.u_tracker.expire_valid && chunk_done && dut.u_tracker.owned[chunk_done_slot]) begin
+            expire_races++;
+        end
+    end
 
     always @(posedge clk_core) begin
         if (!reset_core) begin
@@ -659,7 +696,8 @@ module cra_core_tb;
             end
         end
         for (int t = 0; t < 64; t++) begin
-            if (!used[t]) begin
+            // A tag is released a few cycles after its completion is accepted.
+            if (!used[t] && !dut.u_commands.command_open[t] && !dut.u_slots.command_closing[t]) begin
                 tags.push_back(t);
             end
         end
@@ -708,6 +746,77 @@ module cra_core_tb;
         end
         wait_idle(2000);
         $display("random: %0d commands, %0d host lines, %0d chunks", commands, host_lines, accepted_headers);
+    endtask
+
+    task automatic run_timeouts(input int commands);
+        int made;
+        int late_sent;
+        int cleared_tags;
+        made = 0;
+        late_sent = 0;
+        cleared_tags = 0;
+        auto_source = 1'b1;
+        host_stalls = 1'b1;
+        host_ready_percent = 90;
+        completion_ready_percent = 80;
+        write_delay_min = 2;
+        write_delay_max = 500;
+        timeout_limit = 32'd700;
+        while (completions < commands) begin
+            if ((made < commands) && (active_commands() < 12)) begin
+                int tag;
+                int serial;
+                tag = free_tag();
+                if (tag >= 0) begin
+                    serial = new_command(tag, $urandom_range(7), $urandom_range(511),
+                                         ($urandom_range(1) == 1) ? 512 : 256, 1'b1);
+                    command_may_time_out[serial] = 1'b1;
+                    if ($urandom_range(2) == 0) begin
+                        command_withheld[serial] = $urandom_range(command_last[serial]);
+                        command_withheld_until[serial] = ($urandom_range(3) == 0) ? 32'h7fff_ffff
+                                                                                 : now + $urandom_range(3000);
+                    end
+                    made++;
+                end
+            end
+            // owed chunks of a timed-out command still arrive now and then, and are dropped
+            for (int s = 0; s < command_count; s++) begin
+                if (command_timed_out[s] && (command_state[s] == STATE_COMPLETED) && (command_withheld[s] != -2)) begin
+                    if ($urandom_range(1) == 0) begin
+                        for (int i = 0; i <= command_last[s]; i++) begin
+                            if (!chunk_started[s][i]) begin
+                                send_header(s, command_tag[s], i, 5);
+                                late_sent++;
+                            end
+                        end
+                    end
+                    command_withheld[s] = -2;
+                end
+            end
+            @(posedge clk_core);
+            if (now > 400000) begin
+                fail($sformatf("timeout run stalled at %0d completions", completions));
+                return;
+            end
+        end
+        cycles(400);
+        for (int t = 0; t < 64; t++) begin
+            if (dut.u_slots.command_closing[t]) begin
+                tag_clear_tag = 6'(t);
+                tag_clear_valid = 1'b1;
+                cycles(1);
+                tag_clear_valid = 1'b0;
+                cleared_tags++;
+            end
+        end
+        wait_idle(4000);
+        timeout_limit = 32'd0;
+        $display("timeouts: %0d commands, %0d timed out, %0d late chunks sent, %0d tags cleared, %0d late counted",
+                 commands, count[6], late_sent, cleared_tags, count[3]);
+        $display("timeouts: %0d chunks completed in the cycle their command ended", expire_races);
+        if (count[6] == 0) begin
+            fail("no command timed out");
+        end
     endtask
 
     task automatic run_stream();
@@ -913,13 +1022,30 @@ module cra_core_tb;
         if (command_sent[e] != 960) begin
             fail($sformatf("partial timeout sent %0d bytes", command_sent[e]));
         end
-        timeout_limit = 32'd0;
         tag_clear_tag = 6'd10;
         tag_clear_valid = 1'b1;
         cycles(1);
         tag_clear_valid = 1'b0;
         wait_idle(3000);
         expect_counts(2, 1, 1, 3, 3, 1, 3);
+
+        // a chunk that completes in the cycle its command ends
+        e = new_command(11, 2, 0, 512, 1'b0);
+        command_timeout[e] = 1'b1;
+        wait_state(e, STATE_OPEN, 200);
+        send_header(e, 11, 1, 100000);
+        race_serial = e;
+        wait_state(e, STATE_COMPLETED, 3000);
+        if (expire_races != 1) begin
+            fail($sformatf("%0d chunks completed as their command ended, expected 1", expire_races));
+        end
+        tag_clear_tag = 6'd11;
+        tag_clear_valid = 1'b1;
+        cycles(1);
+        tag_clear_valid = 1'b0;
+        timeout_limit = 32'd0;
+        wait_idle(3000);
+        expect_counts(2, 1, 1, 3, 3, 1, 4);
     endtask
 
     // reset and run
@@ -990,6 +1116,7 @@ module cra_core_tb;
                 end
             end
             "errors": run_errors();
+            "timeouts": run_timeouts(200);
             default: fail($sformatf("unknown test %s", test));
         endcase
         if (errors == 0) begin
