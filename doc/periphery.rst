@@ -312,6 +312,48 @@ Wrappers
 The clock gates in the queues take ``scan_en`` as their test enable, so every
 gated flop is clocked while the chains shift.
 
+Size
+----
+
+A trial synthesis of each unit alone (Yosys, mapped to the LVT cells at TT
+without timing-driven sizing) gives these counts, clock gates included in the
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - clock gates
+   * - ``cra_clock_divider``
+     - 17
+     - 6
+     - 0
+   * - ``cra_reset_control``
+     - 26
+     - 8
+     - 0
+   * - ``cra_host_queue``
+     - 12,056
+     - 5,403
+     - 8
+   * - ``cra_completion_queue``
+     - 1,465
+     - 650
+     - 4
+   * - ``cra_ring_node``
+     - 616
+     - 143
+     - 0
+   * - ``cra_event_counters``
+     - 1,786
+     - 343
+     - 0
+
+The host queue is most of it: 4,792 storage flops, 599 port registers and a
+599-bit 8:1 read mux.
+
 Unit testbenches
 ----------------
 
