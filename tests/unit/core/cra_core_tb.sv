@@ -819,6 +819,97 @@ module cra_core_tb;
         end
     endtask
 
+    // Datapath reset in mid-traffic: every model starts again, and the core must come back
+    // empty and take a command in the first cycle that cmd_ready allows.
+    int reset_cycles = 0;
+
+    always @(posedge clk_core) begin
+        reset_cycles = reset_core ? reset_cycles + 1 : 0;
+        if ((reset_cycles > 1) && (cmd_ready || host_push || completion_push || read_valid || (hdr_ack != '0))) begin
+            fail("a handshake or request is active in reset");
+        end
+    end
+
+    task automatic clear_models();
+        header_queue.delete();
+        write_list.delete();
+        host_store.delete();
+        completion_store.delete();
+        completion_loadable.delete();
+        issue_queue.delete();
+        raw_command.delete();
+        host_port_valid = 1'b0;
+        completion_port_valid = 1'b0;
+        credit_due = -1;
+        completion_credit_due = -1;
+        open_payload = -1;
+        for (int p = 0; p < 8; p++) begin
+            port_state[p] = 0;
+        end
+        for (int i = 0; i < 8; i++) begin
+            read_pipe_valid[i] = 1'b0;
+        end
+        for (int t = 0; t < 64; t++) begin
+            tag_command[t] = -1;
+            slot_written[t] = 1'b0;
+        end
+        for (int s = 0; s < command_count; s++) begin
+            command_state[s] = STATE_COMPLETED;
+        end
+        hdr_req = '0;
+    endtask
+
+    task automatic run_reset();
+        int done_before;
+        auto_source = 1'b1;
+        host_stalls = 1'b0;
+        for (int round = 0; round < 3; round++) begin
+            while (now < 3000 * (round + 1)) begin
+                if (active_commands() < 12) begin
+                    int tag;
+                    tag = free_tag();
+                    if (tag >= 0) begin
+                        void'(new_command(tag, $urandom_range(15), $urandom_range(511),
+                                          ($urandom_range(1) == 1) ? 512 : 256, 1'b1));
+                    end
+                end
+                @(posedge clk_core);
+            end
+            #0.1;
+            auto_source = 1'b0;
+            block_core = 1'b1;
+            cycles(4);
+            reset_core = 1'b1;
+            cycles(2);
+            clear_models();
+            cycles(16);
+            if ((free_slots != 7'd64) || (free_credits != 7'd64) || (open_commands != 7'd0)) begin
+                fail($sformatf("after reset: %0d free slots, %0d free credits, %0d open", free_slots, free_credits,
+                               open_commands));
+            end
+            void'(new_command(free_tag(), 2, 64, 512, 1'b1));
+            reset_core = 1'b0;
+            cycles(4);
+            if (command_state[command_count - 1] != STATE_QUEUED) begin
+                fail("command taken while block_core is high");
+            end
+            block_core = 1'b0;
+            cycles(1);
+            if (command_state[command_count - 1] != STATE_ISSUED) begin
+                fail("command not taken in the first cycle after block_core falls");
+            end
+            auto_source = 1'b1;
+        end
+        done_before = completions;
+        while (completions < done_before + 1) begin
+            @(posedge clk_core);
+        end
+        auto_source = 1'b1;
+        wait_state(command_count - 1, STATE_COMPLETED, 5000);
+        wait_idle(5000);
+        $display("reset: three resets in mid-traffic, %0d completions", completions);
+    endtask
+
     task automatic run_stream();
         int made;
         int windows_done;
@@ -1117,6 +1208,7 @@ module cra_core_tb;
             end
             "errors": run_errors();
             "timeouts": run_timeouts(200);
+            "reset": run_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
         if (errors == 0) begin
