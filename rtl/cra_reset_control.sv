@@ -4,10 +4,14 @@
 // so every core, clk_div2 and clk_div4 flop sees them change at the same
 // clk_div4 edge. On assertion block rises first and reset one clk_div4 cycle
 // later, and on release reset falls first and block one clk_div4 cycle later.
-// The ring does the same one ring cycle apart. In scan mode the reset ports
-// drive every output directly.
+// Block is copied into a flop of each datapath clock, so a port that gates its
+// handshake output with it changes at that clock's own edge. The ring does the
+// same one ring cycle apart. In scan mode the reset ports drive every output
+// directly.
 module cra_reset_control (
     input  logic       clk_core,
+    input  logic       clk_div2,
+    input  logic       clk_div4,
     input  logic       clk_ring,
     input  logic       scan_mode,
     input  logic       rst_n,
@@ -26,6 +30,9 @@ module cra_reset_control (
     logic rst_n_sync;
     logic datapath_block;
     logic datapath_reset;
+    logic core_block;
+    logic div2_block;
+    logic div4_block;
     logic rst_ring_n_sync;
     logic ring_reset;
     logic ring_hold;
@@ -50,6 +57,19 @@ module cra_reset_control (
         end
     end
 
+    // block copies in each datapath clock
+    always_ff @(posedge clk_core) begin
+        core_block <= datapath_block;
+    end
+
+    always_ff @(posedge clk_div2) begin
+        div2_block <= datapath_block;
+    end
+
+    always_ff @(posedge clk_div4) begin
+        div4_block <= datapath_block;
+    end
+
     // ring
     cra_sync u_ring_sync (
         .clk      (clk_ring),
@@ -67,11 +87,11 @@ module cra_reset_control (
     assign ring_block = ~rst_ring_n_sync | ring_hold;
 
     // scan bypass
-    assign block_core = scan_mode ? ~rst_n : datapath_block;
+    assign block_core = scan_mode ? ~rst_n : core_block;
     assign reset_core = scan_mode ? ~rst_n : datapath_reset;
-    assign block_div2 = scan_mode ? ~rst_n : datapath_block;
+    assign block_div2 = scan_mode ? ~rst_n : div2_block;
     assign reset_div2 = scan_mode ? ~rst_n : datapath_reset;
-    assign block_div4 = scan_mode ? ~rst_n : datapath_block;
+    assign block_div4 = scan_mode ? ~rst_n : div4_block;
     assign reset_div4 = scan_mode ? ~rst_n : datapath_reset;
     assign block_ring = scan_mode ? ~rst_ring_n : ring_block;
     assign reset_ring = scan_mode ? ~rst_ring_n : ring_reset;

@@ -157,6 +157,8 @@ module mebsuta_cra #(
     // resets
     cra_reset_control u_reset (
         .clk_core   (clk_core),
+        .clk_div2   (clk_div2),
+        .clk_div4   (clk_div4),
         .clk_ring   (ring_clock),
         .scan_mode  (scan_mode),
         .rst_n      (rst_n),

@@ -59,6 +59,8 @@ module tb_output_queues;
 
     cra_reset_control u_reset (
         .clk_core   (clk_core),
+        .clk_div2   (clk_div2),
+        .clk_div4   (clk_div4),
         .clk_ring   (clk_ring),
         .scan_mode  (1'b0),
         .rst_n      (rst_n),

@@ -37,6 +37,8 @@ module tb_reset_control;
 
     cra_reset_control dut (
         .clk_core   (clk_core),
+        .clk_div2   (clk_div2),
+        .clk_div4   (clk_div4),
         .clk_ring   (clk_ring),
         .scan_mode  (scan_mode),
         .rst_n      (rst_n),
@@ -76,19 +78,19 @@ module tb_reset_control;
     realtime reset_rise;
     realtime reset_fall;
 
-    // A port register on clk_div4 that drops with block, as a handshake would.
-    logic handshake = 1'b0;
+    // A handshake gated by block, as the ports gate theirs.
+    logic handshake;
     realtime handshake_fall;
     realtime handshake_rise;
 
-    always @(posedge clk_div4) begin
-        handshake <= !block_div4;
-    end
+    assign handshake = !block_div4;
 
     always @(negedge handshake) handshake_fall = $realtime;
     always @(posedge handshake) handshake_rise = $realtime;
 
-    // The domain copies must agree, and change only where phase 3 starts.
+    // The domain copies must agree. Block changes only where phase 0 starts,
+    // at a clk_div4 edge, and reset where phase 3 starts, so that every flop
+    // takes it at the next clk_div4 edge.
     always @(negedge clk_core) begin
         if (!scan_mode) begin
             if (block_div2 !== block_core || block_div4 !== block_core) begin
@@ -108,10 +110,13 @@ module tb_reset_control;
         reset_before = reset_core;
         #0.1;
         if (!scan_mode) begin
+            if (block_core !== block_before && div_phase != 2'd0) begin
+                fail($sformatf("block changed into phase %0d", div_phase));
+            end
+            if (reset_core !== reset_before && div_phase != 2'd3) begin
+                fail($sformatf("reset changed into phase %0d", div_phase));
+            end
             if (block_core !== block_before || reset_core !== reset_before) begin
-                if (div_phase != 2'd3) begin
-                    fail($sformatf("block or reset changed into phase %0d", div_phase));
-                end
                 if (block_core !== block_before) begin
                     if (block_core) block_rise = $realtime - 0.1;
                     else block_fall = $realtime - 0.1;
@@ -170,10 +175,10 @@ module tb_reset_control;
         if (handshake_fall - fall_time > worst_assert) begin
             worst_assert = handshake_fall - fall_time;
         end
-        if (handshake_fall - block_rise > 1.01) begin
-            fail("handshake did not fall at the clk_div4 edge after block");
+        if (handshake_fall - block_rise > 0.11) begin
+            fail("handshake did not fall at the clk_div4 edge of block");
         end
-        if (reset_core && !near(reset_rise - block_rise, 4.0)) begin
+        if (reset_core && !near(reset_rise - block_rise, 3.0)) begin
             fail($sformatf("reset rose %0.2f ns after block", reset_rise - block_rise));
         end
         repeat (length) @(posedge clk_core);
@@ -193,11 +198,11 @@ module tb_reset_control;
         if (reset_fall + 1.0 - rise_time > worst_release) begin
             worst_release = reset_fall + 1.0 - rise_time;
         end
-        if (block_core || !near(block_fall - reset_fall, 4.0)) begin
+        if (block_core || !near(block_fall - reset_fall, 5.0)) begin
             fail($sformatf("block fell %0.2f ns after reset", block_fall - reset_fall));
         end
-        if (!handshake || handshake_rise - block_fall > 1.01) begin
-            fail("handshake did not resume at the clk_div4 edge after block");
+        if (!handshake || handshake_rise - block_fall > 0.11) begin
+            fail("handshake did not resume at the clk_div4 edge of block");
         end
         datapath_cases++;
     endtask
