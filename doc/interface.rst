@@ -433,7 +433,7 @@ request only after the response to the previous one has come back.
      - ``tag_clear``
      - write
      - 0
-     - write a tag in bits 5:0 to end its closing state; reads 0
+     - write a tag in bits 5:0 to end its closing state
    * - 0x03
      - ``status``
      - read
