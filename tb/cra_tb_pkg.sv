@@ -110,6 +110,8 @@ package cra_tb_pkg;
     longint first_offer_cycle;
     longint first_beat_cycle;
     longint last_beat_cycle;
+    longint payload_offers[$];
+    longint payload_ends[$];
 
     // end
     bit may_time_out;

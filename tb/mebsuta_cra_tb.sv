@@ -243,6 +243,7 @@ module mebsuta_cra_tb;
   longint core_fall_cycle;
   longint core_rise_cycle;
   longint core_block_cycle;
+  bit core_late_reported;
   longint core_first_edge;
   longint core_resume_cycle;
   longint dec_resume_edge[8];
@@ -602,6 +603,7 @@ module mebsuta_cra_tb;
     command.sent = stop;
     command.in_payload = !eop;
     payload_owner = eop ? -1 : int'(host_tag);
+    if (eop) command.payload_ends.push_back(at);
     if (command.sent == command.total) ended_order.push_back(command.tag);
 
     if (window_start >= 0 && at > window_start && at <= window_start + 16384) begin
@@ -633,9 +635,17 @@ module mebsuta_cra_tb;
       if (status != 0 || chunks != command.chunks || bytes != command.total)
         fail($sformatf("%s: completion expected status 0, %0d chunks, %0d bytes, seen status %0d, %0d chunks, %0d bytes",
                        command.name(), command.chunks, command.total, status, chunks, bytes));
-      if (ended_order.size() == 0 || ended_order[0] != tag)
-        fail($sformatf("%s: completion out of the order in which commands ended", command.name()));
-      else void'(ended_order.pop_front());
+      if (ended_order.size() == 0 || ended_order[0] != tag) begin
+        if (ended_order.size() > 0 && open_command[ended_order[0]] != null)
+          fail($sformatf("%s (last beat at edge %0d): completion offered before that of %s, whose last beat was at edge %0d",
+                         command.name(), command.last_beat_cycle, open_command[ended_order[0]].name(),
+                         open_command[ended_order[0]].last_beat_cycle));
+        else fail($sformatf("%s: completion out of the order in which commands ended", command.name()));
+        foreach (ended_order[n]) if (ended_order[n] == tag) begin
+          ended_order.delete(n);
+          break;
+        end
+      end else void'(ended_order.pop_front());
     end else begin
       if (status != 1)
         fail($sformatf("%s: completion with status %0d after %0d of %0d bytes accepted at the host port",
@@ -723,6 +733,7 @@ module mebsuta_cra_tb;
     if (host_valid && !host_pending) begin
       command = open_command[host_tag];
       if (command != null && command.first_offer_cycle < 0) command.first_offer_cycle = cycle;
+      if (command != null && host_sop) command.payload_offers.push_back(cycle);
       if (probe_job != null && probe_edge >= 0 && command == probe_job.command) begin
         latencies.push_back(cycle - probe_edge - INGRESS_LATENCY);
         note($sformatf("release latency of %s: first host line offered at edge %0d, last word at edge %0d: %0d cycles",
@@ -789,13 +800,13 @@ module mebsuta_cra_tb;
         if (div4_now && !any_handshake()) begin
           core_state = RESET_BLOCKED;
           core_block_cycle = cycle;
+          note($sformatf("handshakes down from core edge %0d, rst_n fell in cycle %0d", cycle, core_fall_cycle));
           datapath_reset_model();
-        end else if (cycle > core_fall_cycle + 7) begin
+        end else if (cycle > core_fall_cycle + 7 && !core_late_reported) begin
+          // reported once; transfers stay live for the bench until the handshakes do drop
+          core_late_reported = 1;
           fail($sformatf("handshakes still up %0d core cycles after rst_n fell (dec_ready %b, cmd_ready %b, host_valid %b, cpl_valid %b)",
                          cycle - core_fall_cycle, dec_ready, cmd_ready, host_valid, cpl_valid));
-          core_state = RESET_BLOCKED;
-          core_block_cycle = cycle;
-          datapath_reset_model();
         end
       end
       RESET_BLOCKED: begin
@@ -832,11 +843,34 @@ module mebsuta_cra_tb;
     endcase
   endfunction
 
+  // what the bench still waits for, printed when a run stalls
+  function automatic void dump_state();
+    ChunkJob job;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (open_command[tag] != null)
+        note($sformatf("open: %s, %0d of %0d bytes accepted, %0d beats, chunks started %h, delivered %h, ended %0d",
+                       open_command[tag].name(), open_command[tag].sent, open_command[tag].total,
+                       open_command[tag].beats, open_command[tag].started, open_command[tag].delivered,
+                       open_command[tag].ended));
+      if (closing[tag]) note($sformatf("closing: tag %0d, owed %h, in flight %0d", tag, owed[tag], inflight[tag]));
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (port_jobs[port].size() > 0) begin
+        job = port_jobs[port][0];
+        note($sformatf("port %0d: %s at word %0d (%s), dec_ready %b, %0d more queued", port, job.name(), job.word,
+                       outcome_name(job.outcome), dec_ready[port], port_jobs[port].size() - 1));
+      end
+    end
+    note($sformatf("pool %0d chunks, command queue %0d, cmd_ready %b, host_valid %b, cpl_valid %b",
+                   pool.size(), command_queue.size(), cmd_ready, host_valid, cpl_valid));
+  endfunction
+
   always @(negedge clk_core) begin
     int next_phase;
     cycle++;
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+      dump_state();
       $display("BENCH FAIL: watchdog");
       $finish;
     end
@@ -1098,8 +1132,11 @@ module mebsuta_cra_tb;
     longint deadline;
     deadline = cycle + limit;
     while (!(command.ended && command.completion_accepted) && cycle < deadline) @(tick_done);
-    if (!command.ended) fail($sformatf("%s: no completion within %0d cycles (%0d of %0d bytes sent)", command.name(),
-                                       limit, command.sent, command.total));
+    if (!command.ended) begin
+      fail($sformatf("%s: no completion within %0d cycles (%0d of %0d bytes sent)", command.name(),
+                     limit, command.sent, command.total));
+      dump_state();
+    end
   endtask
 
   task automatic wait_delivered(Command command, int index, int limit);
@@ -1118,7 +1155,10 @@ module mebsuta_cra_tb;
       busy = pool.size() > 0;
       for (int port = 0; port < 8; port++) busy = busy || port_jobs[port].size() > 0 || presenting[port];
     end while (busy && cycle < deadline);
-    if (busy) fail($sformatf("decoder ports still busy after %0d cycles", limit));
+    if (busy) begin
+      fail($sformatf("decoder ports still busy after %0d cycles", limit));
+      dump_state();
+    end
   endtask
 
   task automatic wait_all_ended(int limit);
@@ -1132,13 +1172,8 @@ module mebsuta_cra_tb;
       busy = busy || cpl_valid;
     end while (busy && cycle < deadline);
     if (busy) begin
-      for (int tag = 0; tag < 64; tag++) begin
-        if (open_command[tag] != null)
-          fail($sformatf("%s still open after %0d cycles: %0d of %0d bytes sent, chunks started %h delivered %h",
-                         open_command[tag].name(), limit, open_command[tag].sent, open_command[tag].total,
-                         open_command[tag].started, open_command[tag].delivered));
-      end
-      if (command_queue.size() > 0) fail($sformatf("%0d commands still waiting at the command port", command_queue.size()));
+      fail($sformatf("commands still open after %0d cycles", limit));
+      dump_state();
     end
   endtask
 
@@ -1156,6 +1191,7 @@ module mebsuta_cra_tb;
     rst_n = 1'b0;
     core_state = RESET_BLOCK_WAIT;
     core_fall_cycle = cycle;
+    core_late_reported = 0;
     note("rst_n asserted");
   endfunction
 
@@ -1186,6 +1222,7 @@ module mebsuta_cra_tb;
     checks_on = 1;
     core_state = RESET_BLOCK_WAIT;
     core_fall_cycle = cycle;
+    core_late_reported = 0;
     ticks(40);
     rst_ring_n = 1'b1;
     ring_state = RESET_RELEASE;

@@ -618,14 +618,205 @@
     deliver(reused);
     wait_ended(reused, 2000);
 
-    run_murphi_cases();
-
     check_counters(0);
     check_status(64, 64, 0);
   endtask
 
-  // Cases from the protocol model check, one directed check each
-  task automatic run_murphi_cases();
+
+  // ---------------------------------------------------------------- protocol model cases
+  // One directed check for each counterexample case of the Murphi models.
+
+  function automatic void check_command_word(Command command, logic [63:0] expected);
+    if (command.word() != expected)
+      fail($sformatf("bench case: %s encodes as %h, the case gives %h", command.name(), command.word(), expected));
+  endfunction
+
+  // select in the cycle that advances the same command
+  task automatic murphi_advance_exclusion();
+    Command first;
+    Command second;
+    set_timeout(0);
+    first = new_command(0, 1, 0, 512);
+    check_command_word(first, 64'h0000_0000_0020_0000);
+    submit(first);
+    wait_accepted(first, 200);
+    ticks(ADMIT_MARGIN);
+    host_stall = 1;
+    send(0, chunk(first, 0));
+    wait_delivered(first, 0, 1000);
+    ticks(16);
+    host_stall = 0;
+    while (!first.ended && cycle < 100000) @(tick_done);
+    second = new_command(0, 1, 0, 512);
+    submit(second);
+    wait_accepted(second, 200);
+    if (second.dropped)
+      fail($sformatf("murphi advance_exclusion: B taken at edge %0d and dropped, A's completion offered at edge %0d",
+                     second.accept_cycle, first.end_cycle));
+    ticks(ADMIT_MARGIN);
+    send(1, chunk(second, 0));
+    wait_ended(first, 2000);
+    wait_ended(second, 2000);
+    if (first.beats != 8 || first.payload_ends.size() != 1 || first.end_status != 0)
+      fail($sformatf("murphi advance_exclusion: A sent %0d beats in %0d payloads, status %0d", first.beats,
+                     first.payload_ends.size(), first.end_status));
+    note($sformatf("MURPHI advance_exclusion: A in %0d beats, completion offered at edge %0d; B taken at edge %0d, %s",
+                   first.beats, first.end_cycle, second.accept_cycle,
+                   second.completion_accepted ? "completed with its own data" : "not completed"));
+  endtask
+
+  // chunk_done in the cycle that advances its command
+  task automatic murphi_done_bypass();
+    Command command;
+    ChunkJob head;
+    ChunkJob tail;
+    int first_port;
+    int second_port;
+    longint write;
+    longint bound;
+    longint offered;
+    string verdict;
+    for (int swap = 0; swap < 2; swap++) begin
+      for (int k = 0; k < 8; k++) begin
+        command = new_command(0, 2, 0, 512);
+        check_command_word(command, 64'h0000_0000_0020_0040);
+        first_port = swap ? 7 : 0;
+        second_port = swap ? 0 : 1;
+        submit(command);
+        wait_accepted(command, 200);
+        head = chunk(command, 0);
+        tail = chunk(command, 1);
+        tail.pause_at_word = 31;
+        tail.pause_cycles = 4 * k;
+        send(first_port, head);
+        send(second_port, tail);
+        wait_ended(command, 2000);
+        if (command.payload_offers.size() != 2 || command.end_status != 0) begin
+          fail($sformatf("murphi done_bypass k=%0d ports %0d/%0d: %0d payloads, status %0d", k, first_port,
+                         second_port, command.payload_offers.size(), command.end_status));
+        end else begin
+          write = tail.end_cycle + INGRESS_LATENCY;
+          bound = write + 14;
+          if (command.payload_ends[0] > bound) bound = command.payload_ends[0];
+          offered = command.payload_offers[1];
+          verdict = offered <= bound ? "within the bound" : "later than the bound";
+          note($sformatf("MURPHI done_bypass k=%0d (measured %0d) ports %0d/%0d: second payload offered at edge %0d, %0d cycles after chunk 1's write, first payload ended at %0d: %s",
+                         k, (tail.end_cycle - head.end_cycle) / 4, first_port, second_port, offered, offered - write,
+                         command.payload_ends[0], verdict));
+          // the bound is the latency goal; a command that waits much longer was not made ready by its chunk_done
+          if (offered > bound + 64)
+            fail($sformatf("murphi done_bypass k=%0d: second payload %0d cycles after chunk 1's write", k, offered - write));
+        end
+        ticks(20);
+      end
+    end
+  endtask
+
+  // tag reused while a dropped command's chunk is still coming (breaks the reuse rule on purpose)
+  task automatic murphi_early_reuse();
+    Command first;
+    Command second;
+    Command third;
+    ChunkJob job;
+    set_timeout(32'h100);
+    first = new_command(9, 1, 0, 512);
+    check_command_word(first, 64'h0000_0000_0020_0009);
+    first.may_time_out = 1;
+    submit(first);
+    wait_ended(first, 2000);
+    if (first.end_status != 1 || first.end_bytes != 0)
+      fail($sformatf("murphi early_reuse: A ended with status %0d and %0d bytes", first.end_status, first.end_bytes));
+    second = new_command(9, 1, 0, 512);
+    submit(second);
+    wait_accepted(second, 200);
+    if (!second.dropped) fail("murphi early_reuse: B was not dropped while tag 9 was closing");
+    send(0, late_chunk(first, 0));
+    wait_ports_idle(500);
+    ticks(20);
+    // B's chunk, which the block can only take as C's chunk 0
+    third = new_command(9, 1, 0, 512);
+    third.serial = second.serial;
+    submit(third);
+    wait_accepted(third, 200);
+    if (third.dropped) fail("murphi early_reuse: C was dropped after A's chunk 0 settled tag 9");
+    ticks(ADMIT_MARGIN);
+    job = chunk(third, 0);
+    send(1, job);
+    wait_ended(third, 2000);
+    set_timeout(TIMEOUT_DEFAULT);
+    note($sformatf("MURPHI early_reuse: B dropped, A's chunk 0 late, C %s", third.completion_accepted ? "completed with B's data" : "not completed"));
+  endtask
+
+  // window rule at i-4 against i-3
+  task automatic murphi_window_lag();
+    Command command;
+    Command reused;
+    ChunkJob held;
+    logic [31:0] value;
+    longint span;
+    set_timeout(32'h800);
+    pool_on = 0;
+
+    // run A: chunk 4 after chunk 0 alone
+    command = new_command(5, 6, 64, 512);
+    check_command_word(command, 64'h0000_0000_0024_0145);
+    command.may_time_out = 1;
+    submit(command);
+    wait_accepted(command, 200);
+    send(0, chunk(command, 0));
+    send(1, chunk(command, 2));
+    send(1, chunk(command, 3));
+    held = chunk(command, 4);
+    held.gated = 0;
+    send(0, held);
+    send(0, late_chunk(command, 1));
+    wait_ended(command, 5000);
+    span = command.end_cycle - command.last_slot_cycle;
+    if (command.end_status != 1 || command.end_bytes != 448 || command.payload_ends.size() != 1)
+      fail($sformatf("murphi window_lag A: status %0d, %0d bytes, %0d payloads", command.end_status,
+                     command.end_bytes, command.payload_ends.size()));
+    if (span < 2048 || span > 2176)
+      fail($sformatf("murphi window_lag A: timed out %0d cycles after the last chunk got its slot, not 2048 to 2176", span));
+    if (!held.held) fail("murphi window_lag A: chunk 4 was not held on port 0");
+    check_status(64, 64, 0);
+    send(1, late_chunk(command, 5));
+    wait_ports_idle(1000);
+    ticks(20);
+    reused = new_command(5, 6, 64, 512);
+    submit(reused);
+    pool_on = 1;
+    deliver(reused);
+    wait_ended(reused, 3000);
+    note($sformatf("MURPHI window_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
+
+    // run B: the pool keeps i-3
+    pool_on = 0;
+    command = new_command(5, 6, 64, 512);
+    submit(command);
+    wait_accepted(command, 200);
+    send(0, chunk(command, 0));
+    send(0, chunk(command, 1));
+    send(1, chunk(command, 2));
+    send(1, chunk(command, 3));
+    send(0, chunk(command, 4));
+    send(1, chunk(command, 5));
+    wait_ended(command, 3000);
+    if (command.end_status != 0 || command.payload_ends.size() != 7)
+      fail($sformatf("murphi window_lag B: status %0d in %0d payloads, expected 0 in 7", command.end_status,
+                     command.payload_ends.size()));
+    pool_on = 1;
+    set_timeout(TIMEOUT_DEFAULT);
+    note("MURPHI window_lag B: seven payloads in data order, status 0");
+  endtask
+
+  task automatic test_murphi();
+    watchdog_cycles = 60000;
+    murphi_advance_exclusion();
+    murphi_done_bypass();
+    murphi_early_reuse();
+    murphi_window_lag();
+    check_counters(0);
+    check_status(64, 64, 0);
   endtask
 
   // ---------------------------------------------------------------- backpressure
@@ -842,6 +1033,7 @@
     int phases[4];
     pulse_record_t record;
     string values;
+    string verdict;
     bit aligned;
 
     watchdog_cycles = 40000;
@@ -864,9 +1056,10 @@
         aligned = 1;
         for (int i = 0; i < 10; i++) values = {values, $sformatf(" %0d", record.dut_phase[i])};
         for (int i = 2; i < 10; i++) if (record.dut_phase[i] != (i - 2) % 4) aligned = 0;
+        verdict = aligned ? "aligned" : "not aligned";
         $display("DIVIDER pulse sampled at core edge %0d: phase before %0d, div_phase from k-1 to k+8:%s, clk_div2 rises at%s, clk_div4 rises at%s, host outputs changed at %0d clk_div2 edges, dec_ready at %0d clk_div4 edges, none elsewhere: %s",
                  record.edge_k, record.phase_before, values, record.div2_edges, record.div4_edges,
-                 record.div2_changes, record.div4_changes, aligned ? "aligned" : "NOT ALIGNED");
+                 record.div2_changes, record.div4_changes, verdict);
         if (!aligned) fail($sformatf("div_phase does not follow the aligned sequence after the pulse at edge %0d", record.edge_k));
       end
     end
@@ -969,6 +1162,7 @@
       "reset_ring": test_reset_ring();
       "divider": test_divider();
       "ring": test_ring();
+      "murphi": test_murphi();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
