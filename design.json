@@ -46,7 +46,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=divider",
-      "+test=ring +ring_period_ns=10.05"
+      "+test=ring +ring_period_ns=10.05",
+      "+test=murphi"
     ]
   },
   "spec": "doc/specification.rst",
