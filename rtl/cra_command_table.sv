@@ -59,7 +59,7 @@ module cra_command_table
     output logic                 admit_size,
     output logic                 admit_aligned,
     output logic                 admit_single,
-    output logic                 expire_check,
+    output logic                 operation_expire,
 
     // command state
     output logic [TAGS-1:0]      command_open,
@@ -246,7 +246,7 @@ module cra_command_table
     end
 
     assign admit_valid = applied_valid && (applied_kind == OPERATION_ADMIT);
-    assign expire_check = applied_valid && (applied_kind == OPERATION_EXPIRE);
+    assign operation_expire = operation_valid && (operation_kind == OPERATION_EXPIRE);
 
     // command port handshake
     always_ff @(posedge clk_core) begin

@@ -82,7 +82,7 @@ module cra_core
     logic       admit_size;
     logic       admit_aligned;
     logic       admit_single;
-    logic       expire_check;
+    logic       operation_expire;
     logic       expire_valid;
     logic [3:0] expire_complete;
 
@@ -163,7 +163,7 @@ module cra_core
         .admit_size         (admit_size),
         .admit_aligned      (admit_aligned),
         .admit_single       (admit_single),
-        .expire_check       (expire_check),
+        .operation_expire   (operation_expire),
         .command_open       (command_open),
         .command_dead       (command_dead),
         .command_live       (command_live),
@@ -188,10 +188,11 @@ module cra_core
         .command_open       (command_open),
         .command_dead       (command_dead),
         .last_index         (last_index),
+        .operation_expire   (operation_expire),
+        .operation_tag      (operation_tag),
         .applied_tag        (applied_tag),
         .admit_valid        (admit_valid),
         .admit_credits      (admit_credits),
-        .expire_check       (expire_check),
         .expire_valid       (expire_valid),
         .expire_complete    (expire_complete),
         .tag_clear_valid    (tag_clear_valid),

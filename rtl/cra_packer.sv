@@ -64,9 +64,6 @@ module cra_packer
     localparam int END_DEPTH = HOST_QUEUE_DEPTH;
 
     typedef struct packed {
-        logic [5:0]  tag;
-        logic [5:0]  slot0;
-        logic [5:0]  slot1;
         logic [4:0]  last_beat;
         logic        start_whole;
         logic [5:0]  rotation;
@@ -74,11 +71,22 @@ module cra_packer
         logic [4:0]  rotation_less_one;
         logic        end_wrap;
         logic [4:0]  end_lane;
+    } lanes_t;
+
+    typedef struct packed {
+        logic [5:0]  tag;
+        logic [5:0]  slot0;
+        logic [5:0]  slot1;
         logic [14:0] address;
         logic        frees;
         logic        returns;
         logic [1:0]  position;
         logic        command_last;
+    } payload_t;
+
+    typedef struct packed {
+        payload_t    payload;
+        lanes_t      lanes;
     } entry_t;
 
     typedef struct packed {
@@ -134,22 +142,22 @@ module cra_packer
             end
         endcase
         end_sum = {1'b0, context_rotation[4:0]} + {1'b0, last_offset[4:0]};
-        incoming.tag = record_tag;
-        incoming.slot0 = record_slot0;
-        incoming.slot1 = record_slot1;
         incoming_first_beat = start_offset[8:5];
-        incoming.last_beat = last_offset[9:5];
-        incoming.start_whole = (start_offset[4:0] == 5'd0);
-        incoming.rotation = context_rotation;
-        incoming.rotation_partial = (context_rotation[4:0] != 5'd0);
-        incoming.rotation_less_one = context_rotation[4:0] - 5'd1;
-        incoming.end_wrap = end_sum[5];
-        incoming.end_lane = end_sum[4:0];
-        incoming.address = {record_chunk, start_offset};
-        incoming.frees = last_offset[9] || (last_offset[8:0] == 9'd511);
-        incoming.returns = record_returns;
-        incoming.position = record_chunk[1:0];
-        incoming.command_last = record_last;
+        incoming.payload.tag = record_tag;
+        incoming.payload.slot0 = record_slot0;
+        incoming.payload.slot1 = record_slot1;
+        incoming.payload.address = {record_chunk, start_offset};
+        incoming.payload.frees = last_offset[9] || (last_offset[8:0] == 9'd511);
+        incoming.payload.returns = record_returns;
+        incoming.payload.position = record_chunk[1:0];
+        incoming.payload.command_last = record_last;
+        incoming.lanes.last_beat = last_offset[9:5];
+        incoming.lanes.start_whole = (start_offset[4:0] == 5'd0);
+        incoming.lanes.rotation = context_rotation;
+        incoming.lanes.rotation_partial = (context_rotation[4:0] != 5'd0);
+        incoming.lanes.rotation_less_one = context_rotation[4:0] - 5'd1;
+        incoming.lanes.end_wrap = end_sum[5];
+        incoming.lanes.end_lane = end_sum[4:0];
     end
 
     // entry queue behind the current payload
@@ -163,57 +171,77 @@ module cra_packer
     logic                          current_valid;
     logic [4:0]                    beat;
     logic                          at_first;
-    logic                          bubble;
     logic [3:0]                    credits;
+    token_t                        tokens [READ_LATENCY + 1];
+
+    typedef struct packed {
+        logic       last;
+        logic [5:0] lane_first;
+        logic [5:0] lane_last;
+        logic       crossing;
+        logic       completes;
+        logic [4:0] rotation;
+    } flags_t;
+
+    // lanes of a beat
+    function automatic flags_t beat_flags(input lanes_t lanes, input logic [4:0] index, input logic first);
+        flags_t     flags;
+        logic       half;
+        logic       whole;
+        half = lanes.rotation[5] ^ index[0];
+        whole = !first || lanes.start_whole;
+        flags.last = (index == lanes.last_beat);
+        flags.lane_first = whole ? {half, lanes.rotation[4:0]} : 6'd0;
+        if (flags.last) begin
+            flags.lane_last = {half ^ lanes.end_wrap, lanes.end_lane};
+            flags.crossing = whole && half && lanes.end_wrap;
+        end else begin
+            flags.lane_last = {half ^ lanes.rotation_partial, lanes.rotation_less_one};
+            flags.crossing = whole && half && lanes.rotation_partial;
+        end
+        flags.completes = flags.crossing || (flags.lane_last == 6'd63) || flags.last;
+        flags.rotation = lanes.rotation[4:0];
+        return flags;
+    endfunction
+
+    // host lines that a beat completes
+    function automatic logic [1:0] line_count(input logic last, input logic crossing, input logic completes);
+        return {last && crossing, completes && !(last && crossing)};
+    endfunction
 
     // The beat to issue comes from the current payload, or, when the packer is idle, it is
     // the first beat of the payload arriving from the geometry stage, which saves a cycle
-    // of release latency. That first beat waits for two credits so that its issue does not
-    // hang on the context word.
-    entry_t     issuing;
+    // of release latency. So that nothing but the request and its token hangs on the
+    // context word, that first beat waits for four credits, takes no direct beat in the
+    // next cycle, and its lines leave the credit count one cycle late.
+    flags_t     current_flags;
+    flags_t     incoming_flags;
+    flags_t     flags;
+    logic [1:0] current_lines;
+    logic [1:0] direct_lines;
+    payload_t   issuing;
     logic [4:0] issue_beat;
     logic       issue_first;
-
-    assign issuing = current_valid ? current : incoming;
-    assign issue_beat = current_valid ? beat : {1'b0, incoming_first_beat};
-    assign issue_first = current_valid ? at_first : 1'b1;
-
-    // beat flags
-    logic       half;
-    logic       is_last;
-    logic [5:0] lane_first;
-    logic [5:0] lane_last;
-    logic       crossing;
-    logic       lane_end;
-    logic       completes;
-    logic [1:0] lines;
-    logic       enough;
+    logic       bubble;
+    logic       direct_fired;
     logic       fire;
 
+    assign current_flags = beat_flags(current.lanes, beat, at_first);
+    assign incoming_flags = beat_flags(incoming.lanes, {1'b0, incoming_first_beat}, 1'b1);
+    assign flags = current_valid ? current_flags : incoming_flags;
+    assign issuing = current_valid ? current.payload : incoming.payload;
+    assign issue_beat = current_valid ? beat : {1'b0, incoming_first_beat};
+    assign issue_first = current_valid ? at_first : 1'b1;
+    assign current_lines = line_count(current_flags.last, current_flags.crossing, current_flags.completes);
+    assign direct_lines = line_count(tokens[0].last, tokens[0].crossing, tokens[0].completes);
+
     always_comb begin
-        half = issuing.rotation[5] ^ issue_beat[0];
-        is_last = (issue_beat == issuing.last_beat);
-        if (issue_first && !issuing.start_whole) begin
-            lane_first = '0;
-        end else begin
-            lane_first = {half, issuing.rotation[4:0]};
-        end
-        if (is_last) begin
-            lane_last = {half ^ issuing.end_wrap, issuing.end_lane};
-            crossing = (!issue_first || issuing.start_whole) && half && issuing.end_wrap;
-        end else begin
-            lane_last = {half ^ issuing.rotation_partial, issuing.rotation_less_one};
-            crossing = (!issue_first || issuing.start_whole) && half && issuing.rotation_partial;
-        end
-        lane_end = (lane_last == 6'd63);
-        completes = crossing || lane_end || is_last;
-        lines[1] = crossing && is_last;
-        lines[0] = completes && !(crossing && is_last);
-        enough = (credits >= {2'b0, lines});
+        // the beat issued last cycle completes two lines: leave the carry line its push
+        bubble = read_valid && tokens[0].last && tokens[0].crossing;
         if (current_valid) begin
-            fire = !bubble && enough;
+            fire = !bubble && (credits >= {2'b0, current_lines});
         end else begin
-            fire = record_valid && !bubble && (credits >= 4'd2);
+            fire = record_valid && !bubble && !direct_fired && (credits >= 4'd4);
         end
     end
 
@@ -223,8 +251,8 @@ module cra_packer
     logic queue_pop;
 
     assign from_queue = (queue_count != 2'd0);
-    assign queue_pop = current_valid && fire && is_last && from_queue;
-    assign queue_push = record_valid && current_valid && !(fire && is_last && !from_queue);
+    assign queue_pop = current_valid && fire && current_flags.last && from_queue;
+    assign queue_push = record_valid && current_valid && !(fire && current_flags.last && !from_queue);
     assign entries = {1'b0, queue_count} + {2'b0, current_valid};
 
     always_ff @(posedge clk_core) begin
@@ -236,7 +264,7 @@ module cra_packer
             current_valid <= 1'b0;
             beat <= '0;
             at_first <= 1'b0;
-            bubble <= 1'b0;
+            direct_fired <= 1'b0;
             credits <= 4'(HOST_QUEUE_DEPTH);
         end else begin
             if (queue_push) begin
@@ -254,7 +282,7 @@ module cra_packer
                 end
             end
             if (current_valid) begin
-                if (fire && is_last) begin
+                if (fire && current_flags.last) begin
                     current_valid <= from_queue || record_valid;
                     beat <= {1'b0, from_queue ? queue_first_beat[queue_head] : incoming_first_beat};
                     at_first <= 1'b1;
@@ -263,12 +291,15 @@ module cra_packer
                     at_first <= 1'b0;
                 end
             end else if (record_valid) begin
-                current_valid <= !(fire && is_last);
-                beat <= issue_beat + {4'b0, fire};
+                current_valid <= !(fire && incoming_flags.last);
+                beat <= {1'b0, incoming_first_beat} + {4'b0, fire};
                 at_first <= !fire;
             end
-            bubble <= fire && lines[1];
-            credits <= credits - (fire ? {2'b0, lines} : 4'd0) + {3'b0, host_credit};
+            direct_fired <= fire && !current_valid;
+            credits <= credits
+                     - ((fire && current_valid) ? {2'b0, current_lines} : 4'd0)
+                     - (direct_fired ? {2'b0, direct_lines} : 4'd0)
+                     + {3'b0, host_credit};
         end
     end
 
@@ -277,15 +308,14 @@ module cra_packer
             queue[queue_tail] <= incoming;
             queue_first_beat[queue_tail] <= incoming_first_beat;
         end
-        if (current_valid && fire && is_last && from_queue) begin
+        if (current_valid && fire && current_flags.last && from_queue) begin
             current <= queue[queue_head];
-        end else if (!current_valid || (fire && is_last)) begin
+        end else if (!current_valid || (fire && current_flags.last)) begin
             current <= incoming;
         end
     end
 
     // read request and beat tokens
-    token_t tokens [READ_LATENCY + 1];
 
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
@@ -304,14 +334,14 @@ module cra_packer
         sent_slot <= issuing.slot0;
         sent_position <= issuing.position;
         sent_return <= issuing.returns;
-        tokens[0].lane_first <= lane_first;
-        tokens[0].lane_last <= lane_last;
-        tokens[0].crossing <= crossing;
-        tokens[0].completes <= completes;
+        tokens[0].lane_first <= flags.lane_first;
+        tokens[0].lane_last <= flags.lane_last;
+        tokens[0].crossing <= flags.crossing;
+        tokens[0].completes <= flags.completes;
         tokens[0].first <= issue_first;
-        tokens[0].last <= is_last;
-        tokens[0].command_last <= is_last && issuing.command_last;
-        tokens[0].rotation <= issuing.rotation[4:0];
+        tokens[0].last <= flags.last;
+        tokens[0].command_last <= flags.last && issuing.command_last;
+        tokens[0].rotation <= flags.rotation;
         tokens[0].tag <= issuing.tag;
         tokens[0].address <= issuing.address;
         for (int stage = 1; stage <= READ_LATENCY; stage++) begin
@@ -461,9 +491,9 @@ module cra_packer
 
     // timeout scanner query
     always_comb begin
-        scan_busy = current_valid && (current.tag == scan_tag);
+        scan_busy = current_valid && (current.payload.tag == scan_tag);
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            scan_busy = scan_busy || (queue_valid[i] && (queue[i].tag == scan_tag));
+            scan_busy = scan_busy || (queue_valid[i] && (queue[i].payload.tag == scan_tag));
         end
     end
 

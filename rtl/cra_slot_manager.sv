@@ -22,10 +22,11 @@ module cra_slot_manager
     input  logic [TAGS-1:0]       command_open,
     input  logic [TAGS-1:0]       command_dead,
     input  logic [TAGS-1:0][5:0]  last_index,
+    input  logic                  operation_expire,
+    input  logic [5:0]            operation_tag,
     input  logic [5:0]            applied_tag,
     input  logic                  admit_valid,
     input  logic [2:0]            admit_credits,
-    input  logic                  expire_check,
     input  logic                  expire_valid,
     input  logic [3:0]            expire_complete,
     input  logic                  tag_clear_valid,
@@ -150,14 +151,18 @@ module cra_slot_manager
         end
     end
 
+    // A timeout takes the lookups for one cycle, so their select is a register of its own.
+    logic [5:0] lookup_tag;
+
     always_ff @(posedge clk_core) begin
         check_port <= pick;
         check_tag <= pick_tag;
         check_index <= pick_index;
+        lookup_tag <= operation_expire ? operation_tag : pick_tag;
     end
 
     // header check
-    logic [5:0] lookup_tag;
+    logic       expire_apply;
     logic       open;
     logic       dead;
     logic       closing;
@@ -172,8 +177,7 @@ module cra_slot_manager
     logic       repeated;
     logic       accept;
     logic [SLOTS-1:0] free_slot;
-
-    assign lookup_tag = expire_check ? applied_tag : check_tag;
+    logic       taken;
 
     always_comb begin
         open = command_open[lookup_tag];
@@ -189,7 +193,7 @@ module cra_slot_manager
         out_of_range = 1'b0;
         repeated = 1'b0;
         accept = 1'b0;
-        if (expire_check) begin
+        if (operation_expire || expire_valid || expire_apply) begin
             held = 1'b1;
         end else if (closing || (open && dead)) begin
             late = 1'b1;
@@ -209,10 +213,23 @@ module cra_slot_manager
     end
 
     assign free_slot = free_vector & ~(or_upto(free_vector) << 1);
-    assign assign_valid = check_valid && accept;
-    assign assign_slot = free_slot;
-    assign assign_tag = check_tag;
-    assign assign_position = check_index[1:0];
+    assign taken = check_valid && accept;
+
+    // The tracker writes the slot one cycle after the free vector, so a timeout holds
+    // headers from the cycle before it reaches the tracker.
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            assign_valid <= 1'b0;
+        end else begin
+            assign_valid <= taken;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        assign_slot <= free_slot;
+        assign_tag <= check_tag;
+        assign_position <= check_index[1:0];
+    end
 
     // acknowledge registers
     always_ff @(posedge clk_core) begin
@@ -255,12 +272,16 @@ module cra_slot_manager
         end
     end
 
-    // credits and owed chunks of an expired command
+    // Credits and owed chunks of an expired command are worked out in the cycle the command
+    // ends and applied in the next, while the check stage holds its header once more.
     logic [6:0] expire_remaining;
     logic [2:0] expire_window;
     logic [2:0] expire_writing;
-    logic [2:0] expire_return;
     logic [6:0] expire_owed;
+    logic [2:0] expire_return;
+    logic [6:0] apply_owed;
+    logic [2:0] apply_return;
+    logic [5:0] apply_tag;
 
     always_comb begin
         expire_remaining = {1'b0, last} + 7'd1 - {1'b0, base};
@@ -270,6 +291,20 @@ module cra_slot_manager
         expire_owed = expire_remaining - {4'b0, count_ones(seen)};
     end
 
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            expire_apply <= 1'b0;
+        end else begin
+            expire_apply <= expire_valid;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        apply_owed <= expire_owed;
+        apply_return <= expire_return;
+        apply_tag <= applied_tag;
+    end
+
     // pool and free slots
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
@@ -277,24 +312,26 @@ module cra_slot_manager
             free_slots <= 7'(SLOTS);
             free_credits <= 7'(SLOTS);
         end else begin
-            free_vector <= (free_vector & ~(assign_valid ? free_slot : '0)) | release_mask;
-            free_slots <= free_slots - {6'b0, assign_valid} + {4'b0, release_count};
+            free_vector <= (free_vector & ~(taken ? free_slot : '0)) | release_mask;
+            free_slots <= free_slots - {6'b0, taken} + {4'b0, release_count};
             free_credits <= free_credits
                           - (admit_valid ? {4'b0, admit_credits} : 7'd0)
                           + {6'b0, sent_valid && sent_return}
                           + {6'b0, orphan_done}
-                          + (expire_valid ? {4'b0, expire_return} : 7'd0);
+                          + (expire_apply ? {4'b0, apply_return} : 7'd0);
         end
     end
 
     // window state update
     logic [TAGS-1:0] checked;
     logic [TAGS-1:0] applied;
+    logic [TAGS-1:0] admitted;
     logic [TAGS-1:0] sent_command;
     logic [TAGS-1:0] cleared;
 
     assign checked = decode(check_tag, check_valid);
-    assign applied = decode(applied_tag, 1'b1);
+    assign applied = decode(apply_tag, 1'b1);
+    assign admitted = decode(applied_tag, 1'b1);
     assign sent_command = decode(sent_tag, sent_valid);
     assign cleared = decode(tag_clear_tag, tag_clear_valid);
 
@@ -304,17 +341,17 @@ module cra_slot_manager
             logic       late_closing;
             late_closing = checked[t] && late && closing;
             seen_next = received[t];
-            if (assign_valid && checked[t]) begin
+            if (taken && checked[t]) begin
                 seen_next[check_index[1:0]] = 1'b1;
             end
             if (sent_command[t]) begin
                 seen_next[sent_position] = 1'b0;
             end
-            if (admit_valid && applied[t]) begin
+            if (admit_valid && admitted[t]) begin
                 sent_base[t] <= '0;
                 received[t] <= '0;
-            end else if (expire_valid && applied[t]) begin
-                sent_base[t] <= 6'(7'd64 - expire_owed);
+            end else if (expire_apply && applied[t]) begin
+                sent_base[t] <= 6'(7'd64 - apply_owed);
                 received[t] <= '0;
             end else begin
                 received[t] <= seen_next;
@@ -330,8 +367,8 @@ module cra_slot_manager
             command_closing <= '0;
         end else begin
             for (int t = 0; t < TAGS; t++) begin
-                if (expire_valid && applied[t]) begin
-                    command_closing[t] <= (expire_owed != 7'd0);
+                if (expire_apply && applied[t]) begin
+                    command_closing[t] <= (apply_owed != 7'd0);
                 end else if ((checked[t] && late && closing && (sent_base[t] == 6'd63)) || cleared[t]) begin
                     command_closing[t] <= 1'b0;
                 end

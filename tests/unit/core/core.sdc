@@ -7,8 +7,12 @@ set_clock_uncertainty -hold 0.010 [get_clocks clk_core]
 set_input_delay -clock clk_core 0.4 [get_ports {cmd_valid cmd_data*}]
 set_output_delay -clock clk_core 0.4 [get_ports cmd_ready]
 
-# The ingress side keeps half a cycle for what it drives into the core.
-set_input_delay -clock clk_core 0.5 [get_ports {hdr_req* hdr_tag* hdr_index* chunk_done* read_data*}]
+# Header requests come from clk_div4 flops and go straight into flops.
+set_input_delay -clock clk_core 0.5 [get_ports {hdr_req* hdr_tag* hdr_index*}]
+
+# chunk_done and the read data come straight from flops of the write arbiter and the chunk
+# buffer, so the core takes them at clock-to-output plus a wire across the block.
+set_input_delay -clock clk_core 0.3 [get_ports {chunk_done* read_data*}]
 
 # other neighbours drive the core from their flops
 set_input_delay -clock clk_core 0.2 [get_ports {reset_core block_core host_credit completion_credit}]
