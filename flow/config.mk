@@ -1,0 +1,61 @@
+# Mebsuta-CRA on ASAP7, settings by flow stage
+
+export DESIGN_NAME = mebsuta_cra
+export DESIGN_NICKNAME = mebsuta_cra
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_HOOKS = $(PROJECT_ROOT)/flow
+
+# Runs repeat only with a fixed thread count
+export NUM_CORES = 8
+
+# Design
+STAGE_DEPTH ?= 2
+ifeq ($(origin VERILOG_FILES), undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+endif
+export VERILOG_TOP_PARAMS = STAGE_DEPTH $(STAGE_DEPTH)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+# The tree step reads the constraints again under this name, since ORFS unsets SDC_FILE by then.
+export CRA_FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Synthesis
+# The slow corner's libraries serve every stage, so placement reports SS timing.
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+export CORE_TARGET_UTILIZATION = 53
+export CORE_WIDTH_TO_HEIGHT = 1.5
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
+
+# Pins and routing layers
+export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl

@@ -1,0 +1,65 @@
+# Physical flow on OpenROAD-flow-scripts, one stage a target
+
+FLOW_CONFIG ?= flow/config.mk
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+
+# The platform assigns DONT_USE_CELLS itself, so our list goes on make's command line.
+# DFFHQx4 has no scan twin: without it the flops map to DFFHQN, which scan_replace.tcl swaps for SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/mebsuta_cra/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mebsuta_cra/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mebsuta_cra/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan global_place place flow_hashes check_floorplan
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+# Stage hashes
+# Each stage's hash covers the content of its inputs and its settings as ORFS expands them,
+# and a hash file is rewritten only when it changes, so file dates never trigger a stage.
+flow_hashes:
+	@mkdir -p $(FLOW_STAMPS)
+	@$(ORFS) vars >/dev/null
+	@python3 flow/stage_hash.py $(FLOW_OBJECTS)/vars.sh $(FLOW_STAMPS)
+
+$(FLOW_STAMPS)/%.hash: flow_hashes ;
+
+# Synthesis
+$(FLOW_STAMPS)/yosys.done: $(FLOW_STAMPS)/yosys.hash
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# A change of constraints alone rereads the netlist with the new SDC.
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/yosys.done
+	cp $$($(ORFS) print-SDC_FILE | sed -n 's/^SDC_FILE: //p') $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+# Floorplan, macros, taps and power grid
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# Placement through detailed placement
+global_place: $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+# Floorplan and scan targets on the placed design
+check_floorplan:
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
+		--placed $(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)) \
+		--config $(FLOW_CONFIG) --variant $(FLOW_VARIANT)

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Write one content hash for each flow stage, rewriting a file only when its hash changes."""
+
+import hashlib
+import os
+import re
+import sys
+from pathlib import Path
+
+import yaml
+
+PROJECT_ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Stages in order, each with the ORFS stages whose settings it reads
+STAGES = [
+    ("yosys", ["synth"]),
+    ("synth", ["synth"]),
+    ("floorplan", ["floorplan"]),
+    ("place", ["place"]),
+]
+
+# Our own settings, which ORFS does not know
+OWN_SETTINGS = {
+    "STAGE_DEPTH": "synth",
+    "CORE_TARGET_UTILIZATION": "floorplan",
+    "CORE_WIDTH_TO_HEIGHT": "floorplan",
+    "CORE_MARGIN_UM": "floorplan",
+}
+
+# Lists of result files, which change as the flow runs
+VOLATILE = re.compile(r"^RESULTS_|^TIME_")
+
+
+def read_settings(vars_file):
+    settings = {}
+    for line in Path(vars_file).read_text().splitlines():
+        match = re.match(r'^export (\w+)="(.*)"$', line)
+        if match and not VOLATILE.match(match.group(1)):
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def setting_stages(settings):
+    known = yaml.safe_load((FLOW_HOME / "scripts" / "variables.yaml").read_text())
+    stages = {}
+    for name in settings:
+        if name in OWN_SETTINGS:
+            stages[name] = {OWN_SETTINGS[name]}
+        elif name in known and "stages" in known[name] and "All stages" not in known[name]["stages"]:
+            stages[name] = set(known[name]["stages"])
+        else:
+            stages[name] = None
+    return stages
+
+
+def project_files(value):
+    """Files of the project named in a setting, with the constraints that an SDC sources."""
+    files = []
+    for word in value.split():
+        path = Path(word)
+        if not path.is_absolute():
+            path = PROJECT_ROOT / path
+        if path.is_file() and PROJECT_ROOT in path.resolve().parents:
+            files.append(path)
+    return files
+
+
+def file_digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def stage_digest(stage, orfs_stages, settings, stages, previous):
+    digest = hashlib.sha256(previous.encode())
+    for name in sorted(settings):
+        used = stages[name]
+        if used is not None and not used & set(orfs_stages):
+            continue
+        if stage == "yosys" and name == "SDC_FILE":
+            continue
+        value = settings[name]
+        digest.update(f"{name}={value}\n".encode())
+        files = project_files(value)
+        # The SDC may source other files next to it.
+        if name == "SDC_FILE" and files:
+            files = sorted(files[0].parent.glob("*"))
+        for path in files:
+            if path.is_file():
+                digest.update(f"{path.relative_to(PROJECT_ROOT)} {file_digest(path)}\n".encode())
+    return digest.hexdigest()
+
+
+def write_if_changed(path, text):
+    if path.exists() and path.read_text() == text:
+        return False
+    path.write_text(text)
+    return True
+
+
+def main():
+    vars_file, stamp_dir = sys.argv[1], Path(sys.argv[2])
+    settings = read_settings(vars_file)
+    stages = setting_stages(settings)
+    previous = ""
+    for stage, orfs_stages in STAGES:
+        previous = stage_digest(stage, orfs_stages, settings, stages, previous)
+        if write_if_changed(stamp_dir / f"{stage}.hash", previous + "\n"):
+            print(f"flow: {stage} inputs changed")
+
+
+if __name__ == "__main__":
+    main()
