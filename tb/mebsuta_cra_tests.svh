@@ -50,6 +50,13 @@
     return command;
   endfunction
 
+  function automatic int open_count();
+    int count;
+    count = 0;
+    for (int tag = 0; tag < 64; tag++) if (open_command[tag] != null) count++;
+    return count;
+  endfunction
+
   function automatic bit host_idle();
     return !host_valid && !host_pending;
   endfunction
@@ -997,6 +1004,8 @@
     ring_send_queue.push_back(ring_make(NODE_ID, OP_READ, 1'b0, 1'b0, ADDRESS_COUNTERS + 8'(COUNT_UNKNOWN_TAG), 32'd0));
     while (ring_sending) @(ring_tick_done);
     @(ring_tick_done);
+    if (open_count() == 0) fail("bench case: no datapath traffic when the ring reset starts");
+    note($sformatf("ring reset with %0d commands open and a counter read in flight", open_count()));
     ring_reset(4);
     timeout_limit = TIMEOUT_DEFAULT;
 
@@ -1049,6 +1058,7 @@
     for (int round = 0; round < 2; round++) begin
       foreach (phases[n]) begin
         ticks(150 + random_below(50));
+        if (open_count() == 0) fail("bench case: no traffic at a divider pulse");
         sync_pulse(phases[n]);
         ticks(12);
         record = pulse_records[pulse_records.size() - 1];
