@@ -642,6 +642,7 @@
   task automatic murphi_advance_exclusion();
     Command first;
     Command second;
+    string outcome;
     set_timeout(0);
     first = new_command(0, 1, 0, 512);
     check_command_word(first, 64'h0000_0000_0020_0000);
@@ -667,9 +668,9 @@
     if (first.beats != 8 || first.payload_ends.size() != 1 || first.end_status != 0)
       fail($sformatf("murphi advance_exclusion: A sent %0d beats in %0d payloads, status %0d", first.beats,
                      first.payload_ends.size(), first.end_status));
+    outcome = second.completion_accepted ? "completed with its own data" : "not completed";
     note($sformatf("MURPHI advance_exclusion: A in %0d beats, completion offered at edge %0d; B taken at edge %0d, %s",
-                   first.beats, first.end_cycle, second.accept_cycle,
-                   second.completion_accepted ? "completed with its own data" : "not completed"));
+                   first.beats, first.end_cycle, second.accept_cycle, outcome));
   endtask
 
   // chunk_done in the cycle that advances its command
@@ -725,6 +726,7 @@
     Command second;
     Command third;
     ChunkJob job;
+    string outcome;
     set_timeout(32'h100);
     first = new_command(9, 1, 0, 512);
     check_command_word(first, 64'h0000_0000_0020_0009);
@@ -751,7 +753,8 @@
     send(1, job);
     wait_ended(third, 2000);
     set_timeout(TIMEOUT_DEFAULT);
-    note($sformatf("MURPHI early_reuse: B dropped, A's chunk 0 late, C %s", third.completion_accepted ? "completed with B's data" : "not completed"));
+    outcome = third.completion_accepted ? "completed with B's data" : "not completed";
+    note($sformatf("MURPHI early_reuse: B dropped, A's chunk 0 late, C %s", outcome));
   endtask
 
   // window rule at i-4 against i-3
