@@ -247,3 +247,16 @@ listed with ``scan_en`` held at 0. The crossings are listed by scheme:
        synchronized strobe is high
 
 In shift mode every flop runs on ``clk_scan``, so that mode has no crossing.
+
+Checks
+~~~~~~
+
+The sign-off tool's early run holds both files to the limits on a netlist.
+On a flat synthesis of the full top (66,507 cells at SS, SRAMs as black boxes)
+``sdc`` and ``constrained`` pass in both modes, and ``exceptions`` passes except
+for the two scan false paths, which match no path until the flow stitches the
+chains. With 24 stand-in chains stitched into that netlist all four early
+checks pass. The crossing entries were tried on the same netlist linked into a
+database, where each entry matched and all 3,387 crossings passed. Slack,
+clock arrival and the port budgets against the built tree are judged only on
+the routed database.
