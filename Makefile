@@ -27,4 +27,14 @@ bench: build
 -include model/murphi/model.mk
 -include flow/flow.mk
 
+# checks of every landing
+PLACED_GP = build/flow/results/asap7/mebsuta_cra/base/3_3_place_gp.odb
+
+ci: build
+	$(PYTHON) -m pytest -q tests
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) global_place
+	signoff run $(CONFIG) --early $(PLACED_GP)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_GP)
+
 .PHONY: help test bench ci

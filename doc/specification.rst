@@ -244,8 +244,12 @@ timed as a one-core-cycle path.
        and ``clk_ring`` counterparts, active high
      - handshake gating and synchronous reset
 
-The core-domain units among the slot manager, command table, tracker and
-packer connect to each other as their own section below describes.
+The slot manager, command table, tracker and packer form one block,
+``cra_core`` (instance ``u_core``), and connect to each other as the Core
+control document describes. The internal design of the other units is in the
+Ingress side document and in Clocking, resets, output queues and ring. Timing
+constraints gives the derivation of the SDC, and Mebsuta-CRA protocol model
+the model check of the admission and release rules.
 
 Chunk buffer
 ------------
@@ -313,7 +317,8 @@ Each ``cra_clock_mux`` holds one kit cell ``u_cell`` whose output is the clock
 root, and each ``cra_clock_gate`` one ICG cell ``u_cell``. The ports are
 ``u_port_0`` to ``u_port_7``, the chunk buffer ``u_buffer`` with macros
 ``u_bank_<b>_low`` and ``u_bank_<b>_high`` (each a ``cra_sram_256x128``
-holding ``u_macro``), and the context macro ``u_commands/u_context/u_macro``.
+holding ``u_macro``), and the context macro
+``u_core/u_commands/u_context/u_macro``.
 
 Ordering, slots and credits
 ---------------------------
