@@ -102,6 +102,7 @@ module mebsuta_cra_tb;
 
   string test_name;
   int errors;
+  int max_failures;
   int seed;
   longint cycle;
   longint ring_cycle;
@@ -113,7 +114,7 @@ module mebsuta_cra_tb;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 25) begin
+    if (errors >= max_failures) begin
       $display("BENCH FAIL: stopped after %0d failures", errors);
       $finish;
     end
@@ -1343,6 +1344,7 @@ module mebsuta_cra_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_failures=%d", max_failures)) max_failures = 25;
     rng = 64'h9e3779b97f4a7c15 ^ 64'(seed);
     for (int n = 0; n < test_name.len(); n++) rng = (rng ^ 64'(test_name[n])) * 64'h100000001b3;
     if (rng == 0) rng = 1;

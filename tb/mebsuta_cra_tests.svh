@@ -762,8 +762,9 @@
     Command command;
     Command reused;
     ChunkJob held;
-    logic [31:0] value;
     longint span;
+    int errors_before;
+    errors_before = errors;
     set_timeout(32'h800);
     pool_on = 0;
 
@@ -797,7 +798,9 @@
     pool_on = 1;
     deliver(reused);
     wait_ended(reused, 3000);
-    note($sformatf("MURPHI window_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
+    if (errors == errors_before)
+      note($sformatf("MURPHI window_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
+    errors_before = errors;
 
     // run B: the pool keeps i-3
     pool_on = 0;
@@ -816,15 +819,15 @@
                      command.payload_ends.size()));
     pool_on = 1;
     set_timeout(TIMEOUT_DEFAULT);
-    note("MURPHI window_lag B: seven payloads in data order, status 0");
+    if (errors == errors_before) note("MURPHI window_lag B: seven payloads in data order, status 0");
   endtask
 
   task automatic test_murphi();
     watchdog_cycles = 60000;
-    murphi_advance_exclusion();
     murphi_done_bypass();
     murphi_early_reuse();
     murphi_window_lag();
+    murphi_advance_exclusion();
     check_counters(0);
     check_status(64, 64, 0);
   endtask
