@@ -70,6 +70,12 @@ module cra_completion_queue
         end
     end
 
+    // The handshake drops with block at the clk_div2 edge where block changes,
+    // not one clk_div2 cycle later through the port register.
+    logic entry_valid;
+
+    assign cpl_valid = entry_valid & ~block_div2;
+
     // read side
     assign queue_empty = read_pointer == write_pointer;
     assign port_free = !cpl_valid || cpl_ready;
@@ -78,7 +84,7 @@ module cra_completion_queue
     always_ff @(posedge clk_div2) begin
         if (reset_div2) begin
             read_pointer <= '0;
-            cpl_valid <= 1'b0;
+            entry_valid <= 1'b0;
             accept_toggle <= 1'b0;
         end else begin
             if (cpl_valid && cpl_ready) begin
@@ -88,9 +94,9 @@ module cra_completion_queue
                 read_pointer <= read_pointer + 1'b1;
             end
             if (block_div2) begin
-                cpl_valid <= 1'b0;
+                entry_valid <= 1'b0;
             end else if (port_free) begin
-                cpl_valid <= !queue_empty;
+                entry_valid <= !queue_empty;
             end
         end
     end

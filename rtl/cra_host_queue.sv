@@ -94,6 +94,12 @@ module cra_host_queue
         end
     end
 
+    // The handshake drops with block at the clk_div2 edge where block changes,
+    // not one clk_div2 cycle later through the port register.
+    logic line_valid;
+
+    assign host_valid = line_valid & ~block_div2;
+
     // read side
     assign queue_empty = read_pointer == write_pointer;
     assign port_free = !host_valid || host_ready;
@@ -103,7 +109,7 @@ module cra_host_queue
     always_ff @(posedge clk_div2) begin
         if (reset_div2) begin
             read_pointer <= '0;
-            host_valid <= 1'b0;
+            line_valid <= 1'b0;
             accept_toggle <= 1'b0;
         end else begin
             if (host_valid && host_ready) begin
@@ -113,9 +119,9 @@ module cra_host_queue
                 read_pointer <= read_pointer + 1'b1;
             end
             if (block_div2) begin
-                host_valid <= 1'b0;
+                line_valid <= 1'b0;
             end else if (port_free) begin
-                host_valid <= !queue_empty;
+                line_valid <= !queue_empty;
             end
         end
     end
