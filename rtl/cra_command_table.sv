@@ -1,10 +1,10 @@
 // Command table: command port, admission, context macro, timeout and completions
-// A command waits in the port register until the credit pool covers its window. Its
-// admission, the end of a command by the timeout and the reading of a completion are
-// operations that go through the tracker's selection stage, which owns the context
-// macro port in the cycle after. A scanner visits one tag a cycle, ages commands that
-// wait for a chunk, and starts both timeouts and completions, so every per-command
-// lookup here shares the scanner's multiplexers.
+// The command under cmd_valid is sampled, and cmd_ready rises once the credit pool covers
+// its window, so the transfer admits it. The admission, the end of a command by the
+// timeout and the reading of a completion are operations that go through the tracker's
+// selection stage, which owns the context macro port in the cycle after. A scanner visits
+// one tag a cycle and ages commands that wait for a chunk, and completions are built in
+// the order in which the packer hands over the ended commands.
 module cra_command_table
     import cra_pkg::*;
 (
@@ -35,6 +35,7 @@ module cra_command_table
     input  logic [TAGS-1:0]      command_ready,
     input  logic [TAGS-1:0]      command_ended,
     input  logic                 expire_valid,
+    input  logic                 end_room,
     input  logic [5:0]           record_chunk,
     input  logic [1:0]           record_kind,
     input  logic                 record_size,
@@ -45,9 +46,11 @@ module cra_command_table
     input  logic [5:0]           context_tag,
     input  logic                 scan_busy,
 
-    // packer
+    // ended commands from the packer, in order
     input  logic                 end_valid,
     input  logic [5:0]           end_tag,
+    input  logic                 end_timeout,
+    output logic                 end_take,
 
     // operations
     output logic                 operation_valid,
@@ -91,22 +94,27 @@ module cra_command_table
     endfunction
 
     // per-command state
-    logic [TAGS-1:0]      pending;
-    logic [TAGS-1:0]      pending_timeout;
     logic [TAGS-1:0][7:0] age;
 
     assign command_live = command_open & ~command_dead;
 
-    // command port register
-    logic        held;
-    logic        requested;
+    // Command port: the word under cmd_valid is sampled while no decision is pending, and
+    // cmd_ready rises when the command can be admitted, or dropped for reserved bits. The
+    // tag is checked at the transfer itself, and pool and tags settle before the next
+    // decision because an admission in the operation pipeline holds the sampling.
+    logic        sampled;
     logic        ready;
     logic [63:0] word;
+    logic        transfer;
+    logic        admitting;
+    logic        admit_request;
+    logic        drop;
 
     assign cmd_ready = ready && !block_core;
+    assign transfer = cmd_valid && cmd_ready;
 
     always_ff @(posedge clk_core) begin
-        if (!held) begin
+        if (!ready && !admitting) begin
             word <= cmd_data;
         end
     end
@@ -118,8 +126,7 @@ module cra_command_table
     logic        word_size;
     logic        reserved;
     logic        busy;
-    logic        admit_request;
-    logic        drop;
+    logic        acceptable;
     logic [8:0]  cut;
     logic [8:0]  cut_last;
 
@@ -134,12 +141,9 @@ module cra_command_table
         admit_credits = (word_last > 6'd2) ? 3'd4 : 3'(word_last) + 3'd1;
         reserved = |word[63:CMD_RESERVED_LSB];
         busy = command_open[word_tag] || command_closing[word_tag];
-        drop = held && !requested && (reserved || busy);
-        admit_request = held
-                      && !requested
-                      && !reserved
-                      && !busy
-                      && (free_credits >= {4'b0, admit_credits});
+        acceptable = sampled && !admitting && (reserved || (free_credits >= {4'b0, admit_credits}));
+        admit_request = transfer && !reserved && !busy;
+        drop = transfer && (reserved || busy);
         if (admit_aligned) begin
             cut = '0;
         end else if (word_size) begin
@@ -148,6 +152,20 @@ module cra_command_table
             cut = {1'b0, 8'd0 - word_offset[7:0]};
         end
         cut_last = cut - 9'd1;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            sampled <= 1'b0;
+            ready <= 1'b0;
+        end else begin
+            if (transfer) begin
+                sampled <= 1'b0;
+            end else if (!ready && !admitting) begin
+                sampled <= cmd_valid;
+            end
+            ready <= ready ? !transfer : acceptable;
+        end
     end
 
     // timeout limit in age units of 64 << shift cycles
@@ -177,35 +195,33 @@ module cra_command_table
         unit_shift <= shift;
     end
 
-    // scanner
+    // scanner, and the choice of the next operation
     logic [18:0] round;
     logic        tick;
     logic        visit_live;
-    logic        visit_pending;
-    logic        visit_timeout;
     logic [7:0]  visit_age;
     logic        waiting;
     logic        complete_request;
     logic        expire_request;
-    logic        scan_issue;
+    logic        expire_issue;
     logic [2:0]  completion_credits;
 
     always_comb begin
         tick = ((32'(round) & ((32'd1 << unit_shift) - 32'd1)) == 32'd0);
         visit_live = command_live[scan_tag];
-        visit_pending = pending[scan_tag];
-        visit_timeout = pending_timeout[scan_tag];
         visit_age = age[scan_tag];
         waiting = visit_live
                 && !command_ended[scan_tag]
                 && !command_ready[scan_tag]
                 && !scan_busy;
-        complete_request = visit_pending && (completion_credits != 3'd0);
+        complete_request = end_valid && (completion_credits != 3'd0);
         expire_request = enabled
                        && waiting
+                       && end_room
                        && (visit_age >= threshold)
                        && !(accept_valid && (accept_tag == scan_tag));
-        scan_issue = (complete_request || expire_request) && !admit_request;
+        end_take = complete_request && !admit_request;
+        expire_issue = expire_request && !admit_request && !complete_request;
     end
 
     // operation pipeline: issue, apply, completion build
@@ -223,7 +239,7 @@ module cra_command_table
             applied_valid <= 1'b0;
             build_valid <= 1'b0;
         end else begin
-            operation_valid <= admit_request || scan_issue;
+            operation_valid <= admit_request || end_take || expire_issue;
             applied_valid <= operation_valid;
             build_valid <= applied_valid && (applied_kind == OPERATION_COMPLETE);
         end
@@ -233,11 +249,14 @@ module cra_command_table
         if (admit_request) begin
             operation_kind <= OPERATION_ADMIT;
             operation_tag <= word_tag;
+        end else if (complete_request) begin
+            operation_kind <= OPERATION_COMPLETE;
+            operation_tag <= end_tag;
         end else begin
-            operation_kind <= complete_request ? OPERATION_COMPLETE : OPERATION_EXPIRE;
+            operation_kind <= OPERATION_EXPIRE;
             operation_tag <= scan_tag;
         end
-        issued_timeout <= visit_timeout;
+        issued_timeout <= end_timeout;
         applied_kind <= operation_kind;
         applied_tag <= operation_tag;
         applied_timeout <= issued_timeout;
@@ -246,29 +265,8 @@ module cra_command_table
     end
 
     assign admit_valid = applied_valid && (applied_kind == OPERATION_ADMIT);
+    assign admitting = (operation_valid && (operation_kind == OPERATION_ADMIT)) || admit_valid;
     assign operation_expire = operation_valid && (operation_kind == OPERATION_EXPIRE);
-
-    // command port handshake
-    always_ff @(posedge clk_core) begin
-        if (reset_core) begin
-            held <= 1'b0;
-            requested <= 1'b0;
-            ready <= 1'b0;
-        end else begin
-            if (held) begin
-                if (drop || admit_valid) begin
-                    held <= 1'b0;
-                    requested <= 1'b0;
-                    ready <= 1'b1;
-                end else if (admit_request) begin
-                    requested <= 1'b1;
-                end
-            end else begin
-                held <= cmd_valid && cmd_ready;
-                ready <= !(cmd_valid && cmd_ready);
-            end
-        end
-    end
 
     // context macro
     logic [27:0] macro_read;
@@ -319,37 +317,14 @@ module cra_command_table
         completion_entry <= {96'b0, bytes, 1'b0, chunks, build_timeout ? STATUS_TIMEOUT : STATUS_DONE, build_tag};
     end
 
-    // tags in the completion queue
-    logic [5:0] release_tags [COMPLETION_QUEUE_DEPTH];
-    logic [1:0] release_head;
-    logic [1:0] release_tail;
-    logic [5:0] release_tag;
-    logic       complete_issue;
-
-    assign release_tag = release_tags[release_head];
-    assign complete_issue = scan_issue && complete_request;
-
+    // completion credits
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
-            release_head <= '0;
-            release_tail <= '0;
             completion_credits <= 3'(COMPLETION_QUEUE_DEPTH);
         end else begin
-            if (completion_push) begin
-                release_tail <= release_tail + 2'd1;
-            end
-            if (completion_credit) begin
-                release_head <= release_head + 2'd1;
-            end
             completion_credits <= completion_credits
-                                - {2'b0, complete_issue}
+                                - {2'b0, end_take}
                                 + {2'b0, completion_credit};
-        end
-    end
-
-    always_ff @(posedge clk_core) begin
-        if (completion_push) begin
-            release_tags[release_tail] <= completion_entry[5:0];
         end
     end
 
@@ -358,28 +333,27 @@ module cra_command_table
     logic [7:0]      age_next;
     logic            age_step;
 
+    // The tag is released once its entry is in the completion queue, which is no later
+    // than the cycle the entry is offered.
     always_comb begin
         releasing = '0;
-        releasing[release_tag] = completion_credit;
+        releasing[completion_entry[5:0]] = completion_push;
         age_step = waiting && tick && (visit_age != 8'hff);
         age_next = visit_age + 8'd1;
     end
 
     logic [TAGS-1:0] applied;
     logic [TAGS-1:0] visited;
-    logic [TAGS-1:0] ended_now;
     logic [TAGS-1:0] accepted;
 
     assign applied = decode(applied_tag, 1'b1);
     assign visited = decode(scan_tag, 1'b1);
-    assign ended_now = decode(end_tag, end_valid);
     assign accepted = decode(accept_tag, accept_valid);
 
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             command_open <= '0;
             command_dead <= '0;
-            pending <= '0;
             scan_tag <= '0;
             round <= '0;
             open_commands <= '0;
@@ -391,7 +365,6 @@ module cra_command_table
                 if (admit_valid && applied[t]) begin
                     command_open[t] <= 1'b1;
                     command_dead[t] <= 1'b0;
-                    pending[t] <= 1'b0;
                 end else begin
                     if (releasing[t]) begin
                         command_open[t] <= 1'b0;
@@ -399,11 +372,6 @@ module cra_command_table
                     end
                     if (expire_valid && applied[t]) begin
                         command_dead[t] <= 1'b1;
-                        pending[t] <= 1'b1;
-                    end else if (ended_now[t]) begin
-                        pending[t] <= 1'b1;
-                    end else if (complete_issue && visited[t]) begin
-                        pending[t] <= 1'b0;
                     end
                 end
             end
@@ -411,7 +379,7 @@ module cra_command_table
             if (scan_tag == 6'd63) begin
                 round <= round + 19'd1;
             end
-            open_commands <= open_commands + {6'b0, admit_valid} - {6'b0, completion_credit};
+            open_commands <= open_commands + {6'b0, admit_valid} - {6'b0, completion_push};
             count_timeout <= expire_valid;
             count_reserved <= drop && reserved;
             count_tag_busy <= drop && !reserved;
@@ -420,11 +388,6 @@ module cra_command_table
 
     always_ff @(posedge clk_core) begin
         for (int t = 0; t < TAGS; t++) begin
-            if (expire_valid && applied[t]) begin
-                pending_timeout[t] <= 1'b1;
-            end else if (ended_now[t]) begin
-                pending_timeout[t] <= 1'b0;
-            end
             if (accepted[t] || (admit_valid && applied[t])) begin
                 age[t] <= '0;
             end else if (visited[t] && age_step) begin

@@ -124,6 +124,9 @@ module cra_core
     logic [5:0]  record_last_index;
     logic        end_valid;
     logic [5:0]  end_tag;
+    logic        end_timeout;
+    logic        end_take;
+    logic        end_room;
 
     cra_command_table u_commands (
         .clk_core           (clk_core),
@@ -143,6 +146,7 @@ module cra_core
         .command_ready      (command_ready),
         .command_ended      (command_ended),
         .expire_valid       (expire_valid),
+        .end_room           (end_room),
         .record_chunk       (record_chunk),
         .record_kind        (record_kind),
         .record_size        (record_size),
@@ -154,6 +158,8 @@ module cra_core
         .scan_busy          (scan_busy_tracker || scan_busy_packer),
         .end_valid          (end_valid),
         .end_tag            (end_tag),
+        .end_timeout        (end_timeout),
+        .end_take           (end_take),
         .operation_valid    (operation_valid),
         .operation_kind     (operation_kind),
         .operation_tag      (operation_tag),
@@ -242,6 +248,8 @@ module cra_core
         .command_live       (command_live),
         .last_index         (last_index),
         .packer_entries     (packer_entries),
+        .end_take           (end_take),
+        .end_room           (end_room),
         .record_valid       (record_valid),
         .record_tag         (record_tag),
         .record_slot0       (record_slot0),
@@ -297,8 +305,12 @@ module cra_core
         .sent_slot          (sent_slot),
         .sent_position      (sent_position),
         .sent_return        (sent_return),
+        .expire_valid       (expire_valid),
+        .expire_tag         (applied_tag),
         .end_valid          (end_valid),
         .end_tag            (end_tag),
+        .end_timeout        (end_timeout),
+        .end_take           (end_take),
         .scan_tag           (scan_tag),
         .scan_busy          (scan_busy_packer)
     );

@@ -48,9 +48,13 @@ module cra_packer
     output logic [1:0]   sent_position,
     output logic         sent_return,
 
-    // command end, once its last line has left
+    // ended commands, once their lines have left
+    input  logic         expire_valid,
+    input  logic [5:0]   expire_tag,
     output logic         end_valid,
     output logic [5:0]   end_tag,
+    output logic         end_timeout,
+    input  logic         end_take,
 
     // timeout scanner query
     input  logic [5:0]   scan_tag,
@@ -441,19 +445,27 @@ module cra_packer
         end
     end
 
-    // command ends wait for the credit of their last line
+    // Ended commands queue in the order they ended: a command at the push of its last line,
+    // a timed-out one when the tracker ends it. Each waits until the host has accepted every
+    // line pushed before it, which the line count tells from the credits. The tracker
+    // reserves an entry for every command it lets end, so the queue cannot overflow.
     logic [5:0] end_tags [END_DEPTH];
+    logic       end_timeouts [END_DEPTH];
     logic [3:0] end_numbers [END_DEPTH];
+    logic [END_DEPTH-1:0] end_released;
     logic [2:0] end_head;
     logic [2:0] end_tail;
     logic [3:0] end_count;
     logic [3:0] push_number;
     logic [3:0] credit_number;
-    logic       end_push;
-    logic       end_pop;
+    logic       line_end_push;
+    logic [3:0] pushed_lines;
 
-    assign end_push = host_push && line_end;
-    assign end_pop = host_credit && (end_count != 4'd0) && (end_numbers[end_head] == credit_number);
+    assign line_end_push = host_push && line_end;
+    assign pushed_lines = push_number + {3'b0, host_push};
+    assign end_valid = (end_count != 4'd0) && end_released[end_head];
+    assign end_tag = end_tags[end_head];
+    assign end_timeout = end_timeouts[end_head];
 
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
@@ -462,31 +474,39 @@ module cra_packer
             end_count <= '0;
             push_number <= '0;
             credit_number <= '0;
-            end_valid <= 1'b0;
         end else begin
-            if (host_push) begin
-                push_number <= push_number + 4'd1;
-            end
+            push_number <= pushed_lines;
             if (host_credit) begin
                 credit_number <= credit_number + 4'd1;
             end
-            if (end_push) begin
-                end_tail <= end_tail + 3'd1;
-            end
-            if (end_pop) begin
+            end_tail <= end_tail + {2'b0, line_end_push} + {2'b0, expire_valid};
+            if (end_take) begin
                 end_head <= end_head + 3'd1;
             end
-            end_count <= end_count + {3'b0, end_push} - {3'b0, end_pop};
-            end_valid <= end_pop;
+            end_count <= end_count + {3'b0, line_end_push} + {3'b0, expire_valid} - {3'b0, end_take};
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (end_push) begin
-            end_tags[end_tail] <= host_line_tag;
-            end_numbers[end_tail] <= push_number;
+        for (int i = 0; i < END_DEPTH; i++) begin
+            logic line_slot;
+            logic expire_slot;
+            line_slot = line_end_push && (end_tail == 3'(i));
+            expire_slot = expire_valid && (end_tail + {2'b0, line_end_push} == 3'(i));
+            if (line_slot) begin
+                end_tags[i] <= host_line_tag;
+                end_timeouts[i] <= 1'b0;
+                end_numbers[i] <= pushed_lines;
+                end_released[i] <= 1'b0;
+            end else if (expire_slot) begin
+                end_tags[i] <= expire_tag;
+                end_timeouts[i] <= 1'b1;
+                end_numbers[i] <= pushed_lines;
+                end_released[i] <= (pushed_lines == credit_number);
+            end else if (end_numbers[i] == credit_number) begin
+                end_released[i] <= 1'b1;
+            end
         end
-        end_tag <= end_tags[end_head];
     end
 
     // timeout scanner query

@@ -43,8 +43,10 @@ module cra_reorder_tracker
     input  logic [TAGS-1:0]      command_live,
     input  logic [TAGS-1:0][5:0] last_index,
 
-    // payload throttle
+    // payload throttle, and room in the packer's queue of ended commands
     input  logic [2:0]           packer_entries,
+    input  logic                 end_take,
+    output logic                 end_room,
 
     // payload record to the packer
     output logic                 record_valid,
@@ -153,14 +155,17 @@ module cra_reorder_tracker
             logic       spans;
             logic [1:0] second;
             logic       window_ok;
+            logic       finishing;
             spans = (kind[t] == KIND_SPAN) && !at_last[t];
             second = chunk[t][1:0] + 2'd1;
             window_ok = spans ? (ahead[t] <= 3'd2) : (ahead[t] <= 3'd3);
+            finishing = at_last[t] && ((kind[t] == KIND_HIGH) || (kind[t] == KIND_SPAN) || (size[t] && aligned[t]));
             command_ready[t] = command_live[t]
                              && !ended[t]
                              && complete[t][chunk[t][1:0]]
                              && (!spans || complete[t][second])
-                             && window_ok;
+                             && window_ok
+                             && (!finishing || end_room);
         end
     end
 
@@ -310,6 +315,23 @@ module cra_reorder_tracker
         record_last <= select_last;
         record_returns <= (select_remaining < 6'd4);
         record_last_index <= select_last_index;
+    end
+
+    // Entries of the packer's ended-command queue are reserved when a command's last payload
+    // is scheduled or a timeout ends it. The room leaves two entries spare for decisions
+    // that are already on their way.
+    logic [3:0] end_free;
+
+    assign end_room = (end_free > 4'd2);
+
+    always_ff @(posedge clk_core) begin
+        if (reset_core) begin
+            end_free <= 4'(HOST_QUEUE_DEPTH);
+        end else begin
+            end_free <= end_free
+                      - {3'b0, (select_payload && select_last) || expire_valid}
+                      + {3'b0, end_take};
+        end
     end
 
     // chunk completion lookup

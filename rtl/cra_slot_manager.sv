@@ -84,12 +84,40 @@ module cra_slot_manager
         return 64'(enable) << index;
     endfunction
 
+    // window start past the chunks that have arrived, and the bits left
+    function automatic logic [10:0] slide(input logic [5:0] base, input logic [3:0] seen);
+        logic [3:0] ordered;
+        logic [2:0] count;
+        logic [3:0] left;
+        ordered = (seen >> base[1:0]) | (seen << (3'd4 - {1'b0, base[1:0]}));
+        if (!ordered[0]) begin
+            count = 3'd0;
+        end else if (!ordered[1]) begin
+            count = 3'd1;
+        end else if (!ordered[2]) begin
+            count = 3'd2;
+        end else if (!ordered[3]) begin
+            count = 3'd3;
+        end else begin
+            count = 3'd4;
+        end
+        left = seen;
+        for (int i = 0; i < 4; i++) begin
+            if (3'(i) < count) begin
+                left[base[1:0] + 2'(i)] = 1'b0;
+            end
+        end
+        return {{1'b0, base} + {4'b0, count}, left};
+    endfunction
+
     function automatic logic [2:0] count_ones(input logic [3:0] value);
         return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
     endfunction
 
     // per-command window state
-    // While a tag is closing, its sent_base counts the owed chunks up to 64 instead.
+    // While a tag is closing, sent_base and received track the chunks still owed: the
+    // window starts at the oldest chunk that has not arrived, and slides as late chunks
+    // fill it. The window rule keeps every owed chunk inside it.
     logic [TAGS-1:0][5:0] sent_base;
     logic [TAGS-1:0][3:0] received;
     logic [SLOTS-1:0]     free_vector;
@@ -272,23 +300,26 @@ module cra_slot_manager
         end
     end
 
-    // Credits and owed chunks of an expired command are worked out in the cycle the command
-    // ends and applied in the next, while the check stage holds its header once more.
+    // The credits of an expired command, and the window of the chunks it is still owed,
+    // are worked out in the cycle the command ends and applied in the next, while the
+    // check stage holds its header once more.
     logic [6:0] expire_remaining;
     logic [2:0] expire_window;
     logic [2:0] expire_writing;
-    logic [6:0] expire_owed;
     logic [2:0] expire_return;
-    logic [6:0] apply_owed;
+    logic [10:0] expire_slide;
     logic [2:0] apply_return;
     logic [5:0] apply_tag;
+    logic [5:0] apply_base;
+    logic [3:0] apply_seen;
+    logic       apply_closing;
 
     always_comb begin
         expire_remaining = {1'b0, last} + 7'd1 - {1'b0, base};
         expire_window = (expire_remaining > 7'd4) ? 3'd4 : expire_remaining[2:0];
         expire_writing = count_ones(seen & ~expire_complete);
         expire_return = expire_window - expire_writing;
-        expire_owed = expire_remaining - {4'b0, count_ones(seen)};
+        expire_slide = slide(base, seen);
     end
 
     always_ff @(posedge clk_core) begin
@@ -300,9 +331,29 @@ module cra_slot_manager
     end
 
     always_ff @(posedge clk_core) begin
-        apply_owed <= expire_owed;
         apply_return <= expire_return;
         apply_tag <= applied_tag;
+        apply_base <= expire_slide[9:4];
+        apply_seen <= expire_slide[3:0];
+        apply_closing <= (expire_slide[10:4] <= {1'b0, last});
+    end
+
+    // a late chunk of a closing tag fills the window of owed chunks
+    logic [5:0] late_offset;
+    logic       late_owed;
+    logic [3:0] late_seen;
+    logic [10:0] late_slide;
+    logic       late_closing;
+
+    always_comb begin
+        late_offset = check_index - base;
+        late_owed = (check_index >= base) && (late_offset <= 6'd3) && (check_index <= last);
+        late_seen = seen;
+        if (late_owed) begin
+            late_seen[check_index[1:0]] = 1'b1;
+        end
+        late_slide = slide(base, late_seen);
+        late_closing = (late_slide[10:4] <= {1'b0, last});
     end
 
     // pool and free slots
@@ -338,8 +389,8 @@ module cra_slot_manager
     always_ff @(posedge clk_core) begin
         for (int t = 0; t < TAGS; t++) begin
             logic [3:0] seen_next;
-            logic       late_closing;
-            late_closing = checked[t] && late && closing;
+            logic       late_here;
+            late_here = checked[t] && late && closing;
             seen_next = received[t];
             if (taken && checked[t]) begin
                 seen_next[check_index[1:0]] = 1'b1;
@@ -351,11 +402,14 @@ module cra_slot_manager
                 sent_base[t] <= '0;
                 received[t] <= '0;
             end else if (expire_apply && applied[t]) begin
-                sent_base[t] <= 6'(7'd64 - apply_owed);
-                received[t] <= '0;
+                sent_base[t] <= apply_base;
+                received[t] <= apply_seen;
+            end else if (late_here) begin
+                sent_base[t] <= late_slide[9:4];
+                received[t] <= late_slide[3:0];
             end else begin
                 received[t] <= seen_next;
-                if (sent_command[t] || late_closing) begin
+                if (sent_command[t]) begin
                     sent_base[t] <= sent_base[t] + 6'd1;
                 end
             end
@@ -368,8 +422,8 @@ module cra_slot_manager
         end else begin
             for (int t = 0; t < TAGS; t++) begin
                 if (expire_apply && applied[t]) begin
-                    command_closing[t] <= (apply_owed != 7'd0);
-                end else if ((checked[t] && late && closing && (sent_base[t] == 6'd63)) || cleared[t]) begin
+                    command_closing[t] <= apply_closing;
+                end else if ((checked[t] && late && closing && !late_closing) || cleared[t]) begin
                     command_closing[t] <= 1'b0;
                 end
             end

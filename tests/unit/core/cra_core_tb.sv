@@ -370,6 +370,7 @@ module cra_core_tb;
     } line_t;
 
     line_t host_store [$];
+    int    ended_order [$];
     line_t host_port;
     bit    host_port_valid = 1'b0;
     bit    host_ready_now = 1'b1;
@@ -476,6 +477,7 @@ module cra_core_tb;
                 credit_due = now + 1;
                 if (host_port.last) begin
                     command_last_accept[host_port.serial] = now;
+                    ended_order.push_back(host_port.serial);
                 end
             end
             // The host queue writes a pushed line at the next edge, and its port register
@@ -550,6 +552,18 @@ module cra_core_tb;
             end
             if ((command_last_accept[serial] < 0) || (command_last_accept[serial] >= now)) begin
                 fail($sformatf("completion of command %0d offered before its last line was accepted", serial));
+            end
+            // completions leave in the order in which the commands' last lines were accepted
+            if ((ended_order.size() == 0) || (ended_order[0] != serial)) begin
+                fail($sformatf("completion of command %0d out of order", serial));
+                foreach (ended_order[n]) begin
+                    if (ended_order[n] == serial) begin
+                        ended_order.delete(n);
+                        break;
+                    end
+                end
+            end else begin
+                void'(ended_order.pop_front());
             end
         end else if (status == 1) begin
             if (!command_timeout[serial] && !command_may_time_out[serial]) begin
@@ -843,6 +857,7 @@ module cra_core_tb;
         credit_due = -1;
         completion_credit_due = -1;
         open_payload = -1;
+        ended_order.delete();
         for (int p = 0; p < 8; p++) begin
             port_state[p] = 0;
         end
@@ -1071,6 +1086,13 @@ module cra_core_tb;
         issue_queue.push_back(-1);
         cycles(20);
         expect_counts(2, 1, 1, 2, 3, 1, 1);
+        // a late copy of a chunk that had arrived settles nothing
+        send_header(-1, 7, 1, 4);
+        cycles(40);
+        raw_command.push_back(64'(7));
+        issue_queue.push_back(-1);
+        cycles(20);
+        expect_counts(2, 1, 1, 3, 4, 1, 1);
         send_header(-1, 7, 3, 4);
         cycles(40);
         tag_a = 7;
@@ -1079,7 +1101,7 @@ module cra_core_tb;
         send_header(d, tag_a, 1, 5);
         send_header(d, tag_a, 0, 5);
         wait_state(d, STATE_COMPLETED, 1000);
-        expect_counts(2, 1, 1, 3, 3, 1, 1);
+        expect_counts(2, 1, 1, 4, 4, 1, 1);
 
         // timeout with a chunk still being written, then a tag clear and reuse
         e = new_command(8, 2, 64, 512, 1'b0);
@@ -1101,7 +1123,7 @@ module cra_core_tb;
         send_header(c, 8, 2, 5);
         wait_state(c, STATE_COMPLETED, 3000);
         wait_idle(3000);
-        expect_counts(2, 1, 1, 3, 3, 1, 2);
+        expect_counts(2, 1, 1, 4, 4, 1, 2);
 
         // timeout after part of a command was sent
         e = new_command(10, 5, 64, 256, 1'b0);
@@ -1118,7 +1140,7 @@ module cra_core_tb;
         cycles(1);
         tag_clear_valid = 1'b0;
         wait_idle(3000);
-        expect_counts(2, 1, 1, 3, 3, 1, 3);
+        expect_counts(2, 1, 1, 4, 4, 1, 3);
 
         // a chunk that completes in the cycle its command ends
         e = new_command(11, 2, 0, 512, 1'b0);
@@ -1136,7 +1158,7 @@ module cra_core_tb;
         tag_clear_valid = 1'b0;
         timeout_limit = 32'd0;
         wait_idle(3000);
-        expect_counts(2, 1, 1, 3, 3, 1, 4);
+        expect_counts(2, 1, 1, 4, 4, 1, 4);
     endtask
 
     // reset and run
