@@ -11,14 +11,16 @@ export FLOW_HOOKS = $(PROJECT_ROOT)/flow
 export NUM_CORES = 8
 
 # Design
+# DESIGN_ROOT may point at an exported commit, so that a run does not follow edits in progress.
+DESIGN_ROOT ?= $(PROJECT_ROOT)
 STAGE_DEPTH ?= 2
 ifeq ($(origin VERILOG_FILES), undefined)
-export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export VERILOG_FILES := $(addprefix $(DESIGN_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_ROOT)/design.json))
 endif
 export VERILOG_TOP_PARAMS = STAGE_DEPTH $(STAGE_DEPTH)
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE ?= $(DESIGN_ROOT)/constraints/func.sdc
 # The tree step reads the constraints again under this name, since ORFS unsets SDC_FILE by then.
-export CRA_FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export CRA_FUNC_SDC = $(DESIGN_ROOT)/constraints/func.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

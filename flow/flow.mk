@@ -4,6 +4,13 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 
+# A committed state of the design for a recorded run: make place FLOW_COMMIT=HEAD
+ifneq ($(FLOW_COMMIT),)
+FLOW_SOURCE := $(abspath $(FLOW_WORK))/source/$(shell git rev-parse --short $(FLOW_COMMIT))
+$(shell mkdir -p $(FLOW_SOURCE) && git archive $(FLOW_COMMIT) design.json rtl constraints | tar -x -C $(FLOW_SOURCE))
+export DESIGN_ROOT = $(FLOW_SOURCE)
+endif
+
 # The platform assigns DONT_USE_CELLS itself, so our list goes on make's command line.
 # DFFHQx4 has no scan twin: without it the flops map to DFFHQN, which scan_replace.tcl swaps for SDFH.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

@@ -55,13 +55,13 @@ def setting_stages(settings):
 
 
 def project_files(value):
-    """Files of the project named in a setting, with the constraints that an SDC sources."""
+    """Files named in a setting, except those of the installed flow and kit."""
     files = []
     for word in value.split():
-        path = Path(word)
+        path = Path(word.replace("${FLOW_HOME}", str(FLOW_HOME)))
         if not path.is_absolute():
             path = PROJECT_ROOT / path
-        if path.is_file() and PROJECT_ROOT in path.resolve().parents:
+        if path.is_file() and FLOW_HOME.resolve() not in path.resolve().parents:
             files.append(path)
     return files
 
@@ -86,7 +86,7 @@ def stage_digest(stage, orfs_stages, settings, stages, previous):
             files = sorted(files[0].parent.glob("*"))
         for path in files:
             if path.is_file():
-                digest.update(f"{path.relative_to(PROJECT_ROOT)} {file_digest(path)}\n".encode())
+                digest.update(f"{path.name} {file_digest(path)}\n".encode())
     return digest.hexdigest()
 
 
