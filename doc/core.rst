@@ -130,11 +130,11 @@ against the tag's state. The outcome is decided in this order: closing or
 ended by the timeout (late), not open (unknown tag), index beyond the chunk
 count (index range), index below ``sent_base`` or already received (repeat),
 more than three chunks past ``sent_base`` (held, no acknowledge), else
-accepted. An accepted chunk takes the lowest free slot, and the slot's tag,
-index bits and state are written in the tracker at the same edge as the free
-vector. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` are set at the next edge
-and held until the port's request falls. A held port is checked again when
-its turn comes round.
+accepted. An accepted chunk takes the lowest free slot, which leaves the free
+vector at the next edge, and the tracker writes the slot's tag, index bits
+and state one edge later. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` are
+set with the free vector and held until the port's request falls. A held port
+is checked again when its turn comes round.
 
 The credit pool starts at 64. Admission takes min(4, chunk count). When the
 packer frees a chunk, its credit returns to the pool unless the command has
@@ -182,9 +182,12 @@ request to the chunk buffer. It knows for every beat how many host lines
 that beat completes (0, 1 or 2) from flags precomputed per payload, and it
 issues only while it holds that many host queue credits. When the packer is
 idle, the first beat of a new payload is issued straight from the geometry
-stage, provided two credits are left, which saves a cycle of release
-latency. The read data returns four cycles later, and a token pipeline of
-the same length brings the beat's lanes and flags along with it.
+stage, which saves a cycle of release latency. So that only the read request
+and its token depend on the context word, such a beat waits for four
+credits, no second direct beat follows it, and its lines are taken from the
+credit count one cycle later, from its token. The read data returns four
+cycles later, and a token pipeline of the same length brings the beat's
+lanes and flags along with it.
 
 A beat's 32 bytes go to host lanes ``(rotation + 32 * (beat mod 2) + i)
 modulo 64``. The beat is rotated by ``rotation`` modulo 32 and doubled to 64
@@ -193,8 +196,9 @@ belong to the open line and those that spill into the next one. The line
 register is the host queue's input. When a beat completes it, the line is
 pushed in the next cycle and the spilled part waits in a 32-lane carry
 register. Only the last beat of a command whose host offset modulo 64 lies
-between 1 and 31 completes two lines, and the packer then leaves one issue
-cycle empty so that the carry line has its own push.
+between 1 and 31 completes two lines, and the packer then leaves the next
+issue cycle empty, which it sees from that beat's token, so that the carry
+line has its own push.
 
 A payload that starts or ends inside a beat reads that beat again for the
 next payload, which costs a cycle only when the host offset is not a
@@ -231,15 +235,18 @@ without a break is therefore ended after between ``limit`` and
 ``limit + 2 * 64 * 2^s`` cycles, which is within 3.2% of the limit above
 8192 cycles and within 128 cycles below. An accepted chunk sets the age to 0.
 
-The timeout operation is carried out in the tracker's operate stage, unless
-a chunk of the command completes in that very cycle, in which case the
-scanner tries again at its next visit. In that cycle the slot manager's
-header check stands aside and lends its tag lookups, and the header it held
-is checked again later. The operation frees the command's complete slots,
-returns their credits and the window's unused ones, marks the slots still
-being written as orphans, whose ``chunk_done`` frees them and returns their
-credit, sets the tag closing with the chunks it was still owed, and makes
-the completion pending with status 1.
+The timeout operation is carried out in the tracker's operate stage. It frees
+the command's complete slots, marks the slots still being written as orphans
+and makes the completion pending with status 1. An orphan's ``chunk_done``
+frees its slot and returns its credit in the next cycle, and a chunk that
+completes in the very cycle of the timeout is treated the same way. In that
+cycle the slot manager's header check stands aside and lends its tag lookups
+to work out the credits to return (the window's unused ones and those of the
+freed slots) and the chunks still owed, and it applies them one cycle later:
+the credits go back to the pool and the tag becomes closing. The check stage
+holds whatever header it has from the cycle before the operation until the
+cycle after it, so that no chunk of the command is accepted or counted late
+while its state changes.
 
 Timing
 ------
@@ -248,10 +255,10 @@ Every unit is built for one cycle at 1.0 GHz with about 20 levels of logic at
 most between flops. The deepest cycles are the selection (readiness,
 masking, two 64-bit prefix OR trees and the grant), the operate stage
 (encode, 64 tag compares, two 64-to-6 encoders, next position), the header
-check (tag lookups, subtract, outcome and the first free slot), the packer's
-issue loop, and its merge (a 5-level rotator and a lane mask into the line
-register). The geometry stage starts from the macro's read data and is kept
-to multiplexers and one 5-bit add.
+check (tag lookups, subtract, outcome and the first free slot), the
+scanner's decision, the packer's issue loop, and its merge (a 5-level
+rotator and a lane mask into the line register). The geometry stage starts
+from the macro's read data and is kept to multiplexers and one 5-bit add.
 
 Uncontended, the chain from a chunk's last write to its first host line is:
 
@@ -283,6 +290,31 @@ At one line every two cycles a credit is away for about 13 cycles, from the
 issue of the beat that completes a line until ``host_credit`` returns after
 the host has accepted it, so about seven of the eight credits are in use.
 
+The inputs are taken as flop outputs of the neighbouring units. The core
+uses ``chunk_done``, ``chunk_done_slot`` and ``read_data`` for up to 0.7 ns
+of the cycle, and the header signals and ``cmd_data`` go straight into
+flops. Every output except ``cmd_ready`` (a flop gated by ``block_core``) is
+a flop.
+
+A trial synthesis (``tests/unit/core/synth.sh``: the flow's ABC speed script
+on ASAP7 LVT cells at the slow corner, ideal clock, no wires, 5% late derate
+and 10% on the macro) gives these figures, which are estimates until the
+block is placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, with buffers
+     - 41,100, of which 6,000 flops
+   * - cell area
+     - 5,430 um2
+   * - worst register-to-register slack
+     - 0.19 ns (header check after a timeout lookup, and the scanner)
+   * - worst slack from ``chunk_done_slot`` at 0.3 ns
+     - 0.11 ns
+
 Unit testbench
 --------------
 
@@ -303,9 +335,20 @@ the event counters.
    * - ``errors``
      - unknown tag, index range, repeat, tag busy, reserved bits, a command
        blocked by ``block_core``, timeouts with a missing chunk 0, with a
-       chunk still being written and after part of a command, late chunks,
-       a tag clear and tag reuse
+       chunk still being written, after part of a command and with a chunk
+       completing in the cycle of the timeout, late chunks, a tag clear and
+       tag reuse
      - counters and free slots and credits as expected
+   * - ``timeouts``
+     - 200 commands with a limit of 700 cycles, some chunks withheld for a
+       while or for good, late chunks of ended commands, tag clears
+     - every completion consistent with the bytes sent, all slots and
+       credits back
+   * - ``reset``
+     - three datapath resets in mid-traffic, a command waiting when
+       ``block_core`` falls
+     - nothing offered in reset, core empty after it, the command taken in
+       the first cycle
    * - ``drain``
      - one 4 KB command at host offsets 0 and 192, window complete before
        its first beat
