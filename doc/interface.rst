@@ -364,7 +364,10 @@ handshakes resume one ``clk_div4`` cycle later. The ring does the same on
 cycles, or 3 ring cycles for ``rst_ring_n``.
 
 A datapath reset drops all commands, chunks and queued payloads, clears the
-error counters and leaves the ring's configuration as it was. After it, each
+error counters and leaves the ring's configuration as it was.
+In reset the host sideband (``host_sop``, ``host_eop``, ``host_keep``,
+``host_tag`` and ``host_addr``) is 0, while ``host_data`` and ``cpl_data``
+keep whatever they held. After it, each
 decoder port drops and counts words until the next ``dec_first``, since the
 decoder pool may resume in the middle of a chunk.
 

@@ -127,14 +127,27 @@ module cra_host_queue
     end
 
     // port registers
+    // The sideband is reset so that no unknown reaches the DMA's control
+    // logic while host_valid is low. The data lanes are not.
     always_ff @(posedge clk_div2) begin
-        if (load) begin
-            host_data <= read_entry.data;
+        if (reset_div2) begin
+            host_keep <= '0;
+            host_tag <= '0;
+            host_addr <= '0;
+            host_sop <= 1'b0;
+            host_eop <= 1'b0;
+        end else if (load) begin
             host_keep <= read_entry.keep;
             host_tag <= read_entry.tag;
             host_addr <= read_entry.addr;
             host_sop <= read_entry.sop;
             host_eop <= read_entry.eop;
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (load) begin
+            host_data <= read_entry.data;
         end
     end
 
