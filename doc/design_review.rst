@@ -160,3 +160,18 @@ which layout raises with port, hold, clock and tap cells, was suggested. The
 requirements set the depth once trial synthesis gives the area, so the first
 synthesis's cell count decides, and the README reports the final instance
 count beside it.
+
+Changes to the plan as built
+----------------------------
+
+Two points of the design differ from the plan, each for a reason found while
+the units were built. The specification describes the design as built.
+
+- The packer's position in each command is kept in the tracker's flops and
+  not saved to and restored from the context macro. Readiness needs the next
+  chunk of every command in every cycle, so a copy in flops was needed anyway,
+  and the macro now holds only the payload geometry that is written at
+  admission. This removes the save and restore from the tracker's pipeline.
+- The reset ``block`` and ``reset`` registers are copied into a flop on each
+  datapath clock, so that each domain's handshakes and logic change at the same
+  ``clk_div4`` edge without a combinational path from the core domain.

@@ -338,9 +338,11 @@ in the buffer. A payload of 512 bytes touches at most two chunks. The tracker
 picks a ready command round robin, compares every slot's tag and index with
 that command's next chunk, selects the match and advances, in two core cycles,
 and looks one chunk ahead so that a command's consecutive chunks leave without
-a gap. Commands take turns at payload ends. When the packer leaves a command
-at a payload end it writes the command's position to the context macro, and
-reads it back when the command's turn comes again. A cut that falls inside a
+a gap. Commands take turns at payload ends. Each command's position (the next
+chunk and the byte within it) is kept in the tracker's flops, because readiness
+depends on it in every cycle, and the context macro holds the payload geometry
+written at admission, which the tracker reads when the command's turn comes.
+A cut that falls inside a
 buffer beat makes the packer read that beat again, which costs a cycle only
 for commands whose host offset is not a multiple of 32 bytes.
 
