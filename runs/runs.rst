@@ -17,3 +17,30 @@ decided something, is the file named in the first column.
      - overflow
      - DRC
      - cell area (um2)
+   * - ``synth-d2`` (`synthesis <synthesis.rst>`_)
+     - 6eb711e
+     - synthesis, 78,369 cells
+     -
+     -
+     -
+     -
+     -
+     - 22,266
+   * - ``synth-d1`` (`synthesis <synthesis.rst>`_)
+     - 6eb711e
+     - synthesis, 74,524 cells
+     -
+     -
+     -
+     -
+     -
+     - 21,391
+   * - ``place-6eb711e`` (`record <place-6eb711e.rst>`_)
+     - 6eb711e
+     - detailed placement
+     - -43.9
+     - -6.51
+     -
+     -
+     -
+     - 12,946

@@ -9,24 +9,46 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
+![Placed design](runs/placed.png)
+
+*Detailed placement of run ``place-6eb711e``: the eight chunk-buffer macros
+in one row of facing bank pairs, the context macro in the west column.*
+
 The design is not signed off. This page states what is closed and what is
-open, and each figure names the run that gave it.
+open, and each figure names the run that gave it. The figures come from the
+RTL of commit 6eb711e; runs/ holds the records.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | not yet measured | |
-| sustained throughput | 1000 permille | not yet measured | |
-| 4 KB drain | 128 core cycles | not yet measured | |
-| release latency | 14 core cycles | not yet measured | |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | not yet measured | |
+| clk_core period, SS, placed | 1.0 ns, placed slack no worse than -50 ps | -43.9 ps worst, -6.5 ns total; the divided and ring clocks meet | `place-6eb711e` |
+| sustained throughput | 1000 permille | 993 permille, 56 idle host cycles in the window | bench run `workload` |
+| 4 KB drain | 128 core cycles | 196 core cycles | bench run `workload` |
+| release latency | 14 core cycles | 12 core cycles | bench run `workload` |
+| synthesized cells | about 50,000 | 78,369 at `STAGE_DEPTH` 2 (74,524 at 1) | `synth-d2`, `synth-d1` |
+| utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `place-6eb711e` |
+| SLVT share | at most 25% of cells | 0% (all LVT) | `place-6eb711e` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | not yet measured (no clock tree) | |
 | insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | not yet measured | |
 | skew in each domain, and core-to-divided | 80 ps at SS and FF | not yet measured | |
-| SLVT share | at most 25% of cells | not yet measured | |
-| utilization at start | 53%, 3:2 outline | not yet measured | |
 | static IR drop | 2% per rail (1% design target) | not yet measured | |
-| sign-off | SIGNOFF PASS, both modes, SS and FF | not run | |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not run on a routed design | |
+
+## Closed and open
+
+Closed: the specification and interface documents, the Python reference
+model, the Murphi models, the RTL at full size, the constraints of both
+modes, the flow through detailed placement with its floorplan, macro, pin,
+grid and scan-flop hooks, and the placed timing target. `signoff run --only
+lock,design` passes, and the early run on the placed database passes every
+check but the match of the two scan false paths, which need the chains.
+
+Open, each with a row in `signoff/pending`: six of the eleven bench runs,
+the throughput and drain figures, scan stitching and the scan shift
+simulation, the clock tree, routing, GDS and the whole sign-off, coverage,
+mutants and the gate-level runs. The block is one flat level, so the flat
+timing script for a hierarchy does not apply to it.
 
 ## Using it
 
