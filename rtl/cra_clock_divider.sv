@@ -12,7 +12,8 @@ module cra_clock_divider (
     output logic       clk_div2,
     output logic       clk_div4,
     output logic [1:0] div_phase,
-    output logic       reset_step
+    output logic       reset_step,
+    output logic       crossing_step
 );
 
     logic sync_taken;
@@ -43,6 +44,11 @@ module cra_clock_divider (
         div_phase <= phase_next;
         reset_step <= phase_next == 2'd2;
     end
+
+    // step of the core registers that clk_div4 logic reads
+    // The edge after a phase 2 cycle starts phase 3 and is never a clk_div4
+    // edge, unless a sync pulse taken in phase 2 makes it start phase 0.
+    assign crossing_step = reset_step & ~sync_taken;
 
     // scan bypass
     cra_clock_mux u_div2_mux (

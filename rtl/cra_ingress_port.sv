@@ -14,6 +14,7 @@ module cra_ingress_port #(
     input  logic         reset_div4,
     input  logic         reset_core,
     input  logic         test_enable,
+    input  logic         crossing_step,
 
     // decoder pins
     input  logic         dec_valid,
@@ -37,6 +38,7 @@ module cra_ingress_port #(
     output logic [3:0]   stage_beat,
     output logic [255:0] stage_data,
     input  logic         stage_pop,
+    input  logic         pop_snapshot,
 
     output logic         framing_toggle
 );
@@ -71,6 +73,8 @@ module cra_ingress_port #(
     logic [STAGE_DEPTH-1:0] write_toggle;
     logic [STAGE_DEPTH-1:0] read_pointer;
     logic [STAGE_DEPTH-1:0] read_toggle;
+    logic [STAGE_DEPTH-1:0] read_pointer_snapshot;
+    logic [STAGE_DEPTH-1:0] read_toggle_snapshot;
     logic [255:0]           entry_data [STAGE_DEPTH];
     logic [3:0]             entry_beat [STAGE_DEPTH];
     logic [STAGE_DEPTH-1:0] entry_phase;
@@ -104,9 +108,11 @@ module cra_ingress_port #(
     logic [3:0]             word_beat;
 
     // An entry counts as free in the cycle the arbiter pops it, because the
-    // macros take the popped data at the same edge as a new write.
+    // macros take the popped data at the same edge as a new write. The read
+    // side comes from the snapshot registers of the core side.
     assign full = write_toggle ^ read_toggle;
-    assign full_seen = full & ~(read_pointer & {STAGE_DEPTH{stage_pop}});
+    assign full_seen = (write_toggle ^ read_toggle_snapshot)
+                     & ~(read_pointer_snapshot & {STAGE_DEPTH{pop_snapshot}});
     assign entry_free = ~|(full_seen & write_pointer);
 
     assign word_odd = ~position[0];
@@ -317,20 +323,44 @@ module cra_ingress_port #(
     // While the arbiter pops the head, stage_data still carries the head for
     // the write tree, and the other outputs already show the entry behind it,
     // so the arbiter can pick the port again in the same cycle.
-    logic discard;
+    logic                   discard;
+    logic [STAGE_DEPTH-1:0] read_pointer_next;
+    logic [STAGE_DEPTH-1:0] read_toggle_next;
 
     assign stage_valid = stage_pop ? (next_full & phase_pass[next_phase]) : (head_full & phase_pass[head_phase]);
     assign stage_slot = stage_pop ? phase_slot[next_phase] : phase_slot[head_phase];
     assign stage_beat = stage_pop ? next_beat : head_beat;
     assign discard = ~stage_pop & head_full & phase_drop[head_phase];
 
+    assign read_pointer_next = (stage_pop | discard) ? rotate(read_pointer) : read_pointer;
+    assign read_toggle_next = (stage_pop | discard) ? (read_toggle ^ read_pointer) : read_toggle;
+
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             read_pointer <= STAGE_DEPTH'(1);
             read_toggle <= '0;
-        end else if (stage_pop | discard) begin
-            read_pointer <= rotate(read_pointer);
-            read_toggle <= read_toggle ^ read_pointer;
+        end else begin
+            read_pointer <= read_pointer_next;
+            read_toggle <= read_toggle_next;
+        end
+    end
+
+    // read side snapshot for the clk_div4 side
+    // The clk_div4 flops and the entries' clock gates never read read_pointer,
+    // read_toggle or stage_pop, because these change at the clk_div4 edge
+    // itself. In a zero-delay simulation clk_div4, a flop output of clk_core,
+    // rises after them, so the gates would latch the old values while the flops
+    // take the new ones. The snapshot loads only at the core edge that starts
+    // phase 3 and holds the read side of phase 3 across the clk_div4 edge.
+    always_ff @(posedge clk_core) begin
+        if (crossing_step) begin
+            if (reset_core) begin
+                read_pointer_snapshot <= STAGE_DEPTH'(1);
+                read_toggle_snapshot <= '0;
+            end else begin
+                read_pointer_snapshot <= read_pointer_next;
+                read_toggle_snapshot <= read_toggle_next;
+            end
         end
     end
 

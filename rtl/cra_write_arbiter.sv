@@ -10,6 +10,7 @@ module cra_write_arbiter
 (
     input  logic                          clk_core,
     input  logic                          reset_core,
+    input  logic                          crossing_step,
 
     // staged beats
     input  logic [PORTS-1:0]                stage_valid,
@@ -17,6 +18,7 @@ module cra_write_arbiter
     input  logic [PORTS-1:0][3:0]           stage_beat,
     input  logic [PORTS-1:0][BEAT_BITS-1:0] stage_data,
     output logic [PORTS-1:0]                stage_pop,
+    output logic [PORTS-1:0]                pop_snapshot,
 
     // bank bits of the packer's read request
     input  logic                            read_valid,
@@ -119,6 +121,19 @@ module cra_write_arbiter
     end
 
     assign stage_pop = select;
+
+    // The ports' clk_div4 side sees the pops of phase 3 through this copy of
+    // select, which loads only at the edge that starts phase 3 and so never
+    // changes at a clk_div4 edge.
+    always_ff @(posedge clk_core) begin
+        if (crossing_step) begin
+            if (reset_core) begin
+                pop_snapshot <= '0;
+            end else begin
+                pop_snapshot <= grant;
+            end
+        end
+    end
 
     always_comb begin
         write_row = 8'd0;

@@ -61,6 +61,7 @@ module mebsuta_cra #(
     logic       clk_div4;
     logic       ring_clock;
     logic       reset_step;
+    logic       crossing_step;
     logic       block_core;
     logic       reset_core;
     logic       block_div2;
@@ -82,6 +83,7 @@ module mebsuta_cra #(
     logic [PORTS-1:0][3:0]           stage_beat;
     logic [PORTS-1:0][BEAT_BITS-1:0] stage_data;
     logic [PORTS-1:0]                stage_pop;
+    logic [PORTS-1:0]                pop_snapshot;
     logic [PORTS-1:0]                framing_toggle;
 
     // chunk buffer
@@ -143,8 +145,9 @@ module mebsuta_cra #(
         .div_sync   (div_sync),
         .clk_div2   (clk_div2),
         .clk_div4   (clk_div4),
-        .div_phase  (div_phase),
-        .reset_step (reset_step)
+        .div_phase     (div_phase),
+        .reset_step    (reset_step),
+        .crossing_step (crossing_step)
     );
 
     cra_clock_mux u_ring_mux (
@@ -184,6 +187,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[0]),
         .dec_ready      (dec_ready[0]),
         .dec_first      (dec_first[0]),
@@ -201,6 +205,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[0]),
         .stage_data     (stage_data[0]),
         .stage_pop      (stage_pop[0]),
+        .pop_snapshot   (pop_snapshot[0]),
         .framing_toggle (framing_toggle[0])
     );
 
@@ -213,6 +218,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[1]),
         .dec_ready      (dec_ready[1]),
         .dec_first      (dec_first[1]),
@@ -230,6 +236,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[1]),
         .stage_data     (stage_data[1]),
         .stage_pop      (stage_pop[1]),
+        .pop_snapshot   (pop_snapshot[1]),
         .framing_toggle (framing_toggle[1])
     );
 
@@ -242,6 +249,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[2]),
         .dec_ready      (dec_ready[2]),
         .dec_first      (dec_first[2]),
@@ -259,6 +267,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[2]),
         .stage_data     (stage_data[2]),
         .stage_pop      (stage_pop[2]),
+        .pop_snapshot   (pop_snapshot[2]),
         .framing_toggle (framing_toggle[2])
     );
 
@@ -271,6 +280,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[3]),
         .dec_ready      (dec_ready[3]),
         .dec_first      (dec_first[3]),
@@ -288,6 +298,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[3]),
         .stage_data     (stage_data[3]),
         .stage_pop      (stage_pop[3]),
+        .pop_snapshot   (pop_snapshot[3]),
         .framing_toggle (framing_toggle[3])
     );
 
@@ -300,6 +311,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[4]),
         .dec_ready      (dec_ready[4]),
         .dec_first      (dec_first[4]),
@@ -317,6 +329,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[4]),
         .stage_data     (stage_data[4]),
         .stage_pop      (stage_pop[4]),
+        .pop_snapshot   (pop_snapshot[4]),
         .framing_toggle (framing_toggle[4])
     );
 
@@ -329,6 +342,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[5]),
         .dec_ready      (dec_ready[5]),
         .dec_first      (dec_first[5]),
@@ -346,6 +360,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[5]),
         .stage_data     (stage_data[5]),
         .stage_pop      (stage_pop[5]),
+        .pop_snapshot   (pop_snapshot[5]),
         .framing_toggle (framing_toggle[5])
     );
 
@@ -358,6 +373,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[6]),
         .dec_ready      (dec_ready[6]),
         .dec_first      (dec_first[6]),
@@ -375,6 +391,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[6]),
         .stage_data     (stage_data[6]),
         .stage_pop      (stage_pop[6]),
+        .pop_snapshot   (pop_snapshot[6]),
         .framing_toggle (framing_toggle[6])
     );
 
@@ -387,6 +404,7 @@ module mebsuta_cra #(
         .reset_div4     (reset_div4),
         .reset_core     (reset_core),
         .test_enable    (scan_en),
+        .crossing_step  (crossing_step),
         .dec_valid      (dec_valid[7]),
         .dec_ready      (dec_ready[7]),
         .dec_first      (dec_first[7]),
@@ -404,6 +422,7 @@ module mebsuta_cra #(
         .stage_beat     (stage_beat[7]),
         .stage_data     (stage_data[7]),
         .stage_pop      (stage_pop[7]),
+        .pop_snapshot   (pop_snapshot[7]),
         .framing_toggle (framing_toggle[7])
     );
 
@@ -411,11 +430,13 @@ module mebsuta_cra #(
     cra_write_arbiter u_arbiter (
         .clk_core        (clk_core),
         .reset_core      (reset_core),
+        .crossing_step   (crossing_step),
         .stage_valid     (stage_valid),
         .stage_slot      (stage_slot),
         .stage_beat      (stage_beat),
         .stage_data      (stage_data),
         .stage_pop       (stage_pop),
+        .pop_snapshot    (pop_snapshot),
         .read_valid      (read_valid),
         .read_beat       (read_beat[1:0]),
         .write_valid     (write_valid),

@@ -10,6 +10,7 @@ module ingress_slice
     input  logic                          reset_div4,
     input  logic                          reset_core,
     input  logic                          test_enable,
+    input  logic                          crossing_step,
 
     input  logic [PORTS-1:0]              dec_valid,
     output logic [PORTS-1:0]              dec_ready,
@@ -42,6 +43,7 @@ module ingress_slice
     logic [PORTS-1:0][3:0]            stage_beat;
     logic [PORTS-1:0][BEAT_BITS-1:0]  stage_data;
     logic [PORTS-1:0]                 stage_pop;
+    logic [PORTS-1:0]                 pop_snapshot;
     logic [BANKS-1:0]                 write_valid;
     logic [7:0]                       write_row;
     logic [BEAT_BITS-1:0]             write_data;
@@ -56,6 +58,7 @@ module ingress_slice
             .reset_div4     (reset_div4),
             .reset_core     (reset_core),
             .test_enable    (test_enable),
+            .crossing_step  (crossing_step),
             .dec_valid      (dec_valid[p]),
             .dec_ready      (dec_ready[p]),
             .dec_first      (dec_first[p]),
@@ -73,6 +76,7 @@ module ingress_slice
             .stage_beat     (stage_beat[p]),
             .stage_data     (stage_data[p]),
             .stage_pop      (stage_pop[p]),
+            .pop_snapshot   (pop_snapshot[p]),
             .framing_toggle (framing_toggle[p])
         );
     end
@@ -80,11 +84,13 @@ module ingress_slice
     cra_write_arbiter u_arbiter (
         .clk_core        (clk_core),
         .reset_core      (reset_core),
+        .crossing_step   (crossing_step),
         .stage_valid     (stage_valid),
         .stage_slot      (stage_slot),
         .stage_beat      (stage_beat),
         .stage_data      (stage_data),
         .stage_pop       (stage_pop),
+        .pop_snapshot    (pop_snapshot),
         .read_valid      (read_valid),
         .read_beat       (read_beat[1:0]),
         .write_valid     (write_valid),

@@ -28,6 +28,7 @@ module ingress_tb;
     int    ack_jitter;
     int    hold_pct;
     int    hold_cycles;
+    int    hold_sweep;
     int    drop_pct;
     int    gap_pct;
     int    framing_pct;
@@ -42,6 +43,7 @@ module ingress_tb;
     logic clk_core = 1'b0;
     logic clk_div2 = 1'b0;
     logic clk_div4 = 1'b0;
+    logic crossing_step = 1'b0;
     int   phase = 3;
 
     initial begin
@@ -49,11 +51,18 @@ module ingress_tb;
             #(PERIOD / 2);
             phase = (phase + 1) % 4;
             clk_core = 1'b1;
-            clk_div2 = (phase == 0) || (phase == 2);
-            clk_div4 = (phase == 0) || (phase == 1);
             #(PERIOD / 2);
             clk_core = 1'b0;
         end
+    end
+
+    // The divided clocks are clk_core flops, as in the divider, so in
+    // simulation they rise after the core registers of the same edge have
+    // changed.
+    always @(posedge clk_core) begin
+        clk_div2 <= (phase == 0) || (phase == 2);
+        clk_div4 <= (phase == 0) || (phase == 1);
+        crossing_step <= (phase == 2);
     end
 
     // design under test
@@ -89,6 +98,7 @@ module ingress_tb;
         .reset_div4      (reset),
         .reset_core      (reset),
         .test_enable     (1'b0),
+        .crossing_step   (crossing_step),
         .dec_valid       (dec_valid),
         .dec_ready       (dec_ready),
         .dec_first       (dec_first),
@@ -165,6 +175,21 @@ module ingress_tb;
     logic [5:0]       source_index [PORTS];
     bit               sources_on = 1'b1;
 
+    // pin values for the next clk_div4 edge
+    logic [PORTS-1:0]        next_valid = '0;
+    logic [PORTS-1:0]        next_first = '0;
+    logic [PORTS-1:0][127:0] next_data = '0;
+    logic [PORTS-1:0][5:0]   next_tag = '0;
+    logic [PORTS-1:0][5:0]   next_index = '0;
+
+    always @(posedge clk_div4) begin
+        dec_valid <= next_valid;
+        dec_first <= next_first;
+        dec_data <= next_data;
+        dec_tag <= next_tag;
+        dec_index <= next_index;
+    end
+
     // reference ports, following the framing rule
     int               reference_position [PORTS];
     int               reference_current [PORTS];
@@ -215,7 +240,9 @@ module ingress_tb;
     int               latency_min = 1000;
     int               latency_max = 0;
     int               held_words_max = 0;
+    int               held_words_min = 1000;
     int               held_chunks = 0;
+    int               held_phases [4] = '{0, 0, 0, 0};
     int               writes = 0;
     int               reads = 0;
     int               dropped_chunks = 0;
@@ -327,15 +354,15 @@ module ingress_tb;
                 PARTIAL:     first = 1'b0;
                 default:     first = (source_word[p] == 0);
             endcase
-            dec_valid[p] <= 1'b1;
-            dec_first[p] <= first;
-            dec_data[p] <= word_value(source_id[p], source_word[p]);
-            dec_tag[p] <= source_tag[p];
-            dec_index[p] <= source_index[p];
+            next_valid[p] = 1'b1;
+            next_first[p] = first;
+            next_data[p] = word_value(source_id[p], source_word[p]);
+            next_tag[p] = source_tag[p];
+            next_index[p] = source_index[p];
         end else begin
-            dec_valid[p] <= 1'b0;
-            dec_first[p] <= 1'b0;
-            dec_data[p] <= '0;
+            next_valid[p] = 1'b0;
+            next_first[p] = 1'b0;
+            next_data[p] = '0;
         end
     endtask
 
@@ -363,7 +390,7 @@ module ingress_tb;
                     manager_accept[p] = !chance(drop_pct);
                     manager_held[p] = chance(hold_pct);
                     manager_due[p] = $time + longint'(PERIOD) * (ack_latency + (ack_jitter > 0 ? $urandom % (ack_jitter + 1) : 0)
-                                     + (manager_held[p] ? hold_cycles : 0));
+                                     + (manager_held[p] ? hold_cycles + (hold_sweep ? n % 8 : 0) : 0));
                     manager_state[p] = 1;
                 end
             end
@@ -388,8 +415,12 @@ module ingress_tb;
             end
             if (manager_held[p]) begin
                 held_chunks++;
+                held_phases[phase]++;
                 if (chunk_words[n] > held_words_max) begin
                     held_words_max = chunk_words[n];
+                end
+                if (chunk_words[n] < held_words_min) begin
+                    held_words_min = chunk_words[n];
                 end
             end
             if (manager_accept[p]) begin
@@ -668,6 +699,7 @@ module ingress_tb;
         ack_jitter = 0;
         hold_pct = 0;
         hold_cycles = 0;
+        hold_sweep = 0;
         drop_pct = 0;
         gap_pct = 0;
         framing_pct = 0;
@@ -703,6 +735,12 @@ module ingress_tb;
                 hold_cycles = 200;
                 ack_jitter = 20;
                 offsets = 1;
+            end
+            "late_slot": begin
+                serial = 40;
+                hold_pct = 100;
+                hold_cycles = 4 * CAPACITY + 8;
+                hold_sweep = 1;
             end
             "framing": begin
                 framing_pct = 25;
@@ -809,6 +847,17 @@ module ingress_tb;
         end
         if (test == "holds" && held_words_max != CAPACITY) begin
             fail($sformatf("a held chunk took at most %0d words, expected %0d", held_words_max, CAPACITY));
+        end
+        if (test == "late_slot") begin
+            if (held_words_min != CAPACITY || held_words_max != CAPACITY) begin
+                fail($sformatf("held chunks took %0d to %0d words before their slot, expected %0d",
+                               held_words_min, held_words_max, CAPACITY));
+            end
+            for (int k = 0; k < 4; k++) begin
+                if (held_phases[k] == 0) begin
+                    fail($sformatf("no slot arrived in clk_div4 phase %0d", k));
+                end
+            end
         end
         if (accepted == 0 || reads == 0) begin
             fail("no chunk went through");

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 build=${BUILD_DIR:-build/unit/ingress}
 depths=${DEPTHS:-"1 2 3 4"}
-tests=${TESTS:-"latency stream aligned gaps holds framing reset"}
+tests=${TESTS:-"latency stream aligned gaps holds late_slot framing reset"}
 seeds=${SEEDS:-"1 2"}
 passed=0
 failed=0

@@ -16,7 +16,7 @@ set_output_delay -clock clk_div4 1.8 [get_ports dec_ready*]
 
 # neighbouring core units: their flops drive us, and they keep half a cycle for what we drive
 set_input_delay -clock clk_core 0.2 [get_ports {hdr_ack* hdr_accept* hdr_slot* read_valid read_slot* read_beat*}]
-set_input_delay -clock clk_core 0.2 [get_ports reset_core]
+set_input_delay -clock clk_core 0.2 [get_ports {reset_core crossing_step}]
 
 # block_div4 and reset_div4 are taken as clk_div4 levels, which dec_ready needs
 set_input_delay -clock clk_div4 0.2 [get_ports {block_div4 reset_div4}]
