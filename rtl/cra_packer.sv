@@ -216,13 +216,15 @@ module cra_packer
     // The beat to issue comes from the current payload, or, when the packer is idle, it is
     // the first beat of the payload arriving from the geometry stage, which saves a cycle
     // of release latency. So that nothing but the request and its token hangs on the
-    // context word, that first beat waits for four credits, takes no direct beat in the
-    // next cycle, and its lines leave the credit count one cycle late.
+    // context word, that first beat waits for two credits, the most lines one beat can
+    // complete, takes no direct beat in the next cycle, and its lines leave the credit
+    // count one cycle late. The beat after it sees the credits less those lines.
     flags_t     current_flags;
     flags_t     incoming_flags;
     flags_t     flags;
     logic [1:0] current_lines;
     logic [1:0] direct_lines;
+    logic [3:0] spare_credits;
     payload_t   issuing;
     logic [4:0] issue_beat;
     logic       issue_first;
@@ -238,14 +240,15 @@ module cra_packer
     assign issue_first = current_valid ? at_first : 1'b1;
     assign current_lines = line_count(current_flags.last, current_flags.crossing, current_flags.completes);
     assign direct_lines = line_count(tokens[0].last, tokens[0].crossing, tokens[0].completes);
+    assign spare_credits = direct_fired ? credits - {2'b0, direct_lines} : credits;
 
     always_comb begin
         // the beat issued last cycle completes two lines: leave the carry line its push
         bubble = read_valid && tokens[0].last && tokens[0].crossing;
         if (current_valid) begin
-            fire = !bubble && (credits >= {2'b0, current_lines});
+            fire = !bubble && (spare_credits >= {2'b0, current_lines});
         end else begin
-            fire = record_valid && !bubble && !direct_fired && (credits >= 4'd4);
+            fire = record_valid && !bubble && !direct_fired && (credits >= 4'd2);
         end
     end
 
