@@ -12,11 +12,11 @@ module cra_clock_divider (
     output logic       clk_div2,
     output logic       clk_div4,
     output logic [1:0] div_phase,
-    output logic       reset_step,
     output logic       crossing_step
 );
 
     logic sync_taken;
+    logic phase_two;
     logic div2_wave;
     logic div4_wave;
     logic div2_next;
@@ -39,16 +39,16 @@ module cra_clock_divider (
         div4_wave <= div4_next;
     end
 
-    // phase for the pins, and phase 2 for the reset control
+    // phase for the pins, and phase 2 for the crossing step
     always_ff @(posedge clk_core) begin
         div_phase <= phase_next;
-        reset_step <= phase_next == 2'd2;
+        phase_two <= phase_next == 2'd2;
     end
 
-    // step of the core registers that clk_div4 logic reads
-    // The edge after a phase 2 cycle starts phase 3 and is never a clk_div4
-    // edge, unless a sync pulse taken in phase 2 makes it start phase 0.
-    assign crossing_step = reset_step & ~sync_taken;
+    // step of the core registers that divided logic reads
+    // The edge after a phase 2 cycle starts phase 3 and is an edge of neither
+    // divided clock, unless a sync pulse taken in phase 2 makes it start phase 0.
+    assign crossing_step = phase_two & ~sync_taken;
 
     // scan bypass
     cra_clock_mux u_div2_mux (

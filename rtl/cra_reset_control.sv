@@ -1,10 +1,10 @@
 // Reset synchronizers and the block and reset registers of each domain.
 // rst_n is synchronized on clk_core, and the block and reset registers follow
-// it only at the core edge that starts phase 3 (reset_step is high in phase 2),
-// so every core, clk_div2 and clk_div4 flop sees them change at the same
-// clk_div4 edge. On assertion block rises first and reset one clk_div4 cycle
-// later, and on release reset falls first and block one clk_div4 cycle later.
-// Block is copied into a flop of each datapath clock, so a port that gates its
+// it only at the core edge that starts phase 3 (crossing_step), so every core,
+// clk_div2 and clk_div4 flop sees them change at the same clk_div4 edge. On
+// assertion block rises first and reset one clk_div4 cycle later, and on
+// release reset falls first and block one clk_div4 cycle later. Block is
+// copied into a flop of each datapath clock, so a port that gates its
 // handshake output with it changes at that clock's own edge. The ring does the
 // same one ring cycle apart. In scan mode the reset ports drive every output
 // directly.
@@ -16,7 +16,7 @@ module cra_reset_control (
     input  logic       scan_mode,
     input  logic       rst_n,
     input  logic       rst_ring_n,
-    input  logic       reset_step,
+    input  logic       crossing_step,
     output logic       block_core,
     output logic       reset_core,
     output logic       block_div2,
@@ -45,8 +45,10 @@ module cra_reset_control (
         .data_out (rst_n_sync)
     );
 
+    // A div_sync pulse taken in phase 2 turns the edge after it into a
+    // divided edge, so the step waits for the next phase 3 instead.
     always_ff @(posedge clk_core) begin
-        if (reset_step) begin
+        if (crossing_step) begin
             if (!rst_n_sync) begin
                 datapath_block <= 1'b1;
                 datapath_reset <= datapath_block;

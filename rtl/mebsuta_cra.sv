@@ -60,7 +60,6 @@ module mebsuta_cra #(
     logic       clk_div2;
     logic       clk_div4;
     logic       ring_clock;
-    logic       reset_step;
     logic       crossing_step;
     logic       block_core;
     logic       reset_core;
@@ -140,13 +139,12 @@ module mebsuta_cra #(
 
     // clocks
     cra_clock_divider u_divider (
-        .clk_core   (clk_core),
-        .scan_mode  (scan_mode),
-        .div_sync   (div_sync),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
+        .clk_core      (clk_core),
+        .scan_mode     (scan_mode),
+        .div_sync      (div_sync),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
         .div_phase     (div_phase),
-        .reset_step    (reset_step),
         .crossing_step (crossing_step)
     );
 
@@ -159,22 +157,22 @@ module mebsuta_cra #(
 
     // resets
     cra_reset_control u_reset (
-        .clk_core   (clk_core),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .clk_ring   (ring_clock),
-        .scan_mode  (scan_mode),
-        .rst_n      (rst_n),
-        .rst_ring_n (rst_ring_n),
-        .reset_step (reset_step),
-        .block_core (block_core),
-        .reset_core (reset_core),
-        .block_div2 (block_div2),
-        .reset_div2 (reset_div2),
-        .block_div4 (block_div4),
-        .reset_div4 (reset_div4),
-        .block_ring (block_ring),
-        .reset_ring (reset_ring)
+        .clk_core      (clk_core),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .clk_ring      (ring_clock),
+        .scan_mode     (scan_mode),
+        .rst_n         (rst_n),
+        .rst_ring_n    (rst_ring_n),
+        .crossing_step (crossing_step),
+        .block_core    (block_core),
+        .reset_core    (reset_core),
+        .block_div2    (block_div2),
+        .reset_div2    (reset_div2),
+        .block_div4    (block_div4),
+        .reset_div4    (reset_div4),
+        .block_ring    (block_ring),
+        .reset_ring    (reset_ring)
     );
 
     // decoder ports

@@ -10,16 +10,16 @@ module tb_clock_divider;
     logic       clk_div2;
     logic       clk_div4;
     logic [1:0] div_phase;
-    logic       reset_step;
+    logic       crossing_step;
 
     cra_clock_divider dut (
-        .clk_core   (clk_core),
-        .scan_mode  (scan_mode),
-        .div_sync   (div_sync),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .div_phase  (div_phase),
-        .reset_step (reset_step)
+        .clk_core      (clk_core),
+        .scan_mode     (scan_mode),
+        .div_sync      (div_sync),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .div_phase     (div_phase),
+        .crossing_step (crossing_step)
     );
 
     always #0.5 clk_core = ~clk_core;
@@ -46,9 +46,15 @@ module tb_clock_divider;
 
     // A pulse sampled at core edge k gives phase 0 from edge k+1.
     logic sync_sampled = 1'b0;
+    logic step_taken = 1'b0;
+    int steps = 0;
+    int steps_skipped = 0;
 
     always @(posedge clk_core) begin
         edge_count++;
+        step_taken = crossing_step;
+        steps += int'(crossing_step);
+        steps_skipped += int'(expected_phase == 2 && sync_sampled);
         if (sync_sampled) begin
             expected_phase = 0;
             last_sync_edge = edge_count;
@@ -66,8 +72,11 @@ module tb_clock_divider;
             if (div_phase != 2'(expected_phase)) begin
                 fail($sformatf("div_phase %0d, expected %0d", div_phase, expected_phase));
             end
-            if (reset_step != (expected_phase == 2)) begin
-                fail($sformatf("reset_step %0b in phase %0d", reset_step, expected_phase));
+            if (crossing_step != (expected_phase == 2 && !sync_sampled)) begin
+                fail($sformatf("crossing_step %0b in phase %0d, sync %0b", crossing_step, expected_phase, sync_sampled));
+            end
+            if (step_taken && ((clk_div2 && !div2_last) || (clk_div4 && !div4_last))) begin
+                fail("a divided clock rose at the edge after crossing_step");
             end
             if (clk_div2 != (expected_phase == 0 || expected_phase == 2)) begin
                 fail($sformatf("clk_div2 %0b in phase %0d", clk_div2, expected_phase));
@@ -172,10 +181,14 @@ module tb_clock_divider;
         if (restarts != 13) begin
             fail($sformatf("%0d restarts, expected 13", restarts));
         end
+        if (steps_skipped != 2) begin
+            fail($sformatf("%0d pulses taken in phase 2, expected 2", steps_skipped));
+        end
         if (checked_cycles < 180) begin
             fail($sformatf("only %0d cycles checked", checked_cycles));
         end
-        $display("divider: %0d cycles checked, %0d restarts, %0d errors", checked_cycles, restarts, errors);
+        $display("divider: %0d cycles checked, %0d restarts, %0d crossing steps, %0d skipped by a pulse in phase 2, %0d errors",
+                 checked_cycles, restarts, steps, steps_skipped, errors);
         if (errors == 0) begin
             $display("PASS");
         end else begin

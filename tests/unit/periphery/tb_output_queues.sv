@@ -13,7 +13,7 @@ module tb_output_queues;
     logic         clk_div2;
     logic         clk_div4;
     logic [1:0]   div_phase;
-    logic         reset_step;
+    logic         crossing_step;
     logic         block_core;
     logic         reset_core;
     logic         block_div2;
@@ -48,32 +48,32 @@ module tb_output_queues;
     logic [127:0] cpl_data;
 
     cra_clock_divider u_divider (
-        .clk_core   (clk_core),
-        .scan_mode  (1'b0),
-        .div_sync   (div_sync),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .div_phase  (div_phase),
-        .reset_step (reset_step)
+        .clk_core      (clk_core),
+        .scan_mode     (1'b0),
+        .div_sync      (div_sync),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .div_phase     (div_phase),
+        .crossing_step (crossing_step)
     );
 
     cra_reset_control u_reset (
-        .clk_core   (clk_core),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .clk_ring   (clk_ring),
-        .scan_mode  (1'b0),
-        .rst_n      (rst_n),
-        .rst_ring_n (1'b1),
-        .reset_step (reset_step),
-        .block_core (block_core),
-        .reset_core (reset_core),
-        .block_div2 (block_div2),
-        .reset_div2 (reset_div2),
-        .block_div4 (block_div4),
-        .reset_div4 (reset_div4),
-        .block_ring (block_ring),
-        .reset_ring (reset_ring)
+        .clk_core      (clk_core),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .clk_ring      (clk_ring),
+        .scan_mode     (1'b0),
+        .rst_n         (rst_n),
+        .rst_ring_n    (1'b1),
+        .crossing_step (crossing_step),
+        .block_core    (block_core),
+        .reset_core    (reset_core),
+        .block_div2    (block_div2),
+        .reset_div2    (reset_div2),
+        .block_div4    (block_div4),
+        .reset_div4    (reset_div4),
+        .block_ring    (block_ring),
+        .reset_ring    (reset_ring)
     );
 
     cra_host_queue u_host_queue (

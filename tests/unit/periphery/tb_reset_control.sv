@@ -15,7 +15,7 @@ module tb_reset_control;
     logic       clk_div2;
     logic       clk_div4;
     logic [1:0] div_phase;
-    logic       reset_step;
+    logic       crossing_step;
     logic       block_core;
     logic       reset_core;
     logic       block_div2;
@@ -26,32 +26,32 @@ module tb_reset_control;
     logic       reset_ring;
 
     cra_clock_divider u_divider (
-        .clk_core   (clk_core),
-        .scan_mode  (scan_mode),
-        .div_sync   (div_sync),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .div_phase  (div_phase),
-        .reset_step (reset_step)
+        .clk_core      (clk_core),
+        .scan_mode     (scan_mode),
+        .div_sync      (div_sync),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .div_phase     (div_phase),
+        .crossing_step (crossing_step)
     );
 
     cra_reset_control dut (
-        .clk_core   (clk_core),
-        .clk_div2   (clk_div2),
-        .clk_div4   (clk_div4),
-        .clk_ring   (clk_ring),
-        .scan_mode  (scan_mode),
-        .rst_n      (rst_n),
-        .rst_ring_n (rst_ring_n),
-        .reset_step (reset_step),
-        .block_core (block_core),
-        .reset_core (reset_core),
-        .block_div2 (block_div2),
-        .reset_div2 (reset_div2),
-        .block_div4 (block_div4),
-        .reset_div4 (reset_div4),
-        .block_ring (block_ring),
-        .reset_ring (reset_ring)
+        .clk_core      (clk_core),
+        .clk_div2      (clk_div2),
+        .clk_div4      (clk_div4),
+        .clk_ring      (clk_ring),
+        .scan_mode     (scan_mode),
+        .rst_n         (rst_n),
+        .rst_ring_n    (rst_ring_n),
+        .crossing_step (crossing_step),
+        .block_core    (block_core),
+        .reset_core    (reset_core),
+        .block_div2    (block_div2),
+        .reset_div2    (reset_div2),
+        .block_div4    (block_div4),
+        .reset_div4    (reset_div4),
+        .block_ring    (block_ring),
+        .reset_ring    (reset_ring)
     );
 
     always #0.5 clk_core = ~clk_core;
@@ -207,6 +207,83 @@ module tb_reset_control;
         datapath_cases++;
     endtask
 
+    // A div_sync pulse taken in phase 2 makes the next edge a divided edge, so
+    // the step of that cycle must wait for the next phase 3. One datapath
+    // reset, with such a pulse before the step given by its number (0 block
+    // rises, 1 reset rises, 2 reset falls, 3 block falls).
+    real worst_restart_assert = 0.0;
+    real worst_restart_release = 0.0;
+    int restart_cases = 0;
+
+    task automatic pulse_before_step();
+        do begin
+            @(negedge clk_core);
+        end while (div_phase != 2'd1);
+        div_sync = 1'b1;
+        @(negedge clk_core);
+        div_sync = 1'b0;
+    endtask
+
+    task automatic datapath_reset_restart(int step);
+        realtime fall_time;
+        realtime rise_time;
+        real block_gap;
+        real reset_gap;
+
+        do begin
+            @(negedge clk_core);
+        end while (div_phase != 2'd3);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        if (step == 1) begin
+            @(posedge block_core);
+        end
+        if (step <= 1) begin
+            pulse_before_step();
+        end
+        repeat (16) @(posedge clk_core);
+        block_gap = (step == 1) ? 6.0 : 3.0;
+        if (!reset_core || !block_core || !near(reset_rise - block_rise, block_gap)) begin
+            fail($sformatf("restart before step %0d: reset rose %0.2f ns after block", step, reset_rise - block_rise));
+        end
+        if (handshake !== 1'b0 || handshake_fall - block_rise > 0.11) begin
+            fail($sformatf("restart before step %0d: handshake did not fall at the clk_div4 edge of block", step));
+        end
+        if (handshake_fall - fall_time > 10.0) begin
+            fail($sformatf("restart before step %0d: handshake fell %0.2f ns after rst_n", step, handshake_fall - fall_time));
+        end
+        if (handshake_fall - fall_time > worst_restart_assert) begin
+            worst_restart_assert = handshake_fall - fall_time;
+        end
+
+        do begin
+            @(negedge clk_core);
+        end while (div_phase != 2'd3);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        if (step == 3) begin
+            @(negedge reset_core);
+        end
+        if (step >= 2) begin
+            pulse_before_step();
+        end
+        repeat (16) @(posedge clk_core);
+        reset_gap = (step == 3) ? 8.0 : 5.0;
+        if (reset_core || block_core || !near(block_fall - reset_fall, reset_gap)) begin
+            fail($sformatf("restart before step %0d: block fell %0.2f ns after reset", step, block_fall - reset_fall));
+        end
+        if (reset_fall + 1.0 - rise_time > 10.0) begin
+            fail($sformatf("restart before step %0d: logic left reset %0.2f ns after rst_n", step, reset_fall + 1.0 - rise_time));
+        end
+        if (reset_fall + 1.0 - rise_time > worst_restart_release) begin
+            worst_restart_release = reset_fall + 1.0 - rise_time;
+        end
+        if (!handshake || handshake_rise - block_fall > 0.11) begin
+            fail($sformatf("restart before step %0d: handshake did not resume at the clk_div4 edge of block", step));
+        end
+        restart_cases++;
+    endtask
+
     // One ring reset, asserted and released at the given offsets in ns
     task automatic ring_reset(real assert_offset, real release_offset);
         realtime fall_time;
@@ -284,6 +361,11 @@ module tb_reset_control;
             ring_reset(1.0, 4.0);
         join
 
+        // a restart in the phase 2 cycle of each step
+        for (int step = 0; step < 4; step++) begin
+            datapath_reset_restart(step);
+        end
+
         // scan bypass
         scan_mode = 1'b1;
         #0.2;
@@ -309,7 +391,9 @@ module tb_reset_control;
                  worst_assert, worst_release);
         $display("worst ring: handshake falls %0.2f ns after rst_ring_n, logic leaves reset %0.2f ns after release",
                  worst_ring_assert, worst_ring_release);
-        if (datapath_cases != 9 || ring_cases != 5) begin
+        $display("restarts in a step cycle: %0d resets, handshakes fall %0.2f ns after rst_n, logic leaves reset %0.2f ns after release",
+                 restart_cases, worst_restart_assert, worst_restart_release);
+        if (datapath_cases != 9 || ring_cases != 5 || restart_cases != 4) begin
             fail("not every reset case ran");
         end
         if (errors == 0) begin

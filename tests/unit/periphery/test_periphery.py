@@ -10,7 +10,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "periphery"
+BUILD = ROOT / os.environ.get("BUILD_DIR", "build") / "periphery"
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 
 # Kit cells that the RTL instantiates, with the kit file that models each.
@@ -55,12 +55,33 @@ def kit_models():
     return path
 
 
-def build(bench):
+# A divider whose crossing step ignores a sync pulse taken in phase 2, so the
+# reset registers step at the restart edge, which is a divided edge.
+STEP_AT_RESTART = ("cra_clock_divider", "assign crossing_step = phase_two & ~sync_taken;",
+                   "assign crossing_step = phase_two;")
+
+
+def changed_source(name, old, new):
+    """Write a copy of an RTL file with one line replaced, for a bad case."""
+    text = (ROOT / "rtl" / f"{name}.sv").read_text()
+    if old not in text:
+        raise RuntimeError(f"{name}: '{old}' not found")
+    path = BUILD / "changed" / f"{name}.sv"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def build(bench, change=None):
     models = kit_models()
     sources = [ROOT / "rtl" / "cra_pkg.sv"]
-    sources += [ROOT / "rtl" / f"{name}.sv" for name in WRAPPERS + BENCHES[bench]]
+    for name in WRAPPERS + BENCHES[bench]:
+        if change is not None and change[0] == name:
+            sources.append(changed_source(*change))
+        else:
+            sources.append(ROOT / "rtl" / f"{name}.sv")
     sources += [models, HERE / f"{bench}.sv"]
-    out = BUILD / bench
+    out = BUILD / (bench if change is None else f"{bench}_changed")
     command = [
         "verilator", "--binary", "--timing", "-j", "2",
         "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -71,8 +92,8 @@ def build(bench):
     return out / bench
 
 
-def run(bench):
-    binary = build(bench)
+def run(bench, change=None):
+    binary = build(bench, change)
     result = subprocess.run([str(binary)], cwd=ROOT, capture_output=True, text=True, timeout=300)
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     return result.returncode, lines
@@ -85,6 +106,15 @@ def test_bench(bench):
     assert returncode == 0, "\n".join(lines[-20:])
     assert not failures, "\n".join(failures[:20])
     assert lines and lines[-1] == "PASS", "\n".join(lines[-20:])
+
+
+@pytest.mark.parametrize("bench", ["tb_clock_divider", "tb_reset_control"])
+def test_step_at_restart_fails(bench):
+    returncode, lines = run(bench, STEP_AT_RESTART)
+    assert returncode == 0, "\n".join(lines[-20:])
+    assert lines and lines[-1] == "FAIL", "\n".join(lines[-20:])
+    expected = "crossing_step 1 in phase 2" if bench == "tb_clock_divider" else "reset changed into phase 0"
+    assert any(expected in line for line in lines), "\n".join(lines[-20:])
 
 
 if __name__ == "__main__":
