@@ -61,3 +61,39 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl
+
+# Stages after placement
+# flow.mk names the stage on each make line (FLOW_STAGE), and these settings
+# reach only the clock tree, routing and final stages, so that the earlier
+# stages keep the slow corner alone that they were run with.
+ifneq ($(filter cts grt route final,$(FLOW_STAGE)),)
+
+# Corners
+# Both fakeram views are typical only. They serve both corners, and the SDC
+# derates their delays by 10% each way.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+# report_checks -from a port never ends where the clock mux selects ahead of
+# the reference pin, so the stage reports are our own.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clusters of 40 take one level off the register tree.
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/report_timing.tcl
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_report.tcl
+
+endif

@@ -24,19 +24,26 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/mebsuta_cra/$(FLOW_VARIANT)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mebsuta_cra/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mebsuta_cra/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan global_place place flow_hashes check_floorplan
+.PHONY: synth floorplan global_place place cts global_route route final flow_hashes check_floorplan
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+global_route: $(FLOW_STAMPS)/global_route.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
 
 # Stage hashes
 # Each stage's hash covers the content of its inputs and its settings as ORFS expands them,
 # and a hash file is rewritten only when it changes, so file dates never trigger a stage.
+# The stages after placement see more settings (FLOW_STAGE in config.mk), so they are read apart.
 flow_hashes:
 	@mkdir -p $(FLOW_STAMPS)
+	@$(ORFS) FLOW_STAGE=final vars >/dev/null
+	@mv $(FLOW_OBJECTS)/vars.sh $(FLOW_OBJECTS)/vars_late.sh
 	@$(ORFS) vars >/dev/null
-	@python3 flow/stage_hash.py $(FLOW_OBJECTS)/vars.sh $(FLOW_STAMPS)
+	@python3 flow/stage_hash.py $(FLOW_OBJECTS)/vars.sh $(FLOW_STAMPS) $(FLOW_OBJECTS)/vars_late.sh
 
 $(FLOW_STAMPS)/%.hash: flow_hashes ;
 
@@ -63,6 +70,27 @@ global_place: $(FLOW_STAMPS)/floorplan.done
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
 	$(ORFS) do-place
+	touch $@
+
+# Clock tree, from the placed database
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	$(ORFS) FLOW_STAGE=cts do-cts
+	touch $@
+
+# Global route with repair and antennas, from the clock tree database
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS)/cts.done
+	$(ORFS) FLOW_STAGE=grt do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells, from the global route database
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
+	$(ORFS) FLOW_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final report and views, GDS, from the routed database
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(ORFS) FLOW_STAGE=final do-finish
+	$(ORFS) FLOW_STAGE=final do-gds
 	touch $@
 
 # Floorplan and scan targets on the placed design

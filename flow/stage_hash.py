@@ -18,7 +18,14 @@ STAGES = [
     ("synth", ["synth"]),
     ("floorplan", ["floorplan"]),
     ("place", ["place"]),
+    ("cts", ["cts"]),
+    ("global_route", ["grt"]),
+    ("route", ["route"]),
+    ("final", ["final"]),
 ]
+
+# Stages that read the settings of the stages after placement (FLOW_STAGE in config.mk)
+LATE_STAGES = {"cts", "global_route", "route", "final"}
 
 # Our own settings, which ORFS does not know
 OWN_SETTINGS = {
@@ -80,7 +87,9 @@ def stage_digest(stage, orfs_stages, settings, stages, previous):
             continue
         value = settings[name]
         digest.update(f"{name}={value}\n".encode())
-        files = project_files(value)
+        # The settings in config.mk are hashed one by one, so an edit to a
+        # later stage's settings leaves the earlier stages alone.
+        files = project_files(value) if name != "DESIGN_CONFIG" else []
         # The SDC may source other files next to it.
         if name == "SDC_FILE" and files:
             files = sorted(files[0].parent.glob("*"))
@@ -101,9 +110,14 @@ def main():
     vars_file, stamp_dir = sys.argv[1], Path(sys.argv[2])
     settings = read_settings(vars_file)
     stages = setting_stages(settings)
+    late_settings = read_settings(sys.argv[3]) if len(sys.argv) > 3 else settings
+    late_stages = setting_stages(late_settings)
     previous = ""
     for stage, orfs_stages in STAGES:
-        previous = stage_digest(stage, orfs_stages, settings, stages, previous)
+        if stage in LATE_STAGES:
+            previous = stage_digest(stage, orfs_stages, late_settings, late_stages, previous)
+        else:
+            previous = stage_digest(stage, orfs_stages, settings, stages, previous)
         if write_if_changed(stamp_dir / f"{stage}.hash", previous + "\n"):
             print(f"flow: {stage} inputs changed")
 
