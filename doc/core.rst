@@ -183,9 +183,13 @@ that beat completes (0, 1 or 2) from flags precomputed per payload, and it
 issues only while it holds that many host queue credits. When the packer is
 idle, the first beat of a new payload is issued straight from the geometry
 stage, which saves a cycle of release latency. So that only the read request
-and its token depend on the context word, such a beat waits for four
-credits, no second direct beat follows it, and its lines are taken from the
-credit count one cycle later, from its token. The read data returns four
+and its token depend on the context word, such a beat waits for two
+credits, the most lines one beat can complete, no second direct beat follows
+it, and its lines are taken from the credit count one cycle later, from its
+token. The beat issued in the cycle after it therefore checks the credits
+less the direct beat's lines. At line rate about seven of the eight credits
+are away, so a direct beat that waited for four would lose a read at each
+restart of an idle packer. The read data returns four
 cycles later, and a token pipeline of the same length brings the beat's
 lanes and flags along with it.
 

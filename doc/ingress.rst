@@ -68,6 +68,15 @@ cleared when a chunk of that phase starts. Until it is set, the core side
 takes ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` directly, so a beat whose
 slot has just been given can leave in the same core cycle.
 
+``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` are slot manager flops and can
+change at a ``clk_div4`` edge. The hardware then stores them at the next
+``clk_div4`` edge, and a zero-delay simulation at that edge (see Clocks in the
+Mebsuta-CRA specification). The difference is one ``clk_div4`` cycle in the
+fall of ``hdr_req`` and, for a dropped chunk, one more beat staged and then
+discarded. Nothing else moves, because the core side uses the three signals
+directly until the port has stored them, and a chunk without a slot stops the
+port long before its next header could start.
+
 Gearbox and staging
 ~~~~~~~~~~~~~~~~~~~
 
@@ -83,6 +92,20 @@ the read pointer and the read toggles are ``clk_core`` flops. An entry is full
 while its two toggles differ. The write side counts an entry as free already
 in the cycle the arbiter pops it, because the macros take the popped data at
 the same edge as a new write into the entry.
+
+The read pointer, the read toggles and ``stage_pop`` can change at any core
+edge, a ``clk_div4`` edge included, where the hardware and a zero-delay
+simulation would see different values. The ``clk_div4`` side therefore never
+reads them. It reads snapshots of the read pointer and toggles and the
+arbiter's copy of its grant (``pop_snapshot``), which load only on
+``crossing_step`` from the divider, at the core edge that starts phase 3. The
+snapshots hold the read side of phase 3 together with its pop, which is just
+what the next ``clk_div4`` edge must see, so no cycle is lost. Pops are
+counted ahead and discards are not, so an entry discarded in phase 3 is free
+for the write side one ``clk_div4`` edge later. Read directly, the core
+registers let a stalled port whose head is popped at a ``clk_div4`` edge have
+its entry gate take the old full flag in simulation while its pointer flops
+take the new one, which loses a beat.
 
 Flow control
 ~~~~~~~~~~~~
@@ -211,15 +234,17 @@ Verification
 ------------
 
 The unit testbench (``tests/unit/ingress``) drives all eight ports with a
-model of the slot manager and the packer, and generates the divided clocks
-from ``clk_core`` as the divider does. It checks every macro write against
+model of the slot manager and the packer. The divided clocks and
+``crossing_step`` are ``clk_core`` flops as in the divider, so they rise after
+the core registers of the same edge as they do at the top, and the decoder
+pins change on ``clk_div4``. It checks every macro write against
 the data the port took (bank, row, beat order and data), every read's data
 four cycles after its request, that the bank of each read is free of writes
 and idle banks are disabled, ``chunk_done`` and its slot, the framing count,
 the words taken by a chunk without a slot, ``dec_ready`` while blocked, and
 the ingress latency, exactly 6 in the uncontended test and at least 6
 otherwise. ``run.sh`` builds it for depths 1 to 4 and runs each test with two
-seeds of 20,000 core cycles.
+seeds of 20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +264,10 @@ seeds of 20,000 core cycles.
    * - ``holds``
      - 30% of headers held for 200 cycles, 20% dropped; a held chunk must
        take exactly ``2 * STAGE_DEPTH + 2`` words
+   * - ``late_slot``
+     - one port at a time, every header held until the port has stopped,
+       with hold times that give slots in all four ``clk_div4`` phases; every
+       held chunk must take exactly ``2 * STAGE_DEPTH + 2`` words
    * - ``framing``
      - chunks without word 0's ``dec_first``, with extra ones, and starting
        mid-chunk
@@ -289,26 +318,31 @@ the buffer as one cell each.
      - cells
      - flops
    * - ``cra_ingress_port``, depth 1
-     - 708
-     - 557
+     - 979
+     - 560
    * - ``cra_ingress_port``, depth 2
-     - 1,278
-     - 824
+     - 1,289
+     - 828
    * - ``cra_ingress_port``, depth 3
-     - 1,568
-     - 1,089
+     - 1,583
+     - 1,095
    * - ``cra_ingress_port``, depth 4
-     - 2,119
-     - 1,354
+     - 2,147
+     - 1,362
    * - ``cra_write_arbiter``
-     - 1,404
-     - 91
+     - 1,363
+     - 99
    * - ``cra_chunk_buffer``
      - 2,010
      - 1,325
 
+The snapshots add two flops per entry to each port and eight to the arbiter.
+At depth 1 the read pointer never moves, and synthesis no longer folds it
+away, so the port also keeps its flop and 262 AND gates in front of the
+``stage_data`` mux.
+
 At the slow corner with ideal clocks and no wires, the longest path of the
 ingress side at depth 2 is the round robin, from ``stage_pop`` through the
-ports' shown entry to ``write_valid``, at 0.89 ns including 0.34 ns for an
-unbuffered net of fanout 234, and the data tree from ``select`` to the macro
-data pins is 0.72 ns before the macro's 50 ps setup.
+ports' shown entry to ``write_valid``, at 0.78 ns including 0.24 ns for an
+unbuffered net of fanout 270, and the data tree from ``select`` to the macro
+data pins is 0.45 ns before the macro's 50 ps setup.

@@ -56,10 +56,20 @@ the only short cycle is a ``clk_div4`` period of 3 ns whose low phase is the
 cycle from k. The divider has no reset.
 
 The ``div_phase`` port register pair takes the same next state as the divider
-flops, and one more flop, ``reset_step``, is high in the cycles of phase 2 for
-the reset control. Keeping them apart leaves the pin register with no load but
-the pin, and keeps the clock flops free of data loads. (A second copy of the
-full phase would be merged with ``div_phase`` by synthesis.)
+flops, and one more flop, ``phase_two``, is high in the cycles of phase 2.
+Keeping them apart leaves the pin register with no load but the pin, and keeps
+the clock flops free of data loads. (A second copy of the full phase would be
+merged with ``div_phase`` by synthesis.)
+
+The divider's output ``crossing_step`` is ``phase_two`` while no sync pulse is
+taken in the same cycle (``sync_taken`` low). The edge at the end of such a
+cycle starts phase 3 and is an edge of neither divided clock. Every core
+register that divided logic reads and that could otherwise change at a divided
+edge loads only on ``crossing_step``: the block and reset registers below, and
+the ingress ports' read side snapshots with the arbiter's copy of its grant
+(see Ingress side). A pulse taken in phase 2 makes the next edge start phase
+0, which is a divided edge, so ``crossing_step`` stays low in that cycle. Why
+these registers need the step is explained in the specification, under Clocks.
 
 Each divided waveform leaves through a ``cra_clock_mux`` (``u_div2_mux``,
 ``u_div4_mux``) that selects ``clk_core`` when ``scan_mode`` is 1. The ring
@@ -74,13 +84,20 @@ Reset control
 
 ``cra_reset_control`` (``u_reset``) synchronizes ``rst_n`` in a
 ``cra_sync`` on ``clk_core``. Two core registers, ``datapath_block`` and
-``datapath_reset``, follow the synchronized reset only at the core edge that
-starts phase 3, so their new value is seen by core flops and by the
-``clk_div2`` and ``clk_div4`` flops at the same edge, the ``clk_div4`` edge
-at the end of phase 3. On assertion ``block`` rises first and ``reset`` one
-``clk_div4`` cycle later. On release ``reset`` falls first and ``block`` one
-``clk_div4`` cycle later. The three domains take the same two registers,
-because these change only at ``clk_div4`` edges.
+``datapath_reset``, follow the synchronized reset only on ``crossing_step``,
+at the core edge that starts phase 3, so their new value is seen by core flops
+and by the ``clk_div2`` and ``clk_div4`` flops at the same edge, the
+``clk_div4`` edge at the end of phase 3. On assertion ``block`` rises first and
+``reset`` one ``clk_div4`` cycle later. On release ``reset`` falls first and
+``block`` one ``clk_div4`` cycle later. The three domains take the same two
+registers, because these never change at a divided edge.
+
+A ``div_sync`` pulse taken in the phase 2 cycle of a step moves that step to
+the phase 3 of the restarted divider, three core cycles later. Stepping at the
+restart edge instead would let the hardware's ``clk_div4`` flops see ``block``
+one ``clk_div4`` cycle late, together with ``reset``, and a decoder word taken
+at that edge would be lost in a port being reset. A zero-delay simulation
+hides this, because its divided flops take the new value at that edge.
 
 The ring side synchronizes ``rst_ring_n`` on the ring clock. ``reset_ring``
 is a register one ring cycle behind the synchronizer, and ``block_ring`` is
@@ -101,6 +118,9 @@ cycle after ``reset_ring``.
    * - ``rst_n`` rising to the logic leaving reset
      - 7 core cycles
      - 6.45 ns
+   * - either, with one restart in the cycle of the step
+     - 10 core cycles
+     - 7.50 ns
    * - ``rst_ring_n`` falling to ``ring_out_valid`` falling
      - 3 ring cycles
      - 29.8 ns at 10 ns
@@ -135,6 +155,13 @@ on every ``clk_div2`` edge. The empty test compares the ``clk_div2`` read
 pointer with the ``clk_core`` write pointer, one extra bit wide on each side.
 Every wide path from the core storage to a ``clk_div2`` register passes the
 read mux, and only the pointer bits cross from flop to flop.
+
+The write pointer and the entry it names change together at any core edge.
+When that edge is a ``clk_div2`` edge, the hardware takes the line at the next
+``clk_div2`` edge and a zero-delay simulation already at that one, so a line
+can leave one ``clk_div2`` cycle earlier in simulation. Both see the pointer
+and the entry together, so only the latency differs, and the queues need no
+crossing step.
 
 Credits count accepted transfers. A toggle flop on ``clk_div2`` flips at each
 transfer, and a core flop that follows it turns each flip into a one-cycle
@@ -360,7 +387,9 @@ Unit testbenches
 ``tests/unit/periphery`` holds one Verilator testbench for each group, run by
 ``test_periphery.py`` (under pytest, or on its own). The script copies the
 kit's Verilog models of the three cells into the build folder under their
-LVT names, since the kit ships Verilog for its RVT cells only.
+LVT names, since the kit ships Verilog for its RVT cells only. It also builds
+the divider and reset control testbenches with a ``crossing_step`` that
+ignores ``sync_taken`` and expects both to fail.
 
 .. list-table::
    :header-rows: 1
@@ -369,21 +398,23 @@ LVT names, since the kit ships Verilog for its RVT cells only.
      - what it checks
      - result
    * - ``tb_clock_divider``
-     - phase and both clocks every cycle, restarts at each of the four phases
-       twice and once more after scan mode, a pulse held for three cycles, the
-       short ``clk_div4`` cycle only before a restart, the scan bypass
-     - 184 cycles, 13 restarts, no error
+     - phase, both clocks and ``crossing_step`` every cycle, no divided edge
+       after ``crossing_step``, restarts at each of the four phases twice and
+       once more after scan mode, a pulse held for three cycles, the short
+       ``clk_div4`` cycle only before a restart, the scan bypass
+     - 184 cycles, 13 restarts, 44 steps, 2 skipped, no error
    * - ``tb_reset_control``
      - eight datapath resets at every point of the ``clk_div4`` cycle, four
-       ring resets, both together, the order and spacing of block and reset,
-       the bounds above, the scan bypass
+       ring resets, both together, a datapath reset with a restart in the
+       cycle of each of its four steps, the order and spacing of block and
+       reset, the bounds above, the scan bypass
      - as in the table above
    * - ``tb_output_queues``
      - 256 ``clk_div2`` edges with a transfer on each, with the packer at
        line rate and faster, random backpressure and pushes, a stalled
        queue, a datapath reset in mid-traffic with a push in the first cycle
        after it, one credit per accepted transfer
-     - 256 of 256 on both ports, the first line after a reset taken 3 ns
+     - 256 of 256 on both ports, the first line after a reset taken 4 ns
        after block falls
    * - ``tb_ring``
      - every register and op, errors, pass-through of requests and responses,

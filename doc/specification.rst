@@ -78,6 +78,57 @@ divided and ring clock roots are switched to the ``clk_core`` port, which then
 carries ``clk_scan`` at 100 MHz, and the reset synchronizers are bypassed by
 their reset ports.
 
+Simulation at core-to-divided crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divided clocks are outputs of flops on ``clk_core``. In a zero-delay
+simulation, which the testbench and the gate-level runs both are, a divided
+clock therefore rises after the core registers of the same edge have taken
+their new values, and a ``clk_div2`` or ``clk_div4`` flop that reads a core
+register changing at that edge takes the new value. In the hardware, with
+balanced trees and hold met at the crossing, the same flop takes the old
+value. Paths from a divided flop into a core flop take the old value in both.
+
+The RTL follows one rule, so that both give the same function. A core
+register that divided logic reads either changes only at the core edge that
+starts phase 3, which is an edge of neither divided clock, by loading on the
+divider's ``crossing_step``, or is read in a way that makes one divided cycle
+of delay a matter of latency alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core registers, divided reader
+     - rule
+     - simulation against hardware
+   * - read pointer, read toggles and pop of each ingress port, its
+       ``clk_div4`` side
+     - snapshots loaded on ``crossing_step``
+     - the same
+   * - ``datapath_block`` and ``datapath_reset``, every ``clk_div2`` and
+       ``clk_div4`` flop
+     - step on ``crossing_step``
+     - the same
+   * - write pointer and storage of the host and completion queues, their
+       ``clk_div2`` port registers
+     - any edge
+     - a line or entry written at a ``clk_div2`` edge is offered one
+       ``clk_div2`` cycle earlier in simulation
+   * - ``hdr_ack``, ``hdr_accept`` and ``hdr_slot``, the ports' ``clk_div4``
+       header registers
+     - any edge
+     - ``hdr_req`` falls one ``clk_div4`` cycle earlier in simulation, and
+       the hardware may stage one more beat of a dropped chunk, which is
+       discarded
+
+The queues matter for ``release_latency_cycles``. Without contention the
+first host line is written at the core edge that starts phase 1, which is no
+``clk_div2`` edge, so the figure is 12 in simulation and in hardware. When
+the chunk's write falls in another phase, as it can behind other ports, the
+line is still written 11 core cycles after it and offered at the first
+``clk_div2`` edge after that, so the hardware figure is 12 or 13 against the
+limit of 14.
+
 Resets
 ------
 
