@@ -360,7 +360,9 @@ the next ``clk_div4`` edge, so no port accepts or offers a transfer while the
 logic behind it is in reset. At release, the logic leaves reset at a
 ``clk_div4`` edge no more than seven core cycles after ``rst_n`` rises, and the
 handshakes resume one ``clk_div4`` cycle later. The ring does the same on
-``clk_ring`` for ``ring_out_valid``, within three ring cycles. A reset pulse must last at least 16 core
+``clk_ring`` for ``ring_out_valid``, within three ring cycles. A ``div_sync``
+restart taken in the core cycle of a reset step moves that step to the
+restarted phase, so either bound of seven core cycles can then reach ten. A reset pulse must last at least 16 core
 cycles, or 3 ring cycles for ``rst_ring_n``.
 
 A datapath reset drops all commands, chunks and queued payloads, clears the
