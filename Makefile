@@ -34,7 +34,7 @@ PLACED_GP = build/flow/results/asap7/mebsuta_cra/base/3_3_place_gp.odb
 ci: build
 	$(PYTHON) -m pytest -q tests --ignore=tests/netlist
 	rm -f build/ci_bench.status
-	( signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_bench > build/ci_bench.log 2>&1; \
+	( signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench > build/ci_bench.log 2>&1; \
 	  echo $$? > build/ci_bench.status ) & \
 	$(MAKE) global_place && \
 	$(PYTHON) -m pytest -q tests/netlist && \
