@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+from pathlib import Path
 
 try:
     import odb
@@ -22,6 +23,18 @@ CHANNEL_UM = 12.0
 WEST_COLUMN_UM = 45.0
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CHAINS = 24
+LENGTH_TOLERANCE = 1
+
+# Clock roots by instance path, as the specification names them
+CLOCK_ROOTS = {
+    "clk_core": "clk_core",
+    "u_divider/u_div2_mux/u_cell": "clk_div2",
+    "u_divider/u_div4_mux/u_cell": "clk_div4",
+    "u_ring_mux/u_cell": "clk_ring",
+}
+
+# First stage of a two-flop synchronizer (cra_sync)
+FIRST_STAGE = re.compile(r"_sync[./]first_stage\b")
 
 # Expected pin side of each interface, by port name
 PIN_SIDES = [
@@ -48,8 +61,9 @@ class Report:
         print("note  " + text)
 
 
-def flow_settings(config, names):
-    command = ["make", "--no-print-directory", "-f", f"{FLOW_HOME}/Makefile", f"DESIGN_CONFIG={config}"]
+def flow_settings(config, variant, names):
+    command = ["make", "--no-print-directory", "-f", f"{FLOW_HOME}/Makefile", f"DESIGN_CONFIG={config}",
+               f"FLOW_VARIANT={variant}"]
     command += [f"print-{name}" for name in names]
     output = subprocess.run(command, check=True, capture_output=True, text=True).stdout
     settings = {}
@@ -286,7 +300,24 @@ def name_of(pin):
     return pin.getInst().getName()
 
 
-def check_scan(report, block):
+def domain_of(flop):
+    root = source(flop.findITerm("CLK").getNet())
+    return CLOCK_ROOTS.get(re.sub(r"\\?[./]", "/", name_of(root)), f"unknown root {name_of(root)}")
+
+
+def read_chain_list(path):
+    chains = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3 or not fields[0].isdigit():
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        chains.setdefault(int(fields[0]), []).append(fields[2])
+    return chains
+
+
+def check_scan(report, block, chain_list):
     scan = []
     plain = []
     for inst in block.getInsts():
@@ -301,60 +332,97 @@ def check_scan(report, block):
     enables = [inst.getName() for inst in scan if name_of(source(inst.findITerm("SE").getNet())) != "scan_en"]
     report.check(not enables, "every SE driven from scan_en" + (f", not {enables[:3]}" if enables else ""))
 
-    by_output = {}
+    # Each SI by the flop or port behind it
+    successor = {}
+    forks = set()
     for inst in scan:
-        net = inst.findITerm("QN").getNet()
-        if net is not None:
-            by_output[net.getId()] = inst
-    stitched = []
-    for inst in scan:
-        pin = source(inst.findITerm("SI").getNet())
-        if not (isinstance(pin, odb.dbITerm) and pin.getInst().getName() == inst.getName()):
-            stitched.append(inst)
-    if not stitched:
-        if scan:
-            report.note("chains not stitched yet: every SI takes its own flop's QN")
+        previous = name_of(source(inst.findITerm("SI").getNet()))
+        if previous in successor:
+            forks.add(previous)
+        successor[previous] = inst
+    report.check(not forks, "no scan output feeds two SI pins" + (f", not {sorted(forks)[:3]}" if forks else ""))
+    if all(successor.get(inst.getName()) is inst for inst in scan):
+        report.check(False, "chains stitched (every SI still takes its own flop's QN)")
         return
 
     # Chains from scan_in[c] to scan_out[c]
-    successor = {}
-    for inst in scan:
-        pin = source(inst.findITerm("SI").getNet())
-        successor[name_of(pin)] = inst
     chains = []
-    seen = set()
+    broken = []
+    on_chain = {}
     for chain in range(CHAINS):
         flops = []
         current = successor.get(f"scan_in[{chain}]")
-        while current is not None and current.getName() not in seen:
-            seen.add(current.getName())
+        while current is not None and current.getName() not in on_chain:
+            on_chain[current.getName()] = chain
             flops.append(current)
             current = successor.get(current.getName())
         out = block.findBTerm(f"scan_out[{chain}]")
         end = name_of(source(out.getNet())) if out else "none"
         ends_right = bool(flops) and end == flops[-1].getName()
-        domains = {name_of(source(flop.findITerm("CLK").getNet())) for flop in flops}
-        chains.append((chain, len(flops), ends_right, domains))
-    complete = [c for c in chains if c[1] > 0 and c[2]]
-    report.check(len(complete) == CHAINS, f"{len(complete)} of {CHAINS} chains run from scan_in to scan_out")
-    report.check(len(seen) == len(scan), f"{len(seen)} of {len(scan)} scan flops on a chain")
-    mixed = [c[0] for c in chains if len(c[3]) > 1]
-    report.check(not mixed, "each chain within one clock domain" + (f", not chains {mixed}" if mixed else ""))
-    lengths = ", ".join(f"{c[0]}:{c[1]}" for c in chains)
-    report.note(f"chain lengths {lengths}")
+        domains = {domain_of(flop) for flop in flops}
+        chains.append((chain, flops, ends_right, domains))
+        if not ends_right:
+            broken.append(f"{chain} ({len(flops)} flops, scan_out from {end})")
+    report.check(not broken, f"{CHAINS - len(broken)} of {CHAINS} chains run from scan_in to scan_out"
+                 + (f", not chains {', '.join(broken[:4])}" if broken else ""))
+    missing = [inst.getName() for inst in scan if inst.getName() not in on_chain]
+    report.check(not missing, f"{len(on_chain)} of {len(scan)} scan flops on a chain"
+                 + (f", not {missing[:3]}" if missing else ""))
+
+    mixed = [f"{chain} ({', '.join(sorted(domains))})" for chain, flops, ends_right, domains in chains if len(domains) > 1]
+    report.check(not mixed, "each chain within one clock domain" + (f", not chains {', '.join(mixed)}" if mixed else ""))
+    unknown = sorted({domain for chain in chains for domain in chain[3] if domain not in CLOCK_ROOTS.values()})
+    report.check(not unknown, "every chain on a clock of the specification" + (f", not {unknown[:3]}" if unknown else ""))
+
+    # Balance within each domain
+    lengths = {}
+    for chain, flops, ends_right, domains in chains:
+        if len(domains) == 1:
+            lengths.setdefault(next(iter(domains)), []).append(len(flops))
+    flops_by_domain = {}
+    for inst in scan:
+        flops_by_domain.setdefault(domain_of(inst), 0)
+        flops_by_domain[domain_of(inst)] += 1
+    for domain, count in sorted(flops_by_domain.items()):
+        found = lengths.get(domain, [])
+        report.check(found and max(found) - min(found) <= LENGTH_TOLERANCE,
+                     f"{domain}: {count} scan flops, chain lengths {min(found, default=0)} to {max(found, default=0)}"
+                     f" over {len(found)} chains (at most {LENGTH_TOLERANCE} apart)")
+
+    ends = [f"{chain} ({flops[-1].getName()})" for chain, flops, ends_right, domains in chains
+            if flops and FIRST_STAGE.search(flops[-1].getName())]
+    report.check(not ends, "no chain ends on a synchronizer's first stage" + (f", not chains {', '.join(ends)}" if ends else ""))
+
+    # The chain list that the flush simulation reads
+    if chain_list is None or not chain_list.exists():
+        report.check(False, f"chain list {chain_list} present")
+        return
+    try:
+        listed = read_chain_list(chain_list)
+    except ValueError as error:
+        report.check(False, str(error))
+        return
+    differ = [chain for chain, flops, ends_right, domains in chains
+              if listed.get(chain) != [flop.getName() for flop in flops]]
+    report.check(not differ and len(listed) == CHAINS, f"chain list {chain_list} matches the database"
+                 + (f", not chains {differ[:6]}" if differ else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("design", nargs="?", help="placed database (.odb) or DEF, as --placed")
     parser.add_argument("--placed", help="placed database (.odb) or DEF")
     parser.add_argument("--floorplan", help="database at the end of the floorplan, for the start utilization")
+    parser.add_argument("--config", default="flow/config.mk", help="the flow's config.mk")
+    parser.add_argument("--variant", default="base", help="the flow variant")
+    parser.add_argument("--chains", help="chain list of the stitcher (default: scan_chains.txt beside the placed design)")
     args = parser.parse_args()
+    placed = args.placed or args.design
     report = Report()
 
     names = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "CORE_TARGET_UTILIZATION",
              "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
-    settings = flow_settings(args.config, names)
+    settings = flow_settings(args.config, args.variant, names)
 
     # Routing layers in the settings
     report.check(settings["MIN_ROUTING_LAYER"] == "M2" and settings["MAX_ROUTING_LAYER"] == "M7",
@@ -367,10 +435,12 @@ def main():
     target = float(settings["CORE_TARGET_UTILIZATION"])
     report.check(target == 53, f"target utilization {target:g}%")
 
-    if not args.placed:
+    if not placed:
         raise SystemExit("no placed design given")
-    db, block = load(args.placed, settings)
-    print(f"design {block.getName()} from {args.placed}")
+    if not os.path.exists(placed):
+        raise SystemExit(f"no placed design {placed}")
+    db, block = load(placed, settings)
+    print(f"design {block.getName()} from {placed}")
     if args.floorplan:
         _, start = load(args.floorplan, settings)
         check_start(report, start, target)
@@ -379,7 +449,8 @@ def main():
     halo = tuple(int(round(value * block.getDbUnitsPerMicron())) for value in halo_um)
     check_macros(report, block, halo)
     check_pins(report, block, SIGNAL_LAYERS)
-    check_scan(report, block)
+    chain_list = Path(args.chains) if args.chains else Path(placed).parent / "scan_chains.txt"
+    check_scan(report, block, chain_list)
 
     if report.violations:
         print(f"floorplan check: {len(report.violations)} violations")
