@@ -111,9 +111,12 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan_en is held at 0, so no chain shifts here and nothing from scan_in is
-# captured. The chain paths are timed in shift mode at the scan clock.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# captured. The chain paths are timed in shift mode at the scan clock. The
+# ring's chain keeps the ring crossing bound below, which a false path on the
+# whole port would remove.
+set scan_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+set_false_path -from [get_ports scan_in*] -to $scan_clocks
+set_false_path -from $scan_clocks -to [get_ports scan_out*]
 
 # Ring crossings
 # clk_ring is asynchronous to the core clocks. Every crossing is a two-flop
