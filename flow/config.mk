@@ -59,6 +59,8 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+# Chains are stitched by location once the cells have their global positions.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/report_stage.tcl
 
