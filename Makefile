@@ -27,8 +27,12 @@ bench: build
 -include model/murphi/model.mk
 -include flow/flow.mk
 
+# every stage to GDS, the whole sign-off and the project's own checks
+signoff: build
+	bash scripts/signoff_all.sh
+
 # checks of every landing
 ci: build
 	bash scripts/ci_checks.sh
 
-.PHONY: help test bench ci
+.PHONY: help test bench ci signoff
