@@ -15,6 +15,11 @@ const
   -- discarded the old command's chunks, and after tag_clear if it discarded
   -- any. Set false to let it reuse a tag as soon as the completion is seen.
   SOURCE_WAITS: true;
+  -- After a datapath reset the source reuses a tag that was open only once
+  -- the pool has delivered or discarded the old command's chunks. Set false
+  -- to let it reuse the tag at once.
+  RESET_WAITS: true;
+  RESETS: 1;
 
 type
   SlotId: scalarset(SLOTS);
@@ -32,7 +37,7 @@ type
   SlotState: enum { SlotFree, SlotWriting, SlotDropOnDone, SlotStored };
   TagState: enum { TagFree, TagOpen, TagClosing };
   PoolState: enum { InPool, OnPort, Delivered, Lost };
-  SourceState: enum { Unissued, AtPort, Admitted, Rejected, Completed, Retired };
+  SourceState: enum { Unissued, AtPort, Admitted, Rejected, Completed, Dropped, Retired };
 
   Slot: record
     state: SlotState;
@@ -78,6 +83,7 @@ type
 var
   faults: boolean;
   lost_chunks: 0..1;
+  resets: 0..RESETS;
   slots: array [SlotId] of Slot;
   tags: array [TagId] of TagEntry;
   ports: array [PortId] of Port;
@@ -170,7 +176,9 @@ begin
   for c: CommandId do
     if c < issued & commands[c].state != Retired & commands[c].tag = t then
       if commands[c].state = AtPort | commands[c].state = Admitted then return false; endif;
-      if SOURCE_WAITS & (in_pool(c) | (any_lost(c) & !commands[c].cleared)) then
+      if commands[c].state = Dropped then
+        if RESET_WAITS & in_pool(c) then return false; endif;
+      elsif SOURCE_WAITS & (in_pool(c) | (any_lost(c) & !commands[c].cleared)) then
         return false;
       endif;
     endif;
@@ -253,7 +261,8 @@ end;
 
 procedure retire(c: CommandId);
 begin
-  if (commands[c].state = Completed & commands[c].cleared | commands[c].state = Rejected)
+  if (commands[c].state = Completed & commands[c].cleared
+      | commands[c].state = Rejected | commands[c].state = Dropped)
      & !in_pool(c) then
     undefine commands[c];
     commands[c].state := Retired;
@@ -311,6 +320,7 @@ ruleset with_faults: boolean do
     for c: CommandId do commands[c].state := Unissued; endfor;
     faults := with_faults;
     lost_chunks := 0;
+    resets := 0;
     free_credits := SLOTS;
     command_port := 0;
     issued := 0;
@@ -383,7 +393,7 @@ ruleset c: CommandId; i: Index; p: PortId do
     & i < commands[c].chunks & commands[c].pool[i] = InPool
     & ports[p].count < PORT_DEPTH
     & forall j: Index do
-        (j + LAG <= i) -> (commands[c].pool[j] = Delivered | commands[c].pool[j] = Lost)
+        (j + LAG <= i) -> commands[c].pool[j] = Delivered
       endforall
   ==>
   begin
@@ -405,7 +415,48 @@ ruleset c: CommandId; i: Index do
     lost_chunks := 1;
     retire(c);
   endrule;
+
+  -- The pool gives up the rest of a command that has ended without it.
+  rule "pool discards a chunk"
+    (commands[c].state = Completed & commands[c].timed_out
+     | commands[c].state = Rejected | commands[c].state = Dropped)
+    & i < commands[c].chunks & commands[c].pool[i] = InPool
+  ==>
+  begin
+    commands[c].pool[i] := Lost;
+    retire(c);
+  endrule;
 endruleset;
+
+-- Datapath reset
+-- Every command and chunk in the block is dropped. A chunk on a port
+-- loses its remaining words to the framing check, and the pool goes on
+-- with the chunks it still holds, whose tags are now free.
+
+rule "datapath reset"
+  faults & resets < RESETS & issued > 0
+==>
+begin
+  resets := resets + 1;
+  for c: CommandId do
+    if commands[c].state = Admitted then
+      commands[c].state := Dropped;
+    elsif commands[c].state = Completed then
+      commands[c].cleared := true;
+    endif;
+  endfor;
+  for s: SlotId do free_slot(s); endfor;
+  for t: TagId do free_tag(t); endfor;
+  free_credits := SLOTS;
+  packer_busy := false;
+  undefine packer_tag;
+  for p: PortId do
+    if ports[p].count > 0 then deliver(p); endif;
+  endfor;
+  for c: CommandId do
+    if commands[c].state != Unissued then retire(c); endif;
+  endfor;
+endrule;
 
 -- Decoder port header
 

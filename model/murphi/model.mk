@@ -3,15 +3,40 @@
 MODEL_DIR := model/murphi
 MODEL_OUT := build/model
 MODEL_RUN := sh $(MODEL_DIR)/run_model.sh
+MESSAGES := $(MODEL_DIR)/cra_messages.m
+PIPELINE := $(MODEL_DIR)/cra_pipeline.m
+
+# The pipeline model is too large for one run, so each run below covers one
+# part of its inputs. Each stays within the five-minute limit on four threads.
+PIPELINE_STALLS := MODES=2 HOST_STALLS=true COMPLETION_STALLS=true
+PIPELINE_TIMEOUT := MODES=2 TIMEOUTS=1 LATE_REPEATS=1
+PIPELINE_TIMEOUT_STALLS := MODES=1 TIMEOUTS=1 LATE_REPEATS=1 HOST_STALLS=true
+PIPELINE_LIVE := MODES=2 REACH_END=true
+PIPELINE_TIMEOUT_LIVE := MODES=1 TIMEOUTS=1 COMMANDS=2 REACH_END=true
 
 # Both models must pass, and each counterexample variant must still report
-# the error it was kept for, which shows that the checks can fail.
+# the error it was kept for, which shows that the checks can fail. The
+# timeout_lines run reports a fault of the RTL as built (a timeout completion
+# can be offered before the command's last lines leave the packer), and the
+# timeout_fixed run shows that the scanner fix removes it. Once the RTL takes
+# the fix, the first of these two stops reporting and must be turned round.
 .PHONY: model
 model:
 	@command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur" >&2; exit 2; }
-	$(MODEL_RUN) $(MODEL_DIR)/cra_messages.m $(MODEL_OUT) cra_messages pass
-	$(MODEL_RUN) $(MODEL_DIR)/cra_pipeline.m $(MODEL_OUT) cra_pipeline pass
-	$(MODEL_RUN) $(MODEL_DIR)/cra_messages.m $(MODEL_OUT) cra_messages_window_lag "deadlock" LAG=2
-	$(MODEL_RUN) $(MODEL_DIR)/cra_messages.m $(MODEL_OUT) cra_messages_early_reuse "old command's chunk accepted" SOURCE_WAITS=false
-	$(MODEL_RUN) $(MODEL_DIR)/cra_pipeline.m $(MODEL_OUT) cra_pipeline_no_done_bypass "ready flop matches" DONE_BYPASS=false
-	$(MODEL_RUN) $(MODEL_DIR)/cra_pipeline.m $(MODEL_OUT) cra_pipeline_no_exclusion "read of undefined value in context" ADVANCE_EXCLUDES=false
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages pass
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline pass
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_stalls pass $(PIPELINE_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout pass $(PIPELINE_TIMEOUT)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_stalls pass $(PIPELINE_TIMEOUT_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_live pass $(PIPELINE_LIVE)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_live pass $(PIPELINE_TIMEOUT_LIVE)
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_window_lag "deadlock" LAG=2
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_early_reuse "old command's chunk accepted" SOURCE_WAITS=false RESETS=0
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reset_reuse "old command's chunk accepted" RESET_WAITS=false
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_exclusion "payload without exactly one slot" ADVANCE_EXCLUDES=false
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_merge "window masks match the slot flops" DONE_MERGES=false
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_direct_credits "packer issues beyond its host credits" DIRECT_CREDITS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_orphan "orphan slot has its chunk in flight" ORPHAN_AT_EXPIRE=false TIMEOUTS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_hold "credit conservation" HOLD_AT_EXPIRE=false TIMEOUTS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_lines "completion offered after the command's host lines" CHECK_LINES_BEFORE_COMPLETION=true $(PIPELINE_TIMEOUT_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_fixed pass CHECK_LINES_BEFORE_COMPLETION=true SCAN_SEES_LINES=true $(PIPELINE_TIMEOUT_STALLS)
