@@ -298,6 +298,64 @@
 
   // ---------------------------------------------------------------- errors
 
+  // Every tag open and every slot taken. The plug command's first chunk fills the
+  // host queue with the host stalled, so no chunk leaves, and its second chunk and
+  // one chunk of each other tag take all 64 slots and credits. The chunks start one
+  // clk_div4 cycle apart in turn over the ports, so slot s is given to the chunk on
+  // port (s + turn) modulo 8, and eight turns pass every slot number through every
+  // port. In the first turn a second copy of a received chunk of each tag is then
+  // counted as a repeat and stored nowhere.
+  task automatic fill_every_slot(int turn);
+    Command plug;
+    Command commands[63];
+    ChunkJob job;
+    longint start;
+
+    host_stall = 1;
+    plug = new_command(63, 2, 0, 512);
+    submit(plug);
+    wait_accepted(plug, 200);
+    ticks(ADMIT_MARGIN);
+    send(turn, chunk(plug, 0));
+    wait_delivered(plug, 0, 1000);
+    ticks(100);
+    for (int tag = 0; tag < 63; tag++) begin
+      commands[tag] = new_command(tag, 1, random_below(512), chance(500) ? 512 : 256);
+      submit(commands[tag]);
+    end
+    for (int tag = 0; tag < 63; tag++) wait_accepted(commands[tag], 1000);
+    ticks(ADMIT_MARGIN);
+    start = cycle + 8;
+    for (int slot = 0; slot < 64; slot++) begin
+      job = slot == 0 ? chunk(plug, 1) : chunk(commands[slot - 1], 0);
+      if (slot < 8) job.not_before = start + 4 * slot;
+      send((slot + turn) % 8, job);
+    end
+    wait_ports_idle(4000);
+    ticks(50);
+
+    if (turn == 0) begin
+      check_status(0, 0, 64);
+      job = chunk(plug, 1);
+      job.data_serial = plug.serial + 5555;
+      job.expected_outcome = OUTCOME_REPEAT;
+      pool.push_back(job);
+      for (int tag = 0; tag < 63; tag++) begin
+        job = chunk(commands[tag], 0);
+        job.data_serial = commands[tag].serial + 5555;
+        job.expected_outcome = OUTCOME_REPEAT;
+        pool.push_back(job);
+      end
+      wait_ports_idle(4000);
+      ticks(50);
+      check_status(0, 0, 64);
+    end
+
+    host_stall = 0;
+    wait_ended(plug, 2000);
+    for (int tag = 0; tag < 63; tag++) wait_ended(commands[tag], 2000);
+  endtask
+
   task automatic test_errors();
     Command first;
     Command second;
@@ -308,7 +366,7 @@
     ChunkJob job;
     ChunkJob copy;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     first = new_command(5, 4, 0, 512);
     submit(first);
     wait_accepted(first, 200);
@@ -403,6 +461,7 @@
     deliver(reused);
     wait_ended(reused, 2000);
     set_timeout(TIMEOUT_DEFAULT);
+    for (int turn = 0; turn < 8; turn++) fill_every_slot(turn);
 
     // the counters, their clears, and the status
     check_counters(1);
@@ -421,8 +480,10 @@
     Command stalled;
     Command aging;
     Command disabled;
+    Command late_start[8];
     ChunkJob job;
     longint first_end;
+    longint resumed;
 
     watchdog_cycles = 80000;
     set_timeout(2000);
@@ -491,6 +552,22 @@
     deliver(reused);
     wait_ended(reused, 2000);
 
+    // a new command starts at age 0: half of the timed-out tags, whose neighbours keep
+    // their old ages, are reused by commands that wait half the limit for their chunks
+    for (int n = 0; n < 8; n++) begin
+      late_start[n] = new_command(21 + 2 * n, 2, 0, 512);
+      submit(late_start[n]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      wait_accepted(late_start[n], 400);
+      for (int i = 0; i < 2; i++) begin
+        job = chunk(late_start[n], i);
+        job.not_before = cycle + 1000;
+        pool.push_back(job);
+      end
+    end
+    for (int n = 0; n < 8; n++) wait_ended(late_start[n], 3000);
+
     // a chunk in flight when its command times out finishes, is freed and is not sent
     paused = new_command(12, 4, 0, 512);
     paused.may_time_out = 1;
@@ -517,6 +594,27 @@
     deliver(reused);
     wait_ended(reused, 2000);
 
+    // with no chunk owed, the tag is free again once its chunk in flight has finished
+    paused = new_command(16, 1, 0, 512);
+    paused.may_time_out = 1;
+    submit(paused);
+    wait_accepted(paused, 200);
+    ticks(ADMIT_MARGIN);
+    job = chunk(paused, 0);
+    job.pause_at_word = 10;
+    job.pause_cycles = 3000;
+    send(0, job);
+    wait_ended(paused, 4000);
+    if (paused.end_status != 1 || paused.end_bytes != 0)
+      fail($sformatf("%s: expected a timeout with no bytes", paused.name()));
+    wait_ports_idle(2000);
+    ticks(20);
+    if (closing[16]) fail("bench: tag 16 still closing after its chunk in flight finished");
+    reused = new_command(16, 2, 64, 256);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+
     // a long host stall ends no command, and the timeout starts once the ready payloads have left
     stalled = new_command(13, 3, 0, 512);
     aging = new_command(14, 2, 0, 512);
@@ -537,6 +635,40 @@
     send(4, late_chunk(aging, 1));
     wait_ports_idle(500);
 
+    // The same stall with the aging command's payload queued in the packer behind
+    // two payloads of another command. Each round pushes two payloads into the
+    // packer's queue of three, so over three rounds it waits in each entry. It must
+    // not age while queued, so it times out a limit after the host resumes, less
+    // the age it gathered while its chunk was written (two units) and one visit.
+    for (int round = 0; round < 3; round++) begin
+      stalled = new_command(13, 2, 0, 512);
+      aging = new_command(14, 2, 0, 512);
+      aging.may_time_out = 1;
+      host_stall = 1;
+      submit(stalled);
+      submit(aging);
+      deliver(stalled);
+      wait_delivered(stalled, 0, 1000);
+      wait_delivered(stalled, 1, 1000);
+      ticks(100);
+      pool.push_back(chunk(aging, 0));
+      wait_delivered(aging, 0, 1000);
+      ticks(2 * int'(timeout_limit));
+      if (stalled.ended || aging.ended) fail("a command ended while the host stalled with its payloads queued");
+      host_stall = 0;
+      resumed = cycle;
+      wait_ended(stalled, 2000);
+      wait_ended(aging, 5000);
+      if (aging.end_status != 1 || aging.end_bytes != 512)
+        fail($sformatf("%s: expected a timeout after 512 bytes", aging.name()));
+      else if (aging.end_cycle < resumed + longint'(timeout_limit) - 256)
+        fail($sformatf("%s: timed out %0d cycles after the host resumed, the limit is %0d", aging.name(),
+                       aging.end_cycle - resumed, timeout_limit));
+      else note($sformatf("%s timed out %0d cycles after the host resumed", aging.name(), aging.end_cycle - resumed));
+      send(4, late_chunk(aging, 1));
+      wait_ports_idle(500);
+    end
+
     // a timeout of 0 disables the timeout
     set_timeout(0);
     disabled = new_command(15, 2, 0, 512);
@@ -553,6 +685,45 @@
   endtask
 
   // ---------------------------------------------------------------- window
+
+  // A chunk beyond the window on an idle port takes exactly 2 * STAGE_DEPTH + 2
+  // words before dec_ready falls. The plug command's chunk fills the host queue with
+  // the host stalled, so no window moves, and each port gets chunk 4 of its own
+  // command after chunks 0 to 3 are in the buffer.
+  task automatic hold_every_port();
+    Command plug;
+    Command commands[8];
+    ChunkJob held[8];
+
+    host_stall = 1;
+    plug = new_command(20, 1, 0, 512);
+    submit(plug);
+    deliver(plug);
+    wait_delivered(plug, 0, 1000);
+    ticks(100);
+    for (int port = 0; port < 8; port++) begin
+      commands[port] = new_command(21 + port, 6, 64 * port, 512);
+      submit(commands[port]);
+      for (int i = 0; i < 4; i++) pool.push_back(chunk(commands[port], i));
+    end
+    wait_ports_idle(3000);
+    ticks(50);
+    for (int port = 0; port < 8; port++) begin
+      held[port] = chunk(commands[port], 4);
+      send(port, held[port]);
+    end
+    ticks(400);
+    for (int port = 0; port < 8; port++) begin
+      if (held[port].word != HELD_WORDS || dec_ready[port])
+        fail($sformatf("port %0d: %s beyond the window took %0d words before dec_ready fell, not %0d",
+                       port, held[port].name(), held[port].word, HELD_WORDS));
+    end
+
+    for (int port = 0; port < 8; port++) pool.push_back(chunk(commands[port], 5));
+    host_stall = 0;
+    wait_ended(plug, 2000);
+    for (int port = 0; port < 8; port++) wait_ended(commands[port], 4000);
+  endtask
 
   task automatic test_window();
     Command held;
@@ -577,6 +748,7 @@
     if (!any_held) fail("no chunk was held with the host stalled and the pool ahead of the window");
     host_stall = 0;
     wait_ended(held, 4000);
+    hold_every_port();
 
     // host offset 64 with 512-byte payloads: chunk 4 started after chunks 0 and 1,
     // queued on port 0 ahead of chunk 2, must not deadlock
