@@ -92,6 +92,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/report_timing.tcl
 
 # Final

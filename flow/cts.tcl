@@ -1,6 +1,4 @@
-# Clock tree completion: divider branch, SRAM clock pins, latency balance, then timing repair
-
-source /opt/signoff/sdc.tcl
+# Clock tree completion: port buffer, SRAM clock pins, divider, latency balance, then timing repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,34 +68,33 @@ foreach iterm $::cra_sram_clock_pins {
     [$best getName] [expr { double($best_distance) / $dbu }]]
 }
 
-# Divider branch
-# One buffer at the port drives the divider flops and the bypass inputs of the
-# clock muxes, placed at their centre next to the west edge.
+# Divider on the port net
+# The divider flops and the bypass inputs of the clock muxes take the clock
+# from the port net itself, ahead of the port buffer, so the divided trees
+# start one flop stage after the port. The tree builder moves each clock mux
+# towards its sinks, so the muxes go back next to the divider flops, and a
+# buffer at each mux output takes the wire to the divided tree's root.
 dict for {name location} $::cra_mux_locations {
   [$block findInst $name] setLocation {*}$location
 }
-set x_sum 0
-set y_sum 0
 foreach iterm $::cra_early_clock_pins {
-  set box [[$iterm getInst] getBBox]
-  incr x_sum [$box xMin]
-  incr y_sum [$box yMin]
+  $iterm connect $core_net
 }
-set count [llength $::cra_early_clock_pins]
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_divider_branch]
-$branch setLocation [expr { $x_sum / $count }] [expr { $y_sum / $count }]
-$branch setPlacementStatus PLACED
-set branch_net [odb::dbNet_create $block clock_divider_branch]
-$branch_net setSigType CLOCK
-[$branch findITerm A] connect $core_net
-[$branch findITerm Y] connect $branch_net
-foreach iterm $::cra_early_clock_pins {
-  $iterm connect $branch_net
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
+  set mux [clock_instance $path]
+  set box [$mux getBBox]
+  set mux_net [[$mux findITerm Y] getNet]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$mux_net getName] \
+    -load_pins [get_pins -of_objects [get_nets [$mux_net getName]] -filter "direction == input"] \
+    -location [list [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
+    -buffer_name [string map {/ _} $path]_driver
 }
 
 # Latency at the slow corner
-# The midpoint of early and late arrival at every register clock pin, as the
-# port budgets count it, leaving out the divider flops on the branch.
+# The late arrival at every register clock pin less the 5% late derate, which
+# is the midpoint of early and late that the port budgets count. The early
+# arrival can't be used: with both corners loaded, a divided clock's early
+# latency up to its mux comes from FF.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::cra_divider_flops {}
@@ -120,20 +117,24 @@ foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only -trace_
 proc clock_latencies { clock } {
   set latencies {}
   set port_latencies {}
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  if { ![dict exists $all $clock] } {
-    error "Clock tree: no register on $clock"
-  }
-  dict for {pin corners} [dict get $all $clock] {
-    set name [sta::get_full_name [$pin instance]]
-    if { $name in $::cra_divider_flops } {
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    # The divided clocks' registers count for clk_core too.
+    if { [get_full_name [get_property $pin clocks]] != $clock } {
       continue
     }
-    set latency [expr { [dict get $corners slow] * 1e12 }]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [$inst getName] in $::cra_divider_flops || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set latency [expr { [get_property $pin arrival_max_rise] / 1.05 }]
     lappend latencies $latency
     if { [dict exists $::cra_port_registers $name] } {
       lappend port_latencies $latency
     }
+  }
+  if { ![llength $latencies] } {
+    error "Clock tree: no register on $clock"
   }
   return [list $latencies $port_latencies]
 }
@@ -163,9 +164,8 @@ proc report_latencies { title } {
 report_latencies built
 
 # Root delay
-# Buffers between a tree's root and its source bring it to its target at SS:
-# the core tree's latest register near the top of its window, the divided
-# trees' mean near the bottom of theirs.
+# Buffers between a tree's root and its source bring its mean latency at SS
+# to a target.
 proc balance_root { clock figure target source_net } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set index [dict get {max 2 mean 3 port_mean 4} $figure]
@@ -174,12 +174,7 @@ proc balance_root { clock figure target source_net } {
   set added 0
   while { $latency + $step / 2 < $target && $added < 16 } {
     set box [[[$source_net getFirstOutput] getInst] getBBox]
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets [$source_net getName]] -filter "direction == input"] {
-      if { [get_full_name [get_cells -of_objects $pin]] != "clock_divider_branch" } {
-        lappend loads $pin
-      }
-    }
+    set loads [get_pins -of_objects [get_nets [$source_net getName]] -filter "direction == input"]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$source_net getName] -load_pins $loads \
       -location [list [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
       -buffer_name ${clock}_root_delay_$added
@@ -191,11 +186,24 @@ proc balance_root { clock figure target source_net } {
   puts [format "Clock tree: %s %s %.1f ps against %.1f ps after %d root buffers" $clock $figure $latency $target $added]
 }
 
-# The trees are brought to one another's latency first, so that every
-# crossing sees its two clocks about 30 ps apart, the divided ones later.
-set div2_net [[[clock_instance u_divider/u_div2_mux/u_cell] findITerm Y] getNet]
-set div4_net [[[clock_instance u_divider/u_div4_mux/u_cell] findITerm Y] getNet]
-set core_target [expr { max(340.0, min([lindex [latency_summary clk_div2] 3], [lindex [latency_summary clk_div4] 3]) - 30.0) }]
+# The gated clk_div4 branches keep that tree about 90 ps above the core
+# tree, which is too deep to be met within the window. The trees are padded
+# so that each crossing sees its two clocks about 30 to 60 ps apart, the
+# divided ones later: the core tree to 60 ps under clk_div4, clk_div2 to 30 ps
+# over the core tree.
+set div2_net ""
+foreach iterm [[[[clock_instance u_divider/u_div2_mux/u_cell] findITerm Y] getNet] getITerms] {
+  if { ![$iterm isOutputSignal] } {
+    set div2_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set div4_net ""
+foreach iterm [[[[clock_instance u_divider/u_div4_mux/u_cell] findITerm Y] getNet] getITerms] {
+  if { ![$iterm isOutputSignal] } {
+    set div4_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set core_target [expr { max(340.0, [lindex [latency_summary clk_div4] 3] - 60.0) }]
 balance_root clk_core mean $core_target $port_net
 set divided_target [expr { [lindex [latency_summary clk_core] 3] + 30.0 }]
 balance_root clk_div2 mean $divided_target $div2_net

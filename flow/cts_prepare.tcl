@@ -58,11 +58,15 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   puts "Clock tree: divider flop [$inst getName] ([[$inst getMaster] getName]) for $path"
 
   # The minimum inverter between the flop and the mux gives the divided
-  # clock a slow edge, and so a wide spread of early and late arrivals.
+  # clock a slow edge, and so a wide spread of early and late arrivals. The
+  # flop and the inverter are sized up.
   foreach cell $between {
     if { [string match INVx1_* [[$cell getMaster] getName]] } {
       $cell swapMaster [[ord::get_db] findMaster [string map {INVx1_ INVx3_} [[$cell getMaster] getName]]]
     }
+  }
+  if { [regexp {^SDFHx[12]_} [[$inst getMaster] getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^SDFHx[12]_} [[$inst getMaster] getName] SDFHx4_]]
   }
 }
 

@@ -162,8 +162,8 @@ def evaluate(tables, targets):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", type=Path, help="database with a clock tree (default: the flow's 6_final.odb)")
-    parser.add_argument("--spef", type=Path, help="parasitics for both corners (default: the flow's 6_final.spef "
-                        "beside the default database, else estimated from placement)")
+    parser.add_argument("--spef", type=Path, help="parasitics for both corners (default: the SPEF beside the "
+                        "database, as the flow writes 6_final.spef, else estimated from placement)")
     parser.add_argument("--tables", type=Path, help="judge the SS and FF tables already written in this folder")
     parser.add_argument("--target", action="append", default=[], metavar="KEY=PS",
                         help="tighten a target: " + ", ".join(TARGETS))
@@ -193,9 +193,10 @@ def main():
             database = (options.db or FLOW_RESULTS / "6_final.odb").resolve()
             if not database.exists():
                 raise TableError(f"no database {database}")
+            # The flow writes the extracted parasitics beside the final database.
             spef = options.spef
-            if spef is None and options.db is None and (FLOW_RESULTS / "6_final.spef").exists():
-                spef = FLOW_RESULTS / "6_final.spef"
+            if spef is None and database.with_suffix(".spef").exists():
+                spef = database.with_suffix(".spef")
             if spef is not None and not spef.exists():
                 raise TableError(f"no SPEF {spef}")
             BUILD.mkdir(parents=True, exist_ok=True)
