@@ -2,10 +2,14 @@
 include = "signoff/mebsuta_cra.limits.toml"
 design = "design.json"
 
+# flow_work names another flow folder for a trial: -D flow_work=build/flow_trial
+[vars]
+flow_work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/mebsuta_cra/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mebsuta_cra/base/6_final.odb"
-gds = "build/flow/results/asap7/mebsuta_cra/base/6_final.gds"
+synth = "$flow_work/results/asap7/mebsuta_cra/base/1_2_yosys.v"
+odb = "$flow_work/results/asap7/mebsuta_cra/base/6_final.odb"
+gds = "$flow_work/results/asap7/mebsuta_cra/base/6_final.gds"
 
 [[mode]]
 name = "func"
