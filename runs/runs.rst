@@ -44,3 +44,12 @@ decided something, is the file named in the first column.
      -
      -
      - 12,946
+   * - ``place-9a4d8d9`` (`record <place-9a4d8d9.rst>`_)
+     - 9a4d8d9
+     - detailed placement
+     - -32.5
+     - -1.62
+     -
+     -
+     -
+     - 13,119
