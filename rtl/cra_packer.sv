@@ -177,6 +177,7 @@ module cra_packer
     logic                          at_first;
     logic [3:0]                    credits;
     token_t                        tokens [READ_LATENCY + 1];
+    logic [READ_LATENCY:0]         token_valid;
 
     typedef struct packed {
         logic       last;
@@ -328,9 +329,11 @@ module cra_packer
         if (reset_core) begin
             read_valid <= 1'b0;
             sent_valid <= 1'b0;
+            token_valid <= '0;
         end else begin
             read_valid <= fire;
             sent_valid <= fire && issuing.frees && (issue_beat == 5'd15);
+            token_valid <= {token_valid[READ_LATENCY-1:0], fire};
         end
     end
 
@@ -512,12 +515,19 @@ module cra_packer
         end
     end
 
-    // timeout scanner query
+    // A command stays busy for the scanner until its last line is pushed, and not only
+    // while the packer holds its payload, because a timeout counts only the lines already
+    // pushed when it ends the command. The carry line is pushed in the cycle after the
+    // line register's, with host_push still set, so the push term covers it as well.
     always_comb begin
         scan_busy = current_valid && (current.payload.tag == scan_tag);
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
             scan_busy = scan_busy || (queue_valid[i] && (queue[i].payload.tag == scan_tag));
         end
+        for (int stage = 0; stage <= READ_LATENCY; stage++) begin
+            scan_busy = scan_busy || (token_valid[stage] && (tokens[stage].tag == scan_tag));
+        end
+        scan_busy = scan_busy || (host_push && (host_line_tag == scan_tag));
     end
 
 endmodule

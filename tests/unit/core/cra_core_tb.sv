@@ -69,6 +69,8 @@ module cra_core_tb;
     bit    auto_source = 1'b0;
     bit    host_stalls = 1'b0;
     int    host_stall_end = 0;
+    int    host_spacing = 0;
+    int    host_next_take = 0;
 
     function automatic void fail(input string message);
         errors++;
@@ -99,6 +101,8 @@ module cra_core_tb;
     int command_state [MAX_COMMANDS];
     int command_delivered [MAX_COMMANDS];
     int command_last_accept [MAX_COMMANDS];
+    int command_lines [MAX_COMMANDS];
+    int command_lines_accepted [MAX_COMMANDS];
     bit command_auto [MAX_COMMANDS];
     bit command_timeout [MAX_COMMANDS];
     bit command_may_time_out [MAX_COMMANDS];
@@ -133,6 +137,8 @@ module cra_core_tb;
         command_state[serial] = STATE_QUEUED;
         command_delivered[serial] = 0;
         command_last_accept[serial] = -1;
+        command_lines[serial] = 0;
+        command_lines_accepted[serial] = 0;
         command_auto[serial] = automatic_chunks;
         command_timeout[serial] = 1'b0;
         command_may_time_out[serial] = 1'b0;
@@ -436,6 +442,7 @@ module cra_core_tb;
         end
         open_payload = finish ? -1 : serial;
         command_sent[serial] = first + count;
+        command_lines[serial]++;
         line.serial = serial;
         line.first = first;
         line.count = count;
@@ -475,6 +482,8 @@ module cra_core_tb;
             end
             if (accepted) begin
                 credit_due = now + 1;
+                host_next_take = now + host_spacing;
+                command_lines_accepted[host_port.serial]++;
                 if (host_port.last) begin
                     command_last_accept[host_port.serial] = now;
                     ended_order.push_back(host_port.serial);
@@ -510,7 +519,8 @@ module cra_core_tb;
             if (host_stalls && (now >= host_stall_end) && ($urandom_range(39) == 0)) begin
                 host_stall_end = now + $urandom_range(150, 10);
             end
-            host_ready_now = ($urandom_range(99) < host_ready_percent) && (now >= host_stall_end);
+            host_ready_now = ($urandom_range(99) < host_ready_percent) && (now >= host_stall_end)
+                             && (now >= host_next_take);
         end
     end
 
@@ -541,6 +551,10 @@ module cra_core_tb;
             fail($sformatf("completion of command %0d: reserved bits set", serial));
         end
         command_timed_out[serial] = (status == 1);
+        if (command_lines_accepted[serial] != command_lines[serial]) begin
+            fail($sformatf("completion of command %0d offered with %0d of its %0d host lines accepted", serial,
+                           command_lines_accepted[serial], command_lines[serial]));
+        end
         if (status == 0) begin
             if (command_timeout[serial] && !command_may_time_out[serial]) begin
                 fail($sformatf("completion of command %0d: done, expected a timeout", serial));
@@ -831,6 +845,104 @@ module cra_core_tb;
         if (count[6] == 0) begin
             fail("no command timed out");
         end
+    endtask
+
+    // Timeouts around a payload's last lines. In every round the command's chunk 0 is written
+    // so that its payload is issued a little earlier before the visit that ends the command,
+    // one cycle more each round, and the host takes one line every 32 cycles, so a
+    // completion that does not wait for the command's last lines is offered before them.
+    int gap_serial = -1;
+    int gap_reads = 0;
+    int gap_pushes = 0;
+    bit gap_visited = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (gap_serial >= 0) begin
+            int tag;
+            tag = command_tag[gap_serial];
+            if (read_valid && (slot_serial[read_slot] == gap_serial)) begin
+                gap_reads++;
+            end
+            if (host_push && (host_line_tag == 6'(tag))) begin
+                gap_pushes++;
+            end
+            if ((dut.u_commands.scan_tag == 6'(tag)) && dut.u_commands.command_live[tag]
+                && (gap_reads == 16) && (gap_pushes < 8)) begin
+                gap_visited = 1'b1;
+            end
+        end
+    end
+
+    task automatic run_timeout_gap();
+        int tag;
+        int offsets [3];
+        int sizes [3];
+        int in_gap;
+        int after_payload;
+        int in_flight;
+        tag = 2;
+        offsets = '{0, 16, 0};
+        sizes = '{512, 512, 256};
+        timeout_limit = 32'd256;
+        host_spacing = 32;
+        for (int mode = 0; mode < 3; mode++) begin
+            in_gap = 0;
+            after_payload = 0;
+            in_flight = 0;
+            for (int lead = 0; lead < 63; lead++) begin
+                int serial;
+                int start;
+                int until_visit;
+                serial = new_command(tag, 1, offsets[mode], sizes[mode], 1'b0);
+                command_timeout[serial] = 1'b1;
+                wait_state(serial, STATE_OPEN, 200);
+                send_header(serial, tag, 0, 1000000);
+                start = now;
+                while (!chunk_accepted[serial][0] || (dut.u_commands.age[tag] != 8'd4)) begin
+                    cycles(1);
+                    if (now - start > 1000) begin
+                        fail("command did not age to the limit");
+                        return;
+                    end
+                end
+
+                // chunk_done lead cycles before the visit that ends the command
+                until_visit = (tag - int'(dut.u_commands.scan_tag) + 64) % 64;
+                if (until_visit <= lead) begin
+                    fail($sformatf("visit in %0d cycles, too close for a lead of %0d", until_visit, lead));
+                end
+                foreach (write_list[i]) begin
+                    if (write_list[i].serial == serial) begin
+                        write_list[i].due = now + until_visit - lead - 1;
+                    end
+                end
+                gap_reads = 0;
+                gap_pushes = 0;
+                gap_visited = 1'b0;
+                gap_serial = serial;
+                wait_state(serial, STATE_COMPLETED, 2000);
+                gap_serial = -1;
+                in_gap += gap_visited ? 1 : 0;
+                after_payload += (command_sent[serial] != 0) ? 1 : 0;
+                in_flight += (command_sent[serial] == 0) ? 1 : 0;
+
+                // chunk 1 never comes
+                if (dut.u_slots.command_closing[tag]) begin
+                    tag_clear_tag = 6'(tag);
+                    tag_clear_valid = 1'b1;
+                    cycles(1);
+                    tag_clear_valid = 1'b0;
+                end
+                wait_idle(2000);
+            end
+            $display("timeout_gap: offset %0d, %0d-byte payloads: 63 rounds, %0d with the visit in the gap, %0d timed out after the payload, %0d with chunk 0 unsent",
+                     offsets[mode], sizes[mode], in_gap, after_payload, in_flight);
+            if (in_gap == 0) begin
+                fail("no round had the scanner visit the command between its last beat and its last line");
+            end
+        end
+        timeout_limit = 32'd0;
+        host_spacing = 0;
     endtask
 
     // Datapath reset in mid-traffic: every model starts again, and the core must come back
@@ -1230,6 +1342,7 @@ module cra_core_tb;
             end
             "errors": run_errors();
             "timeouts": run_timeouts(200);
+            "timeout_gap": run_timeout_gap();
             "reset": run_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
