@@ -229,7 +229,7 @@ Progress timeout
 ----------------
 
 The scanner visits one tag a cycle. A command waits when it is open, not
-ended, not ready, and none of its payloads is in the tracker or the packer.
+ended, not ready, and nothing of it is left in the tracker or the packer.
 Ages count units of ``64 * 2^s`` core cycles, where ``s`` is the position of
 the limit's highest set bit less 12 (0 for limits below 8192), so an 8-bit
 age covers any 32-bit limit. A waiting command's age grows by one at its
@@ -238,6 +238,18 @@ where its age has reached ``ceil(limit / (64 * 2^s))``. A command that waits
 without a break is therefore ended after between ``limit`` and
 ``limit + 2 * 64 * 2^s`` cycles, which is within 3.2% of the limit above
 8192 cycles and within 128 cycles below. An accepted chunk sets the age to 0.
+
+The tracker reports the visited tag when it is in its select register or its
+payload record. The packer reports it when it is the tag of its current
+entry, of one of the three entries behind it, of a beat in the read pipeline,
+or of the line register while that line is pushed. The beats and the line
+matter because a timeout's ended-command entry waits only for the lines
+pushed before it, so a command ended while its last beats are still on their
+way would have its completion offered before those lines reach the host.
+Each term is a 6-bit compare of flops against ``scan_tag`` (ten in the
+packer), which keeps the query a small OR in front of the scanner's decision.
+The carry line needs no term of its own, because it is pushed in the cycle
+after the line register's, with ``host_push`` still set.
 
 The timeout operation is carried out in the tracker's operate stage. It frees
 the command's complete slots, marks the slots still being written as orphans
@@ -328,7 +340,8 @@ read, the host queue with its clk_div2 port register and credit on
 acceptance, and the completion queue. It checks every host line against the
 command's bytes, keeps, cuts, ``host_addr``, ``sop`` and ``eop``, every
 completion entry, the order of completions after the last accepted line, and
-the event counters.
+the event counters. Every completion, done or timed out, must find all of its
+command's host lines accepted.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +361,14 @@ the event counters.
        while or for good, late chunks of ended commands, tag clears
      - every completion consistent with the bytes sent, all slots and
        credits back
+   * - ``timeout_gap``
+     - a two-chunk command whose chunk 1 never comes, chunk 0 written one
+       cycle earlier in each of 63 rounds before the scanner visit that ends
+       the command, at offsets 0 and 16 and with 256-byte payloads, the host
+       taking one line every 32 cycles
+     - five rounds in each mode have the visit between the last beat and the
+       last line, and no completion is offered before the payload's lines
+       are accepted
    * - ``reset``
      - three datapath resets in mid-traffic, a command waiting when
        ``block_core`` falls

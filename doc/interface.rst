@@ -244,11 +244,13 @@ admitted yet. A valid command is admitted when the free credits cover its
 window, min(4, chunk count), and admission takes them. Commands are admitted in
 order, so a command waiting for credits holds the port.
 
-A command whose tag is open or closing, or whose reserved bits are not zero,
-is taken at once, whatever the free credits, dropped and counted. A command
-with reserved bits set counts in ``reserved_commands`` only, whatever its tag,
-and otherwise a busy tag counts in ``tag_busy_commands``. A dropped command
-gets no completion.
+A command whose reserved bits are not zero is taken at once, whatever the
+free credits, and dropped. It counts in ``reserved_commands`` only, whatever
+its tag. A command whose tag is open or closing is held like any other until
+the free credits cover its window, because the tag is looked at only in the
+cycle the command is taken. It is then dropped, takes no credits and counts in
+``tag_busy_commands``, or it is admitted if the tag has become free while it
+waited. A dropped command gets no completion.
 
 The block knows a chunk only by its tag and index, so the command source must
 keep a tag's chunks apart in time:
@@ -336,14 +338,15 @@ A command that has payloads ready, or whose payload the packer holds, never
 ages, so a host that stalls for a long time never ends a command, and a slot is
 never freed while the packer reads it.
 
-A chunk of a closing tag that is already being written when the command ends
-finishes, is freed at once and returns its credit. Later chunks of the tag are
-dropped and counted as ``late_chunks``. The tag stays closing until the chunk
-in flight has finished and every chunk index that the command was still owed
+A chunk of the command that is still being written when the command ends
+finishes, is freed as it finishes and returns its credit then. It counts as
+arrived. Later chunks of the tag are dropped and counted as ``late_chunks``.
+The tag stays closing until every chunk index that the command was still owed
 has arrived once (a late chunk with an index that was not owed is counted but
-settles nothing), or until a
-ring write to ``tag_clear`` names it, and a command for a closing tag is
-dropped.
+settles nothing), or until a ring write to ``tag_clear`` names it, and a
+command for a closing tag is dropped. A tag can therefore leave the closing
+state, or never enter it when the command is owed nothing else, while a chunk
+that was in flight at the timeout is still being written.
 
 Resets
 ------
