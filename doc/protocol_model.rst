@@ -1,240 +1,263 @@
 Mebsuta-CRA protocol model
 ==========================
 
-The admission and release rules are checked with two small Murphi models,
-run by rumur, at the smallest size where requests collide. The message model
+The admission and release rules are checked with two Murphi models, run by
+rumur, at the smallest size where requests collide. The message model
 (``model/murphi/cra_messages.m``) treats every header, ``chunk_done``,
-payload, completion and ring write as one atomic message. The pipeline model
-(``model/murphi/cra_pipeline.m``) follows the reorder tracker and the packer
-cycle by cycle around the slot flops, the per-command flops and the context
-macro. A message that a state does not expect is an error in both.
+payload, completion and ring write as one atomic step. The pipeline model
+(``model/murphi/cra_pipeline.m``) follows the core control as built, one rule
+per core cycle. ``make model`` runs both, outside CI.
 
 Scaling
 -------
 
 Both models use three slots, two tags and a window of W = 2 chunks instead
-of 4. The pool rule scales with the window: at full size chunk i may start
-once every chunk up to i-3 = i-(W-1) is delivered, so in the models chunk i
-may start once chunk i-1 is delivered. The plan's first rule, i-4 = i-W,
-becomes i-2. Admission takes min(W, chunk count) credits, so a second
-command of two or more chunks waits for credits while the first holds its
-window, which is the collision we want.
-
-A host offset that is not a multiple of the payload size is modelled as one
-payload per chunk boundary: an unaligned command of n chunks sends n+1
-payloads, payload k made of the tail of chunk k-1 and the head of chunk k.
-Chunk k-1 is then sent in full only when payload k has left, which is the
-case that makes the window rule i-3.
+of 4, and commands of one to three chunks. Admission takes min(W, chunk
+count) credits, so a second command of two or more chunks waits for credits
+while the first holds its window, which is the collision we want. The pool
+rule scales with the window: at full size chunk i may start once every chunk
+up to i-3 = i-(W-1) is delivered, so in the message model chunk i may start
+once chunk i-1 is delivered.
 
 Message model
 -------------
 
-The model holds a command source that issues three command words with any
-tag, one to three chunks and either alignment. It also holds a decoder pool
-that starts chunks in any order the window rule allows, two decoder ports
-that are FIFOs two chunks deep, the slot table, the per-tag state with
-credits and a received mask, the credit pool, and a packer that takes a
-command whose whole next payload is stored. The start state chooses whether
-faults are on. With faults on, the pool may lose one chunk, the progress
-timeout may end any open command that waits for a missing chunk and is not
-on the packer, and the ring may write ``tag_clear``. With faults off,
-neither happens, so those runs show that the window rule alone brings every
-command to its completion.
+A command source issues three command words with any tag, either alignment
+and one to three chunks. The decoder pool starts chunks in any order the
+window rule allows onto two ports, which are FIFOs two chunks deep. The model
+holds the slot table, the per-tag state with its credits and received mask,
+the credit pool, and a packer that takes a command whose whole next payload
+is stored. An unaligned command of n chunks sends n+1 payloads, payload k
+made of the tail of chunk k-1 and the head of chunk k, so chunk k-1 is sent
+in full only when payload k has left.
 
-Left out: cycle timing, 256-byte payloads as a separate case, data below
-chunk level, headers from a faulty pool (bad index, repeats, two ports with
-one chunk), datapath reset, counter values, and more than one lost chunk.
+The start state chooses whether faults are on. With faults on, the pool may
+lose one chunk, the timeout may end any open command that waits for a chunk
+and is not on the packer, the ring may write ``tag_clear`` once the pool
+holds none of the tag's chunks, and one datapath reset may drop everything in
+the block. With faults off, none of this happens, so those runs show that the
+window rule alone brings every command to its completion. A command that has
+finished and whose chunks have drained is reduced to a single retired state.
 
-Checks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - property
-     - how
-   * - slot ownership
-     - a slot holds one chunk of an open tag (or one being written for an
-       ended command), no two live slots hold one chunk, a window chunk always
-       finds a free slot, ``chunk_done`` arrives only for a slot being written,
-       and the packer reads only stored slots
-   * - credit conservation
-     - free credits + credits of open commands + slots being written for
-       ended commands = slots, and an open command holds
-       min(W, chunks not yet sent in full)
-   * - chunk data and order
-     - every slot carries the command that sent the chunk, the host checks
-       each payload's index and owner, and a normal completion follows
-       exactly all payloads
-   * - closing state
-     - a closing tag keeps no stored chunk, and an accepted chunk belongs to
-       the command that is open on its tag
-   * - deadlock
-     - deadlock detection (no rule enabled outside the idle state after the
-       last command) and the liveness property that every state can reach the
-       idle state, with all commands complete and all credits back
+It checks slot ownership (a slot holds one chunk of an open tag, or one being
+written for an ended command, and a window chunk always finds a free slot),
+credit conservation, the owner and order of every payload at the host, that a
+closing tag keeps no stored chunk, that an accepted chunk belongs to the
+command open on its tag, deadlock, and the liveness property that every
+state can reach the idle state with all credits back.
 
 Pipeline model
 --------------
 
-The pipeline model has two tags, three slots, three commands (the third
-reuses tag 0), one to three chunks each, one payload per chunk and two host
-beats per payload. One rule is one core cycle. Its inputs are at most one
-port event (a header that takes a slot, a ``chunk_done``, or a command word)
-and ``host_ready``. It holds:
+The pipeline model holds the command table (command port, operation issue,
+completion build and credits), the slot manager (header check, slot
+assignment, credit pool, the owed-chunk window of a closing tag), the
+tracker (per-command position, kind and complete mask, slot flops, select
+register, payload record and orphan release), the context macro with its
+one-cycle read, and the packer with its entry queue, the direct first beat,
+its host queue credits, its sent pulse, a line pipeline of six stages from
+issue to push and the ended-command queue. Behind them are the host and
+completion queues. The source issues three commands (the third reuses tag 0)
+in any of four modes: 512 or 256-byte payloads, aligned or not. Payload kinds
+follow the tracker, a payload that spans two chunks has two beats and any
+other one beat, and every beat is one host line.
 
-- the slot flops (state, tag, index);
-- the per-command flops (open, chunk count, next index, base, window credits,
-  ready, and the started and done masks of the pool);
-- the select register and the handoff register to the packer, so that match
-  and select in one cycle and advance in the next overlap with the next pick;
-- the packer with its position register, its save state and its restore
-  state;
-- the single-port context macro, with read data one cycle after the read.
+In one cycle there can be a header reaching the check, a ``chunk_done``,
+``host_ready``, ``cpl_ready`` and a timeout, or else a command word or a
+``tag_clear``. The pool starts chunk i once every chunk up to i-W has a slot,
+which is weaker than the interface rule because the model has no port queue.
+Constants select the part of the inputs a run covers: ``MODES``, ``TIMEOUTS``
+(timeouts that may end any waiting command in any cycle), ``LATE_REPEATS``
+(a faulty pool repeating a chunk of a closing tag), ``HOST_STALLS`` and
+``COMPLETION_STALLS`` (ready held low), ``COMMANDS``, and ``REACH_END`` for
+the liveness check.
 
-Left out: the progress timeout, closing and ``tag_clear`` (the message model
-has them), unaligned payloads, the chunk buffer's read latency and bank
-conflicts, host queue credits, the completion queue, and two port events in
-one cycle.
+Left out: byte lanes and the carry (no beat completes two lines), chunk
+buffer bank conflicts, the port handshakes, commands for a busy tag or with
+reserved bits, the timeout's age count, the datapath reset and the event
+counters.
 
-It checks that the ready flop always equals "the slot of the next chunk is
-stored", credit conservation and slots within credits, that a slot belongs
-to an open command, that the packer reads a slot it owns at the position the
-host expects, that a restore returns exactly the saved position (no stale
-context read, and no read of an entry that was never loaded), and the
-liveness property that every command completes.
+Besides the assertions at each step (a header or ``chunk_done`` the state
+does not expect, a slot matched to another chunk, a payload out of order, a
+read of another command's context, a queue overflow, a closing state that
+ends before every owed chunk has arrived), it checks these invariants:
 
-Findings and decisions
-----------------------
+- the free vector, the window masks and the tracker positions match the slot
+  flops;
+- a slot that is not an orphan belongs to a live command and lies in its
+  window, one per window position, and an orphan has its chunk still in
+  flight;
+- the credits of the pool, the host queue and the completion queue are
+  conserved;
+- ended-command entries stay within the tracker's reserve;
+- a completion is offered only after the command's host lines are accepted
+  (``CHECK_LINES_BEFORE_COMPLETION``);
+- with ``REACH_END``, every command completes and the core drains.
 
-Each of these is a rule for the specification. The counterexamples are kept
-as model constants, and the testbench cases named here turn them into
+Findings and variants
+---------------------
+
+Each design choice below is a model constant. Its variant run turns the
+choice off, must report the error named, and so shows that the check can
+fail. The testbench cases in ``tests/cases`` turn the counterexamples into
 directed runs.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
-     - why
+     - variant and error
      - case
    * - The pool starts chunk i only after every chunk up to i-3 is delivered.
-     - With i-4 (``LAG`` = 2 in the model) an unaligned command deadlocks:
-       chunk 0 is stored, chunk 2 is held beyond the window at the head of a
-       port, and chunk 1, queued behind it on the same port, is the one that
-       would let chunk 0 be sent in full.
+     - ``LAG`` = 2 (i-4): an unaligned command deadlocks with chunk 2 held
+       beyond the window at the head of a port and chunk 1 queued behind it.
      - ``murphi_window_lag``
-   * - After a timeout completion the command source reuses the tag only once
-       the pool has delivered or discarded every chunk of the old command, and
-       after ``tag_clear`` if it discarded any. The ring writes ``tag_clear``
-       only for chunks that the pool has discarded. Chunks of a command
-       dropped as ``tag_busy_commands`` must be discarded before the tag is
-       used again.
-     - The closing state counts arrivals by tag and index. With
-       ``SOURCE_WAITS`` false, a command dropped for the closing tag has its
-       chunk 0 queued, the old command's late chunk 0 ends the closing, a new
-       command takes the tag, and the dropped command's chunk 0 is stored as
-       the new command's data.
+   * - After a timeout, the source reuses a tag only once the pool has
+       delivered or discarded every chunk of the old command, and after
+       ``tag_clear`` if it discarded any.
+     - ``SOURCE_WAITS`` false: a chunk dropped for the closing tag ends the
+       closing, and the old command's chunk is stored for the new command.
      - ``murphi_early_reuse``
-   * - The pool starts a command's chunks only after the block has taken its
-       command word.
-     - A chunk that comes first is dropped as ``unknown_tag_chunks``.
-     -
-   * - A command is ready only when every chunk of its next payload is stored.
-     - Ready on the first chunk alone lets the packer start a payload whose
-       second chunk is missing (the model reports it at once).
-     -
-   * - At a timeout, the command's stored slots are freed, slots still being
-       written are marked to be freed at their ``chunk_done``, and the
-       credits return except one for each marked slot, which returns at its
-       ``chunk_done``.
-     - Freeing a slot still being written gives a ``chunk_done`` for a free
-       slot, and returning all credits at once breaks credit conservation.
-     -
-   * - A command whose chunk is selected is not eligible for select in the
-       cycle that advances it.
-     - Without it (``ADVANCE_EXCLUDES`` false) the select reads the next
-       index before the advance and picks the same slot twice. The second
-       pick reaches the packer after the command has completed and restores
-       a context that no longer exists.
+   * - After a datapath reset, the same holds for every tag that was open.
+     - ``RESET_WAITS`` false: the old command's chunk is stored for the new
+       one.
+     - ``murphi_reset_reuse``
+   * - A command in the operate stage is not eligible for select.
+     - ``ADVANCE_EXCLUDES`` false: the command is picked twice, and the
+       second payload finds no slot.
      - ``murphi_advance_exclusion``
-   * - A ``chunk_done`` in the cycle that advances its command sets the ready
-       flop when its index is the advanced next index.
-     - Without the bypass (``DONE_BYPASS`` false) the advance looks up the new
-       next chunk while it is still being written, the ``chunk_done`` compares
-       with the old next index, and the command is never ready again.
+   * - The packer's sent pulse and a ``chunk_done`` both update the complete
+       mask in one cycle.
+     - ``DONE_MERGES`` false: the window masks no longer match the slot flops,
+       and the command is never ready again.
      - ``murphi_done_bypass``
-   * - At a payload end the packer goes on without save or restore when the
-       handoff register holds the same command, and otherwise saves. A
-       restore issued after a save of the same command reads the saved
-       position.
-     - A save that is skipped makes the next restore of that command stale
-       (seen with the save removed).
-     -
-   * - The command load writes the context macro and waits while the packer
-       saves or restores in that cycle. The tag's open flop is set in the
-       cycle of the load write.
-     - A tag that opens before its load lets the tracker pick it and the
-       packer restore an entry that was never written.
-     -
+   * - A first beat issued from the geometry stage has its lines taken from
+       the credits a cycle late, so the credits must cover the beat after it
+       as well.
+     - ``DIRECT_CREDITS`` = 1: the packer issues beyond its host credits.
+     - ``murphi_direct_credits``
+   * - A ``chunk_done`` in the cycle of the timeout operation makes an orphan,
+       freed one cycle later.
+     - ``ORPHAN_AT_EXPIRE`` false: the slot is marked complete, cleared by the
+       timeout and never freed.
+     - ``murphi_timeout_done``
+   * - The header check holds its header while a timeout is carried out.
+     - ``HOLD_AT_EXPIRE`` false: a chunk accepted in between is neither freed
+       nor an orphan, and credit conservation fails.
+     - ``murphi_timeout_hold``
+   * - The scanner counts a command busy while its lines are between the
+       packer's issue and the host queue.
+     - ``SCAN_SEES_LINES`` false, as the RTL first had it: a timeout right
+       after a payload's last beat counts none of its lines, and the
+       completion is offered before they are accepted.
+     - ``murphi_timeout_lines``
 
-Where the packer position is kept in the tracker's flops instead of being
-saved at each turn, the save and restore rules above fall away, while the
-select exclusion and the ``chunk_done`` bypass still apply to whatever holds
-readiness.
+Two more findings changed the interface description rather than the design.
+A chunk that is being written when its command times out counts as arrived,
+so a tag that is owed nothing else leaves the closing state, or never enters
+it, while that chunk is still being written, and the orphan is freed at its
+``chunk_done``. A command for an open or closing tag waits for credits before
+it is dropped, because ``cmd_ready`` needs credits unless reserved bits are
+set. The message model drops such a command at any time, which includes the
+later drop of the RTL.
 
-Each check was seen to fail on a bad model: the four counterexamples above
-run on every ``make model``, and removing the save, the drop-on-done marking,
-the credit return or the whole-payload readiness gave the errors named in
-the table.
+Runs
+----
 
-Run figures
------------
-
-``make model`` builds each model with ``rumur --threads 4
---deadlock-detection stuck``, compiles the C with ``cc -O2 -mcx16``, and
-runs it under a 300 s limit. The four counterexample variants run on one
-thread, so that the breadth-first search reports the shortest trace, and
-must report the error they were kept for.
+``make model`` builds each run with ``rumur --threads 4 --deadlock-detection
+stuck``, compiles the C with ``cc -O2 -mcx16`` and runs it under a 300 s
+limit. Every pipeline run has the lines check on with the scanner as built.
+The variants run on one thread, so that the breadth-first search reports the
+shortest trace, and the passing runs on four. Seconds are wall time.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - settings
      - result
      - states
-     - rules fired
      - seconds
    * - ``cra_messages``
+     -
      - no error
-     - 233,047
-     - 773,355
-     - 15
+     - 1,000,003
+     - 47
    * - ``cra_pipeline``
+     - ``MODES`` = 4
      - no error
-     - 48,746
-     - 228,730
-     - 3
-   * - ``cra_messages``, ``LAG`` = 2
+     - 1,808,886
+     - 56
+   * - ``cra_pipeline_stalls``
+     - 2 modes, host and completion stalls
+     - no error
+     - 1,715,363
+     - 74
+   * - ``cra_pipeline_timeout``
+     - 2 modes, one timeout, one late repeat
+     - no error
+     - 3,069,181
+     - 109
+   * - ``cra_pipeline_timeout_stalls``
+     - 1 mode, one timeout, one late repeat, host stalls
+     - no error
+     - 2,213,711
+     - 91
+   * - ``cra_pipeline_live``
+     - 2 modes, liveness
+     - no error
+     - 382,716
+     - 122
+   * - ``cra_pipeline_timeout_live``
+     - 1 mode, one timeout, two commands, liveness
+     - no error
+     - 273,565
+     - 156
+   * - ``cra_messages_window_lag``
+     - ``LAG`` = 2
      - deadlock
-     - 48,031
-     - 157,354
-     - 3
-   * - ``cra_messages``, ``SOURCE_WAITS`` false
+     - 223,458
+     - 9
+   * - ``cra_messages_early_reuse``
+     - ``SOURCE_WAITS`` false, no reset
      - old chunk accepted for a new command
-     - 232,022
-     - 678,931
-     - 11
-   * - ``cra_pipeline``, ``DONE_BYPASS`` false
-     - ready flop wrong
-     - 170
-     - 531
+     - 465,588
+     - 15
+   * - ``cra_messages_reset_reuse``
+     - ``RESET_WAITS`` false
+     - old chunk accepted for a new command
+     - 7,688
      - 0
-   * - ``cra_pipeline``, ``ADVANCE_EXCLUDES`` false
-     - read of an unloaded context entry
-     - 3,247
-     - 11,784
+   * - ``cra_pipeline_no_exclusion``
+     - ``ADVANCE_EXCLUDES`` false
+     - payload without exactly one slot
+     - 13,505
+     - 1
+   * - ``cra_pipeline_no_merge``
+     - ``DONE_MERGES`` false
+     - window masks differ from the slot flops
+     - 18,616
+     - 2
+   * - ``cra_pipeline_direct_credits``
+     - ``DIRECT_CREDITS`` = 1
+     - packer issues beyond its host credits
+     - 39,766
+     - 4
+   * - ``cra_pipeline_no_orphan``
+     - ``ORPHAN_AT_EXPIRE`` false, one timeout
+     - orphan slot without its chunk in flight
+     - 6,904
+     - 1
+   * - ``cra_pipeline_no_hold``
+     - ``HOLD_AT_EXPIRE`` false, one timeout
+     - credit conservation
+     - 4,098
      - 0
+   * - ``cra_pipeline_timeout_lines``
+     - ``SCAN_SEES_LINES`` false, otherwise as ``timeout_stalls``
+     - completion offered before the command's lines are accepted
+     - 117,972
+     - 14
 
-The whole target takes about 90 s on four threads. Before finished commands
-were reduced to a single retired state, the message model reached 5.7
-million states in 232 s, so that reduction is what keeps it well inside the
-limit.
+The whole target takes 15 minutes. The longest run, ``cra_pipeline_timeout_live``,
+stays at about half the limit.

@@ -8,6 +8,10 @@ PIPELINE := $(MODEL_DIR)/cra_pipeline.m
 
 # The pipeline model is too large for one run, so each run below covers one
 # part of its inputs. Each stays within the five-minute limit on four threads.
+# Every pipeline run checks that a completion is offered only after the
+# command's host lines, with the scanner as built, which counts a command busy
+# while its lines are between the packer's issue and the host queue.
+PIPELINE_BUILT := CHECK_LINES_BEFORE_COMPLETION=true SCAN_SEES_LINES=true
 PIPELINE_STALLS := MODES=2 HOST_STALLS=true COMPLETION_STALLS=true
 PIPELINE_TIMEOUT := MODES=2 TIMEOUTS=1 LATE_REPEATS=1
 PIPELINE_TIMEOUT_STALLS := MODES=1 TIMEOUTS=1 LATE_REPEATS=1 HOST_STALLS=true
@@ -15,28 +19,27 @@ PIPELINE_LIVE := MODES=2 REACH_END=true
 PIPELINE_TIMEOUT_LIVE := MODES=1 TIMEOUTS=1 COMMANDS=2 REACH_END=true
 
 # Both models must pass, and each counterexample variant must still report
-# the error it was kept for, which shows that the checks can fail. The
-# timeout_lines run reports a fault of the RTL as built (a timeout completion
-# can be offered before the command's last lines leave the packer), and the
-# timeout_fixed run shows that the scanner fix removes it. Once the RTL takes
-# the fix, the first of these two stops reporting and must be turned round.
+# the error it was kept for, which shows that the checks can fail. Each
+# pipeline variant differs from the core as built in one choice. The
+# timeout_lines run has the scanner overlook the lines in flight, as the RTL
+# once did, so a timeout completion is offered before the command's last
+# lines leave.
 .PHONY: model
 model:
 	@command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur" >&2; exit 2; }
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages pass
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline pass
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_stalls pass $(PIPELINE_STALLS)
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout pass $(PIPELINE_TIMEOUT)
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_stalls pass $(PIPELINE_TIMEOUT_STALLS)
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_live pass $(PIPELINE_LIVE)
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_live pass $(PIPELINE_TIMEOUT_LIVE)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline pass $(PIPELINE_BUILT)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_stalls pass $(PIPELINE_BUILT) $(PIPELINE_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout pass $(PIPELINE_BUILT) $(PIPELINE_TIMEOUT)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_stalls pass $(PIPELINE_BUILT) $(PIPELINE_TIMEOUT_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_live pass $(PIPELINE_BUILT) $(PIPELINE_LIVE)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_live pass $(PIPELINE_BUILT) $(PIPELINE_TIMEOUT_LIVE)
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_window_lag "deadlock" LAG=2
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_early_reuse "old command's chunk accepted" SOURCE_WAITS=false RESETS=0
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reset_reuse "old command's chunk accepted" RESET_WAITS=false
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_exclusion "payload without exactly one slot" ADVANCE_EXCLUDES=false
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_merge "window masks match the slot flops" DONE_MERGES=false
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_direct_credits "packer issues beyond its host credits" DIRECT_CREDITS=1
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_orphan "orphan slot has its chunk in flight" ORPHAN_AT_EXPIRE=false TIMEOUTS=1
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_hold "credit conservation" HOLD_AT_EXPIRE=false TIMEOUTS=1
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_lines "completion offered after the command's host lines" CHECK_LINES_BEFORE_COMPLETION=true $(PIPELINE_TIMEOUT_STALLS)
-	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_fixed pass CHECK_LINES_BEFORE_COMPLETION=true SCAN_SEES_LINES=true $(PIPELINE_TIMEOUT_STALLS)
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_exclusion "payload without exactly one slot" $(PIPELINE_BUILT) ADVANCE_EXCLUDES=false
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_merge "window masks match the slot flops" $(PIPELINE_BUILT) DONE_MERGES=false
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_direct_credits "packer issues beyond its host credits" $(PIPELINE_BUILT) DIRECT_CREDITS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_orphan "orphan slot has its chunk in flight" $(PIPELINE_BUILT) ORPHAN_AT_EXPIRE=false TIMEOUTS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_no_hold "credit conservation" $(PIPELINE_BUILT) HOLD_AT_EXPIRE=false TIMEOUTS=1
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_lines "completion offered after the command's host lines" CHECK_LINES_BEFORE_COMPLETION=true SCAN_SEES_LINES=false $(PIPELINE_TIMEOUT_STALLS)
