@@ -32,10 +32,9 @@ flops:
      - per command
      - meaning
    * - command table
-     - ``command_open``, ``command_dead``, ``last_index[5:0]``, ``age[7:0]``,
-       ``pending``, ``pending_timeout``
+     - ``command_open``, ``command_dead``, ``last_index[5:0]``, ``age[7:0]``
      - admitted and not yet released, ended by the timeout, chunk count less
-       one, progress age, completion to send and its status
+       one, progress age
    * - slot manager
      - ``sent_base[5:0]``, ``received[3:0]``, ``command_closing``
      - oldest chunk not yet sent in full, chunks received in the window, tag

@@ -34,12 +34,11 @@ const
   DIRECT_CREDITS: 2;
 
   -- The interface rule that a completion is offered only after the command's
-  -- host lines are accepted. The timeout as built breaks it, so the passing
-  -- runs leave it out and have the source wait for the old command's lines.
-  CHECK_LINES_BEFORE_COMPLETION: false;
-  -- A fix for it: the scanner also counts a command busy while its lines are
-  -- between the packer's issue and the host queue.
-  SCAN_SEES_LINES: false;
+  -- host lines are accepted.
+  CHECK_LINES_BEFORE_COMPLETION: true;
+  -- The scanner counts a command busy while its lines are between the
+  -- packer's issue and the host queue. Without it the rule above fails.
+  SCAN_SEES_LINES: true;
 
 type
   TagId: 0..TAGS-1;
