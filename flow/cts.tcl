@@ -224,7 +224,9 @@ estimate_parasitics -placement
 # A few core paths are short of setup by the logic alone, and the repair then
 # loops on them without gain: its passes are bounded.
 repair_timing_helper -setup -max_iterations 100
-repair_timing_helper -hold
+# With the chains stitched, every scan input is a hold endpoint, and the
+# default limit of a fifth of the instances stops the repair (RSZ-0060).
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

@@ -53,3 +53,21 @@ decided something, is the file named in the first column.
      -
      -
      - 13,119
+   * - ``cts-study-6eb711e`` (`record <cts-study-6eb711e.rst>`_)
+     - 6eb711e
+     - clock tree variants, no repair
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``cts-9a4d8d9`` (`record <cts-study-6eb711e.rst>`_)
+     - 9a4d8d9
+     - clock tree and repair, stopped for hold
+     - -111.7
+     - -3.4
+     - -236.6
+     -
+     -
+     - 14,618
