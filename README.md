@@ -15,15 +15,15 @@ taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 in one row of facing bank pairs, the context macro in the west column.*
 
 The design is not signed off. This page states what is closed and what is
-open, and each figure names the run that gave it: `place-6eb711e` is the
-placement record in runs/, and "CI at b0849e0" is the sign-off bench run of
+open, and each figure names the run that gave it: `place-9a4d8d9` and the
+other run names are records in runs/, and "CI at b0849e0" is the sign-off bench run of
 `make ci` on that commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS, placed | 1.0 ns, placed slack no worse than -50 ps | -43.9 ps worst, -6.5 ns total; the divided and ring clocks meet | `place-6eb711e` |
+| clk_core period, SS, placed | 1.0 ns, placed slack no worse than -50 ps | -32.5 ps worst, -1.6 ns total; the divided and ring clocks meet | `place-9a4d8d9` |
 | sustained throughput | 1000 permille | 1000 permille, 0 idle host cycles (999 on three of six seeds) | CI at b0849e0, run `workload` |
 | 4 KB drain | 128 core cycles | 198 core cycles | CI at b0849e0, run `alignment` |
 | release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at b0849e0, run `alignment` |
