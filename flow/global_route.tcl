@@ -2,11 +2,11 @@
 
 # scan_en is held at 0 in func mode, so repair_design leaves its 20,000 scan
 # enable pins on one net. The global router then spends most of its time on
-# that net, and in shift mode it breaks the slew limit. A tree of BUFx4 with
-# at most 24 pins on each net, grouped by location, takes its place.
+# that net, and in shift mode it breaks the slew limit. A tree grouped by
+# location takes its place: BUFx4 for 24 scan enable pins each, then BUFx12
+# for every 8 buffers above them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set fanout 24
 set band [expr { round(10.8 * $dbu) }]
 
 set net [[$block findBTerm scan_en] getNet]
@@ -27,6 +27,8 @@ foreach iterm [$net getITerms] {
 
 set level 0
 set created 0
+set fanout 24
+set master BUFx4_ASAP7_75t_L
 while { [llength $loads] > $fanout } {
   # Loads in horizontal bands, west to east, are cut into groups of $fanout.
   set keyed {}
@@ -48,7 +50,7 @@ while { [llength $loads] > $fanout } {
       incr y_sum [lindex $entry 3]
     }
     set name scan_enable_buffer_${level}_[llength $next]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
     $buffer setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block $name]
@@ -63,6 +65,8 @@ while { [llength $loads] > $fanout } {
   }
   set loads $next
   incr level
+  set fanout 8
+  set master BUFx12_ASAP7_75t_L
 }
 foreach iterm $loads {
   $iterm disconnect

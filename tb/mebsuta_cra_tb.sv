@@ -220,7 +220,6 @@ module mebsuta_cra_tb;
   Command open_command[64];
   bit closing[64];
   logic [63:0] owed[64];
-  int inflight[64];
   int payload_owner;
   int ended_order[$];
   logic [31:0] timeout_limit;
@@ -230,7 +229,7 @@ module mebsuta_cra_tb;
   endfunction
 
   function automatic void settle_closing(int tag);
-    if (closing[tag] && owed[tag] == '0 && inflight[tag] == 0) begin
+    if (closing[tag] && owed[tag] == '0) begin
       closing[tag] = 0;
       note($sformatf("tag %0d leaves the closing state", tag));
     end
@@ -406,13 +405,8 @@ module mebsuta_cra_tb;
     if (job.word == job.words) begin
       job.end_cycle = at;
       void'(port_jobs[port].pop_front());
-      if (job.outcome == OUTCOME_STORED && !job.framing_rest && command != null && !command.dead) begin
+      if (job.outcome == OUTCOME_STORED && !job.framing_rest && command != null && !command.dead)
         command.delivered[job.index] = 1'b1;
-        if (command.ended && closing[command.tag] && inflight[command.tag] > 0) begin
-          inflight[command.tag]--;
-          settle_closing(command.tag);
-        end
-      end
       if (probe_job == job) probe_edge = at;
     end
   endfunction
@@ -508,6 +502,7 @@ module mebsuta_cra_tb;
   int host_ready_permille;
   int cpl_ready_permille;
   bit host_stall;
+  int host_budget;                 // beats the host may still take, -1 for no limit
   bit cpl_stall;
   int host_run;
   int cpl_run;
@@ -536,7 +531,7 @@ module mebsuta_cra_tb;
       host_ready = chance(host_ready_permille);
       host_run = host_ready_permille >= 1000 ? 0 : random_below(4);
     end
-    if (host_stall) host_ready = 1'b0;
+    if (host_stall || host_budget == 0) host_ready = 1'b0;
     if (cpl_run > 0) cpl_run--;
     else begin
       cpl_ready = chance(cpl_ready_permille);
@@ -679,10 +674,9 @@ module mebsuta_cra_tb;
     if (status == 1) begin
       closing[tag] = 1;
       owed[tag] = '0;
-      inflight[tag] = 0;
+      // a chunk still being written counts as arrived
       for (int i = 0; i < command.chunks; i++) begin
         if (!command.started[i]) owed[tag][i] = 1'b1;
-        else if (!command.delivered[i]) inflight[tag]++;
       end
       // a held chunk never had a slot, so it is still owed and settles itself when dropped
       for (int port = 0; port < 8; port++) begin
@@ -691,12 +685,10 @@ module mebsuta_cra_tb;
               && port_jobs[port][n].outcome == OUTCOME_STORED) begin
             port_jobs[port][n].outcome = OUTCOME_LATE;
             count(COUNT_LATE);
-            inflight[tag]--;
           end
         end
       end
-      note($sformatf("%s timed out after %0d bytes; owed %h, in flight %0d", command.name(), bytes,
-                     owed[tag], inflight[tag]));
+      note($sformatf("%s timed out after %0d bytes; owed %h", command.name(), bytes, owed[tag]));
       settle_closing(tag);
     end
   endfunction
@@ -719,6 +711,7 @@ module mebsuta_cra_tb;
     if (host_valid && host_ready) begin
       if (core_state == RESET_BLOCKED) fail("host port transfer while the datapath is in reset");
       host_beat(cycle + 1);
+      if (host_budget > 0) host_budget--;
     end
     host_pending = host_valid && !host_ready;
     if (cpl_valid && cpl_ready) begin
@@ -733,8 +726,10 @@ module mebsuta_cra_tb;
     Command command;
     if (host_valid && !host_pending) begin
       command = open_command[host_tag];
-      if (command != null && command.first_offer_cycle < 0) command.first_offer_cycle = cycle;
-      if (command != null && host_sop) command.payload_offers.push_back(cycle);
+      if (command != null) begin
+        if (command.first_offer_cycle < 0) command.first_offer_cycle = cycle;
+        if (host_sop) command.payload_offers.push_back(cycle);
+      end
       if (probe_job != null && probe_edge >= 0 && command == probe_job.command) begin
         latencies.push_back(cycle - probe_edge - INGRESS_LATENCY);
         note($sformatf("release latency of %s: first host line offered at edge %0d, last word at edge %0d: %0d cycles",
@@ -853,7 +848,7 @@ module mebsuta_cra_tb;
                        open_command[tag].name(), open_command[tag].sent, open_command[tag].total,
                        open_command[tag].beats, open_command[tag].started, open_command[tag].delivered,
                        open_command[tag].ended));
-      if (closing[tag]) note($sformatf("closing: tag %0d, owed %h, in flight %0d", tag, owed[tag], inflight[tag]));
+      if (closing[tag]) note($sformatf("closing: tag %0d, owed %h", tag, owed[tag]));
     end
     for (int port = 0; port < 8; port++) begin
       if (port_jobs[port].size() > 0) begin
@@ -925,7 +920,6 @@ module mebsuta_cra_tb;
       open_command[tag] = null;
       closing[tag] = 0;
       owed[tag] = '0;
-      inflight[tag] = 0;
     end
     foreach (expected_count[n]) expected_count[n] = 0;
     payload_owner = -1;
@@ -1292,6 +1286,7 @@ module mebsuta_cra_tb;
     host_ready_permille = 1000;
     cpl_ready_permille = 1000;
     host_stall = 0;
+    host_budget = -1;
     cpl_stall = 0;
     host_run = 0;
     cpl_run = 0;
@@ -1316,7 +1311,6 @@ module mebsuta_cra_tb;
       open_command[tag] = null;
       closing[tag] = 0;
       owed[tag] = '0;
-      inflight[tag] = 0;
     end
     foreach (expected_count[n]) expected_count[n] = 0;
     for (int port = 0; port < 8; port++) begin

@@ -481,6 +481,7 @@
     Command aging;
     Command disabled;
     Command late_start[8];
+    Command streams[15];
     ChunkJob job;
     longint first_end;
     longint resumed;
@@ -594,7 +595,7 @@
     deliver(reused);
     wait_ended(reused, 2000);
 
-    // with no chunk owed, the tag is free again once its chunk in flight has finished
+    // with no chunk owed, the tag does not close, and is reused once its chunk in flight has finished
     paused = new_command(16, 1, 0, 512);
     paused.may_time_out = 1;
     submit(paused);
@@ -609,7 +610,7 @@
       fail($sformatf("%s: expected a timeout with no bytes", paused.name()));
     wait_ports_idle(2000);
     ticks(20);
-    if (closing[16]) fail("bench: tag 16 still closing after its chunk in flight finished");
+    if (closing[16]) fail("bench: tag 16 closing with no chunk owed");
     reused = new_command(16, 2, 64, 256);
     submit(reused);
     deliver(reused);
@@ -678,6 +679,44 @@
     if (disabled.ended) fail("a command timed out with the timeout disabled");
     pool.push_back(chunk(disabled, 0));
     wait_ended(disabled, 2000);
+    set_timeout(TIMEOUT_DEFAULT);
+
+    // A command ages while the packer streams other commands' lines, and its tag is taken
+    // again while its chunk is still written. Fifty-nine chunks fill slots 0 to 58 behind a
+    // stalled host, the aging command's chunk takes slot 59 and pauses, and the host
+    // resumes, so the scanner visits the command in about 940 cycles of back-to-back
+    // beats. The timeout leaves slot 59 an orphan, and the new command's chunk lands in a
+    // slot freed by the stream, where a match that took the orphan too would read the
+    // wrong slot.
+    host_stall = 1;
+    for (int n = 0; n < 15; n++) begin
+      streams[n] = new_command(44 + n, n < 14 ? 4 : 3, 0, 512);
+      submit(streams[n]);
+      deliver(streams[n]);
+    end
+    wait_ports_idle(4000);
+    set_timeout(256);
+    aging = new_command(59, 1, 0, 512);
+    aging.may_time_out = 1;
+    submit(aging);
+    wait_accepted(aging, 200);
+    ticks(ADMIT_MARGIN);
+    job = chunk(aging, 0);
+    job.pause_at_word = 10;
+    job.pause_cycles = 3000;
+    send(0, job);
+    host_stall = 0;
+    wait_ended(aging, 2000);
+    if (aging.end_status != 1 || aging.end_bytes != 0)
+      fail($sformatf("%s: expected a timeout with no bytes while other commands stream", aging.name()));
+    else if (streams[14].ended) fail("bench: the stream ended before the aging command timed out");
+    reused = new_command(59, 1, 0, 512);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+    if (job.word >= 32) fail("bench: the orphan chunk finished before its tag was reused");
+    for (int n = 0; n < 15; n++) wait_ended(streams[n], 2000);
+    wait_ports_idle(4000);
     set_timeout(TIMEOUT_DEFAULT);
 
     check_counters(0);
@@ -804,16 +843,57 @@
 
   // ---------------------------------------------------------------- protocol model cases
   // One directed check for each counterexample case of the Murphi models.
+  //
+  // Decoder words move only at clk_div4 edges, so timing the words alone puts an event on
+  // one core cycle in four. The cases that need one exact core cycle get the rest from a
+  // second source of delay, named in each case.
 
   function automatic void check_command_word(Command command, logic [63:0] expected);
     if (command.word() != expected)
       fail($sformatf("bench case: %s encodes as %h, the case gives %h", command.name(), command.word(), expected));
   endfunction
 
+  // The timeout scanner visits one tag a core cycle, in a round of 64 counted from the end
+  // of reset. A try that starts on a multiple of 64 core cycles therefore meets the scanner
+  // at the same phase as every other try of its sweep, and a tag one higher is visited one
+  // core cycle later against the clk_div4 edges.
+  task automatic align_to_scan_round();
+    do @(tick_done); while (cycle % 64 != 0);
+  endtask
+
+  // the host takes beats one at a time, with idle cycles after each
+  task automatic release_host_beats(int count, int gap);
+    longint deadline;
+    for (int n = 0; n < count; n++) begin
+      host_budget = 1;
+      deadline = cycle + 200;
+      while (host_budget > 0 && cycle < deadline) @(tick_done);
+      if (host_budget > 0) begin
+        fail("bench case: no host beat offered while the host was ready for one");
+        host_budget = 0;
+        return;
+      end
+      ticks(gap);
+    end
+  endtask
+
+  task automatic read_counter(counter_t which, output logic [31:0] value);
+    ring_read(ADDRESS_COUNTERS + 8'(which), value);
+  endtask
+
+  task automatic datapath_reset(int length);
+    core_reset_begin();
+    ticks(length);
+    core_reset_end();
+    wait_resumed();
+  endtask
+
   // select in the cycle that advances the same command
   task automatic murphi_advance_exclusion();
     Command first;
     Command second;
+    ChunkJob job;
+    longint beats_at_end;
     string outcome;
     set_timeout(0);
     first = new_command(0, 1, 0, 512);
@@ -827,6 +907,7 @@
     ticks(16);
     host_stall = 0;
     while (!first.ended && cycle < 100000) @(tick_done);
+    beats_at_end = host_transfers;
     second = new_command(0, 1, 0, 512);
     submit(second);
     wait_accepted(second, 200);
@@ -834,40 +915,60 @@
       fail($sformatf("murphi advance_exclusion: B taken at edge %0d and dropped, A's completion offered at edge %0d",
                      second.accept_cycle, first.end_cycle));
     ticks(ADMIT_MARGIN);
-    send(1, chunk(second, 0));
+    job = chunk(second, 0);
+    send(1, job);
+    while (job.start_cycle < 0 && cycle < first.end_cycle + 1000) @(tick_done);
+    if (host_transfers != beats_at_end)
+      fail($sformatf("murphi advance_exclusion: %0d host beats between A's completion and B's chunk",
+                     host_transfers - beats_at_end));
     wait_ended(first, 2000);
     wait_ended(second, 2000);
     if (first.beats != 8 || first.payload_ends.size() != 1 || first.end_status != 0)
       fail($sformatf("murphi advance_exclusion: A sent %0d beats in %0d payloads, status %0d", first.beats,
                      first.payload_ends.size(), first.end_status));
+    if (second.beats != 8 || second.payload_ends.size() != 1 || second.end_status != 0)
+      fail($sformatf("murphi advance_exclusion: B sent %0d beats in %0d payloads, status %0d", second.beats,
+                     second.payload_ends.size(), second.end_status));
     outcome = second.completion_accepted ? "completed with its own data" : "not completed";
     note($sformatf("MURPHI advance_exclusion: A in %0d beats, completion offered at edge %0d; B taken at edge %0d, %s",
                    first.beats, first.end_cycle, second.accept_cycle, outcome));
   endtask
 
-  // chunk_done in the cycle that advances its command
+  // chunk_done in the cycle the packer frees the command's previous chunk
+  // Chunk 1's last word is taken k clk_div4 cycles after chunk 0's. Chunk 0's sent pulse
+  // comes 19 core cycles after its chunk_done, while chunk 1's chunk_done moves in steps
+  // of four, so the second half of the runs also starts chunk 1 two clk_div4 cycles late.
+  // Its beats then meet chunk 0's at the write arbiter and win, which puts chunk 0's
+  // chunk_done and sent pulse one cycle later. A trace of the RTL as built has chunk 1's
+  // chunk_done in the cycle of chunk 0's sent pulse at k = 5 with that lag, in both port
+  // orders.
   task automatic murphi_done_bypass();
     Command command;
     ChunkJob head;
     ChunkJob tail;
     int first_port;
     int second_port;
+    int lag;
     longint write;
     longint bound;
     longint offered;
     string verdict;
-    for (int swap = 0; swap < 2; swap++) begin
-      for (int k = 0; k < 8; k++) begin
+    for (int run = 0; run < 4; run++) begin
+      lag = run < 2 ? 0 : 2;
+      for (int k = lag; k < 8; k++) begin
         command = new_command(0, 2, 0, 512);
         check_command_word(command, 64'h0000_0000_0020_0040);
-        first_port = swap ? 7 : 0;
-        second_port = swap ? 0 : 1;
+        first_port = run % 2 ? 7 : 0;
+        second_port = run % 2 ? 0 : 1;
         submit(command);
         wait_accepted(command, 200);
+        ticks(ADMIT_MARGIN);
+        while (!div4_now) @(tick_done);
         head = chunk(command, 0);
         tail = chunk(command, 1);
+        tail.not_before = cycle + 1 + 4 * lag;
         tail.pause_at_word = 31;
-        tail.pause_cycles = 4 * k;
+        tail.pause_cycles = 4 * (k - lag);
         send(first_port, head);
         send(second_port, tail);
         wait_ended(command, 2000);
@@ -880,8 +981,8 @@
           if (command.payload_ends[0] > bound) bound = command.payload_ends[0];
           offered = command.payload_offers[1];
           verdict = offered <= bound ? "within the bound" : "later than the bound";
-          note($sformatf("MURPHI done_bypass k=%0d (measured %0d) ports %0d/%0d: second payload offered at edge %0d, %0d cycles after chunk 1's write, first payload ended at %0d: %s",
-                         k, (tail.end_cycle - head.end_cycle) / 4, first_port, second_port, offered, offered - write,
+          note($sformatf("MURPHI done_bypass k=%0d lag %0d (measured %0d) ports %0d/%0d: second payload offered at edge %0d, %0d cycles after chunk 1's write, first payload ended at %0d: %s",
+                         k, lag, (tail.end_cycle - head.end_cycle) / 4, first_port, second_port, offered, offered - write,
                          command.payload_ends[0], verdict));
           // the bound is the latency goal; a command that waits much longer was not made ready by its chunk_done
           if (offered > bound + 64)
@@ -994,12 +1095,305 @@
     if (errors == errors_before) note("MURPHI window_lag B: seven payloads in data order, status 0");
   endtask
 
+  // first beat of an idle packer with few host queue credits
+  // The first payload's eight lines take every credit while the host is stalled. The host
+  // then takes 0 to 4 of them, one at a time, before chunk 1 arrives, so the second
+  // payload reaches the idle packer with that many credits. With two or more its first
+  // beat issues straight from the geometry stage, with fewer it waits in its entry, and
+  // the rest of the lines leave one beat at a time.
+  task automatic murphi_direct_credits();
+    Command command;
+    set_timeout(0);
+    for (int credits = 0; credits <= 4; credits++) begin
+      command = new_command(6, 2, 32, 512);
+      check_command_word(command, 64'h0000_0000_0022_0046);
+      host_budget = 0;
+      submit(command);
+      wait_accepted(command, 200);
+      ticks(ADMIT_MARGIN);
+      send(0, chunk(command, 0));
+      wait_delivered(command, 0, 1000);
+      ticks(64);
+      release_host_beats(credits, 6);
+      send(1, chunk(command, 1));
+      wait_delivered(command, 1, 1000);
+      ticks(32);
+      for (int n = 0; n < 17 && command.beats < 17; n++) release_host_beats(1, 6);
+      host_budget = -1;
+      wait_ended(command, 1000);
+      if (command.beats != 17 || command.payload_ends.size() != 3 || command.end_status != 0)
+        fail($sformatf("murphi direct_credits with %0d credits: %0d beats in %0d payloads, status %0d", credits,
+                       command.beats, command.payload_ends.size(), command.end_status));
+      else note($sformatf("MURPHI direct_credits: second payload started with %0d credits, 17 beats in three payloads", credits));
+    end
+  endtask
+
+  // chunk_done in the cycle the timeout ends its command
+  // Chunk 1's header is accepted at one phase of the scan round in every try, and the
+  // command ends at the scanner's fifth visit after it, 257 to 320 cycles later. Its last
+  // word is held one clk_div4 cycle longer in each try, so over 18 steps its chunk_done
+  // moves in steps of four across that window, and tags 3 to 6 move the visit by one core
+  // cycle each. A trace of the RTL as built has the chunk_done of tag 5, step 8, in the
+  // cycle of the timeout operation.
+  task automatic murphi_timeout_done();
+    localparam int HOLD_BASE = 128;
+    localparam int STEPS = 18;
+    Command command;
+    ChunkJob job;
+    longint start;
+    int finished_first;
+    int finished_later;
+    finished_first = 0;
+    finished_later = 0;
+    set_timeout(32'h100);
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int step = 0; step < STEPS; step++) begin
+        align_to_scan_round();
+        start = cycle;
+        command = new_command(3 + shift, 2, 0, 512);
+        if (shift == 0) check_command_word(command, 64'h0000_0000_0020_0043);
+        command.may_time_out = 1;
+        submit(command);
+        job = chunk(command, 1);
+        job.not_before = start + 32;
+        job.pause_at_word = 31;
+        job.pause_cycles = HOLD_BASE + 4 * step;
+        send(1, job);
+        wait_ended(command, 1000);
+        wait_ports_idle(1000);
+        if (command.end_status != 1 || command.end_bytes != 0)
+          fail($sformatf("murphi timeout_done tag %0d step %0d: status %0d, %0d bytes", command.tag, step,
+                         command.end_status, command.end_bytes));
+        if (job.end_cycle < command.end_cycle) finished_first++;
+        else finished_later++;
+        send(0, late_chunk(command, 0));
+        wait_ports_idle(500);
+      end
+    end
+    ticks(20);
+    check_status(64, 64, 0);
+    command = new_command(3, 2, 0, 512);
+    submit(command);
+    deliver(command);
+    wait_ended(command, 2000);
+    set_timeout(TIMEOUT_DEFAULT);
+    note($sformatf("MURPHI timeout_done: %0d timeouts, chunk 1 finished before the completion in %0d and after it in %0d, slots and credits back, tag 3 reused",
+                   4 * STEPS, finished_first, finished_later));
+  endtask
+
+  // header checked while its command's timeout is carried out
+  // The one-chunk command ages from its admission, at one phase of the scan round in every
+  // try, and ends at the scanner's fifth visit, 257 to 320 cycles later. Its chunk starts
+  // one clk_div4 cycle later in each try, so over 18 steps the header reaches the check
+  // stage at every fourth cycle of that window, and tags 4 to 7 move the visit by one core
+  // cycle each. The check stage holds a header for the three cycles from the timeout's
+  // issue, so three of the four tags meet the hold (a trace of the RTL as built shows
+  // tags 4, 5 and 6 there). A chunk that started before the timeout completion was offered
+  // was either taken as the command ended and freed as an orphan, or held and dropped as
+  // late, and the counter tells which.
+  task automatic murphi_timeout_hold();
+    localparam int START_BASE = 252;
+    localparam int STEPS = 18;
+    Command command;
+    ChunkJob job;
+    longint start;
+    logic [31:0] value;
+    int completed;
+    int orphaned;
+    int dropped_early;
+    int dropped_late;
+    completed = 0;
+    orphaned = 0;
+    dropped_early = 0;
+    dropped_late = 0;
+    set_timeout(32'h100);
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int step = 0; step < STEPS; step++) begin
+        align_to_scan_round();
+        start = cycle;
+        command = new_command(4 + shift, 1, 0, 512);
+        if (shift == 0) check_command_word(command, 64'h0000_0000_0020_0004);
+        command.may_time_out = 1;
+        submit(command);
+        job = chunk(command, 0);
+        job.gated = 0;
+        job.wait_admitted = 0;
+        job.not_before = start + START_BASE + 4 * step;
+        send(0, job);
+        wait_ended(command, 1000);
+        wait_ports_idle(1000);
+        if (command.end_status == 0) completed++;
+        else if (command.end_bytes != 0)
+          fail($sformatf("murphi timeout_hold tag %0d step %0d: timed out after %0d bytes", command.tag, step,
+                         command.end_bytes));
+        else if (job.outcome == OUTCOME_LATE) dropped_late++;
+        else begin
+          read_counter(COUNT_LATE, value);
+          if (longint'(value) == expected_count[COUNT_LATE] + 1) begin
+            count(COUNT_LATE);
+            dropped_early++;
+          end else if (longint'(value) == expected_count[COUNT_LATE]) begin
+            orphaned++;
+          end else begin
+            fail($sformatf("murphi timeout_hold tag %0d step %0d: late_chunks reads %0d, expected %0d or one more",
+                           command.tag, step, value, expected_count[COUNT_LATE]));
+          end
+        end
+      end
+    end
+    ticks(20);
+    check_status(64, 64, 0);
+    set_timeout(TIMEOUT_DEFAULT);
+    note($sformatf("MURPHI timeout_hold: %0d completed; %0d timed out with the chunk freed as an orphan, %0d with the chunk started first and dropped as late, %0d with it dropped after the completion; slots and credits back",
+                   completed, orphaned, dropped_early, dropped_late));
+  endtask
+
+  // timeout right after a payload's last beat is issued
+  // Chunk 0's last word is held one clk_div4 cycle longer in each try, so over 18 steps the
+  // payload's last beat is issued at every fourth cycle of the window in which the
+  // scanner's fifth visit after chunk 0's header can end the command, and tags 2 to 5 move
+  // the visit by one core cycle each. A visit one to three cycles after that beat ends the
+  // command while its last lines are still in the packer's read pipeline (tag 2, step 12,
+  // fails on the RTL before the scanner counted those lines). The host takes
+  // nothing until 128 cycles after the first line is offered, and then one beat every 16
+  // cycles, so a completion that counts only the lines pushed before the timeout is
+  // offered while the last lines still wait.
+  task automatic murphi_timeout_lines();
+    localparam int HOLD_BASE = 108;
+    localparam int STEPS = 18;
+    Command command;
+    ChunkJob job;
+    longint start;
+    longint deadline;
+    int sent;
+    int empty;
+    int errors_before;
+    bit last;
+    sent = 0;
+    empty = 0;
+    errors_before = errors;
+    set_timeout(32'h100);
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int step = 0; step < STEPS; step++) begin
+        last = shift == 3 && step == STEPS - 1;
+        align_to_scan_round();
+        start = cycle;
+        command = new_command(2 + shift, 2, 0, 512);
+        if (shift == 0) check_command_word(command, 64'h0000_0000_0020_0042);
+        command.may_time_out = 1;
+        host_budget = 0;
+        submit(command);
+        job = chunk(command, 0);
+        job.not_before = start + 32;
+        job.pause_at_word = 31;
+        job.pause_cycles = HOLD_BASE + 4 * step;
+        send(0, job);
+        deadline = start + 1000;
+        while (cycle < deadline && !command.ended) begin
+          @(tick_done);
+          if (command.first_offer_cycle >= 0 && command.first_offer_cycle + 128 < deadline)
+            deadline = command.first_offer_cycle + 128;
+        end
+        for (int n = 0; n < 8 && command.first_offer_cycle >= 0 && command.beats < 8 && !command.completion_accepted; n++)
+          release_host_beats(1, 16);
+        host_budget = -1;
+        wait_ended(command, 1000);
+        wait_ports_idle(1000);
+        if (command.end_status != 1)
+          fail($sformatf("murphi timeout_lines tag %0d step %0d: status %0d", command.tag, step, command.end_status));
+        if (command.beats == 8) sent++;
+        else if (command.beats == 0) empty++;
+        else fail($sformatf("murphi timeout_lines tag %0d step %0d: %0d beats", command.tag, step, command.beats));
+        if (last) begin
+          ring_write(ADDRESS_TAG_CLEAR, 32'(command.tag), 32'd0);
+          closing[command.tag] = 0;
+          owed[command.tag] = '0;
+          ticks(20);
+        end else begin
+          send(1, late_chunk(command, 1));
+          wait_ports_idle(500);
+        end
+        if (errors != errors_before) begin
+          note($sformatf("MURPHI timeout_lines: tag %0d step %0d failed, the sweep stops", command.tag, step));
+          break;
+        end
+      end
+      if (errors != errors_before) break;
+    end
+    set_timeout(TIMEOUT_DEFAULT);
+    if (errors == errors_before)
+      note($sformatf("MURPHI timeout_lines: %0d timeouts after the payload and %0d before it, every completion after the payload's lines",
+                     sent, empty));
+  endtask
+
+  // tag reused after a datapath reset while the old command's chunk is still coming (breaks the reuse rule on purpose)
+  task automatic murphi_reset_reuse();
+    Command first;
+    Command second;
+    ChunkJob job;
+    ChunkJob own;
+    set_timeout(0);
+
+    // run A: the tag is not reused, and the old chunk is an unknown tag
+    first = new_command(7, 1, 0, 512);
+    check_command_word(first, 64'h0000_0000_0020_0007);
+    submit(first);
+    wait_accepted(first, 200);
+    ticks(ADMIT_MARGIN);
+    datapath_reset(16);
+    job = chunk(first, 0);
+    job.expected_outcome = OUTCOME_UNKNOWN_TAG;
+    send(0, job);
+    wait_ports_idle(500);
+    ticks(20);
+    if (first.ended || first.beats != 0) fail("murphi reset_reuse A: the dropped command sent data or a completion");
+    check_counters(0);
+    check_status(64, 64, 0);
+
+    // run B: the tag is reused at once, and the old chunk is taken as the new command's
+    first = new_command(7, 1, 0, 512);
+    submit(first);
+    wait_accepted(first, 200);
+    ticks(ADMIT_MARGIN);
+    datapath_reset(16);
+    second = new_command(7, 1, 0, 512);
+    second.serial = first.serial;
+    submit(second);
+    wait_accepted(second, 200);
+    if (second.dropped) fail("murphi reset_reuse B: B was dropped after the reset");
+    ticks(ADMIT_MARGIN);
+    job = chunk(second, 0);
+    send(0, job);
+    while (job.start_cycle < 0 && cycle < second.accept_cycle + 1000) @(tick_done);
+    own = chunk(second, 0);
+    own.data_serial = second.serial + 6666;
+    own.expected_outcome = OUTCOME_REPEAT;
+    send(1, own);
+    wait_ended(second, 2000);
+    wait_ports_idle(500);
+    ticks(20);
+    if (second.end_status != 0 || second.beats != 8)
+      fail($sformatf("murphi reset_reuse B: %0d beats, status %0d", second.beats, second.end_status));
+    check_counters(0);
+    check_status(64, 64, 0);
+    set_timeout(TIMEOUT_DEFAULT);
+    note("MURPHI reset_reuse: A's chunk dropped as an unknown tag, then stored as B's chunk 0 once the tag was reused, B's own chunk a repeat");
+  endtask
+
   task automatic test_murphi();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 400000;
     murphi_done_bypass();
     murphi_early_reuse();
     murphi_window_lag();
     murphi_advance_exclusion();
+    murphi_direct_credits();
+    murphi_timeout_done();
+    murphi_timeout_hold();
+    check_counters(0);
+    check_status(64, 64, 0);
+    murphi_reset_reuse();
+    // last, so that a failure here leaves the cases above unmasked
+    murphi_timeout_lines();
     check_counters(0);
     check_status(64, 64, 0);
   endtask
