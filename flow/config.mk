@@ -90,10 +90,14 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
+# Run by flow.mk after the tree step with one corner; named here for the stage hash
+export CRA_HOLD_REPAIR_TCL = $(FLOW_HOOKS)/hold_repair.tcl
+export CRA_ONE_CORNER = $(FLOW_HOOKS)/one_corner.sh
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/report_timing.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_repair.tcl
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_prepare.tcl

@@ -186,11 +186,12 @@ proc balance_root { clock figure target source_net } {
   puts [format "Clock tree: %s %s %.1f ps against %.1f ps after %d root buffers" $clock $figure $latency $target $added]
 }
 
-# The gated clk_div4 branches keep that tree about 90 ps above the core
-# tree, which is too deep to be met within the window. The trees are padded
-# so that each crossing sees its two clocks about 30 to 60 ps apart, the
-# divided ones later: the core tree to 60 ps under clk_div4, clk_div2 to 30 ps
-# over the core tree.
+# The gated branches keep the divided trees above the core tree, more than
+# the insertion targets allow. Each crossing pays for the difference: a core
+# flop into a later divided flop needs that much hold delay, and a divided
+# flop into the core loses it from setup. The core tree is padded to 30 ps
+# under the later divided tree, and a divided tree that comes out earlier
+# than that is padded to 30 ps over the core.
 set div2_net ""
 foreach iterm [[[[clock_instance u_divider/u_div2_mux/u_cell] findITerm Y] getNet] getITerms] {
   if { ![$iterm isOutputSignal] } {
@@ -203,7 +204,8 @@ foreach iterm [[[[clock_instance u_divider/u_div4_mux/u_cell] findITerm Y] getNe
     set div4_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
-set core_target [expr { max(340.0, [lindex [latency_summary clk_div4] 3] - 60.0) }]
+set divided_mean [expr { max([lindex [latency_summary clk_div2] 3], [lindex [latency_summary clk_div4] 3]) }]
+set core_target [expr { max(310.0, $divided_mean - 30.0) }]
 balance_root clk_core mean $core_target $port_net
 set divided_target [expr { [lindex [latency_summary clk_core] 3] + 30.0 }]
 balance_root clk_div2 mean $divided_target $div2_net
@@ -213,6 +215,62 @@ report_latencies balanced
 
 detailed_placement
 check_placement -verbose
+
+# Scan chains in clock tree order
+# The chains were cut by placement before the tree existed, so a chain steps
+# between leaf buffers, and between a clock gate's branch and the ungated
+# tree, at almost every flop; each such step is a hold endpoint with the
+# skew of two branches against a flop-to-flop wire. The same chains, in the
+# same domains and lengths, are stitched again depth first through each tree,
+# so a chain leaves a leaf buffer only once all its flops are on it.
+source $::env(FLOW_HOOKS)/scan_lib.tcl
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
+scan_stitch $block tree $::env(RESULTS_DIR)/scan_chains.txt
+
+# Divider outputs
+# Each divider flop's QN feeds the inverter to its clock mux, and also its
+# own next state, the phase flops, and scan_out where the flop ends a chain.
+# The phase flops are clocked about 400 ps after the divider flops, so hold
+# repair would buffer that shared net, and every buffer there lands in the
+# divided clock's source latency: 16 buffers and 350 ps on clk_div4 in the
+# first tree of this flow, which then took 22,000 hold buffers on the core to
+# divided crossings. The data loads move behind a buffer of their own, and the
+# nets up to the mux are kept out of repair.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
+  set mux [clock_instance $path]
+  set inverter_net [[$mux findITerm A1] getNet]
+  set inverter [[$inverter_net getFirstOutput] getInst]
+  set wave_net [[$inverter findITerm A] getNet]
+  set flop [[$wave_net getFirstOutput] getInst]
+  if { ![[$flop getMaster] isSequential] } {
+    error "Clock tree: [$inverter getName] is not driven by a divider flop"
+  }
+  set data_net [odb::dbNet_create $block "[$wave_net getName]_data"]
+  set split [odb::dbInst_create $block $buffer_master "[string map {/ _} $path]_data_split"]
+  $split setLocation {*}[$flop getLocation]
+  $split setPlacementStatus PLACED
+  set moved 0
+  foreach iterm [$wave_net getITerms] {
+    if { [$iterm isOutputSignal] || [$iterm getInst] == $inverter } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $data_net
+    incr moved
+  }
+  foreach bterm [$wave_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $data_net
+    incr moved
+  }
+  [$split findITerm A] connect $wave_net
+  [$split findITerm Y] connect $data_net
+  set_dont_touch [get_nets [list [$wave_net getName] [$inverter_net getName]]]
+  puts "Clock tree: [$flop getName] keeps [$wave_net getName] for its clock inverter, $moved data loads behind [$split getName]"
+}
+global_connect
+detailed_placement
 
 # Timing repair
 # The port budgets count from the mean arrival at the registers, so the SDC is
@@ -224,10 +282,12 @@ estimate_parasitics -placement
 # A few core paths are short of setup by the logic alone, and the repair then
 # loops on them without gain: its passes are bounded.
 repair_timing_helper -setup -max_iterations 100
-# With the chains stitched, every scan input is a hold endpoint, and the
-# default limit of a fifth of the instances stops the repair (RSZ-0060).
-repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# Hold is repaired after this step, in a session with the fast corner alone
+# (hold_repair.tcl): with both corners loaded, the divided clocks' latency up
+# to their mux comes from the slow corner at the fast one too, which put
+# 90 ps of needless delay on each core to clk_div2 path of the host port.
 
 source $::env(FLOW_HOOKS)/report_timing.tcl

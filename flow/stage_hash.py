@@ -73,6 +73,27 @@ def project_files(value):
     return files
 
 
+SOURCED = re.compile(r"^\s*source\s+\$::env\(FLOW_HOOKS\)/(\S+)", re.M)
+
+
+def with_sourced(files):
+    """The hook scripts and the scripts of the flow folder that they source, in turn."""
+    found = []
+    pending = list(files)
+    while pending:
+        path = pending.pop(0)
+        if path in found:
+            continue
+        found.append(path)
+        if path.suffix == ".tcl":
+            for name in SOURCED.findall(path.read_text()):
+                sourced = PROJECT_ROOT / "flow" / name
+                if not sourced.is_file():
+                    raise SystemExit(f"stage_hash: {path.name} sources {name}, which is missing")
+                pending.append(sourced)
+    return found
+
+
 def file_digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
@@ -89,7 +110,7 @@ def stage_digest(stage, orfs_stages, settings, stages, previous):
         digest.update(f"{name}={value}\n".encode())
         # The settings in config.mk are hashed one by one, so an edit to a
         # later stage's settings leaves the earlier stages alone.
-        files = project_files(value) if name != "DESIGN_CONFIG" else []
+        files = with_sourced(project_files(value)) if name != "DESIGN_CONFIG" else []
         # The SDC may source other files next to it.
         if name == "SDC_FILE" and files:
             files = sorted(files[0].parent.glob("*"))

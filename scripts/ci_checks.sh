@@ -11,7 +11,7 @@ mkdir -p $logs
 # model and unit tests, and the RTL checks of sign-off
 python3 -m pytest -q tests --ignore=tests/netlist > $logs/pytest.log 2>&1 &
 tests=$!
-signoff run $config --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench > $logs/bench.log 2>&1 &
+signoff run $config --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_bench > $logs/bench.log 2>&1 &
 bench=$!
 
 # flow through detailed placement, then the checks on its databases
