@@ -18,7 +18,10 @@ case $corner in
 esac
 export LIB_FILES CRA_CORNER=$corner
 unset CORNERS
+# the flow's pinned thread count
+threads=$(sed -n 's/^export NUM_CORES = //p' "$(dirname "$0")/config.mk")
+[ -n "$threads" ] || { echo "one_corner.sh: no NUM_CORES in config.mk"; exit 2; }
 mkdir -p "$LOG_DIR"
 log="$LOG_DIR/$(basename "$script" .tcl)_$corner.log"
-openroad -exit -no_init -threads "$NUM_CORES" "$script" 2>&1 | tee "$log"
+openroad -exit -no_init -threads "$threads" "$script" 2>&1 | tee "$log"
 exit "${PIPESTATUS[0]}"

@@ -156,7 +156,7 @@ proc scan_order_placement { block domain flops } {
 # Clock tree order: depth first from the domain's root net, so that the
 # flops of one leaf buffer follow each other and a chain steps from one
 # branch to the next only where they part. At each net, the flops and the
-# tree cells it drives are taken nearest first from the driver.
+# tree cells it drives are taken nearest first from the last flop taken.
 proc scan_tree_root { block domain } {
   if { $domain == "clk_core" } {
     return [[$block findBTerm clk_core] getNet]
@@ -188,9 +188,10 @@ proc scan_order_tree { block domain flops } {
   } else {
     set from [$driver getLocation]
   }
-  set stack [list [list $root $from]]
+  set stack [list $root]
+  set last $from
   while { [llength $stack] } {
-    lassign [lindex $stack end] net from
+    set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
     set items {}
     foreach iterm [$net getITerms] {
@@ -205,9 +206,9 @@ proc scan_order_tree { block domain flops } {
         lappend items [list tree $inst]
       }
     }
-    # nearest first, from the driver and then from each item taken
+    # nearest first, from the last flop taken and then from each item taken
     set taken {}
-    set at $from
+    set at $last
     while { [llength $items] } {
       set best 0
       set best_distance -1
@@ -232,13 +233,14 @@ proc scan_order_tree { block domain flops } {
         if { [dict exists $wanted [$inst getName]] } {
           lappend order $inst
           dict unset wanted [$inst getName]
+          set last $at
         }
       } else {
-        lappend subtrees [list [[lindex [scan_clock_pins $inst] 1] getNet] $at]
+        lappend subtrees [[lindex [scan_clock_pins $inst] 1] getNet]
       }
     }
     foreach subtree [lreverse $subtrees] {
-      if { [lindex $subtree 0] != "NULL" } {
+      if { $subtree != "NULL" } {
         lappend stack $subtree
       }
     }
@@ -288,10 +290,61 @@ proc scan_chains { block method } {
   return $chains
 }
 
+# A hop longer than this takes a buffer next to the flop that drives it, so
+# that the wire to the next SI or to scan_out does not load the flop's
+# functional output: one such hop of 300 um put 310 ps on a clk_core path.
+set ::scan_hop_limit_um 25.0
+
+proc scan_hop_distance { block from_inst to_location } {
+  lassign [$from_inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr { double(abs($x - [lindex $to_location 0]) + abs($y - [lindex $to_location 1])) / $dbu }]
+}
+
+# The buffered net from a flop's QN for a long hop
+proc scan_hop_net { block flop net } {
+  set index [incr ::scan_hop_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_hop_buffer_$index]
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  set hop_net [odb::dbNet_create $block scan_hop_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop_net
+  return $hop_net
+}
+
+# Hop buffers of an earlier stitch, with their nets
+proc scan_remove_hops { block } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { [string match scan_hop_buffer_* [$inst getName]] } {
+      set net [[$inst findITerm Y] getNet]
+      if { $net != "NULL" } {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm disconnect
+        }
+        odb::dbNet_destroy $net
+      }
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Stitch: scan_in to the first SI, each QN to the next SI, the last QN to
 # scan_out in place of its tie cell or of the chain's old last flop
 proc scan_stitch { block method listing_path } {
   set chains [scan_chains $block $method]
+  set removed [scan_remove_hops $block]
+  if { ![info exists ::scan_hop_count] } {
+    set ::scan_hop_count 0
+  }
+  set hops 0
   set scan_enable [[$block findBTerm scan_en] getNet]
   set listing [open $listing_path w]
   puts $listing "# chain domain flop, from scan_in to scan_out ($method order)"
@@ -304,17 +357,28 @@ proc scan_stitch { block method listing_path } {
       set previous [odb::dbNet_create $block scan_in\[$index\]]
       $input connect $previous
     }
+    set previous_flop ""
     foreach flop $chain {
       if { [[$flop findITerm SE] getNet] != $scan_enable } {
         [$flop findITerm SE] connect $scan_enable
       }
+      if { $previous_flop != "" && [scan_hop_distance $block $previous_flop [$flop getLocation]] > $::scan_hop_limit_um } {
+        set previous [scan_hop_net $block $previous_flop $previous]
+        incr hops
+      }
       [$flop findITerm SI] disconnect
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
+      set previous_flop $flop
       puts $listing "$index $domain [$flop getName]"
     }
 
     set output [$block findBTerm scan_out\[$index\]]
+    set box [$output getBBox]
+    if { [scan_hop_distance $block $previous_flop [list [$box xMin] [$box yMin]]] > $::scan_hop_limit_um } {
+      set previous [scan_hop_net $block $previous_flop $previous]
+      incr hops
+    }
     set old_net [$output getNet]
     $output disconnect
     $output connect $previous
@@ -329,4 +393,5 @@ proc scan_stitch { block method listing_path } {
     incr index
   }
   close $listing
+  puts "Scan: $hops hops of more than $::scan_hop_limit_um um buffered, $removed buffers of the earlier stitch removed"
 }
