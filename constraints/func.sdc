@@ -112,9 +112,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan_en is held at 0, so no chain shifts here and nothing from scan_in is
 # captured. The chain paths are timed in shift mode at the scan clock. The
-# ring's chain keeps the ring crossing bound below, which a false path on the
-# whole port would remove.
-set scan_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+# ring's chain is included: under the ring crossing bound below, the path
+# from scan_in to its first SI counted the port's 400 ps budget and the core
+# tree's latency against one core period, a miss of 98 ps on a value that
+# no flop takes while scan_en is 0.
+set scan_clocks [get_clocks {clk_core clk_div2 clk_div4 clk_ring}]
 set_false_path -from [get_ports scan_in*] -to $scan_clocks
 set_false_path -from $scan_clocks -to [get_ports scan_out*]
 

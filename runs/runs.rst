@@ -71,3 +71,21 @@ decided something, is the file named in the first column.
      -
      -
      - 14,618
+   * - ``route-6eb711e`` (`record <route-6eb711e.rst>`_)
+     - 6eb711e
+     - global route; detailed route killed (memory), then cut off
+     - -174.2
+     - -31.2
+     - -271.3
+     - 0
+     -
+     - 14,382
+   * - ``cts-trial-c93cb7b`` (`record <cts-trial-c93cb7b.rst>`_)
+     - c93cb7b, flow 83cd07b
+     - clock tree, hold repaired with FF alone
+     - -249.2
+     - -126.2
+     - 0.0 (FF alone)
+     -
+     -
+     -
