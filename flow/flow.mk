@@ -77,6 +77,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	$(ORFS) FLOW_STAGE=cts do-cts
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_repair.tcl
+	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_repair.tcl
 	touch $@
 
 # Global route with repair and antennas, from the clock tree database
