@@ -21,8 +21,11 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core \
 set port_net [[[[lindex [$core_net getITerms] 0] getInst] findITerm Y] getNet]
 
 # SRAM clock pins on the register tree
-# Each SRAM takes the leaf net of the core tree whose buffer is nearest its
-# clock pin, so that it is clocked with the registers around it.
+# Each SRAM takes the leaf net of the core register tree whose buffer is
+# nearest its clock pin, so that it is clocked with the registers around it.
+# In the trial two SRAMs took leaves of the clock gate tree, 150 ps early,
+# which cost 46 setup endpoints at their write data and put 212 ps of skew
+# on clk_div4 to clk_core pairs (cts-trial-c93cb7b).
 set leaves {}
 set nets [list $core_net]
 while { [llength $nets] } {
@@ -33,8 +36,10 @@ while { [llength $nets] } {
       if { [$iterm isOutputSignal] } {
         continue
       }
+      # A clock gate counts as sequential, and a leaf of the gate tree is
+      # about 150 ps ahead of the register leaves: only flops make a leaf.
       set master [[$iterm getInst] getMaster]
-      if { [$master isSequential] } {
+      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
         set leaf 1
       } elseif { [string match BUF* [$master getName]] } {
         set output [[[$iterm getInst] findITerm Y] getNet]
