@@ -62,13 +62,18 @@ def setting_stages(settings):
 
 
 def project_files(value):
-    """Files named in a setting, except those of the installed flow and kit."""
+    """Files named in a setting, except those of the installed flow and kit and
+    the flow's own products (build/), which appear as the flow runs: a settings
+    file that names clock_period.txt or 6_final.gds must hash the same before
+    and after the stage that writes it."""
     files = []
+    build = (PROJECT_ROOT / "build").resolve()
     for word in value.split():
         path = Path(word.replace("${FLOW_HOME}", str(FLOW_HOME)))
         if not path.is_absolute():
             path = PROJECT_ROOT / path
-        if path.is_file() and FLOW_HOME.resolve() not in path.resolve().parents:
+        resolved = path.resolve()
+        if path.is_file() and FLOW_HOME.resolve() not in resolved.parents and build not in resolved.parents:
             files.append(path)
     return files
 
