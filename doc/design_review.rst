@@ -164,8 +164,9 @@ count beside it.
 Changes to the plan as built
 ----------------------------
 
-Two points of the design differ from the plan, each for a reason found while
-the units were built. The specification describes the design as built.
+Four points of the design differ from the plan, each for a reason found while
+the units or the layout were built. The specification describes the design
+as built.
 
 - The packer's position in each command is kept in the tracker's flops and
   not saved to and restored from the context macro. Readiness needs the next
@@ -175,3 +176,15 @@ the units were built. The specification describes the design as built.
 - The reset ``block`` and ``reset`` registers are copied into a flop on each
   datapath clock, so that each domain's handshakes and logic change at the same
   ``clk_div4`` edge without a combinational path from the core domain.
+- The scan chains are cut by placement after global placement and stitched
+  again in clock tree order once the tree is built, with the same flops in
+  each chain. Stitched by placement only, a chain stepped between leaf
+  buffers at almost every flop, and 15,669 scan and data inputs missed hold
+  after the tree (run ``cts-9a4d8d9``) against 4,267 in tree order
+  (``cts-trial-c93cb7b``).
+- Hold is repaired after the tree in two sessions with one corner each, FF
+  and then SS, instead of once with both corners loaded. With both loaded,
+  the divided clocks' latency up to their muxes came from SS at FF too, and
+  the repair added 21,000 buffers where FF alone needed 6,928
+  (``cts-trial-c93cb7b``). The plan's one delay cell per crossing bit (R9)
+  became about four on the ``host_data`` registers.

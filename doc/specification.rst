@@ -436,3 +436,17 @@ then the divided trees are balanced to theirs, and the SRAM clock pins hang on
 the core register tree. Core sinks aim near the top of their window and divided
 sinks near the bottom, about 30 ps apart, because the wide crossings all pass
 through logic and only narrow control crosses flop to flop.
+
+As built, the tree is the tree builder's balanced tree of BUFx12 with clusters
+of 40 sinks within 60 um, its wires estimated on M5. A BUFx16f drives the port
+net, which also clocks the two divider flops and the bypass inputs of the
+clock muxes; a BUFx12 at each mux output drives the divided tree's root. The
+divider flops' outputs feed the mux inverters on nets of their own, kept out
+of repair, with their data loads behind a buffer. Each SRAM clock pin is hung
+on the nearest leaf of the core register tree. The gated branches of
+``clk_div4`` (40 clock gates, with all but 241 of its registers behind them in
+run ``cts-study-6eb711e``) are the deepest part, so the core root is padded to
+30 ps under the later divided tree and a divided root that comes out earlier
+to 30 ps over the core. That balances the crossings at the cost of the
+insertion delay targets, which the tree misses by 100 to 200 ps; the README's
+table gives the figures of the latest run.

@@ -290,9 +290,11 @@ proc scan_chains { block method } {
   return $chains
 }
 
-# A hop longer than this takes a buffer next to the flop that drives it, so
-# that the wire to the next SI or to scan_out does not load the flop's
-# functional output: one such hop of 300 um put 310 ps on a clk_core path.
+# In clock tree order, a hop longer than this takes a buffer next to the
+# flop that drives it, so that the wire to the next SI or to scan_out does
+# not load the flop's functional output: one such hop of 300 um put 310 ps
+# on a clk_core path. The placement order's serpentine has few long hops, and
+# its chains are stitched again after the tree, so it takes none.
 set ::scan_hop_limit_um 25.0
 
 proc scan_hop_distance { block from_inst to_location } {
@@ -313,37 +315,17 @@ proc scan_hop_net { block flop net } {
   return $hop_net
 }
 
-# Hop buffers of an earlier stitch, with their nets
-proc scan_remove_hops { block } {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if { [string match scan_hop_buffer_* [$inst getName]] } {
-      set net [[$inst findITerm Y] getNet]
-      if { $net != "NULL" } {
-        foreach iterm [$net getITerms] {
-          $iterm disconnect
-        }
-        foreach bterm [$net getBTerms] {
-          $bterm disconnect
-        }
-        odb::dbNet_destroy $net
-      }
-      [$inst findITerm A] disconnect
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  return $removed
-}
-
 # Stitch: scan_in to the first SI, each QN to the next SI, the last QN to
 # scan_out in place of its tie cell or of the chain's old last flop
 proc scan_stitch { block method listing_path } {
   set chains [scan_chains $block $method]
-  set removed [scan_remove_hops $block]
-  if { ![info exists ::scan_hop_count] } {
-    set ::scan_hop_count 0
+  foreach inst [$block getInsts] {
+    if { [string match scan_hop_buffer_* [$inst getName]] } {
+      error "Scan: [$inst getName] is left from an earlier stitch in tree order"
+    }
   }
+  set ::scan_hop_count 0
+  set hop_limit [expr { $method == "tree" ? $::scan_hop_limit_um : 1e9 }]
   set hops 0
   set scan_enable [[$block findBTerm scan_en] getNet]
   set listing [open $listing_path w]
@@ -362,7 +344,7 @@ proc scan_stitch { block method listing_path } {
       if { [[$flop findITerm SE] getNet] != $scan_enable } {
         [$flop findITerm SE] connect $scan_enable
       }
-      if { $previous_flop != "" && [scan_hop_distance $block $previous_flop [$flop getLocation]] > $::scan_hop_limit_um } {
+      if { $previous_flop != "" && [scan_hop_distance $block $previous_flop [$flop getLocation]] > $hop_limit } {
         set previous [scan_hop_net $block $previous_flop $previous]
         incr hops
       }
@@ -375,7 +357,7 @@ proc scan_stitch { block method listing_path } {
 
     set output [$block findBTerm scan_out\[$index\]]
     set box [$output getBBox]
-    if { [scan_hop_distance $block $previous_flop [list [$box xMin] [$box yMin]]] > $::scan_hop_limit_um } {
+    if { [scan_hop_distance $block $previous_flop [list [$box xMin] [$box yMin]]] > $hop_limit } {
       set previous [scan_hop_net $block $previous_flop $previous]
       incr hops
     }
@@ -393,5 +375,5 @@ proc scan_stitch { block method listing_path } {
     incr index
   }
   close $listing
-  puts "Scan: $hops hops of more than $::scan_hop_limit_um um buffered, $removed buffers of the earlier stitch removed"
+  puts "Scan: $hops hops buffered ($method order)"
 }
