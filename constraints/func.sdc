@@ -111,14 +111,16 @@ set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan_en is held at 0, so no chain shifts here and nothing from scan_in is
-# captured. The chain paths are timed in shift mode at the scan clock. The
-# ring's chain is included: under the ring crossing bound below, the path
-# from scan_in to its first SI counted the port's 400 ps budget and the core
-# tree's latency against one core period, a miss of 98 ps on a value that
-# no flop takes while scan_en is 0.
-set scan_clocks [get_clocks {clk_core clk_div2 clk_div4 clk_ring}]
+# captured. The chain paths are timed in shift mode at the scan clock.
+set scan_clocks [get_clocks {clk_core clk_div2 clk_div4}]
 set_false_path -from [get_ports scan_in*] -to $scan_clocks
 set_false_path -from $scan_clocks -to [get_ports scan_out*]
+# The ring's chain starts from a scan_in port clocked by clk_core, so that
+# path is a core to ring crossing, and every crossing keeps a bound. Under
+# the ring crossings' one core period it counted the port's 400 ps budget and
+# the core tree's latency and missed by 98 ps in the flow, on a value that no
+# flop takes while scan_en is 0: it gets two core periods.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_ring]
 
 # Ring crossings
 # clk_ring is asynchronous to the core clocks. Every crossing is a two-flop
