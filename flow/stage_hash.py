@@ -35,6 +35,10 @@ OWN_SETTINGS = {
     "CORE_MARGIN_UM": "floorplan",
 }
 
+# Settings that name the constraints: the SDC of the flow, and the same file
+# under the name that the tree step reads it by
+CONSTRAINT_SETTINGS = {"SDC_FILE", "CRA_FUNC_SDC"}
+
 # Lists of result files, which change as the flow runs
 VOLATILE = re.compile(r"^RESULTS_|^TIME_")
 
@@ -109,7 +113,9 @@ def stage_digest(stage, orfs_stages, settings, stages, previous):
         used = stages[name]
         if used is not None and not used & set(orfs_stages):
             continue
-        if stage == "yosys" and name == "SDC_FILE":
+        # Synthesis reads no constraints (ABC has its own clock period), and
+        # the synth stage rereads the netlist with them.
+        if stage == "yosys" and name in CONSTRAINT_SETTINGS:
             continue
         value = settings[name]
         digest.update(f"{name}={value}\n".encode())

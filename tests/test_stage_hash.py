@@ -41,3 +41,12 @@ def test_sourced_script_changes_the_hash():
     hook = ROOT / "tests" / "cases" / "stage_hash_hook.tcl"
     found = stage_hash.with_sourced([hook])
     assert ROOT / "flow" / "scan_lib.tcl" in found
+
+
+def test_constraints_do_not_reach_synthesis():
+    settings = {"CRA_FUNC_SDC": str(ROOT / "tests" / "cases" / "stage_hash_hook.tcl")}
+    stages = {"CRA_FUNC_SDC": None}
+    yosys = stage_hash.stage_digest("yosys", ["synth"], settings, stages, "")
+    assert yosys == stage_hash.stage_digest("yosys", ["synth"], {}, {}, "")
+    assert stage_hash.stage_digest("synth", ["synth"], settings, stages, "") != \
+        stage_hash.stage_digest("synth", ["synth"], {}, {}, "")
