@@ -233,35 +233,58 @@ file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_ch
 scan_stitch $block tree $::env(RESULTS_DIR)/scan_chains.txt
 
 # Divider outputs
-# Each divider flop's QN feeds the inverter to its clock mux, and also its
-# own next state, the phase flops, and scan_out where the flop ends a chain.
-# The phase flops are clocked about 400 ps after the divider flops, so hold
-# repair would buffer that shared net, and every buffer there lands in the
-# divided clock's source latency: 16 buffers and 350 ps on clk_div4 in the
-# first tree of this flow, which then took 22,000 hold buffers on the core to
-# divided crossings. The data loads move behind a buffer of their own, and the
-# nets up to the mux are kept out of repair.
+# Each divider flop's QN reaches its clock mux through inverters and, where
+# placement repair put them, buffers, on nets that also carry the flop's own
+# next state, the phase flops and the chain to scan_out. The phase flops are
+# clocked about 400 ps after the divider flops, so hold repair would buffer
+# those shared nets, and every buffer there lands in the divided clock's
+# source latency: 16 buffers and 350 ps on clk_div4 in the first tree of this
+# flow, which then took 22,000 hold buffers on the core to divided crossings.
+# The mux input therefore gets a driver of its own on the QN net, of the
+# path's polarity, the data loads move behind a buffer, and both nets of the
+# clock path are kept out of repair.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set mux [clock_instance $path]
-  set inverter_net [[$mux findITerm A1] getNet]
-  set inverter [[$inverter_net getFirstOutput] getInst]
-  set wave_net [[$inverter findITerm A] getNet]
-  set flop [[$wave_net getFirstOutput] getInst]
-  if { ![[$flop getMaster] isSequential] } {
-    error "Clock tree: [$inverter getName] is not driven by a divider flop"
+  set select [$mux findITerm A1]
+  set iterm $select
+  set inversions 0
+  set flop ""
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isSequential] } {
+      set flop $inst
+      break
+    }
+    if { [string match INV* $master] } {
+      incr inversions
+    } elseif { ![string match BUF* $master] } {
+      break
+    }
+    set iterm [$inst findITerm A]
   }
-  set data_net [odb::dbNet_create $block "[$wave_net getName]_data"]
+  if { $flop == "" || [[$driver getMTerm] getName] != "QN" } {
+    error "Clock tree: no divider flop QN behind $path through inverters and buffers"
+  }
+  set wave_net [$driver getNet]
+
+  # data loads behind a buffer of their own
+  set data_net [odb::dbNet_create $block "[string map {/ _} $path]_data"]
   set split [odb::dbInst_create $block $buffer_master "[string map {/ _} $path]_data_split"]
   $split setLocation {*}[$flop getLocation]
   $split setPlacementStatus PLACED
   set moved 0
-  foreach iterm [$wave_net getITerms] {
-    if { [$iterm isOutputSignal] || [$iterm getInst] == $inverter } {
+  foreach load [$wave_net getITerms] {
+    if { [$load isOutputSignal] } {
       continue
     }
-    $iterm disconnect
-    $iterm connect $data_net
+    $load disconnect
+    $load connect $data_net
     incr moved
   }
   foreach bterm [$wave_net getBTerms] {
@@ -271,8 +294,20 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   }
   [$split findITerm A] connect $wave_net
   [$split findITerm Y] connect $data_net
-  set_dont_touch [get_nets [list [$wave_net getName] [$inverter_net getName]]]
-  puts "Clock tree: [$flop getName] keeps [$wave_net getName] for its clock inverter, $moved data loads behind [$split getName]"
+
+  # the mux input's own driver
+  set clock_master [[ord::get_db] findMaster [expr { $inversions % 2 ? "INVx3_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]]
+  set clock_net [odb::dbNet_create $block "[string map {/ _} $path]_wave"]
+  set clock_driver [odb::dbInst_create $block $clock_master "[string map {/ _} $path]_wave_driver"]
+  $clock_driver setLocation {*}[$flop getLocation]
+  $clock_driver setPlacementStatus PLACED
+  [$clock_driver findITerm A] connect $wave_net
+  [$clock_driver findITerm Y] connect $clock_net
+  $select disconnect
+  $select connect $clock_net
+  set_dont_touch [get_nets [list [$wave_net getName] [$clock_net getName]]]
+  puts "Clock tree: [$flop getName] drives $path A1 through [$clock_master getName] alone\
+    ($inversions inversions on the old path), $moved data loads behind [$split getName]"
 }
 global_connect
 detailed_placement
