@@ -1,6 +1,8 @@
 # Mebsuta-CRA sign-off: the flow's outputs, modes, macros and crossings
 include = "signoff/mebsuta_cra.limits.toml"
 design = "design.json"
+# About 90,000 cells after layout: each tool gets four times its usual time.
+patience = 4
 
 # flow_work names another flow folder for a trial: -D flow_work=build/flow_trial
 [vars]
