@@ -84,7 +84,10 @@ Findings
        chains against 16 scan ports.
      - medium
      - 24 chains, split per domain after the first synthesis.
-     - scan shift simulation, floorplan and scan check in CI (not run yet)
+     - floorplan and scan check in CI (24 chains: 14 ``clk_core``, 8
+       ``clk_div4``, 1 ``clk_div2``, 1 ``clk_ring``; record
+       ``review-findings-0b018f1``); the scan shift simulation of the final
+       netlist is not run yet
    * - R9
      - With the divider branch leaving the root early, a core launch at 330 ps
        and a ``clk_div2`` capture at 400 ps give -55 ps of hold at SS on a
@@ -94,14 +97,18 @@ Findings
        mux into the ``clk_div2`` port registers, core sinks aim high and
        divided sinks low in their windows, and one delay cell per crossing
        bit is budgeted.
-     - sign-off hold at SS and FF, clock table crossing skew (not run yet)
+     - clock table crossing skew at global route of ``flow-0b018f1``
+       (at most 72.3 ps at SS, 58.4 ps at FF) and hold met at SS and FF
+       alone after the tree's repair (record ``review-findings-0b018f1``);
+       sign-off hold on the routed design is not run yet
    * - R10
      - The controller's grid already drops 1.3 to 2.7%, so a block that uses
        most of 2% at its own pins pushes the sum over the limit.
      - medium
      - The block's grid is designed for 1% at its M9 pins, the limit stays 2%,
        and the integration notes give the controller's share.
-     - sign-off ``ir`` figure against the 1% design target (not run yet)
+     - sign-off ``ir`` figure against the 1% design target (not run yet:
+       no routed design)
    * - R11
      - OpenSTA rejects ``set_max_delay -datapath_only``.
      - low

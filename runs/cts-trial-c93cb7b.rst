@@ -35,6 +35,12 @@ thousands of buffers.
      - 3,857, FF alone: hold WNS -205.8 ps, TNS -28.5 ns
      - 6,928
      - -249.2 / -126.2 (SS alone)
+   * - 4
+     - 3, with long chain hops buffered, a driver of its own for each clock
+       mux input, and a second hold pass with SS alone (flow of 0b018f1)
+     - 3,823, FF alone: hold WNS -192.0 ps, TNS -27.2 ns; SS alone: 1
+     - 5,555 at FF, 1 at SS
+     - -20.0 / -0.4 (SS alone)
 
 Latency after the tree, at SS, the same in all three (flow's own summary)::
 
@@ -78,3 +84,6 @@ placement stitch had no such hop (``place-9a4d8d9``: -32.5 ps worst).
 Commit 801804a buffers every hop of more than 25 um next to its flop (210
 in the tree order of this placement) and takes the tree order nearest first
 from the last flop.
+
+Try 4 is the flow that the clean run ``flow-0b018f1`` uses: its setup
+after the tree is within 20 ps of the placement's.

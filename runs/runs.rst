@@ -81,11 +81,31 @@ decided something, is the file named in the first column.
      -
      - 14,382
    * - ``cts-trial-c93cb7b`` (`record <cts-trial-c93cb7b.rst>`_)
-     - c93cb7b, flow 83cd07b
-     - clock tree, hold repaired with FF alone
-     - -249.2
-     - -126.2
-     - 0.0 (FF alone)
+     - c93cb7b, flow of 83cd07b to 0b018f1
+     - clock tree in four tries; the last with hold repaired at FF and SS
+       alone, then global route
+     - -20.0 (SS alone); -60.5 at global route
+     - -0.4; -11.9 at global route
+     - 0.0 (FF and SS alone)
+     - 0
+     -
+     - 13,876 at global route
+   * - ``flow-0b018f1`` (`record <flow-0b018f1.rst>`_)
+     - 0b018f1
+     - ``make signoff`` from a clean clone; detailed route, stopped
+       unconverged
+     - -30.7 placed; -28.0 after the tree (SS alone); -63.1 at global route
+     - -2.15; -0.8; -8.4
+     - 0.0 (FF and SS alone, after the tree)
+     - 0
+     - @@DRTROW@@
+     - 13,804 at global route
+   * - ``review-findings-0b018f1`` (`record <review-findings-0b018f1.rst>`_)
+     - 0b018f1
+     - R8, R9 and R10 from the runs above
+     -
+     -
+     -
      -
      -
      -

@@ -9,58 +9,85 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Placed design](runs/placed.png)
+![Layout at global route](runs/global-route-0b018f1.png)
 
-*Detailed placement of run ``place-6eb711e``: the eight chunk-buffer macros
-in one row of facing bank pairs, the context macro in the west column.*
+*Global route database of run ``flow-0b018f1``: the eight chunk-buffer
+macros in one row of facing bank pairs, the context macro in the west column.*
 
 The design is not signed off. This page states what is closed and what is
-open, and each figure names the run that gave it: `place-9a4d8d9` and the
-other run names are records in runs/, and "CI at b0849e0" is the sign-off bench run of
-`make ci` on that commit.
+open, and each figure names the run that gave it. Run names are records in
+runs/; ``flow-0b018f1`` is `make signoff` on a clean clone of commit
+0b018f1, the first run from RTL to GDS with the whole sign-off, and "CI at
+ed56ebb" is `make ci` on a clean clone of that commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS, placed | 1.0 ns, placed slack no worse than -50 ps | -32.5 ps worst, -1.6 ns total; the divided and ring clocks meet | `place-9a4d8d9` |
-| sustained throughput | 1000 permille | 1000 permille, 0 idle host cycles (999 on three of six seeds) | CI at b0849e0, run `workload` |
-| 4 KB drain | 128 core cycles | 198 core cycles | CI at b0849e0, run `alignment` |
-| release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at b0849e0, run `alignment` |
-| testbench | every run passes | 11 of 11 runs pass | CI at b0849e0 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` at 1327f96 |
-| coverage | 90% of lines and branches | 99.8% of lines, 97.8% of branches | sign-off `coverage` at 163c6bc |
-| synthesized cells | about 50,000 | 78,369 at `STAGE_DEPTH` 2 (74,524 at 1) | `synth-d2`, `synth-d1` |
-| utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `place-6eb711e` |
-| scan chains | 24, each in one domain, balanced | 24 (14 clk_core, 8 clk_div4, 1 clk_div2, 1 clk_ring), flushed on the placed netlist | floorplan check in CI at b0849e0 |
-| SLVT share | at most 25% of cells | 0% (all LVT) | `place-6eb711e` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | not yet measured (no routed tree) | |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | not yet measured | |
-| skew in each domain, and core-to-divided | 80 ps at SS and FF | not yet measured | |
+| clk_core period, SS | 1.0 ns; placed slack no worse than -50 ps | -30.7 ps worst, -2.15 ns total at detailed placement; -28.0 ps, -0.8 ns after the tree and hold repair (SS alone); -63.1 ps, -8.4 ns at global route (both corners loaded); the divided and ring clocks meet | `flow-0b018f1` |
+| sustained throughput | 1000 permille | 1000 permille, 0 idle host cycles (999 on three of six seeds) | CI at ed56ebb, run `workload` |
+| 4 KB drain | 128 core cycles | 198 core cycles | CI at ed56ebb, run `alignment` |
+| release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at ed56ebb, run `alignment` |
+| testbench | every run passes | 15 of 15 runs pass | CI at ed56ebb |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI at ed56ebb |
+| coverage | 90% of lines and branches | 99.8% of lines, 97.8% of branches | CI at ed56ebb |
+| synthesized cells | about 50,000 | 80,028 at `STAGE_DEPTH` 2 (78,369 at 2 and 74,524 at 1 on the RTL of 6eb711e) | `flow-0b018f1`, `synth-d2`, `synth-d1` |
+| utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `flow-0b018f1`, `place-6eb711e` |
+| scan chains | 24, each in one domain, balanced | 24 (14 clk_core, 8 clk_div4, 1 clk_div2, 1 clk_ring), lengths within one flop in each domain | floorplan check in CI at ed56ebb |
+| SLVT share | at most 25% of cells | 0% (all LVT) | `flow-0b018f1`, detailed placement |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 566.9 ps at most (SRAM clock pins included), port mean 491.0 ps, at SS | clock table of `flow-0b018f1` at global route |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 461.5, clk_div4 541.6 ps at most; port means 441.3 and 521.3 ps, at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 113.8 ps (SS), 93.9 ps (FF); clk_div2 29.5, clk_div4 50.3, clk_ring 2.7 ps (SS) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | at most 72.3 ps at SS and 58.4 ps at FF, all four directions | the same |
+| hold | met at every corner | met at FF and SS alone after the tree's repair, with placement parasitics (3,922 hold buffers); not yet judged after routing | `flow-0b018f1` |
 | static IR drop | 2% per rail (1% design target) | not yet measured | |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not run on a routed design | |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not run on a routed design: detailed routing had not converged when the run was stopped | `flow-0b018f1` |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the Python reference
 model, the Murphi models, the RTL at full size, the testbench with its
-mutants and coverage, the constraints of both modes, scan stitching, and the
-flow through detailed placement with its floorplan, macro, pin, grid and scan
-hooks. In CI, `signoff run --only lock,design,bench,mutants` passes, and the
+mutants and coverage (both in CI), the constraints of both modes, and the
+flow through global routing with its floorplan, macro, pin, grid, scan,
+clock tree, hold repair and routing hooks. `make signoff` rebuilds every
+stage from a clean checkout and then runs the whole sign-off and the
+project's own checks; its one run so far (``flow-0b018f1``) reached detailed
+routing. In CI,
+`signoff run --only lock,design,bench,mutants,coverage` passes, and the
 early run on the placed database passes every check.
 
-Open, each with a row in `signoff/pending`: the 4 KB drain figure, which the
-plan's window of four chunks cannot reach, the clock tree, routing, GDS and
-the whole sign-off, the gate-level runs, and the project's own checks on the
-final database. The block is one flat level, so the flat timing script for a
-hierarchy does not apply to it.
+RTL freeze: the RTL of commit da26981 (unchanged since, and the RTL of
+``flow-0b018f1``) is frozen. The reports of that run up to global route
+leave tens of picoseconds of setup on core paths, which the layout can still
+take up (sizing and useful skew after routing), so none called for an RTL
+change; the routed reports have still to confirm it. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
+
+Open, each with a row in `signoff/pending` (the project's own checks under
+keys without a colon): detailed routing, which had 5,317 violations after its
+third pass in ``flow-0b018f1`` (about 20 minutes and 36 GB a pass) and had
+not converged when the run was stopped, and so the GDS, the whole sign-off
+and the project's own checks on the final database; the clock trees'
+insertion delay and the core skew, which the balanced trees miss because the
+gated ``clk_div4`` branches set every tree's depth; the 4 KB drain figure,
+which the plan's window of four chunks cannot reach; and the cell count,
+60% over the plan's 50,000. The block is one flat level, so the flat
+timing script for a hierarchy does not apply to it.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
 Clocks). The sustained figure reads 999 on three of six workload seeds, from
-start-up ordering that reaches into the measurement window.
+start-up order that reaches into the measurement window. Four mutants
+survive the bench (sign-off ``mutants`` in CI at ed56ebb, 28 of 30 and 18 of
+20 caught): the scan-mode reset select, a slot's orphan flag in the
+tracker's ownership, the command table's ready term in its word enable, and
+a decoder port's header drop; each still needs a test. The flow's stage
+reports time both corners in one session, which misstates the divided
+clocks at FF, so only sign-off's and the one-corner hold reports are
+figures of record for hold.
 
 ## Using it
 
