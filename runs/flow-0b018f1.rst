@@ -45,7 +45,7 @@ figures are not sign-off's.
      - 88,583
      -
      -
-     - @@DRT@@
+     - 29 violations after pass 7, all on M3 (spacing and shorts, scattered); pass 8 killed at 49 GB
 
 Latency after the tree at SS (flow's own summary, before repair)::
 
@@ -85,7 +85,26 @@ pins and the earliest register leaves included).
 Detailed routing
 ----------------
 
-@@DRTTEXT@@
+Detailed routing started at 01:32 UTC, 8 threads. Violations after each
+pass::
+
+    pass   0      1      2     3    4    5    6    7
+          37839  6326   5317  324  62   31   29   29
+
+The first three passes took about 20 minutes each at 32 to 36 GB, the later
+ones a few minutes. The fifth pass's report (``5_route_drc.rpt-5.rpt``)
+lists 31 violations, 18 metal spacing and 13 shorts, every one on M3 and
+each a few tens of nanometres across, scattered over the core rather than
+gathered at the macros or the pins. Pass 8, the router's first "stubborn
+tiles" pass, grew from 32 to 49 GB in eight minutes and the kernel
+killed it (``Out of memory: Killed process ... openroad.bin``, at 03:01
+UTC), as it had killed pass 8 of ``route-6eb711e``. The run left no
+routed database.
+
+The next run should end the router before its stubborn passes
+(``DETAILED_ROUTE_END_ITERATION`` 7) and clear the remaining markers by a
+scripted ECO on the routed database, or run those passes with fewer
+threads; either is judged by its memory in the first stubborn pass.
 
 Layout after global route
 -------------------------
@@ -94,9 +113,6 @@ Layout after global route
 
 The eight chunk-buffer macros stand in one row with their pins on the west
 edges, and placement has filled the channels between them with logic. The
-east end of the core and the band under the macros are thin. Where the
-detailed router's violations lie was not read in this run (its first
-violation report comes at the fifth iteration). The channels, where each
-macro's 269 pins meet the cells that drive them, are the first place to
-look, and soft blockages that keep cells out of them are the first change to
-judge at global route.
+east end of the core and the band under the macros are thin. The detailed
+router's slow first passes did not end in the channels: its fifth pass left
+its few violations scattered over the core (above).

@@ -98,7 +98,7 @@ decided something, is the file named in the first column.
      - -2.15; -0.8; -8.4
      - 0.0 (FF and SS alone, after the tree)
      - 0
-     - @@DRTROW@@
+     - 29 after pass 7; pass 8 killed (memory)
      - 13,804 at global route
    * - ``review-findings-0b018f1`` (`record <review-findings-0b018f1.rst>`_)
      - 0b018f1

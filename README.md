@@ -41,7 +41,7 @@ ed56ebb" is `make ci` on a clean clone of that commit.
 | skew on core-to-divided crossings | 80 ps at SS and FF | at most 72.3 ps at SS and 58.4 ps at FF, all four directions | the same |
 | hold | met at every corner | met at FF and SS alone after the tree's repair, with placement parasitics (3,922 hold buffers); not yet judged after routing | `flow-0b018f1` |
 | static IR drop | 2% per rail (1% design target) | not yet measured | |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not run on a routed design: detailed routing had not converged when the run was stopped | `flow-0b018f1` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not run on a routed design: detailed routing reached 29 violations, then ran out of memory | `flow-0b018f1` |
 
 ## Closed and open
 
@@ -65,10 +65,10 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
 Open, each with a row in `signoff/pending` (the project's own checks under
-keys without a colon): detailed routing, which had 5,317 violations after its
-third pass in ``flow-0b018f1`` (about 20 minutes and 36 GB a pass) and had
-not converged when the run was stopped, and so the GDS, the whole sign-off
-and the project's own checks on the final database; the clock trees'
+keys without a colon): detailed routing, which in ``flow-0b018f1`` came down
+from 37,839 violations to 29 (all on M3) in passes 0 to 7, until the
+kernel killed its first stubborn pass (pass 8) at 49 GB, and so the GDS, the whole sign-off and the
+project's own checks on the final database; the clock trees'
 insertion delay and the core skew, which the balanced trees miss because the
 gated ``clk_div4`` branches set every tree's depth; the 4 KB drain figure,
 which the plan's window of four chunks cannot reach; and the cell count,
