@@ -99,6 +99,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_repair.tcl
 
+# Detailed route
+# Its first stubborn pass (pass 8) ran out of the machine's memory in both
+# routes so far (about 49 GB at 8 threads, runs route-6eb711e and
+# flow-0b018f1), after passes 0 to 7 had brought the violations down to a few
+# dozen. The router stops after pass 7, and the route_eco stage (route_eco.tcl)
+# clears what is left and repairs antennas, in a session of its own.
+export DETAILED_ROUTE_END_ITERATION = 7
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_report.tcl

@@ -85,9 +85,9 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS
 	$(ORFS) FLOW_STAGE=grt do-5_1_grt
 	touch $@
 
-# Detailed route and filler cells, from the global route database
+# Detailed route, from the global route database, up to DETAILED_ROUTE_END_ITERATION
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
-	$(ORFS) FLOW_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) FLOW_STAGE=route do-5_2_route
 	touch $@
 
 # Metal fill, final report and views, GDS, from the routed database
