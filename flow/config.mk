@@ -107,6 +107,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_repair.tcl
 # clears what is left and repairs antennas, in a session of its own.
 export DETAILED_ROUTE_END_ITERATION = 7
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Run by flow.mk after the route stage; named here for the stage hash
+export CRA_ROUTE_ECO_TCL = $(FLOW_HOOKS)/route_eco.tcl
+export CRA_ECO_ROUTE_END_ITERATION = 7
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_prepare.tcl

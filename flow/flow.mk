@@ -24,7 +24,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/mebsuta_cra/$(FLOW_VARIANT)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mebsuta_cra/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mebsuta_cra/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan global_place place cts global_route route final flow_hashes check_floorplan
+.PHONY: synth floorplan global_place place cts global_route route route_eco final flow_hashes check_floorplan
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -32,6 +32,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 global_route: $(FLOW_STAMPS)/global_route.done
 route: $(FLOW_STAMPS)/route.done
+route_eco: $(FLOW_STAMPS)/route_eco.done
 final: $(FLOW_STAMPS)/final.done
 
 # Stage hashes
@@ -86,12 +87,20 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS
 	touch $@
 
 # Detailed route, from the global route database, up to DETAILED_ROUTE_END_ITERATION
+# The router's own database stays apart for the ECO stage.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
 	$(ORFS) FLOW_STAGE=route do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# Route ECO on the router's database, then filler cells
+$(FLOW_STAMPS)/route_eco.done: $(FLOW_STAMPS)/route_eco.hash $(FLOW_STAMPS)/route.done
+	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/route_eco.tcl
+	$(ORFS) FLOW_STAGE=route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, final report and views, GDS, from the routed database
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route_eco.done
 	$(ORFS) FLOW_STAGE=final do-finish
 	$(ORFS) FLOW_STAGE=final do-gds
 	touch $@

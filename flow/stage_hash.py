@@ -21,11 +21,12 @@ STAGES = [
     ("cts", ["cts"]),
     ("global_route", ["grt"]),
     ("route", ["route"]),
+    ("route_eco", ["route", "route_eco"]),
     ("final", ["final"]),
 ]
 
 # Stages that read the settings of the stages after placement (FLOW_STAGE in config.mk)
-LATE_STAGES = {"cts", "global_route", "route", "final"}
+LATE_STAGES = {"cts", "global_route", "route", "route_eco", "final"}
 
 # Our own settings, which ORFS does not know
 OWN_SETTINGS = {
@@ -33,6 +34,8 @@ OWN_SETTINGS = {
     "CORE_TARGET_UTILIZATION": "floorplan",
     "CORE_WIDTH_TO_HEIGHT": "floorplan",
     "CORE_MARGIN_UM": "floorplan",
+    "CRA_ROUTE_ECO_TCL": "route_eco",
+    "CRA_ECO_ROUTE_END_ITERATION": "route_eco",
 }
 
 # Settings that name the constraints: the SDC of the flow, and the same file

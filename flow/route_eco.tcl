@@ -1,0 +1,79 @@
+# Detailed-route ECO on the routed database
+#
+# The route stage stops the router after pass 7 (DETAILED_ROUTE_END_ITERATION),
+# since its first stubborn pass ran out of memory. This stage rips up the
+# signal nets that the router's last report names, repairs antennas, and
+# routes again from the kept guides, in a session of its own. It reads
+# 5_2_route_drt.odb, the router's own output, and writes 5_2_route.odb for the
+# filler step, so that it can run again on the same input.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Nets on the router's markers
+set drc_report $reports/5_route_drc.rpt
+if { ![file exists $drc_report] } {
+  utl::error FLW 901 "route_eco: the router's report $drc_report is missing"
+}
+set marker_nets {}
+set markers 0
+set stream [open $drc_report]
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^violation type:} $line] } {
+    incr markers
+  }
+  if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    foreach source $sources {
+      if { [regexp {^net:(.+)$} $source -> name] } {
+        # the report escapes bus brackets
+        set name [string map {\\[ [ \\] ]} $name]
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          utl::error FLW 902 "route_eco: marker net $name is not in the database"
+        }
+        if { ![$net isSpecial] && [lsearch -exact $marker_nets $net] < 0 } {
+          lappend marker_nets $net
+        }
+      }
+    }
+  }
+}
+close $stream
+puts "route_eco: $markers markers in $drc_report, [llength $marker_nets] signal nets on them"
+
+# Antennas
+set antenna_nets [check_antennas]
+puts "route_eco: $antenna_nets nets break the antenna rules after detailed routing"
+if { $antenna_nets > 0 } {
+  repair_antennas
+}
+
+# Rip up and route again
+foreach net $marker_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set route_args [list -output_drc $reports/5_route_drc_eco.rpt -verbose 1 \
+  -droute_end_iter $::env(CRA_ECO_ROUTE_END_ITERATION)]
+if { [env_var_exists_and_non_empty dbProcessNode] } {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+log_cmd detailed_route {*}$route_args
+
+check_antennas -report_file $reports/drt_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 903 "route_eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
