@@ -58,6 +58,7 @@ module mebsuta_cra_tb;
   logic ring_in_data;
   logic ring_out_valid;
   logic ring_out_data;
+  logic scan_mode;
   logic [23:0] scan_out;
 
   mebsuta_cra dut (
@@ -92,7 +93,7 @@ module mebsuta_cra_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .ring_node_id(NODE_ID),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(24'd0),
     .scan_out(scan_out)
@@ -1335,6 +1336,7 @@ module mebsuta_cra_tb;
     ring_in_data = 1'b0;
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
+    scan_mode = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

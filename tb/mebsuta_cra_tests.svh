@@ -471,6 +471,97 @@
 
   // ---------------------------------------------------------------- timeout
 
+  // A chunk in flight at its command's timeout, in every slot. Slots are handed out
+  // lowest first, so each round stalls the host behind a one-chunk plug, fills slots 0
+  // to 4 * round - 1 with the chunks of four-chunk fillers, and starts one chunk on each
+  // of ports 0 to 3 that pauses after ten words, taking the next four slots. The host
+  // then drains the fillers, the four commands time out, and their tags are reused by
+  // commands whose chunks land in the freed slots below the orphans. A match that took
+  // an orphan as well would name a slot other than the new chunk's. The tags come back
+  // before the pool has finished the old chunks, earlier than the interface lets a
+  // command source reuse them, so this checks the orphan guard beyond the interface's
+  // contract: within it, no new command can own a tag while its orphan is written.
+  task automatic orphan_in_every_slot();
+    Command plug;
+    Command fillers[$];
+    Command aging[4];
+    Command reused[4];
+    ChunkJob paused[4];
+    longint deadline;
+    bit started;
+
+    watchdog_cycles = cycle + 90000;
+    set_timeout(1024);
+    for (int round = 0; round < 16; round++) begin
+
+      // plug in the host queue, then the fillers
+      host_stall = 1;
+      plug = new_command(60, 1, 0, 512);
+      submit(plug);
+      deliver(plug);
+      wait_delivered(plug, 0, 1000);
+      ticks(100);
+      fillers.delete();
+      for (int n = 0; n < round; n++) begin
+        fillers.push_back(new_command(n, 4, 0, 512));
+        submit(fillers[n]);
+      end
+      foreach (fillers[n]) wait_accepted(fillers[n], 400);
+      for (int i = 0; i < 4; i++) begin
+        foreach (fillers[n]) pool.push_back(chunk(fillers[n], i));
+      end
+      wait_ports_idle(3000);
+      ticks(50);
+
+      // four chunks that stop after ten words
+      for (int port = 0; port < 4; port++) begin
+        aging[port] = new_command(40 + port, 1, 0, 512);
+        aging[port].may_time_out = 1;
+        submit(aging[port]);
+      end
+      for (int port = 0; port < 4; port++) wait_accepted(aging[port], 400);
+      ticks(ADMIT_MARGIN);
+      for (int port = 0; port < 4; port++) begin
+        paused[port] = chunk(aging[port], 0);
+        paused[port].pause_at_word = 10;
+        paused[port].pause_cycles = 2000;
+        send(port, paused[port]);
+      end
+
+      // The pause outlasts the timeout of 1024 cycles and the reused commands' payloads,
+      // so the orphans are still being written when those payloads are matched.
+      deadline = cycle + 500;
+      do begin
+        @(tick_done);
+        started = 1;
+        for (int port = 0; port < 4; port++) started = started && paused[port].word == 10;
+      end while (!started && cycle < deadline);
+      if (!started) fail("bench: the four chunks did not reach their pause");
+
+      // the timeouts with the host running, then the same tags again
+      host_stall = 0;
+      for (int port = 0; port < 4; port++) begin
+        wait_ended(aging[port], 3000);
+        if (aging[port].end_status != 1 || aging[port].end_bytes != 0)
+          fail($sformatf("%s: expected a timeout with no bytes", aging[port].name()));
+      end
+      for (int port = 0; port < 4; port++) begin
+        reused[port] = new_command(40 + port, 1, 64 * port, 512);
+        submit(reused[port]);
+        deliver(reused[port]);
+      end
+      for (int port = 0; port < 4; port++) wait_ended(reused[port], 2000);
+      for (int port = 0; port < 4; port++) begin
+        if (paused[port].word >= CHUNK_WORDS)
+          fail($sformatf("bench: %s finished before its tag was reused", paused[port].name()));
+      end
+      wait_ports_idle(3000);
+      foreach (fillers[n]) wait_ended(fillers[n], 3000);
+      wait_ended(plug, 1000);
+    end
+    set_timeout(TIMEOUT_DEFAULT);
+  endtask
+
   task automatic test_timeout();
     Command missing[16];
     Command waiting;
@@ -682,12 +773,12 @@
     set_timeout(TIMEOUT_DEFAULT);
 
     // A command ages while the packer streams other commands' lines, and its tag is taken
-    // again while its chunk is still written. Fifty-nine chunks fill slots 0 to 58 behind a
-    // stalled host, the aging command's chunk takes slot 59 and pauses, and the host
-    // resumes, so the scanner visits the command in about 940 cycles of back-to-back
-    // beats. The timeout leaves slot 59 an orphan, and the new command's chunk lands in a
-    // slot freed by the stream, where a match that took the orphan too would read the
-    // wrong slot.
+    // again while its chunk is still written. Fifty-nine chunks wait behind a stalled host,
+    // one of which has already gone to the host queue and freed its slot (slot 58), so the
+    // aging command's chunk takes that slot and pauses. The host resumes, and the scanner
+    // visits the command in about 940 cycles of back-to-back beats. The timeout leaves the
+    // paused chunk's slot an orphan, and the new command's chunk lands in a slot freed by
+    // the stream, where a match that took the orphan too would read the wrong slot.
     host_stall = 1;
     for (int n = 0; n < 15; n++) begin
       streams[n] = new_command(44 + n, n < 14 ? 4 : 3, 0, 512);
@@ -718,6 +809,7 @@
     for (int n = 0; n < 15; n++) wait_ended(streams[n], 2000);
     wait_ports_idle(4000);
     set_timeout(TIMEOUT_DEFAULT);
+    orphan_in_every_slot();
 
     check_counters(0);
     check_status(64, 64, 0);
@@ -1479,6 +1571,64 @@
     note("div_phase kept the bench divider's phase through the datapath reset");
   endtask
 
+  // In scan mode the reset ports drive the block and reset outputs of every domain
+  // directly, so a tester resets the logic with rst_n low across a single clk_core edge.
+  // The interface's minimum pulse of 16 core cycles is for the synchronizers of func mode.
+  // Both mode changes fall in a phase 3 cycle with clk_ring low, where every clock mux
+  // input is low, so no clock gets an extra edge.
+  task automatic scan_mode_change(logic value);
+    do @(tick_done); while (div_phase != 2'd3 || clk_ring);
+    scan_mode = value;
+  endtask
+
+  task automatic scan_capture_reset();
+    Command stranded;
+    Command reused;
+    ChunkJob job;
+    logic [31:0] value;
+
+    // an open command with one chunk stored, and a counted chunk
+    stranded = new_command(30, 3, 0, 512);
+    submit(stranded);
+    wait_accepted(stranded, 200);
+    ticks(ADMIT_MARGIN);
+    send(0, chunk(stranded, 1));
+    job = stray_chunk(31, 0);
+    job.expected_outcome = OUTCOME_UNKNOWN_TAG;
+    send(1, job);
+    wait_ports_idle(1000);
+    ticks(20);
+    check_status(63, 61, 1);
+    read_counter(COUNT_UNKNOWN_TAG, value);
+    if (longint'(value) != expected_count[COUNT_UNKNOWN_TAG])
+      fail($sformatf("counter unknown_tag_chunks: expected %0d, read %0d", expected_count[COUNT_UNKNOWN_TAG], value));
+
+    // The divided clocks follow clk_core in scan mode, so the bench's edge checks are off.
+    checks_on = 0;
+    scan_mode_change(1'b1);
+    ticks(4);
+    rst_n = 1'b0;
+    note("rst_n low for one clk_core edge in scan mode");
+    @(tick_done);
+    if (dec_ready != 8'd0 || cmd_ready)
+      fail($sformatf("scan mode: dec_ready %b, cmd_ready %b while rst_n is low", dec_ready, cmd_ready));
+    rst_n = 1'b1;
+    datapath_reset_model();
+    ticks(16);
+    scan_mode_change(1'b0);
+    ticks(8);
+    checks_on = 1;
+
+    // nothing of the stranded command is left, and its tag serves a new one
+    check_status(64, 64, 0);
+    check_counters(0);
+    reused = new_command(30, 2, 64, 256);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 2000);
+    check_status(64, 64, 0);
+  endtask
+
   task automatic test_reset_core();
     Command commands[$];
     Command command;
@@ -1541,6 +1691,9 @@
     wait_ports_idle(2000);
     check_counters(0);
     check_status(64, 64, 0);
+
+    // a capture reset in scan mode
+    scan_capture_reset();
   endtask
 
   // ---------------------------------------------------------------- ring reset
