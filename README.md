@@ -29,7 +29,7 @@ ed56ebb" is `make ci` on a clean clone of that commit.
 | 4 KB drain | 128 core cycles | 198 core cycles | CI at ed56ebb, run `alignment` |
 | release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at ed56ebb, run `alignment` |
 | testbench | every run passes | 15 of 15 runs pass | CI at ed56ebb |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI at ed56ebb |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants` at d532396 |
 | coverage | 90% of lines and branches | 99.8% of lines, 97.8% of branches | CI at ed56ebb |
 | synthesized cells | about 50,000 | 80,028 at `STAGE_DEPTH` 2 (78,369 at 2 and 74,524 at 1 on the RTL of 6eb711e) | `flow-0b018f1`, `synth-d2`, `synth-d1` |
 | utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `flow-0b018f1`, `place-6eb711e` |
@@ -80,11 +80,17 @@ register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
 Clocks). The sustained figure reads 999 on three of six workload seeds, from
-start-up order that reaches into the measurement window. Four mutants
-survive the bench (sign-off ``mutants`` in CI at ed56ebb, 28 of 30 and 18 of
-20 caught): the scan-mode reset select, a slot's orphan flag in the
-tracker's ownership, the command table's ready term in its word enable, and
-a decoder port's header drop; each still needs a test. The flow's stage
+start-up order that reaches into the measurement window. Two mutants of
+the control group survive the bench (sign-off ``mutants`` at d532396, 30 of
+30 and 18 of 20 caught). With the command table's ready term removed from
+its word enable, the held command word also reloads while ``cmd_ready`` is
+high, which changes nothing at the ports as long as the source holds a
+valid's data until the transfer, as the interface requires. Without the
+decoder port's header drop term, ``dec_ready`` can stay low one
+``clk_div4`` cycle longer after a dropped header, for which the interface
+gives no bound. Neither has a test
+that the specification could justify. The tracker's orphan guard is caught
+only by reusing a tag earlier than the interface allows the command source. The flow's stage
 reports time both corners in one session, which misstates the divided
 clocks at FF, so only sign-off's and the one-corner hold reports are
 figures of record for hold.
