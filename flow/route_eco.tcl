@@ -26,11 +26,13 @@ while { [gets $stream line] >= 0 } {
     incr markers
   }
   if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if { [regexp {^net:(.+)$} $source -> name] } {
-        # the report escapes bus brackets
-        set name [string map {\\[ [ \\] ]} $name]
+        # names keep the escapes of the netlist where it had them
         set net [$block findNet $name]
+        if { $net == "NULL" } {
+          set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+        }
         if { $net == "NULL" } {
           utl::error FLW 902 "route_eco: marker net $name is not in the database"
         }
