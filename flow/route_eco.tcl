@@ -49,11 +49,22 @@ puts "route_eco: $markers markers in $drc_report, [llength $marker_nets] signal 
 # Antennas
 set antenna_nets [check_antennas]
 puts "route_eco: $antenna_nets nets break the antenna rules after detailed routing"
+
+# Rip up and route again
+# CRA_ECO_ROUTE_END_ITERATION 0 keeps the router's result as it is.
+set end_iteration $::env(CRA_ECO_ROUTE_END_ITERATION)
+if { $end_iteration == 0 } {
+  if { $antenna_nets > 0 } {
+    utl::error FLW 904 "route_eco: antenna repair needs the ECO's routing"
+  }
+  puts "route_eco: no routing, $markers markers stay"
+  check_antennas -report_file $reports/drt_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  return
+}
 if { $antenna_nets > 0 } {
   repair_antennas
 }
-
-# Rip up and route again
 foreach net $marker_nets {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -62,7 +73,7 @@ foreach net $marker_nets {
 }
 
 set route_args [list -output_drc $reports/5_route_drc_eco.rpt -verbose 1 \
-  -droute_end_iter $::env(CRA_ECO_ROUTE_END_ITERATION)]
+  -droute_end_iter $end_iteration]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
