@@ -58,32 +58,30 @@ if { $end_iteration == 0 } {
     utl::error FLW 904 "route_eco: antenna repair needs the ECO's routing"
   }
   puts "route_eco: no routing, $markers markers stay"
-  check_antennas -report_file $reports/drt_antennas.log
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  return
-}
-if { $antenna_nets > 0 } {
-  repair_antennas
-}
-foreach net $marker_nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+} else {
+  if { $antenna_nets > 0 } {
+    repair_antennas
   }
-}
+  foreach net $marker_nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
 
-set route_args [list -output_drc $reports/5_route_drc_eco.rpt -verbose 1 \
-  -droute_end_iter $end_iteration]
-if { [env_var_exists_and_non_empty dbProcessNode] } {
-  lappend route_args -db_process_node $::env(dbProcessNode)
+  set route_args [list -output_drc $reports/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $end_iteration]
+  if { [env_var_exists_and_non_empty dbProcessNode] } {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+  }
+  if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  log_cmd detailed_route {*}$route_args
 }
-if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-log_cmd detailed_route {*}$route_args
 
 check_antennas -report_file $reports/drt_antennas.log
 if { ![design_is_routed] } {
