@@ -58,6 +58,35 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 model = ["macros/fakeram7_64x28.sv"]
 
+# Completion entry bits that the interface fixes at zero: the status's upper
+# bit (status is 0 or 1), bit 15 between the chunk and byte counts, and the
+# reserved bits 127:32 (Mebsuta-CRA interface, Completion port).
+[[allow]]
+what = "constant_output"
+names = [
+    "cpl_data[7]", "cpl_data[15]", "cpl_data[32]", "cpl_data[33]", "cpl_data[34]",
+    "cpl_data[35]", "cpl_data[36]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]",
+    "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]",
+    "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]",
+    "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]",
+    "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]",
+    "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]", "cpl_data[64]",
+    "cpl_data[65]", "cpl_data[66]", "cpl_data[67]", "cpl_data[68]", "cpl_data[69]",
+    "cpl_data[70]", "cpl_data[71]", "cpl_data[72]", "cpl_data[73]", "cpl_data[74]",
+    "cpl_data[75]", "cpl_data[76]", "cpl_data[77]", "cpl_data[78]", "cpl_data[79]",
+    "cpl_data[80]", "cpl_data[81]", "cpl_data[82]", "cpl_data[83]", "cpl_data[84]",
+    "cpl_data[85]", "cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]",
+    "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]",
+    "cpl_data[95]", "cpl_data[96]", "cpl_data[97]", "cpl_data[98]", "cpl_data[99]",
+    "cpl_data[100]", "cpl_data[101]", "cpl_data[102]", "cpl_data[103]", "cpl_data[104]",
+    "cpl_data[105]", "cpl_data[106]", "cpl_data[107]", "cpl_data[108]", "cpl_data[109]",
+    "cpl_data[110]", "cpl_data[111]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]",
+    "cpl_data[115]", "cpl_data[116]", "cpl_data[117]", "cpl_data[118]", "cpl_data[119]",
+    "cpl_data[120]", "cpl_data[121]", "cpl_data[122]", "cpl_data[123]", "cpl_data[124]",
+    "cpl_data[125]", "cpl_data[126]", "cpl_data[127]"
+]
+reason = "the completion entry's reserved and unused bits are zero by the interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -82,3 +111,13 @@ reason = "four-phase request and acknowledge between clk_ring and clk_core"
 scheme = "qualified"
 from = ["*ring_request_op", "*ring_request_address", "*ring_request_data", "*ring_response_data", "*ring_response_error"]
 reason = "request and response data held while the synchronized strobe that selects them is high"
+
+# The ring chain ends on a clk_ring flop, whose output leaves on scan_out[23].
+# In func mode the port carries no data, and the tester reads it only in
+# shift, where every flop runs on the scan clock.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the clk_ring scan chain drives scan_out[23], which is read only in shift mode"
