@@ -11,7 +11,7 @@ mkdir -p $logs
 
 make final || { echo "make signoff: the flow did not reach GDS"; exit 1; }
 
-signoff run $config -j 12 2>&1 | tee $logs/signoff.log
+signoff run $config -j 12 --record 2>&1 | tee $logs/signoff.log
 signoff_status=${PIPESTATUS[0]}
 
 declare -A checks=(
