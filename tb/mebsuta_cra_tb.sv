@@ -109,6 +109,9 @@ module mebsuta_cra_tb;
   longint ring_cycle;
   longint watchdog_cycles;
   bit checks_on;
+  // Until the power-up reset has reached the ports, they show whatever the
+  // flops started with, so the host and completion sides take nothing.
+  bit powered_up;
   event tick_done;
   event ring_tick_done;
 
@@ -532,13 +535,13 @@ module mebsuta_cra_tb;
       host_ready = chance(host_ready_permille);
       host_run = host_ready_permille >= 1000 ? 0 : random_below(4);
     end
-    if (host_stall || host_budget == 0) host_ready = 1'b0;
+    if (host_stall || host_budget == 0 || !powered_up) host_ready = 1'b0;
     if (cpl_run > 0) cpl_run--;
     else begin
       cpl_ready = chance(cpl_ready_permille);
       cpl_run = cpl_ready_permille >= 1000 ? 0 : random_below(6);
     end
-    if (cpl_stall) cpl_ready = 1'b0;
+    if (cpl_stall || !powered_up) cpl_ready = 1'b0;
   endfunction
 
   function automatic void host_beat(longint at);
@@ -725,6 +728,7 @@ module mebsuta_cra_tb;
   // new offers, seen at the start of a clk_div2 cycle
   function automatic void host_offers();
     Command command;
+    if (!powered_up) return;
     if (host_valid && !host_pending) begin
       command = open_command[host_tag];
       if (command != null) begin
@@ -738,7 +742,7 @@ module mebsuta_cra_tb;
         probe_job = null;
       end
     end
-    if (cpl_valid && !cpl_pending) begin
+    if (powered_up && cpl_valid && !cpl_pending) begin
       completion_command = open_command[int'(cpl_data[5:0])];
       completion_offer();
     end
@@ -1215,6 +1219,7 @@ module mebsuta_cra_tb;
     sync_force = 1;
     ticks(12);
     checks_on = 1;
+    powered_up = 1;
     core_state = RESET_BLOCK_WAIT;
     core_fall_cycle = cycle;
     core_late_reported = 0;
