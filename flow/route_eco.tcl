@@ -46,64 +46,22 @@ while { [gets $stream line] >= 0 } {
 close $stream
 puts "route_eco: $markers markers in $drc_report, [llength $marker_nets] signal nets on them"
 
-# Dead branches
+# Port names
 # repair_design buffered the chain ends of the placement-order stitch to their
-# scan_out ports, and the tree step's restitch left those buffers behind,
-# each on a net named like the port that nothing reads. Verilog readers then
-# see two drivers on the port. Buffers and inverters whose output reaches
-# nothing are removed with their nets, back to the first live net, whose wire
-# keeps a stub to the removed pin. The filler step fills their sites.
-set dead {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
-    continue
-  }
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    } elseif { [$iterm isOutputSignal] } {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  if { $loads == 0 && [llength $drivers] == 1 } {
-    lappend dead [lindex $drivers 0]
+# scan_out ports, and the tree step's restitch moved each port to its new
+# chain end. The old buffers stay on the old chain ends, on a net still named
+# like the port, and Verilog readers then see two drivers on the port. Such
+# a net gets a suffix. Removing the buffers would leave their input wires
+# dangling on M1 next to the fillers.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set stale [$block findNet [$bterm getName]]
+  if { $stale != "NULL" && $stale != [$bterm getNet] } {
+    $stale rename [$bterm getName]_unused
+    incr renamed
   }
 }
-set removed 0
-while { [llength $dead] > 0 } {
-  set inst [lindex $dead 0]
-  set dead [lrange $dead 1 end]
-  set master [$inst getMaster]
-  if { ![regexp {^(BUF|INV)} [$master getName]] || [$inst isDoNotTouch] } {
-    continue
-  }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  if { [$output_net getWire] != "NULL" } {
-    odb::dbWire_destroy [$output_net getWire]
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  incr removed
-  # the driver of the input net may now be dead too
-  if { $input_net != "NULL" && [llength [$input_net getBTerms]] == 0 } {
-    set loads 0
-    set drivers {}
-    foreach iterm [$input_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      } elseif { [$iterm isOutputSignal] } {
-        lappend drivers [$iterm getInst]
-      }
-    }
-    if { $loads == 0 && [llength $drivers] == 1 } {
-      lappend dead [lindex $drivers 0]
-    }
-  }
-}
-puts "route_eco: $removed dead buffers and inverters removed"
+puts "route_eco: $renamed nets named like a port they are not on renamed"
 
 # Antennas
 set antenna_nets [check_antennas]

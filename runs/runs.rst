@@ -109,3 +109,32 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``route-44e8290`` (`record <flow-625d168.rst>`_)
+     - 44e8290
+     - ``make route`` on the global route of ``flow-0b018f1``, ended after
+       pass 7
+     -
+     -
+     -
+     - 0
+     - 29 after pass 7
+     -
+   * - ``eco-e8e5adf`` (`record <flow-625d168.rst>`_)
+     - e8e5adf
+     - route ECO of the 28 marker nets; pass 7 killed (memory)
+     -
+     -
+     -
+     -
+     - 24 after pass 6
+     -
+   * - ``flow-625d168`` (`record <flow-625d168.rst>`_)
+     - 625d168
+     - ``make signoff`` on the stages above: final, GDS, whole sign-off and
+       own checks
+     - -60.6 (sign-off, func SS)
+     - -7.7
+     - -255.1 (shift SS); -19.4 (func FF)
+     - 0
+     - 29 (sign-off ``routing``)
+     - 13,787

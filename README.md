@@ -9,16 +9,21 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Layout at global route](runs/global-route-0b018f1.png)
+![Routed layout](runs/final-625d168.png)
 
-*Global route database of run ``flow-0b018f1``: the eight chunk-buffer
-macros in one row of facing bank pairs, the context macro in the west column.*
+*Routed database of run ``flow-625d168`` (the flow's routing view): the
+eight chunk-buffer macros in one row of facing bank pairs, the context
+macro in the west column, and a cross at each of the router's 29 remaining
+markers.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it. Run names are records in
-runs/; ``flow-0b018f1`` is `make signoff` on a clean clone of commit
-0b018f1, the first run from RTL to GDS with the whole sign-off, and "CI at
-ed56ebb" is `make ci` on a clean clone of that commit.
+runs/. ``flow-0b018f1`` is `make signoff` on a clean clone of commit
+0b018f1, which stopped in detailed routing. ``flow-625d168`` is `make
+signoff` at commit 625d168 in the same clone: the flow reran only the stages
+whose inputs had changed (detailed routing came from ``route-44e8290``),
+then wrote the GDS and ran the whole sign-off and the project's own checks.
+"CI at ed56ebb" is `make ci` on a clean clone of that commit.
 
 ## Targets and results
 
