@@ -86,8 +86,9 @@ Findings
      - 24 chains, split per domain after the first synthesis.
      - floorplan and scan check in CI (24 chains: 14 ``clk_core``, 8
        ``clk_div4``, 1 ``clk_div2``, 1 ``clk_ring``; record
-       ``review-findings-0b018f1``); the scan shift simulation of the final
-       netlist is not run yet
+       ``review-findings-0b018f1``), and on the routed database with the
+       scan shift simulation of the final netlist (record
+       ``review-findings-b10952c``)
    * - R9
      - With the divider branch leaving the root early, a core launch at 330 ps
        and a ``clk_div2`` capture at 400 ps give -55 ps of hold at SS on a
@@ -100,15 +101,17 @@ Findings
      - clock table crossing skew at global route of ``flow-0b018f1``
        (at most 72.3 ps at SS, 58.4 ps at FF) and hold met at SS and FF
        alone after the tree's repair (record ``review-findings-0b018f1``);
-       sign-off hold on the routed design is not run yet
+       on the routed design, the clock table and sign-off hold (met at SS,
+       -19.4 ps at FF, record ``review-findings-b10952c``)
    * - R10
      - The controller's grid already drops 1.3 to 2.7%, so a block that uses
        most of 2% at its own pins pushes the sum over the limit.
      - medium
      - The block's grid is designed for 1% at its M9 pins, the limit stays 2%,
        and the integration notes give the controller's share.
-     - sign-off ``ir`` figure against the 1% design target (not run yet:
-       no routed design)
+     - sign-off ``ir`` figure against the 1% design target: 14.9% (VDD)
+       and 15.7% (VSS) at the context macro, whose supply reaches the grid
+       through one strap a net (record ``review-findings-b10952c``)
    * - R11
      - OpenSTA rejects ``set_max_delay -datapath_only``.
      - low

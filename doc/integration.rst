@@ -28,7 +28,11 @@ tree is built to these insertion delays from the ``clk_core`` pin:
 
 The neighbours build their trees to the same latency, so that our port
 registers and theirs see one edge within 80 ps. The measured figures of the
-routed block, at SS and FF, are in the clock table of the hand-off.
+routed block, at SS and FF, are in the clock table of the hand-off. The
+routed block of run ``flow-b10952c`` does not meet the windows yet: its port
+registers' mean insertion delay at SS is 453.1 ps on ``clk_core``, 405.7 ps
+on ``clk_div2`` and 505.7 ps on ``clk_div4``, so until the tree is rebuilt
+the neighbours must take the measured means.
 
 Divider sync
 ------------

@@ -109,7 +109,7 @@ decided something, is the file named in the first column.
      -
      -
      -
-   * - ``route-44e8290`` (`record <flow-625d168.rst>`_)
+   * - ``route-44e8290`` (`record <flow-b10952c.rst>`_)
      - 44e8290
      - ``make route`` on the global route of ``flow-0b018f1``, ended after
        pass 7
@@ -119,7 +119,7 @@ decided something, is the file named in the first column.
      - 0
      - 29 after pass 7
      -
-   * - ``eco-e8e5adf`` (`record <flow-625d168.rst>`_)
+   * - ``eco-e8e5adf`` (`record <flow-b10952c.rst>`_)
      - e8e5adf
      - route ECO of the 28 marker nets; pass 7 killed (memory)
      -
@@ -128,8 +128,8 @@ decided something, is the file named in the first column.
      -
      - 24 after pass 6
      -
-   * - ``flow-625d168`` (`record <flow-625d168.rst>`_)
-     - 625d168
+   * - ``flow-b10952c`` (`record <flow-b10952c.rst>`_)
+     - b10952c
      - ``make signoff`` on the stages above: final, GDS, whole sign-off and
        own checks
      - -60.6 (sign-off, func SS)
@@ -137,4 +137,13 @@ decided something, is the file named in the first column.
      - -255.1 (shift SS); -19.4 (func FF)
      - 0
      - 29 (sign-off ``routing``)
-     - 13,787
+     - 13,804
+   * - ``review-findings-b10952c`` (`record <review-findings-b10952c.rst>`_)
+     - b10952c
+     - R8, R9 and R10 on the routed design
+     -
+     -
+     -
+     -
+     -
+     -
