@@ -53,7 +53,8 @@ while { [llength $loads] > $fanout } {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
     $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block $name]
+    # the net's own name, since Verilog readers refuse a cell and a wire of one name
+    set group_net [odb::dbNet_create $block scan_enable_net_${level}_[llength $next]]
     [$buffer findITerm Y] connect $group_net
     foreach entry $group {
       set iterm [lindex $entry 4]
