@@ -34,8 +34,9 @@ Route ECO (eco-e8e5adf)
 -----------------------
 
 The route ECO stage tore up the 28 signal nets on the markers and ran the
-router again on the routed database at 8 threads. Its first passes rerouted
-every net of the design, not only the torn ones::
+router again on the routed database at 8 threads. Its first passes worked
+over the whole design, not only around the torn nets: pass 0 took 16
+minutes and left 755 violations::
 
     pass   0    1    2    3   4   5   6
           755  476  474  39  26  24  24
