@@ -109,7 +109,7 @@ export DETAILED_ROUTE_END_ITERATION = 7
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Run by flow.mk after the route stage; named here for the stage hash
 export CRA_ROUTE_ECO_TCL = $(FLOW_HOOKS)/route_eco.tcl
-# The ECO's router takes every signal net into its first passes and, after
+# The ECO's router works over the whole design in its first passes and, after
 # pass 6 had left 24 violations, its stubborn pass 7 ran out of memory too
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage
 # keeps the router's result and its markers (0: no rerouting).
