@@ -24,7 +24,8 @@ export CRA_FUNC_SDC = $(DESIGN_ROOT)/constraints/func.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
@@ -32,6 +33,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # The slow corner's libraries serve every stage, so placement reports SS timing.
 export CORNER = WC
 export ASAP7_USE_VT = LVT
+# SLVT twins are laid out and timed from the tree on, but flow.mk keeps them
+# on the don't-use list: only the threshold swaps on the routed database
+# (vt_swap.tcl) place them, within the share below.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export CRA_SLVT_SHARE_LIMIT = 20
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -74,9 +80,11 @@ ifneq ($(filter cts grt route final,$(FLOW_STAGE)),)
 # Both fakeram views are typical only. They serve both corners, and the SDC
 # derates their delays by 10% each way.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+# Hold is repaired with 25 ps to spare: the routed parasitics took up to
+# 19 ps from the repaired paths at FF (sign-off of flow-b10952c).
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 # report_checks -from a port never ends where the clock mux selects ahead of
 # the reference pin, so the stage reports are our own.

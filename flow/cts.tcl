@@ -73,17 +73,26 @@ foreach iterm $::cra_sram_clock_pins {
     [$best getName] [expr { double($best_distance) / $dbu }]]
 }
 
-# Divider on the port net
-# The divider flops and the bypass inputs of the clock muxes take the clock
-# from the port net itself, ahead of the port buffer, so the divided trees
-# start one flop stage after the port. The tree builder moves each clock mux
-# towards its sinks, so the muxes go back next to the divider flops, and a
-# buffer at each mux output takes the wire to the divided tree's root.
+# Divider branch
+# The divider flops and the bypass inputs of the clock muxes hang on a
+# buffer of their own at the port, beside the port buffer, so the divided
+# trees start one buffer and one flop stage after the port. On the port net
+# itself the divider flop saw a 174 ps edge at TT (sign-off of
+# flow-b10952c). The tree builder moves each clock mux towards its sinks, so
+# the muxes go back next to the divider flops, and a buffer at each mux
+# output takes the wire to the divided tree's root.
 dict for {name location} $::cra_mux_locations {
   [$block findInst $name] setLocation {*}$location
 }
+set branch_net [odb::dbNet_create $block clock_divider_branch]
+$branch_net setSigType CLOCK
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_divider_buffer]
+$branch_buffer setLocation [expr { round(($port_x + 1.0) * $dbu) }] [expr { round($port_y * $dbu) }]
+$branch_buffer setPlacementStatus PLACED
+[$branch_buffer findITerm A] connect $core_net
+[$branch_buffer findITerm Y] connect $branch_net
 foreach iterm $::cra_early_clock_pins {
-  $iterm connect $core_net
+  $iterm connect $branch_net
 }
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set mux [clock_instance $path]
@@ -177,7 +186,7 @@ proc balance_root { clock figure target source_net } {
   set latency [lindex [latency_summary $clock] $index]
   set step 0.0
   set added 0
-  while { $latency + $step / 2 < $target && $added < 16 } {
+  while { $latency + $step / 2 < $target && $added < 20 } {
     set box [[[$source_net getFirstOutput] getInst] getBBox]
     set loads [get_pins -of_objects [get_nets [$source_net getName]] -filter "direction == input"]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$source_net getName] -load_pins $loads \
@@ -215,6 +224,15 @@ balance_root clk_core mean $core_target $port_net
 set divided_target [expr { [lindex [latency_summary clk_core] 3] + 30.0 }]
 balance_root clk_div2 mean $divided_target $div2_net
 balance_root clk_div4 mean $divided_target $div4_net
+
+# Ring tree
+# In shift mode the ring tree hangs on the divider branch too, 330 ps ahead
+# of the core tree, and every ring to core path and the ring chain's
+# scan_out missed hold by up to 255 ps at SS (sign-off of flow-b10952c).
+# The ring's root gets the core tree's mean. In func mode the ring is
+# asynchronous to the core clocks, and its crossings' bounds ignore latency.
+set ring_net [[[clock_instance u_ring_mux/u_cell] findITerm Y] getNet]
+balance_root clk_ring mean [lindex [latency_summary clk_core] 3] $ring_net
 
 report_latencies balanced
 

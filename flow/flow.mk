@@ -13,7 +13,8 @@ endif
 
 # The platform assigns DONT_USE_CELLS itself, so our list goes on make's command line.
 # DFFHQx4 has no scan twin: without it the flops map to DFFHQN, which scan_replace.tcl swaps for SDFH.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# SLVT cells come only from the threshold swaps of the route ECO stage.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \

@@ -75,6 +75,89 @@ foreach iterm $loads {
 }
 puts "Scan enable: $created buffers in $level levels"
 
+# Strap columns
+# Each M9 strap meets every M2 rail beneath it in a via stack whose M3 pad
+# blocks the M3 tracks over it. A buffer under a strap drives its 24 loads
+# out through those pads, and 16 of the router's 29 markers were on such
+# buffers' outputs (route-44e8290). The buffers go beside the straps.
+set columns {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if { [[$box getTechLayer] getName] == "M9" && ![$box isVia] } {
+        lappend columns [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+if { ![llength $columns] } {
+  utl::error FLW 911 "scan enable tree: no M9 straps in the database"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc column_clear { inst columns site_width } {
+  set box [$inst getBBox]
+  set moved 0
+  foreach column $columns {
+    lassign $column left right
+    if { [$box xMax] > $left && [$box xMin] < $right } {
+      set width [expr { [$box xMax] - [$box xMin] }]
+      set west [expr { $left - $width - $site_width }]
+      set east [expr { $right + $site_width }]
+      set x [expr { [$box xMin] - $west < $east - [$box xMin] ? $west : $east }]
+      $inst setLocation $x [$box yMin]
+      set moved 1
+      break
+    }
+  }
+  return $moved
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match scan_enable_buffer_* [$inst getName]] } {
+    lappend tree_buffers $inst
+  }
+}
+foreach inst $tree_buffers {
+  column_clear $inst $columns $site_width
+}
+
+# scan_mode
+# scan_mode is a constant in both modes, so repair sees no slew on it, and
+# the port drove its 12 loads over 192 um at 0.638 ns of slew at SS (sign-off
+# of flow-b10952c). It gets a port buffer, and repair runs once with the
+# case analysis lifted.
+set mode_box [[$block findBTerm scan_mode] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode \
+  -load_pins [get_pins -of_objects [get_nets scan_mode] -filter "direction == input"] \
+  -location [list [expr { double([$mode_box xMin]) / $dbu - 2.0 }] [expr { double([$mode_box yMin]) / $dbu }]] \
+  -buffer_name scan_mode_port_buffer
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 global_connect
 detailed_placement
+
+# Legalization can move a buffer back under a strap.
+set moved 0
+foreach inst $tree_buffers {
+  incr moved [column_clear $inst $columns $site_width]
+}
+if { $moved } {
+  detailed_placement
+}
+set left 0
+foreach inst $tree_buffers {
+  set box [$inst getBBox]
+  foreach column $columns {
+    if { [$box xMax] > [lindex $column 0] && [$box xMin] < [lindex $column 1] } {
+      incr left
+      break
+    }
+  }
+}
+puts "Scan enable: $moved buffers moved again after legalization, $left of [llength $tree_buffers] under a strap"
 check_placement -verbose

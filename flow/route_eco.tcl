@@ -100,6 +100,18 @@ if { $end_iteration == 0 } {
   log_cmd detailed_route {*}$route_args
 }
 
+# Threshold swaps
+# The repair after global route leaves core paths short of setup by their
+# logic (-60.6 ps at SS in the sign-off of flow-b10952c). Their cells take
+# SLVT twins, timed with extracted parasitics.
+if { $::env(CRA_SLVT_SHARE_LIMIT) > 0 } {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(FLOW_HOOKS)/vt_swap.tcl
+  vt_swap_repair $reports/vt_swap.rpt
+}
+
 check_antennas -report_file $reports/drt_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 903 "route_eco: the design has unrouted nets"

@@ -339,6 +339,16 @@ proc scan_stitch { block method listing_path } {
       set previous [odb::dbNet_create $block scan_in\[$index\]]
       $input connect $previous
     }
+    # The chain starts behind the port's buffer, which placement put there
+    # for the first stitch. Stitched to the port net itself, 8 chains left
+    # their port without a buffer (sign-off of flow-b10952c).
+    set port_loads [$previous getITerms]
+    if { [llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
+      set port_buffer_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+      if { $port_buffer_net != "NULL" } {
+        set previous $port_buffer_net
+      }
+    }
     set previous_flop ""
     foreach flop $chain {
       if { [[$flop findITerm SE] getNet] != $scan_enable } {
