@@ -82,9 +82,7 @@ ifneq ($(filter cts grt route final,$(FLOW_STAGE)),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
-# Hold is repaired with 25 ps to spare: the routed parasitics took up to
-# 19 ps from the repaired paths at FF (sign-off of flow-b10952c).
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # report_checks -from a port never ends where the clock mux selects ahead of
 # the reference pin, so the stage reports are our own.

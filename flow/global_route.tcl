@@ -84,7 +84,7 @@ set columns {}
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
     foreach box [$swire getWires] {
-      if { [[$box getTechLayer] getName] == "M9" && ![$box isVia] } {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M9" } {
         lappend columns [list [$box xMin] [$box xMax]]
       }
     }
@@ -123,30 +123,36 @@ foreach inst $tree_buffers {
   column_clear $inst $columns $site_width
 }
 
-# scan_mode
-# scan_mode is a constant in both modes, so repair sees no slew on it, and
-# the port drove its 12 loads over 192 um at 0.638 ns of slew at SS (sign-off
-# of flow-b10952c). It gets a port buffer, and repair runs once with the
-# case analysis lifted.
+# Scan control nets
+# scan_mode and scan_en are constants in func mode, so repair sees no slew
+# on them or on the scan paths. The scan_mode port drove its 12 loads over
+# 192 um at 0.638 ns of slew at SS, and the top of this tree, the scan hops
+# and the gates behind scan_mode had 28 pins over the limit in all (sign-off
+# of flow-b10952c). scan_mode gets a port buffer, and repair runs once with
+# both case analyses lifted.
 set mode_box [[$block findBTerm scan_mode] getBBox]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode \
   -load_pins [get_pins -of_objects [get_nets scan_mode] -filter "direction == input"] \
   -location [list [expr { double([$mode_box xMin]) / $dbu - 2.0 }] [expr { double([$mode_box yMin]) / $dbu }]] \
   -buffer_name scan_mode_port_buffer
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design_helper
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 global_connect
 detailed_placement
 
 # Legalization can move a buffer back under a strap.
-set moved 0
-foreach inst $tree_buffers {
-  incr moved [column_clear $inst $columns $site_width]
-}
-if { $moved } {
+for { set round 1 } { $round <= 4 } { incr round } {
+  set moved 0
+  foreach inst $tree_buffers {
+    incr moved [column_clear $inst $columns $site_width]
+  }
+  puts "Scan enable: $moved buffers moved again after legalization round $round"
+  if { !$moved } {
+    break
+  }
   detailed_placement
 }
 set left 0
@@ -159,5 +165,5 @@ foreach inst $tree_buffers {
     }
   }
 }
-puts "Scan enable: $moved buffers moved again after legalization, $left of [llength $tree_buffers] under a strap"
+puts "Scan enable: $left of [llength $tree_buffers] buffers under a strap"
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M8 and M9 straps, via stacks between them
+# Power grid: M1 and M2 rails, M9 straps, via stacks between them
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
 # The M9 straps are the block's supply pins, and the M2 rails meet them in via
-# stacks. M8 straps run only over the macros: a horizontal M8 strap would cut
-# the other net's rails beneath it off from every stack along the row.
+# stacks. There are no M8 straps: a horizontal M8 strap would cut the other
+# net's rails beneath it off from every stack along the row.
 # Stacks are four cuts wide, so that each blocks a few M3 to M7 tracks and not
 # the full width of the strap, and the cut pitch keeps V6 and V8 at the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -20,10 +20,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # Macro grid
-# Each macro's M4 supply pins reach M8 straps over it by via stacks, and the
-# M8 straps join the M9 straps. The pitch puts both nets over the 6 um context macro.
+# Every M4 supply strip of a macro meets each M9 strap of its net above it in a
+# via stack. M8 straps can't follow the strips, because long M8 straps need 1 um
+# of space and the strips of the two nets are 0.384 um apart.
+# The fixed V5 via gives each stack four V5 cuts, where the generated one has one.
+# The halo is zero because the rows already stop 1.08 um short of the macros, and
+# a halo would also drop the rail stacks under any M9 strap that reaches into it,
+# which leaves the rows of the pin channels fed from one end.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_64x28} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+  -cells {fakeram_256x128 fakeram7_64x28} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4 \
+  -fixed_vias VIA56
