@@ -415,12 +415,15 @@ north:
 - The west column holds the command table, the context macro, the tracker,
   the ring node and the divider, next to their pins.
 
-Signals route on M2 to M7. Power uses M1 and M2 rails with straps on M8 and
-M9 only, joined by via stacks, and the supply pins are on M9. Each macro's M4
-supply pins reach M8 through via stacks over the macro. The grid is designed
-for 1% static drop at its M9 pins, with 5 mW for each chunk-buffer macro and
-1 mW for the context macro, so that the controller's grid keeps the other 1%
-of the 2% limit.
+Signals route on M2 to M7. Power uses M1 and M2 rails with straps on M9 only,
+joined by via stacks, and the supply pins are on M9. M8 carries only the pads
+of those stacks. Each M4 supply strip of a macro meets every M9 strap of its
+net that crosses it in a stack of four cuts. M8 straps over the macros would
+have to follow strips of alternating nets 0.384 um apart, and the kit asks
+1 um of space beside a wide M8 shape, so the stacks go straight to M9. The
+grid is designed for 1% static drop at its M9 pins, with 5 mW for each
+chunk-buffer macro and 1 mW for the context macro, so that the controller's
+grid keeps the other 1% of the 2% limit.
 
 Clock tree
 ----------
@@ -438,15 +441,25 @@ sinks near the bottom, about 30 ps apart, because the wide crossings all pass
 through logic and only narrow control crosses flop to flop.
 
 As built, the tree is the tree builder's balanced tree of BUFx12 with clusters
-of 40 sinks within 60 um, its wires estimated on M5. A BUFx16f drives the port
-net, which also clocks the two divider flops and the bypass inputs of the
-clock muxes; a BUFx12 at each mux output drives the divided tree's root. The
-divider flops' outputs feed the mux inverters on nets of their own, kept out
-of repair, with their data loads behind a buffer. Each SRAM clock pin is hung
-on the nearest leaf of the core register tree. The gated branches of
-``clk_div4`` (40 clock gates, with all but 241 of its registers behind them in
-run ``cts-study-6eb711e``) are the deepest part, so the core root is padded to
-30 ps under the later divided tree and a divided root that comes out earlier
-to 30 ps over the core. That balances the crossings at the cost of the
-insertion delay targets, which the tree misses by 100 to 200 ps; the README's
-table gives the figures of the latest run.
+of 40 sinks within 60 um, its wires estimated on M5. Two buffers sit on the
+port net: a BUFx16f drives the core tree, and a BUFx12 beside it clocks the two
+divider flops and the bypass inputs of the clock muxes. A BUFx12 at each mux
+output drives the divided tree's root. The divider flops' outputs feed the mux
+inverters on nets of their own, kept out of repair, with their data loads
+behind a buffer. Each SRAM clock pin is hung on the nearest leaf of the core
+register tree. The gated branches of ``clk_div4`` (40 clock gates, with all but
+241 of its registers behind them in run ``cts-study-6eb711e``) are the deepest
+part, so the core root is padded to 30 ps under the later divided tree and a
+divided root that comes out earlier to 30 ps over the core. That balances the
+crossings at the cost of the insertion delay targets, which the tree misses by
+100 to 200 ps; the README's table gives the figures of the latest run. The ring
+root is padded to the core tree's mean as well. In func mode the ring is
+asynchronous to the core and nothing sees its latency, but in shift mode the
+ring tree hangs on the divider branch, and 330 ps ahead of the core tree it
+missed hold on every ring to core path.
+
+Setup at SS is repaired after the tree, after global route and once more on
+the routed database. There the cells of every path that still misses take
+their SLVT twins, which have the same footprint and pins and need no new
+routing. The swaps stop at 5 ps of slack or at 20% of the cells, under the
+25% allowed for SLVT.
