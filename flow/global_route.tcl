@@ -93,24 +93,71 @@ foreach supply {VDD VSS} {
 if { ![llength $columns] } {
   utl::error FLW 911 "scan enable tree: no M9 straps in the database"
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_x [lindex [$first_row getOrigin] 0]
 
-proc column_clear { inst columns site_width } {
+# Row segments and fixed cells (taps) by row
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set ::strap_taken {}
+
+proc site_free { x y width segments fixed } {
+  set inside 0
+  if { [dict exists $segments $y] } {
+    foreach segment [dict get $segments $y] {
+      if { $x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1] } {
+        set inside 1
+      }
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  set taken [expr { [dict exists $fixed $y] ? [dict get $fixed $y] : {} }]
+  if { [dict exists $::strap_taken $y] } {
+    lappend taken {*}[dict get $::strap_taken $y]
+  }
+  foreach span $taken {
+    if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A buffer under a strap goes to the nearer free site beside it; 1 when moved
+proc column_clear { inst columns site_width row_x segments fixed } {
   set box [$inst getBBox]
-  set moved 0
+  set y [$box yMin]
+  set width [expr { [$box xMax] - [$box xMin] }]
   foreach column $columns {
     lassign $column left right
     if { [$box xMax] > $left && [$box xMin] < $right } {
-      set width [expr { [$box xMax] - [$box xMin] }]
-      set west [expr { $left - $width - $site_width }]
-      set east [expr { $right + $site_width }]
-      set x [expr { [$box xMin] - $west < $east - [$box xMin] ? $west : $east }]
-      $inst setLocation $x [$box yMin]
-      set moved 1
-      break
+      set west [expr { $row_x + (($left - $width - $row_x) / $site_width) * $site_width }]
+      set east [expr { $row_x + (($right - $row_x + $site_width - 1) / $site_width) * $site_width }]
+      set choices [expr { [$box xMin] - $west < $east - [$box xMin] ? [list $west $east] : [list $east $west] }]
+      foreach x $choices {
+        if { [site_free $x $y $width $segments $fixed] } {
+          $inst setLocation $x $y
+          dict lappend ::strap_taken $y [list $x [expr { $x + $width }]]
+          return 1
+        }
+      }
+      return 0
     }
   }
-  return $moved
+  return 0
 }
 
 set tree_buffers {}
@@ -118,9 +165,6 @@ foreach inst [$block getInsts] {
   if { [string match scan_enable_buffer_* [$inst getName]] } {
     lappend tree_buffers $inst
   }
-}
-foreach inst $tree_buffers {
-  column_clear $inst $columns $site_width
 }
 
 # Scan control nets
@@ -143,17 +187,23 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_connect
 detailed_placement
 
-# Legalization can move a buffer back under a strap.
-for { set round 1 } { $round <= 4 } { incr round } {
-  set moved 0
-  foreach inst $tree_buffers {
-    incr moved [column_clear $inst $columns $site_width]
+# Once legal, each buffer under a strap goes to a free site beside it and
+# stays there while the cells around it give way.
+set moved {}
+foreach inst $tree_buffers {
+  if { [column_clear $inst $columns $site_width $row_x $segments $fixed] } {
+    lappend moved $inst
   }
-  puts "Scan enable: $moved buffers moved again after legalization round $round"
-  if { !$moved } {
-    break
+}
+puts "Scan enable: [llength $moved] buffers moved from under a strap"
+if { [llength $moved] } {
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
   }
   detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
 }
 set left 0
 foreach inst $tree_buffers {
