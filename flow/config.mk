@@ -106,12 +106,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_repair.tcl
 
 # Detailed route
-# Its first stubborn pass (pass 8) ran out of the machine's memory in both
-# routes so far (about 49 GB at 8 threads, runs route-6eb711e and
-# flow-0b018f1), after passes 0 to 7 had brought the violations down to a few
-# dozen. The router stops after pass 7, and the route_eco stage (route_eco.tcl)
-# clears what is left and repairs antennas, in a session of its own.
-export DETAILED_ROUTE_END_ITERATION = 7
+# The router's stubborn passes run out of the machine's memory (about 49 GB
+# at 8 threads in every route so far). It starts them three passes after the
+# first pass that leaves fewer than about 50 violations: pass 8 in
+# route-44e8290, pass 7 in flow-8b47bc2, which was killed there after passes
+# 0 to 6 had left 29. The router stops after pass 6, and the route_eco stage
+# (route_eco.tcl) repairs antennas and swaps thresholds in a session of its own.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Run by flow.mk after the route stage; named here for the stage hash
 export CRA_ROUTE_ECO_TCL = $(FLOW_HOOKS)/route_eco.tcl

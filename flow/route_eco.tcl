@@ -1,6 +1,6 @@
 # Detailed-route ECO on the routed database
 #
-# The route stage stops the router after pass 7 (DETAILED_ROUTE_END_ITERATION),
+# The route stage stops the router early (DETAILED_ROUTE_END_ITERATION),
 # since its first stubborn pass ran out of memory. This stage rips up the
 # signal nets that the router's last report names, repairs antennas, and
 # routes again from the kept guides, in a session of its own. It reads
