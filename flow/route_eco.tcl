@@ -108,6 +108,10 @@ if { $::env(CRA_SLVT_SHARE_LIMIT) > 0 } {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The timer sees extracted parasitics only through a SPEF: without it,
+  # flow-6e3c803 timed the routed design at +52.8 ps and swapped nothing.
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
   source $::env(FLOW_HOOKS)/vt_swap.tcl
   vt_swap_repair $reports/vt_swap.rpt
 }
