@@ -116,6 +116,7 @@ export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Run by flow.mk after the route stage; named here for the stage hash
 export CRA_ROUTE_ECO_TCL = $(FLOW_HOOKS)/route_eco.tcl
+export CRA_VT_SWAP_APPLY_TCL = $(FLOW_HOOKS)/vt_swap_apply.tcl
 # The ECO's router works over the whole design in its first passes and, after
 # pass 6 had left 24 violations, its stubborn pass 7 ran out of memory too
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage

@@ -100,10 +100,19 @@ if { $end_iteration == 0 } {
   log_cmd detailed_route {*}$route_args
 }
 
+check_antennas -report_file $reports/drt_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 903 "route_eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # Threshold swaps
 # The repair after global route leaves core paths short of setup by their
 # logic (-60.6 ps at SS in the sign-off of flow-b10952c). Their cells take
-# SLVT twins, timed with extracted parasitics.
+# SLVT twins, timed with extracted parasitics. Extraction drops the router's
+# wire patches from the database in memory (thousands of M2 to M5 spacing
+# markers in flow-6e3c803), so this session only lists the swaps, and
+# vt_swap_apply.tcl makes them on the database written above.
 if { $::env(CRA_SLVT_SHARE_LIMIT) > 0 } {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
@@ -113,11 +122,7 @@ if { $::env(CRA_SLVT_SHARE_LIMIT) > 0 } {
   write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
   read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
   source $::env(FLOW_HOOKS)/vt_swap.tcl
-  vt_swap_repair $reports/vt_swap.rpt
+  vt_swap_repair $reports/vt_swap.rpt $::env(RESULTS_DIR)/vt_swaps.txt
+} else {
+  close [open $::env(RESULTS_DIR)/vt_swaps.txt w]
 }
-
-check_antennas -report_file $reports/drt_antennas.log
-if { ![design_is_routed] } {
-  utl::error FLW 903 "route_eco: the design has unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -37,6 +37,7 @@ OWN_SETTINGS = {
     "CRA_ROUTE_ECO_TCL": "route_eco",
     "CRA_ECO_ROUTE_END_ITERATION": "route_eco",
     "CRA_SLVT_SHARE_LIMIT": "route_eco",
+    "CRA_VT_SWAP_APPLY_TCL": "route_eco",
 }
 
 # Settings that name the constraints: the SDC of the flow, and the same file

@@ -34,10 +34,11 @@ proc vt_swap_count { block } {
   return [list $slvt $cells]
 }
 
-proc vt_swap_repair { report_path } {
+proc vt_swap_repair { report_path swaps_path } {
   set block [ord::get_db_block]
   set limit $::env(CRA_SLVT_SHARE_LIMIT)
   set report [open $report_path w]
+  set swaps [open $swaps_path w]
   puts $report [format "before: setup WNS %.1f ps TNS %.3f ns" \
     [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }]]
 
@@ -62,6 +63,7 @@ proc vt_swap_repair { report_path } {
         set twin [vt_swap_twin [[$inst getMaster] getName]]
         if { $twin != "" } {
           $inst swapMaster $twin
+          puts $swaps "[$inst getName] [$twin getName]"
           incr swapped
         }
       }
@@ -76,5 +78,6 @@ proc vt_swap_repair { report_path } {
     }
   }
   close $report
+  close $swaps
   puts [exec cat $report_path]
 }

@@ -107,17 +107,20 @@ scheme = "synchroniser"
 from = ["*ring_request", "*ring_acknowledge"]
 reason = "four-phase request and acknowledge between clk_ring and clk_core"
 
-[[crossing]]
-scheme = "qualified"
-from = ["*ring_request_op", "*ring_request_address", "*ring_request_data", "*ring_response_data", "*ring_response_error"]
-reason = "request and response data held while the synchronized strobe that selects them is high"
-
 # The ring chain ends on a clk_ring flop, whose output leaves on scan_out[23].
 # In func mode the port carries no data, and the tester reads it only in
-# shift, where every flop runs on the scan clock.
+# shift, where every flop runs on the scan clock. The entry comes before the
+# qualified ring data, since the chain can end on a ring data flop
+# (ring_request_data in flow-6e3c803).
 [[crossing]]
 scheme = "other"
 from = ["u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of the clk_ring scan chain drives scan_out[23], which is read only in shift mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*ring_request_op", "*ring_request_address", "*ring_request_data", "*ring_response_data", "*ring_response_error"]
+reason = "request and response data held while the synchronized strobe that selects them is high"
+
