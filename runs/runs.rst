@@ -147,3 +147,34 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``trials-b10952c`` (`record <trials-b10952c.rst>`_)
+     - eefcc0e to f3a7aae
+     - threshold swaps, macro grid, scan control repair, clock slew, hold
+       margin and scan enable placement, tried on the databases of
+       ``flow-b10952c``
+     - +9.7 after the swaps (from -60.6)
+     -
+     -
+     - 0
+     -
+     -
+   * - ``flow-8b47bc2`` (`record <flow-8b47bc2.rst>`_)
+     - 8b47bc2
+     - ``make signoff`` from an empty build folder; detailed route pass 7
+       (stubborn) killed (memory)
+     - -81.4 after the tree (SS alone); -64.4 at global route
+     - -3.0; -10.6
+     - 0.0 (FF and SS alone, after the tree)
+     - 0
+     - 29 after pass 6
+     - 13,910.9 at global route
+   * - ``flow-6e3c803`` (`record <flow-6e3c803.rst>`_)
+     - 6e3c803
+     - ``make signoff`` from an empty build folder: GDS, whole sign-off and
+       own checks
+     - -74.9 (sign-off, func SS)
+     - -10.4
+     - -37.3 (func FF); -89.6 (shift)
+     - 0
+     - 37 after pass 6 (router)
+     - 13,907.6

@@ -18,36 +18,37 @@ markers.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it. Run names are records in
-runs/. ``flow-0b018f1`` is `make signoff` on a clean clone of commit
-0b018f1, which stopped in detailed routing. ``flow-b10952c`` is `make
-signoff` at commit b10952c in the same clone: the flow reran only the stages
-whose inputs had changed (detailed routing came from ``route-44e8290``),
-then wrote the GDS and ran the whole sign-off and the project's own checks.
-"CI at ed56ebb" and "CI trial at b10952c" are `make ci` on clean clones of
-those commits, run with an empty home folder as `.ci/run` does.
+runs/. ``flow-6e3c803`` is `make signoff` on a clean clone of commit 6e3c803
+with an empty build folder: every stage from synthesis to GDS, the whole
+sign-off and the project's own checks, in 2 h 57 min. Commits after it
+(e5c990a, ed1260c) mend the route ECO stage and the sign-off configuration
+from its reports and have not had a whole run yet. ``flow-b10952c`` is the
+earlier sign-off, whose layout picture is above. "CI trial at 6e3c803" is
+`make ci` on a clean clone of that commit, run with an empty home folder as
+`.ci/run` does (green in 1,162 s).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns; placed slack no worse than -50 ps | -30.7 ps worst, -2.15 ns total at detailed placement (`flow-0b018f1`); routed, sign-off in func: -60.6 ps worst, -7.7 ns total, 446 of 41,279 endpoints; the divided and ring clocks meet | `flow-b10952c` |
+| clk_core period, SS | 1.0 ns; placed slack no worse than -50 ps | -30.7 ps worst at detailed placement (`flow-0b018f1`); routed, sign-off in func: -74.9 ps worst, -10.4 ns total, 541 of 41,279 endpoints, with no threshold swap made (see below); the swaps of e5c990a on the same routed database: +11.8 ps with 3,238 SLVT cells | `flow-6e3c803` |
 | sustained throughput | 1000 permille | 1000 permille, 0 idle host cycles (999 on three of six seeds) | CI at ed56ebb, run `workload` |
 | 4 KB drain | 128 core cycles | 198 core cycles | CI at ed56ebb, run `alignment` |
 | release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at ed56ebb, run `alignment` |
-| testbench | every run passes | 15 of 15 runs pass; 22 of 22 gate-level runs on the final netlist | CI trial at b10952c; `flow-b10952c` |
+| testbench | every run passes | 15 of 15 runs pass; 22 of 22 gate-level runs on the final netlist | CI trial at 6e3c803; `flow-6e3c803` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial at b10952c |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | CI trial at b10952c |
-| synthesized cells | about 50,000 | 80,028 at `STAGE_DEPTH` 2 (78,369 at 2 and 74,524 at 1 on the RTL of 6eb711e) | `flow-0b018f1`, `synth-d2`, `synth-d1` |
+| synthesized cells | about 50,000 | 80,019 at `STAGE_DEPTH` 2 (78,369 at 2 and 74,524 at 1 on the RTL of 6eb711e) | `flow-6e3c803`, `synth-d2`, `synth-d1` |
 | utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `flow-0b018f1`, `place-6eb711e` |
 | scan chains | 24, each in one domain, balanced | 24 (14 clk_core, 8 clk_div4, 1 clk_div2, 1 clk_ring), lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-b10952c` |
-| SLVT share | at most 25% of cells | 0% (all LVT) | `flow-b10952c` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 541.2 ps at most (SRAM clock pins included), port mean 453.1 ps, at SS | clock table of `flow-b10952c` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 423.2, clk_div4 530.8 ps at most; port means 405.7 and 505.7 ps, at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 121.9 ps (SS), 106.9 ps (FF); clk_div2 27.9, clk_div4 56.9, clk_ring 4.4 ps (SS) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | at most 75.2 ps (core to clk_div2) but 89.1 and 85.4 ps between clk_core and clk_div4 at SS; at most 64.4 ps at FF | the same |
-| hold | met at every corner | sign-off in func: met at SS, -6.8 ps at TT (10 endpoints), -19.4 ps at FF (105 endpoints, chunk-buffer write data); in shift: -255 ps at SS (402 endpoints, ring-to-core synchronizer inputs), as the flow repairs hold in func only | `flow-b10952c` |
-| static IR drop | 2% per rail (1% design target) | 14.9% on VDD and 15.7% on VSS, both at the context macro | `flow-b10952c` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF OPEN: 20 checks pass; routing, ir, drc, lvs, slack, clocks, electrical and goals are open | `flow-b10952c` |
+| SLVT share | at most 25% of cells | 0% (the route ECO made no swap); 3.3% with the swaps of e5c990a on the same routed database | `flow-6e3c803` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 558.0 ps at most (SRAM clock pins included), at SS | clock table of `flow-6e3c803` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 428.6, clk_div4 521.4 ps at most, at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 113.7 ps (SS), 101.1 ps (FF); the other domains within 80 ps | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 101.9 ps and clk_div4 to clk_core 90.2 ps at SS, clk_div4 to clk_core 93.6 ps at FF; the other pairs within 80 ps | the same |
+| hold | met at every corner | sign-off in func: -7.9 ps at SS, -10.7 ps at TT, -37.3 ps at FF (215 endpoints, chunk-buffer write data); in shift: -73.9 ps at SS (rst_ring_n into the ring reset synchronizer), -89.6 ps at FF (1,029 endpoints), scan_out output hold -89.6 ps at SS; the ring-to-core misses of -255 ps are gone with the ring root padded | `flow-6e3c803` |
+| static IR drop | 2% per rail (1% design target) | 1.67% on VDD, 1.87% on VSS (at the context macro); within the limit, not the design target | `flow-6e3c803` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL: 19 checks pass; crossings fails (the ring chain now ends on a ring data flop, which the configuration's qualified entry took first; reordered at ed1260c), ir fails only because its pending row had nothing left to cover; routing, drc, lvs, slack, clocks, electrical and goals are open | `flow-6e3c803` |
 
 ## Closed and open
 
@@ -58,45 +59,49 @@ flow from RTL to GDS with its floorplan, macro, pin, grid, scan, clock tree,
 hold repair, routing, route ECO and final hooks. `make signoff` builds every
 stage whose inputs changed and then runs the whole sign-off, with its
 figures recorded in `runs/signoff.csv`, and the project's own checks. Its
-run ``flow-b10952c`` is the first sign-off of a routed design, and these
-checks pass there: lock, size, structure, placement, grid, design, bench,
-crossings, coverage, equiv, parasitics, corners, macros, power, gatesim,
-mutants, rtl, sdc, constrained and exceptions, and the own checks for scan
-flush, reset x-check, SLVT share and floorplan. In CI,
+run ``flow-6e3c803`` from an empty build folder passes lock, size, structure,
+placement, grid, design, bench, equiv, coverage, parasitics, corners, macros,
+power, gatesim, mutants, rtl, sdc, constrained and exceptions, and the static
+drop is within the 2% limit (1.67% and 1.87%). The own checks for scan flush,
+reset x-check, SLVT share and floorplan pass. In CI,
 `signoff run --only lock,design,bench,mutants,coverage` passes, and the
 early run on the placed database passes every check.
 
 RTL freeze: the RTL of commit da26981 (unchanged since, and the RTL of
-``flow-0b018f1`` and ``flow-b10952c``) is frozen. The routed design misses
-setup by 60.6 ps on 446 core endpoints, which a timing ECO on the routed
-database (sizing, buffering and useful skew) can take up, so no report has
-called for an RTL change. From here on an RTL change needs a reason from a
+``flow-0b018f1``, ``flow-b10952c`` and ``flow-6e3c803``) is frozen. The
+routed design misses setup by 74.9 ps, which threshold swaps on the routed
+database take up (+11.8 ps on the database of ``flow-6e3c803``), so no
+report has called for an RTL change. From here on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
 Open, each with a row in `signoff/pending` (the project's own checks under
-keys without a colon), with the figures of ``flow-b10952c``:
+keys without a colon), with the figures of ``flow-6e3c803``:
 
-- routing: 29 M3 markers against the via stacks' M3 pads under the M9
-  straps, which the router's stubborn passes cannot clear within the
-  machine's memory, and the two supply shorts in LVS that they make;
-- the grid: 14.9% (VDD) and 15.7% (VSS) of static drop at the context
-  macro, whose supply strips meet the grid through one strap each, and a
-  V8 and M8 rule miss at one place in the macro grid;
-- timing: setup at SS, hold at TT and FF in func, hold in shift (the flow
-  repairs hold in func only), slew on the unbuffered ``scan_mode`` net and
-  eight unbuffered ``scan_in`` ports, and clock slew at TT with the divider
-  flops on the port net;
-- the clock trees' insertion delay, the core skew and the skew between
-  ``clk_core`` and ``clk_div4`` at SS (89.1 ps), which the balanced trees
-  miss because the gated ``clk_div4`` branches set every tree's depth;
+- routing, drc and lvs: 37 router markers after pass 6, mostly on M3
+  against the via stacks under the M9 straps (the router's stubborn passes
+  run out of memory, ``flow-8b47bc2``), and thousands of spacing markers
+  where the route ECO wrote the database after extraction, which drops the
+  router's wire patches (ed1260c writes it before; not yet run through);
+- timing: setup at SS (no swap was made, see above), hold at every corner in
+  func (-37.3 ps at FF on chunk-buffer write data) and in shift (-89.6 ps,
+  scan_out output hold and the ring reset synchronizer), and 24 pins over
+  the slew limit at SS;
+- the clocks: 1,339 clock pins over 60 ps of slew at TT, on gated leaves
+  that drive 40 flops over up to 60 um and on the leaves with SRAM clock pins
+  (``trials-b10952c``);
+- the clock table: insertion delay in every domain, the core skew and three
+  crossing pairs over 80 ps (9 misses);
+- crossings: the ring chain now ends on a ring data flop, which the
+  configuration listed under the qualified ring data first; the entries are
+  reordered at ed1260c, and ``signoff run --only crossings`` on the run's
+  database gives the figure in ``runs/flow-6e3c803.rst``;
 - the 4 KB drain figure, which the plan's window of four chunks cannot
   reach, and the cell count, 60% over the plan's 50,000.
 
-The next flow run is to keep cell pins out from under the stack columns,
-feed the context macro from every supply strip, buffer ``scan_mode`` and the
-scan inputs, repair hold in shift mode too, and end with a timing ECO stage
-on the routed database. The block is one flat level, so the flat timing
-script for a hierarchy does not apply to it.
+The next flow run takes the mended route ECO (patches kept, swaps made), and
+then the hold misses need a repair on the routed database with routing of
+its own. The block is one flat level, so the flat timing script for a
+hierarchy does not apply to it.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
