@@ -40,7 +40,6 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export CRA_SLVT_SHARE_LIMIT = 20
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan

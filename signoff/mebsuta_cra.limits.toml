@@ -111,3 +111,12 @@ max = 128
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 14
+
+# Outline: 3:2 at 53% starting utilization, from the synthesized cells of the
+# frozen RTL with scan flops and the nine macros (die 47,396.6 um2 in run
+# flow-6e3c803); the bounds take row rounding and a reasoned RTL change,
+# not a larger or a denser outline
+[[goal]]
+figure = "die_area_um2"
+min = 46800
+max = 48000
