@@ -123,7 +123,9 @@ def stage_digest(stage, orfs_stages, settings, stages, previous):
         if stage == "yosys" and name in CONSTRAINT_SETTINGS:
             continue
         value = settings[name]
-        digest.update(f"{name}={value}\n".encode())
+        # A clone in another folder is the same design, so the checkout's own
+        # path is left out of the hash.
+        digest.update(f"{name}={value.replace(str(PROJECT_ROOT), '.')}\n".encode())
         # The settings in config.mk are hashed one by one, so an edit to a
         # later stage's settings leaves the earlier stages alone.
         files = with_sourced(project_files(value)) if name != "DESIGN_CONFIG" else []

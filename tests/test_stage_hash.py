@@ -50,3 +50,20 @@ def test_constraints_do_not_reach_synthesis():
     assert yosys == stage_hash.stage_digest("yosys", ["synth"], {}, {}, "")
     assert stage_hash.stage_digest("synth", ["synth"], settings, stages, "") != \
         stage_hash.stage_digest("synth", ["synth"], {}, {}, "")
+
+
+
+def test_checkout_folder_does_not_change_the_hash(tmp_path):
+    hook = Path("tests/cases/stage_hash_hook.tcl")
+    clone = tmp_path / "clone"
+    for name in (hook, Path("flow/scan_lib.tcl")):
+        (clone / name).parent.mkdir(parents=True, exist_ok=True)
+        (clone / name).write_bytes((ROOT / name).read_bytes())
+    here = digest({"POST_CTS_TCL": str(ROOT / hook)})
+    root = stage_hash.PROJECT_ROOT
+    try:
+        stage_hash.PROJECT_ROOT = clone
+        there = digest({"POST_CTS_TCL": str(clone / hook)})
+    finally:
+        stage_hash.PROJECT_ROOT = root
+    assert there == here
