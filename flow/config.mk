@@ -121,6 +121,10 @@ export CRA_VT_SWAP_APPLY_TCL = $(FLOW_HOOKS)/vt_swap_apply.tcl
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage
 # keeps the router's result and its markers (0: no rerouting).
 export CRA_ECO_ROUTE_END_ITERATION = 0
+# Filler placement needs fillers of each threshold that the swaps leave in a
+# row (DPL-0050 "No fillers found for SLVTN" on the swapped database of
+# flow-6e3c803), so the SLVT fillers and decaps join the LVT ones.
+export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_prepare.tcl
