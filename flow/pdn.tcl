@@ -10,14 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 straps are the block's supply pins, and the M2 rails meet them in via
 # stacks. There are no M8 straps: a horizontal M8 strap would cut the other
 # net's rails beneath it off from every stack along the row.
-# Stacks are four cuts wide, so that each blocks a few M3 to M7 tracks and not
-# the full width of the strap, and the cut pitch keeps V6 and V8 at the deck's spacing.
+# Stacks are one cut wide. With four cuts their M3 pads were 0.38 um wide and
+# lay over the pins of the cells beneath. Each of the 37 router markers of
+# flow-6e3c803 is an M3 wire against such a pad, 25 of them on the way to a
+# flop's scan-enable pin. A stack carries about
+# 20 uA, so the narrower stack adds well under a millivolt of drop. The cut
+# pitch keeps V6 and V8 at the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1
 
 # Macro grid
 # Every M4 supply strip of a macro meets each M9 strap of its net above it in a
