@@ -83,6 +83,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(WC_NLDM_LIB_
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Slew is repaired on estimated and global-route parasitics, and the routed
+# wires of flow-6e3c803 took 24 pins past the 320 ps limit at SS (worst
+# 386 ps, 21% over). The repairs of the tree and global route stages aim
+# 20% under the limit.
+export SLEW_MARGIN = 20
 # report_checks -from a port never ends where the clock mux selects ahead of
 # the reference pin, so the stage reports are our own.
 export SKIP_REPORT_METRICS = 1
