@@ -112,3 +112,20 @@ check_floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 		--placed $(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)) \
 		--config $(FLOW_CONFIG) --variant $(FLOW_VARIANT)
+
+# Unit sizes
+# The flow's synthesis once more in a variant of its own, with every module
+# kept (ORFS's hierarchical mode without a size threshold), so that each unit
+# instance can be counted. The flat netlist of the flow is left alone.
+SIZES_RESULTS = $(FLOW_WORK)/results/asap7/mebsuta_cra/sizes
+SIZES_REPORTS = $(FLOW_WORK)/reports/asap7/mebsuta_cra/sizes
+SIZES_ORFS = $(ORFS) FLOW_VARIANT=sizes SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=
+
+sizes:
+	$(SIZES_ORFS) clean_synth
+	$(SIZES_ORFS) do-yosys-canonicalize do-yosys
+	python3 scripts/unit_sizes.py --top mebsuta_cra --expand u_core \
+		--netlist $(SIZES_RESULTS)/1_2_yosys.v --stat $(SIZES_REPORTS)/synth_stat.txt \
+		--liberty $$($(SIZES_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+.PHONY: sizes
