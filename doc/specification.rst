@@ -425,6 +425,89 @@ grid is designed for 1% static drop at its M9 pins, with 5 mW for each
 chunk-buffer macro and 1 mW for the context macro, so that the controller's
 grid keeps the other 1% of the 2% limit.
 
+Size
+----
+
+The planned size is the measured one: about 80,000 standard cells, of which
+about 20,000 are flops, and the nine macros, at ``STAGE_DEPTH`` 2. The flat
+synthesis of run ``flow-6e3c803`` (RTL of da26981) gives 80,019 standard
+cells and 20,053 flops. The first estimate of about 50,000 cells did not hold.
+
+Where the cells are is counted on a synthesis that keeps every unit as a
+module (run ``sizes-da26981``, ``make sizes``). Its total is 0.8% above the
+flat count, because the flat synthesis also optimizes across unit
+boundaries. Cells include the macros, and the area is standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ingress ports, 8 of them
+     - 12,950
+     - 6,624
+     - 2,529
+   * - write arbiter
+     - 1,900
+     - 99
+     - 236
+   * - chunk buffer (8 macros)
+     - 2,676
+     - 1,325
+     - 521
+   * - slot manager
+     - 10,225
+     - 1,082
+     - 1,197
+   * - command table (1 macro)
+     - 7,654
+     - 1,231
+     - 911
+   * - reorder tracker
+     - 14,843
+     - 2,098
+     - 1,861
+   * - packer
+     - 10,550
+     - 1,570
+     - 1,243
+   * - host queue
+     - 14,627
+     - 5,403
+     - 2,471
+   * - completion queue
+     - 1,979
+     - 650
+     - 301
+   * - ring node
+     - 765
+     - 143
+     - 101
+   * - event counters
+     - 2,396
+     - 343
+     - 297
+   * - divider, ring clock mux and reset control
+     - 62
+     - 17
+     - 9
+   * - glue in ``cra_core`` and the top level
+     - 26
+     -
+     - 2
+   * - total
+     - 80,653
+     - 20,585
+     - 11,678
+
+The depth stays at 2 although depth 1 comes nearer the first estimate
+(74,524 against 78,369 cells on the RTL of 6eb711e, runs ``synth-d1`` and
+``synth-d2`` in the synthesis record). A port with one staging beat stalls at
+line rate while the arbiter serves the other seven ports, so depth 1 would
+miss the throughput target.
+
 Clock tree
 ----------
 

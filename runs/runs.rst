@@ -35,6 +35,33 @@ decided something, is the file named in the first column.
      -
      -
      - 21,391
+   * - ``synth-da26981`` (`synthesis <synthesis.rst>`_)
+     - da26981
+     - synthesis, 80,028 cells (80,019 without macros)
+     -
+     -
+     -
+     -
+     -
+     - 22,436
+   * - ``synth-abc-da26981`` (`synthesis <synthesis.rst>`_)
+     - da26981
+     - synthesis without ``-noabc``, 79,682 cells
+     -
+     -
+     -
+     -
+     -
+     - 22,397
+   * - ``sizes-da26981`` (`synthesis <synthesis.rst>`_)
+     - da26981
+     - synthesis with every module kept, 80,653 cells
+     -
+     -
+     -
+     -
+     -
+     - 22,761
    * - ``place-6eb711e`` (`record <place-6eb711e.rst>`_)
      - 6eb711e
      - detailed placement
