@@ -11,6 +11,7 @@ help:
 	@echo "make bench     sign-off's design and bench checks on the RTL"
 	@echo "make model     Murphi model check of the protocol (outside CI)"
 	@echo "make place     flow through detailed placement"
+	@echo "make sizes     cells, flops and area of each unit (synthesis with the units kept)"
 	@echo "make signoff   every level from RTL to GDS, then every check"
 
 build:
