@@ -21,6 +21,8 @@ export VERILOG_TOP_PARAMS = STAGE_DEPTH $(STAGE_DEPTH)
 export SDC_FILE ?= $(DESIGN_ROOT)/constraints/func.sdc
 # The tree step reads the constraints again under this name, since ORFS unsets SDC_FILE by then.
 export CRA_FUNC_SDC = $(DESIGN_ROOT)/constraints/func.sdc
+# Hold is repaired in shift mode too, from these constraints (hold_repair.tcl).
+export CRA_SHIFT_SDC = $(DESIGN_ROOT)/constraints/shift.sdc
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -75,11 +75,13 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	touch $@
 
 # Clock tree, from the placed database
-# Hold is repaired apart, with the fast corner alone (hold_repair.tcl says why).
+# Hold is repaired apart, one corner and one mode a session (hold_repair.tcl says why).
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	$(ORFS) FLOW_STAGE=cts do-cts
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_repair.tcl
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_repair.tcl
+	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_repair.tcl
+	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_repair.tcl
 	touch $@
 
 # Global route with repair and antennas, from the clock tree database

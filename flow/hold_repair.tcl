@@ -7,12 +7,25 @@
 # ask for. SS has hold misses of its own: the port budgets follow each
 # corner's mean tree latency, and the registers later than the mean miss by
 # up to 100 ps there (global route of the trial, cts-trial-c93cb7b).
-# The FF pass reads 4_1_cts.odb and the SS pass the FF pass's 4_cts.odb;
-# both write 4_cts.odb. The constraints are those of the tree step
+# The func FF pass reads 4_1_cts.odb and every later pass 4_cts.odb, which
+# each writes. The func passes take the constraints of the tree step
 # (4_cts.sdc), which the later stages read too.
+#
+# In shift mode the clock muxes pass clk_core straight to the divided trees,
+# which then run ahead of their func latency by the divider flop's
+# clock-to-output, and the D pins stay timed because the scan flops' hold
+# checks do not depend on scan_en. flow-6e3c803 had 1,436 hold misses in
+# shift at FF, none of them repaired, so passes with the shift constraints
+# (CRA_MODE=shift) follow the func ones.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr { $::env(CRA_CORNER) == "fast" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
+set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
+if { $mode == "shift" } {
+  file copy -force $::env(CRA_SHIFT_SDC) $::env(RESULTS_DIR)/4_cts_shift.sdc
+  load_design 4_cts.odb 4_cts_shift.sdc
+} else {
+  load_design [expr { $::env(CRA_CORNER) == "fast" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 # the tree's wires, as cts_prepare.tcl estimates them
 set_wire_rc -clock -layer M5
@@ -22,12 +35,12 @@ estimate_parasitics -placement
 proc corner_summary { title } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  return [format "%s (%s alone): setup WNS %7.1f ps TNS %9.1f ns, hold WNS %7.1f ps TNS %9.1f ns" \
+  return [format "%s (%s alone, $::mode): setup WNS %7.1f ps TNS %9.1f ns, hold WNS %7.1f ps TNS %9.1f ns" \
     $title $::env(CRA_CORNER) [expr { min(0.0, $setup) * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
 }
 
-set file $::env(REPORTS_DIR)/timing_cts_hold_$::env(CRA_CORNER).rpt
+set file $::env(REPORTS_DIR)/timing_cts_hold_$::env(CRA_CORNER)[expr { $mode == "shift" ? "_shift" : "" }].rpt
 set report [open $file w]
 puts $report [corner_summary "before hold repair"]
 # With the chains stitched, every scan input is a hold endpoint, and the

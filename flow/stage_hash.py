@@ -42,7 +42,7 @@ OWN_SETTINGS = {
 
 # Settings that name the constraints: the SDC of the flow, and the same file
 # under the name that the tree step reads it by
-CONSTRAINT_SETTINGS = {"SDC_FILE", "CRA_FUNC_SDC"}
+CONSTRAINT_SETTINGS = {"SDC_FILE", "CRA_FUNC_SDC", "CRA_SHIFT_SDC"}
 
 # Lists of result files, which change as the flow runs
 VOLATILE = re.compile(r"^RESULTS_|^TIME_")
