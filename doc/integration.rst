@@ -45,6 +45,15 @@ arrives out of phase changes the edges that the block sees for one cycle, so
 it must only be sent while the decoder ports, the host port and the completion
 port are idle.
 
+Run ``divider-sync-9ad71f2`` shows this at the block's own clock roots, on
+the RTL of da26981. Each of its four simulations sends 19 pulses: one at
+power-up (in a different phase in each simulation), one in each phase of a
+running divider with the ports idle and again with traffic in flight, pairs
+one and two core cycles apart, one while ``rst_n`` is low and one in the cycle
+it rises. After every pulse, every edge of ``clk_div2`` and ``clk_div4`` from
+edge k+1 on matched a reference counted from the pulse. Its record in
+``runs/`` gives the first edge of each clock after every pulse.
+
 Resets
 ------
 
