@@ -205,3 +205,13 @@ decided something, is the file named in the first column.
      - 0
      - 37 after pass 6 (router)
      - 13,907.6
+   * - ``eco-6f16810`` (`record <eco-6f16810.rst>`_)
+     - 6f16810, c7f19d4
+     - route ECO, fillers, final stage, GDS and sign-off on the routed
+       database of ``flow-6e3c803``
+     - +10.6 (sign-off, func SS)
+     - 0
+     - -26.0 (func FF); -95.9 (shift SS)
+     - 0
+     - 37 after pass 6 (router); drc passes
+     - 13,913
