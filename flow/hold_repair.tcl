@@ -21,6 +21,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
 if { $mode == "shift" } {
+  # The tester's port delays follow the registers' mean clock arrival only
+  # when the constraints are read with the tree built; otherwise they are
+  # taken against an ideal clock and every port wants 400 ps of hold delay.
+  set ::clock_tree_built 1
   file copy -force $::env(CRA_SHIFT_SDC) $::env(RESULTS_DIR)/4_cts_shift.sdc
   load_design 4_cts.odb 4_cts_shift.sdc
 } else {
