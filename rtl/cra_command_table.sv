@@ -1,6 +1,6 @@
 // Command table: command port, admission, context macro, timeout and completions
 // The command under cmd_valid is sampled, and cmd_ready rises once the credit pool covers
-// its window, so the transfer admits it. The admission, the end of a command by the
+// its reserved pair, so the transfer admits it. The admission, the end of a command by the
 // timeout and the reading of a completion are operations that go through the tracker's
 // selection stage, which owns the context macro port in the cycle after. A scanner visits
 // one tag a cycle and ages commands that wait for a chunk, and completions are built in
@@ -58,7 +58,9 @@ module cra_command_table
     output logic [5:0]           operation_tag,
     output logic [5:0]           applied_tag,
     output logic                 admit_valid,
-    output logic [2:0]           admit_credits,
+    output logic                 admit_pending,
+    output logic [1:0]           admit_credits,
+    input  logic                 pool_take,
     output logic                 admit_size,
     output logic                 admit_aligned,
     output logic                 admit_single,
@@ -138,10 +140,10 @@ module cra_command_table
         admit_size = word_size;
         admit_aligned = word_size ? (word_offset == 9'd0) : (word_offset[7:0] == 8'd0);
         admit_single = (word_last == 6'd0);
-        admit_credits = (word_last > 6'd2) ? 3'd4 : 3'(word_last) + 3'd1;
+        admit_credits = (word_last == 6'd0) ? 2'd1 : 2'd2;
         reserved = |word[63:CMD_RESERVED_LSB];
         busy = command_open[word_tag] || command_closing[word_tag];
-        acceptable = sampled && !admitting && (reserved || (free_credits >= {4'b0, admit_credits}));
+        acceptable = sampled && !admitting && (reserved || (free_credits >= {5'b0, admit_credits}));
         admit_request = transfer && !reserved && !busy;
         drop = transfer && (reserved || busy);
         if (admit_aligned) begin
@@ -164,9 +166,13 @@ module cra_command_table
             end else if (!ready && !admitting) begin
                 sampled <= cmd_valid;
             end
-            ready <= ready ? !transfer : acceptable;
+            ready <= ready ? !transfer : (acceptable && !pool_take);
         end
     end
+
+    // From the decision to the admission the command's credits are promised, and a chunk
+    // that takes a pool credit in the decision cycle itself makes the command decide again.
+    assign admit_pending = (ready && !reserved) || admitting;
 
     // timeout limit in age units of 64 << shift cycles
     logic [31:0] limit;

@@ -78,27 +78,29 @@ module cra_core
     logic [5:0] operation_tag;
     logic [5:0] applied_tag;
     logic       admit_valid;
-    logic [2:0] admit_credits;
+    logic       admit_pending;
+    logic [1:0] admit_credits;
+    logic       pool_take;
     logic       admit_size;
     logic       admit_aligned;
     logic       admit_single;
     logic       operation_expire;
     logic       expire_valid;
-    logic [3:0] expire_complete;
+    logic [SPAN-1:0] expire_complete;
 
     // slot events
     logic             assign_valid;
     logic [SLOTS-1:0] assign_slot;
     logic [5:0]       assign_tag;
-    logic [1:0]       assign_position;
+    logic [2:0]       assign_position;
     logic             orphan_done;
     logic             sent_valid;
     logic [5:0]       sent_tag;
     logic [5:0]       sent_slot;
-    logic [1:0]       sent_position;
-    logic             sent_return;
+    logic [2:0]       sent_position;
+    logic             sent_entering;
     logic [SLOTS-1:0] release_mask;
-    logic [2:0]       release_count;
+    logic [3:0]       release_count;
 
     // timeout scanner
     logic [5:0] scan_tag;
@@ -120,7 +122,7 @@ module cra_core
     logic        record_size;
     logic        record_aligned;
     logic        record_last;
-    logic        record_returns;
+    logic        record_entering;
     logic [5:0]  record_last_index;
     logic        end_valid;
     logic [5:0]  end_tag;
@@ -165,7 +167,9 @@ module cra_core
         .operation_tag      (operation_tag),
         .applied_tag        (applied_tag),
         .admit_valid        (admit_valid),
+        .admit_pending      (admit_pending),
         .admit_credits      (admit_credits),
+        .pool_take          (pool_take),
         .admit_size         (admit_size),
         .admit_aligned      (admit_aligned),
         .admit_single       (admit_single),
@@ -198,7 +202,9 @@ module cra_core
         .operation_tag      (operation_tag),
         .applied_tag        (applied_tag),
         .admit_valid        (admit_valid),
+        .admit_pending      (admit_pending),
         .admit_credits      (admit_credits),
+        .pool_take          (pool_take),
         .expire_valid       (expire_valid),
         .expire_complete    (expire_complete),
         .tag_clear_valid    (tag_clear_valid),
@@ -206,7 +212,7 @@ module cra_core
         .sent_valid         (sent_valid),
         .sent_tag           (sent_tag),
         .sent_position      (sent_position),
-        .sent_return        (sent_return),
+        .sent_entering      (sent_entering),
         .orphan_done        (orphan_done),
         .release_mask       (release_mask),
         .release_count      (release_count),
@@ -259,7 +265,7 @@ module cra_core
         .record_size        (record_size),
         .record_aligned     (record_aligned),
         .record_last        (record_last),
-        .record_returns     (record_returns),
+        .record_entering    (record_entering),
         .record_last_index  (record_last_index),
         .context_select     (context_select),
         .context_write      (context_write),
@@ -284,7 +290,7 @@ module cra_core
         .record_size        (record_size),
         .record_aligned     (record_aligned),
         .record_last        (record_last),
-        .record_returns     (record_returns),
+        .record_entering    (record_entering),
         .context_data       (context_data),
         .entries            (packer_entries),
         .read_valid         (read_valid),
@@ -304,7 +310,7 @@ module cra_core
         .sent_tag           (sent_tag),
         .sent_slot          (sent_slot),
         .sent_position      (sent_position),
-        .sent_return        (sent_return),
+        .sent_entering      (sent_entering),
         .expire_valid       (expire_valid),
         .expire_tag         (applied_tag),
         .end_valid          (end_valid),

@@ -20,7 +20,7 @@ module cra_packer
     input  logic         record_size,
     input  logic         record_aligned,
     input  logic         record_last,
-    input  logic         record_returns,
+    input  logic         record_entering,
     input  logic [23:0]  context_data,
     output logic [2:0]   entries,
 
@@ -45,8 +45,8 @@ module cra_packer
     output logic         sent_valid,
     output logic [5:0]   sent_tag,
     output logic [5:0]   sent_slot,
-    output logic [1:0]   sent_position,
-    output logic         sent_return,
+    output logic [2:0]   sent_position,
+    output logic         sent_entering,
 
     // ended commands, once their lines have left
     input  logic         expire_valid,
@@ -83,8 +83,8 @@ module cra_packer
         logic [5:0]  slot1;
         logic [14:0] address;
         logic        frees;
-        logic        returns;
-        logic [1:0]  position;
+        logic        entering;
+        logic [2:0]  position;
         logic        command_last;
     } payload_t;
 
@@ -152,8 +152,8 @@ module cra_packer
         incoming.payload.slot1 = record_slot1;
         incoming.payload.address = {record_chunk, start_offset};
         incoming.payload.frees = last_offset[9] || (last_offset[8:0] == 9'd511);
-        incoming.payload.returns = record_returns;
-        incoming.payload.position = record_chunk[1:0];
+        incoming.payload.entering = record_entering;
+        incoming.payload.position = record_chunk[2:0];
         incoming.payload.command_last = record_last;
         incoming.lanes.last_beat = last_offset[9:5];
         incoming.lanes.start_whole = (start_offset[4:0] == 5'd0);
@@ -343,7 +343,7 @@ module cra_packer
         sent_tag <= issuing.tag;
         sent_slot <= issuing.slot0;
         sent_position <= issuing.position;
-        sent_return <= issuing.returns;
+        sent_entering <= issuing.entering;
         tokens[0].lane_first <= flags.lane_first;
         tokens[0].lane_last <= flags.lane_last;
         tokens[0].crossing <= flags.crossing;

@@ -4,7 +4,7 @@ package cra_pkg;
     localparam int PORTS = 8;
     localparam int TAGS = 64;
     localparam int SLOTS = 64;
-    localparam int WINDOW = 4;
+    localparam int SPAN = 8;
     localparam int BANKS = 4;
 
     localparam int WORD_BITS = 128;

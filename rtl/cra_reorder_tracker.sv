@@ -1,6 +1,6 @@
 // Reorder tracker: slot flops, command readiness, selection, slot match and advance
-// Each slot keeps the tag and window position of its chunk, and each command keeps the
-// next payload it will send and which chunks of its window are complete, so readiness
+// Each slot keeps the tag and the low three index bits of its chunk, and each command
+// keeps the next payload it will send and which of its chunks are complete, so readiness
 // is a few gates on flops. A ready command is picked round robin in one cycle, unless
 // the command table brings an operation of its own. In the next cycle the operation is
 // carried out on the command's state and the context macro: a payload has its slots
@@ -16,7 +16,7 @@ module cra_reorder_tracker
     input  logic                 assign_valid,
     input  logic [SLOTS-1:0]     assign_slot,
     input  logic [5:0]           assign_tag,
-    input  logic [1:0]           assign_position,
+    input  logic [2:0]           assign_position,
 
     // chunk completion from the write arbiter
     input  logic                 chunk_done,
@@ -27,7 +27,7 @@ module cra_reorder_tracker
     input  logic                 sent_valid,
     input  logic [5:0]           sent_tag,
     input  logic [5:0]           sent_slot,
-    input  logic [1:0]           sent_position,
+    input  logic [2:0]           sent_position,
 
     // operations from the command table
     input  logic                 operation_valid,
@@ -37,7 +37,7 @@ module cra_reorder_tracker
     input  logic                 admit_aligned,
     input  logic                 admit_single,
     output logic                 expire_valid,
-    output logic [3:0]           expire_complete,
+    output logic [SPAN-1:0]      expire_complete,
 
     // command state
     input  logic [TAGS-1:0]      command_live,
@@ -58,7 +58,7 @@ module cra_reorder_tracker
     output logic                 record_size,
     output logic                 record_aligned,
     output logic                 record_last,
-    output logic                 record_returns,
+    output logic                 record_entering,
     output logic [5:0]           record_last_index,
 
     // context macro port
@@ -72,7 +72,7 @@ module cra_reorder_tracker
 
     // slots freed this cycle
     output logic [SLOTS-1:0]     release_mask,
-    output logic [2:0]           release_count,
+    output logic [3:0]           release_count,
 
     // timeout scanner query
     input  logic [5:0]           scan_tag,
@@ -118,26 +118,33 @@ module cra_reorder_tracker
         return 64'(enable) << index;
     endfunction
 
-    function automatic logic [2:0] count_ones(input logic [3:0] value);
-        return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
+    function automatic logic [3:0] count_ones(input logic [SPAN-1:0] value);
+        logic [3:0] total;
+        total = '0;
+        for (int i = 0; i < SPAN; i++) begin
+            total = total + 4'(value[i]);
+        end
+        return total;
     endfunction
 
     // per-command state
-    logic [TAGS-1:0][5:0] chunk;
-    logic [TAGS-1:0][1:0] kind;
-    logic [TAGS-1:0]      size;
-    logic [TAGS-1:0]      aligned;
-    logic [TAGS-1:0][2:0] ahead;
-    logic [TAGS-1:0]      at_last;
-    logic [TAGS-1:0]      ended;
-    logic [TAGS-1:0][3:0] complete;
+    // complete is indexed by the chunk index modulo 8. The chunks in the buffer lie in
+    // [base, base + 8), and a payload's chunks at most five past the base, since the packer
+    // holds no more than four payloads, so the bits never alias.
+    logic [TAGS-1:0][5:0]      chunk;
+    logic [TAGS-1:0][1:0]      kind;
+    logic [TAGS-1:0]           size;
+    logic [TAGS-1:0]           aligned;
+    logic [TAGS-1:0]           at_last;
+    logic [TAGS-1:0]           ended;
+    logic [TAGS-1:0][SPAN-1:0] complete;
 
     // per-slot state
     logic [SLOTS-1:0]      slot_busy;
     logic [SLOTS-1:0]      slot_complete;
     logic [SLOTS-1:0]      slot_orphan;
     logic [SLOTS-1:0][5:0] slot_tag;
-    logic [SLOTS-1:0][1:0] slot_position;
+    logic [SLOTS-1:0][2:0] slot_position;
 
     // selection stage
     logic            select_valid;
@@ -153,18 +160,15 @@ module cra_reorder_tracker
     always_comb begin
         for (int t = 0; t < TAGS; t++) begin
             logic       spans;
-            logic [1:0] second;
-            logic       window_ok;
+            logic [2:0] second;
             logic       finishing;
             spans = (kind[t] == KIND_SPAN) && !at_last[t];
-            second = chunk[t][1:0] + 2'd1;
-            window_ok = spans ? (ahead[t] <= 3'd2) : (ahead[t] <= 3'd3);
+            second = chunk[t][2:0] + 3'd1;
             finishing = at_last[t] && ((kind[t] == KIND_HIGH) || (kind[t] == KIND_SPAN) || (size[t] && aligned[t]));
             command_ready[t] = command_live[t]
                              && !ended[t]
-                             && complete[t][chunk[t][1:0]]
+                             && complete[t][chunk[t][2:0]]
                              && (!spans || complete[t][second])
-                             && window_ok
                              && (!finishing || end_room);
         end
     end
@@ -212,7 +216,7 @@ module cra_reorder_tracker
     logic       select_aligned;
     logic       select_at_last;
     logic [5:0] select_last_index;
-    logic [3:0] select_complete;
+    logic [SPAN-1:0] select_complete;
 
     always_comb begin
         select_chunk = '0;
@@ -223,7 +227,7 @@ module cra_reorder_tracker
         select_last_index = '0;
         select_complete = '0;
         for (int t = 0; t < TAGS; t++) begin
-            select_complete = select_complete | (complete[t] & {4{select_grant[t]}});
+            select_complete = select_complete | (complete[t] & {SPAN{select_grant[t]}});
             select_chunk = select_chunk | (chunk[t] & {6{select_grant[t]}});
             select_kind = select_kind | (kind[t] & {2{select_grant[t]}});
             select_size = select_size | (size[t] & select_grant[t]);
@@ -242,11 +246,11 @@ module cra_reorder_tracker
     logic [SLOTS-1:0] owned;
     logic [SLOTS-1:0] match_first;
     logic [SLOTS-1:0] match_second;
-    logic [1:0]       key_first;
-    logic [1:0]       key_second;
+    logic [2:0]       key_first;
+    logic [2:0]       key_second;
 
-    assign key_first = select_chunk[1:0];
-    assign key_second = select_chunk[1:0] + 2'd1;
+    assign key_first = select_chunk[2:0];
+    assign key_second = select_chunk[2:0] + 3'd1;
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
@@ -313,7 +317,7 @@ module cra_reorder_tracker
         record_size <= select_size;
         record_aligned <= select_aligned;
         record_last <= select_last;
-        record_returns <= (select_remaining < 6'd4);
+        record_entering <= (select_remaining > 6'd1);
         record_last_index <= select_last_index;
     end
 
@@ -336,7 +340,7 @@ module cra_reorder_tracker
 
     // chunk completion lookup
     logic [5:0] done_tag;
-    logic [1:0] done_position;
+    logic [2:0] done_position;
     logic       done_orphan;
 
     assign done_tag = slot_tag[chunk_done_slot];
@@ -354,8 +358,8 @@ module cra_reorder_tracker
 
     always_ff @(posedge clk_core) begin
         for (int t = 0; t < TAGS; t++) begin
-            logic       advance;
-            logic [3:0] complete_next;
+            logic            advance;
+            logic [SPAN-1:0] complete_next;
             advance = select_payload && select_grant[t];
             complete_next = complete[t];
             if (sent_command[t]) begin
@@ -372,7 +376,6 @@ module cra_reorder_tracker
                 kind[t] <= admit_aligned ? KIND_LOW : KIND_FIRST;
                 size[t] <= admit_size;
                 aligned[t] <= admit_aligned;
-                ahead[t] <= '0;
                 at_last[t] <= admit_single;
                 ended[t] <= 1'b0;
                 complete[t] <= '0;
@@ -383,7 +386,6 @@ module cra_reorder_tracker
                     at_last[t] <= next_at_last;
                     ended[t] <= select_last;
                 end
-                ahead[t] <= ahead[t] + {2'b0, advance && next_step} - {2'b0, sent_command[t]};
                 complete[t] <= complete_next;
             end
         end
@@ -422,9 +424,9 @@ module cra_reorder_tracker
                             || sent_slot_onehot[s]
                             || (expire_hit[s] && slot_complete[s]);
         end
-        release_count = {2'b0, orphan_done}
-                      + {2'b0, sent_valid}
-                      + (expire_valid ? count_ones(expire_complete) : 3'd0);
+        release_count = {3'b0, orphan_done}
+                      + {3'b0, sent_valid}
+                      + (expire_valid ? count_ones(expire_complete) : 4'd0);
     end
 
     always_ff @(posedge clk_core) begin

@@ -1,9 +1,10 @@
 // Slot manager: header checks for the eight ports, slot assignment and the credit pool
 // The ports' header signals are registered, one requesting port a cycle is picked round
-// robin, and its header is checked in the next cycle against the tag's window state. An
-// accepted chunk takes the lowest free slot. Credits taken at admission come back when
-// chunks are sent, unless the command still has chunks beyond its window. A timeout
-// borrows the check stage's lookups for one cycle to settle the command's credits.
+// robin, and its header is checked in the next cycle against the tag's state. Each open
+// command keeps the pair of chunks at its base reserved, and a chunk up to eight past the
+// base that is outside the pair takes a credit from the pool or waits at its port. An
+// accepted chunk takes the lowest free slot. A timeout borrows the check stage's lookups
+// for one cycle to settle the command's credits and the chunks it is still owed.
 module cra_slot_manager
     import cra_pkg::*;
 (
@@ -26,26 +27,28 @@ module cra_slot_manager
     input  logic [5:0]            operation_tag,
     input  logic [5:0]            applied_tag,
     input  logic                  admit_valid,
-    input  logic [2:0]            admit_credits,
+    input  logic                  admit_pending,
+    input  logic [1:0]            admit_credits,
+    output logic                  pool_take,
     input  logic                  expire_valid,
-    input  logic [3:0]            expire_complete,
+    input  logic [SPAN-1:0]       expire_complete,
     input  logic                  tag_clear_valid,
     input  logic [5:0]            tag_clear_tag,
 
     // slot events
     input  logic                  sent_valid,
     input  logic [5:0]            sent_tag,
-    input  logic [1:0]            sent_position,
-    input  logic                  sent_return,
+    input  logic [2:0]            sent_position,
+    input  logic                  sent_entering,
     input  logic                  orphan_done,
     input  logic [SLOTS-1:0]      release_mask,
-    input  logic [2:0]            release_count,
+    input  logic [3:0]            release_count,
 
     // assignment to the tracker, accept to the command table
     output logic                  assign_valid,
     output logic [SLOTS-1:0]      assign_slot,
     output logic [5:0]            assign_tag,
-    output logic [1:0]            assign_position,
+    output logic [2:0]            assign_position,
 
     // closing tags
     output logic [TAGS-1:0]       command_closing,
@@ -84,43 +87,23 @@ module cra_slot_manager
         return 64'(enable) << index;
     endfunction
 
-    // window start past the chunks that have arrived, and the bits left
-    function automatic logic [10:0] slide(input logic [5:0] base, input logic [3:0] seen);
-        logic [3:0] ordered;
-        logic [2:0] count;
-        logic [3:0] left;
-        ordered = (seen >> base[1:0]) | (seen << (3'd4 - {1'b0, base[1:0]}));
-        if (!ordered[0]) begin
-            count = 3'd0;
-        end else if (!ordered[1]) begin
-            count = 3'd1;
-        end else if (!ordered[2]) begin
-            count = 3'd2;
-        end else if (!ordered[3]) begin
-            count = 3'd3;
-        end else begin
-            count = 3'd4;
+    function automatic logic [3:0] count_ones(input logic [SPAN-1:0] value);
+        logic [3:0] total;
+        total = '0;
+        for (int i = 0; i < SPAN; i++) begin
+            total = total + 4'(value[i]);
         end
-        left = seen;
-        for (int i = 0; i < 4; i++) begin
-            if (3'(i) < count) begin
-                left[base[1:0] + 2'(i)] = 1'b0;
-            end
-        end
-        return {{1'b0, base} + {4'b0, count}, left};
+        return total;
     endfunction
 
-    function automatic logic [2:0] count_ones(input logic [3:0] value);
-        return 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
-    endfunction
-
-    // per-command window state
-    // While a tag is closing, sent_base and received track the chunks still owed: the
-    // window starts at the oldest chunk that has not arrived, and slides as late chunks
-    // fill it. The window rule keeps every owed chunk inside it.
-    logic [TAGS-1:0][5:0] sent_base;
-    logic [TAGS-1:0][3:0] received;
-    logic [SLOTS-1:0]     free_vector;
+    // per-command state
+    // received holds the chunks of [base, base + 8) that have arrived, by index modulo 8.
+    // While a tag is closing it holds the owed chunks of that span instead, and
+    // owed_beyond counts the owed chunks from base + 8 on.
+    logic [TAGS-1:0][5:0]      sent_base;
+    logic [TAGS-1:0][SPAN-1:0] received;
+    logic [TAGS-1:0][5:0]      owed_beyond;
+    logic [SLOTS-1:0]          free_vector;
 
     // port registers
     logic [PORTS-1:0]      request;
@@ -190,22 +173,29 @@ module cra_slot_manager
     end
 
     // header check
-    logic       expire_apply;
-    logic       open;
-    logic       dead;
-    logic       closing;
-    logic [5:0] last;
-    logic [5:0] base;
-    logic [3:0] seen;
-    logic [5:0] relative;
-    logic       held;
-    logic       late;
-    logic       unknown;
-    logic       out_of_range;
-    logic       repeated;
-    logic       accept;
+    logic            expire_apply;
+    logic            open;
+    logic            dead;
+    logic            closing;
+    logic [5:0]      last;
+    logic [5:0]      base;
+    logic [SPAN-1:0] seen;
+    logic [5:0]      beyond;
+    logic [5:0]      relative;
+    logic            below;
+    logic            in_pair;
+    logic            spare;
+    logic            held;
+    logic            late;
+    logic            unknown;
+    logic            out_of_range;
+    logic            repeated;
+    logic            accept;
     logic [SLOTS-1:0] free_slot;
-    logic       taken;
+    logic            taken;
+
+    // Credits that an admission has been promised stay out of reach of the chunks.
+    assign spare = free_credits > {5'b0, admit_pending ? admit_credits : 2'd0};
 
     always_comb begin
         open = command_open[lookup_tag];
@@ -214,7 +204,10 @@ module cra_slot_manager
         last = last_index[lookup_tag];
         base = sent_base[lookup_tag];
         seen = received[lookup_tag];
+        beyond = owed_beyond[lookup_tag];
         relative = check_index - base;
+        below = check_index < base;
+        in_pair = (relative[5:1] == 5'd0);
         held = 1'b0;
         late = 1'b0;
         unknown = 1'b0;
@@ -229,12 +222,14 @@ module cra_slot_manager
             unknown = 1'b1;
         end else if (check_index > last) begin
             out_of_range = 1'b1;
-        end else if (check_index < base) begin
+        end else if (below) begin
             repeated = 1'b1;
-        end else if (relative > 6'd3) begin
+        end else if (relative > 6'(SPAN - 1)) begin
             held = 1'b1;
-        end else if (seen[check_index[1:0]]) begin
+        end else if (seen[check_index[2:0]]) begin
             repeated = 1'b1;
+        end else if (!in_pair && !spare) begin
+            held = 1'b1;
         end else begin
             accept = 1'b1;
         end
@@ -242,6 +237,7 @@ module cra_slot_manager
 
     assign free_slot = free_vector & ~(or_upto(free_vector) << 1);
     assign taken = check_valid && accept;
+    assign pool_take = taken && !in_pair;
 
     // The tracker writes the slot one cycle after the free vector, so a timeout holds
     // headers from the cycle before it reaches the tracker.
@@ -256,7 +252,7 @@ module cra_slot_manager
     always_ff @(posedge clk_core) begin
         assign_slot <= free_slot;
         assign_tag <= check_tag;
-        assign_position <= check_index[1:0];
+        assign_position <= check_index[2:0];
     end
 
     // acknowledge registers
@@ -300,26 +296,61 @@ module cra_slot_manager
         end
     end
 
-    // The credits of an expired command, and the window of the chunks it is still owed,
-    // are worked out in the cycle the command ends and applied in the next, while the
-    // check stage holds its header once more.
-    logic [6:0] expire_remaining;
-    logic [2:0] expire_window;
-    logic [2:0] expire_writing;
-    logic [2:0] expire_return;
-    logic [10:0] expire_slide;
-    logic [2:0] apply_return;
-    logic [5:0] apply_tag;
-    logic [5:0] apply_base;
-    logic [3:0] apply_seen;
-    logic       apply_closing;
+    // tag decodes
+    logic [TAGS-1:0] checked;
+    logic [TAGS-1:0] applied;
+    logic [TAGS-1:0] admitted;
+    logic [TAGS-1:0] sent_command;
+    logic [TAGS-1:0] cleared;
+    logic [5:0]      apply_tag;
+
+    assign checked = decode(check_tag, check_valid);
+    assign applied = decode(apply_tag, 1'b1);
+    assign admitted = decode(applied_tag, 1'b1);
+    assign sent_command = decode(sent_tag, sent_valid);
+    assign cleared = decode(tag_clear_tag, tag_clear_valid);
+
+    // A sent chunk's credit stays with its command when the chunk two past it is in range
+    // and has not arrived, since that chunk enters the pair. A chunk accepted in the same
+    // cycle has already taken a pool credit, so the sent one goes back.
+    logic [2:0] entering_position;
+    logic       entering_seen;
+    logic       entering_now;
+    logic       sent_return;
 
     always_comb begin
-        expire_remaining = {1'b0, last} + 7'd1 - {1'b0, base};
-        expire_window = (expire_remaining > 7'd4) ? 3'd4 : expire_remaining[2:0];
-        expire_writing = count_ones(seen & ~expire_complete);
-        expire_return = expire_window - expire_writing;
-        expire_slide = slide(base, seen);
+        entering_position = sent_position + 3'd2;
+        entering_seen = 1'b0;
+        for (int t = 0; t < TAGS; t++) begin
+            entering_seen = entering_seen | (received[t][entering_position] & sent_command[t]);
+        end
+        entering_now = taken && (check_tag == sent_tag) && (check_index[2:0] == entering_position);
+        sent_return = sent_valid && (!sent_entering || entering_seen || entering_now);
+    end
+
+    // The credits of an expired command and the chunks it is still owed are worked out in
+    // the cycle the command ends and applied in the next, while the check stage holds its
+    // header once more. The base of an expiring command is never past its last chunk.
+    logic [5:0]      expire_remaining;
+    logic [3:0]      expire_return;
+    logic [SPAN-1:0] expire_owed;
+    logic [5:0]      expire_beyond;
+    logic [2:0]      pair_second;
+    logic [3:0]      apply_return;
+    logic [SPAN-1:0] apply_owed;
+    logic [5:0]      apply_beyond;
+    logic            apply_closing;
+
+    always_comb begin
+        expire_remaining = last - base;
+        pair_second = base[2:0] + 3'd1;
+        expire_return = {3'b0, !seen[base[2:0]]}
+                      + {3'b0, (expire_remaining != 6'd0) && !seen[pair_second]}
+                      + count_ones(expire_complete);
+        for (int i = 0; i < SPAN; i++) begin
+            expire_owed[i] = !seen[i] && ({3'b0, 3'(i) - base[2:0]} <= expire_remaining);
+        end
+        expire_beyond = (expire_remaining > 6'(SPAN - 1)) ? expire_remaining - 6'(SPAN - 1) : 6'd0;
     end
 
     always_ff @(posedge clk_core) begin
@@ -333,27 +364,27 @@ module cra_slot_manager
     always_ff @(posedge clk_core) begin
         apply_return <= expire_return;
         apply_tag <= applied_tag;
-        apply_base <= expire_slide[9:4];
-        apply_seen <= expire_slide[3:0];
-        apply_closing <= (expire_slide[10:4] <= {1'b0, last});
+        apply_owed <= expire_owed;
+        apply_beyond <= expire_beyond;
+        apply_closing <= (expire_owed != '0) || (expire_beyond != 6'd0);
     end
 
-    // a late chunk of a closing tag fills the window of owed chunks
-    logic [5:0] late_offset;
-    logic       late_owed;
-    logic [3:0] late_seen;
-    logic [10:0] late_slide;
-    logic       late_closing;
+    // a late chunk of a closing tag settles its owed bit, or one of the owed chunks beyond
+    logic [SPAN-1:0] late_owed;
+    logic [5:0]      late_beyond;
+    logic            late_closing;
 
     always_comb begin
-        late_offset = check_index - base;
-        late_owed = (check_index >= base) && (late_offset <= 6'd3) && (check_index <= last);
-        late_seen = seen;
-        if (late_owed) begin
-            late_seen[check_index[1:0]] = 1'b1;
+        late_owed = seen;
+        late_beyond = beyond;
+        if (!below && (check_index <= last)) begin
+            if (relative < 6'(SPAN)) begin
+                late_owed[check_index[2:0]] = 1'b0;
+            end else if (beyond != 6'd0) begin
+                late_beyond = beyond - 6'd1;
+            end
         end
-        late_slide = slide(base, late_seen);
-        late_closing = (late_slide[10:4] <= {1'b0, last});
+        late_closing = (late_owed != '0) || (late_beyond != 6'd0);
     end
 
     // pool and free slots
@@ -364,36 +395,25 @@ module cra_slot_manager
             free_credits <= 7'(SLOTS);
         end else begin
             free_vector <= (free_vector & ~(taken ? free_slot : '0)) | release_mask;
-            free_slots <= free_slots - {6'b0, taken} + {4'b0, release_count};
+            free_slots <= free_slots - {6'b0, taken} + {3'b0, release_count};
             free_credits <= free_credits
-                          - (admit_valid ? {4'b0, admit_credits} : 7'd0)
-                          + {6'b0, sent_valid && sent_return}
+                          - (admit_valid ? {5'b0, admit_credits} : 7'd0)
+                          - {6'b0, pool_take}
+                          + {6'b0, sent_return}
                           + {6'b0, orphan_done}
-                          + (expire_apply ? {4'b0, apply_return} : 7'd0);
+                          + (expire_apply ? {3'b0, apply_return} : 7'd0);
         end
     end
 
-    // window state update
-    logic [TAGS-1:0] checked;
-    logic [TAGS-1:0] applied;
-    logic [TAGS-1:0] admitted;
-    logic [TAGS-1:0] sent_command;
-    logic [TAGS-1:0] cleared;
-
-    assign checked = decode(check_tag, check_valid);
-    assign applied = decode(apply_tag, 1'b1);
-    assign admitted = decode(applied_tag, 1'b1);
-    assign sent_command = decode(sent_tag, sent_valid);
-    assign cleared = decode(tag_clear_tag, tag_clear_valid);
-
+    // per-command state update
     always_ff @(posedge clk_core) begin
         for (int t = 0; t < TAGS; t++) begin
-            logic [3:0] seen_next;
-            logic       late_here;
+            logic [SPAN-1:0] seen_next;
+            logic            late_here;
             late_here = checked[t] && late && closing;
             seen_next = received[t];
             if (taken && checked[t]) begin
-                seen_next[check_index[1:0]] = 1'b1;
+                seen_next[check_index[2:0]] = 1'b1;
             end
             if (sent_command[t]) begin
                 seen_next[sent_position] = 1'b0;
@@ -402,11 +422,11 @@ module cra_slot_manager
                 sent_base[t] <= '0;
                 received[t] <= '0;
             end else if (expire_apply && applied[t]) begin
-                sent_base[t] <= apply_base;
-                received[t] <= apply_seen;
+                received[t] <= apply_owed;
+                owed_beyond[t] <= apply_beyond;
             end else if (late_here) begin
-                sent_base[t] <= late_slide[9:4];
-                received[t] <= late_slide[3:0];
+                received[t] <= late_owed;
+                owed_beyond[t] <= late_beyond;
             end else begin
                 received[t] <= seen_next;
                 if (sent_command[t]) begin

@@ -99,7 +99,6 @@ module cra_core_tb;
     int command_size [MAX_COMMANDS];
     int command_sent [MAX_COMMANDS];
     int command_state [MAX_COMMANDS];
-    int command_delivered [MAX_COMMANDS];
     int command_last_accept [MAX_COMMANDS];
     int command_lines [MAX_COMMANDS];
     int command_lines_accepted [MAX_COMMANDS];
@@ -135,7 +134,6 @@ module cra_core_tb;
         command_size[serial] = size;
         command_sent[serial] = 0;
         command_state[serial] = STATE_QUEUED;
-        command_delivered[serial] = 0;
         command_last_accept[serial] = -1;
         command_lines[serial] = 0;
         command_lines_accepted[serial] = 0;
@@ -222,15 +220,19 @@ module cra_core_tb;
     int     slot_index [64];
     bit     slot_written [64];
 
+    // The pool starts each command's chunks in index order, and a withheld chunk holds
+    // back the ones after it.
     function automatic void pick_automatic_header();
         int candidates [$];
         int pick;
         for (int s = 0; s < command_count; s++) begin
             if (command_auto[s] && (command_state[s] == STATE_OPEN)) begin
                 for (int i = 0; i <= command_last[s]; i++) begin
-                    if (!chunk_started[s][i] && (i <= command_delivered[s] + 2)
-                        && ((i != command_withheld[s]) || (now >= command_withheld_until[s]))) begin
-                        candidates.push_back(s * 64 + i);
+                    if (!chunk_started[s][i]) begin
+                        if ((i != command_withheld[s]) || (now >= command_withheld_until[s])) begin
+                            candidates.push_back(s * 64 + i);
+                        end
+                        break;
                     end
                 end
             end
@@ -280,10 +282,6 @@ module cra_core_tb;
                                     fail($sformatf("port %0d: header for no command accepted", p));
                                 end else begin
                                     chunk_accepted[serial][index] = 1'b1;
-                                    while ((command_delivered[serial] <= command_last[serial])
-                                           && chunk_accepted[serial][command_delivered[serial]]) begin
-                                        command_delivered[serial]++;
-                                    end
                                     write.serial = serial;
                                     write.index = index;
                                     write.slot = hdr_slot[p];
@@ -649,6 +647,58 @@ module cra_core_tb;
             count[6] += count_timeout;
         end
         now <= now + 1;
+    end
+
+    // Free slots are the pool and the reserved pair chunks of the open commands that have not
+    // arrived. In the cycle after a timeout the slots are free and the credits not yet back.
+    int pool_checks = 0;
+    int largest_lead = 0;
+    int entering_races = 0;
+    int decision_races = 0;
+    int credit_holds = 0;
+
+    always @(negedge clk_core) begin
+        if (!reset_core && !dut.u_slots.expire_apply) begin
+            int reserved;
+            reserved = 0;
+            for (int t = 0; t < 64; t++) begin
+                if (dut.u_commands.command_live[t] && !dut.u_tracker.command_ended[t]) begin
+                    for (int k = 0; k < 2; k++) begin
+                        int index;
+                        index = int'(dut.u_slots.sent_base[t]) + k;
+                        if ((index <= int'(dut.u_commands.last_index[t])) && !dut.u_slots.received[t][index % 8]) begin
+                            reserved++;
+                        end
+                    end
+                end
+            end
+            if (int'(free_slots) != int'(free_credits) + reserved) begin
+                fail($sformatf("%0d free slots against %0d pool credits and %0d reserved", free_slots,
+                               free_credits, reserved));
+            end
+            pool_checks++;
+        end
+        if (!reset_core && dut.u_tracker.select_payload) begin
+            int lead;
+            lead = (int'(dut.u_tracker.select_chunk) - int'(dut.u_slots.sent_base[dut.u_tracker.select_tag]) + 64) % 64;
+            largest_lead = (lead > largest_lead) ? lead : largest_lead;
+            if (lead > 4) begin
+                fail($sformatf("payload of tag %0d at chunk %0d, %0d past its base", dut.u_tracker.select_tag,
+                               dut.u_tracker.select_chunk, lead));
+            end
+        end
+        if (!reset_core && dut.u_slots.sent_valid && dut.u_slots.entering_now) begin
+            entering_races++;
+        end
+        if (!reset_core && dut.u_commands.acceptable && !dut.u_commands.ready && dut.u_slots.pool_take) begin
+            decision_races++;
+        end
+        if (!reset_core && dut.u_slots.check_valid && dut.u_slots.held && !dut.u_slots.spare
+            && !dut.u_slots.in_pair && !dut.u_slots.late && dut.u_slots.open && !dut.u_slots.below
+            && (dut.u_slots.relative < 8) && !dut.u_slots.seen[dut.u_slots.check_index[2:0]]
+            && !dut.u_slots.expire_apply && !dut.u_slots.expire_valid && !dut.u_slots.operation_expire) begin
+            credit_holds++;
+        end
     end
 
     task automatic expect_counts(input int unknown, input int range, input int repeated, input int late,
@@ -1071,31 +1121,38 @@ module cra_core_tb;
         end
     endtask
 
+    // The pool starts all eight chunks at once, chunk 0 first, and chunk 0 is written last,
+    // so every chunk is in the buffer when the first line leaves.
     task automatic run_drain(input int offset);
         int serial;
         int tag;
         tag = free_tag();
         serial = new_command(tag, 7, offset, 512, 1'b0);
         wait_state(serial, STATE_OPEN, 200);
-        for (int i = 1; i < 4; i++) begin
-            send_header(serial, tag, i, 8);
-        end
-        while ((chunk_written[serial][1] < 0) || (chunk_written[serial][2] < 0) || (chunk_written[serial][3] < 0)) begin
-            @(posedge clk_core);
-        end
         first_offer = -1;
         measure_serial = serial;
-        send_header(serial, tag, 0, 8);
-        for (int i = 4; i < 8; i++) begin
-            send_header(serial, tag, i, 20);
+        send_header(serial, tag, 0, 120);
+        for (int i = 1; i < 8; i++) begin
+            send_header(serial, tag, i, 8 + 2 * i);
+        end
+        cycles(40);
+        if (free_credits != 7'd56) begin
+            fail($sformatf("a lone 4 KB command with all its chunks in holds %0d credits, expected 8",
+                           64 - int'(free_credits)));
         end
         wait_state(serial, STATE_COMPLETED, 2000);
+        for (int i = 1; i < 8; i++) begin
+            if ((chunk_written[serial][i] < 0) || (chunk_written[serial][i] >= chunk_written[serial][0])) begin
+                fail($sformatf("chunk %0d was not in the buffer before chunk 0", i));
+            end
+        end
         $display("drain at offset %0d: first line offered at edge %0d, last at %0d", offset, first_offer, last_offer);
         $display("FIGURE drain_4k_cycles %0d", last_offer + 2 - first_offer);
         if ((offset % 64 == 0) && (last_offer + 2 - first_offer != 128)) begin
             fail($sformatf("4 KB drain took %0d cycles", last_offer + 2 - first_offer));
         end
         measure_serial = -1;
+        wait_idle(200);
     endtask
 
     task automatic run_latency(input int offset, input int size, output int worst_chunk, output int worst_payload);
@@ -1273,6 +1330,238 @@ module cra_core_tb;
         expect_counts(2, 1, 1, 4, 4, 1, 4);
     endtask
 
+    // helpers for the scripted pool
+    task automatic release_writes(input int serial, input int index);
+        foreach (write_list[i]) begin
+            if ((write_list[i].serial == serial) && ((index < 0) || (write_list[i].index == index))) begin
+                write_list[i].due = now;
+            end
+        end
+    endtask
+
+    task automatic wait_accepted(input int serial, input int index, input int limit);
+        int start;
+        start = now;
+        while (!chunk_accepted[serial][index]) begin
+            @(posedge clk_core);
+            if (now - start > limit) begin
+                fail($sformatf("chunk %0d of command %0d not accepted", index, serial));
+                return;
+            end
+        end
+        #0.1;
+    endtask
+
+    task automatic expect_held(input int serial, input int index);
+        if (chunk_accepted[serial][index]) begin
+            fail($sformatf("chunk %0d of command %0d accepted, expected it held", index, serial));
+        end
+    endtask
+
+    task automatic expect_pool(input int credits, input int slots);
+        if ((free_credits != 7'(credits)) || (free_slots != 7'(slots))) begin
+            fail($sformatf("%0d free credits and %0d free slots, expected %0d and %0d", free_credits, free_slots,
+                           credits, slots));
+        end
+    endtask
+
+    // Admission credits, the reserved pair with the pool empty, chunks beyond the pair that
+    // wait for a pool credit or for the pair, and a chunk eight past the base held until
+    // the base moves.
+    task automatic run_span();
+        int single;
+        int group [7];
+        int wide;
+        int late;
+        int tag;
+
+        single = new_command(free_tag(), 0, 0, 512, 1'b0);
+        wait_state(single, STATE_OPEN, 200);
+        cycles(2);
+        expect_pool(63, 64);
+        send_header(single, command_tag[single], 0, 5);
+        wait_state(single, STATE_COMPLETED, 1000);
+        wait_idle(200);
+
+        // seven 4 KB commands with every chunk in the buffer and none written
+        for (int k = 0; k < 7; k++) begin
+            group[k] = new_command(free_tag(), 7, 0, 512, 1'b0);
+            wait_state(group[k], STATE_OPEN, 200);
+            for (int i = 0; i < 8; i++) begin
+                send_header(group[k], command_tag[group[k]], i, 1000000);
+            end
+        end
+        for (int k = 0; k < 7; k++) begin
+            wait_accepted(group[k], 7, 2000);
+        end
+        cycles(4);
+        expect_pool(8, 8);
+
+        wide = new_command(free_tag(), 15, 0, 512, 1'b0);
+        wait_state(wide, STATE_OPEN, 200);
+        tag = command_tag[wide];
+        for (int i = 0; i < 6; i++) begin
+            send_header(wide, tag, i, 1000000);
+        end
+        wait_accepted(wide, 5, 500);
+        cycles(4);
+        expect_pool(2, 2);
+        late = new_command(free_tag(), 7, 0, 512, 1'b0);
+        wait_state(late, STATE_OPEN, 200);
+        cycles(2);
+        expect_pool(0, 2);
+
+        // pool empty: the pair is accepted, the rest wait
+        for (int i = 6; i < 9; i++) begin
+            send_header(wide, tag, i, 1000000);
+        end
+        for (int i = 0; i < 3; i++) begin
+            send_header(late, command_tag[late], i, 1000000);
+        end
+        wait_accepted(late, 1, 500);
+        cycles(100);
+        expect_held(wide, 6);
+        expect_held(wide, 7);
+        expect_held(wide, 8);
+        expect_held(late, 2);
+        expect_pool(0, 0);
+
+        // the pair moves onto a waiting chunk, whose credit stays with the command
+        release_writes(late, 0);
+        release_writes(late, 1);
+        wait_accepted(late, 2, 1000);
+        wait_sent(late, 1024, 1000);
+        cycles(20);
+        expect_held(wide, 6);
+        if (free_credits != 7'd0) begin
+            fail($sformatf("%0d free credits after the pair moved, expected 0", free_credits));
+        end
+
+        // a command that drains returns credits to the pool, and the chunk eight past the base waits
+        release_writes(group[0], -1);
+        wait_state(group[0], STATE_COMPLETED, 2000);
+        wait_accepted(wide, 6, 200);
+        wait_accepted(wide, 7, 200);
+        cycles(100);
+        expect_held(wide, 8);
+        if (free_credits != 7'd6) begin
+            fail($sformatf("%0d free credits after a command drained, expected 6", free_credits));
+        end
+
+        // the base moves and chunk 8 enters the span
+        release_writes(wide, 0);
+        wait_accepted(wide, 8, 1000);
+
+        // the rest in order
+        for (int i = 9; i < 16; i++) begin
+            send_header(wide, tag, i, 10);
+        end
+        for (int i = 3; i < 8; i++) begin
+            send_header(late, command_tag[late], i, 10);
+        end
+        for (int k = 0; k < 7; k++) begin
+            release_writes(group[k], -1);
+        end
+        release_writes(wide, -1);
+        release_writes(late, -1);
+        for (int k = 1; k < 7; k++) begin
+            wait_state(group[k], STATE_COMPLETED, 4000);
+        end
+        wait_state(wide, STATE_COMPLETED, 4000);
+        wait_state(late, STATE_COMPLETED, 4000);
+        wait_idle(1000);
+        $display("span: %0d checks held for a pool credit, done at edge %0d", credit_holds, now);
+        expect_counts(0, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    // Closing state: the owed chunks of [base, base + 8) as a mask, those beyond as a count,
+    // with a chunk still being written at the timeout, and a repeated late chunk beyond the
+    // span that settles one index early.
+    task automatic run_closing();
+        int owing;
+        int faulty;
+        int reuse;
+        timeout_limit = 32'd1000;
+
+        owing = new_command(30, 20, 0, 512, 1'b0);
+        command_timeout[owing] = 1'b1;
+        wait_state(owing, STATE_OPEN, 200);
+        send_header(owing, 30, 1, 5);
+        send_header(owing, 30, 2, 5);
+        send_header(owing, 30, 3, 5);
+        send_header(owing, 30, 5, 1500);
+        wait_state(owing, STATE_COMPLETED, 2000);
+        if (!dut.u_slots.command_closing[30]) begin
+            fail("tag 30 not closing after its timeout");
+        end
+        cycles(4);
+        expect_pool(63, 63);
+        while (write_list.size() != 0) begin
+            @(posedge clk_core);
+        end
+        cycles(4);
+        expect_pool(64, 64);
+
+        // the mask: chunks 0, 4, 6 and 7, then a copy of chunk 2, which settles nothing
+        send_header(-1, 30, 0, 4);
+        send_header(-1, 30, 4, 4);
+        send_header(-1, 30, 6, 4);
+        send_header(-1, 30, 7, 4);
+        send_header(-1, 30, 2, 4);
+        cycles(80);
+        if (!dut.u_slots.command_closing[30]) begin
+            fail("tag 30 left closing with 13 chunks owed beyond its span");
+        end
+        raw_command.push_back(64'(30));
+        issue_queue.push_back(-1);
+        cycles(20);
+        expect_counts(0, 0, 0, 5, 1, 0, 1);
+
+        // the count: chunks 8 to 20
+        for (int i = 8; i < 20; i++) begin
+            send_header(-1, 30, i, 4);
+        end
+        cycles(120);
+        if (!dut.u_slots.command_closing[30]) begin
+            fail("tag 30 left closing with chunk 20 owed");
+        end
+        send_header(-1, 30, 20, 4);
+        cycles(40);
+        if (dut.u_slots.command_closing[30]) begin
+            fail("tag 30 still closing with nothing owed");
+        end
+        expect_counts(0, 0, 0, 18, 1, 0, 1);
+        reuse = new_command(30, 1, 0, 512, 1'b0);
+        wait_state(reuse, STATE_OPEN, 200);
+        send_header(reuse, 30, 0, 5);
+        send_header(reuse, 30, 1, 5);
+        wait_state(reuse, STATE_COMPLETED, 1000);
+
+        // a pool fault: chunk 8 twice, chunk 9 never
+        faulty = new_command(31, 9, 0, 512, 1'b0);
+        command_timeout[faulty] = 1'b1;
+        wait_state(faulty, STATE_OPEN, 200);
+        send_header(faulty, 31, 1, 5);
+        wait_state(faulty, STATE_COMPLETED, 2000);
+        send_header(-1, 31, 0, 4);
+        for (int i = 2; i < 9; i++) begin
+            send_header(-1, 31, i, 4);
+        end
+        cycles(80);
+        if (!dut.u_slots.command_closing[31]) begin
+            fail("tag 31 left closing with chunk 9 owed");
+        end
+        send_header(-1, 31, 8, 4);
+        cycles(40);
+        if (dut.u_slots.command_closing[31]) begin
+            fail("tag 31 still closing after a second chunk 8");
+        end
+        expect_counts(0, 0, 0, 27, 1, 0, 2);
+        timeout_limit = 32'd0;
+        wait_idle(1000);
+        $display("closing: mask and count settled, tag reused, a repeated late chunk settled one index early");
+    endtask
+
     // reset and run
     initial begin
         int worst_chunk;
@@ -1341,11 +1630,15 @@ module cra_core_tb;
                 end
             end
             "errors": run_errors();
+            "span": run_span();
+            "closing": run_closing();
             "timeouts": run_timeouts(200);
             "timeout_gap": run_timeout_gap();
             "reset": run_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
+        $display("pool: %0d checks of the free slots, payloads at most %0d chunks past the base, %0d sends with the entering chunk accepted at once, %0d admission decisions taken back, %0d checks held for a pool credit",
+                 pool_checks, largest_lead, entering_races, decision_races, credit_holds);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_core}
-tests=${TESTS:-"errors timeouts timeout_gap reset drain latency stream random"}
+tests=${TESTS:-"errors span closing timeouts timeout_gap reset drain latency stream random"}
 seed=${SEED:-1}
 mkdir -p "$build"
 cd "$root"
@@ -18,7 +18,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
 status=0
 for test in $tests; do
     "$build/obj/cra_core_tb" +test="$test" +seed="$seed" > "$build/$test.log" 2>&1 || true
-    grep -E "^(FIGURE|BENCH|random|stream|drain|errors|timeouts|timeout_gap|reset)" "$build/$test.log" | sed "s/^/$test: /"
+    grep -E "^(FIGURE|BENCH|pool|random|stream|drain|errors|span|closing|timeouts|timeout_gap|reset)" "$build/$test.log" | sed "s/^/$test: /"
     # Verilator prints its run report after the bench's last line.
     if ! grep -qx "BENCH PASS" "$build/$test.log" || grep -qE "^(BENCH (FAIL|ERROR)|%Error)" "$build/$test.log"; then
         echo "$test: failed, see $build/$test.log"

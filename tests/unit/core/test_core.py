@@ -5,7 +5,7 @@ import subprocess
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-TESTS = "errors timeouts timeout_gap reset drain latency stream random"
+TESTS = "errors span closing timeouts timeout_gap reset drain latency stream random"
 
 
 def test_core():
