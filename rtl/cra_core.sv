@@ -197,6 +197,7 @@ module cra_core
         .hdr_slot           (hdr_slot),
         .command_open       (command_open),
         .command_dead       (command_dead),
+        .command_ended      (command_ended),
         .last_index         (last_index),
         .operation_expire   (operation_expire),
         .operation_tag      (operation_tag),

@@ -22,6 +22,7 @@ module cra_slot_manager
     // command state and operations
     input  logic [TAGS-1:0]       command_open,
     input  logic [TAGS-1:0]       command_dead,
+    input  logic [TAGS-1:0]       command_ended,
     input  logic [TAGS-1:0][5:0]  last_index,
     input  logic                  operation_expire,
     input  logic [5:0]            operation_tag,
@@ -176,6 +177,7 @@ module cra_slot_manager
     logic            expire_apply;
     logic            open;
     logic            dead;
+    logic            ended;
     logic            closing;
     logic [5:0]      last;
     logic [5:0]      base;
@@ -197,9 +199,12 @@ module cra_slot_manager
     // Credits that an admission has been promised stay out of reach of the chunks.
     assign spare = free_credits > {5'b0, admit_pending ? admit_credits : 2'd0};
 
+    // Once every payload is scheduled, every chunk has arrived. A 64-chunk command's base
+    // wraps to 0 when its last chunk is sent, so ended marks its repeats until release.
     always_comb begin
         open = command_open[lookup_tag];
         dead = command_dead[lookup_tag];
+        ended = command_ended[lookup_tag];
         closing = command_closing[lookup_tag];
         last = last_index[lookup_tag];
         base = sent_base[lookup_tag];
@@ -222,7 +227,7 @@ module cra_slot_manager
             unknown = 1'b1;
         end else if (check_index > last) begin
             out_of_range = 1'b1;
-        end else if (below) begin
+        end else if (below || ended) begin
             repeated = 1'b1;
         end else if (relative > 6'(SPAN - 1)) begin
             held = 1'b1;

@@ -1328,6 +1328,32 @@ module cra_core_tb;
         timeout_limit = 32'd0;
         wait_idle(3000);
         expect_counts(2, 1, 1, 4, 4, 1, 4);
+
+        // A repeated chunk after a 64-chunk command has sent its last chunk, whose base has
+        // wrapped to 0. The host is stalled once chunk 62 has left, so that the command
+        // stays open with chunk 63 in the host queue.
+        e = new_command(13, 63, 0, 512, 1'b0);
+        wait_state(e, STATE_OPEN, 200);
+        for (int i = 0; i < 63; i++) begin
+            send_header(e, 13, i, 5);
+        end
+        wait_sent(e, 63 * 512, 20000);
+        while (command_lines_accepted[e] != command_lines[e]) begin
+            @(posedge clk_core);
+        end
+        host_stall_end = now + 3000;
+        send_header(e, 13, 63, 5);
+        while (!dut.u_tracker.command_ended[13] || (dut.u_slots.sent_base[13] != 6'd0)) begin
+            @(posedge clk_core);
+        end
+        send_header(-1, 13, 5, 4);
+        cycles(60);
+        if (command_state[e] != STATE_OPEN) begin
+            fail("the 64-chunk command was not open when its chunk 5 came again");
+        end
+        wait_state(e, STATE_COMPLETED, 5000);
+        wait_idle(3000);
+        expect_counts(2, 1, 2, 4, 4, 1, 4);
     endtask
 
     // helpers for the scripted pool
