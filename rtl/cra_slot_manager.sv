@@ -320,7 +320,7 @@ module cra_slot_manager
     // cycle has already taken a pool credit, so the sent one goes back.
     logic [2:0] entering_position;
     logic       entering_seen;
-    logic       entering_now;
+    logic       entering_match;
     logic       sent_return;
 
     always_comb begin
@@ -329,8 +329,8 @@ module cra_slot_manager
         for (int t = 0; t < TAGS; t++) begin
             entering_seen = entering_seen | (received[t][entering_position] & sent_command[t]);
         end
-        entering_now = taken && (check_tag == sent_tag) && (check_index[2:0] == entering_position);
-        sent_return = sent_valid && (!sent_entering || entering_seen || entering_now);
+        entering_match = sent_valid && (check_tag == sent_tag) && (check_index[2:0] == entering_position);
+        sent_return = sent_valid && (!sent_entering || entering_seen);
     end
 
     // The credits of an expired command and the chunks it is still owed are worked out in
@@ -393,6 +393,21 @@ module cra_slot_manager
     end
 
     // pool and free slots
+    // The pool's sum is formed without the header check, which only picks the result at
+    // the end, because the check's outcome arrives late in the cycle.
+    logic [6:0] pool_base;
+    logic [6:0] pool_kept;
+    logic [6:0] pool_taken;
+
+    always_comb begin
+        pool_base = free_credits
+                  - (admit_valid ? {5'b0, admit_credits} : 7'd0)
+                  + {6'b0, orphan_done}
+                  + (expire_apply ? {3'b0, apply_return} : 7'd0);
+        pool_kept = pool_base + {6'b0, sent_return};
+        pool_taken = entering_match ? pool_base : pool_kept - 7'd1;
+    end
+
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             free_vector <= '1;
@@ -401,12 +416,7 @@ module cra_slot_manager
         end else begin
             free_vector <= (free_vector & ~(taken ? free_slot : '0)) | release_mask;
             free_slots <= free_slots - {6'b0, taken} + {3'b0, release_count};
-            free_credits <= free_credits
-                          - (admit_valid ? {5'b0, admit_credits} : 7'd0)
-                          - {6'b0, pool_take}
-                          + {6'b0, sent_return}
-                          + {6'b0, orphan_done}
-                          + (expire_apply ? {3'b0, apply_return} : 7'd0);
+            free_credits <= pool_take ? pool_taken : pool_kept;
         end
     end
 

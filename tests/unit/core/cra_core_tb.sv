@@ -687,7 +687,7 @@ module cra_core_tb;
                                dut.u_tracker.select_chunk, lead));
             end
         end
-        if (!reset_core && dut.u_slots.sent_valid && dut.u_slots.entering_now) begin
+        if (!reset_core && dut.u_slots.taken && dut.u_slots.entering_match) begin
             entering_races++;
         end
         if (!reset_core && dut.u_commands.acceptable && !dut.u_commands.ready && dut.u_slots.pool_take) begin
