@@ -36,21 +36,24 @@ flops:
      - admitted and not yet released, ended by the timeout, chunk count less
        one, progress age
    * - slot manager
-     - ``sent_base[5:0]``, ``received[3:0]``, ``command_closing``
-     - oldest chunk not yet sent in full, chunks received in the window, tag
-       closing after a timeout
+     - ``sent_base[5:0]``, ``received[7:0]``, ``owed_beyond[5:0]``,
+       ``command_closing``
+     - the base (oldest chunk not yet sent in full), chunks of the span that
+       have arrived, owed chunks past the span while closing, tag closing
+       after a timeout
    * - tracker
-     - ``chunk[5:0]``, ``kind[1:0]``, ``size``, ``aligned``, ``ahead[2:0]``,
-       ``at_last``, ``ended``, ``complete[3:0]``
-     - the next payload to schedule, how far its chunk runs ahead of
-       ``sent_base``, whether that chunk is the last, all payloads scheduled,
-       chunks complete in the window
+     - ``chunk[5:0]``, ``kind[1:0]``, ``size``, ``aligned``, ``at_last``,
+       ``ended``, ``complete[7:0]``
+     - the next payload to schedule, whether its chunk is the last, all
+       payloads scheduled, chunks complete in the span
 
-``received`` and ``complete`` are indexed by the chunk index modulo 4. The
-four chunks of a window differ in those two bits, so the masks never shift
-when the window moves, and a freed chunk clears its own bit. While a tag is
-closing, its ``sent_base`` counts the owed chunks up to 64, since the window
-is no longer needed.
+The span of a command is the eight chunks from its base, and only chunks of
+the span are ever in the buffer. ``received`` and ``complete`` are indexed by
+the chunk index modulo 8. The eight chunks of a span differ in those three
+bits, so the masks never shift when the base moves, and a sent chunk clears
+its own bit, which then stands for the chunk that enters the span at its top.
+While a tag is closing, ``received`` holds the owed chunks of the span as it
+was at the timeout instead.
 
 The context macro (``u_commands/u_context/u_macro``, a 64x28 single-port
 macro) holds each command's payload geometry, written once at admission:
@@ -114,8 +117,10 @@ multiple of the payload size) this fixes the payload's bytes:
 
 Unaligned commands start with ``FIRST`` and aligned ones with ``LOW``. A
 ``SPAN`` payload that is not in the last chunk needs two chunks. A command is
-ready when the chunks of its next payload are complete and both lie in its
-window (``ahead`` at most 3, or 2 for a payload that spans). The payload is
+ready when the chunks of its next payload are complete. No check against the
+base is needed: the packer holds at most four payloads, each at most one
+chunk past the one before, so a payload's chunks lie at most five chunks past
+the base and their mask bits cannot stand for another chunk. The payload is
 the command's last when its chunk is the last and its kind is ``SPAN``,
 ``HIGH``, or ``LOW`` of an aligned 512-byte command. After its last payload
 ``chunk`` holds the chunk count modulo 64.
@@ -125,23 +130,58 @@ Header check
 
 The slot manager registers the eight ports' header signals, picks one
 requesting port a cycle, round robin, and checks its header in the next cycle
-against the tag's state. The outcome is decided in this order: closing or
-ended by the timeout (late), not open (unknown tag), index beyond the chunk
-count (index range), index below ``sent_base`` or already received (repeat),
-more than three chunks past ``sent_base`` (held, no acknowledge), else
-accepted. An accepted chunk takes the lowest free slot, which leaves the free
-vector at the next edge, and the tracker writes the slot's tag, index bits
-and state one edge later. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` are
-set with the free vector and held until the port's request falls. A held port
-is checked again when its turn comes round.
+against the tag's state. The outcome is decided in this order:
 
-The credit pool starts at 64. Admission takes min(4, chunk count). When the
-packer frees a chunk, its credit returns to the pool unless the command has
-chunks beyond the window, in which case it stays for the chunk that enters
-the window. The tracker decides this when it schedules the payload that
-frees the chunk, and the packer passes the decision on. The number of free
-slots is then always the pool plus the unused credits of every window, so an
-accepted chunk always finds a slot.
+#. closing, or ended by the timeout: late;
+#. not open: unknown tag;
+#. index beyond the chunk count: index range;
+#. index below the base, or every payload of the command already scheduled:
+   repeat;
+#. index eight or more past the base: held;
+#. already received: repeat;
+#. index two to seven past the base while the pool has no spare credit:
+   held;
+#. else accepted.
+
+A held chunk gets no acknowledge, and its port is checked again when its turn
+comes round. An accepted chunk takes the lowest free slot, which leaves the
+free vector at the next edge, and the tracker writes the slot's tag, index
+bits and state one edge later. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot``
+are set with the free vector and held until the port's request falls.
+
+The repeat on a command whose payloads are all scheduled covers a 64-chunk
+command, whose 6-bit base wraps to 0 when its last chunk is sent. Without it
+a repeated chunk that arrives before the tag is released would be accepted
+into a slot that nothing frees.
+
+Credits
+~~~~~~~
+
+The credit pool starts at 64 and is what ``status`` reports as free credits.
+Every open command reserves the chunks of its pair, the base and the chunk
+after it, for as long as they have not arrived. An admission takes
+min(2, chunk count) credits for the pair. A chunk of the pair is accepted
+without touching the pool, and a chunk two to seven past the base takes one
+credit from it. When the packer reports a chunk as sent, the base moves on
+by one and the chunk two past the old base enters the pair. If that chunk
+lies within the command and has not arrived, the sent chunk's credit stays
+as its reservation, otherwise it returns to the pool. The slot manager looks
+this up in ``received`` when the send is reported, and the tracker only
+passes along, through the packer, whether the entering chunk lies within the
+command. A chunk accepted in the very cycle of the send is the entering one
+if its index bits match, and it has then taken a pool credit, so the sent
+chunk's credit goes back.
+
+The number of free slots is therefore always the pool plus the reserved pair
+chunks that have not arrived, which the unit testbench checks in every cycle,
+so an accepted chunk always finds a slot.
+
+Admission and the header check share the pool. Once the command table has
+decided to admit a command (``cmd_ready`` set), its credits are promised, and
+``admit_pending`` keeps the check from taking them until the admission has
+been applied: a chunk needs more than the promised credits in the pool. In
+the decision cycle itself a chunk may still take a credit (``pool_take``),
+and the command table then decides again in the next cycle.
 
 Operations
 ----------
@@ -256,12 +296,25 @@ and makes the completion pending with status 1. An orphan's ``chunk_done``
 frees its slot and returns its credit in the next cycle, and a chunk that
 completes in the very cycle of the timeout is treated the same way. In that
 cycle the slot manager's header check stands aside and lends its tag lookups
-to work out the credits to return (the window's unused ones and those of the
-freed slots) and the chunks still owed, and it applies them one cycle later:
-the credits go back to the pool and the tag becomes closing. The check stage
-holds whatever header it has from the cycle before the operation until the
-cycle after it, so that no chunk of the command is accepted or counted late
-while its state changes.
+to work out the credits to return (the unused reservations of the pair and
+those of the freed slots) and the chunks still owed, and it applies them one
+cycle later: the credits go back to the pool and the tag becomes closing. The
+check stage holds whatever header it has from the cycle before the operation
+until the cycle after it, so that no chunk of the command is accepted or
+counted late while its state changes.
+
+At the timeout every chunk that has arrived lies in the span, and the tag is
+owed every index from the base to the last chunk that has not arrived. The
+owed indices of the span go into ``received`` as a mask, and those from
+base + 8 on into ``owed_beyond`` as a count, while ``sent_base`` keeps the
+base. A late chunk whose index is owed in the mask clears its bit, and a late
+chunk from base + 8 up to the last chunk takes one from the count. The tag
+leaves the closing state when both are zero, or on a ring write to
+``tag_clear``. For example, a 21-chunk command that times out at base 0 with
+chunks 1, 2, 3 and 5 in has the mask of chunks 0, 4, 6 and 7 and a count of
+13. The count does not know which indices it stands for, so a repeated late
+chunk from base + 8 on settles one index early, which only a pool that
+breaks its obligations can cause.
 
 Timing
 ------
@@ -270,7 +323,8 @@ Every unit is built for one cycle at 1.0 GHz with about 20 levels of logic at
 most between flops. The deepest cycles are the selection (readiness,
 masking, two 64-bit prefix OR trees and the grant), the operate stage
 (encode, 64 tag compares, two 64-to-6 encoders, next position), the header
-check (tag lookups, subtract, outcome and the first free slot), the
+check (tag lookups, subtract, outcome and the first free slot, with the
+pool's next value chosen by the outcome after the sums are formed), the
 scanner's decision, the packer's issue loop, and its merge (a 5-level
 rotator and a lane mask into the line register). The geometry stage starts
 from the macro's read data and is kept to multiplexers and one 5-bit add.
@@ -283,7 +337,7 @@ Uncontended, the chain from a chunk's last write to its first host line is:
    * - cycle
      - step
    * - 0
-     - ``chunk_done``, slot and window mask marked complete
+     - ``chunk_done``, slot and span mask marked complete
    * - 1
      - command ready and selected
    * - 2
@@ -314,21 +368,37 @@ a flop.
 A trial synthesis (``tests/unit/core/synth.sh``: the flow's ABC speed script
 on ASAP7 LVT cells at the slow corner, ideal clock, no wires, 5% late derate
 and 10% on the macro) gives these figures, which are estimates until the
-block is placed:
+block is placed. The first column is the core with a window of four credits
+per command (commit 6f16810), the second the reserved pair and span of eight
+(commit 91e5e69):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - window of four
+     - pair and span
    * - cells, with buffers
-     - 41,100, of which 6,000 flops
+     - 41,506
+     - 46,956
+   * - flops
+     - 5,974
+     - 6,748
    * - cell area
-     - 5,430 um2
+     - 5,443 um2
+     - 6,189 um2
    * - worst register-to-register slack
-     - 0.19 ns (header check after a timeout lookup, and the scanner)
+     - 0.03 ns
+     - 0.12 ns (the tracker's complete masks, the command ages)
    * - worst slack from ``chunk_done_slot`` at 0.3 ns
-     - 0.11 ns
+     - 0.12 ns
+     - 0.12 ns
+
+The 774 added flops are the wider ``received`` and ``complete`` masks, the
+closing count and the third index bit of every slot, less the ``ahead``
+counts. ABC's result moves by about 0.1 ns on paths that no change touched:
+at commit ba8e73c the first free slot's encode into ``hdr_slot`` came out at
+-0.10 ns.
 
 Unit testbench
 --------------
@@ -340,7 +410,15 @@ acceptance, and the completion queue. It checks every host line against the
 command's bytes, keeps, cuts, ``host_addr``, ``sop`` and ``eop``, every
 completion entry, the order of completions after the last accepted line, and
 the event counters. Every completion, done or timed out, must find all of its
-command's host lines accepted.
+command's host lines accepted. Its pool model starts each command's chunks in
+index order, and a port carries one chunk at a time, holding it until the
+slot manager answers. In every cycle the testbench also checks that the free
+slots equal the pool plus the reserved pair chunks of the open commands that
+have not arrived, and that every scheduled payload starts at most four
+chunks past its command's base. Each run prints how often a send met the
+entering chunk's acceptance in the same cycle, how often an admission
+decision was taken back for a chunk, and how many checks held a chunk for
+want of a pool credit.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +431,23 @@ command's host lines accepted.
        blocked by ``block_core``, timeouts with a missing chunk 0, with a
        chunk still being written, after part of a command and with a chunk
        completing in the cycle of the timeout, late chunks, a tag clear and
-       tag reuse
+       tag reuse, a repeated chunk after a 64-chunk command has sent its last
+       chunk
      - counters and free slots and credits as expected
+   * - ``span``
+     - admission credits of a one-chunk and a 4 KB command, the pool emptied
+       by eight commands, a pair accepted with the pool empty, chunks two to
+       seven past the base held until the pair moves onto them or a command
+       drains, a chunk eight past the base held until the base moves
+     - each chunk held or accepted as the rule says, pool and free slots as
+       expected at each step
+   * - ``closing``
+     - a 21-chunk command timed out at base 0 with a chunk still being
+       written, late chunks into the mask, a copy of a chunk that had arrived,
+       thirteen late chunks past the span, tag reuse, and a repeated late
+       chunk past the span
+     - the tag stays closing while anything is owed, counters as expected,
+       the repeat settles one index early
    * - ``timeouts``
      - 200 commands with a limit of 700 cycles, some chunks withheld for a
        while or for good, late chunks of ended commands, tag clears
@@ -374,9 +467,9 @@ command's host lines accepted.
      - nothing offered in reset, core empty after it, the command taken in
        the first cycle
    * - ``drain``
-     - one 4 KB command at host offsets 0 and 192, window complete before
-       its first beat
-     - 128 cycles
+     - one 4 KB command at host offsets 0 and 192, all eight chunks started
+       at once with chunk 0 first and written last
+     - 128 cycles, eight credits held
    * - ``latency``
      - one chunk at a time, offsets 0, 64 to 256 and both payload sizes
      - 13 cycles at most
@@ -385,7 +478,7 @@ command's host lines accepted.
        and more at once, host always ready, 16,384-cycle window
      - 1000 permille, no idle host cycle
    * - ``random``
-     - 400 commands of 1 to 64 chunks at any offset, chunks in any order
-       within the window rule, host and completion backpressure with long
-       stalls
+     - 400 commands of 1 to 64 chunks at any offset, chunks started in index
+       order and written after 2 to 200 cycles, host and completion
+       backpressure with long stalls
      - all lines and completions correct
