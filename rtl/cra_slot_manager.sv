@@ -1,9 +1,9 @@
 // Slot manager: header checks for the eight ports, slot assignment and the credit pool
 // The ports' header signals are registered, one requesting port a cycle is picked round
 // robin, and its header is checked in the next cycle against the tag's state. Each open
-// command keeps the pair of chunks at its base reserved, and a chunk up to eight past the
-// base that is outside the pair takes a credit from the pool or waits at its port. An
-// accepted chunk takes the lowest free slot. A timeout borrows the check stage's lookups
+// command keeps the pair of chunks at its base reserved, and a chunk two to seven past
+// the base takes a credit from the pool or waits at its port. An accepted chunk takes the
+// lowest free slot. A timeout borrows the check stage's lookups
 // for one cycle to settle the command's credits and the chunks it is still owed.
 module cra_slot_manager
     import cra_pkg::*;
