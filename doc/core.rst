@@ -370,7 +370,7 @@ on ASAP7 LVT cells at the slow corner, ideal clock, no wires, 5% late derate
 and 10% on the macro) gives these figures, which are estimates until the
 block is placed. The first column is the core with a window of four credits
 per command (commit 6f16810), the second the reserved pair and span of eight
-(commit 91e5e69):
+(commit 9d5de23):
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ per command (commit 6f16810), the second the reserved pair and span of eight
 The 774 added flops are the wider ``received`` and ``complete`` masks, the
 closing count and the third index bit of every slot, less the ``ahead``
 counts. ABC's result moves by about 0.1 ns on paths that no change touched:
-at commit ba8e73c the first free slot's encode into ``hdr_slot`` came out at
+at commit 7aaf2f8 the first free slot's encode into ``hdr_slot`` came out at
 -0.10 ns.
 
 Unit testbench
