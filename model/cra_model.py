@@ -9,7 +9,8 @@ WORD_BYTES = 16
 CHUNK_WORDS = 32
 LINE_BYTES = 64
 SLOTS = 64
-WINDOW = 4
+PAIR = 2
+SPAN = 8
 TAGS = 64
 MAX_CHUNKS = 64
 
@@ -98,8 +99,8 @@ class CommandWord:
         return self.chunks - 1
 
     @property
-    def window(self):
-        return min(WINDOW, self.chunks)
+    def admission_credits(self):
+        return min(PAIR, self.chunks)
 
     @property
     def total_bytes(self):
@@ -341,10 +342,12 @@ class _Command:
         self.in_flight = set()
         self.complete = set()
         self.data = {}
-        self.credits = word.window
+        self.reserved = word.admission_credits
         self.age = 0
         self.state = "open"
         self.owed = set()
+        self.closing_base = 0
+        self.owed_beyond = 0
         self.lines_queued = 0
         self.lines = []
         self.completion = None
@@ -494,7 +497,7 @@ class Block:
             elif word.tag in self.owner:
                 self._count("tag_busy_commands")
                 self.log.append(("command_dropped", "tag_busy_commands", value))
-            elif self.free_credits >= word.window:
+            elif self.free_credits >= word.admission_credits:
                 self._admit(word)
             else:
                 break
@@ -506,7 +509,7 @@ class Block:
         self._check_reuse(word.tag)
         self._serial += 1
         command = _Command(self._serial, word)
-        self.free_credits -= command.credits
+        self.free_credits -= command.reserved
         self.owner[word.tag] = command
         self.live.append(command)
         self.history.append(command)
@@ -543,14 +546,19 @@ class Block:
 
     def _start_chunk(self, port, tag, index):
         source = self.owner.get(tag, self._previous.get(tag))
-        if source is not None:
-            source.headers.add(index)
-            if source.state == "open" and source is self.owner.get(tag):
-                missing = [earlier for earlier in range(min(index - 2, source.chunks))
-                           if earlier not in source.delivered]
-                if missing:
-                    self._breach("window_rule", port, tag, index, missing[0])
         return _Chunk(port, tag, index, source)
+
+    def _offer_header(self, chunk):
+        # A chunk is offered once it reaches the head of its port.
+        source = chunk.source
+        if source is None:
+            return
+        if source.state == "open" and source is self.owner.get(chunk.tag):
+            missing = [earlier for earlier in range(min(chunk.index, source.chunks))
+                       if earlier not in source.headers]
+            if missing:
+                self._breach("chunk_order", chunk.port, chunk.tag, chunk.index, missing[0])
+        source.headers.add(chunk.index)
 
     def discard(self, tag, indices):
         """The decoder pool gives up chunks of the latest command with this tag."""
@@ -583,6 +591,8 @@ class Block:
             state = self.ports[number]
             while state.chunks:
                 chunk = state.chunks[0]
+                if chunk.outcome is None:
+                    self._offer_header(chunk)
                 if chunk.outcome in (None, "held"):
                     before = chunk.outcome
                     self._check_header(chunk)
@@ -606,12 +616,13 @@ class Block:
             outcome = "unknown_tag_chunks"
         elif command.state == "closing":
             outcome = "late_chunks"
-            command.owed.discard(chunk.index)
         elif chunk.index >= command.chunks:
             outcome = "index_range_chunks"
         elif chunk.index in command.received:
             outcome = "repeat_chunks"
-        elif chunk.index >= command.freed + WINDOW:
+        elif chunk.index >= command.freed + SPAN:
+            outcome = "held"
+        elif chunk.index >= command.freed + PAIR and self.free_credits == 0:
             outcome = "held"
 
         if outcome == chunk.outcome:
@@ -624,11 +635,18 @@ class Block:
             chunk.outcome = "dropped"
             self._count(outcome)
             if outcome == "late_chunks":
-                self._release_if_settled(command)
+                self._settle_late(command, chunk.index)
             return
 
+        # A pair chunk uses its reservation, a span chunk a credit of the pool.
+        if chunk.index < command.freed + PAIR:
+            if command.reserved == 0:
+                raise ModelError(f"tag {command.tag} chunk {chunk.index} has no reservation")
+            command.reserved -= 1
+        else:
+            self.free_credits -= 1
         if self.free_slots == 0:
-            raise ModelError("window chunk found no slot")
+            raise ModelError("accepted chunk found no slot")
         self.free_slots -= 1
         command.received.add(chunk.index)
         command.in_flight.add(chunk.index)
@@ -645,7 +663,6 @@ class Block:
 
         # A chunk of an ended command is freed at once and never sent.
         self.free_slots += 1
-        command.credits -= 1
         self.free_credits += 1
         self.log.append(("chunk_freed_after_timeout", chunk.tag, chunk.index))
         self._release_if_settled(command)
@@ -716,10 +733,12 @@ class Block:
         command.freed += 1
         self.free_slots += 1
 
-        # The credit stays while chunks beyond the window remain.
-        credits = min(WINDOW, command.chunks - command.freed)
-        self.free_credits += command.credits - credits
-        command.credits = credits
+        # The freed credit reserves the chunk that enters the pair, if it is still to come.
+        entering = index + PAIR
+        if entering < command.chunks and entering not in command.received:
+            command.reserved += 1
+        else:
+            self.free_credits += 1
 
     # Host port
 
@@ -808,16 +827,30 @@ class Block:
         self._previous[command.tag] = command
 
         self.free_slots += len(command.complete)
+        self.free_credits += len(command.complete) + command.reserved
         command.complete.clear()
         command.data.clear()
-        keep = len(command.in_flight)
-        self.free_credits += command.credits - keep
-        command.credits = keep
-        command.owed = set(range(command.chunks)) - command.received
+        command.reserved = 0
+
+        # Owed indices: a mask over the span and a count beyond it.
+        base = command.freed
+        if any(index >= base + SPAN for index in command.received):
+            raise ModelError(f"tag {command.tag} received a chunk beyond its span")
+        command.closing_base = base
+        command.owed = set(range(base, min(base + SPAN, command.chunks))) - command.received
+        command.owed_beyond = max(0, command.chunks - base - SPAN)
+        self._release_if_settled(command)
+
+    def _settle_late(self, command, index):
+        # A repeated late chunk beyond the mask settles one index early.
+        if index >= command.closing_base + SPAN:
+            command.owed_beyond = max(0, command.owed_beyond - 1)
+        else:
+            command.owed.discard(index)
         self._release_if_settled(command)
 
     def _release_if_settled(self, command):
-        if command.state != "closing" or command.owed or command.in_flight:
+        if command.state != "closing" or command.owed or command.owed_beyond or command.in_flight:
             return
         self._end_closing(command)
 
@@ -920,14 +953,16 @@ class Block:
 
     def check_invariants(self):
         used = sum(len(command.complete) + len(command.in_flight) for command in self.live)
-        held = sum(command.credits for command in self.live)
+        reserved = sum(command.reserved for command in self.live)
         if self.free_slots + used != SLOTS:
             raise ModelError(f"slots: {self.free_slots} free, {used} used")
-        if self.free_credits + held != SLOTS:
-            raise ModelError(f"credits: {self.free_credits} free, {held} held")
+        if self.free_slots != self.free_credits + reserved:
+            raise ModelError(f"credits: {self.free_slots} free slots, {self.free_credits} in the pool, "
+                             f"{reserved} reserved")
         for command in self.live:
-            occupied = len(command.complete) + len(command.in_flight)
-            if occupied > command.credits:
-                raise ModelError(f"tag {command.tag} holds {occupied} slots on {command.credits} credits")
-            if command.state == "open" and command.credits != min(WINDOW, command.chunks - command.freed):
-                raise ModelError(f"tag {command.tag} window credits {command.credits}")
+            pair = range(command.freed, min(command.freed + PAIR, command.chunks))
+            owed = sum(1 for index in pair if index not in command.received)
+            if command.state == "open" and command.reserved != owed:
+                raise ModelError(f"tag {command.tag} reserves {command.reserved}, its pair is owed {owed}")
+            if any(index >= command.freed + SPAN for index in command.complete | command.in_flight):
+                raise ModelError(f"tag {command.tag} holds a chunk beyond its span")

@@ -77,8 +77,8 @@ def test_command_word_round_trip():
         assert CommandWord.decode(value).encode() == value
 
 
-def test_window_credits_per_command():
-    assert [CommandWord(0, chunks).window for chunks in (1, 2, 3, 4, 5, 64)] == [1, 2, 3, 4, 4, 4]
+def test_admission_credits_per_command():
+    assert [CommandWord(0, chunks).admission_credits for chunks in (1, 2, 3, 8, 64)] == [1, 2, 2, 2, 2]
 
 
 # Completion entry
@@ -280,45 +280,137 @@ def test_payloads_interleave_only_at_payload_ends():
 
 # Admission and credits
 
-def test_admission_takes_window_credits():
+def test_admission_takes_pair_credits():
     block = Block()
     for tag, chunks in enumerate((1, 2, 3, 4, 5, 64)):
         admit(block, tag, chunks)
-    assert free_credits(block) == 64 - (1 + 2 + 3 + 4 + 4 + 4)
+    assert free_credits(block) == 64 - (1 + 2 + 2 + 2 + 2 + 2)
     assert open_commands(block) == 6
     assert free_slots(block) == 64
+    block.check_invariants()
 
 
 def test_admission_in_order_and_blocking():
     block = Block()
-    for tag in range(16):
+    for tag in range(32):
         admit(block, tag, 8)
     assert free_credits(block) == 0
-    admit(block, 20, 1)
+    admit(block, 40, 1)
     admit(block, 3, 2)
-    assert open_commands(block) == 16
-    assert block.tag_state(20) == "free"
+    assert open_commands(block) == 32
+    assert block.tag_state(40) == "free"
     assert len(block.pending_commands) == 2
 
-    # a freed slot's credit stays while chunks remain beyond the window
-    deliver(block, 0, [0, 1, 2, 3])
+    # a freed slot's credit reserves chunk 2, which is still to come
+    deliver(block, 0, [0, 1])
     assert free_credits(block) == 0
-    deliver(block, 0, [4])
+    assert block.tag_state(40) == "free"
+
+    # chunk 2 uses that reservation, and freeing chunk 1 lets chunk 3's credit go
+    deliver(block, 0, [2])
     assert free_credits(block) == 0
-    assert block.tag_state(20) == "open"
+    deliver(block, 0, [3])
+    assert free_credits(block) == 0
+    deliver(block, 1, [0])
+    assert free_credits(block) == 0
+    deliver(block, 0, [4, 5, 6, 7])
+    assert block.completions[0] == Completion(0, STATUS_DONE, 8, 4096)
+    assert block.tag_state(40) == "open"
     assert block.counter("tag_busy_commands") == 1
     assert not block.pending_commands
     block.check_invariants()
 
 
-def test_credit_return_follows_window():
+def test_credit_return_follows_pair():
+    # in index order, every freed slot reserves the chunk two ahead
     block = Block()
     admit(block, 9, 8)
     seen = []
     for index in range(8):
         deliver(block, 9, [index])
         seen.append(free_credits(block))
-    assert seen == [60, 60, 60, 60, 61, 62, 63, 64]
+        block.check_invariants()
+    assert seen == [62, 62, 62, 62, 62, 62, 63, 64]
+
+
+def test_whole_command_in_the_buffer_when_slots_are_free():
+    # the drain case: chunk 0 last, so all eight chunks are stored first
+    block = Block()
+    word = admit(block, 9, 8, offset=64)
+    deliver(block, 9, range(1, 8))
+    assert chunk_outcomes(block, 9) == ["stored"] * 7
+    assert free_credits(block) == 64 - 2 - 6
+    assert free_slots(block) == 64 - 7
+    assert block.host_output == []
+    block.check_invariants()
+    deliver(block, 9, [0])
+    assert all(got.same_as(want) for got, want in zip(block.host_output, command_lines(word)))
+    assert len(block.host_output) == len(command_lines(word))
+    assert free_credits(block) == free_slots(block) == 64
+
+
+def test_span_chunk_held_while_the_pool_is_empty():
+    block = Block()
+    for tag in range(32):
+        admit(block, tag, 8)
+    assert free_credits(block) == 0
+
+    # chunk 2 of tag 0 waits for a credit, and port 0 waits behind it
+    deliver(block, 0, [2], port=0)
+    deliver(block, 1, [0], port=0)
+    assert chunk_outcomes(block, 0) == ["held"]
+    assert chunk_outcomes(block, 1) == []
+    block.check_invariants()
+
+    # another command's chunk 6 is the first whose credit goes back to the
+    # pool, since chunk 8 is out of range, and chunk 2 takes it at once
+    for index in range(6):
+        deliver(block, 5, [index], port=1)
+    assert free_credits(block) == 0
+    assert chunk_outcomes(block, 0) == ["held"]
+    deliver(block, 5, [6], port=1)
+    assert chunk_outcomes(block, 0) == ["held", "stored"]
+    assert chunk_outcomes(block, 1) == ["stored"]
+    assert free_credits(block) == 0
+    deliver(block, 5, [7], port=1)
+    assert block.completions == [Completion(5, STATUS_DONE, 8, 4096)]
+    assert free_credits(block) == 1
+    block.check_invariants()
+
+
+def test_pair_moving_onto_a_held_chunk_accepts_it():
+    block = Block()
+    for tag in range(32):
+        admit(block, tag, 8, offset=64)
+    deliver(block, 0, [0], port=1)
+    deliver(block, 0, [2], port=0)
+    assert chunk_outcomes(block, 0) == ["stored", "held"]
+
+    # chunk 1 completes payload 1, chunk 0 is freed and its credit goes to chunk 2
+    deliver(block, 0, [1], port=1)
+    assert chunk_outcomes(block, 0) == ["stored", "held", "stored", "stored"]
+    assert free_credits(block) == 0
+    block.check_invariants()
+
+
+def test_chunk_at_base_plus_eight_is_held():
+    # chunk 0 starts first on port 1 and finishes last
+    block = Block()
+    word = admit(block, 5, 12, offset=64)
+    first = decoder_words(5, 0)
+    block.words(1, first[:1])
+    deliver(block, 5, range(1, 9))
+    assert chunk_outcomes(block, 5) == ["stored"] * 8 + ["held"]
+    block.check_invariants()
+
+    # payloads 0 and 1 free chunk 0, and the span moves onto chunk 8
+    block.words(1, first[1:])
+    assert chunk_outcomes(block, 5)[-1] == "stored"
+    deliver(block, 5, range(9, 12))
+    assert all(got.same_as(want) for got, want in zip(block.host_output, command_lines(word)))
+    assert block.completions == [Completion(5, STATUS_DONE, 12, 6144)]
+    assert free_credits(block) == free_slots(block) == 64
+    assert block.obligation_breaches == []
 
 
 # Errors
@@ -399,7 +491,7 @@ def test_reserved_bits_outrank_a_closing_tag():
 
 def test_dropped_commands_taken_at_once_without_credits():
     block = Block()
-    for tag in range(16):
+    for tag in range(32):
         admit(block, tag, 8)
     assert free_credits(block) == 0
 
@@ -443,37 +535,39 @@ def test_framing_first_inside_chunk_is_data():
     assert all(got.same_as(want) for got, want in zip(block.host_output, command_lines(word)))
 
 
-# Window
+# Reserved pair and acceptance span
 
-def test_chunk_beyond_window_is_held():
+def test_chunk_beyond_span_is_held():
     block = Block()
-    word = admit(block, 5, 8)
-    deliver(block, 5, [4, 1], port=0)
+    word = admit(block, 5, 12)
+    deliver(block, 5, [8, 1], port=0)
     assert chunk_outcomes(block, 5) == ["held"]
     assert free_slots(block) == 64
 
-    # sending chunk 0 moves the window, then chunk 1 behind it goes in
+    # sending chunk 0 moves the span, then chunk 1 behind it goes in
     deliver(block, 5, [0], port=1)
     assert chunk_outcomes(block, 5) == ["held", "stored", "stored", "stored"]
     assert free_slots(block) == 63
-    deliver(block, 5, [2, 3, 5, 6, 7], port=2)
+    deliver(block, 5, [2, 3, 4, 5, 6, 7, 9, 10, 11], port=2)
     assert all(got.same_as(want) for got, want in zip(block.host_output, command_lines(word)))
-    assert block.completions[-1] == Completion(5, STATUS_DONE, 8, 4096)
+    assert block.completions[-1] == Completion(5, STATUS_DONE, 12, 6144)
 
 
-def test_window_rule_is_i_minus_3():
-    # chunk 4 after chunk 0 alone stalls the port when a payload spans chunks 0 and 1
+def test_spanning_payload_needs_index_order():
+    # chunk 8 before chunk 1 stalls the port when a payload spans chunks 0 and 1
     stalled = Block()
-    admit(stalled, 5, 8, offset=64)
-    deliver(stalled, 5, [0, 4, 1], port=0)
+    admit(stalled, 5, 12, offset=64)
+    deliver(stalled, 5, [0, 8, 1], port=0)
     assert chunk_outcomes(stalled, 5) == ["stored", "held"]
     assert len(stalled.host_output) == 7
+    assert breaches(stalled, "chunk_order") == [("chunk_order", 0, 5, 8, 1)]
 
-    # after chunks 0 and 1 it goes straight in
+    # in index order it goes straight in
     allowed = Block()
-    admit(allowed, 5, 8, offset=64)
-    deliver(allowed, 5, [0, 1, 4], port=0)
-    assert chunk_outcomes(allowed, 5) == ["stored", "stored", "stored"]
+    admit(allowed, 5, 12, offset=64)
+    deliver(allowed, 5, range(9), port=0)
+    assert chunk_outcomes(allowed, 5) == ["stored"] * 9
+    assert allowed.obligation_breaches == []
 
 
 # Progress timeout
@@ -555,29 +649,69 @@ def test_done_sending_command_does_not_age():
 def test_partial_command_timeout_reports_sent_bytes():
     block = Block()
     block.write("timeout", 2000)
-    admit(block, 5, 8, offset=64)
-    deliver(block, 5, [0, 4, 1], port=0)
+    admit(block, 5, 12, offset=64)
+    deliver(block, 5, [0, 8, 1], port=0)
     deliver(block, 5, [2, 3], port=1)
     assert free_slots(block) == 61
     block.advance(2000)
     assert block.completions == [Completion(5, STATUS_TIMEOUT, 0, 448)]
 
-    # the held chunk and the one behind it are late now
+    # the held chunk 8 and chunk 1 behind it are late now, which leaves
+    # chunks 4 to 7 owed in the mask and three beyond it
     assert block.counter("late_chunks") == 2
+    command = block.command_for(5)
+    assert (command.owed, command.owed_beyond) == ({4, 5, 6, 7}, 3)
     assert block.read("status") == 64 | 64 << 8
     assert block.tag_state(5) == "closing"
 
     block.command(CommandWord(5, 1))
     assert block.counter("tag_busy_commands") == 1
-    deliver(block, 5, [5, 6], port=2)
+    deliver(block, 5, [4, 5, 6, 7, 9, 10], port=2)
     assert block.tag_state(5) == "closing"
-    deliver(block, 5, [7], port=2)
-    assert block.counter("late_chunks") == 5
+    deliver(block, 5, [11], port=2)
+    assert block.counter("late_chunks") == 9
     assert block.tag_state(5) == "free"
     admit(block, 5, 1)
     assert block.tag_state(5) == "open"
     assert len(block.host_output) == 7
     block.check_invariants()
+
+
+def test_closing_mask_and_count():
+    block = Block()
+    block.write("timeout", 100)
+    admit(block, 7, 20)
+    deliver(block, 7, [0, 1, 2, 4], port=0)
+    block.advance(100)
+    assert block.completions == [Completion(7, STATUS_TIMEOUT, 3, 1536)]
+    command = block.command_for(7)
+    assert (command.closing_base, command.owed, command.owed_beyond) == (3, {3, 5, 6, 7, 8, 9, 10}, 9)
+
+    # an index that was not owed settles nothing, an owed one once
+    deliver(block, 7, [2, 4], port=1)
+    deliver(block, 7, [3, 3], port=1)
+    assert command.owed == {5, 6, 7, 8, 9, 10}
+    deliver(block, 7, range(5, 11), port=1)
+    assert block.tag_state(7) == "closing"
+    deliver(block, 7, range(11, 19), port=1)
+    assert block.tag_state(7) == "closing"
+    deliver(block, 7, [19], port=1)
+    assert block.tag_state(7) == "free"
+    assert block.counter("late_chunks") == 4 + 6 + 9
+    assert block.read("status") == 64 | 64 << 8
+
+
+def test_repeated_late_chunk_beyond_the_mask_settles_early():
+    block = Block()
+    block.write("timeout", 100)
+    admit(block, 7, 10)
+    block.advance(100)
+    command = block.command_for(7)
+    assert (command.owed, command.owed_beyond) == (set(range(8)), 2)
+    deliver(block, 7, range(8), port=0)
+    deliver(block, 7, [8, 8], port=0)
+    assert block.tag_state(7) == "free"
+    assert block.counter("late_chunks") == 10
 
 
 def test_chunk_in_flight_at_expiry_and_tag_reuse():
@@ -763,17 +897,17 @@ def test_timeouts_counted_per_command():
 def test_timeout_frees_credits_for_waiting_command():
     block = Block()
     block.write("timeout", 100)
-    for tag in range(16):
+    for tag in range(32):
         admit(block, tag, 8)
     admit(block, 40, 4)
     assert block.tag_state(40) == "free"
     block.advance(100)
-    assert block.counter("timeouts") == 16
+    assert block.counter("timeouts") == 32
     assert block.tag_state(40) == "open"
     block.advance(99)
     assert block.tag_state(40) == "open"
     block.advance(1)
-    assert block.counter("timeouts") == 17
+    assert block.counter("timeouts") == 33
 
 
 # Resets
@@ -783,8 +917,8 @@ def test_datapath_reset_drops_everything_and_keeps_configuration():
     block.write("timeout", 777)
     admit(block, 1, 8)
     deliver(block, 1, [0, 2])
-    deliver(block, 30, [0])
-    for tag in range(2, 17):
+    deliver(block, 40, [0])
+    for tag in range(2, 33):
         admit(block, tag, 8)
     admit(block, 40, 4)
     assert block.tag_state(40) == "free"
@@ -798,7 +932,7 @@ def test_datapath_reset_drops_everything_and_keeps_configuration():
 
     # the command still offered at the port goes in after the reset
     assert block.tag_state(40) == "open"
-    assert block.read("status") == 64 | 60 << 8 | 1 << 16
+    assert block.read("status") == 64 | 62 << 8 | 1 << 16
 
     deliver(block, 1, [1])
     assert block.counter("unknown_tag_chunks") == 1
@@ -869,10 +1003,10 @@ def test_ring_errors(op, address):
 
 def test_status_register_fields():
     block = Block()
-    admit(block, 1, 8)
+    admit(block, 1, 8, offset=64)
     admit(block, 2, 2)
-    deliver(block, 1, [1, 2])
-    assert block.read("status") == 62 | (64 - 6) << 8 | 2 << 16
+    deliver(block, 1, [0, 2])
+    assert block.read("status") == 62 | (64 - 5) << 8 | 2 << 16
 
 
 def test_counter_clear_returns_old_value():
@@ -930,30 +1064,29 @@ def breaches(block, rule):
     return [entry for entry in block.obligation_breaches if entry[0] == rule]
 
 
-def test_window_rule_breach_is_flagged():
+def test_chunk_order_breach_is_flagged():
     block = Block()
-    admit(block, 5, 8, offset=64)
+    admit(block, 5, 12, offset=64)
     deliver(block, 5, [0, 1], port=0)
-    deliver(block, 5, [5], port=1)
-    assert block.obligation_breaches == [("window_rule", 1, 5, 5, 2)]
-    deliver(block, 5, [2, 3], port=2)
-    deliver(block, 5, [7], port=3)
-    assert block.obligation_breaches[1] == ("window_rule", 3, 5, 7, 4)
+    deliver(block, 5, [3], port=1)
+    assert block.obligation_breaches == [("chunk_order", 1, 5, 3, 2)]
+    deliver(block, 5, [2], port=2)
+    deliver(block, 5, [11], port=3)
+    assert block.obligation_breaches[1] == ("chunk_order", 3, 5, 11, 4)
 
-    # the block goes on as specified: chunk 7 waits until chunk 4 moves the window
+    # the block goes on as specified: chunk 11 waits until the span reaches it
     assert chunk_outcomes(block, 5)[-1] == "held"
-    deliver(block, 5, [4, 6], port=0)
+    deliver(block, 5, range(4, 11), port=0)
     assert len(block.obligation_breaches) == 2
-    assert block.completions == [Completion(5, STATUS_DONE, 8, 4096)]
+    assert block.completions == [Completion(5, STATUS_DONE, 12, 6144)]
 
-    # a chunk still waiting at a port has not been delivered
+    # a chunk still waiting behind a held one has not started
     stalled = Block()
-    admit(stalled, 6, 8, offset=64)
-    deliver(stalled, 6, [0, 4, 1], port=0)
-    assert stalled.obligation_breaches == [("window_rule", 0, 6, 4, 1)]
+    admit(stalled, 6, 12, offset=64)
+    deliver(stalled, 6, [0, 8, 1], port=0)
+    assert stalled.obligation_breaches == [("chunk_order", 0, 6, 8, 1)]
     deliver(stalled, 6, [2], port=1)
-    deliver(stalled, 6, [5], port=2)
-    assert stalled.obligation_breaches[1] == ("window_rule", 2, 6, 5, 1)
+    assert stalled.obligation_breaches[1] == ("chunk_order", 1, 6, 2, 1)
 
 
 def test_command_for_busy_tag_is_flagged():
@@ -1096,21 +1229,20 @@ def test_ring_reset_cancels_request_in_flight():
 
 # Sixteen-channel traffic
 
-def run_traffic(seed, commands=16, lag=3, offsets=(0, 64, 128, 448), sizes=(512,)):
+def run_traffic(seed, commands=16, chunks=8, in_order=True, offsets=(0, 64, 128, 448), sizes=(512,)):
     generator = random.Random(seed)
     block = Block()
     for tag in range(commands):
-        admit(block, tag, 8, generator.choice(offsets), generator.choice(sizes))
+        admit(block, tag, chunks, generator.choice(offsets), generator.choice(sizes))
     started = {tag: set() for tag in range(commands)}
-    done = {tag: set() for tag in range(commands)}
     busy = [None] * 8
-    remaining = commands * 8
+    remaining = commands * chunks
     while remaining:
         for port in range(8):
             if busy[port] is None:
-                eligible = [(tag, index) for tag in range(commands) for index in range(8)
+                eligible = [(tag, index) for tag in range(commands) for index in range(chunks)
                             if index not in started[tag]
-                            and all(earlier in done[tag] for earlier in range(index - lag + 1))]
+                            and (not in_order or all(earlier in started[tag] for earlier in range(index)))]
                 if eligible and generator.random() < 0.7:
                     tag, index = generator.choice(eligible)
                     started[tag].add(index)
@@ -1119,17 +1251,20 @@ def run_traffic(seed, commands=16, lag=3, offsets=(0, 64, 128, 448), sizes=(512,
                 tag, index, queue = busy[port]
                 block.words(port, [queue.pop(0)])
                 if not queue:
-                    done[tag].add(index)
                     busy[port] = None
                     remaining -= 1
                     block.check_invariants()
     return block
 
 
-def test_sixteen_channel_traffic():
-    block = run_traffic(seed=11)
-    assert "held" not in [entry[4] for entry in block.log if entry[0] == "chunk"]
-    assert len(block.completions) == 16
+def traffic_holds(block):
+    return [entry for entry in block.log if entry[0] == "chunk" and entry[4] == "held"]
+
+
+@pytest.mark.parametrize("commands", [16, 32])
+def test_sixteen_channel_traffic(commands):
+    block = run_traffic(seed=11, commands=commands)
+    assert len(block.completions) == commands
     assert all(entry.status == STATUS_DONE and entry.bytes == 4096 for entry in block.completions)
     for command in block.history:
         assert len(command.lines) == 64
@@ -1139,21 +1274,23 @@ def test_sixteen_channel_traffic():
     assert block.obligation_breaches == []
 
 
-def test_traffic_with_unaligned_offsets_never_holds():
-    block = run_traffic(seed=5, commands=8, offsets=(16, 63, 200, 511), sizes=(256, 512))
-    assert "held" not in [entry[4] for entry in block.log if entry[0] == "chunk"]
+def test_traffic_with_unaligned_offsets_and_long_commands():
+    block = run_traffic(seed=5, commands=32, chunks=12, offsets=(16, 63, 200, 511), sizes=(256, 512))
+    assert traffic_holds(block)
+    assert len(block.completions) == 32
     for command in block.history:
-        assert len(command.lines) == 65
+        assert len(command.lines) == 97
         assert all(got.same_as(want) for got, want in zip(block.lines_for(command.tag), command_lines(command.word)))
+    assert block.read("status") == 64 | 64 << 8
     assert block.obligation_breaches == []
 
 
 def test_traffic_breaking_the_rule_stalls_until_timeout():
-    block = run_traffic(seed=2, commands=4, lag=6)
-    assert "held" in [entry[4] for entry in block.log if entry[0] == "chunk"]
-    assert block.completions == []
-    assert breaches(block, "window_rule")
-    assert {entry[0] for entry in block.obligation_breaches} == {"window_rule"}
+    block = run_traffic(seed=2, commands=4, chunks=12, in_order=False)
+    assert traffic_holds(block)
+    assert len(block.completions) < 4
+    assert breaches(block, "chunk_order")
+    assert {entry[0] for entry in block.obligation_breaches} == {"chunk_order"}
 
     block.advance(TIMEOUT_DEFAULT)
     assert len(block.completions) == 4
