@@ -1,15 +1,20 @@
 -- Mebsuta-CRA admission and release, message level
 
 const
-  WINDOW: 2;
-  -- Chunk i may start once every chunk up to i-LAG is delivered. LAG is
-  -- WINDOW-1 for the rule we keep, and WINDOW for the plan's first rule.
-  LAG: 1;
+  -- Reserved pair and acceptance span, 2 and 8 chunks at full size.
+  PAIR: 2;
+  SPAN: 3;
+  -- The pool starts each command's chunks in index order. Set false to let
+  -- it start them in any order.
+  IN_ORDER: true;
+  -- The closing state counts the owed indices beyond its mask. Set false to
+  -- keep the mask alone.
+  CLOSING_COUNTS: true;
   SLOTS: 3;
   PORTS: 2;
   TAGS: 2;
   COMMANDS: 3;
-  MAX_CHUNKS: 3;
+  MAX_CHUNKS: 4;
   PORT_DEPTH: 2;
   -- The source reuses a timed-out tag only after the pool has delivered or
   -- discarded the old command's chunks, and after tag_clear if it discarded
@@ -19,7 +24,12 @@ const
   -- the pool has delivered or discarded the old command's chunks. Set false
   -- to let it reuse the tag at once.
   RESET_WAITS: true;
-  RESETS: 1;
+  -- faults: chunks the pool loses, progress timeouts, datapath resets
+  LOSSES: 0;
+  TIMEOUTS: false;
+  RESETS: 0;
+  -- every state can still reach the idle state
+  REACH_IDLE: true;
 
 type
   SlotId: scalarset(SLOTS);
@@ -33,6 +43,8 @@ type
   CreditCount: 0..SLOTS;
   FifoCount: 0..PORT_DEPTH;
   FifoIndex: 0..PORT_DEPTH-1;
+  PairCount: 0..PAIR;
+  MaskIndex: 0..SPAN-1;
 
   SlotState: enum { SlotFree, SlotWriting, SlotDropOnDone, SlotStored };
   TagState: enum { TagFree, TagOpen, TagClosing };
@@ -53,8 +65,12 @@ type
     aligned: boolean;
     base: Position;
     payload: Position;
-    credits: CreditCount;
+    reserved: PairCount;
     received: array [Index] of boolean;
+    -- closing state, fixed at the timeout
+    closing_base: Position;
+    mask: array [MaskIndex] of boolean;
+    count: 0..MAX_CHUNKS;
   end;
 
   Chunk: record
@@ -81,8 +97,7 @@ type
   end;
 
 var
-  faults: boolean;
-  lost_chunks: 0..1;
+  lost_chunks: 0..LOSSES;
   resets: 0..RESETS;
   slots: array [SlotId] of Slot;
   tags: array [TagId] of TagEntry;
@@ -119,9 +134,23 @@ begin
   if aligned then return k + 1; else return k; endif;
 end;
 
-function window_credits(n: ChunkCount; base: Position): CreditCount;
+function admission_credits(n: ChunkCount): PairCount;
 begin
-  if n - base < WINDOW then return n - base; else return WINDOW; endif;
+  if n < PAIR then return n; else return PAIR; endif;
+end;
+
+-- chunks of the reserved pair that have not arrived
+function pair_owed(t: TagId): PairCount;
+var n: PairCount;
+begin
+  n := 0;
+  for i: Index do
+    if i >= tags[t].base & i < tags[t].base + PAIR & i < tags[t].chunks
+       & !tags[t].received[i] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 function stored(t: TagId; i: Index): boolean;
@@ -191,14 +220,32 @@ begin
   return commands[ports[p].fifo[0].command].tag;
 end;
 
-function head_takes_slot(p: PortId): boolean;
+function head_new(p: PortId): boolean;
 var t: TagId; i: Index;
 begin
   if ports[p].count = 0 | ports[p].writing then return false; endif;
   t := head_tag(p);
   i := ports[p].fifo[0].index;
-  return tags[t].state = TagOpen & i < tags[t].chunks & !tags[t].received[i]
-         & i < tags[t].base + WINDOW;
+  return tags[t].state = TagOpen & i < tags[t].chunks & !tags[t].received[i];
+end;
+
+function head_in_pair(p: PortId): boolean;
+begin
+  return head_new(p) & ports[p].fifo[0].index < tags[head_tag(p)].base + PAIR;
+end;
+
+function head_in_span(p: PortId): boolean;
+var i: Index; base: Position;
+begin
+  if !head_new(p) then return false; endif;
+  i := ports[p].fifo[0].index;
+  base := tags[head_tag(p)].base;
+  return i >= base + PAIR & i < base + SPAN;
+end;
+
+function head_takes_slot(p: PortId): boolean;
+begin
+  return head_in_pair(p) | (head_in_span(p) & free_credits > 0);
 end;
 
 function head_dropped(p: PortId): boolean;
@@ -211,36 +258,32 @@ begin
   return i >= tags[t].chunks | tags[t].received[i];
 end;
 
-function drop_on_done_slots(): CreditCount;
+function free_slots(): CreditCount;
 var n: CreditCount;
 begin
   n := 0;
   for s: SlotId do
-    if slots[s].state = SlotDropOnDone then n := n + 1; endif;
+    if slots[s].state = SlotFree then n := n + 1; endif;
   endfor;
   return n;
 end;
 
-function live_slots(t: TagId): CreditCount;
-var n: CreditCount;
-begin
-  n := 0;
-  for s: SlotId do
-    if (slots[s].state = SlotStored | slots[s].state = SlotWriting) & slots[s].tag = t then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
-function open_credits(): CreditCount;
-var n: 0..SLOTS*TAGS;
+function unused_reservations(): 0..PAIR*TAGS;
+var n: 0..PAIR*TAGS;
 begin
   n := 0;
   for t: TagId do
-    if tags[t].state = TagOpen then n := n + tags[t].credits; endif;
+    if tags[t].state = TagOpen then n := n + tags[t].reserved; endif;
   endfor;
   return n;
+end;
+
+function mask_clear(t: TagId): boolean;
+begin
+  for m: MaskIndex do
+    if tags[t].mask[m] then return false; endif;
+  endfor;
+  return true;
 end;
 
 function quiescent(): boolean;
@@ -304,29 +347,26 @@ end;
 
 -- Start state
 
-ruleset with_faults: boolean do
-  startstate "reset"
-    undefine slots;
-    undefine tags;
-    undefine ports;
-    undefine commands;
-    undefine packer_tag;
-    for s: SlotId do slots[s].state := SlotFree; endfor;
-    for t: TagId do tags[t].state := TagFree; endfor;
-    for p: PortId do
-      ports[p].count := 0;
-      ports[p].writing := false;
-    endfor;
-    for c: CommandId do commands[c].state := Unissued; endfor;
-    faults := with_faults;
-    lost_chunks := 0;
-    resets := 0;
-    free_credits := SLOTS;
-    command_port := 0;
-    issued := 0;
-    packer_busy := false;
+startstate "reset"
+  undefine slots;
+  undefine tags;
+  undefine ports;
+  undefine commands;
+  undefine packer_tag;
+  for s: SlotId do slots[s].state := SlotFree; endfor;
+  for t: TagId do tags[t].state := TagFree; endfor;
+  for p: PortId do
+    ports[p].count := 0;
+    ports[p].writing := false;
+  endfor;
+  for c: CommandId do commands[c].state := Unissued; endfor;
+  lost_chunks := 0;
+  resets := 0;
+  free_credits := SLOTS;
+  command_port := 0;
+  issued := 0;
+  packer_busy := false;
   endstartstate;
-endruleset;
 
 -- Command source
 
@@ -364,7 +404,7 @@ endrule;
 rule "command port admits a command"
   command_port < issued
   & tags[commands[command_port].tag].state = TagFree
-  & free_credits >= window_credits(commands[command_port].chunks, 0)
+  & free_credits >= admission_credits(commands[command_port].chunks)
 ==>
 var t: TagId; c: CommandId;
 begin
@@ -376,25 +416,26 @@ begin
   tags[t].aligned := commands[c].aligned;
   tags[t].base := 0;
   tags[t].payload := 0;
-  tags[t].credits := window_credits(commands[c].chunks, 0);
+  tags[t].reserved := admission_credits(commands[c].chunks);
   for i: Index do tags[t].received[i] := false; endfor;
-  free_credits := free_credits - tags[t].credits;
+  free_credits := free_credits - tags[t].reserved;
   commands[c].state := Admitted;
   command_port := command_port + 1;
 endrule;
 
 -- Decoder pool
--- The pool sends only chunks of commands whose word the block has taken, in
--- any order that keeps the window rule, onto any port with room.
+-- The pool sends only chunks of commands whose word the block has taken,
+-- each command's in index order, onto any port with room. A lost chunk
+-- counts as started, so the pool goes on with the chunks after it.
 
 ruleset c: CommandId; i: Index; p: PortId do
   rule "pool starts a chunk"
     c < command_port & commands[c].state != Retired
     & i < commands[c].chunks & commands[c].pool[i] = InPool
     & ports[p].count < PORT_DEPTH
-    & forall j: Index do
-        (j + LAG <= i) -> commands[c].pool[j] = Delivered
-      endforall
+    & (IN_ORDER -> forall j: Index do
+                      j < i -> commands[c].pool[j] != InPool
+                    endforall)
   ==>
   begin
     ports[p].fifo[ports[p].count].command := c;
@@ -406,13 +447,13 @@ endruleset;
 
 ruleset c: CommandId; i: Index do
   rule "pool loses a chunk"
-    faults & lost_chunks = 0
+    lost_chunks < LOSSES
     & c < command_port & commands[c].state != Retired
     & i < commands[c].chunks & commands[c].pool[i] = InPool
   ==>
   begin
     commands[c].pool[i] := Lost;
-    lost_chunks := 1;
+    lost_chunks := lost_chunks + 1;
     retire(c);
   endrule;
 
@@ -434,7 +475,7 @@ endruleset;
 -- with the chunks it still holds, whose tags are now free.
 
 rule "datapath reset"
-  faults & resets < RESETS & issued > 0
+  resets < RESETS & issued > 0
 ==>
 begin
   resets := resets + 1;
@@ -472,8 +513,15 @@ ruleset p: PortId do
 
     -- late chunk of a closing tag
     if tags[t].state = TagClosing & i < tags[t].chunks then
+      if i >= tags[t].closing_base + SPAN then
+        if tags[t].count > 0 then tags[t].count := tags[t].count - 1; endif;
+      elsif i >= tags[t].closing_base then
+        tags[t].mask[i % SPAN] := false;
+      endif;
       tags[t].received[i] := true;
-      if !owed(t) then
+      assert (mask_clear(t) & tags[t].count = 0) = !owed(t)
+        "closing state ends when every owed chunk has arrived";
+      if mask_clear(t) & tags[t].count = 0 then
         owner := tags[t].owner;
         ended := true;
         commands[owner].cleared := true;
@@ -495,6 +543,12 @@ ruleset p: PortId; s: SlotId do
     head := ports[p].fifo[0];
     t := commands[head.command].tag;
     assert tags[t].owner = head.command "old command's chunk accepted for a new command";
+    if head.index < tags[t].base + PAIR then
+      assert tags[t].reserved > 0 "pair chunk without a reservation";
+      tags[t].reserved := tags[t].reserved - 1;
+    else
+      free_credits := free_credits - 1;
+    endif;
     slots[s].state := SlotWriting;
     slots[s].tag := t;
     slots[s].index := head.index;
@@ -522,8 +576,9 @@ ruleset p: PortId; s: SlotId do
   endrule;
 endruleset;
 
--- A window chunk must always find a slot, since admission reserved it.
-invariant "window chunk finds a free slot"
+-- A chunk that may be accepted always finds a slot, since a pair chunk has
+-- its reservation and a span chunk its pool credit.
+invariant "accepted chunk finds a free slot"
   forall p: PortId do
     head_takes_slot(p) -> exists s: SlotId do slots[s].state = SlotFree endexists
   endforall;
@@ -545,7 +600,7 @@ endruleset;
 rule "host accepts the payload"
   packer_busy
 ==>
-var t: TagId; c: CommandId; k: Position; found: 0..SLOTS; new_base: Position; credits: CreditCount;
+var t: TagId; c: CommandId; k: Position; found: 0..SLOTS; new_base: Position; entering: 0..MAX_CHUNKS+PAIR;
 begin
   t := packer_tag;
   assert tags[t].state = TagOpen "packer holds a command that is not open";
@@ -569,23 +624,29 @@ begin
   commands[c].host_next := k + 1;
 
   -- release
+  -- The freed slot's credit becomes the reservation of the chunk entering
+  -- the pair, if that chunk is still to come, and goes to the pool otherwise.
   new_base := base_after(k, tags[t].aligned);
   for s: SlotId do
     if slots[s].state = SlotStored & slots[s].tag = t & slots[s].index < new_base then
+      entering := slots[s].index + PAIR;
+      if entering < tags[t].chunks & !tags[t].received[entering] then
+        tags[t].reserved := tags[t].reserved + 1;
+      else
+        free_credits := free_credits + 1;
+      endif;
       free_slot(s);
     endif;
   endfor;
   tags[t].base := new_base;
   tags[t].payload := k + 1;
-  credits := window_credits(tags[t].chunks, new_base);
-  free_credits := free_credits + tags[t].credits - credits;
-  tags[t].credits := credits;
   packer_busy := false;
   undefine packer_tag;
 
   -- completion after the last payload
   if k + 1 = payload_count(tags[t].chunks, tags[t].aligned) then
     assert commands[c].state = Admitted "second completion for a command";
+    assert tags[t].reserved = 0 "completed command keeps a reservation";
     commands[c].state := Completed;
     commands[c].cleared := true;
     free_tag(t);
@@ -594,32 +655,48 @@ begin
 endrule;
 
 -- Progress timeout
--- Only a command waiting for a missing chunk ages, and only when faults are
--- on, so the fault-free runs show that the window rule alone completes
--- every command.
+-- Only a command waiting for a missing chunk ages. Runs without timeouts
+-- show that the admission rule alone completes every command.
 
 ruleset t: TagId do
   rule "progress timeout ends a command"
-    faults & tags[t].state = TagOpen & !(packer_busy & packer_tag = t) & !payload_ready(t)
+    TIMEOUTS & tags[t].state = TagOpen & !(packer_busy & packer_tag = t) & !payload_ready(t)
   ==>
-  var c: CommandId; writing: CreditCount;
+  var c: CommandId; stored_chunks: CreditCount;
   begin
     c := tags[t].owner;
-    writing := 0;
+    stored_chunks := 0;
     for s: SlotId do
       if slots[s].state = SlotStored & slots[s].tag = t then
         free_slot(s);
+        stored_chunks := stored_chunks + 1;
       elsif slots[s].state = SlotWriting & slots[s].tag = t then
         slots[s].state := SlotDropOnDone;
-        writing := writing + 1;
       endif;
     endfor;
-    assert writing <= tags[t].credits "writing chunks exceed the window credits";
-    free_credits := free_credits + tags[t].credits - writing;
-    tags[t].credits := 0;
+    free_credits := free_credits + tags[t].reserved + stored_chunks;
+    tags[t].reserved := 0;
+
+    -- owed indices, a mask over the span and a count beyond it
+    tags[t].closing_base := tags[t].base;
+    tags[t].count := 0;
+    for m: MaskIndex do tags[t].mask[m] := false; endfor;
+    for i: Index do
+      if i >= tags[t].base & !tags[t].received[i] & i < tags[t].chunks then
+        if i < tags[t].base + SPAN then
+          tags[t].mask[i % SPAN] := true;
+        elsif CLOSING_COUNTS then
+          tags[t].count := tags[t].count + 1;
+        endif;
+      endif;
+      assert (tags[t].received[i] & i < tags[t].chunks) -> i < tags[t].base + SPAN
+        "chunk beyond the span arrived before the timeout";
+    endfor;
     commands[c].state := Completed;
     commands[c].timed_out := true;
     tags[t].state := TagClosing;
+    assert (mask_clear(t) & tags[t].count = 0) = !owed(t)
+      "closing state ends when every owed chunk has arrived";
     if !owed(t) then
       commands[c].cleared := true;
       free_tag(t);
@@ -629,7 +706,7 @@ ruleset t: TagId do
 
   -- The ring clears a closing tag only once the pool holds none of its chunks.
   rule "ring writes tag_clear"
-    faults & tags[t].state = TagClosing & !in_pool(tags[t].owner)
+    TIMEOUTS & tags[t].state = TagClosing & !in_pool(tags[t].owner)
   ==>
   var c: CommandId;
   begin
@@ -639,6 +716,28 @@ ruleset t: TagId do
     retire(c);
   endrule;
 endruleset;
+
+-- Cases the run must reach
+-- rumur counts a cover that is never hit as an error, so each cover is
+-- taken as hit in a run whose sizes or faults rule its case out. With one
+-- tag and three slots the pool is empty only when the whole span is in.
+
+cover "span chunk held for an empty pool"
+  MAX_CHUNKS <= PAIR | TAGS = 1
+  | exists p: PortId do head_in_span(p) & free_credits = 0 endexists;
+
+cover "chunk held beyond the span"
+  MAX_CHUNKS <= SPAN
+  | exists p: PortId do
+    head_new(p) & ports[p].fifo[0].index >= tags[head_tag(p)].base + SPAN
+  endexists;
+
+cover "every slot holds a chunk"
+  free_slots() = 0;
+
+cover "closing tag owed chunks beyond its mask"
+  !TIMEOUTS | MAX_CHUNKS <= SPAN
+  | exists t: TagId do tags[t].state = TagClosing & tags[t].count > 0 endexists;
 
 rule "idle after the last command"
   quiescent()
@@ -667,24 +766,22 @@ invariant "closing tag keeps no stored chunk"
     -> tags[slots[s].tag].state = TagOpen
   endforall;
 
-invariant "stored chunk lies in its window"
+invariant "stored chunk lies in its span"
   forall s: SlotId do
     (slots[s].state = SlotStored | slots[s].state = SlotWriting)
     -> (slots[s].index >= tags[slots[s].tag].base
-        & slots[s].index < tags[slots[s].tag].base + WINDOW
+        & slots[s].index < tags[slots[s].tag].base + SPAN
         & slots[s].owner = tags[slots[s].tag].owner)
   endforall;
 
 -- Credits
 
 invariant "credit conservation"
-  free_credits + open_credits() + drop_on_done_slots() = SLOTS;
+  free_slots() = free_credits + unused_reservations();
 
-invariant "open command holds its window credits"
+invariant "open command reserves its pair"
   forall t: TagId do
-    tags[t].state = TagOpen
-    -> (tags[t].credits = window_credits(tags[t].chunks, tags[t].base)
-        & live_slots(t) <= tags[t].credits)
+    tags[t].state = TagOpen -> tags[t].reserved = pair_owed(t)
   endforall;
 
 -- Completion
@@ -697,4 +794,4 @@ invariant "completed command received every payload"
 
 -- Every admitted command completes or times out, and every chunk drains.
 liveness "all commands finish"
-  quiescent();
+  !REACH_IDLE | quiescent();
