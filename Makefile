@@ -10,6 +10,7 @@ help:
 	@echo "make test      model tests and unit testbenches"
 	@echo "make bench     sign-off's design and bench checks on the RTL"
 	@echo "make model     Murphi model check of the protocol (outside CI)"
+	@echo "make model-messages  message model runs alone"
 	@echo "make place     flow through detailed placement"
 	@echo "make signoff   every level from RTL to GDS, then every check"
 

@@ -36,21 +36,22 @@ flops:
      - admitted and not yet released, ended by the timeout, chunk count less
        one, progress age
    * - slot manager
-     - ``sent_base[5:0]``, ``received[3:0]``, ``command_closing``
-     - oldest chunk not yet sent in full, chunks received in the window, tag
+     - ``sent_base[5:0]``, ``received[7:0]``, ``command_closing``
+     - oldest chunk not yet sent in full, chunks received in the span, tag
        closing after a timeout
    * - tracker
      - ``chunk[5:0]``, ``kind[1:0]``, ``size``, ``aligned``, ``ahead[2:0]``,
-       ``at_last``, ``ended``, ``complete[3:0]``
+       ``at_last``, ``ended``, ``complete[7:0]``
      - the next payload to schedule, how far its chunk runs ahead of
        ``sent_base``, whether that chunk is the last, all payloads scheduled,
-       chunks complete in the window
+       chunks complete in the span
 
-``received`` and ``complete`` are indexed by the chunk index modulo 4. The
-four chunks of a window differ in those two bits, so the masks never shift
-when the window moves, and a freed chunk clears its own bit. While a tag is
-closing, its ``sent_base`` counts the owed chunks up to 64, since the window
-is no longer needed.
+``received`` and ``complete`` are indexed by the chunk index modulo 8. The
+eight chunks of a command's acceptance span (``sent_base`` to
+``sent_base`` + 7) differ in those three bits, so the masks never shift when
+the span moves, and a freed chunk clears its own bit. While a tag is closing,
+it keeps the indices it is still owed below ``sent_base`` + 8 as a mask fixed
+at the timeout and counts those at ``sent_base`` + 8 and beyond.
 
 The context macro (``u_commands/u_context/u_macro``, a 64x28 single-port
 macro) holds each command's payload geometry, written once at admission:
@@ -115,7 +116,7 @@ multiple of the payload size) this fixes the payload's bytes:
 Unaligned commands start with ``FIRST`` and aligned ones with ``LOW``. A
 ``SPAN`` payload that is not in the last chunk needs two chunks. A command is
 ready when the chunks of its next payload are complete and both lie in its
-window (``ahead`` at most 3, or 2 for a payload that spans). The payload is
+span. The payload is
 the command's last when its chunk is the last and its kind is ``SPAN``,
 ``HIGH``, or ``LOW`` of an aligned 512-byte command. After its last payload
 ``chunk`` holds the chunk count modulo 64.
@@ -128,19 +129,21 @@ requesting port a cycle, round robin, and checks its header in the next cycle
 against the tag's state. The outcome is decided in this order: closing or
 ended by the timeout (late), not open (unknown tag), index beyond the chunk
 count (index range), index below ``sent_base`` or already received (repeat),
-more than three chunks past ``sent_base`` (held, no acknowledge), else
-accepted. An accepted chunk takes the lowest free slot, which leaves the free
+eight or more chunks past ``sent_base``, or two to seven past it while the
+credit pool is empty (held, no acknowledge), else accepted. An accepted chunk takes the lowest free slot, which leaves the free
 vector at the next edge, and the tracker writes the slot's tag, index bits
 and state one edge later. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot`` are
 set with the free vector and held until the port's request falls. A held port
 is checked again when its turn comes round.
 
-The credit pool starts at 64. Admission takes min(4, chunk count). When the
-packer frees a chunk, its credit returns to the pool unless the command has
-chunks beyond the window, in which case it stays for the chunk that enters
-the window. The tracker decides this when it schedules the payload that
-frees the chunk, and the packer passes the decision on. The number of free
-slots is then always the pool plus the unused credits of every window, so an
+The credit pool starts at 64. Admission takes min(2, chunk count), the
+reservations of the command's reserved pair (``sent_base`` and the chunk
+after it). A chunk of the pair uses its reservation, and a chunk two to seven
+past ``sent_base`` takes one credit from the pool. When the packer frees chunk
+``sent_base``, the chunk two past it enters the pair. If that chunk is in
+range and has not arrived, the freed credit stays with the command as its
+reservation, and otherwise it returns to the pool. The number of free slots
+is then always the pool plus the unused reservations of every command, so an
 accepted chunk always finds a slot.
 
 Operations
@@ -256,7 +259,7 @@ and makes the completion pending with status 1. An orphan's ``chunk_done``
 frees its slot and returns its credit in the next cycle, and a chunk that
 completes in the very cycle of the timeout is treated the same way. In that
 cycle the slot manager's header check stands aside and lends its tag lookups
-to work out the credits to return (the window's unused ones and those of the
+to work out the credits to return (the unused reservations and those of the
 freed slots) and the chunks still owed, and it applies them one cycle later:
 the credits go back to the pool and the tag becomes closing. The check stage
 holds whatever header it has from the cycle before the operation until the
@@ -283,7 +286,7 @@ Uncontended, the chain from a chunk's last write to its first host line is:
    * - cycle
      - step
    * - 0
-     - ``chunk_done``, slot and window mask marked complete
+     - ``chunk_done``, slot and complete mask marked complete
    * - 1
      - command ready and selected
    * - 2

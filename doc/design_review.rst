@@ -26,10 +26,17 @@ Findings
        4 KB commands fit in 64 slots, and draining one command at a time
        leaves the host idle 240 of every 256 cycles.
      - high
-     - Each command holds a window of four chunk credits, commands take turns
-       at payload ends with the packer's position saved in the context macro,
-       and the decoder pool obeys a window rule.
-     - bench run ``workload`` (``sustained_permille``), message model
+     - Each command reserves credits for the two chunks its next payload can
+       touch and takes up to six more from a shared pool, so 32 streaming
+       commands fit in the 64 slots. Commands take turns at payload ends with
+       the packer's position saved in the context macro, and the decoder pool
+       starts each command's chunks in index order. (This replaced a window of
+       four credits per command, which kept a lone 4 KB command at half the
+       host rate.)
+     - message model runs ``cra_messages`` and ``cra_messages_singles``
+       (open commands hold every slot), reference model traffic of 16 and 32
+       streaming commands; bench run ``workload`` not yet re-run with this
+       rule
    * - R2
      - Ports start up to 28 core cycles apart, so a window that opens at the
        first completion catches the start-up lag and reads 998 or 999 on a
@@ -120,13 +127,16 @@ Findings
      - ``signoff run --early`` in CI
    * - S1
      - Host offset 64 with 512-byte payloads: chunk 0's slot is held until
-       the payload that also needs chunk 1 leaves. The i-4 rule lets the pool
-       start chunk 4 after chunk 0 alone, chunk 4 is held beyond the window,
-       and chunk 1 queued behind it on the same port never arrives.
+       the payload that also needs chunk 1 leaves. A pool that starts a chunk
+       beyond the span after chunk 0 alone gets it held, and chunk 1 queued
+       behind it on the same port never arrives.
      - high
-     - The pool rule is i-3, and a command is ready only when its whole next
-       payload is in the buffer, so the packer never waits in mid-payload.
-     - bench run ``window``, message model with spanning payloads
+     - The pool starts each command's chunks in index order, the reserved
+       pair covers both chunks of a spanning payload, and a command is ready
+       only when its whole next payload is in the buffer, so the packer never
+       waits in mid-payload.
+     - message model runs with spanning payloads, variants ``any_order`` and
+       ``pair_one``; bench run ``window`` not yet re-run with this rule
    * - S2
      - A host stall of 12,000 cycles with a 10,000-cycle timeout ends a
        command whose payload is half sent, frees its slot, and the rest of
@@ -144,7 +154,9 @@ Findings
        makes it an obligation of the command source not to reuse such a tag
        until the pool has delivered or discarded the old chunks. Late chunks
        of an unused tag are dropped and counted.
-     - bench run ``reset_core`` with late chunks
+     - message model run ``cra_messages_reset`` (reset with late chunks and
+       tag reuse under the new admission), variant ``reset_reuse``; bench run
+       ``reset_core`` with late chunks not yet re-run with this rule
    * - S4
      - ``host_valid`` gated by the asynchronous reset can fall 10 ps before
        the DMA's ``clk_div2`` edge, and the DMA, which takes the port as

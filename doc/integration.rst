@@ -57,8 +57,8 @@ keeps running sees an ordinary synchronous deassertion.
 Obligations of the neighbours
 -----------------------------
 
-- The decoder pool starts chunk i of a command only after every chunk of that
-  command up to i-3 has been delivered in full.
+- The decoder pool starts each command's chunks in index order: chunk i's
+  first word is offered no earlier than chunk i-1's first word.
 - The command source sends no command for an open or closing tag, and reuses
   a tag that timed out, or that was open at a datapath reset, only once the
   pool has delivered or discarded every chunk of the old command (after a

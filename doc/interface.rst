@@ -163,8 +163,8 @@ Each decoder port carries one chunk as 32 words of 16 bytes, word w holding
 chunk bytes 16w to 16w+15. ``dec_first`` marks word 0, and ``dec_tag`` and
 ``dec_index`` are read only with it. Words of one chunk may have gaps between
 them, and chunks may follow each other back to back. Chunks of different
-commands, and of one command, may arrive on any port and in any order, within
-the window rule below.
+commands, and of one command, may arrive on any port, within the chunk-order
+rule below.
 
 The port checks each header while it takes the chunk's first words:
 
@@ -173,11 +173,15 @@ The port checks each header while it takes the chunk's first words:
 
    * - header
      - outcome
-   * - tag open, index below the chunk count, not received before, within the window
+   * - tag open, index below the chunk count, not received before, in the
+       reserved pair
      - stored in a slot, later sent to the host
-   * - tag open, index beyond the window
-     - held: ``dec_ready`` falls after at most ``2 * STAGE_DEPTH + 2`` words
-       and stays low until the window moves
+   * - as above, in the acceptance span beyond the pair, free credits above 0
+     - stored, and one credit is taken from the free credits
+   * - as above, free credits 0
+     - held until a credit is free or the reserved pair moves onto the chunk
+   * - tag open, index at or beyond the end of the acceptance span
+     - held until the span reaches the chunk
    * - tag not open
      - all 32 words taken and dropped, ``unknown_tag_chunks`` counts one
    * - index at or beyond the command's chunk count
@@ -187,30 +191,55 @@ The port checks each header while it takes the chunk's first words:
    * - tag closing after a timeout
      - taken and dropped, ``late_chunks`` counts one
 
+A held chunk keeps its port waiting: ``dec_ready`` falls after at most
+``2 * STAGE_DEPTH + 2`` words and stays low until the chunk is taken.
+
 A word 0 without ``dec_first``, which can only follow a reset or a framing
 error of the pool, is dropped with every word after it until the next
 ``dec_first``, and ``framing_words`` counts each dropped word. A ``dec_first``
 on words 1 to 31 of a chunk is taken as data and counted in ``framing_words``.
 
-Window rule
-~~~~~~~~~~~
+Chunk order and acceptance span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A command's window is the four chunks starting at its oldest chunk that has
-not yet been sent to the host in full.
-A chunk inside the window always finds a slot, because admission reserved four
-credits for it. The decoder pool must obey this obligation:
+A command's *base* b is its oldest chunk that has not yet been sent to the
+host in full. Its next payload always lies in chunks b and b+1, because a
+payload is at most 512 bytes and starts in chunk b. These two chunks are the
+command's *reserved pair*. The block keeps a credit for every chunk of the
+pair that has not arrived, so such a chunk always finds a slot. Chunks b+2 to
+b+7 form the rest of the *acceptance span*. Each of them is accepted if a
+free credit is left and takes that credit. When chunk b is sent in full, its
+slot is freed and b moves on by one. The freed credit stays with the command
+for the chunk that enters the pair, if that chunk is in range and has not
+arrived, and goes back to the free credits otherwise. The free slots are
+therefore always the free credits plus the reservations not yet used.
 
-    Chunk i of a command may start on a port only after every chunk of that
-    command up to i-3 has been delivered in full.
+The span of eight chunks holds a whole 4 KB command, so a command can have
+every chunk in the buffer when slots are free. A command longer than eight
+chunks has its later chunks held until the span reaches them.
 
-The rule is i-3 and not i-4 because a payload can span two chunks. With host
+The decoder pool must obey this obligation:
+
+    The pool starts each command's chunks in index order: chunk i's first
+    word is offered on a port no earlier than chunk i-1's first word. A port
+    carries its chunks one after another, so it delivers them in the order
+    they started on it.
+
+Under this rule no port stalls for good. Take the chunk that started
+earliest among those started and not yet delivered in full (the lowest
+index on a tie). It is at the head of its port, and every chunk of its
+command below it is in the buffer or sent. If it is in the reserved pair it
+finds a slot. Otherwise chunks b and b+1 are both in the buffer, so the
+command's next payload is complete and will be sent, which frees chunk b and
+moves the pair, until the pair reaches the held chunk.
+
+Payloads that span two chunks are the case the order protects. With host
 offset 64 and 512-byte payloads, chunk 0's slot is freed only once the payload
-that also needs 448 bytes of chunk 1 has left. A chunk 4 started after chunk 0
-alone would then be held while chunk 1, queued on the same port behind it, can
-never arrive. Under the i-3 rule a held chunk's command always has its oldest
-chunk complete together with the chunk that completes its payload, so its
-window moves. A pool that breaks the rule can stall a port, and the progress
-timeout then ends the stalled command.
+that also needs 448 bytes of chunk 1 has left. A pool that starts chunk 8
+after chunk 0 alone and queues chunk 1 behind it on the same port stalls that
+port, because chunk 8 is held until chunk 0 is freed, which needs chunk 1. A
+pool that breaks the rule can stall a port like this, and the progress timeout
+then ends the stalled command.
 
 Command port
 ------------
@@ -241,14 +270,14 @@ A command is one 64-bit word:
 
 ``cmd_ready`` is low in reset and while the command at the port cannot be
 admitted yet. A valid command is admitted when the free credits cover its
-window, min(4, chunk count), and admission takes them. Commands are admitted in
-order, so a command waiting for credits holds the port.
+reserved pair, min(2, chunk count), and admission takes them. Commands are
+admitted in order, so a command waiting for credits holds the port.
 
 A command whose reserved bits are not zero is taken at once, whatever the
 free credits, and dropped. It counts in ``reserved_commands`` only, whatever
 its tag. A command whose tag is open or closing is held like any other until
-the free credits cover its window, because the tag is looked at only in the
-cycle the command is taken. It is then dropped, takes no credits and counts in
+the free credits cover its reserved pair, because the tag is looked at only
+in the cycle the command is taken. It is then dropped, takes no credits and counts in
 ``tag_busy_commands``, or it is admitted if the tag has become free while it
 waited. A dropped command gets no completion.
 
@@ -332,7 +361,8 @@ not on the packer, and the payload it needs next is not complete in the
 buffer. Accepting a chunk for the command, that is giving its header a slot,
 sets its age to 0. A command whose
 age reaches the limit ends: its completion carries status 1, its complete
-chunks are freed, its credits return, and its tag enters the closing state.
+chunks are freed, their credits and the command's unused reservations return
+to the free credits, and its tag enters the closing state.
 
 A command that has payloads ready, or whose payload the packer holds, never
 ages, so a host that stalls for a long time never ends a command, and a slot is
@@ -341,12 +371,18 @@ never freed while the packer reads it.
 A chunk of the command that is still being written when the command ends
 finishes, is freed as it finishes and returns its credit then. It counts as
 arrived. Later chunks of the tag are dropped and counted as ``late_chunks``.
+
 The tag stays closing until every chunk index that the command was still owed
-has arrived once (a late chunk with an index that was not owed is counted but
-settles nothing), or until a ring write to ``tag_clear`` names it, and a
-command for a closing tag is dropped. A tag can therefore leave the closing
-state, or never enter it when the command is owed nothing else, while a chunk
-that was in flight at the timeout is still being written.
+has arrived once, or until a ring write to ``tag_clear`` names it, and a
+command for a closing tag is dropped. At the timeout every arrived chunk lies
+below b+8, and the command is owed every index from b to its last that has
+not arrived. The block keeps the owed indices below b+8 as a mask and those
+at b+8 and beyond as a count. A late chunk with an index in the mask clears
+its bit, a late chunk at b+8 or beyond takes one from the count, and any other
+late chunk is counted but settles nothing. A pool that repeats a chunk at b+8
+or beyond therefore ends the closing state one index early. A tag can leave
+the closing state, or never enter it when the command is owed nothing else,
+while a chunk that was in flight at the timeout is still being written.
 
 Resets
 ------
@@ -446,7 +482,8 @@ request only after the response to the previous one has come back.
      - ``status``
      - read
      -
-     - bits 6:0 free slots, 14:8 free credits, 22:16 open commands
+     - bits 6:0 free slots, 14:8 free credits (not reserved by any command),
+       22:16 open commands
    * - 0x10
      - ``framing_words``
      - read, clear

@@ -4,47 +4,78 @@ Mebsuta-CRA protocol model
 The admission and release rules are checked with two Murphi models, run by
 rumur, at the smallest size where requests collide. The message model
 (``model/murphi/cra_messages.m``) treats every header, ``chunk_done``,
-payload, completion and ring write as one atomic step. The pipeline model
+payload, completion and ring write as one atomic step, and follows the
+admission of the interface: a reserved pair of two chunks, an acceptance span
+of eight and the chunk-order rule. The pipeline model
 (``model/murphi/cra_pipeline.m``) follows the core control as built, one rule
-per core cycle. ``make model`` runs both, outside CI.
-
-Scaling
--------
-
-Both models use three slots, two tags and a window of W = 2 chunks instead
-of 4, and commands of one to three chunks. Admission takes min(W, chunk
-count) credits, so a second command of two or more chunks waits for credits
-while the first holds its window, which is the collision we want. The pool
-rule scales with the window: at full size chunk i may start once every chunk
-up to i-3 = i-(W-1) is delivered, so in the message model chunk i may start
-once chunk i-1 is delivered.
+per core cycle. It still follows the earlier admission, a window of four
+credits with the i-3 pool rule, and has not been re-run against the new
+rule. It will need the same change once the core implements the span.
+``make model-messages`` runs the message model, and ``make model`` runs both,
+outside CI.
 
 Message model
 -------------
 
+The message model has three slots and two tags, a reserved pair of two
+chunks and a span of three chunks instead of eight, and commands of one to
+four chunks. Admission takes min(2, chunk count) credits, so two open
+commands of two or more chunks leave one credit in the pool, and a third
+command waits for credits. The pair is the full-size pair, since it follows
+from the payload length. A four-chunk command has one chunk beyond its span,
+which stands for the chunks of a command longer than 4 KB. The closing mask
+covers the three chunks of the span, indexed by the chunk index modulo 3, as
+the full-size mask is indexed by the index's low three bits.
+
 A command source issues three command words with any tag, either alignment
-and one to three chunks. The decoder pool starts chunks in any order the
-window rule allows onto two ports, which are FIFOs two chunks deep. The model
-holds the slot table, the per-tag state with its credits and received mask,
-the credit pool, and a packer that takes a command whose whole next payload
-is stored. An unaligned command of n chunks sends n+1 payloads, payload k
-made of the tail of chunk k-1 and the head of chunk k, so chunk k-1 is sent
-in full only when payload k has left.
+and one to four chunks. The decoder pool starts each admitted command's chunks
+in index order onto two ports, which are FIFOs two chunks deep. A chunk that
+the pool loses counts as started, so the pool goes on with the chunks after
+it. The model holds the slot table, the per-tag state (base, next payload,
+unused reservations, received mask, and the closing mask and count), the
+credit pool, and a packer that takes a command whose whole next payload is
+stored. An unaligned command of n chunks sends n+1 payloads, payload k made
+of the tail of chunk k-1 and the head of chunk k, so chunk k-1 is sent in
+full only when payload k has left.
 
-The start state chooses whether faults are on. With faults on, the pool may
-lose one chunk, the timeout may end any open command that waits for a chunk
-and is not on the packer, the ring may write ``tag_clear`` once the pool
-holds none of the tag's chunks, and one datapath reset may drop everything in
-the block. With faults off, none of this happens, so those runs show that the
-window rule alone brings every command to its completion. A command that has
-finished and whose chunks have drained is reduced to a single retired state.
+A header at the head of a port is stored with its reservation if it lies in
+the pair, stored with a pool credit if it lies in the span and the pool has
+one, held if it lies in the span and the pool is empty or lies beyond the
+span, and dropped otherwise. Faults are set per run: ``LOSSES`` (chunks the
+pool loses), ``TIMEOUTS`` (the timeout may end any open command that waits
+for a chunk and is not on the packer, and the ring may write ``tag_clear``
+once the pool holds none of the tag's chunks) and ``RESETS`` (datapath resets
+that drop everything in the block). Runs without faults show that the rule
+alone brings every command to its completion. A command that has finished
+and whose chunks have drained is reduced to a single retired state.
 
-It checks slot ownership (a slot holds one chunk of an open tag, or one being
-written for an ended command, and a window chunk always finds a free slot),
-credit conservation, the owner and order of every payload at the host, that a
-closing tag keeps no stored chunk, that an accepted chunk belongs to the
-command open on its tag, deadlock, and the liveness property that every
-state can reach the idle state with all credits back.
+It checks these properties:
+
+- slot ownership: a slot holds one chunk of an open tag, or one being written
+  for an ended command, a stored chunk lies in its command's span, and an
+  accepted chunk belongs to the command open on its tag;
+- credits: the free slots equal the pool plus the unused reservations, every
+  open command reserves exactly the chunks of its pair that have not arrived,
+  and a chunk that may be accepted always finds a free slot;
+- payloads: the host receives each command's payloads in order, each from
+  exactly one slot of its own command;
+- closing: a closing tag keeps no stored chunk, no chunk beyond the span has
+  arrived at the timeout, and the closing state ends exactly when every owed
+  index has arrived;
+- deadlock, and, with ``REACH_IDLE``, that every state can reach the idle
+  state with all commands finished and every credit back.
+
+Each run must also reach these cases, or rumur reports the cover as an
+error: a span chunk held while the pool is empty, a chunk held beyond the
+span, every slot holding a chunk, and a closing tag owed chunks beyond its
+mask. A cover whose case the run's sizes or faults rule out counts as hit.
+
+Left out: 256-byte payloads and byte detail (a payload is one chunk or the
+halves of two), the port handshakes and word timing, the timeout's age count
+(any waiting command may time out at any step), commands with reserved bits,
+a pool that repeats a chunk, the counters, and more than one lost chunk or
+one reset per run. The liveness runs with faults are smaller than the safety
+runs (see the table).
 
 Pipeline model
 --------------
@@ -62,15 +93,15 @@ in any of four modes: 512 or 256-byte payloads, aligned or not. Payload kinds
 follow the tracker, a payload that spans two chunks has two beats and any
 other one beat, and every beat is one host line.
 
-In one cycle there can be a header reaching the check, a ``chunk_done``,
-``host_ready``, ``cpl_ready`` and a timeout, or else a command word or a
-``tag_clear``. The pool starts chunk i once every chunk up to i-W has a slot,
-which is weaker than the interface rule because the model has no port queue.
-Constants select the part of the inputs a run covers: ``MODES``, ``TIMEOUTS``
-(timeouts that may end any waiting command in any cycle), ``LATE_REPEATS``
-(a faulty pool repeating a chunk of a closing tag), ``HOST_STALLS`` and
-``COMPLETION_STALLS`` (ready held low), ``COMMANDS``, and ``REACH_END`` for
-the liveness check.
+The pipeline model's scaling is a window of W = 2 chunks instead of 4, with
+three slots and two tags, and chunk i may start once every chunk up to i-W
+has a slot. In one cycle there can be a header reaching the check, a
+``chunk_done``, ``host_ready``, ``cpl_ready`` and a timeout, or else a command
+word or a ``tag_clear``. Constants select the part of the inputs a run covers:
+``MODES``, ``TIMEOUTS`` (timeouts that may end any waiting command in any
+cycle), ``LATE_REPEATS`` (a faulty pool repeating a chunk of a closing tag),
+``HOST_STALLS`` and ``COMPLETION_STALLS`` (ready held low), ``COMMANDS``, and
+``REACH_END`` for the liveness check.
 
 Left out: byte lanes and the carry (no beat completes two lines), chunk
 buffer bank conflicts, the port handshakes, commands for a busy tag or with
@@ -99,8 +130,10 @@ Findings and variants
 
 Each design choice below is a model constant. Its variant run turns the
 choice off, must report the error named, and so shows that the check can
-fail. The testbench cases in ``tests/cases`` turn the counterexamples into
-directed runs.
+fail. The first five rows are message model variants under the new
+admission, and the others are pipeline model variants of the core as built.
+The testbench cases in ``tests/cases`` turn the counterexamples into directed
+runs at full size.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +141,22 @@ directed runs.
    * - rule
      - variant and error
      - case
-   * - The pool starts chunk i only after every chunk up to i-3 is delivered.
-     - ``LAG`` = 2 (i-4): an unaligned command deadlocks with chunk 2 held
-       beyond the window at the head of a port and chunk 1 queued behind it.
-     - ``murphi_window_lag``
+   * - The pool starts each command's chunks in index order.
+     - ``IN_ORDER`` false: an unaligned four-chunk command deadlocks with
+       chunk 3 held beyond the span at the head of one port and chunk 0
+       queued behind it, and chunk 2 held for the empty pool at the head of
+       the other.
+     - ``murphi_any_order``
+   * - The reserved pair is two chunks, the most a payload touches.
+     - ``PAIR`` = 1: an unaligned command whose chunk 2 took the last pool
+       credit holds chunk 1 for a credit, its next payload needs chunks 0
+       and 1, and the port stays stalled (deadlock).
+     - ``murphi_pair_one``
+   * - A closing tag counts its owed indices beyond the mask.
+     - ``CLOSING_COUNTS`` false: after a timeout while chunk 1 is written,
+       late chunks 0 and 2 clear the mask and the tag leaves the closing
+       state while chunk 3 is still owed.
+     - ``murphi_closing_count``
    * - After a timeout, the source reuses a tag only once the pool has
        delivered or discarded every chunk of the old command, and after
        ``tag_clear`` if it discarded any.
@@ -166,9 +211,14 @@ Runs
 
 ``make model`` builds each run with ``rumur --threads 4 --deadlock-detection
 stuck``, compiles the C with ``cc -O2 -mcx16`` and runs it under a 300 s
-limit. Every pipeline run has the lines check on with the scanner as built.
-The variants run on one thread, so that the breadth-first search reports the
-shortest trace, and the passing runs on four. Seconds are wall time.
+limit. The variants run on one thread, so that the breadth-first search
+reports the shortest trace, and the passing runs on four. Seconds are wall
+time, on a machine shared with other jobs.
+
+The message model runs below come from ``make model-messages`` on the model
+of commit 3835898, which takes about 10 minutes. The settings are those that
+differ from the model's defaults (no faults, three commands, liveness on).
+"faults" means ``TIMEOUTS``, one lost chunk and one datapath reset.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +231,83 @@ shortest trace, and the passing runs on four. Seconds are wall time.
    * - ``cra_messages``
      -
      - no error
-     - 1,000,003
-     - 47
+     - 109,246
+     - 7
+   * - ``cra_messages_singles``
+     - faults, single-chunk commands, three tags, four commands
+     - no error
+     - 402,781
+     - 24
+   * - ``cra_messages_faults_live``
+     - faults, two commands of up to three chunks
+     - no error
+     - 1,359,905
+     - 68
+   * - ``cra_messages_timeout``
+     - ``TIMEOUTS``, no liveness
+     - no error
+     - 6,174,358
+     - 111
+   * - ``cra_messages_loss``
+     - ``TIMEOUTS``, one lost chunk, two commands, no liveness
+     - no error
+     - 4,679,146
+     - 72
+   * - ``cra_messages_reset``
+     - ``TIMEOUTS``, one reset, two commands, no liveness
+     - no error
+     - 8,023,793
+     - 123
+   * - ``cra_messages_reset_live``
+     - faults, one tag, four commands
+     - no error
+     - 42,245
+     - 2
+   * - ``cra_messages_any_order_live``
+     - ``IN_ORDER`` false, ``TIMEOUTS``, two commands of up to three chunks
+     - no error: the timeout ends every stall
+     - 470,343
+     - 24
+   * - ``cra_messages_any_order``
+     - ``IN_ORDER`` false
+     - deadlock
+     - 10,076
+     - 0
+   * - ``cra_messages_pair_one``
+     - ``PAIR`` = 1
+     - deadlock
+     - 93,374
+     - 5
+   * - ``cra_messages_no_count``
+     - ``CLOSING_COUNTS`` false, ``TIMEOUTS``
+     - closing state ends with an index still owed
+     - 31,358
+     - 1
+   * - ``cra_messages_early_reuse``
+     - ``SOURCE_WAITS`` false, ``TIMEOUTS``, one lost chunk
+     - old chunk accepted for a new command
+     - 2,880,551
+     - 113
+   * - ``cra_messages_reset_reuse``
+     - ``RESET_WAITS`` false, faults
+     - old chunk accepted for a new command
+     - 17,013
+     - 0
+
+The pipeline model runs below are those of the core as built, from before
+the admission change. The pipeline model has not changed since, and they
+were not re-run here. Every pipeline run has the lines check on with the
+scanner as built. The whole pipeline part took about 14 minutes, and its
+longest run, ``cra_pipeline_timeout_live``, about half the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - result
+     - states
+     - seconds
    * - ``cra_pipeline``
      - ``MODES`` = 4
      - no error
@@ -213,21 +338,6 @@ shortest trace, and the passing runs on four. Seconds are wall time.
      - no error
      - 273,565
      - 156
-   * - ``cra_messages_window_lag``
-     - ``LAG`` = 2
-     - deadlock
-     - 223,458
-     - 9
-   * - ``cra_messages_early_reuse``
-     - ``SOURCE_WAITS`` false, no reset
-     - old chunk accepted for a new command
-     - 465,588
-     - 15
-   * - ``cra_messages_reset_reuse``
-     - ``RESET_WAITS`` false
-     - old chunk accepted for a new command
-     - 7,688
-     - 0
    * - ``cra_pipeline_no_exclusion``
      - ``ADVANCE_EXCLUDES`` false
      - payload without exactly one slot
@@ -258,6 +368,3 @@ shortest trace, and the passing runs on four. Seconds are wall time.
      - completion offered before the command's lines are accepted
      - 117,972
      - 14
-
-The whole target takes 15 minutes. The longest run, ``cra_pipeline_timeout_live``,
-stays at about half the limit.

@@ -166,7 +166,7 @@ Units
        read mux
    * - ``cra_slot_manager``
      - clk_core
-     - header checks, free slot pool, credit pool and window credits, slot
+     - header checks, free slot pool, credit pool and reserved pairs, slot
        assignment to ports
    * - ``cra_command_table``
      - clk_core
@@ -376,13 +376,24 @@ Ordering, slots and credits
 
 Sixteen flash channels at 2 GB/s make the 32 GB/s of the data path. A 4 KB
 read comes from one channel, so its eight chunks arrive about 256 core cycles
-apart, and about sixteen commands stream at once. Each command therefore holds
-a window of W = 4 chunk credits, and sixteen such windows fill the 64 slots.
-Admission takes min(4, chunk count) credits from the pool. When a slot is
-freed, its credit stays with the command while the command has chunks beyond
-its window, and otherwise returns to the pool. The window rule of the
-interface (i-3) keeps every held chunk's window moving, as the protocol model
-shows.
+apart, and about sixteen commands stream at once. A command must also be able
+to have all eight chunks in the buffer, or a lone 4 KB command arrives at half
+the host rate and cannot drain in 128 cycles.
+
+Each open command therefore reserves only the two chunks its next payload can
+touch (its reserved pair, chunks b and b+1 from its base b) and takes further
+chunks up to b+7 from a shared pool of credits. Admission takes min(2, chunk
+count) credits from the pool, so 32 streaming commands fit in 64 slots and
+sixteen leave half the slots to the pool. A chunk in the span beyond the pair
+takes a pool credit, or waits at its port while the pool is empty. When chunk
+b is sent in full, its credit stays with the command for the chunk that
+enters the pair if that chunk has not arrived, and returns to the pool
+otherwise, so the free slots always equal the pool plus the unused
+reservations. The interface's chunk-order rule (each command's chunks start
+in index order) then lets no port stall for good, as the protocol model shows.
+The per-command received and complete masks are eight bits, indexed by the
+chunk index's low three bits, because the eight chunks of a span differ in
+them.
 
 A command is ready when every chunk that its next payload touches is complete
 in the buffer. A payload of 512 bytes touches at most two chunks. The tracker

@@ -136,6 +136,7 @@ model outside CI.
 | `make test` | reference model tests and unit testbenches |
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make model` | Murphi model check of the admission and release rules |
+| `make model-messages` | the message model's runs alone |
 | `make place` | the flow through detailed placement |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
 
