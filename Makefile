@@ -12,6 +12,7 @@ help:
 	@echo "make model     Murphi model check of the protocol (outside CI)"
 	@echo "make place     flow through detailed placement"
 	@echo "make signoff   every level from RTL to GDS, then every check"
+	@echo "make handoff   the top level's views of a run's final database, each read back (HANDOFF_FROM=build folder)"
 
 build:
 	mkdir -p build
@@ -26,6 +27,7 @@ bench: build
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+include flow/handoff/handoff.mk
 
 # every stage to GDS, the whole sign-off and the project's own checks
 signoff: build

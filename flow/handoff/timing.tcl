@@ -1,0 +1,51 @@
+# Standalone SDC of one mode at one corner, with the latencies that it folds in
+
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+set name $::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER)
+set checks $::env(HANDOFF_DIR)/checks
+
+# Constraints as the sign-off reads them, on the built tree
+set ::clock_tree_built 1
+source $::env(HANDOFF_SDC)
+write_sdc -no_timestamp $checks/$name.raw.sdc
+
+# Mean clock arrivals, which sdc_filter.py puts in place of the reference pins
+set table [open $checks/$name.latency.txt w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  puts $table "mean $clock_name [mean_clock_arrival $clock_name]"
+}
+
+# Divided clock roots
+# The timing model takes its clocks from ports only, so the model session
+# runs the divided trees from clk_core through the scan bypass of each clock
+# mux, and needs the latency at each mux output from here.
+report_worst_slack -max
+foreach {clock mux} {clk_div2 u_divider.u_div2_mux.u_cell clk_div4 u_divider.u_div4_mux.u_cell} {
+  if { [get_clocks -quiet $clock] eq "" } {
+    continue
+  }
+  set vertex [lindex [[get_pins $mux/Y] vertices] 0]
+  foreach edge {rise fall} {
+    set edge_time [[sta::find_clock $clock] time $edge]
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp " $clock \[v^\] \\(clock prop\\)" [$path tag]] } {
+          puts $table "root $mux $edge $side [sta::time_sta_ui [expr { [$path arrival] - $edge_time }]]"
+        }
+      }
+      $paths finish
+    }
+  }
+}
+close $table
+
+# Port slacks with the project's SDC, which check_sdc.tcl compares with the standalone file's
+source [file dirname [info script]]/port_slack.tcl
+write_port_slacks $checks/$name.project.slack

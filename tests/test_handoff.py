@@ -1,0 +1,56 @@
+"""The hand-off's port check reads a small block's views and fails on a pin left out of the abstract."""
+
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "handoff_ports"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+
+
+def check_ports(folder):
+    environment = dict(os.environ, HANDOFF_DIR=str(folder), HANDOFF_CORNERS="SS",
+                       HANDOFF_TECH_LEF=str(PLATFORM / "asap7_tech_1x_201209.lef"),
+                       HANDOFF_CELL_LEFS=str(PLATFORM / "asap7sc7p5t_28_L_1x_220121a.lef"))
+    read = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", "flow/handoff/check_ports.tcl"],
+                          cwd=ROOT, env=environment, capture_output=True, text=True, timeout=300)
+    assert read.returncode == 0, read.stdout + read.stderr
+    checks = folder / "checks"
+    return subprocess.run([sys.executable, "flow/handoff/compare_ports.py", checks / "ports.txt",
+                           checks / "layout.txt", checks / "timing_SS_netlist.slack",
+                           folder / "lib" / "mebsuta_cra_SS.lib"],
+                          cwd=ROOT, capture_output=True, text=True, timeout=60)
+
+
+def test_ports_agree(tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(CASE, folder)
+    result = check_ports(folder)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ports: PASS" in result.stdout
+
+
+def test_abstract_without_a_pin(tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(CASE, folder)
+    abstract = folder / "mebsuta_cra.lef"
+    text = abstract.read_text()
+    start = text.index("  PIN cmd_valid")
+    end = text.index("  END cmd_valid") + len("  END cmd_valid\n")
+    abstract.write_text(text[:start] + text[end:])
+    result = check_ports(folder)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "abstract: no pin cmd_valid" in result.stdout
+
+
+def test_abstract_of_another_size(tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(CASE, folder)
+    abstract = folder / "mebsuta_cra.lef"
+    abstract.write_text(abstract.read_text().replace("SIZE 10.8 BY 5.4", "SIZE 10.8 BY 6.48"))
+    result = check_ports(folder)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "abstract size differs from the die" in result.stdout
