@@ -20,7 +20,7 @@ def check_ports(folder):
     assert read.returncode == 0, read.stdout + read.stderr
     checks = folder / "checks"
     return subprocess.run([sys.executable, "flow/handoff/compare_ports.py", checks / "ports.txt",
-                           checks / "layout.txt", checks / "timing_SS_netlist.slack",
+                           checks / "layout.txt", checks / "netlist_SS.ports",
                            folder / "lib" / "mebsuta_cra_SS.lib"],
                           cwd=ROOT, capture_output=True, text=True, timeout=60)
 

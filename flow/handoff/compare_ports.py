@@ -1,8 +1,8 @@
 """Pins of the abstract, the timing models, the netlist and the netlist with physical cells.
 
-compare_ports.py PORTS LAYOUT_FACTS NETLIST_SLACKS LIBERTY...
-PORTS is check_ports.tcl's dump, NETLIST_SLACKS a port slack file of the
-netlist timed in OpenSTA, which lists its ports with their directions.
+compare_ports.py PORTS LAYOUT_FACTS NETLIST_PORTS LIBERTY...
+PORTS is check_ports.tcl's dump, NETLIST_PORTS the port slack file that
+check_timing.tcl writes of the netlist read in OpenSTA, with each port's direction.
 """
 import re
 import sys

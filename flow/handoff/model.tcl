@@ -9,69 +9,60 @@ set corner $::env(HANDOFF_CORNER)
 set checks $::env(HANDOFF_DIR)/checks
 source $checks/model_$corner.sdc
 
+# The model would count the input driver into every arc.
+set_drive 0 [all_inputs]
+
 # Divided trees from clk_core
 # The model writer relates checks only to clocks defined on ports, so the
 # divided trees are driven from clk_core through each clock mux's scan bypass
-# (B1), and the bypass arc is given the delay that brings the mux output to
-# the divided clock's own latency at this corner (from timing.tcl).
-set roots {}
-foreach line [split [string trim [read [open $checks/func_$corner.latency.txt]]] \n] {
-  if { [lindex $line 0] eq "root" } {
-    lassign $line - mux edge side value
-    set key [list $mux $edge $side]
-    if { ![dict exists $roots $key] } {
-      dict set roots $key $value
-    } else {
-      dict set roots $key [tcl::mathfunc::$side [dict get $roots $key] $value]
-    }
-  }
-}
-if { [dict size $roots] != 8 } {
-  error "model: [dict size $roots] of 8 root latencies in func_$corner.latency.txt"
-}
-
-proc latency {pin edge side} {
+# (B1), and the bypass arc gets the delay that brings the mux output to the
+# divided clock's own latency, which is the arrival of the divider flop's
+# wave at the mux output (A1 to Y) before the bypass is selected.
+proc arrival {pin edge side clocked} {
   sta::worst_slack_cmd $side
   set vertex [lindex [[get_pins $pin] vertices] 0]
+  # A clock edge counts from its own edge of clk_core, the wave from the rising one.
+  set mark [expr { $clocked && $edge eq "fall" ? "v" : "^" }]
+  set edge_time [expr { $mark eq "v" ? [[sta::find_clock clk_core] time fall] : 0.0 }]
   set found {}
-  set edge_time [[sta::find_clock clk_core] time $edge]
   set paths [$vertex path_iterator $edge $side]
   while { [$paths has_next] } {
     set path [$paths next]
-    if { [regexp { clk_core [v^] \(clock prop\)} [$path tag]] } {
+    set tag [$path tag]
+    if { [string match "* clk_core $mark *" $tag] && [regexp {\(clock prop\)} $tag] == $clocked } {
       lappend found [sta::time_sta_ui [expr { [$path arrival] - $edge_time }]]
     }
   }
   $paths finish
   if { ![llength $found] } {
-    error "model: clk_core does not reach $pin"
+    error "model: no [expr { $clocked ? {clock} : {data} }] arrival of clk_core at $pin"
   }
   return [tcl::mathfunc::$side {*}$found]
 }
 
-foreach mux {u_divider.u_div2_mux.u_cell u_divider.u_div4_mux.u_cell} {
+set muxes {u_divider.u_div2_mux.u_cell u_divider.u_div4_mux.u_cell}
+set targets {}
+foreach mux $muxes {
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      dict set targets [list $mux $edge $side] [arrival $mux/Y $edge $side 0]
+    }
+  }
+}
+foreach mux $muxes {
   set_case_analysis 0 [get_pins $mux/A2]
   set_case_analysis 1 [get_pins $mux/B2]
 }
-foreach key [dict keys $roots] {
+dict for {key target} $targets {
   lassign $key mux edge side
-  set target [dict get $roots $key]
-  set start [latency $mux/B1 $edge $side]
+  set start [arrival $mux/B1 $edge $side 1]
   set delay [expr { $target - $start }]
-  # derates scale the annotated arc too, so one correction is needed
-  for { set round 0 } { $round < 2 } { incr round } {
-    set_assigned_delay -cell -$edge -$side -from [get_pins $mux/B1] -to [get_pins $mux/Y] $delay
-    set reached [latency $mux/Y $edge $side]
-    set delay [expr { $delay * ($target - $start) / ($reached - $start) }]
-  }
   set_assigned_delay -cell -$edge -$side -from [get_pins $mux/B1] -to [get_pins $mux/Y] $delay
-  set reached [latency $mux/Y $edge $side]
+  set reached [arrival $mux/Y $edge $side 1]
   puts [format "model: %s %s %s latency %.2f ps, divided clock %.2f ps" $mux $edge $side $reached $target]
   if { abs($reached - $target) > 0.5 } {
-    error "model: bypass of $mux misses the divided clock's latency"
+    error "model: the bypass of $mux misses the divided clock's latency"
   }
 }
 
-# The model would count the input driver into every arc.
-set_drive 0 [all_inputs]
 write_timing_model -library_name mebsuta_cra_$corner -cell_name mebsuta_cra $checks/model_$corner.raw.lib

@@ -13,18 +13,37 @@ set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 write_sdc -no_timestamp $checks/$name.raw.sdc
 
-# Mean clock arrivals, which sdc_filter.py puts in place of the reference pins
+# Reference registers
+# Each port budget counts from a register's clock pin. OpenSTA takes that
+# pin's late arrival for -max and its early one for -min, and sdc_filter.py
+# puts these numbers in place of the pin.
 set table [open $checks/$name.latency.txt w]
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  puts $table "mean $clock_name [mean_clock_arrival $clock_name]"
+report_worst_slack -max
+report_worst_slack -min
+set raw [read [set stream [open $checks/$name.raw.sdc]]]
+close $stream
+set references {}
+foreach {- pin_name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $raw] {
+  dict set references $pin_name 1
+}
+foreach pin_name [dict keys $references] {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock] } {
+        puts $table "reference $pin_name $clock $side [sta::time_sta_ui [$path arrival]]"
+      }
+    }
+    $paths finish
+  }
 }
 
 # Divided clock roots
 # The timing model takes its clocks from ports only, so the model session
 # runs the divided trees from clk_core through the scan bypass of each clock
 # mux, and needs the latency at each mux output from here.
-report_worst_slack -max
 foreach {clock mux} {clk_div2 u_divider.u_div2_mux.u_cell clk_div4 u_divider.u_div4_mux.u_cell} {
   if { [get_clocks -quiet $clock] eq "" } {
     continue
@@ -37,7 +56,7 @@ foreach {clock mux} {clk_div2 u_divider.u_div2_mux.u_cell clk_div4 u_divider.u_d
       while { [$paths has_next] } {
         set path [$paths next]
         if { [regexp " $clock \[v^\] \\(clock prop\\)" [$path tag]] } {
-          puts $table "root $mux $edge $side [sta::time_sta_ui [expr { [$path arrival] - $edge_time }]]"
+          puts $table "root $mux $edge $side [sta::time_sta_ui [expr { [$path arrival] - $edge_time }]] $clock"
         }
       }
       $paths finish
