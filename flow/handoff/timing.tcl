@@ -41,9 +41,9 @@ foreach pin_name [dict keys $references] {
 }
 
 # Divided clock roots
-# The timing model takes its clocks from ports only, so the model session
-# runs the divided trees from clk_core through the scan bypass of each clock
-# mux, and needs the latency at each mux output from here.
+# At an output of a generated clock OpenSTA gives the reference pin the early
+# source latency for setup and the late one for hold, so sdc_filter.py needs
+# the spread of each divided clock's latency at its mux output.
 foreach {clock mux} {clk_div2 u_divider.u_div2_mux.u_cell clk_div4 u_divider.u_div4_mux.u_cell} {
   if { [get_clocks -quiet $clock] eq "" } {
     continue

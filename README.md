@@ -138,6 +138,7 @@ model outside CI.
 | `make model` | Murphi model check of the admission and release rules |
 | `make place` | the flow through detailed placement |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
+| `make handoff` | the top level's views (GDS, LEF, Liberty, netlists, SPEF, SDC) of a run's final database, each read back, with a manifest (`HANDOFF_FROM=` the run's build folder) |
 
 ## Layout of the repository
 
