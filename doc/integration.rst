@@ -157,7 +157,8 @@ Checks
    * - model
      - OpenSTA, the netlist with its SPEF against the model in a wrapper
      - each port's worst slack within 10 ps, with every input launched and
-       every output captured at its clock port with no budget
+       every output captured at its clock port with no budget, from an
+       ideal driver and into 10 fF
 
 The model check leaves out what a Liberty model cannot carry. Its arcs hold
 no clock uncertainty and no OCV derate (OpenSTA's model writer leaves the

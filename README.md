@@ -98,6 +98,12 @@ keys without a colon), with the figures of ``flow-6e3c803``:
 - the 4 KB drain figure, which the plan's window of four chunks cannot
   reach, and the cell count, 60% over the plan's 50,000.
 
+`make handoff` builds the top level's views of a run's final database and
+reads each one back. On the database of ``flow-6e3c803`` every check passes,
+and the integration notes (Hand-off views) list what the timing models leave
+to the top, such as output hold, which they read up to 160 ps better than the
+netlist.
+
 The next flow run takes the mended route ECO (patches kept, swaps made), and
 then the hold misses need a repair on the routed database with routing of
 its own. The block is one flat level, so the flat timing script for a
