@@ -14,6 +14,7 @@ help:
 	@echo "make place     flow through detailed placement"
 	@echo "make sizes     cells, flops and area of each unit (synthesis with the units kept)"
 	@echo "make signoff   every level from RTL to GDS, then every check"
+	@echo "make handoff   the top level's views of a run's final database, each read back (HANDOFF_FROM=build folder)"
 
 build:
 	mkdir -p build
@@ -28,6 +29,7 @@ bench: build
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+include flow/handoff/handoff.mk
 
 # every stage to GDS, the whole sign-off and the project's own checks
 signoff: build
