@@ -48,6 +48,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORE_TARGET_UTILIZATION = 53
 export CORE_WIDTH_TO_HEIGHT = 1.5
 export CORE_MARGIN_UM = 2.16
+# The sign-off limit on die area, read from the locked limits
+export CRA_DIE_AREA_MAX_UM2 := $(shell python3 -c 'import sys, tomllib; print(next(g["max"] for g in tomllib.load(open(sys.argv[1], "rb"))["goal"] if g["figure"] == "die_area_um2"))' $(PROJECT_ROOT)/signoff/mebsuta_cra.limits.toml)
 export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl

@@ -46,6 +46,18 @@ set margin [expr { round($::env(CORE_MARGIN_UM) * $dbu) }]
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 
+# Outline cap
+# The outline is fixed at the sign-off limit on die area, so an RTL change
+# that adds cells raises the start utilization instead of the die.
+set die_limit [expr { $::env(CRA_DIE_AREA_MAX_UM2) * $dbu * $dbu }]
+while { double($die_width) * $die_height > $die_limit } {
+  incr rows -1
+  set core_height [expr { $rows * $row_height }]
+  set core_width [expr { round($core_height * $ratio / $site_width) * $site_width }]
+  set die_width [expr { $core_width + 2 * $margin }]
+  set die_height [expr { $core_height + 2 * $margin }]
+}
+
 set die_box [list 0 0 $die_width $die_height]
 set core_box [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 set ::env(DIE_AREA) [lmap value $die_box { format %.3f [expr { double($value) / $dbu }] }]

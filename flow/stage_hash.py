@@ -34,6 +34,7 @@ OWN_SETTINGS = {
     "CORE_TARGET_UTILIZATION": "floorplan",
     "CORE_WIDTH_TO_HEIGHT": "floorplan",
     "CORE_MARGIN_UM": "floorplan",
+    "CRA_DIE_AREA_MAX_UM2": "floorplan",
     "CRA_ROUTE_ECO_TCL": "route_eco",
     "CRA_ECO_ROUTE_END_ITERATION": "route_eco",
     "CRA_SLVT_SHARE_LIMIT": "route_eco",

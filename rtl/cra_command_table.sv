@@ -143,7 +143,8 @@ module cra_command_table
         admit_credits = (word_last == 6'd0) ? 2'd1 : 2'd2;
         reserved = |word[63:CMD_RESERVED_LSB];
         busy = command_open[word_tag] || command_closing[word_tag];
-        acceptable = sampled && !admitting && (reserved || (free_credits >= {5'b0, admit_credits}));
+        acceptable = sampled && !admitting
+                     && (reserved || (free_credits >= 7'(ADMIT_RESERVE) + {5'b0, admit_credits}));
         admit_request = transfer && !reserved && !busy;
         drop = transfer && (reserved || busy);
         if (admit_aligned) begin

@@ -5,6 +5,10 @@ package cra_pkg;
     localparam int TAGS = 64;
     localparam int SLOTS = 64;
     localparam int SPAN = 8;
+    // Admission leaves this many pool credits for span chunks. With every credit held
+    // by reserved pairs (32 open commands), a chunk two past its base that starts
+    // early holds its port, and the sixteen-channel workload lost up to 6 permille.
+    localparam int ADMIT_RESERVE = 8;
     localparam int BANKS = 4;
 
     localparam int WORD_BITS = 128;
