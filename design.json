@@ -41,7 +41,7 @@
       "+test=alignment",
       "+test=errors",
       "+test=timeout",
-      "+test=window",
+      "+test=admission",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ring",

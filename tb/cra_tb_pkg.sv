@@ -4,7 +4,9 @@ package cra_tb_pkg;
   localparam int CHUNK_BYTES = 512;
   localparam int CHUNK_WORDS = 32;
   localparam int LINE_BYTES = 64;
-  localparam int WINDOW = 4;
+  localparam int CREDITS = 64;
+  localparam int PAIR = 2;
+  localparam int SPAN = 8;
 
   // chunk header outcomes, as the interface's header table lists them
   typedef enum int {
@@ -98,6 +100,7 @@ package cra_tb_pkg;
     longint accept_cycle;
 
     // decoder side
+    logic [63:0] offered;
     logic [63:0] started;
     logic [63:0] delivered;
     longint last_slot_cycle;
@@ -135,6 +138,7 @@ package cra_tb_pkg;
       this.admitted = 0;
       this.dropped = 0;
       this.accept_cycle = -1;
+      this.offered = '0;
       this.started = '0;
       this.delivered = '0;
       this.last_slot_cycle = -1;
@@ -170,8 +174,13 @@ package cra_tb_pkg;
     endfunction
 
     // the oldest chunk not yet sent to the host in full, as seen at the port
-    function int window_start();
+    function int base();
       return sent / CHUNK_BYTES;
+    endfunction
+
+    // credits the command takes at admission
+    function int admission_credits();
+      return chunks < PAIR ? chunks : PAIR;
     endfunction
 
     function string name();
@@ -206,7 +215,7 @@ package cra_tb_pkg;
     longint end_cycle;
     longint pause_until;
     longint hold_since;
-    longint window_since;
+    longint held_since;
     bit hold_reported;
     bit held;
 
@@ -233,7 +242,7 @@ package cra_tb_pkg;
       this.end_cycle = -1;
       this.pause_until = -1;
       this.hold_since = -1;
-      this.window_since = -1;
+      this.held_since = -1;
       this.hold_reported = 0;
       this.held = 0;
     endfunction

@@ -223,7 +223,10 @@ module mebsuta_cra_tb;
   longint expected_count[8];
   Command open_command[64];
   bit closing[64];
+  // closing tags: owed indexes in [base, base + SPAN), and a count of those beyond
   logic [63:0] owed[64];
+  int owed_beyond[64];
+  int closing_base[64];
   int payload_owner;
   int ended_order[$];
   logic [31:0] timeout_limit;
@@ -233,10 +236,26 @@ module mebsuta_cra_tb;
   endfunction
 
   function automatic void settle_closing(int tag);
-    if (closing[tag] && owed[tag] == '0) begin
+    if (closing[tag] && owed[tag] == '0 && owed_beyond[tag] == 0) begin
       closing[tag] = 0;
       note($sformatf("tag %0d leaves the closing state", tag));
     end
+  endfunction
+
+  function automatic void clear_closing(int tag);
+    closing[tag] = 0;
+    owed[tag] = '0;
+    owed_beyond[tag] = 0;
+  endfunction
+
+  // a late chunk settles its own index inside the span, and any one index beyond it
+  function automatic void settle_late(int tag, int index);
+    if (index >= closing_base[tag] + SPAN) begin
+      if (owed_beyond[tag] > 0) owed_beyond[tag]--;
+    end else if (index >= closing_base[tag]) begin
+      owed[tag][index] = 1'b0;
+    end
+    settle_closing(tag);
   endfunction
 
   // ---------------------------------------------------------------- datapath reset checker
@@ -274,14 +293,13 @@ module mebsuta_cra_tb;
   longint first_word_edge[8];
   longint cmd_resume_edge;
 
-  function automatic bit window_rule_met(ChunkJob job);
+  // The pool starts a command's chunks in index order, and each port delivers
+  // its chunks in the order they started on it.
+  function automatic bit order_rule_met(ChunkJob job);
     Command command;
     command = job.command;
-    if (command == null || !job.gated) return 1;
-    for (int i = 0; i <= int'(job.index) - 3; i++) begin
-      if (!command.delivered[i]) return 0;
-    end
-    return 1;
+    if (command == null || !job.gated || job.index == 0) return 1;
+    return command.offered[job.index - 1];
   endfunction
 
   function automatic bit chunk_may_start(ChunkJob job);
@@ -293,7 +311,7 @@ module mebsuta_cra_tb;
       if (!job.command.admitted) return 0;
       if (cycle < job.command.accept_cycle + ADMIT_MARGIN) return 0;
     end
-    return window_rule_met(job);
+    return order_rule_met(job);
   endfunction
 
   function automatic bit word_may_start(ChunkJob job);
@@ -327,11 +345,16 @@ module mebsuta_cra_tb;
     dec_tag[6 * port +: 6] = first ? job.tag : 6'(random32());
     dec_index[6 * port +: 6] = first ? job.index : 6'(random32());
     presenting[port] = 1;
+    if (job.word == 0 && !job.burst && !job.framing_rest && job.command != null)
+      job.command.offered[job.index] = 1'b1;
   endfunction
 
   // drive each port at the start of a clk_div4 cycle
+  // Chunk i may start in the same clk_div4 cycle as chunk i-1 on a port visited
+  // later, so the ports still waiting at word 0 are visited again until none starts.
   function automatic void decoder_drive();
     int port;
+    bit started;
     for (int n = 0; n < 8; n++) begin
       port = (pool_rotate + n) % 8;
       if (!presenting[port]) begin
@@ -339,6 +362,22 @@ module mebsuta_cra_tb;
         if (port_jobs[port].size() > 0 && word_may_start(port_jobs[port][0]))
           present_word(port, port_jobs[port][0]);
       end
+    end
+    do begin
+      started = 0;
+      for (int n = 0; n < 8; n++) begin
+        port = (pool_rotate + n) % 8;
+        if (!presenting[port]) begin
+          if (port_jobs[port].size() == 0 && pool_on && pool_ports[port]) pool_assign(port);
+          if (port_jobs[port].size() > 0 && port_jobs[port][0].word == 0 && word_may_start(port_jobs[port][0])) begin
+            present_word(port, port_jobs[port][0]);
+            started = 1;
+          end
+        end
+      end
+    end while (started);
+    for (int n = 0; n < 8; n++) begin
+      port = (pool_rotate + n) % 8;
       if (!presenting[port]) begin
         dec_valid[port] = 1'b0;
         dec_first[port] = random32() % 4 == 0;
@@ -358,8 +397,7 @@ module mebsuta_cra_tb;
     if (closing[tag]) begin
       outcome = OUTCOME_LATE;
       count(COUNT_LATE);
-      owed[tag][job.index] = 1'b0;
-      settle_closing(tag);
+      settle_late(tag, job.index);
     end else if (open_command[tag] == null) begin
       outcome = OUTCOME_UNKNOWN_TAG;
       count(COUNT_UNKNOWN_TAG);
@@ -402,6 +440,7 @@ module mebsuta_cra_tb;
       command.last_word_cycle = at;
       if (job.word == HELD_WORDS) begin
         if (job.start_cycle > command.last_slot_cycle) command.last_slot_cycle = job.start_cycle;
+        span_check(port, job);
       end
     end
 
@@ -415,6 +454,65 @@ module mebsuta_cra_tb;
     end
   endfunction
 
+  // Free pool credits as far as the ports show them. The bench frees a chunk when
+  // the host takes its last byte and the block when the packer reads it, and a
+  // header that is moving counts as accepted, so the figure is never above the
+  // block's own count for long. A port that has stopped at a header is taken as held.
+  function automatic int pool_estimate();
+    logic [63:0] arrived[64];
+    logic [63:0] above_base;
+    Command command;
+    ChunkJob job;
+    int used;
+    int base;
+    for (int tag = 0; tag < 64; tag++) arrived[tag] = open_command[tag] == null ? '0 : open_command[tag].delivered;
+    used = 0;
+    for (int port = 0; port < 8; port++) begin
+      if (port_jobs[port].size() == 0) continue;
+      job = port_jobs[port][0];
+      command = job.command;
+      if (command == null || command.dead || job.outcome != OUTCOME_STORED || job.framing_rest || job.word == 0) continue;
+      if (job.word <= HELD_WORDS && job.hold_since >= 0) continue;
+      if (open_command[command.tag] == command) arrived[command.tag][job.index] = 1'b1;
+      else if (command.ended) used++;
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      command = open_command[tag];
+      if (command == null) continue;
+      base = command.base();
+      above_base = base >= 64 ? '0 : ~64'(0) << base;
+      used += $countones(arrived[tag] & above_base);
+      for (int i = base; i < base + PAIR && i < command.chunks; i++) if (!arrived[tag][i]) used++;
+    end
+    return CREDITS - used;
+  endfunction
+
+  // a header at b + 8 or beyond is held until the span reaches it
+  // The packer runs at most one host queue, one chunk, ahead of the host port, so
+  // the block's base is at most one above the bench's.
+  function automatic void span_check(int port, ChunkJob job);
+    Command command;
+    command = job.command;
+    if (open_command[job.tag] != command || command.ended) return;
+    if (int'(job.index) >= command.base() + 1 + SPAN)
+      fail($sformatf("port %0d: %s given a slot while %0d bytes of its command had reached the host, so its span ends below chunk %0d",
+                     port, job.name(), command.sent, command.base() + 1 + SPAN));
+  endfunction
+
+  // why a port may hold a header: beyond the span, or in it with the pool empty
+  function automatic bit hold_allowed(ChunkJob job);
+    Command command;
+    int base;
+    command = job.command;
+    if (job.outcome != OUTCOME_STORED || job.framing_rest || command == null || command.ended || command.dead
+        || job.word == 0)
+      return 0;
+    base = command.base();
+    if (int'(job.index) >= base + SPAN) return 1;
+    if (int'(job.index) < base + PAIR) return 0;
+    return pool_estimate() <= 0;
+  endfunction
+
   function automatic void hold_check(int port);
     ChunkJob job;
     Command command;
@@ -422,20 +520,18 @@ module mebsuta_cra_tb;
     job = port_jobs[port][0];
     command = job.command;
     port_stalls[port]++;
-    legitimate = job.outcome == OUTCOME_STORED && !job.framing_rest && command != null
-                 && !command.ended && !command.dead && job.word > 0
-                 && int'(job.index) > command.window_start() + WINDOW - 1;
     if (job.hold_since < 0) job.hold_since = cycle;
+    legitimate = hold_allowed(job);
     if (legitimate) begin
       if (!job.held) begin
         job.held = 1;
-        job.window_since = cycle;
+        job.held_since = cycle;
       end
       job.hold_since = cycle;
-      if (!job.hold_reported && cycle - job.window_since > HOLD_LIMIT) begin
+      if (!job.hold_reported && cycle - job.held_since > HOLD_LIMIT) begin
         job.hold_reported = 1;
-        note($sformatf("port %0d holds %s beyond the window after %0d words (window starts at chunk %0d)",
-                       port, job.name(), job.word, command.window_start()));
+        note($sformatf("port %0d holds %s after %0d words (base chunk %0d as the host port shows it, pool about %0d credits)",
+                       port, job.name(), job.word, command.base(), pool_estimate()));
         if (job.word > HELD_WORDS)
           fail($sformatf("port %0d held %s after %0d words, more than %0d", port, job.name(),
                          job.word, HELD_WORDS));
@@ -676,23 +772,31 @@ module mebsuta_cra_tb;
     command.end_cycle = cycle;
     open_command[tag] = null;
     if (status == 1) begin
+      // Every beat sent before the timeout has been accepted by now, so the
+      // bench's base is the block's. A chunk still being written counts as arrived.
       closing[tag] = 1;
+      closing_base[tag] = command.base();
       owed[tag] = '0;
-      // a chunk still being written counts as arrived
-      for (int i = 0; i < command.chunks; i++) begin
-        if (!command.started[i]) owed[tag][i] = 1'b1;
+      owed_beyond[tag] = 0;
+      for (int i = command.base(); i < command.chunks; i++) begin
+        if (!command.started[i]) begin
+          if (i < command.base() + SPAN) owed[tag][i] = 1'b1;
+          else owed_beyond[tag]++;
+        end
       end
-      // a held chunk never had a slot, so it is still owed and settles itself when dropped
+      // A held chunk never had a slot, so it is still owed and settles itself when
+      // it is dropped. The bench counts it as arrived and only counts the drop.
       for (int port = 0; port < 8; port++) begin
         foreach (port_jobs[port][n]) begin
           if (port_jobs[port][n].command == command && port_jobs[port][n].held
-              && port_jobs[port][n].outcome == OUTCOME_STORED) begin
+              && port_jobs[port][n].word <= HELD_WORDS && port_jobs[port][n].outcome == OUTCOME_STORED) begin
             port_jobs[port][n].outcome = OUTCOME_LATE;
             count(COUNT_LATE);
           end
         end
       end
-      note($sformatf("%s timed out after %0d bytes; owed %h", command.name(), bytes, owed[tag]));
+      note($sformatf("%s timed out after %0d bytes; owed %h in the span from chunk %0d and %0d beyond it",
+                     command.name(), bytes, owed[tag], closing_base[tag], owed_beyond[tag]));
       settle_closing(tag);
     end
   endfunction
@@ -853,7 +957,9 @@ module mebsuta_cra_tb;
                        open_command[tag].name(), open_command[tag].sent, open_command[tag].total,
                        open_command[tag].beats, open_command[tag].started, open_command[tag].delivered,
                        open_command[tag].ended));
-      if (closing[tag]) note($sformatf("closing: tag %0d, owed %h", tag, owed[tag]));
+      if (closing[tag])
+        note($sformatf("closing: tag %0d, owed %h from chunk %0d and %0d beyond", tag, owed[tag], closing_base[tag],
+                       owed_beyond[tag]));
     end
     for (int port = 0; port < 8; port++) begin
       if (port_jobs[port].size() > 0) begin
@@ -923,8 +1029,7 @@ module mebsuta_cra_tb;
     for (int tag = 0; tag < 64; tag++) begin
       if (open_command[tag] != null) open_command[tag].dead = 1;
       open_command[tag] = null;
-      closing[tag] = 0;
-      owed[tag] = '0;
+      clear_closing(tag);
     end
     foreach (expected_count[n]) expected_count[n] = 0;
     payload_owner = -1;
@@ -1315,8 +1420,8 @@ module mebsuta_cra_tb;
     ring_capture = '0;
     for (int tag = 0; tag < 64; tag++) begin
       open_command[tag] = null;
-      closing[tag] = 0;
-      owed[tag] = '0;
+      clear_closing(tag);
+      closing_base[tag] = 0;
     end
     foreach (expected_count[n]) expected_count[n] = 0;
     for (int port = 0; port < 8; port++) begin

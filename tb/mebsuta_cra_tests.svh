@@ -44,6 +44,13 @@
     return job;
   endfunction
 
+  function automatic ChunkJob unordered_chunk(Command command, int index);
+    ChunkJob job;
+    job = chunk(command, index);
+    job.gated = 0;
+    return job;
+  endfunction
+
   function automatic Command random_command(int tag, int max_chunks);
     Command command;
     command = new_command(tag, 1 + random_below(max_chunks), random_below(512), chance(500) ? 512 : 256);
@@ -75,7 +82,7 @@
     localparam int CHANNELS = 16;
     localparam int LEAD = 2;
     localparam int ISSUE_AHEAD = 600;
-    localparam int JITTER = 192;
+    int JITTER;
     longint start;
     longint stop_issue;
     longint next_issue[CHANNELS];
@@ -95,6 +102,7 @@
     string line;
 
     watchdog_cycles = 70000;
+    if (!$value$plusargs("jitter=%d", JITTER)) JITTER = 320;
     window_enabled = 1;
     host_ready_permille = 1000;
     cpl_ready_permille = 1000;
@@ -216,6 +224,8 @@
     Command single;
     Command full;
     Command drain;
+    ChunkJob drain_jobs[8];
+    longint drain_cycles;
 
     watchdog_cycles = 60000;
     offsets = '{0, 16, 32, 63};
@@ -263,7 +273,10 @@
     worst = -1;
     foreach (latencies[n]) if (latencies[n] > worst) worst = latencies[n];
     if (worst < 0) fail("no release latency was measured");
-    else $display("FIGURE release_latency_cycles %0d", worst);
+    else begin
+      $display("FIGURE release_latency_cycles %0d", worst);
+      if (worst > 14) fail($sformatf("release latency %0d core cycles, the specification allows 14", worst));
+    end
 
     // drain of a 4 KB command: chunks 0 to 3 in the buffer, the rest waiting at the ports
     drain = new_command(tag, 4, 0, 512);
@@ -279,17 +292,27 @@
                    drain.last_beat_cycle + 2 - drain.first_beat_cycle));
     tag++;
 
+    // drain of a 4 KB command: chunk 0 starts first and finishes last, so every
+    // chunk is in the buffer when the first beat leaves
     drain = new_command(tag, 8, 0, 512);
     submit(drain);
     wait_accepted(drain, 200);
-    host_stall = 1;
-    deliver(drain);
-    for (int i = 0; i < 4; i++) wait_delivered(drain, i, 2000);
-    ticks(300);
-    host_stall = 0;
+    ticks(ADMIT_MARGIN);
+    for (int i = 0; i < 8; i++) drain_jobs[i] = chunk(drain, i);
+    drain_jobs[0].pause_at_word = 31;
+    drain_jobs[0].pause_cycles = 400;
+    for (int i = 0; i < 8; i++) send(i, drain_jobs[i]);
     wait_ended(drain, 4000);
-    $display("FIGURE drain_4k_cycles %0d", drain.last_beat_cycle + 2 - drain.first_beat_cycle);
-    note("the window of four chunks keeps chunks 4 to 7 at the ports deadline chunks 0 to 3 leave");
+    for (int i = 1; i < 8; i++) begin
+      if (drain_jobs[i].end_cycle < 0 || drain_jobs[i].end_cycle + INGRESS_LATENCY > drain.first_beat_cycle)
+        fail($sformatf("bench case: %s written after the first beat of its command at edge %0d",
+                       drain_jobs[i].name(), drain.first_beat_cycle));
+    end
+    drain_cycles = drain.last_beat_cycle + 2 - drain.first_beat_cycle;
+    $display("FIGURE drain_4k_cycles %0d", drain_cycles);
+    if (drain.beats != 64 || drain_cycles > 128)
+      fail($sformatf("%s drained in %0d core cycles and %0d beats, the specification gives 128 cycles for 64 beats",
+                     drain.name(), drain_cycles, drain.beats));
 
     wait_ports_idle(500);
     check_counters(0);
@@ -444,7 +467,7 @@
     submit(timed);
     wait_accepted(timed, 200);
     ticks(ADMIT_MARGIN);
-    send(2, chunk(timed, 1));
+    send(2, unordered_chunk(timed, 1));
     wait_ended(timed, 5000);
     if (timed.end_status != 1) fail($sformatf("%s: expected a timeout", timed.name()));
     busy = new_command(8, 1, 0, 512);
@@ -580,7 +603,7 @@
     watchdog_cycles = 80000;
     set_timeout(2000);
 
-    // sixteen commands without chunk 0 take every credit
+    // sixteen commands whose chunk 0 the pool has lost take every credit
     for (int n = 0; n < 16; n++) begin
       missing[n] = new_command(20 + n, 4, 0, 512);
       missing[n].may_time_out = 1;
@@ -588,13 +611,12 @@
     end
     for (int n = 0; n < 16; n++) wait_accepted(missing[n], 400);
     for (int n = 0; n < 16; n++) begin
-      pool.push_back(chunk(missing[n], 1));
-      pool.push_back(chunk(missing[n], 2));
+      for (int i = 1; i < 4; i++) pool.push_back(unordered_chunk(missing[n], i));
     end
     waiting = new_command(40, 2, 0, 512);
     submit(waiting);
     wait_ports_idle(2000);
-    check_status(32, 0, 16);
+    check_status(16, 0, 16);
     if (waiting.accepted) fail("a command was admitted with no free credits");
 
     first_end = -1;
@@ -624,10 +646,7 @@
 
     // the owed chunks arrive late, except for tag 28, which the ring clears
     for (int n = 0; n < 16; n++) begin
-      if (n != 8) begin
-        pool.push_back(late_chunk(missing[n], 0));
-        pool.push_back(late_chunk(missing[n], 3));
-      end
+      if (n != 8) pool.push_back(late_chunk(missing[n], 0));
     end
     wait_ports_idle(2000);
     ticks(20);
@@ -636,8 +655,7 @@
     deliver(reused);
     wait_ended(reused, 2000);
     ring_write(ADDRESS_TAG_CLEAR, 32'd28, 32'd0);
-    closing[28] = 0;
-    owed[28] = '0;
+    clear_closing(28);
     ticks(20);
     reused = new_command(28, 2, 64, 256);
     submit(reused);
@@ -815,123 +833,381 @@
     check_status(64, 64, 0);
   endtask
 
-  // ---------------------------------------------------------------- window
+  // ---------------------------------------------------------------- admission
 
-  // A chunk beyond the window on an idle port takes exactly 2 * STAGE_DEPTH + 2
-  // words before dec_ready falls. The plug command's chunk fills the host queue with
-  // the host stalled, so no window moves, and each port gets chunk 4 of its own
-  // command after chunks 0 to 3 are in the buffer.
-  task automatic hold_every_port();
-    Command plug;
-    Command commands[8];
-    ChunkJob held[8];
-
+  // One chunk with the host stalled: its eight lines fill the host queue and its
+  // slot is freed, so no later chunk leaves the buffer until the host resumes.
+  task automatic plug_host(int tag, output Command plug);
     host_stall = 1;
-    plug = new_command(20, 1, 0, 512);
+    plug = new_command(tag, 1, 0, 512);
     submit(plug);
     deliver(plug);
     wait_delivered(plug, 0, 1000);
     ticks(100);
-    for (int port = 0; port < 8; port++) begin
-      commands[port] = new_command(21 + port, 6, 64 * port, 512);
-      submit(commands[port]);
-      for (int i = 0; i < 4; i++) pool.push_back(chunk(commands[port], i));
+  endtask
+
+  function automatic void expect_held(int port, ChunkJob job, string why);
+    if (job.word < 1 || job.word > HELD_WORDS || dec_ready[port] || job.end_cycle >= 0)
+      fail($sformatf("port %0d: %s (%s) not held: %0d words taken, dec_ready %b", port, job.name(), why, job.word,
+                     dec_ready[port]));
+  endfunction
+
+  function automatic int payload_count(Command command);
+    int position;
+    int count;
+    position = 0;
+    count = 0;
+    while (position < command.total) begin
+      position = command.payload_end(position);
+      count++;
+    end
+    return count;
+  endfunction
+
+  // a command for a closing tag is dropped, which the block's counter must show at once
+  task automatic expect_tag_busy(int tag, string when);
+    Command probe;
+    logic [31:0] value;
+    probe = new_command(tag, 1, 0, 512);
+    submit(probe);
+    wait_accepted(probe, 400);
+    ticks(20);
+    read_counter(COUNT_TAG_BUSY, value);
+    if (!probe.dropped) fail($sformatf("bench: tag %0d not closing %s", tag, when));
+    else if (longint'(value) != expected_count[COUNT_TAG_BUSY])
+      fail($sformatf("tag %0d %s: tag_busy_commands reads %0d, expected %0d", tag, when, value,
+                     expected_count[COUNT_TAG_BUSY]));
+  endtask
+
+  task automatic expect_tag_free(int tag, string when);
+    Command reused;
+    if (closing[tag]) fail($sformatf("bench: tag %0d still closing %s", tag, when));
+    reused = new_command(tag, 3, 192, 512);
+    submit(reused);
+    deliver(reused);
+    wait_ended(reused, 3000);
+    if (reused.dropped || reused.end_status != 0)
+      fail($sformatf("%s %s: dropped %0d, status %0d", reused.name(), when, reused.dropped, reused.end_status));
+  endtask
+
+  // Credits at admission, then chunks held for the span on every port, with the
+  // pool still holding credits.
+  task automatic admission_and_span();
+    Command plug;
+    Command single;
+    Command pair;
+    Command eight;
+    Command long_command;
+    Command streams[4];
+    ChunkJob held[8];
+
+    plug_host(60, plug);
+    check_status(64, 64, 1);
+    single = new_command(0, 1, 0, 512);
+    submit(single);
+    wait_accepted(single, 200);
+    check_status(64, 63, 2);
+    pair = new_command(1, 2, 128, 256);
+    submit(pair);
+    wait_accepted(pair, 200);
+    check_status(64, 61, 3);
+    eight = new_command(2, 8, 0, 512);
+    submit(eight);
+    wait_accepted(eight, 200);
+    check_status(64, 59, 4);
+    long_command = new_command(3, 64, 320, 512);
+    submit(long_command);
+    wait_accepted(long_command, 200);
+    check_status(64, 57, 5);
+
+    // chunks 2 to 7 take a credit each, chunks 8 and 9 wait for the span
+    for (int n = 0; n < 4; n++) begin
+      streams[n] = new_command(4 + n, 10, 64 * n, 512);
+      submit(streams[n]);
+      wait_accepted(streams[n], 200);
+    end
+    check_status(64, 49, 9);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 8; i++) pool.push_back(chunk(streams[n], i));
     end
     wait_ports_idle(3000);
     ticks(50);
-    for (int port = 0; port < 8; port++) begin
-      held[port] = chunk(commands[port], 4);
-      send(port, held[port]);
+    check_status(32, 25, 9);
+    for (int n = 0; n < 4; n++) begin
+      held[2 * n] = chunk(streams[n], 8);
+      held[2 * n + 1] = chunk(streams[n], 9);
+      send(2 * n, held[2 * n]);
+      send(2 * n + 1, held[2 * n + 1]);
     end
     ticks(400);
-    for (int port = 0; port < 8; port++) begin
-      if (held[port].word != HELD_WORDS || dec_ready[port])
-        fail($sformatf("port %0d: %s beyond the window took %0d words before dec_ready fell, not %0d",
-                       port, held[port].name(), held[port].word, HELD_WORDS));
-    end
+    for (int port = 0; port < 8; port++) expect_held(port, held[port], "beyond the span with credits in the pool");
+    check_status(32, 25, 9);
 
-    for (int port = 0; port < 8; port++) pool.push_back(chunk(commands[port], 5));
+    // the span moves as the host takes the data
     host_stall = 0;
     wait_ended(plug, 2000);
-    for (int port = 0; port < 8; port++) wait_ended(commands[port], 4000);
+    for (int n = 0; n < 4; n++) wait_ended(streams[n], 4000);
+    deliver(single);
+    deliver(pair);
+    deliver(eight);
+    deliver(long_command);
+    wait_ended(single, 2000);
+    wait_ended(pair, 2000);
+    wait_ended(eight, 2000);
+    wait_ended(long_command, 12000);
+    check_status(64, 64, 0);
   endtask
 
-  task automatic test_window();
-    Command held;
-    Command spanning;
-    Command breach;
-    Command reused;
-    ChunkJob job;
-    bit any_held;
+  // The pool empty: span chunks held on six ports, pair chunks taken on the other
+  // two, and a command that waits for credits holds the command port.
+  task automatic empty_pool();
+    Command plug;
+    Command partial[3];
+    Command pair;
+    Command fillers[6];
+    Command waiting;
+    ChunkJob held[6];
+    ChunkJob first;
+    ChunkJob second;
 
-    watchdog_cycles = 60000;
-
-    // with the host stalled the window stops, a chunk beyond it is held, and it moves again
-    held = new_command(1, 12, 0, 512);
-    submit(held);
-    host_stall = 1;
-    deliver(held);
-    ticks(1500);
-    any_held = 0;
-    for (int port = 0; port < 8; port++) begin
-      if (port_jobs[port].size() > 0 && port_jobs[port][0].hold_reported && port_jobs[port][0].held) any_held = 1;
+    plug_host(60, plug);
+    for (int n = 0; n < 3; n++) begin
+      partial[n] = new_command(10 + n, 8, 64 * n, 512);
+      submit(partial[n]);
     end
-    if (!any_held) fail("no chunk was held with the host stalled and the pool ahead of the window");
+    pair = new_command(13, 2, 0, 256);
+    submit(pair);
+    for (int n = 0; n < 6; n++) begin
+      fillers[n] = new_command(14 + n, n < 5 ? 8 : 4, 0, 512);
+      submit(fillers[n]);
+    end
+    for (int n = 0; n < 6; n++) wait_accepted(fillers[n], 400);
+    for (int n = 0; n < 3; n++) begin
+      for (int i = 0; i < 6; i++) pool.push_back(chunk(partial[n], i));
+    end
+    for (int n = 0; n < 6; n++) deliver(fillers[n]);
+    wait_ports_idle(4000);
+    ticks(50);
+    check_status(2, 0, 11);
+
+    for (int n = 0; n < 3; n++) begin
+      held[2 * n] = chunk(partial[n], 6);
+      held[2 * n + 1] = chunk(partial[n], 7);
+      send(2 * n, held[2 * n]);
+      send(2 * n + 1, held[2 * n + 1]);
+    end
+    ticks(400);
+    for (int port = 0; port < 6; port++) expect_held(port, held[port], "in the span with the pool empty");
+    check_status(2, 0, 11);
+
+    first = chunk(pair, 0);
+    second = chunk(pair, 1);
+    send(6, first);
+    send(7, second);
+    wait_delivered(pair, 0, 1000);
+    wait_delivered(pair, 1, 1000);
+    ticks(50);
+    check_status(0, 0, 11);
+
+    waiting = new_command(20, 1, 0, 512);
+    submit(waiting);
+    ticks(400);
+    if (waiting.accepted || cmd_ready)
+      fail($sformatf("%s taken with no free credits (cmd_ready %b)", waiting.name(), cmd_ready));
+    check_status(0, 0, 11);
+
     host_stall = 0;
-    wait_ended(held, 4000);
-    hold_every_port();
+    wait_accepted(waiting, 4000);
+    deliver(waiting);
+    wait_all_ended(8000);
+    wait_ports_idle(1000);
+    check_status(64, 64, 0);
+  endtask
 
-    // host offset 64 with 512-byte payloads: chunk 4 started after chunks 0 and 1,
-    // queued on port 0 ahead of chunk 2, must not deadlock
-    pool_on = 0;
-    spanning = new_command(2, 8, 64, 512);
+  // Host offset 64 with 512-byte payloads and an empty pool: chunk 0's slot is
+  // freed only with the payload that needs chunk 1, so chunk 2 behind chunk 0 on
+  // port 0 waits until chunk 1, started earlier on a slow port 1, has come in.
+  // Fillers whose chunk 0 the pool keeps back hold the other credits.
+  task automatic spanning_payloads();
+    Command fillers[8];
+    Command spanning;
+    ChunkJob jobs[8];
+
+    set_timeout(0);
+    for (int n = 0; n < 8; n++) begin
+      fillers[n] = new_command(24 + n, 8, 0, 512);
+      submit(fillers[n]);
+    end
+    spanning = new_command(32, 8, 64, 512);
     submit(spanning);
-    wait_accepted(spanning, 200);
-    send(0, chunk(spanning, 0));
-    send(1, chunk(spanning, 1));
-    send(0, chunk(spanning, 4));
-    send(0, chunk(spanning, 2));
-    send(1, chunk(spanning, 3));
-    send(2, chunk(spanning, 5));
-    send(3, chunk(spanning, 6));
-    send(4, chunk(spanning, 7));
-    wait_ended(spanning, 4000);
-    note($sformatf("spanning payloads with the i-3 rule: %s completed", spanning.name()));
+    wait_accepted(spanning, 400);
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 1; i < (n < 7 ? 8 : 6); i++) pool.push_back(unordered_chunk(fillers[n], i));
+    end
+    wait_ports_idle(4000);
+    ticks(50);
+    check_status(10, 0, 9);
 
-    // the same case with the rule broken (chunk 4 after chunk 0 alone): the
-    // port stalls deadline the progress timeout ends the command
+    for (int i = 0; i < 8; i++) begin
+      jobs[i] = chunk(spanning, i);
+      send(i % 2, jobs[i]);
+    end
+    jobs[1].pause_at_word = 20;
+    jobs[1].pause_cycles = 300;
+    wait_delivered(spanning, 1, 2000);
+    expect_held(0, jobs[2], "in the span with the pool empty, before the pair moves");
+    wait_ended(spanning, 4000);
+    if (spanning.end_status != 0 || spanning.payload_ends.size() != payload_count(spanning))
+      fail($sformatf("%s: status %0d in %0d payloads, expected 0 in %0d", spanning.name(), spanning.end_status,
+                     spanning.payload_ends.size(), payload_count(spanning)));
+    if (!jobs[2].held || !jobs[3].held)
+      fail($sformatf("%s: chunks 2 and 3 were not held (%0d, %0d)", spanning.name(), jobs[2].held, jobs[3].held));
+    ticks(50);
+    check_status(10, 2, 8);
+
+    for (int n = 0; n < 8; n++) pool.push_back(chunk(fillers[n], 0));
+    pool.push_back(chunk(fillers[7], 6));
+    pool.push_back(chunk(fillers[7], 7));
+    for (int n = 0; n < 8; n++) wait_ended(fillers[n], 4000);
+    set_timeout(TIMEOUT_DEFAULT);
+    check_status(64, 64, 0);
+  endtask
+
+  // A pool that starts chunk 8 ahead of chunk 1 on one port stalls it, and the
+  // timeout ends the command. The tag then owes chunks 1 to 7 in its span and eight
+  // more beyond it, chunk 8 included, and the late chunks settle them.
+  task automatic order_breach();
+    Command breach;
+    ChunkJob held;
     set_timeout(1500);
-    breach = new_command(3, 8, 64, 512);
+    breach = new_command(40, 16, 64, 512);
     breach.may_time_out = 1;
     submit(breach);
     wait_accepted(breach, 200);
     ticks(ADMIT_MARGIN);
     send(0, chunk(breach, 0));
-    job = chunk(breach, 4);
-    job.gated = 0;
-    send(0, job);
+    held = unordered_chunk(breach, 8);
+    send(0, held);
     send(0, late_chunk(breach, 1));
     wait_ended(breach, 5000);
     if (breach.end_status != 1 || breach.end_bytes != 448)
       fail($sformatf("%s: expected a timeout after the first 448 bytes, seen status %0d with %0d bytes",
                      breach.name(), breach.end_status, breach.end_bytes));
-    wait_ports_idle(1000);
-    for (int i = 2; i < 8; i++) begin
-      if (i != 4) send(i, late_chunk(breach, i));
-    end
+    if (!held.held) fail($sformatf("%s was not held", held.name()));
     wait_ports_idle(1000);
     ticks(20);
-    set_timeout(TIMEOUT_DEFAULT);
-    reused = new_command(3, 4, 64, 512);
-    submit(reused);
-    pool_on = 1;
-    deliver(reused);
-    wait_ended(reused, 2000);
+    check_status(64, 64, 0);
 
+    for (int i = 9; i < 16; i++) send(i % 8, late_chunk(breach, i));
+    wait_ports_idle(1000);
+    expect_tag_busy(40, "with chunks 2 to 7 owed");
+    for (int i = 2; i < 7; i++) send(i, late_chunk(breach, i));
+    wait_ports_idle(1000);
+    expect_tag_busy(40, "with chunk 7 owed");
+    send(7, late_chunk(breach, 7));
+    wait_ports_idle(1000);
+    ticks(20);
+    expect_tag_free(40, "after its last owed chunk");
+    set_timeout(TIMEOUT_DEFAULT);
+  endtask
+
+  // A timeout with the base at chunk 4: the span owes chunks 4 and 7 to 11, the count
+  // owes 12 to 19, and chunk 12, which shares chunk 4's low three bits, settles only
+  // the count. Late chunks that were not owed settle nothing.
+  task automatic closing_beyond_span();
+    Command command;
+    set_timeout(1500);
+    command = new_command(41, 20, 0, 512);
+    command.may_time_out = 1;
+    submit(command);
+    wait_accepted(command, 200);
+    ticks(ADMIT_MARGIN);
+    for (int i = 0; i < 4; i++) send(i, chunk(command, i));
+    send(4, unordered_chunk(command, 5));
+    send(5, unordered_chunk(command, 6));
+    wait_ended(command, 6000);
+    if (command.end_status != 1 || command.end_bytes != 4 * CHUNK_BYTES)
+      fail($sformatf("%s: expected a timeout after chunks 0 to 3, seen status %0d with %0d bytes", command.name(),
+                     command.end_status, command.end_bytes));
+    wait_ports_idle(1000);
+    ticks(20);
+    check_status(64, 64, 0);
+
+    send(0, late_chunk(command, 12));
+    wait_ports_idle(1000);
+    for (int i = 13; i < 20; i++) send(i % 8, late_chunk(command, i));
+    send(7, late_chunk(command, 5));
+    send(7, late_chunk(command, 2));
+    wait_ports_idle(1000);
+    expect_tag_busy(41, "with chunks 4 and 7 to 11 owed");
+    for (int i = 7; i < 12; i++) send(i % 8, late_chunk(command, i));
+    wait_ports_idle(1000);
+    expect_tag_busy(41, "with chunk 4 owed");
+    send(0, late_chunk(command, 4));
+    wait_ports_idle(1000);
+    ticks(20);
+    expect_tag_free(41, "after chunk 4");
+    set_timeout(TIMEOUT_DEFAULT);
+  endtask
+
+  // A datapath reset with chunks held beyond the span and a tag closing: the rest of
+  // each held chunk is framing, later chunks of both tags are unknown, and both tags
+  // serve new commands once the pool has finished with the old chunks.
+  task automatic reset_with_late_chunks();
+    Command plug;
+    Command streaming;
+    Command timed;
+    ChunkJob held[2];
+    set_timeout(1000);
+    plug_host(60, plug);
+    streaming = new_command(42, 12, 0, 512);
+    timed = new_command(43, 10, 0, 512);
+    timed.may_time_out = 1;
+    submit(streaming);
+    submit(timed);
+    wait_accepted(timed, 400);
+    for (int i = 0; i < 8; i++) pool.push_back(chunk(streaming, i));
+    wait_ports_idle(2000);
+    held[0] = chunk(streaming, 8);
+    held[1] = chunk(streaming, 9);
+    send(0, held[0]);
+    send(1, held[1]);
+    send(0, chunk(streaming, 10));
+    send(1, chunk(streaming, 11));
+    wait_ended(timed, 3000);
+    if (timed.end_status != 1 || timed.end_bytes != 0)
+      fail($sformatf("%s: expected a timeout with no bytes", timed.name()));
+    expect_held(0, held[0], "beyond the span");
+    expect_held(1, held[1], "beyond the span");
+    check_status(56, 56, 2);
+
+    datapath_reset(16);
+    host_stall = 0;
+    set_timeout(TIMEOUT_DEFAULT);
+    for (int i = 0; i < 10; i += 9) begin
+      pool.push_back(late_chunk(timed, i));
+      pool[pool.size() - 1].expected_outcome = OUTCOME_UNKNOWN_TAG;
+    end
+    wait_ports_idle(2000);
+    ticks(20);
+    if (plug.ended || streaming.ended) fail("a command dropped by the reset sent its completion");
+    check_counters(0);
+    check_status(64, 64, 0);
+    expect_tag_free(42, "after the reset and its old chunks");
+    expect_tag_free(43, "after the reset and its old chunks");
+  endtask
+
+  task automatic test_admission();
+    watchdog_cycles = 120000;
+    admission_and_span();
+    empty_pool();
+    spanning_payloads();
+    order_breach();
+    closing_beyond_span();
+    reset_with_late_chunks();
     check_counters(0);
     check_status(64, 64, 0);
   endtask
-
 
   // ---------------------------------------------------------------- protocol model cases
   // One directed check for each counterexample case of the Murphi models.
@@ -1122,40 +1398,40 @@
     note($sformatf("MURPHI early_reuse: B dropped, A's chunk 0 late, C %s", outcome));
   endtask
 
-  // window rule at i-4 against i-3
-  task automatic murphi_window_lag();
+  // pool that starts chunk 8 ahead of chunk 1 against one that keeps index order
+  task automatic murphi_order_lag();
     Command command;
     Command reused;
     ChunkJob held;
+    ChunkJob slow;
     longint span;
     int errors_before;
     errors_before = errors;
     set_timeout(32'h800);
     pool_on = 0;
 
-    // run A: chunk 4 after chunk 0 alone
-    command = new_command(5, 6, 64, 512);
-    check_command_word(command, 64'h0000_0000_0024_0145);
+    // run A: chunk 8 right after chunk 0 on port 0, chunk 1 queued behind it
+    command = new_command(5, 10, 64, 512);
+    check_command_word(command, 64'h0000_0000_0024_0245);
     command.may_time_out = 1;
     submit(command);
     wait_accepted(command, 200);
     send(0, chunk(command, 0));
-    send(1, chunk(command, 2));
-    send(1, chunk(command, 3));
-    held = chunk(command, 4);
-    held.gated = 0;
+    for (int i = 2; i < 8; i++) send(1, unordered_chunk(command, i));
+    held = unordered_chunk(command, 8);
     send(0, held);
     send(0, late_chunk(command, 1));
     wait_ended(command, 5000);
     span = command.end_cycle - command.last_slot_cycle;
     if (command.end_status != 1 || command.end_bytes != 448 || command.payload_ends.size() != 1)
-      fail($sformatf("murphi window_lag A: status %0d, %0d bytes, %0d payloads", command.end_status,
+      fail($sformatf("murphi order_lag A: status %0d, %0d bytes, %0d payloads", command.end_status,
                      command.end_bytes, command.payload_ends.size()));
     if (span < 2048 || span > 2176)
-      fail($sformatf("murphi window_lag A: timed out %0d cycles after the last chunk got its slot, not 2048 to 2176", span));
-    if (!held.held) fail("murphi window_lag A: chunk 4 was not held on port 0");
+      fail($sformatf("murphi order_lag A: timed out %0d cycles after the last chunk got its slot, not 2048 to 2176", span));
+    if (!held.held) fail("murphi order_lag A: chunk 8 was not held on port 0");
+    wait_ports_idle(1000);
     check_status(64, 64, 0);
-    send(1, late_chunk(command, 5));
+    send(1, late_chunk(command, 9));
     wait_ports_idle(1000);
     ticks(20);
     reused = new_command(5, 6, 64, 512);
@@ -1164,27 +1440,31 @@
     deliver(reused);
     wait_ended(reused, 3000);
     if (errors == errors_before)
-      note($sformatf("MURPHI window_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
+      note($sformatf("MURPHI order_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
     errors_before = errors;
 
-    // run B: the pool keeps i-3
+    // run B: the same chunks in index order, chunk 1 slow, chunk 8 behind chunk 0
     pool_on = 0;
-    command = new_command(5, 6, 64, 512);
+    command = new_command(5, 10, 64, 512);
     submit(command);
     wait_accepted(command, 200);
     send(0, chunk(command, 0));
-    send(0, chunk(command, 1));
-    send(1, chunk(command, 2));
-    send(1, chunk(command, 3));
-    send(0, chunk(command, 4));
-    send(1, chunk(command, 5));
+    slow = chunk(command, 1);
+    slow.pause_at_word = 20;
+    slow.pause_cycles = 200;
+    send(1, slow);
+    for (int i = 2; i < 8; i++) send(i, chunk(command, i));
+    held = chunk(command, 8);
+    send(0, held);
+    send(1, chunk(command, 9));
     wait_ended(command, 3000);
-    if (command.end_status != 0 || command.payload_ends.size() != 7)
-      fail($sformatf("murphi window_lag B: status %0d in %0d payloads, expected 0 in 7", command.end_status,
+    if (command.end_status != 0 || command.payload_ends.size() != 11)
+      fail($sformatf("murphi order_lag B: status %0d in %0d payloads, expected 0 in 11", command.end_status,
                      command.payload_ends.size()));
+    if (!held.held) fail("murphi order_lag B: chunk 8 was not held until chunk 0 was sent");
     pool_on = 1;
     set_timeout(TIMEOUT_DEFAULT);
-    if (errors == errors_before) note("MURPHI window_lag B: seven payloads in data order, status 0");
+    if (errors == errors_before) note("MURPHI order_lag B: eleven payloads in data order, status 0");
   endtask
 
   // first beat of an idle packer with few host queue credits
@@ -1246,7 +1526,7 @@
         if (shift == 0) check_command_word(command, 64'h0000_0000_0020_0043);
         command.may_time_out = 1;
         submit(command);
-        job = chunk(command, 1);
+        job = unordered_chunk(command, 1);
         job.not_before = start + 32;
         job.pause_at_word = 31;
         job.pause_cycles = HOLD_BASE + 4 * step;
@@ -1398,8 +1678,7 @@
         else fail($sformatf("murphi timeout_lines tag %0d step %0d: %0d beats", command.tag, step, command.beats));
         if (last) begin
           ring_write(ADDRESS_TAG_CLEAR, 32'(command.tag), 32'd0);
-          closing[command.tag] = 0;
-          owed[command.tag] = '0;
+          clear_closing(command.tag);
           ticks(20);
         end else begin
           send(1, late_chunk(command, 1));
@@ -1476,7 +1755,7 @@
     watchdog_cycles = 400000;
     murphi_done_bypass();
     murphi_early_reuse();
-    murphi_window_lag();
+    murphi_order_lag();
     murphi_advance_exclusion();
     murphi_direct_credits();
     murphi_timeout_done();
@@ -1592,13 +1871,13 @@
     submit(stranded);
     wait_accepted(stranded, 200);
     ticks(ADMIT_MARGIN);
-    send(0, chunk(stranded, 1));
+    send(0, unordered_chunk(stranded, 1));
     job = stray_chunk(31, 0);
     job.expected_outcome = OUTCOME_UNKNOWN_TAG;
     send(1, job);
     wait_ports_idle(1000);
     ticks(20);
-    check_status(63, 61, 1);
+    check_status(63, 62, 1);
     read_counter(COUNT_UNKNOWN_TAG, value);
     if (longint'(value) != expected_count[COUNT_UNKNOWN_TAG])
       fail($sformatf("counter unknown_tag_chunks: expected %0d, read %0d", expected_count[COUNT_UNKNOWN_TAG], value));
@@ -1891,7 +2170,7 @@
       "alignment": test_alignment();
       "errors": test_errors();
       "timeout": test_timeout();
-      "window": test_window();
+      "admission": test_admission();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
