@@ -72,6 +72,8 @@
   // Sixteen flash channels, each a stream of back-to-back 4 KB commands at one
   // chunk per 256 core cycles. Each channel starts two chunks ahead, so decode
   // jitter never leaves a port without a chunk while the design keeps up.
+  // With +jitter above 256 a channel's chunks can finish decoding out of order,
+  // and the pool then holds a chunk back until its predecessor has started.
   // Each channel keeps one host offset, a multiple of 64 (channel c uses 64 * (c % 8)).
   // A fresh random offset per command would make the host's ready work swing by
   // several lines, because a command's first payload is short and its last long,
@@ -82,7 +84,7 @@
     localparam int CHANNELS = 16;
     localparam int LEAD = 2;
     localparam int ISSUE_AHEAD = 600;
-    int JITTER;
+    int jitter;
     longint start;
     longint stop_issue;
     longint next_issue[CHANNELS];
@@ -102,7 +104,7 @@
     string line;
 
     watchdog_cycles = 70000;
-    if (!$value$plusargs("jitter=%d", JITTER)) JITTER = 320;
+    if (!$value$plusargs("jitter=%d", jitter)) jitter = 192;
     window_enabled = 1;
     host_ready_permille = 1000;
     cpl_ready_permille = 1000;
@@ -128,7 +130,7 @@
             for (int i = 0; i < 8; i++) begin
               job = chunk(command, i);
               nominal = start + c * 16 + 256 * (8 * issued[c] + i - LEAD);
-              due = nominal + random_below(JITTER);
+              due = nominal + random_below(jitter);
               job.not_before = due < cycle ? cycle : due;
               slot = scheduled.size();
               while (slot > 0 && scheduled[slot - 1].not_before > job.not_before) slot--;
@@ -613,9 +615,10 @@
     for (int n = 0; n < 16; n++) begin
       for (int i = 1; i < 4; i++) pool.push_back(unordered_chunk(missing[n], i));
     end
+    wait_ports_idle(2000);
     waiting = new_command(40, 2, 0, 512);
     submit(waiting);
-    wait_ports_idle(2000);
+    ticks(100);
     check_status(16, 0, 16);
     if (waiting.accepted) fail("a command was admitted with no free credits");
 
@@ -1152,21 +1155,25 @@
 
   // A datapath reset with chunks held beyond the span and a tag closing: the rest of
   // each held chunk is framing, later chunks of both tags are unknown, and both tags
-  // serve new commands once the pool has finished with the old chunks.
+  // serve new commands once the pool has finished with the old chunks. The pool has
+  // lost chunk 0 of the streaming command, so its span stays at chunks 0 to 7.
   task automatic reset_with_late_chunks();
-    Command plug;
     Command streaming;
     Command timed;
     ChunkJob held[2];
     set_timeout(1000);
-    plug_host(60, plug);
-    streaming = new_command(42, 12, 0, 512);
     timed = new_command(43, 10, 0, 512);
     timed.may_time_out = 1;
-    submit(streaming);
     submit(timed);
-    wait_accepted(timed, 400);
-    for (int i = 0; i < 8; i++) pool.push_back(chunk(streaming, i));
+    wait_ended(timed, 3000);
+    if (timed.end_status != 1 || timed.end_bytes != 0)
+      fail($sformatf("%s: expected a timeout with no bytes", timed.name()));
+    set_timeout(0);
+
+    streaming = new_command(42, 12, 0, 512);
+    submit(streaming);
+    wait_accepted(streaming, 200);
+    for (int i = 1; i < 8; i++) pool.push_back(unordered_chunk(streaming, i));
     wait_ports_idle(2000);
     held[0] = chunk(streaming, 8);
     held[1] = chunk(streaming, 9);
@@ -1174,23 +1181,20 @@
     send(1, held[1]);
     send(0, chunk(streaming, 10));
     send(1, chunk(streaming, 11));
-    wait_ended(timed, 3000);
-    if (timed.end_status != 1 || timed.end_bytes != 0)
-      fail($sformatf("%s: expected a timeout with no bytes", timed.name()));
+    ticks(400);
     expect_held(0, held[0], "beyond the span");
     expect_held(1, held[1], "beyond the span");
-    check_status(56, 56, 2);
+    check_status(57, 56, 1);
 
     datapath_reset(16);
-    host_stall = 0;
     set_timeout(TIMEOUT_DEFAULT);
-    for (int i = 0; i < 10; i += 9) begin
-      pool.push_back(late_chunk(timed, i));
-      pool[pool.size() - 1].expected_outcome = OUTCOME_UNKNOWN_TAG;
-    end
+    pool.push_back(late_chunk(timed, 0));
+    pool.push_back(late_chunk(timed, 9));
+    pool.push_back(late_chunk(streaming, 0));
+    foreach (pool[n]) pool[n].expected_outcome = OUTCOME_UNKNOWN_TAG;
     wait_ports_idle(2000);
     ticks(20);
-    if (plug.ended || streaming.ended) fail("a command dropped by the reset sent its completion");
+    if (streaming.ended) fail("a command dropped by the reset sent its completion");
     check_counters(0);
     check_status(64, 64, 0);
     expect_tag_free(42, "after the reset and its old chunks");
