@@ -227,6 +227,7 @@ module mebsuta_cra_tb;
   logic [63:0] owed[64];
   int owed_beyond[64];
   int closing_base[64];
+  int closing_chunks[64];
   int payload_owner;
   int ended_order[$];
   logic [31:0] timeout_limit;
@@ -248,12 +249,15 @@ module mebsuta_cra_tb;
     owed_beyond[tag] = 0;
   endfunction
 
-  // a late chunk settles its own index inside the span, and any one index beyond it
+  // A late chunk settles its own index inside the span, and any one index beyond it
+  // up to the chunk count.
   function automatic void settle_late(int tag, int index);
-    if (index >= closing_base[tag] + SPAN) begin
-      if (owed_beyond[tag] > 0) owed_beyond[tag]--;
-    end else if (index >= closing_base[tag]) begin
-      owed[tag][index] = 1'b0;
+    if (index < closing_chunks[tag]) begin
+      if (index >= closing_base[tag] + SPAN) begin
+        if (owed_beyond[tag] > 0) owed_beyond[tag]--;
+      end else if (index >= closing_base[tag]) begin
+        owed[tag][index] = 1'b0;
+      end
     end
     settle_closing(tag);
   endfunction
@@ -776,6 +780,7 @@ module mebsuta_cra_tb;
       // bench's base is the block's. A chunk still being written counts as arrived.
       closing[tag] = 1;
       closing_base[tag] = command.base();
+      closing_chunks[tag] = command.chunks;
       owed[tag] = '0;
       owed_beyond[tag] = 0;
       for (int i = command.base(); i < command.chunks; i++) begin
@@ -1422,6 +1427,7 @@ module mebsuta_cra_tb;
       open_command[tag] = null;
       clear_closing(tag);
       closing_base[tag] = 0;
+      closing_chunks[tag] = 0;
     end
     foreach (expected_count[n]) expected_count[n] = 0;
     for (int port = 0; port < 8; port++) begin

@@ -1116,7 +1116,8 @@
 
   // A timeout with the base at chunk 4: the span owes chunks 4 and 7 to 11, the count
   // owes 12 to 19, and chunk 12, which shares chunk 4's low three bits, settles only
-  // the count. Late chunks that were not owed settle nothing.
+  // the count. Late chunks that were not owed, below the base, in the span or past
+  // the chunk count, settle nothing.
   task automatic closing_beyond_span();
     Command command;
     set_timeout(1500);
@@ -1138,18 +1139,22 @@
 
     send(0, late_chunk(command, 12));
     wait_ports_idle(1000);
-    for (int i = 13; i < 20; i++) send(i % 8, late_chunk(command, i));
-    send(7, late_chunk(command, 5));
-    send(7, late_chunk(command, 2));
-    wait_ports_idle(1000);
-    expect_tag_busy(41, "with chunks 4 and 7 to 11 owed");
     for (int i = 7; i < 12; i++) send(i % 8, late_chunk(command, i));
+    send(1, late_chunk(command, 5));
+    send(2, late_chunk(command, 2));
     wait_ports_idle(1000);
-    expect_tag_busy(41, "with chunk 4 owed");
+    expect_tag_busy(41, "with chunk 4 and chunks 13 to 19 owed");
     send(0, late_chunk(command, 4));
     wait_ports_idle(1000);
+    expect_tag_busy(41, "with chunks 13 to 19 owed beyond the span");
+    for (int i = 13; i < 19; i++) send(i % 8, late_chunk(command, i));
+    send(7, late_chunk(command, 25));
+    wait_ports_idle(1000);
+    expect_tag_busy(41, "with chunk 19 owed");
+    send(0, late_chunk(command, 19));
+    wait_ports_idle(1000);
     ticks(20);
-    expect_tag_free(41, "after chunk 4");
+    expect_tag_free(41, "after chunk 19");
     set_timeout(TIMEOUT_DEFAULT);
   endtask
 
