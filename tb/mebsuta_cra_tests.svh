@@ -877,7 +877,7 @@
     ticks(20);
     read_counter(COUNT_TAG_BUSY, value);
     if (!probe.dropped) fail($sformatf("bench: tag %0d not closing %s", tag, when));
-    else if (longint'(value) != expected_count[COUNT_TAG_BUSY])
+    if (longint'(value) != expected_count[COUNT_TAG_BUSY])
       fail($sformatf("tag %0d %s: tag_busy_commands reads %0d, expected %0d", tag, when, value,
                      expected_count[COUNT_TAG_BUSY]));
   endtask
@@ -1117,7 +1117,8 @@
   // A timeout with the base at chunk 4: the span owes chunks 4 and 7 to 11, the count
   // owes 12 to 19, and chunk 12, which shares chunk 4's low three bits, settles only
   // the count. Late chunks that were not owed, below the base, in the span or past
-  // the chunk count, settle nothing.
+  // the chunk count, settle nothing. The count does not know its indexes, so a
+  // second chunk 13 settles chunk 18, which never comes.
   task automatic closing_beyond_span();
     Command command;
     set_timeout(1500);
@@ -1147,10 +1148,11 @@
     send(0, late_chunk(command, 4));
     wait_ports_idle(1000);
     expect_tag_busy(41, "with chunks 13 to 19 owed beyond the span");
-    for (int i = 13; i < 19; i++) send(i % 8, late_chunk(command, i));
-    send(7, late_chunk(command, 25));
+    for (int i = 13; i < 18; i++) send(i % 8, late_chunk(command, i));
+    send(6, late_chunk(command, 25));
+    send(7, late_chunk(command, 13));
     wait_ports_idle(1000);
-    expect_tag_busy(41, "with chunk 19 owed");
+    expect_tag_busy(41, "with one chunk owed beyond the span");
     send(0, late_chunk(command, 19));
     wait_ports_idle(1000);
     ticks(20);
