@@ -701,6 +701,34 @@ module cra_core_tb;
         end
     end
 
+    // Admission leaves eight pool credits besides the command's own. The command table
+    // decides on the pool of the cycle before its ready flop rises, and a chunk may still
+    // take a credit in the decision cycle, which makes it decide again.
+    localparam int RESERVE = 8;
+    int admission_checks = 0;
+    int least_margin = SLOTS;
+    bit ready_before = 1'b0;
+    int credits_before = 0;
+
+    always @(negedge clk_core) begin
+        if (!reset_core && dut.u_commands.ready && !ready_before
+            && (dut.u_commands.word[63:CMD_RESERVED_LSB] == '0)) begin
+            int need;
+            int margin;
+            need = (dut.u_commands.word[CMD_LAST_INDEX_LSB +: 6] == 6'd0) ? 1 : 2;
+            margin = credits_before - need - RESERVE;
+            if (margin < 0) begin
+                fail($sformatf("command for tag %0d of %0d chunks admitted on %0d pool credits",
+                               dut.u_commands.word[5:0], dut.u_commands.word[CMD_LAST_INDEX_LSB +: 6] + 1,
+                               credits_before));
+            end
+            least_margin = (margin < least_margin) ? margin : least_margin;
+            admission_checks++;
+        end
+        ready_before = !reset_core && dut.u_commands.ready;
+        credits_before = int'(free_credits);
+    end
+
     task automatic expect_counts(input int unknown, input int range, input int repeated, input int late,
                                  input int busy, input int reserved, input int timeouts);
         int wanted [7];
@@ -1391,15 +1419,40 @@ module cra_core_tb;
         end
     endtask
 
-    // Admission credits, the reserved pair with the pool empty, chunks beyond the pair that
-    // wait for a pool credit or for the pair, and a chunk eight past the base held until
-    // the base moves.
+    // admission helpers
+    task automatic expect_waiting(input int serial, input int credits);
+        if (command_state[serial] != STATE_QUEUED) begin
+            fail($sformatf("command %0d of %0d chunks admitted with %0d pool credits", serial,
+                           command_last[serial] + 1, credits));
+        end
+    endtask
+
+    task automatic wait_admitted(input int serial, input int credits, output int delay);
+        int start;
+        start = now;
+        while (int'(free_credits) < credits) begin
+            @(posedge clk_core);
+            if (now - start > 1000) begin
+                fail($sformatf("the pool did not reach %0d credits", credits));
+                return;
+            end
+        end
+        start = now;
+        wait_state(serial, STATE_OPEN, 200);
+        delay = now - start;
+    endtask
+
+    // Admission against the reserve, the reserved pair with the pool empty, chunks beyond the
+    // pair that wait for a pool credit or for the pair, and a chunk eight past the base held
+    // until the base moves.
     task automatic run_span();
         int single;
         int group [7];
         int wide;
         int late;
+        int tiny;
         int tag;
+        int delay [2];
 
         single = new_command(free_tag(), 0, 0, 512, 1'b0);
         wait_state(single, STATE_OPEN, 200);
@@ -1409,44 +1462,77 @@ module cra_core_tb;
         wait_state(single, STATE_COMPLETED, 1000);
         wait_idle(200);
 
-        // seven 4 KB commands with every chunk in the buffer and none written
-        for (int k = 0; k < 7; k++) begin
+        // six 4 KB commands with every chunk in the buffer and none written
+        for (int k = 0; k < 6; k++) begin
             group[k] = new_command(free_tag(), 7, 0, 512, 1'b0);
             wait_state(group[k], STATE_OPEN, 200);
             for (int i = 0; i < 8; i++) begin
                 send_header(group[k], command_tag[group[k]], i, 1000000);
             end
         end
-        for (int k = 0; k < 7; k++) begin
+        for (int k = 0; k < 6; k++) begin
             wait_accepted(group[k], 7, 2000);
         end
         cycles(4);
-        expect_pool(8, 8);
+        expect_pool(16, 16);
 
-        wide = new_command(free_tag(), 15, 0, 512, 1'b0);
-        wait_state(wide, STATE_OPEN, 200);
-        tag = command_tag[wide];
-        for (int i = 0; i < 6; i++) begin
-            send_header(wide, tag, i, 1000000);
-        end
-        wait_accepted(wide, 5, 500);
-        cycles(4);
-        expect_pool(2, 2);
+        // an empty 4 KB command and one with chunks 0 to 4 in leave 9 credits
         late = new_command(free_tag(), 7, 0, 512, 1'b0);
         wait_state(late, STATE_OPEN, 200);
-        cycles(2);
-        expect_pool(0, 2);
+        group[6] = new_command(free_tag(), 7, 0, 512, 1'b0);
+        wait_state(group[6], STATE_OPEN, 200);
+        for (int i = 0; i < 5; i++) begin
+            send_header(group[6], command_tag[group[6]], i, 1000000);
+        end
+        wait_accepted(group[6], 4, 500);
+        cycles(4);
+        expect_pool(9, 11);
 
-        // pool empty: the pair is accepted, the rest wait
-        for (int i = 6; i < 9; i++) begin
+        // admission waits for 2 + 8 credits, then for 1 + 8
+        wide = new_command(free_tag(), 15, 0, 512, 1'b0);
+        cycles(100);
+        expect_waiting(wide, 9);
+        expect_pool(9, 11);
+        release_writes(group[5], 0);
+        wait_admitted(wide, 10, delay[0]);
+        cycles(2);
+        expect_pool(8, 12);
+        tiny = new_command(free_tag(), 0, 0, 512, 1'b0);
+        cycles(100);
+        expect_waiting(tiny, 8);
+        release_writes(group[5], 1);
+        wait_admitted(tiny, 9, delay[1]);
+        cycles(2);
+        expect_pool(8, 13);
+        $display("span: admitted %0d and %0d cycles after the pool reached 2 + 8 and 1 + 8 credits",
+                 delay[0], delay[1]);
+        if ((delay[0] > 8) || (delay[1] > 8)) begin
+            fail("admission more than 8 cycles after the pool held the credits");
+        end
+
+        // span chunks take the last credits
+        tag = command_tag[wide];
+        for (int i = 0; i < 7; i++) begin
             send_header(wide, tag, i, 1000000);
         end
+        for (int i = 5; i < 8; i++) begin
+            send_header(group[6], command_tag[group[6]], i, 1000000);
+        end
+        wait_accepted(wide, 6, 500);
+        wait_accepted(group[6], 7, 500);
+        cycles(4);
+        expect_pool(0, 3);
+
+        // pool empty: the pairs are accepted, the rest wait
+        send_header(wide, tag, 7, 1000000);
+        send_header(wide, tag, 8, 1000000);
         for (int i = 0; i < 3; i++) begin
             send_header(late, command_tag[late], i, 1000000);
         end
+        send_header(tiny, command_tag[tiny], 0, 1000000);
         wait_accepted(late, 1, 500);
+        wait_accepted(tiny, 0, 500);
         cycles(100);
-        expect_held(wide, 6);
         expect_held(wide, 7);
         expect_held(wide, 8);
         expect_held(late, 2);
@@ -1458,7 +1544,7 @@ module cra_core_tb;
         wait_accepted(late, 2, 1000);
         wait_sent(late, 1024, 1000);
         cycles(20);
-        expect_held(wide, 6);
+        expect_held(wide, 7);
         if (free_credits != 7'd0) begin
             fail($sformatf("%0d free credits after the pair moved, expected 0", free_credits));
         end
@@ -1466,13 +1552,10 @@ module cra_core_tb;
         // a command that drains returns credits to the pool, and the chunk eight past the base waits
         release_writes(group[0], -1);
         wait_state(group[0], STATE_COMPLETED, 2000);
-        wait_accepted(wide, 6, 200);
         wait_accepted(wide, 7, 200);
         cycles(100);
         expect_held(wide, 8);
-        if (free_credits != 7'd6) begin
-            fail($sformatf("%0d free credits after a command drained, expected 6", free_credits));
-        end
+        expect_pool(7, 8);
 
         // the base moves and chunk 8 enters the span
         release_writes(wide, 0);
@@ -1490,11 +1573,13 @@ module cra_core_tb;
         end
         release_writes(wide, -1);
         release_writes(late, -1);
+        release_writes(tiny, -1);
         for (int k = 1; k < 7; k++) begin
             wait_state(group[k], STATE_COMPLETED, 4000);
         end
         wait_state(wide, STATE_COMPLETED, 4000);
         wait_state(late, STATE_COMPLETED, 4000);
+        wait_state(tiny, STATE_COMPLETED, 4000);
         wait_idle(1000);
         $display("span: %0d checks held for a pool credit, done at edge %0d", credit_holds, now);
         expect_counts(0, 0, 0, 0, 0, 0, 0);
@@ -1663,8 +1748,9 @@ module cra_core_tb;
             "reset": run_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
-        $display("pool: %0d checks of the free slots, payloads at most %0d chunks past the base, %0d sends with the entering chunk accepted at once, %0d admission decisions taken back, %0d checks held for a pool credit",
-                 pool_checks, largest_lead, entering_races, decision_races, credit_holds);
+        $display("pool: %0d checks of the free slots, payloads at most %0d chunks past the base, %0d sends with the entering chunk accepted at once, %0d admission decisions taken back, %0d checks held for a pool credit, %0d admissions at least %0d credits above the reserve",
+                 pool_checks, largest_lead, entering_races, decision_races, credit_holds, admission_checks,
+                 least_margin);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
