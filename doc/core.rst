@@ -160,26 +160,46 @@ Credits
 The credit pool starts at 64 and is what ``status`` reports as free credits.
 Every open command reserves the chunks of its pair, the base and the chunk
 after it, for as long as they have not arrived. An admission takes
-min(2, chunk count) credits for the pair. A chunk of the pair is accepted
-without touching the pool, and a chunk two to seven past the base takes one
-credit from it. When the packer reports a chunk as sent, the base moves on
-by one and the chunk two past the old base enters the pair. If that chunk
-lies within the command and has not arrived, the sent chunk's credit stays
-as its reservation, otherwise it returns to the pool. The slot manager looks
-this up in ``received`` when the send is reported, and the tracker only
-passes along, through the packer, whether the entering chunk lies within the
-command. A chunk accepted in the very cycle of the send is the entering one
-if its index bits match, and it has then taken a pool credit, so the sent
-chunk's credit goes back.
+min(2, chunk count) credits for the pair, and the command table admits a
+command only while the pool holds those credits and eight more
+(``ADMIT_RESERVE``). A chunk of the pair is accepted without touching the
+pool, and a chunk two to seven past the base takes one credit from it. When
+the packer reports a chunk as sent, the base moves on by one and the chunk
+two past the old base enters the pair. If that chunk lies within the command
+and has not arrived, the sent chunk's credit stays as its reservation,
+otherwise it returns to the pool. The slot manager looks this up in
+``received`` when the send is reported, and the tracker only passes along,
+through the packer, whether the entering chunk lies within the command. A
+chunk accepted in the very cycle of the send is the entering one if its index
+bits match, and it has then taken a pool credit, so the sent chunk's credit
+goes back.
 
 The number of free slots is therefore always the pool plus the reserved pair
 chunks that have not arrived, which the unit testbench checks in every cycle,
 so an accepted chunk always finds a slot.
 
+The reserve keeps credits in the pool for span chunks. Without it, a busy
+command port goes on admitting until the pairs of about 32 open commands
+hold every credit, and a chunk two past its base that starts early then
+finds the pool empty and holds its port until some command drains. In the
+top-level testbench's sixteen-channel workload this cost 3 to 6 permille of
+sustained throughput on seeds 1 to 6, and with the reserve the same runs
+gave 998 to 1000 (the trial of commit 67db4bc). Span chunks can still take
+the pool down to zero. The reserve only delays admissions, so every open
+command progresses as before, and at most 56 one-chunk commands can be open
+at once.
+
+For example, with 9 credits in the pool a command of two or more chunks
+waits at the command port, and it is admitted a few cycles after a sent
+chunk returns the tenth credit, which leaves 8. A one-chunk command behind
+it then waits for 9.
+
 Admission and the header check share the pool. Once the command table has
 decided to admit a command (``cmd_ready`` set), its credits are promised, and
 ``admit_pending`` keeps the check from taking them until the admission has
-been applied: a chunk needs more than the promised credits in the pool. In
+been applied: a chunk needs more than the promised credits in the pool. The
+promise covers the command's own one or two credits and not the reserve, so
+chunks may take the pool into the reserve before the admission is applied. In
 the decision cycle itself a chunk may still take a credit (``pool_take``),
 and the command table then decides again in the next cycle.
 
@@ -414,11 +434,16 @@ command's host lines accepted. Its pool model starts each command's chunks in
 index order, and a port carries one chunk at a time, holding it until the
 slot manager answers. In every cycle the testbench also checks that the free
 slots equal the pool plus the reserved pair chunks of the open commands that
-have not arrived, and that every scheduled payload starts at most four
-chunks past its command's base. Each run prints how often a send met the
-entering chunk's acceptance in the same cycle, how often an admission
-decision was taken back for a chunk, and how many checks held a chunk for
-want of a pool credit.
+have not arrived, that every scheduled payload starts at most four chunks
+past its command's base, and that every admission was decided on a pool
+that held the command's credits and eight more. Each run prints how often a
+send met the entering chunk's acceptance in the same cycle, how often an
+admission decision was taken back for a chunk, how many checks held a chunk
+for want of a pool credit, and the smallest margin above the reserve at an
+admission.
+
+The results below are those of ``tests/unit/core/run.sh`` with seeds 1 and 2
+at commit 6a95d97, where every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +460,15 @@ want of a pool credit.
        chunk
      - counters and free slots and credits as expected
    * - ``span``
-     - admission credits of a one-chunk and a 4 KB command, the pool emptied
-       by eight commands, a pair accepted with the pool empty, chunks two to
-       seven past the base held until the pair moves onto them or a command
-       drains, a chunk eight past the base held until the base moves
-     - each chunk held or accepted as the rule says, pool and free slots as
-       expected at each step
+     - admission credits of a one-chunk command, a 16-chunk command held at
+       the port with 9 credits in the pool and a one-chunk command with 8,
+       each until a sent chunk returns one credit, the pool emptied by span
+       chunks, pairs accepted with the pool empty, a chunk two past the base
+       held until the pair moves onto it, another until a command drains, a
+       chunk eight past the base held until the base moves
+     - each command admitted 6 cycles after its credit returns, each chunk
+       held or accepted as the rule says, pool and free slots as expected at
+       each step
    * - ``closing``
      - a 21-chunk command timed out at base 0 with a chunk still being
        written, late chunks into the mask, a copy of a chunk that had arrived,
