@@ -242,7 +242,9 @@ def rst_document(tables, targets, run, run_commit, generator_commit):
         lines += [f"Misses ({len(misses)}):", ""] + [f"- {miss}" for miss in misses]
     else:
         lines.append("Every figure meets its target.")
-    lines += ["", "Sessions:", ""] + [f"- ``{tables[corner][0]}``" for corner in CORNERS if corner in tables]
+    # The database's folder is a build folder of this machine, so only its name is kept.
+    sessions = [tables[corner][0] for corner in CORNERS if corner in tables]
+    lines += ["", "Sessions:", ""] + [f"- ``{Path(text.split(',')[0]).name},{text.partition(',')[2]}``" for text in sessions]
     return lines
 
 
