@@ -195,6 +195,40 @@ def read_slacks(path):
     return worst
 
 
+def ring_crossings(path):
+    """{(launch, capture): (worst setup slack ps, endpoints, path)} over endpoints whose worst path crosses clk_ring."""
+    clocks = {}
+    slack_lines = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink":
+                clocks[fields[2].rsplit("/", 1)[0]] = fields[1]
+            elif fields[0] == "slack" and fields[2] == "setup":
+                slack_lines.append(fields)
+    worst = {}
+    for fields in slack_lines:
+        capture = clocks.get(fields[5].rsplit("/", 1)[0])
+        launch = clocks.get(fields[6].rsplit("/", 1)[0])
+        if not capture or not launch or capture == launch or "clk_ring" not in (capture, launch):
+            continue
+        slack = float(fields[4]) * 1000.0
+        best, count, where = worst.get((launch, capture), (slack, 0, ""))
+        worst[(launch, capture)] = (slack, count + 1, f"{fields[6]} to {fields[5]}") if slack <= best or not where \
+            else (best, count + 1, where)
+    return worst
+
+
+def ring_table(crossings):
+    rows = []
+    for corner in ("SS", "FF"):
+        for (launch, capture), (slack, count, where) in sorted(crossings[corner].items()):
+            rows.append([f"{launch} to {capture}", corner, str(count), f"{slack:.1f}", f"``{where}``"])
+    if not rows:
+        raise FigureError("no endpoint whose worst path crosses to or from clk_ring")
+    return rst_table(["crossing", "corner", "endpoints", "setup slack (ps)", "worst path"], rows)
+
+
 def clock_arrivals(report):
     figures = report["figures"]
     found = {}
@@ -361,6 +395,8 @@ def main():
         section(lines, "port slack", port_slack_table(slacks))
         section(lines, "sync", sync_table(slacks))
         section(lines, "neighbours", neighbour_table(slacks, arrivals, port_means))
+        section(lines, "ring", ring_table({corner: ring_crossings(options.signoff / "timing" / "func" / corner /
+                                                                     "sta.tsv") for corner in ("SS", "FF")}))
         section(lines, "scan", scan)
         section(lines, "ir", rst_table(["run", "rail", "drop (%)", "drop (mV)", "left of 2% (points)", "worst at"],
                                        ir))

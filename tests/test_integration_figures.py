@@ -46,7 +46,9 @@ def write_run(folder, slack_lines, pins=PINS):
 SLACKS = ["slack\tmax\tsetup\t0\t0.100\tu_cmd/D\tcmd_valid", "slack\tmin\thold\t0\t0.050\tu_cmd/D\tcmd_valid",
           "slack\tmin\thold\t0\t0.030\tu_sync/D\tdiv_sync", "slack\tmax\tsetup\t0\t0.300\tu_sync/D\tdiv_sync",
           "slack\tmax\toutput\tsetup\t1\t0.200\tcmd_ready\tu_ready/QN",
-          "slack\tmin\toutput\thold\t1\t0.080\tcmd_ready\tu_ready/QN"]
+          "slack\tmin\toutput\thold\t1\t0.080\tcmd_ready\tu_ready/QN",
+          "sink\tclk_ring\tu_request/CLK\t0.47", "sink\tclk_core\tu_counter/CLK\t0.44",
+          "slack\tmax\tsetup\t0\t0.040\tu_counter/D\tu_request/QN"]
 
 
 def gather(folder, results, signoff):
@@ -71,6 +73,8 @@ def test_shifted_port_slack(tmp_path):
     assert row(neighbours, "command inputs")[0][-4:] == ["100.0", "190.0", "50.0", "-40.0"]
     assert row(neighbours, "divider sync")[0][-4:] == ["300.0", "390.0", "30.0", "-60.0"]
     assert row(neighbours, "command ready")[0][-4:] == ["200.0", "110.0", "80.0", "170.0"]
+    ring = text.split(".. begin ring")[1]
+    assert row(ring, "clk_ring to clk_core")[0][3:6] == ["SS", "1", "40.0"]
 
 
 def test_missing_corner_fails(tmp_path):
