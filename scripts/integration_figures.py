@@ -242,6 +242,38 @@ def clock_arrivals(report):
     return found
 
 
+def arrivals_table(report):
+    """Sign-off's mean clock arrival at the port registers, from which the port budgets count."""
+    items = {item["name"]: item["text"] for item in report["checks"]["clocks"]["items"]}
+    rows = []
+    for clock in ("clk_core", "clk_div2", "clk_div4", "clk_ring"):
+        cells = []
+        for corner in CORNERS:
+            match = re.search(r"mean ([\d.]+); \d+ of (\d+) port registers", items.get(f"port_skew/func/{corner}/{clock}", ""))
+            if match is None:
+                raise FigureError(f"the sign-off report gives no port mean of {clock} at {corner}")
+            cells.append(f"{float(match.group(1)) * 1000.0:.1f}")
+        rows.append([clock, match.group(2)] + cells)
+    return rst_table(["clock", "port registers"] + [f"{corner} (ps)" for corner in CORNERS], rows)
+
+
+def shift_table(report):
+    rows = []
+    for item in report["checks"]["slack"]["items"]:
+        parts = item["name"].split("/")
+        if len(parts) != 3 or parts[1] != "shift" or parts[0] not in ("setup", "hold", "output_setup", "output_hold"):
+            continue
+        match = re.match(r"(-?[\d.]+) ns \(at least 0\), (.+?)(?:; (\d+) of (\d+) endpoints miss.*)?$", item["text"])
+        if match is None:
+            raise FigureError(f"unparsed slack item {item['name']}: {item['text']}")
+        slack, where, misses, endpoints = match.groups()
+        rows.append([parts[0].replace("_", " "), parts[2], f"{float(slack) * 1000.0:.1f}",
+                     f"{misses} of {endpoints}" if misses else "0", f"``{where}``"])
+    if not rows:
+        raise FigureError("the sign-off report has no shift-mode slack")
+    return rst_table(["check", "corner", "worst slack (ps)", "endpoints missing", "worst path"], rows)
+
+
 def slack_text(entry):
     return "-" if entry is None else f"{entry[0]:.1f}"
 
@@ -346,9 +378,10 @@ def power_table(report):
         if key not in figures:
             raise FigureError(f"the sign-off report has no {key}")
         rows.append([label, f"{figures[key]:.1f}"])
+    lines = rst_table(["part", "power (mW)"], rows)
     if "workload_ns" in figures:
-        rows.append(["workload length", f"{figures['workload_ns'] / 1000.0:.1f} us"])
-    return rst_table(["part", "mW"], rows)
+        lines += ["", f"The workload run lasts {figures['workload_ns'] / 1000.0:.1f} us."]
+    return lines
 
 
 def section(lines, name, body):
@@ -394,10 +427,12 @@ def main():
         section(lines, "straps", straps_table(supplies))
         section(lines, "port slack", port_slack_table(slacks))
         section(lines, "sync", sync_table(slacks))
+        section(lines, "arrivals", arrivals_table(report))
         section(lines, "neighbours", neighbour_table(slacks, arrivals, port_means))
         section(lines, "ring", ring_table({corner: ring_crossings(options.signoff / "timing" / "func" / corner /
                                                                      "sta.tsv") for corner in ("SS", "FF")}))
         section(lines, "scan", scan)
+        section(lines, "shift", shift_table(report))
         section(lines, "ir", rst_table(["run", "rail", "drop (%)", "drop (mV)", "left of 2% (points)", "worst at"],
                                        ir))
         section(lines, "power", power_table(report))

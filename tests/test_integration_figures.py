@@ -34,8 +34,19 @@ def write_run(folder, slack_lines, pins=PINS):
     figures.update(power_mw=97.0, macro_power_mw=66.0, clock_power_mw=6.0, sequential_power_mw=13.0,
                    combinational_power_mw=12.0)
     ir = {"items": [{"name": "drop/VDD", "text": "1.5 % (at most 2), 10.5 mV at u_cell (1.0, 2.0)"}]}
-    (signoff).mkdir()
-    (signoff / "report.json").write_text(json.dumps({"figures": figures, "checks": {"ir": ir}}))
+    clocks = {"items": [{"name": f"port_skew/func/{corner}/{clock}", "text": f"0.02 ns (at most 0.05), u_a/CLK at "
+                         f"0.43, mean {figures[f'clock_arrival_{clock}_func_{corner}_ns']}; 0 of 9 port registers over"}
+                        for corner in ("SS", "TT", "FF") for clock in ("clk_core", "clk_div2", "clk_div4", "clk_ring")
+                        if f"clock_arrival_{clock}_func_{corner}_ns" in figures]}
+    for corner in ("SS", "TT", "FF"):
+        clocks["items"].append({"name": f"port_skew/func/{corner}/clk_ring", "text": "0.002 ns (at most 0.5), "
+                                "u_b/CLK at 0.47, mean 0.47; 0 of 2 port registers over"})
+    slack = {"items": [{"name": "hold/shift/SS", "text": "-0.05 ns (at least 0), rst_n to u_sync/D; 3 of 40 "
+                        "endpoints miss, by 0.1 ns in all"},
+                       {"name": "setup/shift/SS", "text": "3.1 ns (at least 0), rst_n to u_port/D"}]}
+    signoff.mkdir()
+    (signoff / "report.json").write_text(json.dumps({"figures": figures, "checks": {"ir": ir, "clocks": clocks,
+                                                                                      "slack": slack}}))
     for corner in ("SS", "TT", "FF"):
         timing = signoff / "timing" / "func" / corner
         timing.mkdir(parents=True)
@@ -73,6 +84,8 @@ def test_shifted_port_slack(tmp_path):
     assert row(neighbours, "command inputs")[0][-4:] == ["100.0", "190.0", "50.0", "-40.0"]
     assert row(neighbours, "divider sync")[0][-4:] == ["300.0", "390.0", "30.0", "-60.0"]
     assert row(neighbours, "command ready")[0][-4:] == ["200.0", "110.0", "80.0", "170.0"]
+    shift = text.split(".. begin shift")[1]
+    assert row(shift, "hold")[0][:5] == ["hold", "SS", "-50.0", "3", "of"]
     ring = text.split(".. begin ring")[1]
     assert row(ring, "clk_ring to clk_core")[0][3:6] == ["SS", "1", "40.0"]
 
