@@ -3,83 +3,499 @@ Integration notes
 
 These notes are for the owner of the controller's top level, who places two
 copies of ``mebsuta_cra``, one for each sixteen-channel flash complex. The
-hand-off holds the GDS, LEF, Liberty at SS, TT and FF, the routed netlist,
-SPEF, the constraints of both modes and the clock table.
+block is one flat hard macro with its pins on all four edges and its supply
+pins on M9. It takes the chip clock at ``clk_core``, divides it by 2 and by 4
+itself, and expects the decoder pool and the host DMA to divide the same chip
+clock from the same ``div_sync``, so that every port is a synchronous port of
+its clock. The hand-off holds the GDS, LEF, Liberty at SS, TT and FF, the
+routed netlist, SPEF, the constraints of both modes and the clock table.
 
-Clocks
-------
+Which run the figures come from
+-------------------------------
 
-The block takes ``clk_core`` at 1.0 GHz and ``clk_ring`` at 100 MHz, and
-divides ``clk_core`` by 2 and by 4 itself. The decoder pool and the host DMA
-must divide the same chip clock with the same ``div_sync``, because every port
-is timed as a synchronous port of its divided clock. The port budgets count
-from the mean clock arrival at the block's port registers, and the block's
-tree is built to these insertion delays from the ``clk_core`` pin:
+The figures below are of run ``eco-6f16810``, the mended route ECO, fillers,
+final stage and sign-off on the routed database of ``flow-6e3c803`` (records
+in ``runs/``). Where a figure is of ``flow-6e3c803`` itself, the text says so.
+Both runs were built from the RTL of da26981. The RTL has changed since then:
+admission now reserves a pair of chunks for each open command and accepts
+chunks over a span of eight, and it admits a command only while eight free
+credits remain beyond the command's pair (``ADMIT_RESERVE``, which the
+interface does not state yet and which only delays ``cmd_ready``). The
+interface and these notes describe the new rule, so the obligations below are
+those of the new RTL, while the timing, power, scan and pin figures are those
+of the earlier RTL. The new RTL has more cells and a
+larger outline, so pin positions, chain lengths and slack will move. A new
+whole run is under way and its figures will replace these.
+
+Most tables here are generated and included from two files in ``runs/``:
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - insertion delay at SS
-   * - core port registers (command port, ``div_phase``)
-     - 310 to 350 ps
-   * - divided port registers (decoder, host, completion)
-     - 370 to 420 ps
+   * - file
+     - generator
+     - from
+   * - ``clock-table-eco-6f16810.rst``
+     - ``scripts/clock_table.py --rst``
+     - the run's routed database with its SPEF, one OpenROAD session at SS
+       and one at FF
+   * - ``integration-figures-eco-6f16810.rst``
+     - ``scripts/integration_figures.py``
+     - the run's sign-off folder (``report.json`` and the timing reports of
+       each corner), its ``6_final.def`` and ``scan_chains.txt``, the clock
+       table's TSV files, and the sign-off folder of ``flow-6e3c803`` for its
+       static drop
 
-The neighbours build their trees to the same latency, so that our port
-registers and theirs see one edge within 80 ps. The measured figures of the
-routed block, at SS and FF, are in the clock table of the hand-off. The
-routed block of run ``flow-b10952c`` does not meet the windows yet: its port
-registers' mean insertion delay at SS is 453.1 ps on ``clk_core``, 405.7 ps
-on ``clk_div2`` and 505.7 ps on ``clk_div4``, so until the tree is rebuilt
-the neighbours must take the measured means.
+For a new run, both generators are run on its folders and the include lines
+of this page are pointed at the new files. The commands for
+``eco-6f16810`` were these, with ``$run`` its build folder and ``$signoff``
+its sign-off folder::
+
+    python3 scripts/clock_table.py --db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb --threads 3
+    python3 scripts/clock_table.py --tables build/checks/clock \
+        --rst runs/clock-table-eco-6f16810.rst --run eco-6f16810 --run-commit 6f16810
+    python3 scripts/integration_figures.py --signoff $signoff \
+        --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables build/checks/clock \
+        --ir-also flow-6e3c803=<sign-off folder of flow-6e3c803> \
+        --run eco-6f16810 --run-commit 6f16810 --output runs/integration-figures-eco-6f16810.rst
+
+The clock table takes the SPEF that the flow writes beside the database
+(``6_final.spef``), as ``make signoff`` does. Its two sessions took 2 min 21 s
+together with three threads.
+
+Pins and layers
+---------------
+
+The pins follow the data flow: the decoder ports on the south edge with port 0
+at the west end, the completion port at the west end of the north edge and the
+host port over the rest of it, the command port, ``div_sync``, ``div_phase``,
+the clocks, resets and ring on the west edge, and the scan ports on the east
+edge above and below the chunk-buffer row. ``flow/pins.tcl`` sets these
+regions, and the placer spreads each group within its own. Pins on the west
+and east edges are on M4 and M6, those on the south and north edges on M5 and
+M7. The placed pins of ``eco-6f16810``:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Positions are counted from the die's lower left corner. ``clk_core`` sits at
+mid-height of the west edge, next to the root of the block's tree.
+
+Signals route on M2 to M7 inside the block. The supply is a set of vertical
+M9 straps over the full height of the die, alternately ``VDD`` and ``VSS``,
+joined by via stacks to the M1 and M2 rails and to the macros' M4 supply
+strips (``flow/pdn.tcl``). There are no M8 straps, and M8 holds only the pads
+of those stacks. The straps are the block's supply pins:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+A ``VDD`` strap lies 5.4 um east of each ``VSS`` strap, so the pitch of one
+net is 10.8 um. The abstract obstructs M1 to M7 over the whole die and shows
+the M9 straps and their M8 landings as supply pins, so M8 and M9 are open to
+the top apart from those shapes, and the top's grid must land on the M9
+straps. The run after ``eco-6f16810`` makes the standard-cell stacks one cut
+wide (their M3 pads were four cuts wide), which changes the landings but not
+the straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - ports timed against it
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.0 ns
+     - command port, ``div_sync``, ``div_phase``
+   * - ``clk_div2``
+     - the block's divider
+     - 2.0 ns
+     - host and completion ports
+   * - ``clk_div4``
+     - the block's divider
+     - 4.0 ns
+     - decoder ports
+   * - ``clk_ring``
+     - port ``clk_ring``, asynchronous to the others
+     - 10 ns
+     - ring ports, ``ring_node_id``
+   * - ``clk_scan``
+     - port ``clk_core``, shift mode only
+     - 10 ns
+     - every port but the clocks, ``scan_mode`` and ``scan_en``
+
+The tree is meant to reach the insertion delays of the specification's clock
+tree section, which the neighbours build to as well. The routed tree of
+``eco-6f16810`` misses them by 100 to 200 ps, and its core skew and three
+crossing pairs miss 80 ps:
+
+.. include:: ../runs/clock-table-eco-6f16810.rst
+
+Port budgets and the neighbours' trees
+--------------------------------------
+
+Every port budget counts from the mean clock arrival at our port registers of
+its clock (Timing constraints, Port budgets). The SDC puts the outside
+register's clock at that arrival, so the budgets hold only if the decoder
+pool's and the host DMA's port registers are clocked at the same time as ours.
+Sign-off measures the mean at each corner over the port registers, and that is
+the tree latency, from the chip clock at our ``clk_core`` pin, that our
+budgets assume of the neighbours:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin arrivals
+   :end-before: .. end arrivals
+
+The clock table, which takes the midpoint of early and late arrivals without
+derates, reads 20 ps less on ``clk_core`` (419.6 against 440.0 ps at SS) and 3
+to 9 ps less on the divided clocks. We have not traced the difference, and
+the budgets use sign-off's figure.
+
+The worst slack at each port group in func mode, from the sign-off timing
+reports (ps):
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin port slack
+   :end-before: .. end port slack
+
+Each figure is the worst slack over the endpoints whose worst path starts at
+an input of the group, or ends at an output of it. Where a dash stands, every
+endpoint reached from the group has a worse path from inside the block, so the
+port's own path has at least that endpoint's slack and is not listed.
+
+Our port means are 90 ps (``clk_core``) and 79 ps (``clk_div4``) above the
+insertion delay targets, while ``clk_div2`` is 6 ps under its target. If the
+neighbours build their trees to the targets, 350 ps to core sinks and 420 ps
+to divided sinks, their port registers are clocked earlier than our budgets
+assume by the shift d = (our port mean) - (target). An earlier neighbour
+launches its data d earlier, so an input gains d of setup slack and loses d of
+hold slack. It also captures d earlier, so an output loses d of setup slack and
+gains d of hold slack. Shifting the sign-off figures at SS this way gives:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin neighbours
+   :end-before: .. end neighbours
+
+For example, the decoder inputs hold by 7.2 ps at SS against a neighbour at
+499.4 ps. A neighbour at 420 ps launches 79.4 ps earlier, and the same path
+misses hold by 72.2 ps. With the neighbours at the targets, hold at the
+decoder inputs (-72.2 ps), the command inputs (-46.3 ps) and ``div_sync``
+(-18.0 ps) fails, while every setup figure keeps more than 130 ps. The
+figures are first-order: sign-off's derates and uncertainty stay as they were,
+and only the outside clock moves. At FF the decoder inputs already miss hold
+by 4.2 ps against a neighbour at our own mean, so a neighbour that is earlier
+than 306.5 ps at FF adds to that miss. The specification gives no FF target
+for the neighbours, so no FF figure is derived.
+
+Until our tree meets its targets, the neighbours must build their port
+registers' trees to our measured means in the table above, not to the
+targets, or the top must add hold margin on the decoder, command and
+``div_sync`` inputs.
 
 Divider sync
 ------------
 
-``div_sync`` is sampled on ``clk_core`` with a 400 ps input delay. A pulse at
-core edge k aligns both divided clocks from edge k+1, and ``div_phase`` reads
-0 in that cycle. The chip must send one pulse while ``rst_n`` is asserted at
-power-up, because the divider has no reset of its own. A later pulse that
-arrives out of phase changes the edges that the block sees for one cycle, so
-it must only be sent while the decoder ports, the host port and the completion
-port are idle.
+``div_sync`` is a ``clk_core`` input with the 400 ps budget of the command
+port. A pulse sampled high at core edge k makes ``div_phase`` 0 in the cycle
+from edge k+1, and from that edge on both divided clocks follow the aligned
+waveform. The timing at the port, from sign-off of ``eco-6f16810``:
 
-Run ``divider-sync-9ad71f2`` shows this at the block's own clock roots, on
-the RTL of da26981. Each of its four simulations sends 19 pulses: one at
-power-up (in a different phase in each simulation), one in each phase of a
-running divider with the ports idle and again with traffic in flight, pairs
-one and two core cycles apart, one while ``rst_n`` is low and one in the cycle
-it rises. After every pulse, every edge of ``clk_div2`` and ``clk_div4`` from
-edge k+1 on matched a reference counted from the pulse. Its record in
-``runs/`` gives the first edge of each clock after every pulse.
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin sync
+   :end-before: .. end sync
+
+With the neighbours' trees at 350 ps its hold at SS reads -18.0 ps (previous
+section).
+
+A divided clock that is high at edge k+1 stays high, so its first rising edge
+after the pulse comes one of its periods later. Run ``divider-sync-9ad71f2``
+(the RTL of da26981, 19 pulses at the block's clock roots in four power-up
+phases) gives the first rise after each pulse, in core cycles after edge k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - divider phase in the cycle from edge k
+     - first ``clk_div2`` rise
+     - first ``clk_div4`` rise
+   * - 3 (in phase)
+     - k+1
+     - k+1
+   * - 0
+     - k+3
+     - k+5
+   * - 1
+     - k+1
+     - k+5
+   * - 2
+     - k+3
+     - k+1
+
+Every later edge of both clocks matched the aligned waveform. For the first
+pulse of a pair one or two cycles apart, ``clk_div4`` first rose at k+6 or
+k+7, because the second pulse restarts the count. So after a single pulse
+both divided clocks have had their first aligned rising edge within 5 core
+cycles.
+
+The chip must send one pulse while ``rst_n`` is asserted at power-up, since
+the divider has no reset and its phase is unknown until then. A datapath reset
+leaves the divider running in phase. A later pulse is a restart and may only
+be sent with the ports idle, because a neighbour whose old phase differed from
+ours would see different edges for one cycle. Idle means that no transfer can
+take place at a divided edge from the last one before edge k to the first
+aligned ``clk_div4`` rise after it: every ``dec_valid`` is low, and the host
+DMA holds ``host_ready`` and ``cpl_ready`` low. The run also sent pulses with
+traffic in flight to neighbours restarted by the same ``div_sync``, and lost
+nothing, but it did not model a neighbour in another phase.
 
 Resets
 ------
 
-``rst_n`` resets the datapath and ``rst_ring_n`` the ring node. Both may be
-asserted at any time, alone or together, and must last at least 16 core cycles
-(``rst_n``) or 3 ring cycles (``rst_ring_n``). The handshake outputs drop at a
-clock edge of their own port before the logic is reset, so a neighbour that
-keeps running sees an ordinary synchronous deassertion.
+``rst_n`` resets the core domain and both divided domains, and ``rst_ring_n``
+the ring domain alone. Each is asserted asynchronously, may come at any time,
+alone or with the other, and is synchronized for its assertion as well as its
+release, so every output changes only at an edge of its own clock. Every
+logic reset is synchronous, so a domain's clock must run while its reset is
+asserted. The sequence of each domain, from the interface (Mebsuta-CRA
+interface, Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rst_n``
+     - ``rst_ring_n``
+   * - handshakes drop
+     - ``dec_ready``, ``cmd_ready``, ``host_valid`` and ``cpl_valid``
+       together at a ``clk_div4`` edge at most 7 core cycles after ``rst_n``
+       falls
+     - ``ring_out_valid`` within 3 ring cycles
+   * - logic in reset
+     - at the next ``clk_div4`` edge
+     - one ring cycle after the handshake
+   * - shortest pulse
+     - 16 core cycles
+     - 3 ring cycles
+   * - logic leaves reset
+     - at a ``clk_div4`` edge at most 7 core cycles after ``rst_n`` rises
+     - within 3 ring cycles
+   * - handshakes resume
+     - one ``clk_div4`` cycle later
+     - one ring cycle later
+   * - what is lost
+     - every command, chunk and queued payload, the error counters
+     - the configuration, which returns to its defaults (the core domain
+       takes them within 20 ring cycles), and a counter read in flight
+   * - what stays
+     - the ring's configuration, the divider's phase
+     - the datapath, its commands and its counters
+
+A ``div_sync`` restart in the core cycle of a reset step moves the step to the
+restarted phase, so either bound of 7 core cycles can then reach 10. In reset
+the host sideband is 0, while ``host_data`` and ``cpl_data`` keep whatever
+they held.
+
+At power-up the top runs both clocks, asserts both resets, sends the
+``div_sync`` pulse while ``rst_n`` is low, holds each reset for at least its
+shortest pulse, and releases them in either order. The ring master then writes
+any configuration other than the defaults.
+
+In func mode each reset port is timed only into the first flop of its
+synchronizer, under the same 1.0 ns bound as the ring crossings. In shift mode
+the reset ports drive the logic through their bypass and are tester inputs
+like the others (Scan mode below).
 
 Obligations of the neighbours
 -----------------------------
 
-- The decoder pool starts each command's chunks in index order: chunk i's
-  first word is offered no earlier than chunk i-1's first word.
-- The command source sends no command for an open or closing tag, and reuses
-  a tag that timed out, or that was open at a datapath reset, only once the
-  pool has delivered or discarded every chunk of the old command (after a
-  timeout with discarded chunks, also only after a ``tag_clear`` write).
-- The ring master sends one request at a time.
+The block knows a chunk only by its command tag and index, and it holds a
+chunk that its command cannot take yet at its port. Both rules below follow
+from that. The interface gives them in full, with what the block does when
+they are broken.
+
+Decoder pool
+~~~~~~~~~~~~
+
+A command's base b is its oldest chunk not yet sent to the host in full.
+Chunks b and b+1 are its reserved pair and always find a slot. Chunks b+2 to
+b+7 are accepted while free credits last, and later chunks are held at their
+port until the span reaches them. The pool must keep this rule:
+
+    The pool starts each command's chunks in index order: chunk i's first
+    word is offered on a port no earlier than chunk i-1's first word. A port
+    carries its chunks one after another, so it delivers them in the order
+    they started on it.
+
+For example, with host offset 64 and 512-byte payloads, chunk 0's slot is
+freed only once the payload that also needs 448 bytes of chunk 1 has left. A
+pool that starts chunk 8 after chunk 0 alone and queues chunk 1 behind it on
+the same port stalls that port until the progress timeout ends the command.
+
+Each chunk starts with ``dec_first`` on its first word, which carries the tag
+and index. After a datapath reset the block drops words until the next
+``dec_first``, so a chunk cut by the reset is lost and the pool starts the
+next one from its first word.
+
+The netlists of ``flow-6e3c803`` and ``eco-6f16810``, and the hand-off views
+made from them, are of the earlier RTL. Its interface gave the pool a window
+rule instead: chunk i of a command may start only after every chunk of that
+command up to i-3 has been delivered in full. A top-level simulation with the
+earlier views should keep that rule, which is the one their verification
+assumed.
+
+Command source
+~~~~~~~~~~~~~~
+
+The command source sends no command whose tag is open or closing. Such a
+command is dropped, but chunks decoded for it would be taken as chunks of the
+command that holds the tag. A tag is free from the cycle after its completion
+entry is offered, unless it is closing, and it reuses a tag as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - how the old command ended
+     - the tag may be reused once
+   * - completion with status 0 (done)
+     - the entry has been offered
+   * - progress timeout, completion with status 1
+     - the pool has delivered or discarded every chunk of the old command,
+       and, if any was discarded, the ring has written the tag to
+       ``tag_clear``
+   * - datapath reset while the command was open
+     - the pool has delivered or discarded every chunk of the old command
+
+Late chunks of a command that ended by the timeout are dropped and counted in
+``late_chunks``. Late chunks of a command lost in a reset are dropped as
+``unknown_tag_chunks``, as long as the tag has not been reused. The reserved
+bits of a command word must be zero.
+
+Ring master
+~~~~~~~~~~~
+
+The ring master sends a request only after the response to the previous one
+has come back. A ring reset cancels a counter read in flight with no
+response, so after asserting ``rst_ring_n`` the master must give up any
+request it is waiting for.
+
+Ring crossings
+--------------
+
+``clk_ring`` is asynchronous to the core clocks. Every crossing is a two-flop
+synchronizer, or data held from before a synchronized strobe until it falls.
+The SDC bounds each crossing in both directions, and each reset port, with
+``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, so
+a crossing bit settles within one core period and a synchronizer never
+samples a mix of old and new held data. No clock group is used, so the top
+must not cut these paths either. Sign-off's crossings check of
+``eco-6f16810`` passes with 3,388 crossings: the reset synchronizers (2
+crossings), the ring request and acknowledge synchronizers (2), 3,383 bits of
+held data and one crossing listed as other. The worst slack under the bound, from the sign-off timing
+reports:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin ring
+   :end-before: .. end ring
+
+The ring ports themselves have 5 ns budgets on ``clk_ring`` and more than
+4 ns of setup slack (port slack table above), so the ring master's tree
+latency matters little.
+
+Scan mode
+---------
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1. The ``clk_core`` port then
+carries the scan clock at 100 MHz, the divided and ring clock roots are
+switched to it, and the reset ports replace their synchronizers. There are
+24 chains, each within one clock domain and balanced within it. The chains of
+``eco-6f16810`` (its ``scan_chains.txt``):
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes 908 shift
+cycles, 9.08 us at 100 MHz. In the core control document's trial synthesis
+the redesigned core has 6,748 flops against 5,974 in the RTL of these runs,
+so the core chains will grow. Chains 0 to 11 and the two control pins are on the east
+edge below the chunk-buffer row, chains 12 to 23 above it.
+
+The tester drives and samples every port with the scan clock, the resets
+included, with 3000 ps of input and output delay each way
+(``constraints/shift.sdc``), counted from the mean arrival at the port
+registers of ``clk_scan``. ``scan_mode`` and ``scan_en`` are held at 1 by case
+analysis in shift and at 0 in func, so neither is timed as a signal. No mode
+times the capture cycle (``scan_mode`` 1, ``scan_en`` 0) or a change of
+``scan_en``, and the delay of the ``scan_en`` buffer tree has not been
+measured, so the test program should leave at least one scan clock period
+between a change of ``scan_en`` and the next clock edge. Sign-off in shift
+mode:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin shift
+   :end-before: .. end shift
+
+The hold misses of ``eco-6f16810`` are its open items: ``rst_ring_n`` into the
+ring reset synchronizer and the chunk-buffer write data at FF, and
+``scan_out[13]``, whose chain ends on the ``clk_div4`` divider flop. The
+run's hold repair had no shift passes. They were added at 71db9dc and have not
+had a whole run yet.
+
+Static IR drop
+--------------
+
+The limit is 2% static drop per rail, shared between the block and the
+controller's grid, since their drops add. The block's grid was designed for
+1% at its M9 pins with 5 mW for each chunk-buffer macro and 1 mW for the
+context macro, which would leave 1% to the controller. Sign-off's ``ir``
+check solves the block's grid with ideal supplies on the M9 pin shapes and
+the per-instance power of the workload run:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin ir
+   :end-before: .. end ir
+
+So the controller's grid may add no more than 0.26 points on ``VDD`` and
+0.13 points on ``VSS`` between the bumps and our M9 pins, not the 1 point the
+plan left it. The block misses its own 1% target because the workload's power
+(97.2 mW, of which 66.8 mW in the macros) is well above what the grid was
+sized for (41 mW in the macros). The worst ``VSS`` point is at the context
+macro in the west column, the worst ``VDD`` point at a delay cell of the
+``clk_core`` root by the west edge. The macro power rests on the kit's
+typical-only SRAM models, so these drops are estimates.
 
 Power
 -----
 
-The block's grid is designed for 1% static drop at its M9 pins at the
-specification's macro power, so 1% of the 2% budget is left to the
-controller's grid between the bumps and the block's pins.
+Sign-off's ``power`` check of ``eco-6f16810``, in func mode at TT with the
+activity of the testbench's sustained workload run (every pin annotated):
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The workload loads every decoder port and the host port at line rate, so this
+is the power of one copy at full throughput. The macro power rests on
+typical-only SRAM libraries and is an estimate. The plan's figure was about
+60 mW.
+
+Not measured
+------------
+
+- Port slack at FF with the neighbours at their targets, for want of an FF
+  target of the neighbours' trees.
+- Setup slack at ``host_ready`` and ``cpl_ready`` as ports, which the
+  sign-off reports hide behind worse paths to the same endpoints.
+- The timing of ``scan_en`` and of the capture cycle.
+- Any figure of the new RTL. The next whole run gives them, and regenerating
+  the two included files updates this page.
 
 Hand-off views
 --------------
