@@ -23,9 +23,9 @@ credits remain beyond the command's pair (``ADMIT_RESERVE``, which the
 interface does not state yet and which only delays ``cmd_ready``). The
 interface and these notes describe the new rule, so the obligations below are
 those of the new RTL, while the timing, power, scan and pin figures are those
-of the earlier RTL. The new RTL has more cells and a
-larger outline, so pin positions, chain lengths and slack will move. A new
-whole run is under way and its figures will replace these.
+of the earlier RTL. The new RTL has more cells and a larger outline, so pin
+positions, chain lengths and slack will move. A new whole run is under way
+and its figures will replace these.
 
 Most tables here are generated and included from two files in ``runs/``:
 
@@ -96,9 +96,8 @@ A ``VDD`` strap lies 5.4 um east of each ``VSS`` strap, so the pitch of one
 net is 10.8 um. The abstract obstructs M1 to M7 over the whole die and shows
 the M9 straps and their M8 landings as supply pins, so M8 and M9 are open to
 the top apart from those shapes, and the top's grid must land on the M9
-straps. The run after ``eco-6f16810`` makes the standard-cell stacks one cut
-wide (their M3 pads were four cuts wide), which changes the landings but not
-the straps.
+straps. Since 95d1b3e, after this run, the standard-cell stacks are one cut
+wide instead of four, which changes their pads but not the straps.
 
 Clocks
 ------
@@ -133,8 +132,9 @@ Clocks
 
 The tree is meant to reach the insertion delays of the specification's clock
 tree section, which the neighbours build to as well. The routed tree of
-``eco-6f16810`` misses them by 100 to 200 ps, and its core skew and three
-crossing pairs miss 80 ps:
+``eco-6f16810`` misses them in every domain at SS, by 182 ps on ``clk_core``
+and 102 ps on ``clk_div4``, and its core skew and four crossing pairs (three
+at SS, one at FF) exceed 80 ps:
 
 .. include:: ../runs/clock-table-eco-6f16810.rst
 
@@ -392,12 +392,12 @@ Ring crossings
 synchronizer, or data held from before a synchronized strobe until it falls.
 The SDC bounds each crossing in both directions, and each reset port, with
 ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, so
-a crossing bit settles within one core period and a synchronizer never
-samples a mix of old and new held data. No clock group is used, so the top
-must not cut these paths either. Sign-off's crossings check of
-``eco-6f16810`` passes with 3,388 crossings: the reset synchronizers (2
-crossings), the ring request and acknowledge synchronizers (2), 3,383 bits of
-held data and one crossing listed as other. The worst slack under the bound, from the sign-off timing
+a crossing bit settles within one core period and a synchronizer never samples
+a mix of old and new held data. No clock group is used, so the top must not
+cut these paths either. Sign-off's crossings check of ``eco-6f16810`` passes
+with 3,388 crossings: the reset synchronizers (2 crossings), the ring request
+and acknowledge synchronizers (2), 3,383 bits of held data and one crossing
+listed as other. The worst slack under the bound, from the sign-off timing
 reports:
 
 .. include:: ../runs/integration-figures-eco-6f16810.rst
@@ -422,9 +422,9 @@ switched to it, and the reset ports replace their synchronizers. There are
    :end-before: .. end scan
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes 908 shift
-cycles, 9.08 us at 100 MHz. In the core control document's trial synthesis
-the redesigned core has 6,748 flops against 5,974 in the RTL of these runs,
-so the core chains will grow. Chains 0 to 11 and the two control pins are on the east
+cycles, 9.08 us at 100 MHz. In the core control document's trial synthesis the
+redesigned core has 6,748 flops against 5,974 in the RTL of these runs, so the
+core chains will grow. Chains 0 to 11 and the two control pins are on the east
 edge below the chunk-buffer row, chains 12 to 23 above it.
 
 The tester drives and samples every port with the scan clock, the resets

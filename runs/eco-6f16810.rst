@@ -96,5 +96,7 @@ What followed
   clock pins that hang on 42-sink leaves with 55 ps of wire, a matter for
   the clock tree.
 
-Not checked here: the clock table and the other own checks, which need a
-whole run.
+Not checked here: the own checks, which need a whole run. The clock table
+was taken later from the run's routed database and SPEF
+(``clock-table-eco-6f16810.rst``, 10 misses), and the integration notes use
+it with the figures of this sign-off.
