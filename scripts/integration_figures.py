@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -274,6 +275,81 @@ def shift_table(report):
     return rst_table(["check", "corner", "worst slack (ps)", "endpoints missing", "worst path"], rows)
 
 
+REFERENCED = re.compile(r"^(set_(input|output)_delay) (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] (.*)"
+                        r" -reference_pin \[get_pins \{[^}]*\}\] (.*)$")
+
+
+def neighbour_sdc(raw, latencies):
+    """The written SDC with each referenced budget on a clock of latencies counted from a fixed latency instead."""
+    lines = []
+    moved = 0
+    for line in raw.replace("\\\n", " ").splitlines():
+        match = REFERENCED.match(re.sub(r"\s+", " ", line))
+        if match is None or match.group(4) not in latencies:
+            lines.append(line)
+            continue
+        command, direction, budget, clock, options, ports = match.groups()
+        latency = latencies[clock]
+        value = float(budget) + latency if direction == "input" else float(budget) - latency
+        # The number holds the whole latency from the clk_core pin, so a divided
+        # clock's source latency must not be added to it again.
+        lines.append(f"{command} {value:.4f} -clock [get_clocks {{{clock}}}] {options} -source_latency_included {ports}")
+        moved += 1
+    if not moved:
+        raise FigureError("the written SDC has no referenced budget on " + ", ".join(latencies))
+    return "\n".join(lines) + "\n"
+
+
+def sta_session(database, spef, output, sdc=None, threads=3, timeout=1800):
+    environment = dict(os.environ, NEIGHBOUR_DB=str(database), NEIGHBOUR_SPEF=str(spef), NEIGHBOUR_OUT=str(output))
+    if sdc is not None:
+        environment["NEIGHBOUR_SDC"] = str(sdc)
+    output.unlink(missing_ok=True)
+    log = output.with_suffix(".log")
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
+                                     str(ROOT / "scripts" / "neighbour_slack.tcl")], cwd=ROOT, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except FileNotFoundError:
+        raise FigureError("openroad is not installed")
+    except subprocess.TimeoutExpired:
+        raise FigureError(f"the port slack session timed out, see {log}")
+    if result.returncode != 0 or not output.exists():
+        raise FigureError(f"the port slack session ended with exit {result.returncode} and no table, see {log}")
+    return read_port_table(output)
+
+
+def read_port_table(path):
+    lines = path.read_text().splitlines()
+    if len(lines) < 2 or not lines[0].startswith("# ") or lines[-1] != "# end":
+        raise FigureError(f"{path} is not a complete table")
+    table = {}
+    for line in lines[1:-1]:
+        name, direction, setup, hold = line.split("\t")
+        table[name] = (direction, float(setup), float(hold))
+    return table
+
+
+def timed_neighbour_table(base, moved, latencies):
+    """Worst port slack per group at SS, under the SDC and with the neighbours at fixed latencies."""
+    rows = []
+    for name, clock, direction, prefixes in PORT_GROUPS:
+        if clock not in latencies:
+            continue
+        ports = [port for port in base if port_base(port) in prefixes]
+        if not ports:
+            raise FigureError(f"no port of group {name} in the port slack table")
+        cells = []
+        for table in (base, moved):
+            for index in (1, 2):
+                worst = min(table[port][index] for port in ports)
+                cells.append("-" if worst > 1e20 else f"{worst:.1f}")
+        rows.append([name, clock, direction, f"{latencies[clock]:.0f}"] + cells)
+    return rst_table(["group", "clock", "dir", "neighbour", "setup, SDC", "hold, SDC", "setup, neighbour",
+                      "hold, neighbour"], rows)
+
+
 def slack_text(entry):
     return "-" if entry is None else f"{entry[0]:.1f}"
 
@@ -396,6 +472,10 @@ def main():
     parser.add_argument("--clock-tables", type=Path, help="the run's clock table TSVs, for the table's port means")
     parser.add_argument("--ir-also", action="append", default=[], metavar="RUN=FOLDER",
                         help="another run's sign-off folder, for its static drop beside this run's")
+    parser.add_argument("--sta-db", type=Path, help="the run's routed database, to time the ports at SS with the "
+                        "neighbours at the target latencies (two OpenROAD sessions)")
+    parser.add_argument("--sta-spef", type=Path, help="its SPEF (default: beside the database)")
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--run", required=True)
     parser.add_argument("--run-commit", required=True)
     parser.add_argument("--output", type=Path, required=True)
@@ -437,6 +517,17 @@ def main():
         section(lines, "neighbours", neighbour_table(slacks, arrivals, port_means))
         section(lines, "ring", ring_table({corner: ring_crossings(options.signoff / "timing" / "func" / corner /
                                                                      "sta.tsv") for corner in ("SS", "FF")}))
+        if options.sta_db:
+            spef = options.sta_spef or options.sta_db.with_suffix(".spef")
+            folder = ROOT / "build" / "checks" / "neighbours"
+            folder.mkdir(parents=True, exist_ok=True)
+            latencies = {"clk_core": TARGETS["core_max"], "clk_div2": TARGETS["divided_max"],
+                         "clk_div4": TARGETS["divided_max"]}
+            base = sta_session(need(options.sta_db), need(spef), folder / "sdc.tsv", threads=options.threads)
+            (folder / "neighbours.sdc").write_text(neighbour_sdc(need(folder / "sdc.sdc").read_text(), latencies))
+            moved = sta_session(options.sta_db, spef, folder / "neighbours.tsv", folder / "neighbours.sdc",
+                                threads=options.threads)
+            section(lines, "neighbours timed", timed_neighbour_table(base, moved, latencies))
         section(lines, "scan", scan)
         section(lines, "shift", shift_table(report))
         section(lines, "ir", rst_table(["run", "rail", "drop (%)", "drop (mV)", "left of 2% (points)", "worst at"],

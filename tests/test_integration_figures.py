@@ -104,3 +104,31 @@ def test_group_on_two_edges_fails(tmp_path):
     result, _ = gather(tmp_path, *write_run(tmp_path, SLACKS, pins))
     assert result.returncode == 1
     assert "command port has pins on north, west" in result.stdout
+
+
+RAW_SDC = """set_input_delay 0.0000 -clock [get_clocks {clk_div4}] -min -add_delay -reference_pin [get_pins {u_a/CLK}] [get_ports {dec_data[5]}]
+set_input_delay 1800.0000 -clock [get_clocks {clk_div4}] -max -add_delay -reference_pin [get_pins {u_a/CLK}] [get_ports {dec_data[5]}]
+set_output_delay 400.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_b/CLK}] [get_ports {cmd_ready}]
+set_input_delay 5000.0000 -clock [get_clocks {clk_ring}] -max -add_delay -reference_pin [get_pins {u_c/CLK}] [get_ports {ring_in_data}]
+"""
+
+
+def test_neighbour_sdc_counts_from_fixed_latency():
+    from scripts import integration_figures
+    lines = integration_figures.neighbour_sdc(RAW_SDC, {"clk_core": 350.0, "clk_div4": 420.0}).splitlines()
+    assert lines[0] == ("set_input_delay 420.0000 -clock [get_clocks {clk_div4}] -min -add_delay "
+                        "-source_latency_included [get_ports {dec_data[5]}]")
+    assert lines[1].startswith("set_input_delay 2220.0000 -clock [get_clocks {clk_div4}] -max")
+    assert lines[2].startswith("set_output_delay 50.0000 -clock [get_clocks {clk_core}] -max")
+    assert "-reference_pin" not in " ".join(lines[:3])
+    assert lines[3] == RAW_SDC.splitlines()[3]
+
+
+def test_neighbour_sdc_without_budget_fails():
+    from scripts import integration_figures
+    try:
+        integration_figures.neighbour_sdc(RAW_SDC.splitlines()[3] + "\n", {"clk_core": 350.0})
+    except integration_figures.FigureError as error:
+        assert "no referenced budget on clk_core" in str(error)
+    else:
+        raise AssertionError("an SDC without a budget to move was accepted")
