@@ -43,8 +43,9 @@ Most tables here are generated and included from two files in ``runs/``:
      - ``scripts/integration_figures.py``
      - the run's sign-off folder (``report.json`` and the timing reports of
        each corner), its ``6_final.def`` and ``scan_chains.txt``, the clock
-       table's TSV files, and the sign-off folder of ``flow-6e3c803`` for its
-       static drop
+       table's TSV files, the sign-off folder of ``flow-6e3c803`` for its
+       static drop, and two OpenROAD sessions on the routed database for the
+       port slack with the neighbours at the targets
 
 For a new run, both generators are run on its folders and the include lines
 of this page are pointed at the new files. The commands for
@@ -57,11 +58,13 @@ its sign-off folder::
     python3 scripts/integration_figures.py --signoff $signoff \
         --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables build/checks/clock \
         --ir-also flow-6e3c803=<sign-off folder of flow-6e3c803> \
+        --sta-db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb \
         --run eco-6f16810 --run-commit 6f16810 --output runs/integration-figures-eco-6f16810.rst
 
 The clock table takes the SPEF that the flow writes beside the database
-(``6_final.spef``), as ``make signoff`` does. Its two sessions took 2 min 21 s
-together with three threads.
+(``6_final.spef``), as ``make signoff`` does, and so does ``--sta-db``. The
+clock table's two sessions took 2 min 21 s with three threads, and the
+generator's two port timing sessions 2 min 11 s.
 
 Pins and layers
 ---------------
@@ -187,12 +190,36 @@ For example, the decoder inputs hold by 7.2 ps at SS against a neighbour at
 499.4 ps. A neighbour at 420 ps launches 79.4 ps earlier, and the same path
 misses hold by 72.2 ps. With the neighbours at the targets, hold at the
 decoder inputs (-72.2 ps), the command inputs (-46.3 ps) and ``div_sync``
-(-18.0 ps) fails, while every setup figure keeps more than 130 ps. The
-figures are first-order: sign-off's derates and uncertainty stay as they were,
-and only the outside clock moves. At FF the decoder inputs already miss hold
-by 4.2 ps against a neighbour at our own mean, so a neighbour that is earlier
-than 306.5 ps at FF adds to that miss. The specification gives no FF target
-for the neighbours, so no FF figure is derived.
+(-18.0 ps) fails, while every setup figure keeps at least 130 ps. These
+figures keep everything else of sign-off, including the 5% derate that it
+puts on the outside register's clock arrival.
+
+The same question was also timed directly. ``scripts/neighbour_slack.tcl``
+times every port of the routed database at SS with its SPEF in OpenROAD,
+once under the project's SDC and once with each budget of ``clk_core``,
+``clk_div2`` and ``clk_div4`` counted from a fixed neighbour latency instead
+of a reference register (``set_input_delay`` of budget plus latency, with
+``-source_latency_included``), and takes each port's own worst slack:
+
+.. include:: ../runs/integration-figures-eco-6f16810.rst
+   :start-after: .. begin neighbours timed
+   :end-before: .. end neighbours timed
+
+Here the neighbour's clock is a plain number with no derate, so hold reads
+30 to 35 ps better than the shifted sign-off figures (-37.3 ps at the decoder
+inputs, -14.7 ps at the command inputs, +10.2 ps at ``div_sync``). The SDC
+columns differ from sign-off by up to 19 ps (the host and completion
+outputs). A session with one corner picks other reference registers than
+sign-off, which picks them over three corners, and we have not traced the
+rest of the difference. The SDC columns also fill the dashes of the sign-off
+table (``host_ready`` setup 286.0 ps, ``cpl_ready`` 728.6 ps). Either way,
+hold at the decoder and command inputs fails with the neighbours at the
+targets.
+
+At FF the decoder inputs already miss hold by 4.2 ps against a neighbour at
+our own mean, so a neighbour that is earlier than 306.5 ps at FF adds to that
+miss. The specification gives no FF target for the neighbours, so no FF
+figure is derived.
 
 Until our tree meets its targets, the neighbours must build their port
 registers' trees to our measured means in the table above, not to the
@@ -491,8 +518,11 @@ Not measured
 
 - Port slack at FF with the neighbours at their targets, for want of an FF
   target of the neighbours' trees.
-- Setup slack at ``host_ready`` and ``cpl_ready`` as ports, which the
-  sign-off reports hide behind worse paths to the same endpoints.
+- The divided clocks' port figures with the neighbours at the targets rest
+  on ``-source_latency_included``, which the hand-off's SDC check found to
+  agree with the reference registers only once the spread of a divided
+  root's source latency was allowed for. That spread, a few ps, is not
+  allowed for here.
 - The timing of ``scan_en`` and of the capture cycle.
 - Any figure of the new RTL. The next whole run gives them, and regenerating
   the two included files updates this page.
