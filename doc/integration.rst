@@ -205,7 +205,7 @@ of a reference register (``set_input_delay`` of budget plus latency, with
    :start-after: .. begin neighbours timed
    :end-before: .. end neighbours timed
 
-Here the neighbour's clock is a plain number with no derate, so hold reads
+Here the neighbour's clock is a plain number with no derate, and hold reads
 30 to 35 ps better than the shifted sign-off figures (-37.3 ps at the decoder
 inputs, -14.7 ps at the command inputs, +10.2 ps at ``div_sync``). The SDC
 columns differ from sign-off by up to 19 ps (the host and completion
@@ -222,8 +222,8 @@ miss. The specification gives no FF target for the neighbours, so no FF
 figure is derived.
 
 Until our tree meets its targets, the neighbours must build their port
-registers' trees to our measured means in the table above, not to the
-targets, or the top must add hold margin on the decoder, command and
+registers' trees to sign-off's port means of our block (the first table of
+this section), not to the targets, or the top must add hold margin on the decoder, command and
 ``div_sync`` inputs.
 
 Divider sync
