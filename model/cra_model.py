@@ -11,6 +11,8 @@ LINE_BYTES = 64
 SLOTS = 64
 PAIR = 2
 SPAN = 8
+# Admission leaves this many pool credits for span chunks.
+ADMIT_RESERVE = 8
 TAGS = 64
 MAX_CHUNKS = 64
 
@@ -489,6 +491,11 @@ class Block:
         while self.pending_commands:
             value = self.pending_commands[0]
             word = CommandWord.decode(value)
+
+            # A busy tag is seen only when the word is taken, so its word
+            # waits for credits like one that will be admitted.
+            if not word.reserved and self.free_credits < word.admission_credits + ADMIT_RESERVE:
+                break
             if word.tag in self.owner:
                 self._breach("command_for_busy_tag", word.tag, self.owner[word.tag].state)
             if word.reserved:
@@ -497,10 +504,8 @@ class Block:
             elif word.tag in self.owner:
                 self._count("tag_busy_commands")
                 self.log.append(("command_dropped", "tag_busy_commands", value))
-            elif self.free_credits >= word.admission_credits:
-                self._admit(word)
             else:
-                break
+                self._admit(word)
             self.pending_commands.popleft()
             changed = True
         return changed

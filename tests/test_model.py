@@ -2,8 +2,9 @@ import random
 
 import pytest
 
+import model.cra_model as cra_model
 from model.cra_model import (
-    COUNTER_MAX, COUNTERS, ID_VALUE, OP_CLEAR, OP_READ, OP_RESERVED, OP_WRITE,
+    ADMIT_RESERVE, COUNTER_MAX, COUNTERS, ID_VALUE, OP_CLEAR, OP_READ, OP_RESERVED, OP_WRITE,
     STATUS_DONE, STATUS_TIMEOUT, TIMEOUT_DEFAULT, Block, CommandWord, Completion,
     Counter, RingPacket, chunk_pattern, command_lines, decoder_words, expected_beats,
     host_lines, payload_bounds)
@@ -42,6 +43,20 @@ def free_credits(block):
 
 def open_commands(block):
     return (block.status_value() >> 16) & 0x7F
+
+
+def open_up_to_the_reserve(block, offset=0):
+    # 28 commands of eight chunks hold 56 credits in their pairs
+    for tag in range(28):
+        admit(block, tag, 8, offset=offset)
+    assert free_credits(block) == ADMIT_RESERVE
+
+
+def spend_the_reserve(block):
+    # span chunks of tags 26 and 27 take the pool down to zero
+    deliver(block, 27, range(2, 8), port=7)
+    deliver(block, 26, range(2, 4), port=7)
+    assert free_credits(block) == 0
 
 
 # Command word
@@ -292,32 +307,48 @@ def test_admission_takes_pair_credits():
 
 def test_admission_in_order_and_blocking():
     block = Block()
-    for tag in range(32):
-        admit(block, tag, 8)
-    assert free_credits(block) == 0
+    open_up_to_the_reserve(block)
     admit(block, 40, 1)
-    admit(block, 3, 2)
-    assert open_commands(block) == 32
+    admit(block, 3, 1)
+    assert open_commands(block) == 28
     assert block.tag_state(40) == "free"
     assert len(block.pending_commands) == 2
 
-    # a freed slot's credit reserves chunk 2, which is still to come
-    deliver(block, 0, [0, 1])
-    assert free_credits(block) == 0
+    # each freed slot's credit reserves the chunk two ahead, still to come
+    deliver(block, 0, [0, 1, 2, 3, 4, 5])
+    assert free_credits(block) == ADMIT_RESERVE
     assert block.tag_state(40) == "free"
 
-    # chunk 2 uses that reservation, and freeing chunk 1 lets chunk 3's credit go
-    deliver(block, 0, [2])
-    assert free_credits(block) == 0
-    deliver(block, 0, [3])
-    assert free_credits(block) == 0
-    deliver(block, 1, [0])
-    assert free_credits(block) == 0
-    deliver(block, 0, [4, 5, 6, 7])
-    assert block.completions[0] == Completion(0, STATUS_DONE, 8, 4096)
+    # chunk 6's credit reserves nothing, so tag 40 finds 1 + 8 credits, and
+    # tag 3's word waits for 1 + 8 again until tag 0 completes
+    deliver(block, 0, [6])
     assert block.tag_state(40) == "open"
+    assert free_credits(block) == ADMIT_RESERVE
+    assert len(block.pending_commands) == 1
+    deliver(block, 0, [7])
+    assert block.completions[0] == Completion(0, STATUS_DONE, 8, 4096)
     assert block.counter("tag_busy_commands") == 1
     assert not block.pending_commands
+    block.check_invariants()
+
+
+def test_admission_waits_for_pair_and_reserve():
+    block = Block()
+    for tag in range(27):
+        admit(block, tag, 8)
+    assert free_credits(block) == 10
+
+    # a span chunk leaves 9 credits, one short of 2 + 8
+    deliver(block, 0, [2])
+    admit(block, 40, 8)
+    assert free_credits(block) == 9
+    assert block.tag_state(40) == "free"
+    block.check_invariants()
+
+    # chunk 0 leaves, chunk 2 enters the pair and its pool credit comes back
+    deliver(block, 0, [0])
+    assert block.tag_state(40) == "open"
+    assert free_credits(block) == ADMIT_RESERVE
     block.check_invariants()
 
 
@@ -350,10 +381,12 @@ def test_whole_command_in_the_buffer_when_slots_are_free():
 
 
 def test_span_chunk_held_while_the_pool_is_empty():
+    # admission stops at the reserve, but span chunks may use it all
     block = Block()
-    for tag in range(32):
-        admit(block, tag, 8)
-    assert free_credits(block) == 0
+    open_up_to_the_reserve(block)
+    spend_the_reserve(block)
+    assert chunk_outcomes(block, 27) == ["stored"] * 6
+    assert block.read("status") == 64 - 8 | 0 << 8 | 28 << 16
 
     # chunk 2 of tag 0 waits for a credit, and port 0 waits behind it
     deliver(block, 0, [2], port=0)
@@ -380,8 +413,8 @@ def test_span_chunk_held_while_the_pool_is_empty():
 
 def test_pair_moving_onto_a_held_chunk_accepts_it():
     block = Block()
-    for tag in range(32):
-        admit(block, tag, 8, offset=64)
+    open_up_to_the_reserve(block, offset=64)
+    spend_the_reserve(block)
     deliver(block, 0, [0], port=1)
     deliver(block, 0, [2], port=0)
     assert chunk_outcomes(block, 0) == ["stored", "held"]
@@ -489,28 +522,27 @@ def test_reserved_bits_outrank_a_closing_tag():
     assert block.counter("tag_busy_commands") == 1
 
 
-def test_dropped_commands_taken_at_once_without_credits():
+def test_reserved_word_taken_at_once_and_busy_tag_waits_for_credits():
     block = Block()
-    for tag in range(32):
-        admit(block, tag, 8)
-    assert free_credits(block) == 0
+    open_up_to_the_reserve(block)
 
-    # a reserved word and a busy tag leave the port while no credit is free
+    # a reserved word leaves the port while the credits are short of 1 + 8
     block.command(CommandWord(40, 1).encode() | 1 << 22)
-    block.command(CommandWord(3, 1))
     assert not block.pending_commands
     assert block.counter("reserved_commands") == 1
-    assert block.counter("tag_busy_commands") == 1
 
-    # behind a command that waits for credits they wait in order
+    # a busy tag is seen only when its word is taken, so it waits like any other
+    block.command(CommandWord(3, 1))
     admit(block, 41, 1)
-    block.command(CommandWord(5, 1))
     assert len(block.pending_commands) == 2
-    assert block.counter("tag_busy_commands") == 1
-    deliver(block, 0, [0, 1, 2, 3, 4, 5, 6, 7])
+    assert block.counter("tag_busy_commands") == 0
+
+    # tag 0's chunk 6 returns a credit, then tag 3 is dropped and 41 admitted
+    deliver(block, 0, range(7))
     assert not block.pending_commands
+    assert block.counter("tag_busy_commands") == 1
     assert block.tag_state(41) == "open"
-    assert block.counter("tag_busy_commands") == 2
+    assert block.obligation_breaches == [("command_for_busy_tag", 3, "open")]
 
 
 def test_framing_word_zero_without_first():
@@ -897,17 +929,16 @@ def test_timeouts_counted_per_command():
 def test_timeout_frees_credits_for_waiting_command():
     block = Block()
     block.write("timeout", 100)
-    for tag in range(32):
-        admit(block, tag, 8)
+    open_up_to_the_reserve(block)
     admit(block, 40, 4)
     assert block.tag_state(40) == "free"
     block.advance(100)
-    assert block.counter("timeouts") == 32
+    assert block.counter("timeouts") == 28
     assert block.tag_state(40) == "open"
     block.advance(99)
     assert block.tag_state(40) == "open"
     block.advance(1)
-    assert block.counter("timeouts") == 33
+    assert block.counter("timeouts") == 29
 
 
 # Resets
@@ -918,9 +949,10 @@ def test_datapath_reset_drops_everything_and_keeps_configuration():
     admit(block, 1, 8)
     deliver(block, 1, [0, 2])
     deliver(block, 40, [0])
-    for tag in range(2, 33):
+    for tag in range(2, 29):
         admit(block, tag, 8)
     admit(block, 40, 4)
+    assert free_credits(block) == ADMIT_RESERVE
     assert block.tag_state(40) == "free"
     assert len(block.host_queue) == 8
 
@@ -1235,12 +1267,17 @@ def run_traffic(seed, commands=16, chunks=8, in_order=True, offsets=(0, 64, 128,
     for tag in range(commands):
         admit(block, tag, chunks, generator.choice(offsets), generator.choice(sizes))
     started = {tag: set() for tag in range(commands)}
+    admitted = set()
+    seen = 0
     busy = [None] * 8
     remaining = commands * chunks
     while remaining:
+        # the pool decodes only chunks of admitted commands
+        admitted.update(entry[1] for entry in block.log[seen:] if entry[0] == "command_admitted")
+        seen = len(block.log)
         for port in range(8):
             if busy[port] is None:
-                eligible = [(tag, index) for tag in range(commands) for index in range(chunks)
+                eligible = [(tag, index) for tag in admitted for index in range(chunks)
                             if index not in started[tag]
                             and (not in_order or all(earlier in started[tag] for earlier in range(index)))]
                 if eligible and generator.random() < 0.7:
@@ -1274,9 +1311,13 @@ def test_sixteen_channel_traffic(commands):
     assert block.obligation_breaches == []
 
 
-def test_traffic_with_unaligned_offsets_and_long_commands():
+@pytest.mark.parametrize("reserve", [ADMIT_RESERVE, 0])
+def test_traffic_with_unaligned_offsets_and_long_commands(monkeypatch, reserve):
+    # Without the reserve, 32 open pairs hold every credit and span chunks
+    # wait at their ports. With it, this traffic holds no chunk.
+    monkeypatch.setattr(cra_model, "ADMIT_RESERVE", reserve)
     block = run_traffic(seed=5, commands=32, chunks=12, offsets=(16, 63, 200, 511), sizes=(256, 512))
-    assert traffic_holds(block)
+    assert bool(traffic_holds(block)) == (reserve == 0)
     assert len(block.completions) == 32
     for command in block.history:
         assert len(command.lines) == 97
