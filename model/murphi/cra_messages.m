@@ -4,6 +4,10 @@ const
   -- Reserved pair and acceptance span, 2 and 8 chunks at full size.
   PAIR: 2;
   SPAN: 3;
+  -- Admission leaves this many credits in the pool, 8 at full size. One
+  -- credit covers the span past a command's pair here, as 8 covers the six
+  -- of a full-size command.
+  ADMIT_RESERVE: 1;
   -- The pool starts each command's chunks in index order. Set false to let
   -- it start them in any order.
   IN_ORDER: true;
@@ -278,6 +282,21 @@ begin
   return n;
 end;
 
+-- pool credits, span chunks in slots and slots to be freed at chunk_done
+function reserve_held(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := free_credits;
+  for s: SlotId do
+    if slots[s].state = SlotDropOnDone then
+      n := n + 1;
+    elsif slots[s].state != SlotFree & tags[slots[s].tag].state = TagOpen then
+      if slots[s].index >= tags[slots[s].tag].base + PAIR then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function mask_clear(t: TagId): boolean;
 begin
   for m: MaskIndex do
@@ -392,6 +411,15 @@ endruleset;
 -- Command port and admission
 -- Commands are admitted in order, so a command short of credits holds the port.
 
+function admission_waits(): boolean;
+var n: ChunkCount;
+begin
+  if command_port >= issued then return false; endif;
+  if tags[commands[command_port].tag].state != TagFree then return false; endif;
+  n := commands[command_port].chunks;
+  return free_credits < admission_credits(n) + ADMIT_RESERVE;
+end;
+
 rule "command port drops a command for a busy tag"
   command_port < issued & tags[commands[command_port].tag].state != TagFree
 ==>
@@ -404,7 +432,7 @@ endrule;
 rule "command port admits a command"
   command_port < issued
   & tags[commands[command_port].tag].state = TagFree
-  & free_credits >= admission_credits(commands[command_port].chunks)
+  & !admission_waits()
 ==>
 var t: TagId; c: CommandId;
 begin
@@ -719,11 +747,23 @@ endruleset;
 
 -- Cases the run must reach
 -- rumur counts a cover that is never hit as an error, so each cover is
--- taken as hit in a run whose sizes or faults rule its case out. With one
--- tag and three slots the pool is empty only when the whole span is in.
+-- taken as hit in a run whose sizes or faults rule its case out.
 
+-- With one tag the source waits for the old command's chunks, so every
+-- admission finds the whole pool.
+cover "command waits for the admission reserve"
+  ADMIT_RESERVE = 0 | (TAGS = 1 & SOURCE_WAITS)
+  | (admission_waits()
+     & free_credits >= admission_credits(commands[command_port].chunks));
+
+-- After the last admission the pool and the span chunks in slots together
+-- hold at least ADMIT_RESERVE credits. If that covers a command's span past
+-- its pair, the pool runs empty under a waiting span chunk only when two
+-- commands with whole pairs are open, which takes 2 * PAIR + ADMIT_RESERVE
+-- slots.
 cover "span chunk held for an empty pool"
-  MAX_CHUNKS <= PAIR | TAGS = 1
+  MAX_CHUNKS <= PAIR
+  | (SPAN - PAIR <= ADMIT_RESERVE & (TAGS = 1 | SLOTS < 2 * PAIR + ADMIT_RESERVE))
   | exists p: PortId do head_in_span(p) & free_credits = 0 endexists;
 
 cover "chunk held beyond the span"
@@ -732,8 +772,14 @@ cover "chunk held beyond the span"
     head_new(p) & ports[p].fifo[0].index >= tags[head_tag(p)].base + SPAN
   endexists;
 
+-- Commands of at most PAIR chunks take pool credits only at admission, so
+-- with a reserve they never fill the last ADMIT_RESERVE slots.
 cover "every slot holds a chunk"
-  free_slots() = 0;
+  (MAX_CHUNKS <= PAIR & ADMIT_RESERVE > 0)
+  | free_slots() = 0;
+
+cover "every slot outside the reserve holds a chunk"
+  free_slots() <= ADMIT_RESERVE;
 
 cover "closing tag owed chunks beyond its mask"
   !TIMEOUTS | MAX_CHUNKS <= SPAN
@@ -778,6 +824,11 @@ invariant "stored chunk lies in its span"
 
 invariant "credit conservation"
   free_slots() = free_credits + unused_reservations();
+
+-- Only a span chunk takes the pool below the reserve, and its slot returns
+-- the credit to the pool when it enters the pair or is dropped.
+invariant "pool and span chunks hold the admission reserve"
+  reserve_held() >= ADMIT_RESERVE;
 
 invariant "open command reserves its pair"
   forall t: TagId do

@@ -6,10 +6,14 @@ MODEL_RUN := sh $(MODEL_DIR)/run_model.sh
 MESSAGES := $(MODEL_DIR)/cra_messages.m
 PIPELINE := $(MODEL_DIR)/cra_pipeline.m
 
-# The message model follows the reserved pair and acceptance span. Its default
-# constants are the fault-free run. The runs with faults are split so that
-# each stays within the five-minute limit, and the larger ones check safety
-# only (REACH_IDLE false) while smaller ones check liveness too.
+# The message model follows the reserved pair, acceptance span and admission
+# reserve. Its default constants are the fault-free run. At three slots and a
+# span of three the reserve keeps the pool from running empty under a waiting
+# span chunk, so the reserve_span runs widen the span to four to reach that
+# case, and no_reserve shows the rule without the reserve. The runs with
+# faults are split so that each stays within the five-minute limit, and the
+# larger ones check safety only (REACH_IDLE false) while smaller ones check
+# liveness too.
 MESSAGES_FAULTS := TIMEOUTS=true LOSSES=1 RESETS=1
 
 # The pipeline model still follows the core as built, with a window of four
@@ -49,11 +53,15 @@ model: model-messages
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_OUT) cra_pipeline_timeout_lines "completion offered after the command's host lines" CHECK_LINES_BEFORE_COMPLETION=true SCAN_SEES_LINES=false $(PIPELINE_TIMEOUT_STALLS)
 
 # any_order lets the pool start a command's chunks in any order, pair_one
-# reserves one chunk instead of two, and no_count keeps the closing mask
-# without its count.
+# reserves one chunk instead of two, no_count keeps the closing mask without
+# its count, and reserve_large asks for a reserve that no multi-chunk command
+# fits beside.
 model-messages:
 	@command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur" >&2; exit 2; }
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages pass
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_no_reserve pass ADMIT_RESERVE=0
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_span pass SPAN=4 MAX_CHUNKS=5
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_span_timeout pass SPAN=4 TIMEOUTS=true REACH_IDLE=false
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_singles pass $(MESSAGES_FAULTS) MAX_CHUNKS=1 TAGS=3 COMMANDS=4
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_faults_live pass $(MESSAGES_FAULTS) COMMANDS=2 MAX_CHUNKS=3
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_timeout pass TIMEOUTS=true REACH_IDLE=false
@@ -63,6 +71,7 @@ model-messages:
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_any_order_live pass IN_ORDER=false TIMEOUTS=true COMMANDS=2 MAX_CHUNKS=3
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_any_order "deadlock" IN_ORDER=false
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_pair_one "deadlock" PAIR=1
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_large "deadlock" ADMIT_RESERVE=2
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_no_count "closing state ends when every owed chunk has arrived" CLOSING_COUNTS=false TIMEOUTS=true
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_early_reuse "old command's chunk accepted" SOURCE_WAITS=false TIMEOUTS=true LOSSES=1
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reset_reuse "old command's chunk accepted" RESET_WAITS=false $(MESSAGES_FAULTS)
