@@ -27,16 +27,21 @@ Findings
        leaves the host idle 240 of every 256 cycles.
      - high
      - Each command reserves credits for the two chunks its next payload can
-       touch and takes up to six more from a shared pool, so 32 streaming
-       commands fit in the 64 slots. Commands take turns at payload ends with
+       touch and takes up to six more from a shared pool, so sixteen
+       streaming commands hold half the 64 slots. Admission leaves eight
+       credits in the pool, so that span chunks still find credits when the
+       pairs of many open commands would take the rest. Commands take turns
+       at payload ends with
        the packer's position saved in the context macro, and the decoder pool
        starts each command's chunks in index order. (This replaced a window of
        four credits per command, which kept a lone 4 KB command at half the
        host rate.)
-     - message model runs ``cra_messages`` and ``cra_messages_singles``
-       (open commands hold every slot), reference model traffic of 16 and 32
-       streaming commands; bench run ``workload`` not yet re-run with this
-       rule
+     - message model runs ``cra_messages``, ``cra_messages_no_reserve`` and
+       ``cra_messages_singles`` (open commands hold every slot outside the
+       reserve), reference model traffic of 16 and 32 streaming commands;
+       bench run ``workload`` gave 994 to 997 permille on seeds 1 to 6
+       without the reserve and 998 to 1000 in a trial with it (RTL of
+       commit 67db4bc), still short of 1000
    * - R2
      - Ports start up to 28 core cycles apart, so a window that opens at the
        first completion catches the start-up lag and reads 998 or 999 on a

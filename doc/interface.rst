@@ -270,14 +270,19 @@ A command is one 64-bit word:
 
 ``cmd_ready`` is low in reset and while the command at the port cannot be
 admitted yet. A valid command is admitted when the free credits cover its
-reserved pair, min(2, chunk count), and admission takes them. Commands are
-admitted in order, so a command waiting for credits holds the port.
+reserved pair, min(2, chunk count), plus a reserve of eight credits.
+Admission takes only the pair's credits, and the reserve stays in the pool
+for span chunks, which may still take the free credits down to zero. A 4 KB
+command therefore needs 10 free credits and a single-chunk command 9, so an
+empty block admits 28 commands of 4 KB, or 56 single-chunk commands, before
+the next one waits. Commands are admitted in order, so a command waiting for
+credits holds the port.
 
 A command whose reserved bits are not zero is taken at once, whatever the
 free credits, and dropped. It counts in ``reserved_commands`` only, whatever
 its tag. A command whose tag is open or closing is held like any other until
-the free credits cover its reserved pair, because the tag is looked at only
-in the cycle the command is taken. It is then dropped, takes no credits and counts in
+the free credits cover its reserved pair and the reserve, because the tag is
+looked at only in the cycle the command is taken. It is then dropped, takes no credits and counts in
 ``tag_busy_commands``, or it is admitted if the tag has become free while it
 waited. A dropped command gets no completion.
 

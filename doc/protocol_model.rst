@@ -6,7 +6,7 @@ rumur, at the smallest size where requests collide. The message model
 (``model/murphi/cra_messages.m``) treats every header, ``chunk_done``,
 payload, completion and ring write as one atomic step, and follows the
 admission of the interface: a reserved pair of two chunks, an acceptance span
-of eight and the chunk-order rule. The pipeline model
+of eight, the admission reserve and the chunk-order rule. The pipeline model
 (``model/murphi/cra_pipeline.m``) follows the core control as built, one rule
 per core cycle. It still follows the earlier admission, a window of four
 credits with the i-3 pool rule, and has not been re-run against the new
@@ -19,13 +19,17 @@ Message model
 
 The message model has three slots and two tags, a reserved pair of two
 chunks and a span of three chunks instead of eight, and commands of one to
-four chunks. Admission takes min(2, chunk count) credits, so two open
-commands of two or more chunks leave one credit in the pool, and a third
-command waits for credits. The pair is the full-size pair, since it follows
-from the payload length. A four-chunk command has one chunk beyond its span,
-which stands for the chunks of a command longer than 4 KB. The closing mask
-covers the three chunks of the span, indexed by the chunk index modulo 3, as
-the full-size mask is indexed by the index's low three bits.
+four chunks. A command is admitted once the pool holds min(2, chunk count)
+credits plus a reserve of one, and admission takes min(2, chunk count). The
+reserve of one stands for the eight at full size. One credit covers the span
+past a command's pair here, as eight cover the six of a full-size command,
+and one is the smallest reserve that makes a command wait. A command of two
+or more chunks therefore leaves only the reserve in the pool, and the next
+command waits until credits come back. The pair is the full-size pair, since
+it follows from the payload length. A four-chunk command has one chunk beyond
+its span, which stands for the chunks of a command longer than 4 KB. The
+closing mask covers the three chunks of the span, indexed by the chunk index
+modulo 3, as the full-size mask is indexed by the index's low three bits.
 
 A command source issues three command words with any tag, either alignment
 and one to four chunks. The decoder pool starts each admitted command's chunks
@@ -56,7 +60,9 @@ It checks these properties:
   accepted chunk belongs to the command open on its tag;
 - credits: the free slots equal the pool plus the unused reservations, every
   open command reserves exactly the chunks of its pair that have not arrived,
-  and a chunk that may be accepted always finds a free slot;
+  a chunk that may be accepted always finds a free slot, and the pool, the
+  span chunks in slots and the slots to be freed at ``chunk_done`` together
+  hold at least the reserve;
 - payloads: the host receives each command's payloads in order, each from
   exactly one slot of its own command;
 - closing: a closing tag keeps no stored chunk, no chunk beyond the span has
@@ -66,9 +72,32 @@ It checks these properties:
   state with all commands finished and every credit back.
 
 Each run must also reach these cases, or rumur reports the cover as an
-error: a span chunk held while the pool is empty, a chunk held beyond the
-span, every slot holding a chunk, and a closing tag owed chunks beyond its
-mask. A cover whose case the run's sizes or faults rule out counts as hit.
+error: a command held by the reserve alone, a span chunk held while the pool
+is empty, a chunk held beyond the span, every slot holding a chunk, every
+slot outside the reserve holding a chunk, and a closing tag owed chunks
+beyond its mask. A cover whose case the run's sizes or faults rule out
+counts as hit.
+
+The reserve rules out three cases at some sizes, and the model states each
+exclusion in its cover with the reason:
+
+- At three slots and a span of three, the pool never runs empty under a
+  waiting span chunk. After the last admission the pool and the span chunks
+  in slots hold at least the reserve, which covers a command's whole span
+  past its pair, and two commands with whole pairs would need five slots.
+  The ``reserve_span`` runs widen the span to four and reach the case with
+  the reserve on, and ``no_reserve`` reaches it at the default size. With
+  this exclusion taken out, the default run reports the cover as not hit.
+- Commands of one or two chunks take pool credits only at admission, so
+  single-chunk commands never fill the reserve's slot. The singles run
+  reaches every slot outside the reserve holding a chunk instead, which is
+  56 single-chunk commands at full size.
+- With one tag the source waits for the old command's chunks, so every
+  admission finds the whole pool and no command waits for the reserve.
+  ``reset_live`` explores the same 42,245 states as without the reserve.
+
+The reserve check was seen to fail on a copy of the model whose admission
+ignores the reserve (after 93 states).
 
 Left out: 256-byte payloads and byte detail (a payload is one chunk or the
 halves of two), the port handshakes and word timing, the timeout's age count
@@ -130,7 +159,7 @@ Findings and variants
 
 Each design choice below is a model constant. Its variant run turns the
 choice off, must report the error named, and so shows that the check can
-fail. The first five rows are message model variants under the new
+fail. The first six rows are message model variants under the new
 admission, and the others are pipeline model variants of the core as built.
 The testbench cases in ``tests/cases`` turn the counterexamples into directed
 runs at full size.
@@ -143,15 +172,20 @@ runs at full size.
      - case
    * - The pool starts each command's chunks in index order.
      - ``IN_ORDER`` false: an unaligned four-chunk command deadlocks with
-       chunk 3 held beyond the span at the head of one port and chunk 0
-       queued behind it, and chunk 2 held for the empty pool at the head of
-       the other.
+       chunk 3 held beyond the span at the head of a port and chunk 0 queued
+       behind it. Chunk 2 has taken the last pool credit, and the next
+       command waits for the reserve.
      - ``murphi_any_order``
    * - The reserved pair is two chunks, the most a payload touches.
      - ``PAIR`` = 1: an unaligned command whose chunk 2 took the last pool
        credit holds chunk 1 for a credit, its next payload needs chunks 0
        and 1, and the port stays stalled (deadlock).
      - ``murphi_pair_one``
+   * - A command fits beside the reserve in an empty block: min(2, chunk
+       count) + ``ADMIT_RESERVE`` is at most the slot count (10 of 64).
+     - ``ADMIT_RESERVE`` = 2: a command of two or more chunks is never
+       admitted and holds the command port (deadlock).
+     - none, the bound holds for the package constants
    * - A closing tag counts its owed indices beyond the mask.
      - ``CLOSING_COUNTS`` false: after a timeout while chunk 1 is written,
        late chunks 0 and 2 clear the mask and the tag leaves the closing
@@ -202,8 +236,8 @@ A chunk that is being written when its command times out counts as arrived,
 so a tag that is owed nothing else leaves the closing state, or never enters
 it, while that chunk is still being written, and the orphan is freed at its
 ``chunk_done``. A command for an open or closing tag waits for credits before
-it is dropped, because ``cmd_ready`` needs credits unless reserved bits are
-set. The message model drops such a command at any time, which includes the
+it is dropped, because ``cmd_ready`` needs credits and the reserve unless
+reserved bits are set. The message model drops such a command at any time, which includes the
 later drop of the RTL.
 
 Runs
@@ -216,9 +250,13 @@ reports the shortest trace, and the passing runs on four. Seconds are wall
 time, on a machine shared with other jobs.
 
 The message model runs below come from ``make model-messages`` on the model
-of commit 3835898, which takes about 10 minutes. The settings are those that
-differ from the model's defaults (no faults, three commands, liveness on).
-"faults" means ``TIMEOUTS``, one lost chunk and one datapath reset.
+of commit 72c6d21, which took 10 min 36 s, and
+``cra_messages_reserve_span_timeout_live`` was added to the set afterwards. The settings are those that
+differ from the model's defaults (no faults, three commands, a reserve of
+one, liveness on). "faults" means ``TIMEOUTS``, one lost chunk and one
+datapath reset. With the reserve the default run explores 14,360 states
+against 109,246 without it (``no_reserve``), because a command of two or
+more chunks is now open beside single-chunk commands only.
 
 .. list-table::
    :header-rows: 1
@@ -231,33 +269,54 @@ differ from the model's defaults (no faults, three commands, liveness on).
    * - ``cra_messages``
      -
      - no error
+     - 14,360
+     - 1
+   * - ``cra_messages_no_reserve``
+     - ``ADMIT_RESERVE`` = 0
+     - no error
      - 109,246
-     - 7
+     - 6
+   * - ``cra_messages_reserve_span``
+     - span of four, commands of up to five chunks
+     - no error
+     - 38,290
+     - 2
+   * - ``cra_messages_reserve_span_timeout``
+     - span of four, ``TIMEOUTS``, no liveness
+     - no error
+     - 4,784,271
+     - 84
+   * - ``cra_messages_reserve_span_timeout_live``
+     - span of four, ``TIMEOUTS``, two commands (run alone afterwards, on the
+       same model)
+     - no error
+     - 1,598,578
+     - 102
    * - ``cra_messages_singles``
      - faults, single-chunk commands, three tags, four commands
      - no error
-     - 402,781
-     - 24
+     - 233,437
+     - 13
    * - ``cra_messages_faults_live``
      - faults, two commands of up to three chunks
      - no error
-     - 1,359,905
-     - 68
+     - 1,112,613
+     - 54
    * - ``cra_messages_timeout``
      - ``TIMEOUTS``, no liveness
      - no error
-     - 6,174,358
-     - 111
+     - 4,689,530
+     - 82
    * - ``cra_messages_loss``
      - ``TIMEOUTS``, one lost chunk, two commands, no liveness
      - no error
-     - 4,679,146
-     - 72
+     - 3,523,435
+     - 61
    * - ``cra_messages_reset``
      - ``TIMEOUTS``, one reset, two commands, no liveness
      - no error
-     - 8,023,793
-     - 123
+     - 7,010,697
+     - 117
    * - ``cra_messages_reset_live``
      - faults, one tag, four commands
      - no error
@@ -266,33 +325,44 @@ differ from the model's defaults (no faults, three commands, liveness on).
    * - ``cra_messages_any_order_live``
      - ``IN_ORDER`` false, ``TIMEOUTS``, two commands of up to three chunks
      - no error: the timeout ends every stall
-     - 470,343
-     - 24
+     - 307,415
+     - 17
    * - ``cra_messages_any_order``
      - ``IN_ORDER`` false
      - deadlock
-     - 10,076
+     - 11,422
      - 0
    * - ``cra_messages_pair_one``
      - ``PAIR`` = 1
      - deadlock
      - 93,374
      - 5
+   * - ``cra_messages_reserve_large``
+     - ``ADMIT_RESERVE`` = 2
+     - deadlock
+     - 11
+     - 0
    * - ``cra_messages_no_count``
      - ``CLOSING_COUNTS`` false, ``TIMEOUTS``
      - closing state ends with an index still owed
-     - 31,358
+     - 24,802
      - 1
    * - ``cra_messages_early_reuse``
      - ``SOURCE_WAITS`` false, ``TIMEOUTS``, one lost chunk
      - old chunk accepted for a new command
-     - 2,880,551
-     - 113
+     - 2,584,394
+     - 109
    * - ``cra_messages_reset_reuse``
      - ``RESET_WAITS`` false, faults
      - old chunk accepted for a new command
-     - 17,013
+     - 13,485
      - 0
+
+At a span of four, a liveness run with ``TIMEOUTS``, two commands and
+commands of up to five chunks did not finish within the limit. The runs with
+timeouts there have commands of up to four chunks, so the closing count
+beyond the mask is reached only at a span of three. Lost chunks and resets
+are not run at a span of four.
 
 The pipeline model runs below are those of the core as built, from before
 the admission change. The pipeline model has not changed since, and they

@@ -383,8 +383,8 @@ the host rate and cannot drain in 128 cycles.
 Each open command therefore reserves only the two chunks its next payload can
 touch (its reserved pair, chunks b and b+1 from its base b) and takes further
 chunks up to b+7 from a shared pool of credits. Admission takes min(2, chunk
-count) credits from the pool, so 32 streaming commands fit in 64 slots and
-sixteen leave half the slots to the pool. A chunk in the span beyond the pair
+count) credits from the pool, so sixteen streaming commands hold 32 credits
+and leave half the slots to the pool. A chunk in the span beyond the pair
 takes a pool credit, or waits at its port while the pool is empty. When chunk
 b is sent in full, its credit stays with the command for the chunk that
 enters the pair if that chunk has not arrived, and returns to the pool
@@ -394,6 +394,17 @@ in index order) then lets no port stall for good, as the protocol model shows.
 The per-command received and complete masks are eight bits, indexed by the
 chunk index's low three bits, because the eight chunks of a span differ in
 them.
+
+Admission also keeps a reserve of eight credits (``ADMIT_RESERVE``) in the
+pool. A command is admitted only while the pool holds min(2, chunk count) + 8
+credits, and it still takes min(2, chunk count). Without the reserve the
+sixteen-channel workload had about 32 commands open, whose pairs took all 64
+credits. A chunk two past its base that started early then found the pool
+empty and held its port, and the bench's workload run gave 994 to 997
+permille on seeds 1 to 6. With the reserve, a trial of the same bench on the
+RTL of commit 67db4bc gave 998 to 1000, still short of 1000 on some seeds.
+Span chunks may take the pool down to zero as before. The reserve only makes
+admission wait longer, so the chunk-order argument above still holds.
 
 A command is ready when every chunk that its next payload touches is complete
 in the buffer. A payload of 512 bytes touches at most two chunks. The tracker

@@ -62,6 +62,7 @@ model-messages:
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_no_reserve pass ADMIT_RESERVE=0
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_span pass SPAN=4 MAX_CHUNKS=5
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_span_timeout pass SPAN=4 TIMEOUTS=true REACH_IDLE=false
+	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_reserve_span_timeout_live pass SPAN=4 TIMEOUTS=true COMMANDS=2
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_singles pass $(MESSAGES_FAULTS) MAX_CHUNKS=1 TAGS=3 COMMANDS=4
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_faults_live pass $(MESSAGES_FAULTS) COMMANDS=2 MAX_CHUNKS=3
 	$(MODEL_RUN) $(MESSAGES) $(MODEL_OUT) cra_messages_timeout pass TIMEOUTS=true REACH_IDLE=false
