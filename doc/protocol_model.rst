@@ -249,11 +249,10 @@ limit. The variants run on one thread, so that the breadth-first search
 reports the shortest trace, and the passing runs on four. Seconds are wall
 time, on a machine shared with other jobs.
 
-The message model runs below come from ``make model-messages`` on the model
-of commit 72c6d21, which took 10 min 36 s, and
-``cra_messages_reserve_span_timeout_live`` was added to the set afterwards. The settings are those that
-differ from the model's defaults (no faults, three commands, a reserve of
-one, liveness on). "faults" means ``TIMEOUTS``, one lost chunk and one
+The message model runs below come from ``make model-messages`` at commit
+27158d9 (the model of 72c6d21), which took 12 min 39 s. The settings are
+those that differ from the model's defaults (no faults, three commands, a
+reserve of one, liveness on). "faults" means ``TIMEOUTS``, one lost chunk and one
 datapath reset. With the reserve the default run explores 14,360 states
 against 109,246 without it (``no_reserve``), because a command of two or
 more chunks is now open beside single-chunk commands only.
@@ -285,13 +284,12 @@ more chunks is now open beside single-chunk commands only.
      - span of four, ``TIMEOUTS``, no liveness
      - no error
      - 4,784,271
-     - 84
+     - 82
    * - ``cra_messages_reserve_span_timeout_live``
-     - span of four, ``TIMEOUTS``, two commands (run alone afterwards, on the
-       same model)
+     - span of four, ``TIMEOUTS``, two commands
      - no error
      - 1,598,578
-     - 102
+     - 103
    * - ``cra_messages_singles``
      - faults, single-chunk commands, three tags, four commands
      - no error
@@ -301,32 +299,32 @@ more chunks is now open beside single-chunk commands only.
      - faults, two commands of up to three chunks
      - no error
      - 1,112,613
-     - 54
+     - 58
    * - ``cra_messages_timeout``
      - ``TIMEOUTS``, no liveness
      - no error
      - 4,689,530
-     - 82
+     - 84
    * - ``cra_messages_loss``
      - ``TIMEOUTS``, one lost chunk, two commands, no liveness
      - no error
      - 3,523,435
-     - 61
+     - 62
    * - ``cra_messages_reset``
      - ``TIMEOUTS``, one reset, two commands, no liveness
      - no error
      - 7,010,697
-     - 117
+     - 116
    * - ``cra_messages_reset_live``
      - faults, one tag, four commands
      - no error
      - 42,245
-     - 2
+     - 1
    * - ``cra_messages_any_order_live``
      - ``IN_ORDER`` false, ``TIMEOUTS``, two commands of up to three chunks
      - no error: the timeout ends every stall
      - 307,415
-     - 17
+     - 16
    * - ``cra_messages_any_order``
      - ``IN_ORDER`` false
      - deadlock
@@ -336,7 +334,7 @@ more chunks is now open beside single-chunk commands only.
      - ``PAIR`` = 1
      - deadlock
      - 93,374
-     - 5
+     - 6
    * - ``cra_messages_reserve_large``
      - ``ADMIT_RESERVE`` = 2
      - deadlock
@@ -351,12 +349,12 @@ more chunks is now open beside single-chunk commands only.
      - ``SOURCE_WAITS`` false, ``TIMEOUTS``, one lost chunk
      - old chunk accepted for a new command
      - 2,584,394
-     - 109
+     - 113
    * - ``cra_messages_reset_reuse``
      - ``RESET_WAITS`` false, faults
      - old chunk accepted for a new command
      - 13,485
-     - 0
+     - 1
 
 At a span of four, a liveness run with ``TIMEOUTS``, two commands and
 commands of up to five chunks did not finish within the limit. The runs with
