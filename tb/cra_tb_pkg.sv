@@ -7,6 +7,8 @@ package cra_tb_pkg;
   localparam int CREDITS = 64;
   localparam int PAIR = 2;
   localparam int SPAN = 8;
+  // credits that admission leaves in the pool for span chunks
+  localparam int ADMIT_RESERVE = 8;
 
   // chunk header outcomes, as the interface's header table lists them
   typedef enum int {
@@ -181,6 +183,11 @@ package cra_tb_pkg;
     // credits the command takes at admission
     function int admission_credits();
       return chunks < PAIR ? chunks : PAIR;
+    endfunction
+
+    // pool credits it waits for at the command port
+    function int admission_need();
+      return admission_credits() + ADMIT_RESERVE;
     endfunction
 
     function string name();

@@ -9,6 +9,7 @@ module mebsuta_cra_tb;
   localparam int INGRESS_LATENCY = 6;
   localparam int HOLD_LIMIT = 100;
   localparam int ADMIT_MARGIN = 16;
+  localparam int ADMIT_LIMIT = 64;
   localparam int RING_RESPONSE_LIMIT = 400;
   localparam logic [3:0] NODE_ID = 4'd9;
   localparam logic [31:0] ID_VALUE = 32'h4D435241;
@@ -569,11 +570,39 @@ module mebsuta_cra_tb;
   Command command_queue[$];
   bit command_presenting;
   int next_serial;
+  longint admit_due_since;
+  bit admit_reported;
+
+  // The command at the port is admitted once the pool holds its pair and the reserve,
+  // and one with reserved bits is taken at once. The bench's pool figure is not above the
+  // block's for longer than a header takes, so a command held this long with the figure
+  // at its need is a miss.
+  function automatic void admission_check();
+    Command command;
+    int need;
+    if (!command_presenting || cmd_ready || core_state != RESET_NONE || !checks_on) begin
+      admit_due_since = -1;
+      return;
+    end
+    command = command_queue[0];
+    need = command.reserved != '0 ? 0 : command.admission_need();
+    if (need > 0 && pool_estimate() < need) begin
+      admit_due_since = -1;
+      return;
+    end
+    if (admit_due_since < 0) admit_due_since = cycle;
+    if (cycle - admit_due_since > ADMIT_LIMIT && !admit_reported) begin
+      admit_reported = 1;
+      fail($sformatf("%s held at the command port for %0d cycles with about %0d pool credits, %0d needed",
+                     command.name(), cycle - admit_due_since, pool_estimate(), need));
+    end
+  endfunction
 
   function automatic void command_tick();
     Command command;
     if (!command_presenting && command_queue.size() > 0 && cycle >= command_queue[0].not_before)
       command_presenting = 1;
+    admission_check();
     if (command_presenting) begin
       cmd_valid = 1'b1;
       cmd_data = command_queue[0].word();
@@ -586,6 +615,8 @@ module mebsuta_cra_tb;
       if (core_state == RESET_BLOCKED) fail("command port took a command while the datapath is in reset");
       command = command_queue.pop_front();
       command_presenting = 0;
+      admit_due_since = -1;
+      admit_reported = 0;
       command.accepted = 1;
       command.accept_cycle = cycle + 1;
       if (command.reserved != '0) begin
@@ -1398,6 +1429,8 @@ module mebsuta_cra_tb;
     pool_rotate = 0;
     gap_permille = 0;
     command_presenting = 0;
+    admit_due_since = -1;
+    admit_reported = 0;
     next_serial = 1;
     host_ready_permille = 1000;
     cpl_ready_permille = 1000;

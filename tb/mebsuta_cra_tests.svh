@@ -323,62 +323,81 @@
 
   // ---------------------------------------------------------------- errors
 
-  // Every tag open and every slot taken. The plug command's first chunk fills the
-  // host queue with the host stalled, so no chunk leaves, and its second chunk and
-  // one chunk of each other tag take all 64 slots and credits. The chunks start one
-  // clk_div4 cycle apart in turn over the ports, so slot s is given to the chunk on
-  // port (s + turn) modulo 8, and eight turns pass every slot number through every
-  // port. In the first turn a second copy of a received chunk of each tag is then
-  // counted as a repeat and stored nowhere.
+  // Every slot taken. Admission leaves ADMIT_RESERVE credits in the pool, which only span
+  // chunks can take, so a full buffer needs two commands that hold span chunks, and at
+  // most 54 commands are open with every slot taken. The plug command's first chunk fills
+  // the host queue with the host stalled, so no chunk leaves, and its second chunk, a
+  // command of eight chunks, one whose span chunks take the rest of the pool and one chunk
+  // of each other command take all 64 slots. The chunks start one clk_div4 cycle apart in
+  // turn over the ports, so slot s is given to the chunk on port (s + turn) modulo 8, and
+  // eight turns pass every slot number through every port. Each turn moves the tags on by
+  // eight, so every tag has a command in a full buffer. In the first turn a second copy of
+  // every received chunk is then counted as a repeat and stored nowhere.
   task automatic fill_every_slot(int turn);
+    localparam int SECOND_CHUNKS = ADMIT_RESERVE - (SPAN - PAIR) + PAIR;
+    localparam int SINGLES = CREDITS - 1 - SPAN - SECOND_CHUNKS;
     Command plug;
-    Command commands[63];
+    Command multi[2];
+    Command singles[SINGLES];
+    Command filled[$];
+    ChunkJob jobs[$];
     ChunkJob job;
+    int tag;
     longint start;
 
+    tag = 8 * turn;
     host_stall = 1;
-    plug = new_command(63, 2, 0, 512);
+    plug = new_command(tag % 64, 2, 0, 512);
     submit(plug);
     wait_accepted(plug, 200);
     ticks(ADMIT_MARGIN);
     send(turn, chunk(plug, 0));
     wait_delivered(plug, 0, 1000);
     ticks(100);
-    for (int tag = 0; tag < 63; tag++) begin
-      commands[tag] = new_command(tag, 1, random_below(512), chance(500) ? 512 : 256);
-      submit(commands[tag]);
+    multi[0] = new_command((tag + 1) % 64, SPAN, 0, 512);
+    multi[1] = new_command((tag + 2) % 64, SECOND_CHUNKS, 64, 256);
+    submit(multi[0]);
+    submit(multi[1]);
+    for (int n = 0; n < SINGLES; n++) begin
+      singles[n] = new_command((tag + 3 + n) % 64, 1, random_below(512), chance(500) ? 512 : 256);
+      submit(singles[n]);
     end
-    for (int tag = 0; tag < 63; tag++) wait_accepted(commands[tag], 1000);
+    wait_accepted(multi[0], 200);
+    wait_accepted(multi[1], 200);
+    foreach (singles[n]) wait_accepted(singles[n], 1000);
     ticks(ADMIT_MARGIN);
+
+    jobs.push_back(chunk(plug, 1));
+    foreach (multi[m]) for (int i = 0; i < multi[m].chunks; i++) jobs.push_back(chunk(multi[m], i));
+    foreach (singles[n]) jobs.push_back(chunk(singles[n], 0));
     start = cycle + 8;
-    for (int slot = 0; slot < 64; slot++) begin
-      job = slot == 0 ? chunk(plug, 1) : chunk(commands[slot - 1], 0);
-      if (slot < 8) job.not_before = start + 4 * slot;
-      send((slot + turn) % 8, job);
+    foreach (jobs[slot]) begin
+      if (slot < 8) jobs[slot].not_before = start + 4 * slot;
+      send((slot + turn) % 8, jobs[slot]);
     end
     wait_ports_idle(4000);
     ticks(50);
 
+    filled.push_back(plug);
+    foreach (multi[m]) filled.push_back(multi[m]);
+    foreach (singles[n]) filled.push_back(singles[n]);
     if (turn == 0) begin
-      check_status(0, 0, 64);
-      job = chunk(plug, 1);
-      job.data_serial = plug.serial + 5555;
-      job.expected_outcome = OUTCOME_REPEAT;
-      pool.push_back(job);
-      for (int tag = 0; tag < 63; tag++) begin
-        job = chunk(commands[tag], 0);
-        job.data_serial = commands[tag].serial + 5555;
-        job.expected_outcome = OUTCOME_REPEAT;
-        pool.push_back(job);
+      check_status(0, 0, SINGLES + 3);
+      foreach (filled[n]) begin
+        for (int i = filled[n] == plug ? 1 : 0; i < filled[n].chunks; i++) begin
+          job = chunk(filled[n], i);
+          job.data_serial = filled[n].serial + 5555;
+          job.expected_outcome = OUTCOME_REPEAT;
+          pool.push_back(job);
+        end
       end
       wait_ports_idle(4000);
       ticks(50);
-      check_status(0, 0, 64);
+      check_status(0, 0, SINGLES + 3);
     end
 
     host_stall = 0;
-    wait_ended(plug, 2000);
-    for (int tag = 0; tag < 63; tag++) wait_ended(commands[tag], 2000);
+    foreach (filled[n]) wait_ended(filled[n], 3000);
   endtask
 
   task automatic test_errors();
@@ -499,7 +518,9 @@
   // A chunk in flight at its command's timeout, in every slot. Slots are handed out
   // lowest first, so each round stalls the host behind a one-chunk plug, fills slots 0
   // to 4 * round - 1 with the chunks of four-chunk fillers, and starts one chunk on each
-  // of ports 0 to 3 that pauses after ten words, taking the next four slots. The host
+  // of ports 0 to 3 that pauses after ten words, taking the next four slots. The four
+  // one-chunk commands are admitted before the fillers' span chunks come in, because
+  // admission needs nine pool credits and from round 14 on the fillers leave fewer. The host
   // then drains the fillers, the four commands time out, and their tags are reused by
   // commands whose chunks land in the freed slots below the orphans. A match that took
   // an orphan as well would name a slot other than the new chunk's. The tags come back
@@ -532,20 +553,23 @@
         submit(fillers[n]);
       end
       foreach (fillers[n]) wait_accepted(fillers[n], 400);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < PAIR; i++) begin
         foreach (fillers[n]) pool.push_back(chunk(fillers[n], i));
       end
       wait_ports_idle(3000);
-      ticks(50);
 
-      // four chunks that stop after ten words
+      // four chunks that stop after ten words, admitted while the pool still has room
       for (int port = 0; port < 4; port++) begin
         aging[port] = new_command(40 + port, 1, 0, 512);
         aging[port].may_time_out = 1;
         submit(aging[port]);
       end
       for (int port = 0; port < 4; port++) wait_accepted(aging[port], 400);
-      ticks(ADMIT_MARGIN);
+      for (int i = PAIR; i < 4; i++) begin
+        foreach (fillers[n]) pool.push_back(chunk(fillers[n], i));
+      end
+      wait_ports_idle(3000);
+      ticks(50);
       for (int port = 0; port < 4; port++) begin
         paused[port] = chunk(aging[port], 0);
         paused[port].pause_at_word = 10;
@@ -562,6 +586,11 @@
         for (int port = 0; port < 4; port++) started = started && paused[port].word == 10;
       end while (!started && cycle < deadline);
       if (!started) fail("bench: the four chunks did not reach their pause");
+      for (int port = 0; port < 4; port++) begin
+        if (paused[port].outcome != OUTCOME_STORED)
+          fail($sformatf("bench: %s was %s, not given a slot before its command timed out", paused[port].name(),
+                         outcome_name(paused[port].outcome)));
+      end
 
       // the timeouts with the host running, then the same tags again
       host_stall = 0;
@@ -597,7 +626,7 @@
     Command aging;
     Command disabled;
     Command late_start[8];
-    Command streams[15];
+    Command streams[14];
     ChunkJob job;
     longint first_end;
     longint resumed;
@@ -794,20 +823,22 @@
     set_timeout(TIMEOUT_DEFAULT);
 
     // A command ages while the packer streams other commands' lines, and its tag is taken
-    // again while its chunk is still written. Fifty-nine chunks wait behind a stalled host,
-    // one of which has already gone to the host queue and freed its slot (slot 58), so the
-    // aging command's chunk takes that slot and pauses. The host resumes, and the scanner
-    // visits the command in about 940 cycles of back-to-back beats. The timeout leaves the
-    // paused chunk's slot an orphan, and the new command's chunk lands in a slot freed by
-    // the stream, where a match that took the orphan too would read the wrong slot.
+    // again while its chunk is still written. Fifty-six chunks wait behind a stalled host,
+    // one of which has already gone to the host queue and freed its slot, so the pool holds
+    // exactly the nine credits that admit a one-chunk command, and the aging command's
+    // chunk takes that slot and pauses. The host resumes, and the scanner visits the
+    // command in about 880 cycles of back-to-back beats. The timeout leaves the paused
+    // chunk's slot an orphan, and the new command's chunk lands in a slot freed by the
+    // stream, where a match that took the orphan too would read the wrong slot.
     host_stall = 1;
-    for (int n = 0; n < 15; n++) begin
-      streams[n] = new_command(44 + n, n < 14 ? 4 : 3, 0, 512);
+    for (int n = 0; n < 14; n++) begin
+      streams[n] = new_command(44 + n, 4, 0, 512);
       submit(streams[n]);
       deliver(streams[n]);
     end
     wait_ports_idle(4000);
     set_timeout(256);
+    check_status(9, 9, 14);
     aging = new_command(59, 1, 0, 512);
     aging.may_time_out = 1;
     submit(aging);
@@ -821,13 +852,13 @@
     wait_ended(aging, 2000);
     if (aging.end_status != 1 || aging.end_bytes != 0)
       fail($sformatf("%s: expected a timeout with no bytes while other commands stream", aging.name()));
-    else if (streams[14].ended) fail("bench: the stream ended before the aging command timed out");
+    else if (streams[13].ended) fail("bench: the stream ended before the aging command timed out");
     reused = new_command(59, 1, 0, 512);
     submit(reused);
     deliver(reused);
     wait_ended(reused, 2000);
     if (job.word >= 32) fail("bench: the orphan chunk finished before its tag was reused");
-    for (int n = 0; n < 15; n++) wait_ended(streams[n], 2000);
+    for (int n = 0; n < 14; n++) wait_ended(streams[n], 2000);
     wait_ports_idle(4000);
     set_timeout(TIMEOUT_DEFAULT);
     orphan_in_every_slot();
@@ -958,6 +989,88 @@
     wait_ended(pair, 2000);
     wait_ended(eight, 2000);
     wait_ended(long_command, 12000);
+    check_status(64, 64, 0);
+  endtask
+
+  // Admission leaves ADMIT_RESERVE credits in the pool. One-chunk commands waiting behind
+  // the plug take the pool to one credit below what a command of eight chunks needs, and
+  // that command waits at the port. The host then takes eight beats at a time, which lets
+  // the packer read one waiting chunk and return its credit, and the command is admitted
+  // with that one credit. A one-chunk command waits behind it the same way. Then the span
+  // chunks of the admitted commands, which admission never reaches, take the pool to
+  // zero: the first command's chunks 2 to 7 and the second's 2 and 3, while its chunks 4
+  // to 7, each started one clk_div4 cycle after the one before, are held.
+  task automatic admission_reserve();
+    localparam int SINGLES = CREDITS - PAIR - (PAIR + ADMIT_RESERVE - 1);
+    Command plug;
+    Command early;
+    Command singles[SINGLES];
+    Command long_wait;
+    Command single_wait;
+    ChunkJob jobs[SPAN];
+    longint start;
+
+    plug_host(63, plug);
+    host_budget = 0;
+    host_stall = 0;
+    early = new_command(62, SPAN, 0, 512);
+    submit(early);
+    wait_accepted(early, 200);
+    for (int n = 0; n < SINGLES; n++) begin
+      singles[n] = new_command(n, 1, 0, 512);
+      submit(singles[n]);
+      deliver(singles[n]);
+    end
+    foreach (singles[n]) wait_accepted(singles[n], 1000);
+    wait_ports_idle(4000);
+    ticks(50);
+    check_status(CREDITS - SINGLES, PAIR + ADMIT_RESERVE - 1, SINGLES + 2);
+
+    // held one credit short, admitted with it
+    long_wait = new_command(61, SPAN, 0, 512);
+    submit(long_wait);
+    ticks(400);
+    if (long_wait.accepted || cmd_ready)
+      fail($sformatf("%s taken with %0d pool credits (cmd_ready %b)", long_wait.name(),
+                     long_wait.admission_need() - 1, cmd_ready));
+    check_status(CREDITS - SINGLES, PAIR + ADMIT_RESERVE - 1, SINGLES + 2);
+    release_host_beats(8, 6);
+    wait_accepted(long_wait, 200);
+    ticks(50);
+    check_status(CREDITS - SINGLES + 1, ADMIT_RESERVE, SINGLES + 2);
+
+    single_wait = new_command(60, 1, 0, 512);
+    submit(single_wait);
+    ticks(400);
+    if (single_wait.accepted || cmd_ready)
+      fail($sformatf("%s taken with %0d pool credits (cmd_ready %b)", single_wait.name(),
+                     single_wait.admission_need() - 1, cmd_ready));
+    release_host_beats(8, 6);
+    wait_accepted(single_wait, 200);
+    ticks(50);
+    check_status(CREDITS - SINGLES + 2, ADMIT_RESERVE, SINGLES + 2);
+
+    // span chunks down to an empty pool
+    for (int i = 0; i < SPAN; i++) send(i, chunk(early, i));
+    for (int i = 0; i < SPAN; i++) wait_delivered(early, i, 1000);
+    start = cycle + 8;
+    for (int i = 0; i < SPAN; i++) begin
+      jobs[i] = chunk(long_wait, i);
+      jobs[i].not_before = start + 4 * i;
+      send(i, jobs[i]);
+    end
+    for (int i = 0; i < 4; i++) wait_delivered(long_wait, i, 1000);
+    ticks(400);
+    for (int i = 4; i < SPAN; i++) expect_held(i, jobs[i], "in the span after the pool has gone to zero");
+    check_status(1, 0, SINGLES + 2);
+    send(0, chunk(single_wait, 0));
+    wait_delivered(single_wait, 0, 1000);
+    ticks(50);
+    check_status(0, 0, SINGLES + 2);
+
+    host_budget = -1;
+    wait_all_ended(8000);
+    wait_ports_idle(1000);
     check_status(64, 64, 0);
   endtask
 
@@ -1211,6 +1324,7 @@
   task automatic test_admission();
     watchdog_cycles = 120000;
     admission_and_span();
+    admission_reserve();
     empty_pool();
     spanning_payloads();
     order_breach();
@@ -1410,72 +1524,87 @@
   endtask
 
   // pool that starts chunk 8 ahead of chunk 1 against one that keeps index order
-  task automatic murphi_order_lag();
+  task automatic murphi_any_order();
     Command command;
     Command reused;
     ChunkJob held;
-    ChunkJob slow;
-    longint span;
+    longint waited;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
     int errors_before;
     errors_before = errors;
     set_timeout(32'h800);
     pool_on = 0;
+    read_counter(COUNT_LATE, late_before);
+    read_counter(COUNT_TIMEOUTS, timeouts_before);
 
     // run A: chunk 8 right after chunk 0 on port 0, chunk 1 queued behind it
-    command = new_command(5, 10, 64, 512);
-    check_command_word(command, 64'h0000_0000_0024_0245);
+    command = new_command(5, 12, 64, 512);
+    check_command_word(command, 64'h0000_0000_0024_02c5);
     command.may_time_out = 1;
     submit(command);
     wait_accepted(command, 200);
     send(0, chunk(command, 0));
-    for (int i = 2; i < 8; i++) send(1, unordered_chunk(command, i));
     held = unordered_chunk(command, 8);
     send(0, held);
     send(0, late_chunk(command, 1));
     wait_ended(command, 5000);
-    span = command.end_cycle - command.last_slot_cycle;
+    waited = command.end_cycle - command.last_slot_cycle;
     if (command.end_status != 1 || command.end_bytes != 448 || command.payload_ends.size() != 1)
-      fail($sformatf("murphi order_lag A: status %0d, %0d bytes, %0d payloads", command.end_status,
+      fail($sformatf("murphi any_order A: status %0d, %0d bytes, %0d payloads", command.end_status,
                      command.end_bytes, command.payload_ends.size()));
-    if (span < 2048 || span > 2176)
-      fail($sformatf("murphi order_lag A: timed out %0d cycles after the last chunk got its slot, not 2048 to 2176", span));
-    if (!held.held) fail("murphi order_lag A: chunk 8 was not held on port 0");
+    if (waited < 2048 || waited > 2176)
+      fail($sformatf("murphi any_order A: timed out %0d cycles after chunk 0 got its slot, not 2048 to 2176", waited));
+    if (!held.held) fail("murphi any_order A: chunk 8 was not held on port 0");
     wait_ports_idle(1000);
     check_status(64, 64, 0);
+
+    // the late chunks: 2 to 7 in the mask, 9 and 10 from the count, then the last one owed
+    for (int i = 2; i < 8; i++) send(1, late_chunk(command, i));
     send(1, late_chunk(command, 9));
+    send(1, late_chunk(command, 10));
+    wait_ports_idle(2000);
+    expect_tag_busy(5, "with chunk 11 owed");
+    send(1, late_chunk(command, 11));
     wait_ports_idle(1000);
     ticks(20);
+    read_counter(COUNT_LATE, late_after);
+    read_counter(COUNT_TIMEOUTS, timeouts_after);
+    if (late_after - late_before != 11 || timeouts_after - timeouts_before != 1)
+      fail($sformatf("murphi any_order A: late_chunks up by %0d and timeouts by %0d, expected 11 and 1",
+                     late_after - late_before, timeouts_after - timeouts_before));
     reused = new_command(5, 6, 64, 512);
     submit(reused);
     pool_on = 1;
     deliver(reused);
     wait_ended(reused, 3000);
+    if (reused.dropped || reused.end_status != 0)
+      fail($sformatf("murphi any_order A: %s dropped %0d, status %0d", reused.name(), reused.dropped, reused.end_status));
     if (errors == errors_before)
-      note($sformatf("MURPHI order_lag A: one payload of 448 bytes, timeout %0d cycles after the last slot, tag 5 reused", span));
+      note($sformatf("MURPHI any_order A: one payload of 448 bytes, timeout %0d cycles after chunk 0's slot, 11 late chunks, tag 5 reused",
+                     waited));
     errors_before = errors;
 
-    // run B: the same chunks in index order, chunk 1 slow, chunk 8 behind chunk 0
+    // run B: the same command with chunks started in index order
+    check_counters(0);
     pool_on = 0;
-    command = new_command(5, 10, 64, 512);
+    command = new_command(5, 12, 64, 512);
     submit(command);
     wait_accepted(command, 200);
     send(0, chunk(command, 0));
-    slow = chunk(command, 1);
-    slow.pause_at_word = 20;
-    slow.pause_cycles = 200;
-    send(1, slow);
-    for (int i = 2; i < 8; i++) send(i, chunk(command, i));
-    held = chunk(command, 8);
-    send(0, held);
-    send(1, chunk(command, 9));
-    wait_ended(command, 3000);
-    if (command.end_status != 0 || command.payload_ends.size() != 11)
-      fail($sformatf("murphi order_lag B: status %0d in %0d payloads, expected 0 in 11", command.end_status,
-                     command.payload_ends.size()));
-    if (!held.held) fail("murphi order_lag B: chunk 8 was not held until chunk 0 was sent");
+    send(0, chunk(command, 1));
+    for (int i = 2; i < 8; i++) send(1, chunk(command, i));
+    for (int i = 8; i < 12; i++) send(2, chunk(command, i));
+    wait_ended(command, 4000);
+    if (command.end_status != 0 || command.end_bytes != 12 * CHUNK_BYTES || command.payload_ends.size() != 13)
+      fail($sformatf("murphi any_order B: status %0d, %0d bytes in %0d payloads, expected 0, %0d in 13",
+                     command.end_status, command.end_bytes, command.payload_ends.size(), 12 * CHUNK_BYTES));
     pool_on = 1;
+    check_counters(0);
     set_timeout(TIMEOUT_DEFAULT);
-    if (errors == errors_before) note("MURPHI order_lag B: eleven payloads in data order, status 0");
+    if (errors == errors_before) note("MURPHI any_order B: thirteen payloads in data order, status 0, no counter moved");
   endtask
 
   // first beat of an idle packer with few host queue credits
@@ -1766,7 +1895,7 @@
     watchdog_cycles = 400000;
     murphi_done_bypass();
     murphi_early_reuse();
-    murphi_order_lag();
+    murphi_any_order();
     murphi_advance_exclusion();
     murphi_direct_credits();
     murphi_timeout_done();
