@@ -21,11 +21,12 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core \
 set port_net [[[[lindex [$core_net getITerms] 0] getInst] findITerm Y] getNet]
 
 # SRAM clock pins on the register tree
-# Each SRAM takes the leaf net of the core register tree whose buffer is
-# nearest its clock pin, so that it is clocked with the registers around it.
-# In the trial two SRAMs took leaves of the clock gate tree, 150 ps early,
-# which cost 46 setup endpoints at their write data and put 212 ps of skew
-# on clk_div4 to clk_core pairs (cts-trial-c93cb7b).
+# Each SRAM clock pin gets a BUFx12 of its own beside it, driven from the
+# net above the nearest leaf of the core register tree, so that it is
+# clocked with the registers around it. Hung on the leaf itself, its 25 fF
+# slowed that leaf to 94 ps at SS and put the SRAMs 50 to 80 ps after the
+# registers (clock table of flow-6e3c803). In an earlier trial two SRAMs
+# took leaves of the clock gate tree, 150 ps early (cts-trial-c93cb7b).
 set leaves {}
 set nets [list $core_net]
 while { [llength $nets] } {
@@ -56,6 +57,8 @@ while { [llength $nets] } {
 }
 puts "Clock tree: [llength $leaves] leaf nets on clk_core"
 
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach iterm $::cra_sram_clock_pins {
   lassign [pin_location $iterm] x_pin y_pin
   set best ""
@@ -68,31 +71,73 @@ foreach iterm $::cra_sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [$best getName] [expr { double($best_distance) / $dbu }]]
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block clock_sram_net_$index]
+  $sram_net setSigType CLOCK
+  set sram_buffer [odb::dbInst_create $block $sram_master clock_sram_buffer_$index]
+  $sram_buffer setLocation $x_pin $y_pin
+  $sram_buffer setPlacementStatus PLACED
+  [$sram_buffer findITerm A] connect $parent
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts [format "Clock tree: %s on %s beside %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [$sram_buffer getName] [$best getName] [expr { double($best_distance) / $dbu }]]
+  incr index
 }
 
 # Divider branch
 # The divider flops and the bypass inputs of the clock muxes hang on a
-# buffer of their own at the port, beside the port buffer, so the divided
-# trees start one buffer and one flop stage after the port. On the port net
-# itself the divider flop saw a 174 ps edge at TT (sign-off of
-# flow-b10952c). The tree builder moves each clock mux towards its sinks, so
-# the muxes go back next to the divider flops, and a buffer at each mux
-# output takes the wire to the divided tree's root.
-dict for {name location} $::cra_mux_locations {
-  [$block findInst $name] setLocation {*}$location
+# branch of their own, so the divided trees start one buffer and one flop
+# stage after the port. A BUFx16f at the port drives the wire to a BUFx12
+# beside the divider flops, which clocks them and the two divided muxes.
+# A single BUFx12 at the port drove the 95 um wire and all five pins with a
+# 156 ps edge at SS, which cost the divided clocks about 35 ps in the flops
+# (flow-6e3c803). The ring mux's bypass input takes the head's wire.
+set head_net [odb::dbNet_create $block clock_divider_head]
+$head_net setSigType CLOCK
+set head_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_divider_head_buffer]
+$head_buffer setLocation [expr { round(($port_x + 1.0) * $dbu) }] [expr { round($port_y * $dbu) }]
+$head_buffer setPlacementStatus PLACED
+[$head_buffer findITerm A] connect $core_net
+[$head_buffer findITerm Y] connect $head_net
+
+set flops {}
+foreach iterm $::cra_early_clock_pins {
+  if { [[[$iterm getInst] getMaster] isSequential] } {
+    lappend flops [$iterm getInst]
+  }
 }
+lassign [[lindex $flops 0] getLocation] divider_x divider_y
 set branch_net [odb::dbNet_create $block clock_divider_branch]
 $branch_net setSigType CLOCK
 set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_divider_buffer]
-$branch_buffer setLocation [expr { round(($port_x + 1.0) * $dbu) }] [expr { round($port_y * $dbu) }]
+$branch_buffer setLocation $divider_x [expr { $divider_y + round(0.27 * $dbu) }]
 $branch_buffer setPlacementStatus PLACED
-[$branch_buffer findITerm A] connect $core_net
+[$branch_buffer findITerm A] connect $head_net
 [$branch_buffer findITerm Y] connect $branch_net
 foreach iterm $::cra_early_clock_pins {
-  $iterm connect $branch_net
+  if { [string match u_ring_mux* [[$iterm getInst] getName]] } {
+    $iterm connect $head_net
+  } else {
+    $iterm connect $branch_net
+  }
+}
+
+# The tree builder moves each clock mux towards its sinks. The divided muxes
+# go next to their divider flops, since placement left the clk_div4 mux
+# 45 um away (flow-6e3c803), and the ring mux back where placement left it.
+# A buffer at each divided mux output takes the wire to its tree's root.
+dict for {name location} $::cra_mux_locations {
+  [$block findInst $name] setLocation {*}$location
+}
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} wave {div2_wave div4_wave} {
+  set mux [clock_instance $path]
+  foreach flop $flops {
+    if { [string match "*$wave*" [$flop getName]] } {
+      lassign [$flop getLocation] x y
+      $mux setLocation [expr { $x + [[$flop getMaster] getWidth] }] $y
+    }
+  }
 }
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set mux [clock_instance $path]
@@ -103,6 +148,87 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
     -location [list [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
     -buffer_name [string map {/ _} $path]_driver
 }
+
+# Divider outputs
+# Each divider flop's QN reaches its clock mux through inverters and, where
+# placement repair put them, buffers, on nets that also carry the flop's own
+# next state, the phase flops and the chain to scan_out. The phase flops are
+# clocked about 400 ps after the divider flops, so hold repair would buffer
+# those shared nets, and every buffer there lands in the divided clock's
+# source latency: 16 buffers and 350 ps on clk_div4 in the first tree of this
+# flow, which then took 22,000 hold buffers on the core to divided crossings.
+# The mux input therefore gets a driver of its own on the QN net, of the
+# path's polarity, the data loads move behind a buffer, and both nets of the
+# clock path are kept out of repair. This comes ahead of the latency
+# figures, which then see the divided clocks' final source path.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
+  set mux [clock_instance $path]
+  set select [$mux findITerm A1]
+  set iterm $select
+  set inversions 0
+  set flop ""
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isSequential] } {
+      set flop $inst
+      break
+    }
+    if { [string match INV* $master] } {
+      incr inversions
+    } elseif { ![string match BUF* $master] } {
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  if { $flop == "" || [[$driver getMTerm] getName] != "QN" } {
+    error "Clock tree: no divider flop QN behind $path through inverters and buffers"
+  }
+  set wave_net [$driver getNet]
+
+  # data loads behind a buffer of their own
+  set data_net [odb::dbNet_create $block "[string map {/ _} $path]_data"]
+  set split [odb::dbInst_create $block $buffer_master "[string map {/ _} $path]_data_split"]
+  $split setLocation {*}[$flop getLocation]
+  $split setPlacementStatus PLACED
+  set moved 0
+  foreach load [$wave_net getITerms] {
+    if { [$load isOutputSignal] } {
+      continue
+    }
+    $load disconnect
+    $load connect $data_net
+    incr moved
+  }
+  foreach bterm [$wave_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $data_net
+    incr moved
+  }
+  [$split findITerm A] connect $wave_net
+  [$split findITerm Y] connect $data_net
+
+  # the mux input's own driver
+  set clock_master [[ord::get_db] findMaster [expr { $inversions % 2 ? "INVx3_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]]
+  set clock_net [odb::dbNet_create $block "[string map {/ _} $path]_wave"]
+  set clock_driver [odb::dbInst_create $block $clock_master "[string map {/ _} $path]_wave_driver"]
+  $clock_driver setLocation {*}[$flop getLocation]
+  $clock_driver setPlacementStatus PLACED
+  [$clock_driver findITerm A] connect $wave_net
+  [$clock_driver findITerm Y] connect $clock_net
+  $select disconnect
+  $select connect $clock_net
+  set_dont_touch [get_nets [list [$wave_net getName] [$clock_net getName]]]
+  puts "Clock tree: [$flop getName] drives $path A1 through [$clock_master getName] alone\
+    ($inversions inversions on the old path), $moved data loads behind [$split getName]"
+}
+global_connect
+detailed_placement
 
 # Latency at the slow corner
 # The late arrival at every register clock pin less the 5% late derate, which
@@ -200,12 +326,13 @@ proc balance_root { clock figure target source_net } {
   puts [format "Clock tree: %s %s %.1f ps against %.1f ps after %d root buffers" $clock $figure $latency $target $added]
 }
 
-# The gated branches keep the divided trees above the core tree, more than
-# the insertion targets allow. Each crossing pays for the difference: a core
-# flop into a later divided flop needs that much hold delay, and a divided
-# flop into the core loses it from setup. The core tree is padded to 30 ps
-# under the later divided tree, and a divided tree that comes out earlier
-# than that is padded to 30 ps over the core.
+# Latency targets
+# The core tree is padded to a mean of 330 ps at SS, inside its window from
+# 310 ps (port registers' mean) to 350 ps (latest sink), and no longer
+# follows the divided trees: padded to 30 ps under clk_div4 it reached
+# 558 ps at SS (flow-6e3c803), and the neighbours build to the window. A
+# divided tree that comes out earlier than 30 ps over the core, or under
+# 375 ps, is padded to the later of the two.
 set div2_net ""
 foreach iterm [[[[clock_instance u_divider/u_div2_mux/u_cell] findITerm Y] getNet] getITerms] {
   if { ![$iterm isOutputSignal] } {
@@ -218,10 +345,8 @@ foreach iterm [[[[clock_instance u_divider/u_div4_mux/u_cell] findITerm Y] getNe
     set div4_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
-set divided_mean [expr { max([lindex [latency_summary clk_div2] 3], [lindex [latency_summary clk_div4] 3]) }]
-set core_target [expr { max(310.0, $divided_mean - 30.0) }]
-balance_root clk_core mean $core_target $port_net
-set divided_target [expr { [lindex [latency_summary clk_core] 3] + 30.0 }]
+balance_root clk_core mean 330.0 $port_net
+set divided_target [expr { max(375.0, [lindex [latency_summary clk_core] 3] + 30.0) }]
 balance_root clk_div2 mean $divided_target $div2_net
 balance_root clk_div4 mean $divided_target $div4_net
 
@@ -249,86 +374,6 @@ check_placement -verbose
 source $::env(FLOW_HOOKS)/scan_lib.tcl
 file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 scan_stitch $block tree $::env(RESULTS_DIR)/scan_chains.txt
-
-# Divider outputs
-# Each divider flop's QN reaches its clock mux through inverters and, where
-# placement repair put them, buffers, on nets that also carry the flop's own
-# next state, the phase flops and the chain to scan_out. The phase flops are
-# clocked about 400 ps after the divider flops, so hold repair would buffer
-# those shared nets, and every buffer there lands in the divided clock's
-# source latency: 16 buffers and 350 ps on clk_div4 in the first tree of this
-# flow, which then took 22,000 hold buffers on the core to divided crossings.
-# The mux input therefore gets a driver of its own on the QN net, of the
-# path's polarity, the data loads move behind a buffer, and both nets of the
-# clock path are kept out of repair.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
-  set mux [clock_instance $path]
-  set select [$mux findITerm A1]
-  set iterm $select
-  set inversions 0
-  set flop ""
-  for { set depth 0 } { $depth < 6 } { incr depth } {
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [[$inst getMaster] isSequential] } {
-      set flop $inst
-      break
-    }
-    if { [string match INV* $master] } {
-      incr inversions
-    } elseif { ![string match BUF* $master] } {
-      break
-    }
-    set iterm [$inst findITerm A]
-  }
-  if { $flop == "" || [[$driver getMTerm] getName] != "QN" } {
-    error "Clock tree: no divider flop QN behind $path through inverters and buffers"
-  }
-  set wave_net [$driver getNet]
-
-  # data loads behind a buffer of their own
-  set data_net [odb::dbNet_create $block "[string map {/ _} $path]_data"]
-  set split [odb::dbInst_create $block $buffer_master "[string map {/ _} $path]_data_split"]
-  $split setLocation {*}[$flop getLocation]
-  $split setPlacementStatus PLACED
-  set moved 0
-  foreach load [$wave_net getITerms] {
-    if { [$load isOutputSignal] } {
-      continue
-    }
-    $load disconnect
-    $load connect $data_net
-    incr moved
-  }
-  foreach bterm [$wave_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $data_net
-    incr moved
-  }
-  [$split findITerm A] connect $wave_net
-  [$split findITerm Y] connect $data_net
-
-  # the mux input's own driver
-  set clock_master [[ord::get_db] findMaster [expr { $inversions % 2 ? "INVx3_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]]
-  set clock_net [odb::dbNet_create $block "[string map {/ _} $path]_wave"]
-  set clock_driver [odb::dbInst_create $block $clock_master "[string map {/ _} $path]_wave_driver"]
-  $clock_driver setLocation {*}[$flop getLocation]
-  $clock_driver setPlacementStatus PLACED
-  [$clock_driver findITerm A] connect $wave_net
-  [$clock_driver findITerm Y] connect $clock_net
-  $select disconnect
-  $select connect $clock_net
-  set_dont_touch [get_nets [list [$wave_net getName] [$clock_net getName]]]
-  puts "Clock tree: [$flop getName] drives $path A1 through [$clock_master getName] alone\
-    ($inversions inversions on the old path), $moved data loads behind [$split getName]"
-}
-global_connect
-detailed_placement
 
 # Timing repair
 # The port budgets count from the mean arrival at the registers, so the SDC is
