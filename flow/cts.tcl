@@ -126,7 +126,7 @@ foreach iterm $::cra_early_clock_pins {
 # The tree builder moves each clock mux towards its sinks. The divided muxes
 # go next to their divider flops, since placement left the clk_div4 mux
 # 45 um away (flow-6e3c803), and the ring mux back where placement left it.
-# A buffer at each divided mux output takes the wire to its tree's root.
+# A BUFx16f at each divided mux output takes the wire to its tree's root.
 dict for {name location} $::cra_mux_locations {
   [$block findInst $name] setLocation {*}$location
 }
@@ -143,7 +143,7 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set mux [clock_instance $path]
   set box [$mux getBBox]
   set mux_net [[$mux findITerm Y] getNet]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$mux_net getName] \
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$mux_net getName] \
     -load_pins [get_pins -of_objects [get_nets [$mux_net getName]] -filter "direction == input"] \
     -location [list [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
     -buffer_name [string map {/ _} $path]_driver
@@ -162,6 +162,7 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
 # clock path are kept out of repair. This comes ahead of the latency
 # figures, which then see the divided clocks' final source path.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::cra_wave_nets {}
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set mux [clock_instance $path]
   set select [$mux findITerm A1]
@@ -223,7 +224,7 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   [$clock_driver findITerm Y] connect $clock_net
   $select disconnect
   $select connect $clock_net
-  set_dont_touch [get_nets [list [$wave_net getName] [$clock_net getName]]]
+  lappend ::cra_wave_nets [list $wave_net $data_net $clock_driver $split]
   puts "Clock tree: [$flop getName] drives $path A1 through [$clock_master getName] alone\
     ($inversions inversions on the old path), $moved data loads behind [$split getName]"
 }
@@ -374,6 +375,21 @@ check_placement -verbose
 source $::env(FLOW_HOOKS)/scan_lib.tcl
 file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 scan_stitch $block tree $::env(RESULTS_DIR)/scan_chains.txt
+
+# The stitch puts the next scan input of each divider flop on its QN net,
+# which then moves behind the data buffer too, before both nets of the clock
+# path are kept out of repair.
+foreach item $::cra_wave_nets {
+  lassign $item wave_net data_net clock_driver split
+  foreach load [$wave_net getITerms] {
+    if { [$load isOutputSignal] || [$load getInst] == $clock_driver || [$load getInst] == $split } {
+      continue
+    }
+    $load disconnect
+    $load connect $data_net
+  }
+  set_dont_touch [get_nets [list [$wave_net getName] [[[$clock_driver findITerm Y] getNet] getName]]]
+}
 
 # Timing repair
 # The port budgets count from the mean arrival at the registers, so the SDC is
