@@ -20,6 +20,68 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core \
   -location [list $port_x $port_y] -buffer_name clock_port_buffer
 set port_net [[[[lindex [$core_net getITerms] 0] getInst] findITerm Y] getNet]
 
+# Clock gate branches
+# The tree builder gives each clock gate a tree of its own below the gate's
+# ICGx1: three levels of BUFx12, 120 to 130 ps at SS from the gate's clock
+# pin to its registers. Behind the clk_div4 trunk those gated branches set
+# the divided latency (526 ps at most, flow-6e3c803). A gate with at most
+# ten leaf buffers now drives them itself as an ICGx8DC (43 ps into 40 fF
+# at SS, where the ICGx1 takes 217 ps), and the buffers between are removed.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set flattened 0
+set removed 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set leaf_buffers {}
+  set between {}
+  set nets [list $gated_net]
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]] } {
+          continue
+        }
+        set output [[$load findITerm Y] getNet]
+        set buffers_only 1
+        foreach sink [$output getITerms] {
+          if { ![$sink isOutputSignal] && ![string match BUF* [[[$sink getInst] getMaster] getName]] } {
+            set buffers_only 0
+          }
+        }
+        if { $buffers_only } {
+          lappend between $load
+          lappend next $output
+        } else {
+          lappend leaf_buffers $load
+        }
+      }
+    }
+    set nets $next
+  }
+  if { ![llength $between] || [llength $leaf_buffers] > 10 } {
+    continue
+  }
+  foreach buffer $leaf_buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $gated_net
+  }
+  foreach buffer $between {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  $gate swapMaster $gate_master
+  incr flattened
+}
+puts "Clock tree: $flattened clock gates drive their leaf buffers directly, $removed buffers removed"
+
 # SRAM clock pins on the register tree
 # Each SRAM clock pin gets a BUFx12 of its own beside it, driven from the
 # net above the nearest leaf of the core register tree, so that it is
@@ -326,6 +388,112 @@ proc balance_root { clock figure target source_net } {
   }
   puts [format "Clock tree: %s %s %.1f ps against %.1f ps after %d root buffers" $clock $figure $latency $target $added]
 }
+
+# Gated and ungated branches
+# The tree builder balanced each clock's ungated registers against its
+# gated branches with a chain of delay buffers at the root, which is now
+# too long by what the gate branches lost. At each root whose loads lead to
+# both, buffers are taken out of the later child's delay chain, or put in
+# front of the earlier child, until their means at SS are within 12 ps.
+proc sink_latencies {} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    dict set latencies [sta::sta_to_db_pin $pin] [expr { [get_property $pin arrival_max_rise] / 1.05 }]
+  }
+  return $latencies
+}
+
+proc subtree_mean { iterm latencies } {
+  set total 0.0
+  set count 0
+  set pending [list [[[$iterm getInst] findITerm [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y" }]] getNet]]
+  while { [llength $pending] } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      if { [dict exists $latencies $load] } {
+        set total [expr { $total + [dict get $latencies $load] }]
+        incr count
+        continue
+      }
+      set inst [$load getInst]
+      foreach name {Y GCLK} {
+        set output [$inst findITerm $name]
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [expr { $count ? $total / $count : "" }]
+}
+
+proc balance_children { net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  for { set round 0 } { $round < 12 } { incr round } {
+    set latencies [sink_latencies]
+    set children {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        set mean [subtree_mean $iterm $latencies]
+        if { $mean != "" } {
+          lappend children [list $iterm $mean]
+        }
+      }
+    }
+    if { [llength $children] < 2 } {
+      return
+    }
+    set children [lsort -real -index 1 $children]
+    lassign [lindex $children 0] early early_mean
+    lassign [lindex $children end] late late_mean
+    puts [format "Clock tree: %s children from %.1f to %.1f ps" [$net getName] $early_mean $late_mean]
+    if { $late_mean - $early_mean < 12.0 } {
+      return
+    }
+    set late_inst [$late getInst]
+    if { [string match delaybuf_* [$late_inst getName]] } {
+      # the later child's first delay buffer goes
+      set output [[$late_inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if { ![$load isOutputSignal] } {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $late_inst
+      odb::dbNet_destroy $output
+    } else {
+      # a buffer in front of the earlier child
+      set early_inst [$early getInst]
+      set delay_net [odb::dbNet_create $block "[$net getName]_balance_$round"]
+      $delay_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master "[$net getName]_balance_buffer_$round"]
+      $buffer setLocation {*}[$early_inst getLocation]
+      $buffer setPlacementStatus PLACED
+      $early disconnect
+      $early connect $delay_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delay_net
+    }
+  }
+}
+
+balance_children $port_net
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
+  set driver_net ""
+  foreach iterm [[[[clock_instance $path] findITerm Y] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set driver_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  balance_children $driver_net
+}
+report_latencies branches
 
 # Latency targets
 # The core tree is padded to a mean of 330 ps at SS, inside its window from
