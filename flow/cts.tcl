@@ -35,6 +35,9 @@ foreach gate [$block getInsts] {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
+  if { $gated_net == "NULL" } {
+    continue
+  }
   set leaf_buffers {}
   set between {}
   set nets [list $gated_net]
@@ -47,6 +50,9 @@ foreach gate [$block getInsts] {
           continue
         }
         set output [[$load findITerm Y] getNet]
+        if { $output == "NULL" } {
+          continue
+        }
         set buffers_only 1
         foreach sink [$output getITerms] {
           if { ![$sink isOutputSignal] && ![string match BUF* [[[$sink getInst] getMaster] getName]] } {
@@ -151,10 +157,10 @@ foreach iterm $::cra_sram_clock_pins {
 # The divider flops and the bypass inputs of the clock muxes hang on a
 # branch of their own, so the divided trees start one buffer and one flop
 # stage after the port. A BUFx16f at the port drives the wire to a BUFx12
-# beside the divider flops, which clocks them and the two divided muxes.
-# A single BUFx12 at the port drove the 95 um wire and all five pins with a
-# 156 ps edge at SS, which cost the divided clocks about 35 ps in the flops
-# (flow-6e3c803). The ring mux's bypass input takes the head's wire.
+# beside the divider flops, which clocks them and the bypass inputs of the
+# three muxes, all placed beside it. A single BUFx12 at the port drove the
+# 95 um wire and all five pins, with the ring mux 50 um further, with a
+# 156 ps edge at SS (flow-6e3c803).
 set head_net [odb::dbNet_create $block clock_divider_head]
 $head_net setSigType CLOCK
 set head_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_divider_head_buffer]
@@ -178,20 +184,14 @@ $branch_buffer setPlacementStatus PLACED
 [$branch_buffer findITerm A] connect $head_net
 [$branch_buffer findITerm Y] connect $branch_net
 foreach iterm $::cra_early_clock_pins {
-  if { [string match u_ring_mux* [[$iterm getInst] getName]] } {
-    $iterm connect $head_net
-  } else {
-    $iterm connect $branch_net
-  }
+  $iterm connect $branch_net
 }
 
 # The tree builder moves each clock mux towards its sinks. The divided muxes
 # go next to their divider flops, since placement left the clk_div4 mux
-# 45 um away (flow-6e3c803), and the ring mux back where placement left it.
+# 45 um away (flow-6e3c803), and the ring mux beside the branch buffer.
 # A BUFx16f at each divided mux output takes the wire to its tree's root.
-dict for {name location} $::cra_mux_locations {
-  [$block findInst $name] setLocation {*}$location
-}
+[clock_instance u_ring_mux/u_cell] setLocation $divider_x [expr { $divider_y - round(0.27 * $dbu) }]
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} wave {div2_wave div4_wave} {
   set mux [clock_instance $path]
   foreach flop $flops {
