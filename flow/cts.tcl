@@ -24,14 +24,31 @@ set port_net [[[[lindex [$core_net getITerms] 0] getInst] findITerm Y] getNet]
 # The tree builder gives each clock gate a tree of its own below the gate's
 # ICGx1: three levels of BUFx12, 120 to 130 ps at SS from the gate's clock
 # pin to its registers. Behind the clk_div4 trunk those gated branches set
-# the divided latency (526 ps at most, flow-6e3c803). A gate with at most
-# ten leaf buffers now drives them itself as an ICGx8DC (43 ps into 40 fF
-# at SS, where the ICGx1 takes 217 ps), and the buffers between are removed.
+# the divided latency (526 ps at most, flow-6e3c803). A clk_div4 gate with
+# at most ten leaf buffers now drives them itself as an ICGx8DC (43 ps into
+# 40 fF at SS, where the ICGx1 takes 217 ps), and the buffers between are
+# removed. The core gates keep their trees: flattened, they came out 50 ps
+# ahead of the ungated core registers.
+proc clock_source { iterm } {
+  set inst [$iterm getInst]
+  for { set depth 0 } { $depth < 30 } { incr depth } {
+    set driver [[[$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]] getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set flattened 0
 set removed 0
 foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
+  if { ![string match ICG* [[$gate getMaster] getName]] || ![string match *div4_mux* [clock_source [$gate findITerm CLK]]] } {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -493,6 +510,8 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   }
   balance_children $driver_net
 }
+# The edits above were made on the database, behind the estimate's back.
+estimate_parasitics -placement
 report_latencies branches
 
 # Latency targets
