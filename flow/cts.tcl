@@ -407,11 +407,11 @@ proc balance_root { clock figure target source_net } {
 }
 
 # Gated and ungated branches
-# The tree builder balanced each clock's ungated registers against its
+# The tree builder balanced the ungated clk_div4 registers against its
 # gated branches with a chain of delay buffers at the root, which is now
-# too long by what the gate branches lost. At each root whose loads lead to
-# both, buffers are taken out of the later child's delay chain, or put in
-# front of the earlier child, until their means at SS are within 12 ps.
+# too long by what the gate branches lost. At each divided root, buffers
+# are taken out of the later child's delay chain, or put in front of the
+# earlier child, until their means at SS are within 12 ps.
 proc sink_latencies {} {
   set latencies {}
   foreach pin [all_registers -clock_pins] {
@@ -452,6 +452,8 @@ proc balance_children { net } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   for { set round 0 } { $round < 12 } { incr round } {
+    # The edits are made on the database, behind the estimate's back.
+    estimate_parasitics -placement
     set latencies [sink_latencies]
     set children {}
     foreach iterm [$net getITerms] {
@@ -500,7 +502,6 @@ proc balance_children { net } {
   }
 }
 
-balance_children $port_net
 foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   set driver_net ""
   foreach iterm [[[[clock_instance $path] findITerm Y] getNet] getITerms] {
@@ -510,7 +511,6 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   }
   balance_children $driver_net
 }
-# The edits above were made on the database, behind the estimate's back.
 estimate_parasitics -placement
 report_latencies branches
 
