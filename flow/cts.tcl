@@ -25,7 +25,7 @@ set port_net [[[[lindex [$core_net getITerms] 0] getInst] findITerm Y] getNet]
 # ICGx1: three levels of BUFx12, 120 to 130 ps at SS from the gate's clock
 # pin to its registers. Behind the clk_div4 trunk those gated branches set
 # the divided latency (526 ps at most, flow-6e3c803). A clk_div4 gate with
-# at most ten leaf buffers now drives them itself as an ICGx8DC (43 ps into
+# at most 16 leaf buffers now drives them itself as an ICGx8DC (43 ps into
 # 40 fF at SS, where the ICGx1 takes 217 ps), and the buffers between are
 # removed. The core gates keep their trees: flattened, they came out 50 ps
 # ahead of the ungated core registers.
@@ -86,7 +86,7 @@ foreach gate [$block getInsts] {
     }
     set nets $next
   }
-  if { ![llength $between] || [llength $leaf_buffers] > 10 } {
+  if { ![llength $between] || [llength $leaf_buffers] > 16 } {
     continue
   }
   foreach buffer $leaf_buffers {
@@ -104,6 +104,31 @@ foreach gate [$block getInsts] {
   incr flattened
 }
 puts "Clock tree: $flattened clock gates drive their leaf buffers directly, $removed buffers removed"
+
+# The tree builder's delay buffers in the clk_div4 tree balanced the old
+# gate branches, of three and four levels, against each other and against
+# the ungated registers. With every gate branch one level deep they only
+# spread the gates (317 to 406 ps at their clock pins at SS), so they are
+# taken out, and the branch balance below sets the ungated registers
+# against the gates again.
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_*_clk_div4 [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if { ![$load isOutputSignal] } {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "Clock tree: $removed delay buffers taken out of the clk_div4 tree"
 
 # SRAM clock pins on the register tree
 # Each SRAM clock pin gets a BUFx12 of its own beside it, driven from the
@@ -390,7 +415,8 @@ proc balance_root { clock figure target source_net } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set index [dict get {max 2 mean 3 port_mean 4} $figure]
   set latency [lindex [latency_summary $clock] $index]
-  set step 0.0
+  # one BUFx12 at a root, as first guess
+  set step 24.0
   set added 0
   while { $latency + $step / 2 < $target && $added < 20 } {
     set box [[[$source_net getFirstOutput] getInst] getBBox]
