@@ -433,30 +433,137 @@ with the mean at the core port registers at least 310 ps, and at most 420 ps
 to divided sinks, with the mean at the divided port registers at least 370 ps.
 Skew is at most 80 ps within each domain and between launch and capture on
 every crossing between ``clk_core`` and a divided clock, at SS and FF. The
-divided trees inherit the core latency up to the divider, so the divider takes
-its clock from a short branch next to the root. The core tree is built first,
-then the divided trees are balanced to theirs, and the SRAM clock pins hang on
-the core register tree. Core sinks aim near the top of their window and divided
-sinks near the bottom, about 30 ps apart, because the wide crossings all pass
-through logic and only narrow control crosses flop to flop.
+neighbours build their trees to the same figures, and the port budgets count
+from our own mean, so these are interface figures and not only ours.
 
-As built, the tree is the tree builder's balanced tree of BUFx12 with clusters
-of 40 sinks within 60 um, its wires estimated on M5. Two buffers sit on the
-port net: a BUFx16f drives the core tree, and a BUFx12 beside it clocks the two
-divider flops and the bypass inputs of the clock muxes. A BUFx12 at each mux
-output drives the divided tree's root. The divider flops' outputs feed the mux
-inverters on nets of their own, kept out of repair, with their data loads
-behind a buffer. Each SRAM clock pin is hung on the nearest leaf of the core
-register tree. The gated branches of ``clk_div4`` (40 clock gates, with all but
-241 of its registers behind them in run ``cts-study-6eb711e``) are the deepest
-part, so the core root is padded to 30 ps under the later divided tree and a
-divided root that comes out earlier to 30 ps over the core. That balances the
-crossings at the cost of the insertion delay targets, which the tree misses by
-100 to 200 ps; the README's table gives the figures of the latest run. The ring
-root is padded to the core tree's mean as well. In func mode the ring is
-asynchronous to the core and nothing sees its latency, but in shift mode the
-ring tree hangs on the divider branch, and 330 ps ahead of the core tree it
-missed hold on every ring to core path.
+The core sinks aim at 330 ps and the divided sinks at 385 ps, and each
+domain's sinks must stay within about 30 ps of its aim. Then a crossing pair
+differs by 55 ps on average and by at most 80 ps in the worst case (a core
+register at 320 ps launching into a divided register at 400 ps). The wide
+crossings all pass through logic, so only narrow control crosses flop to
+flop, and the late divided clock costs setup only on the ``clk_div4``
+staging data into the arbiter.
+
+Structure
+~~~~~~~~~
+
+The ``clk_core`` pin sits on the west edge at mid-height (y = 89.7 um). Two
+BUFx16f sit at the pin. The first drives the core trunk, one wire of about
+120 um to the root of the tree builder's H-tree at the centre of the core
+registers (x = 122 um). The second drives the divider branch, a 95 um wire
+to a BUFx12 beside the divider flops. The divider lies on the trunk's line
+at (96, 86) um, between the bank 0 and bank 1 macros. That BUFx12 clocks the
+two divider flops (SDFHx4) and the bypass inputs of the three clock muxes,
+which are placed beside it. Each divider flop drives its mux through an
+INVx3 of its own, and a BUFx16f at each divided mux output drives the wire
+to its tree's root: ``clk_div2`` north to the host and completion port
+registers, ``clk_div4`` south to the decoder ports.
+
+The tree builder (``clock_tree_synthesis``) makes the H-tree of BUFx12 and
+its leaves in every domain, the core clock gates' trees, the ``clk_div2``
+tree and the ``clk_div4`` trunk to its clock gates. ``flow/cts.tcl`` makes
+the rest: the port and branch buffers, the mux placement and drivers, the
+``clk_div4`` gate branches, a BUFx12 for each SRAM clock pin beside the leaf
+nearest it (fed from that leaf's parent net, since a 25 fF SRAM pin on a leaf
+slowed the leaf to 94 ps), the balance between gated and ungated branches,
+and the root padding. Clock nets are routed on M4 to M7, the tree builder's
+root nets with its default rule of double spacing, and the tree step
+estimates clock wires on M5 (19.3 ohm and 0.17 fF per um).
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gates
+     - registers behind each
+   * - ``clk_core``
+     - 8 host queue entries, 4 completion entries, 5 chunk-buffer read
+       registers
+     - 599, 23, 256
+   * - ``clk_div4``
+     - in each port: 2 staging entries, the word and low-word registers,
+       the header registers
+     - 261, 128, 12
+
+The tree builder puts an ICGx1 and a tree of its own below each gate, three
+levels of BUFx12 for 261 registers and four for 128. That costs 120 to 135 ps
+at SS from the gate's clock pin to its registers, against 40 to 50 ps for one
+leaf, and it is what put the divided trees late and the core tree, padded to
+follow them, at 558 ps. The ``clk_div4`` gates therefore drive their leaf
+buffers themselves as ICGx8DC, which takes 37 ps into seven leaves where the
+ICGx1 takes 217 ps into 40 fF. The core gates keep their trees, because their
+branches come out near the ungated core registers (within 20 ps on the
+means), and flattened they were 50 ps early. The tree builder's delay buffers
+in the ``clk_div4`` tree are taken out once the gate branches are flat, and
+the ungated ``clk_div4`` registers get root buffers until their mean is
+within 12 ps of the gated ones.
+
+Clusters
+~~~~~~~~
+
+A leaf is a BUFx12 for a cluster of registers. Clusters of 40 within 60 um
+give leaves of 45 to 60 ps at SS with 15 fF of pins and up to 30 fF of wire,
+and up to 108 ps where a cluster spreads. At TT the clock pin slew limit is
+60 ps, which the routed leaves of 40 registers missed at the far register
+(89 ps, run ``flow-6e3c803``). Clusters of 25 within 40 um halve the wire,
+and the leaf then takes about 40 ps.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget at SS, with stage delays measured in OpenSTA on the tree
+database (clock wires estimated on M5), arrival at each stage's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core registers
+     - ``clk_div2`` registers
+     - ``clk_div4`` gated registers
+   * - pin and port or branch head BUFx16f
+     - 33
+     - 33
+     - 33
+   * - trunk, or branch wire and BUFx12 at the divider
+     - 105 (tree builder's root buffer at the end of 120 um)
+     - 80
+     - 80
+   * - divider flop CLK to QN, SDFHx4
+     -
+     - 135
+     - 135
+   * - INVx3, mux AO22x2, BUFx16f mux driver
+     -
+     - 195
+     - 198
+   * - tree levels, BUFx12
+     - 290 (five levels)
+     - 340 (two levels)
+     - 315 (three levels to the gates)
+   * - clock gate ICGx8DC
+     -
+     -
+     - 355
+   * - leaf BUFx12 and wire to the register
+     - 335
+     - 385
+     - 400
+   * - root padding to the aim
+     - none
+     - none
+     - none
+
+The core path reaches its aim without padding, and a divided root is padded
+only if its mean comes out under 375 ps or under the core mean plus 30 ps.
+The ungated ``clk_div4`` registers (241, behind two H-tree levels) are
+padded to the gated mean. The ring root is padded to the core mean as well.
+In func mode the ring is asynchronous to the core and nothing sees its
+latency, but in shift mode the ring tree hangs on the divider branch, and
+330 ps ahead of the core tree it missed hold on every ring to core path.
 
 Setup at SS is repaired after the tree, after global route and once more on
 the routed database. There the cells of every path that still misses take
