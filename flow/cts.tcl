@@ -100,6 +100,16 @@ foreach gate [$block getInsts] {
     odb::dbNet_destroy $net
     incr removed
   }
+  # The gate goes to the middle of its leaves: at the spot placement chose
+  # for it, its 11 to 16 leaves took 67 ps behind its slow edge.
+  set x_sum 0
+  set y_sum 0
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $gate setLocation [expr { $x_sum / [llength $leaf_buffers] }] [expr { $y_sum / [llength $leaf_buffers] }]
   $gate swapMaster $gate_master
   incr flattened
 }
@@ -131,7 +141,7 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $removed delay buffers taken out of the clk_div4 tree"
 
 # SRAM clock pins on the register tree
-# Each SRAM clock pin gets a BUFx12 of its own beside it, driven from the
+# Each SRAM clock pin gets a BUFx16f of its own beside it, driven from the
 # net above the nearest leaf of the core register tree, so that it is
 # clocked with the registers around it. Hung on the leaf itself, its 25 fF
 # slowed that leaf to 94 ps at SS and put the SRAMs 50 to 80 ps after the
@@ -167,7 +177,7 @@ while { [llength $nets] } {
 }
 puts "Clock tree: [llength $leaves] leaf nets on clk_core"
 
-set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 foreach iterm $::cra_sram_clock_pins {
   lassign [pin_location $iterm] x_pin y_pin
@@ -546,7 +556,9 @@ report_latencies branches
 # follows the divided trees: padded to 30 ps under clk_div4 it reached
 # 558 ps at SS (flow-6e3c803), and the neighbours build to the window. A
 # divided tree that comes out earlier than 30 ps over the core, or under
-# 375 ps, is padded to the later of the two.
+# 385 ps, is padded to the later of the two. These figures read about 9 ps
+# above the clock table's, which takes SS alone: at 366 ps here, clk_div2
+# missed its port mean of 370 ps there (cts-4d2b271).
 set div2_net ""
 foreach iterm [[[[clock_instance u_divider/u_div2_mux/u_cell] findITerm Y] getNet] getITerms] {
   if { ![$iterm isOutputSignal] } {
@@ -560,7 +572,7 @@ foreach iterm [[[[clock_instance u_divider/u_div4_mux/u_cell] findITerm Y] getNe
   }
 }
 balance_root clk_core mean 330.0 $port_net
-set divided_target [expr { max(375.0, [lindex [latency_summary clk_core] 3] + 30.0) }]
+set divided_target [expr { max(385.0, [lindex [latency_summary clk_core] 3] + 30.0) }]
 balance_root clk_div2 mean $divided_target $div2_net
 balance_root clk_div4 mean $divided_target $div4_net
 
