@@ -436,13 +436,13 @@ every crossing between ``clk_core`` and a divided clock, at SS and FF. The
 neighbours build their trees to the same figures, and the port budgets count
 from our own mean, so these are interface figures and not only ours.
 
-The core sinks aim at 330 ps and the divided sinks at 385 ps, and each
-domain's sinks must stay within about 30 ps of its aim. Then a crossing pair
-differs by 55 ps on average and by at most 80 ps in the worst case (a core
-register at 320 ps launching into a divided register at 400 ps). The wide
-crossings all pass through logic, so only narrow control crosses flop to
-flop, and the late divided clock costs setup only on the ``clk_div4``
-staging data into the arbiter.
+The core sinks aim at 335 ps and the divided sinks at 385 ps, and the sinks
+of each domain must stay within 15 ps of their aim. A crossing pair then
+differs by 50 ps on average and by 80 ps at worst (a core register at 320 ps
+launching into a divided register at 400 ps). The wide crossings all pass
+through logic, so only narrow control crosses flop to flop, and the late
+divided clock costs setup only on the ``clk_div4`` staging data into the
+arbiter.
 
 Structure
 ~~~~~~~~~
@@ -459,16 +459,17 @@ INVx3 of its own, and a BUFx16f at each divided mux output drives the wire
 to its tree's root: ``clk_div2`` north to the host and completion port
 registers, ``clk_div4`` south to the decoder ports.
 
-The tree builder (``clock_tree_synthesis``) makes the H-tree of BUFx12 and
-its leaves in every domain, the core clock gates' trees, the ``clk_div2``
-tree and the ``clk_div4`` trunk to its clock gates. ``flow/cts.tcl`` makes
-the rest: the port and branch buffers, the mux placement and drivers, the
-``clk_div4`` gate branches, a BUFx12 for each SRAM clock pin beside the leaf
-nearest it (fed from that leaf's parent net, since a 25 fF SRAM pin on a leaf
-slowed the leaf to 94 ps), the balance between gated and ungated branches,
-and the root padding. Clock nets are routed on M4 to M7, the tree builder's
-root nets with its default rule of double spacing, and the tree step
-estimates clock wires on M5 (19.3 ohm and 0.17 fF per um).
+The tree builder (``clock_tree_synthesis``) makes the H-trees and leaves of
+every domain, the core clock gates' own trees, and the ``clk_div4`` trunk to
+its clock gates, all of BUFx16f, which takes 29 ps into 20 fF at SS where
+BUFx12 takes 36 ps. ``flow/cts.tcl`` makes the rest: the port and branch
+buffers, the mux placement and drivers, the ``clk_div4`` gate branches, a
+BUFx16f for each SRAM clock pin beside the leaf buffer nearest it and on the
+same net (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
+between gated and ungated branches, and the root padding. Clock nets are
+routed on M4 to M7, the tree builder's nets with its own non-default rule of
+double spacing, and the tree step estimates clock wires on M5 (19.3 ohm and
+0.17 fF per um).
 
 Clock gates
 ~~~~~~~~~~~
@@ -492,30 +493,36 @@ The tree builder puts an ICGx1 and a tree of its own below each gate, three
 levels of BUFx12 for 261 registers and four for 128. That costs 120 to 135 ps
 at SS from the gate's clock pin to its registers, against 40 to 50 ps for one
 leaf, and it is what put the divided trees late and the core tree, padded to
-follow them, at 558 ps. The ``clk_div4`` gates therefore drive their leaf
-buffers themselves as ICGx8DC, which takes 37 ps into seven leaves where the
-ICGx1 takes 217 ps into 40 fF. The core gates keep their trees, because their
-branches come out near the ungated core registers (within 20 ps on the
-means), and flattened they were 50 ps early. The tree builder's delay buffers
-in the ``clk_div4`` tree are taken out once the gate branches are flat, and
-the ungated ``clk_div4`` registers get root buffers until their mean is
-within 12 ps of the gated ones.
+follow them, at 558 ps. A gated branch should cost no more than the gate and
+one leaf, about 80 ps, so the ``clk_div4`` gates drive their leaf buffers
+themselves as ICGx8DC (43 ps into 40 fF at SS, where the ICGx1 takes 217 ps).
+With up to eight leaves that holds. With 11 to 16 leaves spread over a port,
+as the staging entries and word registers have, the gate's slow edge makes
+each leaf take 65 ps, and the branch costs 120 to 130 ps again; those gates
+need one BUFx16f level for each group of up to eight leaves. The core gates
+keep their trees, because their branches come out within 15 ps of the
+ungated core registers, and flattened they were 50 ps early. The tree
+builder's delay buffers in the ``clk_div4`` tree are taken out once its gate
+branches are flat, and the ungated ``clk_div4`` registers get root buffers
+until their mean is within 12 ps of the gated ones.
 
 Clusters
 ~~~~~~~~
 
-A leaf is a BUFx12 for a cluster of registers. Clusters of 40 within 60 um
-give leaves of 45 to 60 ps at SS with 15 fF of pins and up to 30 fF of wire,
-and up to 108 ps where a cluster spreads. At TT the clock pin slew limit is
-60 ps, which the routed leaves of 40 registers missed at the far register
-(89 ps, run ``flow-6e3c803``). Clusters of 25 within 40 um halve the wire,
-and the leaf then takes about 40 ps.
+A leaf is a BUFx16f for a cluster of up to 25 registers within 40 um, about
+10 fF of pins and 15 fF of wire, which it drives in 35 to 45 ps at SS. The
+clock pin slew limit at TT is 60 ps. Clusters of 40 within 60 um, with
+BUFx12 leaves, took 45 to 60 ps at SS and up to 108 ps where a cluster
+spread, and the routed leaves reached 89 ps of slew at the far register at
+TT.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-The budget at SS, with stage delays measured in OpenSTA on the tree
-database (clock wires estimated on M5), arrival at each stage's output:
+The budget at SS, with the arrival at each stage's output in ps. The stage
+delays are those that OpenSTA gives on the tree database with clock wires
+estimated on M5, and the last column gives what the tree of attempt 4
+(run ``cts-4d2b271``) reached where it differs.
 
 .. list-table::
    :header-rows: 1
@@ -524,46 +531,61 @@ database (clock wires estimated on M5), arrival at each stage's output:
      - core registers
      - ``clk_div2`` registers
      - ``clk_div4`` gated registers
-   * - pin and port or branch head BUFx16f
+     - reached
+   * - pin and BUFx16f at the port
      - 33
      - 33
      - 33
+     -
    * - trunk, or branch wire and BUFx12 at the divider
-     - 105 (tree builder's root buffer at the end of 120 um)
+     - 105 (root buffer at the end of 120 um)
      - 80
      - 80
+     -
    * - divider flop CLK to QN, SDFHx4
      -
      - 135
      - 135
+     -
    * - INVx3, mux AO22x2, BUFx16f mux driver
      -
-     - 195
-     - 198
-   * - tree levels, BUFx12
-     - 290 (five levels)
-     - 340 (two levels)
-     - 315 (three levels to the gates)
-   * - clock gate ICGx8DC
+     - 200
+     - 200
+     -
+   * - tree levels, BUFx16f
+     - 265 (five levels)
+     - 300 (root wire and one level)
+     - 280 (root wire and one level to the gates)
+     - 324 to the ``clk_div4`` gates (two levels)
+   * - clock gate ICGx8DC, up to eight leaves
      -
      -
-     - 355
-   * - leaf BUFx12 and wire to the register
-     - 335
-     - 385
-     - 400
+     - 320
+     - 370 to 390 with 11 to 16 leaves
+   * - leaf BUFx16f and wire to the register
+     - 315
+     - 345
+     - 365
+     - 430 to 455
    * - root padding to the aim
-     - none
-     - none
-     - none
+     - 20
+     - 40
+     - 20
+     -
+   * - aim and latest sink
+     - 335, at most 350
+     - 385, at most 400
+     - 385, at most 400
+     - core 383, ``clk_div2`` 363, ``clk_div4`` 455
 
-The core path reaches its aim without padding, and a divided root is padded
-only if its mean comes out under 375 ps or under the core mean plus 30 ps.
-The ungated ``clk_div4`` registers (241, behind two H-tree levels) are
-padded to the gated mean. The ring root is padded to the core mean as well.
-In func mode the ring is asynchronous to the core and nothing sees its
-latency, but in shift mode the ring tree hangs on the divider branch, and
-330 ps ahead of the core tree it missed hold on every ring to core path.
+A root is padded only if its mean comes out under its aim, by BUFx12 at the
+root of about 24 ps each. The step's own figures take the late arrival less
+the late derate with both corners loaded and read about 9 ps above the clock
+table's, so a divided root is padded to 385 ps in them. The ring root is
+padded to the core mean as well. In func mode the ring is asynchronous to the
+core and nothing sees its latency, but in shift mode the ring tree hangs on
+the divider branch, and 330 ps ahead of the core tree it missed hold on every
+ring to core path.
 
 Setup at SS is repaired after the tree, after global route and once more on
 the routed database. There the cells of every path that still misses take
