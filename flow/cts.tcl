@@ -45,6 +45,7 @@ proc clock_source { iterm } {
 }
 
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set group_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set flattened 0
 set removed 0
 foreach gate [$block getInsts] {
@@ -100,16 +101,64 @@ foreach gate [$block getInsts] {
     odb::dbNet_destroy $net
     incr removed
   }
-  # The gate goes to the middle of its leaves: at the spot placement chose
-  # for it, its 11 to 16 leaves took 67 ps behind its slow edge.
+
+  # Behind a gate with more than eight leaves, spread over a port, each leaf
+  # took 65 ps after the gate's slow edge (cts-bcb9959). Such a gate drives
+  # a BUFx16f for each group of up to eight leaves, cut along the longer side
+  # of their spread, and each buffer sits in the middle of its group.
+  set loads $leaf_buffers
+  if { [llength $leaf_buffers] > 8 } {
+    set xs {}
+    set ys {}
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set keyed {}
+    foreach buffer $leaf_buffers {
+      lappend keyed [list [lindex [$buffer getLocation] $axis] $buffer]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr { ([llength $keyed] + 7) / 8 }]
+    set size [expr { ([llength $keyed] + $groups - 1) / $groups }]
+    set loads {}
+    for { set first 0 } { $first < [llength $keyed] } { incr first $size } {
+      set group [lrange $keyed $first [expr { $first + $size - 1 }]]
+      set x_sum 0
+      set y_sum 0
+      foreach entry $group {
+        lassign [[lindex $entry 1] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set index [llength $loads]
+      set group_net [odb::dbNet_create $block "[$gated_net getName]_group_$index"]
+      $group_net setSigType CLOCK
+      set group_buffer [odb::dbInst_create $block $group_master "[$gate getName]_group_buffer_$index"]
+      $group_buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
+      $group_buffer setPlacementStatus PLACED
+      [$group_buffer findITerm A] connect $gated_net
+      [$group_buffer findITerm Y] connect $group_net
+      foreach entry $group {
+        set input [[lindex $entry 1] findITerm A]
+        $input disconnect
+        $input connect $group_net
+      }
+      lappend loads $group_buffer
+    }
+  }
+
+  # the gate in the middle of its loads
   set x_sum 0
   set y_sum 0
-  foreach buffer $leaf_buffers {
+  foreach buffer $loads {
     lassign [$buffer getLocation] x y
     incr x_sum $x
     incr y_sum $y
   }
-  $gate setLocation [expr { $x_sum / [llength $leaf_buffers] }] [expr { $y_sum / [llength $leaf_buffers] }]
+  $gate setLocation [expr { $x_sum / [llength $loads] }] [expr { $y_sum / [llength $loads] }]
   $gate swapMaster $gate_master
   incr flattened
 }
