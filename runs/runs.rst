@@ -178,3 +178,66 @@ decided something, is the file named in the first column.
      - 0
      - 37 after pass 6 (router)
      - 13,907.6
+   * - ``cts-d901fea`` (`record <cts-d901fea.rst>`_)
+     - d901fea
+     - clock tree and hold repair on the placed database of ``flow-6e3c803``; clock table 8 misses
+     - -51.1 (SS alone)
+     - -2.3
+     - 0.0 (FF and SS alone)
+     -
+     -
+     - 13,210.4 before hold repair
+   * - ``cts-cded1a4`` (`record <cts-cded1a4.rst>`_)
+     - cded1a4
+     - the same; 9 misses
+     - -50.1 (SS alone)
+     - -2.8
+     - 0.0 (FF and SS alone)
+     -
+     -
+     - 13,209.1 before hold repair
+   * - ``cts-de21c3d`` (`record <cts-de21c3d.rst>`_)
+     - de21c3d
+     - the same; 7 misses
+     - -50.1 (SS alone)
+     - -2.8
+     - 0.0 (FF and SS alone)
+     -
+     -
+     - 13,192.7 before hold repair
+   * - ``cts-4d2b271`` (`record <cts-4d2b271.rst>`_)
+     - 4d2b271
+     - the same, then global route; 8 misses at the tree, 9 at global route
+     - -45.7 (SS alone); -130.1 at global route
+     - -2.5; -10.5 at global route
+     - 0.0 (FF and SS alone)
+     - 0
+     - -
+     - 13,374.4 before hold repair
+   * - ``cts-bcb9959`` (`record <cts-bcb9959.rst>`_)
+     - bcb9959
+     - clock tree and hold repair; 9 misses
+     - -44.4 (SS alone)
+     - -2.0
+     - 0.0 (FF and SS alone)
+     -
+     -
+     - 13,374.6 before hold repair
+   * - ``cts-f7c3bfe`` (`record <cts-f7c3bfe.rst>`_)
+     - f7c3bfe
+     - clock tree and hold repair; 10 misses
+     - -44.1 (SS alone)
+     - -2.1
+     - 0.0 (FF and SS alone)
+     -
+     -
+     - 13,374.6 before hold repair
+   * - ``cts-81248f6`` (`record <cts-81248f6.rst>`_)
+     - 81248f6
+     - clock tree and hold repair; 10 misses
+     - -45.9 (SS alone)
+     - -1.9
+     - 0.0 (FF and SS alone)
+     -
+     -
+     -
