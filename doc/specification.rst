@@ -464,8 +464,8 @@ every domain, the core clock gates' own trees, and the ``clk_div4`` trunk to
 its clock gates, all of BUFx16f, which takes 29 ps into 20 fF at SS where
 BUFx12 takes 36 ps. ``flow/cts.tcl`` makes the rest: the port and branch
 buffers, the mux placement and drivers, the ``clk_div4`` gate branches, a
-BUFx16f for each SRAM clock pin beside the leaf buffer nearest it and on the
-same net (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
+BUFx16f at each SRAM clock pin, fed from the input net of the leaf nearest
+it (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
 between gated and ungated branches, and the root padding. Clock nets are
 routed on M4 to M7, the tree builder's nets with its own non-default rule of
 double spacing, and the tree step estimates clock wires on M5 (19.3 ohm and
@@ -498,8 +498,10 @@ one leaf, about 80 ps, so the ``clk_div4`` gates drive their leaf buffers
 themselves as ICGx8DC (43 ps into 40 fF at SS, where the ICGx1 takes 217 ps).
 With up to eight leaves that holds. With 11 to 16 leaves spread over a port,
 as the staging entries and word registers have, the gate's slow edge makes
-each leaf take 65 ps, and the branch costs 120 to 130 ps again; those gates
-need one BUFx16f level for each group of up to eight leaves. The core gates
+each leaf take 65 ps, and the branch costs 120 to 130 ps again. Those gates
+drive one BUFx16f for each group of up to eight leaves, which gained only 5
+to 8 ps (run ``cts-81248f6``), so their registers stay 30 to 50 ps over the
+budget below. The core gates
 keep their trees, because their branches come out within 15 ps of the
 ungated core registers, and flattened they were 50 ps early. The tree
 builder's delay buffers in the ``clk_div4`` tree are taken out once its gate

@@ -190,11 +190,11 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $removed delay buffers taken out of the clk_div4 tree"
 
 # SRAM clock pins on the register tree
-# Each SRAM clock pin gets a BUFx16f of its own beside the nearest leaf
-# buffer of the core register tree, on that leaf's input net, so that it is
-# clocked with the registers around it. Placed at the SRAM pin, its input
-# wire reached back 38 um to that net and the latest SRAM took 104 ps from
-# it (cts-4d2b271). Hung on the leaf itself, its 25 fF slowed that leaf to
+# Each SRAM clock pin gets a BUFx16f of its own at the pin, on the input net
+# of the nearest leaf of the core register tree, so that it is clocked with
+# the registers around it. Beside the leaf buffer instead, it drove the wire
+# and the 25 fF pin together and the latest SRAM came 7 ps later
+# (cts-f7c3bfe). Hung on the leaf itself, its 25 fF slowed that leaf to
 # 94 ps at SS and put the SRAMs 50 to 80 ps after the registers (clock
 # table of flow-6e3c803). In an earlier trial two SRAMs took leaves of the
 # clock gate tree, 150 ps early (cts-trial-c93cb7b).
@@ -246,7 +246,7 @@ foreach iterm $::cra_sram_clock_pins {
   set sram_net [odb::dbNet_create $block clock_sram_net_$index]
   $sram_net setSigType CLOCK
   set sram_buffer [odb::dbInst_create $block $sram_master clock_sram_buffer_$index]
-  $sram_buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+  $sram_buffer setLocation $x_pin $y_pin
   $sram_buffer setPlacementStatus PLACED
   [$sram_buffer findITerm A] connect $parent
   [$sram_buffer findITerm Y] connect $sram_net
