@@ -501,9 +501,9 @@ as the staging entries and word registers have, the gate's slow edge makes
 each leaf take 65 ps, and the branch costs 120 to 130 ps again. Those gates
 drive one BUFx16f for each group of up to eight leaves, which gained only 5
 to 8 ps (run ``cts-81248f6``), so their registers stay 30 to 50 ps over the
-budget below. The core gates
-keep their trees, because their branches come out within 15 ps of the
-ungated core registers, and flattened they were 50 ps early. The tree
+budget below. The core gates keep their trees, because their branches come
+out within 15 ps of the ungated core registers, and flattened they were
+50 ps early. The tree
 builder's delay buffers in the ``clk_div4`` tree are taken out once its gate
 branches are flat, and the ungated ``clk_div4`` registers get root buffers
 until their mean is within 12 ps of the gated ones.
