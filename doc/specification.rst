@@ -583,7 +583,10 @@ estimated on M5, and the last column gives what the tree of attempt 4
 A root is padded only if its mean comes out under its aim, by BUFx12 at the
 root of about 24 ps each. The step's own figures take the late arrival less
 the late derate with both corners loaded and read about 9 ps above the clock
-table's, so a divided root is padded to 385 ps in them. The ring root is
+table's, so a divided root is padded to 385 ps in them. The core root is
+still padded to 330 ps in them, about 321 ps in the table's terms, and the
+unpadded core tree comes out at a mean of 325 ps; the core aim of 335 ps is
+not yet set in the step. The ring root is
 padded to the core mean as well. In func mode the ring is asynchronous to the
 core and nothing sees its latency, but in shift mode the ring tree hangs on
 the divider branch, and 330 ps ahead of the core tree it missed hold on every
