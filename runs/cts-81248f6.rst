@@ -42,8 +42,8 @@ Results
      - 89.9
      - 80.2
    * - clock pins over 60 ps at TT (placement estimate)
-     - 0
      - 1, 66.6 ps at the SRAM ``u_bank_3_high``
+     - 1, 66.6 ps at the same SRAM
    * - hold buffers at FF
      - 7,324
      - 6,751

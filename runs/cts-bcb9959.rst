@@ -44,6 +44,9 @@ Results
    * - the same at FF
      - 39.2, 29.0, 69.4, 79.9
      - 52.7, 42.9, 69.4, 89.9
+   * - clock pins over 60 ps at TT (placement estimate)
+     - 0, worst 42.0 ps
+     - 0, worst 41.9 ps
    * - hold buffers at FF
      - 6,802
      - 7,275

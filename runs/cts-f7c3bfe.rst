@@ -27,7 +27,9 @@ sits beside the leaf buffer that shares its input net.
      - 9
      - 10
 
-The other rows are those of attempt 5 within 1 ps. The latest SRAM came out
+At TT one clock pin is over 60 ps on the estimate, that SRAM's (66.6 ps),
+where attempt 5 had none (worst 41.9 ps). The other rows are those of
+attempt 5 within 1 ps. The latest SRAM came out
 7 ps later: beside the leaf, the buffer's output carries the 38 um of wire
 and the 25 fF pin together, which costs more than the input wire did. The
 change should be taken back; the SRAM buffer belongs at the pin. Hold took
