@@ -241,3 +241,12 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``cts-a35eb14`` (`record <cts-a35eb14.rst>`_)
+     - a35eb14
+     - clock tree and hold repair; 9 misses
+     - -46.3 (SS alone)
+     - -1.9
+     - 0.0 (FF and SS alone)
+     -
+     -
+     -
