@@ -538,30 +538,164 @@ with the mean at the core port registers at least 310 ps, and at most 420 ps
 to divided sinks, with the mean at the divided port registers at least 370 ps.
 Skew is at most 80 ps within each domain and between launch and capture on
 every crossing between ``clk_core`` and a divided clock, at SS and FF. The
-divided trees inherit the core latency up to the divider, so the divider takes
-its clock from a short branch next to the root. The core tree is built first,
-then the divided trees are balanced to theirs, and the SRAM clock pins hang on
-the core register tree. Core sinks aim near the top of their window and divided
-sinks near the bottom, about 30 ps apart, because the wide crossings all pass
-through logic and only narrow control crosses flop to flop.
+neighbours build their trees to the same figures, and the port budgets count
+from our own mean, so these are interface figures and not only ours.
 
-As built, the tree is the tree builder's balanced tree of BUFx12 with clusters
-of 40 sinks within 60 um, its wires estimated on M5. Two buffers sit on the
-port net: a BUFx16f drives the core tree, and a BUFx12 beside it clocks the two
-divider flops and the bypass inputs of the clock muxes. A BUFx12 at each mux
-output drives the divided tree's root. The divider flops' outputs feed the mux
-inverters on nets of their own, kept out of repair, with their data loads
-behind a buffer. Each SRAM clock pin is hung on the nearest leaf of the core
-register tree. The gated branches of ``clk_div4`` (40 clock gates, with all but
-241 of its registers behind them in run ``cts-study-6eb711e``) are the deepest
-part, so the core root is padded to 30 ps under the later divided tree and a
-divided root that comes out earlier to 30 ps over the core. That balances the
-crossings at the cost of the insertion delay targets, which the tree misses by
-100 to 200 ps; the README's table gives the figures of the latest run. The ring
-root is padded to the core tree's mean as well. In func mode the ring is
-asynchronous to the core and nothing sees its latency, but in shift mode the
-ring tree hangs on the divider branch, and 330 ps ahead of the core tree it
-missed hold on every ring to core path.
+The core sinks aim at 335 ps and the divided sinks at 385 ps, and the sinks
+of each domain must stay within 15 ps of their aim. A crossing pair then
+differs by 50 ps on average and by 80 ps at worst (a core register at 320 ps
+launching into a divided register at 400 ps). The wide crossings all pass
+through logic, so only narrow control crosses flop to flop, and the late
+divided clock costs setup only on the ``clk_div4`` staging data into the
+arbiter.
+
+Structure
+~~~~~~~~~
+
+The ``clk_core`` pin sits on the west edge at mid-height (y = 89.7 um). Two
+BUFx16f sit at the pin. The first drives the core trunk, one wire of about
+120 um to the root of the tree builder's H-tree at the centre of the core
+registers (x = 122 um). The second drives the divider branch, a 95 um wire
+to a BUFx12 beside the divider flops. The divider lies on the trunk's line
+at (96, 86) um, between the bank 0 and bank 1 macros. That BUFx12 clocks the
+two divider flops (SDFHx4) and the bypass inputs of the three clock muxes,
+which are placed beside it. Each divider flop drives its mux through an
+INVx3 of its own, and a BUFx16f at each divided mux output drives the wire
+to its tree's root: ``clk_div2`` north to the host and completion port
+registers, ``clk_div4`` south to the decoder ports.
+
+The tree builder (``clock_tree_synthesis``) makes the H-trees and leaves of
+every domain, the core clock gates' own trees, and the ``clk_div4`` trunk to
+its clock gates, all of BUFx16f, which takes 29 ps into 20 fF at SS where
+BUFx12 takes 36 ps. ``flow/cts.tcl`` makes the rest: the port and branch
+buffers, the mux placement and drivers, the ``clk_div4`` gate branches, a
+BUFx16f at each SRAM clock pin, fed from the input net of the leaf nearest
+it (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
+between gated and ungated branches, and the root padding. Clock nets are
+routed on M4 to M7, the tree builder's nets with its own non-default rule of
+double spacing, and the tree step estimates clock wires on M5 (19.3 ohm and
+0.17 fF per um).
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gates
+     - registers behind each
+   * - ``clk_core``
+     - 8 host queue entries, 4 completion entries, 5 chunk-buffer read
+       registers
+     - 599, 23, 256
+   * - ``clk_div4``
+     - in each port: 2 staging entries, the word and low-word registers,
+       the header registers
+     - 261, 128, 12
+
+The tree builder puts an ICGx1 and a tree of its own below each gate, three
+levels of BUFx12 for 261 registers and four for 128. That costs 120 to 135 ps
+at SS from the gate's clock pin to its registers, against 40 to 50 ps for one
+leaf, and it is what put the divided trees late and the core tree, padded to
+follow them, at 558 ps. A gated branch should cost no more than the gate and
+one leaf, about 80 ps, so the ``clk_div4`` gates drive their leaf buffers
+themselves as ICGx8DC (43 ps into 40 fF at SS, where the ICGx1 takes 217 ps).
+With up to eight leaves that holds. With 11 to 16 leaves spread over a port,
+as the staging entries and word registers have, the gate's slow edge makes
+each leaf take 65 ps, and the branch costs 120 to 130 ps again. Those gates
+drive one BUFx16f for each group of up to eight leaves, which gained only 5
+to 8 ps (run ``cts-81248f6``), so their registers stay 30 to 50 ps over the
+budget below. The core gates keep their trees, because their branches come
+out within 15 ps of the ungated core registers, and flattened they were
+50 ps early. The tree
+builder's delay buffers in the ``clk_div4`` tree are taken out once its gate
+branches are flat, and the ungated ``clk_div4`` registers get root buffers
+until their mean is within 12 ps of the gated ones.
+
+Clusters
+~~~~~~~~
+
+A leaf is a BUFx16f for a cluster of up to 25 registers within 40 um, about
+10 fF of pins and 15 fF of wire, which it drives in 35 to 45 ps at SS. The
+clock pin slew limit at TT is 60 ps. Clusters of 40 within 60 um, with
+BUFx12 leaves, took 45 to 60 ps at SS and up to 108 ps where a cluster
+spread, and the routed leaves reached 89 ps of slew at the far register at
+TT.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget at SS, with the arrival at each stage's output in ps. The stage
+delays are those that OpenSTA gives on the tree database with clock wires
+estimated on M5, and the last column gives what the tree of attempt 4
+(run ``cts-4d2b271``) reached where it differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core registers
+     - ``clk_div2`` registers
+     - ``clk_div4`` gated registers
+     - reached
+   * - pin and BUFx16f at the port
+     - 33
+     - 33
+     - 33
+     -
+   * - trunk, or branch wire and BUFx12 at the divider
+     - 105 (root buffer at the end of 120 um)
+     - 80
+     - 80
+     -
+   * - divider flop CLK to QN, SDFHx4
+     -
+     - 135
+     - 135
+     -
+   * - INVx3, mux AO22x2, BUFx16f mux driver
+     -
+     - 200
+     - 200
+     -
+   * - tree levels, BUFx16f
+     - 265 (five levels)
+     - 300 (root wire and one level)
+     - 280 (root wire and one level to the gates)
+     - 324 to the ``clk_div4`` gates (two levels)
+   * - clock gate ICGx8DC, up to eight leaves
+     -
+     -
+     - 320
+     - 370 to 390 with 11 to 16 leaves
+   * - leaf BUFx16f and wire to the register
+     - 315
+     - 345
+     - 365
+     - 430 to 455
+   * - root padding to the aim
+     - 20
+     - 40
+     - 20
+     -
+   * - aim and latest sink
+     - 335, at most 350
+     - 385, at most 400
+     - 385, at most 400
+     - core 383, ``clk_div2`` 363, ``clk_div4`` 455
+
+A root is padded only if its mean comes out under its aim, by BUFx12 at the
+root of about 24 ps each. The step's own figures take the late arrival less
+the late derate with both corners loaded and read about 9 ps above the clock
+table's, so a divided root is padded to 385 ps in them. The core root is
+still padded to 330 ps in them, about 321 ps in the table's terms, and the
+unpadded core tree comes out at a mean of 325 ps; the core aim of 335 ps is
+not yet set in the step. The ring root is
+padded to the core mean as well. In func mode the ring is asynchronous to the
+core and nothing sees its latency, but in shift mode the ring tree hangs on
+the divider branch, and 330 ps ahead of the core tree it missed hold on every
+ring to core path.
 
 Setup at SS is repaired after the tree, after global route and once more on
 the routed database. There the cells of every path that still misses take
