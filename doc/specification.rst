@@ -541,6 +541,14 @@ every crossing between ``clk_core`` and a divided clock, at SS and FF. The
 neighbours build their trees to the same figures, and the port budgets count
 from our own mean, so these are interface figures and not only ours.
 
+This section is the plan of the tree. The tree step that it describes was
+tried at the tree stage in runs ``cts-d901fea`` to ``cts-a35eb14`` and is
+not yet the flow's: it brought insertion delay to 376 ps (core) and 448 ps
+(``clk_div4``) at SS, but left the ``clk_div4`` crossings at 135 to 155 ps,
+so the flow keeps the earlier tree of ``flow-6e3c803``, which pads the core
+to follow ``clk_div4`` (crossings near 90 ps, insertion about 200 ps over),
+until the ``clk_div4`` trunk and gate branches are shortened.
+
 The core sinks aim at 335 ps and the divided sinks at 385 ps, and the sinks
 of each domain must stay within 15 ps of their aim. A crossing pair then
 differs by 50 ps on average and by 80 ps at worst (a core register at 320 ps

@@ -98,12 +98,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
-# BUFx16f takes 29 ps into 20 fF at SS, where BUFx12 takes 36 ps.
-export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
-# Clusters of 40 within 60 um gave leaves of 45 to 60 ps at SS and up to
-# 89 ps of slew at TT once routed, over the limit of 60 ps.
-export CTS_CLUSTER_SIZE = 25
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clusters of 40 take one level off the register tree.
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
 # Run by flow.mk after the tree step with one corner; named here for the stage hash

@@ -70,6 +70,16 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
   }
 }
 
+# The tree builder moves a clock mux towards its sinks, 30 um away from the
+# divider. cts.tcl puts the muxes back where placement left them.
+set ::cra_mux_locations {}
+foreach iterm $::cra_early_clock_pins {
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isSequential] } {
+    dict set ::cra_mux_locations [$inst getName] [$inst getLocation]
+  }
+}
+
 foreach iterm [concat $::cra_sram_clock_pins $::cra_early_clock_pins] {
   if { [$iterm getNet] != $core_net } {
     error "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on clk_core"
