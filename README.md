@@ -13,121 +13,97 @@ taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
 *Routed database of run ``flow-b10952c`` (the flow's routing view): the
 eight chunk-buffer macros in one row of facing bank pairs, the context
-macro in the west column, and a cross at each of the router's 29 remaining
+macro in the west column, and a cross at each of the router's remaining
 markers.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it. Run names are records in
 runs/. ``flow-6e3c803`` is `make signoff` on a clean clone of commit 6e3c803
-with an empty build folder: every stage from synthesis to GDS, the whole
-sign-off and the project's own checks, in 2 h 57 min. Commits after it
-(e5c990a, ed1260c) mend the route ECO stage and the sign-off configuration
-from its reports and have not had a whole run yet. ``flow-b10952c`` is the
-earlier sign-off, whose layout picture is above. "CI trial at 6e3c803" is
-`make ci` on a clean clone of that commit, run with an empty home folder as
-`.ci/run` does (green in 1,162 s).
+with an empty build folder, through GDS, the whole sign-off and the
+project's own checks. ``eco-6f16810`` is the mended route ECO stage, the
+final stage and the whole sign-off on its routed database. Both carry the
+RTL of da26981, with the admission window of four credits.
+
+Commit 67db4bc changes the admission (a reserved pair of two chunks for each
+open command, a span of eight chunks on free pool credits, a pool that
+starts each command's chunks in index order, and an admission reserve of
+eight credits), because the window of four could not reach the 4 KB drain
+target. The benches and models follow it, and the figures of the RTL rows
+below are of that RTL. The flow changes after ``eco-6f16810`` (one-cut via
+stacks, hold repair in shift mode, slew margin, the outline cap) have not
+had a whole run yet. "CI trial" is `make ci` on a clean clone with an empty
+home folder, as `.ci/run` runs it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns; placed slack no worse than -50 ps | -30.7 ps worst at detailed placement (`flow-0b018f1`); routed, sign-off in func: -74.9 ps worst, -10.4 ns total, 541 of 41,279 endpoints, with no threshold swap made (see below); the swaps of e5c990a on the same routed database: +11.8 ps with 3,238 SLVT cells | `flow-6e3c803` |
-| sustained throughput | 1000 permille | 1000 permille, 0 idle host cycles (999 on three of six seeds) | CI at ed56ebb, run `workload` |
-| 4 KB drain | 128 core cycles | 198 core cycles | CI at ed56ebb, run `alignment` |
-| release latency | 14 core cycles | 12 core cycles (at most 13 in hardware, see the specification's Clocks section) | CI at ed56ebb, run `alignment` |
-| testbench | every run passes | 15 of 15 runs pass; 22 of 22 gate-level runs on the final netlist | CI trial at 6e3c803; `flow-6e3c803` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial at b10952c |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | CI trial at b10952c |
-| synthesized cells | about 50,000 | 80,019 at `STAGE_DEPTH` 2 (78,369 at 2 and 74,524 at 1 on the RTL of 6eb711e) | `flow-6e3c803`, `synth-d2`, `synth-d1` |
-| utilization at start | 53%, 3:2 outline | 53.7%, core 260.4 x 173.6 um | `flow-0b018f1`, `place-6eb711e` |
-| scan chains | 24, each in one domain, balanced | 24 (14 clk_core, 8 clk_div4, 1 clk_div2, 1 clk_ring), lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-b10952c` |
-| SLVT share | at most 25% of cells | 0% (the route ECO made no swap); 3.3% with the swaps of e5c990a on the same routed database | `flow-6e3c803` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 558.0 ps at most (SRAM clock pins included), at SS | clock table of `flow-6e3c803` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 428.6, clk_div4 521.4 ps at most, at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 113.7 ps (SS), 101.1 ps (FF); the other domains within 80 ps | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 101.9 ps and clk_div4 to clk_core 90.2 ps at SS, clk_div4 to clk_core 93.6 ps at FF; the other pairs within 80 ps | the same |
-| hold | met at every corner | sign-off in func: -7.9 ps at SS, -10.7 ps at TT, -37.3 ps at FF (215 endpoints, chunk-buffer write data); in shift: -73.9 ps at SS (rst_ring_n into the ring reset synchronizer), -89.6 ps at FF (1,029 endpoints), scan_out output hold -89.6 ps at SS; the ring-to-core misses of -255 ps are gone with the ring root padded | `flow-6e3c803` |
-| static IR drop | 2% per rail (1% design target) | 1.67% on VDD, 1.87% on VSS (at the context macro); within the limit, not the design target | `flow-6e3c803` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL: 19 checks pass; crossings fails (the ring chain now ends on a ring data flop, which the configuration's qualified entry took first; reordered at ed1260c), ir fails only because its pending row had nothing left to cover; routing, drc, lvs, slack, clocks, electrical and goals are open | `flow-6e3c803` |
+| clk_core period, SS | 1.0 ns | sign-off in func: +10.6 ps with 3,238 cells swapped to SLVT on the routed database | `eco-6f16810` |
+| sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run), 999, 998, 999, 1000 and 999 on seeds 2 to 6 | bench at 4ac6734, run `workload` |
+| 4 KB drain | 128 core cycles | 128 core cycles (198 with the window of four) | bench at 4ac6734, run `alignment`; `flow-6e3c803` |
+| release latency | 14 core cycles | 12 core cycles | bench at 4ac6734, run `alignment` |
+| testbench | every run passes | 15 of 15 runs; 22 of 22 gate-level runs on the final netlist of the earlier RTL | bench at 4ac6734; `eco-6f16810` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial at 904ac05 |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | CI trial at 904ac05 |
+| synthesized cells | the specification's Size section | 86,209 standard cells; 79,673 on the RTL of da26981 | `flow-67db4bc` synthesis; `synth-abc-da26981` |
+| die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit; 47,396.6 um2 on the earlier RTL | `flow-67db4bc` floorplan; `flow-6e3c803` |
+| utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-67db4bc` floorplan |
+| scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-6e3c803` |
+| SLVT share | at most 25% of cells | 3.3% | `eco-6f16810` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 532.3 ps at most at SS | clock table of `eco-6f16810` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 428.8, clk_div4 521.6 ps at most at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 140.3 ps (SS), 101.2 ps (FF) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 80.1 ps, clk_core to clk_div4 108.0 ps, clk_div4 to clk_core 122.3 ps at SS, 83.1 ps at FF | the same |
+| hold | met at every corner | func: -12.3 ps SS, -10.7 ps TT, -26.0 ps FF; shift: -95.9 ps SS, -67.3 ps TT, -78.3 ps FF; no shift-mode hold repair had run | `eco-6f16810` |
+| static IR drop | 2% per rail (1% design target) | 1.74% on VDD, 1.87% on VSS | `eco-6f16810` |
+| power, func at the workload | | 97.2 mW at TT, 66.8 mW of it in the macros (typical-only SRAM models, an estimate) | `eco-6f16810` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL: 20 checks pass, drc passes; routing (37 router markers), lvs (2 shorts), slack (hold), clocks, electrical and goals (drain) open | `eco-6f16810` |
 
 ## Closed and open
 
-Closed: the specification and interface documents, the Python reference
-model, the Murphi models, the RTL at full size, the testbench with its
-mutants and coverage (both in CI), the constraints of both modes, and the
-flow from RTL to GDS with its floorplan, macro, pin, grid, scan, clock tree,
-hold repair, routing, route ECO and final hooks. `make signoff` builds every
-stage whose inputs changed and then runs the whole sign-off, with its
-figures recorded in `runs/signoff.csv`, and the project's own checks. Its
-run ``flow-6e3c803`` from an empty build folder passes lock, size, structure,
-placement, grid, design, bench, equiv, coverage, parasitics, corners, macros,
-power, gatesim, mutants, rtl, sdc, constrained and exceptions, and the static
-drop is within the 2% limit (1.67% and 1.87%). The own checks for scan flush,
-reset x-check, SLVT share and floorplan pass. In CI,
-`signoff run --only lock,design,bench,mutants,coverage` passes, and the
-early run on the placed database passes every check.
+Closed: the specification, interface and integration documents, the Python
+reference model, the Murphi message model, the RTL at full size with the
+new admission, the testbench with its mutants and coverage, the divider sync
+simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
+flow from RTL to GDS, the route ECO that keeps the router's patches and
+closes setup with SLVT swaps, and `make handoff`, whose views of
+``flow-6e3c803``'s database all read back (integration notes, Hand-off
+views). The generated clock table of a run goes into the integration notes.
 
-RTL freeze: the RTL of commit da26981 (unchanged since, and the RTL of
-``flow-0b018f1``, ``flow-b10952c`` and ``flow-6e3c803``) is frozen. The
-routed design misses setup by 74.9 ps, which threshold swaps on the routed
-database take up (+11.8 ps on the database of ``flow-6e3c803``), so no
-report has called for an RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+Open, each with a row in `signoff/pending` and a line in
+`runs/violations.rst` with its cause and fix:
 
-Open, each with a row in `signoff/pending` (the project's own checks under
-keys without a colon), with the figures of ``flow-6e3c803``:
-
-- routing, drc and lvs: 37 router markers after pass 6, mostly on M3
-  against the via stacks under the M9 straps (the router's stubborn passes
-  run out of memory, ``flow-8b47bc2``), and thousands of spacing markers
-  where the route ECO wrote the database after extraction, which drops the
-  router's wire patches (ed1260c writes it before; not yet run through);
-- timing: setup at SS (no swap was made, see above), hold at every corner in
-  func (-37.3 ps at FF on chunk-buffer write data) and in shift (-89.6 ps,
-  scan_out output hold and the ring reset synchronizer), and 24 pins over
-  the slew limit at SS;
-- the clocks: 1,339 clock pins over 60 ps of slew at TT, on gated leaves
-  that drive 40 flops over up to 60 um and on the leaves with SRAM clock pins
-  (``trials-b10952c``);
-- the clock table: insertion delay in every domain, the core skew and three
-  crossing pairs over 80 ps (9 misses);
-- crossings: the ring chain now ends on a ring data flop, which the
-  configuration listed under the qualified ring data first; the entries are
-  reordered at ed1260c, and ``signoff run --only crossings`` on the run's
-  database gives the figure in ``runs/flow-6e3c803.rst``;
-- the 4 KB drain figure, which the plan's window of four chunks cannot
-  reach, and the cell count, 60% over the plan's 50,000.
-
-`make handoff` builds the top level's views of a run's final database and
-reads each one back. On the database of ``flow-6e3c803`` every check passes,
-and the integration notes (Hand-off views) list what the timing models leave
-to the top, such as output hold, which they read up to 160 ps better than the
-netlist.
-
-The next flow run takes the mended route ECO (patches kept, swaps made), and
-then the hold misses need a repair on the routed database with routing of
-its own. The block is one flat level, so the flat timing script for a
-hierarchy does not apply to it.
+- routing and lvs: 37 M3 markers against the four-cut pads of the M2-to-M9
+  stacks (25 on scan-enable nets) and the 2 supply shorts they make; the
+  stacks are one cut wide from 95d1b3e;
+- hold in shift mode and at the scan outputs, which no hold repair covered
+  (repair passes in shift from 71db9dc), and in func at FF on the chunk-buffer
+  write data, whose SRAM clock pins hang on large leaves;
+- electrical: 22 pins over 0.32 ns at SS; repair aims 20% under the limit
+  from 52f380f;
+- the clock tree: insertion delay, core skew and crossings (the clock table's
+  10 misses) and 1,339 clock pins over 60 ps at TT. The plan in the
+  specification (Clock tree) was tried in eight attempts at the tree stage
+  (``cts-d901fea`` to ``cts-a35eb14``): insertion delay came near its limits
+  (core 376 ps, clk_div4 448 ps) and the TT slew clean, but the clk_div4
+  crossings rose to 135 to 155 ps, so the flow keeps the earlier tree;
+- the sustained figure, 1000 on two of six workload seeds;
+- release 1.0, which waits for the end of closure.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
-Clocks). The sustained figure reads 999 on three of six workload seeds, from
-start-up order that reaches into the measurement window. Two mutants of
-the control group survive the bench (sign-off ``mutants`` at d532396, 30 of
-30 and 18 of 20 caught). With the command table's ready term removed from
-its word enable, the held command word also reloads while ``cmd_ready`` is
-high, which changes nothing at the ports as long as the source holds a
-valid's data until the transfer, as the interface requires. Without the
-decoder port's header drop term, ``dec_ready`` can stay low one
-``clk_div4`` cycle longer after a dropped header, for which the interface
-gives no bound. Neither has a test
-that the specification could justify. The tracker's orphan guard is caught
-only by reusing a tag earlier than the interface allows the command source. The flow's stage
-reports time both corners in one session, which misstates the divided
-clocks at FF, so only sign-off's and the one-corner hold reports are
-figures of record for hold.
+Clocks). Two mutants of the control group survive the bench (the command
+table's ready term in its word enable and the decoder port's header drop
+term), and neither has a test that the specification could justify. With
+the admission reserve a full buffer holds at most 54 open commands, so no
+run reaches every tag open with every slot taken. The Murphi pipeline model
+still follows the window of four and has not been run against the new
+admission. The flow's stage reports time both corners in one session,
+which misstates the divided clocks at FF, so only sign-off's and the
+one-corner hold reports are figures of record for hold. `make ci` took
+1,850 s in the CI trial at 904ac05, over its 20-minute aim.
 
 ## Using it
 
@@ -143,6 +119,7 @@ model outside CI.
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make model` | Murphi model check of the admission and release rules |
 | `make model-messages` | the message model's runs alone |
+| `make sizes` | synthesis with every module kept, cells, flops and area by unit |
 | `make place` | the flow through detailed placement |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
 | `make handoff` | the top level's views (GDS, LEF, Liberty, netlists, SPEF, SDC) of a run's final database, each read back, with a manifest (`HANDOFF_FROM=` the run's build folder) |
