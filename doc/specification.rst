@@ -450,14 +450,18 @@ grid keeps the other 1% of the 2% limit.
 Size
 ----
 
-The planned size is the measured one: about 80,000 standard cells, of which
-about 20,000 are flops, and the nine macros, at ``STAGE_DEPTH`` 2. The flat
-synthesis of run ``flow-6e3c803`` (RTL of da26981) gives 80,019 standard
-cells and 20,053 flops. The first estimate of about 50,000 cells did not hold.
+The planned size is the measured one: about 86,000 standard cells, of which
+about 21,000 are flops, and the nine macros, at ``STAGE_DEPTH`` 2. The flat
+synthesis of run ``flow-67db4bc`` gives 86,209 standard cells and 20,827
+flops. The first estimate of about 50,000 cells did not hold, and the
+admission of commit 67db4bc (reserved pair, span of eight chunks, closing
+mask and count) added about 6,500 cells to the 79,673 of the window of four
+(run ``synth-abc-da26981``), most of them in the slot manager and the
+tracker, whose per-command masks doubled.
 
 Where the cells are is counted on a synthesis that keeps every unit as a
-module (run ``sizes-da26981``, ``make sizes``). Its total is 0.8% above the
-flat count, because the flat synthesis also optimizes across unit
+module (run ``sizes-67db4bc``, ``make sizes``). Its total is about 2% above
+the flat count, because the flat synthesis also optimizes across unit
 boundaries. Cells include the macros, and the area is standard cells only.
 
 .. list-table::
@@ -468,61 +472,57 @@ boundaries. Cells include the macros, and the area is standard cells only.
      - flops
      - area (um2)
    * - ingress ports, 8 of them
-     - 12,950
+     - 12,975
      - 6,624
      - 2,529
    * - write arbiter
-     - 1,900
+     - 1,905
      - 99
-     - 236
+     - 238
    * - chunk buffer (8 macros)
      - 2,676
      - 1,325
      - 521
    * - slot manager
-     - 10,225
-     - 1,082
-     - 1,197
+     - 15,017
+     - 1,728
+     - 1,761
    * - command table (1 macro)
-     - 7,654
+     - 7,782
      - 1,231
-     - 911
+     - 939
    * - reorder tracker
-     - 14,843
-     - 2,098
-     - 1,861
+     - 17,355
+     - 2,226
+     - 2,111
    * - packer
-     - 10,550
+     - 10,390
      - 1,570
-     - 1,243
+     - 1,265
    * - host queue
-     - 14,627
+     - 14,620
      - 5,403
-     - 2,471
+     - 2,475
    * - completion queue
      - 1,979
      - 650
      - 301
    * - ring node
-     - 765
+     - 766
      - 143
-     - 101
+     - 102
    * - event counters
-     - 2,396
+     - 2,373
      - 343
-     - 297
-   * - divider, ring clock mux and reset control
-     - 62
+     - 293
+   * - clocks, resets and the top's own cells
+     - 88
      - 17
-     - 9
-   * - glue in ``cra_core`` and the top level
-     - 26
-     -
-     - 2
+     - 11
    * - total
-     - 80,653
-     - 20,585
-     - 11,678
+     - 87,926
+     - 21,359
+     - 12,544
 
 The depth stays at 2 although depth 1 comes nearer the first estimate
 (74,524 against 78,369 cells on the RTL of 6eb711e, runs ``synth-d1`` and

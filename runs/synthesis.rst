@@ -166,6 +166,27 @@ the ingress unit testbench (``tests/unit/ingress``, test ``stream`` at depth 1)
 reports stalls on the decoder port. That would cut the throughput target, so
 the design stays at depth 2.
 
+The admission redesign
+----------------------
+
+Run ``sizes-67db4bc`` is ``make sizes`` on the RTL of 67db4bc (reserved
+pair, span of eight chunks, closing mask and count, admission reserve), with
+the settings of ``synth-abc-da26981``. The table is the script's output, cut
+to the units that changed::
+
+    instance                     module                      cells   flops macros  area (um2)
+    u_core/u_commands            cra_command_table           7,782   1,231      1       938.6
+    u_core/u_packer              cra_packer                 10,390   1,570      0     1,265.0
+    u_core/u_slots               cra_slot_manager           15,017   1,728      0     1,760.9
+    u_core/u_tracker             cra_reorder_tracker        17,355   2,226      0     2,111.1
+    total                                                   87,926  21,359      9    12,544.2
+
+Against ``sizes-da26981`` the slot manager grows by 4,792 cells and 646
+flops, and the tracker by 2,512 cells and 128 flops, for 7,273 cells and
+866 um2 in all. The flat synthesis of the whole run ``flow-67db4bc`` gives
+86,209 standard cells (``synth_stat.txt``: 86218 cells with the nine macros)
+against 79,673 for the same settings on the RTL of da26981.
+
 What was not run
 ----------------
 
