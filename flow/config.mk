@@ -85,7 +85,13 @@ ifneq ($(filter cts grt route final,$(FLOW_STAGE)),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at the tree stage only, on placement parasitics. Routing
+# took up to 19 ps of hold slack from the repaired paths (review of
+# flow-b10952c), and the sign-off of flow-67db4bc, whose repair aimed 10 ps
+# over, missed hold by 45 ps at SS and 56 ps at FF in func, part of it from
+# threshold swaps on short paths (vt_swap.tcl now leaves those alone). The
+# repair aims 25 ps over.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 # Slew is repaired on estimated and global-route parasitics, and the routed
 # wires of flow-6e3c803 took 24 pins past the 320 ps limit at SS (worst
@@ -125,6 +131,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Run by flow.mk after the route stage; named here for the stage hash
 export CRA_ROUTE_ECO_TCL = $(FLOW_HOOKS)/route_eco.tcl
 export CRA_VT_SWAP_APPLY_TCL = $(FLOW_HOOKS)/vt_swap_apply.tcl
+export CRA_HOLD_GUARD_TCL = $(FLOW_HOOKS)/hold_guard.tcl
+export CRA_VT_SWAP_LIST_TCL = $(FLOW_HOOKS)/vt_swap_list.tcl
+# A cell keeps its LVT master if its hold slack at an output is under this
+# at SS or FF, in func or shift (vt_swap.tcl).
+export CRA_VT_HOLD_GUARD_PS = 15
 # The ECO's router works over the whole design in its first passes and, after
 # pass 6 had left 24 violations, its stubborn pass 7 ran out of memory too
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage

@@ -99,6 +99,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 # Route ECO on the router's database, then filler cells
 $(FLOW_STAMPS)/route_eco.done: $(FLOW_STAMPS)/route_eco.hash $(FLOW_STAMPS)/route.done
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/route_eco.tcl
+	CRA_MODE=func bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_guard.tcl
+	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_guard.tcl
+	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_guard.tcl
+	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/vt_swap_list.tcl
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/vt_swap_apply.tcl
 	$(ORFS) FLOW_STAGE=route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -4,7 +4,7 @@
 # enable pins on one net. The global router then spends most of its time on
 # that net, and in shift mode it breaks the slew limit. A tree grouped by
 # location takes its place: BUFx4 for 24 scan enable pins each, then BUFx12
-# for every 8 buffers above them.
+# for every 4 buffers above them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr { round(10.8 * $dbu) }]
@@ -66,7 +66,11 @@ while { [llength $loads] > $fanout } {
   }
   set loads $next
   incr level
-  set fanout 8
+  # Groups of eight buffers spread over about 1,500 flops: the sign-off of
+  # flow-67db4bc found 7 pins over the 320 ps slew limit at SS, the worst at
+  # the input of a BUFx12 of this tree (scan_enable_buffer_1_61/A, 385 ps).
+  # Groups of four halve the span and the load of each driver.
+  set fanout 4
   set master BUFx12_ASAP7_75t_L
 }
 foreach iterm $loads {

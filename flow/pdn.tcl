@@ -13,13 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Stacks are one cut wide. With four cuts their M3 pads were 0.38 um wide and
 # lay over the pins of the cells beneath. Each of the 37 router markers of
 # flow-6e3c803 is an M3 wire against such a pad, 25 of them on the way to a
-# flop's scan-enable pin. A stack carries about
-# 20 uA, so the narrower stack adds well under a millivolt of drop. The cut
-# pitch keeps V6 and V8 at the deck's spacing.
+# flop's scan-enable pin. The cut pitch keeps V6 and V8 at the deck's spacing.
+# One cut a level raised the worst static drop on VSS to 2.27% in the
+# sign-off of flow-67db4bc (1.87% with four cuts in eco-6f16810), over the 2%
+# limit, at a clock leaf buffer in a pin channel of the chunk-buffer row.
+# The straps are half as wide at half the pitch (5.4 um for each net), so
+# each rail meets a stack of its net every 5.4 um instead of 10.8: half the
+# current goes through each stack and the rail runs between stacks are half
+# as long, while the M9 share of the die and the stack pads on each track
+# stay as they were, one cut each.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1
 

@@ -106,23 +106,16 @@ if { ![design_is_routed] } {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-# Threshold swaps
+# Parasitics for the threshold swaps
 # The repair after global route leaves core paths short of setup by their
 # logic (-60.6 ps at SS in the sign-off of flow-b10952c). Their cells take
 # SLVT twins, timed with extracted parasitics. Extraction drops the router's
 # wire patches from the database in memory (thousands of M2 to M5 spacing
-# markers in flow-6e3c803), so this session only lists the swaps, and
-# vt_swap_apply.tcl makes them on the database written above.
+# markers in flow-6e3c803), so this session only writes the parasitics:
+# hold_guard.tcl and vt_swap_list.tcl time the database written above with
+# them, and vt_swap_apply.tcl makes the listed swaps on it.
 if { $::env(CRA_SLVT_SHARE_LIMIT) > 0 } {
-  set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  # The timer sees extracted parasitics only through a SPEF: without it,
-  # flow-6e3c803 timed the routed design at +52.8 ps and swapped nothing.
   write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  source $::env(FLOW_HOOKS)/vt_swap.tcl
-  vt_swap_repair $reports/vt_swap.rpt $::env(RESULTS_DIR)/vt_swaps.txt
-} else {
-  close [open $::env(RESULTS_DIR)/vt_swaps.txt w]
 }

@@ -39,6 +39,9 @@ OWN_SETTINGS = {
     "CRA_ECO_ROUTE_END_ITERATION": "route_eco",
     "CRA_SLVT_SHARE_LIMIT": "route_eco",
     "CRA_VT_SWAP_APPLY_TCL": "route_eco",
+    "CRA_HOLD_GUARD_TCL": "route_eco",
+    "CRA_VT_SWAP_LIST_TCL": "route_eco",
+    "CRA_VT_HOLD_GUARD_PS": "route_eco",
 }
 
 # Settings that name the constraints: the SDC of the flow, and the same file
