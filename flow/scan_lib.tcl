@@ -326,6 +326,13 @@ proc scan_stitch { block method listing_path } {
   }
   set ::scan_hop_count 0
   set hop_limit [expr { $method == "tree" ? $::scan_hop_limit_um : 1e9 }]
+  # A divider flop's QN is on its divided clock's path, which hold repair
+  # leaves alone: scan_out[14], on the QN of the clk_div2 waveform flop,
+  # missed hold by 104 ps at SS in shift in the sign-off of flow-67db4bc
+  # after the shift hold repair. In tree order the hop from a divider flop
+  # to the next SI or to scan_out takes a buffer, whatever its length, so
+  # that the scan path has a net of its own to repair.
+  set early [expr { $method == "tree" ? [scan_early_flops $block] : {} }]
   set hops 0
   set scan_enable [[$block findBTerm scan_en] getNet]
   set listing [open $listing_path w]
@@ -354,7 +361,8 @@ proc scan_stitch { block method listing_path } {
       if { [[$flop findITerm SE] getNet] != $scan_enable } {
         [$flop findITerm SE] connect $scan_enable
       }
-      if { $previous_flop != "" && [scan_hop_distance $block $previous_flop [$flop getLocation]] > $hop_limit } {
+      if { $previous_flop != "" && ([scan_hop_distance $block $previous_flop [$flop getLocation]] > $hop_limit
+                                    || [$previous_flop getName] in $early) } {
         set previous [scan_hop_net $block $previous_flop $previous]
         incr hops
       }
@@ -367,7 +375,8 @@ proc scan_stitch { block method listing_path } {
 
     set output [$block findBTerm scan_out\[$index\]]
     set box [$output getBBox]
-    if { [scan_hop_distance $block $previous_flop [list [$box xMin] [$box yMin]]] > $hop_limit } {
+    if { [scan_hop_distance $block $previous_flop [list [$box xMin] [$box yMin]]] > $hop_limit
+         || [$previous_flop getName] in $early } {
       set previous [scan_hop_net $block $previous_flop $previous]
       incr hops
     }
