@@ -580,9 +580,12 @@ buffers, the mux placement and drivers, the ``clk_div4`` gate branches, a
 BUFx16f at each SRAM clock pin, fed from the input net of the leaf nearest
 it (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
 between gated and ungated branches, and the root padding. Clock nets are
-routed on M4 to M7, the tree builder's nets with its own non-default rule of
-double spacing, and the tree step estimates clock wires on M5 (19.3 ohm and
-0.17 fF per um).
+routed on M4 to M7 on the default rule, and the tree step estimates clock
+wires on M5 (19.3 ohm and 0.17 fF per um). The tree builder's own
+non-default rule of double spacing on its root nets is off
+(``-apply_ndr none``): 4 of the 5 router markers of run
+``flow-67db4bc`` were M6 spacing between such nets and the pads of the via
+stacks.
 
 Clock gates
 ~~~~~~~~~~~

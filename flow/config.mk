@@ -108,6 +108,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Clusters of 40 take one level off the register tree.
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
+# The stock arguments of the tree step with those settings, and the tree
+# builder's nets on the default rule: 4 of the 5 router markers of
+# flow-67db4bc were M6 spacing between its double-spacing root nets
+# (clknet_0_u_port_*.low_clock) and the pads of the via stacks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
 # Run by flow.mk after the tree step with one corner; named here for the stage hash
