@@ -32,6 +32,29 @@ foreach grid $::env(GRIDS) {
     set_pdnsim_net_voltage -net $net -voltage $volts
     set file /tmp/ir_grid_compare_[file rootname [file tail $grid]]_$net.csv
     analyze_power_grid -net $net -source_type FULL -voltage_file $file
-    puts "ir_grid_compare: grid $grid net $net voltages in $file"
+    # the figures from the solver's own voltages; a value that is not a
+    # number (an unsolved grid, nan power) stops the script
+    set stream [open $file]
+    gets $stream
+    set worst 0.0
+    set count 0
+    while { [gets $stream line] >= 0 } {
+      set volts_here [lindex [split $line ,] end]
+      if { ![string is double -strict $volts_here] || [string match -nocase *nan* $volts_here]
+           || [string match -nocase *inf* $volts_here] } {
+        error "ir_grid_compare: $net voltage $volts_here in $file"
+      }
+      set drop [expr { abs($volts - $volts_here) }]
+      if { $drop > $worst } {
+        set worst $drop
+      }
+      incr count
+    }
+    close $stream
+    if { $count == 0 } {
+      error "ir_grid_compare: no voltages in $file"
+    }
+    puts [format "ir_grid_compare: grid %s net %s worst drop %.2f mV (%.2f%% of 0.7 V) over %d pins" \
+      $grid $net [expr { $worst * 1e3 }] [expr { $worst / 0.7 * 100 }] $count]
   }
 }
