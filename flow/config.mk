@@ -90,8 +90,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_
 # flow-b10952c), and the sign-off of flow-67db4bc, whose repair aimed 10 ps
 # over, missed hold by 45 ps at SS and 56 ps at FF in func, part of it from
 # threshold swaps on short paths (vt_swap.tcl now leaves those alone). The
-# repair aims 25 ps over.
-export HOLD_SLACK_MARGIN = 25
+# repair aims 15 ps over. At 25 ps it found 26,370 endpoints under the
+# margin in func at FF and inserted 22,018 buffers there, and global route
+# ended with 121,126 cells and setup at -177.5 ps at SS (42603e9).
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # Slew is repaired on estimated and global-route parasitics, and the routed
 # wires of flow-6e3c803 took 24 pins past the 320 ps limit at SS (worst

@@ -7,7 +7,8 @@
 # for every 4 buffers above them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set band [expr { round(10.8 * $dbu) }]
+set core_box [$block getCoreArea]
+set core_area [expr { double([$core_box dx]) * [$core_box dy] }]
 
 set net [[$block findBTerm scan_en] getNet]
 foreach iterm [$net getITerms] {
@@ -31,6 +32,12 @@ set fanout 24
 set master BUFx4_ASAP7_75t_L
 while { [llength $loads] > $fanout } {
   # Loads in horizontal bands, west to east, are cut into groups of $fanout.
+  # A band is about as tall as a group is wide: at least 10.8 um, and the
+  # side of the square that $fanout loads cover on average. With bands of
+  # 10.8 um at every level, the four loads of an upper-level buffer lay up
+  # to 170 um apart in one band and its loads' inputs reached 388 ps at SS
+  # (global route of 42603e9).
+  set band [expr { max(round(10.8 * $dbu), round(sqrt($core_area / [llength $loads] * $fanout))) }]
   set keyed {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
@@ -178,6 +185,41 @@ foreach inst [$block getInsts] {
 # and the gates behind scan_mode had 28 pins over the limit in all (sign-off
 # of flow-b10952c). scan_mode gets a port buffer, and repair runs once with
 # both case analyses lifted.
+# Input port buffers
+# Placement pulls a port's input buffer toward its loads, and the port then
+# drives the wire to it: dec_data[963] reached its buffer 135 um away at
+# 371 ps of slew at SS (global route of 42603e9), where repair does not
+# buffer a port's own net. A buffer more than 40 um from its port goes back
+# beside it, so that the wire to the loads is the buffer's, which repair
+# can split.
+set port_moved 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" || [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { ![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set port_box [$bterm getBBox]
+  set px [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+  set py [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+  lassign [$inst getLocation] bx by
+  if { abs($px - $bx) + abs($py - $by) > 40 * $dbu } {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr { min(max($px, [$core_box xMin]), [$core_box xMax] - $width) }]
+    set y [expr { min(max($py, [$core_box yMin]), [$core_box yMax] - $height) }]
+    $inst setLocation $x $y
+    incr port_moved
+  }
+}
+puts "Input ports: $port_moved buffers moved back beside their ports"
+
 set mode_box [[$block findBTerm scan_mode] getBBox]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode \
   -load_pins [get_pins -of_objects [get_nets scan_mode] -filter "direction == input"] \
