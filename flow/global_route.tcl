@@ -31,20 +31,27 @@ set created 0
 set fanout 24
 set master BUFx4_ASAP7_75t_L
 while { [llength $loads] > $fanout } {
-  # Loads in horizontal bands, west to east, are cut into groups of $fanout.
-  # A band is about as tall as a group is wide: at least 10.8 um, and the
-  # side of the square that $fanout loads cover on average. With bands of
-  # 10.8 um at every level, the four loads of an upper-level buffer lay up
-  # to 170 um apart in one band and its loads' inputs reached 388 ps at SS
-  # (global route of 42603e9).
-  set band [expr { max(round(10.8 * $dbu), round(sqrt($core_area / [llength $loads] * $fanout))) }]
+  # Loads in bands are cut into groups of $fanout. The flops go in
+  # horizontal bands of 10.8 um, west to east. The buffers above them go in
+  # vertical bands, south to north, each about as wide as a group is tall
+  # (the side of the square that $fanout loads cover on average): in the
+  # chunk-buffer row their loads sit in the pin channels between the macros,
+  # and horizontal bands put the four loads of one buffer in four channels,
+  # up to 173 um apart, at 388 ps of slew at their inputs (global route of
+  # 42603e9).
+  set band [expr { $level == 0 ? round(10.8 * $dbu) : round(sqrt($core_area / [llength $loads] * $fanout)) }]
   set keyed {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
     set y [$box yMin]
     set x [$box xMin]
-    set row [expr { $y / $band }]
-    lappend keyed [list [expr { $row % 2 ? -$x : $x }] $row $x $y $iterm]
+    if { $level == 0 } {
+      set row [expr { $y / $band }]
+      lappend keyed [list [expr { $row % 2 ? -$x : $x }] $row $x $y $iterm]
+    } else {
+      set column [expr { $x / $band }]
+      lappend keyed [list [expr { $column % 2 ? -$y : $y }] $column $x $y $iterm]
+    }
   }
   set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
   set next {}
