@@ -95,12 +95,12 @@ of those stacks. The straps are the block's supply pins:
    :start-after: .. begin straps
    :end-before: .. end straps
 
-A ``VDD`` strap lies 5.4 um east of each ``VSS`` strap, so the pitch of one
-net is 10.8 um. The abstract obstructs M1 to M7 over the whole die and shows
-the M9 straps and their M8 landings as supply pins, so M8 and M9 are open to
-the top apart from those shapes, and the top's grid must land on the M9
-straps. Since 95d1b3e, after this run, the standard-cell stacks are one cut
-wide instead of four, which changes their pads but not the straps.
+The straps are 0.8 um wide, and a ``VSS`` strap lies 2.7 um east of each
+``VDD`` strap, so the pitch of one net is 5.4 um (1.6 um straps at 10.8 um
+before 441e8fc). The abstract obstructs M1 to M7 over the whole die and
+shows the M9 straps and their M8 landings as supply pins, so M8 and M9 are
+open to the top apart from those shapes, and the top's grid must land on
+the M9 straps.
 
 Clocks
 ------

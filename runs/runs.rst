@@ -287,3 +287,23 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``flow-67db4bc`` (`record <flow-67db4bc.rst>`_)
+     - 67db4bc
+     - ``make signoff`` from an empty build folder, with the admission
+       redesign; ir and drc fail, the record holds the figures read while it
+       ran
+     - +7.9 (route ECO, SS); setup met at every corner in sign-off
+     -
+     - -55.6 (func FF); -55.6 (shift FF); -104.4 (``scan_out[14]``, shift SS)
+     - 0
+     - 5 after pass 6 (router); 3 M6.S.1 (drc)
+     -
+   * - ``grt-42603e9`` (`record <grt-42603e9.rst>`_)
+     - 42603e9
+     - global route, hold margin 25 ps; grids compared on its placement
+     - -177.5
+     - -91.1
+     -
+     - 0
+     -
+     - 16,587.9
