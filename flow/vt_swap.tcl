@@ -114,31 +114,42 @@ proc vt_swap_repair { report_path swaps_path guard_paths } {
     lassign [vt_swap_count $block] slvt cells
     set budget [expr { int($cells * $limit / 100.0) - $slvt }]
     set swapped 0
+    # The cells on the failing paths are listed first and their hold slack
+    # read before any swap: a timing query after a swap brings the timer up
+    # to date, which frees the paths that find_timing_paths returned (the
+    # first cut of the guard, which queried between swaps, ended in a
+    # segmentation fault on the routed database of 0d339fa).
+    set candidates [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin_ps] {
       foreach pin [[$path path] pins] {
-        if { $swapped >= $budget } {
-          break
-        }
         set cell [get_cells -quiet -of_objects $pin]
-        if { [llength $cell] != 1 } {
-          continue
-        }
-        set inst [sta::sta_to_db_inst $cell]
-        set twin [vt_swap_twin [[$inst getMaster] getName]]
-        if { $twin != "" && [dict exists $guarded [$inst getName]] } {
-          dict set held_other [$inst getName] 1
-          set twin ""
-        }
-        if { $twin != "" && [vt_swap_hold_slack $cell] < $guard_ps } {
-          dict set held_here [$inst getName] 1
-          set twin ""
-        }
-        if { $twin != "" } {
-          $inst swapMaster $twin
-          puts $swaps "[$inst getName] [$twin getName]"
-          incr swapped
+        if { [llength $cell] == 1 } {
+          set inst [sta::sta_to_db_inst $cell]
+          if { [vt_swap_twin [[$inst getMaster] getName]] != "" && ![dict exists $candidates [$inst getName]] } {
+            dict set candidates [$inst getName] $cell
+          }
         }
       }
+    }
+    set allowed {}
+    dict for { name cell } $candidates {
+      if { [dict exists $guarded $name] } {
+        dict set held_other $name 1
+      } elseif { [vt_swap_hold_slack $cell] < $guard_ps } {
+        dict set held_here $name 1
+      } else {
+        lappend allowed $name
+      }
+    }
+    foreach name $allowed {
+      if { $swapped >= $budget } {
+        break
+      }
+      set inst [$block findInst $name]
+      set twin [vt_swap_twin [[$inst getMaster] getName]]
+      $inst swapMaster $twin
+      puts $swaps "$name [$twin getName]"
+      incr swapped
     }
     lassign [vt_swap_count $block] slvt cells
     puts $report [format "pass %d: %d cells to SLVT, setup WNS %.1f ps TNS %.3f ns, hold WNS %.1f ps, SLVT %d of %d cells (%.2f%%); cells held for hold: %d listed, %d at SS" \
