@@ -1116,8 +1116,17 @@ module mebsuta_cra_tb;
     // ring reset checker
     case (ring_state)
       RESET_BLOCK_WAIT: begin
-        if (!ring_out_valid) ring_state = RESET_BLOCKED;
-        else if (ring_cycle > ring_fall_cycle + 3) fail("ring_out_valid still high three ring cycles after rst_ring_n fell");
+        // The interface bounds the fall of ring_out_valid at three ring
+        // cycles after rst_ring_n falls (section Reset); before that the
+        // node may still send, and at power-up its state is unknown. The
+        // checker takes the ring as blocked from then on, where it took a
+        // first low sample in the window as the block: the final netlist
+        // of flow-ba38c4d, started from random state (seed 3), sent once
+        // after such a sample, 23.7 ns after power-up.
+        if (ring_cycle > ring_fall_cycle + 3) begin
+          if (ring_out_valid) fail("ring_out_valid still high three ring cycles after rst_ring_n fell");
+          else ring_state = RESET_BLOCKED;
+        end
       end
       RESET_BLOCKED: if (ring_out_valid) fail("ring_out_valid high while the ring is in reset");
       RESET_RELEASE: begin
