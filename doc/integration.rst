@@ -13,19 +13,12 @@ routed netlist, SPEF, the constraints of both modes and the clock table.
 Which run the figures come from
 -------------------------------
 
-The figures below are of run ``eco-6f16810``, the mended route ECO, fillers,
-final stage and sign-off on the routed database of ``flow-6e3c803`` (records
-in ``runs/``). Where a figure is of ``flow-6e3c803`` itself, the text says so.
-Both runs were built from the RTL of da26981. The RTL has changed since then:
-admission now reserves a pair of chunks for each open command and accepts
-chunks over a span of eight, and it admits a command only while eight free
-credits remain beyond the command's pair (``ADMIT_RESERVE``, which the
-interface does not state yet and which only delays ``cmd_ready``). The
-interface and these notes describe the new rule, so the obligations below are
-those of the new RTL, while the timing, power, scan and pin figures are those
-of the earlier RTL. The new RTL has more cells and a larger outline, so pin
-positions, chain lengths and slack will move. A new whole run is under way
-and its figures will replace these.
+The figures below are of run ``flow-ba38c4d``, a whole run from an empty
+build folder through GDS and the sign-off, on the RTL with the admission
+reserve (records in ``runs/``). Where a figure is of an earlier run, the text
+names it. The run is not signed off: its open items are hold after routing,
+the clock tree's insertion delay, skew and slew, one router marker and one
+pin over the slew limit (README, and the run's record).
 
 Most tables here are generated and included from two files in ``runs/``:
 
@@ -35,31 +28,29 @@ Most tables here are generated and included from two files in ``runs/``:
    * - file
      - generator
      - from
-   * - ``clock-table-eco-6f16810.rst``
+   * - ``clock-table-flow-ba38c4d.rst``
      - ``scripts/clock_table.py --rst``
      - the run's routed database with its SPEF, one OpenROAD session at SS
        and one at FF
-   * - ``integration-figures-eco-6f16810.rst``
+   * - ``integration-figures-flow-ba38c4d.rst``
      - ``scripts/integration_figures.py``
      - the run's sign-off folder (``report.json`` and the timing reports of
        each corner), its ``6_final.def`` and ``scan_chains.txt``, the clock
-       table's TSV files, the sign-off folder of ``flow-6e3c803`` for its
-       static drop, and two OpenROAD sessions on the routed database for the
+       table's TSV files, and two OpenROAD sessions on the routed database for the
        port slack with the neighbours at the targets
 
 For a new run, both generators are run on its folders and the include lines
 of this page are pointed at the new files. The commands for
-``eco-6f16810`` were these, with ``$run`` its build folder and ``$signoff``
+``flow-ba38c4d`` were these, with ``$run`` its build folder and ``$signoff``
 its sign-off folder::
 
-    python3 scripts/clock_table.py --db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb --threads 3
-    python3 scripts/clock_table.py --tables build/checks/clock \
-        --rst runs/clock-table-eco-6f16810.rst --run eco-6f16810 --run-commit 6f16810
+    python3 scripts/clock_table.py --db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb
+    python3 scripts/clock_table.py --tables $run/checks/clock \
+        --rst runs/clock-table-flow-ba38c4d.rst --run flow-ba38c4d --run-commit ba38c4d
     python3 scripts/integration_figures.py --signoff $signoff \
-        --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables build/checks/clock \
-        --ir-also flow-6e3c803=<sign-off folder of flow-6e3c803> \
+        --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables $run/checks/clock \
         --sta-db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb \
-        --run eco-6f16810 --run-commit 6f16810 --output runs/integration-figures-eco-6f16810.rst
+        --run flow-ba38c4d --run-commit ba38c4d --output runs/integration-figures-flow-ba38c4d.rst
 
 The clock table takes the SPEF that the flow writes beside the database
 (``6_final.spef``), as ``make signoff`` does, and so does ``--sta-db``. The
@@ -76,9 +67,9 @@ the clocks, resets and ring on the west edge, and the scan ports on the east
 edge above and below the chunk-buffer row. ``flow/pins.tcl`` sets these
 regions, and the placer spreads each group within its own. Pins on the west
 and east edges are on M4 and M6, those on the south and north edges on M5 and
-M7. The placed pins of ``eco-6f16810``:
+M7. The placed pins of ``flow-ba38c4d``:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin pins
    :end-before: .. end pins
 
@@ -91,12 +82,12 @@ joined by via stacks to the M1 and M2 rails and to the macros' M4 supply
 strips (``flow/pdn.tcl``). There are no M8 straps, and M8 holds only the pads
 of those stacks. The straps are the block's supply pins:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin straps
    :end-before: .. end straps
 
-The straps are 0.8 um wide, and a ``VSS`` strap lies 2.7 um east of each
-``VDD`` strap, so the pitch of one net is 5.4 um (1.6 um straps at 10.8 um
+The straps are 0.8 um wide, ``VSS`` and ``VDD`` alternate 2.7 um apart,
+and the pitch of one net is 5.4 um (1.6 um straps at 10.8 um
 before 441e8fc). The abstract obstructs M1 to M7 over the whole die and
 shows the M9 straps and their M8 landings as supply pins, so M8 and M9 are
 open to the top apart from those shapes, and the top's grid must land on
@@ -135,11 +126,15 @@ Clocks
 
 The tree is meant to reach the insertion delays of the specification's clock
 tree section, which the neighbours build to as well. The routed tree of
-``eco-6f16810`` misses them in every domain at SS, by 182 ps on ``clk_core``
-and 102 ps on ``clk_div4``, and its core skew and four crossing pairs (three
-at SS, one at FF) exceed 80 ps:
+``flow-ba38c4d`` misses them in every domain at SS, by 314 ps on
+``clk_core``, 62 ps on ``clk_div2`` and 86 ps on ``clk_div4``, and its core
+skew (172.7 ps at SS, 127.4 ps at FF) and three crossing pairs at each
+corner exceed 80 ps. The tree of ``eco-6f16810`` missed by 182 ps on
+``clk_core`` with 140.3 ps of core skew; this run's tree builder nets were on
+the default rule and its straps twice as many, and which of the two took the
+difference has not been measured:
 
-.. include:: ../runs/clock-table-eco-6f16810.rst
+.. include:: ../runs/clock-table-flow-ba38c4d.rst
 
 Port budgets and the neighbours' trees
 --------------------------------------
@@ -152,7 +147,7 @@ Sign-off measures the mean at each corner over the port registers, and that is
 the tree latency, from the chip clock at our ``clk_core`` pin, that our
 budgets assume of the neighbours:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin arrivals
    :end-before: .. end arrivals
 
@@ -164,7 +159,7 @@ the budgets use sign-off's figure.
 The worst slack at each port group in func mode, from the sign-off timing
 reports (ps):
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin port slack
    :end-before: .. end port slack
 
@@ -182,7 +177,7 @@ launches its data d earlier, so an input gains d of setup slack and loses d of
 hold slack. It also captures d earlier, so an output loses d of setup slack and
 gains d of hold slack. Shifting the sign-off figures at SS this way gives:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin neighbours
    :end-before: .. end neighbours
 
@@ -201,7 +196,7 @@ once under the project's SDC and once with each budget of ``clk_core``,
 of a reference register (``set_input_delay`` of budget plus latency, with
 ``-source_latency_included``), and takes each port's own worst slack:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin neighbours timed
    :end-before: .. end neighbours timed
 
@@ -232,9 +227,9 @@ Divider sync
 ``div_sync`` is a ``clk_core`` input with the 400 ps budget of the command
 port. A pulse sampled high at core edge k makes ``div_phase`` 0 in the cycle
 from edge k+1, and from that edge on both divided clocks follow the aligned
-waveform. The timing at the port, from sign-off of ``eco-6f16810``:
+waveform. The timing at the port, from sign-off of ``flow-ba38c4d``:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin sync
    :end-before: .. end sync
 
@@ -421,13 +416,13 @@ The SDC bounds each crossing in both directions, and each reset port, with
 ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, so
 a crossing bit settles within one core period and a synchronizer never samples
 a mix of old and new held data. No clock group is used, so the top must not
-cut these paths either. Sign-off's crossings check of ``eco-6f16810`` passes
-with 3,388 crossings: the reset synchronizers (2 crossings), the ring request
+cut these paths either. Sign-off's crossings check of ``flow-ba38c4d``
+passes (6 of 6 items); in ``eco-6f16810`` it counted 3,388 crossings: the reset synchronizers (2 crossings), the ring request
 and acknowledge synchronizers (2), 3,383 bits of held data and one crossing
 listed as other. The worst slack under the bound, from the sign-off timing
 reports:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin ring
    :end-before: .. end ring
 
@@ -442,9 +437,9 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1. The ``clk_core`` port then
 carries the scan clock at 100 MHz, the divided and ring clock roots are
 switched to it, and the reset ports replace their synchronizers. There are
 24 chains, each within one clock domain and balanced within it. The chains of
-``eco-6f16810`` (its ``scan_chains.txt``):
+``flow-ba38c4d`` (its ``scan_chains.txt``):
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin scan
    :end-before: .. end scan
 
@@ -465,15 +460,15 @@ measured, so the test program should leave at least one scan clock period
 between a change of ``scan_en`` and the next clock edge. Sign-off in shift
 mode:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin shift
    :end-before: .. end shift
 
-The hold misses of ``eco-6f16810`` are its open items: ``rst_ring_n`` into the
-ring reset synchronizer and the chunk-buffer write data at FF, and
-``scan_out[13]``, whose chain ends on the ``clk_div4`` divider flop. The
-run's hold repair had no shift passes. They were added at 71db9dc and have not
-had a whole run yet.
+The hold misses of ``flow-ba38c4d`` are its open items: hold after routing in
+both modes at every corner, most on scan shift paths and the chunk-buffer
+write data, which the tree stage's repair on placement parasitics did not
+foresee, and ``scan_out[14]``, whose chain ends on the ``clk_div2`` divider
+flop. A hold repair on the routed database is not built yet.
 
 Static IR drop
 --------------
@@ -485,26 +480,26 @@ context macro, which would leave 1% to the controller. Sign-off's ``ir``
 check solves the block's grid with ideal supplies on the M9 pin shapes and
 the per-instance power of the workload run:
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin ir
    :end-before: .. end ir
 
-So the controller's grid may add no more than 0.26 points on ``VDD`` and
-0.13 points on ``VSS`` between the bumps and our M9 pins, not the 1 point the
-plan left it. The block misses its own 1% target because the workload's power
-(97.2 mW, of which 66.8 mW in the macros) is well above what the grid was
-sized for (41 mW in the macros). The worst ``VSS`` point is at the context
-macro in the west column, the worst ``VDD`` point at a delay cell of the
-``clk_core`` root by the west edge. The macro power rests on the kit's
+So the controller's grid may add up to 0.90 points on ``VDD`` and 0.79
+points on ``VSS`` between the bumps and our M9 pins, a little under the 1 point the
+plan left it. The block's grid meets its own 1% target on neither rail
+(1.10% and 1.21%) at the workload's power (100.1 mW), which is above what the
+grid was sized for. The straps are 0.8 um wide at 5.4 um pitch for each net
+from 441e8fc; with 1.6 um straps at 10.8 um pitch and one-cut stacks,
+``flow-67db4bc`` had 2.27% on ``VSS``. The macro power rests on the kit's
 typical-only SRAM models, so these drops are estimates.
 
 Power
 -----
 
-Sign-off's ``power`` check of ``eco-6f16810``, in func mode at TT with the
+Sign-off's ``power`` check of ``flow-ba38c4d``, in func mode at TT with the
 activity of the testbench's sustained workload run (every pin annotated):
 
-.. include:: ../runs/integration-figures-eco-6f16810.rst
+.. include:: ../runs/integration-figures-flow-ba38c4d.rst
    :start-after: .. begin power
    :end-before: .. end power
 

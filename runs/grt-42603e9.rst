@@ -7,7 +7,7 @@ net (441e8fc), the scan restitch with a buffer after each divider flop
 (412eb6b), the tree builder's nets on the default rule (42603e9), the tree
 stage's hold repair aiming 25 ps over, and the first cut of the scan-enable
 tree change (groups of four above the flops). It stopped after global route,
-and the run went on from the tree stage at 6a31694 (``flow-0d339fa``).
+and the run went on from the tree stage at 6a31694 (``flow-ba38c4d``).
 
 Synthesis took 2 min 34 s, floorplan and placement 11 min, the tree stage
 21 min, global route 29 min.

@@ -307,3 +307,24 @@ decided something, is the file named in the first column.
      - 0
      -
      - 16,587.9
+   * - ``flow-ba38c4d`` (`record <flow-ba38c4d.rst>`_)
+     - ba38c4d
+     - ``make signoff`` from an empty build folder: GDS, whole sign-off
+       and own checks; ir, drc, lvs and goals pass
+     - -2.0 (sign-off, func SS, one endpoint)
+     - -0.002
+     - -100.6 (func SS), -89.2 (func FF); -141.2 (shift SS)
+     - 0
+     - 1 after pass 6 (router); drc passes
+     - 15,356
+   * - ``gatesim-2373bf0`` (`record <flow-ba38c4d.rst>`_)
+     - 2373bf0
+     - sign-off's bench and gatesim checks on the final netlist of
+       ``flow-ba38c4d`` with the corrected ring reset checker: 15 of 15,
+       22 of 22
+     -
+     -
+     -
+     -
+     -
+     -

@@ -3,9 +3,10 @@ Violation classes
 
 One row for each class of sign-off miss, with its count and worst figure in
 the latest run that had it, the cause as the reports show it, the fix and
-the run that closed it. ``flow-6e3c803`` is the last whole run from an empty
-build folder. ``eco-6f16810`` is the route ECO stage onwards on its routed
-database (see its record).
+the run that closed it. ``flow-6e3c803``, ``flow-67db4bc`` and
+``flow-ba38c4d`` are whole runs from an empty build folder. ``eco-6f16810``
+is the route ECO stage onwards on the routed database of ``flow-6e3c803``
+(see the records).
 
 .. list-table::
    :header-rows: 1
@@ -40,26 +41,26 @@ database (see its record).
      - M3 signal wires against the 0.38 um M3 pads of the four-cut M2-to-M9
        via stacks over the pins beneath, 25 of them on scan-enable nets
      - stacks one cut wide, 0.04 um pads (95d1b3e)
-     - open, next whole run
+     - ``flow-67db4bc``: no M3 marker, lvs passes (7 of 7)
    * - slew, func and shift
      - 22 pins at SS, worst 0.375 ns (``eco-6f16810``)
      - slew is repaired on estimated and global-route parasitics, and the
        routed wires add up to 21%
      - repair aims 20% under the limit (52f380f)
-     - open, next whole run
+     - ``flow-67db4bc``: 7 pins, the worst on the scan-enable tree (row below)
    * - hold, shift
      - 867 endpoints at FF, -95.9 ps at SS (``eco-6f16810``)
      - no hold repair ran in shift mode, where the muxes put clk_core
        straight onto the divided trees and the tester's ports are timed at
        the registers' mean arrival
      - hold repair passes in shift at FF and SS (71db9dc)
-     - open, next whole run
+     - ``flow-67db4bc``: -48.9 ps SS, -55.6 ps FF, as in func (row below)
    * - output hold, shift
      - ``scan_out[13]`` -67.6 ps at SS, 165 outputs at FF (``eco-6f16810``)
      - the clk_div4 divider flop ends chain 13 and takes its clock ahead of
        every register, and no hold repair ran in shift
      - the shift passes of hold repair (71db9dc)
-     - open, next whole run
+     - ``flow-67db4bc``: ``scan_out[14]`` -104.4 ps (row below)
    * - hold, func FF
      - 103 endpoints, -26.0 ps (``eco-6f16810``)
      - chunk-buffer write data into SRAM clock pins that hang on 42-sink
@@ -78,4 +79,64 @@ database (see its record).
        command arrive at half the host rate
      - admission by a reserved pair and a span of eight chunks, and a pool
        that starts each command's chunks in index order
-     - open, next whole run
+     - bench at 4ac6734: 128 core cycles; ``flow-ba38c4d``: goals pass, drain 128
+   * - static drop (ir)
+     - VSS 2.27% against 2% (``flow-67db4bc``)
+     - the one-cut stacks of 95d1b3e carry the rails' current to the M9
+       straps every 10.8 um; the worst point is a clock leaf in a pin
+       channel of the macro row, where a row meets few stacks
+     - straps 0.8 um wide at 5.4 um pitch for each net, twice the stacks
+       (441e8fc); OpenROAD's solver on one placement gives 1.73% against
+       3.07% worst for VSS (``grt-42603e9``)
+     - ``flow-ba38c4d``: 1.10% VDD, 1.21% VSS
+   * - router markers on M6 (routing, drc)
+     - 5 markers, 3 M6.S.1 (``flow-67db4bc``)
+     - M6 spacing between the pads of the one-cut stacks and signal wires,
+       4 of them on the tree builder's root nets with its double-spacing
+       rule
+     - the tree builder's nets on the default rule (42603e9)
+     - ``flow-ba38c4d``: drc passes (on the 98 windows it drew); routing has one M5 marker of the same kind, against a VDD stack pad, open
+   * - hold after routing, func and shift
+     - func -45.4 ps SS (512), -55.6 ps FF (1,493); shift -48.9 ps SS,
+       -55.6 ps FF (``flow-67db4bc``)
+     - hold is repaired at the tree stage on placement parasitics with 10 ps
+       of margin, and 5,393 threshold swaps chosen for setup alone sped up
+       short paths through the swapped cells
+     - the repair aims 15 ps over (6a31694); a swap is made only where each
+       output keeps 15 ps of hold slack at SS and FF in both modes
+       (441e8fc)
+     - open: ``flow-ba38c4d`` misses by -100.6 ps SS and -89.2 ps FF in func, -141.2 ps SS and -125.1 ps FF in shift, already before any swap (the route ECO's one-corner figures: func FF -89.0, shift SS -187.2 ps); the guard held 164 cells back. The cause is the routed tree against the tree stage's estimate; a hold repair on the routed database is the next fix
+   * - output hold at a divider chain end, shift
+     - ``scan_out[14]`` -104.4 ps at SS (``flow-67db4bc``)
+     - the chain ends on the ``clk_div2`` waveform flop, whose QN is on the
+       divided clock's path, which hold repair does not buffer
+     - a buffer after each divider flop in the tree-order restitch
+       (412eb6b)
+     - open: ``flow-ba38c4d`` -163.6 ps at SS with the buffer in place; sign-off times the port against the ring tree's latency (0.45 ns at SS), the flow's repair against the registers' mean arrival
+   * - slew on the scan-enable tree and port wires
+     - 7 pins at SS, worst 0.385 ns at ``scan_enable_buffer_1_61/A``
+       (``flow-67db4bc``); at global route of ``grt-42603e9`` 388 ps on
+       an upper-level net and 371 ps on the wire from ``dec_data[963]`` to
+       its buffer 135 um away
+     - upper-level groups of the tree taken along one 10.8 um band, which
+       spans four pin channels of the macro row; input buffers placed by
+       their loads, far from their ports
+     - vertical bands for the upper levels (0d339fa); input buffers more
+       than 40 um from their port go back beside it (6a31694)
+     - ``flow-ba38c4d``: one pin left, ``u_port_7.hdr_tag[3]/D`` at 342.6 ps, behind a moved BUFx2 port buffer that drives 150 um; a stronger moved buffer is the next fix
+   * - gate-level runs from random state (gatesim)
+     - 11 of 22 (``flow-ba38c4d``), every final-netlist run at seed 3
+     - the bench's ring reset checker took a first low ``ring_out_valid``
+       inside the interface's three-ring-cycle window as the block, and the
+       node, from random state, sent once more inside the window
+     - the checker takes the ring as blocked at the window's end (2373bf0)
+     - ``gatesim-2373bf0``: 22 of 22 on the same netlist, bench 15 of 15
+   * - clock tree against the plan (clocks, clock table)
+     - 13 misses; 2,199 clock pins over 60 ps at TT, worst 264.5 ps
+       (``flow-ba38c4d``)
+     - core insertion delay 663.7 ps and skew 172.7 ps at SS, against 532.3
+       and 140.3 ps in ``eco-6f16810``; this run's tree builder nets were on
+       the default rule and the straps twice as many, and the share of each
+       is not measured
+     - not found yet
+     - open
