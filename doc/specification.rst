@@ -582,9 +582,17 @@ BUFx12 takes 36 ps. ``flow/cts.tcl`` makes the rest: the port and branch
 buffers, the mux placement and drivers, the ``clk_div4`` gate branches, a
 BUFx16f at each SRAM clock pin, fed from the input net of the leaf nearest
 it (a 25 fF SRAM pin on a leaf slowed the leaf to 94 ps), the balance
-between gated and ungated branches, and the root padding. Clock nets are
-routed on M4 to M7 on the default rule, and the tree step estimates clock
-wires on M5 (19.3 ohm and 0.17 fF per um). The tree builder's own
+between gated and ungated branches, and the root padding. The tree step
+estimates clock wires on M5 (19.3 ohm and 0.17 fF per um). The platform's
+clock layer range, M4 to M7, holds the nets above the leaves only: the
+router lays leaf nets on the signal layers, and in the routed database of
+``flow-ba38c4d`` 39,300 of the 67,700 um of wire on its 1,008 tree nets
+were on M2 and M3 (``scripts/clock_wire_layers.py`` on its DEF).
+On that database, timed with its SPEF, the core tree's mean came out 73 ps
+later than the M5 estimate of the same netlist gives (527.1 against
+453.8 ps at SS) and the core skew 172.7 against 81.5 ps; global route
+parasitics, which follow the routed layers, gave a mean of 532.7 ps for the
+same tree. Clock nets are on the default rule. The tree builder's own
 non-default rule of double spacing on its root nets is off
 (``-apply_ndr none``): 4 of the 5 router markers of run
 ``flow-67db4bc`` were M6 spacing between such nets and the pads of the via
@@ -630,12 +638,16 @@ until their mean is within 12 ps of the gated ones.
 Clusters
 ~~~~~~~~
 
-A leaf is a BUFx16f for a cluster of up to 25 registers within 40 um, about
-10 fF of pins and 15 fF of wire, which it drives in 35 to 45 ps at SS. The
-clock pin slew limit at TT is 60 ps. Clusters of 40 within 60 um, with
-BUFx12 leaves, took 45 to 60 ps at SS and up to 108 ps where a cluster
-spread, and the routed leaves reached 89 ps of slew at the far register at
-TT.
+The plan's leaf is a BUFx16f for a cluster of up to 25 registers within
+40 um, about 10 fF of pins and 15 fF of wire, which it drives in 35 to 45 ps
+at SS. The clock pin slew limit at TT is 60 ps. The flow's leaves are
+BUFx12 for clusters of up to 20 registers within 40 um, and the tree step
+cuts a leaf in two while its sinks spread over more than 40 um of width and
+height together (``flow/cts.tcl``, Leaf split). Clusters of 40 within 60 um,
+routed on M2 and M3, put 2,199 clock pins over the limit at TT in the
+sign-off of ``flow-ba38c4d``, up to 264.5 ps; clusters of 20 within 40 um
+left 130 on global route parasitics, in leaves spread over 35 to 118 um
+(runs ``tree-leaves``).
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -710,6 +722,15 @@ padded to the core mean as well. In func mode the ring is asynchronous to the
 core and nothing sees its latency, but in shift mode the ring tree hangs on
 the divider branch, and 330 ps ahead of the core tree it missed hold on every
 ring to core path.
+
+Hold is repaired after the tree on placement parasitics and again after
+global route on global route parasitics, each time in sessions of one
+corner and one mode, FF then SS, func then shift (``flow/hold_repair.tcl``,
+``flow/grt_hold.tcl``), since with both corners loaded a divided clock's
+latency up to its mux comes from SS at FF too. The repair on the estimate
+alone missed hold after routing by 100.6 ps in func and 141.2 ps in shift
+at SS (sign-off of ``flow-ba38c4d``), because the routed tree is not the
+estimated one (above).
 
 Setup at SS is repaired after the tree, after global route and once more on
 the routed database. There the cells of every path that still misses take

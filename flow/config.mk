@@ -107,9 +107,18 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Clusters of 40 take one level off the register tree.
-export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 60
+# Clusters of 20 within 40 um. Leaves of 40 within 60 um, routed on M2 and
+# M3, put 2,248 clock pins over the 60 ps slew limit at TT on global route
+# parasitics (2,200 routed, flow-ba38c4d); clusters of 20 within 40 um left
+# 130 pins in 27 leaves, with the core mean 33 ps earlier and its skew
+# (1st to 99th percentile) 110 against 144 ps at SS (global route of
+# tree variant v5, runs/tree-leaves.rst).
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+# Leaves with more sinks, or wider and taller together, are cut in two by
+# the tree step until they are not (cts.tcl, Leaf split).
+export CRA_LEAF_SPLIT = 20
+export CRA_LEAF_SPAN_UM = 40
 # The stock arguments of the tree step with those settings, and the tree
 # builder's nets on the default rule: 4 of the 5 router markers of
 # flow-67db4bc were M6 spacing between its double-spacing root nets
@@ -126,6 +135,8 @@ export CRA_ONE_CORNER = $(FLOW_HOOKS)/one_corner.sh
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/grt_repair.tcl
+# Run by flow.mk after the global route step with one corner; named here for the stage hash
+export CRA_GRT_HOLD_TCL = $(FLOW_HOOKS)/grt_hold.tcl
 
 # Detailed route
 # The router's stubborn passes run out of the machine's memory (about 49 GB

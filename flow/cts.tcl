@@ -73,6 +73,93 @@ foreach iterm $::cra_sram_clock_pins {
     [$best getName] [expr { double($best_distance) / $dbu }]]
 }
 
+# Leaf split
+# The router keeps leaf nets off the clock layers (the platform's clock
+# layer range leaves them out) and lays them on M2 and M3, whose resistance
+# the tree's M5 estimate does not see. On the routed database of
+# flow-ba38c4d, with clusters of 40 within 60 um, 2,200 clock pins in 130
+# leaves missed the 60 ps slew limit at TT. With clusters of 20 within
+# 40 um (config.mk) 130 pins in 27 leaves still missed on global route
+# parasitics, in leaves whose sinks spread over 35 to 118 um of width and
+# height together. Such a leaf is cut in two, along the longer side of its
+# sinks' box, while it has more than CRA_LEAF_SPLIT sinks or its box is more
+# than CRA_LEAF_SPAN_UM wide and tall together: a twin of its buffer on the
+# same input net drives the far half, each buffer sits at the middle of its
+# half, and the halves are cut again in turn. The tree keeps its depth, but
+# each twin is one more load on the net above: cutting every leaf of the
+# clusters of 40 this way (503 leaves into 1,271) left 37 pins over the
+# limit and put the core mean 28 ps later at global route
+# (runs/tree-leaves.rst).
+proc leaf_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend sinks [concat [pin_location $iterm] [list $iterm]]
+    }
+  }
+  return $sinks
+}
+
+proc sinks_span { sinks } {
+  set xs [lmap s $sinks { lindex $s 0 }]
+  set ys [lmap s $sinks { lindex $s 1 }]
+  return [list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
+    [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+}
+
+proc place_at_middle { inst sinks } {
+  set x [expr { round([tcl::mathop::+ {*}[lmap s $sinks { lindex $s 0 }]] / double([llength $sinks])) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap s $sinks { lindex $s 1 }]] / double([llength $sinks])) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Splits a leaf net while it is too large; returns the number of twins made
+proc split_leaf { net limit span } {
+  set block [ord::get_db_block]
+  set sinks [leaf_sinks $net]
+  lassign [sinks_span $sinks] dx dy
+  if { [llength $sinks] < 2 || ([llength $sinks] <= $limit && $dx + $dy <= $span) } {
+    return 0
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  set sinks [lsort -integer -index [expr { $dx >= $dy ? 0 : 1 }] $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set near [lrange $sinks 0 [expr { $half - 1 }]]
+  set far [lrange $sinks $half end]
+  set suffix 0
+  while { [$block findInst "[$buffer getName]_split$suffix"] != "NULL" } {
+    incr suffix
+  }
+  set twin_net [odb::dbNet_create $block "[$net getName]_split$suffix"]
+  $twin_net setSigType CLOCK
+  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$suffix"]
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  place_at_middle $buffer $near
+  place_at_middle $twin $far
+  return [expr { 1 + [split_leaf $net $limit $span] + [split_leaf $twin_net $limit $span] }]
+}
+set twins 0
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    lappend leaf_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $leaf_nets {
+  incr twins [split_leaf $net $::env(CRA_LEAF_SPLIT) [expr { round($::env(CRA_LEAF_SPAN_UM) * $dbu) }]]
+}
+puts "Clock tree: [llength $leaf_nets] leaves cut into [expr { [llength $leaf_nets] + $twins }], at most\
+  $::env(CRA_LEAF_SPLIT) sinks over $::env(CRA_LEAF_SPAN_UM) um of width and height"
+detailed_placement
+check_placement -verbose
+
 # Divider branch
 # The divider flops and the bypass inputs of the clock muxes hang on a
 # buffer of their own at the port, beside the port buffer, so the divided
@@ -184,7 +271,11 @@ proc balance_root { clock figure target source_net } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set index [dict get {max 2 mean 3 port_mean 4} $figure]
   set latency [lindex [latency_summary $clock] $index]
-  set step 0.0
+  # A root buffer adds about 24 ps, so a root is padded only when it is short
+  # by more than half of that: with no such step, a clk_div4 mean 0.3 ps
+  # under its target took a buffer and came out 21.7 ps over it (tree of
+  # the leaf split's first cut).
+  set step 24.0
   set added 0
   while { $latency + $step / 2 < $target && $added < 20 } {
     set box [[[$source_net getFirstOutput] getInst] getBBox]

@@ -198,8 +198,12 @@ foreach inst [$block getInsts] {
 # 371 ps of slew at SS (global route of 42603e9), where repair does not
 # buffer a port's own net. A buffer more than 40 um from its port goes back
 # beside it, so that the wire to the loads is the buffer's, which repair
-# can split.
+# can split. A moved buffer smaller than a BUFx6f becomes one: a BUFx2 moved
+# back beside u_port_7's hdr_tag[3] port drove 150 um to its flop at 342.6 ps
+# at SS, over the 320 ps limit, after routing (sign-off of flow-ba38c4d).
 set port_moved 0
+set port_upsized 0
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] != "INPUT" || [$bterm getSigType] != "SIGNAL" } {
     continue
@@ -223,9 +227,13 @@ foreach bterm [$block getBTerms] {
     set y [expr { min(max($py, [$core_box yMin]), [$core_box yMax] - $height) }]
     $inst setLocation $x $y
     incr port_moved
+    if { [[$inst getMaster] getName] in {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L} } {
+      $inst swapMaster $port_master
+      incr port_upsized
+    }
   }
 }
-puts "Input ports: $port_moved buffers moved back beside their ports"
+puts "Input ports: $port_moved buffers moved back beside their ports, $port_upsized of them now BUFx6f"
 
 set mode_box [[$block findBTerm scan_mode] getBBox]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode \
