@@ -85,14 +85,12 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	touch $@
 
 # Global route with repair and antennas, from the clock tree database, then
-# hold repair on global route parasitics, one corner and one mode a session
-# (grt_hold.tcl says why).
+# hold repair in func on global route parasitics, one corner a session
+# (grt_hold.tcl says why, and why not in shift).
 $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS)/cts.done
 	$(ORFS) FLOW_STAGE=grt do-5_1_grt
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/grt_hold.tcl
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/grt_hold.tcl
-	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/grt_hold.tcl
-	CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/grt_hold.tcl
 	touch $@
 
 # Detailed route, from the global route database, up to DETAILED_ROUTE_END_ITERATION

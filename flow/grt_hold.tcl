@@ -12,6 +12,16 @@
 # hold again with them, FF then SS in func, then in shift, like
 # hold_repair.tcl and for its reasons, and routes the nets it touched
 # incrementally. Each session reads and writes 5_1_grt.odb.
+#
+# flow.mk runs it in func mode only. On the global route of flow-ba38c4d's
+# tree, routed apart (variant gh, runs/tree-leaves.rst), the four sessions
+# inserted 10,766 buffers: sign-off timing of that routed database (no
+# threshold swaps) had func hold at -7.6 ps SS and -18.6 ps FF, but setup at
+# -200.8 ps SS over 1,717 endpoints and 207 router markers where the buffers
+# crowded the port rows. In shift mode the divided trees run about 175 ps
+# ahead of the core tree at FF, so shift hold on the clk_div4 to core paths
+# (port entries into the SRAM write data) asks for delay that func setup at
+# SS does not have; the cure is in the tree, not here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
@@ -25,6 +35,12 @@ if { $mode == "shift" } {
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# The port budgets follow the registers' mean clock arrival, which the SDC
+# takes when it is read: read again now that the wires have parasitics, or
+# the budgets follow a tree without wires (591 of 818 shift hold misses at
+# FF were ports in that reading).
+read_sdc $::env(RESULTS_DIR)/[expr { $mode == "shift" ? "5_1_grt_shift.sdc" : "5_1_grt.sdc" }]
+set_propagated_clock [all_clocks]
 
 proc corner_summary { title } {
   set setup [sta::worst_slack_cmd max]
