@@ -132,3 +132,56 @@ height together; 253 of its 968 leaves are wider and taller than 40 um
 together. The flow takes clusters of 20 within 40 um and cuts the leaves
 over 40 um (``CRA_LEAF_SPAN_UM``), which the whole run of this commit
 measures.
+
+Hold after global route (gh)
+----------------------------
+
+The global route database of ``flow-ba38c4d`` (its own tree, clusters of 40
+within 60 um) went through ``flow/grt_hold.tcl`` as first written (commit
+c215e71): four sessions, FF and SS in func, then FF and SS in shift, each
+with global route parasitics and an incremental global route of what it
+touched. The func FF session took 873 s and inserted 4,120 buffers (hold
+-76.5 to -13.6 ps in its own view); the four together inserted 10,766
+BUFx2, most of them in the port rows along the south and north edges. The
+database was then routed apart with the flow's detailed route settings
+(61 minutes, peak 20.7 GB): the router's passes left 59,898, 11,214, 8,195,
+1,358, 593, 381 and 207 violations, where the flow's own route of the same
+tree ended at 1 (``flow-ba38c4d``); 178 of the 207 lie in the port rows
+along the south edge and around (200, 85) um.
+
+``signoff run --only slack`` on that routed database (its own extraction,
+no threshold swaps, the flow's other stages not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - gh
+     - ``flow-ba38c4d`` (after swaps)
+   * - setup func SS
+     - -200.8 ps, 1,717 endpoints
+     - -2.0 ps, 1 endpoint
+   * - hold func SS / TT / FF
+     - -7.6 / -0.4 / -18.6 ps (18 / 2 / 20 endpoints)
+     - -100.6 / -78.6 / -89.2 ps (396 / 842 / 1,494)
+   * - hold shift SS / TT / FF
+     - -125.1 / -77.9 / -55.0 ps (29 / 173 / 863)
+     - -141.2 / -125.2 / -125.1 ps (1,162 / 1,471 / 1,834)
+   * - output hold shift (``scan_out[14]``)
+     - met
+     - -163.6 ps SS
+
+The worst shift hold path at FF runs from a ``clk_div4`` port entry, whose
+clock in shift mode passes the divider through its mux's bypass input and
+arrives at 227 ps, into an SRAM's write data clocked at 404 ps: in shift the
+divided trees lack the divider flop's clock-to-output and run about 175 ps
+ahead of the core tree. Shift sessions that buy that back with buffers take
+it from func setup at SS on the same paths. The shift sessions had also read
+the shift constraints before any parasitics were estimated, so their port
+budgets followed a tree without wires: a probe on the database before the
+repair counted 818 shift hold misses at FF, 591 of them at ports.
+
+The flow therefore keeps the func sessions (FF then SS), reads the
+constraints again once the parasitics exist, and leaves shift hold to the
+tree: a delay in each divided mux's bypass path equal to the divider flop's
+clock-to-output would put the shift trees where the func trees are.
