@@ -146,8 +146,9 @@ BUFx2, most of them in the port rows along the south and north edges. The
 database was then routed apart with the flow's detailed route settings
 (61 minutes, peak 20.7 GB): the router's passes left 59,898, 11,214, 8,195,
 1,358, 593, 381 and 207 violations, where the flow's own route of the same
-tree ended at 1 (``flow-ba38c4d``); 178 of the 207 lie in the port rows
-along the south edge and around (200, 85) um.
+tree ended at 1 (``flow-ba38c4d``); 173 of the 207 lie within 20 um of the
+south edge, between x = 120 and 220 um, and the other 34 between
+(180, 80) and (220, 100) um.
 
 ``signoff run --only slack`` on that routed database (its own extraction,
 no threshold swaps, the flow's other stages not run):
