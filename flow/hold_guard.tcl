@@ -20,6 +20,15 @@ if { $mode == "shift" } {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if { $mode == "shift" } {
+  # The tester's port delays take the registers' mean clock arrival when the
+  # constraints are read, so they are read again now that the wires have
+  # parasitics (read first, they follow a tree without wires), and the SPEF
+  # after them, since a load set later is timed wrongly until it is read.
+  read_sdc $::env(RESULTS_DIR)/5_2_route_shift.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
 source $::env(FLOW_HOOKS)/vt_swap.tcl
 puts [format "hold_guard ($::env(CRA_CORNER), $mode): hold WNS %.1f ps TNS %.3f ns" \
   [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
