@@ -328,3 +328,23 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``gh`` (`record <tree-leaves.rst>`_)
+     - c215e71
+     - hold repair after global route in both modes on the global route of
+       ``flow-ba38c4d``, routed apart; ``signoff run --only slack``
+     - -200.8 (sign-off, func SS, no swaps)
+     -
+     - -7.6 (func SS), -18.6 (func FF); -125.1 (shift SS)
+     - 0
+     - 207 after pass 6 (router)
+     -
+   * - ``flow-f88f7a6`` (`record <flow-f88f7a6.rst>`_)
+     - f88f7a6
+     - ``make signoff`` from an empty build folder: GDS, whole sign-off
+       and own checks; setup met, TT clock slew 28 pins
+     - +2.1 (sign-off, func SS)
+     - 0
+     - -12.3 (func FF); -61.0 (shift SS); -112.1 (``scan_out[14]``, shift SS)
+     - 0
+     - 619 after pass 6 (router); drc 86, lvs 59 shorts
+     - 16,158

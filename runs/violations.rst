@@ -3,8 +3,8 @@ Violation classes
 
 One row for each class of sign-off miss, with its count and worst figure in
 the latest run that had it, the cause as the reports show it, the fix and
-the run that closed it. ``flow-6e3c803``, ``flow-67db4bc`` and
-``flow-ba38c4d`` are whole runs from an empty build folder. ``eco-6f16810``
+the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
+``flow-ba38c4d`` and ``flow-f88f7a6`` are whole runs from an empty build folder. ``eco-6f16810``
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``
 (see the records).
 
@@ -105,14 +105,14 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
      - the repair aims 15 ps over (6a31694); a swap is made only where each
        output keeps 15 ps of hold slack at SS and FF in both modes
        (441e8fc)
-     - open: ``flow-ba38c4d`` misses by -100.6 ps SS and -89.2 ps FF in func, -141.2 ps SS and -125.1 ps FF in shift, already before any swap (the route ECO's one-corner figures: func FF -89.0, shift SS -187.2 ps); the guard held 164 cells back. The cause is the routed tree against the tree stage's estimate; a hold repair on the routed database is the next fix
+     - ``flow-ba38c4d`` missed by -100.6 ps SS and -89.2 ps FF in func, -141.2 ps SS and -125.1 ps FF in shift before any swap: the tree stage's estimate takes every clock wire as M5, and the routed leaves lie on M2 and M3 (``tree-leaves``). A repair in func on global route parasitics (11d66ae) leaves func FF at -12.3 ps (36 endpoints) in ``flow-f88f7a6``; shift stays open at -61.0 ps SS and -34.0 ps FF (342): the tree stage's shift repair reads its constraints before the wires have parasitics, and in shift the divided trees skip the divider flop
    * - output hold at a divider chain end, shift
      - ``scan_out[14]`` -104.4 ps at SS (``flow-67db4bc``)
      - the chain ends on the ``clk_div2`` waveform flop, whose QN is on the
        divided clock's path, which hold repair does not buffer
      - a buffer after each divider flop in the tree-order restitch
        (412eb6b)
-     - open: ``flow-ba38c4d`` -163.6 ps at SS with the buffer in place; sign-off times the port against the ring tree's latency (0.45 ns at SS), the flow's repair against the registers' mean arrival
+     - open: ``flow-ba38c4d`` -163.6 ps, ``flow-f88f7a6`` -112.1 ps at SS with the buffer in place; the shift repairs read the port budgets before the wires have parasitics (the trial ``gh``, with shift sessions on global route parasitics, met it)
    * - slew on the scan-enable tree and port wires
      - 7 pins at SS, worst 0.385 ns at ``scan_enable_buffer_1_61/A``
        (``flow-67db4bc``); at global route of ``grt-42603e9`` 388 ps on
@@ -123,7 +123,7 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        their loads, far from their ports
      - vertical bands for the upper levels (0d339fa); input buffers more
        than 40 um from their port go back beside it (6a31694)
-     - ``flow-ba38c4d``: one pin left, ``u_port_7.hdr_tag[3]/D`` at 342.6 ps, behind a moved BUFx2 port buffer that drives 150 um; a stronger moved buffer is the next fix
+     - ``flow-ba38c4d``: one pin left, ``u_port_7.hdr_tag[3]/D`` at 342.6 ps, behind a moved BUFx2 port buffer that drives 150 um; moved buffers became BUFx6f (c215e71), and ``flow-f88f7a6`` has 11 pins, worst ``place17139/A`` at 329.5 ps, open
    * - gate-level runs from random state (gatesim)
      - 11 of 22 (``flow-ba38c4d``), every final-netlist run at seed 3
      - the bench's ring reset checker took a first low ``ring_out_valid``
@@ -134,9 +134,19 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
    * - clock tree against the plan (clocks, clock table)
      - 13 misses; 2,199 clock pins over 60 ps at TT, worst 264.5 ps
        (``flow-ba38c4d``)
-     - core insertion delay 663.7 ps and skew 172.7 ps at SS, against 532.3
-       and 140.3 ps in ``eco-6f16810``; this run's tree builder nets were on
-       the default rule and the straps twice as many, and the share of each
-       is not measured
-     - not found yet
+     - leaf nets of 40 flops over up to 60 um, routed on M2 and M3 outside
+       the platform's clock layers, and the tree stage estimating every
+       clock wire on M5 (core mean 73 ps later routed than estimated,
+       ``tree-leaves``); the core tree padded to follow the divided trees
+     - clusters of 20 within 40 um and leaves cut while they spread over
+       40 um (c215e71)
+     - open: ``flow-f88f7a6`` 28 pins at TT, worst 123.8 ps; 11 clock
+       table misses; clk_core port skew 58.2 ps at SS against 50
+   * - router markers at the south pin rows (routing, drc, lvs)
+     - 619 markers, 86 drc markers, 59 shorts (``flow-f88f7a6``)
+     - the pin rows beneath decoder ports 3, 6 and 7 took the hold buffers
+       of the repair after global route and 69 input port buffers resized
+       to BUFx6f; 1 marker on the same placement in ``flow-ba38c4d``
+     - not found yet: a keep-out band along the pin edges, or the port
+       buffers back to BUFx2, each to be measured at detailed route
      - open
