@@ -94,6 +94,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_
 # margin in func at FF and inserted 22,018 buffers there, and global route
 # ended with 121,126 cells and setup at -177.5 ps at SS (42603e9).
 export HOLD_SLACK_MARGIN = 15
+# Hold delay cells: the kit's hold buffer, which the platform's don't-use
+# list leaves out with every other xp67 cell. The hold sessions (hold_repair.tcl,
+# grt_hold.tcl) allow it alone. With BUFx2 (11 ps at FF) the func FF session
+# of flow-f88f7a6's tree inserted 13,688 buffers, 424 and 533 of them in the
+# pin rows beneath decoder ports 3 and 6/7 (x 110-132 and 198-222 um, y 0-15),
+# where the router left 601 of its 619 markers; with HB4xp67 (29 ps, 1.4
+# times the area) the same session inserted 9,918, and 275 and 330 there
+# (run hb-f88f7a6, runs/hold-cells.rst).
+export CRA_HOLD_CELLS = */HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 # Slew is repaired on estimated and global-route parasitics, and the routed
 # wires of flow-6e3c803 took 24 pins past the 320 ps limit at SS (worst

@@ -31,10 +31,22 @@ if { $mode == "shift" } {
   load_design [expr { $::env(CRA_CORNER) == "fast" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# Hold delay comes from the kit's hold buffer (config.mk, CRA_HOLD_CELLS).
+unset_dont_use [get_lib_cells $::env(CRA_HOLD_CELLS)]
 # the tree's wires, as cts_prepare.tcl estimates them
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if { $mode == "shift" } {
+  # The tester's port delays take the registers' mean clock arrival when the
+  # constraints are read: read them again now that the wires have parasitics
+  # (read first, they follow a tree without wires, as in grt_hold.tcl and
+  # hold_guard.tcl), and estimate again, since a load set later is timed
+  # wrongly until then.
+  read_sdc $::env(RESULTS_DIR)/4_cts_shift.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 proc corner_summary { title } {
   set setup [sta::worst_slack_cmd max]

@@ -37,6 +37,7 @@ OWN_SETTINGS = {
     "CRA_DIE_AREA_MAX_UM2": "floorplan",
     "CRA_LEAF_SPLIT": "cts",
     "CRA_LEAF_SPAN_UM": "cts",
+    "CRA_HOLD_CELLS": "cts",
     "CRA_GRT_HOLD_TCL": "grt",
     "CRA_ROUTE_ECO_TCL": "route_eco",
     "CRA_ECO_ROUTE_END_ITERATION": "route_eco",
