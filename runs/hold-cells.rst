@@ -41,8 +41,8 @@ Port paths at sign-off
 On the routed database of ``flow-f88f7a6`` with its SPEF at FF (func
 constraints read with the tree built), the 1,224 capture registers of the
 decoder inputs have their clock within -30 to +10 ps of the mean clk_div4
-arrival (296.7 ps), and their hold slack is 10 to 20 ps at 118 of them, 20
-to 50 ps at 945 and more at the rest. The flow's constraints (``4_cts.sdc``)
+arrival (296.7 ps), and their hold slack is 10 to 20 ps at 5 of them, 20
+to 50 ps at 875 and 50 to 240 ps at 344. The flow's constraints (``4_cts.sdc``)
 take the port budgets from ``u_port_7.entry[0].data[72]``, 4.5 ps ahead of
 that mean on the routed database; the sign-off's reference register is 6.3 ps
 behind it. The repair aims 15 ps over (``HOLD_SLACK_MARGIN``). So the port
