@@ -20,7 +20,8 @@ The tool's lines::
 
 The session stopped after 15 min 14 s at 18.6 GB peak: memory was not the
 limit at four threads before the first pass, but the router found no access
-point on a scan-enable pin of a register next to a ripped net, in the
-pin-access step that it runs again for the changed instances only. No
+point on a scan-enable pin in its first pass (its pin-access step before it
+had covered 2,864 pins of 100 unique instance patterns); why that pin lost
+its access points was not traced. No
 rerouting was measured, so the ECO stays off and the markers are to be
 removed before the router (runs/hold-cells.rst).
