@@ -80,12 +80,14 @@ $(HANDOFF_DIR)/sdc/mebsuta_cra.%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handof
 		'$(HANDOFF_PLAIN_PORTS_$(mode))'
 
 # Timing models, func mode
+# One corner's libraries a session: with several corners loaded, OpenSTA links
+# the cells of the last library read and the model takes its header from the first.
 $(HANDOFF_DIR)/lib/mebsuta_cra_%.lib: $(HANDOFF_DIR)/sdc/mebsuta_cra.func_%.sdc flow/handoff/model.tcl flow/handoff/liberty_filter.py
 	python3 flow/handoff/sdc_filter.py model $< $(HANDOFF_CHECKS)/model_$*.sdc
 	$(handoff_session) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' \
 		$(call handoff_time,model_$*) openroad -exit -no_init -threads 1 flow/handoff/model.tcl > $(HANDOFF_CHECKS)/model_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_CHECKS)/model_$*.log; exit 1; }
-	python3 flow/handoff/liberty_filter.py $(HANDOFF_CHECKS)/model_$*.raw.lib $@ $*
+	python3 flow/handoff/liberty_filter.py $(HANDOFF_CHECKS)/model_$*.raw.lib $@ $(firstword $(HANDOFF_LIBS_$*))
 
 # Read-back checks
 # Each writes a .pass file only when its comparison holds; the log beside it keeps the table.
