@@ -43,6 +43,14 @@ foreach macro [dict keys $macros] {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# Parasitics before the constraints
+# The SDC picks each reference register by its clock arrival as it is read, so
+# the tree's wires must have their parasitics by then, as in sign-off and the
+# hand-off. Read the other way round, they were those of a tree without wires,
+# and on the routed database of flow-f88f7a6 the command port's setup read
+# -78.2 ps against sign-off's 26.5 ps.
+read_spef $::env(NEIGHBOUR_SPEF)
+
 # Constraints
 # The project's SDC counts each budget from a reference register, and OpenSTA
 # can't unset such a delay, so a changed budget needs a session of its own.
@@ -54,7 +62,6 @@ if {$sdc eq ""} {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(NEIGHBOUR_SPEF)
 
 set stream [open $output.tmp w]
 puts $stream "# [file tail $::env(NEIGHBOUR_DB)], SS, SPEF [file tail $::env(NEIGHBOUR_SPEF)], [expr {$sdc eq "" ? "constraints/func.sdc" : [file tail $sdc]}]"
