@@ -29,6 +29,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set flavours $flavour 1
     }
 }
+# The SDC's input drivers are RVT buffers, as in sign-off, though the block has
+# no RVT cell. Without RVT the SDC takes the LVT twin, and the inputs read up to
+# 11.6 ps more setup slack than the hand-off's session on flow-f88f7a6.
+dict set flavours R 1
 foreach flavour [dict keys $flavours] {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*]]
