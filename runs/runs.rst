@@ -348,3 +348,13 @@ decided something, is the file named in the first column.
      - 0
      - 619 after pass 6 (router); drc 86, lvs 59 shorts
      - 16,158
+   * - ``handoff-flow-f88f7a6`` (`record <handoff-flow-f88f7a6.rst>`_)
+     - e1f5312
+     - ``make handoff`` on the final database of ``flow-f88f7a6``: GDS,
+       LEF, Liberty, netlists, SPEF and SDC, every read-back passes
+     -
+     -
+     -
+     -
+     -
+     -
