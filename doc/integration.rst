@@ -13,12 +13,14 @@ routed netlist, SPEF, the constraints of both modes and the clock table.
 Which run the figures come from
 -------------------------------
 
-The figures below are of run ``flow-ba38c4d``, a whole run from an empty
+The figures below are of run ``flow-f88f7a6``, a whole run from an empty
 build folder through GDS and the sign-off, on the RTL with the admission
 reserve (records in ``runs/``). Where a figure is of an earlier run, the text
-names it. The run is not signed off: its open items are hold after routing,
-the clock tree's insertion delay, skew and slew, one router marker and one
-pin over the slew limit (README, and the run's record).
+names it. The run is not signed off. Its open items are the router's 619
+markers along the south edge beneath decoder ports 3, 6 and 7, with the drc
+markers and lvs shorts at them, hold in shift mode at every corner and in
+func mode at FF, the clock tree's insertion delay, skew and slew, and 11 pins
+over the slew limit (README, and the run's record).
 
 Most tables here are generated and included from two files in ``runs/``:
 
@@ -28,11 +30,11 @@ Most tables here are generated and included from two files in ``runs/``:
    * - file
      - generator
      - from
-   * - ``clock-table-flow-ba38c4d.rst``
+   * - ``clock-table-flow-f88f7a6.rst``
      - ``scripts/clock_table.py --rst``
      - the run's routed database with its SPEF, one OpenROAD session at SS
        and one at FF
-   * - ``integration-figures-flow-ba38c4d.rst``
+   * - ``integration-figures-flow-f88f7a6.rst``
      - ``scripts/integration_figures.py``
      - the run's sign-off folder (``report.json`` and the timing reports of
        each corner), its ``6_final.def`` and ``scan_chains.txt``, the clock
@@ -41,21 +43,27 @@ Most tables here are generated and included from two files in ``runs/``:
 
 For a new run, both generators are run on its folders and the include lines
 of this page are pointed at the new files. The commands for
-``flow-ba38c4d`` were these, with ``$run`` its build folder and ``$signoff``
+``flow-f88f7a6`` were these, with ``$run`` its build folder and ``$signoff``
 its sign-off folder::
 
     python3 scripts/clock_table.py --db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb
     python3 scripts/clock_table.py --tables $run/checks/clock \
-        --rst runs/clock-table-flow-ba38c4d.rst --run flow-ba38c4d --run-commit ba38c4d
+        --rst runs/clock-table-flow-f88f7a6.rst --run flow-f88f7a6 --run-commit f88f7a6
     python3 scripts/integration_figures.py --signoff $signoff \
         --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables $run/checks/clock \
         --sta-db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb \
-        --run flow-ba38c4d --run-commit ba38c4d --output runs/integration-figures-flow-ba38c4d.rst
+        --run flow-f88f7a6 --run-commit f88f7a6 --output runs/integration-figures-flow-f88f7a6.rst
 
-The clock table takes the SPEF that the flow writes beside the database
-(``6_final.spef``), as ``make signoff`` does, and so does ``--sta-db``. The
-clock table's two sessions took 2 min 21 s with three threads, and the
-generator's two port timing sessions 2 min 11 s.
+The first command is part of ``make signoff``, which wrote the clock table's
+TSV files into the run's build folder. The clock table takes the SPEF that
+the flow writes beside the database (``6_final.spef``), as ``make signoff``
+does, and so does ``--sta-db``. The clock table's two sessions took 2 min
+21 s with three threads in ``flow-ba38c4d``, and the generator's two port
+timing sessions 2 min 50 s in ``flow-f88f7a6``. The port timing sessions
+read the SPEF before the SDC and load the RVT libraries for the SDC's input
+drivers, as sign-off does, so their figures under the project's SDC equal
+sign-off's at SS. The files of earlier runs were made before this, and
+their SDC columns differ from sign-off (by up to 32 ps in ``flow-ba38c4d``).
 
 Pins and layers
 ---------------
@@ -67,9 +75,9 @@ the clocks, resets and ring on the west edge, and the scan ports on the east
 edge above and below the chunk-buffer row. ``flow/pins.tcl`` sets these
 regions, and the placer spreads each group within its own. Pins on the west
 and east edges are on M4 and M6, those on the south and north edges on M5 and
-M7. The placed pins of ``flow-ba38c4d``:
+M7. The placed pins of ``flow-f88f7a6``:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin pins
    :end-before: .. end pins
 
@@ -82,7 +90,7 @@ joined by via stacks to the M1 and M2 rails and to the macros' M4 supply
 strips (``flow/pdn.tcl``). There are no M8 straps, and M8 holds only the pads
 of those stacks. The straps are the block's supply pins:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin straps
    :end-before: .. end straps
 
@@ -126,15 +134,18 @@ Clocks
 
 The tree is meant to reach the insertion delays of the specification's clock
 tree section, which the neighbours build to as well. The routed tree of
-``flow-ba38c4d`` misses them in every domain at SS, by 314 ps on
-``clk_core``, 62 ps on ``clk_div2`` and 86 ps on ``clk_div4``, and its core
-skew (172.7 ps at SS, 127.4 ps at FF) and three crossing pairs at each
-corner exceed 80 ps. The tree of ``eco-6f16810`` missed by 182 ps on
-``clk_core`` with 140.3 ps of core skew; this run's tree builder nets were on
-the default rule and its straps twice as many, and which of the two took the
-difference has not been measured:
+``flow-f88f7a6`` misses them in every domain at SS, by 253 ps on
+``clk_core``, 39 ps on ``clk_div2`` and 101 ps on ``clk_div4``. Its core skew
+(178.3 ps at SS, 145.8 ps at FF), the ``clk_div4`` skew at SS (105.4 ps), three
+crossing pairs at SS and one at FF exceed 80 ps. The core tree is padded to
+follow the divided trees: at the tree stage it was built to a mean of 365.8
+ps at SS on the placement estimate and padded to 457.7 ps, against 495.9 ps
+on ``clk_div4`` (the run's record). The tree of ``eco-6f16810`` missed by 182
+ps on ``clk_core`` with 140.3 ps of core skew. Since then the tree builder's
+nets are on the default rule and the straps are twice as many, and which of
+the two added to the difference has not been measured:
 
-.. include:: ../runs/clock-table-flow-ba38c4d.rst
+.. include:: ../runs/clock-table-flow-f88f7a6.rst
 
 Port budgets and the neighbours' trees
 --------------------------------------
@@ -147,19 +158,19 @@ Sign-off measures the mean at each corner over the port registers, and that is
 the tree latency, from the chip clock at our ``clk_core`` pin, that our
 budgets assume of the neighbours:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin arrivals
    :end-before: .. end arrivals
 
 The clock table, which takes the midpoint of early and late arrivals without
-derates, reads 20 ps less on ``clk_core`` (419.6 against 440.0 ps at SS) and 3
-to 9 ps less on the divided clocks. We have not traced the difference, and
-the budgets use sign-off's figure.
+derates, reads 19.6 ps less on ``clk_core`` (466.7 against 486.3 ps at SS),
+2.8 ps less on ``clk_div2`` and 12.7 ps less on ``clk_div4``. We have not
+traced the difference, and the budgets use sign-off's figure.
 
 The worst slack at each port group in func mode, from the sign-off timing
 reports (ps):
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin port slack
    :end-before: .. end port slack
 
@@ -168,8 +179,8 @@ an input of the group, or ends at an output of it. Where a dash stands, every
 endpoint reached from the group has a worse path from inside the block, so the
 port's own path has at least that endpoint's slack and is not listed.
 
-Our port means are 90 ps (``clk_core``) and 79 ps (``clk_div4``) above the
-insertion delay targets, while ``clk_div2`` is 6 ps under its target. If the
+At SS our port means are 136.3 ps (``clk_core``), 62.6 ps (``clk_div4``) and
+23.3 ps (``clk_div2``) above the insertion delay targets. If the
 neighbours build their trees to the targets, 350 ps to core sinks and 420 ps
 to divided sinks, their port registers are clocked earlier than our budgets
 assume by the shift d = (our port mean) - (target). An earlier neighbour
@@ -177,15 +188,15 @@ launches its data d earlier, so an input gains d of setup slack and loses d of
 hold slack. It also captures d earlier, so an output loses d of setup slack and
 gains d of hold slack. Shifting the sign-off figures at SS this way gives:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin neighbours
    :end-before: .. end neighbours
 
-For example, the decoder inputs hold by 7.2 ps at SS against a neighbour at
-499.4 ps. A neighbour at 420 ps launches 79.4 ps earlier, and the same path
-misses hold by 72.2 ps. With the neighbours at the targets, hold at the
-decoder inputs (-72.2 ps), the command inputs (-46.3 ps) and ``div_sync``
-(-18.0 ps) fails, while every setup figure keeps at least 130 ps. These
+For example, the decoder inputs hold by 8.0 ps at SS against a neighbour at
+482.6 ps. A neighbour at 420 ps launches 62.6 ps earlier, and the same path
+misses hold by 54.6 ps. With the neighbours at the targets, hold at the
+decoder inputs (-54.6 ps), the command inputs (-68.2 ps) and ``div_sync``
+(-119.4 ps) fails, while every setup figure keeps at least 162 ps. These
 figures keep everything else of sign-off, including the 5% derate that it
 puts on the outside register's clock arrival.
 
@@ -196,25 +207,23 @@ once under the project's SDC and once with each budget of ``clk_core``,
 of a reference register (``set_input_delay`` of budget plus latency, with
 ``-source_latency_included``), and takes each port's own worst slack:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin neighbours timed
    :end-before: .. end neighbours timed
 
 Here the neighbour's clock is a plain number with no derate, and hold reads
-30 to 35 ps better than the shifted sign-off figures (-37.3 ps at the decoder
-inputs, -14.7 ps at the command inputs, +10.2 ps at ``div_sync``). The SDC
-columns differ from sign-off by up to 19 ps (the host and completion
-outputs). A session with one corner picks other reference registers than
-sign-off, which picks them over three corners, and we have not traced the
-rest of the difference. The SDC columns also fill the dashes of the sign-off
-table (``host_ready`` setup 286.0 ps, ``cpl_ready`` 728.6 ps). Either way,
-hold at the decoder and command inputs fails with the neighbours at the
-targets.
+32 to 35 ps better than the shifted sign-off figures (-19.7 ps at the decoder
+inputs, -35.6 ps at the command inputs, -86.9 ps at ``div_sync``), while
+every setup figure keeps at least 138 ps. The SDC columns equal sign-off's
+figures at SS, and they also fill the dashes of the sign-off table
+(``host_ready`` setup 184.3 ps, ``cpl_ready`` 713.0 ps). Either way, hold at
+the decoder inputs, the command inputs and ``div_sync`` fails with the
+neighbours at the targets.
 
-At FF the decoder inputs already miss hold by 4.2 ps against a neighbour at
-our own mean, so a neighbour that is earlier than 306.5 ps at FF adds to that
-miss. The specification gives no FF target for the neighbours, so no FF
-figure is derived.
+At FF the decoder inputs hold by only 4.9 ps against a neighbour at our own
+mean (297.4 ps), so a neighbour that is earlier than 292.5 ps at FF misses
+hold there. The specification gives no FF target for the neighbours, so no
+FF figure is derived.
 
 Until our tree meets its targets, the neighbours must build their port
 registers' trees to sign-off's port means of our block (the first table of
@@ -227,13 +236,14 @@ Divider sync
 ``div_sync`` is a ``clk_core`` input with the 400 ps budget of the command
 port. A pulse sampled high at core edge k makes ``div_phase`` 0 in the cycle
 from edge k+1, and from that edge on both divided clocks follow the aligned
-waveform. The timing at the port, from sign-off of ``flow-ba38c4d``:
+waveform. The timing at the port, from sign-off of ``flow-f88f7a6``:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin sync
    :end-before: .. end sync
 
-With the neighbours' trees at 350 ps its hold at SS reads -18.0 ps (previous
+With the neighbours' trees at 350 ps its hold at SS reads -119.4 ps shifted
+from sign-off, or -86.9 ps timed with the neighbour's latency (previous
 section).
 
 A divided clock that is high at edge k+1 stays high, so its first rising edge
@@ -370,7 +380,8 @@ made from them, are of the earlier RTL. Its interface gave the pool a window
 rule instead: chunk i of a command may start only after every chunk of that
 command up to i-3 has been delivered in full. A top-level simulation with the
 earlier views should keep that rule, which is the one their verification
-assumed.
+assumed. The views of ``flow-f88f7a6`` (Hand-off views below) are of the RTL
+that this section describes.
 
 Command source
 ~~~~~~~~~~~~~~
@@ -416,13 +427,13 @@ The SDC bounds each crossing in both directions, and each reset port, with
 ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, so
 a crossing bit settles within one core period and a synchronizer never samples
 a mix of old and new held data. No clock group is used, so the top must not
-cut these paths either. Sign-off's crossings check of ``flow-ba38c4d``
-passes (6 of 6 items); in ``eco-6f16810`` it counted 3,388 crossings: the reset synchronizers (2 crossings), the ring request
-and acknowledge synchronizers (2), 3,383 bits of held data and one crossing
-listed as other. The worst slack under the bound, from the sign-off timing
-reports:
+cut these paths either. Sign-off's crossings check of ``flow-f88f7a6``
+passes (6 of 6 items) and counts 3,388 crossings: the reset synchronizers
+(2 crossings), the ring request and acknowledge synchronizers (2), 3,383 bits
+of held data and one crossing listed as other. The worst slack under the
+bound, from the sign-off timing reports:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin ring
    :end-before: .. end ring
 
@@ -437,17 +448,18 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1. The ``clk_core`` port then
 carries the scan clock at 100 MHz, the divided and ring clock roots are
 switched to it, and the reset ports replace their synchronizers. There are
 24 chains, each within one clock domain and balanced within it. The chains of
-``flow-ba38c4d`` (its ``scan_chains.txt``):
+``flow-f88f7a6`` (its ``scan_chains.txt``):
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin scan
    :end-before: .. end scan
 
-Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes 908 shift
-cycles, 9.08 us at 100 MHz. In the core control document's trial synthesis the
-redesigned core has 6,748 flops against 5,974 in the RTL of these runs, so the
-core chains will grow. Chains 0 to 11 and the two control pins are on the east
-edge below the chunk-buffer row, chains 12 to 23 above it.
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes 938 shift
+cycles, 9.38 us at 100 MHz. The chains of ``eco-6f16810``, on the earlier
+RTL, held 774 flops fewer and took 908 cycles, the growth that the trial
+synthesis of the redesigned core gave (Core control, Timing). Chains 0 to 11
+and the two control pins are on the east edge below the chunk-buffer row,
+chains 12 to 23 above it.
 
 The tester drives and samples every port with the scan clock, the resets
 included, with 3000 ps of input and output delay each way
@@ -460,15 +472,19 @@ measured, so the test program should leave at least one scan clock period
 between a change of ``scan_en`` and the next clock edge. Sign-off in shift
 mode:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin shift
    :end-before: .. end shift
 
-The hold misses of ``flow-ba38c4d`` are its open items: hold after routing in
-both modes at every corner, most on scan shift paths and the chunk-buffer
-write data, which the tree stage's repair on placement parasitics did not
-foresee, and ``scan_out[14]``, whose chain ends on the ``clk_div2`` divider
-flop. A hold repair on the routed database is not built yet.
+The shift hold misses of ``flow-f88f7a6`` are open items: 13 endpoints at SS,
+43 at TT and 342 at FF, mostly from the ``scan_in`` ports into scan inputs,
+and the output hold of ``scan_out[14]``, whose chain ends on the ``clk_div4``
+divider flop. The tree stage's shift repair reads its constraints before the
+wires have parasitics, and in shift the divided trees skip the divider flop
+and run ahead of the core tree (the run's record). In func, hold is met at
+SS and TT and misses by 12.3 ps at 36 endpoints at FF. Hold is repaired at
+the tree stage and, in func, after global route. No repair runs on the
+routed database.
 
 Static IR drop
 --------------
@@ -480,15 +496,16 @@ context macro, which would leave 1% to the controller. Sign-off's ``ir``
 check solves the block's grid with ideal supplies on the M9 pin shapes and
 the per-instance power of the workload run:
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin ir
    :end-before: .. end ir
 
-So the controller's grid may add up to 0.90 points on ``VDD`` and 0.79
-points on ``VSS`` between the bumps and our M9 pins, a little under the 1 point the
-plan left it. The block's grid meets its own 1% target on neither rail
-(1.10% and 1.21%) at the workload's power (100.1 mW), which is above what the
-grid was sized for. The straps are 0.8 um wide at 5.4 um pitch for each net
+So the controller's grid may add up to 0.82 points on ``VDD``, under the 1
+point the plan left it, and 1.06 points on ``VSS``, between the bumps and our
+M9 pins. The block's grid meets its own 1% target on ``VSS`` (0.94%) but not
+on ``VDD`` (1.18%) at the workload's power (103.4 mW), which is above what
+the grid was sized for. In ``flow-ba38c4d`` the drops were 1.10% on ``VDD``
+and 1.21% on ``VSS``. The straps are 0.8 um wide at 5.4 um pitch for each net
 from 441e8fc; with 1.6 um straps at 10.8 um pitch and one-cut stacks,
 ``flow-67db4bc`` had 2.27% on ``VSS``. The macro power rests on the kit's
 typical-only SRAM models, so these drops are estimates.
@@ -496,10 +513,10 @@ typical-only SRAM models, so these drops are estimates.
 Power
 -----
 
-Sign-off's ``power`` check of ``flow-ba38c4d``, in func mode at TT with the
+Sign-off's ``power`` check of ``flow-f88f7a6``, in func mode at TT with the
 activity of the testbench's sustained workload run (every pin annotated):
 
-.. include:: ../runs/integration-figures-flow-ba38c4d.rst
+.. include:: ../runs/integration-figures-flow-f88f7a6.rst
    :start-after: .. begin power
    :end-before: .. end power
 
@@ -519,8 +536,6 @@ Not measured
   root's source latency was allowed for. That spread, a few ps, is not
   allowed for here.
 - The timing of ``scan_en`` and of the capture cycle.
-- Any figure of the new RTL. The next whole run gives them, and regenerating
-  the two included files updates this page.
 
 Hand-off views
 --------------
@@ -549,7 +564,8 @@ sha256 of the database, for the release record to quote.
    * - timing models, func mode
      - ``lib/mebsuta_cra_{SS,TT,FF}.lib``
      - OpenSTA's ``write_timing_model`` on the routed database with its
-       SPEF, one OpenROAD session for each corner
+       SPEF, one OpenROAD session for each corner with that corner's
+       libraries alone
    * - netlists
      - ``mebsuta_cra.v``, ``mebsuta_cra.phys.v``
      - ``write_verilog`` from the database, without and with taps, fillers,
@@ -570,10 +586,10 @@ corner. An input delay holds the budget plus the register's late arrival
 (``-max``) or early arrival (``-min``) from the ``clk_core`` pin, with
 ``-source_latency_included`` so that a divided clock's latency is not added
 twice, and an output delay holds the budget less it. For example
-``dec_data[5]`` at SS reads ``-max 2332.81`` for the 1.8 ns budget on
-``clk_div4``. In func, ``scan_out`` keeps its plain budget, because its only
-timed path is the ring chain's end under the crossing bound that ignores
-clock latency.
+``dec_data[5]`` at SS reads ``-max 2317.47`` in ``flow-f88f7a6`` for the
+1.8 ns budget on ``clk_div4``. In func, ``scan_out`` keeps its plain budget,
+because its only timed path is the ring chain's end under the crossing bound
+that ignores clock latency.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 are one extraction. The platform gives no metal fill rules, so the GDS has no
@@ -609,6 +625,10 @@ Checks
      - each port's worst slack within 10 ps, with every input launched and
        every output captured at its clock port with no budget, from an
        ideal driver and into 10 fF
+   * - operating point
+     - ``flow/handoff/liberty_filter.py``, as it writes each model
+     - the model's nominal voltage, temperature and process equal to those
+       of a cell library of its corner
 
 The model check leaves out what a Liberty model cannot carry. Its arcs hold
 no clock uncertainty and no OCV derate (OpenSTA's model writer leaves the
@@ -619,15 +639,25 @@ shown but not judged. A test (``tests/test_handoff.py``) runs the port check
 on a small block in ``tests/cases/handoff_ports`` and sees it fail on an
 abstract without a pin and on one of another size.
 
-Run on the database of flow-6e3c803
+Each model is written in a session that reads its own corner's libraries
+alone. With two corners loaded, OpenSTA links the cells of the library read
+last, and the model writer takes its header from the one read first, so a
+model can carry one corner's delays under another corner's voltage and
+temperature. The model check finds the first, because its netlist side reads
+one corner, and the operating point check finds the second. Both were shown
+on models of FF written with the SS libraries loaded too (run
+``handoff-flow-f88f7a6``).
+
+Run on the database of flow-f88f7a6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -j3 handoff HANDOFF_FROM=<build folder of flow-6e3c803>`` at commit
-13c29da, from an empty ``build/handoff``, built every view and passed every
-check in 7 min 29 s, with three sessions side by side, one thread and at most
-2.0 GB each. A corner's SDC session took 56 to 81 s, its model session about
-2 min, the netlist's timing in OpenSTA about 50 s and each SDC check about
-1 min. The views session took 19 s and the port check 9 s.
+``make -j3 handoff HANDOFF_FROM=<build folder of flow-f88f7a6>`` at commit
+e1f5312, from an empty ``build/handoff``, built every view and passed every
+check in 7 min 50 s, with three sessions side by side, one thread and at most
+2.2 GB each. A corner's SDC session took 65 to 90 s, its model session about
+2 min, the netlist's timing in OpenSTA about 47 s and each SDC check about
+1 min. The views session took 26 s and the port check 8 s. The record of
+run ``handoff-flow-f88f7a6`` gives the sha256 of every view.
 
 .. list-table::
    :header-rows: 1
@@ -635,26 +665,27 @@ check in 7 min 29 s, with three sessions side by side, one thread and at most
    * - view
      - size (bytes)
    * - ``mebsuta_cra.gds``
-     - 133,603,422
+     - 189,862,192
    * - ``mebsuta_cra.lef``
-     - 3,399,317
+     - 6,535,070
    * - ``mebsuta_cra.v`` (the run's ``6_final.v`` byte for byte)
-     - 12,029,073
+     - 14,261,347
    * - ``mebsuta_cra.phys.v``
-     - 24,084,699
+     - 27,173,927
    * - ``lib/mebsuta_cra_SS.lib``, ``_TT``, ``_FF``
-     - 1,445,699, 1,443,822, 1,443,081
+     - 1,445,671, 1,443,753, 1,443,012
    * - ``spef/mebsuta_cra_*.spef``, each
-     - 178,512,844
+     - 235,880,317
    * - ``sdc/mebsuta_cra.func_*.sdc``, ``shift_*``, each
-     - about 716,300 and 715,349
+     - 716,322 to 716,331 and 715,349
 
-The abstract is 265.572 x 178.47 um like the die, with 2,006 signal pins
+The abstract is 267.192 x 179.55 um like the die, with 2,006 signal pins
 and the two supply pins, as in each model and the netlist. The netlist with
-physical cells holds the database's 232,487 instances, and the GDS the same
-instances of 95 masters, with 1,174,427 via cells. The standalone SDC files
+physical cells holds the database's 257,962 instances, and the GDS the same
+instances of 165 masters, with 1,589,335 via cells. The standalone SDC files
 matched the project's within 0.005 ps at all 2,008 ports of each mode and
-corner.
+corner. The models are at 0.63 V and 100 C (SS), 0.70 V and 25 C (TT), and
+0.77 V and 0 C (FF), as the kit's cell libraries of each corner.
 
 Model against netlist, largest difference at one port in ps:
 
@@ -667,23 +698,25 @@ Model against netlist, largest difference at one port in ps:
      - output hold, not judged
    * - SS
      - 0.0
-     - 5.6 (``host_data``)
-     - 160.4 (``dec_ready``)
+     - 5.2 (``cpl_valid``)
+     - 167.0 (``dec_ready``)
    * - TT
      - 0.0
-     - 6.2 (``cpl_valid``)
-     - 113.9 (``dec_ready``)
+     - 5.5 (``cpl_valid``)
+     - 116.2 (``dec_ready``)
    * - FF
      - 0.0
-     - 7.5 (``cpl_valid``)
-     - 90.4 (``dec_ready``)
+     - 6.8 (``cpl_valid``)
+     - 92.4 (``dec_ready``)
 
 At the outputs the model gave the larger slack, so its clock-to-output is
-short by up to 7.5 ps. A tolerance of 5 ps, the first one tried, failed three
-or four ports at each corner. Output hold reads up to 160 ps better in the
-model than in the netlist, because the early path of an output can be much
-shorter than its late one (``dec_ready`` and ``host_valid`` are gated by the
-asynchronously asserted reset).
+short by up to 6.8 ps. On the final database of ``flow-6e3c803``, the first
+that the hand-off was run on (at 13c29da), it was short by up to 7.5 ps, and
+a tolerance of 5 ps, the first one tried, failed three or four ports at each
+corner. Output hold reads up to 167 ps better in the model than in the
+netlist, because the early path of an output can be much shorter than its
+late one (``dec_ready`` and ``host_valid`` are gated by the asynchronously
+asserted reset).
 
 Using the models at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,12 +731,16 @@ Using the models at the top
   capturing end for the block's inputs and at the launching end for its
   outputs.
 - Apply the top's OCV derate and uncertainty to the model's arcs, since the
-  models hold neither. In a trial on the same database the sign-off's 5%
-  derates made the command port's input requirements about 40 ps (setup) and
-  30 ps (hold) tighter at SS than the underated model.
+  models hold neither. In a trial on the database of ``flow-6e3c803`` the
+  sign-off's 5% derates made the command port's input requirements about
+  40 ps (setup) and 30 ps (hold) tighter at SS than the model without
+  derates.
 - Take hold at the block's outputs from the netlist with its SPEF, or allow
   the figures of the table above.
 - Carry the block's exceptions for ``rst_n``, ``rst_ring_n`` and the scan
   ports, which the models do not hold.
-- The database of flow-6e3c803 is not signed off, so these
-  views carry its setup and hold misses.
+- The database of ``flow-f88f7a6`` is not signed off, so these views carry
+  its misses: hold in func at FF (-12.3 ps at 36 endpoints) and in shift,
+  the clock tree's insertion delay, skew and slew, and the router's 619
+  markers beneath decoder ports 3, 6 and 7, where drc finds 86 markers in
+  the windows it drew and lvs 59 shorts. The GDS holds those shorts.

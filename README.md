@@ -64,14 +64,12 @@ new admission, the testbench with its mutants and coverage, the divider sync
 simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
 flow from RTL to GDS, the route ECO that keeps the router's patches and
 closes setup with SLVT swaps guarded for hold, and `make handoff`, whose
-views of ``flow-6e3c803``'s database all read back (integration notes,
-Hand-off views; not yet run on ``flow-ba38c4d`` or ``flow-f88f7a6``).
+views of ``flow-f88f7a6``'s database all read back (integration notes,
+Hand-off views, and run ``handoff-flow-f88f7a6``).
 ``flow-ba38c4d`` closed the static drop, the drc markers of the grid and the
 4 KB drain in sign-off; ``flow-f88f7a6`` closes setup in every mode and
 corner, func hold at SS and TT, and 2,171 of the 2,199 TT clock slew pins.
-The integration notes still use the clock table and figures of
-``flow-ba38c4d``; the clock table of ``flow-f88f7a6`` is
-``runs/clock-table-flow-f88f7a6.rst``.
+The integration notes use the clock table and figures of ``flow-f88f7a6``.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
