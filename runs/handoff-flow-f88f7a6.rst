@@ -201,17 +201,18 @@ through the check:
 So OpenSTA links the cells of the library read last, and the model writer
 takes the header from the one read first. The model check compares delays
 only, and the port check reads pins, so at beed11a a fast model under the
-slow header would have been handed off with 0.63 V in its ``voltage_map``. ``liberty_filter.py`` was
-given the corner and did not use it. From e1f5312 it compares the model's
-``nom_voltage``, ``nom_temperature`` and ``nom_process`` with the first cell
-library of the corner, and the target fails on a difference. On the second
-trial model it stops with::
+slow header would have been handed off with 0.63 V in its ``voltage_map``.
+``liberty_filter.py`` was given the corner and did not use it. From e1f5312
+it compares the model's ``nom_voltage``, ``nom_temperature`` and
+``nom_process`` with the first cell library of the corner, and the target
+fails on a difference. On the trial model with SS read first it stops
+with::
 
     liberty_filter: the model's nom_voltage is 0.63, 0.77 in the corner's cells (.../asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz)
 
-The third trial fails the model check, for example at ``dec_data``
-(1139.8 ps of setup slack in the netlist, 1216.7 ps in the model) and
-``host_data`` (606.8 and 350.4 ps). A test on a short model now covers the
+The trial model with FF read first fails the model check, for example at
+``dec_data`` (1139.8 ps of setup slack in the netlist, 1216.7 ps in the
+model) and ``host_data`` (606.8 and 350.4 ps). A test on a short model now covers the
 operating point check, and it failed on the filter of beed11a.
 
 The hold guard of the route ECO found that a port load set after the SPEF
