@@ -95,13 +95,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _LVT_,_SLVT_,$(BC_NLDM_LIB_
 # ended with 121,126 cells and setup at -177.5 ps at SS (42603e9).
 export HOLD_SLACK_MARGIN = 15
 # Hold delay cells: the kit's hold buffer, which the platform's don't-use
-# list leaves out with every other xp67 cell. The hold sessions (hold_repair.tcl,
-# grt_hold.tcl) allow it alone. With BUFx2 (11 ps at FF) the func FF session
-# of flow-f88f7a6's tree inserted 13,688 buffers, 424 and 533 of them in the
-# pin rows beneath decoder ports 3 and 6/7 (x 110-132 and 198-222 um, y 0-15),
-# where the router left 601 of its 619 markers; with HB4xp67 (29 ps, 1.4
-# times the area) the same session inserted 9,918, and 275 and 330 there
-# (run hb-f88f7a6, runs/hold-cells.rst).
+# list leaves out with every other xp67 cell. With BUFx2 (11 ps at FF) the
+# func FF session of flow-f88f7a6's tree inserted 13,688 buffers, 424 and
+# 533 of them in the pin rows beneath decoder ports 3 and 6/7 (x 110-132 and
+# 198-222 um, y 0-15), where the router left 601 of its 619 markers; with
+# HB4xp67 (29 ps, 1.4 times the area) the same session inserted 9,918, and
+# 275 and 330 there (run hb-f88f7a6, runs/hold-cells.rst). Taken on every
+# path, it cost setup at SS, where its delay is 2.5 times that of BUFx2:
+# flow-f359a1d came out of global route at -199.1 ps, and -299.0 ps after
+# the hold repair there, on the chunk-buffer write data, and -139.1 ps after
+# the threshold swaps, though its router ended at 15 markers. Only the tree
+# stage's first pass, on the decoder ports' paths alone (hold_repair.tcl,
+# CRA_HOLD_SCOPE=decoder), takes it; the other passes take BUFx2. On
+# flow-f359a1d's placement (trial sc-f359a1d) that pass inserted 1,044 hold
+# buffers and left setup at SS as it was (-66.5 ps), global route came out
+# at -146.0 ps, and the hold repair after it met hold at FF on global route
+# parasitics with setup unchanged (runs/hold-cells.rst).
 export CRA_HOLD_CELLS = */HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 # Slew is repaired on estimated and global-route parasitics, and the routed

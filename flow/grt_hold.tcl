@@ -33,8 +33,6 @@ if { $mode == "shift" } {
   load_design 5_1_grt.odb 5_1_grt.sdc
 }
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold delay comes from the kit's hold buffer (config.mk, CRA_HOLD_CELLS).
-unset_dont_use [get_lib_cells $::env(CRA_HOLD_CELLS)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 # The port budgets follow the registers' mean clock arrival, which the SDC

@@ -7,7 +7,7 @@
 # ask for. SS has hold misses of its own: the port budgets follow each
 # corner's mean tree latency, and the registers later than the mean miss by
 # up to 100 ps there (global route of the trial, cts-trial-c93cb7b).
-# The func FF pass reads 4_1_cts.odb and every later pass 4_cts.odb, which
+# The decoder port pass (below) reads 4_1_cts.odb and every later pass 4_cts.odb, which
 # each writes. The func passes take the constraints of the tree step
 # (4_cts.sdc), which the later stages read too.
 #
@@ -20,6 +20,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
+# CRA_HOLD_SCOPE=decoder: the first func pass at FF, on the decoder ports' paths alone
+set scope [expr { [info exists ::env(CRA_HOLD_SCOPE)] ? $::env(CRA_HOLD_SCOPE) : "all" }]
+if { $scope == "decoder" && ($mode != "func" || $::env(CRA_CORNER) != "fast") } {
+  utl::error FLW 910 "hold_repair: the decoder port pass is a func pass at FF"
+}
 if { $mode == "shift" } {
   # The tester's port delays follow the registers' mean clock arrival only
   # when the constraints are read with the tree built; otherwise they are
@@ -28,11 +33,30 @@ if { $mode == "shift" } {
   file copy -force $::env(CRA_SHIFT_SDC) $::env(RESULTS_DIR)/4_cts_shift.sdc
   load_design 4_cts.odb 4_cts_shift.sdc
 } else {
-  load_design [expr { $::env(CRA_CORNER) == "fast" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
+  load_design [expr { $scope == "decoder" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
 }
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold delay comes from the kit's hold buffer (config.mk, CRA_HOLD_CELLS).
-unset_dont_use [get_lib_cells $::env(CRA_HOLD_CELLS)]
+if { $scope == "decoder" } {
+  # The decoder port pass: hold is timed from the decoder inputs alone, and
+  # the delay comes from the kit's hold buffer (config.mk, CRA_HOLD_CELLS).
+  # Those ports' paths have over 1 ns of setup slack at SS, so the hold
+  # buffer's 2.5 times larger delay there costs nothing, while the paths
+  # inside, timed at FF alone, would take it out of SS setup.
+  unset_dont_use [get_lib_cells $::env(CRA_HOLD_CELLS)]
+  set_false_path -hold -from [all_registers -clock_pins]
+  set macro_clocks [get_pins -quiet -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name == clk"]
+  if { [llength $macro_clocks] != 9 } {
+    utl::error FLW 911 "hold_repair: [llength $macro_clocks] SRAM clock pins found, 9 expected"
+  }
+  set_false_path -hold -from $macro_clocks
+  set other_inputs {}
+  foreach port [all_inputs] {
+    if { ![string match dec_* [get_full_name $port]] } {
+      lappend other_inputs $port
+    }
+  }
+  set_false_path -hold -from $other_inputs
+}
 # the tree's wires, as cts_prepare.tcl estimates them
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -56,7 +80,7 @@ proc corner_summary { title } {
     [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
 }
 
-set file $::env(REPORTS_DIR)/timing_cts_hold_$::env(CRA_CORNER)[expr { $mode == "shift" ? "_shift" : "" }].rpt
+set file $::env(REPORTS_DIR)/timing_cts_hold_$::env(CRA_CORNER)[expr { $mode == "shift" ? "_shift" : "" }][expr { $scope == "decoder" ? "_decoder" : "" }].rpt
 set report [open $file w]
 puts $report [corner_summary "before hold repair"]
 # With the chains stitched, every scan input is a hold endpoint, and the

@@ -22,7 +22,7 @@ unset CORNERS
 threads=$(sed -n 's/^export NUM_CORES = //p' "$(dirname "$0")/config.mk")
 [ -n "$threads" ] || { echo "one_corner.sh: no NUM_CORES in config.mk"; exit 2; }
 mkdir -p "$LOG_DIR"
-# shift sessions keep a log of their own beside the func one
-log="$LOG_DIR/$(basename "$script" .tcl)_$corner${CRA_MODE:+_$CRA_MODE}.log"
+# shift sessions and the decoder port pass keep logs of their own
+log="$LOG_DIR/$(basename "$script" .tcl)_$corner${CRA_MODE:+_$CRA_MODE}${CRA_HOLD_SCOPE:+_$CRA_HOLD_SCOPE}.log"
 openroad -exit -no_init -threads "$threads" "$script" 2>&1 | tee "$log"
 exit "${PIPESTATUS[0]}"
