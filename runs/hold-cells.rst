@@ -86,3 +86,66 @@ load and slew against 11.0 ps for BUFx2, at 0.102 against 0.073 um2 (the
 kit's FF Liberty). The platform's don't-use list leaves out every xp67 cell;
 the flow allows HB4xp67 in its hold sessions only (``CRA_HOLD_CELLS``,
 f359a1d). Whether the rows then route is measured by the next whole run.
+
+The whole run ``flow-f359a1d`` took HB4xp67 in every hold session. Its
+router ended at 15 markers (619 in ``flow-f88f7a6``), but setup at SS came
+out of global route at -199.1 ps (-154.3 ps), and -299.0 ps after the hold
+sessions there, whose FF pass put hold buffers on the chunk-buffer write
+data (``u_buffer.u_bank_0_high.u_macro/wd_in[70]``): timed at FF alone, the
+repair does not see that the cell's delay at SS is 2.5 times that of BUFx2.
+The threshold swaps left -139.1 ps (record ``flow-f359a1d.rst``).
+
+Decoder port pass (trial sc-f359a1d)
+------------------------------------
+
+The flow of 99e5579 on the placement of ``flow-f359a1d`` (same placed
+database), tree stage and global route, in a folder of its own with six
+threads: a first func pass at FF times hold from the decoder inputs alone
+(``set_false_path -hold`` from every register clock pin, the nine SRAM
+clock pins and the other inputs) and takes HB4xp67; the other passes take
+BUFx2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold WNS before, after
+     - cells inserted
+     - setup WNS at SS
+   * - decoder pass, func FF
+     - -34.4, 0.0 ps (853 endpoints)
+     - 1,044 HB4xp67
+     - 
+   * - func FF
+     - -189.2, -168.2 ps (the divider phase flop)
+     - 6,385 BUFx2
+     - 
+   * - func SS
+     - -259.7, 0.0 ps
+     - 
+     - -66.5 ps, as in ``flow-f88f7a6``
+   * - shift FF, SS
+     - -29.1, 0.0 ps; met
+     - 544; 71
+     - 
+   * - global route
+     - 
+     - 
+     - -146.0 ps, TNS -43.4 ns (-154.3 ps, -88.0 ns in ``flow-f88f7a6``;
+       -199.1 ps in ``flow-f359a1d``)
+   * - hold after global route, func FF
+     - -53.9, 0.0 ps
+     - 5,452 BUFx2
+     - -146.0 ps, unchanged
+
+The report of the decoder pass lists clk_div4 endpoints alone, the worst of
+them ``word_data`` registers of the ports from ``dec_data`` inputs. Cell
+area in the box x 198 to 222 um, y 0 to 15 um after global route: 259.7 um2
+with 569 hold cells (177 HB4xp67), against 280.7 um2 and 927 in
+``flow-f88f7a6``.
+
+The pass's two guards were seen to fail: run in shift mode it stops with
+``[ERROR FLW-0910] hold_repair: the decoder port pass is a func pass at FF``,
+and with the SRAM instance pattern changed to a name that matches nothing
+(a copy of the script) with ``[ERROR FLW-0911] hold_repair: 0 SRAM clock
+pins found, 9 expected``.
