@@ -358,3 +358,43 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``hb-f88f7a6`` (`record <hold-cells.rst>`_)
+     - 5edb15b
+     - the tree stage's func FF hold pass on ``flow-f88f7a6``'s tree,
+       BUFx2 against HB4xp67, no database written
+     -
+     -
+     - -168.2 (BUFx2), -115.9 (HB4xp67), func FF
+     -
+     -
+     -
+   * - ``eco4-f88f7a6`` (`record <route-eco-trial-f88f7a6.rst>`_)
+     - beed11a
+     - route ECO with rerouting, four threads, on ``flow-f88f7a6``'s
+       routed database: stopped in its first pass (DRT-1231)
+     -
+     -
+     -
+     -
+     - 619 before
+     -
+   * - ``flow-f359a1d`` (`record <flow-f359a1d.rst>`_)
+     - f359a1d
+     - ``make signoff`` from an empty build folder: GDS, whole sign-off
+       and own checks; HB4xp67 in every hold session
+     - -139.1 (sign-off, func SS)
+     - -11.4
+     - -9.5 (func FF); -61.7 (shift SS); -127.3 (``scan_out[14]``, shift SS)
+     - 0
+     - 15 after pass 6 (router); drc 2, lvs 3 shorts
+     - 15,850
+   * - ``sc-f359a1d`` (`record <hold-cells.rst>`_)
+     - 99e5579
+     - tree stage and global route on ``flow-f359a1d``'s placement, six
+       threads: HB4xp67 on the decoder inputs' paths alone
+     - -146.0 (global route parasitics)
+     - -43.7
+     - 0.0 (func FF, global route parasitics)
+     -
+     -
+     -

@@ -4,7 +4,7 @@ Violation classes
 One row for each class of sign-off miss, with its count and worst figure in
 the latest run that had it, the cause as the reports show it, the fix and
 the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
-``flow-ba38c4d`` and ``flow-f88f7a6`` are whole runs from an empty build folder. ``eco-6f16810``
+``flow-ba38c4d``, ``flow-f88f7a6`` and ``flow-f359a1d`` are whole runs from an empty build folder. ``eco-6f16810``
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``
 (see the records).
 
@@ -144,9 +144,32 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        table misses; clk_core port skew 58.2 ps at SS against 50
    * - router markers at the south pin rows (routing, drc, lvs)
      - 619 markers, 86 drc markers, 59 shorts (``flow-f88f7a6``)
-     - the pin rows beneath decoder ports 3, 6 and 7 took the hold buffers
-       of the repair after global route and 69 input port buffers resized
-       to BUFx6f; 1 marker on the same placement in ``flow-ba38c4d``
-     - not found yet: a keep-out band along the pin edges, or the port
-       buffers back to BUFx2, each to be measured at detailed route
+     - the pin rows beneath decoder ports 3, 6 and 7 went from 54% to 78%
+       cell area with 927 hold buffers, most of them on the decoder
+       inputs' paths, which need their delay (``hold-cells``)
+     - the kit's hold buffer HB4xp67 (29 ps at FF) in place of BUFx2
+       (f359a1d): 336 hold cells in the worst row after the tree stage
+       against 587
+     - ``flow-f359a1d``: 15 router markers, 2 drc markers (M6 bend at
+       139.1, 15.65 um), 4 shorts in the routing check and 3 in lvs; open
+   * - setup at SS from the hold buffer
+     - -139.1 ps after the swaps, 315 endpoints (``flow-f359a1d``)
+     - FF hold sessions time FF alone and put HB4xp67, whose delay at SS
+       is 2.5 times that of BUFx2, on chunk-buffer write data short of
+       setup at SS (global route -199.1 ps, -299.0 ps after its hold
+       sessions)
+     - HB4xp67 only in a first pass on the decoder inputs' paths, which
+       have over 1 ns of setup slack, BUFx2 elsewhere (99e5579)
+     - trial ``sc-f359a1d`` at global route: -146.0 ps before and after
+       its hold sessions (-154.3 ps in ``flow-f88f7a6``); open until a
+       whole run
+   * - output hold, shift
+     - 433 of 668 outputs at SS, worst ``scan_out[14]`` -127.3 ps; 586 at
+       FF (``flow-f359a1d``; 1 output in ``flow-f88f7a6``)
+     - in shift the divided domains' output registers launch ahead of the
+       clk_scan mean: at SS ``u_host_queue.host_data[5]`` takes its clock
+       at 323.9 ps against the reference register's 449.5 ps (345.7 and
+       422.4 ps in ``flow-f88f7a6``); why both moved by about 25 ps with
+       the same tree is not traced
+     - not found yet
      - open

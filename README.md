@@ -9,52 +9,53 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-f88f7a6.png)
+![Routed layout](runs/final-f359a1d.png)
 
-*Routed database of run ``flow-f88f7a6`` (the flow's routing view): the
+*Routed database of run ``flow-f359a1d`` (the flow's routing view): the
 eight chunk-buffer macros in one row of facing bank pairs across the middle;
-the crosses along the south edge are the router's 619 markers.*
+the crosses near the south edge are the router's 15 markers.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit f88f7a6 unless a row says otherwise. Run names are records in runs/.
-``flow-f88f7a6`` is the flow of commit f88f7a6 in one build folder begun
+commit f359a1d unless a row says otherwise. Run names are records in runs/.
+``flow-f359a1d`` is the flow of commit f359a1d in one build folder begun
 empty, through GDS, the whole sign-off and the project's own checks (its
-stages ran as the commits that changed them landed, and none of their
-inputs changed up to f88f7a6). ``flow-ba38c4d`` is the whole run before it,
-on the same placement, and ``gatesim-2373bf0`` sign-off's bench and
-gatesim checks on that run's final netlist with the bench of 2373bf0.
-``tree-leaves`` holds the tree variants and the hold trial (``gh``) behind
-this run's changes. "CI trial" is `make ci` on a clean clone with an empty
-home folder, as `.ci/run` runs it.
+later stages ran at commits that changed no stage input). ``flow-f88f7a6``
+is the whole run before it, on the same placement and tree, and
+``flow-ba38c4d`` the one before that; ``gatesim-2373bf0`` is sign-off's
+bench and gatesim checks on ``flow-ba38c4d``'s final netlist with the bench
+of 2373bf0. ``hold-cells`` holds the hold-cell trials behind
+``flow-f359a1d`` and behind the flow's current hold repair (99e5579), which
+no whole run has used yet. "CI trial" is `make ci` on a clean clone with an
+empty home folder, as `.ci/run` runs it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | met in every mode and corner, +2.1 ps worst at func SS, with 7,193 cells swapped to SLVT on the routed database | `flow-f88f7a6` |
+| clk_core period, SS | 1.0 ns | -139.1 ps at func SS (315 endpoints, chunk-buffer write data) after 8,741 SLVT swaps; met in every mode and corner, +2.1 ps, in `flow-f88f7a6` | `flow-f359a1d` |
 | sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `flow-ba38c4d` (bench); bench at 4ac6734 for seeds 2 to 6 |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `flow-ba38c4d` |
 | release latency | 14 core cycles | 12 core cycles | `flow-ba38c4d` |
-| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `flow-f88f7a6` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `flow-f88f7a6` |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `flow-f88f7a6` |
+| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `flow-f359a1d` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `flow-f359a1d` |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `flow-f359a1d` |
 | synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
 | scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-ba38c4d` |
-| SLVT share | at most 25% of cells | 6.36% of standard cells (own check) | `flow-f88f7a6` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 602.7 ps at most at SS, port mean 466.7 ps | clock table of `flow-f88f7a6` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 459.3, clk_div4 521.0 ps at most at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 178.3 ps (SS), 145.8 ps (FF); clk_div4 105.4 ps (SS) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 141.8 (SS) and 115.5 ps (FF), clk_div2 to clk_core 80.8 ps and clk_div4 to clk_core 101.9 ps at SS; clk_core to clk_div4 within 80 ps | the same |
-| clock slew at TT | 60 ps | 28 of 20,827 clock pins over, worst 123.8 ps (2,199 in `flow-ba38c4d`); clk_core port skew 58.2 ps at SS against 50 | `flow-f88f7a6` |
-| hold | met at every corner | func: SS and TT met, FF -12.3 ps (36 endpoints); shift: -61.0 ps SS, -40.5 ps TT, -34.0 ps FF; ``scan_out[14]`` output hold -112.1 ps SS | `flow-f88f7a6` |
-| signal slew | 320 ps at SS | 11 pins over, worst 329.5 ps | `flow-f88f7a6` |
-| static IR drop | 2% per rail (1% design target) | 1.18% on VDD, 0.94% on VSS | `flow-f88f7a6` |
-| power, func at the workload | | 103.4 mW at TT (typical-only SRAM models, an estimate) | `flow-f88f7a6` |
-| drc, lvs | pass | drc fails: 86 markers in the drawn windows, lvs fails: 59 shorts, all at the router's 619 markers along the south edge (both passed in `flow-ba38c4d`) | `flow-f88f7a6` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL: 22 checks pass (ir, power, gatesim, goals among them); drc and lvs fail; routing (619 router markers), slack (hold), clocks and electrical open | `flow-f88f7a6` |
+| SLVT share | at most 25% of cells | 8.43% of standard cells (own check) | `flow-f359a1d` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 649.0 ps at most at SS (602.7 in `flow-f88f7a6`) | clock table of `flow-f359a1d` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 434.2, clk_div4 522.3 ps at most at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 197.6 ps (SS), 165.9 ps (FF); clk_div4 117.3 ps (SS), 89.7 ps (FF) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 156.5 / 130.1 ps, clk_div2 to clk_core 113.4 / 80.5 ps, clk_div4 to clk_core 142.3 / 111.5 ps (SS / FF); clk_core to clk_div4 within 80 ps | the same |
+| clock slew at TT | 60 ps | 32 of 20,827 clock pins over, worst 183.0 ps (28 in `flow-f88f7a6`, 2,199 in `flow-ba38c4d`); clk_core port skew 61.8 ps at SS against 50 | `flow-f359a1d` |
+| hold | met at every corner | func: SS and TT met, FF -9.5 ps (18 endpoints); shift: -61.7 ps SS, -50.4 ps FF; output hold in shift at 433 of 668 outputs at SS, worst ``scan_out[14]`` -127.3 ps | `flow-f359a1d` |
+| signal slew | 320 ps at SS | 37 pins over, worst 524.1 ps (11 and 329.5 ps in `flow-f88f7a6`) | `flow-f359a1d` |
+| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 1.04% on VSS | `flow-f359a1d` |
+| power, func at the workload | | 102.4 mW at TT (typical-only SRAM models, an estimate) | `flow-f359a1d` |
+| drc, lvs | pass | drc: 2 markers (one M6 bend) in the drawn windows, lvs: 3 shorts, at the router's 15 markers near the south edge (86 and 59 at 619 markers in `flow-f88f7a6`; both passed in `flow-ba38c4d`) | `flow-f359a1d` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF OPEN: 22 checks pass (ir, power, gatesim, goals among them); routing (15 router markers), drc, lvs, slack (setup and hold), clocks and electrical open, each listed in `signoff/pending` | `flow-f359a1d` |
 
 ## Closed and open
 
@@ -67,30 +68,34 @@ closes setup with SLVT swaps guarded for hold, and `make handoff`, whose
 views of ``flow-f88f7a6``'s database all read back (integration notes,
 Hand-off views, and run ``handoff-flow-f88f7a6``).
 ``flow-ba38c4d`` closed the static drop, the drc markers of the grid and the
-4 KB drain in sign-off; ``flow-f88f7a6`` closes setup in every mode and
-corner, func hold at SS and TT, and 2,171 of the 2,199 TT clock slew pins.
-The integration notes use the clock table and figures of ``flow-f88f7a6``.
+4 KB drain in sign-off; ``flow-f88f7a6`` closed setup in every mode and
+corner and func hold at SS and TT; ``flow-f359a1d`` took the router from
+619 markers to 15 with the kit's hold buffer in the pin rows, at the cost of
+setup at SS. The integration notes use the clock table and figures of
+``flow-f88f7a6``.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- routing, drc and lvs: 619 router markers within 20 um of the south edge,
-  beneath decoder ports 3, 6 and 7, with the drc markers and lvs shorts at
-  them (``flow-ba38c4d`` on the same placement ended at 1 marker); the pin
-  rows there took the hold buffers of the new repair after global route
-  and 69 input port buffers resized to BUFx6f, and which of the two blocks
-  pin access is not measured;
-- hold: func closes but for 36 endpoints at FF (-12.3 ps) after the repair
-  on global route parasitics; shift misses by up to 61.0 ps at SS and
-  ``scan_out[14]`` by 112.1 ps, since the tree stage's shift repair reads
-  its constraints before the wires have parasitics and the divided trees
-  skip the divider flop in shift;
-- the clock tree: the clock table's 11 misses (the core tree is padded to
+- setup at SS: -139.1 ps in ``flow-f359a1d``, where the FF hold passes put
+  the hold buffer HB4xp67 (2.5 times BUFx2's delay at SS) on chunk-buffer
+  write data; the flow now takes it on the decoder inputs' paths alone
+  (99e5579), and the trial ``sc-f359a1d`` of that flow came out of global
+  route at -146.0 ps (-154.3 ps in ``flow-f88f7a6``, which the swaps
+  closed); no whole run has used it yet;
+- routing, drc and lvs: 15 router markers within 16 um of the south edge
+  (M6 against the supply stripes, 4 shorts), 2 drc markers, 3 lvs shorts;
+  the route ECO does not reroute (a four-thread trial stopped on DRT-1231);
+- hold: func FF -9.5 ps (18 endpoints); shift -61.7 ps at SS, mostly
+  ``scan_in`` ports into scan inputs; output hold in shift at 433 outputs,
+  worst ``scan_out[14]`` -127.3 ps behind the clk_div4 waveform flop (1
+  output in ``flow-f88f7a6``, the cause of the change not traced);
+- the clock tree: the clock table's 14 misses (the core tree is padded to
   follow the divided trees, which the plan of the specification, tried in
   eight attempts, did not bring under their targets without widening the
-  crossings); 28 clock pins over 60 ps at TT (2,199 before the leaf split)
-  and clk_core port skew 58.2 ps at SS against 50;
-- electrical: 11 pins over 320 ps, worst 329.5 ps;
+  crossings); 32 clock pins over 60 ps at TT and clk_core port skew 61.8 ps
+  at SS against 50;
+- electrical: 37 pins over 320 ps, worst 524.1 ps;
 - the sustained figure, 1000 on two of six workload seeds;
 - release 1.0, which waits for the end of closure.
 
@@ -108,7 +113,7 @@ admission. The flow's stage reports time both corners in one session,
 which misstates the divided clocks at FF, so only sign-off's and the
 one-corner hold reports are figures of record for hold. The drc check runs
 its deck on a drawn sample of windows (98 of 486 in ``flow-ba38c4d``).
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, over its 20-minute aim.
 
 ## Using it
 
