@@ -149,3 +149,9 @@ The pass's two guards were seen to fail: run in shift mode it stops with
 and with the SRAM instance pattern changed to a name that matches nothing
 (a copy of the script) with ``[ERROR FLW-0911] hold_repair: 0 SRAM clock
 pins found, 9 expected``.
+
+The trial's detailed route ran with four threads beside the sign-off of
+``flow-f359a1d`` and was stopped in its third pass to make room for other
+work: violations after pass 0 and 1 were 54,259 and 8,890, against 53,663
+and 8,770 in ``flow-f359a1d`` and 62,320 and 12,622 in ``flow-f88f7a6``.
+Where it would have ended is not known.
