@@ -173,6 +173,14 @@ export CRA_VT_SWAP_LIST_TCL = $(FLOW_HOOKS)/vt_swap_list.tcl
 # A cell keeps its LVT master if its hold slack at an output is under this
 # at SS or FF, in func or shift (vt_swap.tcl).
 export CRA_VT_HOLD_GUARD_PS = 15
+# Hold ECO on the routed database after the swaps, in func at FF and in
+# shift at FF and SS (hold_eco.tcl), aiming this far over zero on the routed
+# parasitics. On flow-f359a1d's swapped database (trial t8) a margin of
+# 15 ps took 1,398 buffers in func at FF for 18 endpoints under zero;
+# 3 ps took 35 there (-9.5 ps to met), 2,863 in shift at FF (-65.9 ps,
+# TNS -18.6 ns, to met) and 3 in shift at SS.
+export CRA_HOLD_ECO_TCL = $(FLOW_HOOKS)/hold_eco.tcl
+export CRA_HOLD_ECO_MARGIN_PS = 3
 # The ECO's router works over the whole design in its first passes and, after
 # pass 6 had left 24 violations, its stubborn pass 7 ran out of memory too
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage

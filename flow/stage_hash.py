@@ -46,6 +46,8 @@ OWN_SETTINGS = {
     "CRA_HOLD_GUARD_TCL": "route_eco",
     "CRA_VT_SWAP_LIST_TCL": "route_eco",
     "CRA_VT_HOLD_GUARD_PS": "route_eco",
+    "CRA_HOLD_ECO_TCL": "route_eco",
+    "CRA_HOLD_ECO_MARGIN_PS": "route_eco",
 }
 
 # Settings that name the constraints: the SDC of the flow, and the same file

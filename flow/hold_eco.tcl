@@ -1,0 +1,199 @@
+# Hold ECO on the routed database, one step a session
+#
+# The tree stage and the step after global route repair hold on estimated
+# parasitics; the routed tree differs from both by tens of picoseconds, and
+# sign-off of flow-f359a1d still had hold misses in func at FF (-9.5 ps, 18
+# endpoints) and in shift (-61.7 ps SS, -50.4 ps FF, and output hold at 433
+# outputs at SS). This stage repairs them on the routed database with the
+# parasitics that route_eco.tcl extracted from it (the kit has one set of
+# extraction rules, so one SPEF serves every corner), then routes the nets it
+# touched again.
+#
+# CRA_HOLD_ECO_STEP picks the step:
+#   repair  one mode (CRA_MODE) at one corner (one_corner.sh): hold repair with
+#           the buffers that the don't-use list leaves (not the hold buffer
+#           HB4xp67, whose delay costs setup at SS; config.mk, CRA_HOLD_CELLS),
+#           the cells that were there locked while the new ones
+#           are legalized, global route of the changed nets; the nets on every
+#           new cell go to hold_eco_nets.txt. Reads and writes 5_2_route.odb.
+#   route   the listed nets' wires are destroyed and the router routes them
+#           from their new guides; a net on a pin that the router finds no
+#           access point for (DRT-1231, seen in eco4-f88f7a6) has its wires
+#           destroyed too, and the router runs again.
+#
+# The nets of the first session's cells carry stale or no parasitics in the
+# sessions after it (the SPEF predates them); their wires are short, and the
+# sign-off's extraction times the result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(CRA_HOLD_ECO_STEP)
+set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set nets_file $results/hold_eco_nets.txt
+set spef $results/5_2_route_eco.spef
+
+proc eco_summary { title } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  return [format "hold_eco %s (%s alone, %s, routed parasitics): setup WNS %7.1f ps TNS %9.1f ns, hold WNS %7.1f ps TNS %9.1f ns" \
+    $title $::env(CRA_CORNER) $::mode [expr { min(0.0, $setup) * 1e12 }] \
+    [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
+    [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
+}
+
+if { $step == "repair" } {
+  if { ![file exists $spef] } {
+    utl::error FLW 931 "hold_eco: the routed database's parasitics $spef are missing"
+  }
+  if { $mode == "shift" } {
+    # as in hold_guard.tcl: port delays follow the registers' mean clock
+    # arrival only with the tree taken as built, and are read again once
+    # the wires have parasitics
+    set ::clock_tree_built 1
+    load_design 5_2_route.odb 5_2_route_shift.sdc
+  } else {
+    load_design 5_2_route.odb 5_1_grt.sdc
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  read_sdc $results/[expr { $mode == "shift" ? "5_2_route_shift.sdc" : "5_1_grt.sdc" }]
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  if { ![grt::have_routes] } {
+    utl::error FLW 932 "hold_eco: the routed database has no global route guides"
+  }
+
+  set block [ord::get_db_block]
+  # cells that were there: 0 placed (locked for the legalizer), 1 as they were
+  set before {}
+  set locked 0
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      dict set before [$inst getName] 0
+      $inst setPlacementStatus LOCKED
+      incr locked
+    } else {
+      dict set before [$inst getName] 1
+    }
+  }
+
+  set file $reports/hold_eco_$::env(CRA_CORNER)_$mode.rpt
+  set report [open $file w]
+  puts $report [eco_summary "before"]
+  puts [eco_summary "before"]
+  # The SPEF is the routed design's, so the margin against the estimates
+  # (HOLD_SLACK_MARGIN, 15 ps) gives way to a small one of its own; at 15 ps
+  # the func pass at FF on flow-f359a1d's database took 1,398 buffers for 18
+  # endpoints under zero.
+  set ::env(HOLD_SLACK_MARGIN) $::env(CRA_HOLD_ECO_MARGIN_PS)
+  global_route -start_incremental
+  repair_timing_helper -hold -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+
+  # New cells and their nets; the old cells become PLACED again
+  set added 0
+  set stream [open $nets_file a]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      if { [dict get $before $name] == 0 } {
+        $inst setPlacementStatus PLACED
+      }
+    } else {
+      incr added
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          puts $stream [$net getName]
+        }
+      }
+    }
+  }
+  close $stream
+  global_route -end_incremental -congestion_report_file \
+    $reports/congestion_hold_eco_$::env(CRA_CORNER)_$mode.rpt
+  puts $report "hold_eco: $added cells added, $locked cells held in place"
+  puts $report [eco_summary "after (new nets without routed parasitics)"]
+  close $report
+  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -digits 1 >> $file
+  puts [exec cat $file | head -4]
+  orfs_write_db $results/5_2_route.odb
+
+} elseif { $step == "route" } {
+  load_design 5_2_route.odb 5_1_grt.sdc
+  set block [ord::get_db_block]
+  set names {}
+  if { [file exists $nets_file] } {
+    set stream [open $nets_file]
+    while { [gets $stream name] >= 0 } {
+      if { $name != "" } {
+        dict set names $name 1
+      }
+    }
+    close $stream
+  }
+  proc destroy_wire { net } {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      return 1
+    }
+    return 0
+  }
+  set destroyed 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 933 "hold_eco: listed net $name is not in the database"
+    }
+    incr destroyed [destroy_wire $net]
+  }
+  puts "hold_eco: [dict size $names] nets listed, $destroyed routed wires destroyed"
+  if { [dict size $names] == 0 } {
+    puts "hold_eco: no cells were added, no routing"
+  } else {
+    set route_args [list -output_drc $reports/5_route_drc_hold_eco.rpt -verbose 1 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    foreach {setting flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                               VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+      if { [env_var_exists_and_non_empty $setting] } {
+        lappend route_args $flag $::env($setting)
+      }
+    }
+    set attempts 0
+    while { 1 } {
+      incr attempts
+      if { ![catch { detailed_route {*}$route_args } message] } {
+        break
+      }
+      # DRT-1231: a pin without access point; its net's wires go too
+      if { $attempts >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+        utl::error FLW 934 "hold_eco: detailed route failed after $attempts attempts: $message"
+      }
+      set pin_name [string map {\\ {}} $pin_name]
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 935 "hold_eco: no instance for pin $pin_name of DRT-1231"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        utl::error FLW 935 "hold_eco: no net on pin $pin_name of DRT-1231"
+      }
+      puts "hold_eco: attempt $attempts stopped on $pin_name, net [[$iterm getNet] getName] unrouted too"
+      destroy_wire [$iterm getNet]
+    }
+    puts "hold_eco: routed after $attempts attempts"
+  }
+  check_antennas -report_file $reports/drt_antennas_hold_eco.log
+  if { ![design_is_routed] } {
+    utl::error FLW 936 "hold_eco: the design has unrouted nets"
+  }
+  orfs_write_db $results/5_2_route.odb
+} else {
+  utl::error FLW 930 "hold_eco: no step $step"
+}
