@@ -398,3 +398,25 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``hold-eco-f359a1d`` (`record <hold-eco-f359a1d.rst>`_)
+     - c1e7a7c
+     - hold ECO on ``flow-f359a1d``'s swapped database, four threads;
+       stopped by the machine in the router's first pass
+     -
+     -
+     - 0.0 (func FF, shift FF and SS, routed parasitics, before routing)
+     -
+     -
+     -
+   * - ``flow-c1e7a7c`` (`record <flow-c1e7a7c.rst>`_)
+     - c1e7a7c
+     - ``make signoff`` from an empty build folder: GDS, whole sign-off
+       and own checks; HB4xp67 on the decoder paths alone, hold ECO on
+       the routed database
+     - -65.4 (sign-off, func SS)
+     - -0.097
+     - func met; -77.2 (shift SS, ``scan_in[9]``); -0.2 (output hold,
+       shift FF)
+     - 0
+     - 0 (router, after the hold ECO); drc and lvs pass
+     - 16,015

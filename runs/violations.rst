@@ -4,7 +4,7 @@ Violation classes
 One row for each class of sign-off miss, with its count and worst figure in
 the latest run that had it, the cause as the reports show it, the fix and
 the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
-``flow-ba38c4d``, ``flow-f88f7a6`` and ``flow-f359a1d`` are whole runs from an empty build folder. ``eco-6f16810``
+``flow-ba38c4d``, ``flow-f88f7a6``, ``flow-f359a1d`` and ``flow-c1e7a7c`` are whole runs from an empty build folder. ``eco-6f16810``
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``
 (see the records).
 
@@ -141,7 +141,10 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
      - clusters of 20 within 40 um and leaves cut while they spread over
        40 um (c215e71)
      - open: ``flow-f88f7a6`` 28 pins at TT, worst 123.8 ps; 11 clock
-       table misses; clk_core port skew 58.2 ps at SS against 50
+       table misses; clk_core port skew 58.2 ps at SS against 50; ``flow-c1e7a7c`` 28 pins,
+       worst 139.5 ps at the clk_div4 divider flop (one BUFx12 beside the
+       port drives the divider flops and muxes about 100 um away), 12 clock
+       table misses, port skew within 50 ps
    * - router markers at the south pin rows (routing, drc, lvs)
      - 619 markers, 86 drc markers, 59 shorts (``flow-f88f7a6``)
      - the pin rows beneath decoder ports 3, 6 and 7 went from 54% to 78%
@@ -151,7 +154,12 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        (f359a1d): 336 hold cells in the worst row after the tree stage
        against 587
      - ``flow-f359a1d``: 15 router markers, 2 drc markers (M6 bend at
-       139.1, 15.65 um), 4 shorts in the routing check and 3 in lvs; open
+       139.1, 15.65 um), 4 shorts in the routing check and 3 in lvs;
+       ``flow-c1e7a7c`` (hold buffer on the decoder paths alone, then the
+       hold ECO's router over the whole routed database): the route stage
+       left 4 markers (3 M6 against VDD, 1 M3 against VSS, within 8 um of
+       the south edge), the hold ECO's router ended at 0; routing, drc and
+       lvs pass
    * - setup at SS from the hold buffer
      - -139.1 ps after the swaps, 315 endpoints (``flow-f359a1d``)
      - FF hold sessions time FF alone and put HB4xp67, whose delay at SS
@@ -160,9 +168,9 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        sessions)
      - HB4xp67 only in a first pass on the decoder inputs' paths, which
        have over 1 ns of setup slack, BUFx2 elsewhere (99e5579)
-     - trial ``sc-f359a1d`` at global route: -146.0 ps before and after
-       its hold sessions (-154.3 ps in ``flow-f88f7a6``); open until a
-       whole run
+     - ``flow-c1e7a7c``: -146.0 ps at global route, -51.7 ps after the
+       swaps (5,809 SLVT cells, 4.94%), -65.4 ps at sign-off on 8
+       endpoints (row below); the chunk-buffer write data meet
    * - output hold, shift
      - 433 of 668 outputs at SS, worst ``scan_out[14]`` -127.3 ps; 586 at
        FF (``flow-f359a1d``; 1 output in ``flow-f88f7a6``)
@@ -171,5 +179,43 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        at 323.9 ps against the reference register's 449.5 ps (345.7 and
        422.4 ps in ``flow-f88f7a6``); why both moved by about 25 ps with
        the same tree is not traced
+     - the hold ECO on the routed database in shift at FF and SS
+       (c1e7a7c)
+     - ``flow-c1e7a7c``: 3 outputs at FF, worst ``host_data[179]`` -0.2
+       ps; met at SS and TT (the cause of the launch shift is still not
+       traced)
+   * - hold after routing, func FF
+     - 18 endpoints, -9.5 ps (``flow-f359a1d``); -23.0 ps, 291 endpoints
+       before the hold ECO in ``flow-c1e7a7c``
+     - the routed tree and wires differ from the global route parasitics
+       that the last hold repair timed
+     - the hold ECO on the routed database with its SPEF, 3 ps of margin,
+       and the router on the new cells' nets (c1e7a7c,
+       ``hold-eco-f359a1d``)
+     - ``flow-c1e7a7c``: func hold met at SS, TT and FF
+   * - hold, shift, scan ports
+     - 48 endpoints at SS, -77.2 ps; 375 at FF, -46.7 ps, ``scan_in[9]``
+       into a host queue scan input (``flow-c1e7a7c``; -61.7 and -50.4 ps
+       in ``flow-f359a1d``)
+     - the hold ECO's shift sessions time the scan ports with the flow's
+       shift constraints, which found -24.6 ps at FF and met it; sign-off
+       times the same ports from its own reference, about 20 ps apart at
+       FF (not traced)
+     - not found yet
+     - open
+   * - setup at SS on the command input
+     - 8 endpoints, -65.4 ps, ``cmd_valid`` into
+       ``u_core.u_commands.operation_valid`` (``flow-c1e7a7c``)
+     - five hold buffers on the input path (about 140 ps at SS) into a
+       register whose clock comes 82 ps before the port registers' mean
+       that the input budget counts from; the swaps stop at -51.7 ps
+     - not found yet
+     - open
+   * - slew after routing
+     - 27 pins at SS, worst 348.7 ps; 29 at FF, worst 346.5 ps
+       (``flow-c1e7a7c``; 37 and 524.1 ps in ``flow-f359a1d``)
+     - a BUFx10 with 99 loads (net18311) at 263 ps on global route
+       parasitics comes to 339 ps routed (29% more, over the repair's 20%
+       aim); a chunk-buffer read-data flop driving a scan input
      - not found yet
      - open

@@ -9,53 +9,53 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-f359a1d.png)
+![Routed layout](runs/final-c1e7a7c.png)
 
-*Routed database of run ``flow-f359a1d`` (the flow's routing view): the
+*Routed database of run ``flow-c1e7a7c`` (the flow's routing view): the
 eight chunk-buffer macros in one row of facing bank pairs across the middle;
-the crosses near the south edge are the router's 15 markers.*
+the router left no marker.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit f359a1d unless a row says otherwise. Run names are records in runs/.
-``flow-f359a1d`` is the flow of commit f359a1d in one build folder begun
+commit c1e7a7c unless a row says otherwise. Run names are records in runs/.
+``flow-c1e7a7c`` is the flow of commit c1e7a7c in one build folder begun
 empty, through GDS, the whole sign-off and the project's own checks (its
-later stages ran at commits that changed no stage input). ``flow-f88f7a6``
-is the whole run before it, on the same placement and tree, and
-``flow-ba38c4d`` the one before that; ``gatesim-2373bf0`` is sign-off's
+stages up to detailed route ran at 695ee68, whose stage hashes are the
+same). ``flow-f359a1d`` is the whole run before it, ``flow-f88f7a6`` and
+``flow-ba38c4d`` the ones before that; ``gatesim-2373bf0`` is sign-off's
 bench and gatesim checks on ``flow-ba38c4d``'s final netlist with the bench
 of 2373bf0. ``hold-cells`` holds the hold-cell trials behind
-``flow-f359a1d`` and behind the flow's current hold repair (99e5579), which
-no whole run has used yet. "CI trial" is `make ci` on a clean clone with an
+``flow-f359a1d`` and behind the flow's current hold repair (99e5579), and
+``hold-eco-f359a1d`` the trial of the hold ECO on the routed database. "CI trial" is `make ci` on a clean clone with an
 empty home folder, as `.ci/run` runs it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | -139.1 ps at func SS (315 endpoints, chunk-buffer write data) after 8,741 SLVT swaps; met in every mode and corner, +2.1 ps, in `flow-f88f7a6` | `flow-f359a1d` |
+| clk_core period, SS | 1.0 ns | -65.4 ps at func SS on 8 endpoints (`cmd_valid` into a command register, behind five hold buffers), TNS -0.097 ns, after 5,809 SLVT swaps; met in every other mode and corner; -139.1 ps in `flow-f359a1d`, +2.1 ps in `flow-f88f7a6` | `flow-c1e7a7c` |
 | sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `flow-ba38c4d` (bench); bench at 4ac6734 for seeds 2 to 6 |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `flow-ba38c4d` |
 | release latency | 14 core cycles | 12 core cycles | `flow-ba38c4d` |
-| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `flow-f359a1d` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `flow-f359a1d` |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `flow-f359a1d` |
+| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `flow-c1e7a7c` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `flow-c1e7a7c` |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `flow-c1e7a7c` |
 | synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
 | scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-ba38c4d` |
-| SLVT share | at most 25% of cells | 8.43% of standard cells (own check) | `flow-f359a1d` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 649.0 ps at most at SS (602.7 in `flow-f88f7a6`) | clock table of `flow-f359a1d` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 434.2, clk_div4 522.3 ps at most at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 197.6 ps (SS), 165.9 ps (FF); clk_div4 117.3 ps (SS), 89.7 ps (FF) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 156.5 / 130.1 ps, clk_div2 to clk_core 113.4 / 80.5 ps, clk_div4 to clk_core 142.3 / 111.5 ps (SS / FF); clk_core to clk_div4 within 80 ps | the same |
-| clock slew at TT | 60 ps | 32 of 20,827 clock pins over, worst 183.0 ps (28 in `flow-f88f7a6`, 2,199 in `flow-ba38c4d`); clk_core port skew 61.8 ps at SS against 50 | `flow-f359a1d` |
-| hold | met at every corner | func: SS and TT met, FF -9.5 ps (18 endpoints); shift: -61.7 ps SS, -50.4 ps FF; output hold in shift at 433 of 668 outputs at SS, worst ``scan_out[14]`` -127.3 ps | `flow-f359a1d` |
-| signal slew | 320 ps at SS | 37 pins over, worst 524.1 ps (11 and 329.5 ps in `flow-f88f7a6`) | `flow-f359a1d` |
-| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 1.04% on VSS | `flow-f359a1d` |
-| power, func at the workload | | 102.4 mW at TT (typical-only SRAM models, an estimate) | `flow-f359a1d` |
-| drc, lvs | pass | drc: 2 markers (one M6 bend) in the drawn windows, lvs: 3 shorts, at the router's 15 markers near the south edge (86 and 59 at 619 markers in `flow-f88f7a6`; both passed in `flow-ba38c4d`) | `flow-f359a1d` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF OPEN: 22 checks pass (ir, power, gatesim, goals among them); routing (15 router markers), drc, lvs, slack (setup and hold), clocks and electrical open, each listed in `signoff/pending` | `flow-f359a1d` |
+| SLVT share | at most 25% of cells | 5.24% of standard cells, 5,809 cells (own check; 8.43% in `flow-f359a1d`) | `flow-c1e7a7c` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 605.7 ps at most at SS, port mean 474.4 (649.0 in `flow-f359a1d`) | clock table of `flow-c1e7a7c` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 449.9, clk_div4 544.2 ps at most at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 167.7 ps (SS), 141.4 ps (FF); clk_div4 119.5 ps (SS), 84.8 ps (FF) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 171.0 / 133.7 ps, clk_div2 to clk_core 81.6 ps (SS), clk_div4 to clk_core 92.5 ps (SS); the others within 80 ps | the same |
+| clock slew at TT | 60 ps | 28 of 20,827 clock pins over, worst 139.5 ps at the clk_div4 divider flop, 100 um from the branch buffer at the port (32 and 183.0 ps in `flow-f359a1d`); clk_core port skew within 50 ps | `flow-c1e7a7c` |
+| hold | met at every corner | func met at SS, TT and FF (FF -9.5 ps in `flow-f359a1d`); shift -77.2 ps SS (48 endpoints), -57.4 ps TT, -46.7 ps FF (375), `scan_in` ports into scan inputs; output hold in shift at 3 outputs at FF, worst -0.2 ps (433 at SS in `flow-f359a1d`) | `flow-c1e7a7c` |
+| signal slew | 320 ps at SS | 27 pins over at SS, worst 348.7 ps; 29 at FF, 6 at TT (37 and 524.1 ps in `flow-f359a1d`); capacitance passes | `flow-c1e7a7c` |
+| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.96% on VSS | `flow-c1e7a7c` |
+| power, func at the workload | | 102.9 mW at TT (typical-only SRAM models, an estimate) | `flow-c1e7a7c` |
+| drc, lvs | pass | both pass (drc on the 98 windows that sign-off draws); the router left no marker (15 in `flow-f359a1d`) | `flow-c1e7a7c` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL only because `signoff/pending` still listed routing, drc and lvs, which passed (rows removed since); 22 checks pass; slack (setup at SS and hold in shift), clocks (TT clock slew) and electrical open, each listed in `signoff/pending` | `flow-c1e7a7c` |
 
 ## Closed and open
 
@@ -64,38 +64,37 @@ reference model, the Murphi message model, the RTL at full size with the
 new admission, the testbench with its mutants and coverage, the divider sync
 simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
 flow from RTL to GDS, the route ECO that keeps the router's patches and
-closes setup with SLVT swaps guarded for hold, and `make handoff`, whose
+closes setup with SLVT swaps guarded for hold, the hold ECO on the routed
+database with routing of its own, and `make handoff`, whose
 views of ``flow-f88f7a6``'s database all read back (integration notes,
 Hand-off views, and run ``handoff-flow-f88f7a6``).
 ``flow-ba38c4d`` closed the static drop, the drc markers of the grid and the
 4 KB drain in sign-off; ``flow-f88f7a6`` closed setup in every mode and
 corner and func hold at SS and TT; ``flow-f359a1d`` took the router from
-619 markers to 15 with the kit's hold buffer in the pin rows, at the cost of
-setup at SS. The integration notes use the clock table and figures of
+619 markers to 15 with the kit's hold buffer in the pin rows;
+``flow-c1e7a7c``, with that buffer on the decoder paths alone and a hold
+ECO on the routed database, closed routing, drc and lvs (no router marker)
+and func hold at every corner, and brought setup at SS back to -65.4 ps on
+8 endpoints. The integration notes use the clock table and figures of
 ``flow-f88f7a6``.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- setup at SS: -139.1 ps in ``flow-f359a1d``, where the FF hold passes put
-  the hold buffer HB4xp67 (2.5 times BUFx2's delay at SS) on chunk-buffer
-  write data; the flow now takes it on the decoder inputs' paths alone
-  (99e5579), and the trial ``sc-f359a1d`` of that flow came out of global
-  route at -146.0 ps (-154.3 ps in ``flow-f88f7a6``, which the swaps
-  closed); no whole run has used it yet;
-- routing, drc and lvs: 15 router markers within 16 um of the south edge
-  (M6 against the supply stripes, 4 shorts), 2 drc markers, 3 lvs shorts;
-  the route ECO does not reroute (a four-thread trial stopped on DRT-1231);
-- hold: func FF -9.5 ps (18 endpoints); shift -61.7 ps at SS, mostly
-  ``scan_in`` ports into scan inputs; output hold in shift at 433 outputs,
-  worst ``scan_out[14]`` -127.3 ps behind the clk_div4 waveform flop (1
-  output in ``flow-f88f7a6``, the cause of the change not traced);
-- the clock tree: the clock table's 14 misses (the core tree is padded to
+- setup at SS: -65.4 ps on 8 endpoints, ``cmd_valid`` into a command
+  register through five hold buffers, into a register clocked 82 ps before
+  the port registers' mean;
+- hold in shift: -77.2 ps at SS, -46.7 ps at FF (375 endpoints), ``scan_in``
+  ports into scan inputs; the hold ECO met them against the flow's shift
+  constraints, and sign-off times the scan ports about 20 ps apart (not
+  traced); output hold at 3 outputs at FF, -0.2 ps;
+- the clock tree: the clock table's 12 misses (the core tree is padded to
   follow the divided trees, which the plan of the specification, tried in
   eight attempts, did not bring under their targets without widening the
-  crossings); 32 clock pins over 60 ps at TT and clk_core port skew 61.8 ps
-  at SS against 50;
-- electrical: 37 pins over 320 ps, worst 524.1 ps;
+  crossings); 28 clock pins over 60 ps at TT, worst the divider flops' clock
+  pins behind a 100 um branch wire (clocks check);
+- electrical: 27 pins over 320 ps at SS, worst 348.7 ps; a 99-load net
+  whose routed wires add 29% to its global route slew;
 - the sustained figure, 1000 on two of six workload seeds;
 - release 1.0, which waits for the end of closure.
 
