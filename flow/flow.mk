@@ -101,9 +101,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	touch $@
 
-# Route ECO on the router's database, the hold ECO after the threshold
-# swaps (hold_eco.tcl: three repair sessions, then the router on their
-# nets), then filler cells
+# Route ECO on the router's database, the slew and hold ECO after the
+# threshold swaps (hold_eco.tcl: slew repair at SS and FF, three hold repair
+# sessions, then the router on their nets), then filler cells
 $(FLOW_STAMPS)/route_eco.done: $(FLOW_STAMPS)/route_eco.hash $(FLOW_STAMPS)/route.done
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/route_eco.tcl
 	CRA_MODE=func bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_guard.tcl
@@ -112,6 +112,8 @@ $(FLOW_STAMPS)/route_eco.done: $(FLOW_STAMPS)/route_eco.hash $(FLOW_STAMPS)/rout
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/vt_swap_list.tcl
 	bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/vt_swap_apply.tcl
 	rm -f $(FLOW_RESULTS)/hold_eco_nets.txt
+	CRA_HOLD_ECO_STEP=design CRA_MODE=func bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_eco.tcl
+	CRA_HOLD_ECO_STEP=design CRA_MODE=func bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_eco.tcl
 	CRA_HOLD_ECO_STEP=repair CRA_MODE=func bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_eco.tcl
 	CRA_HOLD_ECO_STEP=repair CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh fast flow/hold_eco.tcl
 	CRA_HOLD_ECO_STEP=repair CRA_MODE=shift bash flow/one_corner.sh $(FLOW_OBJECTS)/vars_late.sh slow flow/hold_eco.tcl

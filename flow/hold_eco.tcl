@@ -10,6 +10,15 @@
 # touched again.
 #
 # CRA_HOLD_ECO_STEP picks the step:
+#   design  one mode at one corner: slew and capacitance repair
+#           (repair_design) on the routed parasitics, aiming
+#           CRA_DESIGN_ECO_MARGIN percent under the limits. Sign-off of
+#           flow-c1e7a7c had 27 pins over the 320 ps slew limit at SS and 29 at
+#           FF, on two nets: u_buffer.read_data[48]'s output (348.7 ps) and
+#           net18311, a BUFx10 with 99 loads (339.3 ps at SS, 346.5 at FF),
+#           which the repair after global route left at 263 ps on its
+#           estimates; the routed wires added 29% to it, over the 20% margin
+#           (SLEW_MARGIN) of that repair. Otherwise as repair.
 #   repair  one mode (CRA_MODE) at one corner (one_corner.sh): hold repair with
 #           the buffers that the don't-use list leaves (not the hold buffer
 #           HB4xp67, whose delay costs setup at SS; config.mk, CRA_HOLD_CELLS),
@@ -26,6 +35,7 @@
 # sign-off's extraction times the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_HOOKS)/eco_load.tcl
 set step $::env(CRA_HOLD_ECO_STEP)
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
 set results $::env(RESULTS_DIR)
@@ -42,25 +52,8 @@ proc eco_summary { title } {
     [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
 }
 
-if { $step == "repair" } {
-  if { ![file exists $spef] } {
-    utl::error FLW 931 "hold_eco: the routed database's parasitics $spef are missing"
-  }
-  if { $mode == "shift" } {
-    # as in hold_guard.tcl: port delays follow the registers' mean clock
-    # arrival only with the tree taken as built, and are read again once
-    # the wires have parasitics
-    set ::clock_tree_built 1
-    load_design 5_2_route.odb 5_2_route_shift.sdc
-  } else {
-    load_design 5_2_route.odb 5_1_grt.sdc
-  }
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_propagated_clock [all_clocks]
-  read_spef $spef
-  read_sdc $results/[expr { $mode == "shift" ? "5_2_route_shift.sdc" : "5_1_grt.sdc" }]
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+if { $step == "repair" || $step == "design" } {
+  eco_load_routed $mode $spef
   if { ![grt::have_routes] } {
     utl::error FLW 932 "hold_eco: the routed database has no global route guides"
   }
@@ -79,7 +72,7 @@ if { $step == "repair" } {
     }
   }
 
-  set file $reports/hold_eco_$::env(CRA_CORNER)_$mode.rpt
+  set file $reports/hold_eco_$::env(CRA_CORNER)_$mode[expr { $step == "design" ? "_design" : "" }].rpt
   set report [open $file w]
   puts $report [eco_summary "before"]
   puts [eco_summary "before"]
@@ -89,7 +82,14 @@ if { $step == "repair" } {
   # endpoints under zero.
   set ::env(HOLD_SLACK_MARGIN) $::env(CRA_HOLD_ECO_MARGIN_PS)
   global_route -start_incremental
-  repair_timing_helper -hold -max_buffer_percent 10
+  if { $step == "design" } {
+    puts $report [format "hold_eco design before: %d slew, %d capacitance violations" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    repair_design -slew_margin $::env(CRA_DESIGN_ECO_MARGIN) \
+      -cap_margin $::env(CRA_DESIGN_ECO_MARGIN) -verbose
+  } else {
+    repair_timing_helper -hold -max_buffer_percent 10
+  }
   detailed_placement
   check_placement -verbose
 
@@ -117,6 +117,10 @@ if { $step == "repair" } {
     $reports/congestion_hold_eco_$::env(CRA_CORNER)_$mode.rpt
   puts $report "hold_eco: $added cells added, $locked cells held in place"
   puts $report [eco_summary "after (new nets without routed parasitics)"]
+  if { $step == "design" } {
+    puts $report [format "hold_eco design after (new nets without routed parasitics): %d slew, %d capacitance violations" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
   close $report
   report_checks -path_delay min -group_path_count 5 -format end >> $file
   report_checks -path_delay min -digits 1 >> $file

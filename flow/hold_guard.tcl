@@ -8,8 +8,11 @@
 # func, leaves them at LVT. It writes no database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_HOOKS)/icg_libs.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
 if { $mode == "shift" } {
+  # scan_en holds the clock gates' SE at 1 (icg_libs.tcl says why)
+  cra_icg_timed_libs
   # as in hold_repair.tcl: the tester's port delays follow the registers'
   # mean clock arrival only with the tree taken as built
   set ::clock_tree_built 1
