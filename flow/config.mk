@@ -181,12 +181,11 @@ export CRA_VT_HOLD_GUARD_PS = 15
 # TNS -18.6 ns, to met) and 3 in shift at SS.
 export CRA_HOLD_ECO_TCL = $(FLOW_HOOKS)/hold_eco.tcl
 export CRA_HOLD_ECO_MARGIN_PS = 3
-# Ahead of those, slew and capacitance repair at SS and FF on the routed
-# parasitics (hold_eco.tcl, step design), this many percent under the
-# limits: the nets that it splits are short once routed again, where the
-# repair after global route (SLEW_MARGIN) must allow for wires that it
-# only estimates.
-export CRA_DESIGN_ECO_MARGIN = 10
+# Ahead of those, each net with an input pin over this slew on the routed
+# parasitics, at SS and then at FF, is split (hold_eco.tcl, step design):
+# 10% under the kit's 320 ps limit, since the split halves are timed again
+# only once routed.
+export CRA_DESIGN_ECO_SLEW_PS = 288
 # The ECO's router works over the whole design in its first passes and, after
 # pass 6 had left 24 violations, its stubborn pass 7 ran out of memory too
 # (49 GB, run eco-e8e5adf). Until it runs with fewer threads, the ECO stage

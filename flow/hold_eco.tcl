@@ -10,15 +10,19 @@
 # touched again.
 #
 # CRA_HOLD_ECO_STEP picks the step:
-#   design  one mode at one corner: slew and capacitance repair
-#           (repair_design) on the routed parasitics, aiming
-#           CRA_DESIGN_ECO_MARGIN percent under the limits. Sign-off of
-#           flow-c1e7a7c had 27 pins over the 320 ps slew limit at SS and 29 at
-#           FF, on two nets: u_buffer.read_data[48]'s output (348.7 ps) and
-#           net18311, a BUFx10 with 99 loads (339.3 ps at SS, 346.5 at FF),
-#           which the repair after global route left at 263 ps on its
-#           estimates; the routed wires added 29% to it, over the 20% margin
-#           (SLEW_MARGIN) of that repair. Otherwise as repair.
+#   design  one mode at one corner: slew repair on the routed parasitics.
+#           Sign-off of flow-c1e7a7c had 27 pins over the 320 ps slew limit
+#           at SS and 29 at FF, nearly all on net18311, a BUFx10 with 99
+#           loads (339.3 ps at SS, 346.5 at FF), which the repair after
+#           global route left at 263 ps on its estimates: the routed wires
+#           added 29%, over the 20% margin (SLEW_MARGIN) of that repair.
+#           repair_design can't serve here: with the SPEF read it has no
+#           estimated parasitics and times with wire load models (EST-0027),
+#           and in the trial on that database it left net18311 as it was.
+#           So each net with an input pin over CRA_DESIGN_ECO_SLEW_PS on the
+#           routed parasitics is split: a buffer at the middle of the half of
+#           its loads that lies farther from the driver takes that half (a
+#           net with one load gets the buffer halfway). Otherwise as repair.
 #   repair  one mode (CRA_MODE) at one corner (one_corner.sh): hold repair with
 #           the buffers that the don't-use list leaves (not the hold buffer
 #           HB4xp67, whose delay costs setup at SS; config.mk, CRA_HOLD_CELLS),
@@ -50,6 +54,56 @@ proc eco_summary { title } {
     $title $::env(CRA_CORNER) $::mode [expr { min(0.0, $setup) * 1e12 }] \
     [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
     [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
+}
+
+# Splits each signal net with an input pin over the aim; names the nets in the report
+proc eco_split_slow_nets { report aim_ps } {
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && [sta::time_ui_sta $slew] * 1e12 > $aim_ps } {
+      set net [get_nets -of_objects $pin]
+      if { [llength $net] == 1 && ![[sta::sta_to_db_net $net] isSpecial] \
+             && [[sta::sta_to_db_net $net] getSigType] == "SIGNAL" } {
+        dict set slow [get_full_name $net] 1
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name [dict keys $slow] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if { [llength $driver] != 1 } {
+      puts $report "hold_eco design: $name has no driving pin, left as it is"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend ranked [list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y $load]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    if { [llength $ranked] == 1 } {
+      lassign [lindex $ranked 0] distance x y
+      set far $ranked
+      set x [expr { ($x + $driver_x) / 2.0 }]
+      set y [expr { ($y + $driver_y) / 2.0 }]
+    } else {
+      set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
+      set x [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 1 }]] / double([llength $far]) }]
+      set y [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 2 }]] / double([llength $far]) }]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins [lmap r $far { lindex $r 3 }] \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name eco_slew -net_name eco_slew_net
+    puts $report [format "hold_eco design: %s (%d loads) split, %d far loads on a buffer at (%.1f, %.1f) um" \
+      $name [llength $ranked] [llength $far] [expr { $x / $dbu }] [expr { $y / $dbu }]]
+  }
+  puts $report "hold_eco design: [dict size $slow] nets over $aim_ps ps split"
 }
 
 if { $step == "repair" || $step == "design" } {
@@ -85,8 +139,7 @@ if { $step == "repair" || $step == "design" } {
   if { $step == "design" } {
     puts $report [format "hold_eco design before: %d slew, %d capacitance violations" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    repair_design -slew_margin $::env(CRA_DESIGN_ECO_MARGIN) \
-      -cap_margin $::env(CRA_DESIGN_ECO_MARGIN) -verbose
+    eco_split_slow_nets $report $::env(CRA_DESIGN_ECO_SLEW_PS)
   } else {
     repair_timing_helper -hold -max_buffer_percent 10
   }

@@ -48,7 +48,7 @@ OWN_SETTINGS = {
     "CRA_VT_HOLD_GUARD_PS": "route_eco",
     "CRA_HOLD_ECO_TCL": "route_eco",
     "CRA_HOLD_ECO_MARGIN_PS": "route_eco",
-    "CRA_DESIGN_ECO_MARGIN": "route_eco",
+    "CRA_DESIGN_ECO_SLEW_PS": "route_eco",
 }
 
 # Settings that name the constraints: the SDC of the flow, and the same file
