@@ -191,6 +191,46 @@ foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
     -buffer_name [string map {/ _} $path]_driver
 }
 
+# A repeater beside the divider
+# The divider flops and the two divided clock muxes sit about 100 um from the
+# port, and on the branch buffer's wire alone the divider flops saw a 139.5 ps
+# edge at TT, against the 60 ps limit (sign-off of flow-c1e7a7c; 140.6 ps on
+# global route parasitics already). That wire's global route guides lay
+# mostly on M2 and M3 (3.5 kohm once routed), where the tree stage estimates
+# clock wires on M5. A buffer beside those four pins takes them over. A
+# repeater halfway instead (trial cts-5e353f9) took the divider pins under
+# 60 ps on global route parasitics, but func hold at FF there fell to
+# -146.8 ps against -53.9 (TNS -80.4 ns against -27.3). The ring mux's bypass
+# stays on the branch buffer.
+set ring_mux [[clock_instance u_ring_mux/u_cell] getName]
+set divider_loads {}
+set xs {}
+set ys {}
+foreach pin [get_pins -of_objects [get_nets clock_divider_branch] -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [$inst getName] ne $ring_mux } {
+    lappend divider_loads $pin
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if { [llength $divider_loads] != 4 } {
+  error "Clock tree: [llength $divider_loads] divider pins on the branch, 4 expected"
+}
+set repeater_x [expr { [tcl::mathop::+ {*}$xs] / 4.0 / $dbu }]
+set repeater_y [expr { [tcl::mathop::+ {*}$ys] / 4.0 / $dbu }]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clock_divider_branch -load_pins $divider_loads \
+  -location [list $repeater_x $repeater_y] -buffer_name clock_divider_repeater
+# insert_buffer may add a number to the name: the repeater is the new driver
+set repeater_net [sta::sta_to_db_net [get_nets -of_objects [lindex $divider_loads 0]]]
+$repeater_net setSigType CLOCK
+set repeater [[$repeater_net getFirstOutput] getInst]
+if { [$repeater getName] eq [$branch_buffer getName] } {
+  error "Clock tree: the divider repeater was not inserted"
+}
+puts [format "Clock tree: divider repeater %s at (%.1f, %.1f) um" [$repeater getName] $repeater_x $repeater_y]
+
 # Latency at the slow corner
 # The late arrival at every register clock pin less the 5% late derate, which
 # is the midpoint of early and late that the port budgets count. The early

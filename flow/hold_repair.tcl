@@ -19,6 +19,7 @@
 # (CRA_MODE=shift) follow the func ones.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_HOOKS)/icg_libs.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
 # CRA_HOLD_SCOPE=decoder: the first func pass at FF, on the decoder ports' paths alone
 set scope [expr { [info exists ::env(CRA_HOLD_SCOPE)] ? $::env(CRA_HOLD_SCOPE) : "all" }]
@@ -26,6 +27,8 @@ if { $scope == "decoder" && ($mode != "func" || $::env(CRA_CORNER) != "fast") } 
   utl::error FLW 910 "hold_repair: the decoder port pass is a func pass at FF"
 }
 if { $mode == "shift" } {
+  # scan_en holds the clock gates' SE at 1 (icg_libs.tcl says why)
+  cra_icg_timed_libs
   # The tester's port delays follow the registers' mean clock arrival only
   # when the constraints are read with the tree built; otherwise they are
   # taken against an ideal clock and every port wants 400 ps of hold delay.
