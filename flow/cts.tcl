@@ -231,6 +231,35 @@ if { [$repeater getName] eq [$branch_buffer getName] } {
 }
 puts [format "Clock tree: divider repeater %s at (%.1f, %.1f) um" [$repeater getName] $repeater_x $repeater_y]
 
+# Bypass delay
+# In shift the two divided clock muxes pass the branch straight to the
+# divided trees (B1), which then run ahead of their func latency by the
+# divider flop's clock-to-output and its inverter: 78.0 and 10.0 ps at SS on
+# global route parasitics of flow-c1e7a7c. Paths from a divided register into
+# a core register or an SRAM then have that much less hold slack in shift
+# than in func, and the shift hold repair put its buffers on paths that
+# func setup at SS needs: in eco-8811ea5 three hold buffers of the shift ECO
+# sat on port read-pointer paths into SRAM write data, 46.5 ps short of
+# setup at SS, and 6 SRAM write-data pins still missed shift hold at FF.
+# Four BUFx12 ahead of each mux's bypass input (about 92 ps at SS, as the
+# root delay buffers) give the divided trees in shift the latency they have
+# in func. Func timing does not see them: scan_mode holds the bypass off.
+set bypass_count 4
+foreach path {u_divider/u_div2_mux/u_cell u_divider/u_div4_mux/u_cell} {
+  set mux [clock_instance $path]
+  set box [$mux getBBox]
+  set b1 [get_pins [$mux getName]/B1]
+  for { set index 0 } { $index < $bypass_count } { incr index } {
+    set net [get_full_name [get_nets -of_objects $b1]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins [list $b1] \
+      -location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
+      -buffer_name [string map {/ _} $path]_bypass_delay_$index \
+      -net_name [string map {/ _} $path]_bypass_net_$index
+    [sta::sta_to_db_net [get_nets -of_objects $b1]] setSigType CLOCK
+  }
+}
+puts "Clock tree: $bypass_count bypass delay buffers ahead of each divided clock mux"
+
 # Latency at the slow corner
 # The late arrival at every register clock pin less the 5% late derate, which
 # is the midpoint of early and late that the port budgets count. The early
