@@ -13,14 +13,14 @@ routed netlist, SPEF, the constraints of both modes and the clock table.
 Which run the figures come from
 -------------------------------
 
-The figures below are of run ``flow-f88f7a6``, a whole run from an empty
-build folder through GDS and the sign-off, on the RTL with the admission
-reserve (records in ``runs/``). Where a figure is of an earlier run, the text
-names it. The run is not signed off. Its open items are the router's 619
-markers along the south edge beneath decoder ports 3, 6 and 7, with the drc
-markers and lvs shorts at them, hold in shift mode at every corner and in
-func mode at FF, the clock tree's insertion delay, skew and slew, and 11 pins
-over the slew limit (README, and the run's record).
+The figures below are of run ``eco-8811ea5``: the route ECO stage, GDS and
+the sign-off at commit 8811ea5 on the routed database of ``flow-c1e7a7c``, a
+whole run from an empty build folder on the RTL with the admission reserve
+(records in ``runs/``). Where a figure is of an earlier run, the text names
+it. The run is not signed off. Its open items are setup at SS on the command
+input and on 41 SRAM write-data pins, hold in shift mode at FF at 6
+endpoints, and the clock tree's insertion delay, skew and slew (README, and
+the run's record). Routing, drc, lvs and the electrical limits pass.
 
 Most tables here are generated and included from two files in ``runs/``:
 
@@ -30,11 +30,11 @@ Most tables here are generated and included from two files in ``runs/``:
    * - file
      - generator
      - from
-   * - ``clock-table-flow-f88f7a6.rst``
+   * - ``clock-table-eco-8811ea5.rst``
      - ``scripts/clock_table.py --rst``
      - the run's routed database with its SPEF, one OpenROAD session at SS
        and one at FF
-   * - ``integration-figures-flow-f88f7a6.rst``
+   * - ``integration-figures-eco-8811ea5.rst``
      - ``scripts/integration_figures.py``
      - the run's sign-off folder (``report.json`` and the timing reports of
        each corner), its ``6_final.def`` and ``scan_chains.txt``, the clock
@@ -43,16 +43,16 @@ Most tables here are generated and included from two files in ``runs/``:
 
 For a new run, both generators are run on its folders and the include lines
 of this page are pointed at the new files. The commands for
-``flow-f88f7a6`` were these, with ``$run`` its build folder and ``$signoff``
+``eco-8811ea5`` were these, with ``$run`` its build folder and ``$signoff``
 its sign-off folder::
 
     python3 scripts/clock_table.py --db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb
     python3 scripts/clock_table.py --tables $run/checks/clock \
-        --rst runs/clock-table-flow-f88f7a6.rst --run flow-f88f7a6 --run-commit f88f7a6
+        --rst runs/clock-table-eco-8811ea5.rst --run eco-8811ea5 --run-commit 8811ea5
     python3 scripts/integration_figures.py --signoff $signoff \
         --results $run/flow/results/asap7/mebsuta_cra/base --clock-tables $run/checks/clock \
         --sta-db $run/flow/results/asap7/mebsuta_cra/base/6_final.odb \
-        --run flow-f88f7a6 --run-commit f88f7a6 --output runs/integration-figures-flow-f88f7a6.rst
+        --run eco-8811ea5 --run-commit 8811ea5 --output runs/integration-figures-eco-8811ea5.rst
 
 The first command is part of ``make signoff``, which wrote the clock table's
 TSV files into the run's build folder. The clock table takes the SPEF that
@@ -75,9 +75,9 @@ the clocks, resets and ring on the west edge, and the scan ports on the east
 edge above and below the chunk-buffer row. ``flow/pins.tcl`` sets these
 regions, and the placer spreads each group within its own. Pins on the west
 and east edges are on M4 and M6, those on the south and north edges on M5 and
-M7. The placed pins of ``flow-f88f7a6``:
+M7. The placed pins of ``eco-8811ea5`` (those of ``flow-c1e7a7c``):
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin pins
    :end-before: .. end pins
 
@@ -90,7 +90,7 @@ joined by via stacks to the M1 and M2 rails and to the macros' M4 supply
 strips (``flow/pdn.tcl``). There are no M8 straps, and M8 holds only the pads
 of those stacks. The straps are the block's supply pins:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin straps
    :end-before: .. end straps
 
@@ -134,10 +134,11 @@ Clocks
 
 The tree is meant to reach the insertion delays of the specification's clock
 tree section, which the neighbours build to as well. The routed tree of
-``flow-f88f7a6`` misses them in every domain at SS, by 253 ps on
-``clk_core``, 39 ps on ``clk_div2`` and 101 ps on ``clk_div4``. Its core skew
-(178.3 ps at SS, 145.8 ps at FF), the ``clk_div4`` skew at SS (105.4 ps), three
-crossing pairs at SS and one at FF exceed 80 ps. The core tree is padded to
+``eco-8811ea5`` (the tree of ``flow-c1e7a7c``) misses them in every domain at
+SS, by 255.6 ps on ``clk_core``, 29.5 ps on ``clk_div2`` and 124.5 ps on
+``clk_div4``. Its core skew (167.7 ps at SS, 141.4 ps at FF), the
+``clk_div4`` skew (119.4 ps at SS, 84.8 ps at FF), three crossing pairs at
+SS and one at FF exceed 80 ps. The core tree is padded to
 follow the divided trees: at the tree stage it was built to a mean of 365.8
 ps at SS on the placement estimate and padded to 457.7 ps, against 495.9 ps
 on ``clk_div4`` (the run's record). The tree of ``eco-6f16810`` missed by 182
@@ -145,7 +146,7 @@ ps on ``clk_core`` with 140.3 ps of core skew. Since then the tree builder's
 nets are on the default rule and the straps are twice as many, and which of
 the two added to the difference has not been measured:
 
-.. include:: ../runs/clock-table-flow-f88f7a6.rst
+.. include:: ../runs/clock-table-eco-8811ea5.rst
 
 Port budgets and the neighbours' trees
 --------------------------------------
@@ -158,19 +159,19 @@ Sign-off measures the mean at each corner over the port registers, and that is
 the tree latency, from the chip clock at our ``clk_core`` pin, that our
 budgets assume of the neighbours:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin arrivals
    :end-before: .. end arrivals
 
 The clock table, which takes the midpoint of early and late arrivals without
-derates, reads 19.6 ps less on ``clk_core`` (466.7 against 486.3 ps at SS),
-2.8 ps less on ``clk_div2`` and 12.7 ps less on ``clk_div4``. We have not
+derates, reads 20.0 ps less on ``clk_core`` (474.3 against 494.3 ps at SS),
+2.9 ps less on ``clk_div2`` and 12.8 ps less on ``clk_div4``. We have not
 traced the difference, and the budgets use sign-off's figure.
 
 The worst slack at each port group in func mode, from the sign-off timing
 reports (ps):
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin port slack
    :end-before: .. end port slack
 
@@ -179,8 +180,8 @@ an input of the group, or ends at an output of it. Where a dash stands, every
 endpoint reached from the group has a worse path from inside the block, so the
 port's own path has at least that endpoint's slack and is not listed.
 
-At SS our port means are 136.3 ps (``clk_core``), 62.6 ps (``clk_div4``) and
-23.3 ps (``clk_div2``) above the insertion delay targets. If the
+At SS our port means are 144.3 ps (``clk_core``), 71.2 ps (``clk_div4``) and
+12.7 ps (``clk_div2``) above the insertion delay targets. If the
 neighbours build their trees to the targets, 350 ps to core sinks and 420 ps
 to divided sinks, their port registers are clocked earlier than our budgets
 assume by the shift d = (our port mean) - (target). An earlier neighbour
@@ -188,15 +189,17 @@ launches its data d earlier, so an input gains d of setup slack and loses d of
 hold slack. It also captures d earlier, so an output loses d of setup slack and
 gains d of hold slack. Shifting the sign-off figures at SS this way gives:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin neighbours
    :end-before: .. end neighbours
 
-For example, the decoder inputs hold by 8.0 ps at SS against a neighbour at
-482.6 ps. A neighbour at 420 ps launches 62.6 ps earlier, and the same path
-misses hold by 54.6 ps. With the neighbours at the targets, hold at the
-decoder inputs (-54.6 ps), the command inputs (-68.2 ps) and ``div_sync``
-(-119.4 ps) fails, while every setup figure keeps at least 162 ps. These
+For example, the decoder inputs hold by 18.2 ps at SS against a neighbour at
+491.2 ps. A neighbour at 420 ps launches 71.2 ps earlier, and the same path
+misses hold by 53.0 ps. With the neighbours at the targets, hold at the
+decoder inputs (-53.0 ps), the command inputs (-84.1 ps) and ``div_sync``
+(-107.2 ps) fails; every setup figure keeps at least 153 ps but that of the
+command inputs, which comes to 81.1 ps from the -63.1 ps that they miss by
+against our own mean. These
 figures keep everything else of sign-off, including the 5% derate that it
 puts on the outside register's clock arrival.
 
@@ -207,21 +210,21 @@ once under the project's SDC and once with each budget of ``clk_core``,
 of a reference register (``set_input_delay`` of budget plus latency, with
 ``-source_latency_included``), and takes each port's own worst slack:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin neighbours timed
    :end-before: .. end neighbours timed
 
 Here the neighbour's clock is a plain number with no derate, and hold reads
-32 to 35 ps better than the shifted sign-off figures (-19.7 ps at the decoder
-inputs, -35.6 ps at the command inputs, -86.9 ps at ``div_sync``), while
-every setup figure keeps at least 138 ps. The SDC columns equal sign-off's
+33 to 37 ps better than the shifted sign-off figures (-16.9 ps at the decoder
+inputs, -50.6 ps at the command inputs, -73.7 ps at ``div_sync``), while
+every setup figure keeps at least 114 ps. The SDC columns equal sign-off's
 figures at SS, and they also fill the dashes of the sign-off table
-(``host_ready`` setup 184.3 ps, ``cpl_ready`` 713.0 ps). Either way, hold at
+(``host_ready`` setup 212.9 ps, ``cpl_ready`` 761.8 ps). Either way, hold at
 the decoder inputs, the command inputs and ``div_sync`` fails with the
 neighbours at the targets.
 
-At FF the decoder inputs hold by only 4.9 ps against a neighbour at our own
-mean (297.4 ps), so a neighbour that is earlier than 292.5 ps at FF misses
+At FF the decoder inputs hold by 11.7 ps against a neighbour at our own
+mean (305.5 ps), so a neighbour that is earlier than 293.8 ps at FF misses
 hold there. The specification gives no FF target for the neighbours, so no
 FF figure is derived.
 
@@ -236,14 +239,14 @@ Divider sync
 ``div_sync`` is a ``clk_core`` input with the 400 ps budget of the command
 port. A pulse sampled high at core edge k makes ``div_phase`` 0 in the cycle
 from edge k+1, and from that edge on both divided clocks follow the aligned
-waveform. The timing at the port, from sign-off of ``flow-f88f7a6``:
+waveform. The timing at the port, from sign-off of ``eco-8811ea5``:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin sync
    :end-before: .. end sync
 
-With the neighbours' trees at 350 ps its hold at SS reads -119.4 ps shifted
-from sign-off, or -86.9 ps timed with the neighbour's latency (previous
+With the neighbours' trees at 350 ps its hold at SS reads -107.2 ps shifted
+from sign-off, or -73.7 ps timed with the neighbour's latency (previous
 section).
 
 A divided clock that is high at edge k+1 stays high, so its first rising edge
@@ -380,8 +383,8 @@ made from them, are of the earlier RTL. Its interface gave the pool a window
 rule instead: chunk i of a command may start only after every chunk of that
 command up to i-3 has been delivered in full. A top-level simulation with the
 earlier views should keep that rule, which is the one their verification
-assumed. The views of ``flow-f88f7a6`` (Hand-off views below) are of the RTL
-that this section describes.
+assumed. The views of ``flow-f88f7a6`` and ``eco-8811ea5`` (Hand-off views
+below) are of the RTL that this section describes.
 
 Command source
 ~~~~~~~~~~~~~~
@@ -427,13 +430,13 @@ The SDC bounds each crossing in both directions, and each reset port, with
 ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold``, so
 a crossing bit settles within one core period and a synchronizer never samples
 a mix of old and new held data. No clock group is used, so the top must not
-cut these paths either. Sign-off's crossings check of ``flow-f88f7a6``
-passes (6 of 6 items) and counts 3,388 crossings: the reset synchronizers
+cut these paths either. Sign-off's crossings check of ``eco-8811ea5``
+passes (6 of 6 items); that of ``flow-f88f7a6`` counted 3,388 crossings: the reset synchronizers
 (2 crossings), the ring request and acknowledge synchronizers (2), 3,383 bits
 of held data and one crossing listed as other. The worst slack under the
 bound, from the sign-off timing reports:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin ring
    :end-before: .. end ring
 
@@ -448,9 +451,10 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1. The ``clk_core`` port then
 carries the scan clock at 100 MHz, the divided and ring clock roots are
 switched to it, and the reset ports replace their synchronizers. There are
 24 chains, each within one clock domain and balanced within it. The chains of
-``flow-f88f7a6`` (its ``scan_chains.txt``):
+``eco-8811ea5`` (its ``scan_chains.txt``, from the tree stage of
+``flow-c1e7a7c``):
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin scan
    :end-before: .. end scan
 
@@ -472,19 +476,18 @@ measured, so the test program should leave at least one scan clock period
 between a change of ``scan_en`` and the next clock edge. Sign-off in shift
 mode:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin shift
    :end-before: .. end shift
 
-The shift hold misses of ``flow-f88f7a6`` are open items: 13 endpoints at SS,
-43 at TT and 342 at FF, mostly from the ``scan_in`` ports into scan inputs,
-and the output hold of ``scan_out[14]``, whose chain ends on the ``clk_div4``
-divider flop. The tree stage's shift repair reads its constraints before the
-wires have parasitics, and in shift the divided trees skip the divider flop
-and run ahead of the core tree (the run's record). In func, hold is met at
-SS and TT and misses by 12.3 ps at 36 endpoints at FF. Hold is repaired at
-the tree stage and, in func, after global route. No repair runs on the
-routed database.
+Shift hold in ``eco-8811ea5`` is met at SS and TT, and output hold in both
+modes; 6 endpoints at FF miss by up to 11.6 ps, 5 of them SRAM write-data
+pins fed from port entry registers: in shift the divided trees skip the
+divider flop and run about 88 ps (SS) ahead of their func latency, so paths
+from divided registers into the SRAMs need more hold delay in shift than in
+func (the run's record). In func, hold is met at SS, TT and FF. Hold is
+repaired at the tree stage, in func after global route, and in func and
+shift on the routed database with its parasitics (the hold ECO).
 
 Static IR drop
 --------------
@@ -496,16 +499,16 @@ context macro, which would leave 1% to the controller. Sign-off's ``ir``
 check solves the block's grid with ideal supplies on the M9 pin shapes and
 the per-instance power of the workload run:
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin ir
    :end-before: .. end ir
 
-So the controller's grid may add up to 0.82 points on ``VDD``, under the 1
+So the controller's grid may add up to 0.90 points on ``VDD``, under the 1
 point the plan left it, and 1.06 points on ``VSS``, between the bumps and our
 M9 pins. The block's grid meets its own 1% target on ``VSS`` (0.94%) but not
-on ``VDD`` (1.18%) at the workload's power (103.4 mW), which is above what
-the grid was sized for. In ``flow-ba38c4d`` the drops were 1.10% on ``VDD``
-and 1.21% on ``VSS``. The straps are 0.8 um wide at 5.4 um pitch for each net
+on ``VDD`` (1.10%) at the workload's power (103.1 mW), which is above what
+the grid was sized for. In ``flow-f88f7a6`` the drops were 1.18% on ``VDD``
+and 0.94% on ``VSS``, in ``flow-ba38c4d`` 1.10% and 1.21%. The straps are 0.8 um wide at 5.4 um pitch for each net
 from 441e8fc; with 1.6 um straps at 10.8 um pitch and one-cut stacks,
 ``flow-67db4bc`` had 2.27% on ``VSS``. The macro power rests on the kit's
 typical-only SRAM models, so these drops are estimates.
@@ -513,10 +516,10 @@ typical-only SRAM models, so these drops are estimates.
 Power
 -----
 
-Sign-off's ``power`` check of ``flow-f88f7a6``, in func mode at TT with the
+Sign-off's ``power`` check of ``eco-8811ea5``, in func mode at TT with the
 activity of the testbench's sustained workload run (every pin annotated):
 
-.. include:: ../runs/integration-figures-flow-f88f7a6.rst
+.. include:: ../runs/integration-figures-eco-8811ea5.rst
    :start-after: .. begin power
    :end-before: .. end power
 
@@ -586,7 +589,7 @@ corner. An input delay holds the budget plus the register's late arrival
 (``-max``) or early arrival (``-min``) from the ``clk_core`` pin, with
 ``-source_latency_included`` so that a divided clock's latency is not added
 twice, and an output delay holds the budget less it. For example
-``dec_data[5]`` at SS reads ``-max 2317.47`` in ``flow-f88f7a6`` for the
+``dec_data[5]`` at SS reads ``-max 2327.28`` in ``eco-8811ea5`` for the
 1.8 ns budget on ``clk_div4``. In func, ``scan_out`` keeps its plain budget,
 because its only timed path is the ring chain's end under the crossing bound
 that ignores clock latency.
@@ -647,6 +650,23 @@ temperature. The model check finds the first, because its netlist side reads
 one corner, and the operating point check finds the second. Both were shown
 on models of FF written with the SS libraries loaded too (run
 ``handoff-flow-f88f7a6``).
+
+Run on the database of eco-8811ea5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 handoff HANDOFF_FROM=<build folder of eco-8811ea5>`` at commit
+03c11b9, from an empty ``build/handoff``, built every view and passed every
+check in 17 min 1 s beside that run's sign-off. The GDS and the netlist are
+the run's ``6_final.gds`` and ``6_final.v`` byte for byte, the abstract has
+the bytes of ``flow-f88f7a6``'s, the netlist with physical cells and the GDS
+hold 258,644 instances of 166 masters (1,556,301 via cells in the GDS), the
+six standalone SDC files matched the project's within 1.0 ps at all 2,008
+ports, and the models matched the netlist within 10.0 ps at the 2,004 ports
+that the check judges: output setup 5.3, 5.7 and 6.9 ps apart at
+``cpl_valid`` (SS, TT, FF), output hold not judged, 169.5, 118.3 and
+94.4 ps apart at ``dec_ready``. The record of run ``handoff-eco-8811ea5``
+gives the size and sha256 of every view. The rest of this section gives the
+figures of the earlier build on ``flow-f88f7a6``.
 
 Run on the database of flow-f88f7a6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,8 +759,10 @@ Using the models at the top
   the figures of the table above.
 - Carry the block's exceptions for ``rst_n``, ``rst_ring_n`` and the scan
   ports, which the models do not hold.
-- The database of ``flow-f88f7a6`` is not signed off, so these views carry
-  its misses: hold in func at FF (-12.3 ps at 36 endpoints) and in shift,
-  the clock tree's insertion delay, skew and slew, and the router's 619
-  markers beneath decoder ports 3, 6 and 7, where drc finds 86 markers in
-  the windows it drew and lvs 59 shorts. The GDS holds those shorts.
+- The database of ``eco-8811ea5`` is not signed off, so its views carry
+  its misses: setup at SS on the command input and on 41 SRAM write-data
+  pins (-63.1 ps at worst), shift hold at FF at 6 endpoints (-11.6 ps), and
+  the clock tree's insertion delay, skew and slew. Its routing, drc and lvs
+  pass. The views of ``flow-f88f7a6`` carry that run's misses, among them
+  the router's 619 markers beneath decoder ports 3, 6 and 7, with 86 drc
+  markers and 59 lvs shorts, which its GDS holds.

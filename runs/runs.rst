@@ -420,3 +420,35 @@ decided something, is the file named in the first column.
      - 0
      - 0 (router, after the hold ECO); drc and lvs pass
      - 16,015
+   * - ``eco-trials-c1e7a7c`` (`record <eco-trials-c1e7a7c.rst>`_)
+     - 104917b, 8811ea5
+     - sessions of the route ECO stage by hand on ``flow-c1e7a7c``'s
+       routed database: the clock gates in shift, the slew step, the hold
+       buffer trim
+     -
+     -
+     - -46.8 (shift FF with the gates timed, before the hold ECO session)
+     -
+     -
+     -
+   * - ``eco-8811ea5`` (`record <eco-8811ea5.rst>`_)
+     - 8811ea5
+     - route ECO stage, final stage and ``make signoff`` on the build
+       folder of ``flow-c1e7a7c``: GDS, whole sign-off and own checks
+     - -63.1 (sign-off, func SS)
+     - -0.812
+     - func met; shift SS and TT met; -11.6 (shift FF, SRAM write data);
+       output hold met
+     - 0
+     - 0 (router, after the hold ECO); drc and lvs pass; electrical passes
+     - 16,152
+   * - ``handoff-eco-8811ea5`` (`record <handoff-eco-8811ea5.rst>`_)
+     - 03c11b9
+     - ``make handoff`` on ``eco-8811ea5``'s final database: every view
+       read back
+     -
+     -
+     -
+     -
+     -
+     -

@@ -5,8 +5,8 @@ One row for each class of sign-off miss, with its count and worst figure in
 the latest run that had it, the cause as the reports show it, the fix and
 the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
 ``flow-ba38c4d``, ``flow-f88f7a6``, ``flow-f359a1d`` and ``flow-c1e7a7c`` are whole runs from an empty build folder. ``eco-6f16810``
-is the route ECO stage onwards on the routed database of ``flow-6e3c803``
-(see the records).
+is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
+and ``eco-8811ea5`` on that of ``flow-c1e7a7c`` (see the records).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,10 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        table misses; clk_core port skew 58.2 ps at SS against 50; ``flow-c1e7a7c`` 28 pins,
        worst 139.5 ps at the clk_div4 divider flop (one BUFx12 beside the
        port drives the divider flops and muxes about 100 um away), 12 clock
-       table misses, port skew within 50 ps
+       table misses, port skew within 50 ps; a repeater beside the divider
+       (5de578c) is in the tree stage for the next whole run: its halfway
+       variant took the divider pins under 60 ps on global route
+       parasitics but cost func hold at FF (``cts-5de578c``)
    * - router markers at the south pin rows (routing, drc, lvs)
      - 619 markers, 86 drc markers, 59 shorts (``flow-f88f7a6``)
      - the pin rows beneath decoder ports 3, 6 and 7 went from 54% to 78%
@@ -183,7 +186,9 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        (c1e7a7c)
      - ``flow-c1e7a7c``: 3 outputs at FF, worst ``host_data[179]`` -0.2
        ps; met at SS and TT (the cause of the launch shift is still not
-       traced)
+       traced); ``eco-8811ea5``: met in both modes at every corner, with
+       the clock gates timed in the flow's shift sessions (row "hold,
+       shift, scan ports and gated registers")
    * - hold after routing, func FF
      - 18 endpoints, -9.5 ps (``flow-f359a1d``); -23.0 ps, 291 endpoints
        before the hold ECO in ``flow-c1e7a7c``
@@ -193,23 +198,31 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
        and the router on the new cells' nets (c1e7a7c,
        ``hold-eco-f359a1d``)
      - ``flow-c1e7a7c``: func hold met at SS, TT and FF
-   * - hold, shift, scan ports
+   * - hold, shift, scan ports and gated registers
      - 48 endpoints at SS, -77.2 ps; 375 at FF, -46.7 ps, ``scan_in[9]``
        into a host queue scan input (``flow-c1e7a7c``; -61.7 and -50.4 ps
        in ``flow-f359a1d``)
-     - the hold ECO's shift sessions time the scan ports with the flow's
-       shift constraints, which found -24.6 ps at FF and met it; sign-off
-       times the same ports from its own reference, about 20 ps apart at
-       FF (not traced)
-     - not found yet
-     - open
+     - the kit's clock gates carry their CLK to GCLK arc under
+       "(ENA) + (!ENA * SE)"; with ``scan_en`` held at 1, OpenSTA drops the
+       arc, so in the flow's shift sessions no register behind a gate had a
+       clock: their hold paths went unrepaired, and the tester ports'
+       reference register moved; sign-off reads the arcs unconditional
+       (``eco-trials-c1e7a7c``)
+     - the flow's shift sessions read copies of the sequential libraries
+       with the arcs unconditional, as sign-off does (icg_libs.tcl,
+       104917b in the route ECO stage; 5de578c in the tree stage)
+     - ``eco-8811ea5``: shift met at SS (+10.9 ps) and TT (+8.5 ps), output
+       hold met in both modes; FF -11.6 ps at 6 endpoints (row below)
    * - setup at SS on the command input
      - 8 endpoints, -65.4 ps, ``cmd_valid`` into
-       ``u_core.u_commands.operation_valid`` (``flow-c1e7a7c``)
+       ``u_core.u_commands.operation_valid`` (``flow-c1e7a7c``); -63.1 ps
+       in ``eco-8811ea5``
      - five hold buffers on the input path (about 140 ps at SS) into a
        register whose clock comes 82 ps before the port registers' mean
        that the input budget counts from; the swaps stop at -51.7 ps
-     - not found yet
+     - tried: taking the stem's hold buffers out where hold allows it
+       (``scripts/hold_trim_trial.tcl``): none can go, since shift at FF
+       has 10.9 ps of hold slack on the stem (``eco-trials-c1e7a7c``)
      - open
    * - slew after routing
      - 27 pins at SS, worst 348.7 ps; 29 at FF, worst 346.5 ps
@@ -217,5 +230,20 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``
      - a BUFx10 with 99 loads (net18311) at 263 ps on global route
        parasitics comes to 339 ps routed (29% more, over the repair's 20%
        aim); a chunk-buffer read-data flop driving a scan input
-     - not found yet
+     - a slew step in the hold ECO on the routed parasitics: each net with
+       an input pin over 288 ps is split, a buffer taking the far half of
+       its loads (8811ea5); ``repair_design`` there times with wire load
+       models and left net18311 as it was (``eco-trials-c1e7a7c``)
+     - ``eco-8811ea5``: electrical passes at every corner in both modes
+   * - setup at SS on SRAM write data, and shift hold at FF there
+     - 41 SRAM write-data pins, worst -46.5 ps at SS; shift hold at FF -11.6
+       ps at 6 endpoints, 5 of them SRAM write-data pins (``eco-8811ea5``)
+     - in shift the divided clock muxes pass the branch to the divided
+       trees, which skip the divider flop and its inverter (88 ps at SS)
+       and run ahead of func; a path from a divided register into an SRAM
+       then needs that much more hold delay in shift, and the shift hold
+       ECO's buffers (``hold38852`` to ``hold38854`` on the worst path)
+       take it out of func setup at SS
+     - four BUFx12 ahead of each divided mux's bypass input (144891f,
+       trials in ``cts-5de578c``), for the next whole run
      - open

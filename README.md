@@ -9,53 +9,59 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-c1e7a7c.png)
+![Routed layout](runs/final-8811ea5.png)
 
-*Routed database of run ``flow-c1e7a7c`` (the flow's routing view): the
+*Routed database of run ``eco-8811ea5`` (the flow's routing view): the
 eight chunk-buffer macros in one row of facing bank pairs across the middle;
 the router left no marker.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit c1e7a7c unless a row says otherwise. Run names are records in runs/.
+commit 8811ea5 unless a row says otherwise. Run names are records in runs/.
+``eco-8811ea5`` is the route ECO stage, the final stage, the whole
+sign-off and the project's own checks at commit 8811ea5 in the build
+folder of ``flow-c1e7a7c``: 8811ea5 changes only those stages' inputs, so
+its earlier stages are ``flow-c1e7a7c``'s (same stage hashes).
 ``flow-c1e7a7c`` is the flow of commit c1e7a7c in one build folder begun
 empty, through GDS, the whole sign-off and the project's own checks (its
 stages up to detailed route ran at 695ee68, whose stage hashes are the
 same). ``flow-f359a1d`` is the whole run before it, ``flow-f88f7a6`` and
 ``flow-ba38c4d`` the ones before that; ``gatesim-2373bf0`` is sign-off's
 bench and gatesim checks on ``flow-ba38c4d``'s final netlist with the bench
-of 2373bf0. ``hold-cells`` holds the hold-cell trials behind
-``flow-f359a1d`` and behind the flow's current hold repair (99e5579), and
-``hold-eco-f359a1d`` the trial of the hold ECO on the routed database. "CI trial" is `make ci` on a clean clone with an
-empty home folder, as `.ci/run` runs it.
+of 2373bf0. ``hold-cells`` holds the hold-cell trials, ``hold-eco-f359a1d``
+the trial of the hold ECO, ``eco-trials-c1e7a7c`` the trials behind
+8811ea5 and ``cts-5de578c`` the tree-stage trials of the commits after it,
+which the next whole run will be the first to build. "CI trial" is `make
+ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | -65.4 ps at func SS on 8 endpoints (`cmd_valid` into a command register, behind five hold buffers), TNS -0.097 ns, after 5,809 SLVT swaps; met in every other mode and corner; -139.1 ps in `flow-f359a1d`, +2.1 ps in `flow-f88f7a6` | `flow-c1e7a7c` |
-| sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `flow-ba38c4d` (bench); bench at 4ac6734 for seeds 2 to 6 |
-| 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `flow-ba38c4d` |
-| release latency | 14 core cycles | 12 core cycles | `flow-ba38c4d` |
-| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `flow-c1e7a7c` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `flow-c1e7a7c` |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `flow-c1e7a7c` |
+| clk_core period, SS | 1.0 ns | -63.1 ps at func SS on 49 endpoints, TNS -0.812 ns: `cmd_valid` into a command register (behind five hold buffers that shift hold at FF needs), and 41 SRAM write-data pins, worst -46.5 ps, behind hold buffers of the shift hold ECO; 5,529 SLVT swaps; met in every other mode and corner; -65.4 ps on 8 endpoints in `flow-c1e7a7c` | `eco-8811ea5` |
+| sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `eco-8811ea5` (bench); bench at 4ac6734 for seeds 2 to 6 |
+| 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
+| release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
+| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `eco-8811ea5` |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `eco-8811ea5` |
 | synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
-| scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `flow-ba38c4d` |
-| SLVT share | at most 25% of cells | 5.24% of standard cells, 5,809 cells (own check; 8.43% in `flow-f359a1d`) | `flow-c1e7a7c` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 605.7 ps at most at SS, port mean 474.4 (649.0 in `flow-f359a1d`) | clock table of `flow-c1e7a7c` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 449.9, clk_div4 544.2 ps at most at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 167.7 ps (SS), 141.4 ps (FF); clk_div4 119.5 ps (SS), 84.8 ps (FF) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 171.0 / 133.7 ps, clk_div2 to clk_core 81.6 ps (SS), clk_div4 to clk_core 92.5 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 28 of 20,827 clock pins over, worst 139.5 ps at the clk_div4 divider flop, 100 um from the branch buffer at the port (32 and 183.0 ps in `flow-f359a1d`); clk_core port skew within 50 ps | `flow-c1e7a7c` |
-| hold | met at every corner | func met at SS, TT and FF (FF -9.5 ps in `flow-f359a1d`); shift -77.2 ps SS (48 endpoints), -57.4 ps TT, -46.7 ps FF (375), `scan_in` ports into scan inputs; output hold in shift at 3 outputs at FF, worst -0.2 ps (433 at SS in `flow-f359a1d`) | `flow-c1e7a7c` |
-| signal slew | 320 ps at SS | 27 pins over at SS, worst 348.7 ps; 29 at FF, 6 at TT (37 and 524.1 ps in `flow-f359a1d`); capacitance passes | `flow-c1e7a7c` |
-| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.96% on VSS | `flow-c1e7a7c` |
-| power, func at the workload | | 102.9 mW at TT (typical-only SRAM models, an estimate) | `flow-c1e7a7c` |
-| drc, lvs | pass | both pass (drc on the 98 windows that sign-off draws); the router left no marker (15 in `flow-f359a1d`) | `flow-c1e7a7c` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL only because `signoff/pending` still listed routing, drc and lvs, which passed (rows removed since); 22 checks pass; slack (setup at SS and hold in shift), clocks (TT clock slew) and electrical open, each listed in `signoff/pending` | `flow-c1e7a7c` |
+| scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check of `flow-ba38c4d`, scan flush of `eco-8811ea5` |
+| SLVT share | at most 25% of cells | 4.90% of standard cells, 5,529 cells (own check) | `eco-8811ea5` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 605.6 ps at most at SS, port mean 474.3 | clock table of `eco-8811ea5` (routed, SPEF; the tree of `flow-c1e7a7c`) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 449.5, clk_div4 544.5 ps at most at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 167.7 ps (SS), 141.4 ps (FF); clk_div4 119.4 ps (SS), 84.8 ps (FF) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 170.9 / 133.6 ps, clk_div2 to clk_core 82.1 ps (SS), clk_div4 to clk_core 92.3 ps (SS); the others within 80 ps | the same |
+| clock slew at TT | 60 ps | 28 of 20,827 clock pins over, worst 139.55 ps at the clk_div4 divider flop, 100 um from the branch buffer at the port; clk_core port skew within 50 ps | `eco-8811ea5` |
+| hold | met at every corner | func met at SS, TT and FF; shift met at SS and TT, FF -11.6 ps at 6 endpoints (5 SRAM write-data pins); output hold met in both modes (shift -77.2 ps at SS and -46.7 ps at FF in `flow-c1e7a7c`) | `eco-8811ea5` |
+| signal slew | 320 ps at SS | met at every corner in both modes; capacitance met (27 pins over at SS, worst 348.7 ps, in `flow-c1e7a7c`) | `eco-8811ea5` |
+| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
+| power, func at the workload | | 103.1 mW at TT (typical-only SRAM models, an estimate) | `eco-8811ea5` |
+| drc, lvs | pass | both pass (drc on the windows that sign-off draws); the router left no marker | `eco-8811ea5` |
+| hand-off views | built from the final database, each read back | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC: every read-back check passes | `handoff-eco-8811ea5` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL only because `signoff/pending` still listed electrical, which passed (row removed since); 25 checks pass; slack (setup at SS, shift hold at FF) and clocks (TT clock slew) open, each listed in `signoff/pending` | `eco-8811ea5` |
 
 ## Closed and open
 
@@ -65,36 +71,34 @@ new admission, the testbench with its mutants and coverage, the divider sync
 simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
 flow from RTL to GDS, the route ECO that keeps the router's patches and
 closes setup with SLVT swaps guarded for hold, the hold ECO on the routed
-database with routing of its own, and `make handoff`, whose
-views of ``flow-f88f7a6``'s database all read back (integration notes,
-Hand-off views, and run ``handoff-flow-f88f7a6``).
+database with routing of its own, and `make handoff`, whose views of
+``eco-8811ea5``'s database all read back (run ``handoff-eco-8811ea5``).
 ``flow-ba38c4d`` closed the static drop, the drc markers of the grid and the
 4 KB drain in sign-off; ``flow-f88f7a6`` closed setup in every mode and
-corner and func hold at SS and TT; ``flow-f359a1d`` took the router from
-619 markers to 15 with the kit's hold buffer in the pin rows;
-``flow-c1e7a7c``, with that buffer on the decoder paths alone and a hold
-ECO on the routed database, closed routing, drc and lvs (no router marker)
-and func hold at every corner, and brought setup at SS back to -65.4 ps on
-8 endpoints. The integration notes use the clock table and figures of
-``flow-f88f7a6``.
+corner and func hold at SS and TT; ``flow-c1e7a7c`` closed routing, drc and
+lvs and func hold at every corner; ``eco-8811ea5``, with the clock gates
+timed in the flow's shift sessions and a slew step on the routed
+parasitics, closed the electrical check, output hold in both modes and
+shift hold at SS and TT. The integration notes use the clock table and
+figures of ``eco-8811ea5``.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- setup at SS: -65.4 ps on 8 endpoints, ``cmd_valid`` into a command
-  register through five hold buffers, into a register clocked 82 ps before
-  the port registers' mean;
-- hold in shift: -77.2 ps at SS, -46.7 ps at FF (375 endpoints), ``scan_in``
-  ports into scan inputs; the hold ECO met them against the flow's shift
-  constraints, and sign-off times the scan ports about 20 ps apart (not
-  traced); output hold at 3 outputs at FF, -0.2 ps;
+- setup at SS: -63.1 ps on 49 endpoints; ``cmd_valid`` into a command
+  register through five hold buffers that shift hold at FF needs, into a
+  register clocked 82 ps before the port registers' mean; and 41 SRAM
+  write-data pins behind the shift hold ECO's buffers, because in shift
+  the divided trees skip the divider flop and run 88 ps ahead of func at
+  SS (the bypass delay of 144891f, for the next whole run);
+- hold in shift at FF: -11.6 ps at 6 endpoints, SRAM write data from port
+  entry registers, the same cause;
 - the clock tree: the clock table's 12 misses (the core tree is padded to
   follow the divided trees, which the plan of the specification, tried in
   eight attempts, did not bring under their targets without widening the
   crossings); 28 clock pins over 60 ps at TT, worst the divider flops' clock
-  pins behind a 100 um branch wire (clocks check);
-- electrical: 27 pins over 320 ps at SS, worst 348.7 ps; a 99-load net
-  whose routed wires add 29% to its global route slew;
+  pins behind a 100 um branch wire (a repeater beside them, 5de578c, for
+  the next whole run);
 - the sustained figure, 1000 on two of six workload seeds;
 - release 1.0, which waits for the end of closure.
 
@@ -111,7 +115,13 @@ still follows the window of four and has not been run against the new
 admission. The flow's stage reports time both corners in one session,
 which misstates the divided clocks at FF, so only sign-off's and the
 one-corner hold reports are figures of record for hold. The drc check runs
-its deck on a drawn sample of windows (98 of 486 in ``flow-ba38c4d``).
+its deck on a drawn sample of windows (98 of 486 in ``flow-ba38c4d``). The
+hold ECO's slew step at FF reads the SPEF that predates the step at SS, so
+it split again three nets that SS had split (stale parasitics), and the
+hold sessions after it time the new nets without parasitics. The tree
+stage's changes of 5de578c and 144891f (shift sessions with the clock
+gates timed, the divider repeater and the bypass delay) have been judged
+on the tree and global route only; no run has routed them yet.
 `make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, over its 20-minute aim.
 
 ## Using it
