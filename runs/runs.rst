@@ -452,3 +452,31 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``cts-5e353f9`` (`record <cts-5de578c.rst>`_)
+     - 5e353f9 (not on main)
+     - tree stage and global route on ``flow-c1e7a7c``'s placement: clock
+       gates timed in shift, divider repeater halfway
+     - -121.1 (global route, after its hold pass)
+     - -47.1
+     - -146.8 (func FF, global route, before its pass)
+     -
+     -
+     -
+   * - ``cts-5de578c`` (`record <cts-5de578c.rst>`_)
+     - 5de578c
+     - the same with the repeater beside the divider
+     - -106.4 (global route, after its hold pass)
+     - -39.7
+     - -74.9 (func FF, global route, before its pass)
+     -
+     -
+     -
+   * - ``cts-144891f`` (`record <cts-5de578c.rst>`_)
+     - 144891f
+     - 5de578c with the bypass delay ahead of the divided clock muxes
+     -
+     -
+     - -22.6 (shift FF, tree stage, before its pass)
+     -
+     -
+     -
