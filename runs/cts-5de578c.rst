@@ -61,22 +61,22 @@ Variants:
      - -53.9 ps (-27.3 ns)
      - -146.8 ps (-80.4 ns)
      - -74.9 ps (-25.7 ns)
-     - see below
+     - -37.8 ps (-10.1 ns); -1.2 ps left after it
    * - hold buffers of that pass (RSZ-0032)
      - 5,452
      -
      - 1,587
-     - see below
+     - 5,174
    * - global route, setup at SS after its hold pass (TNS)
      - -146.0 ps (-43.4 ns)
      - -121.1 ps (-47.1 ns)
      - -106.4 ps (-39.7 ns)
-     - see below
+     - -97.9 ps (-31.0 ns)
    * - clock pins over 60 ps at TT, global route estimate
      - the divider flops at 140.6 ps
      - 31 in 18 nets, worst 118.9 ps (port 7 entry leaf); no divider pin
      - 27 in 17 nets, worst 166.5 ps (port 7 entry leaf); no divider pin
-     - see below
+     - 34 in 21 nets, worst 213.2 ps (port 7 entry leaf); no divider pin
 
 Global route guides of the divider branch: in ``flow-c1e7a7c`` the branch
 net to the four pins had its guides mostly on M3 and M2 (10 and 8 of 30);
@@ -100,6 +100,10 @@ What it shows
   buffers' figure, not measured here on its own) puts the divided trees in
   shift later, so the core-to-divided crossings in shift are no longer
   easier than in func: the tree stage's shift pass at FF took 6,218
-  buffers against 751. Where they sit, and whether the bypass delay saves
-  func setup at SS on the SRAM write data as intended, shows only after
-  routing.
+  buffers against 751. Func hold at FF on global route parasitics then
+  came to -37.8 ps (TNS -10.1 ns) against -74.9 ps (why, not traced), and
+  setup at SS after global route is the best of the four, -97.9 ps
+  (TNS -31.0 ns). Whether it saves func setup at SS on the SRAM write
+  data as intended shows only after routing, with shift hold there. The
+  port-entry leaf of port 7 varies most between the variants (118.9 to
+  213.2 ps at TT), a leaf that is not traced yet.

@@ -474,9 +474,9 @@ decided something, is the file named in the first column.
    * - ``cts-144891f`` (`record <cts-5de578c.rst>`_)
      - 144891f
      - 5de578c with the bypass delay ahead of the divided clock muxes
-     -
-     -
-     - -22.6 (shift FF, tree stage, before its pass)
+     - -97.9 (global route, after its hold pass)
+     - -31.0
+     - -37.8 (func FF, global route, before its pass)
      -
      -
      -
