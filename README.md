@@ -122,7 +122,7 @@ hold sessions after it time the new nets without parasitics. The tree
 stage's changes of 5de578c and 144891f (shift sessions with the clock
 gates timed, the divider repeater and the bypass delay) have been judged
 on the tree and global route only; no run has routed them yet.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, and 3,639 s at 144891f beside two tree-stage trials, over its 20-minute aim.
 
 ## Using it
 
