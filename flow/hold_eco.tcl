@@ -56,9 +56,29 @@ proc eco_summary { title } {
     [expr { min(0.0, $hold) * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
 }
 
-# Splits each signal net with an input pin over the aim; names the nets in the report
-proc eco_split_slow_nets { report aim_ps } {
+# Nets of the cells that earlier sessions of this stage added, as a dict
+proc eco_listed_nets { path } {
+  set names [dict create]
+  if { [file exists $path] } {
+    set stream [open $path]
+    while { [gets $stream name] >= 0 } {
+      if { $name != "" } {
+        dict set names $name 1
+      }
+    }
+    close $stream
+  }
+  return $names
+}
+
+# Splits each signal net with an input pin over the aim; names the nets in the report.
+# A net that an earlier session of this stage split (listed in the nets file)
+# carries the parasitics of the net before the split, which the SPEF predates:
+# in eco-8811ea5 the FF session split 3 such nets again. It is left to
+# sign-off's extraction.
+proc eco_split_slow_nets { report aim_ps listed } {
   set slow [dict create]
+  set stale 0
   foreach pin [get_pins -hierarchical *] {
     if { [get_property $pin direction] != "input" } {
       continue
@@ -68,12 +88,24 @@ proc eco_split_slow_nets { report aim_ps } {
       set net [get_nets -of_objects $pin]
       if { [llength $net] == 1 && ![[sta::sta_to_db_net $net] isSpecial] \
              && [[sta::sta_to_db_net $net] getSigType] == "SIGNAL" } {
-        dict set slow [get_full_name $net] 1
+        set name [get_full_name $net]
+        if { [dict exists $listed [[sta::sta_to_db_net $net] getName]] } {
+          if { ![dict exists $slow $name] } {
+            dict set slow $name 0
+            incr stale
+          }
+        } else {
+          dict set slow $name 1
+        }
       }
     }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach name [dict keys $slow] {
+  dict for { name fresh } $slow {
+    if { !$fresh } {
+      puts $report "hold_eco design: $name was split by an earlier session, its parasitics are stale: left as it is"
+      continue
+    }
     set net [get_nets $name]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -103,7 +135,7 @@ proc eco_split_slow_nets { report aim_ps } {
     puts $report [format "hold_eco design: %s (%d loads) split, %d far loads on a buffer at (%.1f, %.1f) um" \
       $name [llength $ranked] [llength $far] [expr { $x / $dbu }] [expr { $y / $dbu }]]
   }
-  puts $report "hold_eco design: [dict size $slow] nets over $aim_ps ps split"
+  puts $report "hold_eco design: [expr { [dict size $slow] - $stale }] nets over $aim_ps ps split, $stale split earlier left"
 }
 
 if { $step == "repair" || $step == "design" } {
@@ -139,7 +171,7 @@ if { $step == "repair" || $step == "design" } {
   if { $step == "design" } {
     puts $report [format "hold_eco design before: %d slew, %d capacitance violations" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    eco_split_slow_nets $report $::env(CRA_DESIGN_ECO_SLEW_PS)
+    eco_split_slow_nets $report $::env(CRA_DESIGN_ECO_SLEW_PS) [eco_listed_nets $nets_file]
   } else {
     repair_timing_helper -hold -max_buffer_percent 10
   }
@@ -183,16 +215,7 @@ if { $step == "repair" || $step == "design" } {
 } elseif { $step == "route" } {
   load_design 5_2_route.odb 5_1_grt.sdc
   set block [ord::get_db_block]
-  set names {}
-  if { [file exists $nets_file] } {
-    set stream [open $nets_file]
-    while { [gets $stream name] >= 0 } {
-      if { $name != "" } {
-        dict set names $name 1
-      }
-    }
-    close $stream
-  }
+  set names [eco_listed_nets $nets_file]
   proc destroy_wire { net } {
     set wire [$net getWire]
     if { $wire != "NULL" } {
