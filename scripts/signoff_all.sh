@@ -11,9 +11,6 @@ mkdir -p $logs
 
 make final || { echo "make signoff: the flow did not reach GDS"; exit 1; }
 
-signoff run $config -j 12 --record 2>&1 | tee $logs/signoff.log
-signoff_status=${PIPESTATUS[0]}
-
 declare -A checks=(
     [clock-table]="python3 scripts/clock_table.py --db $results/6_final.odb"
     [scan-flush]="python3 scripts/scan_flush.py --netlist $results/6_final.v"
@@ -21,10 +18,26 @@ declare -A checks=(
     [slvt-share]="python3 scripts/slvt_share.py $results/6_final.odb"
     [floorplan-check]="python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $results/2_1_floorplan.odb --placed $results/6_final.odb"
 )
+# The own checks read only the flow's results, so they run beside sign-off
+# (in eco-8811ea5 they took 15 minutes after it). Each leaves its exit status.
+own_keys="clock-table scan-flush reset-xcheck slvt-share floorplan-check"
+rm -f $logs/*.status
+(
+    for key in $own_keys; do
+        ${checks[$key]} > $logs/$key.log 2>&1
+        echo $? > $logs/$key.status
+    done
+) &
+own=$!
+
+signoff run $config -j 12 --record 2>&1 | tee $logs/signoff.log
+signoff_status=${PIPESTATUS[0]}
+wait $own
+
 failed=0
-for key in clock-table scan-flush reset-xcheck slvt-share floorplan-check; do
-    ${checks[$key]} > $logs/$key.log 2>&1
-    status=$?
+for key in $own_keys; do
+    # a check that left no status did not finish
+    status=$(cat $logs/$key.status 2>/dev/null || echo 99)
     tail -n 30 $logs/$key.log
     if [ $status -eq 0 ]; then
         verdict=PASS
