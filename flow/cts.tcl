@@ -73,6 +73,73 @@ foreach iterm $::cra_sram_clock_pins {
     [$best getName] [expr { double($best_distance) / $dbu }]]
 }
 
+# Registers on branch nets
+# The tree builder hangs a lone register of each port-entry tree on the
+# branch net above that tree's leaves, a net of 8 to 16 leaf buffer inputs
+# over up to 90 um: on global route parasitics of cts-144891f, 12 of those
+# 16 registers saw 61 to 213 ps of clock slew at TT (the limit is 60), and
+# each is clocked a buffer ahead of its siblings. Each register (not a clock
+# gate) on a net of the tree builder's that also drives clock buffers moves
+# to the nearest leaf below that net: the output of one of those buffers
+# whose loads are all registers.
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set lone {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      lappend lone $iterm
+    } elseif { [string match BUF* [$master getName]] } {
+      set child [[[$iterm getInst] findITerm Y] getNet]
+      if { $child == "NULL" } {
+        continue
+      }
+      set leaf 1
+      foreach load [$child getITerms] {
+        if { ![$load isOutputSignal] && ![[[$load getInst] getMaster] isSequential] } {
+          set leaf 0
+        }
+      }
+      if { $leaf } {
+        lappend children $child
+      }
+    }
+  }
+  if { [llength $lone] == 0 || [llength $children] == 0 } {
+    continue
+  }
+  foreach iterm $lone {
+    lassign [pin_location $iterm] x_pin y_pin
+    set best ""
+    set best_distance 0
+    foreach child $children {
+      lassign [[[$child getFirstOutput] getInst] getLocation] x y
+      set distance [expr { abs($x - $x_pin) + abs($y - $y_pin) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $child
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "Clock tree: %s from branch %s to leaf %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [expr { double($best_distance) / $dbu }]]
+  }
+}
+puts "Clock tree: $moved registers moved from branch nets to leaves"
+
 # Leaf split
 # The router keeps leaf nets off the clock layers (the platform's clock
 # layer range leaves them out) and lays them on M2 and M3, whose resistance
