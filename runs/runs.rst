@@ -480,3 +480,24 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``route-6296e94`` (`record <route-6296e94.rst>`_)
+     - bdd86c9 (route), 6296e94 (route ECO, final)
+     - route stage onwards to GDS on ``cts-144891f``'s global route
+       database, then sign-off's timing group alone (SIGNOFF PARTIAL) and
+       the own checks
+     - +5.3 (sign-off, func SS)
+     - 0
+     - met in both modes at SS, TT and FF (func FF +1.2, shift FF +1.2)
+     - 0
+     - 585 (router, after the hold ECO); routing, drc and lvs not run
+     - 16,301 (own probe of the final database)
+   * - ``cts-f4a4e74`` (`record <cts-f4a4e74.rst>`_)
+     - f4a4e74 (4 threads)
+     - tree stage and global route on ``flow-c1e7a7c``'s placement with
+       the branch-register move
+     - -139.4 (global route, after its hold pass; 4 threads)
+     - -57.8
+     - -77.1 (func FF, global route, before its pass)
+     -
+     -
+     -

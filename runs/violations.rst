@@ -6,7 +6,9 @@ the latest run that had it, the cause as the reports show it, the fix and
 the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
 ``flow-ba38c4d``, ``flow-f88f7a6``, ``flow-f359a1d`` and ``flow-c1e7a7c`` are whole runs from an empty build folder. ``eco-6f16810``
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
-and ``eco-8811ea5`` on that of ``flow-c1e7a7c`` (see the records).
+and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
+route stage onwards on the global route database of trial ``cts-144891f``,
+with sign-off's timing group alone (see the records).
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +224,11 @@ and ``eco-8811ea5`` on that of ``flow-c1e7a7c`` (see the records).
        that the input budget counts from; the swaps stop at -51.7 ps
      - tried: taking the stem's hold buffers out where hold allows it
        (``scripts/hold_trim_trial.tcl``): none can go, since shift at FF
-       has 10.9 ps of hold slack on the stem (``eco-trials-c1e7a7c``)
-     - open
+       has 10.9 ps of hold slack on the stem (``eco-trials-c1e7a7c``); then
+       the bypass delay of 144891f (row below), which takes the shift
+       mode's need for hold delay off the divided trees' paths
+     - ``route-6296e94``: setup met at every corner in both modes (func SS
+       +5.3 ps); the swaps reached +5.1 ps with 47 cells held for hold
    * - slew after routing
      - 27 pins at SS, worst 348.7 ps; 29 at FF, worst 346.5 ps
        (``flow-c1e7a7c``; 37 and 524.1 ps in ``flow-f359a1d``)
@@ -245,5 +250,28 @@ and ``eco-8811ea5`` on that of ``flow-c1e7a7c`` (see the records).
        ECO's buffers (``hold38852`` to ``hold38854`` on the worst path)
        take it out of func setup at SS
      - four BUFx12 ahead of each divided mux's bypass input (144891f,
-       trials in ``cts-5de578c``), for the next whole run
+       trials in ``cts-5de578c``)
+     - ``route-6296e94``: the shift hold ECO at FF needed 38 cells
+       (2,648 in ``eco-8811ea5``); setup and hold met at SS, TT and FF in
+       both modes; its cost is the row below
+   * - router markers at the south pin rows, again
+     - 1,022 after the route stage, 585 after the hold ECO's router, all but
+       15 in the bottom 15 um under decoder ports at x 78 to 102 and 198 to
+       222 um (``route-6296e94``)
+     - with the bypass delay the tree stage's shift pass at FF took 6,218
+       hold buffers against 751 (``cts-5de578c``); the bottom 12 um of those
+       two windows hold 845 and 747 hold buffers against 646 and 493 in
+       ``eco-8811ea5``; which passes placed them, on which paths, is not
+       traced
+     - none yet
      - open
+   * - clock slew at TT on port-entry registers
+     - 34 clock pins over 60 ps on global route parasitics, worst 213.2 ps
+       at ``u_port_7.entry[1].data[39]`` (``cts-144891f``)
+     - the tree builder hangs one register of each port-entry tree on the
+       branch net above its leaves (8 to 16 buffer inputs over up to 90 um)
+     - the tree stage moves each such register to the nearest leaf below
+       its net (f4a4e74)
+     - open: trial ``cts-f4a4e74`` has 26 pins over, worst 86.7 ps, no
+       port-entry register; the rest are core and bank leaves spanning 35
+       to 40 um; no whole run has built it
