@@ -9,8 +9,9 @@ hashes of synthesis to global route at bdd86c9 and 6296e94 equal those of
 144891f, and the route stage's hash at 6296e94 equals bdd86c9's, so
 ``make`` ran the route stage and the stages after it alone. 8 threads.
 Of the sign-off, only the timing group ran (``signoff run ... --only
-timing -j 10``, verdict SIGNOFF PARTIAL), with the project's own checks
-beside it: a whole ``make signoff`` would have ended after the six hours
+timing -j 10``, 14:48 to 16:10; as any run with ``--only`` it is no
+sign-off, and its last line read SIGNOFF FAIL, on the stale slack pending
+row alone), with the project's own checks beside it: a whole ``make signoff`` would have ended after the six hours
 that a session may use before it lands. The layout checks (routing, drc,
 lvs, antenna, ir, power) and the function and logic checks did not run on
 this database.
@@ -46,7 +47,7 @@ Flow
                    pass 2,032, 1,102, 1,051, 790, 701, 632, 585
     fill           136,590 filler cells
     stage times    route 145 min, route ECO 90 min, final 13 min; sign-off's
-                   timing group 14:48 to (see below) beside the own checks
+                   timing group 14:48 to 16:10 beside the own checks
 
 Sign-off's timing group
 -----------------------
@@ -71,9 +72,18 @@ Sign-off's timing group
    * - corners, parasitics
      - pass
      - 11 of 11, 3 of 3
-   * - clocks, sdc, constrained, exceptions
-     - CLOCKS_VERDICT
-     - CLOCKS_FIGURE
+   * - clocks
+     - open
+     - 27 of 20,827 clock pins over 60 ps of slew at TT, worst 183.69 ps at
+       ``u_port_7.entry[1].data[39]``, one of the port-entry registers
+       that the tree builder hangs on a branch net (13 of the 27 pins in a
+       probe of the routed SPEF at TT; the move of f4a4e74, trial
+       ``cts-f4a4e74``, is not in this run); no divider pin over (139.55 ps
+       in ``eco-8811ea5``); port skew clk_core 41.4 ps (limit 50),
+       clk_div4 48.5 (200), clk_div2 18.9 (100)
+   * - sdc, constrained, exceptions
+     - pass
+     - 23 of 23, 19 of 19, 3 of 3 items
 
 Own checks beside it: the clock table has 11 misses (generated table in
 ``clock-table-route-6296e94``); SLVT share 5.16% of standard cells; the

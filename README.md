@@ -9,16 +9,22 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-8811ea5.png)
+![Routed layout](runs/final-6296e94.png)
 
-*Routed database of run ``eco-8811ea5`` (the flow's routing view): the
+*Routed database of run ``route-6296e94`` (the flow's routing view): the
 eight chunk-buffer macros in one row of facing bank pairs across the middle;
-the router left no marker.*
+the white crosses along the south edge are the router's 585 markers in the
+pin rows of the decoder ports.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit 8811ea5 unless a row says otherwise. Run names are records in runs/.
-``eco-8811ea5`` is the route ECO stage, the final stage, the whole
+commit 6296e94 (``route-6296e94``) unless a row names another run. Run
+names are records in runs/. ``route-6296e94`` is the route stage onwards to
+GDS on the global route database of the tree-stage trial ``cts-144891f``
+(stage hashes up to global route equal to 6296e94's), with sign-off's timing
+group alone (``--only timing``, which is no sign-off) and the project's own
+checks; sign-off's function, logic and layout checks did not run on its
+database. ``eco-8811ea5`` is the route ECO stage, the final stage, the whole
 sign-off and the project's own checks at commit 8811ea5 in the build
 folder of ``flow-c1e7a7c``: 8811ea5 changes only those stages' inputs, so
 its earlier stages are ``flow-c1e7a7c``'s (same stage hashes).
@@ -38,7 +44,7 @@ ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | -63.1 ps at func SS on 49 endpoints, TNS -0.812 ns: `cmd_valid` into a command register (behind five hold buffers that shift hold at FF needs), and 41 SRAM write-data pins, worst -46.5 ps, behind hold buffers of the shift hold ECO; 5,529 SLVT swaps; met in every other mode and corner; -65.4 ps on 8 endpoints in `flow-c1e7a7c` | `eco-8811ea5` |
+| clk_core period, SS | 1.0 ns | met: +5.3 ps at func SS, +162.0 at TT, +227.1 at FF, shift met; 5,931 SLVT swaps (-63.1 ps on 49 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
 | sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `eco-8811ea5` (bench); bench at 4ac6734 for seeds 2 to 6 |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
@@ -49,19 +55,19 @@ ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
 | scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check of `flow-ba38c4d`, scan flush of `eco-8811ea5` |
-| SLVT share | at most 25% of cells | 4.90% of standard cells, 5,529 cells (own check) | `eco-8811ea5` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 605.6 ps at most at SS, port mean 474.3 | clock table of `eco-8811ea5` (routed, SPEF; the tree of `flow-c1e7a7c`) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 449.5, clk_div4 544.5 ps at most at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 167.7 ps (SS), 141.4 ps (FF); clk_div4 119.4 ps (SS), 84.8 ps (FF) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 170.9 / 133.6 ps, clk_div2 to clk_core 82.1 ps (SS), clk_div4 to clk_core 92.3 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 28 of 20,827 clock pins over, worst 139.55 ps at the clk_div4 divider flop, 100 um from the branch buffer at the port; clk_core port skew within 50 ps | `eco-8811ea5` |
-| hold | met at every corner | func met at SS, TT and FF; shift met at SS and TT, FF -11.6 ps at 6 endpoints (5 SRAM write-data pins); output hold met in both modes (shift -77.2 ps at SS and -46.7 ps at FF in `flow-c1e7a7c`) | `eco-8811ea5` |
-| signal slew | 320 ps at SS | met at every corner in both modes; capacitance met (27 pins over at SS, worst 348.7 ps, in `flow-c1e7a7c`) | `eco-8811ea5` |
+| SLVT share | at most 25% of cells | 5.16% of standard cells, 5,931 cells (own check) | `route-6296e94` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 604.7 ps at most at SS, port mean 480.1 | clock table of `route-6296e94` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
+| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74, not yet in a whole run); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
+| hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
+| signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
 | static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
 | power, func at the workload | | 103.1 mW at TT (typical-only SRAM models, an estimate) | `eco-8811ea5` |
-| drc, lvs | pass | both pass (drc on the windows that sign-off draws); the router left no marker | `eco-8811ea5` |
+| drc, lvs | pass | both pass (drc on the windows that sign-off draws) and the router left no marker in `eco-8811ea5`; the router left 585 markers in `route-6296e94`, whose layout checks did not run | `eco-8811ea5`, `route-6296e94` |
 | hand-off views | built from the final database, each read back | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC: every read-back check passes | `handoff-eco-8811ea5` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | SIGNOFF FAIL only because `signoff/pending` still listed electrical, which passed (row removed since); 25 checks pass; slack (setup at SS, shift hold at FF) and clocks (TT clock slew) open, each listed in `signoff/pending` | `eco-8811ea5` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not signed off. Timing group of `route-6296e94`: slack, electrical, corners, parasitics, sdc, constrained and exceptions pass (slack on its stale pending row alone, removed since), clocks open (TT clock slew); its other checks did not run, and its router left 585 markers. Last whole sign-off, `eco-8811ea5`: 25 checks pass, slack and clocks open | `route-6296e94`, `eco-8811ea5` |
 
 ## Closed and open
 
@@ -79,26 +85,32 @@ corner and func hold at SS and TT; ``flow-c1e7a7c`` closed routing, drc and
 lvs and func hold at every corner; ``eco-8811ea5``, with the clock gates
 timed in the flow's shift sessions and a slew step on the routed
 parasitics, closed the electrical check, output hold in both modes and
-shift hold at SS and TT. The integration notes use the clock table and
-figures of ``eco-8811ea5``.
+shift hold at SS and TT; ``route-6296e94``, with the bypass delay ahead of
+the divided clock muxes (144891f), closed sign-off's slack check: setup and
+hold in both modes at SS, TT and FF. The integration notes use the clock
+table and figures of ``eco-8811ea5``; those of ``route-6296e94`` wait for a
+whole sign-off of a routed database without markers.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- setup at SS: -63.1 ps on 49 endpoints; ``cmd_valid`` into a command
-  register through five hold buffers that shift hold at FF needs, into a
-  register clocked 82 ps before the port registers' mean; and 41 SRAM
-  write-data pins behind the shift hold ECO's buffers, because in shift
-  the divided trees skip the divider flop and run 88 ps ahead of func at
-  SS (the bypass delay of 144891f, for the next whole run);
-- hold in shift at FF: -11.6 ps at 6 endpoints, SRAM write data from port
-  entry registers, the same cause;
-- the clock tree: the clock table's 12 misses (the core tree is padded to
+- routing: the router left 585 markers in ``route-6296e94`` (0 in
+  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports, where
+  that run has 30 to 50% more hold buffers; the bypass delay took the tree
+  stage's shift hold pass from 751 buffers to 6,218, and which passes put
+  the buffers in those rows is not traced; drc and lvs did not run on that
+  database;
+- the clock tree: the clock table's 11 misses (the core tree is padded to
   follow the divided trees, which the plan of the specification, tried in
   eight attempts, did not bring under their targets without widening the
-  crossings); 28 clock pins over 60 ps at TT, worst the divider flops' clock
-  pins behind a 100 um branch wire (a repeater beside them, 5de578c, for
-  the next whole run);
+  crossings); 27 clock pins over 60 ps at TT in ``route-6296e94``, worst 183.69 ps at a
+  port-entry register that the tree builder hangs on a branch net (the
+  move of f4a4e74, judged on global route parasitics in ``cts-f4a4e74``,
+  waits for the next whole run), the rest core and bank leaves spanning 35
+  to 40 um; the divider pins are under the limit;
+- a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
+  group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
+  shift hold open;
 - the sustained figure, 1000 on two of six workload seeds;
 - release 1.0, which waits for the end of closure.
 
@@ -116,12 +128,14 @@ admission. The flow's stage reports time both corners in one session,
 which misstates the divided clocks at FF, so only sign-off's and the
 one-corner hold reports are figures of record for hold. The drc check runs
 its deck on a drawn sample of windows (98 of 486 in ``flow-ba38c4d``). The
-hold ECO's slew step at FF reads the SPEF that predates the step at SS, so
-it split again three nets that SS had split (stale parasitics), and the
-hold sessions after it time the new nets without parasitics. The tree
-stage's changes of 5de578c and 144891f (shift sessions with the clock
-gates timed, the divider repeater and the bypass delay) have been judged
-on the tree and global route only; no run has routed them yet.
+hold ECO's sessions time the nets of cells that an earlier session added
+without parasitics (its slew step at FF leaves such nets alone since
+d5674de). The tree stage's branch-register move (f4a4e74) has been judged
+on the tree and global route of a 4-thread trial only; no run has routed
+it. The route stage of ``route-6296e94`` took 145 minutes against 99 in
+``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
+takes about eight hours by the stage times of ``flow-c1e7a7c``,
+``cts-144891f`` and ``route-6296e94``.
 `make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, and 3,639 s at 144891f beside two tree-stage trials, over its 20-minute aim.
 
 ## Using it
