@@ -136,7 +136,7 @@ it. The route stage of ``route-6296e94`` took 145 minutes against 99 in
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, and 3,639 s at 144891f beside two tree-stage trials, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, and 3,382 s at 44c9ca2 beside sign-off's timing group, over its 20-minute aim.
 
 ## Using it
 
