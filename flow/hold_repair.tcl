@@ -7,7 +7,7 @@
 # ask for. SS has hold misses of its own: the port budgets follow each
 # corner's mean tree latency, and the registers later than the mean miss by
 # up to 100 ps there (global route of the trial, cts-trial-c93cb7b).
-# The decoder port pass (below) reads 4_1_cts.odb and every later pass 4_cts.odb, which
+# The func decoder port pass (below) reads 4_1_cts.odb and every later pass 4_cts.odb, which
 # each writes. The func passes take the constraints of the tree step
 # (4_cts.sdc), which the later stages read too.
 #
@@ -21,10 +21,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_HOOKS)/icg_libs.tcl
 set mode [expr { [info exists ::env(CRA_MODE)] ? $::env(CRA_MODE) : "func" }]
-# CRA_HOLD_SCOPE=decoder: the first func pass at FF, on the decoder ports' paths alone
+# CRA_HOLD_SCOPE=decoder: the first passes at FF, func and then shift, on
+# the decoder ports' paths alone.
+#
+# In shift the tester's port delays count from the mean clock arrival of all
+# registers, and the clk_div4 port registers behind the divided clock mux's
+# bypass delay (cts.tcl) are about 40 ps later than that mean at FF: on the
+# tree-stage database of cts-144891f, before any hold pass, the decoder
+# inputs missed shift hold at FF by up to 69.5 ps on 1,038 endpoints, against
+# 30.3 ps before the bypass delay (flow-c1e7a7c). The general shift pass,
+# with BUFx2 alone, then took 6,218 buffers, and the decoder inputs' hold
+# buffers rose from 858 to 2,643, 308 and 362 of them in the bottom 12 um of
+# the pin rows under decoder ports at x 78-102 and 198-222 um, where the
+# router of route-6296e94 left all but 15 of its 585 markers. The shift
+# decoder pass gives those paths the kit's hold buffer as the func one does.
 set scope [expr { [info exists ::env(CRA_HOLD_SCOPE)] ? $::env(CRA_HOLD_SCOPE) : "all" }]
-if { $scope == "decoder" && ($mode != "func" || $::env(CRA_CORNER) != "fast") } {
-  utl::error FLW 910 "hold_repair: the decoder port pass is a func pass at FF"
+if { $scope == "decoder" && $::env(CRA_CORNER) != "fast" } {
+  utl::error FLW 910 "hold_repair: the decoder port passes are passes at FF"
 }
 if { $mode == "shift" } {
   # scan_en holds the clock gates' SE at 1 (icg_libs.tcl says why)
