@@ -134,9 +134,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 # Leaves with more sinks, or wider and taller together, are cut in two by
-# the tree step until they are not (cts.tcl, Leaf split).
+# the tree step until they are not (cts.tcl, Leaf split). At 40 um, with
+# the branch registers moved to leaves (trial cts-f4a4e74), the TT clock
+# pins over 60 ps on global route parasitics were in core and bank leaves
+# whose sinks spread over 35 to 40 um (7 of the 9 such leaves on the
+# database of cts-144891f), 135 leaves in that band; the bound is 35 um.
 export CRA_LEAF_SPLIT = 20
-export CRA_LEAF_SPAN_UM = 40
+export CRA_LEAF_SPAN_UM = 35
 # The stock arguments of the tree step with those settings, and the tree
 # builder's nets on the default rule: 4 of the 5 router markers of
 # flow-67db4bc were M6 spacing between its double-spacing root nets
