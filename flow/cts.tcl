@@ -157,6 +157,56 @@ puts "Clock tree: $moved registers moved from branch nets to leaves"
 # clusters of 40 this way (503 leaves into 1,271) left 37 pins over the
 # limit and put the core mean 28 ps later at global route
 # (runs/tree-leaves.rst).
+#
+# A leaf is also cut at an SRAM whose sinks lie on both sides of it, into
+# the sinks on either side. The clusters of 40 um take registers from the
+# 12 um channels on both sides of a 17 um wide bank macro, and the leaf's
+# wire then runs round or over the macro: on the tree of trial
+# cts-f4a4e74, 53 of 1,325 register leaves straddled a macro, and they held
+# every TT clock pin over 60 ps on that trial's global route parasitics but
+# one leaf (clknet_leaf_289_clk_core_regs_split0), with up to 142.7 ps on a
+# host-queue leaf of 7 sinks 26 um wide; the root delay net
+# delaynet_0_clk_core, whose three clock gates lie on both sides of a bank,
+# is cut by the same rule.
+set ::leaf_macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::leaf_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The sinks on the low and the high side of the first macro that lies
+# between them, across x or across y; empty if none does.
+proc macro_cut { sinks } {
+  set xs [lmap s $sinks { lindex $s 0 }]
+  set ys [lmap s $sinks { lindex $s 1 }]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach macro $::leaf_macros {
+    lassign $macro mx0 my0 mx1 my1
+    foreach { axis low high across_low across_high c0 c1 } [list 0 $mx0 $mx1 $my0 $my1 $y0 $y1 1 $my0 $my1 $mx0 $mx1 $x0 $x1] {
+      set v0 [expr { $axis ? $y0 : $x0 }]
+      set v1 [expr { $axis ? $y1 : $x1 }]
+      if { $low > $v0 && $high < $v1 && $across_low < $c1 && $across_high > $c0 } {
+        set below {}
+        set above {}
+        foreach sink $sinks {
+          if { [lindex $sink $axis] < $low } {
+            lappend below $sink
+          } else {
+            lappend above $sink
+          }
+        }
+        return [list $below $above]
+      }
+    }
+  }
+  return {}
+}
+
 proc leaf_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -185,15 +235,22 @@ proc place_at_middle { inst sinks } {
 proc split_leaf { net limit span } {
   set block [ord::get_db_block]
   set sinks [leaf_sinks $net]
-  lassign [sinks_span $sinks] dx dy
-  if { [llength $sinks] < 2 || ([llength $sinks] <= $limit && $dx + $dy <= $span) } {
+  if { [llength $sinks] < 2 } {
     return 0
   }
+  lassign [sinks_span $sinks] dx dy
+  set cut [macro_cut $sinks]
+  if { [llength $cut] } {
+    lassign $cut near far
+  } elseif { [llength $sinks] <= $limit && $dx + $dy <= $span } {
+    return 0
+  } else {
+    set sinks [lsort -integer -index [expr { $dx >= $dy ? 0 : 1 }] $sinks]
+    set half [expr { [llength $sinks] / 2 }]
+    set near [lrange $sinks 0 [expr { $half - 1 }]]
+    set far [lrange $sinks $half end]
+  }
   set buffer [[$net getFirstOutput] getInst]
-  set sinks [lsort -integer -index [expr { $dx >= $dy ? 0 : 1 }] $sinks]
-  set half [expr { [llength $sinks] / 2 }]
-  set near [lrange $sinks 0 [expr { $half - 1 }]]
-  set far [lrange $sinks $half end]
   set suffix 0
   while { [$block findInst "[$buffer getName]_split$suffix"] != "NULL" } {
     incr suffix
@@ -222,6 +279,14 @@ foreach inst [$block getInsts] {
 foreach net $leaf_nets {
   incr twins [split_leaf $net $::env(CRA_LEAF_SPLIT) [expr { round($::env(CRA_LEAF_SPAN_UM) * $dbu) }]]
 }
+# The tree builder's delay buffers: cut at a macro alone
+set delay_twins 0
+foreach inst [$block getInsts] {
+  if { [string match delaybuf_* [$inst getName]] } {
+    incr delay_twins [split_leaf [[$inst findITerm Y] getNet] 1000000 1000000000]
+  }
+}
+puts "Clock tree: $delay_twins delay buffer twins for sinks on both sides of a macro"
 puts "Clock tree: [llength $leaf_nets] leaves cut into [expr { [llength $leaf_nets] + $twins }], at most\
   $::env(CRA_LEAF_SPLIT) sinks over $::env(CRA_LEAF_SPAN_UM) um of width and height"
 detailed_placement
