@@ -52,8 +52,26 @@ if { $mode == "shift" } {
   load_design [expr { $scope == "decoder" ? "4_1_cts.odb" : "4_cts.odb" }] 4_cts.sdc
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# the tree's wires, as cts_prepare.tcl estimates them
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if { $mode == "shift" } {
+  # The tester's port delays take the registers' mean clock arrival when the
+  # constraints are read: read them again now that the wires have parasitics
+  # (read first, they follow a tree without wires, as in grt_hold.tcl and
+  # hold_guard.tcl), and estimate again, since a load set later is timed
+  # wrongly until then.
+  read_sdc $::env(RESULTS_DIR)/4_cts_shift.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# The decoder passes' exceptions come after the shift constraints are read
+# again: with an exception on every register clock pin, the mean clock
+# arrival that those constraints measure had not ended after 25 minutes.
 if { $scope == "decoder" } {
-  # The decoder port pass: hold is timed from the decoder inputs alone, and
+  # The decoder port passes: hold is timed from the decoder inputs alone, and
   # the delay comes from the kit's hold buffer (config.mk, CRA_HOLD_CELLS).
   # Those ports' paths have over 1 ns of setup slack at SS, so the hold
   # buffer's 2.5 times larger delay there costs nothing, while the paths
@@ -72,20 +90,6 @@ if { $scope == "decoder" } {
     }
   }
   set_false_path -hold -from $other_inputs
-}
-# the tree's wires, as cts_prepare.tcl estimates them
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-if { $mode == "shift" } {
-  # The tester's port delays take the registers' mean clock arrival when the
-  # constraints are read: read them again now that the wires have parasitics
-  # (read first, they follow a tree without wires, as in grt_hold.tcl and
-  # hold_guard.tcl), and estimate again, since a load set later is timed
-  # wrongly until then.
-  read_sdc $::env(RESULTS_DIR)/4_cts_shift.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 }
 
 proc corner_summary { title } {
