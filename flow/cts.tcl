@@ -276,6 +276,96 @@ foreach inst [$block getInsts] {
     lappend leaf_nets [[$inst findITerm Y] getNet]
   }
 }
+
+# The first cell above a leaf that is no buffer (a clock gate, mux or the
+# port's driver): leaves with the same one belong to the same tree.
+proc tree_root { net } {
+  for { set depth 0 } { $depth < 50 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Sinks across a macro: a twin of the leaf's buffer beside the far sinks
+# takes its input from the leaf's branch net, whose wire then crosses the
+# macro instead, and every leaf on that branch comes later. On the tree of
+# 4c2d762 (run flow-5d26c4e, global route parasitics at SS) the twin of
+# clknet_leaf_84_clk_core_regs stood past bank 0's high macro, 52 um from its
+# branch buffer, and the branch's other 12 leaves came 60 to 70 ps later
+# than in cts-144891f; setup at SS after global route was -172.1 ps on a
+# path launched from one of them. So the far sinks of a leaf that straddles
+# a macro move first to the nearest leaf of the same tree on their side,
+# within 25 um of their centre and with no macro between; only where there
+# is none does the split below make a twin.
+set leaf_places {}
+foreach net $leaf_nets {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lappend leaf_places [list $net $x $y [tree_root $net]]
+}
+set rehome_limit [expr { round(25 * $dbu) }]
+set rehomed 0
+set rehomed_leaves 0
+foreach net $leaf_nets {
+  set sinks [leaf_sinks $net]
+  if { [llength $sinks] < 2 } {
+    continue
+  }
+  set cut [macro_cut $sinks]
+  if { ![llength $cut] } {
+    continue
+  }
+  # the side away from the leaf's branch buffer moves
+  set buffer [[$net getFirstOutput] getInst]
+  set branch_driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  lassign [$buffer getLocation] bx by
+  if { $branch_driver != "NULL" } {
+    lassign [[$branch_driver getInst] getLocation] bx by
+  }
+  set sides {}
+  foreach side $cut {
+    set cx [expr { [tcl::mathop::+ {*}[lmap s $side { lindex $s 0 }]] / double([llength $side]) }]
+    set cy [expr { [tcl::mathop::+ {*}[lmap s $side { lindex $s 1 }]] / double([llength $side]) }]
+    lappend sides [list [expr { abs($cx - $bx) + abs($cy - $by) }] $cx $cy $side]
+  }
+  lassign [lindex [lsort -real -index 0 $sides] end] far_distance cx cy movers
+  set root [tree_root $net]
+  set best ""
+  set best_distance 0
+  foreach place $leaf_places {
+    lassign $place other tx ty other_root
+    if { $other == $net || $other_root != $root } {
+      continue
+    }
+    set distance [expr { abs($tx - $cx) + abs($ty - $cy) }]
+    if { $distance > $rehome_limit || ($best != "" && $distance >= $best_distance) } {
+      continue
+    }
+    if { [llength [macro_cut [concat $movers [list [list $tx $ty {}]]]]] } {
+      continue
+    }
+    set best $other
+    set best_distance $distance
+  }
+  if { $best == "" } {
+    continue
+  }
+  foreach sink $movers {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $best
+  }
+  incr rehomed [llength $movers]
+  incr rehomed_leaves
+}
+puts "Clock tree: $rehomed sinks of $rehomed_leaves leaves across a macro moved to a leaf of their tree on their side"
 foreach net $leaf_nets {
   incr twins [split_leaf $net $::env(CRA_LEAF_SPLIT) [expr { round($::env(CRA_LEAF_SPAN_UM) * $dbu) }]]
 }
