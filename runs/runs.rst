@@ -501,3 +501,14 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``flow-5d26c4e`` (`record <flow-5d26c4e.rst>`_)
+     - c5142c7 (to placement), 4c2d762 and 5d26c4e (tree stage), 5d26c4e
+       (global route)
+     - global route of a clean clone from an empty build folder; the
+       route stage was stopped after 37 minutes
+     - -172.1 (global route, after its hold passes)
+     - -59.8
+     - -48.3 (func FF, global route, before its pass; met after it)
+     - 0
+     -
+     - 15,856 (global route stage report)

@@ -8,7 +8,8 @@ the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
 and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
-with sign-off's timing group alone (see the records).
+with sign-off's timing group alone; ``flow-5d26c4e`` reached global route
+(see the records).
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +259,18 @@ with sign-off's timing group alone (see the records).
      - 1,022 after the route stage, 585 after the hold ECO's router, all but
        15 in the bottom 15 um under decoder ports at x 78 to 102 and 198 to
        222 um (``route-6296e94``)
-     - with the bypass delay the tree stage's shift pass at FF took 6,218
-       hold buffers against 751 (``cts-5de578c``); the bottom 12 um of those
-       two windows hold 845 and 747 hold buffers against 646 and 493 in
-       ``eco-8811ea5``; which passes placed them, on which paths, is not
-       traced
-     - none yet
-     - open
+     - with the bypass delay the clk_div4 port registers in shift come
+       about 40 ps later than all registers' mean, from which the tester's
+       port delays count: the decoder inputs missed shift hold at FF by up
+       to 69.5 ps on 1,038 endpoints before any pass (30.3 ps on 616 in
+       ``flow-c1e7a7c``), and the general shift pass met it with BUFx2:
+       2,643 hold cells on the decoder inputs' paths after the tree stage
+       against 858, 778 and 669 in the two windows against 383 and 408
+       (probes, ``flow-5d26c4e``)
+     - a second decoder pass at FF in shift with the kit's hold buffer
+       (c5142c7, 5d26c4e): 975 cells; 1,825 hold cells on the decoder
+       inputs' paths, 530 and 533 in the windows (``flow-5d26c4e``)
+     - open: no run with it has been routed
    * - clock slew at TT on port-entry registers
      - 34 clock pins over 60 ps on global route parasitics, worst 213.2 ps
        at ``u_port_7.entry[1].data[39]`` (``cts-144891f``)
@@ -273,5 +279,17 @@ with sign-off's timing group alone (see the records).
      - the tree stage moves each such register to the nearest leaf below
        its net (f4a4e74)
      - open: trial ``cts-f4a4e74`` has 26 pins over, worst 86.7 ps, no
-       port-entry register; the rest are core and bank leaves spanning 35
-       to 40 um; no whole run has built it
+       port-entry register; no routed run has it
+   * - clock slew at TT on leaves across a macro
+     - 26 clock pins over 60 ps in 12 nets on global route parasitics,
+       worst 86.7 ps (``cts-f4a4e74``)
+     - 53 of 1,325 register leaves have sinks on both sides of a bank
+       macro (clusters of 40 um across 12 um channels and 17 um macros);
+       they hold all but one of those pins (probe of ``cts-f4a4e74``)
+     - a twin of the leaf's buffer beside the far sinks (4c2d762) moved the
+       crossing onto the branch net above, whose other leaves came 60 to
+       70 ps later, setup at SS -172.1 ps after global route
+       (``flow-5d26c4e``); the far sinks go to the nearest leaf of their
+       tree on their side instead, twins only where there is none
+       (8d3f90c); the leaf split bound is 35 um (afd2354)
+     - open: no routed run has it
