@@ -37,8 +37,12 @@ bench and gatesim checks on ``flow-ba38c4d``'s final netlist with the bench
 of 2373bf0. ``hold-cells`` holds the hold-cell trials, ``hold-eco-f359a1d``
 the trial of the hold ECO, ``eco-trials-c1e7a7c`` the trials behind
 8811ea5 and ``cts-5de578c`` the tree-stage trials of the commits after it,
-which the next whole run will be the first to build. "CI trial" is `make
-ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
+which the next whole run will be the first to build. ``flow-5d26c4e`` is a
+clean build from an empty build folder whose route stage was stopped once
+its global route showed the setup cost of a tree change (its record says
+which); ``flow-8d3f90c`` goes on from its tree stage in the same build
+folder. "CI trial" is `make ci` on a clean clone with an empty home folder,
+as `.ci/run` runs it.
 
 ## Targets and results
 
@@ -60,7 +64,7 @@ ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
 | insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
 | skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
 | skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74, not yet in a whole run); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
+| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side); neither change routed yet; no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
 | hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
 | signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
 | static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
@@ -95,19 +99,27 @@ Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
 - routing: the router left 585 markers in ``route-6296e94`` (0 in
-  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports, where
-  that run has 30 to 50% more hold buffers; the bypass delay took the tree
-  stage's shift hold pass from 751 buffers to 6,218, and which passes put
-  the buffers in those rows is not traced; drc and lvs did not run on that
-  database;
+  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports. Cause
+  (``flow-5d26c4e``): behind the bypass delay the clk_div4 port registers
+  in shift come about 40 ps after all registers' mean, from which the
+  tester's port delays count, and the general shift hold pass met the
+  decoder inputs' larger need with BUFx2; a second decoder pass with the
+  kit's hold buffer (c5142c7, 5d26c4e) took the hold cells in the two
+  windows from 778 and 669 to 530 and 533 (383 and 408 in
+  ``flow-c1e7a7c``); no routed run has it yet; drc and lvs did not run on
+  ``route-6296e94``'s database;
 - the clock tree: the clock table's 11 misses (the core tree is padded to
   follow the divided trees, which the plan of the specification, tried in
   eight attempts, did not bring under their targets without widening the
   crossings); 27 clock pins over 60 ps at TT in ``route-6296e94``, worst 183.69 ps at a
   port-entry register that the tree builder hangs on a branch net (the
-  move of f4a4e74, judged on global route parasitics in ``cts-f4a4e74``,
-  waits for the next whole run), the rest core and bank leaves spanning 35
-  to 40 um; the divider pins are under the limit;
+  move of f4a4e74, judged on global route parasitics in ``cts-f4a4e74``),
+  the rest on leaves whose sinks lie on both sides of a bank macro: a twin
+  buffer past the macro (4c2d762) cost 60 to 70 ps of clock arrival on the
+  branch above it and setup at SS (-172.1 ps after global route in
+  ``flow-5d26c4e``); 8d3f90c hands the far sinks to a leaf of their tree on
+  their side instead; none of these is routed yet; the divider pins are
+  under the limit;
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
   shift hold open;
@@ -130,13 +142,14 @@ one-corner hold reports are figures of record for hold. The drc check runs
 its deck on a drawn sample of windows (98 of 486 in ``flow-ba38c4d``). The
 hold ECO's sessions time the nets of cells that an earlier session added
 without parasitics (its slew step at FF leaves such nets alone since
-d5674de). The tree stage's branch-register move (f4a4e74) has been judged
-on the tree and global route of a 4-thread trial only; no run has routed
-it. The route stage of ``route-6296e94`` took 145 minutes against 99 in
+d5674de). The tree stage's changes since ``route-6296e94`` (the
+branch-register move, the leaf bound of 35 um, the handing of sinks across
+a macro, the second decoder hold pass) have been judged on tree-stage and
+global route databases only; no run has routed them. The route stage of ``route-6296e94`` took 145 minutes against 99 in
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, and 3,382 s at 44c9ca2 beside sign-off's timing group, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, and 3,536 s at 5d26c4e beside a flow run, over its 20-minute aim.
 
 ## Using it
 
