@@ -313,6 +313,7 @@ foreach net $leaf_nets {
 set rehome_limit [expr { round(25 * $dbu) }]
 set rehomed 0
 set rehomed_leaves 0
+set rehome_touched [dict create]
 foreach net $leaf_nets {
   set sinks [leaf_sinks $net]
   if { [llength $sinks] < 2 } {
@@ -364,6 +365,19 @@ foreach net $leaf_nets {
   }
   incr rehomed [llength $movers]
   incr rehomed_leaves
+  dict set rehome_touched [$net getName] $net
+  dict set rehome_touched [$best getName] $best
+}
+# Each leaf that gave or took sinks gets its buffer back to the middle of
+# its sinks: in flow-8d3f90c a donor's buffer stayed on the far side of the
+# macro from the sinks it kept (clknet_leaf_5_u_buffer.bank[0].held_clock,
+# 9 sinks 25 um from their buffer across a bank, 168.9 ps of TT clock slew
+# on global route parasitics).
+dict for { name net } $rehome_touched {
+  set sinks [leaf_sinks $net]
+  if { [llength $sinks] } {
+    place_at_middle [[$net getFirstOutput] getInst] $sinks
+  }
 }
 puts "Clock tree: $rehomed sinks of $rehomed_leaves leaves across a macro moved to a leaf of their tree on their side"
 foreach net $leaf_nets {
