@@ -512,3 +512,12 @@ decided something, is the file named in the first column.
      - 0
      -
      - 15,856 (global route stage report)
+   * - ``flow-8d3f90c`` (`record <flow-8d3f90c.rst>`_)
+     - 8d3f90c (tree stage, global route)
+     - global route in ``flow-5d26c4e``'s build folder
+     - -126.1 (global route, after its hold passes)
+     - -47.1
+     - -55.7 (func FF, global route, before its pass; -8.8 after it)
+     - 0
+     -
+     - 15,877 (global route stage report)

@@ -8,8 +8,8 @@ the run that closed it. ``flow-6e3c803``, ``flow-67db4bc``,
 is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
 and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
-with sign-off's timing group alone; ``flow-5d26c4e`` reached global route
-(see the records).
+with sign-off's timing group alone; ``flow-5d26c4e`` and ``flow-8d3f90c``
+reached global route (see the records).
 
 .. list-table::
    :header-rows: 1
@@ -291,5 +291,9 @@ with sign-off's timing group alone; ``flow-5d26c4e`` reached global route
        70 ps later, setup at SS -172.1 ps after global route
        (``flow-5d26c4e``); the far sinks go to the nearest leaf of their
        tree on their side instead, twins only where there is none
-       (8d3f90c); the leaf split bound is 35 um (afd2354)
-     - open: no routed run has it
+       (8d3f90c: setup at SS -126.1 ps after global route, but donor
+       buffers left across the macro from their sinks, 29 pins over in 5
+       nets, worst 168.9 ps, ``flow-8d3f90c``); each such leaf's buffer
+       goes back to the middle of its sinks (76a2bf4); the leaf split
+       bound is 35 um (afd2354)
+     - open: no run has built 76a2bf4

@@ -40,8 +40,9 @@ the trial of the hold ECO, ``eco-trials-c1e7a7c`` the trials behind
 which the next whole run will be the first to build. ``flow-5d26c4e`` is a
 clean build from an empty build folder whose route stage was stopped once
 its global route showed the setup cost of a tree change (its record says
-which); ``flow-8d3f90c`` goes on from its tree stage in the same build
-folder. "CI trial" is `make ci` on a clean clone with an empty home folder,
+which); ``flow-8d3f90c`` is its tree stage and global route again at
+8d3f90c in the same build folder, and the next run rebuilds from the tree
+stage of 76a2bf4. "CI trial" is `make ci` on a clean clone with an empty home folder,
 as `.ci/run` runs it.
 
 ## Targets and results
@@ -64,7 +65,7 @@ as `.ci/run` runs it.
 | insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
 | skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
 | skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side); neither change routed yet; no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
+| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers); neither change routed yet; no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
 | hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
 | signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
 | static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
@@ -118,7 +119,10 @@ Open, each with a row in `signoff/pending` and a line in
   buffer past the macro (4c2d762) cost 60 to 70 ps of clock arrival on the
   branch above it and setup at SS (-172.1 ps after global route in
   ``flow-5d26c4e``); 8d3f90c hands the far sinks to a leaf of their tree on
-  their side instead; none of these is routed yet; the divider pins are
+  their side instead (setup at SS -126.1 ps after global route in
+  ``flow-8d3f90c``, whose 29 TT clock pins over 60 ps on global route
+  parasitics sit on leaves whose buffer stayed across the macro, which
+  76a2bf4 re-centres); none of these is routed yet; the divider pins are
   under the limit;
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
@@ -149,7 +153,7 @@ global route databases only; no run has routed them. The route stage of ``route-
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, and 3,536 s at 5d26c4e beside a flow run, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e and 3,481 s at 8d3f90c beside a flow run, over its 20-minute aim.
 
 ## Using it
 
