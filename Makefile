@@ -9,6 +9,7 @@ help:
 	@echo "make ci        checks run on every landing (the README's test command)"
 	@echo "make test      model tests and unit testbenches"
 	@echo "make bench     sign-off's design and bench checks on the RTL"
+	@echo "make workload-seeds  the bench's workload run on seeds 1 to 30, each at 1000 permille"
 	@echo "make model     Murphi model check of the protocol (outside CI)"
 	@echo "make model-messages  message model runs alone"
 	@echo "make place     flow through detailed placement"
@@ -27,6 +28,10 @@ test: build
 bench: build
 	signoff run $(CONFIG) --only lock,design,bench
 
+# sustained throughput beyond the bench's own seed
+workload-seeds: build
+	$(PYTHON) scripts/workload_seeds.py
+
 -include model/murphi/model.mk
 -include flow/flow.mk
 include flow/handoff/handoff.mk
@@ -39,4 +44,4 @@ signoff: build
 ci: build
 	bash scripts/ci_checks.sh
 
-.PHONY: help test bench ci signoff
+.PHONY: help test bench workload-seeds ci signoff

@@ -157,11 +157,24 @@ moving the bank check, which must use the read request of the pick cycle.
 The row tree likewise keeps the 8:1 selection of slot and beat out of the
 round-robin path, the longest path of the ingress side.
 
-The turn moves past a port once it is picked. A port passed over only
-because its bank is being read keeps the turn, so it is served in the next
-cycle. Without this rule the turn and the packer's sequential reads advance
+The turn moves past a port once it is picked. A port passed over because
+its bank is being read keeps the turn, so it is served in the next cycle.
+Without this rule the turn and the packer's sequential reads advance
 together, and at line rate one port met its read bank at every turn and
 stalled.
+
+The arbiter also counts, for each port, the cycles its shown beat has waited.
+A beat that has waited half of the 8 * ``STAGE_DEPTH`` - 6 cycles that keep
+its port ready (5 cycles at depth 2) is granted ahead of the round robin, and
+the turn stays where it was. At line rate the eight ports bring exactly one
+beat a core cycle, so the write port has no spare cycle. A cycle in which
+every staged beat is in the bank being read is a write that is never made
+up: the staging buffers fill and a port stalls, and the decoder pool cannot
+deliver faster than line rate to catch up. Round robin alone wrote freshly
+staged beats ahead of ones that had waited, and in the top-level workload
+two ports that started in the same cycle then met their read bank together
+until stalls had spread their phases. With the aged beats first, such pairs
+stay in step without a stall.
 
 The sixteenth beat of a slot is beat 15, which always lands in bank 3, so
 ``chunk_done`` and ``chunk_done_slot`` are registered from ``write_valid[3]``
@@ -225,10 +238,10 @@ queue, must come within 8 * ``STAGE_DEPTH`` + 2 core cycles of the request.
 Depth 1 cannot take words at line rate. Depth 2 does so with every port at
 line rate and the packer reading in every cycle, as long as the ports are
 not all in the same phase. Ports that start in the same cycle share one
-bank at each step and lose two writes in eight to the reads, so at depth 2
-and 3 they stall a few times in the first 2 us, until the stalls have spread
-their phases. Depth 4 stalls less often, but keeps the ports in step, so its
-few stalls recur later in the run.
+bank at each step and lose writes to the reads, so they stall a few times in
+the first 2 us, until the stalls have spread their phases. The aged beats'
+priority cut these stalls at depth 2 from 159 to 35 in the ``aligned`` runs
+below, and two ports in step no longer stall at all.
 
 Verification
 ------------
@@ -276,7 +289,7 @@ seeds of 20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
        first ``clk_div4`` cycle after ``block_div4`` falls
 
 Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
-cycles:
+cycles (round robin alone gave 159 and 68 in ``aligned`` at depths 2 and 3):
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +298,14 @@ cycles:
      - ``stream``
      - ``aligned``
    * - 1
-     - 35,146
-     - 29,866
+     - 33,867
+     - 29,890
    * - 2
      - 0
-     - 159
+     - 35
    * - 3
      - 0
-     - 68
+     - 70
    * - 4
      - 0
      - 35
@@ -330,19 +343,21 @@ the buffer as one cell each.
      - 2,147
      - 1,362
    * - ``cra_write_arbiter``
-     - 1,363
-     - 99
+     - 1,532
+     - 131
    * - ``cra_chunk_buffer``
      - 2,010
      - 1,325
 
-The snapshots add two flops per entry to each port and eight to the arbiter.
+The snapshots add two flops per entry to each port and eight to the arbiter,
+and the wait counts 32 to the arbiter.
 At depth 1 the read pointer never moves, and synthesis no longer folds it
 away, so the port also keeps its flop and 262 AND gates in front of the
 ``stage_data`` mux.
 
 At the slow corner with ideal clocks and no wires, the longest path of the
 ingress side at depth 2 is the round robin, from ``stage_pop`` through the
-ports' shown entry to ``write_valid``, at 0.78 ns including 0.24 ns for an
-unbuffered net of fanout 270, and the data tree from ``select`` to the macro
+ports' shown entry to ``write_valid``, at 0.85 ns with the aged beats' grant
+(0.78 ns before it) including 0.24 ns for an unbuffered net of fanout 270,
+and the data tree from ``select`` to the macro
 data pins is 0.45 ns before the macro's 50 ps setup.

@@ -312,7 +312,8 @@ buffer takes at most one read and one write, in different banks.
 
 The read has priority. The packer's read request is a flop, so the write
 arbiter sees in cycle t the bank that the reader will use in cycle t+1, and
-picks among the ports' staged beats, round robin, one whose bank differs. The
+picks among the ports' staged beats one whose bank differs, a beat that has
+waited five cycles first and otherwise round robin. The
 one-hot choice and the bank enable are registered at the end of cycle t, and
 in cycle t+1 the select drives the AND-OR tree whose row and data go straight
 to the macro pins. The macros take the read and the write at the end of cycle

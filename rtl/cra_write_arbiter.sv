@@ -1,13 +1,16 @@
 // Write arbiter: one staged beat a cycle into the chunk buffer.
 // In cycle t we pick, round robin over the ports, a staged beat whose bank is
-// not the one the packer's read request of cycle t will use, and register the
+// not the one the packer's read request of cycle t will use, taking a beat
+// that has waited half its time first, and register the
 // one-hot port select, which is stage_pop in cycle t+1, with the bank's write
 // valid and every port's row. In cycle t+1 the registered select drives the
 // AND-OR trees of row and data, whose outputs go straight to the macro pins,
 // so the macros take the write at the end of t+1 beside the read of cycle t.
 module cra_write_arbiter
     import cra_pkg::*;
-(
+#(
+    parameter int STAGE_DEPTH = 2
+) (
     input  logic                          clk_core,
     input  logic                          reset_core,
     input  logic                          crossing_step,
@@ -64,7 +67,32 @@ module cra_write_arbiter
         return first;
     endfunction
 
-    assign grant = first_from(eligible, priority_from);
+    // head age
+    // A head that has waited half of the 8 * STAGE_DEPTH - 6 cycles that keep
+    // its port ready goes ahead of the round robin, because at line rate a port
+    // stall is a write that the ports never make up.
+    localparam int AGE_LIMIT = (8 * STAGE_DEPTH - 6) / 2;
+
+    logic [PORTS-1:0][3:0] head_age;
+    logic [PORTS-1:0]      aged;
+
+    always_ff @(posedge clk_core) begin
+        for (int p = 0; p < PORTS; p++) begin
+            if (reset_core || !stage_valid[p] || grant[p]) begin
+                head_age[p] <= 4'd0;
+            end else if (head_age[p] != 4'hf) begin
+                head_age[p] <= head_age[p] + 4'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++) begin
+            aged[p] = eligible[p] & (head_age[p] >= 4'(AGE_LIMIT));
+        end
+    end
+
+    assign grant = (|aged) ? first_from(aged, priority_from) : first_from(eligible, priority_from);
     assign turn = first_from(stage_valid, priority_from);
 
     always_comb begin
@@ -76,15 +104,15 @@ module cra_write_arbiter
         end
     end
 
-    // The turn moves past a port once it is picked. A port passed over only
-    // because its bank is being read keeps the turn, because the read bank
-    // moves on with each cycle just as the turn does, and would otherwise
-    // meet the same port again and again.
+    // The turn moves past a port once it is picked. A port passed over
+    // because its bank is being read, or for an aged beat, keeps the turn,
+    // because the read bank moves on with each cycle just as the turn does, and
+    // would otherwise meet the same port again and again.
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             priority_from <= '0;
         end else if (|stage_valid) begin
-            priority_from <= turn_from & ~(turn & eligible);
+            priority_from <= turn_from & ~(turn & grant);
         end
     end
 

@@ -425,7 +425,9 @@ module mebsuta_cra #(
     );
 
     // chunk buffer and its write arbiter
-    cra_write_arbiter u_arbiter (
+    cra_write_arbiter #(
+        .STAGE_DEPTH (STAGE_DEPTH)
+    ) u_arbiter (
         .clk_core        (clk_core),
         .reset_core      (reset_core),
         .crossing_step   (crossing_step),

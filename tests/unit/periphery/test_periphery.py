@@ -8,21 +8,12 @@ from pathlib import Path
 
 import pytest
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
+import kit_cells  # noqa: E402
+
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / os.environ.get("BUILD_DIR", "build") / "periphery"
-KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
-
-# Kit cells that the RTL instantiates, with the kit file that models each.
-# The kit ships Verilog for its RVT cells only. The LVT cells have the same
-# function, so the models are copied into the build folder under LVT names.
-KIT_CELLS = {
-    "AO22x2": "asap7sc7p5t_AO_RVT_TT_201020.v",
-    "INVx2": "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "ICGx1": "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-}
-KIT_PRIMITIVES = {"altos_latch": "asap7sc7p5t_SEQ_RVT_TT_220101.v"}
-
 WRAPPERS = ["cra_sync", "cra_clock_gate", "cra_clock_mux"]
 
 BENCHES = {
@@ -33,26 +24,8 @@ BENCHES = {
 }
 
 
-def _extract(text, keyword, name):
-    match = re.search(rf"^{keyword} {name}\b.*?^end{keyword}\b", text, re.S | re.M)
-    if match is None:
-        raise RuntimeError(f"{keyword} {name} not found in the kit's Verilog")
-    return match.group(0)
-
-
 def kit_models():
-    """Write the kit's models of the cells in use to the build folder."""
-    BUILD.mkdir(parents=True, exist_ok=True)
-    parts = ["`timescale 1ns/10ps"]
-    for cell, file_name in KIT_CELLS.items():
-        text = (KIT / file_name).read_text()
-        body = _extract(text, "module", f"{cell}_ASAP7_75t_R")
-        parts.append(body.replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
-    for primitive, file_name in KIT_PRIMITIVES.items():
-        parts.append(_extract((KIT / file_name).read_text(), "primitive", primitive))
-    path = BUILD / "kit_cells.v"
-    path.write_text("\n\n".join(parts) + "\n")
-    return path
+    return kit_cells.write_models(BUILD)
 
 
 # A divider whose crossing step ignores a sync pulse taken in phase 2, so the
