@@ -289,7 +289,8 @@ seeds of 20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
        first ``clk_div4`` cycle after ``block_div4`` falls
 
 Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
-cycles (round robin alone gave 159 and 68 in ``aligned`` at depths 2 and 3):
+cycles, at 9f169f1 (run ``workload-seeds-9f169f1``; round robin alone gave
+159 and 68 in ``aligned`` at depths 2 and 3):
 
 .. list-table::
    :header-rows: 1

@@ -404,6 +404,13 @@ credits. A chunk two past its base that started early then found the pool
 empty and held its port, and the bench's workload run gave 994 to 997
 permille on seeds 1 to 6. With the reserve, a trial of the same bench on the
 RTL of commit 67db4bc gave 998 to 1000, still short of 1000 on some seeds.
+Those last idle host cycles came from the write arbiter and not from the
+pool, which never fell below five credits in the measured windows. Every
+port stall there was a full staging buffer after cycles in which all staged
+beats were in the bank being read, and at line rate such a lost write is
+never made up. The arbiter therefore serves a beat that has waited five
+cycles first (section Chunk buffer), and the workload gives 1000 on each of
+seeds 1 to 30 (run ``workload-seeds-9f169f1``).
 Span chunks may take the pool down to zero as before. The reserve only makes
 admission wait longer, so the chunk-order argument above still holds.
 

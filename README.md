@@ -18,7 +18,10 @@ pin rows of the decoder ports.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit 6296e94 (``route-6296e94``) unless a row names another run. Run
+commit 6296e94 (``route-6296e94``) unless a row names another run. Commit
+9f169f1 changed the write arbiter for the sustained throughput (run
+``workload-seeds-9f169f1``), so every physical figure here is of the RTL
+before it; its whole run, ``flow-9f169f1``, is under way. Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
 GDS on the global route database of the tree-stage trial ``cts-144891f``
 (stage hashes up to global route equal to 6296e94's), with sign-off's timing
@@ -50,7 +53,7 @@ as `.ci/run` runs it.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core period, SS | 1.0 ns | met: +5.3 ps at func SS, +162.0 at TT, +227.1 at FF, shift met; 5,931 SLVT swaps (-63.1 ps on 49 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
-| sustained throughput | 1000 permille on every workload seed | 1000 on seed 1 (the bench run); 999, 998, 999, 1000 and 999 on seeds 2 to 6 | `eco-8811ea5` (bench); bench at 4ac6734 for seeds 2 to 6 |
+| sustained throughput | 1000 permille on every workload seed | 1000 on each of seeds 1 to 30 with the arbiter of 9f169f1 (19 of them below 1000 before it, worst 997); seed 1 in sign-off's bench gave 1000 in `eco-8811ea5` | `workload-seeds-9f169f1` (own check, RTL) |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
 | testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
@@ -127,7 +130,6 @@ Open, each with a row in `signoff/pending` and a line in
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
   shift hold open;
-- the sustained figure, 1000 on two of six workload seeds;
 - release 1.0, which waits for the end of closure.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
@@ -167,6 +169,7 @@ model outside CI.
 | `make ci` | the test command that `.ci/run` calls on every landing |
 | `make test` | reference model tests and unit testbenches |
 | `make bench` | sign-off's design and bench checks on the RTL |
+| `make workload-seeds` | the bench's workload run on seeds 1 to 30 (own check, also in `make signoff`), each at 1000 permille |
 | `make model` | Murphi model check of the admission and release rules |
 | `make model-messages` | the message model's runs alone |
 | `make sizes` | synthesis with every module kept, cells, flops and area by unit |
