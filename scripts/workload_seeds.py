@@ -45,7 +45,8 @@ def run(binary, out, seed):
                                 cwd=out, stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
     text = log.read_text()
     figures = dict(re.findall(r"^FIGURE (sustained_permille|idle_host_cycles) (\d+)$", text, re.M))
-    return seed, status, figures, log
+    passed = status == 0 and re.search(r"^BENCH PASS", text, re.M) and "BENCH FAIL" not in text
+    return seed, passed, figures, log
 
 
 def main():
@@ -63,14 +64,15 @@ def main():
 
     failed = 0
     print("seed  permille  idle host cycles")
-    for seed, status, figures, log in results:
-        if status != 0 or "sustained_permille" not in figures or "idle_host_cycles" not in figures:
-            print(f"{seed:4}  run failed (exit {status}, see {log})")
+    for seed, passed, figures, log in results:
+        if "sustained_permille" not in figures or "idle_host_cycles" not in figures:
+            print(f"{seed:4}  no figures (see {log})")
             failed += 1
             continue
         permille = int(figures["sustained_permille"])
-        print(f"{seed:4}  {permille:8}  {figures['idle_host_cycles']:>16}")
-        if permille < TARGET:
+        verdict = "" if passed else f"  bench failed (see {log})"
+        print(f"{seed:4}  {permille:8}  {figures['idle_host_cycles']:>16}{verdict}")
+        if permille < TARGET or not passed:
             failed += 1
     print(f"workload-seeds: {args.seeds - failed} of {args.seeds} seeds at {TARGET} permille")
     return 1 if failed else 0

@@ -159,6 +159,8 @@
         $display("FIGURE idle_host_cycles %0d", 8192 - window_beats);
         $display("FIGURE sustained_window_start_ns %0d", longint'(window_start * period_ns));
         $display("FIGURE sustained_window_end_ns %0d", longint'((window_start + 16384) * period_ns));
+        if (permille < 1000)
+          fail($sformatf("sustained throughput %0d permille, below one beat a core cycle", permille));
         note($sformatf("sustained window: core edges %0d to %0d, %0d host bytes in %0d beats, %0d idle clk_div2 cycles",
                        window_start, window_start + 16384, window_bytes, window_beats, 8192 - window_beats));
         line = "decoder words taken per port in the window:";

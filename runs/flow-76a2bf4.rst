@@ -1,0 +1,90 @@
+Tree stage to detailed route of 76a2bf4 (flow-76a2bf4)
+======================================================
+
+The build folder of ``flow-5d26c4e`` and ``flow-8d3f90c`` (synthesis,
+floorplan and placement at stage hashes equal to 76a2bf4's), with the tree
+stage, global route and detailed route again at 76a2bf4, 8 threads: tree
+stage 00:01 to 00:45, global route 00:45 to 02:10, route from 02:10.
+
+Change against ``flow-8d3f90c``: each leaf that gave or took sinks across a
+macro gets its buffer back to the middle of its sinks.
+
+Tree stage
+----------
+
+::
+
+    handed sinks      858 sinks of 87 leaves; 17 registers moved from
+                      branch nets; 1 delay buffer twin; 968 leaves cut
+                      into 1,410
+    hold passes       func FF decoder 1,042 cells (853 endpoints); shift FF
+                      decoder 965 (984); func FF 8,780 (12,257); func SS
+                      318 (214); shift FF 3,728 (1,068); shift SS 11 (10)
+    stage report      setup at SS -54.0 ps (-85.0 in flow-8d3f90c, -38.8
+                      in flow-5d26c4e; both corners in one session)
+
+Global route
+------------
+
+::
+
+    overflow          0 on every layer
+    hold pass FF      -46.3 ps before, 2,312 cells, met
+    hold pass SS      -52.9 ps before, 287 cells, met
+    setup at SS       -98.9 ps (TNS -24.8 ns) after the hold passes,
+                      against -126.1 in flow-8d3f90c, -172.1 in
+                      flow-5d26c4e and -97.9 in cts-144891f
+    cells             108,447 (29,534 buffers), 15,873.8 um2
+    TT clock slew     5 clock pins over 60 ps in 1 net, worst 61.8 ps on
+                      clknet_leaf_289_clk_core_regs_split0 (probe, global
+                      route parasitics); 29 in 5 nets, worst 168.9 ps, in
+                      flow-8d3f90c
+    clk_core arrival  min 529.9, mean 555.0, max 691.8 ps at SS (probe;
+                      495.0, 524.9, 685.6 in flow-8d3f90c)
+
+The re-centred leaf buffers removed the slew misses of ``flow-8d3f90c``.
+Setup at SS is back at the level of ``cts-144891f``, whose tree had no
+handing of sinks.
+
+The clock arrival of every clk_core register came about 30 ps later than in
+``flow-8d3f90c``. On the path to ``u_arbiter.write_valid[0]`` the trunk
+stage from ``clk_core_root_delay_0`` through ``delaybuf_17_clk_core`` took
+111.8 ps against 94.4 ps in ``flow-5d26c4e`` (its net 43.0 fF against
+38.8 fF), so global route's wire of the trunk, not the tree stage (whose
+clk_core mean is 463.5 ps against 460.7), moved the whole tree.
+
+Hold cells in the pin rows
+--------------------------
+
+Hold cells in the bottom 12 um under the decoder ports at x 78 to 102 and
+198 to 222 um, on each run's global route database, by the start of their
+chain (probe):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - left window
+     - right window
+     - from decoder inputs (left)
+     - router markers
+   * - ``flow-c1e7a7c``
+     - 554
+     - 466
+     - 106
+     - 0 after the route ECO
+   * - ``cts-144891f`` (``route-6296e94``)
+     - 844
+     - 747
+     - 362
+     - 585
+   * - ``flow-5d26c4e``
+     - 753
+     - 585
+     - 257
+     - not routed
+   * - ``flow-76a2bf4``
+     - 702
+     - 573
+     - 254
+     - see below

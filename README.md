@@ -57,8 +57,8 @@ as `.ci/run` runs it.
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
 | testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `eco-8811ea5` |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.56% of branches | `eco-8811ea5` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (before the workload's throughput assertion) | CI trial of 9f169f1 |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.35% of branches | CI trial of 9f169f1 |
 | synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
@@ -136,9 +136,15 @@ Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
-Clocks). Two mutants of the control group survive the bench (the command
-table's ready term in its word enable and the decoder port's header drop
-term), and neither has a test that the specification could justify. With
+Clocks). Three mutants survive the bench in the CI trial of 9f169f1: two
+of the control group (the command table's ready term in its word enable
+and the decoder port's header drop term), for which no test that the
+specification could justify is known, and an inverted bit of the write
+arbiter's round-robin turn, whose effect the aged beats' priority hides
+from the ports (no port stall and 1000 permille on seeds 1 to 12 with it,
+own trial of the mutant). A fourth survivor of that trial, the aged count's
+reset term inverted, gives 999 permille on seed 1 and is caught since the
+workload run fails below 1000 permille. With
 the admission reserve a full buffer holds at most 54 open commands, so no
 run reaches every tag open with every slot taken. The Murphi pipeline model
 still follows the window of four and has not been run against the new
