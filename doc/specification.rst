@@ -331,7 +331,8 @@ is a multiple of 64.
     Host bytes sent, in thousandths of 32 bytes a core cycle, over a window
     of 16,384 core cycles that starts on a ``clk_div2`` edge after the
     sixteenth completion of the sixteen-channel workload. The run also prints
-    the idle host cycles in the window, and fails below 1000.
+    the idle host cycles in the window, and fails below 1000 or when a port
+    refuses a word in the window, which at line rate is never made up.
 
 ``drain_4k_cycles``
     The core cycles that the host beats of a 64-byte-aligned 4 KB command

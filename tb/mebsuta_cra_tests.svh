@@ -168,6 +168,12 @@
           line = {line, $sformatf(" %0d", port_words[port] - words_at_start[port])};
         note($sformatf("%s of 4096; not ready with a word:%s; no word to offer:%s", line,
                        port_list(port_stalls, stalls_at_start), port_list(port_idle, idle_at_start)));
+        // The channels deliver at exactly line rate, so a word that a port
+        // refuses is never made up and the host falls idle later on.
+        for (int port = 0; port < 8; port++)
+          if (port_stalls[port] != stalls_at_start[port])
+            fail($sformatf("port %0d not ready with a word %0d times in the sustained window", port,
+                           port_stalls[port] - stalls_at_start[port]));
       end
 
       if (cycle > stop_issue && scheduled.size() == 0 && pool.size() == 0) break;

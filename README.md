@@ -143,8 +143,10 @@ specification could justify is known, and an inverted bit of the write
 arbiter's round-robin turn, whose effect the aged beats' priority hides
 from the ports (no port stall and 1000 permille on seeds 1 to 12 with it,
 own trial of the mutant). A fourth survivor of that trial, the aged count's
-reset term inverted, gives 999 permille on seed 1 and is caught since the
-workload run fails below 1000 permille. With
+reset term inverted, survived the CI trial of 655fa31 too, where the workload
+run fails below 1000 permille: sign-off's mutant changes the count of one
+port, which then refused 2 words in the sustained window at 1000 permille.
+The workload run now also fails on a refused word in the window. With
 the admission reserve a full buffer holds at most 54 open commands, so no
 run reaches every tag open with every slot taken. The Murphi pipeline model
 still follows the window of four and has not been run against the new
