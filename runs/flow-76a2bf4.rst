@@ -88,3 +88,52 @@ chain (probe):
      - 573
      - 254
      - see below
+
+Detailed route
+--------------
+
+Route stage 02:13 to 04:15 (the router 106 minutes), beside the tree
+stage and global route of ``flow-9f169f1``. Violations after each of the
+router's passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``flow-c1e7a7c``
+     - 54,259
+     - 8,890
+     - 6,478
+     - 264
+     - 39
+     - 4
+     - 4
+   * - ``route-6296e94``
+     - 64,543
+     - 14,079
+     - 10,995
+     - 2,149
+     - 1,443
+     - 1,191
+     - 1,022
+   * - ``flow-76a2bf4``
+     - 56,402
+     - 9,378
+     - 6,952
+     - 324
+     - 59
+     - 28
+     - 16
+
+The 16 markers left (4 shorts, 4 metal spacing, 8 end-of-line) lie in the
+bottom 18 um of the core at x 122.9 to 208.0 um, three of them in the right
+pin-row window and none in the left. The hold cells that the decoder ports'
+hold buffer saves in the pin rows are the cure of ``route-6296e94``'s
+markers, as traced in ``flow-5d26c4e``.

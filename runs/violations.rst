@@ -9,7 +9,8 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
 and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
 with sign-off's timing group alone; ``flow-5d26c4e`` and ``flow-8d3f90c``
-reached global route (see the records).
+reached global route, ``flow-76a2bf4`` detailed route and ``flow-9f169f1``
+global route (see the records).
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +271,11 @@ reached global route (see the records).
      - a second decoder pass at FF in shift with the kit's hold buffer
        (c5142c7, 5d26c4e): 975 cells; 1,825 hold cells on the decoder
        inputs' paths, 530 and 533 in the windows (``flow-5d26c4e``)
-     - open: no run with it has been routed
+     - open: ``flow-76a2bf4`` routed it with 702 and 573 hold cells in the
+       windows at global route (844 and 747 for ``route-6296e94``), and its
+       router ended at 16 markers, 3 in the right window and none in the
+       left (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``); its route
+       ECO was still running at this record
    * - clock slew at TT on port-entry registers
      - 34 clock pins over 60 ps on global route parasitics, worst 213.2 ps
        at ``u_port_7.entry[1].data[39]`` (``cts-144891f``)
@@ -296,4 +301,18 @@ reached global route (see the records).
        nets, worst 168.9 ps, ``flow-8d3f90c``); each such leaf's buffer
        goes back to the middle of its sinks (76a2bf4); the leaf split
        bound is 35 um (afd2354)
-     - open: no run has built 76a2bf4
+     - open: on global route parasitics ``flow-76a2bf4`` has 5 pins over
+       in one net, worst 61.8 ps, with setup at SS -98.9 ps after global
+       route, and ``flow-9f169f1`` 1 pin, 84.3 ps; neither has been timed
+       on routed parasitics
+   * - sustained throughput on other workload seeds (own check)
+     - 19 of seeds 1 to 30 below 1000 permille, worst 997 (b3342d8,
+       ``workload-seeds-9f169f1``)
+     - cycles in which every staged beat was in the bank being read lost a
+       write, which at line rate is never made up; round robin wrote fresh
+       beats ahead of older ones, so ports that started in step kept
+       meeting the read bank
+     - the arbiter serves a beat that has waited five cycles first
+       (9f169f1); the workload run fails below 1000 permille or on a
+       refused word (655fa31, 740415b)
+     - ``workload-seeds-9f169f1``: 1000 on each of seeds 1 to 30

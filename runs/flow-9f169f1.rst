@@ -1,0 +1,45 @@
+Whole run of 9f169f1 (flow-9f169f1)
+===================================
+
+A clean clone of 9f169f1 (the write arbiter's aged beats) in an empty build
+folder, 8 threads, ``make global_route`` and then ``make route``: synthesis
+to placement 01:44 to 02:12, tree stage to 02:52, global route to 04:07,
+route from 04:15. Its stage hashes equal those of 655fa31 and 740415b,
+which change only the testbench and records.
+
+Synthesis and tree stage
+------------------------
+
+::
+
+    synthesis         86,789 cells (86,218 in flow-76a2bf4's, at b3342d8)
+    handed sinks      588 sinks of 59 leaves; 19 registers moved from
+                      branch nets; 2 delay buffer twins; 967 leaves cut
+                      into 1,349
+    tree means at SS  clk_core 499.9 ps after 5 root buffers, clk_div2
+                      518.7 ps (463.5 and 491.3 in flow-76a2bf4); divider
+                      repeater at (123.6, 90.2) um against (101.0, 57.2)
+    hold passes       func FF decoder 995 cells (772 endpoints); shift FF
+                      decoder 603 (603); func FF 10,563 (10,794); func SS
+                      256 (192); shift FF 2,440 (1,134); shift SS 8 (8)
+    stage report      setup at SS -62.2 ps (both corners in one session)
+
+Global route
+------------
+
+::
+
+    overflow          0 on every layer
+    hold pass FF      -53.7 ps before, 3,848 cells, met
+    hold pass SS      -58.7 ps before, 290 cells, met
+    setup at SS       -129.2 ps (TNS -51.6 ns) after the hold passes,
+                      against -98.9 in flow-76a2bf4; the worst endpoints
+                      are the slot manager's received masks
+                      (u_core.u_slots.received[346], as in flow-76a2bf4's
+                      global route repair), not the arbiter
+    cells             106,047 (26,701 buffers), 15,675.9 um2
+    TT clock slew     1 clock pin over 60 ps, 84.3 ps on
+                      clknet_leaf_275_clk_core_regs_split0 (probe, global
+                      route parasitics)
+    pin-row windows   248 and 471 hold cells (702 and 573 in
+                      flow-76a2bf4), 114 and 233 of them from decoder inputs

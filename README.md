@@ -21,7 +21,9 @@ open, and each figure names the run that gave it; the figures are those of
 commit 6296e94 (``route-6296e94``) unless a row names another run. Commit
 9f169f1 changed the write arbiter for the sustained throughput (run
 ``workload-seeds-9f169f1``), so every physical figure here is of the RTL
-before it; its whole run, ``flow-9f169f1``, is under way. Run
+before it; its whole run, ``flow-9f169f1``, reached detailed routing in
+this build (record ``flow-9f169f1``), and ``flow-76a2bf4`` routed the tree
+stage of 76a2bf4 on the RTL before it. Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
 GDS on the global route database of the tree-stage trial ``cts-144891f``
 (stage hashes up to global route equal to 6296e94's), with sign-off's timing
@@ -44,8 +46,9 @@ which the next whole run will be the first to build. ``flow-5d26c4e`` is a
 clean build from an empty build folder whose route stage was stopped once
 its global route showed the setup cost of a tree change (its record says
 which); ``flow-8d3f90c`` is its tree stage and global route again at
-8d3f90c in the same build folder, and the next run rebuilds from the tree
-stage of 76a2bf4. "CI trial" is `make ci` on a clean clone with an empty home folder,
+8d3f90c in the same build folder, and ``flow-76a2bf4`` its tree stage
+onwards again at 76a2bf4. ``flow-9f169f1`` is the flow of 9f169f1 from an
+empty build folder (stage hashes equal to HEAD's). "CI trial" is `make ci` on a clean clone with an empty home folder,
 as `.ci/run` runs it.
 
 ## Targets and results
@@ -68,7 +71,7 @@ as `.ci/run` runs it.
 | insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
 | skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
 | skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers); neither change routed yet; no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
+| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers: 5 pins over, worst 61.8 ps, on the global route parasitics of `flow-76a2bf4`, not yet timed routed); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
 | hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
 | signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
 | static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
@@ -103,7 +106,10 @@ Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
 - routing: the router left 585 markers in ``route-6296e94`` (0 in
-  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports. Cause
+  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports; with
+  the cure below, the router of ``flow-76a2bf4`` ended its route stage at
+  16 markers (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``), none in
+  the left window, and its route ECO had not ended at this record. Cause
   (``flow-5d26c4e``): behind the bypass delay the clk_div4 port registers
   in shift come about 40 ps after all registers' mean, from which the
   tester's port delays count, and the general shift hold pass met the
@@ -125,8 +131,11 @@ Open, each with a row in `signoff/pending` and a line in
   their side instead (setup at SS -126.1 ps after global route in
   ``flow-8d3f90c``, whose 29 TT clock pins over 60 ps on global route
   parasitics sit on leaves whose buffer stayed across the macro, which
-  76a2bf4 re-centres); none of these is routed yet; the divider pins are
-  under the limit;
+  76a2bf4 re-centres); with 76a2bf4, 5 pins over in one net on global
+  route parasitics, worst 61.8 ps, and setup at SS -98.9 ps after global
+  route (``flow-76a2bf4``; 1 pin, 84.3 ps, and -129.2 ps in
+  ``flow-9f169f1``); no routed SPEF of these trees has been timed yet; the
+  divider pins are under the limit;
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
   shift hold open;
