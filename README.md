@@ -60,8 +60,8 @@ as `.ci/run` runs it.
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
 | testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (before the workload's throughput assertion) | CI trial of 9f169f1 |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.35% of branches | CI trial of 9f169f1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI trial of 740415b |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.35% of branches | CI trial of 740415b |
 | synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
 | utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
@@ -145,17 +145,16 @@ Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
-Clocks). Three mutants survive the bench in the CI trial of 9f169f1: two
+Clocks). Three mutants survive the bench in the CI trial of 740415b: two
 of the control group (the command table's ready term in its word enable
 and the decoder port's header drop term), for which no test that the
 specification could justify is known, and an inverted bit of the write
 arbiter's round-robin turn, whose effect the aged beats' priority hides
-from the ports (no port stall and 1000 permille on seeds 1 to 12 with it,
-own trial of the mutant). A fourth survivor of that trial, the aged count's
-reset term inverted, survived the CI trial of 655fa31 too, where the workload
-run fails below 1000 permille: sign-off's mutant changes the count of one
-port, which then refused 2 words in the sustained window at 1000 permille.
-The workload run now also fails on a refused word in the window. With
+from the ports (no refused word and 1000 permille in the workload run
+with it, in sign-off's mutant bench and on seeds 1 to 12 in an own trial).
+The mutant of the aged count's reset term, which survived the CI trials of
+9f169f1 and 655fa31 (one port's count changed, 2 refused words at 1000
+permille), is caught since the workload run fails on a refused word. With
 the admission reserve a full buffer holds at most 54 open commands, so no
 run reaches every tag open with every slot taken. The Murphi pipeline model
 still follows the window of four and has not been run against the new
@@ -172,7 +171,7 @@ global route databases only; no run has routed them. The route stage of ``route-
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e and 3,481 s at 8d3f90c beside a flow run, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31 and 3,722 s at 740415b beside flow runs, over its 20-minute aim.
 
 ## Using it
 
