@@ -137,3 +137,24 @@ bottom 18 um of the core at x 122.9 to 208.0 um, three of them in the right
 pin-row window and none in the left. The hold cells that the decoder ports'
 hold buffer saves in the pin rows are the cure of ``route-6296e94``'s
 markers, as traced in ``flow-5d26c4e``.
+
+Route ECO
+---------
+
+From 04:25, beside the route stage of ``flow-9f169f1``:
+
+::
+
+    setup at SS       -152.9 ps (TNS -38.3 ns) on the routed parasitics
+                      before the swaps; after five passes -18.1 ps (TNS
+                      -0.027 ns) with 5,402 SLVT cells (4.39%), 342 cells
+                      held at LVT for hold; the fifth pass swapped none
+    hold ECO          func FF -6.0 ps before, met after; shift FF -124.3
+                      ps (TNS -1.4 ns) before, 217 cells, met; shift SS
+                      met after the FF pass (-203.3 ps on 2 endpoints
+                      before any, hold guard)
+    router            1,577 violations after its first pass over the new
+                      cells' nets
+
+The route ECO's router had not ended at this record; the final stage and
+sign-off have not run on this database.

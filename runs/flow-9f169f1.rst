@@ -43,3 +43,10 @@ Global route
                       route parasitics)
     pin-row windows   248 and 471 hold cells (702 and 573 in
                       flow-76a2bf4), 114 and 233 of them from decoder inputs
+
+Detailed route
+--------------
+
+Under way at this record, beside the route ECO of ``flow-76a2bf4``:
+52,120 violations after the router's first pass and 8,135 after its
+second (56,402 and 9,378 in ``flow-76a2bf4``).
