@@ -277,8 +277,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first cell above a leaf that is no buffer (a clock gate, mux or the
-# port's driver): leaves with the same one belong to the same tree.
+# The tree builder's root buffer (clkbuf_0_*) above a leaf, or the first
+# cell that is no buffer (a clock gate or mux): leaves with the same one
+# belong to the same balanced tree. The port's buffers alone do not part
+# trees: clk_core's clock-gate branch (about 300 ps at SS) and its register
+# tree (about 540 ps) both hang from them, and in flow-76a2bf4 packer and
+# chunk-buffer registers handed to gate-branch leaves came about 220 ps
+# before the register tree's mean (clk_core skew 432.1 ps at SS, routed).
 proc tree_root { net } {
   for { set depth 0 } { $depth < 50 } { incr depth } {
     set driver [$net getFirstOutput]
@@ -286,7 +291,7 @@ proc tree_root { net } {
       return [$net getName]
     }
     set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_0_* [$inst getName]] } {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
