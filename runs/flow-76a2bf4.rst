@@ -3,8 +3,9 @@ Tree stage to detailed route of 76a2bf4 (flow-76a2bf4)
 
 The build folder of ``flow-5d26c4e`` and ``flow-8d3f90c`` (synthesis,
 floorplan and placement at stage hashes equal to 76a2bf4's), with the tree
-stage, global route and detailed route again at 76a2bf4, 8 threads: tree
-stage 00:01 to 00:45, global route 00:45 to 02:10, route from 02:10.
+stage onwards again at 76a2bf4, 8 threads: tree stage 00:01 to 00:45,
+global route 00:45 to 02:10, route 02:13 to 04:15, route ECO 04:25 to
+05:54, final 05:54 to 06:06.
 
 Change against ``flow-8d3f90c``: each leaf that gave or took sinks across a
 macro gets its buffer back to the middle of its sinks.
@@ -153,8 +154,41 @@ From 04:25, beside the route stage of ``flow-9f169f1``:
                       ps (TNS -1.4 ns) before, 217 cells, met; shift SS
                       met after the FF pass (-203.3 ps on 2 endpoints
                       before any, hold guard)
-    router            1,577 violations after its first pass over the new
-                      cells' nets
+    router            1,577, 187, 174, 8, 2, 2 and 0 violations after
+                      its passes over the new cells' nets; the stage ended
+                      at 05:54
 
-The route ECO's router had not ended at this record; the final stage and
-sign-off have not run on this database.
+Final stage and own checks
+--------------------------
+
+The final stage ran 05:54 to 06:06. Sign-off has not run on this database.
+On its routed SPEF the own probe of clock slew at TT finds no clock pin over
+60 ps (27 in ``route-6296e94``, worst 183.69 ps in sign-off's timing
+group). The clock table (`clock table <clock-table-flow-76a2bf4.rst>`_) has
+10 misses, and clk_core's skew is much worse than in ``route-6296e94``:
+
+::
+
+    clk_core SS   min 321.6  max 753.7  mean 541.1  skew 432.1 ps
+                  (route-6296e94: 438.7, 604.7, 492.0, 166.0)
+    clk_core FF   skew 283.3 ps (128.8)
+    min pin       u_core.u_packer.tokens[0][156]/CLK on
+                  clknet_leaf_0_clk_core
+    max pin       u_buffer.bank[0].data[248]/CLK on
+                  clknet_leaf_4_u_buffer.bank[0].held_clock_split0_split0
+
+The earliest sinks are registers that the handing of sinks across a macro
+moved onto leaves of clk_core's clock-gate branch. That branch drives the
+host queue's and chunk buffer's clock gates and is built about 240 ps
+earlier than the register tree, because the gated trees below it add their
+own levels. The handing rule took every leaf whose buffers lead up to the
+``clk_core`` port as one tree, so it mixed the two. After the tree stage of
+``flow-5d26c4e``, which did not hand sinks, the gate branch's leaves hold
+clock gates only. In this run they also hold packer token, host line keep
+and held-read registers (probe of both databases, and of ``flow-9f169f1``'s
+tree stage). Since 6192251 a tree ends at the tree builder's root buffer
+(``clkbuf_0_*``), which parts the 6 gate-branch leaves from the 395
+register leaves on ``flow-9f169f1``'s tree-stage database, where the old
+rule saw 401 leaves of one tree. The latest sink hangs from the
+chunk-buffer clock gate of bank 0, with a 84.1 ps stage into its leaf after
+the re-centring of that leaf's buffer; it was not traced further.

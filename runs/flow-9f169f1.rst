@@ -4,7 +4,7 @@ Whole run of 9f169f1 (flow-9f169f1)
 A clean clone of 9f169f1 (the write arbiter's aged beats) in an empty build
 folder, 8 threads, ``make global_route`` and then ``make route``: synthesis
 to placement 01:44 to 02:12, tree stage to 02:52, global route to 04:07,
-route from 04:15. Its stage hashes equal those of 655fa31 and 740415b,
+route 04:15 to 06:07. Its stage hashes equal those of 655fa31 and 740415b,
 which change only the testbench and records.
 
 Synthesis and tree stage
@@ -47,6 +47,10 @@ Global route
 Detailed route
 --------------
 
-Under way at this record, beside the route ECO of ``flow-76a2bf4``:
-52,120 violations after the router's first pass and 8,135 after its
-second (56,402 and 9,378 in ``flow-76a2bf4``).
+Route stage 04:15 to 06:07 (the router 96 minutes), beside the route ECO
+of ``flow-76a2bf4``. Violations after each pass: 52,120, 8,135, 6,205, 382,
+40, 7 and 6 (56,402 to 16 in ``flow-76a2bf4``).
+
+The run stops here: its tree has the handing of sinks across the clock-gate
+branch that the clock table of ``flow-76a2bf4`` showed, and 6192251 changes
+the tree stage, so the next run rebuilds this build folder from it.

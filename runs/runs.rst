@@ -523,19 +523,19 @@ decided something, is the file named in the first column.
      - 15,877 (global route stage report)
    * - ``flow-76a2bf4`` (`record <flow-76a2bf4.rst>`_)
      - 76a2bf4 (tree stage onwards)
-     - detailed route in ``flow-5d26c4e``'s build folder
-     - -98.9 (global route, after its hold passes)
-     - -24.8
-     - -46.3 (func FF, global route, before its pass; met after it)
+     - final, in ``flow-5d26c4e``'s build folder
+     - -18.1 (route ECO's swaps on routed parasitics; -98.9 after global route)
+     - -0.027
+     - met in func and shift at FF and SS after the hold ECO (flow's sessions)
      - 0
-     - 16 router markers after the route stage
+     - 0 router markers after the route ECO (16 after the route stage)
      - 15,874 (global route stage report)
    * - ``flow-9f169f1`` (`record <flow-9f169f1.rst>`_)
      - 9f169f1
-     - global route from an empty build folder; route under way
+     - detailed route from an empty build folder
      - -129.2 (global route, after its hold passes)
      - -51.6
      - -53.7 (func FF, global route, before its pass; met after it)
      - 0
-     -
+     - 6 router markers after the route stage
      - 15,676 (global route stage report)

@@ -274,8 +274,10 @@ global route (see the records).
      - open: ``flow-76a2bf4`` routed it with 702 and 573 hold cells in the
        windows at global route (844 and 747 for ``route-6296e94``), and its
        router ended at 16 markers, 3 in the right window and none in the
-       left (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``); its route
-       ECO was still running at this record
+       left (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``), and its
+       route ECO's router ended at 0; ``flow-9f169f1``'s router ended its
+       route stage at 6; sign-off's routing, drc and lvs checks have not run
+       on either
    * - clock slew at TT on port-entry registers
      - 34 clock pins over 60 ps on global route parasitics, worst 213.2 ps
        at ``u_port_7.entry[1].data[39]`` (``cts-144891f``)
@@ -303,8 +305,9 @@ global route (see the records).
        bound is 35 um (afd2354)
      - open: on global route parasitics ``flow-76a2bf4`` has 5 pins over
        in one net, worst 61.8 ps, with setup at SS -98.9 ps after global
-       route, and ``flow-9f169f1`` 1 pin, 84.3 ps; neither has been timed
-       on routed parasitics
+       route, and ``flow-9f169f1`` 1 pin, 84.3 ps; on the routed SPEF of
+       ``flow-76a2bf4`` the own probe finds none over 60 ps; sign-off's
+       clocks check has not run on it
    * - sustained throughput on other workload seeds (own check)
      - 19 of seeds 1 to 30 below 1000 permille, worst 997 (b3342d8,
        ``workload-seeds-9f169f1``)
@@ -316,3 +319,13 @@ global route (see the records).
        (9f169f1); the workload run fails below 1000 permille or on a
        refused word (655fa31, 740415b)
      - ``workload-seeds-9f169f1``: 1000 on each of seeds 1 to 30
+   * - clk_core skew from sinks handed across trees (clock table)
+     - skew 432.1 ps at SS and 283.3 ps at FF, earliest sink 321.6 ps
+       against a mean of 541.1 (``flow-76a2bf4``, routed SPEF)
+     - the handing of sinks across a macro took every leaf under the
+       clk_core port as one tree, and moved packer and chunk-buffer
+       registers onto leaves of clk_core's clock-gate branch, built about
+       240 ps earlier than the register tree
+     - a tree ends at the tree builder's root buffer or a clock gate or mux
+       (6192251)
+     - open: no run has built 6192251

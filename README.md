@@ -9,21 +9,22 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-6296e94.png)
+![Routed layout](runs/final-76a2bf4.png)
 
-*Routed database of run ``route-6296e94`` (the flow's routing view): the
-eight chunk-buffer macros in one row of facing bank pairs across the middle;
-the white crosses along the south edge are the router's 585 markers in the
-pin rows of the decoder ports.*
+*Final database of run ``flow-76a2bf4`` (the flow's routing view): the
+eight chunk-buffer macros in one row of facing bank pairs; its route ECO's
+router ended with no marker (585 in ``route-6296e94``, whose picture is
+runs/final-6296e94.png).*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
 commit 6296e94 (``route-6296e94``) unless a row names another run. Commit
 9f169f1 changed the write arbiter for the sustained throughput (run
 ``workload-seeds-9f169f1``), so every physical figure here is of the RTL
-before it; its whole run, ``flow-9f169f1``, reached detailed routing in
-this build (record ``flow-9f169f1``), and ``flow-76a2bf4`` routed the tree
-stage of 76a2bf4 on the RTL before it. Run
+before it; its whole run, ``flow-9f169f1``, reached detailed routing (6
+router markers), and ``flow-76a2bf4`` took the tree stage of 76a2bf4 to
+GDS on the RTL before it, without sign-off. 6192251 changes the tree stage
+after the clock table of ``flow-76a2bf4``, so no run has built HEAD's tree. Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
 GDS on the global route database of the tree-stage trial ``cts-144891f``
 (stage hashes up to global route equal to 6296e94's), with sign-off's timing
@@ -71,7 +72,7 @@ as `.ci/run` runs it.
 | insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
 | skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
 | skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers: 5 pins over, worst 61.8 ps, on the global route parasitics of `flow-76a2bf4`, not yet timed routed); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
+| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers: 5 pins over, worst 61.8 ps, on the global route parasitics of `flow-76a2bf4`, and none on its routed SPEF in an own probe, not sign-off); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
 | hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
 | signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
 | static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
@@ -109,7 +110,8 @@ Open, each with a row in `signoff/pending` and a line in
   ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports; with
   the cure below, the router of ``flow-76a2bf4`` ended its route stage at
   16 markers (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``), none in
-  the left window, and its route ECO had not ended at this record. Cause
+  the left window, and its route ECO's router at 0; sign-off's routing, drc
+  and lvs checks have not run on that database. Cause
   (``flow-5d26c4e``): behind the bypass delay the clk_div4 port registers
   in shift come about 40 ps after all registers' mean, from which the
   tester's port delays count, and the general shift hold pass met the
@@ -134,8 +136,13 @@ Open, each with a row in `signoff/pending` and a line in
   76a2bf4 re-centres); with 76a2bf4, 5 pins over in one net on global
   route parasitics, worst 61.8 ps, and setup at SS -98.9 ps after global
   route (``flow-76a2bf4``; 1 pin, 84.3 ps, and -129.2 ps in
-  ``flow-9f169f1``); no routed SPEF of these trees has been timed yet; the
-  divider pins are under the limit;
+  ``flow-9f169f1``); on the routed SPEF of ``flow-76a2bf4`` the own probe
+  finds no clock pin over 60 ps, but its clock table has clk_core skew
+  432.1 ps at SS (166.0 in ``route-6296e94``), because the handing of sinks
+  took clk_core's clock-gate branch and its register tree as one tree and
+  moved registers onto the earlier branch (runs/flow-76a2bf4.rst); 6192251
+  keeps the handing inside one tree, not yet built; the divider pins are
+  under the limit;
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
   shift hold open;
