@@ -54,3 +54,13 @@ of ``flow-76a2bf4``. Violations after each pass: 52,120, 8,135, 6,205, 382,
 The run stops here: its tree has the handing of sinks across the clock-gate
 branch that the clock table of ``flow-76a2bf4`` showed, and 6192251 changes
 the tree stage, so the next run rebuilds this build folder from it.
+
+Tree stage of 6192251
+---------------------
+
+Started again at 06:17 in the same build folder at 692550e (tree stage
+hashes of 6192251). Its script handed 578 sinks of 57 leaves (588 of 59
+before) and made 3 delay buffer twins. On its database after the script
+(before the hold passes) the leaves of clk_core's clock-gate branch hold
+clock gates and load cells only; before 6192251 they also held packer
+token, host line keep and held-read registers (probe of both databases).
