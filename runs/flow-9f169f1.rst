@@ -64,3 +64,10 @@ before) and made 3 delay buffer twins. On its database after the script
 (before the hold passes) the leaves of clk_core's clock-gate branch hold
 clock gates and load cells only; before 6192251 they also held packer
 token, host line keep and held-read registers (probe of both databases).
+
+The stage ended at 06:53. Clock arrival at SS of the registers on clk_core
+leaves (own probe, placement parasitics): 496.4 to 569.4 ps, against 268.6
+to 559.6 ps on ``flow-8d3f90c``'s tree-stage database. The func SS hold
+pass took 91 cells for 56 endpoints (256 for 192 at 9f169f1's tree stage),
+and the stage report's setup at SS is -60.4 ps (-62.2). Global route and the
+later stages of this tree have not run.
