@@ -328,4 +328,7 @@ global route (see the records).
        240 ps earlier than the register tree
      - a tree ends at the tree builder's root buffer or a clock gate or mux
        (6192251)
-     - open: no run has built 6192251
+     - open: at its tree stage (``flow-9f169f1``'s build folder) the
+       registers on clk_core leaves arrive within 496.4 to 569.4 ps at SS
+       on placement parasitics (268.6 to 559.6 in ``flow-8d3f90c``); not
+       yet routed

@@ -24,7 +24,8 @@ commit 6296e94 (``route-6296e94``) unless a row names another run. Commit
 before it; its whole run, ``flow-9f169f1``, reached detailed routing (6
 router markers), and ``flow-76a2bf4`` took the tree stage of 76a2bf4 to
 GDS on the RTL before it, without sign-off. 6192251 changes the tree stage
-after the clock table of ``flow-76a2bf4``, so no run has built HEAD's tree. Run
+after the clock table of ``flow-76a2bf4``, and only its tree stage has run
+(in ``flow-9f169f1``'s build folder, see that record). Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
 GDS on the global route database of the tree-stage trial ``cts-144891f``
 (stage hashes up to global route equal to 6296e94's), with sign-off's timing
@@ -141,7 +142,9 @@ Open, each with a row in `signoff/pending` and a line in
   432.1 ps at SS (166.0 in ``route-6296e94``), because the handing of sinks
   took clk_core's clock-gate branch and its register tree as one tree and
   moved registers onto the earlier branch (runs/flow-76a2bf4.rst); 6192251
-  keeps the handing inside one tree, not yet built; the divider pins are
+  keeps the handing inside one tree (tree stage only: clk_core registers
+  within 496.4 to 569.4 ps at SS on placement parasitics, 268.6 to 559.6
+  in ``flow-8d3f90c``); the divider pins are
   under the limit;
 - a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
   group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
