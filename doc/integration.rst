@@ -327,10 +327,12 @@ interface, Resets):
    * - what is lost
      - every command, chunk and queued payload, the error counters
      - the configuration, which returns to its defaults (the core domain
-       takes them within 20 ring cycles), and a counter read in flight
+       takes them within 20 ring cycles of ``rst_ring_n`` rising), and the
+       response to a request in flight, which may already have taken effect
    * - what stays
      - the ring's configuration, the divider's phase
-     - the datapath, its commands and its counters
+     - the datapath, its commands and its counters, except a counter that a
+       cut clear had cleared
 
 A ``div_sync`` restart in the core cycle of a reset step moves the step to the
 restarted phase, so either bound of 7 core cycles can then reach 10. In reset
@@ -417,9 +419,9 @@ Ring master
 ~~~~~~~~~~~
 
 The ring master sends a request only after the response to the previous one
-has come back. A ring reset cancels a counter read in flight with no
-response, so after asserting ``rst_ring_n`` the master must give up any
-request it is waiting for.
+has come back. A ring reset sends no response to a request in flight, so
+after asserting ``rst_ring_n`` the master must give up any request it is
+waiting for, which may have been carried out.
 
 Ring crossings
 --------------

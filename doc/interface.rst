@@ -418,8 +418,12 @@ decoder port drops and counts words until the next ``dec_first``, since the
 decoder pool may resume in the middle of a chunk.
 
 A ring reset restores the configuration defaults, which the core domain takes
-within 20 ring cycles, and cancels a counter read in flight on both sides: no
-response packet is sent for it.
+within 20 ring cycles of ``rst_ring_n`` rising. A request in flight gets no
+response, and a packet that is leaving the node is cut short, with
+``ring_out_valid`` high for fewer than 48 cycles. The core may already have
+carried out the request, and what it did stays done. A cut clear may have
+cleared its counter, and a cut ``tag_clear`` write may have ended the closing
+state.
 
 Register ring
 -------------
