@@ -229,9 +229,9 @@ being sent and three behind it. The tracker selects a payload only while
 entries and payload records in flight number fewer than four.
 
 The command table issues at most one operation a cycle. An admission comes
-from the command port and has priority. Timeouts and completions come from
-the scanner, and one that loses to an admission is tried again at the tag's
-next visit.
+from the command port and has priority. A completion comes from the packer's
+queue of ended commands and goes next. A timeout comes from the scanner, and
+one that loses is tried again at the tag's next visit.
 
 Packer
 ------
@@ -272,17 +272,28 @@ freed at the next edge.
 Completion order
 ~~~~~~~~~~~~~~~~
 
-The packer numbers the lines it pushes. The last line of a command records
-its number in a small queue, and when ``host_credit`` has returned for that
-line the packer hands the tag to the command table, which marks the
-completion pending. Because the host queue returns a credit when the host
-accepts a line, the completion is never offered before the command's last
-line has left. When the scanner visits a pending tag and a completion credit
-is free, it issues a completion operation, and the entry is built from the
-tracker's record and the macro word and pushed two cycles later. A
-completion for a timeout reports the chunks sent in full and the byte offset
-of the next payload as the bytes sent. The tag is released when
-``completion_credit`` returns for its entry.
+The packer numbers the lines it pushes and keeps a queue of ended commands,
+eight entries in the order the commands ended. A command enters it with the
+push of its last line, and a timed-out command when the tracker ends it. Each
+entry records the number of lines pushed so far and is released once
+``host_credit`` has returned for all of them. Because the host queue returns a
+credit when the host accepts a line, a completion is never offered before the
+command's last line has left, and a timeout's entry also waits for every line
+of other commands pushed before it. When the head entry is released and a
+completion credit is free, the command table takes it and issues a
+completion operation, and the entry is built from the tracker's record and the
+macro word and pushed two cycles after the operate stage. A completion for a
+timeout reports the chunks sent in full and the byte offset of the next
+payload as the bytes sent. The tag is released, and the open count of
+``status`` falls, when the entry is pushed into the completion queue, which is
+no later than the cycle it is offered.
+
+The tracker reserves an entry of the ended-command queue when it schedules a
+command's last payload or ends a command by the timeout, and keeps two entries
+spare for decisions on their way. While the completion port is stalled, the
+four completion credits run out, then the ended-command queue fills up to its
+spare entries, and from then on no last payload is scheduled and no command
+times out until an entry is accepted.
 
 Progress timeout
 ----------------

@@ -353,14 +353,14 @@ Obligations of the neighbours
 -----------------------------
 
 The block knows a chunk only by its command tag and index, and it holds a
-chunk that its command cannot take yet at its port. Both rules below follow
-from that. The interface gives them in full, with what the block does when
-they are broken.
+chunk that its command cannot take yet at its port. The rules of the decoder
+pool and the command source follow from that. The interface gives every rule
+below in full, with what the block does when it is broken.
 
 Decoder pool
 ~~~~~~~~~~~~
 
-A command's base b is its oldest chunk not yet sent to the host in full.
+A command's base b is its oldest chunk not yet sent in full.
 Chunks b and b+1 are its reserved pair and always find a slot. Chunks b+2 to
 b+7 are accepted while free credits last, and later chunks are held at their
 port until the span reaches them. The pool must keep this rule:
@@ -414,6 +414,15 @@ Late chunks of a command that ended by the timeout are dropped and counted in
 ``late_chunks``. Late chunks of a command lost in a reset are dropped as
 ``unknown_tag_chunks``, as long as the tag has not been reused. The reserved
 bits of a command word must be zero.
+
+Host DMA
+~~~~~~~~
+
+The host DMA must not make ``cpl_ready`` wait for host beats. Once the
+completion queue (four entries) and the block's queue of ended commands are
+full, the block sends no command's last payload until an entry is accepted,
+so a DMA that holds ``cpl_ready`` low until more data arrives can deadlock the
+block.
 
 Ring master
 ~~~~~~~~~~~

@@ -202,17 +202,21 @@ on words 1 to 31 of a chunk is taken as data and counted in ``framing_words``.
 Chunk order and acceptance span
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A command's *base* b is its oldest chunk that has not yet been sent to the
-host in full. Its next payload always lies in chunks b and b+1, because a
-payload is at most 512 bytes and starts in chunk b. These two chunks are the
-command's *reserved pair*. The block keeps a credit for every chunk of the
-pair that has not arrived, so such a chunk always finds a slot. Chunks b+2 to
-b+7 form the rest of the *acceptance span*. Each of them is accepted if a
-free credit is left and takes that credit. When chunk b is sent in full, its
-slot is freed and b moves on by one. The freed credit stays with the command
-for the chunk that enters the pair, if that chunk is in range and has not
-arrived, and goes back to the free credits otherwise. The free slots are
-therefore always the free credits plus the reservations not yet used.
+A command's *base* b is its oldest chunk that has not yet been sent in full.
+Its next payload always lies in chunks b and b+1, because a payload is at most
+512 bytes and starts in chunk b. These two chunks are the command's *reserved
+pair*. The block keeps a credit for every chunk of the pair that has not
+arrived, so such a chunk always finds a slot. Chunks b+2 to b+7 form the rest
+of the *acceptance span*. Each of them is accepted if a free credit is left
+and takes that credit. When chunk b is sent in full, its slot is freed and b
+moves on by one. The freed credit stays with the command for the chunk that
+enters the pair, if that chunk is in range and has not arrived, and goes back
+to the free credits otherwise. The free slots are therefore always the free
+credits plus the reservations not yet used.
+
+A chunk counts as sent once the packer has issued the read of its last beat
+from the chunk buffer. Its host lines may still be in the packer and in the
+eight-line host queue.
 
 The span of eight chunks holds a whole 4 KB command, so a command can have
 every chunk in the buffer when slots are free. A command longer than eight
@@ -278,13 +282,18 @@ empty block admits 28 commands of 4 KB, or 56 single-chunk commands, before
 the next one waits. Commands are admitted in order, so a command waiting for
 credits holds the port.
 
-A command whose reserved bits are not zero is taken at once, whatever the
-free credits, and dropped. It counts in ``reserved_commands`` only, whatever
-its tag. A command whose tag is open or closing is held like any other until
-the free credits cover its reserved pair and the reserve, because the tag is
-looked at only in the cycle the command is taken. It is then dropped, takes no credits and counts in
+A command whose reserved bits are not zero is taken without waiting for free
+credits (the cycles until ``cmd_ready`` rises are free), and dropped. It
+counts in ``reserved_commands`` only, whatever its tag. A command whose tag is
+open or closing is held like any other until the free credits cover its
+reserved pair and the reserve, because the tag is looked at only in the cycle
+the command is taken. It is then dropped, takes no credits and counts in
 ``tag_busy_commands``, or it is admitted if the tag has become free while it
 waited. A dropped command gets no completion.
+
+A chunk whose word 0 is taken at the first ``clk_div4`` edge after its
+command's transfer, or later, finds the tag open. One taken earlier may be
+dropped as ``unknown_tag_chunks``.
 
 The block knows a chunk only by its tag and index, so the command source must
 keep a tag's chunks apart in time:
@@ -295,10 +304,10 @@ keep a tag's chunks apart in time:
 - After a timeout, it reuses the tag only once the decoder pool has delivered
   or discarded every chunk of the old command, and, if any were discarded,
   after the ring has written the tag to ``tag_clear``.
-- After a datapath reset, the tags that were open are free again, and the
-  block no longer knows which chunks they were still owed. It reuses such a
-  tag only once the pool has delivered or discarded every chunk of the old
-  command. Late chunks of an old command whose tag has not been reused are
+- After a datapath reset, the tags that were open or closing are free again,
+  and the block no longer knows which chunks they were still owed. It reuses
+  such a tag only once the pool has delivered or discarded every chunk of the
+  old command. Late chunks of an old command whose tag has not been reused are
   dropped as ``unknown_tag_chunks``.
 
 Host port
@@ -329,8 +338,14 @@ Completion port
 
 One entry is offered for each admitted command, once the command has ended,
 either by sending its last payload or by the progress timeout, and every host
-beat that the command had sent before has been accepted at the host port.
-Completions leave in the order in which their commands ended.
+beat that the command had sent before has been accepted at the host port. A
+timed-out command's entry also waits until the host has accepted every host
+line that the block queued before the timeout, of any command. Completions
+leave in the order in which their commands ended.
+
+``cpl_ready`` must not wait for host beats. Once the completion queue (four
+entries) and the block's queue of ended commands are full, the block sends no
+command's last payload until an entry is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +369,8 @@ Completions leave in the order in which their commands ended.
      - reserved
      - zero
 
-The tag is free for a new command from the cycle after the entry is offered,
-unless it is closing.
+The tag is free for a command transferred at any core edge after the one at
+which the entry is first offered, unless it is closing.
 
 Progress timeout
 ----------------
@@ -486,13 +501,14 @@ request only after the response to the previous one has come back.
      - ``tag_clear``
      - write
      - 0
-     - write a tag in bits 5:0 to end its closing state
+     - write a tag in bits 5:0 to end its closing state, answered with data 0
    * - 0x03
      - ``status``
      - read
      -
      - bits 6:0 free slots, 14:8 free credits (not reserved by any command),
-       22:16 open commands
+       22:16 open commands (admitted commands whose completion entry has not
+       yet entered the completion queue)
    * - 0x10
      - ``framing_words``
      - read, clear
@@ -556,8 +572,8 @@ Where requests meet
        cycle it completes, and it is not sent
    * - a command load against a closing tag
      - the command is dropped and counted in ``tag_busy_commands``
-   * - a command load in the cycle its tag's completion is offered
-     - the tag is still open in that cycle, so the command is dropped
+   * - a command load in the cycle of its tag's completion offer
+     - it may be dropped or admitted, so the command source must not send it
    * - a counter increment and a clear in one core cycle
      - the clear wins and the increment of that cycle is counted, so the
        counter reads 1

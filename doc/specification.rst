@@ -261,8 +261,8 @@ timed as a one-core-cycle path.
      - ``host_credit`` (clk_core)
      - one line accepted at the host port (valid and ready at a ``clk_div2``
        edge), which frees its entry; the packer starts with
-       ``HOST_QUEUE_DEPTH`` credits, and the command table counts the same
-       pulses to hold each completion until its command's lines are accepted
+       ``HOST_QUEUE_DEPTH`` credits, and counts the same pulses to hold each
+       ended command until every line pushed up to its end is accepted
    * - command table, completion queue
      - ``completion_push``, ``completion_entry[127:0]`` (clk_core)
      - one entry; pushed only with a credit
