@@ -329,10 +329,52 @@ is a multiple of 64.
 
 ``sustained_permille``
     Host bytes sent, in thousandths of 32 bytes a core cycle, over a window
-    of 16,384 core cycles that starts on a ``clk_div2`` edge after the
-    sixteenth completion of the sixteen-channel workload. The run also prints
-    the idle host cycles in the window, and fails below 1000 or when a port
-    refuses a word in the window, which at line rate is never made up.
+    of 16,384 core cycles that starts at the ``clk_div2`` edge after the one
+    that accepts the sixteenth completion of the sixteen-channel workload. The
+    run also prints the idle host cycles in the window, and fails below 1000
+    or when a port refuses a word in the window, which at line rate is never
+    made up.
+
+    The workload (``+test=workload``) is sixteen channels that together
+    deliver one 512-byte chunk every 16 core cycles, exactly the line rate:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - part
+         - what the testbench does
+       * - channels
+         - channel c (0 to 15) sends back-to-back commands under tags c,
+           c + 16, c + 32 and c + 48 in turn, 21 commands on channels 0 to 9
+           and 20 on channels 10 to 15
+       * - commands
+         - 8 chunks (4 KB), 512-byte payloads, host offset 64 * (c mod 8),
+           queued at the command port 600 core cycles before its chunk 0 is
+           due, or later once the completion of the tag's previous command
+           has been accepted
+       * - chunks
+         - chunk i of channel c's command k (from 0) is due at core cycle
+           T + 16c + 256 (8k + i - 2), where T is 64 core cycles after
+           start-up, so every channel starts two chunks ahead. It finishes
+           decoding a uniform 0 to 191 core cycles later (``+jitter``, 192 by
+           default), drawn from ``+seed`` (1 by default)
+       * - ports
+         - decoded chunks wait in the order decoding finished. A port with no
+           chunk takes the oldest one whose command was admitted at least 16
+           core cycles before and whose previous chunk in the command has
+           offered its first word.
+           The ports are served in a rotating order that moves on by one port
+           every ``clk_div4`` cycle. A port offers its chunk's 32 words on
+           consecutive ``clk_div4`` edges and its next chunk from the edge
+           after the last
+       * - port phases
+         - set at start-up. Once every port is busy, each starts a chunk every
+           128 core cycles. With seed 1, ports 0 and 1 start theirs in the
+           same ``clk_div4`` cycle, ports 2 and 3 one ``clk_div4`` cycle later,
+           ports 4 and 5 two, port 6 three and port 7 five (port 7 moves with
+           the seed)
+       * - host
+         - ``host_ready`` and ``cpl_ready`` held at 1
 
 ``drain_4k_cycles``
     The core cycles that the host beats of a 64-byte-aligned 4 KB command
