@@ -3,8 +3,8 @@
 // its reserved pair, so the transfer admits it. The admission, the end of a command by the
 // timeout and the reading of a completion are operations that go through the tracker's
 // selection stage, which owns the context macro port in the cycle after. A scanner visits
-// one tag a cycle and ages commands that wait for a chunk, and completions are built in
-// the order in which the packer hands over the ended commands.
+// one tag a cycle and ages commands that wait for a chunk in units that follow the limit,
+// and completions are built in the order in which the packer hands over the ended commands.
 module cra_command_table
     import cra_pkg::*;
 (
@@ -183,6 +183,9 @@ module cra_command_table
     logic        enabled;
     logic [4:0]  highest;
     logic [31:0] unit_mask;
+    logic        rescale;
+    logic        rescale_coarser;
+    logic [4:0]  rescale_distance;
 
     always_comb begin
         highest = '0;
@@ -197,9 +200,21 @@ module cra_command_table
     always_ff @(posedge clk_core) begin
         limit <= timeout_limit;
         shift <= (highest > 5'd12) ? highest - 5'd12 : 5'd0;
-        threshold <= 8'(limit >> (6 + shift)) + {7'b0, |(limit & unit_mask)};
-        enabled <= (limit != 32'd0);
-        unit_shift <= shift;
+    end
+
+    // A new limit is taken at the start of a scanner round, so that every age is converted
+    // to a new unit at its visit in that round and no age is read in the wrong unit. It is
+    // also taken throughout a reset, which holds the scanner at tag 0, so that no command
+    // after the reset meets a limit from before it or from power-up.
+    always_ff @(posedge clk_core) begin
+        if (reset_core || (scan_tag == 6'd63)) begin
+            threshold <= 8'(limit >> (6 + shift)) + {7'b0, |(limit & unit_mask)};
+            enabled <= (limit != 32'd0);
+            unit_shift <= shift;
+            rescale <= !reset_core && (shift != unit_shift);
+            rescale_coarser <= (shift > unit_shift);
+            rescale_distance <= (shift > unit_shift) ? shift - unit_shift : unit_shift - shift;
+        end
     end
 
     // scanner, and the choice of the next operation
@@ -222,10 +237,13 @@ module cra_command_table
                 && !command_ready[scan_tag]
                 && !scan_busy;
         complete_request = end_valid && (completion_credits != 3'd0);
+        // An age can step one cycle after it was set to 0, so a command ends only once its
+        // age has passed the rounded-up limit, and not while its age is being converted.
         expire_request = enabled
                        && waiting
                        && end_room
-                       && (visit_age >= threshold)
+                       && !rescale
+                       && (visit_age > threshold)
                        && !(accept_valid && (accept_tag == scan_tag));
         end_take = complete_request && !admit_request;
         expire_issue = expire_request && !admit_request && !complete_request;
@@ -339,6 +357,10 @@ module cra_command_table
     logic [TAGS-1:0] releasing;
     logic [7:0]      age_next;
     logic            age_step;
+    logic            age_write;
+    logic [7:0]      age_base;
+    logic [15:0]     age_finer;
+    logic [7:0]      age_rescaled;
 
     // The tag is released once its entry is in the completion queue, which is no later
     // than the cycle the entry is offered.
@@ -346,7 +368,23 @@ module cra_command_table
         releasing = '0;
         releasing[completion_entry[5:0]] = completion_push;
         age_step = waiting && tick && (visit_age != 8'hff);
-        age_next = visit_age + 8'd1;
+        age_write = age_step || rescale;
+        age_next = rescale ? age_rescaled : visit_age + 8'd1;
+    end
+
+    // Age conversion to a new unit. One old unit is dropped first because the age may have
+    // stepped as soon as it was set, and the rest is rounded down, so a converted age never
+    // counts more than the command has waited.
+    always_comb begin
+        age_base = (visit_age == 8'd0) ? 8'd0 : visit_age - 8'd1;
+        age_finer = {8'd0, age_base} << rescale_distance[2:0];
+        if (rescale_coarser) begin
+            age_rescaled = age_base >> rescale_distance;
+        end else if ((age_base != 8'd0) && ((rescale_distance > 5'd7) || (age_finer[15:8] != 8'd0))) begin
+            age_rescaled = 8'hff;
+        end else begin
+            age_rescaled = age_finer[7:0];
+        end
     end
 
     logic [TAGS-1:0] applied;
@@ -397,7 +435,7 @@ module cra_command_table
         for (int t = 0; t < TAGS; t++) begin
             if (accepted[t] || (admit_valid && applied[t])) begin
                 age[t] <= '0;
-            end else if (visited[t] && age_step) begin
+            end else if (visited[t] && age_write) begin
                 age[t] <= age_next;
             end
         end

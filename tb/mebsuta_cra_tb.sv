@@ -11,6 +11,9 @@ module mebsuta_cra_tb;
   localparam int ADMIT_MARGIN = 16;
   localparam int ADMIT_LIMIT = 64;
   localparam int RING_RESPONSE_LIMIT = 400;
+  localparam int SCAN_ROUND = 64;
+  // the admission's cycles before an age starts, and a timeout's way to the completion port
+  localparam int COMPLETION_AFTER_END = 32;
   localparam logic [3:0] NODE_ID = 4'd9;
   localparam logic [31:0] ID_VALUE = 32'h4D435241;
   localparam logic [31:0] TIMEOUT_DEFAULT = 32'h00100000;
@@ -232,6 +235,14 @@ module mebsuta_cra_tb;
   int payload_owner;
   int ended_order[$];
   logic [31:0] timeout_limit;
+
+  // ring writes of the timeout register, with the cycle by which each applies
+  typedef struct {
+    longint applied;               // -1 while the write is under way
+    logic [31:0] previous;
+    logic [31:0] written;
+  } limit_change_t;
+  limit_change_t limit_changes[$];
 
   function automatic void count(counter_t which);
     expected_count[which]++;
@@ -743,6 +754,49 @@ module mebsuta_cra_tb;
     end
   endfunction
 
+  // age unit of a limit: 64 << s, where s is the position of its highest set bit less 12,
+  // or 0 below 8192
+  function automatic longint timeout_unit(logic [31:0] limit);
+    int highest;
+    highest = 0;
+    for (int b = 0; b < 32; b++) if (limit[b]) highest = b;
+    return longint'(64) << (highest > 12 ? highest - 12 : 0);
+  endfunction
+
+  // A command that waits from low on ends no earlier than the limit in force, and no later
+  // than two age units and a scanner round past the limit, counted from high. A write that
+  // changes the unit during the wait can add two of the larger units, counted from when the
+  // new limit applies, and until then either limit may be in force.
+  function automatic void check_timeout_end(Command command, longint low, longint high);
+    longint least;
+    longint latest;
+    longint delay;
+    longint larger;
+    longint applied;
+    least = longint'(timeout_limit);
+    latest = high + longint'(timeout_limit) + 2 * timeout_unit(timeout_limit) + SCAN_ROUND;
+    delay = 0;
+    foreach (limit_changes[n]) begin
+      applied = limit_changes[n].applied < 0 ? cycle : limit_changes[n].applied;
+      if (cycle <= applied) begin
+        if (limit_changes[n].previous != 0 && longint'(limit_changes[n].previous) < least)
+          least = longint'(limit_changes[n].previous);
+        if (limit_changes[n].written != 0 && longint'(limit_changes[n].written) < least)
+          least = longint'(limit_changes[n].written);
+      end
+      if (applied > low && timeout_unit(limit_changes[n].previous) != timeout_unit(limit_changes[n].written)) begin
+        larger = timeout_unit(limit_changes[n].previous);
+        if (timeout_unit(limit_changes[n].written) > larger) larger = timeout_unit(limit_changes[n].written);
+        delay += 2 * larger;
+        if (applied > latest) latest = applied;
+      end
+    end
+    latest += delay + COMPLETION_AFTER_END;
+    if (cycle < low + least || cycle > latest)
+      fail($sformatf("%s: timeout completion at cycle %0d, expected between %0d and %0d", command.name(),
+                     cycle, low + least, latest));
+  endfunction
+
   function automatic void completion_offer();
     Command command;
     int tag;
@@ -794,9 +848,7 @@ module mebsuta_cra_tb;
         high = low;
         if (command.last_word_cycle > high) high = command.last_word_cycle;
         if (command.last_beat_cycle > high) high = command.last_beat_cycle;
-        if (cycle < low + longint'(timeout_limit) || cycle > high + longint'(timeout_limit) + 200)
-          fail($sformatf("%s: timeout completion at cycle %0d, expected between %0d and %0d", command.name(),
-                         cycle, low + longint'(timeout_limit), high + longint'(timeout_limit) + 200));
+        check_timeout_end(command, low, high);
       end
       count(COUNT_TIMEOUTS);
     end
@@ -1205,10 +1257,17 @@ module mebsuta_cra_tb;
   endtask
 
   task automatic set_timeout(logic [31:0] limit);
+    limit_change_t change;
+    change.applied = -1;
+    change.previous = timeout_limit;
+    change.written = limit;
+    limit_changes.push_back(change);
     ring_write(ADDRESS_TIMEOUT, limit, limit);
     timeout_limit = limit;
-    // the core takes the configuration within 20 ring cycles
-    repeat (24) @(ring_tick_done);
+    // the core applies the new limit within 20 ring cycles of the response
+    repeat (20) @(ring_tick_done);
+    limit_changes[limit_changes.size() - 1].applied = cycle;
+    repeat (4) @(ring_tick_done);
   endtask
 
   task automatic check_status(int slots, int credits, int open);

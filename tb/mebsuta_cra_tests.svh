@@ -624,6 +624,52 @@
     set_timeout(TIMEOUT_DEFAULT);
   endtask
 
+  // Limits of different age units, with one-chunk commands that get no chunk until they have
+  // timed out. The limit is raised from 4,000 to 16,384 cycles while the first command waits,
+  // which must then wait the new limit. Six more follow 704 cycles (11 scanner rounds) apart,
+  // so each starts at another phase of the 256-cycle unit, and each must wait the whole
+  // limit. The last has waited 4,000 cycles when the limit drops to 3,000, once the others
+  // have ended, so it must end soon after the new limit applies.
+  // completion_offer holds every end to its bounds.
+  task automatic limit_units();
+    Command waiting[8];
+    longint start;
+
+    watchdog_cycles = cycle + 40000;
+    set_timeout(4000);
+    waiting[0] = new_command(0, 1, 0, 512);
+    waiting[0].may_time_out = 1;
+    submit(waiting[0]);
+    wait_accepted(waiting[0], 200);
+    ticks(1000);
+    set_timeout(16384);
+    if (waiting[0].ended) fail("bench: the command ended before the raised limit applied");
+
+    start = cycle;
+    for (int n = 1; n < 8; n++) begin
+      waiting[n] = new_command(n, 1, 0, 512);
+      waiting[n].may_time_out = 1;
+      waiting[n].not_before = n < 7 ? start + 704 * (n - 1) : start + 16000;
+      submit(waiting[n]);
+    end
+    wait_ended(waiting[0], 17000);
+    for (int n = 1; n < 7; n++) wait_ended(waiting[n], 5000);
+    for (int n = 0; n < 7; n++)
+      note($sformatf("%s timed out %0d cycles after its admission", waiting[n].name(),
+                     waiting[n].end_cycle - waiting[n].accept_cycle));
+
+    wait_accepted(waiting[7], 2000);
+    while (cycle < waiting[7].accept_cycle + 4000) @(tick_done);
+    set_timeout(3000);
+    wait_ended(waiting[7], 2000);
+    note($sformatf("%s timed out %0d cycles after its admission", waiting[7].name(),
+                   waiting[7].end_cycle - waiting[7].accept_cycle));
+
+    for (int n = 0; n < 8; n++) pool.push_back(late_chunk(waiting[n], 0));
+    wait_ports_idle(2000);
+    set_timeout(TIMEOUT_DEFAULT);
+  endtask
+
   task automatic test_timeout();
     Command missing[16];
     Command waiting;
@@ -870,6 +916,7 @@
     wait_ports_idle(4000);
     set_timeout(TIMEOUT_DEFAULT);
     orphan_in_every_slot();
+    limit_units();
 
     check_counters(0);
     check_status(64, 64, 0);
@@ -1563,8 +1610,9 @@
     if (command.end_status != 1 || command.end_bytes != 448 || command.payload_ends.size() != 1)
       fail($sformatf("murphi any_order A: status %0d, %0d bytes, %0d payloads", command.end_status,
                      command.end_bytes, command.payload_ends.size()));
-    if (waited < 2048 || waited > 2176)
-      fail($sformatf("murphi any_order A: timed out %0d cycles after chunk 0 got its slot, not 2048 to 2176", waited));
+    if (waited < 2048 || waited > 2048 + 2 * 64 + SCAN_ROUND + COMPLETION_AFTER_END)
+      fail($sformatf("murphi any_order A: timed out %0d cycles after chunk 0 got its slot, not 2048 to %0d", waited,
+                     2048 + 2 * 64 + SCAN_ROUND + COMPLETION_AFTER_END));
     if (!held.held) fail("murphi any_order A: chunk 8 was not held on port 0");
     wait_ports_idle(1000);
     check_status(64, 64, 0);
@@ -1650,13 +1698,13 @@
 
   // chunk_done in the cycle the timeout ends its command
   // Chunk 1's header is accepted at one phase of the scan round in every try, and the
-  // command ends at the scanner's fifth visit after it, 257 to 320 cycles later. Its last
+  // command ends at the scanner's sixth visit after it, 321 to 384 cycles later. Its last
   // word is held one clk_div4 cycle longer in each try, so over 18 steps its chunk_done
   // moves in steps of four across that window, and tags 3 to 6 move the visit by one core
   // cycle each. A trace of the RTL as built has the chunk_done of tag 5, step 8, in the
   // cycle of the timeout operation.
   task automatic murphi_timeout_done();
-    localparam int HOLD_BASE = 128;
+    localparam int HOLD_BASE = 192;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;
@@ -1703,7 +1751,7 @@
 
   // header checked while its command's timeout is carried out
   // The one-chunk command ages from its admission, at one phase of the scan round in every
-  // try, and ends at the scanner's fifth visit, 257 to 320 cycles later. Its chunk starts
+  // try, and ends at the scanner's sixth visit, 321 to 384 cycles later. Its chunk starts
   // one clk_div4 cycle later in each try, so over 18 steps the header reaches the check
   // stage at every fourth cycle of that window, and tags 4 to 7 move the visit by one core
   // cycle each. The check stage holds a header for the three cycles from the timeout's
@@ -1712,7 +1760,7 @@
   // was either taken as the command ended and freed as an orphan, or held and dropped as
   // late, and the counter tells which.
   task automatic murphi_timeout_hold();
-    localparam int START_BASE = 252;
+    localparam int START_BASE = 316;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;
@@ -1771,7 +1819,7 @@
   // timeout right after a payload's last beat is issued
   // Chunk 0's last word is held one clk_div4 cycle longer in each try, so over 18 steps the
   // payload's last beat is issued at every fourth cycle of the window in which the
-  // scanner's fifth visit after chunk 0's header can end the command, and tags 2 to 5 move
+  // scanner's sixth visit after chunk 0's header can end the command, and tags 2 to 5 move
   // the visit by one core cycle each. A visit one to three cycles after that beat ends the
   // command while its last lines are still in the packer's read pipeline (tag 2, step 12,
   // fails on the RTL before the scanner counted those lines). The host takes
@@ -1779,7 +1827,7 @@
   // cycles, so a completion that counts only the lines pushed before the timeout is
   // offered while the last lines still wait.
   task automatic murphi_timeout_lines();
-    localparam int HOLD_BASE = 108;
+    localparam int HOLD_BASE = 172;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;
