@@ -303,11 +303,29 @@ ended, not ready, and nothing of it is left in the tracker or the packer.
 Ages count units of ``64 * 2^s`` core cycles, where ``s`` is the position of
 the limit's highest set bit less 12 (0 for limits below 8192), so an 8-bit
 age covers any 32-bit limit. A waiting command's age grows by one at its
-visit in every ``2^s``-th round, and the scanner ends the command at a visit
-where its age has reached ``ceil(limit / (64 * 2^s))``. A command that waits
-without a break is therefore ended after between ``limit`` and
-``limit + 2 * 64 * 2^s`` cycles, which is within 3.2% of the limit above
-8192 cycles and within 128 cycles below. An accepted chunk sets the age to 0.
+visit in every ``2^s``-th round, and an admission or an accepted chunk sets it
+to 0. The first step can come in the very next cycle, so an age of ``n`` only
+tells that the command has waited more than ``n - 1`` units. The scanner
+therefore ends a command at a visit where its age has passed
+``ceil(limit / (64 * 2^s))``, not where it reaches it. A command that waits
+without a break is ended after between ``limit + 65`` and
+``limit + 2 * 64 * 2^s + 63`` cycles, which is at most 3.9% past a limit of
+8192 cycles or more, and 191 cycles past any limit below.
+
+The limit, ``s`` and the threshold are taken at the start of a scanner round,
+so that all ages are read in one unit, and in every cycle of a datapath reset,
+so that the first round after it never runs on a limit from before the reset
+or from power-up. In the first round with a new ``s``, each visit converts the
+tag's age instead of stepping it: one old unit is dropped and the rest is
+shifted to the new unit, rounded down, and the round ends no command. A
+converted age never counts more than the command has waited, so no command
+ends early, but a command can lose up to two of the larger units of its wait,
+one for the dropped unit and one for the rounding or for the part of an old
+unit that its age could not show. For example, when the limit drops from
+262,144 cycles to 5,000, a command that has waited 100,000 cycles has an age
+of 24 or 25 units of 4,096. Converted, that is at least ``23 * 64`` units of
+64 cycles, so its age saturates at 255 and the command ends at its visit in
+the next round.
 
 The tracker reports the visited tag when it is in its select register or its
 payload record. The packer reports it when it is the tag of its current

@@ -378,11 +378,27 @@ Progress timeout
 The ``timeout`` register sets a limit in core cycles, and 0 disables it. A
 command ages only while it waits for a missing chunk, that is while it is open,
 not on the packer, and the payload it needs next is not complete in the
-buffer. Accepting a chunk for the command, that is giving its header a slot,
-sets its age to 0. A command whose
-age reaches the limit ends: its completion carries status 1, its complete
+buffer. Its age starts at 0 when it is admitted, and accepting a chunk for the
+command, that is giving its header a slot, sets its age to 0 again. A command
+whose age reaches the limit ends: its completion carries status 1, its complete
 chunks are freed, their credits and the command's unused reservations return
 to the free credits, and its tag enters the closing state.
+
+The block keeps ages in steps of ``64 * 2^s`` core cycles, where ``s`` is the
+position of the limit's highest set bit less 12, or 0 for a limit below 8192.
+A command that waits without a break ends after it has waited at least the
+limit ``L`` and at most ``L + 2 * 64 * 2^s + 64`` core cycles. With the default
+limit of 2^20 cycles (``s`` = 8) that is up to 32,832 cycles past the limit,
+and with any limit below 8192 up to 192.
+
+A written limit applies within 20 ring cycles after the response to the write,
+and the earlier limit can still end a command until then. No command ends
+before it has waited the limit in force, whichever limits were written during
+its wait. A write that changes ``s`` while a command waits can delay that
+command's end by up to ``2 * 64 * 2^s`` cycles, with the larger of the two
+values of ``s``, past the later of the bound above and the time the new limit
+applies. Each such write during one wait adds its own delay, and a limit of 0
+counts as ``s`` = 0.
 
 A command that has payloads ready, or whose payload the packer holds, never
 ages, so a host that stalls for a long time never ends a command, and a slot is

@@ -28,11 +28,6 @@ ID_VALUE = 0x4D435241
 TIMEOUT_DEFAULT = 0x00100000
 COUNTER_MAX = 0xFFFFFFFF
 
-# The scanner visits one command a core cycle, so the block may end a command
-# up to this many cycles after its age reaches the limit. The model ends it
-# exactly at the limit, and a testbench allows this slack.
-TIMEOUT_SCAN_SLACK = TAGS
-
 COUNTERS = (
     "framing_words",
     "unknown_tag_chunks",
@@ -57,6 +52,21 @@ REGISTER_NAMES = {address: name for name, (address, _) in REGISTERS.items()}
 
 class ModelError(Exception):
     """Raised when the model's own bookkeeping breaks."""
+
+
+def timeout_unit(limit):
+    """Core cycles in one step of the block's command ages under a limit."""
+    return 64 << max(0, limit.bit_length() - 13)
+
+
+def timeout_slack(limit):
+    """Cycles past the limit by which the block may end a command that waits without a break.
+
+    The model ends it exactly at the limit. A write that changes the unit during
+    the wait can add twice the larger of the two units, counted from the later of
+    this bound and the time the new limit applies.
+    """
+    return 2 * timeout_unit(limit) + TAGS
 
 
 def _check_range(name, value, low, high):

@@ -7,7 +7,7 @@ from model.cra_model import (
     ADMIT_RESERVE, COUNTER_MAX, COUNTERS, ID_VALUE, OP_CLEAR, OP_READ, OP_RESERVED, OP_WRITE,
     STATUS_DONE, STATUS_TIMEOUT, TIMEOUT_DEFAULT, Block, CommandWord, Completion,
     Counter, RingPacket, chunk_pattern, command_lines, decoder_words, expected_beats,
-    host_lines, payload_bounds)
+    host_lines, payload_bounds, timeout_slack, timeout_unit)
 
 
 def admit(block, tag, chunks, offset=0, size=512):
@@ -620,6 +620,34 @@ def test_default_timeout():
     assert block.completions == []
     block.advance(1)
     assert block.completions == [Completion(1, STATUS_TIMEOUT, 0, 0)]
+
+
+def test_timeout_slack_follows_the_limit():
+    assert [timeout_unit(limit) for limit in (0, 1, 8191, 8192, 16384, TIMEOUT_DEFAULT)] == \
+        [64, 64, 64, 128, 256, 16384]
+    assert timeout_slack(2000) == 192
+    assert timeout_slack(TIMEOUT_DEFAULT) == 32832
+    assert timeout_slack(0xFFFFFFFF) == 2 * (64 << 19) + 64
+
+
+def test_limit_written_during_a_wait():
+    block = Block()
+    block.write("timeout", 4000)
+    admit(block, 1, 2)
+    block.advance(1900)
+    block.write("timeout", 131072)
+    block.advance(131072 - 1900 - 1)
+    assert block.completions == []
+    block.advance(1)
+    assert block.completions == [Completion(1, STATUS_TIMEOUT, 0, 0)]
+
+    block.write("timeout", 262144)
+    admit(block, 2, 2)
+    block.advance(100_000)
+    assert len(block.completions) == 1
+    block.write("timeout", 5000)
+    block.advance(1)
+    assert block.completions[-1] == Completion(2, STATUS_TIMEOUT, 0, 0)
 
 
 def test_missing_chunk_zero_times_out():
