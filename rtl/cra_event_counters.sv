@@ -96,7 +96,7 @@ module cra_event_counters
         .data_out (request_seen)
     );
 
-    assign request_start = request_seen && !ring_acknowledge;
+    assign request_start = request_seen && !ring_acknowledge && !reset_core;
     assign counter_address = ring_request_address[7:3] == COUNTER_PAGE;
     assign counter_select = ring_request_address[2:0];
     assign counter_read = counter_address && ring_request_op == RING_READ;
@@ -141,21 +141,15 @@ module cra_event_counters
         end
     end
 
-    // handshake and configuration
+    // configuration
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
-            ring_acknowledge <= 1'b0;
-            ring_response_data <= '0;
-            ring_response_error <= 1'b0;
             timeout_limit <= TIMEOUT_DEFAULT;
             tag_clear_valid <= 1'b0;
             tag_clear_tag <= '0;
         end else begin
             tag_clear_valid <= 1'b0;
             if (request_start) begin
-                ring_acknowledge <= 1'b1;
-                ring_response_data <= response_value;
-                ring_response_error <= response_error;
                 if (timeout_write) begin
                     timeout_limit <= ring_request_data;
                 end
@@ -163,9 +157,22 @@ module cra_event_counters
                     tag_clear_valid <= 1'b1;
                     tag_clear_tag <= ring_request_data[5:0];
                 end
-            end else if (!request_seen) begin
-                ring_acknowledge <= 1'b0;
             end
+        end
+    end
+
+    // The datapath reset holds off a new request but leaves the acknowledge
+    // and the response as they are. The ring node loads the response two ring
+    // edges after its synchronizer takes the acknowledge, so a clear, or a
+    // second answer to the same request after a short reset, could change
+    // the bits that it samples.
+    always_ff @(posedge clk_core) begin
+        if (request_start) begin
+            ring_acknowledge <= 1'b1;
+            ring_response_data <= response_value;
+            ring_response_error <= response_error;
+        end else if (!request_seen) begin
+            ring_acknowledge <= 1'b0;
         end
     end
 

@@ -17,6 +17,9 @@ module mebsuta_cra_tb;
   localparam logic [3:0] NODE_ID = 4'd9;
   localparam logic [31:0] ID_VALUE = 32'h4D435241;
   localparam logic [31:0] TIMEOUT_DEFAULT = 32'h00100000;
+  // status with one two-chunk command open, and after a datapath reset
+  localparam logic [31:0] STATUS_ONE_OPEN = 32'h00013E40;
+  localparam logic [31:0] STATUS_CLEARED = 32'h00004040;
 
   // ring addresses
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -1141,6 +1144,9 @@ module mebsuta_cra_tb;
   int ring_gap;
   logic [47:0] ring_capture;
   int ring_capture_bits;
+  // packets started by the driver, and when the node takes the last bit of the latest
+  int ring_packets_started;
+  realtime ring_last_bit_ns;
 
   reset_state_t ring_state;
   longint ring_fall_cycle;
@@ -1203,6 +1209,8 @@ module mebsuta_cra_tb;
       ring_gap--;
     end else if (ring_send_queue.size() > 0 && ring_state != RESET_BLOCKED && ring_state != RESET_BLOCK_WAIT) begin
       ring_packet = ring_send_queue.pop_front();
+      ring_packets_started++;
+      ring_last_bit_ns = $realtime + 47.5 * ring_period_ns;
       ring_in_valid = 1'b1;
       ring_in_data = ring_packet[0];
       ring_index = 1;
@@ -1524,6 +1532,7 @@ module mebsuta_cra_tb;
     ring_index = 0;
     ring_capture_bits = 0;
     ring_capture = '0;
+    ring_packets_started = 0;
     for (int tag = 0; tag < 64; tag++) begin
       open_command[tag] = null;
       clear_closing(tag);

@@ -2298,11 +2298,54 @@
     end
   endtask
 
+  // A read whose handshake meets a datapath reset gets the status from before
+  // the reset or the cleared one, and an unlisted address gets error and data
+  // 0. The read leaves the driver 0 to 6 ring cycles late, so that it meets the
+  // node's repeating handshake at different points.
+  task automatic ring_read_across_reset(logic [7:0] address, int offset_ns);
+    Command command;
+    logic [31:0] value;
+    bit unlisted;
+    int delay;
+    int length;
+    int packet;
+
+    command = new_command(20, 2, 0, 512);
+    submit(command);
+    wait_accepted(command, 200);
+    ticks(ADMIT_MARGIN);
+
+    unlisted = address != ADDRESS_STATUS;
+    delay = random_below(7);
+    length = 16 + random_below(9);
+    packet = ring_packets_started + 1;
+    fork
+      begin
+        repeat (delay) @(ring_tick_done);
+        ring_request(OP_READ, address, 32'(random32()), unlisted, value);
+      end
+      begin
+        while (ring_packets_started < packet) @(tick_done);
+        while ($realtime < ring_last_bit_ns + offset_ns) @(tick_done);
+        datapath_reset(length);
+      end
+    join
+
+    note($sformatf("ring: read of %h, rst_n low %0d ns after its last bit for %0d core cycles, answered %h",
+                   address, offset_ns, length, value));
+    if (unlisted && value != 0)
+      fail($sformatf("ring: read of unlisted %h across a datapath reset answered data %h", address, value));
+    if (!unlisted && value != STATUS_ONE_OPEN && value != STATUS_CLEARED)
+      fail($sformatf("ring: status read with rst_n low %0d ns after its last bit answered %h, expected %h or %h",
+                     offset_ns, value, STATUS_ONE_OPEN, STATUS_CLEARED));
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     Command command;
+    int offsets[$];
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     for (int n = 0; n < 4; n++) begin
       command = random_command(n, 4);
       submit(command);
@@ -2355,6 +2398,18 @@
     ring_read(ADDRESS_TIMEOUT, value);
     if (value != 32'h0001_2345) fail($sformatf("timeout reads %h after packets for other nodes", value));
     ring_write(ADDRESS_TIMEOUT, TIMEOUT_DEFAULT, TIMEOUT_DEFAULT);
+    check_status(64, 64, 0);
+
+    // Status and unlisted reads in turn, with rst_n falling from 10 ns before
+    // to 150 ns after the last bit. Between 40 and 112 ns the reset can meet
+    // the read's handshake, so the offsets are dense there.
+    offsets = '{-10, 10, 30};
+    for (int offset = 40; offset <= 112; offset += 3) offsets.push_back(offset);
+    offsets.push_back(130);
+    offsets.push_back(150);
+    foreach (offsets[n]) begin
+      ring_read_across_reset(n % 2 == 0 ? ADDRESS_STATUS : 8'h20 + 8'(random_below(208)), offsets[n]);
+    end
     check_status(64, 64, 0);
   endtask
 
