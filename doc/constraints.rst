@@ -244,7 +244,7 @@ listed with ``scan_en`` held at 0. The crossings are listed by scheme:
        ``ring_response_data``, ``ring_response_error``
      - qualified
      - held from before the strobe until it falls, used only while the
-       synchronized strobe is high
+       synchronized strobe is high, and cleared by no reset
 
 In shift mode every flop runs on ``clk_scan``, so that mode has no crossing.
 

@@ -606,3 +606,8 @@ Where requests meet
      - served one a cycle, round robin; the outcome does not depend on the order
    * - two chunks with one tag and index on two ports
      - the first header served is stored and the other is dropped as a repeat
+   * - a ring access to a core-domain register and a datapath reset
+     - answered with the value from before the reset or, once the reset ends,
+       with the cleared value (a ``status`` read with one two-chunk command
+       open gives 0x00013E40 or 0x00004040, and an unlisted address gives
+       ``error`` set and data 0 either way)

@@ -277,11 +277,22 @@ in each cycle (0 to 8), which is added to ``framing_words`` one cycle later.
 A clear loads the increment of its own cycle, so no event is lost or counted
 twice across a clear.
 
-The datapath reset clears the counters and the handshake state and sets
-``timeout_limit`` to ``TIMEOUT_DEFAULT`` while it lasts. A ring request that
-arrives during a datapath reset waits, and is answered once the reset ends,
-with the cleared values. The refresh then restores ``timeout_limit`` from the
-ring register.
+The datapath reset clears the counters and sets ``timeout_limit`` to
+``TIMEOUT_DEFAULT`` while it lasts, and the refresh restores
+``timeout_limit`` from the ring register once it ends. It leaves
+``ring_acknowledge`` and the response registers as they are and only keeps a
+new request from starting. A request that the core answered before the reset
+keeps its acknowledge and response until the node lowers the request, so the
+node reads the value from before the reset. A ring request that arrives
+during a datapath reset waits, and is answered once the reset ends, with the
+cleared values.
+
+We keep the acknowledge and the response out of the reset because the node
+loads the response two ring edges after its synchronizer takes the
+acknowledge, up to 30 ns after it rises, and a datapath reset can start and
+end within that time. A clear would change the response while the node
+samples it. With the acknowledge cleared, the core would also answer the same
+request again after the reset and change the response a second time.
 
 Crossings
 ---------
@@ -309,7 +320,8 @@ Crossings
      - held from before the request rises until the next request
    * - ``ring_response_data``, ``ring_response_error``
      - event counters, ring node
-     - held from before the acknowledge rises until the next request
+     - held from before the acknowledge rises until the next request, and not
+       cleared by the datapath reset
 
 Every other crossing in these units is between ``clk_core`` and a divided
 clock and is timed as a one-core-cycle path: the queue pointers and

@@ -122,5 +122,5 @@ reason = "the last flop of the clk_ring scan chain drives scan_out[23], which is
 [[crossing]]
 scheme = "qualified"
 from = ["*ring_request_op", "*ring_request_address", "*ring_request_data", "*ring_response_data", "*ring_response_error"]
-reason = "request and response data held while the synchronized strobe that selects them is high"
+reason = "request and response data held while the synchronized strobe that selects them is high, and cleared by no reset of either domain"
 
