@@ -9,7 +9,7 @@ help:
 	@echo "make ci        checks run on every landing (the README's test command)"
 	@echo "make test      model tests and unit testbenches"
 	@echo "make bench     sign-off's design and bench checks on the RTL"
-	@echo "make workload-seeds  the bench's workload run on seeds 1 to 30, each at 1000 permille"
+	@echo "make workload-seeds  the bench's workload and line-rate runs on many seeds and depths"
 	@echo "make model     Murphi model check of the protocol (outside CI)"
 	@echo "make model-messages  message model runs alone"
 	@echo "make place     flow through detailed placement"

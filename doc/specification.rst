@@ -158,8 +158,8 @@ Units
        of ``STAGE_DEPTH`` beats with its read side on ``clk_core``
    * - ``cra_write_arbiter``
      - clk_core
-     - bank-aware 8:1 arbiter, write data AND-OR tree, write registers at
-       each bank
+     - two bank-aware 8:1 arbiter lanes, their write data AND-OR trees,
+       write registers at each bank
    * - ``cra_chunk_buffer``
      - clk_core
      - four banks of two 256x128 macros, read registers at each bank, 4:1
@@ -227,7 +227,7 @@ timed as a one-core-cycle path.
        ``hdr_ack`` yet
    * - ingress port p, write arbiter
      - ``stage_valid``, ``stage_slot[5:0]``, ``stage_beat[3:0]``,
-       ``stage_data[255:0]``
+       ``stage_bank[1:0]``, ``stage_data[255:0]``
      - the oldest staged beat whose slot is known; the read pointer is a
        ``clk_core`` flop inside the port
    * - write arbiter, ingress port p
@@ -237,15 +237,17 @@ timed as a one-core-cycle path.
      - ``framing_toggle`` (clk_div4)
      - toggles once for each word dropped for framing
    * - packer, chunk buffer and write arbiter
-     - ``read_valid``, ``read_slot[5:0]``, ``read_beat[3:0]`` (clk_core)
-     - a read request; the arbiter keeps bank ``read_beat[1:0]`` free of
-       writes in the next cycle
+     - ``read_valid``, ``read_slot[5:0]``, ``read_beat[3:0]``,
+       ``read_bank[1:0]`` (clk_core)
+     - a read request; the arbiter keeps bank ``read_bank`` free of writes
+       in the next cycle
    * - write arbiter, chunk buffer
-     - ``write_valid[3:0]`` (clk_core), ``write_row[7:0]``,
-       ``write_data[255:0]``
-     - a registered bank enable and one shared row and data bus, driven in
-       the cycle after the pick by the registered one-hot select through the
-       AND-OR tree straight to the macro pins
+     - ``write_valid[3:0]`` (clk_core), ``write_row[1:0][7:0]``,
+       ``write_data[1:0][255:0]``
+     - a bank enable and a row and data bus for each lane (lane 0 to banks 0
+       and 2, lane 1 to banks 1 and 3), driven in the cycle after the pick by
+       the lane's registered one-hot select through its AND-OR trees straight
+       to the macro pins
    * - chunk buffer, packer
      - ``read_data_valid``, ``read_data[255:0]`` (clk_core)
      - the data of a request, exactly ``READ_LATENCY`` (4) cycles after it
@@ -306,20 +308,27 @@ Chunk buffer
 ------------
 
 A chunk is 32 words at its port, 16 beats of 32 bytes in the buffer and 8
-host beats. Slot s, beat b is stored in bank b[1:0] at row {s, b[3:2]}, and the
-two macros of a bank hold the low and high 128 bits of the beat. Each cycle the
-buffer takes at most one read and one write, in different banks.
+host beats. Beat b of a chunk of tag t in slot s is stored at row {s, b[3:2]}
+of bank (b + 2 * t[0]) mod 4, and the two macros of a bank hold the low and
+high 128 bits of the beat. The tag term puts the beats of ports that run in
+step with chunks of odd and even tags into different banks, while the reads
+of a payload, which belongs to one command, still step through the four banks
+in turn. Each cycle the buffer takes at most one read and two writes, one
+into an even and one into an odd bank, all in different banks.
 
 The read has priority. The packer's read request is a flop, so the write
-arbiter sees in cycle t the bank that the reader will use in cycle t+1, and
-picks among the ports' staged beats one whose bank differs, a beat that has
-waited five cycles first and otherwise round robin. The
-one-hot choice and the bank enable are registered at the end of cycle t, and
-in cycle t+1 the select drives the AND-OR tree whose row and data go straight
-to the macro pins. The macros take the read and the write at the end of cycle
-t+1, the bank read
-registers take the macro output at the end of t+2, and the 4:1 mux register at
-the end of t+3, so the data reaches the packer in cycle t+4.
+arbiter sees in cycle t the bank that the reader will use in cycle t+1. Each
+of its two lanes, one for the even and one for the odd banks, picks among the
+ports' staged beats in its banks one whose bank differs, a beat that has
+waited five cycles first, then a chunk's last beat, and otherwise round
+robin. The ports bring one beat a cycle at line rate, so the second lane
+gives the writes the spare capacity to make up a cycle lost to the read. The
+one-hot choices are registered at the end of cycle t with every port's row
+and bank, and in cycle t+1 each lane's select drives the AND-OR trees whose
+bank enables, row and data go straight to its macros' pins. The macros take
+the read and the writes at the end of cycle t+1, the bank read registers take
+the macro output at the end of t+2, and the 4:1 mux register at the end of
+t+3, so the data reaches the packer in cycle t+4.
 
 Measured figures
 ----------------
@@ -451,9 +460,8 @@ Those last idle host cycles came from the write arbiter and not from the
 pool, which never fell below five credits in the measured windows. Every
 port stall there was a full staging buffer after cycles in which all staged
 beats were in the bank being read, and at line rate such a lost write is
-never made up. The arbiter therefore serves a beat that has waited five
-cycles first (section Chunk buffer), and the workload gives 1000 on each of
-seeds 1 to 30 (run ``workload-seeds-9f169f1``).
+never made up. The arbiter therefore has two write lanes and serves a beat
+that has waited five cycles first (section Chunk buffer).
 Span chunks may take the pool down to zero as before. The reserve only makes
 admission wait longer, so the chunk-order argument above still holds.
 

@@ -1,8 +1,11 @@
 // Chunk buffer: four banks of two 256x128 macros, 64 slots of 16 beats.
+// Beat b of a chunk of tag t in slot s lies at row {s, b[3:2]} of bank
+// (b + 2 * t) mod 4, which the packer sends with each read as read_bank.
 // A read request of cycle t is registered at its bank at the end of t, the
 // macros read at the end of t+1, the bank read register takes the macro output
 // at the end of t+2 and the 4:1 mux register at the end of t+3. Writes come
-// from the arbiter's bank registers with the data tree in the same cycle. The
+// from the arbiter's bank registers with its two lanes' data trees in the
+// same cycle, lane 0 into banks 0 and 2 and lane 1 into banks 1 and 3. The
 // arbiter keeps writes away from the bank being read, and an idle bank holds
 // its chip enable low.
 module cra_chunk_buffer
@@ -16,11 +19,12 @@ module cra_chunk_buffer
     input  logic                  read_valid,
     input  logic [5:0]            read_slot,
     input  logic [3:0]            read_beat,
+    input  logic [1:0]            read_bank,
 
     // bank writes from the arbiter
     input  logic [BANKS-1:0]      write_valid,
-    input  logic [7:0]            write_row,
-    input  logic [BEAT_BITS-1:0]  write_data,
+    input  logic [1:0][7:0]       write_row,
+    input  logic [1:0][BEAT_BITS-1:0] write_data,
 
     output logic                  read_data_valid,
     output logic [BEAT_BITS-1:0]  read_data
@@ -35,14 +39,14 @@ module cra_chunk_buffer
             bank_read <= '0;
         end else begin
             for (int b = 0; b < BANKS; b++) begin
-                bank_read[b] <= read_valid & (read_beat[1:0] == 2'(b));
+                bank_read[b] <= read_valid & (read_bank == 2'(b));
             end
         end
     end
 
     always_ff @(posedge clk_core) begin
         for (int b = 0; b < BANKS; b++) begin
-            if (read_valid & (read_beat[1:0] == 2'(b))) begin
+            if (read_valid & (read_bank == 2'(b))) begin
                 bank_row[b] <= {read_slot, read_beat[3:2]};
             end
         end
@@ -56,7 +60,7 @@ module cra_chunk_buffer
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             macro_enable[b] = write_valid[b] | bank_read[b];
-            macro_address[b] = write_valid[b] ? write_row : bank_row[b];
+            macro_address[b] = write_valid[b] ? write_row[b % 2] : bank_row[b];
         end
     end
 
@@ -65,7 +69,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[0]),
         .write_enable (write_valid[0]),
         .address      (macro_address[0]),
-        .write_data   (write_data[127:0]),
+        .write_data   (write_data[0][127:0]),
         .read_data    (macro_data[0][127:0])
     );
 
@@ -74,7 +78,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[0]),
         .write_enable (write_valid[0]),
         .address      (macro_address[0]),
-        .write_data   (write_data[255:128]),
+        .write_data   (write_data[0][255:128]),
         .read_data    (macro_data[0][255:128])
     );
 
@@ -83,7 +87,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[1]),
         .write_enable (write_valid[1]),
         .address      (macro_address[1]),
-        .write_data   (write_data[127:0]),
+        .write_data   (write_data[1][127:0]),
         .read_data    (macro_data[1][127:0])
     );
 
@@ -92,7 +96,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[1]),
         .write_enable (write_valid[1]),
         .address      (macro_address[1]),
-        .write_data   (write_data[255:128]),
+        .write_data   (write_data[1][255:128]),
         .read_data    (macro_data[1][255:128])
     );
 
@@ -101,7 +105,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[2]),
         .write_enable (write_valid[2]),
         .address      (macro_address[2]),
-        .write_data   (write_data[127:0]),
+        .write_data   (write_data[0][127:0]),
         .read_data    (macro_data[2][127:0])
     );
 
@@ -110,7 +114,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[2]),
         .write_enable (write_valid[2]),
         .address      (macro_address[2]),
-        .write_data   (write_data[255:128]),
+        .write_data   (write_data[0][255:128]),
         .read_data    (macro_data[2][255:128])
     );
 
@@ -119,7 +123,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[3]),
         .write_enable (write_valid[3]),
         .address      (macro_address[3]),
-        .write_data   (write_data[127:0]),
+        .write_data   (write_data[1][127:0]),
         .read_data    (macro_data[3][127:0])
     );
 
@@ -128,7 +132,7 @@ module cra_chunk_buffer
         .enable       (macro_enable[3]),
         .write_enable (write_valid[3]),
         .address      (macro_address[3]),
-        .write_data   (write_data[255:128]),
+        .write_data   (write_data[1][255:128]),
         .read_data    (macro_data[3][255:128])
     );
 

@@ -27,6 +27,7 @@ module cra_core
     output logic                  read_valid,
     output logic [5:0]            read_slot,
     output logic [3:0]            read_beat,
+    output logic [1:0]            read_bank,
     input  logic                  read_data_valid,
     input  logic [255:0]          read_data,
 
@@ -297,6 +298,7 @@ module cra_core
         .read_valid         (read_valid),
         .read_slot          (read_slot),
         .read_beat          (read_beat),
+        .read_bank          (read_bank),
         .read_data_valid    (read_data_valid),
         .read_data          (read_data),
         .host_push          (host_push),

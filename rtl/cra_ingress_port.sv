@@ -36,6 +36,7 @@ module cra_ingress_port #(
     output logic         stage_valid,
     output logic [5:0]   stage_slot,
     output logic [3:0]   stage_beat,
+    output logic [1:0]   stage_bank,
     output logic [255:0] stage_data,
     input  logic         stage_pop,
     input  logic         pop_snapshot,
@@ -271,6 +272,15 @@ module cra_ingress_port #(
         end
     end
 
+    // low tag bit of each phase's chunk, for its bank
+    logic tag_low [2];
+
+    always_ff @(posedge clk_div4) begin
+        if (start) begin
+            tag_low[~chunk_phase] <= dec_tag[0];
+        end
+    end
+
     // read side on clk_core
     logic [1:0]             phase_pass;
     logic [1:0]             phase_drop;
@@ -330,6 +340,18 @@ module cra_ingress_port #(
     assign stage_valid = stage_pop ? (next_full & phase_pass[next_phase]) : (head_full & phase_pass[head_phase]);
     assign stage_slot = stage_pop ? phase_slot[next_phase] : phase_slot[head_phase];
     assign stage_beat = stage_pop ? next_beat : head_beat;
+
+    // Beat b of a chunk of tag t lies in bank (b + 2 * t) mod 4, so that ports
+    // in step with chunks of odd and even tags write different banks of a lane,
+    // while a payload's reads still step through the banks in turn and every
+    // last beat lands in an odd bank. Both banks are formed ahead of the late
+    // stage_pop.
+    logic [1:0] head_bank;
+    logic [1:0] next_bank;
+
+    assign head_bank = head_beat[1:0] + {tag_low[head_phase], 1'b0};
+    assign next_bank = next_beat[1:0] + {tag_low[next_phase], 1'b0};
+    assign stage_bank = stage_pop ? next_bank : head_bank;
     assign discard = ~stage_pop & head_full & phase_drop[head_phase];
 
     assign read_pointer_next = (stage_pop | discard) ? rotate(read_pointer) : read_pointer;

@@ -28,6 +28,7 @@ module cra_packer
     output logic         read_valid,
     output logic [5:0]   read_slot,
     output logic [3:0]   read_beat,
+    output logic [1:0]   read_bank,
     input  logic         read_data_valid,
     input  logic [255:0] read_data,
 
@@ -340,6 +341,7 @@ module cra_packer
     always_ff @(posedge clk_core) begin
         read_slot <= issue_beat[4] ? issuing.slot1 : issuing.slot0;
         read_beat <= issue_beat[3:0];
+        read_bank <= issue_beat[1:0] + {issuing.tag[0], 1'b0};
         sent_tag <= issuing.tag;
         sent_slot <= issuing.slot0;
         sent_position <= issuing.position;

@@ -80,6 +80,7 @@ module mebsuta_cra #(
     logic [PORTS-1:0]                stage_valid;
     logic [PORTS-1:0][5:0]           stage_slot;
     logic [PORTS-1:0][3:0]           stage_beat;
+    logic [PORTS-1:0][1:0]           stage_bank;
     logic [PORTS-1:0][BEAT_BITS-1:0] stage_data;
     logic [PORTS-1:0]                stage_pop;
     logic [PORTS-1:0]                pop_snapshot;
@@ -89,11 +90,12 @@ module mebsuta_cra #(
     logic                        read_valid;
     logic [5:0]                  read_slot;
     logic [3:0]                  read_beat;
+    logic [1:0]                  read_bank;
     logic                        read_data_valid;
     logic [BEAT_BITS-1:0]        read_data;
     logic [BANKS-1:0]            write_valid;
-    logic [7:0]                  write_row;
-    logic [BEAT_BITS-1:0]        write_data;
+    logic [1:0][7:0]             write_row;
+    logic [1:0][BEAT_BITS-1:0]   write_data;
     logic                        chunk_done;
     logic [5:0]                  chunk_done_slot;
 
@@ -201,6 +203,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[0]),
         .stage_slot     (stage_slot[0]),
         .stage_beat     (stage_beat[0]),
+        .stage_bank     (stage_bank[0]),
         .stage_data     (stage_data[0]),
         .stage_pop      (stage_pop[0]),
         .pop_snapshot   (pop_snapshot[0]),
@@ -232,6 +235,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[1]),
         .stage_slot     (stage_slot[1]),
         .stage_beat     (stage_beat[1]),
+        .stage_bank     (stage_bank[1]),
         .stage_data     (stage_data[1]),
         .stage_pop      (stage_pop[1]),
         .pop_snapshot   (pop_snapshot[1]),
@@ -263,6 +267,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[2]),
         .stage_slot     (stage_slot[2]),
         .stage_beat     (stage_beat[2]),
+        .stage_bank     (stage_bank[2]),
         .stage_data     (stage_data[2]),
         .stage_pop      (stage_pop[2]),
         .pop_snapshot   (pop_snapshot[2]),
@@ -294,6 +299,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[3]),
         .stage_slot     (stage_slot[3]),
         .stage_beat     (stage_beat[3]),
+        .stage_bank     (stage_bank[3]),
         .stage_data     (stage_data[3]),
         .stage_pop      (stage_pop[3]),
         .pop_snapshot   (pop_snapshot[3]),
@@ -325,6 +331,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[4]),
         .stage_slot     (stage_slot[4]),
         .stage_beat     (stage_beat[4]),
+        .stage_bank     (stage_bank[4]),
         .stage_data     (stage_data[4]),
         .stage_pop      (stage_pop[4]),
         .pop_snapshot   (pop_snapshot[4]),
@@ -356,6 +363,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[5]),
         .stage_slot     (stage_slot[5]),
         .stage_beat     (stage_beat[5]),
+        .stage_bank     (stage_bank[5]),
         .stage_data     (stage_data[5]),
         .stage_pop      (stage_pop[5]),
         .pop_snapshot   (pop_snapshot[5]),
@@ -387,6 +395,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[6]),
         .stage_slot     (stage_slot[6]),
         .stage_beat     (stage_beat[6]),
+        .stage_bank     (stage_bank[6]),
         .stage_data     (stage_data[6]),
         .stage_pop      (stage_pop[6]),
         .pop_snapshot   (pop_snapshot[6]),
@@ -418,6 +427,7 @@ module mebsuta_cra #(
         .stage_valid    (stage_valid[7]),
         .stage_slot     (stage_slot[7]),
         .stage_beat     (stage_beat[7]),
+        .stage_bank     (stage_bank[7]),
         .stage_data     (stage_data[7]),
         .stage_pop      (stage_pop[7]),
         .pop_snapshot   (pop_snapshot[7]),
@@ -434,11 +444,12 @@ module mebsuta_cra #(
         .stage_valid     (stage_valid),
         .stage_slot      (stage_slot),
         .stage_beat      (stage_beat),
+        .stage_bank      (stage_bank),
         .stage_data      (stage_data),
         .stage_pop       (stage_pop),
         .pop_snapshot    (pop_snapshot),
         .read_valid      (read_valid),
-        .read_beat       (read_beat[1:0]),
+        .read_bank       (read_bank),
         .write_valid     (write_valid),
         .write_row       (write_row),
         .write_data      (write_data),
@@ -453,6 +464,7 @@ module mebsuta_cra #(
         .read_valid      (read_valid),
         .read_slot       (read_slot),
         .read_beat       (read_beat),
+        .read_bank       (read_bank),
         .write_valid     (write_valid),
         .write_row       (write_row),
         .write_data      (write_data),
@@ -479,6 +491,7 @@ module mebsuta_cra #(
         .read_valid        (read_valid),
         .read_slot         (read_slot),
         .read_beat         (read_beat),
+        .read_bank         (read_bank),
         .read_data_valid   (read_data_valid),
         .read_data         (read_data),
         .host_push         (host_push),

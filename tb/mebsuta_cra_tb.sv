@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 // Mebsuta-CRA top-level testbench
-module mebsuta_cra_tb;
+module mebsuta_cra_tb
   import cra_tb_pkg::*;
+#(
+  parameter int STAGE_DEPTH = 2
+);
 
-  // The design's default staging depth. A held chunk stops within 2 * depth + 2 words.
-  localparam int STAGE_DEPTH = 2;
+  // The design's staging depth, set by the build. A held chunk stops within
+  // 2 * depth + 2 words.
   localparam int HELD_WORDS = 2 * STAGE_DEPTH + 2;
   localparam int INGRESS_LATENCY = 6;
   localparam int HOLD_LIMIT = 100;

@@ -186,6 +186,111 @@
     check_status(64, 64, 0);
   endtask
 
+  // ---------------------------------------------------------------- line rate
+  // Sixteen channels of 4 KB commands with a random host offset (a multiple of
+  // 64) and payload size each, commands sent as fast as cmd_ready takes them,
+  // and every port fed from the pool without a gap. Each port starts at a
+  // random one of 16 clk_div4 edges, or with +phases=aligned all at one edge.
+  // At line rate a refused word is never made up, so the run fails on any
+  // refusal in the two windows of 16,384 core cycles after the sixteenth
+  // completion.
+
+  task automatic test_line_rate();
+    localparam int CHANNELS = 16;
+    localparam int LEAD = 2;
+    localparam int WINDOWS = 2;
+    string phases;
+    longint start;
+    longint base;
+    longint stop_issue;
+    longint port_start[8];
+    int issued[CHANNELS];
+    Command last_of_tag[64];
+    ChunkJob scheduled[$];
+    ChunkJob job;
+    Command command;
+    int tag;
+    int slot;
+    int window;
+    longint beats_at_edge;
+    longint stalls_at_edge[8];
+    string line;
+    longint refused;
+
+    if (!$value$plusargs("phases=%s", phases)) phases = "random";
+    if (phases != "random" && phases != "aligned") fail($sformatf("unknown phases %s", phases));
+    watchdog_cycles = 90000;
+    window_enabled = 1;
+    host_ready_permille = 1000;
+    cpl_ready_permille = 1000;
+    start = cycle + 64;
+    base = start + 512;
+    stop_issue = start + 44000;
+    pool_ports = 8'h00;
+    for (int port = 0; port < 8; port++)
+      port_start[port] = base + (phases == "aligned" ? 0 : 4 * random_below(16));
+    for (int c = 0; c < CHANNELS; c++) issued[c] = 0;
+    for (int t = 0; t < 64; t++) last_of_tag[t] = null;
+    window = 0;
+
+    while (1) begin
+      @(tick_done);
+
+      // commands as soon as their tag is free
+      for (int c = 0; c < CHANNELS; c++) begin
+        tag = c + 16 * (issued[c] % 4);
+        if (cycle <= stop_issue && (last_of_tag[tag] == null || last_of_tag[tag].completion_accepted)) begin
+          command = new_command(tag, 8, 64 * random_below(8), chance(500) ? 512 : 256);
+          last_of_tag[tag] = command;
+          submit(command);
+          for (int i = 0; i < 8; i++) begin
+            job = chunk(command, i);
+            job.not_before = base + c * 16 + 256 * (8 * issued[c] + i - LEAD);
+            slot = scheduled.size();
+            while (slot > 0 && scheduled[slot - 1].not_before > job.not_before) slot--;
+            scheduled.insert(slot, job);
+          end
+          issued[c]++;
+        end
+      end
+
+      // chunks join the pool in the order they were decoded
+      while (scheduled.size() > 0 && scheduled[0].not_before <= cycle) pool.push_back(scheduled.pop_front());
+
+      // port start edges
+      for (int port = 0; port < 8; port++)
+        if (cycle >= port_start[port]) pool_ports[port] = 1'b1;
+
+      // refused words in each window
+      if (window_start >= 0 && window <= WINDOWS && cycle == window_start + 16384 * window) begin
+        if (window > 0) begin
+          refused = 0;
+          line = "";
+          for (int port = 0; port < 8; port++) begin
+            refused += port_stalls[port] - stalls_at_edge[port];
+            line = {line, $sformatf(" %0d", port_stalls[port] - stalls_at_edge[port])};
+          end
+          $display("FIGURE line_rate_refused_%0d %0d", window, refused);
+          note($sformatf("window %0d (%s phases, depth %0d): %0d host beats, refused words per port:%s",
+                         window, phases, STAGE_DEPTH, host_transfers - beats_at_edge, line));
+          if (refused != 0)
+            fail($sformatf("ports refused %0d words in window %0d at line rate", refused, window));
+        end
+        beats_at_edge = host_transfers;
+        for (int port = 0; port < 8; port++) stalls_at_edge[port] = port_stalls[port];
+        window++;
+      end
+
+      if (cycle > stop_issue && scheduled.size() == 0 && pool.size() == 0) break;
+    end
+
+    wait_all_ended(6000);
+    wait_ports_idle(1000);
+    if (window <= WINDOWS) fail($sformatf("only %0d of %0d line-rate windows closed", window - 1, WINDOWS));
+    check_counters(0);
+    check_status(64, 64, 0);
+  endtask
+
   function automatic string port_list(longint now[8], longint earlier[8]);
     string line;
     line = "";
@@ -2418,6 +2523,7 @@
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "line_rate": test_line_rate();
       "alignment": test_alignment();
       "errors": test_errors();
       "timeout": test_timeout();

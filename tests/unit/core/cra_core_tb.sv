@@ -29,6 +29,7 @@ module cra_core_tb;
     logic                 read_valid;
     logic [5:0]           read_slot;
     logic [3:0]           read_beat;
+    logic [1:0]           read_bank;
     logic                 read_data_valid;
     logic [255:0]         read_data;
     logic                 host_push;
@@ -351,6 +352,9 @@ module cra_core_tb;
             logic [255:0] data;
             if (!slot_written[read_slot]) begin
                 fail($sformatf("read of slot %0d that holds no chunk", read_slot));
+            end
+            if (read_bank != 2'(read_beat + 2 * command_tag[slot_serial[read_slot]])) begin
+                fail($sformatf("read of slot %0d beat %0d names bank %0d", read_slot, read_beat, read_bank));
             end
             for (int i = 0; i < 32; i++) begin
                 data[i * 8 +: 8] = pattern(slot_serial[read_slot], slot_index[read_slot] * 512 + read_beat * 32 + i);

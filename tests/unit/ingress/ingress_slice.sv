@@ -31,6 +31,7 @@ module ingress_slice
     input  logic                          read_valid,
     input  logic [5:0]                    read_slot,
     input  logic [3:0]                    read_beat,
+    input  logic [1:0]                    read_bank,
     output logic                          read_data_valid,
     output logic [BEAT_BITS-1:0]          read_data,
 
@@ -41,12 +42,13 @@ module ingress_slice
     logic [PORTS-1:0]                 stage_valid;
     logic [PORTS-1:0][5:0]            stage_slot;
     logic [PORTS-1:0][3:0]            stage_beat;
+    logic [PORTS-1:0][1:0]            stage_bank;
     logic [PORTS-1:0][BEAT_BITS-1:0]  stage_data;
     logic [PORTS-1:0]                 stage_pop;
     logic [PORTS-1:0]                 pop_snapshot;
     logic [BANKS-1:0]                 write_valid;
-    logic [7:0]                       write_row;
-    logic [BEAT_BITS-1:0]             write_data;
+    logic [1:0][7:0]                       write_row;
+    logic [1:0][BEAT_BITS-1:0]             write_data;
 
     for (genvar p = 0; p < PORTS; p++) begin : port
         cra_ingress_port #(
@@ -74,6 +76,7 @@ module ingress_slice
             .stage_valid    (stage_valid[p]),
             .stage_slot     (stage_slot[p]),
             .stage_beat     (stage_beat[p]),
+            .stage_bank     (stage_bank[p]),
             .stage_data     (stage_data[p]),
             .stage_pop      (stage_pop[p]),
             .pop_snapshot   (pop_snapshot[p]),
@@ -90,11 +93,12 @@ module ingress_slice
         .stage_valid     (stage_valid),
         .stage_slot      (stage_slot),
         .stage_beat      (stage_beat),
+        .stage_bank      (stage_bank),
         .stage_data      (stage_data),
         .stage_pop       (stage_pop),
         .pop_snapshot    (pop_snapshot),
         .read_valid      (read_valid),
-        .read_beat       (read_beat[1:0]),
+        .read_bank       (read_bank),
         .write_valid     (write_valid),
         .write_row       (write_row),
         .write_data      (write_data),
@@ -109,6 +113,7 @@ module ingress_slice
         .read_valid      (read_valid),
         .read_slot       (read_slot),
         .read_beat       (read_beat),
+        .read_bank       (read_bank),
         .write_valid     (write_valid),
         .write_row       (write_row),
         .write_data      (write_data),

@@ -84,6 +84,7 @@ module ingress_tb;
     logic                        read_valid = 1'b0;
     logic [5:0]                  read_slot = '0;
     logic [3:0]                  read_beat = '0;
+    logic [1:0]                  read_bank = '0;
     logic                        read_data_valid;
     logic [BEAT_BITS-1:0]        read_data;
     logic                        chunk_done;
@@ -115,6 +116,7 @@ module ingress_tb;
         .read_valid      (read_valid),
         .read_slot       (read_slot),
         .read_beat       (read_beat),
+        .read_bank       (read_bank),
         .read_data_valid (read_data_valid),
         .read_data       (read_data),
         .chunk_done      (chunk_done),
@@ -232,8 +234,11 @@ module ingress_tb;
     bit               request_valid [6];
     int               request_slot [6];
     int               request_beat [6];
-    bit               done_expected = 1'b0;
-    int               done_expected_slot;
+    // Slots whose last beat was written, each owed a chunk_done in the next
+    // cycle, or in the one after when two were written in the same cycle.
+    int               done_owed_slot [$];
+    int               done_owed_age [$];
+    bit               done_owed_pair [$];
 
     // figures
     int               stalls [PORTS];
@@ -444,7 +449,7 @@ module ingress_tb;
         int beat;
         int n;
         int read_bank;
-        read_bank = request_valid[2] ? request_beat[2] % 4 : -1;
+        read_bank = request_valid[2] ? (request_beat[2] + 2 * chunk_tag[slot_chunk[request_slot[2]]]) % 4 : -1;
         if (read_bank >= 0 && (macro_enable & macro_write) != '0) begin
             shared_cycles++;
         end
@@ -464,7 +469,7 @@ module ingress_tb;
             if (macro_enable[b] && macro_write[b]) begin
                 writes++;
                 slot = macro_address[b][7:2];
-                beat = {macro_address[b][1:0], 2'(b)};
+                beat = {macro_address[b][1:0], 2'(b - (slot_chunk[slot] >= 0 ? 2 * chunk_tag[slot_chunk[slot]] : 0))};
                 n = slot_chunk[slot];
                 if (n < 0) begin
                     fail($sformatf("write to slot %0d, which holds no accepted chunk", slot));
@@ -476,8 +481,15 @@ module ingress_tb;
                     wait_histogram[wait_bin(int'(($time - chunk_time[n * 32 + 2 * beat + 1]) / PERIOD) - INGRESS_LATENCY)]++;
                     chunk_beats[n]++;
                     if (beat == 15) begin
-                        done_expected = 1'b1;
-                        done_expected_slot = slot;
+                        done_owed_pair.push_back(1'b0);
+                        for (int i = 0; i < done_owed_age.size(); i++) begin
+                            if (done_owed_age[i] == 0) begin
+                                done_owed_pair[i] = 1'b1;
+                                done_owed_pair[done_owed_pair.size() - 1] = 1'b1;
+                            end
+                        end
+                        done_owed_slot.push_back(slot);
+                        done_owed_age.push_back(0);
                         latency_check(n);
                     end
                 end
@@ -501,18 +513,33 @@ module ingress_tb;
 
     function automatic void check_done();
         int n;
-        if (chunk_done != done_expected) begin
-            fail($sformatf("chunk_done %0d, expected %0d", chunk_done, done_expected));
-        end else if (chunk_done) begin
-            if (chunk_done_slot != 6'(done_expected_slot)) begin
-                fail($sformatf("chunk_done for slot %0d, expected %0d", chunk_done_slot, done_expected_slot));
+        int owed;
+        if (chunk_done) begin
+            owed = -1;
+            for (int i = 0; i < done_owed_slot.size(); i++) begin
+                if (done_owed_slot[i] == int'(chunk_done_slot) && owed < 0) owed = i;
+            end
+            if (owed < 0) begin
+                fail($sformatf("chunk_done for slot %0d, whose last beat was not written", chunk_done_slot));
             end else begin
-                n = slot_chunk[done_expected_slot];
+                n = slot_chunk[done_owed_slot[owed]];
                 chunk_done_seen[n] = 1'b1;
-                done_slots.push_back(done_expected_slot);
+                done_slots.push_back(done_owed_slot[owed]);
+                done_owed_slot.delete(owed);
+                done_owed_age.delete(owed);
+                done_owed_pair.delete(owed);
             end
         end
-        done_expected = 1'b0;
+        for (int i = 0; i < done_owed_age.size(); i++) begin
+            done_owed_age[i]++;
+            if (done_owed_age[i] > (done_owed_pair[i] ? 1 : 0)) begin
+                fail($sformatf("no chunk_done for slot %0d", done_owed_slot[i]));
+                done_owed_slot.delete(i);
+                done_owed_age.delete(i);
+                done_owed_pair.delete(i);
+                i--;
+            end
+        end
     endfunction
 
     function automatic void check_read_data();
@@ -557,6 +584,7 @@ module ingress_tb;
         read_valid <= request_valid[1];
         read_slot <= 6'(request_slot[1]);
         read_beat <= 4'(request_beat[1]);
+        read_bank <= 2'(request_beat[1] + (request_valid[1] ? 2 * chunk_tag[slot_chunk[request_slot[1]]] : 0));
     endtask
 
     // everything a datapath reset clears
@@ -595,7 +623,9 @@ module ingress_tb;
         for (int k = 0; k < 6; k++) begin
             request_valid[k] = 1'b0;
         end
-        done_expected = 1'b0;
+        done_owed_slot.delete();
+        done_owed_age.delete();
+        done_owed_pair.delete();
         hdr_ack <= '0;
         hdr_accept <= '0;
         read_valid <= 1'b0;
@@ -647,15 +677,15 @@ module ingress_tb;
             line = $sformatf("%0d ph%0d rd %0d%0d |", $time / 1000, phase, read_valid, read_beat[1:0]);
             for (int p = 0; p < PORTS; p++) begin
                 line = {line, $sformatf(" %0d:%s%0d%s", p, stage_valid[p] ? "v" : "-", dut.stage_beat[p],
-                                        dut.u_arbiter.grant[p] ? "*" : " ")};
+                                        dut.u_arbiter.granted[p] ? "*" : " ")};
             end
             $display("%s", line);
         end
-        if ((dut.u_arbiter.grant & ~stage_valid) != '0) begin
+        if ((dut.u_arbiter.granted & ~stage_valid) != '0) begin
             fail("arbiter picked a port without a staged beat");
         end
         if (!reset) begin
-            if (dut.u_arbiter.grant != '0) arbiter_cycles[0]++;
+            if (dut.u_arbiter.granted != '0) arbiter_cycles[0]++;
             else if (stage_valid != '0) arbiter_cycles[1]++;
             else arbiter_cycles[2]++;
         end
