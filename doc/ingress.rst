@@ -6,10 +6,11 @@ The ingress side takes 128-bit words from the eight decoder ports on
 Each decoder port (``cra_ingress_port``, ``u_port_0`` to ``u_port_7``) holds
 its port registers, the header capture, a 128-to-256-bit gearbox and a
 staging buffer of ``STAGE_DEPTH`` beats. The write arbiter
-(``cra_write_arbiter``) picks one staged beat a cycle and writes it into the
-chunk buffer (``cra_chunk_buffer``), which also serves the packer's reads.
-At line rate every port takes a word in every ``clk_div4`` cycle, and the
-arbiter writes a beat in almost every core cycle.
+(``cra_write_arbiter``) picks up to two staged beats a cycle, one for an even
+bank and one for an odd bank, and writes them into the chunk buffer
+(``cra_chunk_buffer``), which also serves the packer's reads. At line rate
+every port takes a word in every ``clk_div4`` cycle, and the ports bring one
+beat a core cycle, half of what the arbiter can write.
 
 Decoder port
 ------------
@@ -139,47 +140,62 @@ arbiter can pick the same port again at once.
 Write arbiter
 -------------
 
-In cycle t the arbiter takes the ports whose shown beat is valid and whose
-bank (``stage_beat[1:0]``) differs from the bank of the packer's read request
-flop in cycle t, and grants the first of them at or after the round-robin
-turn. It registers the one-hot grant as ``select``, the bank's
-``write_valid[b]``, and the row ``{stage_slot, stage_beat[3:2]}`` of every
-port. In cycle t+1 ``select`` is ``stage_pop`` and drives two AND-OR trees,
-one over the registered rows to ``write_row`` and one over ``stage_data`` to
-``write_data``, and both go straight to the macro pins. The macros write at
-the end of t+1, next to the read of cycle t in another bank.
+Beat b of a chunk of tag t lies in bank (b + 2 * t[0]) mod 4. The port keeps
+bit 0 of each chunk's tag beside its slot and shows the bank of its head as
+``stage_bank``, and the packer sends the bank of each read as ``read_bank``.
+A bank's parity is the beat's parity, and the tag bit only chooses between
+the two banks of that parity.
 
-So only ``write_valid[b]`` is a register at each bank, and ``write_row`` and
-``write_data`` are single buses shared by the four banks. Registering the
-select rather than the data puts the round robin and the 256-bit tree in
-separate cycles, without adding a cycle to the ingress latency and without
-moving the bank check, which must use the read request of the pick cycle.
-The row tree likewise keeps the 8:1 selection of slot and beat out of the
-round-robin path, the longest path of the ingress side.
+The arbiter has two lanes. Lane 0 writes banks 0 and 2 and lane 1 writes
+banks 1 and 3, so each bank takes its data from one lane and the macro pins
+need no mux. In cycle t each lane takes the ports whose shown beat is valid,
+lies in one of its banks and is not in the bank of the packer's read request
+flop in cycle t, and grants the first of them at or after its round-robin
+turn. The lanes see disjoint beats, so they never grant the same port or
+bank. The arbiter registers each lane's one-hot grant as ``select[l]``, and
+the row ``{stage_slot, stage_beat[3:2]}`` and upper bank bit of every port.
+In cycle t+1 ``select[0] | select[1]`` is ``stage_pop``, and each lane's
+``select`` drives AND-OR trees over the registered bank bits to
+``write_valid``, over the registered rows to ``write_row[l]`` and over
+``stage_data`` to ``write_data[l]``, which go straight to the pins of the
+lane's macros. The macros write at the end of t+1, next to the read of cycle
+t in another bank.
 
-The turn moves past a port once it is picked. A port passed over because
-its bank is being read keeps the turn, so it is served in the next cycle.
-Without this rule the turn and the packer's sequential reads advance
+Registering the select rather than the data puts the round robin and the
+256-bit trees in separate cycles, without adding a cycle to the ingress
+latency and without moving the bank check, which must use the read request
+of the pick cycle. The bank and row trees likewise keep the 8:1 selection
+out of the round-robin path, the longest path of the ingress side.
+
+A lane's turn moves past a port once the lane picks it. A port passed over
+because its bank is being read keeps the turn, so it is served in the next
+cycle. Without this rule the turn and the packer's sequential reads advance
 together, and at line rate one port met its read bank at every turn and
 stalled.
 
 The arbiter also counts, for each port, the cycles its shown beat has waited.
 A beat that has waited half of the 8 * ``STAGE_DEPTH`` - 6 cycles that keep
-its port ready (5 cycles at depth 2) is granted ahead of the round robin, and
-the turn stays where it was. At line rate the eight ports bring exactly one
-beat a core cycle, so the write port has no spare cycle. A cycle in which
-every staged beat is in the bank being read is a write that is never made
-up: the staging buffers fill and a port stalls, and the decoder pool cannot
-deliver faster than line rate to catch up. Round robin alone wrote freshly
-staged beats ahead of ones that had waited, and in the top-level workload
-two ports that started in the same cycle then met their read bank together
-until stalls had spread their phases. With the aged beats first, such pairs
-stay in step without a stall.
+its port ready (5 cycles at depth 2) is granted ahead of its lane's round
+robin, and the turn stays where it was. Next come the chunks' last beats,
+because their writes complete chunks for the packer, and then the round
+robin.
 
-The sixteenth beat of a slot is beat 15, which always lands in bank 3, so
-``chunk_done`` and ``chunk_done_slot`` are registered from ``write_valid[3]``
-and ``write_row`` in the write cycle and appear in the cycle after the
-macro write.
+Both lanes and the tag term are needed at line rate, where the ports bring
+exactly one beat a core cycle. With a single write a cycle, a cycle in which
+every staged beat lies in the bank being read is a write that is never made
+up, so the backlog stays in the staging buffers until a beat waits too long
+and a port refuses a word. With two lanes a backlog drains whenever the
+staged beats span both parities. Ports that run in step show beats of one
+parity at each step, and without the tag term of one bank. Eight such beats
+then need eight writes into one bank within 10 cycles, while the packer reads
+that bank in every fourth cycle, and a port refused a word now and then.
+With the tag term they fall into both banks of the lane, of which the read
+blocks at most one.
+
+The sixteenth beat of a slot is beat 15, which always lands in an odd bank,
+so ``chunk_done`` is registered from lane 1's ``select`` and the registered
+last-beat flags, and ``chunk_done_slot`` from ``write_row[1]``, in the write
+cycle. Both appear in the cycle after the macro write.
 
 Chunk buffer
 ------------
@@ -229,19 +245,15 @@ Staging depth
 Because ``dec_ready`` is decided a ``clk_div4`` cycle ahead, a port at line
 rate stays ready only if every beat is picked within 8 * ``STAGE_DEPTH`` - 6
 core cycles of being staged: 2 cycles at depth 1, 10 at depth 2 and 18 at
-depth 3. The eight ports write their beats at the same ``clk_div4`` edges, so
-in the worst case eight beats wait for one write port, and beat 0 of a chunk
-also waits for its header. The first beat is staged 8 core cycles after
-``hdr_req`` rises, so the slot manager's answer, including its round-robin
-queue, must come within 8 * ``STAGE_DEPTH`` + 2 core cycles of the request.
+depth 3. Ports in step stage their beats at the same core edge, and beat 0
+of a chunk also waits for its header. The first beat is staged 8 core cycles
+after ``hdr_req`` rises, so the slot manager's answer, including its
+round-robin queue, must come within 8 * ``STAGE_DEPTH`` + 2 core cycles of
+the request.
 
-Depth 1 cannot take words at line rate. Depth 2 does so with every port at
-line rate and the packer reading in every cycle, as long as the ports are
-not all in the same phase. Ports that start in the same cycle share one
-bank at each step and lose writes to the reads, so they stall a few times in
-the first 2 us, until the stalls have spread their phases. The aged beats'
-priority cut these stalls at depth 2 from 159 to 35 in the ``aligned`` runs
-below, and two ports in step no longer stall at all.
+Depth 1 cannot take words at line rate. From depth 2 on, every port stays at
+line rate with the packer reading in every cycle, in random phases and with
+every port in step (section Verification).
 
 Verification
 ------------
@@ -289,8 +301,7 @@ seeds of 20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
        first ``clk_div4`` cycle after ``block_div4`` falls
 
 Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
-cycles, at 9f169f1 (run ``workload-seeds-9f169f1``; round robin alone gave
-159 and 68 in ``aligned`` at depths 2 and 3):
+cycles (run ``repairs-4a9f27c``):
 
 .. list-table::
    :header-rows: 1
@@ -299,31 +310,38 @@ cycles, at 9f169f1 (run ``workload-seeds-9f169f1``; round robin alone gave
      - ``stream``
      - ``aligned``
    * - 1
-     - 33,867
-     - 29,890
+     - 27
+     - 60
    * - 2
      - 0
-     - 35
+     - 0
    * - 3
      - 0
-     - 70
+     - 0
    * - 4
      - 0
-     - 35
+     - 0
 
-With the slot manager model answering no earlier than a fixed number of
-core cycles after the request, one port a cycle, and no drops, depth 2 stays
-free of stalls up to 9 cycles, stalls up to 86 times in three runs at 11 to
-15 cycles and fails from 17 cycles on. Depth 3 stalls at most 18 times and
-depth 4 once up to 21 cycles. The slot manager's header check answers 3
-cycles after the request when no other port is waiting.
+With the slot manager model answering a fixed number of core cycles after
+the request, one port a cycle, and no drops, depth 2 stays free of stalls up
+to 11 cycles, stalls at most 7 times in a run of 20,000 core cycles at 13 and
+15 cycles, and hundreds of times from 17 cycles on. Depth 3 stalls at most
+once and depth 4 never up to 21 cycles. The slot manager's header check
+answers 3 cycles after the request when no other port is waiting.
+
+The top-level testbench's ``line_rate`` run feeds all eight ports at line
+rate from sixteen channels, with the ports in random phases or all in step,
+and fails on any refused word in two windows of 16,384 core cycles.
+``make workload-seeds`` runs it on 20 seeds at depth 2 and 12 seeds at
+depths 3 and 4 in both phase cases, and no port refuses a word (run
+``repairs-4a9f27c``).
 
 Size
 ----
 
-Trial synthesis with Yosys on ASAP7 LVT cells (``tests/unit/ingress/synth.sh``)
-finds no latch. Clock gates count as one cell each and the eight macros of
-the buffer as one cell each.
+Trial synthesis with Yosys on ASAP7 LVT cells (``tests/unit/ingress/synth.sh``,
+run ``repairs-4a9f27c``) finds no latch. Clock gates count as one cell each
+and the eight macros of the buffer as one cell each.
 
 .. list-table::
    :header-rows: 1
@@ -332,33 +350,34 @@ the buffer as one cell each.
      - cells
      - flops
    * - ``cra_ingress_port``, depth 1
-     - 979
-     - 560
+     - 997
+     - 562
    * - ``cra_ingress_port``, depth 2
-     - 1,289
-     - 828
+     - 1,311
+     - 830
    * - ``cra_ingress_port``, depth 3
-     - 1,583
-     - 1,095
+     - 1,601
+     - 1,097
    * - ``cra_ingress_port``, depth 4
-     - 2,147
-     - 1,362
+     - 2,168
+     - 1,364
    * - ``cra_write_arbiter``
-     - 1,532
-     - 131
+     - 2,992
+     - 159
    * - ``cra_chunk_buffer``
      - 2,010
      - 1,325
 
 The snapshots add two flops per entry to each port and eight to the arbiter,
-and the wait counts 32 to the arbiter.
+the tag bits two to each port, and the wait counts 32 to the arbiter. The
+second lane doubles the arbiter's data tree.
 At depth 1 the read pointer never moves, and synthesis no longer folds it
 away, so the port also keeps its flop and 262 AND gates in front of the
 ``stage_data`` mux.
 
 At the slow corner with ideal clocks and no wires, the longest path of the
-ingress side at depth 2 is the round robin, from ``stage_pop`` through the
-ports' shown entry to ``write_valid``, at 0.85 ns with the aged beats' grant
-(0.78 ns before it) including 0.24 ns for an unbuffered net of fanout 270,
-and the data tree from ``select`` to the macro
-data pins is 0.45 ns before the macro's 50 ps setup.
+ingress side at depth 2 is the round robin, from ``select`` (``stage_pop``)
+through the ports' shown entry and a lane's grant to the wait counts, at
+0.89 ns (68 ps of slack) including 0.24 ns for an unbuffered net of fanout
+270, and a lane's data tree from ``select`` to the macro data pins is
+0.40 ns before the macro's 50 ps setup (run ``repairs-4a9f27c``).

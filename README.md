@@ -18,14 +18,16 @@ runs/final-6296e94.png).*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit 6296e94 (``route-6296e94``) unless a row names another run. Commit
-9f169f1 changed the write arbiter for the sustained throughput (run
-``workload-seeds-9f169f1``), so every physical figure here is of the RTL
-before it; its whole run, ``flow-9f169f1``, reached detailed routing (6
-router markers), and ``flow-76a2bf4`` took the tree stage of 76a2bf4 to
-GDS on the RTL before it, without sign-off. 6192251 changes the tree stage
-after the clock table of ``flow-76a2bf4``, and only its tree stage has run
-(in ``flow-9f169f1``'s build folder, see that record). Run
+commit 6296e94 (``route-6296e94``) unless a row names another run. The RTL
+changed after every layout here: 1cff38f repairs the progress timeout's age
+units, 3b3c9ba keeps the ring response through a datapath reset, and 4a9f27c
+gives the write arbiter two lanes and a tag term in the bank, so that every
+decoder port stays at line rate (run ``repairs-4a9f27c``, RTL simulation and
+trial synthesis). So every physical figure here is of earlier RTL, and the
+layout of the current RTL is open. Before these repairs, ``flow-9f169f1``
+reached detailed routing (6 router markers), and ``flow-76a2bf4`` took the
+tree stage of 76a2bf4 to GDS without sign-off; 6192251 changes the tree
+stage after the clock table of ``flow-76a2bf4``. Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
 GDS on the global route database of the tree-stage trial ``cts-144891f``
 (stage hashes up to global route equal to 6296e94's), with sign-off's timing
@@ -58,7 +60,7 @@ as `.ci/run` runs it.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core period, SS | 1.0 ns | met: +5.3 ps at func SS, +162.0 at TT, +227.1 at FF, shift met; 5,931 SLVT swaps (-63.1 ps on 49 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
-| sustained throughput | 1000 permille on every workload seed | 1000 on each of seeds 1 to 30 with the arbiter of 9f169f1 (19 of them below 1000 before it, worst 997); seed 1 in sign-off's bench gave 1000 in `eco-8811ea5` | `workload-seeds-9f169f1` (own check, RTL) |
+| sustained throughput | 1000 permille on every workload seed, no refused decoder word at line rate | 1000 on each of workload seeds 1 to 30; no refused word in the line-rate run with ports in random phases and all in step, on 20 seeds at depth 2 and 12 at depths 3 and 4 (the parent of 4a9f27c refused words on 3 and 4 of 6 seeds at depth 2 and 5 and 6 of 6 at depth 4); seed 1 in sign-off's bench gave 1000 in `eco-8811ea5` | `repairs-4a9f27c` (own check, RTL) |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
 | testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
@@ -195,7 +197,7 @@ model outside CI.
 | `make ci` | the test command that `.ci/run` calls on every landing |
 | `make test` | reference model tests and unit testbenches |
 | `make bench` | sign-off's design and bench checks on the RTL |
-| `make workload-seeds` | the bench's workload run on seeds 1 to 30 (own check, also in `make signoff`), each at 1000 permille |
+| `make workload-seeds` | the bench's workload run on seeds 1 to 30, each at 1000 permille, and its line-rate run with ports in random phases and in step at depths 2 to 4, with no refused word (own check, also in `make signoff`) |
 | `make model` | Murphi model check of the admission and release rules |
 | `make model-messages` | the message model's runs alone |
 | `make sizes` | synthesis with every module kept, cells, flops and area by unit |
