@@ -393,8 +393,9 @@ Command source
 
 The command source sends no command whose tag is open or closing. Such a
 command is dropped, but chunks decoded for it would be taken as chunks of the
-command that holds the tag. A tag is free from the cycle after its completion
-entry is offered, unless it is closing, and it reuses a tag as follows:
+command that holds the tag. A tag is free for a command transferred at any
+core edge after the one at which its completion entry is first offered,
+unless it is closing, and the source reuses a tag as follows:
 
 .. list-table::
    :header-rows: 1
