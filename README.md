@@ -64,11 +64,11 @@ as `.ci/run` runs it.
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
 | release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
 | testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI trial of 740415b |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.35% of branches | CI trial of 740415b |
-| synthesized cells | the specification's Size section | 86,209 standard cells | `flow-ba38c4d` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial of 4a9f27c |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches | CI trial of 4a9f27c |
+| synthesized cells | the specification's Size section | 89,599 standard cells, 23,548 um2 | `flow-4a9f27c` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
-| utilization at start | 53%, 3:2 outline | 54.0% (the admission redesign adds 830 um2 of cells, the outline is capped) | `flow-ba38c4d` |
+| utilization at start | 53%, 3:2 outline | open: 55.0%, over 53 +/- 1.5 (54.0% before the repairs; the write arbiter's second lane and the timeout's age conversion add cells, and the outline is capped at the die limit) | `flow-4a9f27c` (floorplan) |
 | scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check of `flow-ba38c4d`, scan flush of `eco-8811ea5` |
 | SLVT share | at most 25% of cells | 5.16% of standard cells, 5,931 cells (own check) | `route-6296e94` |
 | insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 604.7 ps at most at SS, port mean 480.1 | clock table of `route-6296e94` (routed, SPEF) |
@@ -157,16 +157,10 @@ Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
 register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
-Clocks). Three mutants survive the bench in the CI trial of 740415b: two
-of the control group (the command table's ready term in its word enable
-and the decoder port's header drop term), for which no test that the
-specification could justify is known, and an inverted bit of the write
-arbiter's round-robin turn, whose effect the aged beats' priority hides
-from the ports (no refused word and 1000 permille in the workload run
-with it, in sign-off's mutant bench and on seeds 1 to 12 in an own trial).
-The mutant of the aged count's reset term, which survived the CI trials of
-9f169f1 and 655fa31 (one port's count changed, 2 refused words at 1000
-permille), is caught since the workload run fails on a refused word. With
+Clocks). Two mutants of the control group survive the bench in the CI
+trial of 4a9f27c (the command table's ready term in its word enable and the
+decoder port's header drop term), for which no test that the specification
+could justify is known. With
 the admission reserve a full buffer holds at most 54 open commands, so no
 run reaches every tag open with every slot taken. The Murphi pipeline model
 still follows the window of four and has not been run against the new
