@@ -9,8 +9,9 @@ is the route ECO stage onwards on the routed database of ``flow-6e3c803``,
 and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
 with sign-off's timing group alone; ``flow-5d26c4e`` and ``flow-8d3f90c``
-reached global route, ``flow-76a2bf4`` detailed route and ``flow-9f169f1``
-global route (see the records).
+reached global route, ``flow-76a2bf4`` detailed route, ``flow-9f169f1``
+global route and ``flow-4a9f27c`` (the repaired RTL) is under way (see the
+records).
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +333,18 @@ global route (see the records).
        registers on clk_core leaves arrive within 496.4 to 569.4 ps at SS
        on placement parasitics (268.6 to 559.6 in ``flow-8d3f90c``); not
        yet routed
+   * - refused decoder words at line rate (testbench's line-rate run)
+     - up to 2 words in a window at depth 2 and 31 at depth 4, on 7 of 12
+       and 11 of 12 seed cases (2886be3, ``repairs-4a9f27c``)
+     - one write a cycle is exactly the line rate, so a write lost to the
+       bank being read was never made up; ports in step showed beats of
+       one bank
+     - two write lanes and a tag term in the bank (4a9f27c)
+     - ``repairs-4a9f27c``: no refused word at depths 2 to 4, in RTL
+       simulation
+   * - start utilization (own floorplan check)
+     - 55.0% against 53 +/- 1.5 (``flow-4a9f27c``)
+     - the repairs add cells, and the die is already at the
+       specification's limit
+     - none yet
+     - open

@@ -1,0 +1,74 @@
+Whole run of 4a9f27c (flow-4a9f27c)
+===================================
+
+A clean clone of 4a9f27c (the three repairs of run ``repairs-4a9f27c``) in
+an empty build folder, 8 threads, ``make final``: synthesis 17:21 to 17:25,
+floorplan to 17:26, placement to 17:43, tree stage to 18:07, global route
+to 19:02, then the route stage.
+
+Synthesis, floorplan and placement
+----------------------------------
+
+::
+
+    synthesis         89,599 cells, 23,548 um2 (86,789 cells in
+                      flow-9f169f1)
+    floorplan         core 262.87 x 175.23 um, die 47,974 um2 (at the
+                      limit), start utilization 55.0% (54.0% before)
+    placement         90,821 cells, 56.0%; setup at SS -64.6 ps on
+                      placement parasitics (u_core.u_slots.command_closing)
+
+The start utilization is over its target of 53 +/- 1.5%. The die is at the
+specification's limit, so the cells that the repairs add raise the
+utilization instead of the outline (row ``floorplan-check`` in
+signoff/pending). Every other item of the floorplan check passes on the CI
+trial's placement of the same commit.
+
+Tree stage
+----------
+
+::
+
+    tree script       19 registers moved from branch nets; 572 sinks of
+                      48 leaves handed across a macro; 5 delay buffer
+                      twins; 964 leaves cut into 1,422
+    balanced at SS    clk_core 470.7 to 544.3 ps (skew 73.5, port mean
+                      506.5); clk_div2 530.1 to 565.3; clk_div4 523.5 to
+                      567.6; clk_ring 500.0 to 504.2 (placement
+                      parasitics)
+    hold passes       func FF 10,217 cells; func FF decoder 1,047; shift
+                      FF 4,253; shift FF decoder 951; func SS 98; shift
+                      SS 4
+    stage report      setup at SS -40.9 ps (TNS -6.6 ns), both corners in
+                      one session
+
+The tree stage of 6192251 in ``flow-9f169f1``'s build folder had clk_core
+registers within 496.4 to 569.4 ps and a stage report of -60.4 ps.
+
+Global route
+------------
+
+::
+
+    overflow          0 on every layer, 1,399,422 um of wire
+    hold pass FF      -98.6 ps before, 5,454 cells, -8.8 ps after
+                      (u_host_queue.entries[4201])
+    hold pass SS      met before and after
+    setup at SS       -104.0 ps (TNS -43.7 ns) after the hold passes,
+                      against -129.2 in flow-9f169f1 and -98.9 in
+                      flow-76a2bf4; the worst endpoints are the command
+                      table's age registers (u_core.u_commands.age[374]),
+                      which 1cff38f's age conversion lengthened
+    cells             115,851 (34,010 buffers), 16,622.7 um2 (106,047 and
+                      15,675.9 in flow-9f169f1)
+    signal slew       SS stage report up to 345.3 ps at scan enable pins
+                      of the host queue's clock gates and the chunk
+                      buffer's read register, over 320 (both corners in one
+                      session; the slew step of the route ECO stage acts on
+                      routed parasitics)
+
+The age registers now hold the worst setup path. The route ECO's threshold
+swaps on routed parasitics closed a similar miss in ``flow-76a2bf4``
+(-98.9 ps at global route, -18.1 ps after the swaps) and have not run on
+this database. TT clock slew, the clock table on global route parasitics and
+the pin-row hold windows were not probed on this run.

@@ -88,7 +88,9 @@ as `.ci/run` runs it.
 
 Closed: the specification, interface and integration documents, the Python
 reference model, the Murphi message model, the RTL at full size with the
-new admission, the testbench with its mutants and coverage, the divider sync
+new admission and the repairs of the progress timeout, the ring response
+and the decoder ports' line rate (``repairs-4a9f27c``, in RTL simulation),
+the testbench with its mutants and coverage, the divider sync
 simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
 flow from RTL to GDS, the route ECO that keeps the router's patches and
 closes setup with SLVT swaps guarded for hold, the hold ECO on the routed
@@ -148,9 +150,13 @@ Open, each with a row in `signoff/pending` and a line in
   within 496.4 to 569.4 ps at SS on placement parasitics, 268.6 to 559.6
   in ``flow-8d3f90c``); the divider pins are
   under the limit;
-- a whole sign-off of one database: ``route-6296e94`` ran sign-off's timing
-  group alone, and ``eco-8811ea5``, the last whole sign-off, has setup and
-  shift hold open;
+- the layout and sign-off of the repaired RTL (1cff38f, 3b3c9ba, 4a9f27c):
+  its run ``flow-4a9f27c`` is under way, and every routed figure above is of
+  earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
+  ``eco-8811ea5``, the last whole sign-off, has setup and shift hold open;
+- the start utilization, 55.0% against 53 +/- 1.5 in ``flow-4a9f27c``: the
+  repairs add cells and the die is at the specification's limit (CI counts
+  the floorplan check as open while signoff/pending lists this item alone);
 - release 1.0, which waits for the end of closure.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
