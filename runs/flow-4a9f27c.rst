@@ -68,7 +68,7 @@ Global route
                       routed parasitics)
 
 The age registers now hold the worst setup path. The route ECO's threshold
-swaps on routed parasitics closed a similar miss in ``flow-76a2bf4``
-(-98.9 ps at global route, -18.1 ps after the swaps) and have not run on
+swaps on routed parasitics took a similar miss in ``flow-76a2bf4`` from
+-98.9 ps at global route to -18.1 ps, and they have not run on
 this database. TT clock slew, the clock table on global route parasitics and
 the pin-row hold windows were not probed on this run.
