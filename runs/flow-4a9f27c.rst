@@ -70,5 +70,22 @@ Global route
 The age registers now hold the worst setup path. The route ECO's threshold
 swaps on routed parasitics took a similar miss in ``flow-76a2bf4`` from
 -98.9 ps at global route to -18.1 ps, and they have not run on
-this database. TT clock slew, the clock table on global route parasitics and
+this database.
+
+The clock table (``scripts/clock_table.py`` on the global route database,
+parasitics estimated from placement, not a table of record) has 5 misses,
+against 10 on the routed SPEF of ``flow-76a2bf4``:
+
+::
+
+    clk_core   SS 464.5 to 537.5 ps, port mean 498.5, skew 73.0 (432.1 in
+               flow-76a2bf4, routed); FF skew 54.2 (283.3)
+    clk_div2   SS max 549.7, skew 33.9;  clk_div4 SS max 535.6, skew 42.9
+    crossings  clk_core to clk_div2 80.3 ps at SS (the only one over 80),
+               72.4 at FF; clk_div4 to clk_core 55.3 (89.4)
+    misses     the insertion delay maxima of clk_core, its macros, clk_div2
+               and clk_div4 (350 and 420 ps), and clk_core to clk_div2 at SS
+
+So the tree of 6192251 keeps clk_core's registers within one tree, and its
+skew is within 80 ps at both corners on these parasitics. TT clock slew and
 the pin-row hold windows were not probed on this run.

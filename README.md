@@ -183,7 +183,7 @@ global route databases only; no run has routed them. The route stage of ``route-
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31 and 3,722 s at 740415b beside flow runs, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b and 2,374 s at dca6df5 beside flow runs, over its 20-minute aim.
 
 ## Using it
 
