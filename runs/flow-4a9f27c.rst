@@ -87,5 +87,7 @@ against 10 on the routed SPEF of ``flow-76a2bf4``:
                and clk_div4 (350 and 420 ps), and clk_core to clk_div2 at SS
 
 So the tree of 6192251 keeps clk_core's registers within one tree, and its
-skew is within 80 ps at both corners on these parasitics. TT clock slew and
-the pin-row hold windows were not probed on this run.
+skew is within 80 ps at both corners on these parasitics. An own probe of
+the same database at TT with placement parasitics finds no clock pin over
+60 ps (worst 59.1 ps at a packer host-line register); the pin-row hold
+windows were not probed on this run.
