@@ -432,5 +432,8 @@ ignores ``sync_taken`` and expects both to fail.
      - every register and op, errors, pass-through of requests and responses,
        saturation, a clear among increments, several ports toggling in one
        cycle, both resets, a read held by a datapath reset, a read cancelled
-       by a ring reset, an access right after a ring reset
-     - 194 checks, ``timeout_limit`` within 5.8 ring cycles
+       by a ring reset, an access right after a ring reset, 150 reads each
+       met by a ``rst_n`` pulse of 16 to 24 core cycles from 0 to 149 ns
+       after the last bit, and a monitor that the response holds while the
+       node's synchronized acknowledge is high
+     - 494 checks, ``timeout_limit`` within 5.8 ring cycles

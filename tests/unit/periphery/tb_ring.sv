@@ -286,6 +286,14 @@ module tb_ring;
         end
     end
 
+    // The node loads the response two ring edges after its synchronizer
+    // takes the acknowledge, so the response must hold while that is high.
+    always @(ring_response_data or ring_response_error) begin
+        if (u_ring_node.acknowledge_seen === 1'b1) begin
+            fail("ring response changed while the node's synchronized acknowledge is high");
+        end
+    end
+
     task automatic pulse(int counter, int times);
         for (int count = 0; count < times; count++) begin
             @(negedge clk_core);
@@ -500,6 +508,30 @@ module tb_ring;
         received.delete();
         read_expect(8'h00, BLOCK_ID);
 
+        // datapath resets against a read in flight: the response is the
+        // count from before the reset or the cleared one, and never changes
+        // while the node's synchronized acknowledge is high
+        for (int offset = 0; offset < 150; offset++) begin
+            pulse(3, 2);
+            repeat (10) @(posedge clk_core);
+            cleared = u_counters.counters[3];
+            send(packet_of(NODE_ID, RING_READ, 1'b0, 1'b0, 8'h13, 32'h0));
+            #(offset);
+            rst_n = 1'b0;
+            repeat (16 + offset % 9) @(posedge clk_core);
+            rst_n = 1'b1;
+            collect(packet, arrived, 80);
+            expect_equal($sformatf("response to a read with rst_n falling %0d ns after its last bit", offset),
+                         arrived, 1);
+            checks++;
+            if (arrived && packet[47:16] != cleared && packet[47:16] != 0) begin
+                fail($sformatf("read with rst_n falling %0d ns after its last bit answered %h, expected %h or 0",
+                               offset, packet[47:16], cleared));
+            end
+            wait (!reset_core);
+            repeat (10) @(posedge clk_ring);
+        end
+
         $display("ring: %0d checks, %0d errors", checks, errors);
         if (errors == 0) begin
             $display("PASS");
@@ -510,7 +542,7 @@ module tb_ring;
     end
 
     initial begin
-        #400000;
+        #700000;
         $display("FAIL: watchdog");
         $finish;
     end
