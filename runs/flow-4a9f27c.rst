@@ -4,7 +4,7 @@ Whole run of 4a9f27c (flow-4a9f27c)
 A clean clone of 4a9f27c (the three repairs of run ``repairs-4a9f27c``) in
 an empty build folder, 8 threads, ``make final``: synthesis 17:21 to 17:25,
 floorplan to 17:26, placement to 17:43, tree stage to 18:07, global route
-to 19:02, then the route stage.
+to 19:02, route stage to 20:20, then the route ECO stage.
 
 Synthesis, floorplan and placement
 ----------------------------------
@@ -91,3 +91,30 @@ skew is within 80 ps at both corners on these parasitics. An own probe of
 the same database at TT with placement parasitics finds no clock pin over
 60 ps (worst 59.1 ps at a packer host-line register); the pin-row hold
 windows were not probed on this run.
+
+Detailed route
+--------------
+
+Route stage 19:02 to 20:20. Violations after each of the router's passes:
+64,552, 12,927, 10,344, 922, 313, 179 and 160 (52,120 to 6 in
+``flow-9f169f1``, 56,402 to 16 in ``flow-76a2bf4``). The 160 markers are 54
+end-of-line keep-outs, 43 shorts, 40 metal spacings, 12 end-of-line spacings,
+9 cut spacings and 2 rechecks on M2 to M6, and all but one lie in one window
+at x 171 to 174 um, y 4 to 10 um, in the pin row under decoder port 5.
+
+Route ECO stage
+---------------
+
+Started at 20:20. Its threshold swaps on the routed parasitics at SS:
+
+::
+
+    before   setup WNS -110.6 ps, TNS -62.7 ns, hold WNS +1.5 ps
+    pass 1   7,744 cells to SLVT, -43.6 ps
+    pass 2   128 cells, -39.0 ps
+    pass 3   64 cells, -4.0 ps (TNS -0.005 ns)
+    pass 4   none; 7,936 SLVT cells of 129,091 (6.15%), 121 held at
+             LVT for hold
+
+The stage's hold ECO, its router and the final stage had not finished
+when this record was written, and sign-off has not run on this database.

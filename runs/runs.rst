@@ -541,10 +541,10 @@ decided something, is the file named in the first column.
      - 15,676 (global route stage report)
    * - ``flow-4a9f27c`` (`record <flow-4a9f27c.rst>`_)
      - 4a9f27c
-     - global route from an empty build folder; route stage under way
-     - -104.0 (global route, after its hold passes)
-     - -43.7
+     - route ECO under way, from an empty build folder
+     - -4.0 (route ECO's swaps on routed parasitics; -104.0 after global route)
+     - -0.005
      - -98.6 (func FF, global route, before its pass; -8.8 after it)
      - 0
-     -
+     - 160 router markers after the route stage
      - 16,623 (global route stage report)

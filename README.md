@@ -151,8 +151,10 @@ Open, each with a row in `signoff/pending` and a line in
   in ``flow-8d3f90c``); the divider pins are
   under the limit;
 - the layout and sign-off of the repaired RTL (1cff38f, 3b3c9ba, 4a9f27c):
-  its run ``flow-4a9f27c`` is under way, and every routed figure above is of
-  earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
+  its run ``flow-4a9f27c`` reached the route ECO stage (router 160 markers
+  after the route stage, in the pin row under decoder port 5; setup at SS
+  -4.0 ps after the stage's threshold swaps, 6.15% SLVT), and every other
+  routed figure above is of earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
   ``eco-8811ea5``, the last whole sign-off, has setup and shift hold open;
 - the start utilization, 55.0% against 53 +/- 1.5 in ``flow-4a9f27c``: the
   repairs add cells and the die is at the specification's limit (CI counts
@@ -183,7 +185,7 @@ global route databases only; no run has routed them. The route stage of ``route-
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b and 2,374 s at dca6df5 beside flow runs, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b, 2,374 s at dca6df5 and 1,928 s at b764951 beside flow runs, over its 20-minute aim.
 
 ## Using it
 
