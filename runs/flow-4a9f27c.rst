@@ -4,7 +4,8 @@ Whole run of 4a9f27c (flow-4a9f27c)
 A clean clone of 4a9f27c (the three repairs of run ``repairs-4a9f27c``) in
 an empty build folder, 8 threads, ``make final``: synthesis 17:21 to 17:25,
 floorplan to 17:26, placement to 17:43, tree stage to 18:07, global route
-to 19:02, route stage to 20:20, then the route ECO stage.
+to 19:02, route stage to 20:20. The route ECO stage stopped with an error at
+21:05.
 
 Synthesis, floorplan and placement
 ----------------------------------
@@ -116,5 +117,24 @@ Started at 20:20. Its threshold swaps on the routed parasitics at SS:
     pass 4   none; 7,936 SLVT cells of 129,091 (6.15%), 121 held at
              LVT for hold
 
-The stage's hold ECO, its router and the final stage had not finished
-when this record was written, and sign-off has not run on this database.
+Its hold ECO, one corner a session on routed parasitics, then met hold:
+
+::
+
+    func FF    -25.8 ps (TNS -0.9 ns), 381 cells, met
+    shift FF   -104.7 ps (TNS -0.2 ns), 51 cells, met
+    shift SS   met, no cell
+
+The hold ECO's router then stopped in its first pass:
+
+::
+
+    [ERROR DRT-1231] Pin u_port_0.entry\[0\].data\[12\]$_DFF_P_/SE does not have access point
+    [ERROR FLW-0934] hold_eco: detailed route failed after 1 attempts: DRT-1231
+
+So the route ECO stage failed and the final stage did not run. The pin
+belongs to a staging register of decoder port 0, and the 915 nets of the
+hold ECO's cells were listed for routing. The cause was not traced:
+whether a hold cell placed by the ECO's legalization covers that pin's
+access points is the first thing to read on this database. Sign-off has not
+run on it.

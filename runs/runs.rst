@@ -541,7 +541,7 @@ decided something, is the file named in the first column.
      - 15,676 (global route stage report)
    * - ``flow-4a9f27c`` (`record <flow-4a9f27c.rst>`_)
      - 4a9f27c
-     - route ECO under way, from an empty build folder
+     - route ECO, from an empty build folder; its hold ECO's router stopped on DRT-1231 (a pin without access point)
      - -4.0 (route ECO's swaps on routed parasitics; -104.0 after global route)
      - -0.005
      - -98.6 (func FF, global route, before its pass; -8.8 after it)

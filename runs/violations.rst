@@ -348,3 +348,8 @@ records).
        specification's limit
      - none yet
      - open
+   * - hold ECO's router stops on a pin without access point
+     - 1 pin, u_port_0.entry[0].data[12] SE (``flow-4a9f27c``, DRT-1231)
+     - not traced; the ECO had placed 432 hold cells on the routed database
+     - none yet
+     - open

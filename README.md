@@ -153,8 +153,10 @@ Open, each with a row in `signoff/pending` and a line in
 - the layout and sign-off of the repaired RTL (1cff38f, 3b3c9ba, 4a9f27c):
   its run ``flow-4a9f27c`` reached the route ECO stage (router 160 markers
   after the route stage, in the pin row under decoder port 5; setup at SS
-  -4.0 ps after the stage's threshold swaps, 6.15% SLVT), and every other
-  routed figure above is of earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
+  -4.0 ps after the stage's threshold swaps, 6.15% SLVT; hold met in the
+  flow's sessions), whose hold ECO's router stopped on a staging register's
+  scan-enable pin without an access point (DRT-1231), so it has no final
+  database; every other routed figure above is of earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
   ``eco-8811ea5``, the last whole sign-off, has setup and shift hold open;
 - the start utilization, 55.0% against 53 +/- 1.5 in ``flow-4a9f27c``: the
   repairs add cells and the die is at the specification's limit (CI counts
