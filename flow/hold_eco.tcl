@@ -31,8 +31,10 @@
 #           new cell go to hold_eco_nets.txt. Reads and writes 5_2_route.odb.
 #   route   the listed nets' wires are destroyed and the router routes them
 #           from their new guides; a net on a pin that the router finds no
-#           access point for (DRT-1231, seen in eco4-f88f7a6) has its wires
-#           destroyed too, and the router runs again.
+#           access point for (DRT-1231, seen in eco4-f88f7a6 and flow-4a9f27c)
+#           has its wires destroyed too, and the router runs again. The error
+#           that the router raises carries only its code, so the pins are read
+#           from the router's log, which the step keeps for each attempt.
 #
 # The nets of the first session's cells carry stale or no parasitics in the
 # sessions after it (the SPEF predates them); their wires are short, and the
@@ -247,25 +249,39 @@ if { $step == "repair" || $step == "design" } {
     set attempts 0
     while { 1 } {
       incr attempts
-      if { ![catch { detailed_route {*}$route_args } message] } {
+      # The error that the router raises carries only its code (DRT-1231);
+      # the pins are named in its log, so the log is kept as well
+      utl::teeStringBegin
+      set failed [catch { detailed_route {*}$route_args } message]
+      set route_log [utl::teeStringEnd]
+      if { !$failed } {
         break
       }
       # DRT-1231: a pin without access point; its net's wires go too
-      if { $attempts >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if { $attempts >= 6 || [llength $pins] == 0 } {
         utl::error FLW 934 "hold_eco: detailed route failed after $attempts attempts: $message"
       }
-      set pin_name [string map {\\ {}} $pin_name]
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
-      if { $inst == "NULL" } {
-        utl::error FLW 935 "hold_eco: no instance for pin $pin_name of DRT-1231"
+      set freed 0
+      foreach {-> pin_name} $pins {
+        # the log names the instance as the database does, brackets escaped
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+        if { $inst == "NULL" } {
+          utl::error FLW 935 "hold_eco: no instance for pin $pin_name of DRT-1231"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
+        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+          utl::error FLW 935 "hold_eco: no net on pin $pin_name of DRT-1231"
+        }
+        set net [$iterm getNet]
+        set destroyed [destroy_wire $net]
+        incr freed $destroyed
+        puts "hold_eco: attempt $attempts stopped on $pin_name, net [$net getName] ([$net getITermCount] pins), [expr { $destroyed ? {its wires destroyed} : {already unrouted} }]"
       }
-      set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
-      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-        utl::error FLW 935 "hold_eco: no net on pin $pin_name of DRT-1231"
+      if { $freed == 0 } {
+        utl::error FLW 934 "hold_eco: detailed route failed on pins whose nets are already unrouted, attempt $attempts"
       }
-      puts "hold_eco: attempt $attempts stopped on $pin_name, net [[$iterm getNet] getName] unrouted too"
-      destroy_wire [$iterm getNet]
     }
     puts "hold_eco: routed after $attempts attempts"
   }
