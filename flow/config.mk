@@ -47,7 +47,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 export CORE_TARGET_UTILIZATION = 53
 export CORE_WIDTH_TO_HEIGHT = 1.5
-export CORE_MARGIN_UM = 2.16
+# Four rows between the core and the die edge, where only the pins lie. The
+# die is held at its area limit, so this margin sizes the core: 2.16 um gave
+# a start utilization of 55.0% in flow-4a9f27c, and 1.08 gives 54.0%.
+export CORE_MARGIN_UM = 1.08
 # The sign-off limit on die area, read from the locked limits
 export CRA_DIE_AREA_MAX_UM2 := $(shell python3 -c 'import sys, tomllib; print(next(g["max"] for g in tomllib.load(open(sys.argv[1], "rb"))["goal"] if g["figure"] == "die_area_um2"))' $(PROJECT_ROOT)/signoff/mebsuta_cra.limits.toml)
 export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
@@ -61,6 +64,11 @@ export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+# At the pin placer's default of two tracks, up to 50 decoder pins shared
+# 3 um of edge, and the port's hold buffers crowded the rows under them
+# (flow-4a9f27c: 313 cells in 5.5 by 8 um under port 5, where the router left
+# 159 of its 160 markers). Four tracks leave at most 16 pins in 3 um.
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
