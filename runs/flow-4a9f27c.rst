@@ -138,3 +138,7 @@ hold ECO's cells were listed for routing. The cause was not traced:
 whether a hold cell placed by the ECO's legalization covers that pin's
 access points is the first thing to read on this database. Sign-off has not
 run on it.
+
+The route ECO stage and the stages after it ran again at 51e49e4, whose
+router retry reads the pins of DRT-1231 from the router's log
+(``eco-51e49e4``).

@@ -548,3 +548,21 @@ decided something, is the file named in the first column.
      - 0
      - 160 router markers after the route stage
      - 16,623 (global route stage report)
+   * - ``eco-51e49e4`` (`record <eco-51e49e4.rst>`_)
+     - 51e49e4
+     - GDS and the whole sign-off (route ECO onwards in the build folder of ``flow-4a9f27c``); SIGNOFF FAIL, 24 checks pass
+     - +5.0 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, func and shift FF)
+     - 0
+     - 86 router markers after the hold ECO's router, 85 under decoder port 5
+     - 17,064 (sign-off)
+   * - ``floorplan-d949414`` (`record <floorplan-d949414.rst>`_)
+     - d949414
+     - route stage from an empty build folder (core margin 1.08 um, pins four tracks apart); start utilization 54.0%
+     - -126.7 (global route, after its hold passes)
+     - -72.1
+     - -86.8 (func FF, global route, before its pass; met after it)
+     - 0
+     - 108 router markers after the route stage, 106 under decoder port 4
+     - 16,190 (global route stage report)

@@ -10,8 +10,9 @@ and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
 with sign-off's timing group alone; ``flow-5d26c4e`` and ``flow-8d3f90c``
 reached global route, ``flow-76a2bf4`` detailed route, ``flow-9f169f1``
-global route and ``flow-4a9f27c`` (the repaired RTL) is under way (see the
-records).
+global route, ``flow-4a9f27c`` (the repaired RTL) the route ECO stage, and
+``eco-51e49e4`` is its route ECO stage onwards again with the whole
+sign-off (see the records).
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +346,36 @@ records).
    * - start utilization (own floorplan check)
      - 55.0% against 53 +/- 1.5 (``flow-4a9f27c``)
      - the repairs add cells, and the die is already at the
-       specification's limit
-     - none yet
-     - open
+       specification's limit, so the 2.16 um core margin left too small a
+       core
+     - a core margin of 1.08 um, where only the pins lie (d949414)
+     - ``floorplan-d949414`` and the CI trial of f8ae764: 54.0%; the
+       layout of record (``eco-51e49e4``) still has the old margin
    * - hold ECO's router stops on a pin without access point
      - 1 pin, u_port_0.entry[0].data[12] SE (``flow-4a9f27c``, DRT-1231)
-     - not traced; the ECO had placed 432 hold cells on the routed database
-     - none yet
+     - the router raises DRT-1231 with its code alone as the Tcl error, so
+       the step's retry, which looked for the pin in the error text, never
+       ran; the pin's register sits among 21 hold cells of earlier stages
+       with its scan-enable net still routed
+     - the step reads the pins from the router's own log, destroys their
+       nets' wires and routes again (51e49e4)
+     - ``eco-51e49e4``: routed after 2 attempts, the second with
+       ``scan_enable_net_0_215`` (25 pins) unrouted
+   * - router markers under one decoder port (routing, lvs)
+     - 160 after the route stage (``flow-4a9f27c``), 86 after the hold
+       ECO's router with 13 shorts in lvs (``eco-51e49e4``), all but one
+       or two in one window under decoder port 5
+     - up to 50 decoder pins in 3 um of edge, and under them 313 cells in
+       5.5 by 8 um (100 BUFx2, 68 HB4xp67, 71 scan flops)
+     - pins four tracks apart (d949414)
+     - open: the route stage of ``floorplan-d949414`` left 108 markers,
+       106 under decoder port 4, where 256 cells (staging logic, 12 clock
+       leaf buffers, 84 BUFx2) share 5.5 by 8 um
+   * - slew after the hold ECO (electrical)
+     - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
+       FF, 326.2 ps (``eco-51e49e4``)
+     - the slew step puts its buffer at the far load of a two-load net, so
+       the 100 um segment stays on its BUFx2; a clock branch net of the
+       host queue drives 12 leaf buffers over 100 um with one BUFx12
+     - none yet (a larger driver or a buffer halfway, by ECO)
      - open

@@ -9,80 +9,77 @@ macros, puts each command's chunks back in order with a reorder tracker and a
 It runs on a 1.0 GHz core clock with on-block 2:1 and 4:1 dividers, and is
 taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/final-76a2bf4.png)
+![Routed layout](runs/final-51e49e4.png)
 
-*Final database of run ``flow-76a2bf4`` (the flow's routing view): the
-eight chunk-buffer macros in one row of facing bank pairs; its route ECO's
-router ended with no marker (585 in ``route-6296e94``, whose picture is
-runs/final-6296e94.png).*
+*Final database of run ``eco-51e49e4``, the layout of the repaired RTL (the
+flow's routing view): the eight chunk-buffer macros in one row of facing
+bank pairs. Its hold ECO's router left 86 markers, 85 of them in the pin row
+under decoder port 5 (the white crosses at the bottom). The picture of
+``flow-76a2bf4``, whose route ECO's router ended with no marker, is
+runs/final-76a2bf4.png.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-commit 6296e94 (``route-6296e94``) unless a row names another run. The RTL
-changed after every layout here: 1cff38f repairs the progress timeout's age
-units, 3b3c9ba keeps the ring response through a datapath reset, and 4a9f27c
-gives the write arbiter two lanes and a tag term in the bank, so that every
-decoder port stays at line rate (run ``repairs-4a9f27c``, RTL simulation and
-trial synthesis). So every physical figure here is of earlier RTL, and the
-layout of the current RTL is open. Before these repairs, ``flow-9f169f1``
-reached detailed routing (6 router markers), and ``flow-76a2bf4`` took the
-tree stage of 76a2bf4 to GDS without sign-off; 6192251 changes the tree
-stage after the clock table of ``flow-76a2bf4``. Run
+``eco-51e49e4`` unless a row names another run. ``eco-51e49e4`` is the
+route ECO stage, the final stage, the whole sign-off and the project's own
+checks at commit 51e49e4 in the build folder of ``flow-4a9f27c``, the clean
+build of 4a9f27c, which holds the RTL repairs of the progress timeout's age
+units (1cff38f), the ring response through a datapath reset (3b3c9ba) and
+the decoder ports' line rate (4a9f27c); 51e49e4 changes only the hold ECO's
+router retry, so the earlier stages are ``flow-4a9f27c``'s (same stage
+hashes). The floorplan changed after it: d949414 sets a core margin of
+1.08 um and keeps pins four tracks apart, and ``floorplan-d949414`` took
+that commit from an empty build folder to global route (start utilization
+54.0%). No routed run of the current floorplan has finished yet. Run
 names are records in runs/. ``route-6296e94`` is the route stage onwards to
-GDS on the global route database of the tree-stage trial ``cts-144891f``
-(stage hashes up to global route equal to 6296e94's), with sign-off's timing
-group alone (``--only timing``, which is no sign-off) and the project's own
-checks; sign-off's function, logic and layout checks did not run on its
-database. ``eco-8811ea5`` is the route ECO stage, the final stage, the whole
-sign-off and the project's own checks at commit 8811ea5 in the build
-folder of ``flow-c1e7a7c``: 8811ea5 changes only those stages' inputs, so
-its earlier stages are ``flow-c1e7a7c``'s (same stage hashes).
-``flow-c1e7a7c`` is the flow of commit c1e7a7c in one build folder begun
-empty, through GDS, the whole sign-off and the project's own checks (its
-stages up to detailed route ran at 695ee68, whose stage hashes are the
-same). ``flow-f359a1d`` is the whole run before it, ``flow-f88f7a6`` and
-``flow-ba38c4d`` the ones before that; ``gatesim-2373bf0`` is sign-off's
-bench and gatesim checks on ``flow-ba38c4d``'s final netlist with the bench
-of 2373bf0. ``hold-cells`` holds the hold-cell trials, ``hold-eco-f359a1d``
+GDS on the global route database of the tree-stage trial ``cts-144891f``,
+with sign-off's timing group alone (``--only timing``, which is no
+sign-off); ``eco-8811ea5`` is the route ECO stage, the final stage, the
+whole sign-off and the project's own checks at commit 8811ea5 in the build
+folder of ``flow-c1e7a7c``. Both are of the RTL before the repairs, as are
+``flow-c1e7a7c`` (the flow of c1e7a7c in one build folder begun empty,
+through GDS and the whole sign-off), ``flow-f359a1d``, ``flow-f88f7a6`` and
+``flow-ba38c4d`` before it, and ``gatesim-2373bf0`` (sign-off's bench and
+gatesim checks on ``flow-ba38c4d``'s final netlist with the bench of
+2373bf0). ``hold-cells`` holds the hold-cell trials, ``hold-eco-f359a1d``
 the trial of the hold ECO, ``eco-trials-c1e7a7c`` the trials behind
-8811ea5 and ``cts-5de578c`` the tree-stage trials of the commits after it,
-which the next whole run will be the first to build. ``flow-5d26c4e`` is a
-clean build from an empty build folder whose route stage was stopped once
-its global route showed the setup cost of a tree change (its record says
-which); ``flow-8d3f90c`` is its tree stage and global route again at
-8d3f90c in the same build folder, and ``flow-76a2bf4`` its tree stage
-onwards again at 76a2bf4. ``flow-9f169f1`` is the flow of 9f169f1 from an
-empty build folder (stage hashes equal to HEAD's). "CI trial" is `make ci` on a clean clone with an empty home folder,
+8811ea5 and ``cts-5de578c`` the tree-stage trials of the commits after it.
+``flow-5d26c4e`` is a clean build whose route stage was stopped once its
+global route showed the setup cost of a tree change; ``flow-8d3f90c`` is
+its tree stage and global route again at 8d3f90c in the same build folder,
+and ``flow-76a2bf4`` its tree stage onwards again at 76a2bf4.
+``flow-9f169f1`` is the flow of 9f169f1 from an empty build folder, the
+last before the repairs. "CI trial" is `make ci` on a clean clone with an empty home folder,
 as `.ci/run` runs it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 1.0 ns | met: +5.3 ps at func SS, +162.0 at TT, +227.1 at FF, shift met; 5,931 SLVT swaps (-63.1 ps on 49 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
-| sustained throughput | 1000 permille on every workload seed, no refused decoder word at line rate | 1000 on each of workload seeds 1 to 30; no refused word in the line-rate run with ports in random phases and all in step, on 20 seeds at depth 2 and 12 at depths 3 and 4 (the parent of 4a9f27c refused words on 3 and 4 of 6 seeds at depth 2 and 5 and 6 of 6 at depth 4); seed 1 in sign-off's bench gave 1000 in `eco-8811ea5` | `repairs-4a9f27c` (own check, RTL) |
-| 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-8811ea5` |
-| release latency | 14 core cycles | 12 core cycles | `eco-8811ea5` |
-| testbench | every run passes | 15 of 15 runs; gate-level 22 of 22 on the final netlist | `eco-8811ea5` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial of 4a9f27c |
+| clk_core period, SS | 1.0 ns | met: +5.0 ps at func SS, +203.8 at TT, +277.3 at FF; shift met; 7,936 SLVT swaps in the route ECO (-4.0 ps on the flow's own routed parasitics) | `eco-51e49e4` |
+| sustained throughput | 1000 permille on every workload seed, no refused decoder word at line rate | 1000 on each of workload seeds 1 to 30; no refused word in the line-rate run with ports in random phases and all in step, on 20 seeds at depth 2 and 12 at depths 3 and 4 (the parent of 4a9f27c refused words on 3 and 4 of 6 seeds at depth 2 and 5 and 6 of 6 at depth 4); the same plan passes again in the own check of `eco-51e49e4` | `repairs-4a9f27c`, `eco-51e49e4` (own check, RTL) |
+| 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-51e49e4` |
+| release latency | 14 core cycles | 12 core cycles | `eco-51e49e4` |
+| testbench | every run passes | sign-off's bench 16 of 16 items, gate-level 24 of 24 on the final netlist | `eco-51e49e4` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial of f8ae764 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches | CI trial of 4a9f27c |
 | synthesized cells | the specification's Size section | 89,599 standard cells, 23,548 um2 | `flow-4a9f27c` |
-| die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit | `flow-ba38c4d` |
-| utilization at start | 53%, 3:2 outline | open: 55.0%, over 53 +/- 1.5 (54.0% before the repairs; the write arbiter's second lane and the timeout's age conversion add cells, and the outline is capped at the die limit) | `flow-4a9f27c` (floorplan) |
-| scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check of `flow-ba38c4d`, scan flush of `eco-8811ea5` |
-| SLVT share | at most 25% of cells | 5.16% of standard cells, 5,931 cells (own check) | `route-6296e94` |
-| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 604.7 ps at most at SS, port mean 480.1 | clock table of `route-6296e94` (routed, SPEF) |
-| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 481.7, clk_div4 566.8 ps at most at SS | the same |
-| skew in each domain | 80 ps at SS and FF | clk_core 166.0 ps (SS), 128.8 ps (FF); clk_div4 120.8 ps (SS), 89.6 ps (FF) | the same |
-| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 133.3 / 109.7 ps, clk_div4 to clk_core 116.4 ps (SS); the others within 80 ps | the same |
-| clock slew at TT | 60 ps | 27 of 20,827 clock pins over, worst 183.69 ps at `u_port_7.entry[1].data[39]`, a port-entry register on a branch net (moved to a leaf in f4a4e74); the others on leaves whose sinks lie on both sides of a bank macro (8d3f90c hands the far sinks to a leaf on their side, 76a2bf4 re-centres those leaves' buffers: 5 pins over, worst 61.8 ps, on the global route parasitics of `flow-76a2bf4`, and none on its routed SPEF in an own probe, not sign-off); no divider pin over (139.55 ps in `eco-8811ea5`); clk_core port skew 41.4 ps within 50 | `route-6296e94` (sign-off's timing group) |
-| hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2 ps), output hold met (shift FF -11.6 ps at 6 endpoints in `eco-8811ea5`) | `route-6296e94` (sign-off's timing group) |
-| signal slew | 320 ps at SS | met at every corner in both modes; capacitance met | `route-6296e94` (sign-off's timing group) |
-| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 0.94% on VSS | `eco-8811ea5` |
-| power, func at the workload | | 103.1 mW at TT (typical-only SRAM models, an estimate) | `eco-8811ea5` |
-| drc, lvs | pass | both pass (drc on the windows that sign-off draws) and the router left no marker in `eco-8811ea5`; the router left 585 markers in `route-6296e94`, whose layout checks did not run | `eco-8811ea5`, `route-6296e94` |
-| hand-off views | built from the final database, each read back | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC: every read-back check passes | `handoff-eco-8811ea5` |
-| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not signed off. Timing group of `route-6296e94`: slack, electrical, corners, parasitics, sdc, constrained and exceptions pass (slack on its stale pending row alone, removed since), clocks open (TT clock slew); its other checks did not run, and its router left 585 markers. Last whole sign-off, `eco-8811ea5`: 25 checks pass, slack and clocks open | `route-6296e94`, `eco-8811ea5` |
+| die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit; 47,878 um2 with the margin of d949414 | `eco-51e49e4`, `floorplan-d949414` |
+| utilization at start | 53%, 3:2 outline | 54.0% with the core margin of d949414 (CI trial of f8ae764 too); the layout of record has 55.0%, over 53 +/- 1.5, from its 2.16 um margin | `floorplan-d949414`, `eco-51e49e4` |
+| scan chains | 24, each in one domain, balanced | 24, lengths within one flop in each domain; every chain flushes in the shift simulation of the final netlist | floorplan check and scan flush of `eco-51e49e4` |
+| SLVT share | at most 25% of cells | 6.51% of standard cells (own check) | `eco-51e49e4` |
+| insertion delay, core sinks | at most 350 ps, port mean at least 310 ps | 696.0 ps at most at SS (macros 564.6), port mean 517.9 | clock table of `eco-51e49e4` (routed, SPEF) |
+| insertion delay, divided sinks | at most 420 ps, port mean at least 370 ps | clk_div2 518.5, clk_div4 581.6 ps at most at SS; port means 495.0 and 528.5 | the same |
+| skew in each domain | 80 ps at SS and FF | clk_core 224.4 ps (SS), 174.7 ps (FF), latest sink `u_host_queue.entries[1212]`; clk_div2 37.3/32.7, clk_div4 71.2/61.3, clk_ring 4.4/3.6 | the same |
+| skew on core-to-divided crossings | 80 ps at SS and FF | clk_core to clk_div2 212.7 / 160.7 ps, clk_div4 to clk_core 88.6 ps (SS); the others within 80 ps | the same |
+| clock slew at TT | 60 ps | 8 of 20,910 clock pins over, worst 65.2 ps at `u_core.u_packer.host_line[464]` (27 pins, worst 183.69 ps, in `route-6296e94`); clk_core port skew 50.9 ps against 50, 2 of 98 port registers over | `eco-51e49e4` |
+| hold | met at every corner | met in both modes at SS, TT and FF (func FF +1.2 ps, shift FF +1.2, shift SS +3.9), output hold met | `eco-51e49e4` |
+| signal slew | 320 ps at SS | missed at 5 pins at SS (worst 363.4 ps at `eco_slew49357/A`, a slew-step buffer at the far end of a 100 um net on a BUFx2) and at one clock leaf buffer at TT and FF (326.2 and 323.8 ps, `clkbuf_leaf_30_u_host_queue.gen_entry[5].entry_clock_split0/A`); capacitance met | `eco-51e49e4` |
+| static IR drop | 2% per rail (1% design target) | 1.10% on VDD, 1.23% on VSS | `eco-51e49e4` |
+| power, func at the workload | | 105.8 mW at TT (typical-only SRAM models, an estimate) | `eco-51e49e4` |
+| drc, lvs | pass | drc passes on the 98 windows that sign-off draws; lvs fails on 13 shorts; the hold ECO's router left 86 markers, 85 under decoder port 5 | `eco-51e49e4` |
+| hand-off views | built from the final database, each read back | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC: every read-back check passes (of the RTL before the repairs; not built from `eco-51e49e4`) | `handoff-eco-8811ea5` |
+| sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not signed off: SIGNOFF FAIL with 24 checks passed (slack among them: setup +5.0 ps and hold +1.2 ps at worst); lvs and electrical fail, routing and clocks are open (86 router markers; TT clock slew and clk_core port skew) | `eco-51e49e4` |
 
 ## Closed and open
 
@@ -104,63 +101,47 @@ timed in the flow's shift sessions and a slew step on the routed
 parasitics, closed the electrical check, output hold in both modes and
 shift hold at SS and TT; ``route-6296e94``, with the bypass delay ahead of
 the divided clock muxes (144891f), closed sign-off's slack check: setup and
-hold in both modes at SS, TT and FF. The integration notes use the clock
-table and figures of ``eco-8811ea5``; those of ``route-6296e94`` wait for a
-whole sign-off of a routed database without markers.
+hold in both modes at SS, TT and FF. ``eco-51e49e4``, the layout of the
+repaired RTL, passes the slack check again, and design, bench, gatesim,
+equiv, rtl, crossings, drc (on its drawn windows), ir, power and the scan
+flush and reset checks of its final netlist. The start utilization is met
+at d949414 (``floorplan-d949414``, CI trial of f8ae764), which no routed
+run has yet. The integration notes use the clock table and figures of
+``eco-8811ea5``; those of the repaired RTL wait for a whole sign-off of a
+routed database without markers.
 
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- routing: the router left 585 markers in ``route-6296e94`` (0 in
-  ``eco-8811ea5``), all but 15 in the pin rows of the decoder ports; with
-  the cure below, the router of ``flow-76a2bf4`` ended its route stage at
-  16 markers (1,022 in ``route-6296e94``, 4 in ``flow-c1e7a7c``), none in
-  the left window, and its route ECO's router at 0; sign-off's routing, drc
-  and lvs checks have not run on that database. Cause
-  (``flow-5d26c4e``): behind the bypass delay the clk_div4 port registers
-  in shift come about 40 ps after all registers' mean, from which the
-  tester's port delays count, and the general shift hold pass met the
-  decoder inputs' larger need with BUFx2; a second decoder pass with the
-  kit's hold buffer (c5142c7, 5d26c4e) took the hold cells in the two
-  windows from 778 and 669 to 530 and 533 (383 and 408 in
-  ``flow-c1e7a7c``); no routed run has it yet; drc and lvs did not run on
-  ``route-6296e94``'s database;
-- the clock tree: the clock table's 11 misses (the core tree is padded to
-  follow the divided trees, which the plan of the specification, tried in
-  eight attempts, did not bring under their targets without widening the
-  crossings); 27 clock pins over 60 ps at TT in ``route-6296e94``, worst 183.69 ps at a
-  port-entry register that the tree builder hangs on a branch net (the
-  move of f4a4e74, judged on global route parasitics in ``cts-f4a4e74``),
-  the rest on leaves whose sinks lie on both sides of a bank macro: a twin
-  buffer past the macro (4c2d762) cost 60 to 70 ps of clock arrival on the
-  branch above it and setup at SS (-172.1 ps after global route in
-  ``flow-5d26c4e``); 8d3f90c hands the far sinks to a leaf of their tree on
-  their side instead (setup at SS -126.1 ps after global route in
-  ``flow-8d3f90c``, whose 29 TT clock pins over 60 ps on global route
-  parasitics sit on leaves whose buffer stayed across the macro, which
-  76a2bf4 re-centres); with 76a2bf4, 5 pins over in one net on global
-  route parasitics, worst 61.8 ps, and setup at SS -98.9 ps after global
-  route (``flow-76a2bf4``; 1 pin, 84.3 ps, and -129.2 ps in
-  ``flow-9f169f1``); on the routed SPEF of ``flow-76a2bf4`` the own probe
-  finds no clock pin over 60 ps, but its clock table has clk_core skew
-  432.1 ps at SS (166.0 in ``route-6296e94``), because the handing of sinks
-  took clk_core's clock-gate branch and its register tree as one tree and
-  moved registers onto the earlier branch (runs/flow-76a2bf4.rst); 6192251
-  keeps the handing inside one tree (tree stage only: clk_core registers
-  within 496.4 to 569.4 ps at SS on placement parasitics, 268.6 to 559.6
-  in ``flow-8d3f90c``); the divider pins are
-  under the limit;
-- the layout and sign-off of the repaired RTL (1cff38f, 3b3c9ba, 4a9f27c):
-  its run ``flow-4a9f27c`` reached the route ECO stage (router 160 markers
-  after the route stage, in the pin row under decoder port 5; setup at SS
-  -4.0 ps after the stage's threshold swaps, 6.15% SLVT; hold met in the
-  flow's sessions), whose hold ECO's router stopped on a staging register's
-  scan-enable pin without an access point (DRT-1231), so it has no final
-  database; every other routed figure above is of earlier RTL; ``route-6296e94`` ran sign-off's timing group alone, and
-  ``eco-8811ea5``, the last whole sign-off, has setup and shift hold open;
-- the start utilization, 55.0% against 53 +/- 1.5 in ``flow-4a9f27c``: the
-  repairs add cells and the die is at the specification's limit (CI counts
-  the floorplan check as open while signoff/pending lists this item alone);
+- routing, and with it lvs: the hold ECO's router of ``eco-51e49e4`` left
+  86 markers, 85 of them at x 168 to 177 um, y 3 to 9 um under decoder
+  port 5, where its route stage had left 159 of 160; sign-off's lvs check
+  finds 13 shorts, and its drc check passes on the 98 windows that it
+  draws. An own probe counts 313 cells in 5.5 by 8 um there, 100 of them
+  BUFx2 and 68 of the kit's hold buffers. Spreading the pins (d949414) moved the window rather than
+  cured it: the route stage of ``floorplan-d949414`` left 108 markers, 106
+  under decoder port 4, where 256 cells (port staging logic, its clock
+  leaves and hold buffers) share 5.5 by 8 um. Earlier RTL routed clean
+  (``eco-8811ea5``: 0 markers; ``flow-76a2bf4``: 16 after the route stage
+  and 0 after its route ECO);
+- electrical: 5 pins over the 320 ps slew limit at SS in ``eco-51e49e4``,
+  worst 363.4 ps at a slew-step buffer that sits at the far end of a
+  100 um net driven by a BUFx2, and one clock leaf buffer at 336.7 ps whose
+  branch net drives 12 leaf buffers over 100 um; an ECO on the routed
+  database (a larger driver or a buffer halfway) would mend both and has
+  not run;
+- the clock tree: the clock table of ``eco-51e49e4`` has 9 misses, with
+  clk_core skew 224.4 ps at SS and 174.7 ps at FF (73.0 and 54.2 ps on
+  the placement estimate of the global route database), its latest sink
+  a host queue register on that long branch net, and clk_core to clk_div2
+  212.7 ps; insertion delays are over their 350 and 420 ps targets, as in
+  every run, because the core tree is padded to follow the divided trees
+  (eight tree attempts toward the plan, ``cts-d901fea`` to ``cts-a35eb14``,
+  and five leaf variants, ``tree-leaves``); sign-off's clocks check has 8
+  of 20,910 clock pins over 60 ps at TT (worst 65.2 ps) and clk_core port
+  skew 50.9 ps against 50;
+- the layout of the current floorplan (d949414): ``floorplan-d949414``
+  has reached the route stage only;
 - release 1.0, which waits for the end of closure.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
@@ -168,7 +149,7 @@ register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
 Clocks). Two mutants of the control group survive the bench in the CI
-trial of 4a9f27c (the command table's ready term in its word enable and the
+trial of f8ae764 (the command table's ready term in its word enable and the
 decoder port's header drop term), for which no test that the specification
 could justify is known. With
 the admission reserve a full buffer holds at most 54 open commands, so no
@@ -183,11 +164,14 @@ without parasitics (its slew step at FF leaves such nets alone since
 d5674de). The tree stage's changes since ``route-6296e94`` (the
 branch-register move, the leaf bound of 35 um, the handing of sinks across
 a macro, the second decoder hold pass) have been judged on tree-stage and
-global route databases only; no run has routed them. The route stage of ``route-6296e94`` took 145 minutes against 99 in
+global route databases, and ``eco-51e49e4`` is the first routed run
+with them (clk_core skew 224.4 ps at SS, above). The hold ECO's router in
+``eco-51e49e4`` spent about an hour of its last pass in one worker, and its
+route ECO stage took 137 minutes. The route stage of ``route-6296e94`` took 145 minutes against 99 in
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b, 2,374 s at dca6df5 and 1,928 s at b764951 beside flow runs, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b, 2,374 s at dca6df5, 1,928 s at b764951 and 2,517 s at f8ae764 beside flow runs, over its 20-minute aim.
 
 ## Using it
 
