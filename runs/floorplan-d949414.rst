@@ -6,7 +6,9 @@ global_route``: synthesis to 22:35, floorplan to 22:36, placement to 22:51,
 tree stage to 23:13, global route to 00:18, route stage 00:49 to 02:19
 (beside sign-off's run of ``eco-51e49e4``). The RTL and every setting but
 the two below are those of ``flow-4a9f27c``, so the two runs differ only in
-the floorplan. The route ECO and final stages have not run.
+the floorplan. Its route ECO stage started at 02:25; its threshold swaps
+are below, and the rest of that stage and the final stage had not finished
+when this record was written.
 
 Cause
 -----
@@ -69,6 +71,9 @@ Figures
    * - router's violations by pass, route stage
      - 64,552, 12,927, 10,344, 922, 313, 179, 160
      - 66,944, 12,355, 10,019, 836, 222, 137, 108
+   * - route ECO's threshold swaps, setup at SS on routed parasitics
+     - -110.6 ps before, -4.0 ps after 4 passes, 7,936 SLVT (6.15%)
+     - -154.7 ps before, +5.7 ps after 7 passes, 9,080 SLVT (7.45%)
    * - where the route stage's markers lie
      - 159 at x 171 to 174 um, y 4 to 10 um (decoder port 5)
      - 106 at x 132 to 150 um, y 0 to 12 um (decoder port 4)
