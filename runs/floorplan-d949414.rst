@@ -104,5 +104,13 @@ Noticed and left
   probe of the window x 144 to 149.5 um, y 4 to 12 um on the route stage's
   database counts 256 cells: 84 BUFx2, 75 scan flops, 40 OR-AND
   gates, 35 inverters and 12 BUFx12 clock buffers, with 45
-  decoder pins within 2 um. So the port's own staging logic and its clock
-  leaves crowd there as much as the hold cells; this is not yet cured.
+  decoder pins within 2 um. The staging registers there are not only port
+  4's: in x 132 to 150 um, y 0 to 12 um, by instance name, 24 cells
+  belong to port 4's entries and 138 to the entries of the other seven
+  ports, and the cells fill 171.0 of the 216 um2 before filler. The same
+  count for ``flow-4a9f27c`` at x 165 to 183 um (decoder port 5's
+  window) gives 10 cells of port 5's entries and 145 of the other ports'
+  (167.7 um2). So the placer gathers every port's staging registers into
+  one part of the south band, under whichever port's pins lie there, and
+  that, with their hold cells, is what crowds the window. This is not yet
+  cured.
