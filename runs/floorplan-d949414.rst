@@ -106,7 +106,7 @@ Noticed and left
   gates, 35 inverters and 12 BUFx12 clock buffers, with 45
   decoder pins within 2 um. The staging registers there are not only port
   4's: in x 132 to 150 um, y 0 to 12 um, by instance name, 24 cells
-  belong to port 4's entries and 138 to the entries of the other seven
+  belong to port 4's entries and 118 to the entries of the other seven
   ports, and the cells fill 171.0 of the 216 um2 before filler. The same
   count for ``flow-4a9f27c`` at x 165 to 183 um (decoder port 5's
   window) gives 10 cells of port 5's entries and 145 of the other ports'
