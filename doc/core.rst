@@ -230,8 +230,11 @@ entries and payload records in flight number fewer than four.
 
 The command table issues at most one operation a cycle. An admission comes
 from the command port and has priority. A completion comes from the packer's
-queue of ended commands and goes next. A timeout comes from the scanner, and
-one that loses is tried again at the tag's next visit.
+queue of ended commands and goes next. A timeout comes from the scanner. One
+that loses its cycle keeps the scanner at its tag, and completions wait while
+the scanner stays, so the timeout goes in the next cycle without an
+admission. Admissions never come in consecutive cycles, so a timeout waits
+two cycles at most.
 
 Packer
 ------
@@ -306,11 +309,22 @@ age covers any 32-bit limit. A waiting command's age grows by one at its
 visit in every ``2^s``-th round, and an admission or an accepted chunk sets it
 to 0. The first step can come in the very next cycle, so an age of ``n`` only
 tells that the command has waited more than ``n - 1`` units. The scanner
-therefore ends a command at a visit where its age has passed
-``ceil(limit / (64 * 2^s))``, not where it reaches it. A command that waits
-without a break is ended after between ``limit + 65`` and
-``limit + 2 * 64 * 2^s + 63`` cycles, which is at most 3.9% past a limit of
-8192 cycles or more, and 191 cycles past any limit below.
+therefore ends a command once its age has passed
+``ceil(limit / (64 * 2^s))``, not where it reaches it. It ends it at the visit
+whose step takes the age past that threshold, because the step itself counts
+a unit, or at any later visit where the age is past it. A command that waits
+without a break is ended after between ``limit + 1`` and
+``limit + 2 * 64 * 2^s - 1`` cycles, which is at most 3.1% past a limit of
+8192 cycles or more, and 127 cycles past any limit below.
+
+A timeout that loses its cycle to an admission or a completion keeps the
+scanner at the tag, and the scanner decides again in each following cycle
+until the timeout goes or the command no longer qualifies. The visit's step or
+conversion and the round count take effect in its first cycle only. Every
+later visit moves by the cycles the scanner stayed, so a command that waits
+meanwhile ends up to that much later. Such a stay lasts two cycles at most
+and happens only at a timeout, so admissions and completions in step with the
+scanner never put a timeout off from one visit to the next.
 
 The limit, ``s`` and the threshold are taken at the start of a scanner round,
 so that all ages are read in one unit, and in every cycle of a datapath reset,

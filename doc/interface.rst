@@ -387,18 +387,26 @@ to the free credits, and its tag enters the closing state.
 The block keeps ages in steps of ``64 * 2^s`` core cycles, where ``s`` is the
 position of the limit's highest set bit less 12, or 0 for a limit below 8192.
 A command that waits without a break ends after it has waited at least the
-limit ``L`` and at most ``L + 2 * 64 * 2^s + 64`` core cycles. With the default
-limit of 2^20 cycles (``s`` = 8) that is up to 32,832 cycles past the limit,
-and with any limit below 8192 up to 192.
+limit ``L`` and at most ``L + 2 * 64 * 2^s`` core cycles. With the default
+limit of 2^20 cycles (``s`` = 8) that is up to 32,768 cycles past the limit,
+and with any limit below 8192 up to 128.
+
+The block carries out one admission, completion or timeout per core cycle.
+A timeout that meets an admission or another command's completion waits one
+or two cycles, and the timeouts of all other waiting commands wait with it.
+Each timeout that meets one while a command waits, the command's own
+included, can therefore put the command's end up to two cycles past the bound
+above. Admissions and completions never put a timeout off in any other way,
+however many there are and whenever they come.
 
 A written limit applies within 20 ring cycles after the response to the write,
-and the earlier limit can still end a command until then. No command ends
-before it has waited the limit in force, whichever limits were written during
-its wait. A write that changes ``s`` while a command waits can delay that
-command's end by up to ``2 * 64 * 2^s`` cycles, with the larger of the two
-values of ``s``, past the later of the bound above and the time the new limit
-applies. Each such write during one wait adds its own delay, and a limit of 0
-counts as ``s`` = 0.
+plus the cycles that timeouts wait in that time, and the earlier limit can
+still end a command until then. No command ends before it has waited the limit
+in force, whichever limits were written during its wait. A write that changes
+``s`` while a command waits can delay that command's end by up to
+``2 * 64 * 2^s`` cycles, with the larger of the two values of ``s``, past the
+later of the bound above and the time the new limit applies. Each such write
+during one wait adds its own delay, and a limit of 0 counts as ``s`` = 0.
 
 A command that has payloads ready, or whose payload the packer holds, never
 ages, so a host that stalls for a long time never ends a command, and a slot is

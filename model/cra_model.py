@@ -26,6 +26,7 @@ OP_RESERVED = 3
 
 ID_VALUE = 0x4D435241
 TIMEOUT_DEFAULT = 0x00100000
+EXPIRY_WAIT = 2
 COUNTER_MAX = 0xFFFFFFFF
 
 COUNTERS = (
@@ -62,11 +63,14 @@ def timeout_unit(limit):
 def timeout_slack(limit):
     """Cycles past the limit by which the block may end a command that waits without a break.
 
-    The model ends it exactly at the limit. A write that changes the unit during
-    the wait can add twice the larger of the two units, counted from the later of
-    this bound and the time the new limit applies.
+    The model ends it exactly at the limit. The block's bound is two units, and
+    each timeout that meets an admission or a completion while the command waits,
+    its own included, adds up to EXPIRY_WAIT cycles. The figure here allows for
+    the command's own. A write that changes the unit during the wait can add
+    twice the larger of the two units, counted from the later of this bound and
+    the time the new limit applies.
     """
-    return 2 * timeout_unit(limit) + TAGS
+    return 2 * timeout_unit(limit) + EXPIRY_WAIT
 
 
 def _check_range(name, value, low, high):

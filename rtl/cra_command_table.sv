@@ -3,7 +3,8 @@
 // its reserved pair, so the transfer admits it. The admission, the end of a command by the
 // timeout and the reading of a completion are operations that go through the tracker's
 // selection stage, which owns the context macro port in the cycle after. A scanner visits
-// one tag a cycle and ages commands that wait for a chunk in units that follow the limit,
+// one tag a cycle and ages commands that wait for a chunk in units that follow the limit.
+// It stays at a tag whose expiry meets an admission or a completion until the expiry goes,
 // and completions are built in the order in which the packer hands over the ended commands.
 module cra_command_table
     import cra_pkg::*;
@@ -206,8 +207,10 @@ module cra_command_table
     // to a new unit at its visit in that round and no age is read in the wrong unit. It is
     // also taken throughout a reset, which holds the scanner at tag 0, so that no command
     // after the reset meets a limit from before it or from power-up.
+    logic scan_hold;
+
     always_ff @(posedge clk_core) begin
-        if (reset_core || (scan_tag == 6'd63)) begin
+        if (reset_core || ((scan_tag == 6'd63) && !scan_hold)) begin
             threshold <= 8'(limit >> (6 + shift)) + {7'b0, |(limit & unit_mask)};
             enabled <= (limit != 32'd0);
             unit_shift <= shift;
@@ -223,30 +226,40 @@ module cra_command_table
     logic        visit_live;
     logic [7:0]  visit_age;
     logic        waiting;
+    logic        visit_step;
+    logic [7:0]  expire_bound;
     logic        complete_request;
     logic        expire_request;
     logic        expire_issue;
+    logic        scan_stay;
     logic [2:0]  completion_credits;
 
     always_comb begin
         tick = ((32'(round) & ((32'd1 << unit_shift) - 32'd1)) == 32'd0);
+        visit_step = tick && !scan_hold;
         visit_live = command_live[scan_tag];
         visit_age = age[scan_tag];
         waiting = visit_live
                 && !command_ended[scan_tag]
                 && !command_ready[scan_tag]
                 && !scan_busy;
-        complete_request = end_valid && (completion_credits != 3'd0);
-        // An age can step one cycle after it was set to 0, so a command ends only once its
-        // age has passed the rounded-up limit, and not while its age is being converted.
+        // A completion waits while the scanner stays at a tag. Admissions never come in
+        // consecutive cycles, so an expiry that lost its cycle goes within two.
+        complete_request = end_valid && (completion_credits != 3'd0) && !scan_hold;
+        // An age can step one cycle after it was set to 0, so a command ends once its age
+        // has passed the rounded-up limit. The visit whose step takes the age past it counts,
+        // so the command ends there or at any later visit, but not while its age is being
+        // converted.
+        expire_bound = visit_step ? threshold - 8'd1 : threshold;
         expire_request = enabled
                        && waiting
                        && end_room
                        && !rescale
-                       && (visit_age > threshold)
+                       && (visit_age > expire_bound)
                        && !(accept_valid && (accept_tag == scan_tag));
         end_take = complete_request && !admit_request;
         expire_issue = expire_request && !admit_request && !complete_request;
+        scan_stay = expire_request && !expire_issue;
     end
 
     // operation pipeline: issue, apply, completion build
@@ -367,8 +380,8 @@ module cra_command_table
     always_comb begin
         releasing = '0;
         releasing[completion_entry[5:0]] = completion_push;
-        age_step = waiting && tick && (visit_age != 8'hff);
-        age_write = age_step || rescale;
+        age_step = waiting && visit_step && (visit_age != 8'hff);
+        age_write = age_step || (rescale && !scan_hold);
         age_next = rescale ? age_rescaled : visit_age + 8'd1;
     end
 
@@ -400,6 +413,7 @@ module cra_command_table
             command_open <= '0;
             command_dead <= '0;
             scan_tag <= '0;
+            scan_hold <= 1'b0;
             round <= '0;
             open_commands <= '0;
             count_timeout <= 1'b0;
@@ -420,8 +434,11 @@ module cra_command_table
                     end
                 end
             end
-            scan_tag <= scan_tag + 6'd1;
-            if (scan_tag == 6'd63) begin
+            // The scanner stays at a tag whose expiry lost the cycle, and the visit's step,
+            // conversion and round count take effect in its first cycle there only.
+            scan_tag <= scan_stay ? scan_tag : scan_tag + 6'd1;
+            scan_hold <= scan_stay;
+            if ((scan_tag == 6'd63) && !scan_hold) begin
                 round <= round + 19'd1;
             end
             open_commands <= open_commands + {6'b0, admit_valid} - {6'b0, completion_push};

@@ -14,7 +14,9 @@ module mebsuta_cra_tb
   localparam int ADMIT_MARGIN = 16;
   localparam int ADMIT_LIMIT = 64;
   localparam int RING_RESPONSE_LIMIT = 400;
-  localparam int SCAN_ROUND = 64;
+  // An expiry that meets an admission or a completion waits up to two cycles, and the
+  // scanner waits with it, so each such expiry can delay every command waiting meanwhile.
+  localparam int EXPIRY_WAIT = 2;
   // the admission's cycles before an age starts, and a timeout's way to the completion port
   localparam int COMPLETION_AFTER_END = 32;
   localparam logic [3:0] NODE_ID = 4'd9;
@@ -249,6 +251,8 @@ module mebsuta_cra_tb
     logic [31:0] written;
   } limit_change_t;
   limit_change_t limit_changes[$];
+  // cycles at which timeout completions were offered
+  longint timeout_offers[$];
 
   function automatic void count(counter_t which);
     expected_count[which]++;
@@ -769,10 +773,21 @@ module mebsuta_cra_tb
     return longint'(64) << (highest > 12 ? highest - 12 : 0);
   endfunction
 
+  // Expiries that may have held the scanner while a command waited from low until its
+  // completion was offered at high: its own, and one for each other timeout offered in
+  // between. The bench cannot see which of them met an admission or a completion, so it
+  // counts them all.
+  function automatic int expiries_between(longint low, longint high);
+    int count;
+    count = 1;
+    foreach (timeout_offers[n]) if (timeout_offers[n] > low && timeout_offers[n] < high) count++;
+    return count;
+  endfunction
+
   // A command that waits from low on ends no earlier than the limit in force, and no later
-  // than two age units and a scanner round past the limit, counted from high. A write that
-  // changes the unit during the wait can add two of the larger units, counted from when the
-  // new limit applies, and until then either limit may be in force.
+  // than two age units and the expiries' waits past the limit, counted from high. A write
+  // that changes the unit during the wait can add two of the larger units, counted from when
+  // the new limit applies, and until then either limit may be in force.
   function automatic void check_timeout_end(Command command, longint low, longint high);
     longint least;
     longint latest;
@@ -780,7 +795,8 @@ module mebsuta_cra_tb
     longint larger;
     longint applied;
     least = longint'(timeout_limit);
-    latest = high + longint'(timeout_limit) + 2 * timeout_unit(timeout_limit) + SCAN_ROUND;
+    latest = high + longint'(timeout_limit) + 2 * timeout_unit(timeout_limit)
+             + EXPIRY_WAIT * expiries_between(low, cycle);
     delay = 0;
     foreach (limit_changes[n]) begin
       applied = limit_changes[n].applied < 0 ? cycle : limit_changes[n].applied;
@@ -856,6 +872,7 @@ module mebsuta_cra_tb
         if (command.last_beat_cycle > high) high = command.last_beat_cycle;
         check_timeout_end(command, low, high);
       end
+      timeout_offers.push_back(cycle);
       count(COUNT_TIMEOUTS);
     end
 

@@ -775,6 +775,167 @@
     set_timeout(TIMEOUT_DEFAULT);
   endtask
 
+  // Cycles from a timed-out command's transfer to its completion offer beyond the wait
+  // itself: the cycle before its admission sets the age to 0, and the expiry's way to the
+  // completion port (7 to 11 cycles with nothing else queued).
+  localparam int TIMEOUT_OFFER_LATENCY = 12;
+
+  // The latest offer of a timeout for a command that waited without a break from its
+  // transfer, with the waits of the expiries offered meanwhile and the given cycles for
+  // lines and completions queued ahead of it.
+  function automatic longint timeout_offer_bound(Command command, int queued);
+    return command.accept_cycle + longint'(timeout_limit) + 2 * timeout_unit(timeout_limit)
+           + EXPIRY_WAIT * expiries_between(command.accept_cycle, command.end_cycle)
+           + TIMEOUT_OFFER_LATENCY + queued;
+  endfunction
+
+  // Expiries against a stream of admissions and completions in step with the scanner. Four
+  // one-chunk commands on tags 0, 16, 32 and 48 get no chunk under a limit of 200 cycles,
+  // while a one-chunk command on another tag is presented every 64 cycles, at one phase of
+  // the scanner round, and gets its chunk at once. The stream lasts well past the waiting
+  // commands' bound. Each try moves that phase by a cycle, so over 16 tries the stream's
+  // transfers meet each waiting tag's visit at every phase of a scanner that keeps its
+  // phase. A scanner that waits for an expiry moves with the sweep, so every try then meets
+  // one. A timeout's completion also waits for the lines of a stream command queued before
+  // it, 16 cycles at most.
+  task automatic timeout_stream();
+    localparam int LIMIT = 200;
+    localparam int STREAM = 10;
+    localparam int STREAM_LINES = 16;
+    Command waiting[4];
+    Command stream[STREAM];
+    longint start;
+    longint waited;
+    longint bound;
+    longint worst;
+    longint worst_bound;
+    int worst_phase;
+    int errors_before;
+    watchdog_cycles = cycle + 20000;
+    errors_before = errors;
+    worst = 0;
+    worst_bound = 0;
+    worst_phase = 0;
+    set_timeout(LIMIT);
+    for (int phase = 0; phase < 16; phase++) begin
+      align_to_scan_round();
+      start = cycle;
+      for (int n = 0; n < 4; n++) begin
+        waiting[n] = new_command(16 * n, 1, 0, 512);
+        waiting[n].may_time_out = 1;
+        submit(waiting[n]);
+      end
+      for (int k = 0; k < STREAM; k++) begin
+        stream[k] = new_command(1 + k, 1, 0, 512);
+        stream[k].not_before = start + 64 * (k + 1) + phase;
+        submit(stream[k]);
+        deliver(stream[k]);
+      end
+      for (int n = 0; n < 4; n++) begin
+        wait_ended(waiting[n], 2000);
+        waited = waiting[n].end_cycle - waiting[n].accept_cycle;
+        bound = timeout_offer_bound(waiting[n], STREAM_LINES) - waiting[n].accept_cycle;
+        if (waiting[n].end_status != 1)
+          fail($sformatf("timeout stream phase %0d: %s ended with status %0d", phase, waiting[n].name(),
+                         waiting[n].end_status));
+        else if (waited < LIMIT || waited > bound)
+          fail($sformatf("timeout stream phase %0d: %s timed out %0d cycles after its transfer, not %0d to %0d",
+                         phase, waiting[n].name(), waited, LIMIT, bound));
+        if (waited > worst) begin
+          worst = waited;
+          worst_bound = bound;
+          worst_phase = phase;
+        end
+      end
+      for (int k = 0; k < STREAM; k++) wait_ended(stream[k], 2000);
+      for (int n = 0; n < 4; n++) pool.push_back(late_chunk(waiting[n], 0));
+      wait_ports_idle(1000);
+    end
+    set_timeout(TIMEOUT_DEFAULT);
+    note($sformatf("timeout stream: latest timeout %0d cycles after its transfer (phase %0d, bound %0d)%s",
+                   worst, worst_phase, worst_bound, errors == errors_before ? "" : ", failed"));
+  endtask
+
+  // One-chunk commands that get no chunk, admitted one at a time at random phases of the
+  // age unit with nothing else running: sixteen in turn for limits of 100 and 200 cycles,
+  // one in each four-cycle part of the scanner round, and for 20,000 cycles (a unit of 256)
+  // eight that wait together, one in each 32-cycle part of the unit. Each ends between the
+  // limit and its bound.
+  task automatic timeout_phases();
+    localparam int TRIES = 16;
+    localparam int LONG_TRIES = 8;
+    int limits[2] = '{100, 200};
+    Command command;
+    Command waiting[LONG_TRIES];
+    longint waited;
+    longint bound;
+    longint least;
+    longint most;
+    longint most_bound;
+    int errors_before;
+    watchdog_cycles = cycle + 60000;
+    errors_before = errors;
+    foreach (limits[l]) begin
+      set_timeout(32'(limits[l]));
+      least = -1;
+      most = 0;
+      most_bound = 0;
+      for (int attempt = 0; attempt < TRIES; attempt++) begin
+        align_to_scan_round();
+        command = new_command(0, 1, 0, 512);
+        command.may_time_out = 1;
+        command.not_before = cycle + 4 * attempt + random_below(4);
+        submit(command);
+        wait_ended(command, limits[l] + 1000);
+        waited = command.end_cycle - command.accept_cycle;
+        bound = timeout_offer_bound(command, 0) - command.accept_cycle;
+        if (waited < limits[l] || waited > bound)
+          fail($sformatf("timeout phases: %s timed out %0d cycles after its transfer under a limit of %0d, not %0d to %0d",
+                         command.name(), waited, limits[l], limits[l], bound));
+        if (least < 0 || waited < least) least = waited;
+        if (waited > most) begin
+          most = waited;
+          most_bound = bound;
+        end
+        send(0, late_chunk(command, 0));
+        wait_ports_idle(500);
+      end
+      note($sformatf("timeout phases: limit %0d, timeouts %0d to %0d cycles after the transfer (bound %0d)",
+                     limits[l], least, most, most_bound));
+    end
+
+    set_timeout(20000);
+    align_to_scan_round();
+    for (int n = 0; n < LONG_TRIES; n++) begin
+      waiting[n] = new_command(n, 1, 0, 512);
+      waiting[n].may_time_out = 1;
+      waiting[n].not_before = cycle + 32 * n + random_below(32);
+      submit(waiting[n]);
+    end
+    least = -1;
+    most = 0;
+    most_bound = 0;
+    for (int n = 0; n < LONG_TRIES; n++) begin
+      wait_ended(waiting[n], 21000);
+      waited = waiting[n].end_cycle - waiting[n].accept_cycle;
+      bound = timeout_offer_bound(waiting[n], 0) - waiting[n].accept_cycle;
+      if (waited < 20000 || waited > bound)
+        fail($sformatf("timeout phases: %s timed out %0d cycles after its transfer under a limit of 20000, not 20000 to %0d",
+                       waiting[n].name(), waited, bound));
+      if (least < 0 || waited < least) least = waited;
+      if (waited > most) begin
+        most = waited;
+        most_bound = bound;
+      end
+    end
+    note($sformatf("timeout phases: limit 20000, timeouts %0d to %0d cycles after the transfer (bound %0d)",
+                   least, most, most_bound));
+    for (int n = 0; n < LONG_TRIES; n++) pool.push_back(late_chunk(waiting[n], 0));
+    wait_ports_idle(1000);
+    set_timeout(TIMEOUT_DEFAULT);
+    if (errors != errors_before) note("timeout phases: failed");
+  endtask
+
   task automatic test_timeout();
     Command missing[16];
     Command waiting;
@@ -1022,6 +1183,8 @@
     set_timeout(TIMEOUT_DEFAULT);
     orphan_in_every_slot();
     limit_units();
+    timeout_stream();
+    timeout_phases();
 
     check_counters(0);
     check_status(64, 64, 0);
@@ -1507,9 +1670,10 @@
   endfunction
 
   // The timeout scanner visits one tag a core cycle, in a round of 64 counted from the end
-  // of reset. A try that starts on a multiple of 64 core cycles therefore meets the scanner
-  // at the same phase as every other try of its sweep, and a tag one higher is visited one
-  // core cycle later against the clk_div4 edges.
+  // of reset, and stays at a tag only while a timeout there waits for an admission or a
+  // completion. A try that starts on a multiple of 64 core cycles therefore meets the scanner
+  // at the same phase as every other try of its sweep when no timeout waits in between, and
+  // a tag one higher is visited one core cycle later against the clk_div4 edges.
   task automatic align_to_scan_round();
     do @(tick_done); while (cycle % 64 != 0);
   endtask
@@ -1715,9 +1879,9 @@
     if (command.end_status != 1 || command.end_bytes != 448 || command.payload_ends.size() != 1)
       fail($sformatf("murphi any_order A: status %0d, %0d bytes, %0d payloads", command.end_status,
                      command.end_bytes, command.payload_ends.size()));
-    if (waited < 2048 || waited > 2048 + 2 * 64 + SCAN_ROUND + COMPLETION_AFTER_END)
+    if (waited < 2048 || waited > 2048 + 2 * 64 + EXPIRY_WAIT + COMPLETION_AFTER_END)
       fail($sformatf("murphi any_order A: timed out %0d cycles after chunk 0 got its slot, not 2048 to %0d", waited,
-                     2048 + 2 * 64 + SCAN_ROUND + COMPLETION_AFTER_END));
+                     2048 + 2 * 64 + EXPIRY_WAIT + COMPLETION_AFTER_END));
     if (!held.held) fail("murphi any_order A: chunk 8 was not held on port 0");
     wait_ports_idle(1000);
     check_status(64, 64, 0);
@@ -1803,13 +1967,13 @@
 
   // chunk_done in the cycle the timeout ends its command
   // Chunk 1's header is accepted at one phase of the scan round in every try, and the
-  // command ends at the scanner's sixth visit after it, 321 to 384 cycles later. Its last
+  // command ends at the scanner's fifth visit after it, 257 to 320 cycles later. Its last
   // word is held one clk_div4 cycle longer in each try, so over 18 steps its chunk_done
   // moves in steps of four across that window, and tags 3 to 6 move the visit by one core
   // cycle each. A trace of the RTL as built has the chunk_done of tag 5, step 8, in the
   // cycle of the timeout operation.
   task automatic murphi_timeout_done();
-    localparam int HOLD_BASE = 192;
+    localparam int HOLD_BASE = 128;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;
@@ -1856,7 +2020,7 @@
 
   // header checked while its command's timeout is carried out
   // The one-chunk command ages from its admission, at one phase of the scan round in every
-  // try, and ends at the scanner's sixth visit, 321 to 384 cycles later. Its chunk starts
+  // try, and ends at the scanner's fifth visit, 257 to 320 cycles later. Its chunk starts
   // one clk_div4 cycle later in each try, so over 18 steps the header reaches the check
   // stage at every fourth cycle of that window, and tags 4 to 7 move the visit by one core
   // cycle each. The check stage holds a header for the three cycles from the timeout's
@@ -1865,7 +2029,7 @@
   // was either taken as the command ended and freed as an orphan, or held and dropped as
   // late, and the counter tells which.
   task automatic murphi_timeout_hold();
-    localparam int START_BASE = 316;
+    localparam int START_BASE = 252;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;
@@ -1924,7 +2088,7 @@
   // timeout right after a payload's last beat is issued
   // Chunk 0's last word is held one clk_div4 cycle longer in each try, so over 18 steps the
   // payload's last beat is issued at every fourth cycle of the window in which the
-  // scanner's sixth visit after chunk 0's header can end the command, and tags 2 to 5 move
+  // scanner's fifth visit after chunk 0's header can end the command, and tags 2 to 5 move
   // the visit by one core cycle each. A visit one to three cycles after that beat ends the
   // command while its last lines are still in the packer's read pipeline (tag 2, step 12,
   // fails on the RTL before the scanner counted those lines). The host takes
@@ -1932,7 +2096,7 @@
   // cycles, so a completion that counts only the lines pushed before the timeout is
   // offered while the last lines still wait.
   task automatic murphi_timeout_lines();
-    localparam int HOLD_BASE = 172;
+    localparam int HOLD_BASE = 108;
     localparam int STEPS = 18;
     Command command;
     ChunkJob job;

@@ -625,9 +625,9 @@ def test_default_timeout():
 def test_timeout_slack_follows_the_limit():
     assert [timeout_unit(limit) for limit in (0, 1, 8191, 8192, 16384, TIMEOUT_DEFAULT)] == \
         [64, 64, 64, 128, 256, 16384]
-    assert timeout_slack(2000) == 192
-    assert timeout_slack(TIMEOUT_DEFAULT) == 32832
-    assert timeout_slack(0xFFFFFFFF) == 2 * (64 << 19) + 64
+    assert timeout_slack(2000) == 130
+    assert timeout_slack(TIMEOUT_DEFAULT) == 32770
+    assert timeout_slack(0xFFFFFFFF) == 2 * (64 << 19) + 2
 
 
 def test_limit_written_during_a_wait():

@@ -980,8 +980,8 @@ module cra_core_tb;
                 wait_state(serial, STATE_OPEN, 200);
                 send_header(serial, tag, 0, 1000000);
                 start = now;
-                // with a limit of four age units the command ends at the visit that sees five
-                while (!chunk_accepted[serial][0] || (dut.u_commands.age[tag] != 8'd5)) begin
+                // with a limit of four age units the command ends at the visit whose step takes its age to five
+                while (!chunk_accepted[serial][0] || (dut.u_commands.age[tag] != 8'd4)) begin
                     cycles(1);
                     if (now - start > 1000) begin
                         fail("command did not age past the limit");
