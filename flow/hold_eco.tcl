@@ -19,10 +19,14 @@
 #           repair_design can't serve here: with the SPEF read it has no
 #           estimated parasitics and times with wire load models (EST-0027),
 #           and in the trial on that database it left net18311 as it was.
-#           So each net with an input pin over CRA_DESIGN_ECO_SLEW_PS on the
-#           routed parasitics is split: a buffer at the middle of the half of
-#           its loads that lies farther from the driver takes that half (a
-#           net with one load gets the buffer halfway). Otherwise as repair.
+#           So each signal net with an input pin over CRA_DESIGN_ECO_SLEW_PS
+#           on the routed parasitics is split: a buffer halfway between the
+#           driver and the middle of the farther half of its loads takes that
+#           half. At the middle of that half itself, the buffer of net17313
+#           in eco-51e49e4 (a BUFx2 with two loads 100 um away) sat at a load
+#           and left the whole wire on the BUFx2 (363.4 ps at SS). A clock net
+#           over the aim gets its buffer's next larger size instead, which
+#           leaves the tree's shape as it is. Otherwise as repair.
 #   repair  one mode (CRA_MODE) at one corner (one_corner.sh): hold repair with
 #           the buffers that the don't-use list leaves (not the hold buffer
 #           HB4xp67, whose delay costs setup at SS; config.mk, CRA_HOLD_CELLS),
@@ -80,6 +84,7 @@ proc eco_listed_nets { path } {
 # sign-off's extraction.
 proc eco_split_slow_nets { report aim_ps listed } {
   set slow [dict create]
+  set clocked [dict create]
   set stale 0
   foreach pin [get_pins -hierarchical *] {
     if { [get_property $pin direction] != "input" } {
@@ -89,6 +94,9 @@ proc eco_split_slow_nets { report aim_ps listed } {
     if { [string is double -strict $slew] && [sta::time_ui_sta $slew] * 1e12 > $aim_ps } {
       set net [get_nets -of_objects $pin]
       if { [llength $net] == 1 && ![[sta::sta_to_db_net $net] isSpecial] \
+             && [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+        dict set clocked [get_full_name $net] 1
+      } elseif { [llength $net] == 1 && ![[sta::sta_to_db_net $net] isSpecial] \
              && [[sta::sta_to_db_net $net] getSigType] == "SIGNAL" } {
         set name [get_full_name $net]
         if { [dict exists $listed [[sta::sta_to_db_net $net] getName]] } {
@@ -122,22 +130,39 @@ proc eco_split_slow_nets { report aim_ps listed } {
       lappend ranked [list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y $load]
     }
     set ranked [lsort -real -index 0 $ranked]
-    if { [llength $ranked] == 1 } {
-      lassign [lindex $ranked 0] distance x y
-      set far $ranked
-      set x [expr { ($x + $driver_x) / 2.0 }]
-      set y [expr { ($y + $driver_y) / 2.0 }]
-    } else {
-      set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
-      set x [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 1 }]] / double([llength $far]) }]
-      set y [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 2 }]] / double([llength $far]) }]
-    }
+    set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
+    set x [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 1 }]] / double([llength $far]) }]
+    set y [expr { [tcl::mathop::+ {*}[lmap r $far { lindex $r 2 }]] / double([llength $far]) }]
+    set x [expr { ($x + $driver_x) / 2.0 }]
+    set y [expr { ($y + $driver_y) / 2.0 }]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins [lmap r $far { lindex $r 3 }] \
       -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name eco_slew -net_name eco_slew_net
     puts $report [format "hold_eco design: %s (%d loads) split, %d far loads on a buffer at (%.1f, %.1f) um" \
       $name [llength $ranked] [llength $far] [expr { $x / $dbu }] [expr { $y / $dbu }]]
   }
   puts $report "hold_eco design: [expr { [dict size $slow] - $stale }] nets over $aim_ps ps split, $stale split earlier left"
+
+  # clock nets: a larger buffer
+  set larger [dict create BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+  set resized {}
+  dict for { name unused } $clocked {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts $report "hold_eco design: clock net $name has no driving pin, left as it is"
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $larger $master] } {
+      puts $report "hold_eco design: clock net $name is driven by $master, which has no larger size here: left as it is"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    $inst setPlacementStatus PLACED
+    lappend resized [$inst getName]
+    puts $report "hold_eco design: clock net $name, [$inst getName] from $master to [dict get $larger $master]"
+  }
+  return $resized
 }
 
 if { $step == "repair" || $step == "design" } {
@@ -147,7 +172,8 @@ if { $step == "repair" || $step == "design" } {
   }
 
   set block [ord::get_db_block]
-  # cells that were there: 0 placed (locked for the legalizer), 1 as they were
+  # cells that were there: 0 placed (locked for the legalizer), 1 as they
+  # were, 2 resized (legalized and routed again like a new cell)
   set before {}
   set locked 0
   foreach inst [$block getInsts] {
@@ -173,7 +199,9 @@ if { $step == "repair" || $step == "design" } {
   if { $step == "design" } {
     puts $report [format "hold_eco design before: %d slew, %d capacitance violations" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    eco_split_slow_nets $report $::env(CRA_DESIGN_ECO_SLEW_PS) [eco_listed_nets $nets_file]
+    foreach name [eco_split_slow_nets $report $::env(CRA_DESIGN_ECO_SLEW_PS) [eco_listed_nets $nets_file]] {
+      dict set before $name 2
+    }
   } else {
     repair_timing_helper -hold -max_buffer_percent 10
   }
@@ -185,12 +213,14 @@ if { $step == "repair" || $step == "design" } {
   set stream [open $nets_file a]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] } {
+    if { [dict exists $before $name] && [dict get $before $name] != 2 } {
       if { [dict get $before $name] == 0 } {
         $inst setPlacementStatus PLACED
       }
     } else {
-      incr added
+      if { ![dict exists $before $name] } {
+        incr added
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net != "NULL" && ![$net isSpecial] } {
