@@ -514,15 +514,21 @@ module mebsuta_cra_tb
   endfunction
 
   // a header at b + 8 or beyond is held until the span reaches it
-  // The packer runs at most one host queue, one chunk, ahead of the host port, so
-  // the block's base is at most one above the bench's.
+  // A chunk counts as sent once the packer has issued the read of its last beat,
+  // and the packer issues at most 575 bytes of a command beyond those the host
+  // has taken: eight lines in the host queue and less than a line that it is
+  // still building. The block's base is therefore at most (sent + 575) / 512.
+  localparam int PACKER_LEAD = 9 * LINE_BYTES - 1;
+
   function automatic void span_check(int port, ChunkJob job);
     Command command;
+    int span_end;
     command = job.command;
     if (open_command[job.tag] != command || command.ended) return;
-    if (int'(job.index) >= command.base() + 1 + SPAN)
+    span_end = (command.sent + PACKER_LEAD) / CHUNK_BYTES + SPAN;
+    if (int'(job.index) >= span_end)
       fail($sformatf("port %0d: %s given a slot while %0d bytes of its command had reached the host, so its span ends below chunk %0d",
-                     port, job.name(), command.sent, command.base() + 1 + SPAN));
+                     port, job.name(), command.sent, span_end));
   endfunction
 
   // why a port may hold a header: beyond the span, or in it with the pool empty
