@@ -38,7 +38,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=line_rate +phases=aligned +seed=2",
+      "+test=line_rate +phases=aligned +tags=even +seed=1",
       "+test=alignment",
       "+test=errors",
       "+test=timeout",

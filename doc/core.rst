@@ -146,8 +146,9 @@ against the tag's state. The outcome is decided in this order:
 A held chunk gets no acknowledge, and its port is checked again when its turn
 comes round. An accepted chunk takes the lowest free slot, which leaves the
 free vector at the next edge, and the tracker writes the slot's tag, index
-bits and state one edge later. ``hdr_ack``, ``hdr_accept`` and ``hdr_slot``
-are set with the free vector and held until the port's request falls.
+bits, bank flip and state one edge later. ``hdr_ack``, ``hdr_accept`` and
+``hdr_slot`` are set with the free vector and held until the port's request
+falls.
 
 The repeat on a command whose payloads are all scheduled covers a 64-chunk
 command, whose 6-bit base wraps to 0 when its last chunk is sent. Without it
@@ -217,11 +218,11 @@ goes through it.
    the operation are registered.
 #. Operate. The grant is encoded and muxes out the command's state. For a
    payload, every slot's tag and index bits are compared with the payload's
-   one or two chunks and the matches are encoded into ``slot0`` and
-   ``slot1``, the command's next payload is written back, and the macro is
-   read. An admission writes the macro and sets up the state in all four
-   units. A timeout frees the command's complete slots. A completion reads
-   the macro. The record is registered.
+   one or two chunks, the matches are encoded into ``slot0`` and ``slot1``
+   and pick the two slots' bank flips, the command's next payload is
+   written back, and the macro is read. An admission writes the macro and
+   sets up the state in all four units. A timeout frees the command's
+   complete slots. A completion reads the macro. The record is registered.
 
 The packer turns a payload record and the macro word into a payload entry in
 the next cycle (the geometry stage) and holds up to four entries: the one

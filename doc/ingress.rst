@@ -55,11 +55,13 @@ Header capture
 ~~~~~~~~~~~~~~
 
 The edge that takes word 0 also loads ``hdr_tag`` and ``hdr_index`` from the
-pins and raises ``hdr_req``, so the handshake starts a ``clk_div4`` cycle
-earlier than it would from the port register. The request is held until the
-port sees ``hdr_ack`` at a ``clk_div4`` edge, where it lowers ``hdr_req`` and
-stores ``hdr_accept`` and ``hdr_slot``. Headers are at least 32 words apart,
-so ``hdr_ack`` of one request has always fallen when the next is raised.
+pins, chooses the chunk's bank flip, which the port shows as ``hdr_flip``
+(section Bank flip), and raises ``hdr_req``, so the handshake starts a
+``clk_div4`` cycle earlier than it would from the port register. The request
+is held until the port sees ``hdr_ack`` at a ``clk_div4`` edge, where it
+lowers ``hdr_req`` and stores ``hdr_accept`` and ``hdr_slot``. Headers are at
+least 32 words apart, so ``hdr_ack`` of one request has always fallen when the
+next is raised.
 
 A chunk may still have beats staged when the next chunk starts, so the port
 keeps the outcome of two chunks. Chunks alternate in a ``chunk_phase`` bit,
@@ -140,11 +142,14 @@ arbiter can pick the same port again at once.
 Write arbiter
 -------------
 
-Beat b of a chunk of tag t lies in bank (b + 2 * t[0]) mod 4. The port keeps
-bit 0 of each chunk's tag beside its slot and shows the bank of its head as
-``stage_bank``, and the packer sends the bank of each read as ``read_bank``.
-A bank's parity is the beat's parity, and the tag bit only chooses between
-the two banks of that parity.
+Beat b of a chunk lies in bank (b + 2 * f) mod 4, where f is the chunk's
+bank flip. A bank's parity is the beat's parity, and the flip only chooses
+between the two banks of that parity. The port keeps the flip of each chunk
+beside its slot and shows the bank of its head as ``stage_bank``. The flip
+also travels with the header to the slot manager, which hands it to the
+tracker with the slot. The tracker keeps it beside the slot's tag and index,
+passes the flips of a payload's one or two slots to the packer in the payload
+record, and the packer sends the bank of each read as ``read_bank``.
 
 The arbiter has two lanes. Lane 0 writes banks 0 and 2 and lane 1 writes
 banks 1 and 3, so each bank takes its data from one lane and the macro pins
@@ -180,17 +185,42 @@ robin, and the turn stays where it was. Next come the chunks' last beats,
 because their writes complete chunks for the packer, and then the round
 robin.
 
-Both lanes and the tag term are needed at line rate, where the ports bring
+Both lanes and the flip are needed at line rate, where the ports bring
 exactly one beat a core cycle. With a single write a cycle, a cycle in which
 every staged beat lies in the bank being read is a write that is never made
 up, so the backlog stays in the staging buffers until a beat waits too long
 and a port refuses a word. With two lanes a backlog drains whenever the
 staged beats span both parities. Ports that run in step show beats of one
-parity at each step, and without the tag term of one bank. Eight such beats
-then need eight writes into one bank within 10 cycles, while the packer reads
-that bank in every fourth cycle, and a port refused a word now and then.
-With the tag term they fall into both banks of the lane, of which the read
-blocks at most one.
+parity at each step. If their chunks share a flip, eight such beats need
+eight writes into one bank within 10 cycles, while the packer reads that
+bank in every fourth cycle, and a port refuses a word now and then. The flip
+puts the beats of the even ports and those of the odd ports into different
+banks of the lane, of which the read blocks at most one.
+
+Bank flip
+~~~~~~~~~
+
+Every port counts ``clk_div4`` edges in a 3-bit ``edge_count`` that the
+datapath reset clears, so all eight counts are equal. A chunk whose first
+word is taken at an edge where the count reads E gets the flip
+E[2] xor p[0] on port p.
+
+A port fed without a gap stages beat b at the edge 2 + 2b after the one that
+takes word 0. Take two such ports p and q that stage beats for one lane at the
+same edge. Their beats have the same parity, so their counts at word 0 agree
+modulo 4. Either the counts are equal, and so are the beats, or they differ by
+4, and then the beats differ by 2 and the flips are opposite, and the two
+cancel in the bank. Either way the upper bank bits of p and q differ exactly
+when p[0] and q[0] differ, whatever the tags and the start edges. For example,
+with every port starting at count 5, the even ports get flip 1 and put beat b
+into bank (b + 2) mod 4, and the odd ports get flip 0 and bank b mod 4. If the
+odd ports start four edges later, at count 1, they get flip 1, and at each
+edge where the even ports stage beat b the odd ports stage beat b - 2, which
+also lands in bank b mod 4.
+
+A port that pauses within a chunk, because its decoder leaves a gap or the
+port refuses a word, keeps that chunk's flip, so its later beats can meet
+those of the other parity in one bank until its next chunk starts.
 
 The sixteenth beat of a slot is beat 15, which always lands in an odd bank,
 so ``chunk_done`` is registered from lane 1's ``select`` and the registered
@@ -251,9 +281,10 @@ after ``hdr_req`` rises, so the slot manager's answer, including its
 round-robin queue, must come within 8 * ``STAGE_DEPTH`` + 2 core cycles of
 the request.
 
-Depth 1 cannot take words at line rate. From depth 2 on, every port stays at
-line rate with the packer reading in every cycle, in random phases and with
-every port in step (section Verification).
+Depth 1 cannot take words at line rate. From depth 2 on, every port fed
+without a gap stays at line rate with the packer reading in every cycle,
+whatever the tags, with the ports in random phases, all in step, or with the
+odd ports two beats behind the even ones (section Verification).
 
 Verification
 ------------
@@ -262,14 +293,20 @@ The unit testbench (``tests/unit/ingress``) drives all eight ports with a
 model of the slot manager and the packer. The divided clocks and
 ``crossing_step`` are ``clk_core`` flops as in the divider, so they rise after
 the core registers of the same edge as they do at the top, and the decoder
-pins change on ``clk_div4``. It checks every macro write against
-the data the port took (bank, row, beat order and data), every read's data
-four cycles after its request, that the bank of each read is free of writes
-and idle banks are disabled, ``chunk_done`` and its slot, the framing count,
-the words taken by a chunk without a slot, ``dec_ready`` while blocked, and
-the ingress latency, exactly 6 in the uncontended test and at least 6
-otherwise. ``run.sh`` builds it for depths 1 to 4 and runs each test with two
-seeds of 20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
+pins change on ``clk_div4``. It checks every macro write against the data the
+port took (bank, row, beat order and data), every read's data four cycles
+after its request, that the bank of each read is free of writes and idle banks
+are disabled, ``chunk_done`` and its slot, the framing count, the words taken
+by a chunk without a slot, ``dec_ready`` while blocked, and the ingress
+latency, exactly 6 in the uncontended test and at least 6 otherwise. It works
+out each chunk's flip from its own count of ``clk_div4`` edges and the port
+number, checks ``hdr_flip`` against it, and takes the banks of writes and
+reads from it. At every ``clk_div4`` edge it counts the beats that the
+gearboxes stage in each bank, and fails if, among beats of chunks without a
+pause since their first word, two ports of the same parity stage beats for one
+lane in different banks or two of different parity in the same bank.
+``run.sh`` builds it for depths 1 to 4 and runs each test with two seeds of
+20,000 core cycles, and ``test_ingress.py`` runs it under pytest.
 
 .. list-table::
    :header-rows: 1
@@ -329,12 +366,15 @@ to 11 cycles, stalls at most 7 times in a run of 20,000 core cycles at 13 and
 once and depth 4 never up to 21 cycles. The slot manager's header check
 answers 3 cycles after the request when no other port is waiting.
 
-The top-level testbench's ``line_rate`` run feeds all eight ports at line
-rate from sixteen channels, with the ports in random phases or all in step,
-and fails on any refused word in two windows of 16,384 core cycles.
-``make workload-seeds`` runs it on 20 seeds at depth 2 and 12 seeds at
-depths 3 and 4 in both phase cases, and no port refuses a word (run
-``repairs-4a9f27c``).
+The top-level testbench's ``line_rate`` run feeds all eight ports without a
+gap from sixteen channels and fails on any refused word in two windows of
+16,384 core cycles. The ports start in random phases, all at one edge
+(``+phases=aligned``), or with the odd ports four ``clk_div4`` edges after the
+even ones (``+phases=staggered``). Channel c uses the tags c, c + 16, c + 32
+and c + 48 in turn, or each command takes a random free tag
+(``+tags=random``) or a random free even tag (``+tags=even``).
+``make workload-seeds`` runs every pairing of phases and tags on 20 seeds at
+depth 2 and 12 seeds at depths 3 and 4.
 
 Size
 ----

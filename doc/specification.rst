@@ -216,10 +216,11 @@ timed as a one-core-cycle path.
      - signals
      - behaviour
    * - ingress port p, slot manager
-     - ``hdr_req``, ``hdr_tag[5:0]``, ``hdr_index[5:0]`` (clk_div4)
-     - the port raises ``hdr_req`` with the header of a chunk it has started
-       and holds all three until it sees ``hdr_ack``, then lowers
-       ``hdr_req``
+     - ``hdr_req``, ``hdr_tag[5:0]``, ``hdr_index[5:0]``, ``hdr_flip``
+       (clk_div4)
+     - the port raises ``hdr_req`` with the header and bank flip of a chunk
+       it has started and holds all four until it sees ``hdr_ack``, then
+       lowers ``hdr_req``
    * - slot manager, ingress port p
      - ``hdr_ack``, ``hdr_accept``, ``hdr_slot[5:0]`` (clk_core)
      - raised once for each request with the outcome (accept with a slot,
@@ -308,12 +309,14 @@ Chunk buffer
 ------------
 
 A chunk is 32 words at its port, 16 beats of 32 bytes in the buffer and 8
-host beats. Beat b of a chunk of tag t in slot s is stored at row {s, b[3:2]}
-of bank (b + 2 * t[0]) mod 4, and the two macros of a bank hold the low and
-high 128 bits of the beat. The tag term puts the beats of ports that run in
-step with chunks of odd and even tags into different banks, while the reads
-of a payload, which belongs to one command, still step through the four banks
-in turn. Each cycle the buffer takes at most one read and two writes, one
+host beats. Beat b of a chunk in slot s is stored at row {s, b[3:2]} of bank
+(b + 2 * f) mod 4, where f is the chunk's bank flip, and the two macros of a
+bank hold the low and high 128 bits of the beat. The port chooses the flip
+when the chunk's first word arrives, from a ``clk_div4`` edge count that all
+ports share and from its own number, so that of the beats staged for one
+lane at one edge those of the even ports go into one bank and those of the
+odd ports into the other (Ingress side, section Bank flip). The reads of a
+chunk step through the four banks in turn. Each cycle the buffer takes at most one read and two writes, one
 into an even and one into an odd bank, all in different banks.
 
 The read has priority. The packer's read request is a flop, so the write

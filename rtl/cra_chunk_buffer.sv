@@ -1,6 +1,7 @@
 // Chunk buffer: four banks of two 256x128 macros, 64 slots of 16 beats.
-// Beat b of a chunk of tag t in slot s lies at row {s, b[3:2]} of bank
-// (b + 2 * t) mod 4, which the packer sends with each read as read_bank.
+// Beat b of a chunk in slot s lies at row {s, b[3:2]} of bank
+// (b + 2 * flip) mod 4, where flip is the chunk's bank flip from its port, and
+// the packer sends the bank with each read as read_bank.
 // A read request of cycle t is registered at its bank at the end of t, the
 // macros read at the end of t+1, the bank read register takes the macro output
 // at the end of t+2 and the 4:1 mux register at the end of t+3. Writes come

@@ -15,6 +15,7 @@ module cra_core
     input  logic [PORTS-1:0]      hdr_req,
     input  logic [PORTS-1:0][5:0] hdr_tag,
     input  logic [PORTS-1:0][5:0] hdr_index,
+    input  logic [PORTS-1:0]      hdr_flip,
     output logic [PORTS-1:0]      hdr_ack,
     output logic [PORTS-1:0]      hdr_accept,
     output logic [PORTS-1:0][5:0] hdr_slot,
@@ -94,6 +95,7 @@ module cra_core
     logic [SLOTS-1:0] assign_slot;
     logic [5:0]       assign_tag;
     logic [2:0]       assign_position;
+    logic             assign_flip;
     logic             orphan_done;
     logic             sent_valid;
     logic [5:0]       sent_tag;
@@ -118,6 +120,8 @@ module cra_core
     logic [5:0]  record_tag;
     logic [5:0]  record_slot0;
     logic [5:0]  record_slot1;
+    logic        record_flip0;
+    logic        record_flip1;
     logic [5:0]  record_chunk;
     logic [1:0]  record_kind;
     logic        record_size;
@@ -193,6 +197,7 @@ module cra_core
         .hdr_req            (hdr_req),
         .hdr_tag            (hdr_tag),
         .hdr_index          (hdr_index),
+        .hdr_flip           (hdr_flip),
         .hdr_ack            (hdr_ack),
         .hdr_accept         (hdr_accept),
         .hdr_slot           (hdr_slot),
@@ -222,6 +227,7 @@ module cra_core
         .assign_slot        (assign_slot),
         .assign_tag         (assign_tag),
         .assign_position    (assign_position),
+        .assign_flip        (assign_flip),
         .command_closing    (command_closing),
         .free_slots         (free_slots),
         .free_credits       (free_credits),
@@ -238,6 +244,7 @@ module cra_core
         .assign_slot        (assign_slot),
         .assign_tag         (assign_tag),
         .assign_position    (assign_position),
+        .assign_flip        (assign_flip),
         .chunk_done         (chunk_done),
         .chunk_done_slot    (chunk_done_slot),
         .orphan_done        (orphan_done),
@@ -262,6 +269,8 @@ module cra_core
         .record_tag         (record_tag),
         .record_slot0       (record_slot0),
         .record_slot1       (record_slot1),
+        .record_flip0       (record_flip0),
+        .record_flip1       (record_flip1),
         .record_chunk       (record_chunk),
         .record_kind        (record_kind),
         .record_size        (record_size),
@@ -287,6 +296,8 @@ module cra_core
         .record_tag         (record_tag),
         .record_slot0       (record_slot0),
         .record_slot1       (record_slot1),
+        .record_flip0       (record_flip0),
+        .record_flip1       (record_flip1),
         .record_chunk       (record_chunk),
         .record_kind        (record_kind),
         .record_size        (record_size),

@@ -6,7 +6,8 @@
 // shows the oldest entry once its chunk's slot is known, and discards the
 // entries of a chunk whose header was dropped.
 module cra_ingress_port #(
-    parameter int STAGE_DEPTH = 2
+    parameter int STAGE_DEPTH = 2,
+    parameter int PORT_INDEX = 0
 ) (
     input  logic         clk_div4,
     input  logic         clk_core,
@@ -28,6 +29,7 @@ module cra_ingress_port #(
     output logic         hdr_req,
     output logic [5:0]   hdr_tag,
     output logic [5:0]   hdr_index,
+    output logic         hdr_flip,
     input  logic         hdr_ack,
     input  logic         hdr_accept,
     input  logic [5:0]   hdr_slot,
@@ -272,14 +274,31 @@ module cra_ingress_port #(
         end
     end
 
-    // low tag bit of each phase's chunk, for its bank
-    logic tag_low [2];
+    // bank flip of each phase's chunk
+    // Beat b of a chunk lies in bank (b + 2 * flip) mod 4. The flip is bit 2
+    // of a clk_div4 edge count at the chunk's first word, inverted on odd
+    // ports. The count is the same in every port, so of the ports that stage
+    // beats for one lane at one edge without a pause since their first words,
+    // the even ones write one bank of the lane and the odd ones the other,
+    // whatever their tags and start edges.
+    logic [2:0] edge_count;
+    logic       chunk_flip [2];
+
+    always_ff @(posedge clk_div4) begin
+        if (reset_div4) begin
+            edge_count <= 3'd0;
+        end else begin
+            edge_count <= edge_count + 3'd1;
+        end
+    end
 
     always_ff @(posedge clk_div4) begin
         if (start) begin
-            tag_low[~chunk_phase] <= dec_tag[0];
+            chunk_flip[~chunk_phase] <= edge_count[2] ^ PORT_INDEX[0];
         end
     end
+
+    assign hdr_flip = chunk_flip[chunk_phase];
 
     // read side on clk_core
     logic [1:0]             phase_pass;
@@ -341,16 +360,12 @@ module cra_ingress_port #(
     assign stage_slot = stage_pop ? phase_slot[next_phase] : phase_slot[head_phase];
     assign stage_beat = stage_pop ? next_beat : head_beat;
 
-    // Beat b of a chunk of tag t lies in bank (b + 2 * t) mod 4, so that ports
-    // in step with chunks of odd and even tags write different banks of a lane,
-    // while a payload's reads still step through the banks in turn and every
-    // last beat lands in an odd bank. Both banks are formed ahead of the late
-    // stage_pop.
+    // Both banks are formed ahead of the late stage_pop.
     logic [1:0] head_bank;
     logic [1:0] next_bank;
 
-    assign head_bank = head_beat[1:0] + {tag_low[head_phase], 1'b0};
-    assign next_bank = next_beat[1:0] + {tag_low[next_phase], 1'b0};
+    assign head_bank = head_beat[1:0] + {chunk_flip[head_phase], 1'b0};
+    assign next_bank = next_beat[1:0] + {chunk_flip[next_phase], 1'b0};
     assign stage_bank = stage_pop ? next_bank : head_bank;
     assign discard = ~stage_pop & head_full & phase_drop[head_phase];
 

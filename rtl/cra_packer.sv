@@ -15,6 +15,8 @@ module cra_packer
     input  logic [5:0]   record_tag,
     input  logic [5:0]   record_slot0,
     input  logic [5:0]   record_slot1,
+    input  logic         record_flip0,
+    input  logic         record_flip1,
     input  logic [5:0]   record_chunk,
     input  logic [1:0]   record_kind,
     input  logic         record_size,
@@ -82,6 +84,8 @@ module cra_packer
         logic [5:0]  tag;
         logic [5:0]  slot0;
         logic [5:0]  slot1;
+        logic        flip0;
+        logic        flip1;
         logic [14:0] address;
         logic        frees;
         logic        entering;
@@ -151,6 +155,8 @@ module cra_packer
         incoming.payload.tag = record_tag;
         incoming.payload.slot0 = record_slot0;
         incoming.payload.slot1 = record_slot1;
+        incoming.payload.flip0 = record_flip0;
+        incoming.payload.flip1 = record_flip1;
         incoming.payload.address = {record_chunk, start_offset};
         incoming.payload.frees = last_offset[9] || (last_offset[8:0] == 9'd511);
         incoming.payload.entering = record_entering;
@@ -341,7 +347,7 @@ module cra_packer
     always_ff @(posedge clk_core) begin
         read_slot <= issue_beat[4] ? issuing.slot1 : issuing.slot0;
         read_beat <= issue_beat[3:0];
-        read_bank <= issue_beat[1:0] + {issuing.tag[0], 1'b0};
+        read_bank <= issue_beat[1:0] + {issue_beat[4] ? issuing.flip1 : issuing.flip0, 1'b0};
         sent_tag <= issuing.tag;
         sent_slot <= issuing.slot0;
         sent_position <= issuing.position;

@@ -17,6 +17,7 @@ module cra_reorder_tracker
     input  logic [SLOTS-1:0]     assign_slot,
     input  logic [5:0]           assign_tag,
     input  logic [2:0]           assign_position,
+    input  logic                 assign_flip,
 
     // chunk completion from the write arbiter
     input  logic                 chunk_done,
@@ -53,6 +54,8 @@ module cra_reorder_tracker
     output logic [5:0]           record_tag,
     output logic [5:0]           record_slot0,
     output logic [5:0]           record_slot1,
+    output logic                 record_flip0,
+    output logic                 record_flip1,
     output logic [5:0]           record_chunk,
     output logic [1:0]           record_kind,
     output logic                 record_size,
@@ -145,6 +148,7 @@ module cra_reorder_tracker
     logic [SLOTS-1:0]      slot_orphan;
     logic [SLOTS-1:0][5:0] slot_tag;
     logic [SLOTS-1:0][2:0] slot_position;
+    logic [SLOTS-1:0]      slot_flip;
 
     // selection stage
     logic            select_valid;
@@ -312,6 +316,8 @@ module cra_reorder_tracker
         record_tag <= select_tag;
         record_slot0 <= encode(match_first);
         record_slot1 <= encode(match_second);
+        record_flip0 <= |(match_first & slot_flip);
+        record_flip1 <= |(match_second & slot_flip);
         record_chunk <= select_chunk;
         record_kind <= select_kind;
         record_size <= select_size;
@@ -466,6 +472,7 @@ module cra_reorder_tracker
             if (assign_valid && assign_slot[s]) begin
                 slot_tag[s] <= assign_tag;
                 slot_position[s] <= assign_position;
+                slot_flip[s] <= assign_flip;
             end
         end
     end

@@ -15,6 +15,7 @@ module cra_slot_manager
     input  logic [PORTS-1:0]      hdr_req,
     input  logic [PORTS-1:0][5:0] hdr_tag,
     input  logic [PORTS-1:0][5:0] hdr_index,
+    input  logic [PORTS-1:0]      hdr_flip,
     output logic [PORTS-1:0]      hdr_ack,
     output logic [PORTS-1:0]      hdr_accept,
     output logic [PORTS-1:0][5:0] hdr_slot,
@@ -50,6 +51,7 @@ module cra_slot_manager
     output logic [SLOTS-1:0]      assign_slot,
     output logic [5:0]            assign_tag,
     output logic [2:0]            assign_position,
+    output logic                  assign_flip,
 
     // closing tags
     output logic [TAGS-1:0]       command_closing,
@@ -110,6 +112,7 @@ module cra_slot_manager
     logic [PORTS-1:0]      request;
     logic [PORTS-1:0][5:0] request_tag;
     logic [PORTS-1:0][5:0] request_index;
+    logic [PORTS-1:0]      request_flip;
 
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
@@ -122,6 +125,7 @@ module cra_slot_manager
     always_ff @(posedge clk_core) begin
         request_tag <= hdr_tag;
         request_index <= hdr_index;
+        request_flip <= hdr_flip;
     end
 
     // port pick, round robin
@@ -129,12 +133,14 @@ module cra_slot_manager
     logic [PORTS-1:0] check_port;
     logic [5:0]       check_tag;
     logic [5:0]       check_index;
+    logic             check_flip;
     logic [PORTS-1:0] port_mask;
     logic [PORTS-1:0] waiting;
     logic [PORTS-1:0] waiting_upper;
     logic [PORTS-1:0] pick;
     logic [5:0]       pick_tag;
     logic [5:0]       pick_index;
+    logic             pick_flip;
 
     assign waiting = request & ~hdr_ack & ~(check_valid ? check_port : '0);
     assign waiting_upper = waiting & port_mask;
@@ -145,9 +151,11 @@ module cra_slot_manager
         pick = source & ~(PORTS'(or_upto(64'(source))) << 1);
         pick_tag = '0;
         pick_index = '0;
+        pick_flip = 1'b0;
         for (int p = 0; p < PORTS; p++) begin
             pick_tag = pick_tag | (request_tag[p] & {6{pick[p]}});
             pick_index = pick_index | (request_index[p] & {6{pick[p]}});
+            pick_flip = pick_flip | (request_flip[p] & pick[p]);
         end
     end
 
@@ -170,6 +178,7 @@ module cra_slot_manager
         check_port <= pick;
         check_tag <= pick_tag;
         check_index <= pick_index;
+        check_flip <= pick_flip;
         lookup_tag <= operation_expire ? operation_tag : pick_tag;
     end
 
@@ -258,6 +267,7 @@ module cra_slot_manager
         assign_slot <= free_slot;
         assign_tag <= check_tag;
         assign_position <= check_index[2:0];
+        assign_flip <= check_flip;
     end
 
     // acknowledge registers

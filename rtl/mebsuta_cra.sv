@@ -74,6 +74,7 @@ module mebsuta_cra #(
     logic [PORTS-1:0]                hdr_req;
     logic [PORTS-1:0][5:0]           hdr_tag;
     logic [PORTS-1:0][5:0]           hdr_index;
+    logic [PORTS-1:0]                hdr_flip;
     logic [PORTS-1:0]                hdr_ack;
     logic [PORTS-1:0]                hdr_accept;
     logic [PORTS-1:0][5:0]           hdr_slot;
@@ -179,7 +180,8 @@ module mebsuta_cra #(
 
     // decoder ports
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (0)
     ) u_port_0 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -197,6 +199,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[0]),
         .hdr_tag        (hdr_tag[0]),
         .hdr_index      (hdr_index[0]),
+        .hdr_flip       (hdr_flip[0]),
         .hdr_ack        (hdr_ack[0]),
         .hdr_accept     (hdr_accept[0]),
         .hdr_slot       (hdr_slot[0]),
@@ -211,7 +214,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (1)
     ) u_port_1 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -229,6 +233,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[1]),
         .hdr_tag        (hdr_tag[1]),
         .hdr_index      (hdr_index[1]),
+        .hdr_flip       (hdr_flip[1]),
         .hdr_ack        (hdr_ack[1]),
         .hdr_accept     (hdr_accept[1]),
         .hdr_slot       (hdr_slot[1]),
@@ -243,7 +248,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (2)
     ) u_port_2 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -261,6 +267,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[2]),
         .hdr_tag        (hdr_tag[2]),
         .hdr_index      (hdr_index[2]),
+        .hdr_flip       (hdr_flip[2]),
         .hdr_ack        (hdr_ack[2]),
         .hdr_accept     (hdr_accept[2]),
         .hdr_slot       (hdr_slot[2]),
@@ -275,7 +282,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (3)
     ) u_port_3 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -293,6 +301,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[3]),
         .hdr_tag        (hdr_tag[3]),
         .hdr_index      (hdr_index[3]),
+        .hdr_flip       (hdr_flip[3]),
         .hdr_ack        (hdr_ack[3]),
         .hdr_accept     (hdr_accept[3]),
         .hdr_slot       (hdr_slot[3]),
@@ -307,7 +316,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (4)
     ) u_port_4 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -325,6 +335,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[4]),
         .hdr_tag        (hdr_tag[4]),
         .hdr_index      (hdr_index[4]),
+        .hdr_flip       (hdr_flip[4]),
         .hdr_ack        (hdr_ack[4]),
         .hdr_accept     (hdr_accept[4]),
         .hdr_slot       (hdr_slot[4]),
@@ -339,7 +350,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (5)
     ) u_port_5 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -357,6 +369,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[5]),
         .hdr_tag        (hdr_tag[5]),
         .hdr_index      (hdr_index[5]),
+        .hdr_flip       (hdr_flip[5]),
         .hdr_ack        (hdr_ack[5]),
         .hdr_accept     (hdr_accept[5]),
         .hdr_slot       (hdr_slot[5]),
@@ -371,7 +384,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (6)
     ) u_port_6 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -389,6 +403,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[6]),
         .hdr_tag        (hdr_tag[6]),
         .hdr_index      (hdr_index[6]),
+        .hdr_flip       (hdr_flip[6]),
         .hdr_ack        (hdr_ack[6]),
         .hdr_accept     (hdr_accept[6]),
         .hdr_slot       (hdr_slot[6]),
@@ -403,7 +418,8 @@ module mebsuta_cra #(
     );
 
     cra_ingress_port #(
-        .STAGE_DEPTH (STAGE_DEPTH)
+        .STAGE_DEPTH (STAGE_DEPTH),
+        .PORT_INDEX  (7)
     ) u_port_7 (
         .clk_div4       (clk_div4),
         .clk_core       (clk_core),
@@ -421,6 +437,7 @@ module mebsuta_cra #(
         .hdr_req        (hdr_req[7]),
         .hdr_tag        (hdr_tag[7]),
         .hdr_index      (hdr_index[7]),
+        .hdr_flip       (hdr_flip[7]),
         .hdr_ack        (hdr_ack[7]),
         .hdr_accept     (hdr_accept[7]),
         .hdr_slot       (hdr_slot[7]),
@@ -483,6 +500,7 @@ module mebsuta_cra #(
         .hdr_req           (hdr_req),
         .hdr_tag           (hdr_tag),
         .hdr_index         (hdr_index),
+        .hdr_flip          (hdr_flip),
         .hdr_ack           (hdr_ack),
         .hdr_accept        (hdr_accept),
         .hdr_slot          (hdr_slot),

@@ -49,11 +49,11 @@ def build(out, depth):
     return obj / bench["top"]
 
 
-def run(binary, out, test, phases, seed):
-    log = out / f"{test}_{phases}_{seed}.log"
+def run(binary, out, test, phases, tags, seed):
+    log = out / (f"{test}_{seed}.log" if test == "workload" else f"{test}_{phases}_{tags}_{seed}.log")
     command = [str(binary), f"+test={test}", f"+seed={seed}", "+period_ns=1.0"]
     if test == "line_rate":
-        command.append(f"+phases={phases}")
+        command += [f"+phases={phases}", f"+tags={tags}"]
     with open(log, "w") as handle:
         status = subprocess.run(command, cwd=out, stdout=handle, stderr=subprocess.STDOUT, timeout=900).returncode
     text = log.read_text()
@@ -71,15 +71,18 @@ WANTED = {
 
 
 # The default plan: the workload run at the design's depth, and the line-rate
-# run with ports in random phases and in step at depths 2, 3 and 4.
-PLAN = [("workload", "random", 2, 30)] + [
-    ("line_rate", phases, depth, 20 if depth == 2 else 12)
-    for depth in (2, 3, 4) for phases in ("random", "aligned")]
+# run at depths 2, 3 and 4 with ports in random phases, in step and with the
+# odd ports two beats behind, each with fixed, random and even tags.
+PLAN = [("workload", "random", "fixed", 2, 30)] + [
+    ("line_rate", phases, tags, depth, 20 if depth == 2 else 12)
+    for depth in (2, 3, 4)
+    for phases in ("random", "aligned", "staggered")
+    for tags in ("fixed", "random", "even")]
 
 
-def report(test, phases, depth, results):
+def report(test, phases, tags, depth, results):
     wanted = WANTED[test]
-    name = test if test == "workload" else f"{test}, {phases} phases"
+    name = test if test == "workload" else f"{test}, {phases} phases, {tags} tags"
     failed = 0
     print(f"{name}, depth {depth}")
     print("seed  " + "  ".join(wanted))
@@ -102,26 +105,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--test", choices=sorted(WANTED), help="one case instead of the whole plan")
     parser.add_argument("--seeds", type=int, default=30, help="seeds 1 to N of the one case")
-    parser.add_argument("--phases", choices=["random", "aligned"], default="random",
+    parser.add_argument("--phases", choices=["random", "aligned", "staggered"], default="random",
                         help="decoder port start phases of the line_rate run")
+    parser.add_argument("--tags", choices=["fixed", "random", "even"], default="fixed",
+                        help="command tags of the line_rate run")
     parser.add_argument("--depth", type=int, default=2, help="the design's STAGE_DEPTH")
     parser.add_argument("--out", default="build/workload_seeds")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    plan = PLAN if args.test is None else [(args.test, args.phases, args.depth, args.seeds)]
+    plan = PLAN if args.test is None else [(args.test, args.phases, args.tags, args.depth, args.seeds)]
     root = (ROOT / args.out).resolve()
     binaries = {}
     failed = 0
-    for test, phases, depth, seeds in plan:
+    for test, phases, tags, depth, seeds in plan:
         out = root / f"depth_{depth}"
         out.mkdir(parents=True, exist_ok=True)
         if depth not in binaries:
             binaries[depth] = build(out, depth)
         with ThreadPoolExecutor(args.jobs) as pool:
-            results = list(pool.map(lambda seed: run(binaries[depth], out, test, phases, seed),
+            results = list(pool.map(lambda seed: run(binaries[depth], out, test, phases, tags, seed),
                                     range(1, seeds + 1)))
-        failed += report(test, phases, depth, results)
+        failed += report(test, phases, tags, depth, results)
     print(f"workload-seeds: {'pass' if failed == 0 else f'{failed} runs fail'}")
     return 1 if failed else 0
 

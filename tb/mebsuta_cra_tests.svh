@@ -190,7 +190,12 @@
   // Sixteen channels of 4 KB commands with a random host offset (a multiple of
   // 64) and payload size each, commands sent as fast as cmd_ready takes them,
   // and every port fed from the pool without a gap. Each port starts at a
-  // random one of 16 clk_div4 edges, or with +phases=aligned all at one edge.
+  // random one of 16 clk_div4 edges, with +phases=aligned all at one edge, and
+  // with +phases=staggered the odd ports four clk_div4 edges after the even
+  // ones. Channel c uses tags c, c + 16, c + 32 and c + 48 in turn
+  // (+tags=fixed). With +tags=random each command takes a random free tag, and
+  // with +tags=even a random free even tag, and a channel then keeps at most
+  // four or two commands open, so that every channel always finds a tag.
   // At line rate a refused word is never made up, so the run fails on any
   // refusal in the two windows of 16,384 core cycles after the sixteenth
   // completion.
@@ -200,12 +205,16 @@
     localparam int LEAD = 2;
     localparam int WINDOWS = 2;
     string phases;
+    string tags;
+    int channel_limit;
     longint start;
     longint base;
     longint stop_issue;
     longint port_start[8];
     int issued[CHANNELS];
     Command last_of_tag[64];
+    Command channel_open[CHANNELS][$];
+    int free_tags[$];
     ChunkJob scheduled[$];
     ChunkJob job;
     Command command;
@@ -218,7 +227,11 @@
     longint refused;
 
     if (!$value$plusargs("phases=%s", phases)) phases = "random";
-    if (phases != "random" && phases != "aligned") fail($sformatf("unknown phases %s", phases));
+    if (phases != "random" && phases != "aligned" && phases != "staggered")
+      fail($sformatf("unknown phases %s", phases));
+    if (!$value$plusargs("tags=%s", tags)) tags = "fixed";
+    if (tags != "fixed" && tags != "random" && tags != "even") fail($sformatf("unknown tags %s", tags));
+    channel_limit = tags == "even" ? 2 : 4;
     watchdog_cycles = 90000;
     window_enabled = 1;
     host_ready_permille = 1000;
@@ -227,8 +240,11 @@
     base = start + 512;
     stop_issue = start + 44000;
     pool_ports = 8'h00;
-    for (int port = 0; port < 8; port++)
-      port_start[port] = base + (phases == "aligned" ? 0 : 4 * random_below(16));
+    for (int port = 0; port < 8; port++) begin
+      if (phases == "aligned") port_start[port] = base;
+      else if (phases == "staggered") port_start[port] = base + 16 * (port % 2);
+      else port_start[port] = base + 4 * random_below(16);
+    end
     for (int c = 0; c < CHANNELS; c++) issued[c] = 0;
     for (int t = 0; t < 64; t++) last_of_tag[t] = null;
     window = 0;
@@ -236,12 +252,26 @@
     while (1) begin
       @(tick_done);
 
-      // commands as soon as their tag is free
-      for (int c = 0; c < CHANNELS; c++) begin
-        tag = c + 16 * (issued[c] % 4);
-        if (cycle <= stop_issue && (last_of_tag[tag] == null || last_of_tag[tag].completion_accepted)) begin
+      // commands as soon as a tag is free
+      for (int c = 0; c < CHANNELS && cycle <= stop_issue; c++) begin
+        tag = -1;
+        if (tags == "fixed") begin
+          tag = c + 16 * (issued[c] % 4);
+          if (!(last_of_tag[tag] == null || last_of_tag[tag].completion_accepted)) tag = -1;
+        end else begin
+          for (int i = channel_open[c].size() - 1; i >= 0; i--)
+            if (channel_open[c][i].completion_accepted) channel_open[c].delete(i);
+          if (channel_open[c].size() < channel_limit) begin
+            free_tags.delete();
+            for (int t = 0; t < 64; t += (tags == "even" ? 2 : 1))
+              if (last_of_tag[t] == null || last_of_tag[t].completion_accepted) free_tags.push_back(t);
+            if (free_tags.size() > 0) tag = free_tags[random_below(free_tags.size())];
+          end
+        end
+        if (tag >= 0) begin
           command = new_command(tag, 8, 64 * random_below(8), chance(500) ? 512 : 256);
           last_of_tag[tag] = command;
+          channel_open[c].push_back(command);
           submit(command);
           for (int i = 0; i < 8; i++) begin
             job = chunk(command, i);
@@ -271,8 +301,8 @@
             line = {line, $sformatf(" %0d", port_stalls[port] - stalls_at_edge[port])};
           end
           $display("FIGURE line_rate_refused_%0d %0d", window, refused);
-          note($sformatf("window %0d (%s phases, depth %0d): %0d host beats, refused words per port:%s",
-                         window, phases, STAGE_DEPTH, host_transfers - beats_at_edge, line));
+          note($sformatf("window %0d (%s phases, %s tags, depth %0d): %0d host beats, refused words per port:%s",
+                         window, phases, tags, STAGE_DEPTH, host_transfers - beats_at_edge, line));
           if (refused != 0)
             fail($sformatf("ports refused %0d words in window %0d at line rate", refused, window));
         end

@@ -21,6 +21,7 @@ module cra_core_tb;
     logic [7:0]           hdr_req;
     logic [7:0][5:0]      hdr_tag;
     logic [7:0][5:0]      hdr_index;
+    logic [7:0]           hdr_flip;
     logic [7:0]           hdr_ack;
     logic [7:0]           hdr_accept;
     logic [7:0][5:0]      hdr_slot;
@@ -187,6 +188,7 @@ module cra_core_tb;
         int tag;
         int index;
         int delay;
+        bit flip;
     } header_t;
 
     header_t header_queue [$];
@@ -201,6 +203,8 @@ module cra_core_tb;
         header.tag = tag;
         header.index = index;
         header.delay = delay;
+        // bank flips that vary from chunk to chunk without drawing random numbers
+        header.flip = 1'((serial * 37 + index * 11) >> 2);
         header_queue.push_back(header);
         if (serial >= 0) begin
             chunk_started[serial][index] = 1'b1;
@@ -213,12 +217,14 @@ module cra_core_tb;
         int index;
         int slot;
         int due;
+        bit flip;
     } write_t;
 
     write_t write_list [$];
     int     race_serial = -1;
     int     slot_serial [64];
     int     slot_index [64];
+    bit     slot_flip [64];
     bit     slot_written [64];
 
     // The pool starts each command's chunks in index order, and a withheld chunk holds
@@ -265,6 +271,7 @@ module cra_core_tb;
                             hdr_req[p] <= 1'b1;
                             hdr_tag[p] <= 6'(port_header[p].tag);
                             hdr_index[p] <= 6'(port_header[p].index);
+                            hdr_flip[p] <= port_header[p].flip;
                             port_state[p] = 1;
                         end
                     end
@@ -286,6 +293,7 @@ module cra_core_tb;
                                     write.serial = serial;
                                     write.index = index;
                                     write.slot = hdr_slot[p];
+                                    write.flip = port_header[p].flip;
                                     write.due = now + port_header[p].delay;
                                     write_list.push_back(write);
                                 end
@@ -331,6 +339,7 @@ module cra_core_tb;
             write_list.delete(best);
             slot_serial[write.slot] = write.serial;
             slot_index[write.slot] = write.index;
+            slot_flip[write.slot] = write.flip;
             slot_written[write.slot] = 1'b1;
             chunk_written[write.serial][write.index] = now;
             chunk_done <= 1'b1;
@@ -353,7 +362,7 @@ module cra_core_tb;
             if (!slot_written[read_slot]) begin
                 fail($sformatf("read of slot %0d that holds no chunk", read_slot));
             end
-            if (read_bank != 2'(read_beat + 2 * command_tag[slot_serial[read_slot]])) begin
+            if (read_bank != 2'(read_beat + 2 * slot_flip[read_slot])) begin
                 fail($sformatf("read of slot %0d beat %0d names bank %0d", read_slot, read_beat, read_bank));
             end
             for (int i = 0; i < 32; i++) begin
@@ -1706,6 +1715,7 @@ module cra_core_tb;
         hdr_req = '0;
         hdr_tag = '0;
         hdr_index = '0;
+        hdr_flip = '0;
         chunk_done = 1'b0;
         chunk_done_slot = '0;
         read_data_valid = 1'b0;

@@ -22,6 +22,7 @@ module ingress_slice
     output logic [PORTS-1:0]              hdr_req,
     output logic [PORTS-1:0][5:0]         hdr_tag,
     output logic [PORTS-1:0][5:0]         hdr_index,
+    output logic [PORTS-1:0]              hdr_flip,
     input  logic [PORTS-1:0]              hdr_ack,
     input  logic [PORTS-1:0]              hdr_accept,
     input  logic [PORTS-1:0][5:0]         hdr_slot,
@@ -52,7 +53,8 @@ module ingress_slice
 
     for (genvar p = 0; p < PORTS; p++) begin : port
         cra_ingress_port #(
-            .STAGE_DEPTH (STAGE_DEPTH)
+            .STAGE_DEPTH (STAGE_DEPTH),
+            .PORT_INDEX  (p)
         ) u_port (
             .clk_div4       (clk_div4),
             .clk_core       (clk_core),
@@ -70,6 +72,7 @@ module ingress_slice
             .hdr_req        (hdr_req[p]),
             .hdr_tag        (hdr_tag[p]),
             .hdr_index      (hdr_index[p]),
+            .hdr_flip       (hdr_flip[p]),
             .hdr_ack        (hdr_ack[p]),
             .hdr_accept     (hdr_accept[p]),
             .hdr_slot       (hdr_slot[p]),

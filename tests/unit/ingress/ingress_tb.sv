@@ -77,6 +77,7 @@ module ingress_tb;
     logic [PORTS-1:0]            hdr_req;
     logic [PORTS-1:0][5:0]       hdr_tag;
     logic [PORTS-1:0][5:0]       hdr_index;
+    logic [PORTS-1:0]            hdr_flip;
     logic [PORTS-1:0]            hdr_ack = '0;
     logic [PORTS-1:0]            hdr_accept = '0;
     logic [PORTS-1:0][5:0]       hdr_slot = '0;
@@ -109,6 +110,7 @@ module ingress_tb;
         .hdr_req         (hdr_req),
         .hdr_tag         (hdr_tag),
         .hdr_index       (hdr_index),
+        .hdr_flip        (hdr_flip),
         .hdr_ack         (hdr_ack),
         .hdr_accept      (hdr_accept),
         .hdr_slot        (hdr_slot),
@@ -149,6 +151,15 @@ module ingress_tb;
 
     assign stage_valid = dut.stage_valid;
     assign stage_pop = dut.stage_pop;
+
+    // beats that the gearboxes stage at the next clk_div4 edge
+    logic [PORTS-1:0]      staging;
+    logic [PORTS-1:0][3:0] staging_beat;
+
+    for (genvar p = 0; p < PORTS; p++) begin : staging_pins
+        assign staging[p] = dut.port[p].u_port.move_beat;
+        assign staging_beat[p] = dut.port[p].u_port.word_beat;
+    end
 
     // failures
     int errors = 0;
@@ -211,6 +222,8 @@ module ingress_tb;
     longint           chunk_last_time [int];
     logic [5:0]       chunk_tag [int];
     logic [5:0]       chunk_index [int];
+    bit               chunk_flip [int];
+    longint           chunk_start_edge [int];
     logic [127:0]     chunk_data [int];
     longint           chunk_time [int];
     int               wait_histogram [64];
@@ -257,6 +270,14 @@ module ingress_tb;
     int               reset_done = 0;
     longint           reset_at [$];
 
+    // clk_div4 edges: the number of this edge, and the count that every port
+    // keeps since the datapath reset, which chooses each chunk's bank flip
+    longint           edge_number = 0;
+    logic [2:0]       edge_count = '0;
+    int               bank_most = 0;
+    int               bank_most_steady = 0;
+    int               steady_beats = 0;
+
     function automatic int wait_bin(input int wait_cycles);
         return wait_cycles > 63 ? 63 : wait_cycles;
     endfunction
@@ -285,6 +306,8 @@ module ingress_tb;
                 chunk_last_time[n] = 0;
                 chunk_tag[n] = tag;
                 chunk_index[n] = index;
+                chunk_flip[n] = edge_count[2] ^ 1'(p);
+                chunk_start_edge[n] = edge_number;
                 chunk_data[n * 32] = data;
                 chunk_time[n * 32] = $time;
                 reference_current[p] = n;
@@ -387,9 +410,9 @@ module ingress_tb;
                     manager_state[p] = 3;
                 end else begin
                     n = header_queue[p].pop_front();
-                    if (hdr_tag[p] != chunk_tag[n] || hdr_index[p] != chunk_index[n]) begin
-                        fail($sformatf("port %0d header %0d/%0d, expected %0d/%0d", p,
-                                       hdr_tag[p], hdr_index[p], chunk_tag[n], chunk_index[n]));
+                    if (hdr_tag[p] != chunk_tag[n] || hdr_index[p] != chunk_index[n] || hdr_flip[p] != chunk_flip[n]) begin
+                        fail($sformatf("port %0d header %0d/%0d flip %0d, expected %0d/%0d flip %0d", p,
+                                       hdr_tag[p], hdr_index[p], hdr_flip[p], chunk_tag[n], chunk_index[n], chunk_flip[n]));
                     end
                     manager_chunk[p] = n;
                     manager_accept[p] = !chance(drop_pct);
@@ -449,7 +472,7 @@ module ingress_tb;
         int beat;
         int n;
         int read_bank;
-        read_bank = request_valid[2] ? (request_beat[2] + 2 * chunk_tag[slot_chunk[request_slot[2]]]) % 4 : -1;
+        read_bank = request_valid[2] ? (request_beat[2] + 2 * chunk_flip[slot_chunk[request_slot[2]]]) % 4 : -1;
         if (read_bank >= 0 && (macro_enable & macro_write) != '0) begin
             shared_cycles++;
         end
@@ -469,7 +492,7 @@ module ingress_tb;
             if (macro_enable[b] && macro_write[b]) begin
                 writes++;
                 slot = macro_address[b][7:2];
-                beat = {macro_address[b][1:0], 2'(b - (slot_chunk[slot] >= 0 ? 2 * chunk_tag[slot_chunk[slot]] : 0))};
+                beat = {macro_address[b][1:0], 2'(b - (slot_chunk[slot] >= 0 ? 2 * chunk_flip[slot_chunk[slot]] : 0))};
                 n = slot_chunk[slot];
                 if (n < 0) begin
                     fail($sformatf("write to slot %0d, which holds no accepted chunk", slot));
@@ -542,6 +565,47 @@ module ingress_tb;
         end
     endfunction
 
+    // Beats staged at one clk_div4 edge, by bank. Of the beats staged for one
+    // lane whose chunks have run without a pause since their first words, those
+    // of even ports must share one bank and those of odd ports the other.
+    function automatic void check_staging();
+        int in_bank [BANKS];
+        int steady_in_bank [BANKS];
+        int parity_bank [2][2];
+        int n;
+        int bank;
+        for (int b = 0; b < BANKS; b++) begin
+            in_bank[b] = 0;
+            steady_in_bank[b] = 0;
+        end
+        parity_bank = '{'{-1, -1}, '{-1, -1}};
+        for (int p = 0; p < PORTS; p++) begin
+            if (!staging[p]) continue;
+            n = reference_current[p];
+            bank = (staging_beat[p] + 2 * chunk_flip[n]) % 4;
+            in_bank[bank]++;
+            if (edge_number == chunk_start_edge[n] + 2 + 2 * staging_beat[p]) begin
+                steady_beats++;
+                steady_in_bank[bank]++;
+                if (parity_bank[bank % 2][p % 2] < 0) begin
+                    parity_bank[bank % 2][p % 2] = bank;
+                end else if (parity_bank[bank % 2][p % 2] != bank) begin
+                    fail($sformatf("port %0d staged beat %0d in bank %0d, other %s ports in bank %0d", p,
+                                   staging_beat[p], bank, p % 2 ? "odd" : "even", parity_bank[bank % 2][p % 2]));
+                end
+            end
+        end
+        for (int l = 0; l < 2; l++) begin
+            if (parity_bank[l][0] >= 0 && parity_bank[l][0] == parity_bank[l][1]) begin
+                fail($sformatf("even and odd ports staged beats in bank %0d at one edge", parity_bank[l][0]));
+            end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+            if (in_bank[b] > bank_most) bank_most = in_bank[b];
+            if (steady_in_bank[b] > bank_most_steady) bank_most_steady = steady_in_bank[b];
+        end
+    endfunction
+
     function automatic void check_read_data();
         int n;
         if (read_data_valid != request_valid[5]) begin
@@ -584,7 +648,7 @@ module ingress_tb;
         read_valid <= request_valid[1];
         read_slot <= 6'(request_slot[1]);
         read_beat <= 4'(request_beat[1]);
-        read_bank <= 2'(request_beat[1] + (request_valid[1] ? 2 * chunk_tag[slot_chunk[request_slot[1]]] : 0));
+        read_bank <= 2'(request_beat[1] + (request_valid[1] ? 2 * chunk_flip[slot_chunk[request_slot[1]]] : 0));
     endtask
 
     // everything a datapath reset clears
@@ -701,6 +765,9 @@ module ingress_tb;
         end
 
         if (phase == 0) begin
+            if (!reset) begin
+                check_staging();
+            end
             for (int p = 0; p < PORTS; p++) begin
                 if (!reset && framing_toggle[p] != last_toggle[p]) begin
                     seen_framing[p]++;
@@ -714,6 +781,8 @@ module ingress_tb;
                 drive_source(p);
             end
             last_toggle = reset ? '0 : framing_toggle;
+            edge_count = reset ? 3'd0 : edge_count + 3'd1;
+            edge_number++;
         end
 
         drive_reset();
@@ -896,6 +965,8 @@ module ingress_tb;
                  test, STAGE_DEPTH, chunk_count, accepted, dropped_chunks, framing_total, reset_done);
         $display("writes %0d, reads %0d, cycles with both %0d, ingress latency %0d to %0d, held chunks %0d taking at most %0d words, stalls %0d",
                  writes, reads, shared_cycles, latency_min, latency_max, held_chunks, held_words_max, total_stalls);
+        $display("beats staged in one bank at one edge: at most %0d, at most %0d of the %0d beats without a pause",
+                 bank_most, bank_most_steady, steady_beats);
         if (verbose != 0) begin
             $display("cycles: picked %0d, blocked by the read %0d, nothing staged %0d",
                      arbiter_cycles[0], arbiter_cycles[1], arbiter_cycles[2]);

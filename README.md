@@ -185,7 +185,7 @@ model outside CI.
 | `make ci` | the test command that `.ci/run` calls on every landing |
 | `make test` | reference model tests and unit testbenches |
 | `make bench` | sign-off's design and bench checks on the RTL |
-| `make workload-seeds` | the bench's workload run on seeds 1 to 30, each at 1000 permille, and its line-rate run with ports in random phases and in step at depths 2 to 4, with no refused word (own check, also in `make signoff`) |
+| `make workload-seeds` | the bench's workload run on seeds 1 to 30, each at 1000 permille, and its line-rate run at depths 2 to 4 with ports in random phases, in step and with the odd ports two beats behind, each with fixed, random and even tags, with no refused word (own check, also in `make signoff`) |
 | `make model` | Murphi model check of the admission and release rules |
 | `make model-messages` | the message model's runs alone |
 | `make sizes` | synthesis with every module kept, cells, flops and area by unit |
