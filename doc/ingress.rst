@@ -338,7 +338,7 @@ lane in different banks or two of different parity in the same bank.
        first ``clk_div4`` cycle after ``block_div4`` falls
 
 Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
-cycles (run ``repairs-4a9f27c``):
+cycles (run ``bank-flip-c7a9da3``):
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ cycles (run ``repairs-4a9f27c``):
      - ``stream``
      - ``aligned``
    * - 1
-     - 27
+     - 17
      - 60
    * - 2
      - 0
@@ -360,11 +360,14 @@ cycles (run ``repairs-4a9f27c``):
      - 0
 
 With the slot manager model answering a fixed number of core cycles after
-the request, one port a cycle, and no drops, depth 2 stays free of stalls up
-to 11 cycles, stalls at most 7 times in a run of 20,000 core cycles at 13 and
-15 cycles, and hundreds of times from 17 cycles on. Depth 3 stalls at most
-once and depth 4 never up to 21 cycles. The slot manager's header check
-answers 3 cycles after the request when no other port is waiting.
+the request, one port a cycle, and no drops, the ``stream`` test at depth 2
+stays free of stalls up to 13 cycles, stalls at most 23 times in a run of
+20,000 core cycles at 15 and 17 cycles, and over a thousand times from 19
+cycles on. With all ports in step (``aligned``) the eight answers are spread
+over eight cycles, and depth 2 stalls from 11 cycles on, 14 times at 15 and
+94 at 17. Depth 3 stalls only in step, at most 5 times up to 21 cycles, and
+depth 4 never. The slot manager's header check answers 3 cycles after the
+request when no other port is waiting.
 
 The top-level testbench's ``line_rate`` run feeds all eight ports without a
 gap from sixteen channels and fails on any refused word in two windows of
@@ -374,13 +377,14 @@ even ones (``+phases=staggered``). Channel c uses the tags c, c + 16, c + 32
 and c + 48 in turn, or each command takes a random free tag
 (``+tags=random``) or a random free even tag (``+tags=even``).
 ``make workload-seeds`` runs every pairing of phases and tags on 20 seeds at
-depth 2 and 12 seeds at depths 3 and 4.
+depth 2 and 12 seeds at depths 3 and 4, and no port refuses a word (run
+``bank-flip-c7a9da3``).
 
 Size
 ----
 
 Trial synthesis with Yosys on ASAP7 LVT cells (``tests/unit/ingress/synth.sh``,
-run ``repairs-4a9f27c``) finds no latch. Clock gates count as one cell each
+run ``bank-flip-c7a9da3``) finds no latch. Clock gates count as one cell each
 and the eight macros of the buffer as one cell each.
 
 .. list-table::
@@ -390,17 +394,17 @@ and the eight macros of the buffer as one cell each.
      - cells
      - flops
    * - ``cra_ingress_port``, depth 1
-     - 997
-     - 562
+     - 1,006
+     - 566
    * - ``cra_ingress_port``, depth 2
-     - 1,311
-     - 830
+     - 1,319
+     - 834
    * - ``cra_ingress_port``, depth 3
-     - 1,601
-     - 1,097
+     - 1,615
+     - 1,101
    * - ``cra_ingress_port``, depth 4
-     - 2,168
-     - 1,364
+     - 2,179
+     - 1,368
    * - ``cra_write_arbiter``
      - 2,992
      - 159
@@ -409,7 +413,8 @@ and the eight macros of the buffer as one cell each.
      - 1,325
 
 The snapshots add two flops per entry to each port and eight to the arbiter,
-the tag bits two to each port, and the wait counts 32 to the arbiter. The
+the bank flips and the edge count five to each port, and the wait counts 32 to
+the arbiter. The
 second lane doubles the arbiter's data tree.
 At depth 1 the read pointer never moves, and synthesis no longer folds it
 away, so the port also keeps its flop and 262 AND gates in front of the
@@ -418,6 +423,6 @@ away, so the port also keeps its flop and 262 AND gates in front of the
 At the slow corner with ideal clocks and no wires, the longest path of the
 ingress side at depth 2 is the round robin, from ``select`` (``stage_pop``)
 through the ports' shown entry and a lane's grant to the wait counts, at
-0.89 ns (68 ps of slack) including 0.24 ns for an unbuffered net of fanout
-270, and a lane's data tree from ``select`` to the macro data pins is
-0.40 ns before the macro's 50 ps setup (run ``repairs-4a9f27c``).
+0.88 ns (81 ps of slack) including 0.24 ns for an unbuffered net of fanout
+272, and a lane's data tree from ``select`` to the macro data pins is
+0.40 ns before the macro's 50 ps setup (run ``bank-flip-c7a9da3``).
