@@ -316,8 +316,9 @@ when the chunk's first word arrives, from a ``clk_div4`` edge count that all
 ports share and from its own number, so that of the beats staged for one
 lane at one edge those of the even ports go into one bank and those of the
 odd ports into the other (Ingress side, section Bank flip). The reads of a
-chunk step through the four banks in turn. Each cycle the buffer takes at most one read and two writes, one
-into an even and one into an odd bank, all in different banks.
+chunk step through the four banks in turn. Each cycle the buffer takes at
+most one read and two writes, one into an even and one into an odd bank, all
+in different banks.
 
 The read has priority. The packer's read request is a flop, so the write
 arbiter sees in cycle t the bank that the reader will use in cycle t+1. Each
