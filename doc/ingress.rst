@@ -338,7 +338,7 @@ lane in different banks or two of different parity in the same bank.
        first ``clk_div4`` cycle after ``block_div4`` falls
 
 Port stalls in ``clk_div4`` cycles, summed over five seeds of 40,000 core
-cycles (run ``bank-flip-c7a9da3``):
+cycles (run ``bank-flip-7e09bf3``):
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +378,13 @@ and c + 48 in turn, or each command takes a random free tag
 (``+tags=random``) or a random free even tag (``+tags=even``).
 ``make workload-seeds`` runs every pairing of phases and tags on 20 seeds at
 depth 2 and 12 seeds at depths 3 and 4, and no port refuses a word (run
-``bank-flip-c7a9da3``).
+``bank-flip-7e09bf3``).
 
 Size
 ----
 
 Trial synthesis with Yosys on ASAP7 LVT cells (``tests/unit/ingress/synth.sh``,
-run ``bank-flip-c7a9da3``) finds no latch. Clock gates count as one cell each
+run ``bank-flip-7e09bf3``) finds no latch. Clock gates count as one cell each
 and the eight macros of the buffer as one cell each.
 
 .. list-table::
@@ -425,4 +425,4 @@ ingress side at depth 2 is the round robin, from ``select`` (``stage_pop``)
 through the ports' shown entry and a lane's grant to the wait counts, at
 0.88 ns (81 ps of slack) including 0.24 ns for an unbuffered net of fanout
 272, and a lane's data tree from ``select`` to the macro data pins is
-0.40 ns before the macro's 50 ps setup (run ``bank-flip-c7a9da3``).
+0.40 ns before the macro's 50 ps setup (run ``bank-flip-7e09bf3``).

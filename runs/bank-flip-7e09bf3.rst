@@ -1,10 +1,10 @@
-Bank flip at c7a9da3 (bank-flip-c7a9da3)
+Bank flip at 7e09bf3 (bank-flip-7e09bf3)
 ========================================
 
 The RTL of 4cab155 put beat b of a chunk of tag t into bank
 (b + 2 * t[0]) mod 4. Ports in step stage beats of one parity at each
 ``clk_div4`` edge and spread them over both banks of a lane only when their
-chunks' tags differ in bit 0, which the command source chooses. c7a9da3
+chunks' tags differ in bit 0, which the command source chooses. 7e09bf3
 replaces the tag bit by a bank flip that each port chooses at a chunk's first
 word from a ``clk_div4`` edge count shared by all ports and from its own
 number, so that of the beats staged for one lane at one edge those of the
@@ -12,6 +12,11 @@ even ports go into one bank and those of the odd ports into the other
 (Ingress side, section Bank flip). The flip travels with the header through
 the slot manager and the tracker to the packer, which forms ``read_bank``
 from it.
+
+The figures below were taken on the tree of 7e09bf3 less c6fce3f, the
+progress timeout's change, which touches only the command table, its tests
+and documents, so the core unit's synthesis below is without it. Only the
+whole plan of ``scripts/workload_seeds.py`` was run again with it.
 
 The testbench's ``line_rate`` run gained a tag policy (``+tags=random``, a
 random free tag, and ``+tags=even``, a random free even tag) and a phase case
@@ -31,7 +36,7 @@ Each failing seed refused exactly one word in one of the two windows:
 
    * - phases, tags
      - 4cab155
-     - c7a9da3
+     - 7e09bf3
    * - aligned, random
      - seeds 9, 11, 12, 17
      - none
@@ -48,13 +53,15 @@ Each failing seed refused exactly one word in one of the two windows:
 At depths 3 and 4 (12 seeds) no pairing refused a word on either RTL. The
 workload run gave 1000 permille on seeds 1 to 30 on both. The whole plan of
 ``scripts/workload_seeds.py`` (the workload run and the 27 line-rate cases,
-426 runs) took 25 minutes with four jobs from a checkout of c7a9da3.
+426 runs) took 25 minutes with four jobs on the tree of 7e09bf3 less the
+progress timeout's change (c6fce3f), and 22.5 minutes on 659cced, whose RTL
+and bench are those of 7e09bf3 with it; every case passes in both.
 
 ::
 
     4cab155: [19437] window 1 (aligned phases, even tags, depth 2): 8175 host beats, refused words per port: 0 0 0 0 0 0 1 0
              BENCH FAIL at 19437.000 ns, core cycle 19437: ports refused 1 words in window 1 at line rate
-    c7a9da3: workload-seeds: 20 of 20 seeds pass (line_rate, aligned phases, even tags, depth 2)
+    7e09bf3: workload-seeds: 20 of 20 seeds pass (line_rate, aligned phases, even tags, depth 2)
              workload-seeds: 20 of 20 seeds pass (line_rate, staggered phases, random tags, depth 2)
              workload-seeds: 12 of 12 seeds pass (line_rate, staggered phases, even tags, depth 4)
              workload-seeds: pass
@@ -70,7 +77,7 @@ chunk of lead over the host port. The interface allows its lines to be in the
 packer and the eight-line host queue, and at core cycle 330 the host had taken
 488 bytes of a command at host offset 152 while the queue held eight lines
 and the line register 24 bytes more, so chunk 1 had been issued in full and
-chunk 9 was inside the block's span. dc1ec74 sets the bench's bound to 575
+chunk 9 was inside the block's span. d80a428 sets the bench's bound to 575
 bytes of lead, and ``backpressure`` passes on seeds 1 to 30.
 
 Unit benches
@@ -88,9 +95,9 @@ whose ingress RTL and unit bench are the same:
 
    * - ``STAGE_DEPTH``
      - ``stream``, 4cab155
-     - ``stream``, c7a9da3
+     - ``stream``, 7e09bf3
      - ``aligned``, 4cab155
-     - ``aligned``, c7a9da3
+     - ``aligned``, 7e09bf3
    * - 1
      - 27
      - 17
@@ -110,9 +117,9 @@ after the request, no drops, seeds 1 and 2 of 20,000 core cycles, at depth 2:
 
    * - answer after
      - ``stream``, 4cab155
-     - ``stream``, c7a9da3
+     - ``stream``, 7e09bf3
      - ``aligned``, 4cab155
-     - ``aligned``, c7a9da3
+     - ``aligned``, 7e09bf3
    * - 9 cycles
      - 0, 0
      - 0, 0
@@ -144,7 +151,7 @@ after the request, no drops, seeds 1 and 2 of 20,000 core cycles, at depth 2:
      - 1144, 1145
      - 1144, 1144
 
-At depth 3 c7a9da3 stalls only in ``aligned``, 2 times at 19 cycles and 5 at
+At depth 3 7e09bf3 stalls only in ``aligned``, 2 times at 19 cycles and 5 at
 21 (4cab155: in ``aligned`` from 15 cycles, 11 times at 21, and once in
 ``stream`` at 19 and 21), and at depth 4 it never stalls up to 21 cycles.
 
@@ -171,7 +178,7 @@ synthesized again:
 
    * - unit
      - 4cab155
-     - c7a9da3
+     - 7e09bf3
    * - ``cra_ingress_port``, depth 1
      - 997 cells, 562 flops
      - 1,006 cells, 566 flops
