@@ -397,7 +397,10 @@ or two cycles, and the timeouts of all other waiting commands wait with it.
 Each timeout that meets one while a command waits, the command's own
 included, can therefore put the command's end up to two cycles past the bound
 above. Admissions and completions never put a timeout off in any other way,
-however many there are and whenever they come.
+however many there are and whenever they come. Once the completion queue and
+the block's queue of ended commands are full, no command ends by the timeout
+either, and a command whose limit has passed meanwhile ends at its tag's
+first scanner visit after an entry is accepted, up to 64 core cycles later.
 
 A written limit applies within 20 ring cycles after the response to the write,
 plus the cycles that timeouts wait in that time, and the earlier limit can
