@@ -566,3 +566,12 @@ decided something, is the file named in the first column.
      - 0
      - 108 router markers after the route stage, 106 under decoder port 4
      - 16,190 (global route stage report)
+   * - ``regions-4cab155`` (`record <regions-4cab155.rst>`_)
+     - 4cab155
+     - detailed placement, as committed and with a region for each decoder port's pin-side registers (not committed); the second stopped on DPL-0033
+     - -65.5 as committed (detailed placement); -292.6 with the regions (global placement, virtual repair)
+     -
+     -
+     -
+     -
+     -

@@ -367,15 +367,22 @@ sign-off (see the records).
        or two in one window under decoder port 5
      - up to 50 decoder pins in 3 um of edge, and under them 313 cells in
        5.5 by 8 um (100 BUFx2, 68 HB4xp67, 71 scan flops)
-     - pins four tracks apart (d949414)
+     - pins four tracks apart (d949414); regions for each port's pin-side
+       registers (trial ``regions-4cab155``: +32% wire, dropped)
      - open: the route stage of ``floorplan-d949414`` left 108 markers,
        106 under decoder port 4, where 256 cells (staging logic, 12 clock
-       leaf buffers, 84 BUFx2) share 5.5 by 8 um
+       leaf buffers, 84 BUFx2) share 5.5 by 8 um. On the tree stage of
+       ``flow-7e09bf3`` the densest pin-row window is 95% filled, 138 of
+       its 291 cells hold cells, and 2,675 of the design's 16,533 hold
+       cells feed staging entries whose clocks come 40 to 55 ps after the
+       word registers that feed them
    * - slew after the hold ECO (electrical)
      - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
        FF, 326.2 ps (``eco-51e49e4``)
      - the slew step puts its buffer at the far load of a two-load net, so
        the 100 um segment stays on its BUFx2; a clock branch net of the
        host queue drives 12 leaf buffers over 100 um with one BUFx12
-     - none yet (a larger driver or a buffer halfway, by ECO)
-     - open
+     - the slew step puts its buffer halfway between the driver and the
+       far loads, and gives a clock net's buffer the next larger size
+       (2493bc9)
+     - open: 2493bc9 has not run on a routed database

@@ -1,0 +1,80 @@
+Flow of 7e09bf3 (flow-7e09bf3)
+==============================
+
+A clean clone of 7e09bf3 in an empty build folder, 8 threads, ``make
+final``, started at 06:26. 7e09bf3 holds the repairs of the progress
+timeout's end bound (c6fce3f) and the bank flip (7e09bf3), on the floorplan
+of d949414 and every setting of ``floorplan-d949414``; the route ECO
+stage also takes the slew step of 2493bc9. The run was still going when
+this record was last written, and it gives the stages that had finished.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - floorplan-d949414
+     - flow-7e09bf3
+   * - synthesized cells, area
+     - 89,599, 23,548 um2 (``flow-4a9f27c``)
+     - 90,238, 23,674 um2
+   * - start utilization (floorplan stage)
+     - 54.0%
+     - 54.2%
+   * - global placement, timing-driven worst slack (iterations 1, 2)
+     - -142.8, -29.3 ps (4cab155, ``regions-4cab155``)
+     - -70.7, +2.1 ps
+   * - detailed placement, worst slack at SS
+     - -65.5 ps (4cab155, ``regions-4cab155``)
+     - -87.3 ps, 91,144 cells
+   * - tree stage hold passes: buffers (endpoints) at FF, func then shift
+     -
+     - decoder 1,084 (868), general 9,778 (13,633), shift decoder 781 (786),
+       shift general 1,976 (815)
+   * - tree stage hold passes at SS, func and shift
+     -
+     - 65 and 11 buffers
+   * - setup at SS after the tree stage's hold passes (one-corner session)
+     -
+     - -29.7 ps
+
+Pin rows after the tree stage
+-----------------------------
+
+An own probe of the tree stage's database (``4_cts.odb``) looked for the
+cause of the crowded pin-row windows that held the router's markers in
+``flow-4a9f27c`` and ``floorplan-d949414``. The densest 5.5 by 8 um window
+of the south band, at x 158 to 163.6 um, y 1 to 9 um over the core edge,
+is 95% filled with 291 cells, 138 of them hold cells (104 BUFx2 and 55 of
+the kit's hold buffers among all its cells); the densest windows at
+detailed placement of 4cab155 were 71% filled. In the core's bottom 15 um,
+4,085 of 11,067 cells are hold cells.
+
+Following each of the design's 16,533 hold cells to its first load that is
+not a hold cell gives 3,592 into the host queue, 2,675 into the decoder
+ports' staging entries, 1,775 into port input buffers and 926 into the
+ports' word and low-word registers. The staging entries' hold comes from
+the tree: in a one-corner probe at FF on placement parasitics, the path
+``u_port_1.low_word[50]`` to ``u_port_1.entry[0].data[50]`` launches at
+264.2 ps and captures at 319.5 ps, and its three BUFx2 make up most of the
+difference (slack +23.3 ps after repair, against the 15 ps margin):
+
+::
+
+    264.2  264.2   clock network delay (propagated)
+     27.9  292.1 ^ u_port_1.low_word[50]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     10.3  302.5 ^ hold27327/Y (BUFx2_ASAP7_75t_L)
+     10.4  312.9 ^ hold26517/Y (BUFx2_ASAP7_75t_L)
+      3.7  316.6 v _138218_/Y (INVx1_ASAP7_75t_L)
+     10.5  327.1 v hold26518/Y (BUFx2_ASAP7_75t_L)
+    319.5  319.5   clock network delay (propagated)
+     10.0  329.5   clock uncertainty
+    -31.0  298.5   clock reconvergence pessimism
+
+The word, low-word and entry registers of a port sit behind their own
+clock gates, and in the two ports probed (1 and 4) the tree clocks the
+entries 40 and 55 ps after the low-word registers that feed them. A tree that clocks each port's entries no later
+than its word registers would take most of those 3,600 hold cells out of
+the south band. This is the next change to judge at the tree stage.

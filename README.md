@@ -20,7 +20,13 @@ runs/final-76a2bf4.png.*
 
 The design is not signed off. This page states what is closed and what is
 open, and each figure names the run that gave it; the figures are those of
-``eco-51e49e4`` unless a row names another run. ``eco-51e49e4`` is the
+``eco-51e49e4`` unless a row names another run. The RTL of this commit holds
+two repairs that no layout has yet: the progress timeout's end bound
+(c6fce3f) and the bank flip that keeps decoder ports in step at line rate
+whatever the command tags (7e09bf3, run ``bank-flip-7e09bf3``). Its layout,
+``flow-7e09bf3``, is a clean build of 7e09bf3 with the floorplan of d949414
+and had reached global route when this page was written (its record gives
+the stages it finished). ``eco-51e49e4`` is the
 route ECO stage, the final stage, the whole sign-off and the project's own
 checks at commit 51e49e4 in the build folder of ``flow-4a9f27c``, the clean
 build of 4a9f27c, which holds the RTL repairs of the progress timeout's age
@@ -57,7 +63,7 @@ as `.ci/run` runs it.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core period, SS | 1.0 ns | met: +5.0 ps at func SS, +203.8 at TT, +277.3 at FF; shift met; 7,936 SLVT swaps in the route ECO (-4.0 ps on the flow's own routed parasitics) | `eco-51e49e4` |
-| sustained throughput | 1000 permille on every workload seed, no refused decoder word at line rate | 1000 on each of workload seeds 1 to 30; no refused word in the line-rate run with ports in random phases and all in step, on 20 seeds at depth 2 and 12 at depths 3 and 4 (the parent of 4a9f27c refused words on 3 and 4 of 6 seeds at depth 2 and 5 and 6 of 6 at depth 4); the same plan passes again in the own check of `eco-51e49e4` | `repairs-4a9f27c`, `eco-51e49e4` (own check, RTL) |
+| sustained throughput | 1000 permille on every workload seed, no refused decoder word at line rate | 1000 on each of workload seeds 1 to 30; no refused word in any of the 27 line-rate cases (ports in random phases, in step or with the odd ports two beats behind, with fixed, random or even tags, on 20 seeds at depth 2 and 12 at depths 3 and 4), where 4cab155 refused words at depth 2 on 4, 9 and 4 of 20 seeds in step with random tags, in step with even tags and staggered with random tags | `bank-flip-7e09bf3` (RTL) |
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-51e49e4` |
 | release latency | 14 core cycles | 12 core cycles | `eco-51e49e4` |
 | testbench | every run passes | sign-off's bench 16 of 16 items, gate-level 24 of 24 on the final netlist | `eco-51e49e4` |
@@ -87,6 +93,8 @@ Closed: the specification, interface and integration documents, the Python
 reference model, the Murphi message model, the RTL at full size with the
 new admission and the repairs of the progress timeout, the ring response
 and the decoder ports' line rate (``repairs-4a9f27c``, in RTL simulation),
+the progress timeout's end bound and the bank flip (c6fce3f and 7e09bf3,
+``bank-flip-7e09bf3``, in RTL simulation),
 the testbench with its mutants and coverage, the divider sync
 simulation (``divider-sync-9ad71f2``), the constraints of both modes, the
 flow from RTL to GDS, the route ECO that keeps the router's patches and
@@ -123,13 +131,20 @@ Open, each with a row in `signoff/pending` and a line in
   under decoder port 4, where 256 cells (port staging logic, its clock
   leaves and hold buffers) share 5.5 by 8 um. Earlier RTL routed clean
   (``eco-8811ea5``: 0 markers; ``flow-76a2bf4``: 16 after the route stage
-  and 0 after its route ECO);
+  and 0 after its route ECO). Regions that keep each port's pin-side
+  registers under its pins cost 32% more wire (``regions-4cab155``) and
+  were dropped. On the tree stage of ``flow-7e09bf3`` the densest pin-row
+  window is 95% filled and 138 of its 291 cells are hold cells; 2,675 hold
+  cells feed the ports' staging entries, which the tree clocks 40 to 55 ps
+  after the word registers that feed them, so the next change to judge is
+  a tree that clocks them together;
 - electrical: 5 pins over the 320 ps slew limit at SS in ``eco-51e49e4``,
   worst 363.4 ps at a slew-step buffer that sits at the far end of a
   100 um net driven by a BUFx2, and one clock leaf buffer at 336.7 ps whose
-  branch net drives 12 leaf buffers over 100 um; an ECO on the routed
-  database (a larger driver or a buffer halfway) would mend both and has
-  not run;
+  branch net drives 12 leaf buffers over 100 um; the route ECO's slew
+  step now puts its buffer halfway to the far loads and gives a clock
+  net's buffer the next larger size (2493bc9), which no routed database
+  has run yet;
 - the clock tree: the clock table of ``eco-51e49e4`` has 9 misses, with
   clk_core skew 224.4 ps at SS and 174.7 ps at FF (73.0 and 54.2 ps on
   the placement estimate of the global route database), its latest sink
