@@ -231,11 +231,9 @@ entries and payload records in flight number fewer than four.
 
 The command table issues at most one operation a cycle. An admission comes
 from the command port and has priority. A completion comes from the packer's
-queue of ended commands and goes next. A timeout comes from the scanner. One
-that loses its cycle keeps the scanner at its tag, and completions wait while
-the scanner stays, so the timeout goes in the next cycle without an
-admission. Admissions never come in consecutive cycles, so a timeout waits
-two cycles at most.
+queue of ended commands and goes next. A timeout comes from the scanner,
+which stays at the tag of one that loses its cycle (section Progress
+timeout).
 
 Packer
 ------
@@ -320,8 +318,10 @@ without a break is ended after between ``limit + 1`` and
 
 A timeout that loses its cycle to an admission or a completion keeps the
 scanner at the tag, and the scanner decides again in each following cycle
-until the timeout goes or the command no longer qualifies. The visit's step or
-conversion and the round count take effect in its first cycle only. Every
+until the timeout goes or the command no longer qualifies. Completions wait
+while the scanner stays, and admissions never come in consecutive cycles.
+The visit's step or conversion and the round count take effect in its first
+cycle only. Every
 later visit moves by the cycles the scanner stayed, so a command that waits
 meanwhile ends up to that much later. Such a stay lasts two cycles at most
 and happens only at a timeout, so admissions and completions in step with the
