@@ -575,9 +575,61 @@ module mebsuta_cra_tb
     end
   endfunction
 
+  // ready look-ahead of a port whose staging holds only a chunk without a slot
+  // Nothing leaves such a port, so the bench can follow its words through the
+  // port register, the low word and the staging entries, and work out dec_ready
+  // for every clk_div4 cycle from the occupancy rule of the ingress side.
+  bit lookahead_on[8];
+  int lookahead_words[8];
+  bit lookahead_register[8];
+  int lookahead_full[8];
+  bit lookahead_ready[8];
+
+  // The port must be idle, with every beat of its last chunk written.
+  function automatic void lookahead_start(int port);
+    if (presenting[port] || port_jobs[port].size() > 0 || !dec_ready[port])
+      fail($sformatf("bench case: port %0d not idle when its look-ahead check starts (dec_ready %b)", port,
+                     dec_ready[port]));
+    lookahead_on[port] = 1;
+    lookahead_words[port] = 0;
+    lookahead_register[port] = 0;
+    lookahead_full[port] = 0;
+    lookahead_ready[port] = 1;
+  endfunction
+
+  function automatic void lookahead_step(int port, bit taken);
+    int unstaged;
+    int occupancy;
+    bit odd_waiting;
+    bit stalled;
+    // reported once, since the model no longer follows the port
+    if (dec_ready[port] != lookahead_ready[port]) begin
+      fail($sformatf("port %0d: dec_ready %b after %0d words of a chunk without a slot, expected %b (%0d full entries, %0d word in the port register)",
+                     port, dec_ready[port], lookahead_words[port], lookahead_ready[port], lookahead_full[port],
+                     lookahead_register[port]));
+      lookahead_on[port] = 0;
+      return;
+    end
+
+    // occupancy before the edge, with a word counted in if dec_ready is high
+    if (lookahead_words[port] % 2 == 1) unstaged = 1;
+    else if (lookahead_register[port]) unstaged = 2;
+    else unstaged = 0;
+    occupancy = unstaged + 2 * lookahead_full[port] + int'(lookahead_ready[port]);
+
+    // gearbox at the edge: an odd word in the port register moves into a free entry
+    odd_waiting = lookahead_register[port] && lookahead_words[port] % 2 == 0;
+    stalled = odd_waiting && lookahead_full[port] == STAGE_DEPTH;
+    if (odd_waiting && !stalled) lookahead_full[port]++;
+    lookahead_register[port] = taken || stalled;
+    if (taken) lookahead_words[port]++;
+    lookahead_ready[port] = occupancy < HELD_WORDS;
+  endfunction
+
   // transfers at the coming clk_div4 edge
   function automatic void decoder_judge();
     for (int port = 0; port < 8; port++) begin
+      if (lookahead_on[port]) lookahead_step(port, presenting[port] && dec_valid[port] && dec_ready[port]);
       if (presenting[port] && dec_valid[port]) begin
         if (dec_ready[port]) begin
           if (core_state == RESET_BLOCKED)
@@ -1568,6 +1620,7 @@ module mebsuta_cra_tb
     foreach (expected_count[n]) expected_count[n] = 0;
     for (int port = 0; port < 8; port++) begin
       presenting[port] = 0;
+      lookahead_on[port] = 0;
       port_words[port] = 0;
       port_stalls[port] = 0;
       port_idle[port] = 0;

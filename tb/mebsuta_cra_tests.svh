@@ -2266,6 +2266,45 @@
 
   // ---------------------------------------------------------------- backpressure
 
+  // With the host stalled, a chunk beyond the span on every port gets no slot,
+  // and each port leaves its own gaps between words. Every port must take
+  // exactly HELD_WORDS words, with dec_ready in each clk_div4 cycle as the
+  // look-ahead gives it, and the held chunks must reach the host intact once
+  // the span moves.
+  task automatic held_staging();
+    Command plug;
+    Command stream;
+    ChunkJob held[8];
+
+    plug_host(60, plug);
+    stream = new_command(61, 16, 192, 512);
+    submit(stream);
+    wait_accepted(stream, 200);
+    for (int port = 0; port < 8; port++) send(port, chunk(stream, port));
+    for (int i = 0; i < 8; i++) wait_delivered(stream, i, 1000);
+    wait_ports_idle(1000);
+    ticks(50);
+
+    for (int port = 0; port < 8; port++) begin
+      held[port] = chunk(stream, 8 + port);
+      held[port].gap_permille = 125 * port;
+      lookahead_start(port);
+      send(port, held[port]);
+    end
+    ticks(1200);
+    for (int port = 0; port < 8; port++) begin
+      lookahead_on[port] = 0;
+      expect_held(port, held[port], "beyond the span with the host stalled");
+      if (held[port].word != HELD_WORDS)
+        fail($sformatf("port %0d took %0d words of %s, which has no slot, not %0d", port, held[port].word,
+                       held[port].name(), HELD_WORDS));
+    end
+
+    host_stall = 0;
+    wait_ended(plug, 2000);
+    wait_ended(stream, 8000);
+  endtask
+
   task automatic test_backpressure();
     Command commands[$];
     Command command;
@@ -2295,6 +2334,7 @@
     cpl_ready_permille = 500;
     wait_all_ended(10000);
     gap_permille = 0;
+    held_staging();
     check_counters(0);
     check_status(64, 64, 0);
   endtask
