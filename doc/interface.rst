@@ -191,8 +191,11 @@ The port checks each header while it takes the chunk's first words:
    * - tag closing after a timeout
      - taken and dropped, ``late_chunks`` counts one
 
-A held chunk keeps its port waiting: ``dec_ready`` falls after at most
-``2 * STAGE_DEPTH + 2`` words and stays low until the chunk is taken.
+A held chunk keeps its port waiting. The port takes at most
+``2 * STAGE_DEPTH + 2`` of its words, and ``dec_ready`` stays low from the
+last of them until the chunk is taken. Before that, ``dec_ready`` can fall
+and rise again where the decoder leaves gaps, because the port counts on a
+word at every edge where ``dec_ready`` is high.
 
 A word 0 without ``dec_first``, which can only follow a reset or a framing
 error of the pool, is dropped with every word after it until the next
