@@ -6,7 +6,9 @@ final``, started at 06:26. 7e09bf3 holds the repairs of the progress
 timeout's end bound (c6fce3f) and the bank flip (7e09bf3), on the floorplan
 of d949414 and every setting of ``floorplan-d949414``; the route ECO
 stage also takes the slew step of 2493bc9. The run was still going when
-this record was last written, and it gives the stages that had finished.
+this record was last written, and it gives the stages that had finished:
+synthesis to 06:31, floorplan to 06:33, placement to 06:54, the tree stage
+to 07:25 and global route to 08:51, when the route stage began.
 
 Figures
 -------
@@ -39,6 +41,18 @@ Figures
    * - setup at SS after the tree stage's hold passes (one-corner session)
      -
      - -29.7 ps
+   * - global route overflow
+     - 0
+     - 0, after 11 extra iterations
+   * - global route hold pass at FF (func)
+     - -86.8 ps, 3,315 cells, met after
+     - -148.8 ps, 3,041 cells for 6,898 endpoints, -13.1 ps after
+   * - setup at SS after global route (func, one-corner session)
+     - -126.7 ps (``u_core.u_slots.hdr_accept[2]``)
+     - -144.5 ps (``u_buffer.u_bank_0_low.u_macro/wd_in[0]``)
+   * - cells after global route (stage report)
+     - 110,346
+     - 112,025
 
 Pin rows after the tree stage
 -----------------------------
@@ -78,3 +92,13 @@ clock gates, and in the two ports probed (1 and 4) the tree clocks the
 entries 40 and 55 ps after the low-word registers that feed them. A tree that clocks each port's entries no later
 than its word registers would take most of those 3,600 hold cells out of
 the south band. This is the next change to judge at the tree stage.
+
+Global route
+------------
+
+The worst setup paths at SS after global route are the arbiter's write
+data into bank 0, the macro farthest west, from staging entries near the
+middle of the south band (``wd_in[0]`` -144.5 ps, ``wd_in[115]`` -127.8
+ps). The route ECO's threshold swaps took setup misses of this size to
+within a few ps in ``flow-4a9f27c`` and ``floorplan-d949414``. The hold
+pass at FF left -13.1 ps, which the route ECO's hold passes are for.
