@@ -88,10 +88,41 @@ difference (slack +23.3 ps after repair, against the 15 ps margin):
     -31.0  298.5   clock reconvergence pessimism
 
 The word, low-word and entry registers of a port sit behind their own
-clock gates, and in the two ports probed (1 and 4) the tree clocks the
-entries 40 and 55 ps after the low-word registers that feed them. A tree that clocks each port's entries no later
-than its word registers would take most of those 3,600 hold cells out of
-the south band. This is the next change to judge at the tree stage.
+clock gates. In the same probe, the mean clock arrivals of each gate's
+registers in port 1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - registers
+     - mean late arrival (ps, FF)
+     - earliest to latest (ps)
+   * - ``u_word_gate``
+     - 128
+     - 321.9
+     - 317.1 to 325.0
+   * - ``u_low_gate``
+     - 128
+     - 308.2
+     - 303.3 to 311.9
+   * - ``entry[0].u_gate``
+     - 261
+     - 321.9
+     - 308.3 to 335.2
+   * - ``entry[1].u_gate``
+     - 261
+     - 320.2
+     - 310.8 to 331.2
+
+So a low-word register is clocked up to 32 ps before the entry registers it
+feeds: its branch is 14 ps early on the mean, and each entry's own tree
+spreads its 261 registers over 27 ps. With the 10 ps hold uncertainty and
+the repair's 15 ps margin, that takes two or three BUFx2 on every entry
+bit. A tree that clocks each port's low-word registers with its entries,
+and spreads the entries' registers less, would take most of those 3,600
+hold cells out of the south band. This is the next change to judge at the
+tree stage.
 
 Global route
 ------------

@@ -374,8 +374,8 @@ sign-off (see the records).
        leaf buffers, 84 BUFx2) share 5.5 by 8 um. On the tree stage of
        ``flow-7e09bf3`` the densest pin-row window is 95% filled, 138 of
        its 291 cells hold cells, and 2,675 of the design's 16,533 hold
-       cells feed staging entries whose clocks come 40 to 55 ps after the
-       word registers that feed them
+       cells feed staging entries, clocked up to 32 ps after the low-word
+       registers that feed them (port 1)
    * - slew after the hold ECO (electrical)
      - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
        FF, 326.2 ps (``eco-51e49e4``)

@@ -135,9 +135,9 @@ Open, each with a row in `signoff/pending` and a line in
   registers under its pins cost 32% more wire (``regions-4cab155``) and
   were dropped. On the tree stage of ``flow-7e09bf3`` the densest pin-row
   window is 95% filled and 138 of its 291 cells are hold cells; 2,675 hold
-  cells feed the ports' staging entries, which the tree clocks 40 to 55 ps
-  after the word registers that feed them, so the next change to judge is
-  a tree that clocks them together;
+  cells feed the ports' staging entries, whose registers the tree clocks
+  up to 32 ps after the low-word registers that feed them (port 1), so the
+  next change to judge is a tree that clocks them together;
 - electrical: 5 pins over the 320 ps slew limit at SS in ``eco-51e49e4``,
   worst 363.4 ps at a slew-step buffer that sits at the far end of a
   100 um net driven by a BUFx2, and one clock leaf buffer at 336.7 ps whose
