@@ -11,8 +11,9 @@ taken from SystemVerilog to GDS on ASAP7 with OpenROAD-flow-scripts.
 
 ![Routed layout](runs/final-51e49e4.png)
 
-*Final database of run ``eco-51e49e4``, the layout of the repaired RTL (the
-flow's routing view): the eight chunk-buffer macros in one row of facing
+*Final database of run ``eco-51e49e4``, the latest finished layout, of the
+RTL of 4a9f27c before the repairs of c6fce3f and 7e09bf3 (the flow's
+routing view): the eight chunk-buffer macros in one row of facing
 bank pairs. Its hold ECO's router left 86 markers, 85 of them in the pin row
 under decoder port 5 (the white crosses at the bottom). The picture of
 ``flow-76a2bf4``, whose route ECO's router ended with no marker, is
@@ -25,7 +26,7 @@ two repairs that no layout has yet: the progress timeout's end bound
 (c6fce3f) and the bank flip that keeps decoder ports in step at line rate
 whatever the command tags (7e09bf3, run ``bank-flip-7e09bf3``). Its layout,
 ``flow-7e09bf3``, is a clean build of 7e09bf3 with the floorplan of d949414
-and had reached global route when this page was written (its record gives
+and was in its route stage when this page was written (its record gives
 the stages it finished). ``eco-51e49e4`` is the
 route ECO stage, the final stage, the whole sign-off and the project's own
 checks at commit 51e49e4 in the build folder of ``flow-4a9f27c``, the clean
