@@ -68,8 +68,8 @@ as `.ci/run` runs it.
 | 4 KB drain | 128 core cycles | 128 core cycles; sign-off's goals check passes | `eco-51e49e4` |
 | release latency | 14 core cycles | 12 core cycles | `eco-51e49e4` |
 | testbench | every run passes | sign-off's bench 16 of 16 items, gate-level 24 of 24 on the final netlist | `eco-51e49e4` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI trial of f8ae764 |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.38% of branches | CI trial of 4a9f27c |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (the CI trial of 2fa0316 had 29 of 30: a port's ready look-ahead miscounted by two words survived until f55935e) | CI trial of 7d87c72 |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.38% of branches | CI trial of 7d87c72 |
 | synthesized cells | the specification's Size section | 89,599 standard cells, 23,548 um2 | `flow-4a9f27c` |
 | die area | 46,800 to 48,000 um2 | 47,974 um2, capped at the limit; 47,878 um2 with the margin of d949414 | `eco-51e49e4`, `floorplan-d949414` |
 | utilization at start | 53%, 3:2 outline | 54.0% with the core margin of d949414 (CI trial of f8ae764 too); the layout of record has 55.0%, over 53 +/- 1.5, from its 2.16 um margin | `floorplan-d949414`, `eco-51e49e4` |
@@ -165,7 +165,7 @@ register's new value where hardware sees the old one; the RTL loads every
 crossing whose function depends on it at a core edge that no divided clock
 shares, and the others differ only in latency (specification, section
 Clocks). Two mutants of the control group survive the bench in the CI
-trial of f8ae764 (the command table's ready term in its word enable and the
+trial of 7d87c72 (the command table's ready term in its word enable and the
 decoder port's header drop term), for which no test that the specification
 could justify is known. With
 the admission reserve a full buffer holds at most 54 open commands, so no
@@ -187,7 +187,7 @@ route ECO stage took 137 minutes. The route stage of ``route-6296e94`` took 145 
 ``flow-c1e7a7c``, so a whole `make signoff` from an empty build folder now
 takes about eight hours by the stage times of ``flow-c1e7a7c``,
 ``cts-144891f`` and ``route-6296e94``.
-`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b, 2,374 s at dca6df5, 1,928 s at b764951 and 2,517 s at f8ae764 beside flow runs, over its 20-minute aim.
+`make ci` took 1,599 s in the CI trials at c215e71 and f88f7a6 and 1,683 s at 1985520, 3,639 s at 144891f beside two tree-stage trials, 3,382 s at 44c9ca2 beside sign-off's timing group, 3,536 s at 5d26c4e, 3,481 s at 8d3f90c, 3,511 s at 9f169f1, 3,984 s at 655fa31, 3,722 s at 740415b, 2,374 s at dca6df5, 1,928 s at b764951, 2,517 s at f8ae764, 3,313 s at 2fa0316 and 3,432 s at 7d87c72 beside flow runs, over its 20-minute aim.
 
 ## Using it
 
