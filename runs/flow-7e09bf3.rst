@@ -8,7 +8,8 @@ of d949414 and every setting of ``floorplan-d949414``; the route ECO
 stage also takes the slew step of 2493bc9. The run was still going when
 this record was last written, and it gives the stages that had finished:
 synthesis to 06:31, floorplan to 06:33, placement to 06:54, the tree stage
-to 07:25 and global route to 08:51, when the route stage began.
+to 07:25, global route to 08:51 and the route stage to 10:41 (109 minutes
+in the router), when the route ECO stage began.
 
 Figures
 -------
@@ -53,6 +54,12 @@ Figures
    * - cells after global route (stage report)
      - 110,346
      - 112,025
+   * - router's violations by pass, route stage
+     - 66,944, 12,355, 10,019, 836, 222, 137, 108
+     - 67,537, 12,417, 9,742, 841, 237, 184, 155
+   * - where the route stage's markers lie
+     - 106 at x 132 to 150 um, y 0 to 12 um (decoder port 4)
+     - 153 at x 164.7 to 178.9 um, y 0 to 7.3 um (decoder ports 4 and 5)
 
 Pin rows after the tree stage
 -----------------------------
@@ -133,3 +140,14 @@ middle of the south band (``wd_in[0]`` -144.5 ps, ``wd_in[115]`` -127.8
 ps). The route ECO's threshold swaps took setup misses of this size to
 within a few ps in ``flow-4a9f27c`` and ``floorplan-d949414``. The hold
 pass at FF left -13.1 ps, which the route ECO's hold passes are for.
+
+Route stage
+-----------
+
+The router left 155 markers after its seventh pass (51 end-of-line
+keep-outs, 36 shorts, 34 metal spacings, 12 cut spacings, 12 end-of-line
+spacings, 10 rechecks) on M2 to M6, 153 of them at x 164.7 to 178.9 um and
+y 0 to 7.3 um, where the tree-stage probe above found the densest windows
+(95% and 90% filled at x 158 to 163.6 and 165 to 170.6 um). The bank flip
+and the timeout change did not move the cause: the pin rows under the
+middle ports still hold the hold cells of the staging entries.

@@ -575,3 +575,12 @@ decided something, is the file named in the first column.
      -
      -
      -
+   * - ``flow-7e09bf3`` (`record <flow-7e09bf3.rst>`_)
+     - 7e09bf3
+     - route stage from an empty build folder (the RTL with the timeout's end bound and the bank flip); its route ECO stage had begun when the record was written
+     - -144.5 (global route, after its hold passes)
+     - -14.4
+     - -148.8 (func FF, global route, before its pass; -13.1 after it)
+     - 0
+     - 155 router markers after the route stage, 153 at x 165 to 179 um
+     - 16,402 (global route stage report)

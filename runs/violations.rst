@@ -375,7 +375,8 @@ sign-off (see the records).
        ``flow-7e09bf3`` the densest pin-row window is 95% filled, 138 of
        its 291 cells hold cells, and 2,675 of the design's 16,533 hold
        cells feed staging entries, clocked up to 32 ps after the low-word
-       registers that feed them (port 1)
+       registers that feed them (port 1); its route stage left 155
+       markers, 153 at x 165 to 179 um, y 0 to 7.3 um
    * - slew after the hold ECO (electrical)
      - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
        FF, 326.2 ps (``eco-51e49e4``)

@@ -26,8 +26,9 @@ two repairs that no layout has yet: the progress timeout's end bound
 (c6fce3f) and the bank flip that keeps decoder ports in step at line rate
 whatever the command tags (7e09bf3, run ``bank-flip-7e09bf3``). Its layout,
 ``flow-7e09bf3``, is a clean build of 7e09bf3 with the floorplan of d949414
-and was in its route stage when this page was written (its record gives
-the stages it finished). ``eco-51e49e4`` is the
+and was in its route ECO stage when this page was written (its record
+gives the stages it finished). Its route stage left 155 router markers, 153
+of them in the pin rows at x 165 to 179 um. ``eco-51e49e4`` is the
 route ECO stage, the final stage, the whole sign-off and the project's own
 checks at commit 51e49e4 in the build folder of ``flow-4a9f27c``, the clean
 build of 4a9f27c, which holds the RTL repairs of the progress timeout's age
