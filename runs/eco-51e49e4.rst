@@ -48,8 +48,8 @@ Sign-off
     electrical; open: routing, clocks; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-Sign-off took 00:45 to 02:49. Its figures are in ``runs/signoff.csv``
-(written by ``--record``): setup slack +5.0 ps and hold slack +1.2 ps at
+Sign-off took 00:45 to 02:49. Its figures were in ``runs/signoff.csv``
+(written by ``--record``) until the sign-off of ``flow-7e09bf3`` replaced them: setup slack +5.0 ps and hold slack +1.2 ps at
 worst over both modes and the three corners, 105.83 mW at TT, cell area
 17,063.9 um2, 87,318 timed endpoints, 1,182,670 um of wire.
 

@@ -576,11 +576,20 @@ decided something, is the file named in the first column.
      -
      -
    * - ``flow-7e09bf3`` (`record <flow-7e09bf3.rst>`_)
-     - 7e09bf3
-     - route stage from an empty build folder (the RTL with the timeout's end bound and the bank flip); its route ECO stage had begun when the record was written
-     - -144.5 (global route, after its hold passes)
-     - -14.4
-     - -148.8 (func FF, global route, before its pass; -13.1 after it)
+     - 7e09bf3 (route ECO onwards and sign-off at 54af8bb, same stage hashes)
+     - GDS and the whole sign-off from an empty build folder (the RTL with the timeout's end bound and the bank flip); SIGNOFF FAIL, 23 checks passed, slack failed, routing, lvs, clocks and electrical open
+     - -50.0 (sign-off, func SS)
+     - -0.068
+     - -12.5 (sign-off, func FF)
      - 0
-     - 155 router markers after the route stage, 153 at x 165 to 179 um
-     - 16,402 (global route stage report)
+     - the hold ECO's router reported 948 markers (79 after a rip-up trial); sign-off's routing check 40 violations and lvs 7 shorts, in the pin rows
+     - 17,171 (sign-off)
+   * - ``pin-rows-7e09bf3`` (`record <pin-rows-7e09bf3.rst>`_)
+     - 54af8bb, with uncommitted trial changes
+     - tree stage on ``flow-7e09bf3``'s placement or tree, five variants (padding in the pin rows at detailed placement, the hold buffer on the ports' word and low-word paths, decoder input chains moved to their loads); none committed
+     - -29.7 to -36.1 (tree stage, SS pass)
+     -
+     - met (the tree stage's one-corner passes)
+     -
+     - densest pin-row window 90 to 95% filled after the tree stage (95% in ``flow-7e09bf3``)
+     -

@@ -376,7 +376,33 @@ sign-off (see the records).
        its 291 cells hold cells, and 2,675 of the design's 16,533 hold
        cells feed staging entries, clocked up to 32 ps after the low-word
        registers that feed them (port 1); its route stage left 155
-       markers, 153 at x 165 to 179 um, y 0 to 7.3 um
+       markers, 153 at x 165 to 179 um, y 0 to 7.3 um. Four tree-stage
+       changes (padding in the pin rows at detailed placement, the kit's
+       hold buffer on the ports' word and low-word paths, decoder input
+       chains moved to their loads, with and without a 30 um bound) left
+       the densest window 90 to 95% filled (``pin-rows-7e09bf3``); the
+       window holds several ports' staging logic and its hold cells. The
+       hold ECO's router of ``flow-7e09bf3`` ended at 948 markers (next
+       row); after the trial rip-up, 78 of 79 lie in the pin rows at x 169
+       to 181 um
+   * - router markers spread over the core after the hold ECO (routing,
+       lvs)
+     - 948 markers in the router's report, 727 of them away from the pin
+       rows (``flow-7e09bf3``); sign-off's routing check reports only 40
+       violations, all in the pin rows, and lvs 7 shorts there, so the
+       spread markers are the router's own (why the two differ was not
+       traced)
+     - the slew step of 2493bc9 puts its buffer halfway along a long net,
+       so the hold ECO's incremental route lays two long new wires through
+       the routed design; 721 of the 1,343 net names on the markers away
+       from the pin rows are nets that the ECO routed, the slew step's own
+       nets the most (up to 30 markers on one); the router's first two
+       attempts stopped on DRT-1231, the third routed with 948 left after
+       its seventh pass
+     - a rip-up of the nets on the markers and a second route (trial in
+       ``flow-7e09bf3``: 948 to 79, the spread markers all cleared), to be
+       made the hold ECO's last step
+     - open
    * - slew after the hold ECO (electrical)
      - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
        FF, 326.2 ps (``eco-51e49e4``)
@@ -386,4 +412,11 @@ sign-off (see the records).
      - the slew step puts its buffer halfway between the driver and the
        far loads, and gives a clock net's buffer the next larger size
        (2493bc9)
-     - open: 2493bc9 has not run on a routed database
+     - ``flow-7e09bf3``, the first routed run of 2493bc9: 6 pins in
+       every mode and corner, worst 486.6 ps at SS at two leaf buffers of
+       the bank-0 branch net whose driver the step took from BUFx12 to
+       BUFx24, a net of 15 loads over 83 um that the hold ECO's router laid
+       again with 2 markers on it (all 6 pins are leaf buffer inputs on
+       that net, 351.9 to 486.6 ps at SS); no signal pin is over, but the
+       halfway buffers gave the router the spread markers of the row
+       above; open
