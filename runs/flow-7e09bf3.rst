@@ -8,7 +8,7 @@ of d949414 and every setting of ``floorplan-d949414``; the route ECO
 stage also takes the slew step of 2493bc9. Synthesis ran to 06:31, the
 floorplan to 06:33, placement to 06:54, the tree stage to 07:25, global
 route to 08:51 and the route stage to 10:41 (109 minutes in the router).
-The route ECO stage began then and was stopped with the session; it ran
+The route ECO stage began then and was stopped at 10:45; it ran
 again from the router's database later the same day in the same build folder,
 with a fresh clone of 54af8bb (no stage input changed), from 12:10, the
 final stage to 14:43, and ``make signoff`` (sign-off with 12 jobs and
