@@ -191,10 +191,11 @@ pass with 2,670 violations. The third attempt routed, with 3,598, 1,268,
 spread over the core. Of the 1,343 net names on those 727 markers, 721 are
 nets that the ECO listed for routing, and the nets with the most markers
 are the slew step's own (``eco_slew_net49583`` 30, ``eco_slew_net49595``
-27, ``eco_slew_net49606`` 23, ``eco_slew_net49594`` 15): a buffer halfway
-along a long net leaves two long new wires for an incremental route through
-a routed design, where the old step's buffer at the far load left one short
-one. A trial below ripped up the nets on those markers.
+27, ``eco_slew_net49606`` 23, ``eco_slew_net49594`` 15). Sign-off's routing
+check, which runs the router's checker afresh over the whole layout and
+leaves out the markers at its tiles' edges, does not find the spread
+markers (below); whether they are such edge markers was not traced. A
+trial below ripped up the nets on the router's markers.
 
 Rip-up trial
 ------------
@@ -207,10 +208,10 @@ about 16:40. Its violations by pass were 6,903, 751, 464, 130, 93, 86 and
 79. Of the 79 markers (40 end-of-line keep-outs, 17 shorts, 10 metal
 spacings, 8 end-of-line spacings, 4 cut spacings), 78 lie in the pin rows
 at x 169 to 181 um, y 0 to 10 um, and one at y 10 to 20 um: the markers
-spread over the core were all cleared, and those of the pin rows remain, as
-in ``eco-51e49e4`` (86, under decoder port 5). The trial's database was
-not taken further (no filler, final stage or sign-off), and the step is not
-in the flow yet; the next change is to make it the hold ECO's last step.
+spread over the core were all gone from the router's report, and those of
+the pin rows remain, as in ``eco-51e49e4`` (86, under decoder port 5). The
+trial's database was not taken further (no filler, final stage or
+sign-off), and the step is not in the flow.
 
 Sign-off
 --------

@@ -385,24 +385,21 @@ sign-off (see the records).
        hold ECO's router of ``flow-7e09bf3`` ended at 948 markers (next
        row); after the trial rip-up, 78 of 79 lie in the pin rows at x 169
        to 181 um
-   * - router markers spread over the core after the hold ECO (routing,
-       lvs)
-     - 948 markers in the router's report, 727 of them away from the pin
-       rows (``flow-7e09bf3``); sign-off's routing check reports only 40
-       violations, all in the pin rows, and lvs 7 shorts there, so the
-       spread markers are the router's own (why the two differ was not
-       traced)
-     - the slew step of 2493bc9 puts its buffer halfway along a long net,
-       so the hold ECO's incremental route lays two long new wires through
-       the routed design; 721 of the 1,343 net names on the markers away
-       from the pin rows are nets that the ECO routed, the slew step's own
-       nets the most (up to 30 markers on one); the router's first two
-       attempts stopped on DRT-1231, the third routed with 948 left after
-       its seventh pass
-     - a rip-up of the nets on the markers and a second route (trial in
-       ``flow-7e09bf3``: 948 to 79, the spread markers all cleared), to be
-       made the hold ECO's last step
-     - open
+   * - router markers spread over the core after the hold ECO (the
+       router's report only)
+     - 948 markers in the hold ECO router's report, 727 of them away from
+       the pin rows (``flow-7e09bf3``); sign-off's routing check, the
+       router's checker run afresh over the whole layout with the markers
+       at its tiles' edges left out, finds 40, all in the pin rows (the
+       row above), and lvs 7 shorts there
+     - not established: 721 of the 1,343 net names on the spread markers
+       are nets that the ECO routed, the slew step's halfway-buffer nets
+       the most (up to 30 markers on one); the router's first two attempts
+       stopped on DRT-1231, the third ended its seventh pass at 948;
+       whether the spread markers are tile-edge markers was not traced
+     - a rip-up of the nets on the markers and a second route took the
+       router's report from 948 to 79 (trial in ``flow-7e09bf3``)
+     - not in sign-off's findings
    * - slew after the hold ECO (electrical)
      - 5 pins at SS, worst 363.4 ps; 1 clock leaf buffer input at TT and
        FF, 326.2 ps (``eco-51e49e4``)
@@ -417,6 +414,4 @@ sign-off (see the records).
        the bank-0 branch net whose driver the step took from BUFx12 to
        BUFx24, a net of 15 loads over 83 um that the hold ECO's router laid
        again with 2 markers on it (all 6 pins are leaf buffer inputs on
-       that net, 351.9 to 486.6 ps at SS); no signal pin is over, but the
-       halfway buffers gave the router the spread markers of the row
-       above; open
+       that net, 351.9 to 486.6 ps at SS); no signal pin is over; open

@@ -125,17 +125,17 @@ without markers.
 Open, each with a row in `signoff/pending` and a line in
 `runs/violations.rst` with its cause and fix:
 
-- routing, and with it lvs: sign-off's routing check of ``flow-7e09bf3``
-  finds 40 rule violations, 10 of them shorts, all in the pin rows at x 149
-  to 179 um, y 1 to 16 um under decoder ports 4 and 5, and its lvs check 7
+- routing, and with it lvs: sign-off's routing check of ``flow-7e09bf3``,
+  which runs the router's checker afresh over the whole layout, finds 40
+  rule violations, 10 of them shorts, all in the pin rows at x 149 to
+  179 um, y 1 to 16 um under decoder ports 4 and 5, and its lvs check 7
   shorts there; its drc check passes on the windows that it draws. The
   hold ECO's router reported 948 markers, 727 of them spread over the core
-  on nets that it routed again (most on the nets of the slew step's
-  halfway buffers), which sign-off's check does not report; why the two
-  differ was not traced. A trial that ripped up the 634 nets on the
-  router's markers and routed again on a copy of the database left 79,
-  78 in the pin rows, as ``eco-51e49e4`` had 86 under port 5; making that
-  rip-up the hold ECO's last step is the next change. The pin rows' cause
+  on nets that it routed again, which the fresh check does not find
+  (whether they are markers at the router's tile edges, which sign-off
+  leaves out, was not traced); a trial that ripped up the 634 nets on the
+  router's markers and routed again on a copy of the database left 79
+  router markers, 78 in the pin rows. The pin rows' cause
   is the placer gathering several ports' staging logic under the middle
   ports, where the tree stage fills 5.5 by 8 um windows to 95% with it and
   its hold cells. Spreading the pins (d949414) moved the window; regions
