@@ -395,8 +395,11 @@ sign-off (see the records).
      - not established: 721 of the 1,343 net names on the spread markers
        are nets that the ECO routed, the slew step's halfway-buffer nets
        the most (up to 30 markers on one); the router's first two attempts
-       stopped on DRT-1231, the third ended its seventh pass at 948;
-       whether the spread markers are tile-edge markers was not traced
+       stopped on DRT-1231, the third ended its seventh pass at 948; a
+       bare ``drt::check_drc`` of x 136 to 150 um, y 22 to 34 um on the
+       final database gave 18 markers, 14 of them in two columns at
+       x 137.66 and 141.0 to 141.65 um, as markers on the checker's tile
+       edges lie
      - a rip-up of the nets on the markers and a second route took the
        router's report from 948 to 79 (trial in ``flow-7e09bf3``)
      - not in sign-off's findings

@@ -131,9 +131,9 @@ Open, each with a row in `signoff/pending` and a line in
   179 um, y 1 to 16 um under decoder ports 4 and 5, and its lvs check 7
   shorts there; its drc check passes on the windows that it draws. The
   hold ECO's router reported 948 markers, 727 of them spread over the core
-  on nets that it routed again, which the fresh check does not find
-  (whether they are markers at the router's tile edges, which sign-off
-  leaves out, was not traced); a trial that ripped up the 634 nets on the
+  on nets that it routed again, which the fresh check does not find; a
+  bare run of the router's checker on one such box gave markers lined up
+  on its tile edges, the kind that sign-off leaves out; a trial that ripped up the 634 nets on the
   router's markers and routed again on a copy of the database left 79
   router markers, 78 in the pin rows. The pin rows' cause
   is the placer gathering several ports' staging logic under the middle
