@@ -196,9 +196,9 @@ check, which runs the router's checker afresh over the whole layout and
 leaves out the markers at its tiles' edges, does not find the spread
 markers (below). An own session ran the router's checker alone
 (``drt::check_drc``) on ``6_final.odb`` in two boxes: x 136 to 150 um,
-y 22 to 34 um, where the router's report has 33 markers, gave 18, 14 of
-them at x 137.66 um or at x 141.0 to 141.65 um, each column at several rows
-from y 24.7 to 32.0 um (end-of-line keep-outs and spacings, metal
+y 22 to 34 um, where the router's report has 33 markers, gave 18, all in
+two columns, 14 at x 137.65 to 137.69 um and 4 at x 140.95 to 141.65 um,
+each column at several rows from y 24.7 to 32.0 um (end-of-line keep-outs and spacings, metal
 spacings, a corner spacing, two minimum widths on stubs), which is how
 markers on the checker's own tile edges appear, the kind that sign-off
 leaves out; x 165 to 180 um, y 0 to 8 um in the pin rows gave 40. So the

@@ -397,9 +397,9 @@ sign-off (see the records).
        the most (up to 30 markers on one); the router's first two attempts
        stopped on DRT-1231, the third ended its seventh pass at 948; a
        bare ``drt::check_drc`` of x 136 to 150 um, y 22 to 34 um on the
-       final database gave 18 markers, 14 of them in two columns at
-       x 137.66 and 141.0 to 141.65 um, as markers on the checker's tile
-       edges lie
+       final database gave 18 markers, all in two columns (14 at x 137.65
+       to 137.69 um, 4 at x 140.95 to 141.65 um), as markers on the
+       checker's tile edges lie
      - a rip-up of the nets on the markers and a second route took the
        router's report from 948 to 79 (trial in ``flow-7e09bf3``)
      - not in sign-off's findings
