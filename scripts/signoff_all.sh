@@ -18,10 +18,11 @@ declare -A checks=(
     [slvt-share]="python3 scripts/slvt_share.py $results/6_final.odb"
     [floorplan-check]="python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $results/2_1_floorplan.odb --placed $results/6_final.odb"
     [workload-seeds]="python3 scripts/workload_seeds.py"
+    [short-edge-gaps]="python3 scripts/short_edge_gaps.py $results/6_final.gds --threads 4"
 )
 # The own checks read only the flow's results, so they run beside sign-off
 # (in eco-8811ea5 they took 15 minutes after it). Each leaves its exit status.
-own_keys="clock-table scan-flush reset-xcheck slvt-share floorplan-check workload-seeds"
+own_keys="clock-table scan-flush reset-xcheck slvt-share floorplan-check workload-seeds short-edge-gaps"
 rm -f $logs/*.status
 (
     for key in $own_keys; do
