@@ -61,3 +61,62 @@ puts [format "pin_rows.tcl: %d fixed fillers and decaps (%.1f um2) in x %.3f to 
   [expr { double([$core xMin]) / $dbu }] [expr { double([$core xMax]) / $dbu }] \
   [expr { double([$core yMin]) / $dbu }] [expr { double($top) / $dbu }] \
   [expr { $height / $row_height }]]
+
+# Supply stacks in the pin rows.
+# The rails reach M9 through a stack of vias (M2 to M9) under every strap,
+# 49 along each rail, and each stack lays pads on M3 to M8 in the layers that
+# the pins' nets fan out in. The pin rows hold only fillers, decaps and taps,
+# which draw no current, so each of their rails keeps its westmost and
+# eastmost stack and loses the others, vias and pads.
+set stack_layers {M3 M4 M5 M6 M7 M8}
+set stacks {}
+set pads {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      if { $y >= $top } {
+        continue
+      }
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via == "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [[$via getBottomLayer] getName] != "M1" } {
+          lappend stacks [list $net_name $y $x $box]
+        }
+      } elseif { [[$box getTechLayer] getName] in $stack_layers } {
+        lappend pads [list $net_name $y $x $box]
+      }
+    }
+  }
+}
+set removed_stacks 0
+set removed_boxes 0
+foreach rail [lsort -unique [lmap stack $stacks { lrange $stack 0 1 }]] {
+  set xs [lsort -integer -unique [lmap stack $stacks {
+    expr { [lrange $stack 0 1] == $rail ? [lindex $stack 2] : [continue] }
+  }]]
+  set keep [lsort -unique [list [lindex $xs 0] [lindex $xs end]]]
+  incr removed_stacks [expr { [llength $xs] - [llength $keep] }]
+  foreach box [concat $stacks $pads] {
+    lassign $box net_name y x sbox
+    if { [list $net_name $y] != $rail } {
+      continue
+    }
+    # a pad belongs to the stack whose centre it shares, within half a micron
+    set kept 0
+    foreach keep_x $keep {
+      if { abs($x - $keep_x) <= $dbu / 2 } {
+        set kept 1
+      }
+    }
+    if { !$kept } {
+      odb::dbSBox_destroy $sbox
+      incr removed_boxes
+    }
+  }
+}
+puts "pin_rows.tcl: $removed_stacks supply stacks ($removed_boxes vias and pads) taken out of the pin rows, two kept on each rail"
