@@ -21,6 +21,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's KLayout deck does not measure the design rule manual's tip rules
+# on M2, M3, M8 and M9 (gaps at short edges); this own deck does, in the
+# windows that drc reads (short_edge_gaps.drc says which rules and why). The
+# own check short-edge-gaps of make signoff runs it over the whole die.
+[decks]
+own = ["scripts/short_edge_gaps.drc"]
+
 # Ports the specification gives no budget: the reset and clock drivers, the
 # scan ports in func, and every port in shift, where the tester drives and
 # samples them with the scan clock.
