@@ -59,10 +59,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
-# The rows under the south pins hold only fixed fillers and taps
-# (pin_rows.tcl says why): sixteen rows, 4.32 um.
-export POST_PDN_TCL = $(FLOW_HOOKS)/pin_rows.tcl
-export CRA_PIN_ROWS_UM = 4.32
 
 # Pins and routing layers
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
