@@ -593,3 +593,12 @@ decided something, is the file named in the first column.
      -
      - densest pin-row window 90 to 95% filled after the tree stage (95% in ``flow-7e09bf3``)
      -
+   * - ``flow-e185f04`` (`record <flow-e185f04.rst>`_)
+     - e185f04
+     - route stage from an empty build folder, with fixed fillers in the sixteen rows under the south pins and their supply stacks out; route ECO stopped; dropped (f9edcc3)
+     - -158.7 (global route)
+     -
+     - -42.6 (global route's FF hold pass, after legalisation)
+     - 0
+     - 8,863 router markers after the seventh pass, 8,176 at y 8 to 16 um
+     -

@@ -10,7 +10,8 @@ and ``eco-8811ea5`` on that of ``flow-c1e7a7c``; ``route-6296e94`` is the
 route stage onwards on the global route database of trial ``cts-144891f``,
 with sign-off's timing group alone; ``flow-5d26c4e`` and ``flow-8d3f90c``
 reached global route, ``flow-76a2bf4`` detailed route, ``flow-9f169f1``
-global route, ``flow-4a9f27c`` (the repaired RTL) the route ECO stage, and
+global route, ``flow-4a9f27c`` (the repaired RTL) the route ECO stage,
+``flow-e185f04`` (a dropped trial of fixed pin rows) the route stage, and
 ``eco-51e49e4`` is its route ECO stage onwards again with the whole
 sign-off (see the records).
 
@@ -384,7 +385,16 @@ sign-off (see the records).
        window holds several ports' staging logic and its hold cells. The
        hold ECO's router of ``flow-7e09bf3`` ended at 948 markers (next
        row); after the trial rip-up, 78 of 79 lie in the pin rows at x 169
-       to 181 um
+       to 181 um. Sign-off's routing check of ``flow-7e09bf3`` finds 40
+       violations there, 13 of its 14 M6 spacings at the supply-stack
+       columns under the M9 straps at x 170.5 and 173.2 um, where the
+       kit-rule faults M4.S.1 (170.480, 2.148), M4.S.2 (169.946, 2.556)
+       and M6.S.1 (170.480, 1.593), (173.180, 5.103), (173.180, 6.183) of
+       that layout lie; its drc windows did not cover them. Fixed fillers
+       in the sixteen rows under the pins, with the rows' supply stacks
+       out (``flow-e185f04``), kept every logic cell out of them, but the
+       rows above filled to 100% at global route and the route stage left
+       8,863 markers, 8,176 of them at y 8 to 16 um; dropped (f9edcc3)
    * - router markers spread over the core after the hold ECO (the
        router's report only)
      - 948 markers in the hold ECO router's report, 727 of them away from
@@ -418,3 +428,16 @@ sign-off (see the records).
        BUFx24, a net of 15 loads over 83 um that the hold ECO's router laid
        again with 2 markers on it (all 6 pins are leaf buffer inputs on
        that net, 351.9 to 486.6 ps at SS); no signal pin is over; open
+   * - gaps at short edges (tip rules), not measured by sign-off's drc
+     - none found: 0 gaps on a GDS streamed from ``flow-e185f04``'s
+       placement database; no final GDS of the current flow has been
+       checked
+     - the flow's KLayout deck, which sign-off's drc runs, keeps a
+       tip-to-side marker on M1 to M3 only where it touches no edge over
+       36 nm and a tip-to-tip marker only where it touches no edge of
+       24 nm or more, so gaps such as an M2 wire end 20 nm from a side pass
+       it; sign-off reads 98 of 486 windows of this die
+     - own deck short_edge_gaps.drc in sign-off's drc windows and the own
+       check short-edge-gaps over the whole die (4aa115d, 13b4e35); the
+       tests hold both to one gap of each rule
+     - open (pending row ``drc-tip-rules``, a 'tool:' row)

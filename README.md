@@ -85,7 +85,7 @@ from an empty build folder, the last before the repairs. "CI trial" is
 | signal slew | 320 ps at SS | no signal pin over; 6 clock leaf buffer inputs over in every mode and corner, worst 486.6 ps at SS (493.6 at FF), all on the bank-0 branch net whose driver the route ECO's slew step took to BUFx24; capacitance met | `flow-7e09bf3` |
 | static IR drop | 2% per rail (1% design target) | 1.67% on VDD, 0.94% on VSS | `flow-7e09bf3` |
 | power, func at the workload | | 106.2 mW at TT (typical-only SRAM models, an estimate) | `flow-7e09bf3` |
-| drc, lvs | pass | drc passes on the windows that sign-off draws; lvs fails on 7 shorts; sign-off's routing check finds 40 rule violations in the pin rows under decoder ports 4 and 5 (the hold ECO's router reported 948 markers; 79 after a rip-up trial on a copy of the database) | `flow-7e09bf3` |
+| drc, lvs | pass | drc passes on the windows that sign-off draws, which did not cover the M4 and M6 spacing faults at x 169.9 to 173.2 um, y 1.6 to 6.2 um; lvs fails on 7 shorts; sign-off's routing check finds 40 rule violations in the pin rows under decoder ports 4 and 5, those faults' place (the hold ECO's router reported 948 markers; 79 after a rip-up trial on a copy of the database); the tip rules that sign-off's deck does not measure are the own check short-edge-gaps, not yet run on a final GDS | `flow-7e09bf3` |
 | hand-off views | built from the final database, each read back | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC: every read-back check passes (of the RTL before the repairs; not built from `eco-51e49e4` or `flow-7e09bf3`) | `handoff-eco-8811ea5` |
 | sign-off | SIGNOFF PASS, both modes, SS, TT and FF | not signed off: SIGNOFF FAIL with 23 checks passed; slack fails (setup -50.0 ps at func SS, hold -12.5 ps at func FF), routing, lvs, clocks and electrical are open | `flow-7e09bf3` |
 
@@ -143,7 +143,16 @@ Open, each with a row in `signoff/pending` and a line in
   wire (``regions-4cab155``); padding in the pin rows at detailed
   placement, the kit's hold buffer on the ports' word and low-word paths,
   and moving the decoder input chains to their loads left the window 90
-  to 95% filled (``pin-rows-7e09bf3``). Earlier RTL routed clean
+  to 95% filled (``pin-rows-7e09bf3``); fixed fillers in the sixteen
+  rows under the pins, with the rows' supply stacks out, moved the crowding
+  into the rows above, which filled to 100% at global route, and the route
+  stage left 8,863 markers (``flow-e185f04``, dropped). The same layout
+  breaks the kit's M4.S.1 at (170.480, 2.148) um, M4.S.2 at (169.946,
+  2.556) and M6.S.1 at (170.480, 1.593), (173.180, 5.103) and (173.180,
+  6.183): these lie in the routing check's region, at the supply-stack
+  columns under the M9 straps where 13 of its 14 M6 spacings lie, and
+  sign-off's drc, which reads a drawn sample of windows, did not read that
+  place (not matched one by one, since that GDS is not kept). Earlier RTL routed clean
   (``eco-8811ea5``: 0 markers; ``flow-76a2bf4``: 16 after the route stage
   and 0 after its route ECO);
 - slack: setup in func at SS misses by 50.0 ps at 2 endpoints (the
@@ -165,6 +174,14 @@ Open, each with a row in `signoff/pending` and a line in
   ``tree-leaves``); sign-off's clocks check has 6 of 21,021 clock pins
   over 60 ps at TT (worst 73.1 ps) and clk_core port skew 81.3 ps at SS
   against 50 (34 of 105 port registers over);
+- the tip rules (gaps at short edges) on M2, M3, M8 and M9, a 'tool:'
+  row (``drc-tip-rules``): the flow's KLayout deck, which sign-off's drc
+  runs, does not measure them where a gap's edge touches a longer edge, so
+  the own deck short_edge_gaps.drc runs in sign-off's drc windows
+  (`[decks]` in signoff/mebsuta_cra.toml) and the own check
+  short-edge-gaps of `make signoff` over the whole die; the tests hold
+  both to one gap of each rule, and neither has run on a final GDS of the
+  current flow;
 - release 1.0, which waits for the end of closure.
 
 Known weaknesses: zero-delay simulation lets a divided-clock flop see a core
