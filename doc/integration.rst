@@ -87,7 +87,9 @@ mid-height of the west edge, next to the root of the block's tree.
 Signals route on M2 to M7 inside the block. The supply is a set of vertical
 M9 straps over the full height of the die, alternately ``VDD`` and ``VSS``,
 joined by via stacks to the M1 and M2 rails and to the macros' M4 supply
-strips (``flow/pdn.tcl``). There are no M8 straps, and M8 holds only the pads
+strips (``flow/pdn.tcl``); below y = 16 um one rail in four has a stack, and
+an M3 strap along each column joins the others to it
+(``flow/stack_band.tcl``). There are no M8 straps, and M8 holds only the pads
 of those stacks. The straps are the block's supply pins:
 
 .. include:: ../runs/integration-figures-eco-8811ea5.rst

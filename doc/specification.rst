@@ -504,8 +504,12 @@ Signals route on M2 to M7. Power uses M1 and M2 rails with straps on M9 only,
 joined by via stacks, and the supply pins are on M9. The straps are 0.8 um
 wide, at 5.4 um pitch for each net, so that each rail meets a stack of its
 net every 5.4 um; each stack between a rail and a strap is one cut wide on
-every level, so that its pads leave the pins beneath reachable. M8 carries
-only the pads of those stacks. Each M4 supply strip of a macro meets every M9 strap of its
+every level, so that its pads leave the pins beneath reachable. In the south
+band, below y = 16 um, where the decoder pins' nets fan out over the
+staging logic, each column keeps the stack of one rail of its net in four,
+and an M3 strap along the column, one track wide, joins the other rails'
+M2-to-M3 vias to those stacks, so that the band has a quarter of the
+stacks' pads on M4 to M8. M8 carries only the pads of those stacks. Each M4 supply strip of a macro meets every M9 strap of its
 net that crosses it in a stack of four cuts. M8 straps over the macros would
 have to follow strips of alternating nets 0.384 um apart, and the kit asks
 1 um of space beside a wide M8 shape, so the stacks go straight to M9. The

@@ -59,6 +59,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
+# One stack in four rails in the south band, the others joined to them on M3
+# (stack_band.tcl says why); 16 um holds the decoder pin rows and the staging
+# logic under them.
+export POST_PDN_TCL = $(FLOW_HOOKS)/stack_band.tcl
+export CRA_STACK_BAND_UM = 16
+export CRA_STACK_KEEP_EVERY = 4
 
 # Pins and routing layers
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl

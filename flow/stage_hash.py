@@ -35,6 +35,8 @@ OWN_SETTINGS = {
     "CORE_WIDTH_TO_HEIGHT": "floorplan",
     "CORE_MARGIN_UM": "floorplan",
     "CRA_DIE_AREA_MAX_UM2": "floorplan",
+    "CRA_STACK_BAND_UM": "floorplan",
+    "CRA_STACK_KEEP_EVERY": "floorplan",
     "CRA_LEAF_SPLIT": "cts",
     "CRA_LEAF_SPAN_UM": "cts",
     "CRA_HOLD_CELLS": "cts",
