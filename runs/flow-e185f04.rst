@@ -76,6 +76,28 @@ placement gathers under the middle ports, went into the rows just above
 instead, and the tree and global route stages filled them to 100%. The
 router's markers rose from 155 to 8,863, and moved up with the cells, so
 the crowding, not the pins' own rows, is what the router cannot resolve.
-The trial was therefore dropped. The own check of gaps at short edges
-(short_edge_gaps.py) found no gap on a GDS streamed from this run's
-placement database; it was not run on the route stage's layout.
+The trial was therefore dropped. 
+Own check of gaps at short edges
+--------------------------------
+
+``short_edge_gaps.py`` (4 threads) on GDS streamed from this run's
+databases with the flow's merge step (an own probe writes the DEF and runs
+the flow's GDS step in a build folder of its own): the placement database
+gave no gap; the route stage's database (``5_2_route_drt.odb``, the
+router's result with its 8,863 markers) gave 536 gaps, 275 M2.S.4, 25
+M3.S.2 and 236 M3.S.4, in 4 min 26 s. Each of the 60 places that the check
+lists (the first 20 of each rule) lies within 0.1 um of a router marker.
+So the check finds the router's unresolved places that the flow's deck
+does not measure, and takes minutes on the whole die.
+
+Supply-stack columns
+--------------------
+
+The supply stacks stand in columns at x = 0.38 + 2.7 k um (VSS at 3.08 +
+5.4 k, VDD at 5.78 + 5.4 k; an own probe of the floorplan database). Of the
+8,863 markers, 1,668 have a column within 0.1 um of their box, against 814
+if the markers lay evenly in x; on M6 459 of 569 do (58 if even), on M2 502
+of 2,736 (268), on M3 272 of 1,785 (140) and on M4 378 of 2,651 (257). So
+where the router fails in the crowded rows, it fails mostly against the
+stacks' pads on M6, and 1.5 to 2 times as often as elsewhere on M2 to M4; run
+``stacks-f9edcc3`` takes most stacks out of the south band.

@@ -602,3 +602,21 @@ decided something, is the file named in the first column.
      - 0
      - 8,863 router markers after the seventh pass, 8,176 at y 8 to 16 um
      -
+   * - ``flow-f9edcc3`` (`record <stacks-f9edcc3.rst>`_)
+     - f9edcc3
+     - global route from an empty build folder, the flow of 87a481c; stopped there
+     - -144.5 (global route)
+     -
+     - -13.1 (global route's FF hold pass)
+     - 0
+     -
+     -
+   * - ``stacks-f9edcc3`` (`record <stacks-f9edcc3.rst>`_)
+     - f9edcc3, with a hook ahead of the router
+     - route stage on ``flow-f9edcc3``'s global route, one supply stack in four rails below y = 16 um
+     -
+     -
+     -
+     -
+     - 9 router markers after the seventh pass, none in the band (155 in ``flow-7e09bf3``)
+     -

@@ -394,7 +394,14 @@ sign-off (see the records).
        in the sixteen rows under the pins, with the rows' supply stacks
        out (``flow-e185f04``), kept every logic cell out of them, but the
        rows above filled to 100% at global route and the route stage left
-       8,863 markers, 8,176 of them at y 8 to 16 um; dropped (f9edcc3)
+       8,863 markers, 8,176 of them at y 8 to 16 um; dropped (f9edcc3).
+       459 of that run's 569 M6 markers lay at a supply-stack column.
+       With one stack in four rails below y = 16 um and M3 straps joining
+       the others (``stacks-f9edcc3``, on the global route of
+       ``flow-f9edcc3``, which repeats ``flow-7e09bf3``'s), the route stage
+       ended with 9 markers, none in the band (155 in ``flow-7e09bf3``);
+       flow/stack_band.tcl does this at the floorplan stage since 7554017, not yet run
+       from an empty build folder
    * - router markers spread over the core after the hold ECO (the
        router's report only)
      - 948 markers in the hold ECO router's report, 727 of them away from
@@ -429,9 +436,10 @@ sign-off (see the records).
        again with 2 markers on it (all 6 pins are leaf buffer inputs on
        that net, 351.9 to 486.6 ps at SS); no signal pin is over; open
    * - gaps at short edges (tip rules), not measured by sign-off's drc
-     - none found: 0 gaps on a GDS streamed from ``flow-e185f04``'s
-       placement database; no final GDS of the current flow has been
-       checked
+     - no final GDS of the current flow has been checked; on
+       ``flow-e185f04`` 0 gaps on the placement's GDS and 536 on the route
+       stage's (275 M2.S.4, 25 M3.S.2, 236 M3.S.4), each listed place
+       within 0.1 um of one of the router's 8,863 markers
      - the flow's KLayout deck, which sign-off's drc runs, keeps a
        tip-to-side marker on M1 to M3 only where it touches no edge over
        36 nm and a tip-to-tip marker only where it touches no edge of

@@ -57,7 +57,13 @@ build whose route stage was stopped once its global route showed the setup
 cost of a tree change; ``flow-8d3f90c`` is its tree stage and global route
 again at 8d3f90c in the same build folder, and ``flow-76a2bf4`` its tree
 stage onwards again at 76a2bf4. ``flow-9f169f1`` is the flow of 9f169f1
-from an empty build folder, the last before the repairs. "CI trial" is
+from an empty build folder, the last before the repairs. The flow changed
+after ``flow-7e09bf3`` in one place: since 7554017 the floorplan stage
+keeps one supply stack in four rails below y = 16 um
+(``flow/stack_band.tcl``), which the route-stage trial ``stacks-f9edcc3``
+judged on the global route of ``flow-f9edcc3`` (a clean build of the flow
+of ``flow-7e09bf3`` to global route, whose figures repeat it); no run of
+the current flow from an empty build folder has been made. "CI trial" is
 `make ci` on a clean clone with an empty home folder, as `.ci/run` runs it.
 
 ## Targets and results
@@ -152,7 +158,13 @@ Open, each with a row in `signoff/pending` and a line in
   6.183): these lie in the routing check's region, at the supply-stack
   columns under the M9 straps where 13 of its 14 M6 spacings lie, and
   sign-off's drc, which reads a drawn sample of windows, did not read that
-  place (not matched one by one, since that GDS is not kept). Earlier RTL routed clean
+  place (not matched one by one, since that GDS is not kept). The
+  router's markers in the crowded rows gather at the supply stacks'
+  columns (459 of 569 M6 markers in ``flow-e185f04``); with one stack in
+  four rails below y = 16 um, the route stage on the same global route as
+  ``flow-7e09bf3``'s ended with 9 markers, none in that band, against 155
+  (``stacks-f9edcc3``), and the flow does so since 7554017, not yet run
+  through the route ECO, GDS and sign-off. Earlier RTL routed clean
   (``eco-8811ea5``: 0 markers; ``flow-76a2bf4``: 16 after the route stage
   and 0 after its route ECO);
 - slack: setup in func at SS misses by 50.0 ps at 2 endpoints (the
