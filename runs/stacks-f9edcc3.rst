@@ -43,6 +43,12 @@ Figures
    * - antennas after routing
      - 0 net and 0 pin violations
      -
+   * - own check of gaps at short edges (``short_edge_gaps.py``, 4
+       threads, on a GDS streamed from the stage's database by an own
+       probe)
+     - 1 gap, M3.S.4 at (186.675, 83.184) um, the place of the 7 markers;
+       4 min 16 s
+     -
 
 Static drop
 -----------

@@ -439,7 +439,9 @@ sign-off (see the records).
      - no final GDS of the current flow has been checked; on
        ``flow-e185f04`` 0 gaps on the placement's GDS and 536 on the route
        stage's (275 M2.S.4, 25 M3.S.2, 236 M3.S.4), each listed place
-       within 0.1 um of one of the router's 8,863 markers
+       within 0.1 um of one of the router's 8,863 markers; on
+       ``stacks-f9edcc3``'s route stage 1 gap (M3.S.4 at 186.675,
+       83.184 um), at the place of 7 of its 9 router markers
      - the flow's KLayout deck, which sign-off's drc runs, keeps a
        tip-to-side marker on M1 to M3 only where it touches no edge over
        36 nm and a tip-to-tip marker only where it touches no edge of
